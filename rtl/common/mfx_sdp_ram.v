@@ -1,0 +1,32 @@
+// ===========================================================================
+// mfx_sdp_ram.v
+// Simple dual-port RAM, registered read
+// ===========================================================================
+
+module mfx_sdp_ram #(
+    parameter WIDTH = 18,
+    parameter DEPTH_LOG2 = 10
+) (
+    input  wire                  wr_clk,
+    input  wire                  wr_en,
+    input  wire [DEPTH_LOG2-1:0] wr_addr,
+    input  wire [WIDTH-1:0]      wr_data,
+    input  wire                  rd_clk,
+    input  wire                  rd_en,
+    input  wire [DEPTH_LOG2-1:0] rd_addr,
+    output reg  [WIDTH-1:0]      rd_data
+);
+
+    reg [WIDTH-1:0] mem [0:(1<<DEPTH_LOG2)-1];
+
+    always @(posedge wr_clk) begin
+        if (wr_en)
+            mem[wr_addr] <= wr_data;
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_en)
+            rd_data <= mem[rd_addr];
+    end
+
+endmodule
