@@ -1,0 +1,392 @@
+// ===========================================================================
+// reg_file.v
+// Configuration, status and counter registers
+// ===========================================================================
+
+module reg_file #(
+    parameter NUM_COUNTERS = 320
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    // register bus, word addresses
+    input  wire [15:0] reg_addr,
+    input  wire        reg_wr,
+    input  wire        reg_rd,
+    input  wire [31:0] reg_wdata,
+    output reg  [31:0] reg_rdata,
+    output reg         reg_err,
+    output reg         reg_ack,
+
+    // configuration
+    output reg         run,
+    output reg         t0_soft,
+    output reg         mode_triggered,
+    output reg  [15:0] release_delay,
+    output reg  [15:0] join_time,
+    output reg  [15:0] window_pre,
+    output reg  [15:0] window_width,
+    output reg  [23:0] trigger_retain,
+    output reg  [15:0] flush_time,
+    output reg  [15:0] relock_burst,
+    output reg  [15:0] ref_stable_us,
+    output reg  [11:0] busy_order_high,
+    output reg  [11:0] busy_order_low,
+    output reg  [15:0] busy_out_high,
+    output reg  [15:0] busy_out_low,
+    output reg  [159:0] thresholds,
+    output reg  [47:0] board_mac,
+    output reg  [31:0] board_ip,
+    output reg  [47:0] dest_mac,
+    output reg  [31:0] dest_ip,
+    output reg  [15:0] dest_port,
+    output reg  [15:0] data_port,
+    output reg  [2:0]  domain_reset,
+
+    // PHY management
+    output reg         phy_mdc,
+    output reg         phy_mdio_out,
+    output reg         phy_mdio_oe,
+    input  wire        phy_mdio_in,
+    output reg         phy_reset_n,
+
+    // status
+    input  wire [31:0] status,
+    input  wire [47:0] time_now,
+
+    // coefficient access
+    output reg  [18:0] coef_addr,
+    output reg  [71:0] coef_wdata,
+    output reg         coef_write,
+    output reg         coef_read,
+    input  wire [71:0] coef_rdata,
+    input  wire        coef_done,
+
+    // flash block
+    output wire        flash_sel,
+    output wire [9:0]  flash_addr,
+    output wire        flash_wr,
+    output wire        flash_rd,
+    output wire [31:0] flash_wdata,
+    input  wire [31:0] flash_rdata,
+    input  wire        flash_ack,
+
+    // counter events
+    input  wire [NUM_COUNTERS-1:0] count_pulse
+);
+
+    localparam ID      = 32'h4D464558;
+    localparam VERSION = 32'h00010000;
+
+    // -----------------------------------------------------------------------
+    // Block decode
+    // -----------------------------------------------------------------------
+    // Byte address bits 13:12 select the block: configuration, counters,
+    // coefficients and flash. Anything above 16 KB is unmapped.
+    wire [1:0] block    = reg_addr[11:10];
+    wire       in_range = reg_addr[15:12] == 4'd0;
+    wire [9:0] offset   = reg_addr[9:0];
+
+    wire config_access  = in_range && block == 2'd0;
+    wire counter_access = in_range && block == 2'd1;
+    wire coef_access    = in_range && block == 2'd2;
+    wire flash_access   = in_range && block == 2'd3;
+
+    assign flash_sel   = flash_access;
+    assign flash_addr  = offset;
+    assign flash_wr    = reg_wr && flash_access;
+    assign flash_rd    = reg_rd && flash_access;
+    assign flash_wdata = reg_wdata;
+
+    // -----------------------------------------------------------------------
+    // Configuration registers
+    // -----------------------------------------------------------------------
+    reg [31:0] config_rdata;
+    reg        config_mapped;
+    integer    c;
+
+    always @(*) begin
+        config_mapped = 1'b1;
+        config_rdata  = 32'd0;
+        case (offset)
+            10'h000: config_rdata = ID;
+            10'h001: config_rdata = VERSION;
+            10'h002: config_rdata = {31'd0, run};
+            10'h003: config_rdata = status;
+            10'h004: config_rdata = {31'd0, mode_triggered};
+            10'h005: config_rdata = {16'd0, release_delay};
+            10'h006: config_rdata = {16'd0, join_time};
+            10'h007: config_rdata = {16'd0, window_pre};
+            10'h008: config_rdata = {16'd0, window_width};
+            10'h009: config_rdata = {8'd0, trigger_retain};
+            10'h00A: config_rdata = {16'd0, flush_time};
+            10'h00B: config_rdata = {16'd0, relock_burst};
+            10'h00C: config_rdata = {16'd0, ref_stable_us};
+            10'h00D: config_rdata = {20'd0, busy_order_high};
+            10'h00E: config_rdata = {20'd0, busy_order_low};
+            10'h00F: config_rdata = {16'd0, busy_out_high};
+            10'h010: config_rdata = {16'd0, busy_out_low};
+            10'h011: config_rdata = {29'd0, domain_reset};
+            10'h012: config_rdata = {22'd0, phy_reset_n, phy_mdio_in, 5'd0, phy_mdio_oe, phy_mdio_out, phy_mdc};
+            10'h018, 10'h019, 10'h01A, 10'h01B, 10'h01C, 10'h01D, 10'h01E, 10'h01F:
+                config_rdata = {12'd0, thresholds[offset[2:0]*20 +: 20]};
+            10'h020: config_rdata = time_now[31:0];
+            10'h021: config_rdata = {16'd0, time_now[47:32]};
+            10'h040: config_rdata = {16'd0, board_mac[47:32]};
+            10'h041: config_rdata = board_mac[31:0];
+            10'h042: config_rdata = board_ip;
+            10'h043: config_rdata = {16'd0, dest_mac[47:32]};
+            10'h044: config_rdata = dest_mac[31:0];
+            10'h045: config_rdata = dest_ip;
+            10'h046: config_rdata = {16'd0, dest_port};
+            10'h047: config_rdata = {16'd0, data_port};
+            default: config_mapped = 1'b0;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            run             <= 1'b0;
+            t0_soft         <= 1'b0;
+            mode_triggered  <= 1'b0;
+            release_delay   <= 16'd5376;
+            join_time       <= 16'd320;
+            window_pre      <= 16'd320;
+            window_width    <= 16'd640;
+            trigger_retain  <= 24'd16384;
+            flush_time      <= 16'd1250;
+            relock_burst    <= 16'd1024;
+            ref_stable_us   <= 16'd10000;
+            busy_order_high <= 12'd1280;
+            busy_order_low  <= 12'd1152;
+            busy_out_high   <= 16'd24576;
+            busy_out_low    <= 16'd16384;
+            for (c = 0; c < 8; c = c + 1)
+                thresholds[c*20 +: 20] <= 20'd512;
+            board_mac       <= 48'h02004D460001;
+            board_ip        <= 32'hC0A80110;
+            dest_mac        <= 48'hFFFFFFFFFFFF;
+            dest_ip         <= 32'hC0A801FF;
+            dest_port       <= 16'h4D47;
+            data_port       <= 16'h4D47;
+            domain_reset    <= 3'b000;
+            phy_mdc         <= 1'b0;
+            phy_mdio_out    <= 1'b0;
+            phy_mdio_oe     <= 1'b0;
+            phy_reset_n     <= 1'b1;
+        end else begin
+            t0_soft      <= 1'b0;
+            domain_reset <= 3'b000;
+            if (reg_wr && config_access) begin
+                case (offset)
+                    10'h002: begin
+                        run     <= reg_wdata[0];
+                        t0_soft <= reg_wdata[1];
+                    end
+                    10'h004: mode_triggered  <= reg_wdata[0];
+                    10'h005: release_delay   <= reg_wdata[15:0];
+                    10'h006: join_time       <= reg_wdata[15:0];
+                    10'h007: window_pre      <= reg_wdata[15:0];
+                    10'h008: window_width    <= reg_wdata[15:0];
+                    10'h009: trigger_retain  <= reg_wdata[23:0];
+                    10'h00A: flush_time      <= reg_wdata[15:0];
+                    10'h00B: relock_burst    <= reg_wdata[15:0];
+                    10'h00C: ref_stable_us   <= reg_wdata[15:0];
+                    10'h00D: busy_order_high <= reg_wdata[11:0];
+                    10'h00E: busy_order_low  <= reg_wdata[11:0];
+                    10'h00F: busy_out_high   <= reg_wdata[15:0];
+                    10'h010: busy_out_low    <= reg_wdata[15:0];
+                    10'h011: domain_reset    <= reg_wdata[2:0];
+                    10'h012: begin
+                        phy_mdc      <= reg_wdata[0];
+                        phy_mdio_out <= reg_wdata[1];
+                        phy_mdio_oe  <= reg_wdata[2];
+                        phy_reset_n  <= reg_wdata[9];
+                    end
+                    10'h018, 10'h019, 10'h01A, 10'h01B, 10'h01C, 10'h01D, 10'h01E, 10'h01F:
+                        thresholds[offset[2:0]*20 +: 20] <= reg_wdata[19:0];
+                    10'h040: board_mac[47:32] <= reg_wdata[15:0];
+                    10'h041: board_mac[31:0]  <= reg_wdata;
+                    10'h042: board_ip         <= reg_wdata;
+                    10'h043: dest_mac[47:32]  <= reg_wdata[15:0];
+                    10'h044: dest_mac[31:0]   <= reg_wdata;
+                    10'h045: dest_ip          <= reg_wdata;
+                    10'h046: dest_port        <= reg_wdata[15:0];
+                    10'h047: data_port        <= reg_wdata[15:0];
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Counters
+    // -----------------------------------------------------------------------
+    // Every counter has a 9-bit pre-count in flip-flops. One pre-count per
+    // cycle is folded into the 32-bit totals in block RAM, so each total lags
+    // its events by at most NUM_COUNTERS + 2 cycles.
+    localparam INDEX_W = 9;
+
+    reg [8:0]         pending [0:NUM_COUNTERS-1];
+    reg [INDEX_W-1:0] sweep;
+    reg [INDEX_W-1:0] fold_index;
+    reg [8:0]         fold_amount;
+    reg               fold_valid;
+    reg               host_read;
+    reg [31:0]        totals [0:511];
+    reg [31:0]        total_read;
+    integer           n;
+
+    wire host_counter_read = reg_rd && counter_access;
+
+    always @(posedge clk) begin
+        if (fold_valid)
+            totals[fold_index] <= total_read + {23'd0, fold_amount};
+    end
+
+    always @(posedge clk) begin
+        total_read <= totals[host_counter_read ? offset[INDEX_W-1:0] : sweep];
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sweep       <= {INDEX_W{1'b0}};
+            fold_index  <= {INDEX_W{1'b0}};
+            fold_amount <= 9'd0;
+            fold_valid  <= 1'b0;
+            host_read   <= 1'b0;
+            for (n = 0; n < NUM_COUNTERS; n = n + 1)
+                pending[n] <= 9'd0;
+        end else begin
+            host_read  <= host_counter_read;
+            fold_valid <= !host_counter_read;
+            fold_index <= sweep;
+            if (!host_counter_read)
+                fold_amount <= pending[sweep];
+
+            for (n = 0; n < NUM_COUNTERS; n = n + 1) begin
+                if (!host_counter_read && {23'd0, sweep} == n)
+                    pending[n] <= {8'd0, count_pulse[n]};
+                else
+                    pending[n] <= pending[n] + {8'd0, count_pulse[n]};
+            end
+
+            if (!host_counter_read)
+                sweep <= sweep == NUM_COUNTERS - 1 ? {INDEX_W{1'b0}} : sweep + 1'b1;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Coefficient access
+    // -----------------------------------------------------------------------
+    // A command is acknowledged only when the SRAM access has completed, so a
+    // reply to a coefficient write means every later hit read sees the word.
+    reg        coef_pending;
+    reg [10:0] coef_timer;
+    reg [71:0] coef_result;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            coef_addr    <= 19'd0;
+            coef_wdata   <= 72'd0;
+            coef_write   <= 1'b0;
+            coef_read    <= 1'b0;
+            coef_pending <= 1'b0;
+            coef_timer   <= 11'd0;
+            coef_result  <= 72'd0;
+        end else begin
+            coef_write <= 1'b0;
+            coef_read  <= 1'b0;
+            if (reg_wr && coef_access && !coef_pending) begin
+                case (offset[2:0])
+                    3'd0: coef_addr          <= reg_wdata[18:0];
+                    3'd1: coef_wdata[31:0]   <= reg_wdata;
+                    3'd2: coef_wdata[63:32]  <= reg_wdata;
+                    3'd3: coef_wdata[71:64]  <= reg_wdata[7:0];
+                    3'd4: begin
+                        coef_write   <= reg_wdata[0];
+                        coef_read    <= reg_wdata[1];
+                        coef_pending <= reg_wdata[0] | reg_wdata[1];
+                        coef_timer   <= 11'd0;
+                    end
+                    default: ;
+                endcase
+            end
+            if (coef_pending) begin
+                coef_timer <= coef_timer + 1'b1;
+                if (coef_done) begin
+                    coef_pending <= 1'b0;
+                    coef_result  <= coef_rdata;
+                end else if (&coef_timer) begin
+                    coef_pending <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Bus response
+    // -----------------------------------------------------------------------
+    reg waiting_coef;
+    reg waiting_flash;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            reg_rdata     <= 32'd0;
+            reg_err       <= 1'b0;
+            reg_ack       <= 1'b0;
+            waiting_coef  <= 1'b0;
+            waiting_flash <= 1'b0;
+        end else begin
+            reg_ack <= 1'b0;
+            reg_err <= 1'b0;
+
+            if (waiting_coef) begin
+                if (!coef_pending) begin
+                    waiting_coef <= 1'b0;
+                    reg_ack      <= 1'b1;
+                    reg_err      <= !coef_done && &coef_timer;
+                end
+            end else if (waiting_flash) begin
+                if (flash_ack) begin
+                    waiting_flash <= 1'b0;
+                    reg_ack       <= 1'b1;
+                    reg_rdata     <= flash_rdata;
+                end
+            end else if (host_read) begin
+                reg_ack   <= 1'b1;
+                reg_rdata <= total_read;
+            end else if (reg_rd || reg_wr) begin
+                if (flash_access) begin
+                    waiting_flash <= 1'b1;
+                end else if (coef_access && reg_wr && offset[2:0] == 3'd4
+                             && (reg_wdata[0] | reg_wdata[1])) begin
+                    waiting_coef <= 1'b1;
+                end else if (counter_access) begin
+                    reg_ack <= reg_wr;
+                    reg_err <= reg_wr;
+                end else begin
+                    reg_ack <= 1'b1;
+                    if (config_access) begin
+                        reg_rdata <= config_rdata;
+                        reg_err   <= !config_mapped;
+                    end else if (coef_access) begin
+                        case (offset[2:0])
+                            3'd0: reg_rdata <= {13'd0, coef_addr};
+                            3'd1: reg_rdata <= coef_result[31:0];
+                            3'd2: reg_rdata <= coef_result[63:32];
+                            3'd3: reg_rdata <= {24'd0, coef_result[71:64]};
+                            3'd5: reg_rdata <= {31'd0, coef_pending};
+                            default: reg_rdata <= 32'd0;
+                        endcase
+                        reg_err <= offset[2:0] > 3'd5;
+                    end else begin
+                        reg_rdata <= 32'd0;
+                        reg_err   <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+endmodule
