@@ -1,0 +1,102 @@
+# ===========================================================================
+# Makefile
+# Build, test and release targets of the readout image
+# ===========================================================================
+
+BUILD      ?= build
+DEVICE     := --85k --package CABGA554 --speed 8
+TOP        := mfx_top
+SEEDS      := 1 2 3 4
+SEED       ?= 1
+CHIPS      ?= 8
+
+RTL        := $(sort $(shell find rtl -name '*.v'))
+LPF        := constraints/pins.lpf constraints/timing.lpf
+
+export TMPDIR ?= /tmp
+
+.PHONY: test lint model-test unit sim sim-x synth pack pnr-reduced mutation \
+        model precision pnr sim-full coverage gate release pins clean
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+test:
+	python3 flow/run_checks.py --build $(BUILD)
+
+lint:
+	python3 flow/run_checks.py --build $(BUILD) --only lint
+
+model-test:
+	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
+
+unit:
+	python3 flow/run_checks.py --build $(BUILD) --only unit
+
+sim:
+	python3 flow/run_checks.py --build $(BUILD) --only sim
+
+sim-x:
+	python3 flow/run_checks.py --build $(BUILD) --only sim-x
+
+mutation:
+	python3 flow/mutate.py --build $(BUILD)/mutation run
+
+# ---------------------------------------------------------------------------
+# Synthesis and packing
+# ---------------------------------------------------------------------------
+pins: constraints/pins.lpf
+
+constraints/pins.lpf: flow/pin_plan.py
+	python3 flow/pin_plan.py $@
+
+$(BUILD)/synth/$(TOP)_$(CHIPS).json: $(RTL) rtl/mfx_defs.vh
+	mkdir -p $(dir $@)
+	yosys -q -l $(BUILD)/synth/yosys_$(CHIPS).log -p "read_verilog -Irtl -DSYNTHESIS $(RTL); \
+	  chparam -set CHIPS $(CHIPS) $(TOP); synth_ecp5 -nowidelut -top $(TOP) -json $@; stat" 
+
+synth: $(BUILD)/synth/$(TOP)_$(CHIPS).json
+
+pack: $(BUILD)/synth/$(TOP)_8.json
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
+	  --pack-only --log $(BUILD)/synth/pack.log
+
+pnr-reduced: $(BUILD)/synth/$(TOP)_1.json
+	mkdir -p $(BUILD)/pnr_reduced
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
+	  --placer static --seed $(SEED) --textcfg $(BUILD)/pnr_reduced/$(TOP).config \
+	  --report $(BUILD)/pnr_reduced/report.json --log $(BUILD)/pnr_reduced/nextpnr.log
+	python3 flow/check_timing.py $(BUILD)/pnr_reduced/report.json
+
+# ---------------------------------------------------------------------------
+# Full-size runs, outside continuous integration
+# ---------------------------------------------------------------------------
+model:
+	$(MAKE) -C model/murphi check
+
+precision:
+	$(MAKE) -C model precision BUILD=$(abspath $(BUILD))/model
+
+pnr: $(BUILD)/synth/$(TOP)_8.json
+	mkdir -p $(BUILD)/pnr
+	for seed in $(SEEDS); do \
+	  ( nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
+	    --placer static --seed $$seed --textcfg $(BUILD)/pnr/seed$$seed.config \
+	    --report $(BUILD)/pnr/seed$$seed.json --placed-svg $(BUILD)/pnr/seed$$seed.svg \
+	    --log $(BUILD)/pnr/seed$$seed.log > /dev/null 2>&1 ; echo "seed $$seed exit $$?" ) & \
+	done; wait
+	python3 flow/check_timing.py --all $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).json)
+
+bitstream: pnr
+	ecppack --compress --input $(BUILD)/pnr/seed$(SEED).config --bit $(BUILD)/pnr/$(TOP).bit
+	python3 flow/check_image_size.py $(BUILD)/pnr/$(TOP).bit
+
+sim-full:
+	python3 flow/run_checks.py --build $(BUILD) --only sim-full
+
+release:
+	python3 flow/run_checks.py --build $(BUILD)
+	$(MAKE) model precision pnr bitstream sim-full
+
+clean:
+	rm -rf $(BUILD)/*

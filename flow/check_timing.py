@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# check_timing.py
+# Checks nextpnr timing reports against the clock table
+# ===========================================================================
+"""Reads nextpnr --report files. Every clock of the specification must be
+present with its specified constraint and must meet it. A missing report, a
+missing clock, an unknown clock or an unparsed entry fails the check."""
+
+import json
+import re
+import sys
+
+# Specified clocks, MHz, matched on the net name nextpnr reports.
+SPEC = [
+    ("clk_link", r"clk_link", 160.0),
+    ("clk_proc", r"clk_proc", 90.0),
+    ("clk_sram", r"clk_sram", 125.0),
+    ("clk_tx",   r"clk_tx$|clk_tx\b", 125.0),
+    ("clk_rx",   r"rgmii_rxc|clk_rx", 125.0),
+]
+
+# Clocks that are allowed to appear without being in the table.
+IGNORED = [r"ref_clk_in", r"local_osc_in", r"clk_txc", r"\$glbnet\$clk_txc"]
+
+
+def check(path, required):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f"check_timing: {path}: cannot read report ({error})")
+        return False, {}
+    fmax = report.get("fmax")
+    if not isinstance(fmax, dict) or not fmax:
+        print(f"check_timing: {path}: no fmax section")
+        return False, {}
+
+    ok = True
+    seen = {}
+    for clock, entry in fmax.items():
+        try:
+            achieved = float(entry["achieved"])
+            constraint = float(entry["constraint"])
+        except (KeyError, TypeError, ValueError):
+            print(f"check_timing: {path}: unparsed entry for {clock}")
+            ok = False
+            continue
+        name = None
+        for spec_name, pattern, _ in SPEC:
+            if re.search(pattern, clock):
+                name = spec_name
+                break
+        if name is None:
+            if not any(re.search(p, clock) for p in IGNORED):
+                print(f"check_timing: {path}: clock {clock} is not in the clock table")
+                ok = False
+            continue
+        seen[name] = (achieved, constraint)
+
+    for spec_name, _, target in SPEC:
+        if spec_name not in seen:
+            if spec_name in required:
+                print(f"check_timing: {path}: clock {spec_name} missing from the report")
+                ok = False
+            continue
+        achieved, constraint = seen[spec_name]
+        status = "met"
+        if abs(constraint - target) > 0.01:
+            status = f"constraint {constraint:.2f} MHz differs from the specified {target:.2f} MHz"
+            ok = False
+        elif achieved < target:
+            status = "MISSED"
+            ok = False
+        print(f"  {spec_name:9s} target {target:7.2f} MHz  achieved {achieved:7.2f} MHz  {status}")
+    return ok, seen
+
+
+def main():
+    args = sys.argv[1:]
+    any_mode = False
+    if args and args[0] == "--all":
+        args = args[1:]
+    if args and args[0] == "--any":
+        any_mode = True
+        args = args[1:]
+    if not args:
+        print("check_timing: no report given")
+        return 1
+    required = [name for name, _, _ in SPEC]
+    results = []
+    for path in args:
+        print(f"{path}:")
+        ok, _ = check(path, required)
+        results.append(ok)
+    passed = any(results) if any_mode else all(results)
+    print(f"check_timing: {sum(results)} of {len(results)} reports meet every clock")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,51 @@
+// ===========================================================================
+// ecp5_dcsc.v
+// Behavioural clock select for simulation
+// ===========================================================================
+
+`timescale 1ps / 1ps
+
+module DCSC #(
+    parameter DCSMODE = "POS"
+) (
+    input  wire CLK0,
+    input  wire CLK1,
+    input  wire SEL0,
+    input  wire SEL1,
+    input  wire MODESEL,
+    output wire DCSOUT
+);
+
+    // -----------------------------------------------------------------------
+    // Select encoding
+    // -----------------------------------------------------------------------
+    // SEL 01 selects CLK0 and 10 selects CLK1, as the image drives it. With
+    // MODESEL high the change is immediate. Otherwise the output waits low
+    // until the old clock falls and then until the new clock falls.
+    reg use_clk1;
+    initial use_clk1 = 1'b0;
+
+    wire want_clk1 = SEL1 & ~SEL0;
+
+    always @(want_clk1 or MODESEL) begin
+        if (MODESEL)
+            use_clk1 = want_clk1;
+    end
+
+    reg gate;
+    initial gate = 1'b1;
+
+    always @(negedge CLK0 or negedge CLK1) begin
+        if (!MODESEL && want_clk1 != use_clk1) begin
+            if (gate && ((use_clk1 && !CLK1) || (!use_clk1 && !CLK0)))
+                gate = 1'b0;
+            else if (!gate && ((want_clk1 && !CLK1) || (!want_clk1 && !CLK0))) begin
+                use_clk1 = want_clk1;
+                gate = 1'b1;
+            end
+        end
+    end
+
+    assign DCSOUT = gate & (use_clk1 ? CLK1 : CLK0);
+
+endmodule
