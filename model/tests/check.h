@@ -32,7 +32,7 @@ T perturbed(T expected) {
     else if constexpr (std::is_arithmetic_v<T>)
         return T(expected + 1);
     else
-        return expected;
+        return expected + T("?");
 }
 
 template <typename A, typename E>
