@@ -1,0 +1,494 @@
+// ===========================================================================
+// sram_ctrl.v
+// Calibration SRAM pin sequencer with read training
+// ===========================================================================
+
+module sram_ctrl #(
+    parameter CAPTURE_FALLING = 0,
+    parameter READ_LATENCY  = 4,
+    parameter DELAY_DEFAULT = 40,
+    parameter TRAIN_READS   = 16,
+    parameter TAG_W         = 15
+) (
+    input  wire             clk,
+    input  wire             rst,
+
+    input  wire             cmd_valid,
+    output wire             cmd_ready,
+    input  wire             cmd_write,
+    input  wire [18:0]      cmd_addr,
+    input  wire [71:0]      cmd_wdata,
+    input  wire [TAG_W-1:0] cmd_tag,
+    input  wire             ret_room,
+    output reg              ret_valid,
+    output reg  [71:0]      ret_data,
+    output reg  [TAG_W-1:0] ret_tag,
+
+    output wire             train_done,
+    output reg              train_fail,
+    output wire [6:0]       train_tap,
+
+    output wire             sram_clk,
+    output wire [18:0]      sram_addr,
+    output wire             sram_ce_n,
+    output wire             sram_we_n,
+    output wire             sram_adv_n,
+    output wire             sram_oe_n,
+    output wire [71:0]      sram_dq_out,
+    output wire [71:0]      sram_dq_t,
+    input  wire [71:0]      sram_dq_in
+);
+
+    localparam [71:0] PATTERN_A = {18{4'h5}};
+    localparam [71:0] PATTERN_B = {18{4'hA}};
+
+    // -----------------------------------------------------------------------
+    // Training state
+    // -----------------------------------------------------------------------
+    localparam [3:0] ST_IDLE    = 4'd0,
+                     ST_DOWN    = 4'd1,
+                     ST_WRITE_A = 4'd2,
+                     ST_WRITE_B = 4'd3,
+                     ST_SETTLE  = 4'd4,
+                     ST_READS   = 4'd5,
+                     ST_DRAIN   = 4'd6,
+                     ST_JUDGE   = 4'd7,
+                     ST_UP      = 4'd8,
+                     ST_CENTRE  = 4'd9,
+                     ST_BACK    = 4'd10,
+                     ST_RELOAD  = 4'd11,
+                     ST_FINISH  = 4'd12,
+                     ST_RUN     = 4'd13;
+
+    reg [3:0] state;
+    reg [7:0] count;
+    reg       pulse_phase;
+
+    // Training runs once after configuration. Its flag, the tap count and
+    // the result survive a reset of clk_sram alone, because training writes
+    // two coefficient words and must not overwrite them in a running system.
+    reg       trained;
+    reg [6:0] tap;
+    reg [6:0] run_start;
+    reg [7:0] run_length;
+    reg [6:0] best_start;
+    reg [7:0] best_length;
+    reg       tap_error;
+    reg       limit_seen;
+
+    initial begin
+        trained     = 1'b0;
+        train_fail  = 1'b0;
+        tap         = DELAY_DEFAULT;
+        run_start   = 7'd0;
+        run_length  = 8'd0;
+        best_start  = 7'd0;
+        best_length = 8'd0;
+    end
+
+    assign train_done = trained;
+    assign train_tap  = tap;
+
+    // -----------------------------------------------------------------------
+    // Delay lines
+    // -----------------------------------------------------------------------
+    // Every DQ delay steps together on shared controls. The delay changes on
+    // the falling edge of MOVE.
+    reg         delay_loadn;
+    reg         delay_move;
+    reg         delay_direction;
+    wire [71:0] dq_delayed;
+    wire [71:0] delay_limit;
+
+    genvar line;
+    generate
+        for (line = 0; line < 72; line = line + 1) begin : g_delay
+            DELAYF #(
+                .DEL_MODE  ("USER_DEFINED"),
+                .DEL_VALUE (DELAY_DEFAULT)
+            ) u_delay (
+                .A         (sram_dq_in[line]),
+                .LOADN     (delay_loadn),
+                .MOVE      (delay_move),
+                .DIRECTION (delay_direction),
+                .Z         (dq_delayed[line]),
+                .CFLAG     (delay_limit[line])
+            );
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Command choice and spacing
+    // -----------------------------------------------------------------------
+    // Two idle slots go before and after every write: the read data of the
+    // slot before must leave the bus before the write data is driven, and
+    // the write must land before a later read of its word.
+    wire running = state == ST_RUN;
+
+    reg        train_want;
+    reg        train_write;
+    reg [18:0] train_addr;
+
+    always @(*) begin
+        train_want  = 1'b0;
+        train_write = 1'b0;
+        train_addr  = 19'd0;
+        case (state)
+            ST_WRITE_A: begin
+                train_want  = 1'b1;
+                train_write = 1'b1;
+            end
+            ST_WRITE_B: begin
+                train_want  = 1'b1;
+                train_write = 1'b1;
+                train_addr  = 19'd1;
+            end
+            ST_READS: begin
+                train_want  = 1'b1;
+                train_addr  = {18'd0, count[0]};
+            end
+            default: ;
+        endcase
+    end
+
+    reg  [1:0] quiet;
+    reg        last_write;
+
+    wire want_valid = running ? (cmd_valid & ret_room) : train_want;
+    wire want_write = running ? cmd_write : train_write;
+    wire spacing_ok = ~(last_write | want_write) | (quiet == 2'd3);
+    wire issue      = want_valid & spacing_ok;
+
+    assign cmd_ready = running & issue;
+
+    // -----------------------------------------------------------------------
+    // Issue stage
+    // -----------------------------------------------------------------------
+    reg             stage_valid;
+    reg             stage_write;
+    reg             stage_train;
+    reg [18:0]      stage_addr;
+    reg [TAG_W-1:0] stage_tag;
+    reg [71:0]      write_hold;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            stage_valid <= 1'b0;
+            quiet       <= 2'd3;
+            last_write  <= 1'b0;
+        end else begin
+            stage_valid <= issue;
+            if (issue) begin
+                quiet      <= 2'd0;
+                last_write <= want_write;
+            end else if (quiet != 2'd3) begin
+                quiet      <= quiet + 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        stage_write <= want_write;
+        stage_train <= ~running;
+        stage_addr  <= running ? cmd_addr : train_addr;
+        stage_tag   <= cmd_tag;
+        if (issue & want_write)
+            write_hold <= running ? cmd_wdata : (train_addr[0] ? PATTERN_B : PATTERN_A);
+    end
+
+    // -----------------------------------------------------------------------
+    // Pin registers
+    // -----------------------------------------------------------------------
+    // Each of these is placed in the IOLOGIC of its pin. The output enable is
+    // kept per pin so that every tristate register can sit beside its pad.
+    // Their reset is synchronous: an asynchronous one would move the pins at
+    // any time, also at an SRAM clock edge in the middle of a write command.
+    (* syn_useioff, keep *) reg [18:0] addr_q;
+    (* syn_useioff, keep *) reg        ce_n_q;
+    (* syn_useioff, keep *) reg        we_n_q;
+    (* syn_useioff, keep *) reg        oe_n_q;
+    (* syn_useioff, keep *) reg [71:0] dq_out_q;
+    (* syn_useioff, keep *) reg [71:0] dq_t_q;
+    (* syn_useioff, keep *) reg [71:0] dq_capture;
+
+    reg [2:0] write_phase;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            addr_q      <= 19'd0;
+            ce_n_q      <= 1'b1;
+            we_n_q      <= 1'b1;
+            oe_n_q      <= 1'b1;
+            dq_out_q    <= 72'd0;
+            dq_t_q      <= {72{1'b1}};
+            write_phase <= 3'b000;
+        end else begin
+            addr_q      <= stage_addr;
+            ce_n_q      <= ~stage_valid;
+            we_n_q      <= ~(stage_valid & stage_write);
+            oe_n_q      <= (stage_valid & stage_write) | (|write_phase);
+            dq_out_q    <= write_hold;
+            dq_t_q      <= {72{~write_phase[1]}};
+            write_phase <= {write_phase[1:0], stage_valid & stage_write};
+        end
+    end
+
+    generate
+        if (CAPTURE_FALLING != 0) begin : g_capture_falling
+            always @(negedge clk) begin
+                if (rst)
+                    dq_capture <= 72'd0;
+                else
+                    dq_capture <= dq_delayed;
+            end
+        end else begin : g_capture_rising
+            always @(posedge clk) begin
+                if (rst)
+                    dq_capture <= 72'd0;
+                else
+                    dq_capture <= dq_delayed;
+            end
+        end
+    endgenerate
+
+    assign sram_addr   = addr_q;
+    assign sram_ce_n   = ce_n_q;
+    assign sram_we_n   = we_n_q;
+    assign sram_oe_n   = oe_n_q;
+    assign sram_adv_n  = 1'b0;
+    assign sram_dq_out = dq_out_q;
+    assign sram_dq_t   = dq_t_q;
+
+    // The SRAM clock rises at the falling edge of clk_sram, half a period
+    // after the address and control registers change.
+    ODDRX1F u_clock (
+        .SCLK (clk),
+        .RST  (1'b0),
+        .D0   (1'b0),
+        .D1   (1'b1),
+        .Q    (sram_clk)
+    );
+
+    // -----------------------------------------------------------------------
+    // Read return
+    // -----------------------------------------------------------------------
+    // A command's entry moves one place per edge from the edge its address
+    // leaves; at READ_LATENCY it lines up with the capture register.
+    reg [READ_LATENCY:0]         track_valid;
+    reg [READ_LATENCY:0]         track_write;
+    reg [READ_LATENCY:0]         track_train;
+    reg [READ_LATENCY:0]         track_pattern;
+    reg [TAG_W*(READ_LATENCY+1)-1:0] track_tag;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            track_valid <= 0;
+        else
+            track_valid <= {track_valid[READ_LATENCY-1:0], stage_valid};
+    end
+
+    always @(posedge clk) begin
+        track_write   <= {track_write[READ_LATENCY-1:0], stage_write};
+        track_train   <= {track_train[READ_LATENCY-1:0], stage_train};
+        track_pattern <= {track_pattern[READ_LATENCY-1:0], stage_addr[0]};
+        track_tag     <= {track_tag[TAG_W*READ_LATENCY-1:0], stage_tag};
+    end
+
+    wire returning   = track_valid[READ_LATENCY];
+    wire train_check = returning & track_train[READ_LATENCY] & ~track_write[READ_LATENCY];
+    wire [71:0] train_expect = track_pattern[READ_LATENCY] ? PATTERN_B : PATTERN_A;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            ret_valid <= 1'b0;
+        else
+            ret_valid <= returning & ~track_train[READ_LATENCY];
+    end
+
+    always @(posedge clk) begin
+        ret_data <= dq_capture;
+        ret_tag  <= track_tag[TAG_W*READ_LATENCY +: TAG_W];
+    end
+
+    // -----------------------------------------------------------------------
+    // Training sequence
+    // -----------------------------------------------------------------------
+    // Rule: step every delay to tap 0, write PATTERN_A at word 0 and
+    // PATTERN_B at word 1, then at each tap from 0 to 127 read the two words
+    // alternately TRAIN_READS times. A tap passes when every read returns its
+    // pattern on all 72 lines. The delay is set to the middle of the longest
+    // run of passing taps. With no passing tap it is reloaded with the value
+    // of the budget and train_fail is raised.
+    wire [7:0] next_run_length = run_length + 8'd1;
+    wire [6:0] next_run_start  = (run_length == 8'd0) ? tap : run_start;
+    wire [6:0] centre          = best_start + best_length[7:1];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state           <= ST_IDLE;
+            count           <= 8'd0;
+            pulse_phase     <= 1'b0;
+            delay_loadn     <= 1'b1;
+            delay_move      <= 1'b0;
+            delay_direction <= 1'b0;
+            tap_error       <= 1'b0;
+            limit_seen      <= 1'b0;
+        end else begin
+            // Case inequality, so unknown data fails a tap in four-state
+            // simulation too
+            if (train_check && dq_capture !== train_expect)
+                tap_error <= 1'b1;
+
+            case (state)
+                ST_IDLE: begin
+                    count       <= 8'd0;
+                    pulse_phase <= 1'b0;
+                    state       <= trained ? ST_RUN : ST_DOWN;
+                end
+
+                // Step down past the bottom of the range
+                ST_DOWN: begin
+                    delay_direction <= 1'b1;
+                    pulse_phase     <= ~pulse_phase;
+                    delay_move      <= ~pulse_phase;
+                    if (pulse_phase) begin
+                        count <= count + 8'd1;
+                        if (count == 8'd127)
+                            state <= ST_WRITE_A;
+                    end
+                end
+
+                ST_WRITE_A:
+                    if (issue)
+                        state <= ST_WRITE_B;
+
+                ST_WRITE_B:
+                    if (issue) begin
+                        count <= 8'd0;
+                        state <= ST_SETTLE;
+                    end
+
+                ST_SETTLE: begin
+                    count     <= count + 8'd1;
+                    tap_error <= 1'b0;
+                    if (count == 8'd7) begin
+                        count <= 8'd0;
+                        state <= ST_READS;
+                    end
+                end
+
+                ST_READS:
+                    if (issue) begin
+                        count <= count + 8'd1;
+                        if (count == TRAIN_READS - 1) begin
+                            count <= 8'd0;
+                            state <= ST_DRAIN;
+                        end
+                    end
+
+                ST_DRAIN: begin
+                    count <= count + 8'd1;
+                    if (count == READ_LATENCY + 4)
+                        state <= ST_JUDGE;
+                end
+
+                ST_JUDGE: begin
+                    count       <= 8'd0;
+                    pulse_phase <= 1'b0;
+                    if (tap == 7'd127) begin
+                        limit_seen <= &delay_limit;
+                        state      <= ST_CENTRE;
+                    end else begin
+                        state      <= ST_UP;
+                    end
+                end
+
+                ST_UP: begin
+                    delay_direction <= 1'b0;
+                    pulse_phase     <= ~pulse_phase;
+                    delay_move      <= ~pulse_phase;
+                    if (pulse_phase)
+                        state <= ST_SETTLE;
+                end
+
+                ST_CENTRE: begin
+                    count       <= {1'b0, 7'd127 - centre};
+                    pulse_phase <= 1'b0;
+                    state       <= (best_length == 8'd0) ? ST_RELOAD : ST_BACK;
+                end
+
+                // Step down from the top to the middle of the passing run
+                ST_BACK: begin
+                    if (count == 8'd0) begin
+                        state <= ST_FINISH;
+                    end else begin
+                        delay_direction <= 1'b1;
+                        pulse_phase     <= ~pulse_phase;
+                        delay_move      <= ~pulse_phase;
+                        if (pulse_phase)
+                            count <= count - 8'd1;
+                    end
+                end
+
+                ST_RELOAD: begin
+                    delay_loadn <= ~delay_loadn;
+                    if (!delay_loadn)
+                        state <= ST_FINISH;
+                end
+
+                ST_FINISH:
+                    state <= ST_RUN;
+
+                default: ;
+            endcase
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Training result
+    // -----------------------------------------------------------------------
+    // These registers have no reset, see above; the state machine is held in
+    // ST_IDLE while clk_sram is in reset, so none of them moves then.
+    always @(posedge clk) begin
+        case (state)
+            ST_DOWN:
+                if (pulse_phase && count == 8'd127) begin
+                    tap         <= 7'd0;
+                    run_length  <= 8'd0;
+                    best_length <= 8'd0;
+                end
+
+            ST_JUDGE:
+                if (tap_error) begin
+                    run_length <= 8'd0;
+                end else begin
+                    run_start  <= next_run_start;
+                    run_length <= next_run_length;
+                    if (next_run_length > best_length) begin
+                        best_start  <= next_run_start;
+                        best_length <= next_run_length;
+                    end
+                end
+
+            ST_UP:
+                if (pulse_phase)
+                    tap <= tap + 7'd1;
+
+            ST_BACK:
+                if (count != 8'd0 && pulse_phase)
+                    tap <= tap - 7'd1;
+
+            ST_RELOAD:
+                if (!delay_loadn)
+                    tap <= DELAY_DEFAULT;
+
+            ST_FINISH: begin
+                trained    <= 1'b1;
+                train_fail <= (best_length == 8'd0) | ~limit_seen;
+            end
+
+            default: ;
+        endcase
+    end
+
+endmodule
