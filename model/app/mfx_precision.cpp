@@ -221,7 +221,7 @@ int main(int argc, char** argv) {
     kind_tally[1].name = "diagonal";
     kind_tally[2].name = "curled";
     std::vector<std::string> outside;
-    std::vector<std::string> ignored;
+    std::vector<std::string> kind_lines;
 
     // Clusters with no pixel above either threshold are not counted
     uint64_t index = 0;
@@ -239,7 +239,7 @@ int main(int argc, char** argv) {
         if (!outcome.counted)
             continue;
         tally(track_tally, outcome, cluster_kind_name(cluster.kind), index, outside);
-        tally(kind_tally[int(cluster.kind) - 1], outcome, cluster_kind_name(cluster.kind), index, ignored);
+        tally(kind_tally[int(cluster.kind) - 1], outcome, cluster_kind_name(cluster.kind), index, kind_lines);
         ++made;
     }
 

@@ -38,6 +38,7 @@ struct ChipCounters {
     uint64_t split           = 0;
     uint64_t records         = 0;
     uint64_t unselected      = 0;
+    uint64_t most_held       = 0;
 };
 
 struct PendingCluster {
@@ -104,8 +105,8 @@ Chain::Chain(const ModelInput& input)
 // ---------------------------------------------------------------------------
 // Pair characters
 // ---------------------------------------------------------------------------
-// A character is complete at the end of its slot; a missing slot is a gap
-// at the time its character would have ended.
+// A character is complete at the end of its slot. A missing slot is a gap at
+// the time its character would have ended.
 uint64_t Chain::pair_next_time(int pair) const {
     const auto& characters = input_.pairs[pair];
     if (next_index_[pair] >= characters.size())
@@ -334,9 +335,11 @@ void Chain::emit_record(int chip, const ClusterSums& sums, uint32_t event) {
 void Chain::update_busy() {
     bool above = false;
     bool below = true;
-    for (const auto& buffer : buffers_) {
-        above |= buffer->held() > registers_.busy_order_high;
-        below &= buffer->held() < registers_.busy_order_low;
+    for (int chip = 0; chip < kChips; ++chip) {
+        size_t held = buffers_[chip]->held();
+        above |= held > registers_.busy_order_high;
+        below &= held < registers_.busy_order_low;
+        chip_counters_[chip].most_held = std::max<uint64_t>(chip_counters_[chip].most_held, held);
     }
     if (above)
         busy_ = true;
@@ -424,6 +427,7 @@ ModelOutput Chain::run() {
             {"LOST_ENTRIES",        builders_[chip]->lost_entries()},
             {"CLUSTER_RECORDS",     chip_counters.records},
             {"UNSELECTED_CLUSTERS", chip_counters.unselected},
+            {"MOST_HELD",           chip_counters.most_held},
             {"DROPPED_CLUSTERS",    0},
         };
         for (const auto& value : values) {

@@ -40,7 +40,8 @@ void PairReceiver::character(uint64_t time, uint16_t value, std::vector<Receiver
         return;
     }
 
-    // Error rate
+    // An errored character takes a data position, so that hit framing holds at
+    // peak, where no K character follows for a long time.
     if (error) {
         ++counters_.code_errors;
         ++bad_run_;
