@@ -1,0 +1,262 @@
+// ===========================================================================
+// cluster_lookup.v
+// Pixel store and nine-position neighbour lookup
+// ===========================================================================
+
+`include "mfx_defs.vh"
+
+module cluster_lookup (
+    input  wire                 clk,
+    input  wire                 rst,
+    input  wire                 enable,
+
+    // Calibrated items
+    input  wire                 in_valid,
+    output wire                 in_ready,
+    input  wire [`CAL_W-1:0]    in_data,
+
+    // Item descriptor with the hit's own set
+    output wire                 desc_valid,
+    input  wire                 desc_take,
+    output reg  [`CAL_W-1:0]    desc_item,
+    output reg  [3:0]           desc_own_valid,
+    output reg  [3:0]           desc_own_same,
+    output reg  [31:0]          desc_own_slot,
+    output reg  [47:0]          desc_own_gen,
+
+    // Matching entries in lookup order, closed by a token
+    output wire                 rec_valid,
+    input  wire                 rec_pop,
+    output wire [26:0]          rec_data,
+
+    // Entry writes
+    input  wire [3:0]           store_we,
+    input  wire [8:0]           store_set,
+    input  wire [27:0]          store_entry
+);
+
+    // -----------------------------------------------------------------------
+    // Lookup order
+    // -----------------------------------------------------------------------
+    function [1:0] offset_col;
+        input [3:0] pos;
+        case (pos)
+            4'd1, 4'd4, 4'd6: offset_col = 2'b11;
+            4'd3, 4'd5, 4'd8: offset_col = 2'b01;
+            default:          offset_col = 2'b00;
+        endcase
+    endfunction
+
+    function [1:0] offset_row;
+        input [3:0] pos;
+        case (pos)
+            4'd1, 4'd2, 4'd3: offset_row = 2'b11;
+            4'd6, 4'd7, 4'd8: offset_row = 2'b01;
+            default:          offset_row = 2'b00;
+        endcase
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Item acceptance
+    // -----------------------------------------------------------------------
+    reg        running;
+    reg [3:0]  pos;
+    reg        held;
+    reg        own_ready;
+    reg [7:0]  hit_col;
+    reg [7:0]  hit_row;
+
+    wire issue_ok;
+
+    assign in_ready   = enable && !running && !held;
+    assign desc_valid = held && own_ready;
+
+    wire accept = in_valid && in_ready;
+
+    // -----------------------------------------------------------------------
+    // Issue stage
+    // -----------------------------------------------------------------------
+    wire [1:0] dc = offset_col(pos);
+    wire [1:0] dr = offset_row(pos);
+    wire [8:0] pix_col = {1'b0, hit_col} + {{7{dc[1]}}, dc};
+    wire [8:0] pix_row = {1'b0, hit_row} + {{7{dr[1]}}, dr};
+    wire       on_chip  = !pix_col[8] && !pix_row[8];
+    wire       is_token = pos == 4'd9;
+
+    wire issue      = running && issue_ok;
+    wire issue_read = issue && !is_token && on_chip;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            running <= 1'b0;
+            pos     <= 4'd0;
+        end else if (accept) begin
+            running <= !in_data[`CAL_MARKER];
+            pos     <= 4'd0;
+        end else if (issue) begin
+            pos <= pos + 4'd1;
+            if (is_token)
+                running <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            hit_col <= in_data[`CAL_COL];
+            hit_row <= in_data[`CAL_ROW];
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Way RAMs
+    // -----------------------------------------------------------------------
+    wire [8:0]   read_set = {pix_row[4:0], pix_col[3:0]};
+    wire [111:0] way_data;
+
+    genvar way;
+    generate
+        for (way = 0; way < 4; way = way + 1) begin : ways
+            mfx_sdp_ram #(.WIDTH(28), .DEPTH_LOG2(9)) ram (
+                .wr_clk  (clk),
+                .wr_en   (store_we[way]),
+                .wr_addr (store_set),
+                .wr_data (store_entry),
+                .rd_clk  (clk),
+                .rd_en   (issue_read),
+                .rd_addr (read_set),
+                .rd_data (way_data[28*way +: 28])
+            );
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Data stage
+    // -----------------------------------------------------------------------
+    reg       d_valid;
+    reg       d_read;
+    reg       d_token;
+    reg [3:0] d_pos;
+    reg [6:0] d_tag;
+
+    reg       m_valid;
+    reg       m_token;
+    reg [3:0] m_mask;
+    reg [3:0] m_pos;
+    reg [79:0] m_payload;
+
+    wire fifo_full;
+    wire rec_empty;
+    wire m_last   = m_mask == 4'd0 || (m_mask & (m_mask - 4'd1)) == 4'd0;
+    wire m_free   = !m_valid || ((m_token || m_last) && (!fifo_full || (!m_token && m_mask == 4'd0)));
+    wire d_move   = d_valid && m_free;
+
+    assign issue_ok = !d_valid || d_move;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            d_valid <= 1'b0;
+        end else if (issue) begin
+            d_valid <= 1'b1;
+        end else if (d_move) begin
+            d_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue) begin
+            d_read  <= issue_read;
+            d_token <= is_token;
+            d_pos   <= pos;
+            d_tag   <= {pix_col[7:4], pix_row[7:5]};
+        end
+    end
+
+    // Tag match of the four ways
+    wire [3:0] d_match;
+    wire [3:0] d_entry_valid;
+    wire [3:0] d_entry_same;
+
+    generate
+        for (way = 0; way < 4; way = way + 1) begin : match
+            assign d_entry_valid[way] = way_data[28*way + 27];
+            assign d_entry_same[way]  = way_data[28*way + 20 +: 7] == d_tag;
+            assign d_match[way]       = d_read && d_entry_valid[way] && d_entry_same[way];
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Match stage and record push
+    // -----------------------------------------------------------------------
+    wire [3:0] m_first = m_mask & (~m_mask + 4'd1);
+    wire [1:0] m_way   = m_first[1] ? 2'd1 : m_first[2] ? 2'd2 : m_first[3] ? 2'd3 : 2'd0;
+    wire       push    = m_valid && !fifo_full && (m_token || m_mask != 4'd0);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            m_valid <= 1'b0;
+        end else if (d_move) begin
+            m_valid <= 1'b1;
+        end else if (m_free) begin
+            m_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (d_move) begin
+            m_token   <= d_token;
+            m_mask    <= d_match;
+            m_pos     <= d_pos;
+            m_payload <= {way_data[103:84], way_data[75:56], way_data[47:28], way_data[19:0]};
+        end else if (push && !m_token) begin
+            m_mask <= m_mask & ~m_first;
+        end
+    end
+
+    wire [19:0] m_entry = m_payload[20*m_way +: 20];
+
+    mfx_fifo #(.WIDTH(27), .DEPTH_LOG2(4)) records (
+        .clk     (clk),
+        .rst     (rst),
+        .wr_en   (push),
+        .wr_data ({m_token, m_pos, m_way, m_entry[19:12], m_entry[11:0]}),
+        .full    (fifo_full),
+        .rd_en   (rec_pop),
+        .rd_data (rec_data),
+        .empty   (rec_empty),
+        .level   ()
+    );
+
+    assign rec_valid = !rec_empty;
+
+    // -----------------------------------------------------------------------
+    // Descriptor
+    // -----------------------------------------------------------------------
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            held      <= 1'b0;
+            own_ready <= 1'b0;
+        end else begin
+            if (accept) begin
+                held      <= 1'b1;
+                own_ready <= in_data[`CAL_MARKER];
+            end else if (desc_take) begin
+                held      <= 1'b0;
+                own_ready <= 1'b0;
+            end
+            if (d_move && d_pos == 4'd0 && !d_token)
+                own_ready <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept)
+            desc_item <= in_data;
+        if (d_move && d_pos == 4'd0 && !d_token) begin
+            desc_own_valid <= d_entry_valid;
+            desc_own_same  <= d_entry_same;
+            desc_own_slot  <= {way_data[103:96], way_data[75:68], way_data[47:40], way_data[19:12]};
+            desc_own_gen   <= {way_data[95:84],  way_data[67:56], way_data[39:28], way_data[11:0]};
+        end
+    end
+
+endmodule

@@ -1,0 +1,144 @@
+// ===========================================================================
+// cluster_product.v
+// Moment products for hits and merges
+// ===========================================================================
+
+module cluster_product (
+    input  wire               clk,
+    input  wire               rst,
+
+    // Hit job: E x, E y, E x^2, E y^2, E x y
+    input  wire               hit_start,
+    input  wire signed [9:0]  hit_x,
+    input  wire signed [9:0]  hit_y,
+    input  wire [19:0]        hit_energy,
+    output reg  [47:0]        hit_ex,
+    output reg  [47:0]        hit_ey,
+    output reg  [47:0]        hit_exx,
+    output reg  [47:0]        hit_eyy,
+    output reg  [47:0]        hit_exy,
+
+    // Merge job: origin shift of a merged root
+    input  wire               merge_start,
+    input  wire signed [9:0]  merge_dx,
+    input  wire signed [9:0]  merge_dy,
+    input  wire [30:0]        merge_s0,
+    input  wire [39:0]        merge_sx,
+    input  wire [39:0]        merge_sy,
+    output reg  [47:0]        merge_u,
+    output reg  [47:0]        merge_v,
+    output reg  [47:0]        merge_xx,
+    output reg  [47:0]        merge_yy,
+    output reg  [47:0]        merge_xy,
+
+    output wire               busy
+);
+
+    // -----------------------------------------------------------------------
+    // Job sequencing
+    // -----------------------------------------------------------------------
+    reg        job_merge;
+    reg [2:0]  step;
+    reg        active;
+
+    reg signed [9:0] x_q;
+    reg signed [9:0] y_q;
+    reg [47:0]       wide_q;
+    reg [47:0]       sx_q;
+    reg [47:0]       sy_q;
+    reg [47:0]       dsy;
+
+    assign busy = active;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            active    <= 1'b0;
+            step      <= 3'd0;
+            job_merge <= 1'b0;
+        end else if (hit_start || merge_start) begin
+            active    <= 1'b1;
+            step      <= 3'd0;
+            job_merge <= merge_start;
+        end else if (active) begin
+            step <= step + 3'd1;
+            if (step == 3'd5)
+                active <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (hit_start) begin
+            x_q    <= hit_x;
+            y_q    <= hit_y;
+            wide_q <= {28'd0, hit_energy};
+        end else if (merge_start) begin
+            x_q    <= merge_dx;
+            y_q    <= merge_dy;
+            wide_q <= {17'd0, merge_s0};
+            sx_q   <= {{8{merge_sx[39]}}, merge_sx};
+            sy_q   <= {{8{merge_sy[39]}}, merge_sy};
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Unit operands by step
+    // -----------------------------------------------------------------------
+    wire [47:0] result_1;
+    wire [47:0] result_2;
+
+    wire [47:0] sum_u = sx_q + result_1;
+    wire [47:0] sum_v = sy_q + result_2;
+
+    reg signed [9:0] a_1;
+    reg signed [9:0] a_2;
+    reg [47:0]       b_1;
+    reg [47:0]       b_2;
+
+    always @(*) begin
+        a_1 = x_q;
+        a_2 = y_q;
+        b_1 = wide_q;
+        b_2 = wide_q;
+        if (!job_merge) begin
+            case (step)
+                3'd2: begin b_1 = result_1;  b_2 = result_2; end
+                3'd3: begin a_1 = y_q;       b_1 = hit_ex;   end
+                default: ;
+            endcase
+        end else begin
+            case (step)
+                3'd1: b_1 = sy_q;
+                3'd2: begin b_1 = sx_q + sum_u;  b_2 = sy_q + sum_v; end
+                3'd3: begin a_1 = y_q;           b_1 = merge_u;      end
+                default: ;
+            endcase
+        end
+    end
+
+    cluster_multiply unit_1 (.clk(clk), .a(a_1), .b(b_1), .p(result_1));
+    cluster_multiply unit_2 (.clk(clk), .a(a_2), .b(b_2), .p(result_2));
+
+    // -----------------------------------------------------------------------
+    // Results
+    // -----------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (active && !job_merge) begin
+            case (step)
+                3'd2: begin hit_ex  <= result_1; hit_ey  <= result_2; end
+                3'd4: begin hit_exx <= result_1; hit_eyy <= result_2; end
+                3'd5: hit_exy <= result_1;
+                default: ;
+            endcase
+        end
+        if (active && job_merge) begin
+            case (step)
+                3'd2: begin merge_u  <= sum_u;    merge_v  <= sum_v;    end
+                3'd3: dsy <= result_1;
+                3'd4: begin merge_xx <= result_1; merge_yy <= result_2; end
+                3'd5: merge_xy <= dsy + result_1;
+                default: ;
+            endcase
+        end
+    end
+
+endmodule
