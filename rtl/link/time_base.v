@@ -1,0 +1,313 @@
+// ===========================================================================
+// time_base.v
+// Tick counter, T0, trigger stamps and reference phase
+// ===========================================================================
+
+module time_base (
+    // clk_link side
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        reference_in,
+    input  wire        link_on_reference,
+    input  wire        t0_pin,
+    input  wire        trigger_pin,
+    output reg  [47:0] tick,
+    output reg  [1:0]  phase,
+    output reg         sync_request,
+    output reg         phase_aligned,
+
+    // Copy in clk_proc
+    output reg  [3:0]  tick_gray,
+    output reg         time_valid,
+    output reg         reload_request,
+    input  wire        reload_ack,
+    input  wire [47:0] reload_tick,
+
+    // clk_proc side
+    input  wire        clk_proc,
+    input  wire        rst_proc,
+    input  wire        t0_soft,
+    output wire        t0_done,
+    output wire        trigger_valid,
+    input  wire        trigger_ready,
+    output wire [35:0] trigger_time,
+    output wire [15:0] trigger_time_high,
+    output wire        trigger_dropped
+);
+
+    // ---------------------------------------------------------------------
+    // Input synchronizers
+    // ---------------------------------------------------------------------
+    wire reference_sync;
+    wire on_reference;
+    wire t0_sync;
+    wire trigger_sync;
+    wire ack_sync;
+    wire t0_soft_link;
+
+    mfx_sync u_reference (.clk(clk), .rst(rst), .d(reference_in),      .q(reference_sync));
+    mfx_sync u_on_ref    (.clk(clk), .rst(rst), .d(link_on_reference), .q(on_reference));
+    mfx_sync u_t0        (.clk(clk), .rst(rst), .d(t0_pin),            .q(t0_sync));
+    mfx_sync u_trigger   (.clk(clk), .rst(rst), .d(trigger_pin),       .q(trigger_sync));
+    mfx_sync u_ack       (.clk(clk), .rst(rst), .d(reload_ack),        .q(ack_sync));
+
+    event_sync u_t0_soft (
+        .src_clk   (clk_proc),
+        .src_pulse (t0_soft && !rst_proc),
+        .dst_clk   (clk),
+        .dst_rst   (rst),
+        .dst_pulse (t0_soft_link)
+    );
+
+    reg reference_last;
+    reg t0_last;
+    reg trigger_last;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            reference_last <= 1'b0;
+            t0_last        <= 1'b0;
+            trigger_last   <= 1'b0;
+        end else begin
+            reference_last <= reference_sync;
+            t0_last        <= t0_sync;
+            trigger_last   <= trigger_sync;
+        end
+    end
+
+    wire reference_rise = reference_sync && !reference_last;
+    wire t0_rise        = t0_sync && !t0_last;
+    wire trigger_rise   = trigger_sync && !trigger_last;
+
+    // ---------------------------------------------------------------------
+    // Reload from the copy after reset
+    // ---------------------------------------------------------------------
+    // Four-phase handshake. The copy holds reload_tick while it acknowledges.
+    // Two ticks are added for the time the handshake takes (about 1.2 to
+    // 1.5 ticks), which leaves the counter within one tick of the copy.
+    localparam [1:0] R_IDLE    = 2'd0;
+    localparam [1:0] R_REQUEST = 2'd1;
+    localparam [1:0] R_LOADED  = 2'd2;
+
+    reg  [1:0] reload_state;
+    wire       reload_now = reload_state == R_REQUEST && ack_sync;
+    wire       loaded     = reload_state == R_LOADED;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            reload_state   <= R_IDLE;
+            reload_request <= 1'b0;
+        end else begin
+            case (reload_state)
+                R_IDLE: begin
+                    if (!ack_sync) begin
+                        reload_request <= 1'b1;
+                        reload_state   <= R_REQUEST;
+                    end
+                end
+                R_REQUEST: begin
+                    if (ack_sync) begin
+                        reload_request <= 1'b0;
+                        reload_state   <= R_LOADED;
+                    end
+                end
+                default: reload_state <= R_LOADED;
+            endcase
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    // Phase alignment to the reference
+    // ---------------------------------------------------------------------
+    // Rising edges are counted at each phase over 16 reference periods and
+    // the commonest phase is moved to 3, so that phase 0 follows the edge.
+    reg        aligning;
+    reg [5:0]  align_cycles;
+    reg [4:0]  edges0;
+    reg [4:0]  edges1;
+    reg [4:0]  edges2;
+    reg [4:0]  edges3;
+
+    wire [1:0] edge_phase = (edges0 >= edges1 && edges0 >= edges2 && edges0 >= edges3) ? 2'd0 :
+                            (edges1 >= edges2 && edges1 >= edges3)                     ? 2'd1 :
+                            (edges2 >= edges3)                                         ? 2'd2 : 2'd3;
+    wire       edges_seen = |{edges0, edges1, edges2, edges3};
+    wire       align_now  = aligning && align_cycles == 6'd63 && edges_seen;
+    wire [1:0] align_step = 2'd3 - edge_phase;
+
+    // ---------------------------------------------------------------------
+    // T0, applied at the next phase wrap
+    // ---------------------------------------------------------------------
+    reg t0_pending;
+
+    wire wrap     = phase == 2'd3;
+    wire t0_apply = t0_pending && wrap && !reload_now;
+
+    // ---------------------------------------------------------------------
+    // Next count
+    // ---------------------------------------------------------------------
+    wire [2:0] phase_sum = {1'b0, phase} + 3'd1 + (align_now ? {1'b0, align_step} : 3'd0);
+
+    reg [47:0] tick_next;
+
+    always @(*) begin
+        if (reload_now)
+            tick_next = reload_tick + 48'd2;
+        else if (t0_apply)
+            tick_next = 48'd0;
+        else if (phase_sum[2])
+            tick_next = tick + 48'd1;
+        else
+            tick_next = tick;
+    end
+
+    // ---------------------------------------------------------------------
+    // Counter
+    // ---------------------------------------------------------------------
+    // time_valid drops while the count jumps, so the copy never tracks a
+    // value caught between two settings.
+    reg [1:0] settle;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tick          <= 48'd0;
+            phase         <= 2'd0;
+            tick_gray     <= 4'd0;
+            time_valid    <= 1'b0;
+            settle        <= 2'd0;
+            t0_pending    <= 1'b0;
+            sync_request  <= 1'b0;
+            phase_aligned <= 1'b0;
+            aligning      <= 1'b0;
+            align_cycles  <= 6'd0;
+            edges0        <= 5'd0;
+            edges1        <= 5'd0;
+            edges2        <= 5'd0;
+            edges3        <= 5'd0;
+        end else begin
+            sync_request <= 1'b0;
+
+            tick      <= tick_next;
+            phase     <= phase_sum[1:0];
+            tick_gray <= tick_next[3:0] ^ {1'b0, tick_next[3:1]};
+
+            // Validity towards the copy
+            if (reload_now || t0_apply || (t0_soft_link || t0_rise)) begin
+                time_valid <= 1'b0;
+                settle     <= 2'd0;
+            end else if (loaded && !t0_pending && !time_valid) begin
+                settle <= settle + 2'd1;
+                if (settle == 2'd3)
+                    time_valid <= 1'b1;
+            end
+
+            // T0
+            if (t0_soft_link || t0_rise)
+                t0_pending <= 1'b1;
+            else if (t0_apply) begin
+                t0_pending   <= 1'b0;
+                sync_request <= 1'b1;
+            end
+
+            // Alignment after every lock of PLL_LINK
+            if (!on_reference) begin
+                phase_aligned <= 1'b0;
+                aligning      <= 1'b0;
+            end else if (!phase_aligned && !aligning && time_valid) begin
+                aligning     <= 1'b1;
+                align_cycles <= 6'd0;
+                edges0       <= 5'd0;
+                edges1       <= 5'd0;
+                edges2       <= 5'd0;
+                edges3       <= 5'd0;
+            end else if (aligning) begin
+                align_cycles <= align_cycles + 6'd1;
+                if (reference_rise) begin
+                    case (phase)
+                        2'd0:    edges0 <= edges0 + 5'd1;
+                        2'd1:    edges1 <= edges1 + 5'd1;
+                        2'd2:    edges2 <= edges2 + 5'd1;
+                        default: edges3 <= edges3 + 5'd1;
+                    endcase
+                end
+                if (align_cycles == 6'd63) begin
+                    aligning <= 1'b0;
+                    if (edges_seen) begin
+                        phase_aligned <= 1'b1;
+                        sync_request  <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    // Trigger time stamp
+    // ---------------------------------------------------------------------
+    // The stamp is the count one cycle back, when the synchronizer's first
+    // stage took the trigger's first high sample.
+    reg [47:0] stamp_tick;
+    reg [1:0]  stamp_phase;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            stamp_tick  <= 48'd0;
+            stamp_phase <= 2'd0;
+        end else begin
+            stamp_tick  <= tick;
+            stamp_phase <= phase;
+        end
+    end
+
+    wire trigger_full;
+    wire trigger_empty;
+    wire trigger_lost = trigger_rise && trigger_full;
+
+    mfx_async_fifo #(
+        .WIDTH      (52),
+        .DEPTH_LOG2 (4)
+    ) u_triggers (
+        .wr_clk   (clk),
+        .wr_rst   (rst),
+        .wr_en    (trigger_rise),
+        .wr_data  ({stamp_tick[47:32], stamp_tick[31:0], stamp_phase, 2'b00}),
+        .wr_full  (trigger_full),
+        .wr_level (),
+        .rd_clk   (clk_proc),
+        .rd_rst   (rst_proc),
+        .rd_en    (trigger_ready),
+        .rd_data  ({trigger_time_high, trigger_time}),
+        .rd_empty (trigger_empty)
+    );
+
+    assign trigger_valid = !trigger_empty;
+
+    // ---------------------------------------------------------------------
+    // Events into clk_proc
+    // ---------------------------------------------------------------------
+    reg t0_applied;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            t0_applied <= 1'b0;
+        else
+            t0_applied <= t0_apply;
+    end
+
+    event_sync u_t0_done (
+        .src_clk   (clk),
+        .src_pulse (t0_applied),
+        .dst_clk   (clk_proc),
+        .dst_rst   (rst_proc),
+        .dst_pulse (t0_done)
+    );
+
+    event_sync u_dropped (
+        .src_clk   (clk),
+        .src_pulse (trigger_lost),
+        .dst_clk   (clk_proc),
+        .dst_rst   (rst_proc),
+        .dst_pulse (trigger_dropped)
+    );
+
+endmodule
