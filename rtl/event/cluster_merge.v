@@ -1,0 +1,83 @@
+// ===========================================================================
+// cluster_merge.v
+// Round-robin merge of the eight builder streams
+// ===========================================================================
+
+`include "mfx_defs.vh"
+
+module cluster_merge (
+    input  wire                 clk,
+    input  wire                 rst,
+
+    input  wire [7:0]           in_valid,
+    input  wire [8*`CLU_W-1:0]  in_data,
+    output wire [7:0]           in_ready,
+
+    output reg                  out_valid,
+    output reg  [2:0]           out_chip,
+    output reg  [`CLU_W-1:0]    out_data,
+    input  wire                 out_ready
+);
+
+    // -----------------------------------------------------------------------
+    // Grant, first valid chip after the last one served
+    // -----------------------------------------------------------------------
+    reg  [2:0] last;
+    reg  [2:0] pick;
+    reg  [2:0] index;
+    reg        found;
+    integer    step;
+
+    always @(*) begin
+        pick  = 3'd0;
+        found = 1'b0;
+        index = 3'd0;
+        for (step = 8; step >= 1; step = step - 1) begin
+            index = last + step[2:0];
+            if (in_valid[index]) begin
+                pick  = index;
+                found = 1'b1;
+            end
+        end
+    end
+
+    wire       load  = !rst && (!out_valid || out_ready);
+    wire [7:0] grant = found ? (8'd1 << pick) : 8'd0;
+
+    assign in_ready = load ? grant : 8'd0;
+
+    // -----------------------------------------------------------------------
+    // Data select
+    // -----------------------------------------------------------------------
+    reg [`CLU_W-1:0] selected;
+    integer          chip;
+
+    always @(*) begin
+        selected = {`CLU_W{1'b0}};
+        for (chip = 0; chip < 8; chip = chip + 1)
+            selected = selected | (in_data[chip*`CLU_W +: `CLU_W] & {`CLU_W{grant[chip]}});
+    end
+
+    // -----------------------------------------------------------------------
+    // Output register
+    // -----------------------------------------------------------------------
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            out_valid <= 1'b0;
+            out_chip  <= 3'd0;
+            last      <= 3'd7;
+        end else if (load) begin
+            out_valid <= found;
+            if (found) begin
+                out_chip <= pick;
+                last     <= pick;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load && found)
+            out_data <= selected;
+    end
+
+endmodule

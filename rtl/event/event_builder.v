@@ -1,0 +1,387 @@
+// ===========================================================================
+// event_builder.v
+// Datagram packing and output buffer to clk_tx
+// ===========================================================================
+
+`include "mfx_defs.vh"
+
+module event_builder (
+    input  wire              clk_proc,
+    input  wire              rst_proc,
+    input  wire              clk_tx,
+    input  wire              rst_tx,
+
+    input  wire [15:0]       flush_time,
+    input  wire              mode,
+    input  wire              status_busy,
+    input  wire              status_reference,
+    input  wire [47:0]       tick_time,
+
+    input  wire              evt_valid,
+    input  wire [`REC_W-1:0] evt_data,
+    output wire              evt_ready,
+    input  wire              rec_valid,
+    input  wire [`REC_W-1:0] rec_data,
+    output wire              rec_ready,
+
+    output reg  [15:0]       buffer_level,
+    output wire              datagram_count,
+    output wire              record_count,
+
+    output wire              dgram_valid,
+    output reg  [10:0]       dgram_length,
+    output wire [7:0]        dgram_data,
+    output wire              dgram_last,
+    input  wire              dgram_ready
+);
+
+    localparam RECORDS_MAX = 7'd72;
+
+    // =======================================================================
+    // Crossings
+    // =======================================================================
+
+    // -----------------------------------------------------------------------
+    // Reset handshake
+    // -----------------------------------------------------------------------
+    // A reset of either side empties the buffer. The reader first finishes a
+    // datagram it has begun, because the MAC was given its length, and the
+    // writer stays flushed until the reader is done.
+    reg  reader_flush;
+    wire proc_reset_at_tx;
+    wire writer_flush;
+
+    mfx_sync #(.RESET_VALUE(1)) u_proc_reset (
+        .clk (clk_tx),
+        .rst (rst_proc),
+        .d   (1'b0),
+        .q   (proc_reset_at_tx)
+    );
+
+    mfx_sync #(.RESET_VALUE(1)) u_reader_flush (
+        .clk (clk_proc),
+        .rst (rst_proc),
+        .d   (reader_flush),
+        .q   (writer_flush)
+    );
+
+    // -----------------------------------------------------------------------
+    // clk_tx cycle count for the flush time
+    // -----------------------------------------------------------------------
+    reg  [15:0] tx_cycles;
+    reg  [15:0] tx_cycles_gray;
+    wire [15:0] tx_cycles_gray_at_proc;
+
+    always @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            tx_cycles      <= 16'd0;
+            tx_cycles_gray <= 16'd0;
+        end else begin
+            tx_cycles      <= tx_cycles + 16'd1;
+            tx_cycles_gray <= tx_cycles ^ (tx_cycles >> 1);
+        end
+    end
+
+    mfx_sync #(.WIDTH(16)) u_tx_cycles (
+        .clk (clk_proc),
+        .rst (rst_proc),
+        .d   (tx_cycles_gray),
+        .q   (tx_cycles_gray_at_proc)
+    );
+
+    // -----------------------------------------------------------------------
+    // Read pointer back to the writer
+    // -----------------------------------------------------------------------
+    reg  [13:0] read_ptr;
+    reg  [13:0] read_gray;
+    wire [13:0] read_gray_at_proc;
+
+    mfx_sync #(.WIDTH(14)) u_read_ptr (
+        .clk (clk_proc),
+        .rst (rst_proc),
+        .d   (read_gray),
+        .q   (read_gray_at_proc)
+    );
+
+    reg [13:0] read_ptr_at_proc;
+    reg [15:0] tx_now;
+    integer    bit_index;
+
+    always @(*) begin
+        read_ptr_at_proc[13] = read_gray_at_proc[13];
+        for (bit_index = 12; bit_index >= 0; bit_index = bit_index - 1)
+            read_ptr_at_proc[bit_index] = read_ptr_at_proc[bit_index+1] ^ read_gray_at_proc[bit_index];
+        tx_now[15] = tx_cycles_gray_at_proc[15];
+        for (bit_index = 14; bit_index >= 0; bit_index = bit_index - 1)
+            tx_now[bit_index] = tx_now[bit_index+1] ^ tx_cycles_gray_at_proc[bit_index];
+    end
+
+    // =======================================================================
+    // Writer, clk_proc
+    // =======================================================================
+
+    reg  [`REC_W-1:0] hold;
+    reg               hold_valid;
+    reg               writing;
+    reg  [2:0]        word_index;
+    reg               open;
+    reg               closing;
+    reg  [1:0]        header_index;
+    reg  [13:0]       write_ptr;
+    reg  [13:0]       start_ptr;
+    reg  [6:0]        record_total;
+    reg  [31:0]       time_high;
+    reg  [15:0]       flush_start;
+    reg  [31:0]       datagram_number;
+    reg               expired;
+
+    wire              desc_full;
+
+    // -----------------------------------------------------------------------
+    // Input
+    // -----------------------------------------------------------------------
+    wire last_word = writing && word_index == 3'd4;
+    wire hold_free = !rst_proc && !writer_flush && (!hold_valid || last_word);
+
+    assign evt_ready = hold_free;
+    assign rec_ready = hold_free && !evt_valid;
+
+    wire take_evt = evt_valid && evt_ready;
+    wire take_rec = rec_valid && rec_ready;
+
+    // -----------------------------------------------------------------------
+    // Space and closing
+    // -----------------------------------------------------------------------
+    wire [13:0] used       = write_ptr - read_ptr_at_proc;
+    wire [13:0] free_words = 14'd8192 - used;
+    wire [13:0] need_words = open ? 14'd5 : 14'd9;
+
+    wire close_now = open && !writing && !closing && !desc_full && record_total != 7'd0
+                     && (record_total == RECORDS_MAX || expired);
+    wire start_record = hold_valid && !writing && !closing && !close_now
+                        && record_total != RECORDS_MAX && free_words >= need_words;
+    wire header_done  = closing && header_index == 2'd3;
+
+    wire [10:0] length_bytes = 11'd16 + {record_total, 4'd0} + {2'd0, record_total, 2'd0};
+
+    // -----------------------------------------------------------------------
+    // Packing
+    // -----------------------------------------------------------------------
+    always @(posedge clk_proc or posedge rst_proc) begin
+        if (rst_proc) begin
+            hold_valid   <= 1'b0;
+            writing      <= 1'b0;
+            word_index   <= 3'd0;
+            open         <= 1'b0;
+            closing      <= 1'b0;
+            header_index <= 2'd0;
+            write_ptr    <= 14'd0;
+            start_ptr    <= 14'd0;
+            record_total <= 7'd0;
+            datagram_number     <= 32'd0;
+            expired      <= 1'b0;
+        end else if (writer_flush) begin
+            hold_valid   <= 1'b0;
+            writing      <= 1'b0;
+            word_index   <= 3'd0;
+            open         <= 1'b0;
+            closing      <= 1'b0;
+            header_index <= 2'd0;
+            write_ptr    <= 14'd0;
+            record_total <= 7'd0;
+            expired      <= 1'b0;
+        end else begin
+            if (take_evt || take_rec)
+                hold_valid <= 1'b1;
+            else if (last_word)
+                hold_valid <= 1'b0;
+
+            if (start_record) begin
+                writing    <= 1'b1;
+                word_index <= 3'd0;
+                if (!open) begin
+                    open      <= 1'b1;
+                    start_ptr <= write_ptr;
+                    write_ptr <= write_ptr + 14'd4;
+                end
+            end else if (writing) begin
+                write_ptr  <= write_ptr + 14'd1;
+                word_index <= word_index + 3'd1;
+                if (last_word) begin
+                    writing      <= 1'b0;
+                    record_total <= record_total + 7'd1;
+                end
+            end
+
+            if (close_now) begin
+                closing      <= 1'b1;
+                header_index <= 2'd0;
+            end else if (closing) begin
+                header_index <= header_index + 2'd1;
+                if (header_done) begin
+                    closing      <= 1'b0;
+                    open         <= 1'b0;
+                    record_total <= 7'd0;
+                    datagram_number     <= datagram_number + 32'd1;
+                end
+            end
+
+            expired <= open && (tx_now - flush_start >= flush_time);
+        end
+    end
+
+    always @(posedge clk_proc) begin
+        if (take_evt)
+            hold <= evt_data;
+        else if (take_rec)
+            hold <= rec_data;
+        if (start_record && !open) begin
+            time_high   <= tick_time[47:16];
+            flush_start <= tx_now;
+        end
+    end
+
+    assign record_count   = last_word;
+    assign datagram_count = header_done;
+
+    // -----------------------------------------------------------------------
+    // Buffer writes
+    // -----------------------------------------------------------------------
+    reg  [31:0] write_word;
+    wire [15:0] header_status = {13'd0, mode, status_reference, status_busy};
+
+    always @(*) begin
+        case (header_index)
+            2'd0:    write_word = {16'h4D46, 8'h01, 8'h01};
+            2'd1:    write_word = datagram_number;
+            2'd2:    write_word = {9'd0, record_total, header_status};
+            default: write_word = time_high;
+        endcase
+        if (!closing)
+            write_word = hold[`REC_W-1 - 32*word_index -: 32];
+    end
+
+    wire [13:0] write_addr = closing ? start_ptr + {12'd0, header_index} : write_ptr;
+    wire        write_en   = !rst_proc && !writer_flush && (closing || writing);
+    wire [31:0] read_word;
+    wire        read_en;
+
+    mfx_sdp_ram #(.WIDTH(32), .DEPTH_LOG2(13)) u_buffer (
+        .wr_clk  (clk_proc),
+        .wr_en   (write_en),
+        .wr_addr (write_addr[12:0]),
+        .wr_data (write_word),
+        .rd_clk  (clk_tx),
+        .rd_en   (read_en),
+        .rd_addr (read_ptr[12:0]),
+        .rd_data (read_word)
+    );
+
+    always @(posedge clk_proc or posedge rst_proc) begin
+        if (rst_proc)
+            buffer_level <= 16'd0;
+        else if (writer_flush)
+            buffer_level <= 16'd0;
+        else
+            buffer_level <= {used, 2'b00};
+    end
+
+    // -----------------------------------------------------------------------
+    // Datagram lengths
+    // -----------------------------------------------------------------------
+    wire        desc_empty;
+    wire [10:0] desc_length;
+    wire        desc_pop;
+
+    mfx_async_fifo #(.WIDTH(11), .DEPTH_LOG2(5)) u_lengths (
+        .wr_clk   (clk_proc),
+        .wr_rst   (rst_proc),
+        .wr_en    (header_done && !writer_flush),
+        .wr_data  (length_bytes),
+        .wr_full  (desc_full),
+        .wr_level (),
+        .rd_clk   (clk_tx),
+        .rd_rst   (rst_tx),
+        .rd_en    (desc_pop),
+        .rd_data  (desc_length),
+        .rd_empty (desc_empty)
+    );
+
+    // =======================================================================
+    // Reader, clk_tx
+    // =======================================================================
+
+    reg         streaming;
+    reg  [10:0] bytes_left;
+    reg  [8:0]  fetch_left;
+    reg         fetch_pending;
+    reg         next_held;
+    reg  [31:0] shift;
+    reg  [2:0]  shift_count;
+
+    assign desc_pop = !streaming && !reader_flush && !desc_empty;
+
+    wire next_ready = next_held || fetch_pending;
+    wire take_byte  = dgram_valid && dgram_ready;
+    wire load_shift = streaming && next_ready
+                      && (shift_count == 3'd0 || (shift_count == 3'd1 && take_byte));
+
+    assign read_en     = streaming && fetch_left != 9'd0 && (!next_ready || load_shift);
+    assign dgram_valid = streaming && shift_count != 3'd0;
+    assign dgram_data  = shift[31:24];
+    assign dgram_last  = bytes_left == 11'd1;
+
+    always @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            reader_flush  <= 1'b1;
+            streaming     <= 1'b0;
+            bytes_left    <= 11'd0;
+            fetch_left    <= 9'd0;
+            fetch_pending <= 1'b0;
+            next_held     <= 1'b0;
+            shift_count   <= 3'd0;
+            read_ptr      <= 14'd0;
+            read_gray     <= 14'd0;
+            dgram_length  <= 11'd0;
+        end else begin
+            if (proc_reset_at_tx)
+                reader_flush <= 1'b1;
+            else if (!streaming)
+                reader_flush <= 1'b0;
+
+            if (desc_pop) begin
+                streaming    <= 1'b1;
+                dgram_length <= desc_length;
+                bytes_left   <= desc_length;
+                fetch_left   <= desc_length[10:2];
+                shift_count  <= 3'd0;
+            end
+
+            fetch_pending <= read_en;
+            next_held     <= next_ready && !load_shift;
+
+            if (read_en) begin
+                read_ptr   <= read_ptr + 14'd1;
+                fetch_left <= fetch_left - 9'd1;
+            end else if (reader_flush && !streaming) begin
+                read_ptr <= 14'd0;
+            end
+            read_gray <= read_ptr ^ (read_ptr >> 1);
+
+            if (load_shift) begin
+                shift       <= read_word;
+                shift_count <= 3'd4;
+            end else if (take_byte) begin
+                shift       <= {shift[23:0], 8'd0};
+                shift_count <= shift_count - 3'd1;
+            end
+
+            if (take_byte) begin
+                bytes_left <= bytes_left - 11'd1;
+                if (dgram_last)
+                    streaming <= 1'b0;
+            end
+        end
+    end
+
+endmodule

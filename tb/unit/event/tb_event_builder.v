@@ -1,0 +1,333 @@
+// ===========================================================================
+// tb_event_builder.v
+// Datagram packing, flush time and sizes
+// ===========================================================================
+
+`timescale 1ps/1ps
+
+module tb_event_builder;
+
+    // -----------------------------------------------------------------------
+    // Clocks and resets
+    // -----------------------------------------------------------------------
+    localparam PROC_HALF = 5556;
+    localparam TX_HALF   = 4000;
+
+    reg clk_proc = 1'b0;
+    reg clk_tx   = 1'b0;
+    reg rst_proc = 1'b1;
+    reg rst_tx   = 1'b1;
+
+    always #PROC_HALF clk_proc = !clk_proc;
+    always #TX_HALF   clk_tx   = !clk_tx;
+
+    // -----------------------------------------------------------------------
+    // Device under test
+    // -----------------------------------------------------------------------
+    reg  [15:0]  flush_time       = 16'd1250;
+    reg          mode             = 1'b0;
+    reg          status_busy      = 1'b0;
+    reg          status_reference = 1'b0;
+    reg  [47:0]  tick_time        = 48'h1234_5678_9ABC;
+
+    reg          evt_valid = 1'b0;
+    reg  [159:0] evt_data  = 160'd0;
+    wire         evt_ready;
+    reg          rec_valid = 1'b0;
+    reg  [159:0] rec_data  = 160'd0;
+    wire         rec_ready;
+
+    wire [15:0]  buffer_level;
+    wire         datagram_count;
+    wire         record_count;
+
+    wire         dgram_valid;
+    wire [10:0]  dgram_length;
+    wire [7:0]   dgram_data;
+    wire         dgram_last;
+    wire         dgram_ready;
+
+    event_builder dut (
+        .clk_proc         (clk_proc),
+        .rst_proc         (rst_proc),
+        .clk_tx           (clk_tx),
+        .rst_tx           (rst_tx),
+        .flush_time       (flush_time),
+        .mode             (mode),
+        .status_busy      (status_busy),
+        .status_reference (status_reference),
+        .tick_time        (tick_time),
+        .evt_valid        (evt_valid),
+        .evt_data         (evt_data),
+        .evt_ready        (evt_ready),
+        .rec_valid        (rec_valid),
+        .rec_data         (rec_data),
+        .rec_ready        (rec_ready),
+        .buffer_level     (buffer_level),
+        .datagram_count   (datagram_count),
+        .record_count     (record_count),
+        .dgram_valid      (dgram_valid),
+        .dgram_length     (dgram_length),
+        .dgram_data       (dgram_data),
+        .dgram_last       (dgram_last),
+        .dgram_ready      (dgram_ready)
+    );
+
+    // -----------------------------------------------------------------------
+    // MAC model
+    // -----------------------------------------------------------------------
+    reg          sink_allow   = 1'b1;
+    reg  [7:0]   sink_percent = 8'd128;
+    wire         sink_strobe;
+    wire [159:0] sink_record;
+    wire         sink_datagram;
+    wire [31:0]  sink_total;
+    wire [31:0]  sink_sequence;
+    wire [15:0]  sink_count;
+    wire [15:0]  sink_status;
+    wire [31:0]  sink_time;
+    wire [10:0]  sink_largest;
+
+    datagram_sink sink (
+        .clk             (clk_tx),
+        .rst             (rst_tx),
+        .allow           (sink_allow),
+        .ready_percent   (sink_percent),
+        .dgram_valid     (dgram_valid),
+        .dgram_length    (dgram_length),
+        .dgram_data      (dgram_data),
+        .dgram_last      (dgram_last),
+        .dgram_ready     (dgram_ready),
+        .record_strobe   (sink_strobe),
+        .record          (sink_record),
+        .datagram_strobe (sink_datagram),
+        .datagram_total  (sink_total),
+        .header_sequence (sink_sequence),
+        .header_count    (sink_count),
+        .header_status   (sink_status),
+        .header_time     (sink_time),
+        .largest_length  (sink_largest)
+    );
+
+    // -----------------------------------------------------------------------
+    // Source queue and scoreboard
+    // -----------------------------------------------------------------------
+    reg  [159:0] source   [0:8191];
+    reg  [159:0] accepted [0:8191];
+    integer      source_tail   = 0;
+    integer      source_head   = 0;
+    integer      accepted_tail = 0;
+    integer      checked       = 0;
+    integer      gap_percent   = 0;
+    integer      counted_records   = 0;
+    integer      counted_datagrams = 0;
+    reg  [15:0]  level_peak = 16'd0;
+    time         first_accept_time;
+    reg          first_accept_seen = 1'b0;
+
+    task push_record;
+        input [159:0] value;
+        begin
+            source[source_tail % 8192] = value;
+            source_tail = source_tail + 1;
+        end
+    endtask
+
+    // Records with bit 159 set go to the event port.
+    always @(posedge clk_proc) begin
+        if (rst_proc) begin
+            evt_valid <= 1'b0;
+            rec_valid <= 1'b0;
+        end else begin
+            if (evt_valid && evt_ready) begin
+                accepted[accepted_tail % 8192] = evt_data;
+                accepted_tail = accepted_tail + 1;
+            end
+            if (rec_valid && rec_ready) begin
+                accepted[accepted_tail % 8192] = rec_data;
+                accepted_tail = accepted_tail + 1;
+            end
+            if ((evt_valid && evt_ready) || (rec_valid && rec_ready)) begin
+                if (!first_accept_seen)
+                    first_accept_time = $time;
+                first_accept_seen = 1'b1;
+                evt_valid <= 1'b0;
+                rec_valid <= 1'b0;
+            end
+            if ((!evt_valid && !rec_valid) || (evt_valid && evt_ready) || (rec_valid && rec_ready)) begin
+                if (source_head != source_tail && ($random & 127) >= gap_percent) begin
+                    if (source[source_head % 8192][159]) begin
+                        evt_valid <= 1'b1;
+                        evt_data  <= source[source_head % 8192];
+                    end else begin
+                        rec_valid <= 1'b1;
+                        rec_data  <= source[source_head % 8192];
+                    end
+                    source_head = source_head + 1;
+                end
+            end
+            counted_records   = counted_records + record_count;
+            counted_datagrams = counted_datagrams + datagram_count;
+            if (buffer_level > level_peak)
+                level_peak = buffer_level;
+        end
+    end
+
+    always @(negedge clk_tx) begin
+        if (sink_strobe) begin
+            if (checked >= accepted_tail) begin
+                $display("FAIL record %0d arrived but was never accepted", checked);
+                $fatal(1);
+            end
+            if (sink_record !== accepted[checked % 8192]) begin
+                $display("FAIL record %0d: got %h, expected %h", checked, sink_record,
+                         accepted[checked % 8192]);
+                $fatal(1);
+            end
+            checked = checked + 1;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Helpers
+    // -----------------------------------------------------------------------
+    function [159:0] random_record;
+        input is_event;
+        begin
+            random_record = {$random, $random, $random, $random, $random};
+            random_record[159] = is_event;
+        end
+    endfunction
+
+    task wait_drained;
+        input integer limit_us;
+        integer waited;
+        begin
+            waited = 0;
+            while ((checked != source_tail || source_head != source_tail) && waited < limit_us * 1000) begin
+                #1000;
+                waited = waited + 1;
+            end
+            if (checked != source_tail) begin
+                $display("FAIL drain: %0d of %0d records seen", checked, source_tail);
+                $fatal(1);
+            end
+        end
+    endtask
+
+    task reset_all;
+        begin
+            rst_proc = 1'b1;
+            rst_tx   = 1'b1;
+            #100000;
+            source_head = 0;
+            source_tail = 0;
+            accepted_tail = 0;
+            checked = 0;
+            counted_records = 0;
+            counted_datagrams = 0;
+            first_accept_seen = 1'b0;
+            @(posedge clk_proc) rst_proc = 1'b0;
+            @(posedge clk_tx)   rst_tx   = 1'b0;
+            #50000;
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Tests
+    // -----------------------------------------------------------------------
+    integer  count;
+    integer  datagrams_before;
+    time     valid_rise;
+    integer  waited_cycles;
+
+    initial begin
+        reset_all;
+
+        // Full datagrams, sizes and order
+        for (count = 0; count < 72*5 + 7; count = count + 1)
+            push_record(random_record(($random & 7) == 0));
+        wait_drained(200);
+        if (sink_total != 6 || sink_largest != 11'd1456) begin
+            $display("FAIL sizes: %0d datagrams, largest %0d bytes", sink_total, sink_largest);
+            $fatal(1);
+        end
+        if (counted_records != 72*5 + 7 || counted_datagrams != 6) begin
+            $display("FAIL counts: %0d records, %0d datagrams", counted_records, counted_datagrams);
+            $fatal(1);
+        end
+        $display("PASS full datagrams: 6 sent, largest 1456 bytes, frame 1502");
+
+        // Flush time from the first record
+        reset_all;
+        status_busy      = 1'b1;
+        status_reference = 1'b1;
+        mode             = 1'b1;
+        push_record(random_record(1'b0));
+        wait (first_accept_seen);
+        #(500 * 8000);
+        push_record(random_record(1'b0));
+        #(500 * 8000);
+        push_record(random_record(1'b1));
+        wait (dgram_valid);
+        valid_rise    = $time;
+        waited_cycles = (valid_rise - first_accept_time) / (2 * TX_HALF);
+        wait_drained(50);
+        if (waited_cycles < 1250 || waited_cycles > 1270 || sink_count != 3) begin
+            $display("FAIL flush: datagram after %0d clk_tx cycles with %0d records",
+                     waited_cycles, sink_count);
+            $fatal(1);
+        end
+        if (sink_status != 16'h0007 || sink_time != 32'h1234_5678) begin
+            $display("FAIL header: status %h, time %h", sink_status, sink_time);
+            $fatal(1);
+        end
+        $display("PASS flush: datagram of 3 records after %0d clk_tx cycles", waited_cycles);
+
+        // Short flush time
+        flush_time = 16'd100;
+        datagrams_before = sink_total;
+        push_record(random_record(1'b0));
+        wait_drained(50);
+        if (sink_total != datagrams_before + 1 || sink_count != 1) begin
+            $display("FAIL short flush: %0d datagrams", sink_total - datagrams_before);
+            $fatal(1);
+        end
+        $display("PASS short flush");
+        flush_time = 16'd1250;
+
+        // MAC blocked, buffer fills and the input stalls
+        reset_all;
+        sink_allow = 1'b0;
+        for (count = 0; count < 2000; count = count + 1)
+            push_record(random_record(1'b0));
+        #(400 * 1000000);
+        if (level_peak < 16'd32000 || source_head == source_tail) begin
+            $display("FAIL blocked: level peak %0d, source head %0d of %0d",
+                     level_peak, source_head, source_tail);
+            $fatal(1);
+        end
+        sink_allow = 1'b1;
+        wait_drained(2000);
+        $display("PASS blocked MAC: level peak %0d bytes, no record lost", level_peak);
+
+        // Slow MAC with random input gaps
+        reset_all;
+        sink_percent = 8'd40;
+        gap_percent  = 60;
+        for (count = 0; count < 1500; count = count + 1)
+            push_record(random_record(($random & 3) == 0));
+        wait_drained(3000);
+        $display("PASS slow MAC: %0d records in %0d datagrams", checked, sink_total);
+
+        $display("PASS tb_event_builder");
+        $finish;
+    end
+
+    initial begin
+        #(64'd40_000_000_000);
+        $display("FAIL time-out");
+        $fatal(1);
+    end
+
+endmodule
