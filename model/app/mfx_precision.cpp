@@ -39,6 +39,8 @@ struct Tally {
     uint64_t    split_by_gap    = 0;
     uint64_t    whole           = 0;
     uint64_t    whole_within    = 0;
+    double      worst_energy    = 0.0;
+    double      worst_centroid  = 0.0;
 };
 
 struct Outcome {
@@ -168,6 +170,8 @@ void tally(Tally& tally, const Outcome& outcome, const char* kind, uint64_t inde
     if (outcome.records == 1) {
         ++tally.whole;
         tally.whole_within += energy && centroid;
+        tally.worst_energy   = std::max(tally.worst_energy, error);
+        tally.worst_centroid = std::max(tally.worst_centroid, std::max(dx, dy));
     }
 
     if (energy && centroid)
@@ -251,6 +255,9 @@ int main(int argc, char** argv) {
     print_tally(track_tally);
     for (const Tally& kind : kind_tally)
         print_tally(kind);
+    for (const Tally* kind : {&photon_tally, &track_tally})
+        std::printf("%-9s largest error when whole: energy %.4f %%, centroid %.5f pixel\n", kind->name,
+                    100.0 * kind->worst_energy, kind->worst_centroid);
     std::printf("outside: %zu clusters\n", outside.size());
     for (const std::string& line : outside)
         std::printf("%s\n", line.c_str());
