@@ -12,7 +12,7 @@ module ODDRX1F #(
     input  wire RST,
     input  wire D0,
     input  wire D1,
-    output reg  Q
+    output wire Q
 );
 
     // -----------------------------------------------------------------------
@@ -20,21 +20,19 @@ module ODDRX1F #(
     // -----------------------------------------------------------------------
     // D0 and D1 are taken on the rising edge. D0 drives the high half of the
     // period and D1 the low half that follows.
+    reg first_half;
     reg second_half;
 
     always @(posedge SCLK or posedge RST) begin
         if (RST) begin
-            Q           <= 1'b0;
+            first_half  <= 1'b0;
             second_half <= 1'b0;
         end else begin
-            Q           <= D0;
+            first_half  <= D0;
             second_half <= D1;
         end
     end
 
-    always @(negedge SCLK) begin
-        if (!RST)
-            Q <= second_half;
-    end
+    assign Q = SCLK ? first_half : second_half;
 
 endmodule

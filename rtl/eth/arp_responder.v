@@ -1,0 +1,132 @@
+// ===========================================================================
+// arp_responder.v
+// ARP request recognition and reply hand-over
+// ===========================================================================
+
+module arp_responder (
+    input  wire        clk_rx,
+    input  wire        rst_rx,
+
+    input  wire        frame_valid,
+    input  wire [7:0]  frame_data,
+    input  wire [10:0] frame_index,
+    input  wire        frame_end,
+    input  wire        frame_good,
+
+    input  wire [31:0] board_ip,
+
+    input  wire        clk_tx,
+    input  wire        rst_tx,
+
+    output wire        arp_valid,
+    output reg  [47:0] arp_mac,
+    output reg  [31:0] arp_ip,
+    input  wire        arp_sent,
+
+    output reg         count_requests
+);
+
+    // -----------------------------------------------------------------------
+    // Request parsing
+    // -----------------------------------------------------------------------
+    // Bytes 12 to 21 must read 0806 0001 0800 06 04 0001: an Ethernet and
+    // IPv4 request.
+    reg        is_request;
+    reg [47:0] sender_mac;
+    reg [31:0] sender_ip;
+    reg [31:0] target_ip;
+    reg [7:0]  expected;
+    reg        checked;
+
+    always @(*) begin
+        checked  = 1'b1;
+        expected = 8'h00;
+        case (frame_index)
+            11'd12:  expected = 8'h08;
+            11'd13:  expected = 8'h06;
+            11'd14:  expected = 8'h00;
+            11'd15:  expected = 8'h01;
+            11'd16:  expected = 8'h08;
+            11'd17:  expected = 8'h00;
+            11'd18:  expected = 8'h06;
+            11'd19:  expected = 8'h04;
+            11'd20:  expected = 8'h00;
+            11'd21:  expected = 8'h01;
+            default: checked  = 1'b0;
+        endcase
+    end
+
+    always @(posedge clk_rx or posedge rst_rx) begin
+        if (rst_rx) begin
+            is_request    <= 1'b0;
+            sender_mac <= 48'd0;
+            sender_ip  <= 32'd0;
+            target_ip  <= 32'd0;
+        end else if (frame_valid) begin
+            if (frame_index == 11'd0)
+                is_request <= 1'b1;
+            else if (checked && frame_data != expected)
+                is_request <= 1'b0;
+
+            if (frame_index >= 11'd22 && frame_index <= 11'd27)
+                sender_mac <= {sender_mac[39:0], frame_data};
+            if (frame_index >= 11'd28 && frame_index <= 11'd31)
+                sender_ip <= {sender_ip[23:0], frame_data};
+            if (frame_index >= 11'd38 && frame_index <= 11'd41)
+                target_ip <= {target_ip[23:0], frame_data};
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Hand-over to clk_tx
+    // -----------------------------------------------------------------------
+    // One reply is held at a time. A request that arrives while one is held
+    // is ignored, and the host asks again. The held address has no reset, so
+    // a receive reset cannot change it under a copy in clk_tx.
+    reg  [47:0] held_mac;
+    reg  [31:0] held_ip;
+    wire        free;
+    wire        take = frame_end && frame_good && is_request && target_ip == board_ip;
+
+    always @(posedge clk_rx or posedge rst_rx) begin
+        if (rst_rx)
+            count_requests <= 1'b0;
+        else
+            count_requests <= take;
+    end
+
+    always @(posedge clk_rx) begin
+        if (take && free) begin
+            held_mac <= sender_mac;
+            held_ip  <= sender_ip;
+        end
+    end
+
+    wire start_at_tx;
+
+    // verilator lint_off PINCONNECTEMPTY
+    eth_handshake u_handshake (
+        .src_clk   (clk_rx),
+        .src_rst   (rst_rx),
+        .src_start (take),
+        .src_free  (free),
+        .src_done  (),
+        .dst_clk   (clk_tx),
+        .dst_rst   (rst_tx),
+        .dst_start (start_at_tx),
+        .dst_busy  (arp_valid),
+        .dst_done  (arp_sent)
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    always @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            arp_mac <= 48'd0;
+            arp_ip  <= 32'd0;
+        end else if (start_at_tx) begin
+            arp_mac <= held_mac;
+            arp_ip  <= held_ip;
+        end
+    end
+
+endmodule
