@@ -12,6 +12,7 @@ module cluster_close_list (
     input  wire       unlink_en,
     input  wire [7:0] unlink_slot,
 
+    output wire [7:0] unlink_next,
     output reg  [7:0] head,
     output reg  [7:0] tail,
     output reg        any
@@ -25,6 +26,8 @@ module cluster_close_list (
     wire [7:0] link_next = next_of[unlink_slot];
     wire       at_head   = unlink_slot == head;
     wire       at_tail   = unlink_slot == tail;
+
+    assign unlink_next = link_next;
 
     // -----------------------------------------------------------------------
     // Pointer tables

@@ -24,10 +24,13 @@ module cluster_lookup (
     output reg  [31:0]          desc_own_slot,
     output reg  [47:0]          desc_own_gen,
 
-    // Matching entries in lookup order, closed by a token
+    // Matching entries in lookup order, and their number per hit
     output wire                 rec_valid,
     input  wire                 rec_pop,
-    output wire [26:0]          rec_data,
+    output wire [25:0]          rec_data,
+    output wire                 count_valid,
+    input  wire                 count_pop,
+    output wire [5:0]           count_data,
 
     // Entry writes
     input  wire [3:0]           store_we,
@@ -68,10 +71,8 @@ module cluster_lookup (
 
     wire issue_ok;
 
-    assign in_ready   = enable && !running && !held;
     assign desc_valid = held && own_ready;
 
-    wire accept = in_valid && in_ready;
 
     // -----------------------------------------------------------------------
     // Issue stage
@@ -81,10 +82,15 @@ module cluster_lookup (
     wire [8:0] pix_col = {1'b0, hit_col} + {{7{dc[1]}}, dc};
     wire [8:0] pix_row = {1'b0, hit_row} + {{7{dr[1]}}, dr};
     wire       on_chip  = !pix_col[8] && !pix_row[8];
-    wire       is_token = pos == 4'd9;
+    wire       is_last  = pos == 4'd8;
 
     wire issue      = running && issue_ok;
-    wire issue_read = issue && !is_token && on_chip;
+    wire issue_read = issue && on_chip;
+
+    // A new item is taken while the last position of the previous one issues
+    assign in_ready = enable && !held && (!running || (issue && is_last));
+
+    wire accept = in_valid && in_ready;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -95,7 +101,7 @@ module cluster_lookup (
             pos     <= 4'd0;
         end else if (issue) begin
             pos <= pos + 4'd1;
-            if (is_token)
+            if (is_last)
                 running <= 1'b0;
         end
     end
@@ -134,21 +140,23 @@ module cluster_lookup (
     // -----------------------------------------------------------------------
     reg       d_valid;
     reg       d_read;
-    reg       d_token;
+    reg       d_last;
     reg [3:0] d_pos;
     reg [6:0] d_tag;
 
     reg       m_valid;
-    reg       m_token;
+    reg [5:0] hit_records;
     reg [3:0] m_mask;
     reg [3:0] m_pos;
     reg [79:0] m_payload;
 
     wire fifo_full;
     wire rec_empty;
-    wire m_last   = m_mask == 4'd0 || (m_mask & (m_mask - 4'd1)) == 4'd0;
-    wire m_free   = !m_valid || ((m_token || m_last) && (!fifo_full || (!m_token && m_mask == 4'd0)));
-    wire d_move   = d_valid && m_free;
+    wire count_full;
+    wire count_empty;
+    wire m_single = (m_mask & (m_mask - 4'd1)) == 4'd0;
+    wire m_free   = !m_valid || (m_single && (m_mask == 4'd0 || !fifo_full));
+    wire d_move   = d_valid && m_free && (!d_last || !count_full);
 
     assign issue_ok = !d_valid || d_move;
 
@@ -165,7 +173,7 @@ module cluster_lookup (
     always @(posedge clk) begin
         if (issue) begin
             d_read  <= issue_read;
-            d_token <= is_token;
+            d_last  <= is_last;
             d_pos   <= pos;
             d_tag   <= {pix_col[7:4], pix_row[7:5]};
         end
@@ -189,7 +197,9 @@ module cluster_lookup (
     // -----------------------------------------------------------------------
     wire [3:0] m_first = m_mask & (~m_mask + 4'd1);
     wire [1:0] m_way   = m_first[1] ? 2'd1 : m_first[2] ? 2'd2 : m_first[3] ? 2'd3 : 2'd0;
-    wire       push    = m_valid && !fifo_full && (m_token || m_mask != 4'd0);
+    wire       push    = m_valid && !fifo_full && m_mask != 4'd0;
+    wire       done    = d_move && d_last;
+    wire [2:0] d_found = {2'd0, d_match[0]} + {2'd0, d_match[1]} + {2'd0, d_match[2]} + {2'd0, d_match[3]};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -203,22 +213,44 @@ module cluster_lookup (
 
     always @(posedge clk) begin
         if (d_move) begin
-            m_token   <= d_token;
             m_mask    <= d_match;
             m_pos     <= d_pos;
             m_payload <= {way_data[103:84], way_data[75:56], way_data[47:28], way_data[19:0]};
-        end else if (push && !m_token) begin
+        end else if (push) begin
             m_mask <= m_mask & ~m_first;
         end
     end
 
+    // Records of each hit, counted as the sets are read
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            hit_records <= 6'd0;
+        else if (done)
+            hit_records <= 6'd0;
+        else if (d_move)
+            hit_records <= hit_records + {3'd0, d_found};
+    end
+
+    mfx_fifo #(.WIDTH(6), .DEPTH_LOG2(1)) counts (
+        .clk     (clk),
+        .rst     (rst),
+        .wr_en   (done),
+        .wr_data (hit_records + {3'd0, d_found}),
+        .full    (count_full),
+        .rd_en   (count_pop),
+        .rd_data (count_data),
+        .empty   (count_empty),
+        .level   ()
+    );
+
+
     wire [19:0] m_entry = m_payload[20*m_way +: 20];
 
-    mfx_fifo #(.WIDTH(27), .DEPTH_LOG2(4)) records (
+    mfx_fifo #(.WIDTH(26), .DEPTH_LOG2(4)) records (
         .clk     (clk),
         .rst     (rst),
         .wr_en   (push),
-        .wr_data ({m_token, m_pos, m_way, m_entry[19:12], m_entry[11:0]}),
+        .wr_data ({m_pos, m_way, m_entry[19:12], m_entry[11:0]}),
         .full    (fifo_full),
         .rd_en   (rec_pop),
         .rd_data (rec_data),
@@ -226,7 +258,8 @@ module cluster_lookup (
         .level   ()
     );
 
-    assign rec_valid = !rec_empty;
+    assign rec_valid   = !rec_empty;
+    assign count_valid = !count_empty;
 
     // -----------------------------------------------------------------------
     // Descriptor
@@ -243,7 +276,7 @@ module cluster_lookup (
                 held      <= 1'b0;
                 own_ready <= 1'b0;
             end
-            if (d_move && d_pos == 4'd0 && !d_token)
+            if (d_move && d_pos == 4'd0)
                 own_ready <= 1'b1;
         end
     end
@@ -251,7 +284,7 @@ module cluster_lookup (
     always @(posedge clk) begin
         if (accept)
             desc_item <= in_data;
-        if (d_move && d_pos == 4'd0 && !d_token) begin
+        if (d_move && d_pos == 4'd0) begin
             desc_own_valid <= d_entry_valid;
             desc_own_same  <= d_entry_same;
             desc_own_slot  <= {way_data[103:96], way_data[75:68], way_data[47:40], way_data[19:12]};

@@ -25,11 +25,12 @@ module cluster_product (
     input  wire [30:0]        merge_s0,
     input  wire [39:0]        merge_sx,
     input  wire [39:0]        merge_sy,
-    output reg  [47:0]        merge_u,
-    output reg  [47:0]        merge_v,
+    output reg  [47:0]        merge_px,
+    output reg  [47:0]        merge_py,
     output reg  [47:0]        merge_xx,
     output reg  [47:0]        merge_yy,
     output reg  [47:0]        merge_xy,
+    output reg                merge_done,
 
     output wire               busy
 );
@@ -37,6 +38,8 @@ module cluster_product (
     // -----------------------------------------------------------------------
     // Job sequencing
     // -----------------------------------------------------------------------
+    // Step 0 is the start cycle itself and takes its operands from the inputs,
+    // so the results are complete six cycles after the start.
     reg        job_merge;
     reg [2:0]  step;
     reg        active;
@@ -47,22 +50,32 @@ module cluster_product (
     reg [47:0]       sx_q;
     reg [47:0]       sy_q;
     reg [47:0]       dsy;
+    reg [47:0]       merge_u;
+
+    wire       start = hit_start || merge_start;
+    wire       merge = start ? merge_start : job_merge;
+    wire [2:0] phase = start ? 3'd0 : step;
 
     assign busy = active;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            active    <= 1'b0;
-            step      <= 3'd0;
-            job_merge <= 1'b0;
-        end else if (hit_start || merge_start) begin
+            active     <= 1'b0;
+            step       <= 3'd0;
+            job_merge  <= 1'b0;
+            merge_done <= 1'b0;
+        end else if (start) begin
+            merge_done <= 1'b0;
             active    <= 1'b1;
-            step      <= 3'd0;
+            step      <= 3'd1;
             job_merge <= merge_start;
-        end else if (active) begin
-            step <= step + 3'd1;
-            if (step == 3'd5)
-                active <= 1'b0;
+        end else begin
+            merge_done <= active && job_merge && step == 3'd5;
+            if (active) begin
+                step <= step + 3'd1;
+                if (step == 3'd5)
+                    active <= 1'b0;
+            end
         end
     end
 
@@ -99,14 +112,24 @@ module cluster_product (
         a_2 = y_q;
         b_1 = wide_q;
         b_2 = wide_q;
-        if (!job_merge) begin
-            case (step)
+        if (hit_start) begin
+            a_1 = hit_x;
+            a_2 = hit_y;
+            b_1 = {28'd0, hit_energy};
+            b_2 = {28'd0, hit_energy};
+        end else if (merge_start) begin
+            a_1 = merge_dx;
+            a_2 = merge_dy;
+            b_1 = {17'd0, merge_s0};
+            b_2 = {17'd0, merge_s0};
+        end else if (!merge) begin
+            case (phase)
                 3'd2: begin b_1 = result_1;  b_2 = result_2; end
                 3'd3: begin a_1 = y_q;       b_1 = hit_ex;   end
                 default: ;
             endcase
         end else begin
-            case (step)
+            case (phase)
                 3'd1: b_1 = sy_q;
                 3'd2: begin b_1 = sx_q + sum_u;  b_2 = sy_q + sum_v; end
                 3'd3: begin a_1 = y_q;           b_1 = merge_u;      end
@@ -132,7 +155,11 @@ module cluster_product (
         end
         if (active && job_merge) begin
             case (step)
-                3'd2: begin merge_u  <= sum_u;    merge_v  <= sum_v;    end
+                3'd2: begin
+                    merge_u  <= sum_u;
+                    merge_px <= result_1;
+                    merge_py <= result_2;
+                end
                 3'd3: dsy <= result_1;
                 3'd4: begin merge_xx <= result_1; merge_yy <= result_2; end
                 3'd5: merge_xy <= dsy + result_1;

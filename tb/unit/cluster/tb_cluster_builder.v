@@ -156,6 +156,22 @@ module tb_cluster_builder;
     // Run
     // -----------------------------------------------------------------------
     integer idle;
+    integer trace;
+    integer histogram;
+    integer state_cycles [0:31];
+    integer k;
+
+    always @(posedge clk) begin
+        if (!rst && histogram != 0)
+            state_cycles[dut.state] = state_cycles[dut.state] + 1;
+    end
+
+    always @(posedge clk) begin
+        if (trace > 0 && !rst && cycle < trace)
+            $display("T %0d state %0d pos %0d run %0d held %0d own %0d rec %0d cnt %0d in %0d/%0d",
+                     cycle, dut.state, dut.lookup.pos, dut.lookup.running, dut.lookup.held,
+                     dut.lookup.own_ready, dut.rec_valid, dut.count_valid, in_valid, in_ready);
+    end
 
     initial begin
         if (!$value$plusargs("items=%s", items_file) || !$value$plusargs("expect=%s", expect_file)
@@ -168,6 +184,10 @@ module tb_cluster_builder;
         if (!$value$plusargs("in_mode=%d", in_mode))           in_mode = 0;
         if (!$value$plusargs("out_mode=%d", out_mode))         out_mode = 0;
         if (!$value$plusargs("seed=%d", seed))                 seed = 1;
+        if (!$value$plusargs("trace=%d", trace))               trace = 0;
+        if (!$value$plusargs("histogram=%d", histogram))       histogram = 0;
+        for (k = 0; k < 32; k = k + 1)
+            state_cycles[k] = 0;
         if (!$value$plusargs("join=%d", join_value))           join_value = 320;
         if (!$value$plusargs("closed=%d", expect_closed))      expect_closed = -1;
         if (!$value$plusargs("split=%d", expect_split))        expect_split = -1;
@@ -244,6 +264,10 @@ module tb_cluster_builder;
                      item_count, hit_count, last_accept - first_accept + 1,
                      (last_accept - first_accept + 1) / hit_count,
                      ((last_accept - first_accept + 1) * 100 / hit_count) % 100);
+        if (histogram != 0)
+            for (k = 0; k < 32; k = k + 1)
+                if (state_cycles[k] != 0)
+                    $display("STATE %0d %0d", k, state_cycles[k]);
         if (errors != 0) begin
             $display("FAIL: %0d errors", errors);
             $fatal(1);
