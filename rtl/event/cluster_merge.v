@@ -20,9 +20,19 @@ module cluster_merge (
 );
 
     // -----------------------------------------------------------------------
-    // Grant, first valid chip after the last one served
+    // Grant
     // -----------------------------------------------------------------------
-    reg  [2:0] last;
+    // The grant is registered one cycle ahead of the transfer, so the wide
+    // select is a plain AND-OR on a register. A chip just served is left out
+    // of the next grant, because its valid still shows the cluster taken.
+    reg  [7:0] grant;
+    reg  [2:0] granted_chip;
+    wire       load     = !rst && (!out_valid || out_ready);
+    wire       transfer = load && (grant != 8'd0);
+
+    assign in_ready = load ? grant : 8'd0;
+
+    wire [7:0] candidates = in_valid & ~(transfer ? grant : 8'd0);
     reg  [2:0] pick;
     reg  [2:0] index;
     reg        found;
@@ -33,18 +43,24 @@ module cluster_merge (
         found = 1'b0;
         index = 3'd0;
         for (step = 8; step >= 1; step = step - 1) begin
-            index = last + step[2:0];
-            if (in_valid[index]) begin
+            index = granted_chip + step[2:0];
+            if (candidates[index]) begin
                 pick  = index;
                 found = 1'b1;
             end
         end
     end
 
-    wire       load  = !rst && (!out_valid || out_ready);
-    wire [7:0] grant = found ? (8'd1 << pick) : 8'd0;
-
-    assign in_ready = load ? grant : 8'd0;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            grant        <= 8'd0;
+            granted_chip <= 3'd7;
+        end else if (grant == 8'd0 || transfer) begin
+            grant <= found ? (8'd1 << pick) : 8'd0;
+            if (found)
+                granted_chip <= pick;
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Data select
@@ -65,18 +81,15 @@ module cluster_merge (
         if (rst) begin
             out_valid <= 1'b0;
             out_chip  <= 3'd0;
-            last      <= 3'd7;
         end else if (load) begin
-            out_valid <= found;
-            if (found) begin
-                out_chip <= pick;
-                last     <= pick;
-            end
+            out_valid <= transfer;
+            if (transfer)
+                out_chip <= granted_chip;
         end
     end
 
     always @(posedge clk) begin
-        if (load && found)
+        if (transfer)
             out_data <= selected;
     end
 

@@ -15,7 +15,7 @@ module event_builder (
     input  wire              mode,
     input  wire              status_busy,
     input  wire              status_reference,
-    input  wire [47:0]       tick_time,
+    input  wire [47:16]      tick_time,
 
     input  wire              evt_valid,
     input  wire [`REC_W-1:0] evt_data,
@@ -49,7 +49,9 @@ module event_builder (
     // writer stays flushed until the reader is done.
     reg  reader_flush;
     wire proc_reset_at_tx;
-    wire writer_flush;
+    wire reader_flush_at_proc;
+    reg  [2:0] flush_tail;
+    wire writer_flush = reader_flush_at_proc || flush_tail != 3'd0;
 
     mfx_sync #(.RESET_VALUE(1)) u_proc_reset (
         .clk (clk_tx),
@@ -62,8 +64,17 @@ module event_builder (
         .clk (clk_proc),
         .rst (rst_proc),
         .d   (reader_flush),
-        .q   (writer_flush)
+        .q   (reader_flush_at_proc)
     );
+
+    // The writer stays flushed three cycles longer, until the reset read
+    // pointer has come through its synchronizer and conversion.
+    always @(posedge clk_proc or posedge rst_proc) begin
+        if (rst_proc)
+            flush_tail <= 3'b111;
+        else
+            flush_tail <= {flush_tail[1:0], reader_flush_at_proc};
+    end
 
     // -----------------------------------------------------------------------
     // clk_tx cycle count for the flush time
@@ -103,17 +114,31 @@ module event_builder (
         .q   (read_gray_at_proc)
     );
 
+    // Both conversions are registered, the lag only makes the writer see a
+    // little less free space and a slightly later flush.
+    reg [13:0] read_ptr_binary;
+    reg [15:0] tx_binary;
     reg [13:0] read_ptr_at_proc;
     reg [15:0] tx_now;
     integer    bit_index;
 
     always @(*) begin
-        read_ptr_at_proc[13] = read_gray_at_proc[13];
+        read_ptr_binary[13] = read_gray_at_proc[13];
         for (bit_index = 12; bit_index >= 0; bit_index = bit_index - 1)
-            read_ptr_at_proc[bit_index] = read_ptr_at_proc[bit_index+1] ^ read_gray_at_proc[bit_index];
-        tx_now[15] = tx_cycles_gray_at_proc[15];
+            read_ptr_binary[bit_index] = read_ptr_binary[bit_index+1] ^ read_gray_at_proc[bit_index];
+        tx_binary[15] = tx_cycles_gray_at_proc[15];
         for (bit_index = 14; bit_index >= 0; bit_index = bit_index - 1)
-            tx_now[bit_index] = tx_now[bit_index+1] ^ tx_cycles_gray_at_proc[bit_index];
+            tx_binary[bit_index] = tx_binary[bit_index+1] ^ tx_cycles_gray_at_proc[bit_index];
+    end
+
+    always @(posedge clk_proc or posedge rst_proc) begin
+        if (rst_proc) begin
+            read_ptr_at_proc <= 14'd0;
+            tx_now           <= 16'd0;
+        end else begin
+            read_ptr_at_proc <= read_ptr_binary;
+            tx_now           <= tx_binary;
+        end
     end
 
     // =======================================================================
@@ -128,7 +153,7 @@ module event_builder (
     reg               closing;
     reg  [1:0]        header_index;
     reg  [13:0]       write_ptr;
-    reg  [13:0]       start_ptr;
+    reg  [12:0]       start_ptr;
     reg  [6:0]        record_total;
     reg  [31:0]       time_high;
     reg  [15:0]       flush_start;
@@ -176,7 +201,7 @@ module event_builder (
             closing      <= 1'b0;
             header_index <= 2'd0;
             write_ptr    <= 14'd0;
-            start_ptr    <= 14'd0;
+            start_ptr    <= 13'd0;
             record_total <= 7'd0;
             datagram_number     <= 32'd0;
             expired      <= 1'b0;
@@ -201,7 +226,7 @@ module event_builder (
                 word_index <= 3'd0;
                 if (!open) begin
                     open      <= 1'b1;
-                    start_ptr <= write_ptr;
+                    start_ptr <= write_ptr[12:0];
                     write_ptr <= write_ptr + 14'd4;
                 end
             end else if (writing) begin
@@ -261,7 +286,8 @@ module event_builder (
             write_word = hold[`REC_W-1 - 32*word_index -: 32];
     end
 
-    wire [13:0] write_addr = closing ? start_ptr + {12'd0, header_index} : write_ptr;
+    wire [12:0] header_addr = start_ptr + {11'd0, header_index};
+    wire [12:0] write_addr  = closing ? header_addr : write_ptr[12:0];
     wire        write_en   = !rst_proc && !writer_flush && (closing || writing);
     wire [31:0] read_word;
     wire        read_en;
@@ -269,7 +295,7 @@ module event_builder (
     mfx_sdp_ram #(.WIDTH(32), .DEPTH_LOG2(13)) u_buffer (
         .wr_clk  (clk_proc),
         .wr_en   (write_en),
-        .wr_addr (write_addr[12:0]),
+        .wr_addr (write_addr),
         .wr_data (write_word),
         .rd_clk  (clk_tx),
         .rd_en   (read_en),
@@ -299,7 +325,9 @@ module event_builder (
         .wr_en    (header_done && !writer_flush),
         .wr_data  (length_bytes),
         .wr_full  (desc_full),
+        // verilator lint_off PINCONNECTEMPTY
         .wr_level (),
+        // verilator lint_on PINCONNECTEMPTY
         .rd_clk   (clk_tx),
         .rd_rst   (rst_tx),
         .rd_en    (desc_pop),
@@ -346,7 +374,7 @@ module event_builder (
         end else begin
             if (proc_reset_at_tx)
                 reader_flush <= 1'b1;
-            else if (!streaming)
+            else if (!streaming && read_ptr == 14'd0 && read_gray == 14'd0)
                 reader_flush <= 1'b0;
 
             if (desc_pop) begin

@@ -22,7 +22,7 @@ module trigger_filter (
     input  wire                 trigger_valid,
     input  wire [35:0]          trigger_time,
     input  wire                 t0,
-    input  wire [47:0]          tick_time,
+    input  wire [47:31]         tick_time,
     input  wire [8*36-1:0]      marker_time,
 
     input  wire                 busy,
@@ -90,6 +90,7 @@ module trigger_filter (
 
     wire [8:0]  held        = head - tail;
     wire [8:0]  claimed     = head - reuse_ptr;
+    wire        slot_free   = claimed < 9'd256;
     wire [10:0] number_tail = number_next[10:0] - {2'd0, held};
 
     // -----------------------------------------------------------------------
@@ -119,7 +120,7 @@ module trigger_filter (
     wire        event_empty;
     wire [91:0] event_entry;
     wire [31:0] number_taken = t0 ? 32'd0 : number_next;
-    wire        take         = intake_valid && !claimed[8] && !event_full;
+    wire        take         = intake_valid && slot_free && !event_full;
 
     mfx_fifo #(.WIDTH(92), .DEPTH_LOG2(4)) u_events (
         .clk     (clk),
@@ -130,7 +131,9 @@ module trigger_filter (
         .rd_en   (evt_ready),
         .rd_data (event_entry),
         .empty   (event_empty),
+        // verilator lint_off PINCONNECTEMPTY
         .level   ()
+        // verilator lint_on PINCONNECTEMPTY
     );
 
     assign evt_valid = !event_empty;
@@ -157,15 +160,11 @@ module trigger_filter (
                               && !tail_move && (held != 9'd0);
 
     reg  [7:0]  passed;
-    reg  [35:0] margin;
     integer     builder;
 
     always @(*) begin
-        margin = 36'd0;
-        for (builder = 0; builder < 8; builder = builder + 1) begin
-            margin          = marker_time[builder*36 +: 36] - limit_plus_one;
-            passed[builder] = !margin[35];
-        end
+        for (builder = 0; builder < 8; builder = builder + 1)
+            passed[builder] = $signed(marker_time[builder*36 +: 36] - limit_plus_one) >= 36'sd0;
     end
 
     always @(posedge clk or posedge rst) begin
@@ -316,10 +315,9 @@ module trigger_filter (
     // Decision
     // -----------------------------------------------------------------------
     wire [35:0] found_first  = found_key + width_less_one;
-    wire [35:0] found_diff   = found_first - found_start;
     wire [8:0]  found_rel    = found_lo - {1'b0, found_tail[7:0]};
     wire        found_held   = found_lo != found_end;
-    wire        found_begun  = !found_diff[35];
+    wire        found_begun  = $signed(found_first - found_start) >= 36'sd0;
     wire        found_oldest = found_rel == 9'd0 && found_end != {1'b0, found_tail[7:0]};
     wire [9:0]  found_addr   = found_tag[20:11];
     wire        keep         = found_valid && (!mode || (found_held && found_begun));
@@ -339,7 +337,9 @@ module trigger_filter (
         .rst      (rst),
         .wr_en    (keep),
         .wr_data  ({found_tag[22:11], keep_lo, keep_event}),
+        // verilator lint_off PINCONNECTEMPTY
         .full     (),
+        // verilator lint_on PINCONNECTEMPTY
         .rd_en    (kept_pop),
         .rd_data  (kept_entry),
         .rd_valid (kept_valid)
@@ -388,10 +388,10 @@ module trigger_filter (
         .rd_data (scan_start)
     );
 
-    wire [35:0] copy_diff = queue_entry[`CLU_FIRST] - scan_start;
-    wire        copy_more = item_slot != head
-                            && !(item_era != era && item_slot == era_start)
-                            && !copy_diff[35];
+    wire [35:0] copy_first = queue_entry[`CLU_FIRST];
+    wire        copy_more  = item_slot != head
+                             && !(item_era != era && item_slot == era_start)
+                             && $signed(copy_first - scan_start) >= 36'sd0;
     wire        extra     = dispatch_state == D_CHECK && copy_more;
 
     assign finish = (dispatch_state == D_OFFER && offered && !mode)

@@ -129,8 +129,7 @@ module trigger_search #(
             wire [8:0]  point   = st_pos[STAGE] + ((9'd1 << step) - 9'd1);
             wire        above   = point >= st_end[STAGE];
             wire        below   = point < {1'b0, st_tail[STAGE][7:0]};
-            wire [35:0] diff    = probe_start[step] - st_key[STAGE];
-            wire        greater = !diff[35];
+            wire        greater = $signed(probe_start[step] - st_key[STAGE]) >= 36'sd0;
             wire        taken   = above || (!below && greater);
             assign next_pos[step] = taken ? st_pos[STAGE] : st_pos[STAGE] + (9'd1 << step);
         end

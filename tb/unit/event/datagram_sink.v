@@ -8,6 +8,7 @@ module datagram_sink (
     input  wire         rst,
     input  wire         allow,
     input  wire [7:0]   ready_percent,
+    input  wire         sequence_free,
 
     input  wire         dgram_valid,
     input  wire [10:0]  dgram_length,
@@ -121,11 +122,12 @@ module datagram_sink (
             header_count    = {bytes[8], bytes[9]};
             header_status   = {bytes[10], bytes[11]};
             header_time     = {bytes[12], bytes[13], bytes[14], bytes[15]};
-            if (header_sequence != expected_sequence) begin
+            if (header_sequence != expected_sequence
+                    && !(sequence_free && (header_sequence == 0 || datagram_total == 0))) begin
                 $display("FAIL sink: sequence %0d, expected %0d", header_sequence, expected_sequence);
                 $fatal(1);
             end
-            expected_sequence = expected_sequence + 1;
+            expected_sequence = header_sequence + 1;
             if (header_count == 0 || header_count > RECORD_MAX
                     || 16 + 20 * header_count != length_seen) begin
                 $display("FAIL sink: count %0d in %0d bytes", header_count, length_seen);

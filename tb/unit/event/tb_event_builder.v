@@ -56,7 +56,7 @@ module tb_event_builder;
         .mode             (mode),
         .status_busy      (status_busy),
         .status_reference (status_reference),
-        .tick_time        (tick_time),
+        .tick_time        (tick_time[47:16]),
         .evt_valid        (evt_valid),
         .evt_data         (evt_data),
         .evt_ready        (evt_ready),
@@ -76,7 +76,8 @@ module tb_event_builder;
     // -----------------------------------------------------------------------
     // MAC model
     // -----------------------------------------------------------------------
-    reg          sink_allow   = 1'b1;
+    reg          sink_allow    = 1'b1;
+    reg          sequence_free = 1'b0;
     reg  [7:0]   sink_percent = 8'd128;
     wire         sink_strobe;
     wire [159:0] sink_record;
@@ -93,6 +94,7 @@ module tb_event_builder;
         .rst             (rst_tx),
         .allow           (sink_allow),
         .ready_percent   (sink_percent),
+        .sequence_free   (sequence_free),
         .dgram_valid     (dgram_valid),
         .dgram_length    (dgram_length),
         .dgram_data      (dgram_data),
@@ -123,6 +125,9 @@ module tb_event_builder;
     integer      counted_datagrams = 0;
     reg  [15:0]  level_peak = 16'd0;
     time         first_accept_time;
+    reg          resync_pending = 1'b0;
+    integer      survivor       = 0;
+    integer      lost_total     = 0;
     reg          first_accept_seen = 1'b0;
 
     task push_record;
@@ -179,6 +184,12 @@ module tb_event_builder;
                 $display("FAIL record %0d arrived but was never accepted", checked);
                 $fatal(1);
             end
+            if (sink_record !== accepted[checked % 8192] && resync_pending
+                    && sink_record === accepted[survivor % 8192]) begin
+                checked        = survivor;
+                resync_pending = 1'b0;
+                lost_total     = lost_total + 1;
+            end
             if (sink_record !== accepted[checked % 8192]) begin
                 $display("FAIL record %0d: got %h, expected %h", checked, sink_record,
                          accepted[checked % 8192]);
@@ -204,12 +215,14 @@ module tb_event_builder;
         integer waited;
         begin
             waited = 0;
-            while ((checked != source_tail || source_head != source_tail) && waited < limit_us * 1000) begin
+            while ((checked != accepted_tail || source_head != source_tail || evt_valid || rec_valid)
+                    && waited < limit_us * 1000) begin
                 #1000;
                 waited = waited + 1;
             end
-            if (checked != source_tail) begin
-                $display("FAIL drain: %0d of %0d records seen", checked, source_tail);
+            if (checked != accepted_tail || (!sequence_free && accepted_tail != source_tail)) begin
+                $display("FAIL drain: %0d of %0d records seen, %0d pushed", checked, accepted_tail,
+                         source_tail);
                 $fatal(1);
             end
         end
@@ -230,6 +243,28 @@ module tb_event_builder;
             @(posedge clk_proc) rst_proc = 1'b0;
             @(posedge clk_tx)   rst_tx   = 1'b0;
             #50000;
+        end
+    endtask
+
+    // A reset of one domain alone. Records accepted after the writer leaves
+    // its flush must all arrive, the first of them right after the loss.
+    task domain_reset;
+        input proc_side;
+        begin
+            if (proc_side) begin
+                @(posedge clk_proc) rst_proc = 1'b1;
+                #(64'd300_000);
+                @(posedge clk_proc) rst_proc = 1'b0;
+            end else begin
+                @(posedge clk_tx) rst_tx = 1'b1;
+                #(64'd300_000);
+                @(posedge clk_tx) rst_tx = 1'b0;
+            end
+            resync_pending = 1'b1;
+            wait (dut.writer_flush);
+            wait (!dut.writer_flush);
+            @(negedge clk_proc);
+            survivor = accepted_tail;
         end
     endtask
 
@@ -319,6 +354,39 @@ module tb_event_builder;
             push_record(random_record(($random & 3) == 0));
         wait_drained(3000);
         $display("PASS slow MAC: %0d records in %0d datagrams", checked, sink_total);
+
+        // Reset of clk_proc alone inside a datagram, then clk_tx alone
+        reset_all;
+        sequence_free = 1'b1;
+        sink_percent  = 8'd128;
+        gap_percent   = 0;
+        for (count = 0; count < 400; count = count + 1)
+            push_record(random_record(($random & 3) == 0));
+        wait (sink_total == 2 && dgram_valid);
+        #(64'd200_000);
+        domain_reset(1'b1);
+        for (count = 0; count < 200; count = count + 1)
+            push_record(random_record(($random & 3) == 0));
+        wait_drained(400);
+        if (lost_total != 1 || sink_total < 5) begin
+            $display("FAIL clk_proc reset: %0d resyncs, %0d datagrams", lost_total, sink_total);
+            $fatal(1);
+        end
+        $display("PASS clk_proc reset inside a datagram: datagram finished, later records intact");
+
+        for (count = 0; count < 400; count = count + 1)
+            push_record(random_record(($random & 3) == 0));
+        wait (dgram_valid);
+        #(64'd300_000);
+        domain_reset(1'b0);
+        for (count = 0; count < 200; count = count + 1)
+            push_record(random_record(($random & 3) == 0));
+        wait_drained(400);
+        if (lost_total != 2) begin
+            $display("FAIL clk_tx reset: %0d resyncs", lost_total);
+            $fatal(1);
+        end
+        $display("PASS clk_tx reset inside a datagram: buffer flushed, later records intact");
 
         $display("PASS tb_event_builder");
         $finish;

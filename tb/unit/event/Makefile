@@ -1,0 +1,53 @@
+# ===========================================================================
+# Makefile
+# Event unit testbenches under Icarus and Verilator
+# ===========================================================================
+
+ROOT    := $(abspath ../../..)
+BUILD   ?= $(ROOT)/build/event
+RTL     ?= $(ROOT)/rtl
+HERE    := $(abspath .)
+BENCHES := tb_busy_logic tb_event_builder tb_event_unit
+TIMEOUT := 1800
+
+SEARCH  := -I$(RTL) -y $(RTL)/common -y $(RTL)/event -y $(HERE)
+
+.PHONY: test icarus verilator lint clean
+test: icarus verilator
+
+# ---------------------------------------------------------------------------
+# Icarus
+# ---------------------------------------------------------------------------
+icarus: $(addprefix icarus-,$(BENCHES))
+
+icarus-%:
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2005 $(SEARCH) -o $(BUILD)/icarus/$*.vvp $(HERE)/$*.v
+	timeout $(TIMEOUT) vvp -n $(BUILD)/icarus/$*.vvp > $(BUILD)/icarus/$*.log 2>&1; \
+	    status=$$?; tail -n 12 $(BUILD)/icarus/$*.log; \
+	    test $$status -eq 0 && grep -q "^PASS $*" $(BUILD)/icarus/$*.log
+
+# ---------------------------------------------------------------------------
+# Verilator
+# ---------------------------------------------------------------------------
+verilator: $(addprefix verilator-,$(BENCHES))
+
+verilator-%:
+	mkdir -p $(BUILD)/verilator
+	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    $(SEARCH) --top-module $* -Mdir $(BUILD)/verilator/$* -o sim $(HERE)/$*.v > $(BUILD)/verilator/$*.build.log 2>&1
+	timeout $(TIMEOUT) $(BUILD)/verilator/$*/sim > $(BUILD)/verilator/$*.log 2>&1; \
+	    status=$$?; tail -n 12 $(BUILD)/verilator/$*.log; \
+	    test $$status -eq 0 && grep -q "^PASS $*" $(BUILD)/verilator/$*.log
+
+# ---------------------------------------------------------------------------
+# Lint of the unit's RTL
+# ---------------------------------------------------------------------------
+lint:
+	for top in cluster_merge trigger_search trigger_filter event_ram_fifo event_builder busy_logic event_unit; do \
+	    verilator --lint-only -Wall -I$(RTL) -y $(RTL)/common -y $(RTL)/event \
+	        $(RTL)/event/$$top.v --top-module $$top || exit 1; \
+	done
+
+clean:
+	rm -rf $(BUILD)/icarus $(BUILD)/verilator
