@@ -187,7 +187,9 @@ invalid kind            kind 00 or 11 with a good CRC                 ``CRC_ERRO
 ======================= ============================================= ==================
 
 A word that contains a code or disparity error, or whose CRC or kind is
-wrong, is dropped. A framing error is a link loss. A pair is also declared
+wrong, is dropped. A character with a code or disparity error still takes its
+data position in the framing count. After a loss, characters are ignored
+until 16 consecutive K28.5 have been received. A framing error is a link loss. A pair is also declared
 lost when 4 code or disparity errors fall within 256 characters, or when no
 good character has been seen for 64 characters.
 
@@ -283,10 +285,17 @@ arrival order, then a time marker with time T = (64k + 64) ticks and fine part
 zero. A marker is sent for every bucket, empty or not and with or without
 lock on its pairs, so time advances in band for every later stage.
 
-``RELEASE_DELAY`` defaults to 5,376 ticks (134.4 µs). It covers the chip's
-readout disorder (6.4 µs, assumed chip figure) and the longest queue the chip
+``RELEASE_DELAY`` defaults to 5,440 ticks (136 µs). It covers the chip's
+readout disorder (6.4 µs, assumed chip figure), the longest queue the chip
 can hold at its output (1,024 hits, assumed chip figure) drained at
-8 Mhits/s (128 µs). Section 13.3 derives the buffer size from it.
+8 Mhits/s (128 µs), and one more bucket, because a hit read out at the end of
+both can otherwise arrive up to 0.25 µs after its bucket has left. Section
+13.3 derives the buffer size from it.
+
+A hit arrives at the end of the character slot of its last character. It is
+late if its bucket was released in or before that tick. When interval edges,
+triggers, a release and characters fall on one tick, they are taken in that
+order.
 
 6.2 Late hits and overflow
 --------------------------
@@ -320,7 +329,8 @@ Bits    Field   Format        Meaning
 17:0    r       u0.18 keV     1 / (2a)
 ======= ======= ============= ===================================================
 
-A word whose check field does not match its address is a coefficient
+The check is made before the mask, so a mismatching word is never masked. A
+word whose check field does not match its address is a coefficient
 mismatch. The hit is passed on with energy zero and the mismatch flag, and
 counted in ``COEF_MISMATCH``.
 
@@ -365,16 +375,26 @@ dropped by the threshold. Time markers pass unchanged and in order.
 -------------------------
 
 Every chip has its own cluster builder, which takes that chip's stream of
-hits and markers in order. It holds 256 slots and a pixel store of 2,048
-entries in 512 sets of 4 ways. The set of pixel (col, row) is
-``{row[4:0], col[3:0]}``. An entry holds its pixel, the slot it joined and that
-slot's 12-bit generation. An entry is live when it is valid and its generation
-equals the slot's present generation.
+hits and markers in order. It holds 256 slots and a pixel store of four ways
+of 512 entries each. The store is skewed: way w keeps pixel (col, row) at
+index (col + M\ :sub:`w` x row) mod 512, with M = 45, 83, 197 and 237 for
+ways 0 to 3. An entry holds its pixel, the slot it joined and that slot's
+12-bit generation. An entry is live when it is valid, its slot is not free
+and its generation equals the slot's present generation.
+
+The skewed index is used because a straight track fills the entries of a
+plain set index along its direction. With the set index {row[4:0],
+col[3:0]} the model kept 96.4 % of tracks whole, and with the skewed ways
+it kept every track whole that no masked or sub-threshold pixel cuts
+(section 13.5).
 
 A slot is free, a root or an alias. A root carries the cluster's sums, its
 first and last arrival time, its pixel count and its flags. An alias points to
 the root it was merged into. Roots are kept in a close list, ordered by the
-time of their last update, least recent first.
+time of their last update, least recent first. Free slots are kept in a
+first-in, first-out list, which holds slots 0 to 255 in order after reset, so
+that every slot is reused equally often and a generation comes round again
+only after 2\ :sup:`20` closes.
 
 9.2 Adding a hit
 ----------------
@@ -384,39 +404,45 @@ written J below. For each hit h, the builder does the following, in order.
 
 1. It looks up the nine positions (col + dx, row + dy), dx and dy in
    {-1, 0, 1}, in the order (0,0), (-1,-1), (0,-1), (1,-1), (-1,0), (1,0),
-   (-1,1), (0,1), (1,1). Positions outside the chip are skipped.
+   (-1,1), (0,1), (1,1). Positions outside the chip are skipped. A position
+   is found in the first way whose entry at its index holds that pixel live.
 2. Each live entry found gives its slot's root. The root is a candidate when
    ``h.time - root.last <= J``, the difference taken as in section 3.1. The
    target is the first candidate in lookup order.
-3. With no candidate a new slot is taken from the free list (lowest number
-   first). With no free slot, the root at the front of the close list is
-   closed early with the split flag first.
+3. With no candidate a new slot is taken from the front of the free list.
+   With no free slot, the root at the front of the close list is closed early
+   with the split flag first, and a slot is then taken.
 4. Every other candidate root is merged into the target. Sums, count and
    flags add, first time takes the minimum and last time the maximum. The
-   merged root becomes an alias of the target and leaves the close list.
+   merged root becomes an alias of the target and leaves the close list. The
+   target keeps a list of its aliases, to which the merged root and then the
+   merged root's own aliases are appended.
 5. The hit is added to the target, which moves to the back of the close list.
-6. The hit's entry is written. If a way of the set already holds the same
-   pixel live, that way is used. Otherwise the first way that is not live is
-   used. Otherwise the first way whose root is not the target has its root
-   closed early with the split flag, and that way is used. If all four ways
-   belong to the target, the entry is not written and the target gets the
-   split flag.
+6. The hit's entry is written into one of its four ways, chosen as follows:
+   the way that already holds the same pixel live, else the first way whose
+   entry is not live, else the first way whose entry belongs to the target,
+   else way 0. When a live entry of another pixel is overwritten, the root
+   that owned it gets the split flag, because a later hit may no longer find
+   that pixel. No cluster is closed by this step.
 
 Sums are taken about the cluster's first pixel (col0, row0), with
 x = col - col0 and y = row - row0. A hit with energy E adds E to S0, E x to
 Sx, E y to Sy, E x\ :sup:`2` to Sxx, E y\ :sup:`2` to Syy and E x y to Sxy.
 When two roots merge, the sums of the merged root are moved to the target's
-origin with x' = x + (col0' - col0) using its own S0, Sx and Sy, exactly in
-integers. The pixel count saturates at 2,047 and then sets the saturation
-flag.
+origin, with d = col0' - col0 and e = row0' - row0, as Sx + d S0,
+Sxx + 2 d Sx + d\ :sup:`2` S0 and Sxy + d Sy + e Sx + d e S0 (and likewise
+for y), exactly in integers. S0 is kept as an unsigned 31-bit number, Sx and
+Sy as 40-bit and Sxx, Syy and Sxy as 48-bit two's complement numbers. The
+saturation flag is set when the pixel count would exceed 2,047, and the count
+then stays at 2,047.
 
 9.3 Closing
 -----------
 
 On a marker with time T, the builder closes roots from the front of the close
-list while ``T - (root.last + J) > 0``. A closed root and every alias merged
-into it become free, in close-list order and lowest slot number first, and
-their generations advance by one. The closed cluster goes out with its sums
+list while ``T - (root.last + J) > 0``. A closed root and then its aliases, in
+the order of its alias list, are appended to the free list and their
+generations advance by one. The closed cluster goes out with its sums
 relative to (col0, row0). A cluster that touches column 0 or 255 or row 0
 or 255 gets the edge flag. Records of one chip leave in the order in which
 their clusters closed.
@@ -487,14 +513,19 @@ Bit  Name     Set when
 7    E        the cluster touches the edge of the chip
 ==== ======== =================================================================
 
-Flag intervals are opened and closed in time. D is ``RELEASE_DELAY`` and J
-is the join time. A link-loss interval runs from the time of the loss
+Flag intervals are opened and closed in time, with inclusive bounds. D is
+``RELEASE_DELAY`` and J is the join time. A link-loss interval runs from the time of the loss
 declaration less D and J to the time of the status word that ends the relock
 plus D and J. A data-loss interval runs from the time of a dropped word or hit
 less D and J to that time plus D and J. A reference interval covers every chip
 from the loss of the reference less D and J to the time the reference flag
-clears plus D and J. Each chip keeps four intervals of each kind. A fifth
-interval extends the newest one. Intervals are applied to hits as they leave
+clears plus D and J. The data-loss interval of a dropped
+hit is centred on the hit's own time, and that of a dropped word on the time
+the word was dropped. A chip's link-loss interval closes when every pair that
+opened it has closed. Each chip keeps four intervals of each kind. A fifth
+interval moves the newest one's end to its own end, or leaves it open, and
+keeps its start. A closed interval is freed when the end of the last released
+bucket passes its end. Intervals are applied to hits as they leave
 the ordering buffer, so they reach every hit still held in it.
 
 A cluster closes only after the marker time passes its last hit by J. The
@@ -502,8 +533,8 @@ marker for a bucket leaves D after the bucket ends, and a loss is declared at
 most 8 µs after its first error, which D exceeds, so every cluster that a
 loss could touch is still open when the interval opens.
 
-In triggered mode an event record carries the OR of the L, R and C flags of
-its chips over its window.
+In triggered mode an event record carries the L, R and C flags of the
+intervals known when its trigger is taken that overlap its window.
 
 10.3 Cluster record
 -------------------
@@ -558,12 +589,14 @@ A cluster with first arrival f is copied into the event of trigger g when
 defaults are 320 (500 ns) for ``WINDOW_PRE`` and 640 (1 µs) for
 ``WINDOW_WIDTH``. A cluster in several windows is sent once per event, each
 copy with its own event field, in trigger order. The filter keeps 256 triggers.
-A trigger leaves the filter when the marker times of all eight builders have
-passed its window's end by ``TRIGGER_RETAIN`` ticks (default 16,384, 409.6
-µs). A cluster whose first arrival is older than every window still held is
+A trigger leaves the filter when the marker time T that every builder has
+processed satisfies T - (window end + 16 x ``TRIGGER_RETAIN``) > 0, with
+``TRIGGER_RETAIN`` in ticks (default 16,384, 409.6 µs). A 257th trigger
+displaces the oldest one. A closed cluster is matched once the time has
+reached its first arrival plus ``WINDOW_PRE``. A cluster whose first arrival is older than every window still held is
 matched against the triggers held and so may miss a retired window. The
 ``LATE_CLUSTERS`` counter counts clusters whose first arrival precedes the
-oldest trigger held.
+window start of the oldest trigger held.
 
 11.2 Admission in data-driven mode
 ----------------------------------
@@ -658,7 +691,7 @@ at peak without losing a hit is met, with busy asserted.
 13.3 Ordering buffer size
 -------------------------
 
-At 8 Mhits/s a chip holds 8 x (134.4 + 1.6) = 1,088 hits in its ordering
+At 8 Mhits/s a chip holds 8 x (136 + 1.6) = 1,101 hits in its ordering
 buffer at peak, the release delay plus one bucket. The buffer holds 2,048, so
 busy can be raised at 1,280 with 768 entries left (section 13.4).
 
@@ -669,8 +702,31 @@ The worst backlog comes in triggered mode when every cluster lies in a window
 (a pulsed beam with its trigger). The builders then make 10.7 M clusters/s at
 six pixels, the solvers take 7.5 M/s, and each ordering buffer grows by
 (10.7 - 7.5) x 6 / 8 = 2.4 hits/µs. After busy rises the windows already
-accepted still select clusters for the release delay and one window, 135.4
+accepted still select clusters for the release delay and one window, 137
 µs, plus 1 µs of trigger latency (assumed facility figure), which adds at most
-328 hits per buffer. The 768 entries above the mark hold that with a margin of
+332 hits per buffer. The 768 entries above the mark hold that with a margin of
 2.3. The output buffer gains at most (7.5 - 5.91) x 20 = 31.8 bytes/µs in that
-time, 4,338 bytes, which the 8,192 bytes above its mark hold.
+time, 4,389 bytes, which the 8,192 bytes above its mark hold.
+
+13.5 Precision of the fixed-point chain
+---------------------------------------
+
+The model's precision program runs generated photon clusters and tracks, each
+alone, through the fixed-point chain and through a double-precision chain
+with the true coefficients. The bar is 99 % of each kind within 0.5 % in
+energy and within 1/64 pixel in centroid. The run recorded in the precision
+run record, 100,000 of each kind, gave the figures below.
+
+========== ========== ========== ===================================
+Kind       Clusters   Within     Outside, cause
+========== ========== ========== ===================================
+photon     100,000    100.000 %  none
+track      100,000    99.740 %   260 cut by a masked or sub-threshold
+                                 pixel, so sent as two records
+========== ========== ========== ===================================
+
+Of the clusters kept whole, the largest errors were 0.31 % in energy and
+0.0042 pixel in centroid, so the arithmetic has a margin of 1.6 in energy and
+3.7 in centroid. A track cut by a dead pixel is two clusters by the rule of
+section 9, as it is in any clustering by adjacency.
+

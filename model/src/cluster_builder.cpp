@@ -34,10 +34,15 @@ uint16_t add_count(uint16_t count, uint32_t added, uint8_t& flags) {
 
 }  // namespace
 
-ClusterBuilder::ClusterBuilder(uint32_t join_time) : join_time_(join_time) {}
+ClusterBuilder::ClusterBuilder(uint32_t join_time) : join_time_(join_time) {
+    for (int slot = 0; slot < kSlots; ++slot)
+        free_list_.push_back(slot);
+}
 
-int ClusterBuilder::set_of(unsigned col, unsigned row) {
-    return int(((row & 31u) << 4) | (col & 15u));
+// Each way has its own index, so a track that fills one way's entries along
+// some direction still finds room in the other three.
+int ClusterBuilder::index_of(unsigned col, unsigned row, int way) {
+    return int((col + kWayMultiplier[way] * row) & unsigned(kSets - 1));
 }
 
 // ---------------------------------------------------------------------------
@@ -58,14 +63,24 @@ int ClusterBuilder::resolve(int slot) const {
 }
 
 int ClusterBuilder::find_live(unsigned col, unsigned row) const {
-    const auto& ways = store_[set_of(col, row)];
-    for (const Entry& entry : ways)
+    for (int way = 0; way < kWays; ++way) {
+        const Entry& entry = store_[way][index_of(col, row, way)];
         if (entry.col == col && entry.row == row && live(entry))
             return resolve(entry.slot);
+    }
     return -1;
 }
 
 int ClusterBuilder::live_root_at(unsigned col, unsigned row) const { return find_live(col, row); }
+
+int ClusterBuilder::live_way_at(unsigned col, unsigned row) const {
+    for (int way = 0; way < kWays; ++way) {
+        const Entry& entry = store_[way][index_of(col, row, way)];
+        if (entry.col == col && entry.row == row && live(entry))
+            return way;
+    }
+    return -1;
+}
 
 int ClusterBuilder::open_roots() const {
     int count = 0;
@@ -74,12 +89,7 @@ int ClusterBuilder::open_roots() const {
     return count;
 }
 
-int ClusterBuilder::free_slots() const {
-    int count = 0;
-    for (const Slot& slot : slots_)
-        count += slot.state == SlotState::Free;
-    return count;
-}
+int ClusterBuilder::free_slots() const { return int(free_list_.size()); }
 
 void ClusterBuilder::list_append(int slot) {
     slots_[slot].previous = list_tail_;
@@ -145,16 +155,15 @@ void ClusterBuilder::add_hit(const CalibratedItem& hit, std::vector<ClusterSums>
     list_remove(target);
     list_append(target);
 
-    write_entry(target, hit, closed);
+    write_entry(target, hit);
 }
 
 int ClusterBuilder::take_slot(const CalibratedItem& hit, std::vector<ClusterSums>& closed) {
-    if (free_slots() == 0)
+    if (free_list_.empty())
         close_root(list_head_, true, closed);
 
-    int slot = 0;
-    while (slots_[slot].state != SlotState::Free)
-        ++slot;
+    int slot = free_list_.front();
+    free_list_.pop_front();
 
     Slot& root = slots_[slot];
     root.state    = SlotState::Root;
@@ -219,34 +228,32 @@ void ClusterBuilder::accumulate(int target, const CalibratedItem& hit) {
     sums.last  = time_max(sums.last, hit.time);
 }
 
-void ClusterBuilder::write_entry(int target, const CalibratedItem& hit,
-                                 std::vector<ClusterSums>& closed) {
-    auto& ways = store_[set_of(hit.col, hit.row)];
-    int   way  = -1;
+void ClusterBuilder::write_entry(int target, const CalibratedItem& hit) {
+    Entry* ways[kWays];
+    for (int index = 0; index < kWays; ++index)
+        ways[index] = &store_[index][index_of(hit.col, hit.row, index)];
+    int way = -1;
 
     for (int index = 0; index < kWays && way < 0; ++index)
-        if (ways[index].col == hit.col && ways[index].row == hit.row && live(ways[index]))
+        if (ways[index]->col == hit.col && ways[index]->row == hit.row && live(*ways[index]))
             way = index;
 
     for (int index = 0; index < kWays && way < 0; ++index)
-        if (!live(ways[index]))
+        if (!live(*ways[index]))
             way = index;
 
-    for (int index = 0; index < kWays && way < 0; ++index) {
-        int root = resolve(ways[index].slot);
-        if (root != target) {
-            close_root(root, true, closed);
+    // A lost entry can split its cluster later, so its owner is flagged
+    for (int index = 0; index < kWays && way < 0; ++index)
+        if (resolve(ways[index]->slot) == target)
             way = index;
-        }
-    }
-
-    if (way < 0) {
-        slots_[target].sums.flags |= kFlagSplit;
+    if (way < 0)
+        way = 0;
+    if (live(*ways[way]) && !(ways[way]->col == hit.col && ways[way]->row == hit.row)) {
+        slots_[resolve(ways[way]->slot)].sums.flags |= kFlagSplit;
         ++lost_entries_;
-        return;
     }
 
-    Entry& entry     = ways[way];
+    Entry& entry     = *ways[way];
     entry.valid      = true;
     entry.col        = hit.col;
     entry.row        = hit.row;
@@ -283,14 +290,15 @@ void ClusterBuilder::close_root(int root, bool early, std::vector<ClusterSums>& 
     closed.push_back(sums);
 
     list_remove(root);
-    std::vector<int> released = slot.members;
-    released.push_back(root);
+    std::vector<int> released = {root};
+    released.insert(released.end(), slot.members.begin(), slot.members.end());
     for (int member : released) {
         Slot& freed = slots_[member];
         freed.state      = SlotState::Free;
         freed.alias_of   = -1;
         freed.generation = uint16_t((freed.generation + 1) & kGenerationMask);
         freed.members.clear();
+        free_list_.push_back(member);
     }
 }
 

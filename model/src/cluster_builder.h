@@ -7,6 +7,7 @@
 
 #include <array>
 #include <cstdint>
+#include <deque>
 #include <vector>
 
 #include "stream.h"
@@ -20,6 +21,7 @@ public:
     static constexpr int      kSlots          = 256;
     static constexpr uint16_t kGenerationMask = 0xFFF;
     static constexpr uint16_t kCountLimit     = 2047;
+    static constexpr unsigned kWayMultiplier[kWays] = {45, 83, 197, 237};
 
     explicit ClusterBuilder(uint32_t join_time);
 
@@ -28,11 +30,12 @@ public:
     void marker(uint64_t time, std::vector<ClusterSums>& closed);
 
     // Inspection
-    static int set_of(unsigned col, unsigned row);
+    static int index_of(unsigned col, unsigned row, int way);
     int open_roots() const;
     int free_slots() const;
     uint16_t generation(int slot) const { return slots_[slot].generation; }
     int live_root_at(unsigned col, unsigned row) const;
+    int live_way_at(unsigned col, unsigned row) const;
     uint64_t early_closes() const { return early_closes_; }
     uint64_t lost_entries() const { return lost_entries_; }
 
@@ -63,15 +66,16 @@ private:
     int take_slot(const CalibratedItem& hit, std::vector<ClusterSums>& closed);
     void merge(int target, int merged);
     void accumulate(int target, const CalibratedItem& hit);
-    void write_entry(int target, const CalibratedItem& hit, std::vector<ClusterSums>& closed);
+    void write_entry(int target, const CalibratedItem& hit);
     void close_root(int root, bool early, std::vector<ClusterSums>& closed);
 
     void list_append(int slot);
     void list_remove(int slot);
 
     uint32_t join_time_;
-    std::array<std::array<Entry, kWays>, kSets> store_;
+    std::array<std::array<Entry, kSets>, kWays> store_;
     std::array<Slot, kSlots> slots_;
+    std::deque<int> free_list_;
     int list_head_ = -1;
     int list_tail_ = -1;
 

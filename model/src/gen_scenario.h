@@ -35,7 +35,7 @@ struct Scenario {
     ClusterParameters cluster;
     CoefficientSpread spread;
 
-    double disorder_us        = 6.0;
+    double disorder_us        = 6.4;
     int    chip_queue         = 1024;
     double chip_threshold_kev = 0.5;
     double walk_fine          = 24.0;

@@ -96,7 +96,7 @@ TEST(builder_join_time_limit) {
     CHECK_EQ(builder.open_roots(), 2);
 }
 
-TEST(builder_free_list_lowest_first) {
+TEST(builder_free_list_in_freed_order) {
     ClusterBuilder builder(kJoin);
     std::vector<ClusterSums> closed;
     builder.add_hit(hit(10, 10, 100, 1000), closed);
@@ -105,55 +105,54 @@ TEST(builder_free_list_lowest_first) {
     builder.marker(1000 + kJoin + 1, closed);
     CHECK_EQ(closed.size(), size_t(1));
     builder.add_hit(hit(40, 10, 100, 3000), closed);
-    CHECK_EQ(builder.live_root_at(40, 10), 0);
-    builder.add_hit(hit(60, 10, 100, 3000), closed);
-    CHECK_EQ(builder.live_root_at(60, 10), 3);
+    CHECK_EQ(builder.live_root_at(40, 10), 3);
+    CHECK_EQ(builder.free_slots(), 256 - 3);
 }
 
 // ---------------------------------------------------------------------------
 // Overflow of store and slots
 // ---------------------------------------------------------------------------
-// Five separate pixels of set {row[4:0], col[3:0]} = 5: the fifth closes the first
-TEST(builder_set_overflow_closes_oldest_way) {
+// Way 0 of (100, 10) and (55, 11) share index (100 + 45 x 10) mod 512 = 38,
+// so the second pixel goes to way 1. Once the first cluster has closed, its
+// entry is no longer live and (145, 9), also at 38, takes way 0.
+TEST(builder_skewed_ways) {
+    CHECK_EQ(ClusterBuilder::index_of(100, 10, 0), 38);
+    CHECK_EQ(ClusterBuilder::index_of(55, 11, 0), 38);
+    CHECK_EQ(ClusterBuilder::index_of(55, 11, 1), (55 + 83 * 11) % 512);
+    CHECK_EQ(ClusterBuilder::index_of(145, 9, 0), 38);
+
     ClusterBuilder builder(kJoin);
     std::vector<ClusterSums> closed;
-    for (int index = 0; index < 4; ++index)
-        builder.add_hit(hit(5 + 16 * index, 0, 100), closed);
-    CHECK_EQ(closed.size(), size_t(0));
-    builder.add_hit(hit(5 + 64, 0, 100), closed);
+    builder.add_hit(hit(100, 10, 100, 1000), closed);
+    builder.add_hit(hit(55, 11, 100, 1000), closed);
+    CHECK_EQ(builder.live_way_at(100, 10), 0);
+    CHECK_EQ(builder.live_way_at(55, 11), 1);
+    CHECK_EQ(builder.open_roots(), 2);
 
-    CHECK_EQ(closed.size(), size_t(1));
-    CHECK_EQ(closed[0].col0, 5);
-    CHECK_EQ(closed[0].flags, uint8_t(kFlagSplit | kFlagEdge));
-    CHECK_EQ(builder.early_closes(), uint64_t(1));
-    CHECK_EQ(builder.live_root_at(69, 0), 4);
-    CHECK_EQ(builder.live_root_at(5, 0), -1);
-    CHECK_EQ(builder.free_slots(), 256 - 4);
+    builder.marker(1000 + kJoin + 1, closed);
+    CHECK_EQ(closed.size(), size_t(2));
+    builder.add_hit(hit(145, 9, 100, 5000), closed);
+    CHECK_EQ(builder.live_way_at(145, 9), 0);
+    CHECK_EQ(builder.live_way_at(100, 10), -1);
+    CHECK_EQ(builder.lost_entries(), uint64_t(0));
 }
 
-// A row of 65 pixels puts five of its own pixels in one set, so the entry of
-// column 74 is lost. Column 75 then finds no neighbour, starts a new cluster,
-// and closes the row early through its own full set.
-TEST(builder_lost_entry_splits_track) {
+// A 48 x 48 block is one cluster of 2,304 pixels in a 2,048-entry store. At
+// least 256 entries are lost, each flags the cluster, and nothing closes early.
+TEST(builder_store_overflow_flags_owner) {
     ClusterBuilder builder(kJoin);
     std::vector<ClusterSums> closed;
-    for (int col = 10; col <= 74; ++col)
-        builder.add_hit(hit(col, 100, 100), closed);
-    CHECK_EQ(builder.lost_entries(), uint64_t(1));
-    CHECK_EQ(builder.open_roots(), 1);
-    CHECK_EQ(builder.live_root_at(74, 100), -1);
-
-    builder.add_hit(hit(75, 100, 100), closed);
-    CHECK_EQ(closed.size(), size_t(1));
-    CHECK_EQ(builder.open_roots(), 1);
+    for (int row = 0; row < 48; ++row)
+        for (int col = 0; col < 48; ++col)
+            builder.add_hit(hit(100 + col, 100 + row, 1), closed);
+    CHECK_EQ(closed.size(), size_t(0));
+    CHECK_EQ(builder.early_closes(), uint64_t(0));
+    CHECK(builder.lost_entries() >= uint64_t(256));
     builder.marker(1000 + kJoin + 1, closed);
-
-    CHECK_EQ(closed.size(), size_t(2));
-    CHECK_EQ(closed[0].count, 65);
-    CHECK_EQ(closed[0].flags, kFlagSplit);
-    CHECK_EQ(closed[1].count, 1);
-    CHECK_EQ(closed[1].col0, 75);
-    CHECK_EQ(closed[1].flags, 0);
+    CHECK_EQ(closed.size(), size_t(1));
+    CHECK_EQ(closed[0].count, 2047);
+    CHECK_EQ(closed[0].flags, uint8_t(kFlagSplit | kFlagSaturation));
+    CHECK_EQ(closed[0].s0, int64_t(2304));
 }
 
 TEST(builder_slot_overflow) {
@@ -178,9 +177,10 @@ TEST(builder_slot_overflow) {
 TEST(builder_count_saturation) {
     ClusterBuilder builder(kJoin);
     std::vector<ClusterSums> closed;
-    for (int row = 0; row < 32; ++row)
-        for (int col = 64; col < 128; ++col)
-            builder.add_hit(hit(col, 100 + row, 1), closed);
+    for (int pass = 0; pass < 2; ++pass)
+        for (int row = 0; row < 32; ++row)
+            for (int col = 64; col < 96; ++col)
+                builder.add_hit(hit(col, 100 + row, 1), closed);
     CHECK_EQ(builder.lost_entries(), uint64_t(0));
     builder.marker(1000 + kJoin + 1, closed);
     CHECK_EQ(closed.size(), size_t(1));
@@ -253,12 +253,15 @@ TEST(builder_time_wrap) {
 TEST(builder_generation_wraps) {
     ClusterBuilder builder(kJoin);
     std::vector<ClusterSums> closed;
-    for (int round = 0; round < 4096; ++round) {
+    for (int round = 0; round < 256 * 4096; ++round) {
         uint64_t time = 1000 + 2000 * uint64_t(round);
         builder.add_hit(hit(10, 10, 100, time), closed);
         builder.marker(time + kJoin + 1, closed);
     }
-    CHECK_EQ(closed.size(), size_t(4096));
+    CHECK_EQ(closed.size(), size_t(256 * 4096));
     CHECK_EQ(builder.generation(0), 0);
+    CHECK_EQ(builder.generation(255), 0);
+    builder.add_hit(hit(10, 10, 100, 5000), closed);
     CHECK_EQ(builder.generation(1), 0);
+    CHECK_EQ(builder.live_root_at(10, 10), 0);
 }

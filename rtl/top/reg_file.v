@@ -63,7 +63,6 @@ module reg_file #(
     input  wire        coef_done,
 
     // flash block
-    output wire        flash_sel,
     output wire [9:0]  flash_addr,
     output wire        flash_wr,
     output wire        flash_rd,
@@ -92,7 +91,6 @@ module reg_file #(
     wire coef_access    = in_range && block == 2'd2;
     wire flash_access   = in_range && block == 2'd3;
 
-    assign flash_sel   = flash_access;
     assign flash_addr  = offset;
     assign flash_wr    = reg_wr && flash_access;
     assign flash_rd    = reg_rd && flash_access;
@@ -149,7 +147,7 @@ module reg_file #(
             run             <= 1'b0;
             t0_soft         <= 1'b0;
             mode_triggered  <= 1'b0;
-            release_delay   <= 16'd5376;
+            release_delay   <= 16'd5440;
             join_time       <= 16'd320;
             window_pre      <= 16'd320;
             window_width    <= 16'd640;
