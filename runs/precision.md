@@ -51,15 +51,34 @@ arrive in readout order and the pieces have not yet merged. Of the 3,576 cluster
 have more than 64 pixels. The 230 splits at a gap are physical: a masked pixel or a pixel below
 the chip threshold cuts the track.
 
-## 4. Fix and Open Points
+## 4. Fix
 
-The fix belongs to the specification. A trial with the set index
-{row[4:0] ^ {1'b0, col[7:4]}, col[3:0] ^ {1'b0, row[7:5]}}, which spreads every row and every
-column over 256 sets and keeps the nine neighbours of a pixel in nine sets, gave 98.563 % for
-tracks on 30,000 tracks (seed 1), against 96.4 %. It was run on a copy of the model outside the
-repository, with only that line of `ClusterBuilder::set_of` changed. The rest comes from curled
-tracks and tracks near 512 pixels, whose pixels overflow some sets with any index of 512 sets of
-four ways. The bar for tracks is not met until the specification changes the store.
+The store became skewed: each of the four ways has its own index,
+(col + M row) mod 512 with M = 45, 83, 197 and 237, and a full set overwrites an entry and flags its
+owner instead of closing another cluster early. Linear indices with one multiplier for all ways
+were tried first on 20,000 tracks (seed 7): the best, M = 197, kept 99.42 % of tracks, the
+worst, M = 19, 98.65 %, each failing on tracks along one short vector of its index lattice.
+Four different multipliers, one per way, removed every store split in the same trial.
 
-Clusters in full traffic, merges of neighbouring clusters and link losses are outside this run.
-The scenario runs of `tests/cases/model` cover them against the RTL.
+## 5. Run after the fix
+
+The same command, run on commit 0763162 in 67 s, gave the figures below. The bar is met for both
+kinds.
+
+| Kind     | Clusters | Energy within 0.5 % | Centroid within 1/64 | Store | Gap | Whole % |
+|----------|----------|---------------------|----------------------|-------|-----|---------|
+| photon   | 100,000  | 100.000 %           | 100.000 %            | 0     | 0   | 100.000 |
+| track    | 100,000  | 99.740 %            | 99.740 %             | 0     | 260 | 100.000 |
+| straight | 33,237   | 99.651 %            | 99.651 %             | 0     | 116 | 100.000 |
+| diagonal | 33,409   | 99.790 %            | 99.790 %             | 0     | 70  | 100.000 |
+| curled   | 33,354   | 99.778 %            | 99.778 %             | 0     | 74  | 100.000 |
+
+```
+photon    largest error when whole: energy 0.3142 %, centroid 0.00236 pixel
+track     largest error when whole: energy 0.2218 %, centroid 0.00421 pixel
+```
+
+The 260 tracks outside are each cut by a masked or sub-threshold pixel and leave as two records;
+the program prints every one of them. Clusters in full traffic, merges of neighbouring clusters
+and link losses are outside this run. The scenario runs of `tests/cases/model` cover them
+against the RTL.
