@@ -30,27 +30,27 @@ module cluster_builder (
     // -----------------------------------------------------------------------
     // States
     // -----------------------------------------------------------------------
-    localparam [4:0] ST_SWEEP     = 5'd0,
-                     ST_IDLE      = 5'd1,
-                     ST_RESOLVE   = 5'd2,
-                     ST_NEW_0     = 5'd7,
-                     ST_NEW_1     = 5'd8,
-                     ST_MERGE_0   = 5'd9,
-                     ST_MERGE_1   = 5'd10,
-                     ST_MERGE_2   = 5'd11,
-                     ST_MERGE_3   = 5'd12,
-                     ST_MERGE_4   = 5'd13,
-                     ST_ENTRY     = 5'd16,
-                     ST_FINISH    = 5'd17,
-                     ST_WRITE     = 5'd18,
-                     ST_CLOSE_0   = 5'd19,
-                     ST_CLOSE_1   = 5'd20,
-                     ST_CLOSE_2   = 5'd21,
-                     ST_CLOSE_3   = 5'd22,
-                     ST_CLOSE_4   = 5'd23,
-                     ST_MARKER_0  = 5'd24,
-                     ST_MARKER_1  = 5'd25,
-                     ST_MARKER_2  = 5'd26;
+    localparam [4:0] ST_SWEEP    = 5'd0,
+                     ST_IDLE     = 5'd1,
+                     ST_RESOLVE  = 5'd2,
+                     ST_NEW_0    = 5'd3,
+                     ST_NEW_1    = 5'd4,
+                     ST_MERGE_0  = 5'd5,
+                     ST_MERGE_1  = 5'd6,
+                     ST_MERGE_2  = 5'd7,
+                     ST_MERGE_3  = 5'd8,
+                     ST_MERGE_4  = 5'd9,
+                     ST_ENTRY    = 5'd10,
+                     ST_FINISH   = 5'd11,
+                     ST_WRITE    = 5'd12,
+                     ST_CLOSE_0  = 5'd13,
+                     ST_CLOSE_1  = 5'd14,
+                     ST_CLOSE_2  = 5'd15,
+                     ST_CLOSE_3  = 5'd16,
+                     ST_CLOSE_4  = 5'd17,
+                     ST_MARKER_0 = 5'd18,
+                     ST_MARKER_1 = 5'd19,
+                     ST_MARKER_2 = 5'd20;
 
     reg [4:0] state;
     reg [4:0] close_return;
@@ -104,7 +104,7 @@ module cluster_builder (
     // Lookup stage
     // -----------------------------------------------------------------------
     wire                desc_valid;
-    reg                 desc_take;
+    wire                desc_take;
     wire [`CAL_W-1:0]   desc_item;
     wire [3:0]          desc_own_valid;
     wire [3:0]          desc_own_same;
@@ -189,6 +189,8 @@ module cluster_builder (
     // -----------------------------------------------------------------------
     // Root records, two rows per root
     // -----------------------------------------------------------------------
+    // Sums are kept about pixel (0, 0), modulo 2^48, and moved to the first
+    // pixel only when the cluster closes. Merges then add sums directly.
     reg          rec_we;
     reg  [8:0]   rec_wa;
     reg  [179:0] rec_wd;
@@ -201,18 +203,28 @@ module cluster_builder (
         .rd_clk (clk), .rd_en (rec_re), .rd_addr (rec_ra), .rd_data (rec_rd)
     );
 
-    wire [7:0]  row0_col0 = rec_rd[7:0];
-    wire [7:0]  row0_row0 = rec_rd[15:8];
-    wire [30:0] row0_s0   = rec_rd[46:16];
-    wire [39:0] row0_sx   = rec_rd[86:47];
-    wire [39:0] row0_sy   = rec_rd[126:87];
-    wire [47:0] row0_sxx  = rec_rd[174:127];
-    wire [7:0]  row1_flags = rec_rd[7:0];
-    wire [10:0] row1_count = rec_rd[18:8];
-    wire [35:0] row1_first = rec_rd[54:19];
-    wire [47:0] row1_syy   = rec_rd[102:55];
-    wire [47:0] row1_sxy   = rec_rd[150:103];
-    wire [11:0] row1_gen   = rec_rd[162:151];
+    wire [47:0] row0_s0    = rec_rd[47:0];
+    wire [47:0] row0_sx    = rec_rd[95:48];
+    wire [47:0] row0_sy    = rec_rd[143:96];
+    wire [7:0]  row0_col0  = rec_rd[151:144];
+    wire [7:0]  row0_row0  = rec_rd[159:152];
+    wire [10:0] row0_count = rec_rd[170:160];
+    wire [7:0]  row0_flags = rec_rd[178:171];
+    wire [47:0] row1_sxx   = rec_rd[47:0];
+    wire [47:0] row1_syy   = rec_rd[95:48];
+    wire [47:0] row1_sxy   = rec_rd[143:96];
+    wire [35:0] row1_first = rec_rd[179:144];
+
+    function [179:0] row_0;
+        input [47:0] s0;
+        input [47:0] sx;
+        input [47:0] sy;
+        input [7:0]  col0;
+        input [7:0]  row0;
+        input [10:0] count;
+        input [7:0]  flags;
+        row_0 = {1'b0, flags, count, row0, col0, sy, sx, s0};
+    endfunction
 
     // -----------------------------------------------------------------------
     // Working root, written through to its record
@@ -225,15 +237,30 @@ module cluster_builder (
     reg  [35:0] work_first;
     reg  [10:0] work_count;
     reg  [7:0]  work_flags;
-    reg  [30:0] work_s0;
-    reg  [39:0] work_sx;
-    reg  [39:0] work_sy;
+    reg  [47:0] work_s0;
+    reg  [47:0] work_sx;
+    reg  [47:0] work_sy;
     reg  [47:0] work_sxx;
     reg  [47:0] work_syy;
     reg  [47:0] work_sxy;
 
-    wire [179:0] work_word_0 = {5'd0, work_sxx, work_sy, work_sx, work_s0, work_row0, work_col0};
-    wire [179:0] work_word_1 = {17'd0, work_gen, work_sxy, work_syy, work_first, work_count, work_flags};
+    wire [179:0] work_word_1 = {work_first, work_sxy, work_syy, work_sxx};
+
+    // Other root: a merged root, or a closing root
+    reg  [7:0]  target_next;
+    reg  [7:0]  other_root;
+    reg  [35:0] other_last;
+    reg  [7:0]  other_col0;
+    reg  [7:0]  other_row0;
+    reg  [35:0] other_first;
+    reg  [10:0] other_count;
+    reg  [7:0]  other_flags;
+    reg  [47:0] other_s0;
+    reg  [47:0] other_sx;
+    reg  [47:0] other_sy;
+    reg  [47:0] other_sxx;
+    reg  [47:0] other_syy;
+    reg  [47:0] other_sxy;
 
     // -----------------------------------------------------------------------
     // Free list, close list, merge queue
@@ -309,59 +336,8 @@ module cluster_builder (
 
     wire hit_edge = hit_col == 8'd0 || hit_col == 8'd255 || hit_row == 8'd0 || hit_row == 8'd255;
 
-    // -----------------------------------------------------------------------
-    // Products
-    // -----------------------------------------------------------------------
-    reg                hit_start;
-    reg  [19:0]        hit_start_energy;
-    reg  signed [9:0]  hit_x;
-    reg  signed [9:0]  hit_y;
-    reg                merge_start;
-    wire [47:0]        hit_ex, hit_ey, hit_exx, hit_eyy, hit_exy;
-    wire [47:0]        merge_px, merge_py, merge_xx, merge_yy, merge_xy;
-    wire               merge_done;
-    wire               product_busy;
-
-    reg  [7:0]  other_root;
-    reg  [35:0] other_last;
-    reg  [7:0]  other_col0;
-    reg  [7:0]  other_row0;
-    reg  [30:0] other_s0;
-    reg  [39:0] other_sx;
-    reg  [39:0] other_sy;
-    reg  [47:0] other_sxx;
-    reg  [7:0]  target_next;
-    reg         merge_waiting;
-
-    cluster_product product (
-        .clk         (clk),
-        .rst         (rst),
-        .hit_start   (hit_start),
-        .hit_x       (hit_x),
-        .hit_y       (hit_y),
-        .hit_energy  (hit_start_energy),
-        .hit_ex      (hit_ex),
-        .hit_ey      (hit_ey),
-        .hit_exx     (hit_exx),
-        .hit_eyy     (hit_eyy),
-        .hit_exy     (hit_exy),
-        .merge_start (merge_start),
-        .merge_dx    ($signed({2'b00, other_col0}) - $signed({2'b00, work_col0})),
-        .merge_dy    ($signed({2'b00, other_row0}) - $signed({2'b00, work_row0})),
-        .merge_s0    (other_s0),
-        .merge_sx    (other_sx),
-        .merge_sy    (other_sy),
-        .merge_px    (merge_px),
-        .merge_py    (merge_py),
-        .merge_xx    (merge_xx),
-        .merge_yy    (merge_yy),
-        .merge_xy    (merge_xy),
-        .merge_done  (merge_done),
-        .busy        (product_busy)
-    );
-
-    wire [7:0]  desc_col  = desc_item[`CAL_COL];
-    wire [7:0]  desc_row  = desc_item[`CAL_ROW];
+    wire [7:0]  desc_col = desc_item[`CAL_COL];
+    wire [7:0]  desc_row = desc_item[`CAL_ROW];
 
     // Own set, with the liveness and root of each way
     reg  [3:0]  own_valid;
@@ -373,35 +349,107 @@ module cluster_builder (
     reg  [3:0]  own_pending;
 
     // -----------------------------------------------------------------------
-    // Correction for the latest entry write
+    // Products
     // -----------------------------------------------------------------------
-    // The lookup of an item may run while the previous hit is still being
-    // processed, so the latest entry write is applied again to the records and
-    // the own set. Applying it to data that already held it changes nothing.
-    reg         written;
-    reg  [7:0]  written_col;
-    reg  [7:0]  written_row;
-    reg  [1:0]  written_way;
-    reg  [7:0]  written_slot;
-    reg  [11:0] written_gen;
+    reg                hit_start;
+    reg                hit_waiting;
+    reg                shift_start;
+    reg                shift_waiting;
+    reg                output_pending;
+    reg  [19:0]        start_energy;
+    reg  [7:0]         start_col;
+    reg  [7:0]         start_row;
+    wire [47:0]        hit_ex, hit_ey, hit_exx, hit_eyy, hit_exy;
+    wire [47:0]        shift_px, shift_py, shift_xx, shift_yy, shift_xy;
+    wire               shift_done;
+    wire               product_busy;
 
-    wire [8:0] near_col = {1'b0, written_col} - {1'b0, desc_col};
-    wire [8:0] near_row = {1'b0, written_row} - {1'b0, desc_row};
-    wire       near     = written
-                       && (near_col == 9'h000 || near_col == 9'h001 || near_col == 9'h1FF)
-                       && (near_row == 9'h000 || near_row == 9'h001 || near_row == 9'h1FF);
-    wire [3:0] set_col  = written_col[3:0] - desc_col[3:0];
-    wire [4:0] set_row  = written_row[4:0] - desc_row[4:0];
-    wire       set_near = written
-                       && (set_col == 4'h0 || set_col == 4'h1 || set_col == 4'hF)
-                       && (set_row == 5'h00 || set_row == 5'h01 || set_row == 5'h1F);
-    wire       own_hit  = set_near && set_col == 4'h0 && set_row == 5'h00;
+    cluster_product product (
+        .clk         (clk),
+        .rst         (rst),
+        .hit_start   (hit_start),
+        .hit_x       ({2'b00, start_col}),
+        .hit_y       ({2'b00, start_row}),
+        .hit_energy  (start_energy),
+        .hit_ex      (hit_ex),
+        .hit_ey      (hit_ey),
+        .hit_exx     (hit_exx),
+        .hit_eyy     (hit_eyy),
+        .hit_exy     (hit_exy),
+        .shift_start (shift_start),
+        .shift_dx    (-$signed({2'b00, other_col0})),
+        .shift_dy    (-$signed({2'b00, other_row0})),
+        .shift_s0    (other_s0),
+        .shift_sx    (other_sx),
+        .shift_sy    (other_sy),
+        .shift_px    (shift_px),
+        .shift_py    (shift_py),
+        .shift_xx    (shift_xx),
+        .shift_yy    (shift_yy),
+        .shift_xy    (shift_xy),
+        .shift_done  (shift_done),
+        .busy        (product_busy)
+    );
 
-    reg         patch_pending;
-    reg  [5:0]  patch_key;
-    reg  [19:0] patch_entry;
-    reg         drop_valid;
-    reg  [5:0]  drop_key;
+    // -----------------------------------------------------------------------
+    // Correction for the latest two entry writes
+    // -----------------------------------------------------------------------
+    // The lookup runs up to two items ahead, so the two latest entry writes
+    // are applied again to its records and own set. Applying a write to data
+    // that already held it changes nothing.
+    reg  [1:0]  written;
+    reg  [7:0]  prior_col,  latest_col;
+    reg  [7:0]  prior_row,  latest_row;
+    reg  [1:0]  prior_way,  latest_way;
+    reg  [7:0]  prior_slot, latest_slot;
+    reg  [11:0] prior_gen,  latest_gen;
+
+    wire [8:0] prior_dc  = {1'b0, prior_col} - {1'b0, desc_col};
+    wire [8:0] prior_dr  = {1'b0, prior_row} - {1'b0, desc_row};
+    wire [8:0] latest_dc = {1'b0, latest_col} - {1'b0, desc_col};
+    wire [8:0] latest_dr = {1'b0, latest_row} - {1'b0, desc_row};
+    wire [3:0] prior_sc  = prior_col[3:0] - desc_col[3:0];
+    wire [4:0] prior_sr  = prior_row[4:0] - desc_row[4:0];
+    wire [3:0] latest_sc = latest_col[3:0] - desc_col[3:0];
+    wire [4:0] latest_sr = latest_row[4:0] - desc_row[4:0];
+
+    function near_9;
+        input [8:0] d;
+        near_9 = d == 9'h000 || d == 9'h001 || d == 9'h1FF;
+    endfunction
+
+    function near_4;
+        input [3:0] d;
+        near_4 = d == 4'h0 || d == 4'h1 || d == 4'hF;
+    endfunction
+
+    function near_5;
+        input [4:0] d;
+        near_5 = d == 5'h00 || d == 5'h01 || d == 5'h1F;
+    endfunction
+
+    wire       prior_near      = written[0] && near_9(prior_dc) && near_9(prior_dr);
+    wire       latest_near     = written[1] && near_9(latest_dc) && near_9(latest_dr);
+    wire       prior_set_near  = written[0] && near_4(prior_sc) && near_5(prior_sr);
+    wire       latest_set_near = written[1] && near_4(latest_sc) && near_5(latest_sr);
+    wire       prior_own       = prior_set_near && prior_sc == 4'h0 && prior_sr == 5'h00;
+    wire       latest_own      = latest_set_near && latest_sc == 4'h0 && latest_sr == 5'h00;
+    wire [5:0] prior_drop      = {position_of(prior_sc[1:0], prior_sr[1:0]), prior_way};
+    wire [5:0] latest_drop     = {position_of(latest_sc[1:0], latest_sr[1:0]), latest_way};
+    wire       prior_replaced  = latest_set_near && latest_drop == prior_drop;
+
+    reg  [1:0]  patch_pending;
+    reg  [5:0]  patch_key_0;
+    reg  [5:0]  patch_key_1;
+    reg  [19:0] patch_entry_0;
+    reg  [19:0] patch_entry_1;
+    reg  [1:0]  drop_valid;
+    reg  [5:0]  drop_key_0;
+    reg  [5:0]  drop_key_1;
+
+    wire        patch_late   = patch_pending[1] && (!patch_pending[0] || patch_key_1 < patch_key_0);
+    wire [5:0]  patch_key    = patch_late ? patch_key_1 : patch_key_0;
+    wire [19:0] patch_entry  = patch_late ? patch_entry_1 : patch_entry_0;
 
     // -----------------------------------------------------------------------
     // Resolve pipeline
@@ -409,18 +457,23 @@ module cluster_builder (
     reg         records_done;
     reg  [5:0]  records_seen;
     reg         stage_b_valid;
-    reg  [11:0] stage_b_gen;
+    reg  [19:0] stage_b_entry;
     reg         stage_c_valid;
     reg         stage_c_live;
     reg  [7:0]  stage_c_root;
+    reg  [19:0] stage_c_entry;
     reg         stage_d_valid;
     reg         stage_d_live;
     reg  [7:0]  stage_d_root;
+    reg  [19:0] stage_d_entry;
     reg  [35:0] stage_d_last;
     reg         own_a_busy;
     reg  [1:0]  own_a_way;
     reg         own_b_busy;
     reg  [1:0]  own_b_way;
+    reg         gen_pending;
+    reg         gen_busy;
+    reg  [1:0]  load_phase;
 
     reg         have_target;
     reg  [7:0]  target;
@@ -430,12 +483,19 @@ module cluster_builder (
     reg         target_new;
 
     wire [5:0]  head_key  = rec_data[25:20];
-    wire        head_drop = drop_valid && head_key == drop_key;
+    wire        head_drop = (drop_valid[0] && head_key == drop_key_0)
+                         || (drop_valid[1] && head_key == drop_key_1);
     wire        at_end    = count_valid && records_seen == count_data;
 
     wire [35:0] stage_d_diff = hit_time - stage_d_last;
     wire        stage_d_near = stage_d_diff[35] || (stage_d_diff[34:16] == 19'd0 && stage_d_diff[15:0] <= join_time);
     wire        stage_d_cand = stage_d_valid && stage_d_live && stage_d_near;
+
+    wire load_start   = state == ST_RESOLVE && stage_d_cand && !have_target
+                     && !(work_valid && work_root == stage_d_root);
+    wire resolve_done = records_done && !stage_b_valid && !stage_c_valid && !stage_d_valid
+                     && own_pending == 4'd0 && !own_a_busy && !own_b_busy
+                     && !gen_pending && !gen_busy && load_phase == 2'd0;
 
     reg         emit;
     reg         emit_patch;
@@ -444,13 +504,7 @@ module cluster_builder (
     reg  [1:0]  own_a_pick;
     reg         own_b_fire;
     reg  [1:0]  own_b_pick;
-
-    reg  [1:0]  load_phase;
-
-    wire load_start   = state == ST_RESOLVE && stage_d_cand && !have_target
-                     && !(work_valid && work_root == stage_d_root);
-    wire resolve_done = records_done && !stage_b_valid && !stage_c_valid && !stage_d_valid
-                     && own_pending == 4'd0 && !own_a_busy && !own_b_busy && load_phase == 2'd0;
+    reg         gen_fire;
 
     // -----------------------------------------------------------------------
     // Entry choice, step 6
@@ -477,26 +531,28 @@ module cluster_builder (
                             : first_of(foreign);
     wire       choice_evict = same_alive == 4'd0 && not_alive == 4'd0 && foreign != 4'd0;
     wire       choice_lost  = same_alive == 4'd0 && not_alive == 4'd0 && foreign == 4'd0;
-    wire       common_path  = have_target && work_valid && work_root == target && merge_empty;
+    wire       common_path  = have_target && merge_empty;
 
     // -----------------------------------------------------------------------
     // Hit added to the working root
     // -----------------------------------------------------------------------
-    wire        finish_ready = (target_new || !product_busy) && !merge_waiting && !merge_done;
+    wire        finish_ready = !product_busy && !hit_waiting && !shift_waiting;
     wire        count_full   = work_count == 11'd2047;
-    wire [30:0] next_s0    = target_new ? work_s0  : work_s0  + {11'd0, hit_energy};
-    wire [39:0] next_sx    = target_new ? work_sx  : work_sx  + hit_ex[39:0];
-    wire [39:0] next_sy    = target_new ? work_sy  : work_sy  + hit_ey[39:0];
-    wire [47:0] next_sxx   = target_new ? work_sxx : work_sxx + hit_exx;
-    wire [47:0] next_syy   = target_new ? work_syy : work_syy + hit_eyy;
-    wire [47:0] next_sxy   = target_new ? work_sxy : work_sxy + hit_exy;
-    wire [10:0] next_count = target_new || count_full ? work_count : work_count + 11'd1;
-    wire [7:0]  next_flags = work_flags | (entry_lost ? 8'h04 : 8'h00)
-                           | (target_new ? 8'h00 : hit_flags | (hit_edge ? 8'h80 : 8'h00)
-                                                   | (count_full ? 8'h40 : 8'h00));
-    wire [35:0] next_first = target_new ? work_first : time_min(work_first, hit_time);
-    wire [35:0] next_last  = target_new ? target_last : time_max(target_last, hit_time);
-    wire [179:0] next_word_0 = {5'd0, next_sxx, next_sy, next_sx, next_s0, work_row0, work_col0};
+    wire [47:0] next_s0    = work_s0  + {28'd0, hit_energy};
+    wire [47:0] next_sx    = work_sx  + hit_ex;
+    wire [47:0] next_sy    = work_sy  + hit_ey;
+    wire [47:0] next_sxx   = work_sxx + hit_exx;
+    wire [47:0] next_syy   = work_syy + hit_eyy;
+    wire [47:0] next_sxy   = work_sxy + hit_exy;
+    wire [10:0] next_count = count_full ? work_count : work_count + 11'd1;
+    wire [7:0]  next_flags = work_flags | hit_flags | (hit_edge ? 8'h80 : 8'h00)
+                           | (count_full ? 8'h40 : 8'h00) | (entry_lost ? 8'h04 : 8'h00);
+    wire [35:0] next_first = time_min(work_first, hit_time);
+    wire [35:0] next_last  = time_max(target_last, hit_time);
+
+    // Merged counts
+    wire [11:0] merged_count = {1'b0, work_count} + {1'b0, other_count};
+    wire        merged_full  = merged_count > 12'd2047;
 
     // -----------------------------------------------------------------------
     // Close
@@ -512,23 +568,17 @@ module cluster_builder (
     reg  [7:0]  prefetch_root;
     reg  [35:0] prefetch_last;
 
-    wire [35:0] marker_diff   = hit_time - marker_last - {20'd0, join_time};
-    wire        marker_close  = marker_diff != 36'd0 && !marker_diff[35];
-    wire [35:0] prefetch_diff = hit_time - prefetch_last - {20'd0, join_time};
-    wire        prefetch_hit  = prefetch_valid && prefetch_root == list_head;
+    wire [35:0] marker_diff    = hit_time - marker_last - {20'd0, join_time};
+    wire        marker_close   = marker_diff != 36'd0 && !marker_diff[35];
+    wire [35:0] prefetch_diff  = hit_time - prefetch_last - {20'd0, join_time};
+    wire        prefetch_hit   = prefetch_valid && prefetch_root == list_head;
     wire        prefetch_close = prefetch_diff != 36'd0 && !prefetch_diff[35];
-    wire        walk_step     = walk_active && (state == ST_CLOSE_1 || state == ST_CLOSE_2 || state == ST_CLOSE_3);
+    wire        walk_step      = walk_active && (state == ST_CLOSE_1 || state == ST_CLOSE_2 || state == ST_CLOSE_3);
+    wire        close_from_c   = !(work_valid && work_root == close_root);
 
-    // Merged sums, the direct part in the row cycle and the shift products later
-    wire        merge_direct  = state == ST_MERGE_2;
-    wire [30:0] merge_add_s0  = merge_direct ? other_s0 : 31'd0;
-    wire [39:0] merge_add_sx  = (merge_direct ? other_sx : 40'd0) + (merge_done ? merge_px[39:0] : 40'd0);
-    wire [39:0] merge_add_sy  = (merge_direct ? other_sy : 40'd0) + (merge_done ? merge_py[39:0] : 40'd0);
-    wire [47:0] merge_add_sxx = (merge_direct ? other_sxx : 48'd0) + (merge_done ? merge_xx : 48'd0);
-    wire [47:0] merge_add_syy = (merge_direct ? row1_syy : 48'd0) + (merge_done ? merge_yy : 48'd0);
-    wire [47:0] merge_add_sxy = (merge_direct ? row1_sxy : 48'd0) + (merge_done ? merge_xy : 48'd0);
-    wire [11:0] merged_count = {1'b0, work_count} + {1'b0, row1_count};
-    wire        merged_full  = merged_count > 12'd2047;
+    // A marker's time is shown once the clusters it closed are out
+    reg         marker_waiting;
+    reg  [35:0] marker_next;
 
     // The unlink port also reads the successor of a closing root
     assign list_unlink_slot = state == ST_MERGE_4 ? other_root
@@ -537,12 +587,12 @@ module cluster_builder (
 
     // Items are taken in the last write cycle of a hit as well
     wire take = desc_valid && (state == ST_IDLE || state == ST_WRITE);
+    assign desc_take = take;
 
     // -----------------------------------------------------------------------
-    // Memory and list control
+    // Memory, list and unit control
     // -----------------------------------------------------------------------
     always @(*) begin
-        desc_take         = take;
         rec_pop           = 1'b0;
         count_pop         = 1'b0;
         store_we          = 4'd0;
@@ -557,7 +607,7 @@ module cluster_builder (
         slot_ra_b         = 9'd0;
         rec_we            = 1'b0;
         rec_wa            = {target, 1'b0};
-        rec_wd            = next_word_0;
+        rec_wd            = row_0(next_s0, next_sx, next_sy, work_col0, work_row0, next_count, next_flags);
         rec_re            = 1'b0;
         rec_ra            = 9'd0;
         free_take         = 1'b0;
@@ -569,11 +619,6 @@ module cluster_builder (
         merge_push        = 1'b0;
         merge_push_root   = stage_d_root;
         merge_pop         = 1'b0;
-        hit_start         = take && work_valid && !desc_item[`CAL_MARKER];
-        hit_start_energy  = desc_item[`CAL_ENERGY];
-        hit_x             = $signed({2'b00, desc_col}) - $signed({2'b00, work_col0});
-        hit_y             = $signed({2'b00, desc_row}) - $signed({2'b00, work_row0});
-        merge_start       = merge_waiting && !product_busy;
         emit              = 1'b0;
         emit_patch        = 1'b0;
         emit_entry        = rec_data[19:0];
@@ -581,6 +626,15 @@ module cluster_builder (
         own_a_pick        = first_of(own_pending);
         own_b_fire        = 1'b0;
         own_b_pick        = 2'd0;
+        gen_fire          = 1'b0;
+
+        // Product unit, shift jobs first
+        shift_start  = shift_waiting && !product_busy && !out_valid && !output_pending;
+        hit_start    = !shift_start && !product_busy
+                    && (hit_waiting || (take && !desc_item[`CAL_MARKER] && !shift_waiting));
+        start_col    = hit_waiting ? hit_col    : desc_col;
+        start_row    = hit_waiting ? hit_row    : desc_row;
+        start_energy = hit_waiting ? hit_energy : desc_item[`CAL_ENERGY];
 
         // Member walk of a closing root
         if (walk_step) begin
@@ -604,10 +658,10 @@ module cluster_builder (
             end
 
             ST_RESOLVE: begin
-                // Records in lookup order, with the latest write merged in
+                // Records in lookup order, with the latest writes merged in
                 if (!records_done) begin
                     if (at_end) begin
-                        if (patch_pending) begin
+                        if (patch_pending != 2'b00) begin
                             emit       = 1'b1;
                             emit_patch = 1'b1;
                             emit_entry = patch_entry;
@@ -615,7 +669,7 @@ module cluster_builder (
                             count_pop = 1'b1;
                         end
                     end else if (rec_valid) begin
-                        if (patch_pending && patch_key <= head_key) begin
+                        if (patch_pending != 2'b00 && patch_key <= head_key) begin
                             emit       = 1'b1;
                             emit_patch = 1'b1;
                             emit_entry = patch_entry;
@@ -627,15 +681,21 @@ module cluster_builder (
                     end
                 end
 
+                // Port A: records, then the target's generation, then own ways
                 if (emit) begin
                     slot_re_a = 1'b1;
                     slot_ra_a = {1'b0, emit_entry[19:12]};
+                end else if (gen_pending) begin
+                    gen_fire  = 1'b1;
+                    slot_re_a = 1'b1;
+                    slot_ra_a = {1'b0, target};
                 end else if (own_pending != 4'd0) begin
                     own_a_fire = 1'b1;
                     slot_re_a  = 1'b1;
                     slot_ra_a  = {1'b0, own_slot[8*own_a_pick +: 8]};
                 end
 
+                // Port B: last times of record roots, then own ways
                 own_b_pick = first_of(own_pending & ~({3'd0, own_a_fire} << own_a_pick));
                 if (stage_b_valid) begin
                     slot_re_b = 1'b1;
@@ -654,16 +714,9 @@ module cluster_builder (
                 if (load_start) begin
                     rec_re = 1'b1;
                     rec_ra = {stage_d_root, 1'b0};
-                end
-                if (load_phase == 2'd1) begin
+                end else if (load_phase == 2'd1) begin
                     rec_re = 1'b1;
                     rec_ra = {target, 1'b1};
-                end
-                if (load_phase == 2'd2) begin
-                    hit_start        = 1'b1;
-                    hit_start_energy = hit_energy;
-                    hit_x            = $signed({2'b00, hit_col}) - $signed({2'b00, work_col0});
-                    hit_y            = $signed({2'b00, hit_row}) - $signed({2'b00, work_row0});
                 end
             end
 
@@ -683,7 +736,7 @@ module cluster_builder (
             end
 
             ST_MERGE_0: begin
-                merge_pop = !merge_waiting;
+                merge_pop = 1'b1;
                 slot_re_a = 1'b1;
                 slot_ra_a = {1'b0, merge_head};
                 slot_re_b = 1'b1;
@@ -718,17 +771,16 @@ module cluster_builder (
             end
 
             ST_MERGE_4: begin
-                slot_we          = 1'b1;
-                slot_wa          = {1'b0, target};
-                slot_wd          = slot_word(work_gen, other_root, 1'b0, target);
-                list_unlink      = 1'b1;
+                slot_we     = 1'b1;
+                slot_wa     = {1'b0, target};
+                slot_wd     = slot_word(work_gen, other_root, 1'b0, target);
+                list_unlink = 1'b1;
             end
 
             ST_FINISH: begin
                 if (finish_ready) begin
                     rec_we      = 1'b1;
                     rec_wa      = {target, 1'b0};
-                    rec_wd      = next_word_0;
                     slot_we     = 1'b1;
                     slot_wa     = {1'b1, target};
                     slot_wd     = next_last;
@@ -745,8 +797,8 @@ module cluster_builder (
             end
 
             ST_CLOSE_0: begin
-                if (!out_valid) begin
-                    if (!(work_valid && work_root == close_root)) begin
+                if (!shift_waiting) begin
+                    if (close_from_c) begin
                         rec_re = 1'b1;
                         rec_ra = {close_root, 1'b0};
                     end
@@ -782,32 +834,54 @@ module cluster_builder (
     // -----------------------------------------------------------------------
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state         <= ST_SWEEP;
-            close_return  <= ST_IDLE;
-            sweep         <= 10'd0;
-            work_valid    <= 1'b0;
-            written       <= 1'b0;
-            out_valid     <= 1'b0;
-            marker_time   <= 36'd0;
-            closed_pulse  <= 1'b0;
-            split_pulse   <= 1'b0;
-            merge_pulse   <= 1'b0;
-            loss_pulse    <= 1'b0;
-            merge_waiting <= 1'b0;
-            walk_active   <= 1'b0;
-            load_phase    <= 2'd0;
+            state          <= ST_SWEEP;
+            close_return   <= ST_IDLE;
+            sweep          <= 10'd0;
+            work_valid     <= 1'b0;
+            written        <= 2'b00;
+            out_valid      <= 1'b0;
+            marker_time    <= 36'd0;
+            closed_pulse   <= 1'b0;
+            split_pulse    <= 1'b0;
+            merge_pulse    <= 1'b0;
+            loss_pulse     <= 1'b0;
+            hit_waiting    <= 1'b0;
+            shift_waiting  <= 1'b0;
+            output_pending <= 1'b0;
+            walk_active    <= 1'b0;
+            load_phase     <= 2'd0;
+            marker_waiting <= 1'b0;
+            marker_next    <= 36'd0;
         end else begin
             closed_pulse <= 1'b0;
             split_pulse  <= 1'b0;
             merge_pulse  <= 1'b0;
             loss_pulse   <= 1'b0;
 
+            // Output register and product jobs
             if (out_valid && out_ready)
                 out_valid <= 1'b0;
-            if (merge_start)
-                merge_waiting <= 1'b0;
+            if (shift_start) begin
+                shift_waiting  <= 1'b0;
+                output_pending <= 1'b1;
+            end
+            if (shift_done) begin
+                output_pending <= 1'b0;
+                out_valid      <= 1'b1;
+            end
+            if (hit_start)
+                hit_waiting <= 1'b0;
+            else if (take && !desc_item[`CAL_MARKER])
+                hit_waiting <= 1'b1;
+
             if (walk_step && a_next == walk_slot)
                 walk_active <= 1'b0;
+            if (marker_waiting && !shift_waiting && !output_pending && !shift_start) begin
+                marker_waiting <= 1'b0;
+                marker_time    <= marker_next;
+            end
+
+            // Early record load
             if (load_start) begin
                 load_phase <= 2'd1;
             end else if (load_phase == 2'd1) begin
@@ -816,6 +890,7 @@ module cluster_builder (
                 load_phase <= 2'd0;
                 work_valid <= 1'b1;
             end
+
             if (take)
                 state <= desc_item[`CAL_MARKER] ? ST_MARKER_0 : ST_RESOLVE;
 
@@ -827,21 +902,21 @@ module cluster_builder (
                 end
 
                 ST_RESOLVE: begin
-                    if (!resolve_done) begin
-                        state <= ST_RESOLVE;
-                    end else if (!have_target) begin
-                        state <= ST_NEW_0;
-                    end else if (!merge_empty) begin
-                        state <= ST_MERGE_0;
-                    end else if (choice_evict) begin
-                        close_split    <= 1'b1;
-                        close_prefetch <= 1'b0;
-                        close_root     <= own_root[8*choice_way +: 8];
-                        close_return   <= ST_FINISH;
-                        state          <= ST_CLOSE_0;
-                    end else begin
-                        loss_pulse <= choice_lost;
-                        state      <= ST_FINISH;
+                    if (resolve_done) begin
+                        if (!have_target) begin
+                            state <= ST_NEW_0;
+                        end else if (!merge_empty) begin
+                            state <= ST_MERGE_0;
+                        end else if (choice_evict) begin
+                            close_split    <= 1'b1;
+                            close_prefetch <= 1'b0;
+                            close_root     <= own_root[8*choice_way +: 8];
+                            close_return   <= ST_FINISH;
+                            state          <= ST_CLOSE_0;
+                        end else begin
+                            loss_pulse <= choice_lost;
+                            state      <= ST_FINISH;
+                        end
                     end
                 end
 
@@ -862,18 +937,13 @@ module cluster_builder (
                     state      <= ST_ENTRY;
                 end
 
-                ST_MERGE_0: begin
-                    if (!merge_waiting)
-                        state <= ST_MERGE_1;
-                end
+                ST_MERGE_0: state <= ST_MERGE_1;
 
                 ST_MERGE_1: begin
-                    if (a_free || a_root != other_root || other_root == target) begin
+                    if (a_free || a_root != other_root || other_root == target)
                         state <= merge_empty ? ST_ENTRY : ST_MERGE_0;
-                    end else begin
-                        merge_waiting <= 1'b1;
-                        state         <= ST_MERGE_2;
-                    end
+                    else
+                        state <= ST_MERGE_2;
                 end
 
                 ST_MERGE_2: state <= ST_MERGE_3;
@@ -904,7 +974,7 @@ module cluster_builder (
                 ST_FINISH: begin
                     if (finish_ready) begin
                         if (entry_write)
-                            written <= 1'b1;
+                            written <= {1'b1, written[1]};
                         state <= ST_WRITE;
                     end
                 end
@@ -915,11 +985,11 @@ module cluster_builder (
                 end
 
                 ST_CLOSE_0: begin
-                    if (!out_valid) begin
+                    if (!shift_waiting) begin
                         walk_active <= 1'b1;
-                        if (work_valid && work_root == close_root) begin
-                            work_valid <= 1'b0;
-                            out_valid  <= 1'b1;
+                        if (!close_from_c) begin
+                            work_valid    <= 1'b0;
+                            shift_waiting <= 1'b1;
                         end
                         state <= ST_CLOSE_1;
                     end
@@ -928,8 +998,8 @@ module cluster_builder (
                 ST_CLOSE_1: state <= ST_CLOSE_2;
 
                 ST_CLOSE_2: begin
-                    if (!close_from_work)
-                        out_valid <= 1'b1;
+                    if (close_from_work == 1'b0)
+                        shift_waiting <= 1'b1;
                     state <= walk_active && a_next != walk_slot ? ST_CLOSE_3 : ST_CLOSE_4;
                 end
 
@@ -946,8 +1016,9 @@ module cluster_builder (
 
                 ST_MARKER_0: begin
                     if (!list_any) begin
-                        marker_time <= hit_time;
-                        state       <= ST_IDLE;
+                        marker_waiting <= 1'b1;
+                        marker_next    <= hit_time;
+                        state          <= ST_IDLE;
                     end else if (prefetch_hit) begin
                         if (prefetch_close) begin
                             close_split    <= 1'b0;
@@ -956,8 +1027,9 @@ module cluster_builder (
                             close_return   <= ST_MARKER_0;
                             state          <= ST_CLOSE_0;
                         end else begin
-                            marker_time <= hit_time;
-                            state       <= ST_IDLE;
+                            marker_waiting <= 1'b1;
+                            marker_next    <= hit_time;
+                            state          <= ST_IDLE;
                         end
                     end else begin
                         state <= ST_MARKER_1;
@@ -974,8 +1046,9 @@ module cluster_builder (
                         close_return   <= ST_MARKER_0;
                         state          <= ST_CLOSE_0;
                     end else begin
-                        marker_time <= hit_time;
-                        state       <= ST_IDLE;
+                        marker_waiting <= 1'b1;
+                        marker_next    <= hit_time;
+                        state          <= ST_IDLE;
                     end
                 end
 
@@ -997,26 +1070,36 @@ module cluster_builder (
             hit_energy <= desc_item[`CAL_ENERGY];
             hit_flags  <= desc_item[`CAL_FLAGS];
 
-            // Own set with the latest write applied
+            // Own set with the two latest writes applied, older first
             own_valid   <= desc_own_valid;
             own_same    <= desc_own_same;
             own_slot    <= desc_own_slot;
             own_gen     <= desc_own_gen;
             own_pending <= desc_own_valid;
-            if (own_hit) begin
-                own_valid[written_way]        <= 1'b1;
-                own_same[written_way]         <= near_col == 9'd0 && near_row == 9'd0;
-                own_slot[8*written_way +: 8]  <= written_slot;
-                own_gen[12*written_way +: 12] <= written_gen;
-                own_pending[written_way]      <= 1'b1;
+            if (prior_own) begin
+                own_valid[prior_way]        <= 1'b1;
+                own_same[prior_way]         <= prior_dc == 9'd0 && prior_dr == 9'd0;
+                own_slot[8*prior_way +: 8]  <= prior_slot;
+                own_gen[12*prior_way +: 12] <= prior_gen;
+                own_pending[prior_way]      <= 1'b1;
+            end
+            if (latest_own) begin
+                own_valid[latest_way]        <= 1'b1;
+                own_same[latest_way]         <= latest_dc == 9'd0 && latest_dr == 9'd0;
+                own_slot[8*latest_way +: 8]  <= latest_slot;
+                own_gen[12*latest_way +: 12] <= latest_gen;
+                own_pending[latest_way]      <= 1'b1;
             end
             own_live <= 4'd0;
 
-            patch_pending <= near;
-            patch_key     <= {position_of(near_col[1:0], near_row[1:0]), written_way};
-            patch_entry   <= {written_slot, written_gen};
-            drop_valid    <= set_near;
-            drop_key      <= {position_of(set_col[1:0], set_row[1:0]), written_way};
+            patch_pending <= {latest_near, prior_near && !prior_replaced};
+            patch_key_0   <= {position_of(prior_dc[1:0], prior_dr[1:0]), prior_way};
+            patch_key_1   <= {position_of(latest_dc[1:0], latest_dr[1:0]), latest_way};
+            patch_entry_0 <= {prior_slot, prior_gen};
+            patch_entry_1 <= {latest_slot, latest_gen};
+            drop_valid    <= {latest_set_near, prior_set_near};
+            drop_key_0    <= prior_drop;
+            drop_key_1    <= latest_drop;
 
             records_done   <= 1'b0;
             records_seen   <= 6'd0;
@@ -1025,6 +1108,8 @@ module cluster_builder (
             stage_d_valid  <= 1'b0;
             own_a_busy     <= 1'b0;
             own_b_busy     <= 1'b0;
+            gen_pending    <= 1'b0;
+            gen_busy       <= 1'b0;
             have_target    <= 1'b0;
             pushed_any     <= 1'b0;
             target_new     <= 1'b0;
@@ -1041,44 +1126,40 @@ module cluster_builder (
             entry_lost  <= choice_lost;
         end
 
-        // Early record load of a new target
-        if (load_phase == 2'd1) begin
-            work_root <= target;
-            work_col0 <= row0_col0;
-            work_row0 <= row0_row0;
-            work_s0   <= row0_s0;
-            work_sx   <= row0_sx;
-            work_sy   <= row0_sy;
-            work_sxx  <= row0_sxx;
-        end
-        if (load_phase == 2'd2) begin
-            work_flags <= row1_flags;
-            work_count <= row1_count;
-            work_first <= row1_first;
-            work_syy   <= row1_syy;
-            work_sxy   <= row1_sxy;
-            work_gen   <= row1_gen;
-        end
-
-        // Merged sums, direct part and shift products
-        if (merge_direct || merge_done) begin
-            work_s0  <= work_s0  + merge_add_s0;
-            work_sx  <= work_sx  + merge_add_sx;
-            work_sy  <= work_sy  + merge_add_sy;
-            work_sxx <= work_sxx + merge_add_sxx;
-            work_syy <= work_syy + merge_add_syy;
-            work_sxy <= work_sxy + merge_add_sxy;
-        end
-        if (merge_direct) begin
-            work_count  <= merged_full ? 11'd2047 : merged_count[10:0];
-            work_flags  <= work_flags | row1_flags | (merged_full ? 8'h40 : 8'h00);
-            work_first  <= time_min(work_first, row1_first);
-            target_last <= time_max(target_last, other_last);
-        end
-
         // Member walk of a closing root
         if (walk_step && a_next != walk_slot)
             walk_slot <= a_next;
+
+        // Early record load of a new target
+        if (load_phase == 2'd1) begin
+            work_root  <= target;
+            work_s0    <= row0_s0;
+            work_sx    <= row0_sx;
+            work_sy    <= row0_sy;
+            work_col0  <= row0_col0;
+            work_row0  <= row0_row0;
+            work_count <= row0_count;
+            work_flags <= row0_flags;
+        end
+        if (load_phase == 2'd2) begin
+            work_sxx   <= row1_sxx;
+            work_syy   <= row1_syy;
+            work_sxy   <= row1_sxy;
+            work_first <= row1_first;
+        end
+
+        // Output record, moved to the first pixel by the shift job
+        if (shift_start)
+            out_data <= {other_flags | (close_split ? 8'h04 : 8'h00), other_count,
+                         other_col0, other_row0, other_first, other_s0[30:0],
+                         other_sx[39:0], other_sy[39:0], other_sxx, other_syy, other_sxy};
+        if (shift_done) begin
+            out_data[`CLU_SX]  <= out_data[`CLU_SX]  + shift_px[39:0];
+            out_data[`CLU_SY]  <= out_data[`CLU_SY]  + shift_py[39:0];
+            out_data[`CLU_SXX] <= out_data[`CLU_SXX] + shift_xx;
+            out_data[`CLU_SYY] <= out_data[`CLU_SYY] + shift_yy;
+            out_data[`CLU_SXY] <= out_data[`CLU_SXY] + shift_xy;
+        end
 
         case (state)
             ST_RESOLVE: begin
@@ -1086,20 +1167,26 @@ module cluster_builder (
                     records_done <= 1'b1;
                 if (rec_pop)
                     records_seen <= records_seen + 6'd1;
-                if (emit_patch)
-                    patch_pending <= 1'b0;
+                if (emit_patch) begin
+                    if (patch_late)
+                        patch_pending[1] <= 1'b0;
+                    else
+                        patch_pending[0] <= 1'b0;
+                end
 
                 // Stage B, slot word
                 stage_b_valid <= emit;
-                stage_b_gen   <= emit_entry[11:0];
+                stage_b_entry <= emit_entry;
                 stage_c_valid <= stage_b_valid;
-                stage_c_live  <= !a_free && a_gen == stage_b_gen;
+                stage_c_live  <= !a_free && a_gen == stage_b_entry[11:0];
                 stage_c_root  <= a_root;
+                stage_c_entry <= stage_b_entry;
 
                 // Stage C, last time of the root
                 stage_d_valid <= stage_c_valid;
                 stage_d_live  <= stage_c_live;
                 stage_d_root  <= stage_c_root;
+                stage_d_entry <= stage_c_entry;
                 stage_d_last  <= slot_b;
 
                 // Stage D, candidate
@@ -1108,11 +1195,24 @@ module cluster_builder (
                         have_target <= 1'b1;
                         target      <= stage_d_root;
                         target_last <= stage_d_last;
+                        if (load_start) begin
+                            if (stage_d_entry[19:12] == stage_d_root)
+                                work_gen <= stage_d_entry[11:0];
+                            else
+                                gen_pending <= 1'b1;
+                        end
                     end else if (merge_push) begin
                         pushed_any  <= 1'b1;
                         pushed_root <= stage_d_root;
                     end
                 end
+
+                // Generation of a target reached through an alias
+                gen_busy <= gen_fire;
+                if (gen_fire)
+                    gen_pending <= 1'b0;
+                if (gen_busy)
+                    work_gen <= a_gen;
 
                 // Own ways
                 own_a_busy <= own_a_fire;
@@ -1146,11 +1246,11 @@ module cluster_builder (
                 work_col0   <= hit_col;
                 work_row0   <= hit_row;
                 work_first  <= hit_time;
-                work_count  <= 11'd1;
-                work_flags  <= hit_flags | (hit_edge ? 8'h80 : 8'h00);
-                work_s0     <= {11'd0, hit_energy};
-                work_sx     <= 40'd0;
-                work_sy     <= 40'd0;
+                work_count  <= 11'd0;
+                work_flags  <= 8'd0;
+                work_s0     <= 48'd0;
+                work_sx     <= 48'd0;
+                work_sy     <= 48'd0;
                 work_sxx    <= 48'd0;
                 work_syy    <= 48'd0;
                 work_sxy    <= 48'd0;
@@ -1165,18 +1265,27 @@ module cluster_builder (
             ST_MERGE_0: other_root <= merge_head;
 
             ST_MERGE_1: begin
-                other_last <= slot_b;
-                other_col0 <= row0_col0;
-                other_row0 <= row0_row0;
-                other_s0   <= row0_s0;
-                other_sx   <= row0_sx;
-                other_sy   <= row0_sy;
-                other_sxx  <= row0_sxx;
+                other_last  <= slot_b;
+                other_s0    <= row0_s0;
+                other_sx    <= row0_sx;
+                other_sy    <= row0_sy;
+                other_count <= row0_count;
+                other_flags <= row0_flags;
             end
 
             ST_MERGE_2: begin
+                other_sxx   <= row1_sxx;
+                other_syy   <= row1_syy;
+                other_sxy   <= row1_sxy;
+                other_first <= row1_first;
                 target_next <= a_next;
+                work_gen    <= a_gen;
                 walk_slot   <= other_root;
+                work_s0     <= work_s0 + other_s0;
+                work_sx     <= work_sx + other_sx;
+                work_sy     <= work_sy + other_sy;
+                work_count  <= merged_full ? 11'd2047 : merged_count[10:0];
+                work_flags  <= work_flags | other_flags | (merged_full ? 8'h40 : 8'h00);
             end
 
             ST_MERGE_3: begin
@@ -1185,6 +1294,11 @@ module cluster_builder (
             end
 
             ST_MERGE_4: begin
+                work_sxx    <= work_sxx + other_sxx;
+                work_syy    <= work_syy + other_syy;
+                work_sxy    <= work_sxy + other_sxy;
+                work_first  <= time_min(work_first, other_first);
+                target_last <= time_max(target_last, other_last);
                 for (w = 0; w < 4; w = w + 1)
                     if (own_root[8*w +: 8] == other_root)
                         own_root[8*w +: 8] <= target;
@@ -1204,47 +1318,61 @@ module cluster_builder (
                     target_last  <= next_last;
                     target_moved <= !target_new && list_tail != target;
                     if (entry_write) begin
-                        written_col  <= hit_col;
-                        written_row  <= hit_row;
-                        written_way  <= entry_way;
-                        written_slot <= target;
-                        written_gen  <= work_gen;
+                        prior_col   <= latest_col;
+                        prior_row   <= latest_row;
+                        prior_way   <= latest_way;
+                        prior_slot  <= latest_slot;
+                        prior_gen   <= latest_gen;
+                        latest_col  <= hit_col;
+                        latest_row  <= hit_row;
+                        latest_way  <= entry_way;
+                        latest_slot <= target;
+                        latest_gen  <= work_gen;
                     end
                 end
             end
 
             ST_CLOSE_0: begin
-                if (!out_valid) begin
-                    close_from_work <= work_valid && work_root == close_root;
+                if (!shift_waiting) begin
+                    close_from_work <= !close_from_c;
                     walk_slot       <= close_root;
                     prefetch_valid  <= close_prefetch && close_root != list_tail;
                     prefetch_root   <= list_next;
-                    if (work_valid && work_root == close_root)
-                        out_data <= {work_flags | (close_split ? 8'h04 : 8'h00), work_count,
-                                     work_col0, work_row0, work_first, work_s0, work_sx,
-                                     work_sy, work_sxx, work_syy, work_sxy};
+                    if (!close_from_c) begin
+                        other_col0  <= work_col0;
+                        other_row0  <= work_row0;
+                        other_first <= work_first;
+                        other_count <= work_count;
+                        other_flags <= work_flags;
+                        other_s0    <= work_s0;
+                        other_sx    <= work_sx;
+                        other_sy    <= work_sy;
+                        other_sxx   <= work_sxx;
+                        other_syy   <= work_syy;
+                        other_sxy   <= work_sxy;
+                    end
                 end
             end
 
             ST_CLOSE_1: begin
                 prefetch_last <= slot_b;
                 if (!close_from_work) begin
-                    out_data[`CLU_COL0] <= row0_col0;
-                    out_data[`CLU_ROW0] <= row0_row0;
-                    out_data[`CLU_S0]   <= row0_s0;
-                    out_data[`CLU_SX]   <= row0_sx;
-                    out_data[`CLU_SY]   <= row0_sy;
-                    out_data[`CLU_SXX]  <= row0_sxx;
+                    other_s0    <= row0_s0;
+                    other_sx    <= row0_sx;
+                    other_sy    <= row0_sy;
+                    other_col0  <= row0_col0;
+                    other_row0  <= row0_row0;
+                    other_count <= row0_count;
+                    other_flags <= row0_flags;
                 end
             end
 
             ST_CLOSE_2: begin
                 if (!close_from_work) begin
-                    out_data[`CLU_FLAGS] <= row1_flags | (close_split ? 8'h04 : 8'h00);
-                    out_data[`CLU_COUNT] <= row1_count;
-                    out_data[`CLU_FIRST] <= row1_first;
-                    out_data[`CLU_SYY]   <= row1_syy;
-                    out_data[`CLU_SXY]   <= row1_sxy;
+                    other_sxx   <= row1_sxx;
+                    other_syy   <= row1_syy;
+                    other_sxy   <= row1_sxy;
+                    other_first <= row1_first;
                 end
             end
 

@@ -64,14 +64,23 @@ module cluster_lookup (
     // -----------------------------------------------------------------------
     reg        running;
     reg [3:0]  pos;
-    reg        held;
-    reg        own_ready;
     reg [7:0]  hit_col;
     reg [7:0]  hit_row;
 
+    // Two descriptors, so that the lookup runs up to two items ahead
+    reg [1:0]        held;
+    reg [1:0]        own_ready;
+    reg              write_slot;
+    reg              read_slot;
+    reg [`CAL_W-1:0] item_q  [0:1];
+    reg [3:0]        valid_q [0:1];
+    reg [3:0]        same_q  [0:1];
+    reg [31:0]       slot_q  [0:1];
+    reg [47:0]       gen_q   [0:1];
+
     wire issue_ok;
 
-    assign desc_valid = held && own_ready;
+    assign desc_valid = held[read_slot] && own_ready[read_slot];
 
 
     // -----------------------------------------------------------------------
@@ -88,7 +97,7 @@ module cluster_lookup (
     wire issue_read = issue && on_chip;
 
     // A new item is taken while the last position of the previous one issues
-    assign in_ready = enable && !held && (!running || (issue && is_last));
+    assign in_ready = enable && !held[write_slot] && (!running || (issue && is_last));
 
     wire accept = in_valid && in_ready;
 
@@ -231,7 +240,7 @@ module cluster_lookup (
             hit_records <= hit_records + {3'd0, d_found};
     end
 
-    mfx_fifo #(.WIDTH(6), .DEPTH_LOG2(1)) counts (
+    mfx_fifo #(.WIDTH(6), .DEPTH_LOG2(2)) counts (
         .clk     (clk),
         .rst     (rst),
         .wr_en   (done),
@@ -264,32 +273,50 @@ module cluster_lookup (
     // -----------------------------------------------------------------------
     // Descriptor
     // -----------------------------------------------------------------------
+    // The set of position 0 always belongs to the item accepted last.
+    reg fill_slot;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            held      <= 1'b0;
-            own_ready <= 1'b0;
+            held       <= 2'b00;
+            own_ready  <= 2'b00;
+            write_slot <= 1'b0;
+            read_slot  <= 1'b0;
+            fill_slot  <= 1'b0;
         end else begin
+            if (desc_take) begin
+                held[read_slot]      <= 1'b0;
+                own_ready[read_slot] <= 1'b0;
+                read_slot            <= !read_slot;
+            end
             if (accept) begin
-                held      <= 1'b1;
-                own_ready <= in_data[`CAL_MARKER];
-            end else if (desc_take) begin
-                held      <= 1'b0;
-                own_ready <= 1'b0;
+                held[write_slot]      <= 1'b1;
+                own_ready[write_slot] <= in_data[`CAL_MARKER];
+                fill_slot             <= write_slot;
+                write_slot            <= !write_slot;
             end
             if (d_move && d_pos == 4'd0)
-                own_ready <= 1'b1;
+                own_ready[fill_slot] <= 1'b1;
         end
     end
 
     always @(posedge clk) begin
         if (accept)
-            desc_item <= in_data;
+            item_q[write_slot] <= in_data;
         if (d_move && d_pos == 4'd0) begin
-            desc_own_valid <= d_entry_valid;
-            desc_own_same  <= d_entry_same;
-            desc_own_slot  <= {way_data[103:96], way_data[75:68], way_data[47:40], way_data[19:12]};
-            desc_own_gen   <= {way_data[95:84],  way_data[67:56], way_data[39:28], way_data[11:0]};
+            valid_q[fill_slot] <= d_entry_valid;
+            same_q[fill_slot]  <= d_entry_same;
+            slot_q[fill_slot]  <= {way_data[103:96], way_data[75:68], way_data[47:40], way_data[19:12]};
+            gen_q[fill_slot]   <= {way_data[95:84],  way_data[67:56], way_data[39:28], way_data[11:0]};
         end
+    end
+
+    always @(*) begin
+        desc_item      = item_q[read_slot];
+        desc_own_valid = valid_q[read_slot];
+        desc_own_same  = same_q[read_slot];
+        desc_own_slot  = slot_q[read_slot];
+        desc_own_gen   = gen_q[read_slot];
     end
 
 endmodule

@@ -1,13 +1,13 @@
 // ===========================================================================
 // cluster_product.v
-// Moment products for hits and merges
+// Moment products for hits and origin shifts
 // ===========================================================================
 
 module cluster_product (
     input  wire               clk,
     input  wire               rst,
 
-    // Hit job: E x, E y, E x^2, E y^2, E x y
+    // Hit job: E c, E r, E c^2, E r^2, E c r
     input  wire               hit_start,
     input  wire signed [9:0]  hit_x,
     input  wire signed [9:0]  hit_y,
@@ -18,19 +18,19 @@ module cluster_product (
     output reg  [47:0]        hit_eyy,
     output reg  [47:0]        hit_exy,
 
-    // Merge job: origin shift of a merged root
-    input  wire               merge_start,
-    input  wire signed [9:0]  merge_dx,
-    input  wire signed [9:0]  merge_dy,
-    input  wire [30:0]        merge_s0,
-    input  wire [39:0]        merge_sx,
-    input  wire [39:0]        merge_sy,
-    output reg  [47:0]        merge_px,
-    output reg  [47:0]        merge_py,
-    output reg  [47:0]        merge_xx,
-    output reg  [47:0]        merge_yy,
-    output reg  [47:0]        merge_xy,
-    output reg                merge_done,
+    // Shift job: terms that move sums by (dx, dy)
+    input  wire               shift_start,
+    input  wire signed [9:0]  shift_dx,
+    input  wire signed [9:0]  shift_dy,
+    input  wire [47:0]        shift_s0,
+    input  wire [47:0]        shift_sx,
+    input  wire [47:0]        shift_sy,
+    output reg  [47:0]        shift_px,
+    output reg  [47:0]        shift_py,
+    output reg  [47:0]        shift_xx,
+    output reg  [47:0]        shift_yy,
+    output reg  [47:0]        shift_xy,
+    output reg                shift_done,
 
     output wire               busy
 );
@@ -40,7 +40,7 @@ module cluster_product (
     // -----------------------------------------------------------------------
     // Step 0 is the start cycle itself and takes its operands from the inputs,
     // so the results are complete six cycles after the start.
-    reg        job_merge;
+    reg        job_shift;
     reg [2:0]  step;
     reg        active;
 
@@ -49,11 +49,11 @@ module cluster_product (
     reg [47:0]       wide_q;
     reg [47:0]       sx_q;
     reg [47:0]       sy_q;
+    reg [47:0]       shift_u;
     reg [47:0]       dsy;
-    reg [47:0]       merge_u;
 
-    wire       start = hit_start || merge_start;
-    wire       merge = start ? merge_start : job_merge;
+    wire       start = hit_start || shift_start;
+    wire       shift = start ? shift_start : job_shift;
     wire [2:0] phase = start ? 3'd0 : step;
 
     assign busy = active;
@@ -62,15 +62,15 @@ module cluster_product (
         if (rst) begin
             active     <= 1'b0;
             step       <= 3'd0;
-            job_merge  <= 1'b0;
-            merge_done <= 1'b0;
+            job_shift  <= 1'b0;
+            shift_done <= 1'b0;
         end else if (start) begin
-            merge_done <= 1'b0;
-            active    <= 1'b1;
-            step      <= 3'd1;
-            job_merge <= merge_start;
+            active     <= 1'b1;
+            step       <= 3'd1;
+            job_shift  <= shift_start;
+            shift_done <= 1'b0;
         end else begin
-            merge_done <= active && job_merge && step == 3'd5;
+            shift_done <= active && job_shift && step == 3'd5;
             if (active) begin
                 step <= step + 3'd1;
                 if (step == 3'd5)
@@ -84,18 +84,19 @@ module cluster_product (
             x_q    <= hit_x;
             y_q    <= hit_y;
             wide_q <= {28'd0, hit_energy};
-        end else if (merge_start) begin
-            x_q    <= merge_dx;
-            y_q    <= merge_dy;
-            wide_q <= {17'd0, merge_s0};
-            sx_q   <= {{8{merge_sx[39]}}, merge_sx};
-            sy_q   <= {{8{merge_sy[39]}}, merge_sy};
+        end else if (shift_start) begin
+            x_q    <= shift_dx;
+            y_q    <= shift_dy;
+            wide_q <= shift_s0;
+            sx_q   <= shift_sx;
+            sy_q   <= shift_sy;
         end
     end
 
     // -----------------------------------------------------------------------
     // Unit operands by step
     // -----------------------------------------------------------------------
+    // Shift job: u = Sx + dx S0, Sxx term dx (Sx + u), Sxy term dx Sy + dy u
     wire [47:0] result_1;
     wire [47:0] result_2;
 
@@ -117,12 +118,12 @@ module cluster_product (
             a_2 = hit_y;
             b_1 = {28'd0, hit_energy};
             b_2 = {28'd0, hit_energy};
-        end else if (merge_start) begin
-            a_1 = merge_dx;
-            a_2 = merge_dy;
-            b_1 = {17'd0, merge_s0};
-            b_2 = {17'd0, merge_s0};
-        end else if (!merge) begin
+        end else if (shift_start) begin
+            a_1 = shift_dx;
+            a_2 = shift_dy;
+            b_1 = shift_s0;
+            b_2 = shift_s0;
+        end else if (!shift) begin
             case (phase)
                 3'd2: begin b_1 = result_1;  b_2 = result_2; end
                 3'd3: begin a_1 = y_q;       b_1 = hit_ex;   end
@@ -132,7 +133,7 @@ module cluster_product (
             case (phase)
                 3'd1: b_1 = sy_q;
                 3'd2: begin b_1 = sx_q + sum_u;  b_2 = sy_q + sum_v; end
-                3'd3: begin a_1 = y_q;           b_1 = merge_u;      end
+                3'd3: begin a_1 = y_q;           b_1 = shift_u;      end
                 default: ;
             endcase
         end
@@ -145,7 +146,7 @@ module cluster_product (
     // Results
     // -----------------------------------------------------------------------
     always @(posedge clk) begin
-        if (active && !job_merge) begin
+        if (active && !job_shift) begin
             case (step)
                 3'd2: begin hit_ex  <= result_1; hit_ey  <= result_2; end
                 3'd4: begin hit_exx <= result_1; hit_eyy <= result_2; end
@@ -153,16 +154,16 @@ module cluster_product (
                 default: ;
             endcase
         end
-        if (active && job_merge) begin
+        if (active && job_shift) begin
             case (step)
                 3'd2: begin
-                    merge_u  <= sum_u;
-                    merge_px <= result_1;
-                    merge_py <= result_2;
+                    shift_u  <= sum_u;
+                    shift_px <= result_1;
+                    shift_py <= result_2;
                 end
                 3'd3: dsy <= result_1;
-                3'd4: begin merge_xx <= result_1; merge_yy <= result_2; end
-                3'd5: merge_xy <= dsy + result_1;
+                3'd4: begin shift_xx <= result_1; shift_yy <= result_2; end
+                3'd5: shift_xy <= dsy + result_1;
                 default: ;
             endcase
         end

@@ -17,6 +17,7 @@ FLAG_E = 1 << 7
 LOOKUP = [(0, 0), (-1, -1), (0, -1), (1, -1), (-1, 0), (1, 0),
           (-1, 1), (0, 1), (1, 1)]
 
+# Sums are exact integers, reduced to their field widths only in the record
 FIELD_BITS = {"s0": 31, "sx": 40, "sy": 40, "sxx": 48, "syy": 48, "sxy": 48}
 
 
@@ -31,13 +32,6 @@ def time_min(a, b):
 
 def time_max(a, b):
     return a if signed_time(a - b) > 0 else b
-
-
-def wrap(value, bits, signed=True):
-    value &= (1 << bits) - 1
-    if signed and value >> (bits - 1):
-        value -= 1 << bits
-    return value
 
 
 def set_index(col, row):
@@ -122,12 +116,8 @@ class Builder:
         b = self.slots[other].root
         d = b.col0 - a.col0
         e = b.row0 - a.row0
-        s0 = wrap(b.sums["s0"], 31, signed=False)
-        sx = wrap(b.sums["sx"], 40)
-        sy = wrap(b.sums["sy"], 40)
-        sxx = wrap(b.sums["sxx"], 48)
-        syy = wrap(b.sums["syy"], 48)
-        sxy = wrap(b.sums["sxy"], 48)
+        s0, sx, sy = b.sums["s0"], b.sums["sx"], b.sums["sy"]
+        sxx, syy, sxy = b.sums["sxx"], b.sums["syy"], b.sums["sxy"]
         moved = {
             "s0": s0,
             "sx": sx + d * s0,
@@ -136,8 +126,8 @@ class Builder:
             "syy": syy + 2 * e * sy + e * e * s0,
             "sxy": sxy + d * sy + e * sx + d * e * s0,
         }
-        for name, bits in FIELD_BITS.items():
-            a.sums[name] = wrap(a.sums[name] + moved[name], bits, name != "s0")
+        for name in FIELD_BITS:
+            a.sums[name] += moved[name]
         total = a.count + b.count
         a.flags |= b.flags
         if total > COUNT_MAX:
@@ -195,9 +185,8 @@ class Builder:
         adds = {"s0": energy, "sx": energy * x, "sy": energy * y,
                 "sxx": energy * x * x, "syy": energy * y * y,
                 "sxy": energy * x * y}
-        for name, bits in FIELD_BITS.items():
-            root.sums[name] = wrap(root.sums[name] + adds[name], bits,
-                                   name != "s0")
+        for name in FIELD_BITS:
+            root.sums[name] += adds[name]
         root.flags |= flags
         if col in (0, 255) or row in (0, 255):
             root.flags |= FLAG_E

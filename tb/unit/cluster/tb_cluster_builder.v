@@ -168,9 +168,10 @@ module tb_cluster_builder;
 
     always @(posedge clk) begin
         if (trace > 0 && !rst && cycle < trace)
-            $display("T %0d state %0d pos %0d run %0d held %0d own %0d rec %0d cnt %0d in %0d/%0d",
-                     cycle, dut.state, dut.lookup.pos, dut.lookup.running, dut.lookup.held,
-                     dut.lookup.own_ready, dut.rec_valid, dut.count_valid, in_valid, in_ready);
+            $display("T %0d state %0d pos %0d run %0d rec %0d cnt %0d in %0d/%0d work %0d/%0d s0 %0d target %0d",
+                     cycle, dut.state, dut.lookup.pos, dut.lookup.running,
+                     dut.rec_valid, dut.count_valid, in_valid, in_ready,
+                     dut.work_valid, dut.work_root, dut.work_s0, dut.target);
     end
 
     initial begin
