@@ -168,19 +168,41 @@ module order_buffer (
     // -----------------------------------------------------------------------
     // Late queue and output queue
     // -----------------------------------------------------------------------
+    // The queue's head is copied into a register, so that the tag check
+    // starts from a flop.
     wire        late_push;
     wire [92:0] late_push_data;
     wire        late_pop;
-    wire [92:0] late_head;
+    wire [92:0] late_queue_head;
     wire        late_full;
-    wire        late_empty;
-    wire [4:0]  late_level;
+    wire        late_queue_empty;
+    wire [4:0]  late_queue_level;
+    reg         late_head_valid;
+    reg  [92:0] late_head;
+
+    wire late_refill = !late_queue_empty && (!late_head_valid || late_pop);
 
     mfx_fifo #(.WIDTH(93), .DEPTH_LOG2(4)) u_late (
         .clk(clk), .rst(rst),
         .wr_en(late_push), .wr_data(late_push_data), .full(late_full),
-        .rd_en(late_pop), .rd_data(late_head), .empty(late_empty), .level(late_level)
+        .rd_en(late_refill), .rd_data(late_queue_head), .empty(late_queue_empty),
+        .level(late_queue_level)
     );
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            late_head_valid <= 1'b0;
+            late_head       <= 93'd0;
+        end else if (late_refill) begin
+            late_head_valid <= 1'b1;
+            late_head       <= late_queue_head;
+        end else if (late_pop) begin
+            late_head_valid <= 1'b0;
+        end
+    end
+
+    wire       late_empty = !late_head_valid;
+    wire [4:0] late_level = late_queue_level + {4'd0, late_head_valid};
 
     wire [25:0] late_head_tag   = late_head[92:67];
     wire [2:0]  late_head_flags = late_head[66:64];
@@ -213,6 +235,7 @@ module order_buffer (
     // Flag intervals
     // -----------------------------------------------------------------------
     reg  [35:0] eval_time;
+    reg  [25:0] rel_next;
     wire [11:0] slot_covered;
     wire [11:0] slot_ended;
     wire [11:0] slot_born;
@@ -248,6 +271,7 @@ module order_buffer (
     reg  [1:0]  hold_late;
     reg  [25:0] hold_tag   [0:1];
     reg  [11:0] hold_alive [0:1];
+    reg  [25:0] hold_ahead [0:1];
     reg         hold_older;
     reg         running;
 
@@ -271,6 +295,16 @@ module order_buffer (
     wire        sel = (hold_valid == 2'b11) ? hold_older : hold_valid[1];
     wire        ins_first = even && running && !ins_second && hold_valid != 2'b00;
 
+    // Distance of each held hit's bucket from the oldest unreleased bucket,
+    // as it will be in the next cycle.
+    reg  [25:0] rel_soon;
+    wire [63:0] hold_next [0:1];
+    wire [25:0] ahead_next [0:1];
+    assign hold_next[0]  = accept[0] ? hit0_data : hold_data[0];
+    assign hold_next[1]  = accept[1] ? hit1_data : hold_data[1];
+    assign ahead_next[0] = hold_next[0][47:22] - rel_soon;
+    assign ahead_next[1] = hold_next[1][47:22] - rel_soon;
+
     integer p;
 
     always @(posedge clk or posedge rst) begin
@@ -282,9 +316,11 @@ module order_buffer (
                 hold_data[p]  <= 64'd0;
                 hold_tag[p]   <= 26'd0;
                 hold_alive[p] <= 12'd0;
+                hold_ahead[p] <= 26'd0;
             end
         end else begin
             for (p = 0; p < 2; p = p + 1) begin
+                hold_ahead[p] <= ahead_next[p];
                 if (accept[p]) begin
                     hold_valid[p] <= 1'b1;
                     hold_data[p]  <= hit_data[p];
@@ -323,11 +359,11 @@ module order_buffer (
 
     wire        flushing   = flush_count != 8'd0;
     wire [63:0] sel_hit    = hold_data[sel];
-    wire [25:0] sel_bucket = sel_hit[47:22];
+    wire [6:0]  sel_slot   = sel_hit[28:22];
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [25:0] sel_ahead  = sel_bucket - rel_seq;
+    wire [25:0] sel_ahead  = hold_ahead[sel];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        sel_late   = hold_late[sel] || flushing || sel_ahead[25];
+    wire        sel_late   = hold_late[sel] || flushing || rebase || sel_ahead[25];
     wire        sel_span   = sel_ahead[24:7] != 0;
     wire        sel_full   = held == ENTRIES;
 
@@ -344,7 +380,8 @@ module order_buffer (
     reg  [1:0]  ins_extra;
     reg  [63:0] ins_hit;
     reg  [25:0] ins_tag;
-    reg  [2:0]  ins_flags;
+    reg  [11:0] ins_alive;
+    reg  [1:0]  ins_hold;
     reg         ins_list_valid;
     reg  [10:0] ins_list_head;
     reg  [10:0] ins_list_tail;
@@ -353,14 +390,16 @@ module order_buffer (
     reg         refill_read;
 
     assign late_push      = even && ins_second && ins_late;
-    assign late_push_data = {ins_tag, ins_flags, ins_hit};
-
-    wire [11:0] sel_alive = hold_alive[sel] & ~slot_birth;
-    wire [2:0]  hold_flags = {
-        |(slot_covered[11:8] & sel_alive[11:8]),
-        |(slot_covered[7:4]  & sel_alive[7:4]),
-        |(slot_covered[3:0]  & sel_alive[3:0])
+    // A late hit is checked against the intervals that existed when it was
+    // accepted, in the second step, where its time is already a register.
+    wire [11:0] late_alive = ins_alive & ~slot_birth;
+    wire [2:0]  late_flags = {
+        |(slot_covered[11:8] & late_alive[11:8]),
+        |(slot_covered[7:4]  & late_alive[7:4]),
+        |(slot_covered[3:0]  & late_alive[3:0])
     };
+
+    assign late_push_data = {ins_tag, late_flags, ins_hit};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -373,7 +412,8 @@ module order_buffer (
             ins_extra     <= 2'b00;
             ins_hit       <= 64'd0;
             ins_tag       <= 26'd0;
-            ins_flags     <= 3'b000;
+            ins_alive     <= 12'd0;
+            ins_hold      <= 2'b00;
             overflow_req  <= 1'b0;
             overflow_time <= 36'd0;
             pulse_hit     <= 1'b0;
@@ -388,17 +428,23 @@ module order_buffer (
                 ins_place     <= do_place;
                 ins_late      <= do_late;
                 ins_addr      <= alloc_addr;
-                ins_list      <= {sel_bucket[6:0], sel};
+                ins_list      <= {sel_slot, sel};
                 ins_extra     <= sel_hit[1:0];
                 ins_hit       <= sel_hit;
                 ins_tag       <= hold_tag[sel];
-                ins_flags     <= hold_flags;
+                ins_alive     <= hold_alive[sel] & ~slot_birth;
                 overflow_time <= sel_hit[47:12];
             end
 
+            if (!ins_first)
+                ins_alive <= ins_alive & ~slot_birth;
+
+            // The busy flag outlasts the second step by two cycles, until the
+            // registered late queue state shows a late hit it pushed.
             if (even)
                 ins_second <= ins_first;
-            if (even && ins_second)
+            ins_hold <= {ins_hold[0], even && ins_second};
+            if (ins_hold[1] && !ins_first)
                 ins_busy <= 1'b0;
         end
     end
@@ -453,8 +499,20 @@ module order_buffer (
     wire step  = odd && running;
     wire space = !out_full;
 
+    // Late queue readiness is registered. Pushes are covered by the insert
+    // flag, pops and release steps happen only in odd cycles, so the value
+    // is current again by the next step.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [25:0] late_wait = late_head_tag - rel_seq;
-    wire late_ready = !late_empty && (flushing || late_wait[25] || late_wait == 26'd0);
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  late_ready;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            late_ready <= 1'b0;
+        else
+            late_ready <= !late_empty && !late_pop && (flushing || late_wait[25] || late_wait == 26'd0);
+    end
 
     wire due_now = !lag[25] && lag != 26'd0;
     wire jump    = lag[25] || lag[24:16] != 0;
@@ -478,6 +536,17 @@ module order_buffer (
     wire walk_next    = emit_hit && !list_end;
     wire emit_mark    = step && eng_state == ENG_MARK && space;
 
+    always @(*) begin
+        if (eng_state == ENG_INIT)
+            rel_soon = due;
+        else if (emit_mark && flush_count == 8'd1)
+            rel_soon = due;
+        else if (emit_mark)
+            rel_soon = rel_next;
+        else
+            rel_soon = rel_seq;
+    end
+
     assign late_pop = emit_late;
 
     always @(posedge clk or posedge rst) begin
@@ -496,6 +565,7 @@ module order_buffer (
             init_addr      <= 9'd0;
             running        <= 1'b0;
             rel_seq        <= 26'd0;
+            rel_next       <= 26'd1;
             flush_count    <= 8'd0;
             marker_sent    <= 1'b0;
             rebase         <= 1'b0;
@@ -511,6 +581,7 @@ module order_buffer (
                 if (init_addr[8]) begin
                     running   <= 1'b1;
                     rel_seq   <= due;
+                    rel_next  <= due + 26'd1;
                     eng_state <= ENG_IDLE;
                 end
             end
@@ -574,10 +645,12 @@ module order_buffer (
                             marker_sent <= 1'b1;
                             eng_state   <= ENG_IDLE;
                             if (flush_count == 8'd1) begin
-                                rel_seq <= due;
-                                rebase  <= 1'b1;
+                                rel_seq  <= due;
+                                rel_next <= due + 26'd1;
+                                rebase   <= 1'b1;
                             end else begin
-                                rel_seq <= rel_seq + 26'd1;
+                                rel_seq  <= rel_next;
+                                rel_next <= rel_next + 26'd1;
                             end
                             if (flushing)
                                 flush_count <= flush_count - 8'd1;
@@ -671,7 +744,7 @@ module order_buffer (
             list_wr_addr = {rel_seq[6:0], eng_pair};
             list_wr_data = 25'd0;
         end
-        list_rd_addr = even ? {sel_bucket[6:0], sel} :
+        list_rd_addr = even ? {sel_slot, sel} :
                        {rel_seq[6:0], (eng_state == ENG_IDLE) ? 1'b0 : 1'b1};
     end
 
@@ -679,15 +752,23 @@ module order_buffer (
     // Emission
     // -----------------------------------------------------------------------
     wire [35:0] walk_time   = {rel_seq, walk_data[19:10]};
-    wire [35:0] marker_time = {rel_seq + 26'd1, 10'd0};
+    wire [35:0] marker_time = {rel_next, 10'd0};
 
-    always @(*) begin
-        if (even)
-            eval_time = sel_hit[47:12];
-        else if (eng_state == ENG_MARK)
-            eval_time = marker_time;
-        else
-            eval_time = walk_time;
+    // The time checked against the intervals is prepared a cycle ahead: the
+    // stored late hit for an even cycle, the walked hit or the marker for an
+    // odd one.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            eval_time <= 36'd0;
+        end else if (odd) begin
+            eval_time <= ins_hit[47:12];
+        end else if (eng_state == ENG_MARK) begin
+            eval_time <= marker_time;
+        end else if (walk_read) begin
+            eval_time <= {rel_seq, data_rd[19:10]};
+        end else begin
+            eval_time <= walk_time;
+        end
     end
 
     always @(posedge clk or posedge rst) begin

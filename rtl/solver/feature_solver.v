@@ -23,7 +23,8 @@ module feature_solver (
     // A job passes four stages of one 24-cycle frame each: division,
     // moments, square root and angle, axes. Every stage moves on at the same
     // frame end, so the latency is fixed and records keep the input order.
-    // A frame end waits while the record register is still full.
+    // A job is taken only at a frame end, and a frame end waits while the
+    // record register is still full.
 
     // -----------------------------------------------------------------------
     // Frame
@@ -31,35 +32,27 @@ module feature_solver (
     localparam LAST_BEAT = 5'd23;
 
     reg  [4:0] beat;
-    reg        held_valid;
-    reg  [`JOB_W-1:0] held;
     reg        a_valid, b_valid, c_valid, d_valid;
 
     wire frame_end = beat == LAST_BEAT && !(d_valid && record_valid);
 
-    assign job_ready = !held_valid && !rst;
+    assign job_ready = frame_end;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            beat       <= 5'd0;
-            held_valid <= 1'b0;
-            a_valid    <= 1'b0;
-            b_valid    <= 1'b0;
-            c_valid    <= 1'b0;
-            d_valid    <= 1'b0;
+            beat    <= 5'd0;
+            a_valid <= 1'b0;
+            b_valid <= 1'b0;
+            c_valid <= 1'b0;
+            d_valid <= 1'b0;
         end else begin
             if (frame_end)
                 beat <= 5'd0;
             else if (beat != LAST_BEAT)
                 beat <= beat + 5'd1;
 
-            if (job_valid && job_ready)
-                held_valid <= 1'b1;
-            else if (frame_end)
-                held_valid <= 1'b0;
-
             if (frame_end) begin
-                a_valid <= held_valid;
+                a_valid <= job_valid;
                 b_valid <= a_valid;
                 c_valid <= b_valid;
                 d_valid <= c_valid;
@@ -67,15 +60,10 @@ module feature_solver (
         end
     end
 
-    always @(posedge clk) begin
-        if (job_valid && job_ready)
-            held <= job_data;
-    end
-
     // -----------------------------------------------------------------------
     // Stage A, division by S0
     // -----------------------------------------------------------------------
-    wire [`CLU_W-1:0] clu = held[`JOB_CLU];
+    wire [`CLU_W-1:0] clu = job_data[`JOB_CLU];
 
     wire [30:0] s0  = clu[`CLU_S0];
     wire [39:0] sx  = clu[`CLU_SX];
@@ -110,8 +98,8 @@ module feature_solver (
             a_neg_x  <= sx[39];
             a_neg_y  <= sy[39];
             a_neg_xy <= sxy[47];
-            a_chip   <= held[`JOB_CHIP];
-            a_event  <= held[`JOB_EVENT];
+            a_chip   <= job_data[`JOB_CHIP];
+            a_event  <= job_data[`JOB_EVENT];
             a_flags  <= clu[`CLU_FLAGS] | {1'b0, energy_sat, 6'd0};
             a_count  <= clu[`CLU_COUNT];
             a_col0   <= clu[`CLU_COL0];

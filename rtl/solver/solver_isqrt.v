@@ -21,16 +21,16 @@ module solver_isqrt #(
     reg [5:0]          steps_left;
 
     wire [ROOT_W+3:0] shift_one = {remainder[ROOT_W+1:0], pairs[2*ROOT_W-1:2*ROOT_W-2]};
-    wire [ROOT_W+3:0] trial_one = {2'b00, root, 2'b01};
-    wire              take_one  = shift_one >= trial_one;
-    wire [ROOT_W+3:0] keep_one  = take_one ? shift_one - trial_one : shift_one;
+    wire [ROOT_W+4:0] trial_one = {1'b0, shift_one} - {3'b000, root, 2'b01};
+    wire              take_one  = !trial_one[ROOT_W+4];
+    wire [ROOT_W+3:0] keep_one  = take_one ? trial_one[ROOT_W+3:0] : shift_one;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [ROOT_W-1:0] root_one  = {root[ROOT_W-2:0], take_one};
 
     wire [ROOT_W+3:0] shift_two = {keep_one[ROOT_W+1:0], pairs[2*ROOT_W-3:2*ROOT_W-4]};
-    wire [ROOT_W+3:0] trial_two = {2'b00, root_one, 2'b01};
-    wire              take_two  = shift_two >= trial_two;
-    wire [ROOT_W+3:0] keep_two  = take_two ? shift_two - trial_two : shift_two;
+    wire [ROOT_W+4:0] trial_two = {1'b0, shift_two} - {3'b000, root_one, 2'b01};
+    wire              take_two  = !trial_two[ROOT_W+4];
+    wire [ROOT_W+3:0] keep_two  = take_two ? trial_two[ROOT_W+3:0] : shift_two;
 
     always @(posedge clk) begin
         if (start) begin
