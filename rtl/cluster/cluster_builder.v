@@ -42,7 +42,6 @@ module cluster_builder (
                      ST_MERGE_4  = 5'd9,
                      ST_ENTRY    = 5'd10,
                      ST_FINISH   = 5'd11,
-                     ST_WRITE    = 5'd12,
                      ST_CLOSE_0  = 5'd13,
                      ST_CLOSE_1  = 5'd14,
                      ST_CLOSE_2  = 5'd15,
@@ -404,14 +403,28 @@ module cluster_builder (
     reg  [7:0]  prior_slot, latest_slot;
     reg  [11:0] prior_gen,  latest_gen;
 
-    wire [8:0] prior_dc  = {1'b0, prior_col} - {1'b0, desc_col};
-    wire [8:0] prior_dr  = {1'b0, prior_row} - {1'b0, desc_row};
-    wire [8:0] latest_dc = {1'b0, latest_col} - {1'b0, desc_col};
-    wire [8:0] latest_dr = {1'b0, latest_row} - {1'b0, desc_row};
-    wire [3:0] prior_sc  = prior_col[3:0] - desc_col[3:0];
-    wire [4:0] prior_sr  = prior_row[4:0] - desc_row[4:0];
-    wire [3:0] latest_sc = latest_col[3:0] - desc_col[3:0];
-    wire [4:0] latest_sr = latest_row[4:0] - desc_row[4:0];
+    // An item taken in the finish cycle also sees the write of that cycle
+    wire        in_flight   = state == ST_FINISH && entry_write;
+    wire [1:0]  eff_written = in_flight ? {1'b1, written[1]} : written;
+    wire [7:0]  eff_p_col   = in_flight ? latest_col  : prior_col;
+    wire [7:0]  eff_p_row   = in_flight ? latest_row  : prior_row;
+    wire [1:0]  eff_p_way   = in_flight ? latest_way  : prior_way;
+    wire [7:0]  eff_p_slot  = in_flight ? latest_slot : prior_slot;
+    wire [11:0] eff_p_gen   = in_flight ? latest_gen  : prior_gen;
+    wire [7:0]  eff_l_col   = in_flight ? hit_col     : latest_col;
+    wire [7:0]  eff_l_row   = in_flight ? hit_row     : latest_row;
+    wire [1:0]  eff_l_way   = in_flight ? entry_way   : latest_way;
+    wire [7:0]  eff_l_slot  = in_flight ? target      : latest_slot;
+    wire [11:0] eff_l_gen   = in_flight ? work_gen    : latest_gen;
+
+    wire [8:0] prior_dc  = {1'b0, eff_p_col} - {1'b0, desc_col};
+    wire [8:0] prior_dr  = {1'b0, eff_p_row} - {1'b0, desc_row};
+    wire [8:0] latest_dc = {1'b0, eff_l_col} - {1'b0, desc_col};
+    wire [8:0] latest_dr = {1'b0, eff_l_row} - {1'b0, desc_row};
+    wire [3:0] prior_sc  = eff_p_col[3:0] - desc_col[3:0];
+    wire [4:0] prior_sr  = eff_p_row[4:0] - desc_row[4:0];
+    wire [3:0] latest_sc = eff_l_col[3:0] - desc_col[3:0];
+    wire [4:0] latest_sr = eff_l_row[4:0] - desc_row[4:0];
 
     function near_9;
         input [8:0] d;
@@ -428,14 +441,14 @@ module cluster_builder (
         near_5 = d == 5'h00 || d == 5'h01 || d == 5'h1F;
     endfunction
 
-    wire       prior_near      = written[0] && near_9(prior_dc) && near_9(prior_dr);
-    wire       latest_near     = written[1] && near_9(latest_dc) && near_9(latest_dr);
-    wire       prior_set_near  = written[0] && near_4(prior_sc) && near_5(prior_sr);
-    wire       latest_set_near = written[1] && near_4(latest_sc) && near_5(latest_sr);
+    wire       prior_near      = eff_written[0] && near_9(prior_dc) && near_9(prior_dr);
+    wire       latest_near     = eff_written[1] && near_9(latest_dc) && near_9(latest_dr);
+    wire       prior_set_near  = eff_written[0] && near_4(prior_sc) && near_5(prior_sr);
+    wire       latest_set_near = eff_written[1] && near_4(latest_sc) && near_5(latest_sr);
     wire       prior_own       = prior_set_near && prior_sc == 4'h0 && prior_sr == 5'h00;
     wire       latest_own      = latest_set_near && latest_sc == 4'h0 && latest_sr == 5'h00;
-    wire [5:0] prior_drop      = {position_of(prior_sc[1:0], prior_sr[1:0]), prior_way};
-    wire [5:0] latest_drop     = {position_of(latest_sc[1:0], latest_sr[1:0]), latest_way};
+    wire [5:0] prior_drop      = {position_of(prior_sc[1:0], prior_sr[1:0]), eff_p_way};
+    wire [5:0] latest_drop     = {position_of(latest_sc[1:0], latest_sr[1:0]), eff_l_way};
     wire       prior_replaced  = latest_set_near && latest_drop == prior_drop;
 
     reg  [1:0]  patch_pending;
@@ -495,7 +508,7 @@ module cluster_builder (
                      && !(work_valid && work_root == stage_d_root);
     wire resolve_done = records_done && !stage_b_valid && !stage_c_valid && !stage_d_valid
                      && own_pending == 4'd0 && !own_a_busy && !own_b_busy
-                     && !gen_pending && !gen_busy && load_phase == 2'd0;
+                     && !gen_pending && load_phase != 2'd1;
 
     reg         emit;
     reg         emit_patch;
@@ -586,7 +599,10 @@ module cluster_builder (
                             : target;
 
     // Items are taken in the last write cycle of a hit as well
-    wire take = desc_valid && (state == ST_IDLE || state == ST_WRITE);
+    wire take = desc_valid && (state == ST_IDLE || (state == ST_FINISH && finish_ready));
+
+    // Second record row and list append of a finished hit, behind the next item
+    reg write_pending;
     assign desc_take = take;
 
     // -----------------------------------------------------------------------
@@ -635,6 +651,13 @@ module cluster_builder (
         start_col    = hit_waiting ? hit_col    : desc_col;
         start_row    = hit_waiting ? hit_row    : desc_row;
         start_energy = hit_waiting ? hit_energy : desc_item[`CAL_ENERGY];
+
+        if (write_pending) begin
+            rec_we      = 1'b1;
+            rec_wa      = {target, 1'b1};
+            rec_wd      = work_word_1;
+            list_append = target_moved;
+        end
 
         // Member walk of a closing root
         if (walk_step) begin
@@ -789,13 +812,6 @@ module cluster_builder (
                 end
             end
 
-            ST_WRITE: begin
-                rec_we      = 1'b1;
-                rec_wa      = {target, 1'b1};
-                rec_wd      = work_word_1;
-                list_append = target_moved;
-            end
-
             ST_CLOSE_0: begin
                 if (!shift_waiting) begin
                     if (close_from_c) begin
@@ -848,6 +864,7 @@ module cluster_builder (
             hit_waiting    <= 1'b0;
             shift_waiting  <= 1'b0;
             output_pending <= 1'b0;
+            write_pending  <= 1'b0;
             walk_active    <= 1'b0;
             load_phase     <= 2'd0;
             marker_waiting <= 1'b0;
@@ -857,6 +874,8 @@ module cluster_builder (
             split_pulse  <= 1'b0;
             merge_pulse  <= 1'b0;
             loss_pulse   <= 1'b0;
+
+            write_pending <= state == ST_FINISH && finish_ready;
 
             // Output register and product jobs
             if (out_valid && out_ready)
@@ -975,13 +994,9 @@ module cluster_builder (
                     if (finish_ready) begin
                         if (entry_write)
                             written <= {1'b1, written[1]};
-                        state <= ST_WRITE;
+                        if (!take)
+                            state <= ST_IDLE;
                     end
-                end
-
-                ST_WRITE: begin
-                    if (!take)
-                        state <= ST_IDLE;
                 end
 
                 ST_CLOSE_0: begin
@@ -1077,26 +1092,26 @@ module cluster_builder (
             own_gen     <= desc_own_gen;
             own_pending <= desc_own_valid;
             if (prior_own) begin
-                own_valid[prior_way]        <= 1'b1;
-                own_same[prior_way]         <= prior_dc == 9'd0 && prior_dr == 9'd0;
-                own_slot[8*prior_way +: 8]  <= prior_slot;
-                own_gen[12*prior_way +: 12] <= prior_gen;
-                own_pending[prior_way]      <= 1'b1;
+                own_valid[eff_p_way]        <= 1'b1;
+                own_same[eff_p_way]         <= prior_dc == 9'd0 && prior_dr == 9'd0;
+                own_slot[8*eff_p_way +: 8]  <= eff_p_slot;
+                own_gen[12*eff_p_way +: 12] <= eff_p_gen;
+                own_pending[eff_p_way]      <= 1'b1;
             end
             if (latest_own) begin
-                own_valid[latest_way]        <= 1'b1;
-                own_same[latest_way]         <= latest_dc == 9'd0 && latest_dr == 9'd0;
-                own_slot[8*latest_way +: 8]  <= latest_slot;
-                own_gen[12*latest_way +: 12] <= latest_gen;
-                own_pending[latest_way]      <= 1'b1;
+                own_valid[eff_l_way]        <= 1'b1;
+                own_same[eff_l_way]         <= latest_dc == 9'd0 && latest_dr == 9'd0;
+                own_slot[8*eff_l_way +: 8]  <= eff_l_slot;
+                own_gen[12*eff_l_way +: 12] <= eff_l_gen;
+                own_pending[eff_l_way]      <= 1'b1;
             end
             own_live <= 4'd0;
 
             patch_pending <= {latest_near, prior_near && !prior_replaced};
-            patch_key_0   <= {position_of(prior_dc[1:0], prior_dr[1:0]), prior_way};
-            patch_key_1   <= {position_of(latest_dc[1:0], latest_dr[1:0]), latest_way};
-            patch_entry_0 <= {prior_slot, prior_gen};
-            patch_entry_1 <= {latest_slot, latest_gen};
+            patch_key_0   <= {position_of(prior_dc[1:0], prior_dr[1:0]), eff_p_way};
+            patch_key_1   <= {position_of(latest_dc[1:0], latest_dr[1:0]), eff_l_way};
+            patch_entry_0 <= {eff_p_slot, eff_p_gen};
+            patch_entry_1 <= {eff_l_slot, eff_l_gen};
             drop_valid    <= {latest_set_near, prior_set_near};
             drop_key_0    <= prior_drop;
             drop_key_1    <= latest_drop;
