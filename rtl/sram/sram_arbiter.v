@@ -59,28 +59,42 @@ module sram_arbiter #(
     // -----------------------------------------------------------------------
     // Round robin
     // -----------------------------------------------------------------------
-    // Loop indices are integers, of which only the low bits are used.
-    /* verilator lint_off UNUSEDSIGNAL */
-    /* verilator lint_off WIDTHEXPAND */
-    function [CHIPS-1:0] round_robin;
+    // The first request above the last grant, else the lowest request. Both
+    // searches are prefix ORs, which stay in LUTs.
+    function [CHIPS-1:0] lowest;
         input [CHIPS-1:0] request;
-        input [2:0]       last;
-        integer           offset;
         integer           index;
-        reg               found;
+        reg               seen;
         begin
-            round_robin = {CHIPS{1'b0}};
-            found       = 1'b0;
-            for (offset = 1; offset <= CHIPS; offset = offset + 1) begin
-                index = (last + offset) % CHIPS;
-                if (!found && request[index]) begin
-                    round_robin[index] = 1'b1;
-                    found              = 1'b1;
-                end
+            seen = 1'b0;
+            for (index = 0; index < CHIPS; index = index + 1) begin
+                lowest[index] = request[index] & ~seen;
+                seen          = seen | request[index];
             end
         end
     endfunction
 
+    function [CHIPS-1:0] round_robin;
+        input [CHIPS-1:0] request;
+        input [CHIPS-1:0] last;
+        integer           index;
+        reg   [CHIPS-1:0] above;
+        reg               seen;
+        begin
+            seen = 1'b0;
+            for (index = 0; index < CHIPS; index = index + 1) begin
+                above[index] = seen;
+                seen         = seen | last[index];
+            end
+            if (|(request & above))
+                round_robin = lowest(request & above);
+            else
+                round_robin = lowest(request);
+        end
+    endfunction
+
+    // Loop indices are integers, of which only the low bits are used.
+    /* verilator lint_off UNUSEDSIGNAL */
     function [2:0] chip_of;
         input [CHIPS-1:0] grant;
         integer           index;
@@ -88,10 +102,9 @@ module sram_arbiter #(
             chip_of = 3'd0;
             for (index = 0; index < CHIPS; index = index + 1)
                 if (grant[index])
-                    chip_of = index[2:0];
+                    chip_of = chip_of | index[2:0];
         end
     endfunction
-    /* verilator lint_on WIDTHEXPAND */
     /* verilator lint_on UNUSEDSIGNAL */
 
     // -----------------------------------------------------------------------
@@ -184,11 +197,14 @@ module sram_arbiter #(
     // -----------------------------------------------------------------------
     // Intake
     // -----------------------------------------------------------------------
-    wire [LOG_LOG2+1:0] log_used = {1'b0, log_tail - log_head};
-    reg                 stage_valid;
-    reg                 stage_logged;
+    // Room in the log is judged a cycle late, which three spare entries
+    // cover: the staged request, the one taken in the cycle before and the
+    // one taken now.
+    wire [LOG_LOG2:0] log_used = log_tail - log_head;
+    reg               log_room;
+    reg               stage_valid;
+    reg               stage_logged;
 
-    wire log_room  = (log_used + {{LOG_LOG2+1{1'b0}}, stage_valid & stage_logged}) < LOG_DEPTH;
     wire coef_take = coef_busy & ~coef_logged & log_room;
 
     wire [CHIPS-1:0] intake_request;
@@ -200,11 +216,25 @@ module sram_arbiter #(
         end
     endgenerate
 
-    reg  [2:0]       intake_last;
+    // Both round-robin pointers are kept out of FSM extraction, which ends
+    // yosys 0.69 with a segmentation fault on this design.
+    (* fsm_encoding = "none" *) reg [CHIPS-1:0] intake_last;
     wire [CHIPS-1:0] intake_grant = (rst_proc | coef_take) ? {CHIPS{1'b0}} : round_robin(intake_request, intake_last);
     wire [2:0]       intake_chip  = chip_of(intake_grant);
     wire             intake_take  = |intake_grant;
-    wire [`ITEM_W-1:0] intake_item = in_item[`ITEM_W*intake_chip +: `ITEM_W];
+
+    reg [`ITEM_W-1:0] intake_item;
+    reg [7:0]         intake_seq;
+    integer           pick;
+
+    always @(*) begin
+        intake_item = {`ITEM_W{1'b0}};
+        intake_seq  = 8'd0;
+        for (pick = 0; pick < CHIPS; pick = pick + 1) begin
+            intake_item = intake_item | (in_item[`ITEM_W*pick +: `ITEM_W] & {`ITEM_W{intake_grant[pick]}});
+            intake_seq  = intake_seq | (chip_in_seq[8*pick +: 8] & {8{intake_grant[pick]}});
+        end
+    end
 
     assign in_ready = intake_grant;
 
@@ -218,18 +248,20 @@ module sram_arbiter #(
         if (rst_proc) begin
             stage_valid  <= 1'b0;
             stage_logged <= 1'b0;
-            intake_last  <= 3'd0;
+            log_room     <= 1'b0;
+            intake_last  <= {1'b1, {CHIPS-1{1'b0}}};
         end else begin
             stage_valid  <= intake_take | coef_take;
             stage_logged <= coef_take | (intake_take & ~intake_item[`ITEM_MARKER]);
+            log_room     <= log_used < LOG_DEPTH - 3;
             if (intake_take)
-                intake_last <= intake_chip;
+                intake_last <= intake_grant;
         end
     end
 
     always @(posedge clk_proc) begin
         stage_chip <= coef_take ? coef_hold_addr[18:16] : intake_chip;
-        stage_seq  <= coef_take ? coef_seq : chip_in_seq[8*intake_chip +: 8];
+        stage_seq  <= coef_take ? coef_seq : intake_seq;
         stage_item <= intake_item;
         stage_kind <= coef_take ? (coef_is_write ? KIND_WRITE : KIND_READ) : KIND_HIT;
         stage_addr <= coef_take ? coef_hold_addr
@@ -271,7 +303,29 @@ module sram_arbiter #(
 
     wire check_match = check_valid & (log_head != log_send) &
                        (check_tag == {head_kind, head_chip, head_seq, epoch});
-    wire return_hit  = check_match & (head_kind == KIND_HIT);
+
+    // A matched word lands a cycle later, off the path of the head check
+    reg        land_valid;
+    reg [1:0]  land_kind;
+    reg [2:0]  land_chip;
+    reg [SLOT_LOG2-1:0] land_slot;
+    reg [71:0] land_data;
+
+    always @(posedge clk_proc or posedge rst_proc) begin
+        if (rst_proc)
+            land_valid <= 1'b0;
+        else
+            land_valid <= check_match;
+    end
+
+    always @(posedge clk_proc) begin
+        land_kind <= head_kind;
+        land_chip <= head_chip;
+        land_slot <= head_seq[SLOT_LOG2-1:0];
+        land_data <= check_data;
+    end
+
+    wire return_hit = land_valid & (land_kind == KIND_HIT);
 
     wire [LOG_LOG2:0] head_next = log_head + {{LOG_LOG2{1'b0}}, check_match};
 
@@ -322,7 +376,7 @@ module sram_arbiter #(
                 coef_logged <= 1'b1;
                 coef_seq    <= coef_seq + 8'd1;
             end
-            if (check_match && head_kind != KIND_HIT) begin
+            if (land_valid && land_kind != KIND_HIT) begin
                 coef_busy <= 1'b0;
                 coef_done <= 1'b1;
             end
@@ -335,8 +389,8 @@ module sram_arbiter #(
             coef_hold_addr <= coef_addr;
             coef_hold_data <= coef_wdata;
         end
-        if (check_match && head_kind == KIND_READ)
-            coef_rdata <= check_data;
+        if (land_valid && land_kind == KIND_READ)
+            coef_rdata <= land_data;
     end
 
     // -----------------------------------------------------------------------
@@ -348,6 +402,11 @@ module sram_arbiter #(
     wire [71:0]      item_read;
     wire [71:0]      word_read;
 
+    reg              pick_valid;
+    reg [2:0]        pick_chip;
+    reg [SLOT_LOG2-1:0] pick_slot;
+    reg              pick_marker;
+
     mfx_sdp_ram #(
         .WIDTH      (72),
         .DEPTH_LOG2 (3 + SLOT_LOG2)
@@ -357,8 +416,8 @@ module sram_arbiter #(
         .wr_addr ({stage_chip, stage_seq[SLOT_LOG2-1:0]}),
         .wr_data (stage_item[71:0]),
         .rd_clk  (clk_proc),
-        .rd_en   (refill_take),
-        .rd_addr ({refill_chip, chip_out_seq[8*refill_chip +: SLOT_LOG2]}),
+        .rd_en   (pick_valid),
+        .rd_addr ({pick_chip, pick_slot}),
         .rd_data (item_read)
     );
 
@@ -368,19 +427,21 @@ module sram_arbiter #(
     ) u_words (
         .wr_clk  (clk_proc),
         .wr_en   (return_hit),
-        .wr_addr ({head_chip, head_seq[SLOT_LOG2-1:0]}),
-        .wr_data (check_data),
+        .wr_addr ({land_chip, land_slot}),
+        .wr_data (land_data),
         .rd_clk  (clk_proc),
-        .rd_en   (refill_take),
-        .rd_addr ({refill_chip, chip_out_seq[8*refill_chip +: SLOT_LOG2]}),
+        .rd_en   (pick_valid),
+        .rd_addr ({pick_chip, pick_slot}),
         .rd_data (word_read)
     );
 
     // -----------------------------------------------------------------------
     // Refill of the output registers
     // -----------------------------------------------------------------------
+    // A chip is picked from registered requests, its place is read in the
+    // next cycle and its output register loaded in the one after.
     wire [CHIPS-1:0] refill_request;
-    reg  [2:0]       refill_last;
+    (* fsm_encoding = "none" *) reg [CHIPS-1:0] refill_last;
     reg              fetch_valid;
     reg  [2:0]       fetch_chip;
     reg              fetch_marker;
@@ -390,13 +451,36 @@ module sram_arbiter #(
 
     always @(posedge clk_proc or posedge rst_proc) begin
         if (rst_proc) begin
-            refill_last <= 3'd0;
+            refill_last <= {1'b1, {CHIPS-1{1'b0}}};
+            pick_valid  <= 1'b0;
             fetch_valid <= 1'b0;
         end else begin
-            fetch_valid <= refill_take;
+            pick_valid  <= refill_take;
+            fetch_valid <= pick_valid;
             if (refill_take)
-                refill_last <= refill_chip;
+                refill_last <= refill_grant;
         end
+    end
+
+    reg [SLOT_LOG2-1:0] refill_slot;
+    reg                 refill_marker;
+    integer             choice;
+
+    always @(*) begin
+        refill_slot   = {SLOT_LOG2{1'b0}};
+        refill_marker = 1'b0;
+        for (choice = 0; choice < CHIPS; choice = choice + 1) begin
+            refill_slot   = refill_slot | (chip_out_seq[8*choice +: SLOT_LOG2] & {SLOT_LOG2{refill_grant[choice]}});
+            refill_marker = refill_marker | (head_marker[choice] & refill_grant[choice]);
+        end
+    end
+
+    always @(posedge clk_proc) begin
+        pick_chip    <= refill_chip;
+        pick_slot    <= refill_slot;
+        pick_marker  <= refill_marker;
+        fetch_chip   <= pick_chip;
+        fetch_marker <= pick_marker;
     end
 
     // -----------------------------------------------------------------------
@@ -412,19 +496,24 @@ module sram_arbiter #(
             reg             fetching;
             reg             held;
             reg [OUT_W-1:0] held_data;
+            reg             room_q;
+            reg             request_q;
 
             wire [SLOT_LOG2-1:0] head_slot = out_seq[SLOT_LOG2-1:0];
             wire [7:0]           in_use    = in_seq - out_seq;
             wire                 stage_here = stage_valid & (stage_kind == KIND_HIT) & (stage_chip == chip);
             wire                 take_here  = intake_grant[chip];
             wire                 fill_here  = refill_grant[chip];
-            wire                 land_here  = return_hit & (head_chip == chip);
+            wire                 land_here  = return_hit & (land_chip == chip);
             wire                 load_here  = fetch_valid & (fetch_chip == chip);
 
-            assign room[chip]                 = in_use < SLOTS;
+            // Room and refill requests are registered. Room keeps one place
+            // spare for the item taken while it is a cycle old, and a request
+            // is masked while its chip is fetching, which covers its age.
+            assign room[chip]                 = room_q;
             assign head_marker[chip]          = marker[head_slot];
             assign head_ready[chip]           = (out_seq != filled_seq) & (marker[head_slot] | word_ready[head_slot]);
-            assign refill_request[chip]       = head_ready[chip] & ~held & ~fetching;
+            assign refill_request[chip]       = request_q & ~fetching;
             assign chip_in_seq[8*chip +: 8]   = in_seq;
             assign chip_out_seq[8*chip +: 8]  = out_seq;
             assign out_valid[chip]            = held;
@@ -438,7 +527,11 @@ module sram_arbiter #(
                     word_ready <= {SLOTS{1'b0}};
                     fetching   <= 1'b0;
                     held       <= 1'b0;
+                    room_q     <= 1'b0;
+                    request_q  <= 1'b0;
                 end else begin
+                    room_q     <= in_use < SLOTS - 1;
+                    request_q  <= head_ready[chip] & ~held & ~fetching;
                     if (take_here)
                         in_seq <= in_seq + 8'd1;
                     if (stage_here)
@@ -449,7 +542,7 @@ module sram_arbiter #(
                         fetching               <= 1'b1;
                     end
                     if (land_here)
-                        word_ready[head_seq[SLOT_LOG2-1:0]] <= 1'b1;
+                        word_ready[land_slot] <= 1'b1;
                     if (load_here) begin
                         fetching <= 1'b0;
                         held     <= 1'b1;
@@ -467,11 +560,6 @@ module sram_arbiter #(
             end
         end
     endgenerate
-
-    always @(posedge clk_proc) begin
-        fetch_chip   <= refill_chip;
-        fetch_marker <= head_marker[refill_chip];
-    end
 
     // -----------------------------------------------------------------------
     // Clock crossings

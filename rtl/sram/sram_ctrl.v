@@ -323,6 +323,10 @@ module sram_ctrl #(
     wire [6:0] next_run_start  = (run_length == 8'd0) ? tap : run_start;
     wire [6:0] centre          = best_start + best_length[7:1];
 
+    // Compared a cycle ahead; the run counts only change in ST_JUDGE, which
+    // follows several cycles of ST_DRAIN.
+    reg        run_longer;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state           <= ST_IDLE;
@@ -450,6 +454,8 @@ module sram_ctrl #(
     // These registers have no reset, see above; the state machine is held in
     // ST_IDLE while clk_sram is in reset, so none of them moves then.
     always @(posedge clk) begin
+        run_longer <= next_run_length > best_length;
+
         case (state)
             ST_DOWN:
                 if (pulse_phase && count == 8'd127) begin
@@ -464,7 +470,7 @@ module sram_ctrl #(
                 end else begin
                     run_start  <= next_run_start;
                     run_length <= next_run_length;
-                    if (next_run_length > best_length) begin
+                    if (run_longer) begin
                         best_start  <= next_run_start;
                         best_length <= next_run_length;
                     end
