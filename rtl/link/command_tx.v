@@ -16,6 +16,9 @@ module command_tx #(
     input  wire        run,
     input  wire [15:0] relock_burst,
 
+    input  wire        hold,
+    output wire        idle,
+
     input  wire        sync_request,
     input  wire [1:0]  relock_request,
     input  wire [1:0]  sweep_request,
@@ -58,9 +61,10 @@ module command_tx #(
     reg  [5:0] bits_left;
     reg [31:0] shift;
 
+    assign idle = bits_left == 6'd0;
+
     wire slot      = phase == 2'd2;
-    wire idle      = bits_left == 6'd0;
-    wire take      = slot && idle;
+    wire take      = slot && idle && !hold;
     wire do_relock = take && relock_pending;
     wire do_sync   = take && !relock_pending && sync_pending;
     wire do_run    = take && !relock_pending && !sync_pending && run_pending;
@@ -131,7 +135,7 @@ module command_tx #(
                     cmd_d1    <= shift[31];
                     shift     <= {shift[30:0], 1'b0};
                     bits_left <= bits_left - 6'd1;
-                end else if (do_relock || do_sync || do_run || do_write) begin
+                end else if (take && (relock_pending || sync_pending || run_pending || write_valid)) begin
                     cmd_d0    <= frame[31];
                     cmd_d1    <= frame[31];
                     shift     <= {frame[30:0], 1'b0};

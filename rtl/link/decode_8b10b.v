@@ -4,6 +4,7 @@
 // ===========================================================================
 
 module decode_8b10b (
+    input  wire       clk,
     input  wire [9:0] code,
     input  wire       rd_in,
     output wire [7:0] data,
@@ -131,42 +132,63 @@ module decode_8b10b (
     endfunction
 
     // ---------------------------------------------------------------------
-    // Sub-blocks and running disparity
+    // Look-ups, registered
     // ---------------------------------------------------------------------
+    // The decode takes one register stage, so results follow the code by
+    // one cycle. Both disparity columns of the 4b block are looked up ahead,
+    // and the disparity for the next character is ready long before it
+    // arrives, since characters are five cycles apart.
     wire [5:0] block_6b = code[9:4];
-    wire [3:0] block_4b = code[3:0];
-
-    wire [2:0] ones_6b = ones_4(block_6b[5:2]) + {2'b00, block_6b[1]} + {2'b00, block_6b[0]};
-    wire [2:0] ones_4b = ones_4(block_4b);
-
-    wire rd_middle = (ones_6b > 3'd3 || block_6b == 6'b000111) ? 1'b1 :
-                     (ones_6b < 3'd3 || block_6b == 6'b111000) ? 1'b0 : rd_in;
-
-    assign rd_out  = (ones_4b > 3'd2 || block_4b == 4'b0011) ? 1'b1 :
-                     (ones_4b < 3'd2 || block_4b == 4'b1100) ? 1'b0 : rd_middle;
-
-    // ---------------------------------------------------------------------
-    // Table look-ups
-    // ---------------------------------------------------------------------
+    wire [2:0] ones_6b  = ones_4(block_6b[5:2]) + {2'b00, block_6b[1]} + {2'b00, block_6b[0]};
     wire [6:0] entry_6b = lookup_6b(block_6b);
-    wire [5:0] entry_4b = lookup_4b(block_4b, rd_middle);
-    wire [3:0] entry_k28 = lookup_k28(rd_middle ? block_4b : ~block_4b);
 
-    wire [4:0] value_5b = entry_6b[4:0];
-    wire       valid_6b = rd_in ? entry_6b[5] : entry_6b[6];
-    wire       is_k28   = block_6b == 6'b001111 || block_6b == 6'b110000;
+    reg [4:0] value_5b;
+    reg       valid_6b;
+    reg       is_k28;
+    reg       rd_middle;
+    reg [3:0] block_4b;
+    reg [5:0] entry_4b_neg;
+    reg [5:0] entry_4b_pos;
+    reg [3:0] entry_k28_neg;
+    reg [3:0] entry_k28_pos;
+    reg       alternate_neg;
+    reg       alternate_pos;
+    reg       k_x7_x;
 
-    // D.x.A7 is used for x = 17, 18, 20 at RD- and x = 11, 13, 14 at RD+
-    wire alternate_x = rd_middle ? (value_5b == 5'd11 || value_5b == 5'd13 || value_5b == 5'd14)
-                                 : (value_5b == 5'd17 || value_5b == 5'd18 || value_5b == 5'd20);
-    wire k_x7_x      = value_5b == 5'd23 || value_5b == 5'd27 || value_5b == 5'd29 || value_5b == 5'd30;
-
-    wire primary_7   = entry_4b[4];
-    wire alternate_7 = entry_4b[3];
+    always @(posedge clk) begin
+        value_5b      <= entry_6b[4:0];
+        valid_6b      <= rd_in ? entry_6b[5] : entry_6b[6];
+        is_k28        <= block_6b == 6'b001111 || block_6b == 6'b110000;
+        rd_middle     <= (ones_6b > 3'd3 || block_6b == 6'b000111) ? 1'b1 :
+                         (ones_6b < 3'd3 || block_6b == 6'b111000) ? 1'b0 : rd_in;
+        block_4b      <= code[3:0];
+        entry_4b_neg  <= lookup_4b(code[3:0], 1'b0);
+        entry_4b_pos  <= lookup_4b(code[3:0], 1'b1);
+        entry_k28_neg <= lookup_k28(~code[3:0]);
+        entry_k28_pos <= lookup_k28(code[3:0]);
+        // D.x.A7 is used for x = 17, 18, 20 at RD- and x = 11, 13, 14 at RD+,
+        // matched on the 6b codes to keep the stage short
+        alternate_neg <= block_6b == 6'b100011 || block_6b == 6'b010011 || block_6b == 6'b001011;
+        alternate_pos <= block_6b == 6'b110100 || block_6b == 6'b101100 || block_6b == 6'b011100;
+        k_x7_x        <= block_6b == 6'b111010 || block_6b == 6'b000101 || block_6b == 6'b110110 ||
+                         block_6b == 6'b001001 || block_6b == 6'b101110 || block_6b == 6'b010001 ||
+                         block_6b == 6'b011110 || block_6b == 6'b100001;
+    end
 
     // ---------------------------------------------------------------------
     // Result
     // ---------------------------------------------------------------------
+    wire [2:0] ones_4b     = ones_4(block_4b);
+    wire [5:0] entry_4b    = rd_middle ? entry_4b_pos : entry_4b_neg;
+    wire [3:0] entry_k28   = rd_middle ? entry_k28_pos : entry_k28_neg;
+    wire       alternate_x = rd_middle ? alternate_pos : alternate_neg;
+
+    assign rd_out = (ones_4b > 3'd2 || block_4b == 4'b0011) ? 1'b1 :
+                    (ones_4b < 3'd2 || block_4b == 4'b1100) ? 1'b0 : rd_middle;
+
+    wire primary_7   = entry_4b[4];
+    wire alternate_7 = entry_4b[3];
+
     wire valid_k28   = is_k28 && entry_k28[3];
     wire valid_kx7   = !is_k28 && alternate_7 && k_x7_x;
     wire valid_data  = !is_k28 && entry_4b[5] && !(primary_7 && alternate_x) &&

@@ -14,7 +14,9 @@ module event_sync (
     // The toggle has no reset, so a reset of the source alone cannot show
     // as an event. The destination re-arms for three cycles after its own
     // reset while its synchronizer refills.
+    // verilator lint_off PROCASSINIT
     reg toggle = 1'b0;
+    // verilator lint_on PROCASSINIT
 
     always @(posedge src_clk) begin
         if (src_pulse)

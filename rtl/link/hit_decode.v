@@ -197,7 +197,9 @@ module hit_decode (
         .rd_en   (hit_ready),
         .rd_data (hit_data),
         .empty   (queue_empty),
+        // verilator lint_off PINCONNECTEMPTY
         .level   ()
+        // verilator lint_on PINCONNECTEMPTY
     );
 
     assign hit_valid = !queue_empty;

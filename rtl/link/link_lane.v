@@ -85,8 +85,10 @@ module link_lane (
         .wr_rst   (rst_link),
         .wr_en    (char_write),
         .wr_data  (char_write_data),
+        // verilator lint_off PINCONNECTEMPTY
         .wr_full  (),
         .wr_level (),
+        // verilator lint_on PINCONNECTEMPTY
         .rd_clk   (clk_proc),
         .rd_rst   (rst_proc),
         .rd_en    (char_read),

@@ -48,6 +48,7 @@ module pair_rx (
     localparam [3:0] S_ALIGN      = 4'd7;
     localparam [3:0] S_LOCKED     = 4'd8;
     localparam [3:0] S_SWEEP_END  = 4'd9;
+    localparam [3:0] S_STEP_BEST  = 4'd10;
 
     // ---------------------------------------------------------------------
     // Bit history, newest bit in bit 0
@@ -68,16 +69,31 @@ module pair_rx (
     // ---------------------------------------------------------------------
     // Comma search and character strobe
     // ---------------------------------------------------------------------
-    reg       hunting;
-    reg       offset;
-    reg [2:0] slot;
+    // Commas are found one stage ahead, on the window the search then takes
+    // its character from.
+    reg        hunting;
+    reg        offset;
+    reg [2:0]  slot;
+    reg [10:0] window;
+    reg        comma_even;
+    reg        comma_odd;
 
-    wire comma_even = history[9:0] == K28_5_NEG || history[9:0] == K28_5_POS;
-    wire comma_odd  = history[10:1] == K28_5_NEG || history[10:1] == K28_5_POS;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            window     <= 11'd0;
+            comma_even <= 1'b0;
+            comma_odd  <= 1'b0;
+        end else begin
+            window     <= history;
+            comma_even <= history[9:0] == K28_5_NEG || history[9:0] == K28_5_POS;
+            comma_odd  <= history[10:1] == K28_5_NEG || history[10:1] == K28_5_POS;
+        end
+    end
+
     wire search_hit = hunting && (comma_even || comma_odd);
     wire strobe     = search_hit || (!hunting && slot == 3'd4);
     wire use_odd    = search_hit ? !comma_even : offset;
-    wire [9:0] word = use_odd ? history[10:1] : history[9:0];
+    wire [9:0] word = use_odd ? window[10:1] : window[9:0];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -104,11 +120,13 @@ module pair_rx (
     reg       seed_rd;
     reg       disparity;
 
-    reg       char_valid;
-    reg [7:0] char_byte;
-    reg       char_k;
-    reg       char_bad;
-    reg       char_seeded;
+    reg       decode_stage;
+    reg       stage_seeded;
+    reg       decode_valid;
+    reg [7:0] decode_byte;
+    reg       decode_k;
+    reg       decode_bad;
+    reg       decode_seeded;
 
     wire [7:0] decoded_data;
     wire       decoded_k;
@@ -116,6 +134,7 @@ module pair_rx (
     wire       decoded_rd;
 
     decode_8b10b u_decode (
+        .clk    (clk),
         .code   (code_q),
         .rd_in  (seed_valid ? seed_rd : disparity),
         .data   (decoded_data),
@@ -126,35 +145,38 @@ module pair_rx (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            code_valid <= 1'b0;
-            code_q     <= 10'd0;
-            seed_valid <= 1'b0;
-            seed_rd    <= 1'b0;
-            disparity  <= 1'b0;
-            char_valid  <= 1'b0;
-            char_byte   <= 8'd0;
-            char_k      <= 1'b0;
-            char_bad    <= 1'b0;
-            char_seeded <= 1'b0;
+            code_valid    <= 1'b0;
+            code_q        <= 10'd0;
+            decode_stage  <= 1'b0;
+            stage_seeded  <= 1'b0;
+            seed_valid    <= 1'b0;
+            seed_rd       <= 1'b0;
+            disparity     <= 1'b0;
+            decode_valid  <= 1'b0;
+            decode_byte   <= 8'd0;
+            decode_k      <= 1'b0;
+            decode_bad    <= 1'b0;
+            decode_seeded <= 1'b0;
         end else begin
-            code_valid <= strobe;
-            seed_valid <= search_hit;
-            seed_rd    <= word == K28_5_POS;
+            code_valid   <= strobe;
+            seed_valid   <= search_hit;
+            seed_rd      <= word == K28_5_POS;
             if (strobe)
                 code_q <= word;
 
-            char_valid <= code_valid;
-            if (code_valid) begin
-                disparity   <= decoded_rd;
-                char_byte   <= decoded_data;
-                char_k      <= decoded_k;
-                char_bad    <= decoded_error;
-                char_seeded <= seed_valid;
+            decode_stage <= code_valid;
+            stage_seeded <= seed_valid;
+
+            decode_valid <= decode_stage;
+            if (decode_stage) begin
+                disparity     <= decoded_rd;
+                decode_byte   <= decoded_data;
+                decode_k      <= decoded_k;
+                decode_bad    <= decoded_error;
+                decode_seeded <= stage_seeded;
             end
         end
     end
-
-    wire char_comma = char_valid && char_k && !char_bad && char_byte == 8'hBC;
 
     // ---------------------------------------------------------------------
     // Character time base for time-outs
@@ -176,7 +198,8 @@ module pair_rx (
     // ---------------------------------------------------------------------
     reg [3:0]  state;
     reg [3:0]  wait_count;
-    reg [11:0] timer;
+    reg [12:0] countdown;
+    wire       expired = countdown[12];
     reg        move_active;
 
     reg [6:0]  tap;
@@ -203,10 +226,6 @@ module pair_rx (
 
     assign locked = state == S_LOCKED;
 
-    // Run of clean steps, with this step appended
-    wire [5:0] run_length_next = run_length + 6'd1;
-    wire [4:0] run_start_next  = run_length == 6'd0 ? step : run_start;
-
     // Middle of the widest clean run, in taps
     wire [6:0] middle_tap = {best_start, 2'b00} + {best_length[4:0] - 5'd1, 1'b0};
 
@@ -215,14 +234,48 @@ module pair_rx (
     wire [8:0] aged1 = error_age1[8] ? error_age1 : error_age1 + 9'd1;
     wire [8:0] aged2 = error_age2[8] ? error_age2 : error_age2 + 9'd1;
 
+    // ---------------------------------------------------------------------
+    // Character checks, one stage after decoding
+    // ---------------------------------------------------------------------
+    // Characters are five cycles apart, so the checks are registered ahead
+    // of the state machine; position and error ages have been updated for
+    // the previous character by the time they are read here.
+    reg       char_valid;
+    reg [7:0] char_byte;
+    reg       char_is_k;
+    reg       char_bad;
+    reg       char_comma;
+    reg       char_seeded;
+    reg       hit_start;
+    reg       frame_fault;
+    reg       error_fault;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            char_valid  <= 1'b0;
+            char_byte   <= 8'd0;
+            char_is_k   <= 1'b0;
+            char_bad    <= 1'b0;
+            char_comma  <= 1'b0;
+            char_seeded <= 1'b0;
+            hit_start   <= 1'b0;
+            frame_fault <= 1'b0;
+            error_fault <= 1'b0;
+        end else begin
+            char_valid  <= decode_valid;
+            char_byte   <= decode_byte;
+            char_is_k   <= decode_k && !decode_bad;
+            char_bad    <= decode_bad;
+            char_comma  <= decode_k && !decode_bad && decode_byte == 8'hBC;
+            char_seeded <= decode_seeded;
+            hit_start   <= !(decode_k && !decode_bad) && position == 3'd0;
+            frame_fault <= decode_k && !decode_bad && position != 3'd0;
+            error_fault <= decode_bad && aged2 < ERROR_WINDOW;
+        end
+    end
+
     // The first character after a search must be the comma it found
     wire align_char = char_valid && !hunting && (comma_count != 5'd0 || char_seeded);
-
-    // Locked character checks
-    wire char_is_k     = char_k && !char_bad;
-    wire frame_fault   = char_is_k && position != 3'd0;
-    wire error_fault   = char_bad && aged2 < ERROR_WINDOW;
-    wire hit_start     = !char_is_k && position == 3'd0;
 
     wire [7:0] loss_code = frame_fault ? `EVENT_LOSS_FRAME : `EVENT_LOSS_ERRORS;
 
@@ -230,7 +283,7 @@ module pair_rx (
         if (rst) begin
             state           <= S_LOAD;
             wait_count      <= 4'd0;
-            timer           <= 12'd0;
+            countdown       <= 13'd0;
             move_active     <= 1'b0;
             tap             <= 7'd0;
             tap_target      <= 7'd0;
@@ -320,7 +373,7 @@ module pair_rx (
                     wait_count <= wait_count + 4'd1;
                     if (wait_count == SETTLE_CYCLES) begin
                         wait_count  <= 4'd0;
-                        timer       <= 12'd0;
+                        countdown   <= sweeping ? COMMA_TIMEOUT - 1 : ALIGN_TIMEOUT - 1;
                         comma_count <= 5'd0;
                         hunting     <= 1'b1;
                         state       <= sweeping ? S_STEP_COMMA : S_ALIGN;
@@ -331,39 +384,43 @@ module pair_rx (
                 S_STEP_COMMA: begin
                     if (char_valid && char_seeded) begin
                         step_clean <= !char_bad;
-                        timer      <= 12'd1;
+                        countdown  <= STEP_CHARS - 2;
                         state      <= S_STEP_COUNT;
+                    end else if (expired) begin
+                        hunting    <= 1'b0;
+                        step_clean <= 1'b0;
+                        state      <= S_STEP_DONE;
                     end else if (char_tick) begin
-                        timer <= timer + 12'd1;
-                        if (timer == COMMA_TIMEOUT - 1) begin
-                            hunting    <= 1'b0;
-                            step_clean <= 1'b0;
-                            state      <= S_STEP_DONE;
-                        end
+                        countdown <= countdown - 13'd1;
                     end
                 end
 
                 // Sweep step: count characters that decode cleanly
                 S_STEP_COUNT: begin
-                    if (char_valid) begin
+                    if (expired) begin
+                        state <= S_STEP_DONE;
+                    end else if (char_valid) begin
                         if (char_bad)
                             step_clean <= 1'b0;
-                        timer <= timer + 12'd1;
-                        if (timer == STEP_CHARS - 1)
-                            state <= S_STEP_DONE;
+                        countdown <= countdown - 13'd1;
                     end
                 end
 
                 S_STEP_DONE: begin
                     if (step_clean) begin
-                        run_length <= run_length_next;
-                        run_start  <= run_start_next;
-                        if (run_length_next > best_length) begin
-                            best_length <= run_length_next;
-                            best_start  <= run_start_next;
-                        end
+                        run_length <= run_length + 6'd1;
+                        if (run_length == 6'd0)
+                            run_start <= step;
                     end else begin
                         run_length <= 6'd0;
+                    end
+                    state <= S_STEP_BEST;
+                end
+
+                S_STEP_BEST: begin
+                    if (run_length > best_length) begin
+                        best_length <= run_length;
+                        best_start  <= run_start;
                     end
 
                     if (step == 5'd31) begin
@@ -382,9 +439,9 @@ module pair_rx (
                         tap_target <= middle_tap;
                         state      <= S_MOVE;
                     end else begin
-                        sweep_request   <= 1'b1;
-                        timer           <= 12'd0;
-                        state           <= S_SWEEP_LEAD;
+                        sweep_request <= 1'b1;
+                        countdown     <= SWEEP_LEAD - 1;
+                        state         <= S_SWEEP_LEAD;
                         if (!loss_pending) begin
                             loss_pending  <= 1'b1;
                             event_pending <= 1'b1;
@@ -395,29 +452,49 @@ module pair_rx (
 
                 // Wait for the requested burst to reach the pair
                 S_SWEEP_LEAD: begin
-                    if (char_tick) begin
-                        timer <= timer + 12'd1;
-                        if (timer == SWEEP_LEAD - 1) begin
-                            wait_count <= 4'd0;
-                            state      <= S_LOAD;
-                        end
+                    if (expired) begin
+                        wait_count <= 4'd0;
+                        state      <= S_LOAD;
+                    end else if (char_tick) begin
+                        countdown <= countdown - 13'd1;
                     end
                 end
 
                 // Sixteen commas in a row at one alignment
                 S_ALIGN: begin
                     if (align_char && char_comma && comma_count == ALIGN_COMMAS - 1) begin
-                        state           <= S_LOCKED;
-                        position        <= 3'd0;
-                                    error_age0      <= 9'd256;
-                        error_age1      <= 9'd256;
-                        error_age2      <= 9'd256;
-                                    align_retry     <= 1'b0;
+                        state       <= S_LOCKED;
+                        position    <= 3'd0;
+                        error_age0  <= 9'd256;
+                        error_age1  <= 9'd256;
+                        error_age2  <= 9'd256;
+                        align_retry <= 1'b0;
                         if (loss_pending) begin
                             loss_pending  <= 1'b0;
                             relock        <= 1'b1;
                             event_pending <= 1'b1;
                             event_code    <= `EVENT_RELOCK;
+                        end
+                    end else if (expired) begin
+                        // No lock within 2,048 characters: ask for a burst,
+                        // and on the second miss sweep during a long one
+                        countdown   <= ALIGN_TIMEOUT - 1;
+                        comma_count <= 5'd0;
+                        hunting     <= 1'b1;
+                        if (!loss_pending) begin
+                            loss_pending  <= 1'b1;
+                            event_pending <= 1'b1;
+                            event_code    <= `EVENT_LOSS_ACQUIRE;
+                        end
+                        if (!align_retry) begin
+                            relock_request <= 1'b1;
+                            align_retry    <= 1'b1;
+                        end else begin
+                            sweep_request <= 1'b1;
+                            align_retry   <= 1'b0;
+                            hunting       <= 1'b0;
+                            countdown     <= SWEEP_LEAD - 1;
+                            state         <= S_SWEEP_LEAD;
                         end
                     end else begin
                         if (align_char) begin
@@ -428,29 +505,8 @@ module pair_rx (
                                 hunting     <= 1'b1;
                             end
                         end
-
-                        if (char_tick) begin
-                            timer <= timer + 12'd1;
-                            if (timer == ALIGN_TIMEOUT - 1) begin
-                                timer       <= 12'd0;
-                                comma_count <= 5'd0;
-                                hunting     <= 1'b1;
-                                if (!loss_pending) begin
-                                    loss_pending  <= 1'b1;
-                                    event_pending <= 1'b1;
-                                    event_code    <= `EVENT_LOSS_ACQUIRE;
-                                end
-                                if (!align_retry) begin
-                                    relock_request <= 1'b1;
-                                    align_retry    <= 1'b1;
-                                end else begin
-                                    sweep_request   <= 1'b1;
-                                                align_retry     <= 1'b0;
-                                    hunting         <= 1'b0;
-                                    state           <= S_SWEEP_LEAD;
-                                end
-                            end
-                        end
+                        if (char_tick)
+                            countdown <= countdown - 13'd1;
                     end
                 end
 
@@ -486,7 +542,7 @@ module pair_rx (
                             event_code     <= loss_code;
                             relock_request <= 1'b1;
                             align_retry    <= 1'b1;
-                            timer          <= 12'd0;
+                            countdown      <= ALIGN_TIMEOUT - 1;
                             comma_count    <= 5'd0;
                             hunting        <= 1'b1;
                             state          <= S_ALIGN;

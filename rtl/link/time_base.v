@@ -15,6 +15,8 @@ module time_base (
     output reg  [1:0]  phase,
     output reg         sync_request,
     output reg         phase_aligned,
+    output reg         command_hold,
+    input  wire        commands_idle,
 
     // Copy in clk_proc
     output reg  [3:0]  tick_gray,
@@ -83,8 +85,8 @@ module time_base (
     // Reload from the copy after reset
     // ---------------------------------------------------------------------
     // Four-phase handshake. The copy holds reload_tick while it acknowledges.
-    // Two ticks are added for the time the handshake takes (about 1.2 to
-    // 1.5 ticks), which leaves the counter within one tick of the copy.
+    // Three ticks are added: the copy trails the counter by its synchronizer
+    // delay (about 1.3 ticks) and the handshake takes about as long again.
     localparam [1:0] R_IDLE    = 2'd0;
     localparam [1:0] R_REQUEST = 2'd1;
     localparam [1:0] R_LOADED  = 2'd2;
@@ -121,7 +123,12 @@ module time_base (
     // ---------------------------------------------------------------------
     // Rising edges are counted at each phase over 16 reference periods and
     // the commonest phase is moved to 3, so that phase 0 follows the edge.
+    // The step bends one period of the forwarded clock, so the command lines
+    // are held idle across it. It is taken in phase 2, which keeps tick
+    // increments at least two cycles apart for the Gray-coded copy.
     reg        aligning;
+    reg        align_pending;
+    reg [1:0]  align_step;
     reg [5:0]  align_cycles;
     reg [4:0]  edges0;
     reg [4:0]  edges1;
@@ -132,8 +139,7 @@ module time_base (
                             (edges1 >= edges2 && edges1 >= edges3)                     ? 2'd1 :
                             (edges2 >= edges3)                                         ? 2'd2 : 2'd3;
     wire       edges_seen = |{edges0, edges1, edges2, edges3};
-    wire       align_now  = aligning && align_cycles == 6'd63 && edges_seen;
-    wire [1:0] align_step = 2'd3 - edge_phase;
+    wire       align_now  = align_pending && command_hold && commands_idle && phase == 2'd2;
 
     // ---------------------------------------------------------------------
     // T0, applied at the next phase wrap
@@ -152,7 +158,7 @@ module time_base (
 
     always @(*) begin
         if (reload_now)
-            tick_next = reload_tick + 48'd2;
+            tick_next = reload_tick + 48'd3;
         else if (t0_apply)
             tick_next = 48'd0;
         else if (phase_sum[2])
@@ -179,6 +185,9 @@ module time_base (
             sync_request  <= 1'b0;
             phase_aligned <= 1'b0;
             aligning      <= 1'b0;
+            align_pending <= 1'b0;
+            command_hold  <= 1'b0;
+            align_step    <= 2'd0;
             align_cycles  <= 6'd0;
             edges0        <= 5'd0;
             edges1        <= 5'd0;
@@ -186,6 +195,7 @@ module time_base (
             edges3        <= 5'd0;
         end else begin
             sync_request <= 1'b0;
+            command_hold <= align_pending && !align_now;
 
             tick      <= tick_next;
             phase     <= phase_sum[1:0];
@@ -213,7 +223,12 @@ module time_base (
             if (!on_reference) begin
                 phase_aligned <= 1'b0;
                 aligning      <= 1'b0;
-            end else if (!phase_aligned && !aligning && time_valid) begin
+                align_pending <= 1'b0;
+            end else if (align_now) begin
+                align_pending <= 1'b0;
+                phase_aligned <= 1'b1;
+                sync_request  <= 1'b1;
+            end else if (!phase_aligned && !aligning && !align_pending && time_valid) begin
                 aligning     <= 1'b1;
                 align_cycles <= 6'd0;
                 edges0       <= 5'd0;
@@ -231,11 +246,9 @@ module time_base (
                     endcase
                 end
                 if (align_cycles == 6'd63) begin
-                    aligning <= 1'b0;
-                    if (edges_seen) begin
-                        phase_aligned <= 1'b1;
-                        sync_request  <= 1'b1;
-                    end
+                    aligning      <= 1'b0;
+                    align_pending <= edges_seen;
+                    align_step    <= 2'd3 - edge_phase;
                 end
             end
         end
@@ -272,7 +285,9 @@ module time_base (
         .wr_en    (trigger_rise),
         .wr_data  ({stamp_tick[47:32], stamp_tick[31:0], stamp_phase, 2'b00}),
         .wr_full  (trigger_full),
+        // verilator lint_off PINCONNECTEMPTY
         .wr_level (),
+        // verilator lint_on PINCONNECTEMPTY
         .rd_clk   (clk_proc),
         .rd_rst   (rst_proc),
         .rd_en    (trigger_ready),

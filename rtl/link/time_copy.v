@@ -47,47 +47,60 @@ module time_copy (
     // ---------------------------------------------------------------------
     // Acquisition needs two agreeing samples in a row
     // ---------------------------------------------------------------------
+    // The sample and its distance from the copy are registered, so they are
+    // one cycle old when used. A distance is used only if the copy did not
+    // move in that cycle.
     reg        sample_safe;
     reg [3:0]  sample_low;
     reg [43:0] sample_high;
+    reg        lead_valid;
+    reg [47:0] lead;
+    reg [47:0] candidate;
+    reg        moved;
 
     wire confirmed = safe && sample_safe && high_sync == sample_high &&
                      (low_sync == sample_low || low_sync == sample_low + 4'd1);
 
-    wire [47:0] candidate = {high_sync, low_sync};
-    wire [47:0] lead      = candidate - time_now;
-    wire        behind    = lead == 48'hFFFF_FFFF_FFFF || lead == 48'hFFFF_FFFF_FFFE;
+    wire lead_zero   = lead == 48'd0;
+    wire lead_ahead  = lead < 48'd9;
+    wire lead_behind = lead > 48'hFFFF_FFFF_FFF7;
+    wire lead_fresh  = lead_valid && !moved;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             sample_safe <= 1'b0;
             sample_low  <= 4'd0;
             sample_high <= 44'd0;
+            lead_valid  <= 1'b0;
+            lead        <= 48'd0;
+            candidate   <= 48'd0;
         end else begin
             sample_safe <= safe;
             sample_low  <= low_sync;
             sample_high <= high_sync;
+            lead_valid  <= confirmed;
+            lead        <= {high_sync, low_sync} - time_now;
+            candidate   <= {high_sync, low_sync};
         end
     end
 
     // ---------------------------------------------------------------------
     // Copy
     // ---------------------------------------------------------------------
-    // FREE advances by 4/9 tick per cycle of the 90 MHz clock. ACQUIRE keeps
-    // advancing until a confirmed sample arrives, and waits instead when the
-    // sample is one or two ticks behind, so the copy never steps back after
-    // a reload. TRACK follows the Gray count one step at a time.
+    // FREE advances by 4/9 tick per cycle of the 90 MHz clock. ACQUIRE
+    // takes a confirmed sample, but when the sample is within eight ticks it
+    // closes the gap one tick at a time or waits, so the copy neither steps
+    // back nor skips a value after a reload. TRACK follows the Gray count one
+    // step at a time and falls back to ACQUIRE on any other change.
     localparam [1:0] M_FREE    = 2'd0;
     localparam [1:0] M_ACQUIRE = 2'd1;
     localparam [1:0] M_TRACK   = 2'd2;
 
     reg [1:0] mode;
     reg [3:0] accumulator;
-    reg       holding;
 
     wire [4:0] accumulated = {1'b0, accumulator} + 5'd4;
     wire       carry       = accumulated >= 5'd9;
-    wire       advance     = !holding && carry;
     wire [3:0] low_next    = time_now[3:0] + 4'd1;
 
     assign now_tick = time_now[31:0];
@@ -97,18 +110,20 @@ module time_copy (
         if (rst) begin
             mode        <= M_FREE;
             accumulator <= 4'd0;
-            holding     <= 1'b0;
             time_now    <= 48'd0;
             now_valid   <= 1'b0;
+            moved       <= 1'b0;
         end else begin
+            moved <= 1'b0;
             if (mode != M_TRACK)
                 accumulator <= carry ? accumulated[3:0] - 4'd9 : accumulated[3:0];
 
             case (mode)
                 M_FREE: begin
-                    holding <= 1'b0;
-                    if (advance)
+                    if (carry) begin
                         time_now <= time_now + 48'd1;
+                        moved    <= 1'b1;
+                    end
                     if (valid_sync)
                         mode <= M_ACQUIRE;
                     else
@@ -117,17 +132,22 @@ module time_copy (
 
                 M_ACQUIRE: begin
                     if (!valid_sync) begin
-                        holding <= 1'b0;
-                        mode    <= M_FREE;
-                    end else if (confirmed && now_valid && behind) begin
-                        holding <= 1'b1;
-                    end else if (confirmed) begin
-                        time_now  <= candidate;
-                        holding   <= 1'b0;
-                        now_valid <= 1'b1;
-                        mode      <= M_TRACK;
-                    end else if (advance) begin
+                        mode <= M_FREE;
+                    end else if (lead_fresh) begin
+                        if (!now_valid || !(lead_ahead || lead_behind)) begin
+                            time_now  <= candidate;
+                            now_valid <= 1'b1;
+                            moved     <= 1'b1;
+                            mode      <= M_TRACK;
+                        end else if (lead_zero) begin
+                            mode <= M_TRACK;
+                        end else if (lead_ahead) begin
+                            time_now <= time_now + 48'd1;
+                            moved    <= 1'b1;
+                        end
+                    end else if (!lead_valid && carry) begin
                         time_now <= time_now + 48'd1;
+                        moved    <= 1'b1;
                     end
                 end
 
@@ -139,6 +159,7 @@ module time_copy (
                         mode <= M_ACQUIRE;
                     end else if (low_sync == low_next) begin
                         time_now <= time_now + 48'd1;
+                        moved    <= 1'b1;
                     end else if (low_sync != time_now[3:0]) begin
                         mode <= M_ACQUIRE;
                     end

@@ -16,7 +16,10 @@ module tb_decode_8b10b;
     wire       error;
     wire       rd_out;
 
+    reg clk = 1'b0;
+
     decode_8b10b dut (
+        .clk    (clk),
         .code   (code),
         .rd_in  (rd_in),
         .data   (data),
@@ -101,7 +104,7 @@ module tb_decode_8b10b;
                     encoded = encode_8b10b(k_values[value - 256], 1'b1, rd[0]);
                 code  = encoded[9:0];
                 rd_in = rd[0];
-                #10;
+                #5 clk = 1'b1; #5 clk = 1'b0;
                 if (error)
                     fail("valid character flagged");
                 else if (value < 256 && (k || data !== value[7:0]))
@@ -120,7 +123,7 @@ module tb_decode_8b10b;
             for (value = 0; value < 1024; value = value + 1) begin
                 code  = value[9:0];
                 rd_in = rd[0];
-                #10;
+                #5 clk = 1'b1; #5 clk = 1'b0;
                 if (!error) begin
                     valid_count = valid_count + 1;
                     encoded = encode_8b10b(data, k, rd[0]);

@@ -44,6 +44,8 @@ module tb_link_lane;
     // ---------------------------------------------------------------------
     wire [47:0] tick;
     wire [1:0]  phase;
+    wire        command_hold;
+    wire        command_idle;
     wire        sync_request;
     wire [3:0]  tick_gray;
     wire        time_valid;
@@ -64,6 +66,8 @@ module tb_link_lane;
         .tick              (tick),
         .phase             (phase),
         .sync_request      (sync_request),
+        .command_hold      (command_hold),
+        .commands_idle     (command_idle),
         .phase_aligned     (),
         .tick_gray         (tick_gray),
         .time_valid        (time_valid),
@@ -114,6 +118,8 @@ module tb_link_lane;
         .phase          (phase),
         .tick           (tick[15:0]),
         .run            (run),
+        .hold           (command_hold),
+        .idle           (command_idle),
         .relock_burst   (16'd1024),
         .sync_request   (sync_request),
         .relock_request ({1'b0, relock_request}),
