@@ -338,6 +338,16 @@ module cluster_builder (
     wire [7:0]  desc_col = desc_item[`CAL_COL];
     wire [7:0]  desc_row = desc_item[`CAL_ROW];
 
+    // Target root and the choice of its entry
+    reg         have_target;
+    reg  [7:0]  target;
+    reg  [35:0] target_last;
+    reg         target_new;
+    reg         target_moved;
+    reg  [1:0]  entry_way;
+    reg         entry_write;
+    reg         entry_lost;
+
     // Own set, with the liveness and root of each way
     reg  [3:0]  own_valid;
     reg  [3:0]  own_same;
@@ -488,12 +498,8 @@ module cluster_builder (
     reg         gen_busy;
     reg  [1:0]  load_phase;
 
-    reg         have_target;
-    reg  [7:0]  target;
-    reg  [35:0] target_last;
     reg         pushed_any;
     reg  [7:0]  pushed_root;
-    reg         target_new;
 
     wire [5:0]  head_key  = rec_data[25:20];
     wire        head_drop = (drop_valid[0] && head_key == drop_key_0)
@@ -522,10 +528,6 @@ module cluster_builder (
     // -----------------------------------------------------------------------
     // Entry choice, step 6
     // -----------------------------------------------------------------------
-    reg  [1:0]  entry_way;
-    reg         entry_write;
-    reg         entry_lost;
-    reg         target_moved;
 
     wire [3:0] own_alive  = own_valid & own_live;
     wire [3:0] same_alive = own_alive & own_same;
