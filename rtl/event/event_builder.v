@@ -177,14 +177,27 @@ module event_builder (
     // -----------------------------------------------------------------------
     // Space and closing
     // -----------------------------------------------------------------------
+    // The space flags are registered and keep four words in hand for the
+    // words written while they settle.
     wire [13:0] used       = write_ptr - read_ptr_at_proc;
     wire [13:0] free_words = 14'd8192 - used;
-    wire [13:0] need_words = open ? 14'd5 : 14'd9;
+    reg         room_record;
+    reg         room_open;
+
+    always @(posedge clk_proc or posedge rst_proc) begin
+        if (rst_proc) begin
+            room_record <= 1'b0;
+            room_open   <= 1'b0;
+        end else begin
+            room_record <= free_words >= 14'd9;
+            room_open   <= free_words >= 14'd13;
+        end
+    end
 
     wire close_now = open && !writing && !closing && !desc_full && record_total != 7'd0
                      && (record_total == RECORDS_MAX || expired);
     wire start_record = hold_valid && !writing && !closing && !close_now
-                        && record_total != RECORDS_MAX && free_words >= need_words;
+                        && record_total != RECORDS_MAX && (open ? room_record : room_open);
     wire header_done  = closing && header_index == 2'd3;
 
     wire [10:0] length_bytes = 11'd16 + {record_total, 4'd0} + {2'd0, record_total, 2'd0};
@@ -342,19 +355,26 @@ module event_builder (
     reg         streaming;
     reg  [10:0] bytes_left;
     reg  [8:0]  fetch_left;
-    reg         fetch_pending;
+    reg         latch_valid;
     reg         next_held;
+    reg  [31:0] next_word;
     reg  [31:0] shift;
     reg  [2:0]  shift_count;
 
     assign desc_pop = !streaming && !reader_flush && !desc_empty;
 
-    wire next_ready = next_held || fetch_pending;
+    always @(posedge clk_tx) begin
+        if (latch_valid)
+            next_word <= read_word;
+    end
+
+    // A word read from block RAM passes a fabric register before the shift
+    // register, because the RAM output latch is slow.
     wire take_byte  = dgram_valid && dgram_ready;
-    wire load_shift = streaming && next_ready
+    wire load_shift = streaming && next_held
                       && (shift_count == 3'd0 || (shift_count == 3'd1 && take_byte));
 
-    assign read_en     = streaming && fetch_left != 9'd0 && (!next_ready || load_shift);
+    assign read_en     = streaming && fetch_left != 9'd0 && !latch_valid && (!next_held || load_shift);
     assign dgram_valid = streaming && shift_count != 3'd0;
     assign dgram_data  = shift[31:24];
     assign dgram_last  = bytes_left == 11'd1;
@@ -365,7 +385,7 @@ module event_builder (
             streaming     <= 1'b0;
             bytes_left    <= 11'd0;
             fetch_left    <= 9'd0;
-            fetch_pending <= 1'b0;
+            latch_valid   <= 1'b0;
             next_held     <= 1'b0;
             shift_count   <= 3'd0;
             read_ptr      <= 14'd0;
@@ -385,8 +405,8 @@ module event_builder (
                 shift_count  <= 3'd0;
             end
 
-            fetch_pending <= read_en;
-            next_held     <= next_ready && !load_shift;
+            latch_valid   <= read_en;
+            next_held     <= (next_held && !load_shift) || latch_valid;
 
             if (read_en) begin
                 read_ptr   <= read_ptr + 14'd1;
@@ -397,7 +417,7 @@ module event_builder (
             read_gray <= read_ptr ^ (read_ptr >> 1);
 
             if (load_shift) begin
-                shift       <= read_word;
+                shift       <= next_word;
                 shift_count <= 3'd4;
             end else if (take_byte) begin
                 shift       <= {shift[23:0], 8'd0};

@@ -287,7 +287,7 @@ module trigger_filter (
     wire [8:0]  found_lo;
     wire [8:0]  found_tail;
     wire [8:0]  found_end;
-    wire [35:0] found_key;
+    wire [35:0] found_first;
     wire [22:0] found_tag;
     wire [35:0] found_start;
 
@@ -297,6 +297,7 @@ module trigger_filter (
         .wr_en     (take),
         .wr_slot   (head[7:0]),
         .wr_start  (intake_start),
+        .key_offset (width_less_one),
         .in_valid  (launch),
         .in_key    (clu_data[`CLU_FIRST] - width_less_one),
         .in_tail   (tail),
@@ -306,7 +307,7 @@ module trigger_filter (
         .out_lo    (found_lo),
         .out_tail  (found_tail),
         .out_end   (found_end),
-        .out_key   (found_key),
+        .out_first (found_first),
         .out_tag   (found_tag),
         .out_start (found_start)
     );
@@ -314,19 +315,43 @@ module trigger_filter (
     // -----------------------------------------------------------------------
     // Decision
     // -----------------------------------------------------------------------
-    wire [35:0] found_first  = found_key + width_less_one;
     wire [8:0]  found_rel    = found_lo - {1'b0, found_tail[7:0]};
     wire        found_held   = found_lo != found_end;
     wire        found_begun  = $signed(found_first - found_start) >= 36'sd0;
     wire        found_oldest = found_rel == 9'd0 && found_end != {1'b0, found_tail[7:0]};
-    wire [9:0]  found_addr   = found_tag[20:11];
-    wire        keep         = found_valid && (!mode || (found_held && found_begun));
-    wire [8:0]  keep_lo      = found_tail + found_rel;
-    wire [10:0] keep_event   = mode ? found_tag[10:0] + {2'd0, found_rel} : 11'd0;
 
-    assign found_epoch = found_tag[21];
-    assign drop        = found_valid && !keep;
-    assign late_count  = found_valid && mode && found_oldest && !found_begun;
+    reg         decided;
+    reg         keep;
+    reg         late;
+    reg  [9:0]  decided_addr;
+    reg         decided_epoch;
+    reg         decided_era;
+    reg  [8:0]  keep_lo;
+    reg  [10:0] keep_event;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            decided <= 1'b0;
+            keep    <= 1'b0;
+            late    <= 1'b0;
+        end else begin
+            decided <= found_valid;
+            keep    <= found_valid && (!mode || (found_held && found_begun));
+            late    <= found_valid && mode && found_oldest && !found_begun;
+        end
+    end
+
+    always @(posedge clk) begin
+        decided_addr  <= found_tag[20:11];
+        decided_epoch <= found_tag[21];
+        decided_era   <= found_tag[22];
+        keep_lo       <= found_tail + found_rel;
+        keep_event    <= mode ? found_tag[10:0] + {2'd0, found_rel} : 11'd0;
+    end
+
+    assign found_epoch = decided_epoch;
+    assign drop        = decided && !keep;
+    assign late_count  = late;
 
     wire        kept_valid;
     wire [31:0] kept_entry;
@@ -336,7 +361,7 @@ module trigger_filter (
         .clk      (clk),
         .rst      (rst),
         .wr_en    (keep),
-        .wr_data  ({found_tag[22:11], keep_lo, keep_event}),
+        .wr_data  ({decided_era, decided_epoch, decided_addr, keep_lo, keep_event}),
         // verilator lint_off PINCONNECTEMPTY
         .full     (),
         // verilator lint_on PINCONNECTEMPTY
@@ -350,20 +375,25 @@ module trigger_filter (
     // -----------------------------------------------------------------------
     // Jobs alternate between the two solvers and records are collected in
     // the same alternation, so every record leaves in queue order.
-    localparam D_IDLE  = 2'd0;
-    localparam D_OFFER = 2'd1;
-    localparam D_CHECK = 2'd2;
+    localparam D_IDLE  = 3'd0;
+    localparam D_FETCH = 3'd1;
+    localparam D_LOAD  = 3'd2;
+    localparam D_OFFER = 3'd3;
+    localparam D_READ  = 3'd4;
+    localparam D_CHECK = 3'd5;
 
-    reg  [1:0]  dispatch_state;
+    reg  [2:0]  dispatch_state;
     reg         dispatch_turn;
     reg         item_era;
     reg  [9:0]  item_addr;
     reg  [8:0]  item_slot;
     reg  [10:0] item_event;
+    reg  [35:0] item_first;
+    reg  [35:0] copy_start;
 
     assign kept_pop        = dispatch_state == D_IDLE && kept_valid;
-    assign queue_read      = kept_pop;
-    assign queue_read_addr = kept_entry[28:20];
+    assign queue_read      = dispatch_state == D_FETCH;
+    assign queue_read_addr = item_addr[8:0];
 
     wire [`JOB_W-1:0] job = {queue_entry[3+`CLU_W-1:`CLU_W], item_event, queue_entry[`CLU_W-1:0]};
 
@@ -388,11 +418,10 @@ module trigger_filter (
         .rd_data (scan_start)
     );
 
-    wire [35:0] copy_first = queue_entry[`CLU_FIRST];
-    wire        copy_more  = item_slot != head
-                             && !(item_era != era && item_slot == era_start)
-                             && $signed(copy_first - scan_start) >= 36'sd0;
-    wire        extra     = dispatch_state == D_CHECK && copy_more;
+    wire copy_more = item_slot != head
+                     && !(item_era != era && item_slot == era_start)
+                     && $signed(item_first - copy_start) >= 36'sd0;
+    wire extra     = dispatch_state == D_CHECK && copy_more;
 
     assign finish = (dispatch_state == D_OFFER && offered && !mode)
                     || (dispatch_state == D_CHECK && !copy_more);
@@ -405,8 +434,11 @@ module trigger_filter (
             if (offered)
                 dispatch_turn <= !dispatch_turn;
             case (dispatch_state)
-                D_IDLE:  if (kept_valid) dispatch_state <= D_OFFER;
-                D_OFFER: if (offered) dispatch_state <= mode ? D_CHECK : D_IDLE;
+                D_IDLE:  if (kept_valid) dispatch_state <= D_FETCH;
+                D_FETCH: dispatch_state <= D_LOAD;
+                D_LOAD:  dispatch_state <= D_OFFER;
+                D_OFFER: if (offered) dispatch_state <= mode ? D_READ : D_IDLE;
+                D_READ:  dispatch_state <= D_CHECK;
                 default: dispatch_state <= copy_more ? D_OFFER : D_IDLE;
             endcase
         end
@@ -424,6 +456,9 @@ module trigger_filter (
         end else if (extra) begin
             item_event <= item_event + 11'd1;
         end
+        if (dispatch_state == D_LOAD)
+            item_first <= queue_entry[`CLU_FIRST];
+        copy_start <= scan_start;
     end
 
     // -----------------------------------------------------------------------
@@ -480,8 +515,8 @@ module trigger_filter (
         end else begin
             if (launch)
                 queue_write <= queue_write + 10'd1;
-            if (found_valid)
-                queue_decided <= found_addr + 10'd1;
+            if (decided)
+                queue_decided <= decided_addr + 10'd1;
             kept_outstanding <= kept_outstanding + {9'd0, keep} - {9'd0, finish};
             if (finish)
                 queue_free <= item_addr + 10'd1;

@@ -13,6 +13,8 @@ module trigger_search #(
     input  wire [7:0]       wr_slot,
     input  wire [35:0]      wr_start,
 
+    input  wire [35:0]      key_offset,
+
     input  wire             in_valid,
     input  wire [35:0]      in_key,
     input  wire [8:0]       in_tail,
@@ -23,9 +25,9 @@ module trigger_search #(
     output wire [8:0]       out_lo,
     output wire [8:0]       out_tail,
     output wire [8:0]       out_end,
-    output wire [35:0]      out_key,
+    output reg  [35:0]      out_first,
     output wire [TAG_W-1:0] out_tag,
-    output wire [35:0]      out_start
+    output reg  [35:0]      out_start
 );
 
     // -----------------------------------------------------------------------
@@ -36,7 +38,7 @@ module trigger_search #(
     // infinity. Step b of the binary search only ever reads slots with
     // exactly b trailing ones, so each step owns the slots of its class and
     // the whole table is stored once.
-    localparam LAST = 14;
+    localparam LAST = 19;
 
     function [3:0] trailing_ones;
         input [7:0] slot;
@@ -96,12 +98,17 @@ module trigger_search #(
     assign probe_start[4] = class4[st_pos[4][7:5]];
 
     // -----------------------------------------------------------------------
-    // Steps 3 to 0, larger classes in RAM with a registered read
+    // Steps 3 to 0, larger classes in RAM
     // -----------------------------------------------------------------------
+    // Block RAM data leaves its output latch late, so every RAM read gets a
+    // register in the fabric before the compare.
+
     genvar step;
     generate
         for (step = 0; step < 4; step = step + 1) begin : ram_class
-            localparam READ = 11 - 2*step;
+            localparam READ = 14 - 3*step;
+            wire [35:0] read;
+            reg  [35:0] held;
             mfx_sdp_ram #(.WIDTH(36), .DEPTH_LOG2(7-step)) u_class (
                 .wr_clk  (clk),
                 .wr_en   (wr_en && wr_class == step),
@@ -110,8 +117,13 @@ module trigger_search #(
                 .rd_clk  (clk),
                 .rd_en   (1'b1),
                 .rd_addr (st_pos[READ][7:step+1]),
-                .rd_data (probe_start[step])
+                .rd_data (read)
             );
+
+            always @(posedge clk)
+                held <= read;
+
+            assign probe_start[step] = held;
         end
     endgenerate
 
@@ -125,7 +137,7 @@ module trigger_search #(
 
     generate
         for (step = 0; step < 9; step = step + 1) begin : probe
-            localparam STAGE = (step >= 4) ? (8 - step) : (12 - 2*step);
+            localparam STAGE = (step >= 4) ? (8 - step) : (16 - 3*step);
             wire [8:0]  point   = st_pos[STAGE] + ((9'd1 << step) - 9'd1);
             wire        above   = point >= st_end[STAGE];
             wire        below   = point < {1'b0, st_tail[STAGE][7:0]};
@@ -138,15 +150,17 @@ module trigger_search #(
     // -----------------------------------------------------------------------
     // Stage advance
     // -----------------------------------------------------------------------
+    integer valid_stage;
     integer stage;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (stage = 0; stage <= LAST; stage = stage + 1)
-                st_valid[stage] <= 1'b0;
+            for (valid_stage = 0; valid_stage <= LAST; valid_stage = valid_stage + 1)
+                st_valid[valid_stage] <= 1'b0;
         end else begin
             st_valid[0] <= in_valid;
-            for (stage = 1; stage <= LAST; stage = stage + 1)
-                st_valid[stage] <= st_valid[stage-1];
+            for (valid_stage = 1; valid_stage <= LAST; valid_stage = valid_stage + 1)
+                st_valid[valid_stage] <= st_valid[valid_stage-1];
         end
     end
 
@@ -168,15 +182,17 @@ module trigger_search #(
         st_pos[3]  <= next_pos[6];
         st_pos[4]  <= next_pos[5];
         st_pos[5]  <= next_pos[4];
-        st_pos[7]  <= next_pos[3];
-        st_pos[9]  <= next_pos[2];
-        st_pos[11] <= next_pos[1];
-        st_pos[13] <= next_pos[0];
+        st_pos[8]  <= next_pos[3];
+        st_pos[11] <= next_pos[2];
+        st_pos[14] <= next_pos[1];
+        st_pos[17] <= next_pos[0];
     end
 
     // -----------------------------------------------------------------------
-    // Window start of the result
+    // Window start and first arrival of the result
     // -----------------------------------------------------------------------
+    wire [35:0] result_read;
+
     mfx_sdp_ram #(.WIDTH(36), .DEPTH_LOG2(8)) u_result (
         .wr_clk  (clk),
         .wr_en   (wr_en),
@@ -184,15 +200,19 @@ module trigger_search #(
         .wr_data (wr_start),
         .rd_clk  (clk),
         .rd_en   (1'b1),
-        .rd_addr (st_pos[LAST-1][7:0]),
-        .rd_data (out_start)
+        .rd_addr (st_pos[LAST-2][7:0]),
+        .rd_data (result_read)
     );
+
+    always @(posedge clk) begin
+        out_start <= result_read;
+        out_first <= st_key[LAST-1] + key_offset;
+    end
 
     assign out_valid = st_valid[LAST];
     assign out_lo    = st_pos[LAST];
     assign out_tail  = st_tail[LAST];
     assign out_end   = st_end[LAST];
-    assign out_key   = st_key[LAST];
     assign out_tag   = st_tag[LAST];
 
 endmodule
