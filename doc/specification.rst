@@ -176,15 +176,15 @@ next hit boundary.
 
 The receiver treats the following as errors.
 
-======================= ============================================= ==================
-Error                   Condition                                     Counted in
-======================= ============================================= ==================
-code error              a 10-bit pattern outside the code table      ``CODE_ERRORS``
-disparity error         a character of the wrong running disparity    ``CODE_ERRORS``
-framing error           a K character at positions 1 to 7 of a hit    ``FRAME_ERRORS``
-CRC error               a hit or status word whose CRC is wrong      ``CRC_ERRORS``
-invalid kind            kind 00 or 11 with a good CRC                 ``CRC_ERRORS``
-======================= ============================================= ==================
+======================= ================================================ ==================
+Error                   Condition                                        Counted in
+======================= ================================================ ==================
+code error              a 10-bit pattern outside the code table          ``CODE_ERRORS``
+disparity error         a character of the wrong running disparity       ``CODE_ERRORS``
+framing error           a K character at positions 1 to 7 of a hit       ``FRAME_ERRORS``
+CRC error               a hit or status word whose CRC is wrong          ``CRC_ERRORS``
+invalid kind            kind 00 or 11 with a good CRC                    ``CRC_ERRORS``
+======================= ================================================ ==================
 
 A word that contains a code or disparity error, or whose CRC or kind is
 wrong, is dropped. A character with a code or disparity error still takes its
@@ -456,21 +456,21 @@ their clusters closed.
 The feature solver computes, in integers, with ``fl(a / b)`` the division
 rounded towards minus infinity:
 
-=== ============================================================ =============
-No  Step                                                         Format
-=== ============================================================ =============
-1   cx = fl(65536 x Sx / S0), cy = fl(65536 x Sy / S0)          s9.16 pixels
-2   qxx = fl(65536 x Sxx / S0), qyy, qxy likewise                s17.16
-3   vxx = max(0, qxx - fl(cx x cx / 65536)), vyy likewise        u16.16
-4   vxy = qxy - fl(cx x cy / 65536)                              s16.16
-5   X = vxx - vyy, Y = 2 x vxy                                   s17.16
-6   m = vxx + vyy, rr = isqrt(fl(X x X / 4) + vxy x vxy)         u16.16
-7   l1 = fl(m / 2) + rr, l2 = max(0, fl(m / 2) - rr)             u16.16
-8   major = min(4095, isqrt(l1) >> 4), minor likewise from l2    u8.4 pixels
-9   angle from X and Y by CORDIC (section 10.1.1)                10 bits
-10  x = 256 x col0 + 128 + fl((cx + 128) / 256), y likewise      u8.8 pixels
-11  energy = min(16,777,215, fl((S0 + 2) / 4))                   u18.6 keV
-=== ============================================================ =============
+=== =============================================================== =============
+No  Step                                                            Format
+=== =============================================================== =============
+1   cx = fl(65536 x Sx / S0), cy = fl(65536 x Sy / S0)              s9.16 pixels
+2   qxx = fl(65536 x Sxx / S0), qyy, qxy likewise                   s17.16
+3   vxx = max(0, qxx - fl(cx x cx / 65536)), vyy likewise           u16.16
+4   vxy = qxy - fl(cx x cy / 65536)                                 s16.16
+5   X = vxx - vyy, Y = 2 x vxy                                      s17.16
+6   m = vxx + vyy, rr = isqrt(fl(X x X / 4) + vxy x vxy)            u16.16
+7   l1 = fl(m / 2) + rr, l2 = max(0, fl(m / 2) - rr)                u16.16
+8   major = min(4095, isqrt(l1) >> 4), minor likewise from l2       u8.4 pixels
+9   angle from X and Y by CORDIC (section 10.1.1)                   10 bits
+10  x = 256 x col0 + 128 + fl((cx + 128) / 256), y likewise         u8.8 pixels
+11  energy = min(16,777,215, fl((S0 + 2) / 4))                      u18.6 keV
+=== =============================================================== =============
 
 When S0 is zero every feature is zero and x and y are the first pixel's
 centre. An energy that is limited sets the saturation flag.

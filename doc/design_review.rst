@@ -1,0 +1,118 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings, fixes and covering tests
+.. ===========================================================================
+
+=====================================================
+manzanita-fex Readout Image: Design Review Record
+=====================================================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the requirements before design
+work began, by reviewers who worked concrete cases through it. A second
+review of the plan added six cases, and writing the specification, the model
+and the protocol models found further faults. Each finding below gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Test names refer to the unit testbenches under
+``tb/unit``, the top-level scenarios under ``tests/cases/top``, the model's
+unit tests and runs, and the Murphi models under ``model/murphi``.
+
+2. Findings of the Plan Review
+==============================
+
+The table below lists the findings of the first review.
+
+====== ======== ============================================ ============================================ ==============================================
+Id     Severity Failing case                                 Fix                                          Covered by
+====== ======== ============================================ ============================================ ==============================================
+DR-01  high     A pair at peak carries no comma, so after a  The pair asks its chip for a comma burst     ``tb_link_lane`` (loss at peak, relock on the
+                loss it waits for one forever.                over the command line and relocks on it.     burst), top scenario ``linkdrop``
+DR-02  high     A loss marker entering the ordered stream    The loss goes around the ordering buffer     ``tb_order_buffer`` (intervals before, inside
+                at its own time misses clusters that close   and flags hits from the loss less D and J    and after a cluster), top scenario
+                before it arrives.                           to the relock plus D and J.                  ``linkdrop`` (flag check)
+DR-03  high     A reset of clk_sram or clk_proc alone        Reads carry chip, tag and epoch, pending     ``tb_sram_arbiter`` (each reset alone in
+                pairs later hits with the wrong words.       reads are re-issued, stale words dropped.    traffic), Murphi ``sram_arbiter``, top
+                                                                                                          scenarios ``reset_sram``, ``reset_proc``
+DR-04  high     A reference switch stopped clk_link and      PLL_LOCAL runs always, a DCSC selects the    top scenario ``refloss``
+                lost triggers.                               link clock, events during loss are flagged.
+DR-05  medium   The replay store in clk_proc was cleared     The store lives in the Ethernet domains and  Murphi ``register_protocol``, ``tb_eth``
+                by the soft reset it answered.               a soft reset acts after its reply has left.  (repeated soft reset), top ``softreset_repeat``
+DR-06  high     A 6.4 µs release delay keeps 51 hits of a    The delay covers the chip's readout queue    model precision run, top scenario
+                256-hit track in order.                      (136 µs) and the buffer holds 2,048 hits.    ``tracks512``
+DR-07  high     One in-order return stream for four units    Reads are issued per chip against credit,    ``tb_sram_arbiter`` (throughput at peak with
+                gave 36 to 47 Mhits/s.                       and the inversion takes a hit per cycle.     stalls), top scenario ``peak``
+DR-08  high     Closing on a free-running horizon made       Time travels in band as markers, and         ``tb_order_buffer`` and ``tb_cluster_builder``
+                records depend on stalls.                    builders close only on markers.              (stall patterns give identical output)
+DR-09  high     A window compared against all pairs in 11    A pixel store gives the neighbours           ``tb_cluster_builder`` (tracks to 512 pixels,
+                cycles held 118 pixels.                      directly (section 9 of the specification).   store overflow), model precision run
+DR-10  medium   One-pixel clusters in triggered mode         Solver interval of 24 cycles; the line rate  specification 13.2, top scenario ``triggered``
+                exceed the solvers and the line.             bound is recorded, busy throttles below it.
+DR-11  high     SRAM DQ registers on two clocks in one       Every SRAM register is on clk_sram in its    ``iologic_check`` (SRAM registers placed in
+                IOLOGIC stop nextpnr.                        IOLOGIC, capture edge from the budget.       IOLOGIC after nextpnr)
+DR-12  high     An uncompressed image with its RAM data      Both images are packed with compression      ``check_image_size`` in ``make bitstream``
+                does not fit its 2 MB flash slot.            and the packed size is checked.
+DR-13  medium   CI stopped at packing, so a lowered clock    CI places and routes a reduced image with    mutation table row in ``timing.lpf``,
+                constraint passed every check.               the real constraints and checks timing.      ``check_timing``
+DR-14  medium   A 1,522-byte frame read as an untagged       Wording corrected: frame 1,502 bytes, IP     ``tb_eth``, ``tb_event_builder``, top
+                frame over the limit.                        datagram 1,484 bytes.                        testbench frame size check
+====== ======== ============================================ ============================================ ==============================================
+
+3. Findings of the Second Review
+================================
+
+The table below lists the cases of the second review.
+
+====== ======== ============================================ ============================================ ==============================================
+Id     Severity Failing case                                 Fix                                          Covered by
+====== ======== ============================================ ============================================ ==============================================
+SR-01  high     With a pulsed beam every cluster lies in a   Busy also watches the ordering buffers, and  ``tb_busy_logic``, ``tb_event_unit``
+                window. The solvers fall behind and the      in triggered mode the filter stalls the      (triggered stall without loss)
+                ordering buffers overflow before busy rises. builders (specification 11.2, 13.4).
+SR-02  high     A bit error turning D28.5 into K28.5 at a    Characters are counted modulo 8 in clk_link  ``tb_link_lane`` (D to K error at peak,
+                pair at peak shifts every later hit, and a   and the hit start is marked through the      clk_proc reset in traffic)
+                clk_proc reset restarts mid-hit.             FIFO. A K inside a hit is a link loss.
+SR-03  high     Two queued 512-hit tracks on one chip        The release delay covers the chip's output   model scenario ``tracks512``, top scenario
+                arrive behind a 70.4 µs release point.       queue (136 µs). Late hits are flagged and    ``tracks512``
+                                                             counted.
+SR-04  high     A loss 50 µs into a 64 µs track readout      The interval starts at the loss less the     ``tb_order_buffer`` (interval cases), top
+                starts its interval after the track's time.  full release delay and the join time.        scenario ``linkdrop``
+SR-05  medium   The forwarded 40 MHz clock takes a random    After each PLL_LINK lock the phase count is  ``tb_time_base`` (phase alignment)
+                phase against the reference after a switch.  aligned to the sampled reference.
+SR-06  high     A runt pulse from the non-glitchless switch  The whole clk_link domain is held in reset   ``tb_time_base`` (reload), top scenario
+                can corrupt clk_link state never reset.      across the switch, and the time counter is   ``refloss``
+                                                             reloaded from its clk_proc copy.
+====== ======== ============================================ ============================================ ==============================================
+
+4. Findings of the Specification Work
+=====================================
+
+The table below lists the faults found while the specification, the model and
+the protocol models were written.
+
+====== ======== ============================================ ============================================ ==============================================
+Id     Severity Failing case                                 Fix                                          Covered by
+====== ======== ============================================ ============================================ ==============================================
+SP-01  high     The set index {row[4:0], col[3:0]} puts a    Skewed ways with their own index (section    model precision run, ``builder_skewed_ways``,
+                fifth pixel of a row in one set after 64     9.1), and a full set flags instead of        ``builder_store_overflow_flags_owner``
+                columns. Only 96.4 % of tracks stay whole.   closing another cluster.
+SP-02  medium   A lowest-first free list reuses slot 0 for   Free slots are reused first in, first out,   ``builder_generation_wraps``
+                most clusters, so its 12-bit generation      so a generation comes round only after
+                comes round and stale entries join hits.     about a million closes. A residual chance
+                                                             remains (README known issues).
+SP-03  medium   A hit read out at the end of both the        The release delay gains one bucket, 5,440    model scenario ``peak`` (closest hit to late)
+                disorder and the queue bound can arrive      ticks.
+                after its bucket has left.
+SP-04  low      An event record leaves when its trigger is   None yet. The record carries the intervals   README known issues
+                taken, so a loss declared later cannot flag  known when it leaves, and its clusters carry
+                it, while the plan flags every overlapping   their own flags.
+                event.
+SP-05  low      The CORDIC's arithmetic shifts leave Y at    None. The angle is one count (0.18°) low at  model tests ``features_*``
+                -1, so an exact diagonal gives 127 for 128.  most, and the rule is exact in model and
+                                                             RTL.
+SP-06  note     The top edge has 72 pins, the SRAM needs 96. Data across the top, address and controls    specification 13.1, ``pin_plan.py``
+                                                             on the upper side banks.
+SP-07  note     One-pixel clusters at 10 % occupancy need    The bound of 1.1 pixels is recorded and      specification 13.2
+                6.4 M records/s against 5.91 M/s.            busy throttles below it.
+====== ======== ============================================ ============================================ ==============================================
