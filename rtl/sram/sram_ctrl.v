@@ -11,7 +11,10 @@ module sram_ctrl #(
     parameter TAG_W         = 15
 ) (
     input  wire             clk,
+    // Used asynchronously in the fabric and synchronously at the pins
+    /* verilator lint_off SYNCASYNCNET */
     input  wire             rst,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  wire             cmd_valid,
     output wire             cmd_ready,
@@ -203,12 +206,17 @@ module sram_ctrl #(
     // kept per pin so that every tristate register can sit beside its pad.
     // Their reset is synchronous: an asynchronous one would move the pins at
     // any time, also at an SRAM clock edge in the middle of a write command.
+    // The DQ output and tristate registers are written one pin per process,
+    // each kept, because yosys would otherwise merge registers of equal
+    // input, such as the 72 tristate registers, into one that could not sit
+    // in 72 IOLOGICs. The three DQ registers of a pin share one IOLOGIC reset
+    // line, so none of them has a reset: the tristate register follows
+    // write_phase, which the reset clears, and releases the pin one edge
+    // after the reset is asserted.
     (* syn_useioff, keep *) reg [18:0] addr_q;
     (* syn_useioff, keep *) reg        ce_n_q;
     (* syn_useioff, keep *) reg        we_n_q;
     (* syn_useioff, keep *) reg        oe_n_q;
-    (* syn_useioff, keep *) reg [71:0] dq_out_q;
-    (* syn_useioff, keep *) reg [71:0] dq_t_q;
     (* syn_useioff, keep *) reg [71:0] dq_capture;
 
     reg [2:0] write_phase;
@@ -219,35 +227,40 @@ module sram_ctrl #(
             ce_n_q      <= 1'b1;
             we_n_q      <= 1'b1;
             oe_n_q      <= 1'b1;
-            dq_out_q    <= 72'd0;
-            dq_t_q      <= {72{1'b1}};
             write_phase <= 3'b000;
         end else begin
             addr_q      <= stage_addr;
             ce_n_q      <= ~stage_valid;
             we_n_q      <= ~(stage_valid & stage_write);
             oe_n_q      <= (stage_valid & stage_write) | (|write_phase);
-            dq_out_q    <= write_hold;
-            dq_t_q      <= {72{~write_phase[1]}};
             write_phase <= {write_phase[1:0], stage_valid & stage_write};
         end
     end
 
+    genvar pin;
+    generate
+        for (pin = 0; pin < 72; pin = pin + 1) begin : g_dq
+            (* syn_useioff *) reg drive_q;
+            (* syn_useioff *) reg release_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                drive_q   <= write_hold[pin];
+                release_q <= ~write_phase[1];
+            end
+
+            assign sram_dq_out[pin] = drive_q;
+            assign sram_dq_t[pin]   = release_q;
+        end
+    endgenerate
+
     generate
         if (CAPTURE_FALLING != 0) begin : g_capture_falling
-            always @(negedge clk) begin
-                if (rst)
-                    dq_capture <= 72'd0;
-                else
-                    dq_capture <= dq_delayed;
-            end
+            always @(negedge clk)
+                dq_capture <= dq_delayed;
         end else begin : g_capture_rising
-            always @(posedge clk) begin
-                if (rst)
-                    dq_capture <= 72'd0;
-                else
-                    dq_capture <= dq_delayed;
-            end
+            always @(posedge clk)
+                dq_capture <= dq_delayed;
         end
     endgenerate
 
@@ -256,8 +269,6 @@ module sram_ctrl #(
     assign sram_we_n   = we_n_q;
     assign sram_oe_n   = oe_n_q;
     assign sram_adv_n  = 1'b0;
-    assign sram_dq_out = dq_out_q;
-    assign sram_dq_t   = dq_t_q;
 
     // The SRAM clock rises at the falling edge of clk_sram, half a period
     // after the address and control registers change.
