@@ -5,10 +5,10 @@
 
 module sram_ctrl #(
     parameter CAPTURE_FALLING = 0,
-    parameter READ_LATENCY  = 4,
-    parameter DELAY_DEFAULT = 40,
-    parameter TRAIN_READS   = 16,
-    parameter TAG_W         = 15
+    parameter READ_LATENCY    = 4,
+    parameter DELAY_DEFAULT   = 40,
+    parameter TRAIN_READS     = 16,
+    parameter TAG_W           = 15
 ) (
     input  wire             clk,
     // Used asynchronously in the fabric and synchronously at the pins
@@ -202,39 +202,42 @@ module sram_ctrl #(
     // -----------------------------------------------------------------------
     // Pin registers
     // -----------------------------------------------------------------------
-    // Each of these is placed in the IOLOGIC of its pin. The output enable is
-    // kept per pin so that every tristate register can sit beside its pad.
-    // Their reset is synchronous: an asynchronous one would move the pins at
-    // any time, also at an SRAM clock edge in the middle of a write command.
-    // The DQ output and tristate registers are written one pin per process,
-    // each kept, because yosys would otherwise merge registers of equal
-    // input, such as the 72 tristate registers, into one that could not sit
-    // in 72 IOLOGICs. The three DQ registers of a pin share one IOLOGIC reset
-    // line, so none of them has a reset: the tristate register follows
-    // write_phase, which the reset clears, and releases the pin one edge
-    // after the reset is asserted.
-    (* syn_useioff, keep *) reg [18:0] addr_q;
-    (* syn_useioff, keep *) reg        ce_n_q;
-    (* syn_useioff, keep *) reg        we_n_q;
-    (* syn_useioff, keep *) reg        oe_n_q;
-    (* syn_useioff, keep *) reg [71:0] dq_capture;
+    // Each of these is placed in the IOLOGIC of its pin, with one output
+    // enable per pin. Every process is kept because yosys would otherwise
+    // merge registers of equal input, such as the 72 tristate registers,
+    // into one that no IOLOGIC can hold. Address and controls have a
+    // synchronous reset, so the pins never move at an SRAM clock edge. The
+    // three DQ registers of a pin would have to share one reset line, so
+    // they have none, and the tristate registers release the bus two edges
+    // after the reset is asserted, through write_phase.
+    (* syn_useioff *) reg [18:0] addr_q;
+    (* syn_useioff *) reg        ce_n_q;
+    (* syn_useioff *) reg        we_n_q;
+    (* syn_useioff *) reg        oe_n_q;
+    (* syn_useioff *) reg [71:0] dq_capture;
 
     reg [2:0] write_phase;
 
+    (* keep *)
     always @(posedge clk) begin
         if (rst) begin
-            addr_q      <= 19'd0;
-            ce_n_q      <= 1'b1;
-            we_n_q      <= 1'b1;
-            oe_n_q      <= 1'b1;
-            write_phase <= 3'b000;
+            addr_q <= 19'd0;
+            ce_n_q <= 1'b1;
+            we_n_q <= 1'b1;
+            oe_n_q <= 1'b1;
         end else begin
-            addr_q      <= stage_addr;
-            ce_n_q      <= ~stage_valid;
-            we_n_q      <= ~(stage_valid & stage_write);
-            oe_n_q      <= (stage_valid & stage_write) | (|write_phase);
-            write_phase <= {write_phase[1:0], stage_valid & stage_write};
+            addr_q <= stage_addr;
+            ce_n_q <= ~stage_valid;
+            we_n_q <= ~(stage_valid & stage_write);
+            oe_n_q <= (stage_valid & stage_write) | (|write_phase);
         end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            write_phase <= 3'b000;
+        else
+            write_phase <= {write_phase[1:0], stage_valid & stage_write};
     end
 
     genvar pin;
@@ -256,9 +259,11 @@ module sram_ctrl #(
 
     generate
         if (CAPTURE_FALLING != 0) begin : g_capture_falling
+            (* keep *)
             always @(negedge clk)
                 dq_capture <= dq_delayed;
         end else begin : g_capture_rising
+            (* keep *)
             always @(posedge clk)
                 dq_capture <= dq_delayed;
         end
