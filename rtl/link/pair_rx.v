@@ -217,6 +217,7 @@ module pair_rx (
     reg [4:0]  comma_count;
 
     reg [2:0]  position;
+    reg        start_bad;
     reg [8:0]  error_age0;
     reg [8:0]  error_age1;
     reg [8:0]  error_age2;
@@ -239,7 +240,9 @@ module pair_rx (
     // ---------------------------------------------------------------------
     // Characters are five cycles apart, so the checks are registered ahead
     // of the state machine; position and error ages have been updated for
-    // the previous character by the time they are read here.
+    // the previous character by the time they are read here. A K right
+    // after a bad character that would have started a hit is no framing
+    // error, since the bad character was most likely a damaged comma.
     reg       char_valid;
     reg [7:0] char_byte;
     reg       char_is_k;
@@ -269,7 +272,7 @@ module pair_rx (
             char_comma  <= decode_k && !decode_bad && decode_byte == 8'hBC;
             char_seeded <= decode_seeded;
             hit_start   <= !(decode_k && !decode_bad) && position == 3'd0;
-            frame_fault <= decode_k && !decode_bad && position != 3'd0;
+            frame_fault <= decode_k && !decode_bad && position != 3'd0 && !(position == 3'd1 && start_bad);
             error_fault <= decode_bad && aged2 < ERROR_WINDOW;
         end
     end
@@ -299,6 +302,7 @@ module pair_rx (
             comma_count     <= 5'd0;
             hunting         <= 1'b0;
             position        <= 3'd0;
+            start_bad       <= 1'b0;
             error_age0      <= 9'd256;
             error_age1      <= 9'd256;
             error_age2      <= 9'd256;
@@ -515,6 +519,7 @@ module pair_rx (
                     if (char_valid) begin
                         char_write <= 1'b1;
                         char_data  <= {hit_start, char_is_k, char_bad, char_byte};
+                        start_bad  <= char_bad && hit_start;
 
                         if (char_is_k)
                             position <= 3'd0;

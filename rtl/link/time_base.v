@@ -78,8 +78,16 @@ module time_base (
     end
 
     wire reference_rise = reference_sync && !reference_last;
-    wire t0_rise        = t0_sync && !t0_last;
     wire trigger_rise   = trigger_sync && !trigger_last;
+
+    reg t0_event;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            t0_event <= 1'b0;
+        else
+            t0_event <= (t0_sync && !t0_last) || t0_soft_link;
+    end
 
     // ---------------------------------------------------------------------
     // Reload from the copy after reset
@@ -92,6 +100,7 @@ module time_base (
     localparam [1:0] R_LOADED  = 2'd2;
 
     reg  [1:0] reload_state;
+    reg [47:0] reload_value;
     wire       reload_now = reload_state == R_REQUEST && ack_sync;
     wire       loaded     = reload_state == R_LOADED;
 
@@ -99,7 +108,9 @@ module time_base (
         if (rst) begin
             reload_state   <= R_IDLE;
             reload_request <= 1'b0;
+            reload_value   <= 48'd0;
         end else begin
+            reload_value <= reload_tick + 48'd3;
             case (reload_state)
                 R_IDLE: begin
                     if (!ack_sync) begin
@@ -126,20 +137,49 @@ module time_base (
     // The step bends one period of the forwarded clock, so the command lines
     // are held idle across it. It is taken in phase 2, which keeps tick
     // increments at least two cycles apart for the Gray-coded copy.
+    // Once the hold is out, no command line can leave idle, so the ready
+    // flag may be taken a cycle late.
     reg        aligning;
     reg        align_pending;
+    reg        align_ready;
     reg [1:0]  align_step;
-    reg [5:0]  align_cycles;
+    reg [6:0]  align_cycles;
     reg [4:0]  edges0;
     reg [4:0]  edges1;
     reg [4:0]  edges2;
     reg [4:0]  edges3;
 
-    wire [1:0] edge_phase = (edges0 >= edges1 && edges0 >= edges2 && edges0 >= edges3) ? 2'd0 :
-                            (edges1 >= edges2 && edges1 >= edges3)                     ? 2'd1 :
-                            (edges2 >= edges3)                                         ? 2'd2 : 2'd3;
+    // Commonest phase in two stages, ties to the lower phase
+    reg        over01;
+    reg        over02;
+    reg        over03;
+    reg        over12;
+    reg        over13;
+    reg        over23;
+
+    wire [1:0] edge_phase = (over01 && over02 && over03) ? 2'd0 :
+                            (over12 && over13)           ? 2'd1 :
+                            over23                       ? 2'd2 : 2'd3;
     wire       edges_seen = |{edges0, edges1, edges2, edges3};
-    wire       align_now  = align_pending && command_hold && commands_idle && phase == 2'd2;
+    wire       align_now  = align_ready && phase == 2'd2;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            over01 <= 1'b0;
+            over02 <= 1'b0;
+            over03 <= 1'b0;
+            over12 <= 1'b0;
+            over13 <= 1'b0;
+            over23 <= 1'b0;
+        end else begin
+            over01 <= edges0 >= edges1;
+            over02 <= edges0 >= edges2;
+            over03 <= edges0 >= edges3;
+            over12 <= edges1 >= edges2;
+            over13 <= edges1 >= edges3;
+            over23 <= edges2 >= edges3;
+        end
+    end
 
     // ---------------------------------------------------------------------
     // T0, applied at the next phase wrap
@@ -158,7 +198,7 @@ module time_base (
 
     always @(*) begin
         if (reload_now)
-            tick_next = reload_tick + 48'd3;
+            tick_next = reload_value;
         else if (t0_apply)
             tick_next = 48'd0;
         else if (phase_sum[2])
@@ -186,9 +226,10 @@ module time_base (
             phase_aligned <= 1'b0;
             aligning      <= 1'b0;
             align_pending <= 1'b0;
+            align_ready   <= 1'b0;
             command_hold  <= 1'b0;
             align_step    <= 2'd0;
-            align_cycles  <= 6'd0;
+            align_cycles  <= 7'd0;
             edges0        <= 5'd0;
             edges1        <= 5'd0;
             edges2        <= 5'd0;
@@ -196,13 +237,14 @@ module time_base (
         end else begin
             sync_request <= 1'b0;
             command_hold <= align_pending && !align_now;
+            align_ready  <= align_pending && !align_now && command_hold && commands_idle;
 
             tick      <= tick_next;
             phase     <= phase_sum[1:0];
             tick_gray <= tick_next[3:0] ^ {1'b0, tick_next[3:1]};
 
             // Validity towards the copy
-            if (reload_now || t0_apply || (t0_soft_link || t0_rise)) begin
+            if (reload_now || t0_apply || t0_event) begin
                 time_valid <= 1'b0;
                 settle     <= 2'd0;
             end else if (loaded && !t0_pending && !time_valid) begin
@@ -212,7 +254,7 @@ module time_base (
             end
 
             // T0
-            if (t0_soft_link || t0_rise)
+            if (t0_event)
                 t0_pending <= 1'b1;
             else if (t0_apply) begin
                 t0_pending   <= 1'b0;
@@ -230,14 +272,14 @@ module time_base (
                 sync_request  <= 1'b1;
             end else if (!phase_aligned && !aligning && !align_pending && time_valid) begin
                 aligning     <= 1'b1;
-                align_cycles <= 6'd0;
+                align_cycles <= 7'd0;
                 edges0       <= 5'd0;
                 edges1       <= 5'd0;
                 edges2       <= 5'd0;
                 edges3       <= 5'd0;
             end else if (aligning) begin
-                align_cycles <= align_cycles + 6'd1;
-                if (reference_rise) begin
+                align_cycles <= align_cycles + 7'd1;
+                if (reference_rise && !align_cycles[6]) begin
                     case (phase)
                         2'd0:    edges0 <= edges0 + 5'd1;
                         2'd1:    edges1 <= edges1 + 5'd1;
@@ -245,7 +287,7 @@ module time_base (
                         default: edges3 <= edges3 + 5'd1;
                     endcase
                 end
-                if (align_cycles == 6'd63) begin
+                if (align_cycles == 7'd65) begin
                     aligning      <= 1'b0;
                     align_pending <= edges_seen;
                     align_step    <= 2'd3 - edge_phase;

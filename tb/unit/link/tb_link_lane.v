@@ -436,6 +436,7 @@ module tb_link_lane;
     integer relocks_before;
     integer matched_before;
     integer syncs_before;
+    integer opens_before;
 
     initial begin
         #100000;
@@ -512,6 +513,36 @@ module tb_link_lane;
         wait_us(20);
         check(matched > count_before + 60, "hits did not resume after the clk_proc reset");
         check(now_valid && u_copy.tracking, "time copy not back in step after the clk_proc reset");
+
+        // Reset of clk_link alone at peak: reload, sweep on a requested
+        // burst, relock and a fresh sync
+        lossy        = 1'b1;
+        check_time   = 1'b0;
+        count_before = n_sweep_req;
+        opens_before = n_open;
+        syncs_before = chip_syncs;
+        for (index = checked; index < written; index = index + 1)
+            expected_lose[index] = 1'b1;
+        @(posedge clk_proc);
+        #1700 rst_link = 1'b1;
+        repeat (8) @(posedge clk_proc);
+        repeat (16) @(posedge clk_link);
+        rst_link = 1'b0;
+        deadline = $time + 700000000;
+        while (!locked && $time < deadline)
+            @(posedge clk_link);
+        check(locked && n_sweep_req == count_before + 1, "no sweep burst and relock after the clk_link reset");
+        $display("%t relocked after the clk_link reset at tap %0d", $time, u_delay.taps);
+        check(chip_syncs > syncs_before, "chip not resynchronized after the clk_link reset");
+        wait_status(50);
+        lossy = 1'b0;
+        @(posedge chip_clk);
+        @(posedge chip_clk);
+        check_time = 1'b1;
+        matched_before = matched;
+        wait_us(20);
+        check(matched > matched_before + 60, "hits did not resume after the clk_link reset");
+        check(n_open == opens_before + 1 && !interval_open, "clk_link reset loss interval");
 
         // Framing: a truncated hit between idle commas
         peak        = 1'b0;
