@@ -253,20 +253,42 @@ module trigger_filter (
     // -----------------------------------------------------------------------
     // Launch into the search
     // -----------------------------------------------------------------------
-    reg  [9:0]  queue_write;
-    reg  [9:0]  queue_free;
-    reg  [9:0]  queue_decided;
+    // Queue slots are taken from a free list, so a dropped cluster gives its
+    // slot back at once and the queue holds only clusters still to be sent.
+    reg  [9:0]  fresh;
+    reg  [9:0]  free_count;
+    reg  [9:0]  slots_used;
     reg         queue_room;
     reg         buffer_room;
     reg  [11:0] in_flight;
+    wire        free_valid;
+    wire [8:0]  free_slot;
+    wire        free_push;
+    wire [8:0]  free_push_slot;
 
     assign clu_ready = !rst && (mode ? queue_room : 1'b1);
 
     wire accept = clu_valid && clu_ready;
     assign launch = accept && (mode || (queue_room && buffer_room));
 
+    wire [8:0] launch_slot = free_valid ? free_slot : fresh[8:0];
+    wire       free_pop    = launch && free_valid;
+
     assign cluster_count = accept;
     assign drop_count    = (accept && !launch) ? (8'd1 << clu_chip) : 8'd0;
+
+    event_ram_fifo #(.WIDTH(9), .DEPTH_LOG2(9)) u_free (
+        .clk      (clk),
+        .rst      (rst),
+        .wr_en    (free_push),
+        .wr_data  (free_push_slot),
+        // verilator lint_off PINCONNECTEMPTY
+        .full     (),
+        // verilator lint_on PINCONNECTEMPTY
+        .rd_en    (free_pop),
+        .rd_data  (free_slot),
+        .rd_valid (free_valid)
+    );
 
     wire                queue_read;
     wire [8:0]          queue_read_addr;
@@ -275,7 +297,7 @@ module trigger_filter (
     mfx_sdp_ram #(.WIDTH(3+`CLU_W), .DEPTH_LOG2(9)) u_queue (
         .wr_clk  (clk),
         .wr_en   (launch),
-        .wr_addr (queue_write[8:0]),
+        .wr_addr (launch_slot),
         .wr_data ({clu_chip, clu_data}),
         .rd_clk  (clk),
         .rd_en   (queue_read),
@@ -288,10 +310,10 @@ module trigger_filter (
     wire [8:0]  found_tail;
     wire [8:0]  found_end;
     wire [35:0] found_first;
-    wire [22:0] found_tag;
+    wire [21:0] found_tag;
     wire [35:0] found_start;
 
-    trigger_search #(.TAG_W(23)) u_search (
+    trigger_search #(.TAG_W(22)) u_search (
         .clk       (clk),
         .rst       (rst),
         .wr_en     (take),
@@ -302,7 +324,7 @@ module trigger_filter (
         .in_key    (clu_data[`CLU_FIRST] - width_less_one),
         .in_tail   (tail),
         .in_end    ({1'b0, tail[7:0]} + held),
-        .in_tag    ({era, epoch, queue_write, number_tail}),
+        .in_tag    ({era, epoch, launch_slot, number_tail}),
         .out_valid (found_valid),
         .out_lo    (found_lo),
         .out_tail  (found_tail),
@@ -323,7 +345,7 @@ module trigger_filter (
     reg         decided;
     reg         keep;
     reg         late;
-    reg  [9:0]  decided_addr;
+    reg  [8:0]  decided_slot;
     reg         decided_epoch;
     reg         decided_era;
     reg  [8:0]  keep_lo;
@@ -342,9 +364,9 @@ module trigger_filter (
     end
 
     always @(posedge clk) begin
-        decided_addr  <= found_tag[20:11];
-        decided_epoch <= found_tag[21];
-        decided_era   <= found_tag[22];
+        decided_slot  <= found_tag[19:11];
+        decided_epoch <= found_tag[20];
+        decided_era   <= found_tag[21];
         keep_lo       <= found_tail + found_rel;
         keep_event    <= mode ? found_tag[10:0] + {2'd0, found_rel} : 11'd0;
     end
@@ -354,14 +376,14 @@ module trigger_filter (
     assign late_count  = late;
 
     wire        kept_valid;
-    wire [31:0] kept_entry;
+    wire [30:0] kept_entry;
     wire        kept_pop;
 
-    event_ram_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) u_kept (
+    event_ram_fifo #(.WIDTH(31), .DEPTH_LOG2(9)) u_kept (
         .clk      (clk),
         .rst      (rst),
         .wr_en    (keep),
-        .wr_data  ({decided_era, decided_epoch, decided_addr, keep_lo, keep_event}),
+        .wr_data  ({decided_era, decided_epoch, decided_slot, keep_lo, keep_event}),
         // verilator lint_off PINCONNECTEMPTY
         .full     (),
         // verilator lint_on PINCONNECTEMPTY
@@ -381,11 +403,12 @@ module trigger_filter (
     localparam D_OFFER = 3'd3;
     localparam D_READ  = 3'd4;
     localparam D_CHECK = 3'd5;
+    localparam D_DONE  = 3'd6;
 
     reg  [2:0]  dispatch_state;
     reg         dispatch_turn;
     reg         item_era;
-    reg  [9:0]  item_addr;
+    reg  [8:0]  item_addr;
     reg  [8:0]  item_slot;
     reg  [10:0] item_event;
     reg  [35:0] item_first;
@@ -393,7 +416,7 @@ module trigger_filter (
 
     assign kept_pop        = dispatch_state == D_IDLE && kept_valid;
     assign queue_read      = dispatch_state == D_FETCH;
-    assign queue_read_addr = item_addr[8:0];
+    assign queue_read_addr = item_addr;
 
     wire [`JOB_W-1:0] job = {queue_entry[3+`CLU_W-1:`CLU_W], item_event, queue_entry[`CLU_W-1:0]};
 
@@ -413,7 +436,7 @@ module trigger_filter (
         .wr_addr (head[7:0]),
         .wr_data (intake_start),
         .rd_clk  (clk),
-        .rd_en   (scan_read || retire_load),
+        .rd_en   (1'b1),
         .rd_addr (scan_read ? next_slot[7:0] : tail[7:0]),
         .rd_data (scan_start)
     );
@@ -423,8 +446,9 @@ module trigger_filter (
                      && $signed(item_first - copy_start) >= 36'sd0;
     wire extra     = dispatch_state == D_CHECK && copy_more;
 
-    assign finish = (dispatch_state == D_OFFER && offered && !mode)
-                    || (dispatch_state == D_CHECK && !copy_more);
+    // A finished cluster returns its slot in a cycle in which no dropped
+    // cluster does, because the free list takes one slot a cycle.
+    assign finish = dispatch_state == D_DONE && !drop;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -437,18 +461,19 @@ module trigger_filter (
                 D_IDLE:  if (kept_valid) dispatch_state <= D_FETCH;
                 D_FETCH: dispatch_state <= D_LOAD;
                 D_LOAD:  dispatch_state <= D_OFFER;
-                D_OFFER: if (offered) dispatch_state <= mode ? D_READ : D_IDLE;
+                D_OFFER: if (offered) dispatch_state <= mode ? D_READ : D_DONE;
                 D_READ:  dispatch_state <= D_CHECK;
-                default: dispatch_state <= copy_more ? D_OFFER : D_IDLE;
+                D_CHECK: dispatch_state <= copy_more ? D_OFFER : D_DONE;
+                default: if (!drop) dispatch_state <= D_IDLE;
             endcase
         end
     end
 
     always @(posedge clk) begin
         if (kept_pop) begin
-            item_era   <= kept_entry[31];
-            item_epoch <= kept_entry[30];
-            item_addr  <= kept_entry[29:20];
+            item_era   <= kept_entry[30];
+            item_epoch <= kept_entry[29];
+            item_addr  <= kept_entry[28:20];
             item_slot  <= kept_entry[19:11];
             item_event <= kept_entry[10:0];
         end else if (scan_read) begin
@@ -496,33 +521,30 @@ module trigger_filter (
     // A record takes at most 21 bytes of the output buffer with its share of
     // a datagram header. Three records more than those in flight are counted
     // for the one the builder holds, the one being admitted and the lag of
-    // this register.
-    reg  [9:0]  kept_outstanding;
-    wire [9:0]  queue_used  = queue_write - queue_free;
+    // this register. A freed slot shows at the free list output two cycles
+    // after it is written, so room is only claimed from three slots on.
+    assign free_push      = drop || finish;
+    assign free_push_slot = drop ? decided_slot : item_addr;
+
     wire [16:0] buffer_need = {1'b0, in_flight, 4'd0} + {3'd0, in_flight, 2'd0}
                               + {5'd0, in_flight} + 17'd79;
     wire [16:0] buffer_free = 17'd32768 - {1'b0, buffer_level};
+    wire [9:0]  free_next   = free_count + {9'd0, free_push} - {9'd0, free_pop};
+    wire [9:0]  fresh_next  = fresh + {9'd0, launch && !free_valid};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            queue_write      <= 10'd0;
-            queue_free       <= 10'd0;
-            queue_decided    <= 10'd0;
-            queue_room       <= 1'b0;
-            buffer_room      <= 1'b0;
-            kept_outstanding <= 10'd0;
-            in_flight        <= 12'd0;
+            fresh       <= 10'd0;
+            free_count  <= 10'd0;
+            slots_used  <= 10'd0;
+            queue_room  <= 1'b0;
+            buffer_room <= 1'b0;
+            in_flight   <= 12'd0;
         end else begin
-            if (launch)
-                queue_write <= queue_write + 10'd1;
-            if (decided)
-                queue_decided <= decided_addr + 10'd1;
-            kept_outstanding <= kept_outstanding + {9'd0, keep} - {9'd0, finish};
-            if (finish)
-                queue_free <= item_addr + 10'd1;
-            else if (kept_outstanding == 10'd0 && !keep)
-                queue_free <= queue_decided;
-            queue_room  <= queue_used < 10'd511;
+            fresh       <= fresh_next;
+            free_count  <= free_next;
+            slots_used  <= slots_used + {9'd0, launch} - {9'd0, free_push};
+            queue_room  <= fresh_next < 10'd511 || free_next > 10'd3;
             buffer_room <= buffer_need <= buffer_free;
             in_flight   <= in_flight + {11'd0, launch} + {11'd0, extra}
                            - {11'd0, drop} - {11'd0, delivered};

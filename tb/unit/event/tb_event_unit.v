@@ -624,6 +624,32 @@ module tb_event_unit;
         $display("PASS overlapping windows: %0d records, %0d late clusters", count_records, count_late);
 
         // ---------------------------------------------------------------
+        // Triggered peak with one-pixel clusters, 10 % in windows
+        // ---------------------------------------------------------------
+        // Every chip closes a cluster about every 11 cycles, 0.73 a cycle in
+        // all, and time runs at 7.11 fine units a cycle. Triggers come every
+        // 10 us with 1 us windows.
+        reset_all;
+        pulse_t0;
+        for (k = 0; k < 12; k = k + 1)
+            fire_trigger(36'd20000 + 36'd6400 * k);
+        repeat (20) @(posedge clk_proc);
+        stall_cycles = 0;
+        for (n = 0; n < 11000; n = n + 1) begin
+            @(negedge clk_proc);
+            for (k = 0; k < 8; k = k + 1)
+                if (($random & 1023) < 93)
+                    send_cluster(k, 36'd20000 + (n * 711) / 100);
+        end
+        drain("triggered peak");
+        if (stall_cycles > 110) begin
+            $display("FAIL triggered peak: builders stalled %0d cycles", stall_cycles);
+            $fatal(1);
+        end
+        $display("PASS triggered peak: %0d records from %0d clusters, %0d stall cycles",
+                 count_records, count_clusters, stall_cycles);
+
+        // ---------------------------------------------------------------
         // Retirement at the marker limit
         // ---------------------------------------------------------------
         reset_all;
@@ -733,8 +759,8 @@ module tb_event_unit;
         for (n = 0; n < 3000; n = n + 1)
             send_cluster($random & 7, 36'd1000 + n);
         wait_sent;
-        if (dut.u_filter.queue_used > 10'd64) begin
-            $display("FAIL drops: solver queue held %0d clusters", dut.u_filter.queue_used);
+        if (dut.u_filter.slots_used > 10'd64) begin
+            $display("FAIL drops: solver queue held %0d clusters", dut.u_filter.slots_used);
             $fatal(1);
         end
         sink_allow  = 1'b1;
