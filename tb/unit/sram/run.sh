@@ -8,7 +8,7 @@ set -euo pipefail
 out=${1:-build/unit/sram}
 mkdir -p "$out"
 here=tb/unit/sram
-models="tb/models/sram_model.v $here/delayf_model.v tb/models/ecp5_oddrx1f.v"
+models="tb/models/sram_model.v tb/models/ecp5_delayf.v tb/models/ecp5_oddrx1f.v"
 common="rtl/common/mfx_async_fifo.v rtl/common/mfx_sync.v rtl/common/mfx_sdp_ram.v rtl/common/mfx_reset_sync.v"
 image="$out/sram_image.hex"
 
