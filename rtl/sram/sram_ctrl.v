@@ -6,7 +6,7 @@
 module sram_ctrl #(
     parameter CAPTURE_FALLING = 0,
     parameter READ_LATENCY    = 4,
-    parameter DELAY_DEFAULT   = 40,
+    parameter DELAY_DEFAULT   = 20,
     parameter TRAIN_READS     = 16,
     parameter TAG_W           = 15
 ) (
@@ -96,7 +96,8 @@ module sram_ctrl #(
     // Delay lines
     // -----------------------------------------------------------------------
     // Every DQ delay steps together on shared controls. The delay changes on
-    // the falling edge of MOVE.
+    // the falling edge of MOVE. DELAY_DEFAULT is the middle of the read
+    // window of the SRAM budget, 20 taps of 25 ps.
     reg         delay_loadn;
     reg         delay_move;
     reg         delay_direction;

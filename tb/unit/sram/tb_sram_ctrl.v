@@ -300,8 +300,8 @@ module tb_sram_ctrl;
         tap_after_training = train_tap;
         $display("sram_ctrl: training took %0d cycles, tap %0d, fail %0d", cycles, train_tap, train_fail);
         if (EXPECT_TRAIN_FAIL != 0) begin
-            if (train_done && train_fail && train_tap == 40) begin
-                $display("sram_ctrl: training failed as expected and kept tap 40");
+            if (train_done && train_fail && train_tap == 20) begin
+                $display("sram_ctrl: training failed as expected and kept tap 20");
                 $display("sram_ctrl: 1 passed, 0 failed");
                 $finish;
             end
