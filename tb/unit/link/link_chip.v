@@ -25,6 +25,7 @@ module link_chip #(
     input  wire        lossy,
     input  wire [2:0]  inject,
     input  wire        ignore_relock,
+    input  wire signed [15:0] extra_skew_ps,
 
     output reg         line,
     output reg         synced,
@@ -393,7 +394,7 @@ module link_chip #(
                         wander_step = -wander_step;
                 end
                 ideal     = ideal + 3125;
-                offset    = wander + $random(seed) % (JITTER_PS + 1);
+                offset    = wander + extra_skew_ps + $random(seed) % (JITTER_PS + 1);
                 magnitude = offset < 0 ? -offset : offset;
                 if (offset < 0)
                     edge_time = ideal - magnitude;

@@ -9,6 +9,8 @@
 
 module tb_link_lane;
 
+    parameter integer SKEW_PS = 2100;
+
     // ---------------------------------------------------------------------
     // Clocks and resets
     // ---------------------------------------------------------------------
@@ -38,6 +40,7 @@ module tb_link_lane;
     reg [2:0] inject        = 3'd0;
     reg       ignore_relock = 1'b0;
     reg       check_time    = 1'b0;
+    reg signed [15:0] extra_skew = 16'sd0;
 
     // ---------------------------------------------------------------------
     // Time base and copy
@@ -152,7 +155,9 @@ module tb_link_lane;
     wire [31:0] chip_relocks;
     wire [31:0] chip_syncs;
 
-    link_chip u_chip (
+    link_chip #(
+        .SKEW_PS (SKEW_PS)
+    ) u_chip (
         .clk40          (chip_clk),
         .cmd            (chip_cmd),
         .image_tick     (tick),
@@ -162,6 +167,7 @@ module tb_link_lane;
         .lossy          (lossy),
         .inject         (inject),
         .ignore_relock  (ignore_relock),
+        .extra_skew_ps  (extra_skew),
         .line           (chip_line),
         .synced         (chip_synced),
         .running        (chip_running),
@@ -278,6 +284,7 @@ module tb_link_lane;
     integer n_link_relock  = 0;
     integer n_relock_req   = 0;
     integer n_sweep_req    = 0;
+    integer n_link_code    = 0;
     time    last_link_loss = 0;
     time    last_link_relock = 0;
     reg     interval_open  = 1'b0;
@@ -315,6 +322,7 @@ module tb_link_lane;
         end
         n_relock_req <= n_relock_req + relock_request;
         n_sweep_req  <= n_sweep_req + sweep_request;
+        n_link_code  <= n_link_code + link_code_error;
     end
 
     // ---------------------------------------------------------------------
@@ -451,6 +459,15 @@ module tb_link_lane;
         check(locked, "pair did not lock on idle commas");
         $display("%t locked at tap %0d", $time, u_delay.taps);
         check(n_relock_req == 0 && n_sweep_req == 0, "burst requested while the chip was idle");
+
+        // Eye margin: the stream moves 500 ps either way without an error
+        count_before = n_link_code;
+        for (index = 0; index < 80; index = index + 1) begin
+            extra_skew = index < 20 ? index * 25 : index < 60 ? (40 - index) * 25 : (index - 80) * 25;
+            #200000;
+        end
+        extra_skew = 16'sd0;
+        check(n_link_code == count_before && locked, "sampling point off the middle of the eye");
 
         // Synchronize the chip time
         count_before = chip_syncs;

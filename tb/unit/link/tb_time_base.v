@@ -176,6 +176,7 @@ module tb_time_base;
         .lossy          (1'b0),
         .inject         (3'd0),
         .ignore_relock  (1'b0),
+        .extra_skew_ps  (16'sd0),
         .line           (),
         .synced         (chip_synced),
         .running        (chip_running),
@@ -198,6 +199,13 @@ module tb_time_base;
     // Failure count and helpers
     // ---------------------------------------------------------------------
     integer failures = 0;
+    integer write_count = 0;
+    integer writes_before;
+    integer writes_seen;
+
+    always @(posedge clk_link)
+        if (write_valid && write_ready)
+            write_count <= write_count + 1;
 
     task check;
         input       condition;
@@ -478,10 +486,31 @@ module tb_time_base;
             wait_ns(200);
             ref_step     = 6250 * index + 1000;
             wait_ns(200);
-            count_start  = frame_count;
+            count_start   = frame_count;
+            writes_before = write_count;
+            if (index == 2) begin
+                // Writes streaming across the phase step
+                write_valid = 1'b1;
+                wait_ns(2000);
+            end
             on_reference = 1'b1;
             wait_aligned;
-            wait_frames(count_start + 1);
+            if (index == 2) begin
+                wait_ns(1000);
+                @(posedge clk_link) write_valid = 1'b0;
+                wait_ns(2000);
+                writes_seen = 0;
+                for (offset = count_start; offset < frame_count; offset = offset + 1)
+                    if (frames[offset][30:28] == `OPCODE_WRITE)
+                        writes_seen = writes_seen + 1;
+                check(write_count >= writes_before + 3 && writes_seen == write_count - writes_before &&
+                      line_errors == 0, "frames damaged by the phase step");
+                count_start = frame_count - 1;
+                while (count_start >= 0 && frames[count_start][30:28] != `OPCODE_SYNC)
+                    count_start = count_start - 1;
+            end else begin
+                wait_frames(count_start + 1);
+            end
             expect_frame(count_start, `OPCODE_SYNC, 4'd0, 24'd0, 1'b0, "sync after realignment");
             wait_ns(2000);
             check_phase = 1'b1;
