@@ -78,6 +78,17 @@ module cluster_builder (
         end
     endfunction
 
+    function [11:0] gen_of;
+        input [47:0] gens;
+        input [1:0]  way;
+        case (way)
+            2'd0:    gen_of = gens[11:0];
+            2'd1:    gen_of = gens[23:12];
+            2'd2:    gen_of = gens[35:24];
+            default: gen_of = gens[47:36];
+        endcase
+    endfunction
+
     function [1:0] first_of;
         input [3:0] bits;
         first_of = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
@@ -109,15 +120,16 @@ module cluster_builder (
     wire [3:0]          desc_own_same;
     wire [31:0]         desc_own_slot;
     wire [47:0]         desc_own_gen;
+    wire [35:0]         desc_own_index;
     wire                rec_valid;
     reg                 rec_pop;
-    wire [25:0]         rec_data;
+    wire [34:0]         rec_data;
     wire                count_valid;
     reg                 count_pop;
     wire [5:0]          count_data;
     reg  [3:0]          store_we;
-    reg  [8:0]          store_set;
-    reg  [27:0]         store_entry;
+    reg  [8:0]          store_index;
+    reg  [28:0]         store_entry;
 
     cluster_lookup lookup (
         .clk            (clk),
@@ -133,6 +145,7 @@ module cluster_builder (
         .desc_own_same  (desc_own_same),
         .desc_own_slot  (desc_own_slot),
         .desc_own_gen   (desc_own_gen),
+        .desc_own_index (desc_own_index),
         .rec_valid      (rec_valid),
         .rec_pop        (rec_pop),
         .rec_data       (rec_data),
@@ -140,7 +153,7 @@ module cluster_builder (
         .count_pop      (count_pop),
         .count_data     (count_data),
         .store_we       (store_we),
-        .store_set      (store_set),
+        .store_index    (store_index),
         .store_entry    (store_entry)
     );
 
@@ -173,16 +186,19 @@ module cluster_builder (
     wire        a_free = slot_a[8];
     wire [7:0]  a_next = slot_a[16:9];
     wire [11:0] a_gen  = slot_a[28:17];
+    wire        a_split = slot_a[29];
     wire [7:0]  b_root = slot_b[7:0];
     wire        b_free = slot_b[8];
     wire [11:0] b_gen  = slot_b[28:17];
 
+    // Bit 29 marks a slot whose entry was overwritten while live
     function [35:0] slot_word;
+        input        split;
         input [11:0] gen;
         input [7:0]  next;
         input        free;
         input [7:0]  root;
-        slot_word = {7'd0, gen, next, free, root};
+        slot_word = {6'd0, split, gen, next, free, root};
     endfunction
 
     // -----------------------------------------------------------------------
@@ -246,7 +262,9 @@ module cluster_builder (
     wire [179:0] work_word_1 = {work_first, work_sxy, work_syy, work_sxx};
 
     // Other root: a merged root, or a closing root
-    reg  [7:0]  target_next;
+    reg  [7:0]  target_tail;
+    reg  [7:0]  other_tail;
+    reg  [12:0] tail_word;
     reg  [7:0]  other_root;
     reg  [35:0] other_last;
     reg  [7:0]  other_col0;
@@ -264,25 +282,37 @@ module cluster_builder (
     // -----------------------------------------------------------------------
     // Free list, close list, merge queue
     // -----------------------------------------------------------------------
+    // Free slots in the order they were freed, 0 to 255 after reset
     reg         free_take;
     reg         free_release;
     reg  [7:0]  free_release_slot;
     wire [7:0]  free_slot;
-    wire        free_any;
-    wire        free_ready;
+    wire        free_empty;
 
-    cluster_free_list free_list (
-        .clk          (clk),
-        .rst          (rst),
-        .fill_en      (state == ST_SWEEP && sweep[9:4] == 6'd0),
-        .fill_group   (sweep[3:0]),
-        .take_en      (free_take),
-        .release_en   (free_release),
-        .release_slot (free_release_slot),
-        .slot         (free_slot),
-        .any          (free_any),
-        .ready        (free_ready)
+    mfx_fifo #(.WIDTH(8), .DEPTH_LOG2(8)) free_list (
+        .clk     (clk),
+        .rst     (rst),
+        .wr_en   (free_release),
+        .wr_data (free_release_slot),
+        .full    (),
+        .rd_en   (free_take),
+        .rd_data (free_slot),
+        .empty   (free_empty),
+        .level   ()
     );
+
+    wire free_any = !free_empty;
+
+    // Last alias of each root, where merged roots are appended
+    reg  [7:0]  tail_of [0:255];
+    reg         tail_we;
+    reg  [7:0]  tail_wa;
+    reg  [7:0]  tail_wd;
+
+    always @(posedge clk) begin
+        if (tail_we)
+            tail_of[tail_wa] <= tail_wd;
+    end
 
     reg         list_append;
     reg  [7:0]  list_append_slot;
@@ -347,6 +377,9 @@ module cluster_builder (
     reg  [1:0]  entry_way;
     reg         entry_write;
     reg         entry_lost;
+    reg  [35:0] own_index;
+
+    wire [8:0]  entry_index = own_index[9*entry_way +: 9];
 
     // Own set, with the liveness and root of each way
     reg  [3:0]  own_valid;
@@ -407,59 +440,50 @@ module cluster_builder (
     // are applied again to its records and own set. Applying a write to data
     // that already held it changes nothing.
     reg  [1:0]  written;
-    reg  [7:0]  prior_col,  latest_col;
-    reg  [7:0]  prior_row,  latest_row;
-    reg  [1:0]  prior_way,  latest_way;
-    reg  [7:0]  prior_slot, latest_slot;
-    reg  [11:0] prior_gen,  latest_gen;
+    reg  [7:0]  prior_col,   latest_col;
+    reg  [7:0]  prior_row,   latest_row;
+    reg  [1:0]  prior_way,   latest_way;
+    reg  [8:0]  prior_index, latest_index;
+    reg  [7:0]  prior_slot,  latest_slot;
+    reg  [11:0] prior_gen,   latest_gen;
 
     // An item taken in the finish cycle also sees the write of that cycle
     wire        in_flight   = state == ST_FINISH && entry_write;
     wire [1:0]  eff_written = in_flight ? {1'b1, written[1]} : written;
-    wire [7:0]  eff_p_col   = in_flight ? latest_col  : prior_col;
-    wire [7:0]  eff_p_row   = in_flight ? latest_row  : prior_row;
-    wire [1:0]  eff_p_way   = in_flight ? latest_way  : prior_way;
-    wire [7:0]  eff_p_slot  = in_flight ? latest_slot : prior_slot;
-    wire [11:0] eff_p_gen   = in_flight ? latest_gen  : prior_gen;
-    wire [7:0]  eff_l_col   = in_flight ? hit_col     : latest_col;
-    wire [7:0]  eff_l_row   = in_flight ? hit_row     : latest_row;
-    wire [1:0]  eff_l_way   = in_flight ? entry_way   : latest_way;
-    wire [7:0]  eff_l_slot  = in_flight ? target      : latest_slot;
-    wire [11:0] eff_l_gen   = in_flight ? work_gen    : latest_gen;
+    wire [7:0]  eff_p_col   = in_flight ? latest_col   : prior_col;
+    wire [7:0]  eff_p_row   = in_flight ? latest_row   : prior_row;
+    wire [1:0]  eff_p_way   = in_flight ? latest_way   : prior_way;
+    wire [8:0]  eff_p_index = in_flight ? latest_index : prior_index;
+    wire [7:0]  eff_p_slot  = in_flight ? latest_slot  : prior_slot;
+    wire [11:0] eff_p_gen   = in_flight ? latest_gen   : prior_gen;
+    wire [7:0]  eff_l_col   = in_flight ? hit_col      : latest_col;
+    wire [7:0]  eff_l_row   = in_flight ? hit_row      : latest_row;
+    wire [1:0]  eff_l_way   = in_flight ? entry_way    : latest_way;
+    wire [8:0]  eff_l_index = in_flight ? entry_index  : latest_index;
+    wire [7:0]  eff_l_slot  = in_flight ? target       : latest_slot;
+    wire [11:0] eff_l_gen   = in_flight ? work_gen     : latest_gen;
 
     wire [8:0] prior_dc  = {1'b0, eff_p_col} - {1'b0, desc_col};
     wire [8:0] prior_dr  = {1'b0, eff_p_row} - {1'b0, desc_row};
     wire [8:0] latest_dc = {1'b0, eff_l_col} - {1'b0, desc_col};
     wire [8:0] latest_dr = {1'b0, eff_l_row} - {1'b0, desc_row};
-    wire [3:0] prior_sc  = eff_p_col[3:0] - desc_col[3:0];
-    wire [4:0] prior_sr  = eff_p_row[4:0] - desc_row[4:0];
-    wire [3:0] latest_sc = eff_l_col[3:0] - desc_col[3:0];
-    wire [4:0] latest_sr = eff_l_row[4:0] - desc_row[4:0];
 
     function near_9;
         input [8:0] d;
         near_9 = d == 9'h000 || d == 9'h001 || d == 9'h1FF;
     endfunction
 
-    function near_4;
-        input [3:0] d;
-        near_4 = d == 4'h0 || d == 4'h1 || d == 4'hF;
+    function [8:0] index_of;
+        input [35:0] indexes;
+        input [1:0]  way;
+        index_of = indexes[9*way +: 9];
     endfunction
 
-    function near_5;
-        input [4:0] d;
-        near_5 = d == 5'h00 || d == 5'h01 || d == 5'h1F;
-    endfunction
-
-    wire       prior_near      = eff_written[0] && near_9(prior_dc) && near_9(prior_dr);
-    wire       latest_near     = eff_written[1] && near_9(latest_dc) && near_9(latest_dr);
-    wire       prior_set_near  = eff_written[0] && near_4(prior_sc) && near_5(prior_sr);
-    wire       latest_set_near = eff_written[1] && near_4(latest_sc) && near_5(latest_sr);
-    wire       prior_own       = prior_set_near && prior_sc == 4'h0 && prior_sr == 5'h00;
-    wire       latest_own      = latest_set_near && latest_sc == 4'h0 && latest_sr == 5'h00;
-    wire [5:0] prior_drop      = {position_of(prior_sc[1:0], prior_sr[1:0]), eff_p_way};
-    wire [5:0] latest_drop     = {position_of(latest_sc[1:0], latest_sr[1:0]), eff_l_way};
-    wire       prior_replaced  = latest_set_near && latest_drop == prior_drop;
+    wire prior_near     = eff_written[0] && near_9(prior_dc) && near_9(prior_dr);
+    wire latest_near    = eff_written[1] && near_9(latest_dc) && near_9(latest_dr);
+    wire prior_own      = eff_written[0] && index_of(desc_own_index, eff_p_way) == eff_p_index;
+    wire latest_own     = eff_written[1] && index_of(desc_own_index, eff_l_way) == eff_l_index;
+    wire prior_replaced = eff_written[1] && eff_l_way == eff_p_way && eff_l_index == eff_p_index;
 
     reg  [1:0]  patch_pending;
     reg  [5:0]  patch_key_0;
@@ -467,8 +491,8 @@ module cluster_builder (
     reg  [19:0] patch_entry_0;
     reg  [19:0] patch_entry_1;
     reg  [1:0]  drop_valid;
-    reg  [5:0]  drop_key_0;
-    reg  [5:0]  drop_key_1;
+    reg  [10:0] drop_key_0;
+    reg  [10:0] drop_key_1;
 
     wire        patch_late   = patch_pending[1] && (!patch_pending[0] || patch_key_1 < patch_key_0);
     wire [5:0]  patch_key    = patch_late ? patch_key_1 : patch_key_0;
@@ -480,6 +504,11 @@ module cluster_builder (
     reg         records_done;
     reg  [5:0]  records_seen;
     reg         stage_b_valid;
+    reg  [3:0]  stage_b_pos;
+    reg  [3:0]  stage_c_pos;
+    reg  [3:0]  stage_d_pos;
+    reg         found_valid;
+    reg  [3:0]  found_pos;
     reg  [19:0] stage_b_entry;
     reg         stage_c_valid;
     reg         stage_c_live;
@@ -501,14 +530,16 @@ module cluster_builder (
     reg         pushed_any;
     reg  [7:0]  pushed_root;
 
-    wire [5:0]  head_key  = rec_data[25:20];
-    wire        head_drop = (drop_valid[0] && head_key == drop_key_0)
-                         || (drop_valid[1] && head_key == drop_key_1);
+    wire [5:0]  head_key  = rec_data[34:29];
+    wire [10:0] head_spot = rec_data[30:20];
+    wire        head_drop = (drop_valid[0] && head_spot == drop_key_0)
+                         || (drop_valid[1] && head_spot == drop_key_1);
     wire        at_end    = count_valid && records_seen == count_data;
 
     wire [35:0] stage_d_diff = hit_time - stage_d_last;
     wire        stage_d_near = stage_d_diff[35] || (stage_d_diff[34:16] == 19'd0 && stage_d_diff[15:0] <= join_time);
-    wire        stage_d_cand = stage_d_valid && stage_d_live && stage_d_near;
+    wire        stage_d_first = stage_d_valid && stage_d_live && !(found_valid && found_pos == stage_d_pos);
+    wire        stage_d_cand  = stage_d_first && stage_d_near;
 
     wire load_start   = state == ST_RESOLVE && stage_d_cand && !have_target
                      && !(work_valid && work_root == stage_d_root);
@@ -519,6 +550,7 @@ module cluster_builder (
     reg         emit;
     reg         emit_patch;
     reg  [19:0] emit_entry;
+    reg  [3:0]  emit_pos;
     reg         own_a_fire;
     reg  [1:0]  own_a_pick;
     reg         own_b_fire;
@@ -541,12 +573,20 @@ module cluster_builder (
         end
     endgenerate
 
+    wire [3:0] owned        = own_alive & ~foreign;
     wire [1:0] choice_way   = same_alive != 4'd0 ? first_of(same_alive)
                             : not_alive != 4'd0  ? first_of(not_alive)
-                            : first_of(foreign);
-    wire       choice_evict = same_alive == 4'd0 && not_alive == 4'd0 && foreign != 4'd0;
-    wire       choice_lost  = same_alive == 4'd0 && not_alive == 4'd0 && foreign == 4'd0;
+                            : owned != 4'd0      ? first_of(owned)
+                            : 2'd0;
+    wire       choice_lost  = same_alive == 4'd0 && not_alive == 4'd0;
+    wire       choice_own   = choice_lost && owned != 4'd0;
+    wire       choice_other = choice_lost && owned == 4'd0;
+
+    // Slot word of way 0, flagged when its live entry of another root is lost
+    reg  [28:0] own_word_0;
+
     wire       common_path  = have_target && merge_empty;
+    wire       choose       = (state == ST_RESOLVE && resolve_done && common_path) || state == ST_ENTRY;
 
     // -----------------------------------------------------------------------
     // Hit added to the working root
@@ -578,6 +618,7 @@ module cluster_builder (
     reg  [7:0]  close_root;
     reg  [7:0]  walk_slot;
     reg         walk_active;
+    reg         walk_split;
     reg  [35:0] marker_last;
     reg         prefetch_valid;
     reg  [7:0]  prefetch_root;
@@ -614,8 +655,8 @@ module cluster_builder (
         rec_pop           = 1'b0;
         count_pop         = 1'b0;
         store_we          = 4'd0;
-        store_set         = {hit_row[4:0], hit_col[3:0]};
-        store_entry       = {1'b1, hit_col[7:4], hit_row[7:5], target, work_gen};
+        store_index       = entry_index;
+        store_entry       = {1'b1, hit_row, target, work_gen};
         slot_we           = 1'b0;
         slot_wa           = 9'd0;
         slot_wd           = 36'd0;
@@ -629,8 +670,11 @@ module cluster_builder (
         rec_re            = 1'b0;
         rec_ra            = 9'd0;
         free_take         = 1'b0;
-        free_release      = walk_step;
-        free_release_slot = walk_slot;
+        free_release      = walk_step || (state == ST_SWEEP && !sweep[8]);
+        free_release_slot = state == ST_SWEEP ? sweep[7:0] : walk_slot;
+        tail_we           = 1'b0;
+        tail_wa           = target;
+        tail_wd           = target;
         list_append       = 1'b0;
         list_append_slot  = target;
         list_unlink       = 1'b0;
@@ -640,6 +684,7 @@ module cluster_builder (
         emit              = 1'b0;
         emit_patch        = 1'b0;
         emit_entry        = rec_data[19:0];
+        emit_pos          = rec_data[34:31];
         own_a_fire        = 1'b0;
         own_a_pick        = first_of(own_pending);
         own_b_fire        = 1'b0;
@@ -647,7 +692,7 @@ module cluster_builder (
         gen_fire          = 1'b0;
 
         // Product unit, shift jobs first
-        shift_start  = shift_waiting && !product_busy && !out_valid && !output_pending;
+        shift_start  = shift_waiting && !product_busy && !out_valid && !output_pending && !walk_active;
         hit_start    = !shift_start && !product_busy
                     && (hit_waiting || (take && !desc_item[`CAL_MARKER] && !shift_waiting));
         start_col    = hit_waiting ? hit_col    : desc_col;
@@ -661,11 +706,18 @@ module cluster_builder (
             list_append = target_moved;
         end
 
+        // Lost entry of another root, its slot carries the split flag
+        if (choose && choice_other) begin
+            slot_we = 1'b1;
+            slot_wa = {1'b0, own_slot[7:0]};
+            slot_wd = {6'd0, 1'b1, own_word_0};
+        end
+
         // Member walk of a closing root
         if (walk_step) begin
             slot_we = 1'b1;
             slot_wa = {1'b0, walk_slot};
-            slot_wd = slot_word(a_gen + 12'd1, walk_slot, 1'b1, walk_slot);
+            slot_wd = slot_word(1'b0, a_gen + 12'd1, walk_slot, 1'b1, walk_slot);
             if (a_next != walk_slot) begin
                 slot_re_a = 1'b1;
                 slot_ra_a = {1'b0, a_next};
@@ -675,11 +727,11 @@ module cluster_builder (
         case (state)
             ST_SWEEP: begin
                 store_we    = 4'hF;
-                store_set   = sweep[8:0];
-                store_entry = 28'd0;
+                store_index = sweep[8:0];
+                store_entry = 29'd0;
                 slot_we     = 1'b1;
                 slot_wa     = sweep[8:0];
-                slot_wd     = sweep[8] ? 36'd0 : slot_word(12'd0, sweep[7:0], 1'b1, sweep[7:0]);
+                slot_wd     = sweep[8] ? 36'd0 : slot_word(1'b0, 12'd0, sweep[7:0], 1'b1, sweep[7:0]);
             end
 
             ST_RESOLVE: begin
@@ -690,6 +742,7 @@ module cluster_builder (
                             emit       = 1'b1;
                             emit_patch = 1'b1;
                             emit_entry = patch_entry;
+                            emit_pos   = patch_key[5:2];
                         end else begin
                             count_pop = 1'b1;
                         end
@@ -698,6 +751,7 @@ module cluster_builder (
                             emit       = 1'b1;
                             emit_patch = 1'b1;
                             emit_entry = patch_entry;
+                            emit_pos   = patch_key[5:2];
                             rec_pop    = patch_key == head_key;
                         end else begin
                             rec_pop = 1'b1;
@@ -746,7 +800,7 @@ module cluster_builder (
             end
 
             ST_NEW_0: begin
-                if (free_ready && free_any) begin
+                if (free_any) begin
                     free_take = 1'b1;
                     slot_re_a = 1'b1;
                     slot_ra_a = {1'b0, free_slot};
@@ -754,9 +808,10 @@ module cluster_builder (
             end
 
             ST_NEW_1: begin
+                tail_we     = 1'b1;
                 slot_we     = 1'b1;
                 slot_wa     = {1'b0, target};
-                slot_wd     = slot_word(a_gen, target, 1'b0, target);
+                slot_wd     = slot_word(1'b0, a_gen, target, 1'b0, target);
                 list_append = 1'b1;
             end
 
@@ -774,7 +829,7 @@ module cluster_builder (
                 rec_re    = 1'b1;
                 rec_ra    = {other_root, 1'b1};
                 slot_re_a = 1'b1;
-                slot_ra_a = {1'b0, target};
+                slot_ra_a = {1'b0, tail_of[target]};
             end
 
             ST_MERGE_2: begin
@@ -785,21 +840,21 @@ module cluster_builder (
             ST_MERGE_3: begin
                 slot_we = 1'b1;
                 slot_wa = {1'b0, walk_slot};
-                slot_wd = slot_word(a_gen,
-                                    a_next != walk_slot ? a_next :
-                                    target_next == target ? walk_slot : target_next,
-                                    1'b0, target);
+                slot_wd = slot_word(a_split, a_gen, a_next, 1'b0, target);
                 if (a_next != walk_slot) begin
                     slot_re_a = 1'b1;
                     slot_ra_a = {1'b0, a_next};
                 end
             end
 
+            // The merged root and its aliases follow the target's last alias
             ST_MERGE_4: begin
                 slot_we     = 1'b1;
-                slot_wa     = {1'b0, target};
-                slot_wd     = slot_word(work_gen, other_root, 1'b0, target);
+                slot_wa     = {1'b0, target_tail};
+                slot_wd     = slot_word(tail_word[12], tail_word[11:0], other_root, 1'b0, target);
                 list_unlink = 1'b1;
+                tail_we     = 1'b1;
+                tail_wd     = other_tail;
             end
 
             ST_FINISH: begin
@@ -928,12 +983,6 @@ module cluster_builder (
                             state <= ST_NEW_0;
                         end else if (!merge_empty) begin
                             state <= ST_MERGE_0;
-                        end else if (choice_evict) begin
-                            close_split    <= 1'b1;
-                            close_prefetch <= 1'b0;
-                            close_root     <= own_root[8*choice_way +: 8];
-                            close_return   <= ST_FINISH;
-                            state          <= ST_CLOSE_0;
                         end else begin
                             loss_pulse <= choice_lost;
                             state      <= ST_FINISH;
@@ -942,9 +991,9 @@ module cluster_builder (
                 end
 
                 ST_NEW_0: begin
-                    if (free_ready && free_any) begin
+                    if (free_any) begin
                         state <= ST_NEW_1;
-                    end else if (free_ready) begin
+                    end else begin
                         close_split    <= 1'b1;
                         close_prefetch <= 1'b0;
                         close_root     <= list_head;
@@ -980,16 +1029,8 @@ module cluster_builder (
                 end
 
                 ST_ENTRY: begin
-                    if (choice_evict) begin
-                        close_split    <= 1'b1;
-                        close_prefetch <= 1'b0;
-                        close_root     <= own_root[8*choice_way +: 8];
-                        close_return   <= ST_FINISH;
-                        state          <= ST_CLOSE_0;
-                    end else begin
-                        loss_pulse <= choice_lost;
-                        state      <= ST_FINISH;
-                    end
+                    loss_pulse <= choice_lost;
+                    state      <= ST_FINISH;
                 end
 
                 ST_FINISH: begin
@@ -1093,19 +1134,21 @@ module cluster_builder (
             own_slot    <= desc_own_slot;
             own_gen     <= desc_own_gen;
             own_pending <= desc_own_valid;
-            if (prior_own) begin
-                own_valid[eff_p_way]        <= 1'b1;
-                own_same[eff_p_way]         <= prior_dc == 9'd0 && prior_dr == 9'd0;
-                own_slot[8*eff_p_way +: 8]  <= eff_p_slot;
-                own_gen[12*eff_p_way +: 12] <= eff_p_gen;
-                own_pending[eff_p_way]      <= 1'b1;
-            end
-            if (latest_own) begin
-                own_valid[eff_l_way]        <= 1'b1;
-                own_same[eff_l_way]         <= latest_dc == 9'd0 && latest_dr == 9'd0;
-                own_slot[8*eff_l_way +: 8]  <= eff_l_slot;
-                own_gen[12*eff_l_way +: 12] <= eff_l_gen;
-                own_pending[eff_l_way]      <= 1'b1;
+            for (w = 0; w < 4; w = w + 1) begin
+                if (prior_own && eff_p_way == w[1:0]) begin
+                    own_valid[w]        <= 1'b1;
+                    own_same[w]         <= prior_dc == 9'd0 && prior_dr == 9'd0;
+                    own_slot[8*w +: 8]  <= eff_p_slot;
+                    own_gen[12*w +: 12] <= eff_p_gen;
+                    own_pending[w]      <= 1'b1;
+                end
+                if (latest_own && eff_l_way == w[1:0]) begin
+                    own_valid[w]        <= 1'b1;
+                    own_same[w]         <= latest_dc == 9'd0 && latest_dr == 9'd0;
+                    own_slot[8*w +: 8]  <= eff_l_slot;
+                    own_gen[12*w +: 12] <= eff_l_gen;
+                    own_pending[w]      <= 1'b1;
+                end
             end
             own_live <= 4'd0;
 
@@ -1114,9 +1157,10 @@ module cluster_builder (
             patch_key_1   <= {position_of(latest_dc[1:0], latest_dr[1:0]), eff_l_way};
             patch_entry_0 <= {eff_p_slot, eff_p_gen};
             patch_entry_1 <= {eff_l_slot, eff_l_gen};
-            drop_valid    <= {latest_set_near, prior_set_near};
-            drop_key_0    <= prior_drop;
-            drop_key_1    <= latest_drop;
+            drop_valid    <= eff_written;
+            drop_key_0    <= {eff_p_way, eff_p_index};
+            drop_key_1    <= {eff_l_way, eff_l_index};
+            own_index     <= desc_own_index;
 
             records_done   <= 1'b0;
             records_seen   <= 6'd0;
@@ -1128,6 +1172,7 @@ module cluster_builder (
             gen_pending    <= 1'b0;
             gen_busy       <= 1'b0;
             have_target    <= 1'b0;
+            found_valid    <= 1'b0;
             pushed_any     <= 1'b0;
             target_new     <= 1'b0;
             target_moved   <= 1'b0;
@@ -1137,15 +1182,17 @@ module cluster_builder (
         end
 
         // Step 6 choice
-        if ((state == ST_RESOLVE && resolve_done && common_path) || state == ST_ENTRY) begin
+        if (choose) begin
             entry_way   <= choice_way;
-            entry_write <= !choice_lost;
-            entry_lost  <= choice_lost;
+            entry_write <= 1'b1;
+            entry_lost  <= choice_own;
         end
 
-        // Member walk of a closing root
+        // Member walk of a closing root, collecting lost-entry flags
         if (walk_step && a_next != walk_slot)
             walk_slot <= a_next;
+        if (walk_step)
+            walk_split <= walk_split | a_split;
 
         // Early record load of a new target
         if (load_phase == 2'd1) begin
@@ -1167,7 +1214,7 @@ module cluster_builder (
 
         // Output record, moved to the first pixel by the shift job
         if (shift_start)
-            out_data <= {other_flags | (close_split ? 8'h04 : 8'h00), other_count,
+            out_data <= {other_flags | (close_split || walk_split ? 8'h04 : 8'h00), other_count,
                          other_col0, other_row0, other_first, other_s0[30:0],
                          other_sx[39:0], other_sy[39:0], other_sxx, other_syy, other_sxy};
         if (shift_done) begin
@@ -1194,6 +1241,13 @@ module cluster_builder (
                 // Stage B, slot word
                 stage_b_valid <= emit;
                 stage_b_entry <= emit_entry;
+                stage_b_pos   <= emit_pos;
+                stage_c_pos   <= stage_b_pos;
+                stage_d_pos   <= stage_c_pos;
+                if (stage_d_first) begin
+                    found_valid <= 1'b1;
+                    found_pos   <= stage_d_pos;
+                end
                 stage_c_valid <= stage_b_valid;
                 stage_c_live  <= !a_free && a_gen == stage_b_entry[11:0];
                 stage_c_root  <= a_root;
@@ -1241,17 +1295,21 @@ module cluster_builder (
                 if (own_b_fire)
                     own_pending[own_b_pick] <= 1'b0;
                 if (own_a_busy) begin
-                    own_live[own_a_way]        <= !a_free && a_gen == own_gen[12*own_a_way +: 12];
+                    own_live[own_a_way]        <= !a_free && a_gen == gen_of(own_gen, own_a_way);
                     own_root[8*own_a_way +: 8] <= a_root;
+                    if (own_a_way == 2'd0)
+                        own_word_0 <= slot_a[28:0];
                 end
                 if (own_b_busy) begin
-                    own_live[own_b_way]        <= !b_free && b_gen == own_gen[12*own_b_way +: 12];
+                    own_live[own_b_way]        <= !b_free && b_gen == gen_of(own_gen, own_b_way);
                     own_root[8*own_b_way +: 8] <= b_root;
+                    if (own_b_way == 2'd0)
+                        own_word_0 <= slot_b[28:0];
                 end
             end
 
             ST_NEW_0: begin
-                if (free_ready && free_any)
+                if (free_any)
                     target <= free_slot;
             end
 
@@ -1282,6 +1340,7 @@ module cluster_builder (
             ST_MERGE_0: other_root <= merge_head;
 
             ST_MERGE_1: begin
+                target_tail <= tail_of[target];
                 other_last  <= slot_b;
                 other_s0    <= row0_s0;
                 other_sx    <= row0_sx;
@@ -1295,8 +1354,7 @@ module cluster_builder (
                 other_syy   <= row1_syy;
                 other_sxy   <= row1_sxy;
                 other_first <= row1_first;
-                target_next <= a_next;
-                work_gen    <= a_gen;
+                tail_word   <= {a_split, a_gen};
                 walk_slot   <= other_root;
                 work_s0     <= work_s0 + other_s0;
                 work_sx     <= work_sx + other_sx;
@@ -1308,6 +1366,8 @@ module cluster_builder (
             ST_MERGE_3: begin
                 if (a_next != walk_slot)
                     walk_slot <= a_next;
+                else
+                    other_tail <= walk_slot;
             end
 
             ST_MERGE_4: begin
@@ -1343,6 +1403,8 @@ module cluster_builder (
                         latest_col  <= hit_col;
                         latest_row  <= hit_row;
                         latest_way  <= entry_way;
+                        latest_index <= entry_index;
+                        prior_index  <= latest_index;
                         latest_slot <= target;
                         latest_gen  <= work_gen;
                     end
@@ -1353,6 +1415,7 @@ module cluster_builder (
                 if (!shift_waiting) begin
                     close_from_work <= !close_from_c;
                     walk_slot       <= close_root;
+                    walk_split      <= 1'b0;
                     prefetch_valid  <= close_prefetch && close_root != list_tail;
                     prefetch_root   <= list_next;
                     if (!close_from_c) begin

@@ -23,19 +23,20 @@ module cluster_lookup (
     output reg  [3:0]           desc_own_same,
     output reg  [31:0]          desc_own_slot,
     output reg  [47:0]          desc_own_gen,
+    output reg  [35:0]          desc_own_index,
 
     // Matching entries in lookup order, and their number per hit
     output wire                 rec_valid,
     input  wire                 rec_pop,
-    output wire [25:0]          rec_data,
+    output wire [34:0]          rec_data,
     output wire                 count_valid,
     input  wire                 count_pop,
     output wire [5:0]           count_data,
 
     // Entry writes
     input  wire [3:0]           store_we,
-    input  wire [8:0]           store_set,
-    input  wire [27:0]          store_entry
+    input  wire [8:0]           store_index,
+    input  wire [28:0]          store_entry
 );
 
     // -----------------------------------------------------------------------
@@ -47,6 +48,18 @@ module cluster_lookup (
             4'd1, 4'd4, 4'd6: offset_col = 2'b11;
             4'd3, 4'd5, 4'd8: offset_col = 2'b01;
             default:          offset_col = 2'b00;
+        endcase
+    endfunction
+
+    // Skewed ways: way w keeps pixel (col, row) at (col + M row) mod 512
+    function [8:0] skew;
+        input [1:0] way;
+        input [8:0] value;
+        case (way)
+            2'd0:    skew = value * 9'd45;
+            2'd1:    skew = value * 9'd83;
+            2'd2:    skew = value * 9'd197;
+            default: skew = value * 9'd237;
         endcase
     endfunction
 
@@ -66,6 +79,7 @@ module cluster_lookup (
     reg [3:0]  pos;
     reg [7:0]  hit_col;
     reg [7:0]  hit_row;
+    reg [35:0] hit_index;
 
     // Two descriptors, so that the lookup runs up to two items ahead
     reg [1:0]        held;
@@ -77,6 +91,7 @@ module cluster_lookup (
     reg [3:0]        same_q  [0:1];
     reg [31:0]       slot_q  [0:1];
     reg [47:0]       gen_q   [0:1];
+    reg [35:0]       index_q [0:1];
 
     wire issue_ok;
 
@@ -115,31 +130,45 @@ module cluster_lookup (
         end
     end
 
+    // Index of the hit's own pixel in each way
+    wire [35:0] in_index;
+
+    genvar way;
+    generate
+        for (way = 0; way < 4; way = way + 1) begin : bases
+            assign in_index[9*way +: 9] = {1'b0, in_data[`CAL_COL]} + skew(way, {1'b0, in_data[`CAL_ROW]});
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (accept) begin
-            hit_col <= in_data[`CAL_COL];
-            hit_row <= in_data[`CAL_ROW];
+            hit_col   <= in_data[`CAL_COL];
+            hit_row   <= in_data[`CAL_ROW];
+            hit_index <= in_index;
         end
     end
 
     // -----------------------------------------------------------------------
     // Way RAMs
     // -----------------------------------------------------------------------
-    wire [8:0]   read_set = {pix_row[4:0], pix_col[3:0]};
-    wire [111:0] way_data;
+    // Entry: {valid, row, slot, gen}. The index and the row give the column.
+    wire [35:0]  read_index;
+    wire [115:0] way_data;
 
-    genvar way;
     generate
         for (way = 0; way < 4; way = way + 1) begin : ways
-            mfx_sdp_ram #(.WIDTH(28), .DEPTH_LOG2(9)) ram (
+            assign read_index[9*way +: 9] = hit_index[9*way +: 9]
+                                          + {{7{dc[1]}}, dc} + skew(way, {{7{dr[1]}}, dr});
+
+            mfx_sdp_ram #(.WIDTH(29), .DEPTH_LOG2(9)) ram (
                 .wr_clk  (clk),
                 .wr_en   (store_we[way]),
-                .wr_addr (store_set),
+                .wr_addr (store_index),
                 .wr_data (store_entry),
                 .rd_clk  (clk),
                 .rd_en   (issue_read),
-                .rd_addr (read_set),
-                .rd_data (way_data[28*way +: 28])
+                .rd_addr (read_index[9*way +: 9]),
+                .rd_data (way_data[29*way +: 29])
             );
         end
     endgenerate
@@ -151,13 +180,15 @@ module cluster_lookup (
     reg       d_read;
     reg       d_last;
     reg [3:0] d_pos;
-    reg [6:0] d_tag;
+    reg [7:0]  d_tag;
+    reg [35:0] d_index;
 
     reg       m_valid;
     reg [5:0] hit_records;
     reg [3:0] m_mask;
     reg [3:0] m_pos;
     reg [79:0] m_payload;
+    reg [35:0] m_index;
 
     wire fifo_full;
     wire rec_empty;
@@ -184,7 +215,8 @@ module cluster_lookup (
             d_read  <= issue_read;
             d_last  <= is_last;
             d_pos   <= pos;
-            d_tag   <= {pix_col[7:4], pix_row[7:5]};
+            d_tag   <= pix_row[7:0];
+            d_index <= read_index;
         end
     end
 
@@ -195,8 +227,8 @@ module cluster_lookup (
 
     generate
         for (way = 0; way < 4; way = way + 1) begin : match
-            assign d_entry_valid[way] = way_data[28*way + 27];
-            assign d_entry_same[way]  = way_data[28*way + 20 +: 7] == d_tag;
+            assign d_entry_valid[way] = way_data[29*way + 28];
+            assign d_entry_same[way]  = way_data[29*way + 20 +: 8] == d_tag;
             assign d_match[way]       = d_read && d_entry_valid[way] && d_entry_same[way];
         end
     endgenerate
@@ -224,7 +256,8 @@ module cluster_lookup (
         if (d_move) begin
             m_mask    <= d_match;
             m_pos     <= d_pos;
-            m_payload <= {way_data[103:84], way_data[75:56], way_data[47:28], way_data[19:0]};
+            m_payload <= {way_data[106:87], way_data[77:58], way_data[48:29], way_data[19:0]};
+            m_index   <= d_index;
         end else if (push) begin
             m_mask <= m_mask & ~m_first;
         end
@@ -255,11 +288,11 @@ module cluster_lookup (
 
     wire [19:0] m_entry = m_payload[20*m_way +: 20];
 
-    mfx_fifo #(.WIDTH(26), .DEPTH_LOG2(4)) records (
+    mfx_fifo #(.WIDTH(35), .DEPTH_LOG2(4)) records (
         .clk     (clk),
         .rst     (rst),
         .wr_en   (push),
-        .wr_data ({m_pos, m_way, m_entry[19:12], m_entry[11:0]}),
+        .wr_data ({m_pos, m_way, m_index[9*m_way +: 9], m_entry[19:12], m_entry[11:0]}),
         .full    (fifo_full),
         .rd_en   (rec_pop),
         .rd_data (rec_data),
@@ -306,8 +339,9 @@ module cluster_lookup (
         if (d_move && d_pos == 4'd0) begin
             valid_q[fill_slot] <= d_entry_valid;
             same_q[fill_slot]  <= d_entry_same;
-            slot_q[fill_slot]  <= {way_data[103:96], way_data[75:68], way_data[47:40], way_data[19:12]};
-            gen_q[fill_slot]   <= {way_data[95:84],  way_data[67:56], way_data[39:28], way_data[11:0]};
+            slot_q[fill_slot]  <= {way_data[106:99], way_data[77:70], way_data[48:41], way_data[19:12]};
+            gen_q[fill_slot]   <= {way_data[98:87],  way_data[69:58], way_data[40:29], way_data[11:0]};
+            index_q[fill_slot] <= d_index;
         end
     end
 
@@ -317,6 +351,7 @@ module cluster_lookup (
         desc_own_same  = same_q[read_slot];
         desc_own_slot  = slot_q[read_slot];
         desc_own_gen   = gen_q[read_slot];
+        desc_own_index = index_q[read_slot];
     end
 
 endmodule

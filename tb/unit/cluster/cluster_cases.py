@@ -156,6 +156,19 @@ def case_store_evict():
     return items + [marker(4096)]
 
 
+def case_store_overflow(squares, size, seed=3):
+    """Square blobs larger than the store, hit at once in random order."""
+    rng = random.Random(seed)
+    pixels = []
+    for index in range(squares):
+        col0, row0 = 20 + 120 * index, 30 + 100 * index
+        pixels += [(col0 + c, row0 + r) for c in range(size) for r in range(size)]
+    rng.shuffle(pixels)
+    items = [hit(col, row, 1000 + k // 16, rng.randrange(1, 1 << 20))
+             for k, (col, row) in enumerate(pixels)]
+    return items + [marker(1000 + len(pixels) // 16 + 2048)]
+
+
 def case_slot_overflow():
     items = []
     for k in range(300):
@@ -282,6 +295,8 @@ CASES = {
     "short_row_64":        (lambda: case_track("short_row", True), 320),
     "store_full":          (case_store_full, 320),
     "store_evict":         (case_store_evict, 320),
+    "store_overflow":      (lambda: case_store_overflow(1, 48), 320),
+    "store_overflow_two":  (lambda: case_store_overflow(2, 36), 320),
     "slot_overflow":       (case_slot_overflow, 320),
     "saturation":          (case_saturation, 320),
     "gen_wrap":            (case_gen_wrap, 320),

@@ -6,6 +6,7 @@
 TIME_MASK = (1 << 36) - 1
 SETS = 512
 WAYS = 4
+WAY_MULTIPLIER = (45, 83, 197, 237)
 SLOTS = 256
 GEN_MASK = 0xFFF
 COUNT_MAX = 2047
@@ -34,8 +35,8 @@ def time_max(a, b):
     return a if signed_time(a - b) > 0 else b
 
 
-def set_index(col, row):
-    return ((row & 31) << 4) | (col & 15)
+def way_index(col, row, way):
+    return (col + WAY_MULTIPLIER[way] * row) % SETS
 
 
 # ---------------------------------------------------------------------------
@@ -64,8 +65,9 @@ class Root:
 class Builder:
     def __init__(self, join_time=320):
         self.join = join_time
-        self.store = [[None] * WAYS for _ in range(SETS)]
+        self.store = [[None] * SETS for _ in range(WAYS)]
         self.slots = [Slot() for _ in range(SLOTS)]
+        self.free_list = list(range(SLOTS))
         self.close_list = []
         self.out = []
         self.counts = {"closed": 0, "split": 0, "merge": 0, "loss": 0}
@@ -86,10 +88,10 @@ class Builder:
         return slot.state != "free" and slot.gen == entry[2]
 
     def take_slot(self):
-        for number, slot in enumerate(self.slots):
-            if slot.state == "free":
-                return number
-        return None
+        return self.free_list.pop(0) if self.free_list else None
+
+    def entries(self, col, row):
+        return [self.store[way][way_index(col, row, way)] for way in range(WAYS)]
 
     def close(self, number, split):
         slot = self.slots[number]
@@ -105,6 +107,7 @@ class Builder:
             self.counts["split"] += 1
         self.close_list.remove(number)
         for member in root.members:
+            self.free_list.append(member)
             freed = self.slots[member]
             freed.state = "free"
             freed.gen = (freed.gen + 1) & GEN_MASK
@@ -137,6 +140,7 @@ class Builder:
         a.first = time_min(a.first, b.first)
         a.last = time_max(a.last, b.last)
         a.members += b.members
+        b.members = []
         slot = self.slots[other]
         slot.state = "alias"
         slot.parent = target
@@ -154,13 +158,14 @@ class Builder:
             c, r = col + dx, row + dy
             if not (0 <= c <= 255 and 0 <= r <= 255):
                 continue
-            for entry in self.store[set_index(c, r)]:
+            for entry in self.entries(c, r):
                 if entry is None or entry[0] != (c, r) or not self.live(entry):
                     continue
                 number = self.root_of(entry[1])
                 if signed_time(time - self.slots[number].root.last) <= join:
                     if number not in candidates:
                         candidates.append(number)
+                break
 
         if candidates:
             target = candidates[0]
@@ -199,27 +204,32 @@ class Builder:
         self.close_list.remove(target)
         self.close_list.append(target)
 
-        # Entry write
-        ways = self.store[set_index(col, row)]
+        # Entry write, one way of four
+        ways = self.entries(col, row)
         gen = self.slots[target].gen
-        entry = ((col, row), target, gen)
+        choice = None
         for way in range(WAYS):
             if ways[way] is not None and ways[way][0] == (col, row) \
                     and self.live(ways[way]):
-                ways[way] = entry
-                return
-        for way in range(WAYS):
-            if not self.live(ways[way]):
-                ways[way] = entry
-                return
-        for way in range(WAYS):
-            owner = self.root_of(ways[way][1])
-            if owner != target:
-                self.close(owner, True)
-                ways[way] = entry
-                return
-        root.flags |= FLAG_S
-        self.counts["loss"] += 1
+                choice = way
+                break
+        if choice is None:
+            for way in range(WAYS):
+                if not self.live(ways[way]):
+                    choice = way
+                    break
+        if choice is None:
+            for way in range(WAYS):
+                if self.root_of(ways[way][1]) == target:
+                    choice = way
+                    break
+        if choice is None:
+            choice = 0
+        old = ways[choice]
+        if self.live(old) and old[0] != (col, row):
+            self.slots[self.root_of(old[1])].root.flags |= FLAG_S
+            self.counts["loss"] += 1
+        self.store[choice][way_index(col, row, choice)] = ((col, row), target, gen)
 
     def marker(self, time):
         while self.close_list:

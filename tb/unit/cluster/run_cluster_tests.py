@@ -52,6 +52,15 @@ def build(simulator, work):
     return ([os.path.join(directory, "tb_verilator")], code, text)
 
 
+def build_model(work):
+    """The project's C++ model, driven with the bench's item files."""
+    target = os.path.join(work, "model_driver")
+    command = ["g++", "-std=c++17", "-O2", "-I", "model/src", "-o", target,
+               "tb/unit/cluster/model_driver.cpp", "model/src/cluster_builder.cpp"]
+    code, text = run(command, os.path.join(work, "build_model.log"), 600)
+    return target, code, text
+
+
 def prepare(name, work):
     generator, join = cluster_cases.CASES[name]
     items = generator()
@@ -79,7 +88,7 @@ def prepare(name, work):
     summary = "%d hits, %d clusters, %d split, %d merges, %d losses" % (
         hits, len(clusters), builder.counts["split"], builder.counts["merge"],
         builder.counts["loss"])
-    return args, summary, clusters
+    return args, summary, clusters, items_file, expect_file, join
 
 
 def main():
@@ -108,9 +117,26 @@ def main():
             continue
         commands[simulator] = command
 
+    model, code, text = build_model(options.work)
+    if code != 0:
+        print("FAIL build model\n%s" % text[-2000:])
+        failed += 1
+        model = None
+
     for name in names:
-        args, summary, _ = prepare(name, options.work)
+        args, summary, _, items_file, expect_file, join = prepare(name, options.work)
         print("case %-20s %s" % (name, summary))
+        if model:
+            out_file = os.path.join(os.path.dirname(items_file), "model.hex")
+            code, text = run([model, str(join), items_file, out_file],
+                             out_file + ".log", 600)
+            same = code == 0 and open(out_file).read() == open(expect_file).read()
+            if same:
+                passed += 1
+                print("  pass %-40s" % (name + " model"))
+            else:
+                failed += 1
+                print("  FAIL %-40s reference and model differ (%s)" % (name + " model", out_file))
         for simulator, command in commands.items():
             patterns = PATTERNS if simulator == "verilator" or name not in ("peak", "gen_wrap") \
                 else PATTERNS[:1]
