@@ -54,3 +54,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Irtl --top-mod
     > "$out/verilator_arbiter_build.log" 2>&1
 "$out/verilator_arbiter/Vtb_sram_arbiter" +seed=11 | tee "$out/arbiter_verilator.log"
 grep -q "^sram_arbiter: 1 passed, 0 failed" "$out/arbiter_verilator.log"
+
+# ---------------------------------------------------------------------------
+# Pin registers in IOLOGIC on the pins of the board plan
+# ---------------------------------------------------------------------------
+bash $here/iologic_check.sh "$out/iologic"
