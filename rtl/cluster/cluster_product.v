@@ -38,8 +38,8 @@ module cluster_product (
     // -----------------------------------------------------------------------
     // Job sequencing
     // -----------------------------------------------------------------------
-    // Step 0 is the start cycle itself and takes its operands from the inputs,
-    // so the results are complete six cycles after the start.
+    // Operands are registered at the start and step 0 follows, so the results
+    // are complete seven cycles after the start.
     reg        job_shift;
     reg [2:0]  step;
     reg        active;
@@ -49,12 +49,12 @@ module cluster_product (
     reg [47:0]       wide_q;
     reg [47:0]       sx_q;
     reg [47:0]       sy_q;
+    reg [47:0]       sx2_q;
+    reg [47:0]       sy2_q;
     reg [47:0]       shift_u;
     reg [47:0]       dsy;
 
-    wire       start = hit_start || shift_start;
-    wire       shift = start ? shift_start : job_shift;
-    wire [2:0] phase = start ? 3'd0 : step;
+    wire start = hit_start || shift_start;
 
     assign busy = active;
 
@@ -66,7 +66,7 @@ module cluster_product (
             shift_done <= 1'b0;
         end else if (start) begin
             active     <= 1'b1;
-            step       <= 3'd1;
+            step       <= 3'd0;
             job_shift  <= shift_start;
             shift_done <= 1'b0;
         end else begin
@@ -90,18 +90,19 @@ module cluster_product (
             wide_q <= shift_s0;
             sx_q   <= shift_sx;
             sy_q   <= shift_sy;
+            sx2_q  <= {shift_sx[46:0], 1'b0};
+            sy2_q  <= {shift_sy[46:0], 1'b0};
         end
     end
 
     // -----------------------------------------------------------------------
     // Unit operands by step
     // -----------------------------------------------------------------------
-    // Shift job: u = Sx + dx S0, Sxx term dx (Sx + u), Sxy term dx Sy + dy u
+    // Shift job: u = Sx + dx S0, Sxx term dx (2 Sx + dx S0), Sxy term dx Sy + dy u
     wire [47:0] result_1;
     wire [47:0] result_2;
 
     wire [47:0] sum_u = sx_q + result_1;
-    wire [47:0] sum_v = sy_q + result_2;
 
     reg signed [9:0] a_1;
     reg signed [9:0] a_2;
@@ -113,26 +114,16 @@ module cluster_product (
         a_2 = y_q;
         b_1 = wide_q;
         b_2 = wide_q;
-        if (hit_start) begin
-            a_1 = hit_x;
-            a_2 = hit_y;
-            b_1 = {28'd0, hit_energy};
-            b_2 = {28'd0, hit_energy};
-        end else if (shift_start) begin
-            a_1 = shift_dx;
-            a_2 = shift_dy;
-            b_1 = shift_s0;
-            b_2 = shift_s0;
-        end else if (!shift) begin
-            case (phase)
+        if (!job_shift) begin
+            case (step)
                 3'd2: begin b_1 = result_1;  b_2 = result_2; end
                 3'd3: begin a_1 = y_q;       b_1 = hit_ex;   end
                 default: ;
             endcase
         end else begin
-            case (phase)
+            case (step)
                 3'd1: b_1 = sy_q;
-                3'd2: begin b_1 = sx_q + sum_u;  b_2 = sy_q + sum_v; end
+                3'd2: begin b_1 = sx2_q + result_1;  b_2 = sy2_q + result_2; end
                 3'd3: begin a_1 = y_q;           b_1 = shift_u;      end
                 default: ;
             endcase
