@@ -242,7 +242,8 @@ module order_buffer (
     wire [11:0] slot_alive;
     wire [11:0] slot_birth;
     reg         overflow_req;
-    reg  [35:0] overflow_time;
+    reg  [35:0] overflow_start;
+    reg  [35:0] overflow_end;
     reg         marker_sent;
     reg         rebase;
     reg  [25:0] rel_seq;
@@ -251,10 +252,10 @@ module order_buffer (
 
     order_intervals u_intervals (
         .clk(clk), .rst(rst),
-        .now_start(now_start), .now_end(now_end), .margin(margin), .lag(lag),
+        .now_start(now_start), .now_end(now_end), .lag(lag),
         .loss_open(loss_open_d), .loss_close(loss_close_d), .data_loss(data_loss_d),
         .ref_open(ref_open_d), .ref_close(ref_close_d),
-        .overflow(overflow_req), .overflow_time(overflow_time),
+        .overflow(overflow_req), .overflow_start(overflow_start), .overflow_end(overflow_end),
         .marker_sent(marker_sent), .rebase(rebase),
         .eval_time(eval_time), .expire(emit_valid && emit_marker), .expire_mask(emit_ended),
         .covered(slot_covered), .ended(slot_ended), .born(slot_born), .alive(slot_alive),
@@ -295,15 +296,15 @@ module order_buffer (
     wire        sel = (hold_valid == 2'b11) ? hold_older : hold_valid[1];
     wire        ins_first = even && running && !ins_second && hold_valid != 2'b00;
 
-    // Distance of each held hit's bucket from the oldest unreleased bucket,
-    // as it will be in the next cycle.
-    reg  [25:0] rel_soon;
+    // Distance of each held hit's bucket from the oldest unreleased bucket.
+    // It is one too large in the cycle after a marker, which the first
+    // insert step allows for.
     wire [63:0] hold_next [0:1];
     wire [25:0] ahead_next [0:1];
     assign hold_next[0]  = accept[0] ? hit0_data : hold_data[0];
     assign hold_next[1]  = accept[1] ? hit1_data : hold_data[1];
-    assign ahead_next[0] = hold_next[0][47:22] - rel_soon;
-    assign ahead_next[1] = hold_next[1][47:22] - rel_soon;
+    assign ahead_next[0] = hold_next[0][47:22] - rel_seq;
+    assign ahead_next[1] = hold_next[1][47:22] - rel_seq;
 
     integer p;
 
@@ -363,8 +364,9 @@ module order_buffer (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [25:0] sel_ahead  = hold_ahead[sel];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        sel_late   = hold_late[sel] || flushing || rebase || sel_ahead[25];
-    wire        sel_span   = sel_ahead[24:7] != 0;
+    wire        sel_behind = sel_ahead[25] || (marker_sent && sel_ahead == 26'd0);
+    wire        sel_late   = hold_late[sel] || flushing || rebase || sel_behind;
+    wire        sel_span   = sel_ahead[24:7] != 0 && !(marker_sent && sel_ahead == 26'd128);
     wire        sel_full   = held == ENTRIES;
 
     wire        do_late    = ins_first && sel_late && !late_full;
@@ -381,7 +383,9 @@ module order_buffer (
     reg  [63:0] ins_hit;
     reg  [25:0] ins_tag;
     reg  [11:0] ins_alive;
-    reg  [1:0]  ins_hold;
+    reg  [2:0]  ins_hold;
+    reg  [2:0]  late_flags_r;
+    reg         late_push_r;
     reg         ins_list_valid;
     reg  [10:0] ins_list_head;
     reg  [10:0] ins_list_tail;
@@ -389,7 +393,6 @@ module order_buffer (
     reg         ins_list_read;
     reg         refill_read;
 
-    assign late_push      = even && ins_second && ins_late;
     // A late hit is checked against the intervals that existed when it was
     // accepted, in the second step, where its time is already a register.
     wire [11:0] late_alive = ins_alive & ~slot_birth;
@@ -399,7 +402,9 @@ module order_buffer (
         |(slot_covered[3:0]  & late_alive[3:0])
     };
 
-    assign late_push_data = {ins_tag, late_flags, ins_hit};
+    // The flags are registered and the push follows a cycle later.
+    assign late_push      = late_push_r;
+    assign late_push_data = {ins_tag, late_flags_r, ins_hit};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -413,9 +418,12 @@ module order_buffer (
             ins_hit       <= 64'd0;
             ins_tag       <= 26'd0;
             ins_alive     <= 12'd0;
-            ins_hold      <= 2'b00;
-            overflow_req  <= 1'b0;
-            overflow_time <= 36'd0;
+            ins_hold      <= 3'b000;
+            late_flags_r  <= 3'b000;
+            late_push_r   <= 1'b0;
+            overflow_req   <= 1'b0;
+            overflow_start <= 36'd0;
+            overflow_end   <= 36'd0;
             pulse_hit     <= 1'b0;
             pulse_overflow <= 1'b0;
         end else begin
@@ -433,18 +441,21 @@ module order_buffer (
                 ins_hit       <= sel_hit;
                 ins_tag       <= hold_tag[sel];
                 ins_alive     <= hold_alive[sel] & ~slot_birth;
-                overflow_time <= sel_hit[47:12];
+                overflow_start <= sel_hit[47:12] - margin;
+                overflow_end   <= sel_hit[47:12] + margin;
             end
 
             if (!ins_first)
                 ins_alive <= ins_alive & ~slot_birth;
 
-            // The busy flag outlasts the second step by two cycles, until the
-            // registered late queue state shows a late hit it pushed.
+            // The busy flag outlasts the second step by three cycles, until
+            // the registered late queue state shows a late hit it pushed.
             if (even)
                 ins_second <= ins_first;
-            ins_hold <= {ins_hold[0], even && ins_second};
-            if (ins_hold[1] && !ins_first)
+            late_push_r  <= even && ins_second && ins_late;
+            late_flags_r <= late_flags;
+            ins_hold     <= {ins_hold[1:0], even && ins_second};
+            if (ins_hold[2] && !ins_first)
                 ins_busy <= 1'b0;
         end
     end
@@ -514,18 +525,30 @@ module order_buffer (
             late_ready <= !late_empty && !late_pop && (flushing || late_wait[25] || late_wait == 26'd0);
     end
 
-    wire due_now = !lag[25] && lag != 26'd0;
-    wire jump    = lag[25] || lag[24:16] != 0;
+    // Due and jump come from a registered lag. A stale lag can only start a
+    // bucket later, never earlier, and release steps change rel_seq only in
+    // odd cycles, so each step sees a lag no older than one cycle.
+    reg due_now;
+    reg jump;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            due_now <= 1'b0;
+            jump    <= 1'b0;
+        end else begin
+            due_now <= !lag[25] && lag != 26'd0;
+            jump    <= lag[25] || lag[24:16] != 0;
+        end
+    end
 
     // A bucket starts only after every hit accepted before it fell due has
     // been stored, so that no such hit can miss its list or its late slot.
-    wire [25:0] hold_wait0 = hold_tag[0] - rel_seq;
-    wire [25:0] hold_wait1 = hold_tag[1] - rel_seq;
-    wire [25:0] ins_wait   = ins_tag - rel_seq;
-    wire insert_open =
-        (hold_valid[0] && (hold_wait0[25] || hold_wait0 == 26'd0)) ||
-        (hold_valid[1] && (hold_wait1[25] || hold_wait1 == 26'd0)) ||
-        (ins_busy      && (ins_wait[25]   || ins_wait   == 26'd0));
+    // Such a hit carries the bucket's own number as its tag, since tags do
+    // not fall below the oldest unreleased bucket outside a flush.
+    wire insert_open = !flushing && (
+        (hold_valid[0] && hold_tag[0] == rel_seq) ||
+        (hold_valid[1] && hold_tag[1] == rel_seq) ||
+        (ins_busy      && ins_tag     == rel_seq));
 
     wire start_bucket = step && eng_state == ENG_IDLE && !(!flushing && jump) && !late_ready &&
                         (due_now || flushing) && !insert_open;
@@ -536,16 +559,6 @@ module order_buffer (
     wire walk_next    = emit_hit && !list_end;
     wire emit_mark    = step && eng_state == ENG_MARK && space;
 
-    always @(*) begin
-        if (eng_state == ENG_INIT)
-            rel_soon = due;
-        else if (emit_mark && flush_count == 8'd1)
-            rel_soon = due;
-        else if (emit_mark)
-            rel_soon = rel_next;
-        else
-            rel_soon = rel_seq;
-    end
 
     assign late_pop = emit_late;
 
@@ -575,13 +588,17 @@ module order_buffer (
             rebase       <= 1'b0;
             pulse_marker <= emit_mark;
 
-            // list RAM sweep after reset
+            // List RAM sweep after reset. The release index is set when the
+            // sweep ends and the engine starts three cycles later, once the
+            // registered lag has seen the new index.
             if (eng_state == ENG_INIT) begin
                 init_addr <= init_addr + 9'd1;
-                if (init_addr[8]) begin
+                if (init_addr == 9'd256) begin
+                    rel_seq  <= due;
+                    rel_next <= due + 26'd1;
+                end
+                if (init_addr == 9'd259) begin
                     running   <= 1'b1;
-                    rel_seq   <= due;
-                    rel_next  <= due + 26'd1;
                     eng_state <= ENG_IDLE;
                 end
             end
@@ -733,7 +750,7 @@ module order_buffer (
         list_wr_en   = 1'b0;
         list_wr_addr = ins_list;
         list_wr_data = {1'b1, ins_list_valid ? ins_list_head : ins_addr, ins_addr, ins_extra};
-        if (eng_state == ENG_INIT) begin
+        if (eng_state == ENG_INIT && !init_addr[8]) begin
             list_wr_en   = 1'b1;
             list_wr_addr = init_addr[7:0];
             list_wr_data = 25'd0;

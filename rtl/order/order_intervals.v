@@ -10,7 +10,6 @@ module order_intervals (
     // interval bounds for a request made now
     input  wire [35:0] now_start,
     input  wire [35:0] now_end,
-    input  wire [35:0] margin,
     input  wire [25:0] lag,
 
     // requests, already aligned with now_start and now_end
@@ -20,7 +19,8 @@ module order_intervals (
     input  wire        ref_open,
     input  wire        ref_close,
     input  wire        overflow,
-    input  wire [35:0] overflow_time,
+    input  wire [35:0] overflow_start,
+    input  wire [35:0] overflow_end,
 
     // release progress
     input  wire        marker_sent,
@@ -86,9 +86,9 @@ module order_intervals (
     reg [35:0] pend_end;
 
     wire        data_request = overflow || pend_valid || data_loss;
-    wire [35:0] data_start   = overflow   ? overflow_time - margin :
+    wire [35:0] data_start   = overflow   ? overflow_start :
                                pend_valid ? pend_start : now_start;
-    wire [35:0] data_end     = overflow   ? overflow_time + margin :
+    wire [35:0] data_end     = overflow   ? overflow_end :
                                (pend_valid && !data_loss) ? pend_end : now_end;
 
     always @(posedge clk or posedge rst) begin

@@ -187,7 +187,7 @@ def expected_items(case):
             continue
         pair = kind - KIND_HIT0
         assert cycle - last_pair_cycle[pair] >= 9, "hits of one pair too close"
-        assert cycle > INIT_CYCLE + 2
+        assert cycle > INIT_CYCLE + 6
         last_pair_cycle[pair] = cycle
         col, row, tick, fine, tot = data
         bucket = tick >> 6
@@ -316,16 +316,37 @@ def case_release():
     return case
 
 
-def case_late():
+def case_late(shift=0):
     """Arrival delays past the release delay make late hits on both pairs,
-    mixed with hits on time and with hits due in the same bucket."""
+    mixed with hits on time and with hits due in the same bucket. Buckets
+    fall due every 144 cycles, so one case meets the release engine's
+    cycle parity only one way, and a shift of the time base by one cycle
+    gives the other."""
     rng = random.Random(5)
-    case = Case("late", now0=0x7FFFFF00, acc0=1, delay=200, join=64, cycles=14000)
+    case = Case("late", now0=0x7FFFFF00, acc0=1 + 4 * shift, delay=200, join=64, cycles=20000)
     for n in range(40):
         cycle = 500 + 140 * n + rng.randrange(5)
         pair = n % 2
         tick = case.now(cycle) - 200 - 64 - rng.randrange(600)
         case.hit(cycle + 4 * pair, pair, 255, n, tick, rng.randrange(16), n)
+
+    # late hits accepted one to twelve cycles before the bucket they must
+    # precede falls due, while the release engine is idle
+    bucket = case.due(7000) + 1
+    for lead in range(1, 13):
+        due_cycle = first_due_cycle(case, bucket)
+        cycle = due_cycle - lead
+        case.hit(cycle, lead % 2, 254, lead, case.now(cycle) - 200 - 70, lead, 500 + lead)
+        case.hit(cycle + 20, (lead + 1) % 2, 253, lead, (bucket << 6) + 10, lead, 600 + lead)
+        bucket += 2
+
+    # hits on time on both pairs in the last cycles before their own bucket
+    # falls due, so that the release waits for their inserts
+    for lead in list(range(1, 9)) + [1] * 10:
+        due_cycle = first_due_cycle(case, bucket)
+        for pair in (0, 1):
+            case.hit(due_cycle - lead, pair, 252, 16 * pair + lead, (bucket << 6) + 63, 15, 700 + lead)
+        bucket += 2
     random_hits(case, rng, 400, 6000, 200, 150)
     return case
 
@@ -336,7 +357,7 @@ def case_flags():
     interval, with hits on time and late hits."""
     rng = random.Random(23)
     delay = 300
-    case = Case("flags", now0=0x40000000, acc0=0, delay=delay, join=160, cycles=26000)
+    case = Case("flags", now0=0x40000000, acc0=0, delay=delay, join=160, cycles=30000)
 
     def cluster(cycle, pair, tick):
         for n in range(3):
@@ -408,6 +429,17 @@ def case_flags():
     case.pulse(pulse_cycle, KIND_LOSS_OPEN0)
     case.pulse(pulse_cycle + 400, KIND_LOSS_CLOSE0)
 
+    # a late hit accepted the cycle after a reference loss is declared is
+    # not flagged by it, one accepted later is
+    cycle = 17000
+    while not 1 <= (case.now(cycle - 2) - delay) % 64 <= 6:
+        cycle += 1
+    late_tick = (((case.now(cycle - 2) - delay) >> 6) << 6) - 1
+    case.pulse(cycle - 1, KIND_REF_OPEN)
+    case.hit(cycle, 0, 30, 30, late_tick, 5, 90)
+    case.hit(cycle + 12, 1, 31, 31, late_tick, 6, 91)
+    case.pulse(cycle + 600, KIND_REF_CLOSE)
+
     random_hits(case, rng, 800, 16000, 300, 120)
     return case
 
@@ -441,6 +473,7 @@ CASES = {
     "order": case_order,
     "release": case_release,
     "late": case_late,
+    "late_shift": lambda: case_late(1),
     "flags": case_flags,
     "default": case_default,
     "overflow": case_overflow,
