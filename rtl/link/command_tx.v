@@ -57,7 +57,8 @@ module command_tx #(
     // ---------------------------------------------------------------------
     // A frame starts in phase 2, the cycle before the forwarded clock falls,
     // so the line changes with the falling edge and is sampled half a
-    // period later. A sync sent now is loaded at tick + 33.
+    // period later. The chip loads a sync payload on the rising edge after
+    // the one that samples the last bit, 33 ticks after the frame starts.
     reg  [5:0] bits_left;
     reg [31:0] shift;
 
