@@ -304,6 +304,7 @@ module cluster_builder (
     wire free_any = !free_empty;
 
     // Last alias of each root, where merged roots are appended
+    (* ram_style = "distributed" *)
     reg  [7:0]  tail_of [0:255];
     reg         tail_we;
     reg  [7:0]  tail_wa;

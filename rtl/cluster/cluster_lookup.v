@@ -51,15 +51,17 @@ module cluster_lookup (
         endcase
     endfunction
 
-    // Skewed ways: way w keeps pixel (col, row) at (col + M row) mod 512
+    // Skewed ways: way w keeps pixel (col, row) at (col + M row) mod 512,
+    // M = 45, 83, 197 and 237, written as shifts and adds
     function [8:0] skew;
         input [1:0] way;
         input [8:0] value;
         case (way)
-            2'd0:    skew = value * 9'd45;
-            2'd1:    skew = value * 9'd83;
-            2'd2:    skew = value * 9'd197;
-            default: skew = value * 9'd237;
+            2'd0:    skew = (value << 5) + (value << 3) + (value << 2) + value;
+            2'd1:    skew = (value << 6) + (value << 4) + (value << 1) + value;
+            2'd2:    skew = (value << 7) + (value << 6) + (value << 2) + value;
+            default: skew = (value << 7) + (value << 6) + (value << 5) + (value << 3)
+                          + (value << 2) + value;
         endcase
     endfunction
 
