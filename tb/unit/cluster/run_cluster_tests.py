@@ -20,7 +20,7 @@ import cluster_ref    # noqa: E402
 
 SOURCES = ["rtl/cluster/cluster_builder.v", "rtl/cluster/cluster_lookup.v",
            "rtl/cluster/cluster_product.v", "rtl/cluster/cluster_multiply.v",
-           "rtl/cluster/cluster_free_list.v", "rtl/cluster/cluster_close_list.v",
+           "rtl/cluster/cluster_close_list.v",
            "rtl/common/mfx_sdp_ram.v", "rtl/common/mfx_fifo.v"]
 BENCH = "tb/unit/cluster/tb_cluster_builder.v"
 
