@@ -12,27 +12,30 @@ module mfx_pulse_sync (
     output wire dst_pulse
 );
 
-    reg toggle;
+    // The toggle has a power-up value and no reset. Resetting it with the
+    // source alone would look like a pulse at the destination.
+    reg toggle = 1'b0;
 
-    always @(posedge src_clk or posedge src_rst) begin
-        if (src_rst)
-            toggle <= 1'b0;
-        else if (src_pulse)
+    always @(posedge src_clk) begin
+        if (src_pulse && !src_rst)
             toggle <= ~toggle;
     end
 
     wire toggle_dst;
-    reg  toggle_last;
+    reg  toggle_last = 1'b0;
+    (* async_reg = "true" *) reg toggle_meta = 1'b0;
+    (* async_reg = "true" *) reg toggle_stable = 1'b0;
 
-    mfx_sync u_sync (.clk(dst_clk), .rst(dst_rst), .d(toggle), .q(toggle_dst));
-
-    always @(posedge dst_clk or posedge dst_rst) begin
-        if (dst_rst)
-            toggle_last <= 1'b0;
-        else
-            toggle_last <= toggle_dst;
+    // The destination follows the toggle through its reset too, so that a
+    // reset of the destination alone makes no pulse either.
+    always @(posedge dst_clk) begin
+        toggle_meta   <= toggle;
+        toggle_stable <= toggle_meta;
+        toggle_last   <= toggle_stable;
     end
 
-    assign dst_pulse = toggle_dst ^ toggle_last;
+    assign toggle_dst = toggle_stable;
+
+    assign dst_pulse = (toggle_dst ^ toggle_last) & !dst_rst;
 
 endmodule

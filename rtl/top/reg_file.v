@@ -110,7 +110,7 @@ module reg_file #(
             10'h000: config_rdata = ID;
             10'h001: config_rdata = VERSION;
             10'h002: config_rdata = {31'd0, run};
-            10'h003: config_rdata = status;
+            10'h003: config_rdata = {status[31:15], counter_saturated, status[13:0]};
             10'h004: config_rdata = {31'd0, mode_triggered};
             10'h005: config_rdata = {16'd0, release_delay};
             10'h006: config_rdata = {16'd0, join_time};
@@ -220,57 +220,84 @@ module reg_file #(
     // -----------------------------------------------------------------------
     // Counters
     // -----------------------------------------------------------------------
-    // Every counter has a 9-bit pre-count in flip-flops. One pre-count per
-    // cycle is folded into the 32-bit totals in block RAM, so each total lags
-    // its events by at most NUM_COUNTERS + 2 cycles.
-    localparam INDEX_W = 9;
+    // Every counter has a 4-bit saturating pre-count in flip-flops. Four
+    // block RAM banks each fold one pre-count per cycle into the 32-bit
+    // totals, so every counter is visited once in SWEEP cycles. The fastest
+    // counted event comes once in 11 cycles, well inside 15 per SWEEP; a
+    // pre-count that saturates sets the sticky COUNTER_SATURATED status bit.
+    localparam BANKS   = 4;
+    localparam SWEEP   = (NUM_COUNTERS + BANKS - 1) / BANKS;
+    localparam SLOTS   = SWEEP * BANKS;
+    localparam INDEX_W = 7;
 
-    reg [8:0]         pending [0:NUM_COUNTERS-1];
-    reg [INDEX_W-1:0] sweep;
-    reg [INDEX_W-1:0] fold_index;
-    reg [8:0]         fold_amount;
-    reg               fold_valid;
-    reg               host_read;
-    reg [31:0]        totals [0:511];
-    reg [31:0]        total_read;
-    integer           n;
+    reg  [4*SLOTS-1:0] pending;
+    reg  [INDEX_W-1:0] sweep;
+    reg  [INDEX_W-1:0] fold_index;
+    reg                fold_valid;
+    reg                host_read;
+    reg  [1:0]         host_bank;
+    reg                counter_saturated;
+    wire [31:0]        total_read [0:BANKS-1];
+    wire [SLOTS-1:0]   pulses = {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse};
+    integer            n;
 
-    wire host_counter_read = reg_rd && counter_access;
+    wire               host_counter_read = reg_rd && counter_access;
+    wire [INDEX_W-1:0] host_index = offset[INDEX_W+1:2];
+    wire [INDEX_W-1:0] read_index = host_counter_read ? host_index : sweep;
 
-    always @(posedge clk) begin
-        if (fold_valid)
-            totals[fold_index] <= total_read + {23'd0, fold_amount};
-    end
+    // Counter n lives in bank n mod 4 at index n / 4
+    genvar bank;
+    generate
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
+            reg [31:0] totals [0:(1<<INDEX_W)-1];
+            reg [31:0] read_data;
+            reg [3:0]  fold_amount;
 
-    always @(posedge clk) begin
-        total_read <= totals[host_counter_read ? offset[INDEX_W-1:0] : sweep];
-    end
+            always @(posedge clk) begin
+                if (fold_valid)
+                    totals[fold_index] <= read_data + {28'd0, fold_amount};
+                read_data <= totals[read_index];
+            end
+
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    fold_amount <= 4'd0;
+                else if (!host_counter_read)
+                    fold_amount <= pending[4*(BANKS*sweep + bank) +: 4];
+            end
+
+            assign total_read[bank] = read_data;
+        end
+    endgenerate
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            sweep       <= {INDEX_W{1'b0}};
-            fold_index  <= {INDEX_W{1'b0}};
-            fold_amount <= 9'd0;
-            fold_valid  <= 1'b0;
-            host_read   <= 1'b0;
-            for (n = 0; n < NUM_COUNTERS; n = n + 1)
-                pending[n] <= 9'd0;
+            sweep             <= {INDEX_W{1'b0}};
+            fold_index        <= {INDEX_W{1'b0}};
+            fold_valid        <= 1'b0;
+            host_read         <= 1'b0;
+            host_bank         <= 2'd0;
+            counter_saturated <= 1'b0;
+            pending           <= {4*SLOTS{1'b0}};
         end else begin
             host_read  <= host_counter_read;
+            host_bank  <= offset[1:0];
             fold_valid <= !host_counter_read;
             fold_index <= sweep;
-            if (!host_counter_read)
-                fold_amount <= pending[sweep];
 
-            for (n = 0; n < NUM_COUNTERS; n = n + 1) begin
-                if (!host_counter_read && {23'd0, sweep} == n)
-                    pending[n] <= {8'd0, count_pulse[n]};
-                else
-                    pending[n] <= pending[n] + {8'd0, count_pulse[n]};
+            for (n = 0; n < SLOTS; n = n + 1) begin
+                if (!host_counter_read && {25'd0, sweep} == n / BANKS)
+                    pending[4*n +: 4] <= {3'd0, pulses[n]};
+                else if (pulses[n]) begin
+                    if (&pending[4*n +: 4])
+                        counter_saturated <= 1'b1;
+                    else
+                        pending[4*n +: 4] <= pending[4*n +: 4] + 1'b1;
+                end
             end
 
             if (!host_counter_read)
-                sweep <= sweep == NUM_COUNTERS - 1 ? {INDEX_W{1'b0}} : sweep + 1'b1;
+                sweep <= {25'd0, sweep} == SWEEP - 1 ? {INDEX_W{1'b0}} : sweep + 1'b1;
         end
     end
 
@@ -353,7 +380,7 @@ module reg_file #(
                 end
             end else if (host_read) begin
                 reg_ack   <= 1'b1;
-                reg_rdata <= total_read;
+                reg_rdata <= total_read[host_bank];
             end else if (reg_rd || reg_wr) begin
                 if (flash_access) begin
                     waiting_flash <= 1'b1;
