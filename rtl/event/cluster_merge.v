@@ -23,8 +23,9 @@ module cluster_merge (
     // Grant
     // -----------------------------------------------------------------------
     // The grant is registered one cycle ahead of the transfer, so the wide
-    // select is a plain AND-OR on a register. A chip just served is left out
-    // of the next grant, because its valid still shows the cluster taken.
+    // select is a plain AND-OR on a register. The chip granted now is left
+    // out of the next grant, because its valid still shows the cluster that
+    // is being taken.
     reg  [7:0] grant;
     reg  [2:0] granted_chip;
     wire       load     = !rst && (!out_valid || out_ready);
@@ -32,23 +33,18 @@ module cluster_merge (
 
     assign in_ready = load ? grant : 8'd0;
 
-    wire [7:0] candidates = in_valid & ~(transfer ? grant : 8'd0);
+    wire [7:0] candidates = in_valid & ~grant;
+    wire [7:0] after_last = candidates & ~((8'd2 << granted_chip) - 8'd1);
+    wire [7:0] pool       = (after_last != 8'd0) ? after_last : candidates;
+    wire       found      = pool != 8'd0;
     reg  [2:0] pick;
-    reg  [2:0] index;
-    reg        found;
-    integer    step;
+    integer    bit_index;
 
     always @(*) begin
-        pick  = 3'd0;
-        found = 1'b0;
-        index = 3'd0;
-        for (step = 8; step >= 1; step = step - 1) begin
-            index = granted_chip + step[2:0];
-            if (candidates[index]) begin
-                pick  = index;
-                found = 1'b1;
-            end
-        end
+        pick = 3'd0;
+        for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1)
+            if (pool[bit_index])
+                pick = bit_index[2:0];
     end
 
     always @(posedge clk or posedge rst) begin

@@ -361,7 +361,12 @@ module event_builder (
     reg  [31:0] shift;
     reg  [2:0]  shift_count;
 
-    assign desc_pop = !streaming && !reader_flush && !desc_empty;
+    // The length FIFO's empty flag is registered. A datagram lasts longer
+    // than the flag's lag, and a reset of clk_proc, which flushes the FIFO,
+    // blocks the pop in the same cycle.
+    reg desc_ready;
+
+    assign desc_pop = !streaming && !reader_flush && !proc_reset_at_tx && desc_ready;
 
     always @(posedge clk_tx) begin
         if (latch_valid)
@@ -385,6 +390,7 @@ module event_builder (
             streaming     <= 1'b0;
             bytes_left    <= 11'd0;
             fetch_left    <= 9'd0;
+            desc_ready    <= 1'b0;
             latch_valid   <= 1'b0;
             next_held     <= 1'b0;
             shift_count   <= 3'd0;
@@ -405,6 +411,7 @@ module event_builder (
                 shift_count  <= 3'd0;
             end
 
+            desc_ready    <= !desc_empty && !desc_pop;
             latch_valid   <= read_en;
             next_held     <= (next_held && !load_shift) || latch_valid;
 

@@ -413,6 +413,8 @@ module trigger_filter (
     reg  [10:0] item_event;
     reg  [35:0] item_first;
     reg  [35:0] copy_start;
+    reg         slot_live;
+    reg         extra_last;
 
     assign kept_pop        = dispatch_state == D_IDLE && kept_valid;
     assign queue_read      = dispatch_state == D_FETCH;
@@ -441,9 +443,7 @@ module trigger_filter (
         .rd_data (scan_start)
     );
 
-    wire copy_more = item_slot != head
-                     && !(item_era != era && item_slot == era_start)
-                     && $signed(item_first - copy_start) >= 36'sd0;
+    wire copy_more = slot_live && $signed(item_first - copy_start) >= 36'sd0;
     wire extra     = dispatch_state == D_CHECK && copy_more;
 
     // A finished cluster returns its slot in a cycle in which no dropped
@@ -484,6 +484,7 @@ module trigger_filter (
         if (dispatch_state == D_LOAD)
             item_first <= queue_entry[`CLU_FIRST];
         copy_start <= scan_start;
+        slot_live  <= item_slot != head && !(item_era != era && item_slot == era_start);
     end
 
     // -----------------------------------------------------------------------
@@ -522,15 +523,14 @@ module trigger_filter (
     // a datagram header. Three records more than those in flight are counted
     // for the one the builder holds, the one being admitted and the lag of
     // this register. A freed slot shows at the free list output two cycles
-    // after it is written, so room is only claimed from three slots on.
+    // after it is written. Room is taken from the registers alone and keeps
+    // one slot more in hand for the launch and push of the same cycle.
     assign free_push      = drop || finish;
     assign free_push_slot = drop ? decided_slot : item_addr;
 
     wire [16:0] buffer_need = {1'b0, in_flight, 4'd0} + {3'd0, in_flight, 2'd0}
                               + {5'd0, in_flight} + 17'd79;
     wire [16:0] buffer_free = 17'd32768 - {1'b0, buffer_level};
-    wire [9:0]  free_next   = free_count + {9'd0, free_push} - {9'd0, free_pop};
-    wire [9:0]  fresh_next  = fresh + {9'd0, launch && !free_valid};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -540,13 +540,15 @@ module trigger_filter (
             queue_room  <= 1'b0;
             buffer_room <= 1'b0;
             in_flight   <= 12'd0;
+            extra_last  <= 1'b0;
         end else begin
-            fresh       <= fresh_next;
-            free_count  <= free_next;
+            fresh       <= fresh + {9'd0, launch && !free_valid};
+            free_count  <= free_count + {9'd0, free_push} - {9'd0, free_pop};
             slots_used  <= slots_used + {9'd0, launch} - {9'd0, free_push};
-            queue_room  <= fresh_next < 10'd511 || free_next > 10'd3;
+            queue_room  <= fresh < 10'd510 || free_count > 10'd4;
             buffer_room <= buffer_need <= buffer_free;
-            in_flight   <= in_flight + {11'd0, launch} + {11'd0, extra}
+            extra_last  <= extra;
+            in_flight   <= in_flight + {11'd0, launch} + {11'd0, extra_last}
                            - {11'd0, drop} - {11'd0, delivered};
         end
     end

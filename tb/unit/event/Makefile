@@ -12,7 +12,7 @@ TIMEOUT := 1800
 
 SEARCH  := -I$(RTL) -y $(RTL)/common -y $(RTL)/event -y $(HERE)
 
-.PHONY: test icarus verilator lint clean
+.PHONY: test icarus verilator lint lint-tb synth timing mutants clean
 test: icarus verilator
 
 # ---------------------------------------------------------------------------
@@ -48,6 +48,21 @@ lint:
 	    verilator --lint-only -Wall -I$(RTL) -y $(RTL)/common -y $(RTL)/event \
 	        $(RTL)/event/$$top.v --top-module $$top || exit 1; \
 	done
+
+# Testbenches keep their bookkeeping in blocking assignments inside clocked
+# processes, start registers with initial values, drive asynchronous resets
+# from the same process as data, mix integer and vector arithmetic, and leave
+# some model outputs unread. Those five warnings are waived for them alone.
+TB_WAIVERS := -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-WIDTH -Wno-UNUSEDSIGNAL
+
+lint-tb:
+	for top in $(BENCHES); do \
+	    verilator --lint-only -Wall --timing --timescale 1ps/1ps $(TB_WAIVERS) $(SEARCH) \
+	        $(HERE)/$$top.v --top-module $$top || exit 1; \
+	done
+
+mutants:
+	BUILD=$(BUILD) python3 $(HERE)/check_mutants.py
 
 clean:
 	rm -rf $(BUILD)/icarus $(BUILD)/verilator

@@ -296,7 +296,7 @@ module tb_event_builder;
         // Flush time from the first record
         reset_all;
         status_busy      = 1'b1;
-        status_reference = 1'b1;
+        status_reference = 1'b0;
         mode             = 1'b1;
         push_record(random_record(1'b0));
         wait (first_accept_seen);
@@ -313,7 +313,7 @@ module tb_event_builder;
                      waited_cycles, sink_count);
             $fatal(1);
         end
-        if (sink_status != 16'h0007 || sink_time != 32'h1234_5678) begin
+        if (sink_status != 16'h0005 || sink_time != 32'h1234_5678) begin
             $display("FAIL header: status %h, time %h", sink_status, sink_time);
             $fatal(1);
         end
@@ -328,7 +328,16 @@ module tb_event_builder;
             $display("FAIL short flush: %0d datagrams", sink_total - datagrams_before);
             $fatal(1);
         end
-        $display("PASS short flush");
+        status_reference = 1'b1;
+        status_busy      = 1'b0;
+        mode             = 1'b0;
+        push_record(random_record(1'b0));
+        wait_drained(50);
+        if (sink_status != 16'h0002) begin
+            $display("FAIL header: status %h with the reference flag alone", sink_status);
+            $fatal(1);
+        end
+        $display("PASS short flush, header status bits");
         flush_time = 16'd1250;
 
         // MAC blocked, buffer fills and the input stalls
