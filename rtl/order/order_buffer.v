@@ -235,6 +235,7 @@ module order_buffer (
     // Flag intervals
     // -----------------------------------------------------------------------
     reg  [35:0] eval_time;
+    reg  [35:0] eval_end;
     reg  [25:0] rel_next;
     wire [11:0] slot_covered;
     wire [11:0] slot_ended;
@@ -257,7 +258,7 @@ module order_buffer (
         .ref_open(ref_open_d), .ref_close(ref_close_d),
         .overflow(overflow_req), .overflow_start(overflow_start), .overflow_end(overflow_end),
         .marker_sent(marker_sent), .rebase(rebase),
-        .eval_time(eval_time), .expire(emit_valid && emit_marker), .expire_mask(emit_ended),
+        .eval_time(eval_time), .eval_end(eval_end), .expire(emit_valid && emit_marker), .expire_mask(emit_ended),
         .covered(slot_covered), .ended(slot_ended), .born(slot_born), .alive(slot_alive),
         .birth(slot_birth)
     );
@@ -771,20 +772,27 @@ module order_buffer (
     wire [35:0] walk_time   = {rel_seq, walk_data[19:10]};
     wire [35:0] marker_time = {rel_next, 10'd0};
 
-    // The time checked against the intervals is prepared a cycle ahead: the
-    // stored late hit for an even cycle, the walked hit or the marker for an
-    // odd one.
+    // The times checked against the intervals are prepared a cycle ahead:
+    // the stored late hit for an even cycle, the walked hit or the marker
+    // for an odd one. A late hit's end check uses the marker time of the
+    // last bucket due at its acceptance, since an interval that ended before
+    // that marker no longer flags anything.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             eval_time <= 36'd0;
+            eval_end  <= 36'd0;
         end else if (odd) begin
             eval_time <= ins_hit[47:12];
+            eval_end  <= {ins_tag, 10'd0};
         end else if (eng_state == ENG_MARK) begin
             eval_time <= marker_time;
+            eval_end  <= marker_time;
         end else if (walk_read) begin
             eval_time <= {rel_seq, data_rd[19:10]};
+            eval_end  <= {rel_seq, data_rd[19:10]};
         end else begin
             eval_time <= walk_time;
+            eval_end  <= walk_time;
         end
     end
 

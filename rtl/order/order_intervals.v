@@ -26,8 +26,10 @@ module order_intervals (
     input  wire        marker_sent,
     input  wire        rebase,
 
-    // evaluation of one time against every slot
+    // evaluation of one time against every slot's start and another
+    // against every slot's end
     input  wire [35:0] eval_time,
+    input  wire [35:0] eval_end,
     input  wire        expire,
     input  wire [11:0] expire_mask,
 
@@ -65,7 +67,7 @@ module order_intervals (
             // Only the sign of a modular difference is used.
             /* verilator lint_off UNUSEDSIGNAL */
             wire [35:0] after_start = eval_time - slot_start[s];
-            wire [35:0] before_end  = slot_end[s] - eval_time;
+            wire [35:0] before_end  = slot_end[s] - eval_end;
             /* verilator lint_on UNUSEDSIGNAL */
 
             assign covered[s] = slot_valid[s] && !after_start[35] && (slot_open[s] || !before_end[35]);
@@ -128,12 +130,14 @@ module order_intervals (
         end
     end
 
-    wire       link_any_open = |link_open_onehot;
+    // Each pair has its own link-loss interval. A pair that opens while its
+    // own interval is open changes nothing, and a close ends the pair's part
+    // of the one open interval that holds it.
     wire       ref_any_open  = |ref_open_onehot;
-    wire [1:0] link_mask_new = (link_mask_now & ~loss_close) | loss_open;
     wire       ref_mask_new  = (ref_mask_now & ~ref_close) | ref_open;
+    wire [1:0] link_opening  = loss_open & ~link_mask_now;
 
-    wire link_request = !link_any_open && (loss_open != 2'b00);
+    wire link_request = link_opening != 2'b00;
     wire ref_request  = !ref_any_open && ref_open;
 
     // -----------------------------------------------------------------------
@@ -217,30 +221,31 @@ module order_intervals (
             end
 
             // link loss
-            if (link_any_open) begin
-                for (n = 0; n < 4; n = n + 1) begin
-                    if (link_open_onehot[n]) begin
-                        slot_mask[n] <= link_mask_new;
-                        if (link_mask_new == 2'b00) begin
-                            slot_open[n] <= 1'b0;
-                            slot_end[n]  <= now_end;
-                        end
+            for (n = 0; n < 4; n = n + 1) begin
+                if (link_open_onehot[n] && (slot_mask[n] & loss_close) != 2'b00) begin
+                    slot_mask[n] <= slot_mask[n] & ~loss_close;
+                    if ((slot_mask[n] & ~loss_close) == 2'b00) begin
+                        slot_open[n] <= 1'b0;
+                        slot_end[n]  <= now_end;
                     end
                 end
-            end else if (link_request) begin
+            end
+            if (link_request) begin
                 if (free_any[KIND_LINK]) begin
                     slot_valid[link_free]   <= 1'b1;
                     slot_open[link_free]    <= 1'b1;
                     slot_expired[link_free] <= 1'b0;
-                    slot_mask[link_free]    <= loss_open;
+                    slot_mask[link_free]    <= link_opening;
                     slot_start[link_free]   <= now_start;
                     slot_wait[link_free]    <= wait_new;
-                    newest[KIND_LINK]                  <= free_slot[KIND_LINK];
+                    newest[KIND_LINK]       <= free_slot[KIND_LINK];
                     birth[link_free]        <= 1'b1;
                 end else begin
                     slot_open[link_newest]    <= 1'b1;
                     slot_expired[link_newest] <= 1'b0;
-                    slot_mask[link_newest]    <= loss_open;
+                    slot_mask[link_newest]    <= (link_open_onehot[newest[KIND_LINK]] ?
+                                                  slot_mask[link_newest] & ~loss_close : 2'b00) |
+                                                 link_opening;
                 end
             end
 

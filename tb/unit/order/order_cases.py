@@ -98,6 +98,9 @@ def marker_word(tick):
 
 
 class Interval:
+    """One flag interval with the history of its end, so that it can be
+    judged as it stood in any cycle."""
+
     def __init__(self, start, since, birth_cycle):
         self.start = start
         self.end = INFINITE
@@ -105,13 +108,31 @@ class Interval:
         self.mask = 0
         self.since = since
         self.birth = birth_cycle
+        self.history = []
 
-    def covers(self, time):
+    def set_end(self, cycle, end):
+        self.end = end
+        self.open = end is INFINITE
+        self.history.append((cycle, end))
+
+    def end_at(self, cycle):
+        end = INFINITE
+        for changed, value in self.history:
+            if changed <= cycle:
+                end = value
+        return end
+
+    def ended_before(self, cycle, time):
+        end = self.end_at(cycle)
+        return end is not INFINITE and signed(end - time, 36) < 0
+
+    def covers(self, time, cycle, end_check=None):
         if signed(time - self.start, 36) < 0:
             return False
-        if self.end is INFINITE:
+        end = self.end_at(cycle)
+        if end is INFINITE:
             return True
-        return signed(self.end - time, 36) >= 0
+        return signed(end - (time if end_check is None else end_check), 36) >= 0
 
 
 def build_intervals(case):
@@ -122,48 +143,49 @@ def build_intervals(case):
     margin = case.margin()
 
     def allocate(kind, cycle, start, end):
-        slots = kinds[kind]
+        # An interval that ended before the last marker due frees its place.
         effect = cycle + 2
-        if len(slots) < 4:
+        released = (case.due(effect) << 10) & MASK36
+        live = [s for s in kinds[kind] if not s.retired and not s.ended_before(effect, released)]
+        for interval in kinds[kind]:
+            if interval not in live:
+                interval.retired = True
+        if len(live) < 4:
             interval = Interval(start & MASK36, case.due(effect), effect)
-            interval.end = end
-            interval.open = end is INFINITE
-            slots.append(interval)
+            interval.retired = False
+            interval.set_end(effect, end)
+            kinds[kind].append(interval)
             newest[kind] = interval
             return interval
         # A fifth interval extends the newest one.
         interval = newest[kind]
         if end is INFINITE:
-            interval.end = INFINITE
-            interval.open = True
+            interval.set_end(effect, INFINITE)
         elif interval.end is not INFINITE and signed(end - interval.end, 36) > 0:
-            interval.end = end
+            interval.set_end(effect, end)
         return interval
 
     for cycle, kind, _ in sorted(case.events, key=lambda e: e[0]):
         now16 = case.now(cycle) << 4
         if kind in (KIND_LOSS_OPEN0, KIND_LOSS_OPEN1, KIND_LOSS_CLOSE0, KIND_LOSS_CLOSE1):
+            # one interval per pair, a fifth joins the newest
             pair = (kind - KIND_LOSS_OPEN0) % 2
-            opened = [s for s in kinds["L"] if s.open]
+            holding = [s for s in kinds["L"] if s.open and s.mask & (1 << pair)]
             if kind in (KIND_LOSS_OPEN0, KIND_LOSS_OPEN1):
-                if opened:
-                    opened[0].mask |= 1 << pair
-                else:
+                if not holding:
                     interval = allocate("L", cycle, now16 - margin, INFINITE)
-                    interval.mask = 1 << pair
-            elif opened and opened[0].mask & (1 << pair):
-                opened[0].mask &= ~(1 << pair)
-                if opened[0].mask == 0:
-                    opened[0].open = False
-                    opened[0].end = (now16 + margin) & MASK36
+                    interval.mask |= 1 << pair
+            elif holding:
+                holding[0].mask &= ~(1 << pair)
+                if holding[0].mask == 0:
+                    holding[0].set_end(cycle + 2, (now16 + margin) & MASK36)
         elif kind in (KIND_REF_OPEN, KIND_REF_CLOSE):
             opened = [s for s in kinds["R"] if s.open]
             if kind == KIND_REF_OPEN:
                 if not opened:
                     allocate("R", cycle, now16 - margin, INFINITE)
             elif opened:
-                opened[0].open = False
-                opened[0].end = (now16 + margin) & MASK36
+                opened[0].set_end(cycle + 2, (now16 + margin) & MASK36)
         elif kind in (KIND_DATA_LOSS0, KIND_DATA_LOSS1):
             allocate("C", cycle, now16 - margin, (now16 + margin) & MASK36)
     return kinds
@@ -195,10 +217,12 @@ def expected_items(case):
         time = ((tick << 4) | fine) & MASK36
         ahead = signed(bucket - due, 26)
         if ahead < 0:
+            # A late hit sees the intervals that existed when it arrived and
+            # had not ended before the last marker due then.
             flags = 1 << FLAG_T
             for letter, bit in (("L", FLAG_L), ("R", FLAG_R), ("C", FLAG_C)):
                 for interval in kinds[letter]:
-                    if interval.birth + 1 <= cycle and interval.covers(time):
+                    if interval.birth + 1 <= cycle and interval.covers(time, cycle, (due << 10) & MASK36):
                         flags |= 1 << bit
             late.setdefault(due, []).append(item_word(flags, hit_word(col, row, tick, fine, tot)))
             accepted.append(cycle)
@@ -227,7 +251,7 @@ def expected_items(case):
                 flags = 0
                 for letter, bit in (("L", FLAG_L), ("R", FLAG_R), ("C", FLAG_C)):
                     for interval in kinds[letter]:
-                        if signed(bucket - interval.since, 26) >= 0 and interval.covers(time):
+                        if signed(bucket - interval.since, 26) >= 0 and interval.covers(time, due_cycle):
                             flags |= 1 << bit
                 items.append((item_word(flags, hit_word(col, row, tick, fine, tot)), 0))
         items.append((marker_word((bucket + 1) << 6), due_cycle))
@@ -247,14 +271,14 @@ def allocate_overflow(case, kinds, cycle, time):
     end = (time + margin) & MASK36
     if len(slots) < 4:
         interval = Interval(start, 0, cycle)
-        interval.end = end
-        interval.open = False
+        interval.retired = False
+        interval.set_end(cycle, end)
         slots.append(interval)
         kinds["C_newest"] = interval
     else:
         interval = kinds["C_newest"]
         if signed(end - interval.end, 36) > 0:
-            interval.end = end
+            interval.set_end(cycle, end)
 
 
 def first_due_cycle(case, bucket):
