@@ -193,6 +193,12 @@ module tb_order_buffer;
             end
             #1;
 
+            // no unknown control output once out of reset
+            for (i = 0; i < DUTS; i = i + 1)
+                if (^{hit0_ready[i], hit1_ready[i], item_valid[i], level[i], pulse_hit[i],
+                      pulse_late[i], pulse_overflow[i], pulse_marker[i]} === 1'bx)
+                    fail("unknown control output");
+
             // input acceptance must not depend on the output
             if (hit0_valid && !hit0_ready[0]) fail("pair 0 hit not accepted");
             if (hit1_valid && !hit1_ready[0]) fail("pair 1 hit not accepted");

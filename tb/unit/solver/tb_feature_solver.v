@@ -109,6 +109,8 @@ module tb_feature_solver;
             record_ready[1] = lfsr[9:8] != 2'b00 && !(lfsr[20:16] == 5'd0);
             #1;
             accept = job_valid & job_ready;
+            if (^{job_ready, record_valid} === 1'bx)
+                fail("unknown control output");
 
             for (i = 0; i < DUTS; i = i + 1) begin
                 if (record_valid[i] && record_ready[i]) begin
