@@ -173,7 +173,7 @@ Address  Name              Access Reset      Meaning
 0x000C   STATUS            R      -          section 6.2
 0x0010   MODE              RW     0          0 data-driven, 1 triggered
 0x0014   RELEASE_DELAY     RW     5440       ticks
-0x0018   JOIN_TIME         RW     320        fine units
+0x0018   JOIN_TIME         RW     128        fine units
 0x001C   WINDOW_PRE        RW     320        fine units
 0x0020   WINDOW_WIDTH      RW     640        fine units
 0x0024   TRIGGER_RETAIN    RW     16384      ticks

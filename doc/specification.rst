@@ -399,7 +399,7 @@ only after 2\ :sup:`20` closes.
 9.2 Adding a hit
 ----------------
 
-The join time ``JOIN_TIME`` (fine units, default 320, which is 200 ns) is
+The join time ``JOIN_TIME`` (fine units, default 128, which is 200 ns) is
 written J below. For each hit h, the builder does the following, in order.
 
 1. It looks up the nine positions (col + dx, row + dy), dx and dy in

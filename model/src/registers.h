@@ -41,7 +41,7 @@ bool register_address(const std::string& name, uint32_t& address);
 struct Registers {
     uint32_t mode            = 0;
     uint32_t release_delay   = 5440;
-    uint32_t join_time       = 320;
+    uint32_t join_time       = 128;
     uint32_t window_pre      = 320;
     uint32_t window_width    = 640;
     uint32_t trigger_retain  = 16384;

@@ -236,7 +236,7 @@ TEST(chain_flag_edges) {
     input.registers.mode = 1;
     place(input.pairs[0], 2048, hit_word(10, 20, 1000, 50));
     place(input.pairs[4], 2048, hit_word(10, 20, 1000, 50));
-    const uint64_t margin = 5376 * 16 + 320;
+    const uint64_t margin = 5440 * 16 + 128;
     input.flag_edges_given = true;
     input.flag_edges = {
         {16000 + margin, FlagEdge::Kind::LossOpen, 1},

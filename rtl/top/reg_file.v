@@ -148,7 +148,7 @@ module reg_file #(
             t0_soft         <= 1'b0;
             mode_triggered  <= 1'b0;
             release_delay   <= 16'd5440;
-            join_time       <= 16'd320;
+            join_time       <= 16'd128;
             window_pre      <= 16'd320;
             window_width    <= 16'd640;
             trigger_retain  <= 24'd16384;
