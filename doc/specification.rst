@@ -526,7 +526,11 @@ opened it has closed. Each chip keeps four intervals of each kind. A fifth
 interval moves the newest one's end to its own end, or leaves it open, and
 keeps its start. A closed interval is freed when the end of the last released
 bucket passes its end. Intervals are applied to hits as they leave
-the ordering buffer, so they reach every hit still held in it.
+the ordering buffer, so they reach every hit still held in it. They are
+applied per bucket: a hit carries the flag of every interval that overlaps its
+64-tick bucket, so one comparison per bucket serves all its hits. This flags
+at most one bucket more at each end of an interval than a comparison per hit
+would.
 
 A cluster closes only after the marker time passes its last hit by J. The
 marker for a bucket leaves D after the bucket ends, and a loss is declared at

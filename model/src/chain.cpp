@@ -255,8 +255,12 @@ void Chain::release(uint64_t now) {
 void Chain::pass_ordered(int chip, std::vector<OrderedItem>& items) {
     ChipCounters& counters = chip_counters_[chip];
     for (OrderedItem& item : items) {
-        if (!item.marker)
-            item.flags |= intervals_[chip].hit_flags(item.time);
+        if (!item.marker) {
+            // Intervals are applied per bucket: a hit carries the flag of every
+            // interval that overlaps its 64-tick bucket.
+            uint64_t from = (item.time >> 10) << 10;
+            item.flags |= intervals_[chip].window_flags(from, from + (uint64_t(64) << 4) - 1);
+        }
 
         CalibratedItem calibrated;
         uint32_t address = sram_address(unsigned(chip), item.row, item.col);

@@ -230,7 +230,9 @@ TEST(chain_triggered_events) {
 }
 
 // Edges as observed: a loss on pair 1 flags chip 0 back to the edge less D and J.
-// An event record takes the intervals known when its trigger is taken.
+// Intervals apply per bucket, so the data loss on chip 2 starting at the next
+// bucket (tick 1024) leaves the hit at tick 1000 unflagged. An event record
+// takes the intervals known when its trigger is taken.
 TEST(chain_flag_edges) {
     ModelInput input = idle_input(6000);
     input.registers.mode = 1;
@@ -241,7 +243,7 @@ TEST(chain_flag_edges) {
     input.flag_edges = {
         {16000 + margin, FlagEdge::Kind::LossOpen, 1},
         {16000 + margin + 100, FlagEdge::Kind::LossClose, 1},
-        {16001 + margin, FlagEdge::Kind::DataLoss, 4},
+        {16384 + margin, FlagEdge::Kind::DataLoss, 4},
     };
     input.triggers = {16000, 16000 + margin + 200};
     ModelOutput output = run_model(input);
@@ -249,7 +251,7 @@ TEST(chain_flag_edges) {
     CHECK_EQ(unpack_cluster_record(output.clusters[0][0]).flags, kFlagLinkLoss);
     CHECK_EQ(unpack_cluster_record(output.clusters[2][0]).flags, 0);
     CHECK_EQ(unpack_event_record(output.events[0]).flags, 0);
-    CHECK_EQ(unpack_event_record(output.events[1]).flags, uint8_t(kFlagLinkLoss | kFlagDataLoss));
+    CHECK_EQ(unpack_event_record(output.events[1]).flags, uint8_t(kFlagLinkLoss));
 }
 
 // A gap in the slots is a loss, realigned by the next 16 commas
