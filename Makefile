@@ -60,6 +60,7 @@ synth: $(BUILD)/synth/$(TOP)_$(CHIPS).json
 pack: $(BUILD)/synth/$(TOP)_8.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
 	  --pack-only --log $(BUILD)/synth/pack.log
+	python3 flow/check_pins.py $< constraints/pins.lpf $(BUILD)/pins
 
 pnr-reduced: $(BUILD)/synth/$(TOP)_1.json
 	mkdir -p $(BUILD)/pnr_reduced
