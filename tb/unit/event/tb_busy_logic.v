@@ -78,6 +78,10 @@ module tb_busy_logic;
     initial begin
         repeat (4) @(negedge clk);
         rst = 1'b0;
+        if (^{busy, trigger_busy_count} === 1'bx) begin
+            $display("FAIL unknown control output after reset");
+            $fatal(1);
+        end
         expect_busy(1'b0, "after reset");
 
         for (chip = 0; chip < 8; chip = chip + 1) begin

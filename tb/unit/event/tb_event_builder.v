@@ -278,6 +278,11 @@ module tb_event_builder;
 
     initial begin
         reset_all;
+        if (^{evt_ready, rec_ready, dgram_valid, dgram_last, dgram_length, buffer_level,
+              datagram_count, record_count} === 1'bx) begin
+            $display("FAIL unknown control output after reset");
+            $fatal(1);
+        end
 
         // Full datagrams, sizes and order
         for (count = 0; count < 72*5 + 7; count = count + 1)

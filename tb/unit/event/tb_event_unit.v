@@ -539,6 +539,12 @@ module tb_event_unit;
             count_drops[k] = 0;
         end
         reset_all;
+        if (^{clu_ready, job_a_valid, job_b_valid, rec_a_ready, rec_b_ready, dgram_valid, dgram_last,
+              busy, cluster_count, record_count, drop_count, trigger_count, trigger_busy_count,
+              trigger_lost_count, late_count, datagram_count} === 1'bx) begin
+            $display("FAIL unknown control output after reset");
+            $fatal(1);
+        end
 
         // ---------------------------------------------------------------
         // Window edges
