@@ -204,7 +204,7 @@ module trigger_filter (
 
     wire old_idle = epoch_count[!epoch] == 10'd0;
     wire flip     = drain_ptr == reuse_ptr && drain_ptr != tail && old_idle;
-    wire drained = drain_ptr != reuse_ptr && old_idle;
+    wire drained  = drain_ptr != reuse_ptr && old_idle;
 
     integer side;
     always @(posedge clk or posedge rst) begin
@@ -257,7 +257,6 @@ module trigger_filter (
     // slot back at once and the queue holds only clusters still to be sent.
     reg  [9:0]  fresh;
     reg  [9:0]  free_count;
-    reg  [9:0]  slots_used;
     reg         queue_room;
     reg         buffer_room;
     reg  [11:0] in_flight;
@@ -314,24 +313,24 @@ module trigger_filter (
     wire [35:0] found_start;
 
     trigger_search #(.TAG_W(22)) u_search (
-        .clk       (clk),
-        .rst       (rst),
-        .wr_en     (take),
-        .wr_slot   (head[7:0]),
-        .wr_start  (intake_start),
+        .clk        (clk),
+        .rst        (rst),
+        .wr_en      (take),
+        .wr_slot    (head[7:0]),
+        .wr_start   (intake_start),
         .key_offset (width_less_one),
-        .in_valid  (launch),
-        .in_key    (clu_data[`CLU_FIRST] - width_less_one),
-        .in_tail   (tail),
-        .in_end    ({1'b0, tail[7:0]} + held),
-        .in_tag    ({era, epoch, launch_slot, number_tail}),
-        .out_valid (found_valid),
-        .out_lo    (found_lo),
-        .out_tail  (found_tail),
-        .out_end   (found_end),
-        .out_first (found_first),
-        .out_tag   (found_tag),
-        .out_start (found_start)
+        .in_valid   (launch),
+        .in_key     (clu_data[`CLU_FIRST] - width_less_one),
+        .in_tail    (tail),
+        .in_end     ({1'b0, tail[7:0]} + held),
+        .in_tag     ({era, epoch, launch_slot, number_tail}),
+        .out_valid  (found_valid),
+        .out_lo     (found_lo),
+        .out_tail   (found_tail),
+        .out_end    (found_end),
+        .out_first  (found_first),
+        .out_tag    (found_tag),
+        .out_start  (found_start)
     );
 
     // -----------------------------------------------------------------------
@@ -536,7 +535,6 @@ module trigger_filter (
         if (rst) begin
             fresh       <= 10'd0;
             free_count  <= 10'd0;
-            slots_used  <= 10'd0;
             queue_room  <= 1'b0;
             buffer_room <= 1'b0;
             in_flight   <= 12'd0;
@@ -544,7 +542,6 @@ module trigger_filter (
         end else begin
             fresh       <= fresh + {9'd0, launch && !free_valid};
             free_count  <= free_count + {9'd0, free_push} - {9'd0, free_pop};
-            slots_used  <= slots_used + {9'd0, launch} - {9'd0, free_push};
             queue_room  <= fresh < 10'd510 || free_count > 10'd4;
             buffer_room <= buffer_need <= buffer_free;
             extra_last  <= extra;

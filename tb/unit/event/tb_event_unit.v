@@ -788,8 +788,8 @@ module tb_event_unit;
         for (n = 0; n < 3000; n = n + 1)
             send_cluster($random & 7, 36'd1000 + n);
         wait_sent;
-        if (dut.u_filter.slots_used > 10'd64) begin
-            $display("FAIL drops: solver queue held %0d clusters", dut.u_filter.slots_used);
+        if (dut.u_filter.fresh > 10'd64) begin
+            $display("FAIL drops: solver queue held up to %0d clusters", dut.u_filter.fresh);
             $fatal(1);
         end
         sink_allow  = 1'b1;
