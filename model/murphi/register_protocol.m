@@ -243,7 +243,7 @@ ruleset i : slot_t do
       undefine host.value;
       host.seq := (host.seq + 1) % SEQS;
     elsif age >= 1 & (age <= SEQS - 2 | !host.busy) then
-      -- old or repeated reply
+      cover "old reply ignored" true;
     else
       error "reply to a request never sent";
     end;
@@ -301,6 +301,8 @@ ruleset i : slot_t do
       to_proc := requests[i];
       eth := BUSY;
       eth_seq := requests[i].seq;
+    else
+      cover "older request dropped" true;
     end;
     empty(requests[i]);
   end;
@@ -314,6 +316,7 @@ rule "board stores the reply"
 begin
   assert eth = IDLE | (eth = BUSY & from_proc.seq = eth_seq)
     "reply from clk_proc that nothing awaits";
+  cover "reply stored after an Ethernet reset" eth = IDLE;
   store.valid := true;
   store.reply := from_proc;
   store.mark := from_proc.op = SOFT_RESET & BUG != 1;
@@ -340,6 +343,8 @@ rule "board replays the stored reply"
 begin
   put_reply(store.reply);
   undefine eth_seq;
+  cover "soft reset replayed after it acted" store.reply.op = SOFT_RESET & !store.mark;
+  cover "soft reset acts after a replay" store.mark;
   if store.mark | (BUG = 2 & store.reply.op = SOFT_RESET) then
     eth := RESETTING;
   else
@@ -408,6 +413,7 @@ rule "clk_proc reset"
   !calm
 ==>
 begin
+  cover "request abandoned by a clk_proc reset" eth = BUSY;
   if eth = BUSY then
     ghost[eth_seq].executed := false;
     eth := IDLE;

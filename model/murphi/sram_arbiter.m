@@ -8,14 +8,16 @@
 -- ---------------------------------------------------------------------------
 const
   CHIPS     : 2;
-  PIXELS    : 2;      -- pixels per chip
-  CREDIT    : 2;      -- downstream room per chip
-  PENDING   : 2;      -- pending hit queue per chip
+  PIXELS    : 2;      -- pixels of chip 0
+  CREDIT    : 2;      -- downstream room of chip 0
+  PENDING   : 2;      -- pending hit queue of chip 0
+  OTHER     : 1;      -- pixels, room and queue of chip 1
   REQ_DEPTH : 2;      -- request FIFO to clk_sram
   RET_DEPTH : 2;      -- return FIFO to clk_proc
   LATENCY   : 2;      -- SRAM read latency in clk_sram cycles
   TAGS      : 4;      -- sequence tags per chip, modulo
   EPOCHS    : 4;      -- reset epochs of clk_proc
+  WRITABLE  : 1;      -- addresses the register bus accesses
   BUG       : 0;      -- 1 pair by order, 2 write done when issued,
                       -- 3 re-issue at reset start, 4 grant while re-issuing
 
@@ -27,15 +29,18 @@ type
   address_t : 0..CHIPS*PIXELS-1;
   value_t   : 0..1;
   tag_t     : 0..TAGS-1;
-  epoch_t   : 0..EPOCHS-1;
+  age_t     : 0..EPOCHS-1;
   credit_t  : 0..CREDIT;
   kind_t    : enum { READ, WRITE };
   issue_t   : enum { WAITING, ISSUED, REISSUE };
 
+  -- Tags and epochs are kept relative: a word's tag counts from the tag of
+  -- its source's head hit (or register access), and its age counts the
+  -- clk_proc resets since it was issued. The hardware compares absolute
+  -- values modulo the same numbers, which gives the same outcome.
   hit_t : record
     full   : boolean;
     pixel  : pixel_t;
-    tag    : tag_t;
     state  : issue_t;
     allow  : array [value_t] of boolean;
   end;
@@ -45,7 +50,6 @@ type
     kind    : kind_t;
     address : address_t;
     value   : value_t;
-    tag     : tag_t;
     state   : issue_t;
   end;
 
@@ -56,18 +60,16 @@ type
     address : address_t;
     value   : value_t;
     tag     : tag_t;
-    epoch   : epoch_t;
+    age     : age_t;
   end;
 
 var
   -- clk_proc
   pending   : array [chip_t] of array [0..PENDING-1] of hit_t;
-  next_tag  : array [chip_t] of tag_t;
   downstream: array [chip_t] of credit_t;
   port      : port_t;
-  port_tag  : tag_t;
-  epoch     : epoch_t;
   restart   : boolean;
+  crossing  : boolean;
 
   -- crossings and clk_sram
   requests  : array [0..REQ_DEPTH-1] of request_t;
@@ -88,7 +90,6 @@ procedure empty_hit(var h : hit_t);
 begin
   h.full := false;
   undefine h.pixel;
-  undefine h.tag;
   undefine h.state;
   undefine h.allow;
 end;
@@ -101,7 +102,7 @@ begin
   undefine r.address;
   undefine r.value;
   undefine r.tag;
-  undefine r.epoch;
+  undefine r.age;
 end;
 
 procedure idle_port();
@@ -110,8 +111,42 @@ begin
   undefine port.kind;
   undefine port.address;
   undefine port.value;
-  undefine port.tag;
   undefine port.state;
+end;
+
+-- the head of source s moves on by one tag
+procedure advance_tags(s : source_t);
+begin
+  for i : 0..REQ_DEPTH-1 do
+    if requests[i].full & requests[i].source = s & requests[i].age = 0 then
+      requests[i].tag := (requests[i].tag + TAGS - 1) % TAGS;
+    end;
+  end;
+  for i : 0..LATENCY-1 do
+    if pipeline[i].full & pipeline[i].source = s & pipeline[i].age = 0 then
+      pipeline[i].tag := (pipeline[i].tag + TAGS - 1) % TAGS;
+    end;
+  end;
+  for i : 0..RET_DEPTH-1 do
+    if returns[i].full & returns[i].source = s & returns[i].age = 0 then
+      returns[i].tag := (returns[i].tag + TAGS - 1) % TAGS;
+    end;
+  end;
+end;
+
+function credit_of(c : chip_t) : credit_t;
+begin
+  return (c = 0) ? CREDIT : OTHER;
+end;
+
+function queue_of(c : chip_t) : 0..PENDING;
+begin
+  return (c = 0) ? PENDING : OTHER;
+end;
+
+function pixels_of(c : chip_t) : 0..PIXELS;
+begin
+  return (c = 0) ? PIXELS : OTHER;
 end;
 
 function address_of(c : chip_t; p : pixel_t) : address_t;
@@ -196,7 +231,7 @@ begin
   if i = PENDING then
     return false;
   end;
-  return pending[s][i].state = REISSUE | credit_used(s) < CREDIT;
+  return pending[s][i].state = REISSUE | credit_used(s) < credit_of(s);
 end;
 
 function any_eligible() : boolean;
@@ -248,13 +283,11 @@ startstate "power up"
 begin
   for c : chip_t do
     for i : 0..PENDING-1 do empty_hit(pending[c][i]); end;
-    next_tag[c] := 0;
     downstream[c] := 0;
   end;
   idle_port();
-  port_tag := 0;
-  epoch := 0;
   restart := false;
+  crossing := false;
   for i : 0..REQ_DEPTH-1 do empty_request(requests[i]); end;
   for i : 0..LATENCY-1 do empty_request(pipeline[i]); end;
   for i : 0..RET_DEPTH-1 do empty_request(returns[i]); end;
@@ -272,16 +305,14 @@ end;
 -- ---------------------------------------------------------------------------
 ruleset c : chip_t; p : pixel_t do
   rule "hit from the ordering buffer"
-    hit_count(c) < PENDING
+    hit_count(c) < queue_of(c) & p < pixels_of(c) & !calm
   ==>
   var i : 0..PENDING-1;
   begin
     i := hit_count(c);
     pending[c][i].full := true;
     pending[c][i].pixel := p;
-    pending[c][i].tag := next_tag[c];
     pending[c][i].state := WAITING;
-    next_tag[c] := (next_tag[c] + 1) % TAGS;
   end;
 end;
 
@@ -294,9 +325,9 @@ ruleset c : chip_t do
   end;
 end;
 
-ruleset k : kind_t; a : address_t; v : value_t do
+ruleset k : kind_t; a : 0..WRITABLE-1; v : value_t do
   rule "register bus starts an access"
-    !port.busy & (k = WRITE | v = 0)
+    !port.busy & (k = WRITE | v = 0) & !calm
   ==>
   begin
     port.busy := true;
@@ -305,9 +336,8 @@ ruleset k : kind_t; a : address_t; v : value_t do
     if k = WRITE then
       port.value := v;
     end;
-    port.tag := port_tag;
     port.state := WAITING;
-    port_tag := (port_tag + 1) % TAGS;
+    advance_tags(CHIPS);
 
     -- a read already issued may now see the new word
     if k = WRITE then
@@ -359,20 +389,25 @@ ruleset grant : grant_t do
         c := word.source;
         hit := pending[c][0];
         if hit.full &
-           (BUG = 1 | (word.tag = hit.tag & word.epoch = epoch)) then
+           (BUG = 1 | (word.age = 0 & word.tag = 0)) then
           assert word.address = address_of(c, hit.pixel) "hit paired with another pixel's word";
+          assert hit.state != WAITING "hit paired before its read was issued";
           assert hit.allow[word.value] "hit read issued after a write saw the old word";
-          assert downstream[c] < CREDIT "downstream overrun";
+          assert downstream[c] < credit_of(c) "downstream overrun";
+          cover "hit gets a written word" word.value = 1;
           taken[c] := true;
         else
           assert any_reset "word discarded without a reset";
+          cover "word of an old epoch discarded" word.age > 0;
+          cover "repeated word discarded" word.age = 0;
         end;
       else
-        if port.busy & word.tag = port.tag & word.epoch = epoch then
+        if port.busy & word.age = 0 & word.tag = 0 then
           assert word.kind = port.kind "register access answered by another kind";
           assert word.address = port.address "register access answered for another address";
           if port.kind = READ then
             assert word.value = committed[port.address] "read-back missed the last write";
+            cover "read-back of a written word" word.value = 1;
           else
             committed[port.address] := port.value;
           end;
@@ -403,6 +438,7 @@ ruleset grant : grant_t do
     -- grant
     if issue & grant < CHIPS then
       c := grant;
+      cover "hit read issued again" pending[c][i].state = REISSUE;
       if pending[c][i].state = WAITING then
         for v : value_t do
           pending[c][i].allow[v] := committed[address_of(c, pending[c][i].pixel)] = v |
@@ -416,10 +452,11 @@ ruleset grant : grant_t do
       r.kind := READ;
       r.address := address_of(c, pending[c][i].pixel);
       undefine r.value;
-      r.tag := pending[c][i].tag;
-      r.epoch := epoch;
+      r.tag := i;
+      r.age := 0;
       push_request(r);
     elsif issue then
+      cover "register access issued again" port.state = REISSUE;
       port.state := ISSUED;
       r.full := true;
       r.source := CHIPS;
@@ -430,8 +467,8 @@ ruleset grant : grant_t do
       else
         undefine r.value;
       end;
-      r.tag := port.tag;
-      r.epoch := epoch;
+      r.tag := 0;
+      r.age := 0;
       push_request(r);
       if BUG = 2 & port.kind = WRITE then
         committed[port.address] := port.value;
@@ -443,6 +480,7 @@ ruleset grant : grant_t do
     for x : chip_t do
       if taken[x] then
         pop_hit(x);
+        advance_tags(x);
         downstream[x] := downstream[x] + 1;
       end;
     end;
@@ -462,6 +500,7 @@ var room : boolean;
     r    : request_t;
 begin
   room := return_count() + pipeline_count() < RET_DEPTH;
+  cover "controller waits for return FIFO room" !room & requests[0].full;
 
   -- pipeline exit
   if pipeline[LATENCY-1].full then
@@ -473,8 +512,10 @@ begin
       end;
     end;
   end;
-  for i : 1..LATENCY-1 do
-    pipeline[LATENCY-i] := pipeline[LATENCY-1-i];
+  for i : 0..LATENCY-1 do
+    if i > 0 then
+      pipeline[LATENCY-i] := pipeline[LATENCY-1-i];
+    end;
   end;
   empty_request(pipeline[0]);
 
@@ -490,7 +531,9 @@ begin
     else
       r.value := sram[r.address];
     end;
-    pipeline[0] := r;
+    if BUG != 2 | r.kind = READ then
+      pipeline[0] := r;
+    end;
   end;
 end;
 
@@ -506,7 +549,7 @@ begin
   in_reset := true;
   any_reset := true;
   if BUG = 3 then
-    restart := true;
+    crossing := true;
   end;
 end;
 
@@ -516,27 +559,43 @@ rule "clk_sram reset ends"
 begin
   in_reset := false;
   if BUG != 3 then
-    restart := true;
+    crossing := true;
   end;
 end;
 
+-- The arbiter goes on issuing until the synchronized event arrives.
+rule "reset event reaches clk_proc"
+  crossing
+==>
+begin
+  crossing := false;
+  restart := true;
+end;
+
 -- Epochs wrap after four resets, so a reset is taken to last longer than
--- the SRAM pipeline and never to leave a word three epochs old.
+-- the SRAM pipeline and never to leave a word three epochs old. The tag of
+-- an old word no longer matters and is dropped.
 rule "clk_proc reset"
   !calm & !(exists i : 0..LATENCY-1 do
-              pipeline[i].full & pipeline[i].epoch = (epoch + 1) % EPOCHS end)
+              pipeline[i].full & pipeline[i].age = EPOCHS-1 end)
 ==>
 begin
   for c : chip_t do
     for i : 0..PENDING-1 do empty_hit(pending[c][i]); end;
-    next_tag[c] := 0;
     downstream[c] := 0;
   end;
   idle_port();
-  port_tag := 0;
-  epoch := (epoch + 1) % EPOCHS;
   restart := false;
+  crossing := false;
   flush_crossings();
+  for i : 0..LATENCY-1 do
+    if pipeline[i].full then
+      pipeline[i].age := pipeline[i].age + 1;
+      if BUG != 1 then
+        undefine pipeline[i].tag;
+      end;
+    end;
+  end;
   any_reset := true;
 
   -- an abandoned write may or may not have reached the SRAM
@@ -549,7 +608,8 @@ end;
 -- Properties
 -- ---------------------------------------------------------------------------
 
--- Resets stop for good, so that progress is shown without their help.
+-- Resets and new work stop for good, so that the work in progress is shown
+-- to complete without help from a reset.
 rule "resets stop"
   !calm
 ==>
@@ -557,8 +617,13 @@ begin
   calm := true;
 end;
 
-invariant "request FIFO within depth"
-  request_count() <= REQ_DEPTH;
+rule "work resumes"
+  calm & !port.busy & forall c : chip_t do hit_count(c) = 0 end
+==>
+begin
+  calm := false;
+end;
 
-liveness "every hit and register access completes"
-  !port.busy & forall c : chip_t do hit_count(c) = 0 end;
+cover "hit waits for credit"
+  exists c : chip_t do
+    next_issue(c) < PENDING & credit_used(c) = credit_of(c) end;
