@@ -62,7 +62,7 @@ pack: $(BUILD)/synth/$(TOP)_8.json
 	  --pack-only --log $(BUILD)/synth/pack.log
 	python3 flow/check_pins.py $< constraints/pins.lpf $(BUILD)/pins
 
-pnr-reduced: $(BUILD)/synth/$(TOP)_1.json
+pnr-reduced: $(BUILD)/synth/$(TOP)_2.json
 	mkdir -p $(BUILD)/pnr_reduced
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
 	  --placer static --seed $(SEED) --textcfg $(BUILD)/pnr_reduced/$(TOP).config \

@@ -352,17 +352,19 @@ module mfx_top #(
     wire        train_done, train_fail;
     wire [6:0]  train_tap;
 
-    sram_arbiter u_arbiter (
+    sram_arbiter #(
+        .CHIPS          (CHIPS)
+    ) u_arbiter (
         .clk_proc       (clk_proc),
         .rst_proc       (rst_proc),
         .clk_sram       (clk_sram),
         .rst_sram       (rst_sram),
-        .in_valid       (item_valid),
-        .in_ready       (item_ready),
-        .in_item        (item_data),
-        .out_valid      (pair_valid),
-        .out_ready      (pair_ready),
-        .out_data       (pair_data),
+        .in_valid       (item_valid[CHIPS-1:0]),
+        .in_ready       (item_ready[CHIPS-1:0]),
+        .in_item        (item_data[CHIPS*`ITEM_W-1:0]),
+        .out_valid      (pair_valid[CHIPS-1:0]),
+        .out_ready      (pair_ready[CHIPS-1:0]),
+        .out_data       (pair_data[CHIPS*(`ITEM_W+72)-1:0]),
         .coef_addr      (coef_addr),
         .coef_wdata     (coef_wdata),
         .coef_write     (coef_write),
@@ -426,6 +428,14 @@ module mfx_top #(
         end
     endgenerate
 
+    generate
+        for (chip = CHIPS; chip < 8; chip = chip + 1) begin : g_unused_arbiter
+            assign item_ready[chip] = 1'b0;
+            assign pair_valid[chip] = 1'b0;
+            assign pair_data[chip*(`ITEM_W+72) +: `ITEM_W+72] = {(`ITEM_W+72){1'b0}};
+        end
+    endgenerate
+
     // =======================================================================
     // Inversion
     // =======================================================================
@@ -434,7 +444,7 @@ module mfx_top #(
     wire [7:0]           masked, below_threshold, coef_mismatch;
 
     generate
-        for (chip = 0; chip < 8; chip = chip + 2) begin : g_inversion
+        for (chip = 0; chip < CHIPS; chip = chip + 2) begin : g_inversion
             inversion #(
                 .FIRST_CHIP (chip)
             ) u_inversion (
@@ -451,6 +461,12 @@ module mfx_top #(
                 .below_threshold (below_threshold[chip +: 2]),
                 .coef_mismatch   (coef_mismatch[chip +: 2])
             );
+        end
+        for (chip = (CHIPS + 1) / 2 * 2; chip < 8; chip = chip + 1) begin : g_unused_inversion
+            assign pair_ready[chip] = 1'b0;
+            assign cal_valid[chip] = 1'b0;
+            assign cal_data[chip*`CAL_W +: `CAL_W] = {`CAL_W{1'b0}};
+            assign {masked[chip], below_threshold[chip], coef_mismatch[chip]} = 3'd0;
         end
     endgenerate
 
