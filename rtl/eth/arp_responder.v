@@ -30,16 +30,13 @@ module arp_responder (
     // Request parsing
     // -----------------------------------------------------------------------
     // Bytes 12 to 21 must read 0806 0001 0800 06 04 0001: an Ethernet and
-    // IPv4 request.
-    reg        is_request;
-    reg [47:0] sender_mac;
-    reg [31:0] sender_ip;
-    reg [31:0] target_ip;
-    reg [7:0]  expected;
-    reg        checked;
+    // IPv4 request. Positions and the expected byte are decoded a cycle
+    // ahead, as the stream passes through one register.
+    reg [7:0] expected;
+    reg       checked;
 
     always @(*) begin
-        checked  = 1'b1;
+        checked  = frame_valid;
         expected = 8'h00;
         case (frame_index)
             11'd12:  expected = 8'h08;
@@ -56,24 +53,68 @@ module arp_responder (
         endcase
     end
 
+    reg [7:0]  byte_data;
+    reg [7:0]  byte_expected;
+    reg        byte_end;
+    reg        byte_good;
+    reg        at_start;
+    reg        at_check;
+    reg        at_sender_mac;
+    reg        at_sender_ip;
+    reg        at_target_ip;
+
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx) begin
-            is_request    <= 1'b0;
+            byte_data     <= 8'h00;
+            byte_expected <= 8'h00;
+            byte_end      <= 1'b0;
+            byte_good     <= 1'b0;
+            at_start      <= 1'b0;
+            at_check      <= 1'b0;
+            at_sender_mac <= 1'b0;
+            at_sender_ip  <= 1'b0;
+            at_target_ip  <= 1'b0;
+        end else begin
+            byte_data     <= frame_data;
+            byte_expected <= expected;
+            byte_end      <= frame_end;
+            byte_good     <= frame_good;
+            at_start      <= frame_valid && frame_index == 11'd0;
+            at_check      <= checked;
+            at_sender_mac <= frame_valid && frame_index >= 11'd22 && frame_index <= 11'd27;
+            at_sender_ip  <= frame_valid && frame_index >= 11'd28 && frame_index <= 11'd31;
+            at_target_ip  <= frame_valid && frame_index >= 11'd38 && frame_index <= 11'd41;
+        end
+    end
+
+    reg        is_request;
+    reg [47:0] sender_mac;
+    reg [31:0] sender_ip;
+    reg [31:0] target_ip;
+    reg        for_board;
+
+    always @(posedge clk_rx or posedge rst_rx) begin
+        if (rst_rx) begin
+            is_request <= 1'b0;
             sender_mac <= 48'd0;
             sender_ip  <= 32'd0;
             target_ip  <= 32'd0;
-        end else if (frame_valid) begin
-            if (frame_index == 11'd0)
+            for_board  <= 1'b0;
+        end else begin
+            if (at_start)
                 is_request <= 1'b1;
-            else if (checked && frame_data != expected)
+            else if (at_check && byte_data != byte_expected)
                 is_request <= 1'b0;
 
-            if (frame_index >= 11'd22 && frame_index <= 11'd27)
-                sender_mac <= {sender_mac[39:0], frame_data};
-            if (frame_index >= 11'd28 && frame_index <= 11'd31)
-                sender_ip <= {sender_ip[23:0], frame_data};
-            if (frame_index >= 11'd38 && frame_index <= 11'd41)
-                target_ip <= {target_ip[23:0], frame_data};
+            if (at_sender_mac)
+                sender_mac <= {sender_mac[39:0], byte_data};
+            if (at_sender_ip)
+                sender_ip <= {sender_ip[23:0], byte_data};
+            if (at_target_ip)
+                target_ip <= {target_ip[23:0], byte_data};
+
+            // The target address is complete long before the frame ends
+            for_board <= target_ip == board_ip;
         end
     end
 
@@ -86,7 +127,7 @@ module arp_responder (
     reg  [47:0] held_mac;
     reg  [31:0] held_ip;
     wire        free;
-    wire        take = frame_end && frame_good && is_request && target_ip == board_ip;
+    wire        take = byte_end && byte_good && is_request && for_board;
 
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx)

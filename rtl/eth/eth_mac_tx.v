@@ -50,14 +50,15 @@ module eth_mac_tx (
     localparam [10:0] HEADER_BYTES  = 11'd42;
     localparam [10:0] GAP_BYTES     = 11'd12;
 
-    localparam [2:0] S_IDLE     = 3'd0,
-                     S_PREAMBLE = 3'd1,
-                     S_HEADER   = 3'd2,
-                     S_PAYLOAD  = 3'd3,
-                     S_PAD      = 3'd4,
-                     S_FCS      = 3'd5,
-                     S_DRAIN    = 3'd6,
-                     S_GAP      = 3'd7;
+    localparam [3:0] S_IDLE     = 4'd0,
+                     S_LOAD     = 4'd1,
+                     S_PREAMBLE = 4'd2,
+                     S_HEADER   = 4'd3,
+                     S_PAYLOAD  = 4'd4,
+                     S_PAD      = 4'd5,
+                     S_FCS      = 4'd6,
+                     S_DRAIN    = 4'd7,
+                     S_GAP      = 4'd8;
 
     localparam [1:0] K_DATA  = 2'd0,
                      K_REPLY = 2'd1,
@@ -68,8 +69,9 @@ module eth_mac_tx (
                      T_BODY     = 2'd2,
                      T_FCS      = 2'd3;
 
-    reg [2:0]   state;
+    reg [3:0]   state;
     reg [1:0]   kind;
+    reg         length_fits;
     reg [10:0]  count;
     reg [5:0]   position;
     reg [335:0] header;
@@ -99,15 +101,18 @@ module eth_mac_tx (
     // preamble. DF is set and the identification counts IPv4 frames. A reply
     // leaves from the address its request was sent to, so a request that
     // changes BOARD_IP is still answered from the old one.
-    wire        pick_reply = reply_valid;
-    wire        pick_arp   = !reply_valid && arp_valid;
-    wire [10:0] length     = pick_reply ? reply_length : dgram_length;
-    wire [47:0] to_mac     = pick_reply ? reply_mac    : dest_mac;
-    wire [31:0] to_ip      = pick_reply ? reply_ip     : dest_ip;
-    wire [31:0] from_ip    = pick_reply ? reply_source_ip : board_ip;
-    wire [15:0] from_port  = pick_reply ? REGISTER_PORT : data_port;
-    wire [15:0] to_port    = pick_reply ? reply_port   : dest_port;
-    wire        length_ok  = length != 11'd0 && length <= MAX_PAYLOAD;
+    wire        pick_reply   = reply_valid;
+    wire        pick_arp     = !reply_valid && arp_valid;
+    wire [10:0] offered      = pick_reply ? reply_length : dgram_length;
+    wire        offered_fits = offered != 11'd0 && offered <= MAX_PAYLOAD;
+
+    wire        use_reply = kind == K_REPLY;
+    wire [10:0] length    = use_reply ? reply_length    : dgram_length;
+    wire [47:0] to_mac    = use_reply ? reply_mac       : dest_mac;
+    wire [31:0] to_ip     = use_reply ? reply_ip        : dest_ip;
+    wire [31:0] from_ip   = use_reply ? reply_source_ip : board_ip;
+    wire [15:0] from_port = use_reply ? REGISTER_PORT   : data_port;
+    wire [15:0] to_port   = use_reply ? reply_port      : dest_port;
 
     wire [335:0] udp_header = {
         to_mac, board_mac, 16'h0800,
@@ -177,6 +182,7 @@ module eth_mac_tx (
         if (rst_tx) begin
             state          <= S_IDLE;
             kind           <= K_DATA;
+            length_fits    <= 1'b0;
             count          <= 11'd0;
             position       <= 6'd0;
             header         <= 336'd0;
@@ -200,25 +206,33 @@ module eth_mac_tx (
             s1_error    <= payload_error;
 
             case (state)
+                // The choice is registered here and the header loaded from
+                // it a cycle later, which keeps the source multiplexers off
+                // the 336-bit load enable.
                 S_IDLE: begin
                     count         <= 11'd0;
                     position      <= 6'd0;
                     payload_error <= 1'b0;
                     last_seen     <= 1'b0;
+                    length_fits   <= offered_fits;
                     if (config_valid && (reply_valid || arp_valid || dgram_valid)) begin
-                        kind <= pick_reply ? K_REPLY : pick_arp ? K_ARP : K_DATA;
-                        if (pick_arp) begin
-                            header <= arp_header;
-                            state  <= S_PREAMBLE;
-                        end else if (length_ok) begin
-                            header         <= udp_header;
-                            remaining      <= length;
-                            identification <= identification + 1'b1;
-                            state          <= S_PREAMBLE;
-                        end else begin
-                            state       <= S_DRAIN;
-                            drain_error <= 1'b1;
-                        end
+                        kind  <= pick_reply ? K_REPLY : pick_arp ? K_ARP : K_DATA;
+                        state <= S_LOAD;
+                    end
+                end
+
+                S_LOAD: begin
+                    if (kind == K_ARP) begin
+                        header <= arp_header;
+                        state  <= S_PREAMBLE;
+                    end else if (length_fits) begin
+                        header         <= udp_header;
+                        remaining      <= length;
+                        identification <= identification + 1'b1;
+                        state          <= S_PREAMBLE;
+                    end else begin
+                        state       <= S_DRAIN;
+                        drain_error <= 1'b1;
                     end
                 end
 

@@ -57,49 +57,13 @@ module eth_port (
 );
 
     // =======================================================================
-    // Configuration
+    // RGMII pins
     // =======================================================================
-    wire [79:0]  rx_config;
-    wire [191:0] tx_config;
-    wire         rx_config_valid;
-    wire         tx_config_valid;
-
-    eth_config_sync #(.WIDTH(80)) u_rx_config (
-        .src_clk   (clk_proc),
-        .src_rst   (rst_proc),
-        .src_data  ({board_mac, board_ip}),
-        .dst_clk   (clk_rx),
-        .dst_rst   (rst_rx),
-        .dst_data  (rx_config),
-        .dst_valid (rx_config_valid)
-    );
-
-    eth_config_sync #(.WIDTH(192)) u_tx_config (
-        .src_clk   (clk_proc),
-        .src_rst   (rst_proc),
-        .src_data  ({board_mac, board_ip, dest_mac, dest_ip, dest_port, data_port}),
-        .dst_clk   (clk_tx),
-        .dst_rst   (rst_tx),
-        .dst_data  (tx_config),
-        .dst_valid (tx_config_valid)
-    );
-
-    wire [47:0] rx_board_mac = rx_config[79:32];
-    wire [31:0] rx_board_ip  = rx_config[31:0];
-
-    wire [47:0] tx_board_mac = tx_config[191:144];
-    wire [31:0] tx_board_ip  = tx_config[143:112];
-    wire [47:0] tx_dest_mac  = tx_config[111:64];
-    wire [31:0] tx_dest_ip   = tx_config[63:32];
-    wire [15:0] tx_dest_port = tx_config[31:16];
-    wire [15:0] tx_data_port = tx_config[15:0];
-
-    // =======================================================================
-    // Receive path, clk_rx
-    // =======================================================================
-    wire [7:0]  rx_data;
-    wire        rx_dv;
-    wire        rx_er;
+    wire [7:0] rx_data;
+    wire       rx_dv;
+    wire       rx_er;
+    wire [7:0] tx_data;
+    wire       tx_en;
 
     rgmii_rx u_rgmii_rx (
         .clk_rx       (clk_rx),
@@ -109,198 +73,6 @@ module eth_port (
         .rx_data      (rx_data),
         .rx_dv        (rx_dv),
         .rx_er        (rx_er)
-    );
-
-    wire        frame_valid;
-    wire [7:0]  frame_data;
-    wire [10:0] frame_index;
-    wire        frame_end;
-    wire        frame_good;
-    wire        rx_frames;
-    wire        rx_fcs_errors;
-    wire        rx_dropped;
-
-    eth_mac_rx u_mac_rx (
-        .clk_rx           (clk_rx),
-        .rst_rx           (rst_rx),
-        .rx_data          (rx_data),
-        .rx_dv            (rx_dv),
-        .rx_er            (rx_er),
-        .board_mac        (rx_board_mac),
-        .config_valid     (rx_config_valid),
-        .frame_valid      (frame_valid),
-        .frame_data       (frame_data),
-        .frame_index      (frame_index),
-        .frame_end        (frame_end),
-        .frame_good       (frame_good),
-        .count_frames     (rx_frames),
-        .count_fcs_errors (rx_fcs_errors),
-        .count_dropped    (rx_dropped)
-    );
-
-    wire        payload_valid;
-    wire [7:0]  payload_data;
-    wire [10:0] payload_index;
-    wire        datagram_end;
-    wire        datagram_good;
-    wire [10:0] payload_length;
-    wire [47:0] source_mac;
-    wire [31:0] source_ip;
-    wire [15:0] source_port;
-    wire [31:0] target_ip;
-    wire        rx_header_errors;
-
-    udp_rx u_udp_rx (
-        .clk_rx              (clk_rx),
-        .rst_rx              (rst_rx),
-        .frame_valid         (frame_valid),
-        .frame_data          (frame_data),
-        .frame_index         (frame_index),
-        .frame_end           (frame_end),
-        .frame_good          (frame_good),
-        .board_ip            (rx_board_ip),
-        .payload_valid       (payload_valid),
-        .payload_data        (payload_data),
-        .payload_index       (payload_index),
-        .datagram_end        (datagram_end),
-        .datagram_good       (datagram_good),
-        .payload_length      (payload_length),
-        .source_mac          (source_mac),
-        .source_ip           (source_ip),
-        .source_port         (source_port),
-        .target_ip           (target_ip),
-        .count_header_errors (rx_header_errors)
-    );
-
-    // =======================================================================
-    // ARP
-    // =======================================================================
-    wire        arp_valid;
-    wire [47:0] arp_mac;
-    wire [31:0] arp_ip;
-    wire        arp_sent;
-    wire        arp_requests;
-
-    arp_responder u_arp (
-        .clk_rx         (clk_rx),
-        .rst_rx         (rst_rx),
-        .frame_valid    (frame_valid),
-        .frame_data     (frame_data),
-        .frame_index    (frame_index),
-        .frame_end      (frame_end),
-        .frame_good     (frame_good),
-        .board_ip       (rx_board_ip),
-        .clk_tx         (clk_tx),
-        .rst_tx         (rst_tx),
-        .arp_valid      (arp_valid),
-        .arp_mac        (arp_mac),
-        .arp_ip         (arp_ip),
-        .arp_sent       (arp_sent),
-        .count_requests (arp_requests)
-    );
-
-    // =======================================================================
-    // Register protocol
-    // =======================================================================
-    wire        reply_valid;
-    wire [10:0] reply_length;
-    wire [7:0]  reply_data;
-    wire        reply_last;
-    wire        reply_ready;
-    wire [47:0] reply_mac;
-    wire [31:0] reply_ip;
-    wire [15:0] reply_port;
-    wire [31:0] reply_source_ip;
-    wire        reply_sent;
-    wire        requests_dropped;
-    wire        requests_rejected;
-    wire        requests_executed;
-    wire        requests_replayed;
-
-    reg_protocol u_protocol (
-        .clk_rx                  (clk_rx),
-        .rst_rx                  (rst_rx),
-        .payload_valid           (payload_valid),
-        .payload_data            (payload_data),
-        .payload_index           (payload_index),
-        .datagram_end            (datagram_end),
-        .datagram_good           (datagram_good),
-        .payload_length          (payload_length),
-        .source_mac              (source_mac),
-        .source_ip               (source_ip),
-        .source_port             (source_port),
-        .target_ip               (target_ip),
-        .count_requests_dropped  (requests_dropped),
-        .count_requests_rejected (requests_rejected),
-        .clk_tx                  (clk_tx),
-        .rst_tx                  (rst_tx),
-        .reply_valid             (reply_valid),
-        .reply_length            (reply_length),
-        .reply_data              (reply_data),
-        .reply_last              (reply_last),
-        .reply_ready             (reply_ready),
-        .reply_mac               (reply_mac),
-        .reply_ip                (reply_ip),
-        .reply_port              (reply_port),
-        .reply_source_ip         (reply_source_ip),
-        .reply_sent              (reply_sent),
-        .soft_reset_request      (soft_reset_request),
-        .count_requests_executed (requests_executed),
-        .count_requests_replayed (requests_replayed),
-        .clk_proc                (clk_proc),
-        .rst_proc                (rst_proc),
-        .reg_addr                (reg_addr),
-        .reg_wr                  (reg_wr),
-        .reg_rd                  (reg_rd),
-        .reg_wdata               (reg_wdata),
-        .reg_rdata               (reg_rdata),
-        .reg_err                 (reg_err),
-        .reg_ack                 (reg_ack),
-        .datagram_status         (datagram_status),
-        .time_high               (time_high)
-    );
-
-    // =======================================================================
-    // Transmit path, clk_tx
-    // =======================================================================
-    wire [7:0] tx_data;
-    wire       tx_en;
-    wire       tx_frames;
-    wire       tx_datagram_errors;
-
-    eth_mac_tx u_mac_tx (
-        .clk_tx                (clk_tx),
-        .rst_tx                (rst_tx),
-        .board_mac             (tx_board_mac),
-        .board_ip              (tx_board_ip),
-        .dest_mac              (tx_dest_mac),
-        .dest_ip               (tx_dest_ip),
-        .dest_port             (tx_dest_port),
-        .data_port             (tx_data_port),
-        .config_valid          (tx_config_valid),
-        .dgram_valid           (dgram_valid),
-        .dgram_length          (dgram_length),
-        .dgram_data            (dgram_data),
-        .dgram_last            (dgram_last),
-        .dgram_ready           (dgram_ready),
-        .reply_valid           (reply_valid),
-        .reply_length          (reply_length),
-        .reply_data            (reply_data),
-        .reply_last            (reply_last),
-        .reply_ready           (reply_ready),
-        .reply_mac             (reply_mac),
-        .reply_ip              (reply_ip),
-        .reply_port            (reply_port),
-        .reply_source_ip       (reply_source_ip),
-        .reply_sent            (reply_sent),
-        .arp_valid             (arp_valid),
-        .arp_mac               (arp_mac),
-        .arp_ip                (arp_ip),
-        .arp_sent              (arp_sent),
-        .tx_data               (tx_data),
-        .tx_en                 (tx_en),
-        .count_frames          (tx_frames),
-        .count_datagram_errors (tx_datagram_errors)
     );
 
     rgmii_tx u_rgmii_tx (
@@ -315,36 +87,52 @@ module eth_port (
     );
 
     // =======================================================================
-    // Counter events to clk_proc
+    // MAC, protocols and register bridge
     // =======================================================================
-    // Each event is at least a minimum frame apart, far longer than the
-    // toggle crossing needs.
-    wire [6:0] rx_events_proc;
-    wire [3:0] tx_events_proc;
-
-    eth_event_sync #(.WIDTH(7)) u_rx_events (
-        .src_clk   (clk_rx),
-        .src_rst   (rst_rx),
-        .src_pulse ({requests_rejected, requests_dropped, arp_requests, rx_header_errors,
-                     rx_dropped, rx_fcs_errors, rx_frames}),
-        .dst_clk   (clk_proc),
-        .dst_rst   (rst_proc),
-        .dst_pulse (rx_events_proc)
+    eth_core u_core (
+        .clk_rx                   (clk_rx),
+        .rst_rx                   (rst_rx),
+        .clk_tx                   (clk_tx),
+        .rst_tx                   (rst_tx),
+        .clk_proc                 (clk_proc),
+        .rst_proc                 (rst_proc),
+        .rx_data                  (rx_data),
+        .rx_dv                    (rx_dv),
+        .rx_er                    (rx_er),
+        .tx_data                  (tx_data),
+        .tx_en                    (tx_en),
+        .board_mac                (board_mac),
+        .board_ip                 (board_ip),
+        .dest_mac                 (dest_mac),
+        .dest_ip                  (dest_ip),
+        .dest_port                (dest_port),
+        .data_port                (data_port),
+        .datagram_status          (datagram_status),
+        .time_high                (time_high),
+        .dgram_valid              (dgram_valid),
+        .dgram_length             (dgram_length),
+        .dgram_data               (dgram_data),
+        .dgram_last               (dgram_last),
+        .dgram_ready              (dgram_ready),
+        .reg_addr                 (reg_addr),
+        .reg_wr                   (reg_wr),
+        .reg_rd                   (reg_rd),
+        .reg_wdata                (reg_wdata),
+        .reg_rdata                (reg_rdata),
+        .reg_err                  (reg_err),
+        .reg_ack                  (reg_ack),
+        .soft_reset_request       (soft_reset_request),
+        .count_rx_frames          (count_rx_frames),
+        .count_rx_fcs_errors      (count_rx_fcs_errors),
+        .count_rx_dropped         (count_rx_dropped),
+        .count_rx_header_errors   (count_rx_header_errors),
+        .count_arp_requests       (count_arp_requests),
+        .count_requests_dropped   (count_requests_dropped),
+        .count_requests_rejected  (count_requests_rejected),
+        .count_requests_executed  (count_requests_executed),
+        .count_requests_replayed  (count_requests_replayed),
+        .count_tx_frames          (count_tx_frames),
+        .count_tx_datagram_errors (count_tx_datagram_errors)
     );
-
-    eth_event_sync #(.WIDTH(4)) u_tx_events (
-        .src_clk   (clk_tx),
-        .src_rst   (rst_tx),
-        .src_pulse ({tx_datagram_errors, tx_frames, requests_replayed, requests_executed}),
-        .dst_clk   (clk_proc),
-        .dst_rst   (rst_proc),
-        .dst_pulse (tx_events_proc)
-    );
-
-    assign {count_requests_rejected, count_requests_dropped, count_arp_requests,
-            count_rx_header_errors, count_rx_dropped, count_rx_fcs_errors,
-            count_rx_frames} = rx_events_proc;
-    assign {count_tx_datagram_errors, count_tx_frames, count_requests_replayed,
-            count_requests_executed} = tx_events_proc;
 
 endmodule

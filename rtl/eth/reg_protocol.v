@@ -11,7 +11,6 @@ module reg_protocol (
     input  wire [7:0]  payload_data,
     input  wire [10:0] payload_index,
     input  wire        datagram_end,
-    input  wire        datagram_good,
     input  wire [10:0] payload_length,
     input  wire [47:0] source_mac,
     input  wire [31:0] source_ip,
@@ -96,10 +95,18 @@ module reg_protocol (
         end
     end
 
+    // The count and the payload length are both known well before the
+    // datagram ends, so the length check is registered.
     wire [18:0] expected_length = {operations, 3'b000} + 19'd16;
-    wire        length_ok       = expected_length == {8'd0, payload_length};
-    wire        arrived         = datagram_end && datagram_good;
-    wire        accept          = arrived && writing && rx_free && header_ok && length_ok;
+    reg         length_ok;
+
+    always @(posedge clk_rx or posedge rst_rx) begin
+        if (rst_rx)
+            length_ok <= 1'b0;
+        else
+            length_ok <= expected_length == {8'd0, payload_length};
+    end
+    wire        accept          = datagram_end && writing && rx_free && header_ok && length_ok;
 
     // Held for clk_tx while the request is in hand, so it has no reset
     reg [31:0] held_sequence;
@@ -125,8 +132,8 @@ module reg_protocol (
             count_requests_dropped  <= 1'b0;
             count_requests_rejected <= 1'b0;
         end else begin
-            count_requests_dropped  <= arrived && !(writing && rx_free);
-            count_requests_rejected <= arrived && writing && rx_free && !(header_ok && length_ok);
+            count_requests_dropped  <= datagram_end && !(writing && rx_free);
+            count_requests_rejected <= datagram_end && writing && rx_free && !(header_ok && length_ok);
         end
     end
 
@@ -175,12 +182,13 @@ module reg_protocol (
     // from a half-written store. A clk_tx reset drops the request in hand
     // rather than running it again, and a clk_proc reset makes the bridge
     // run the whole request again from its first operation.
-    localparam [1:0] T_IDLE    = 2'd0,
-                     T_DECIDE  = 2'd1,
-                     T_EXECUTE = 2'd2,
-                     T_SEND    = 2'd3;
+    localparam [2:0] T_IDLE    = 3'd0,
+                     T_DECIDE  = 3'd1,
+                     T_EXECUTE = 3'd2,
+                     T_PRIME   = 3'd3,
+                     T_SEND    = 3'd4;
 
-    reg  [1:0]  tx_state;
+    reg  [2:0]  tx_state;
     reg  [31:0] request_sequence;
     reg  [7:0]  request_operations;
     reg  [31:0] last_sequence;
@@ -189,17 +197,23 @@ module reg_protocol (
     reg  [10:0] stored_last;
     reg         soft_reset_pending;
     reg  [10:0] read_pointer;
-    reg  [10:0] read_next;
+    reg  [10:0] fetch;
     reg         read_done;
+    reg  [7:0]  reply_byte;
+    wire [7:0]  store_byte;
 
     wire execute_free;
     wire execute_done;
     wire bridge_soft_reset;
     reg  execute_start;
 
-    wire        take         = reply_valid && reply_ready;
-    wire [10:0] read_address = take ? read_next : read_pointer;
-    wire [10:0] reply_bytes  = {request_operations, 3'b000} + 11'd16;
+    // The reply leaves through a register behind the store's own, so the
+    // store is read two bytes ahead: two reads prime the pipe before the
+    // reply is offered, and each byte taken reads one more.
+    wire        take        = reply_valid && reply_ready;
+    wire        priming     = tx_state == T_PRIME;
+    wire        fetch_now   = priming || take;
+    wire [10:0] reply_bytes = {request_operations, 3'b000} + 11'd16;
 
     always @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
@@ -212,8 +226,9 @@ module reg_protocol (
             stored_last             <= 11'd15;
             soft_reset_pending      <= 1'b0;
             read_pointer            <= 11'd0;
-            read_next               <= 11'd1;
+            fetch                   <= 11'd0;
             read_done               <= 1'b0;
+            reply_byte              <= 8'h00;
             execute_start           <= 1'b0;
             request_done            <= 1'b0;
             soft_reset_request      <= 1'b0;
@@ -230,13 +245,19 @@ module reg_protocol (
             count_requests_executed <= 1'b0;
             count_requests_replayed <= 1'b0;
 
+            if (fetch_now)
+                fetch <= fetch + 1'b1;
+            else if (tx_state != T_SEND)
+                fetch <= 11'd0;
+
+            if ((priming && fetch == 11'd1) || take)
+                reply_byte <= store_byte;
+
             if (tx_state != T_SEND) begin
                 read_pointer <= 11'd0;
-                read_next    <= 11'd1;
                 read_done    <= 1'b0;
             end else if (take) begin
-                read_pointer <= read_next;
-                read_next    <= read_next + 1'b1;
+                read_pointer <= read_pointer + 1'b1;
                 read_done    <= reply_last;
             end
 
@@ -257,7 +278,7 @@ module reg_protocol (
                     if (stored_valid && request_sequence == last_sequence) begin
                         soft_reset_pending      <= 1'b0;
                         count_requests_replayed <= 1'b1;
-                        tx_state                <= T_SEND;
+                        tx_state                <= T_PRIME;
                     end else begin
                         stored_valid <= 1'b0;
                         if (execute_free) begin
@@ -275,8 +296,13 @@ module reg_protocol (
                         stored_last             <= reply_bytes - 1'b1;
                         soft_reset_pending      <= bridge_soft_reset;
                         count_requests_executed <= 1'b1;
-                        tx_state                <= T_SEND;
+                        tx_state                <= T_PRIME;
                     end
+                end
+
+                T_PRIME: begin
+                    if (fetch == 11'd1)
+                        tx_state <= T_SEND;
                 end
 
                 default: begin
@@ -293,6 +319,7 @@ module reg_protocol (
 
     assign reply_valid  = tx_state == T_SEND && !read_done;
     assign reply_length = stored_length;
+    assign reply_data   = reply_byte;
     assign reply_last   = read_pointer == stored_last;
 
     // -----------------------------------------------------------------------
@@ -308,9 +335,9 @@ module reg_protocol (
         .wr_addr (store_address),
         .wr_data (store_data),
         .rd_clk  (clk_tx),
-        .rd_en   (1'b1),
-        .rd_addr (read_address),
-        .rd_data (reply_data)
+        .rd_en   (fetch_now),
+        .rd_addr (fetch),
+        .rd_data (store_byte)
     );
 
     // =======================================================================

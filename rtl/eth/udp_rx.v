@@ -19,7 +19,6 @@ module udp_rx (
     output reg  [7:0]  payload_data,
     output reg  [10:0] payload_index,
     output reg         datagram_end,
-    output reg         datagram_good,
     output reg  [10:0] payload_length,
     output reg  [47:0] source_mac,
     output reg  [31:0] source_ip,
@@ -31,6 +30,97 @@ module udp_rx (
 
     localparam [15:0] REGISTER_PORT = 16'h4D46;
     localparam [10:0] PAYLOAD_START = 11'd42;
+
+    // -----------------------------------------------------------------------
+    // Byte positions
+    // -----------------------------------------------------------------------
+    // The stream is delayed one cycle here and each field's position decoded
+    // from the index on the way in, so no field register waits on an index
+    // compare.
+    reg        byte_valid;
+    reg [7:0]  byte_data;
+    reg [10:0] byte_index;
+    reg        byte_end;
+    reg        byte_good;
+
+    reg at_start;
+    reg at_source_mac;
+    reg at_type_high;
+    reg at_type_low;
+    reg at_version;
+    reg at_length_high;
+    reg at_length_low;
+    reg at_flags;
+    reg at_offset;
+    reg at_protocol;
+    reg at_source_ip;
+    reg at_target_ip;
+    reg at_source_port_high;
+    reg at_source_port_low;
+    reg at_port_high;
+    reg at_port_low;
+    reg at_udp_length_high;
+    reg at_udp_length_low;
+    reg at_sum;
+    reg at_payload_start;
+
+    wire [10:0] i = frame_index;
+
+    always @(posedge clk_rx or posedge rst_rx) begin
+        if (rst_rx) begin
+            byte_valid          <= 1'b0;
+            byte_data           <= 8'h00;
+            byte_index          <= 11'd0;
+            byte_end            <= 1'b0;
+            byte_good           <= 1'b0;
+            at_start            <= 1'b0;
+            at_source_mac       <= 1'b0;
+            at_type_high        <= 1'b0;
+            at_type_low         <= 1'b0;
+            at_version          <= 1'b0;
+            at_length_high      <= 1'b0;
+            at_length_low       <= 1'b0;
+            at_flags            <= 1'b0;
+            at_offset           <= 1'b0;
+            at_protocol         <= 1'b0;
+            at_source_ip        <= 1'b0;
+            at_target_ip        <= 1'b0;
+            at_source_port_high <= 1'b0;
+            at_source_port_low  <= 1'b0;
+            at_port_high        <= 1'b0;
+            at_port_low         <= 1'b0;
+            at_udp_length_high  <= 1'b0;
+            at_udp_length_low   <= 1'b0;
+            at_sum              <= 1'b0;
+            at_payload_start    <= 1'b0;
+        end else begin
+            byte_valid          <= frame_valid;
+            byte_data           <= frame_data;
+            byte_index          <= frame_index;
+            byte_end            <= frame_end;
+            byte_good           <= frame_good;
+            at_start            <= frame_valid && i == 11'd0;
+            at_source_mac       <= frame_valid && i >= 11'd6 && i <= 11'd11;
+            at_type_high        <= frame_valid && i == 11'd12;
+            at_type_low         <= frame_valid && i == 11'd13;
+            at_version          <= frame_valid && i == 11'd14;
+            at_length_high      <= frame_valid && i == 11'd16;
+            at_length_low       <= frame_valid && i == 11'd17;
+            at_flags            <= frame_valid && i == 11'd20;
+            at_offset           <= frame_valid && i == 11'd21;
+            at_protocol         <= frame_valid && i == 11'd23;
+            at_source_ip        <= frame_valid && i >= 11'd26 && i <= 11'd29;
+            at_target_ip        <= frame_valid && i >= 11'd30 && i <= 11'd33;
+            at_source_port_high <= frame_valid && i == 11'd34;
+            at_source_port_low  <= frame_valid && i == 11'd35;
+            at_port_high        <= frame_valid && i == 11'd36;
+            at_port_low         <= frame_valid && i == 11'd37;
+            at_udp_length_high  <= frame_valid && i == 11'd38;
+            at_udp_length_low   <= frame_valid && i == 11'd39;
+            at_sum              <= frame_valid && i >= 11'd14 && i <= 11'd33;
+            at_payload_start    <= frame_valid && i == PAYLOAD_START - 1'b1;
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Field capture
@@ -62,46 +152,59 @@ module udp_rx (
             source_mac       <= 48'd0;
             source_ip        <= 32'd0;
             source_port      <= 16'd0;
-        end else if (frame_valid) begin
-            frame_bytes <= frame_index + 1'b1;
+        end else begin
+            if (byte_valid)
+                frame_bytes <= byte_index + 1'b1;
 
-            case (frame_index)
-                11'd0: begin
-                    is_ipv4     <= 1'b1;
-                    version_ok  <= 1'b1;
-                    fragment_ok <= 1'b1;
-                    is_udp      <= 1'b1;
-                    sum         <= 20'd0;
-                end
-                11'd6, 11'd7, 11'd8, 11'd9, 11'd10, 11'd11:
-                    source_mac <= {source_mac[39:0], frame_data};
-                11'd12: if (frame_data != 8'h08) is_ipv4 <= 1'b0;
-                11'd13: if (frame_data != 8'h00) is_ipv4 <= 1'b0;
-                11'd14: if (frame_data != 8'h45) version_ok <= 1'b0;
-                11'd16: total_length[15:8] <= frame_data;
-                11'd17: total_length[7:0]  <= frame_data;
-                11'd20: if (frame_data[5:0] != 6'd0) fragment_ok <= 1'b0;
-                11'd21: if (frame_data != 8'h00) fragment_ok <= 1'b0;
-                11'd23: if (frame_data != 8'd17) is_udp <= 1'b0;
-                11'd26, 11'd27, 11'd28, 11'd29:
-                    source_ip <= {source_ip[23:0], frame_data};
-                11'd30, 11'd31, 11'd32, 11'd33:
-                    target_ip <= {target_ip[23:0], frame_data};
-                11'd34: source_port[15:8] <= frame_data;
-                11'd35: source_port[7:0]  <= frame_data;
-                11'd36: destination_port[15:8] <= frame_data;
-                11'd37: destination_port[7:0]  <= frame_data;
-                11'd38: udp_length[15:8] <= frame_data;
-                11'd39: udp_length[7:0]  <= frame_data;
-                default: ;
-            endcase
+            if (at_start) begin
+                is_ipv4     <= 1'b1;
+                version_ok  <= 1'b1;
+                fragment_ok <= 1'b1;
+                is_udp      <= 1'b1;
+                sum         <= 20'd0;
+            end
 
-            // Header checksum over bytes 14 to 33
-            if (frame_index >= 11'd14 && frame_index <= 11'd33) begin
-                if (frame_index[0])
-                    sum <= sum + {4'd0, high_byte, frame_data};
+            if (at_source_mac)
+                source_mac <= {source_mac[39:0], byte_data};
+            if (at_type_high && byte_data != 8'h08)
+                is_ipv4 <= 1'b0;
+            if (at_type_low && byte_data != 8'h00)
+                is_ipv4 <= 1'b0;
+            if (at_version && byte_data != 8'h45)
+                version_ok <= 1'b0;
+            if (at_length_high)
+                total_length[15:8] <= byte_data;
+            if (at_length_low)
+                total_length[7:0] <= byte_data;
+            if (at_flags && byte_data[5:0] != 6'd0)
+                fragment_ok <= 1'b0;
+            if (at_offset && byte_data != 8'h00)
+                fragment_ok <= 1'b0;
+            if (at_protocol && byte_data != 8'd17)
+                is_udp <= 1'b0;
+            if (at_source_ip)
+                source_ip <= {source_ip[23:0], byte_data};
+            if (at_target_ip)
+                target_ip <= {target_ip[23:0], byte_data};
+            if (at_source_port_high)
+                source_port[15:8] <= byte_data;
+            if (at_source_port_low)
+                source_port[7:0] <= byte_data;
+            if (at_port_high)
+                destination_port[15:8] <= byte_data;
+            if (at_port_low)
+                destination_port[7:0] <= byte_data;
+            if (at_udp_length_high)
+                udp_length[15:8] <= byte_data;
+            if (at_udp_length_low)
+                udp_length[7:0] <= byte_data;
+
+            // Header checksum over bytes 14 to 33, odd bytes close a word
+            if (at_sum) begin
+                if (byte_index[0])
+                    sum <= sum + {4'd0, high_byte, byte_data};
                 else
-                    high_byte <= frame_data;
+                    high_byte <= byte_data;
             end
         end
     end
@@ -109,71 +212,102 @@ module udp_rx (
     // -----------------------------------------------------------------------
     // Header verdict
     // -----------------------------------------------------------------------
-    // The checksum folds in two registered steps, ready long before the
-    // payload starts at byte 42.
+    // Each check takes two or three registered steps. The last field, the
+    // UDP length, is in at byte 39, so every check is ready by byte 42.
     reg [16:0] folded;
+    reg [15:0] folded_twice;
     reg        checksum_ok;
+    reg [15:0] ip_payload;
+    reg        long_enough;
     reg        length_ok;
-    reg        addressed;
-
-    wire [15:0] ip_payload = total_length - 16'd20;
+    reg        ip_match;
+    reg        port_match;
 
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx) begin
-            folded      <= 17'd0;
-            checksum_ok <= 1'b0;
-            length_ok   <= 1'b0;
-            addressed   <= 1'b0;
+            folded       <= 17'd0;
+            folded_twice <= 16'd0;
+            checksum_ok  <= 1'b0;
+            ip_payload   <= 16'd0;
+            long_enough  <= 1'b0;
+            length_ok    <= 1'b0;
+            ip_match     <= 1'b0;
+            port_match   <= 1'b0;
         end else begin
-            folded      <= {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
-            checksum_ok <= folded[15:0] + {15'd0, folded[16]} == 16'hFFFF;
-            length_ok   <= total_length >= 16'd28 && udp_length == ip_payload;
-            addressed   <= target_ip == board_ip && destination_port == REGISTER_PORT;
+            folded       <= {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
+            folded_twice <= folded[15:0] + {15'd0, folded[16]};
+            checksum_ok  <= folded_twice == 16'hFFFF;
+            ip_payload   <= total_length - 16'd20;
+            long_enough  <= total_length >= 16'd28;
+            length_ok    <= long_enough && udp_length == ip_payload;
+            ip_match     <= target_ip == board_ip;
+            port_match   <= destination_port == REGISTER_PORT;
         end
     end
 
     wire header_ok = version_ok && fragment_ok && checksum_ok && length_ok;
-    wire accepted  = is_ipv4 && is_udp && addressed && header_ok;
-
-    // The frame must hold the whole IP datagram, padding may follow it.
-    wire fits = {5'd0, frame_bytes} >= total_length + 16'd14;
+    wire accepted  = is_ipv4 && is_udp && ip_match && port_match && header_ok;
 
     // -----------------------------------------------------------------------
-    // Payload and verdict
+    // Payload
     // -----------------------------------------------------------------------
-    wire [15:0] payload_end = udp_length + 16'd34;
+    // A down-counter loaded at byte 41 marks the payload, so padding after
+    // the datagram is never passed on.
+    reg        in_payload;
+    reg [10:0] payload_left;
+    reg [10:0] payload_count;
 
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx) begin
-            payload_valid       <= 1'b0;
-            payload_data        <= 8'h00;
-            payload_index       <= 11'd0;
+            in_payload    <= 1'b0;
+            payload_left  <= 11'd0;
+            payload_count <= 11'd0;
+            payload_valid <= 1'b0;
+            payload_data  <= 8'h00;
+            payload_index <= 11'd0;
+        end else begin
+            payload_valid <= 1'b0;
+            if (at_payload_start) begin
+                in_payload    <= 1'b1;
+                payload_left  <= udp_length[10:0] - 11'd8;
+                payload_count <= 11'd0;
+            end else if (at_start) begin
+                in_payload <= 1'b0;
+            end else if (byte_valid && in_payload && payload_left != 11'd0) begin
+                payload_left  <= payload_left - 1'b1;
+                payload_count <= payload_count + 1'b1;
+                payload_valid <= accepted;
+                payload_data  <= byte_data;
+                payload_index <= payload_count;
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Verdict
+    // -----------------------------------------------------------------------
+    // The verdict comes one cycle after the frame's end, so that the frame
+    // length check can be registered first. The frame must hold the whole IP
+    // datagram, padding may follow it.
+    reg fits;
+    reg ended;
+
+    always @(posedge clk_rx or posedge rst_rx) begin
+        if (rst_rx) begin
+            fits                <= 1'b0;
+            ended               <= 1'b0;
             datagram_end        <= 1'b0;
-            datagram_good       <= 1'b0;
             payload_length      <= 11'd0;
             count_header_errors <= 1'b0;
         end else begin
-            payload_valid       <= 1'b0;
-            datagram_end        <= 1'b0;
-            datagram_good       <= 1'b0;
-            count_header_errors <= 1'b0;
+            fits  <= {5'd0, frame_bytes} >= total_length + 16'd14;
+            ended <= byte_end && byte_good && is_ipv4 && frame_bytes >= PAYLOAD_START;
 
-            if (frame_valid && frame_index >= PAYLOAD_START && {5'd0, frame_index} < payload_end
-                && accepted) begin
-                payload_valid <= 1'b1;
-                payload_data  <= frame_data;
-                payload_index <= frame_index - PAYLOAD_START;
-            end
+            // Valid from byte 40 to the end of the frame
+            payload_length <= udp_length[10:0] - 11'd8;
 
-            if (frame_end && frame_good && is_ipv4 && frame_bytes >= PAYLOAD_START) begin
-                if (accepted && fits) begin
-                    datagram_end   <= 1'b1;
-                    datagram_good  <= 1'b1;
-                    payload_length <= udp_length[10:0] - 11'd8;
-                end else if (target_ip == board_ip && !(header_ok && fits)) begin
-                    count_header_errors <= 1'b1;
-                end
-            end
+            datagram_end        <= ended && accepted && fits;
+            count_header_errors <= ended && ip_match && !(header_ok && fits);
         end
     end
 
