@@ -11,28 +11,33 @@ LIMIT   := 300
 
 MODELS  := register_protocol sram_arbiter
 
-# Planted faults, named model-CONSTANT-value, each of which must fail with
-# its own message.
+# Variants named model-CONSTANT-value that must fail with the given message:
+# planted faults, the replay rule as specified, a store that an Ethernet reset
+# empties, too few tags, and a read order stronger than the design gives.
 PLANTED := register_protocol-BUG-1 \
            register_protocol-BUG-2 \
            register_protocol-SPEC_RULE-true \
+           register_protocol-TX_CLEARS-true \
            sram_arbiter-BUG-1 \
            sram_arbiter-BUG-2 \
            sram_arbiter-BUG-3 \
            sram_arbiter-BUG-4 \
-           sram_arbiter-TAGS-2
+           sram_arbiter-TAGS-2 \
+           sram_arbiter-ISSUE_RULE-true
 
-expect.register_protocol-BUG-1         := soft reset performed twice
-expect.register_protocol-BUG-2         := soft reset performed twice
+expect.register_protocol-BUG-1          := soft reset performed twice
+expect.register_protocol-BUG-2          := soft reset performed twice
 expect.register_protocol-SPEC_RULE-true := request executed twice
-expect.sram_arbiter-BUG-1              := hit paired
-expect.sram_arbiter-BUG-2              := saw the old word
-expect.sram_arbiter-BUG-3              := deadlock
-expect.sram_arbiter-BUG-4              := deadlock
-expect.sram_arbiter-TAGS-2             := hit paired
+expect.register_protocol-TX_CLEARS-true := executed twice
+expect.sram_arbiter-BUG-1               := hit paired
+expect.sram_arbiter-BUG-2               := saw the old word
+expect.sram_arbiter-BUG-3               := deadlock
+expect.sram_arbiter-BUG-4               := deadlock
+expect.sram_arbiter-TAGS-2              := hit paired
+expect.sram_arbiter-ISSUE_RULE-true     := saw the old word
 
 # The order-only pairing also deadlocks, which would hide the pairing fault.
-options.sram_arbiter-BUG-1             := --deadlock-detection off
+options.sram_arbiter-BUG-1 := --deadlock-detection off
 
 .PHONY: check tools $(addprefix pass-,$(MODELS)) $(addprefix fail-,$(PLANTED))
 

@@ -11,6 +11,7 @@ const
   SLOTS     : 2;      -- datagrams in flight per direction
   BUG       : 0;      -- 1 soft reset on execution, 2 replay resets again
   SPEC_RULE : false;  -- every number but the stored one is executed
+  TX_CLEARS : false;  -- an Ethernet reset empties the store
 
 type
   seq_t     : 0..SEQS-1;
@@ -308,8 +309,9 @@ ruleset i : slot_t do
   end;
 end;
 
--- A reply that comes back after an Ethernet reset is stored and sent all
--- the same, because its request has been executed and must not run again.
+-- A reply that comes back after an Ethernet reset is stored all the same,
+-- because its request has been executed and must not run again. It leaves
+-- when the request is repeated, to the repeat's source.
 rule "board stores the reply"
   from_proc.full
 ==>
@@ -320,7 +322,9 @@ begin
   store.valid := true;
   store.reply := from_proc;
   store.mark := from_proc.op = SOFT_RESET & BUG != 1;
-  eth := SENDING;
+  if eth = BUSY then
+    eth := SENDING;
+  end;
   undefine eth_seq;
   empty(from_proc);
 end;
@@ -366,6 +370,11 @@ rule "Ethernet side reset"
   eth != RESETTING & !calm
 ==>
 begin
+  if TX_CLEARS then
+    store.valid := false;
+    empty(store.reply);
+    store.mark := false;
+  end;
   empty(to_proc);
   eth := IDLE;
   undefine eth_seq;

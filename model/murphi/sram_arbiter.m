@@ -20,6 +20,7 @@ const
   WRITABLE  : 1;      -- addresses the register bus accesses
   BUG       : 0;      -- 1 pair by order, 2 write done when issued,
                       -- 3 re-issue at reset start, 4 grant while re-issuing
+  ISSUE_RULE: false;  -- a read issued after a write's issue must see it
 
 type
   chip_t    : 0..CHIPS-1;
@@ -441,9 +442,14 @@ ruleset grant : grant_t do
       cover "hit read issued again" pending[c][i].state = REISSUE;
       if pending[c][i].state = WAITING then
         for v : value_t do
-          pending[c][i].allow[v] := committed[address_of(c, pending[c][i].pixel)] = v |
-            (port.busy & port.kind = WRITE &
-             port.address = address_of(c, pending[c][i].pixel) & port.value = v);
+          if ISSUE_RULE & port.busy & port.kind = WRITE & port.state != WAITING &
+             port.address = address_of(c, pending[c][i].pixel) then
+            pending[c][i].allow[v] := port.value = v;
+          else
+            pending[c][i].allow[v] := committed[address_of(c, pending[c][i].pixel)] = v |
+              (port.busy & port.kind = WRITE &
+               port.address = address_of(c, pending[c][i].pixel) & port.value = v);
+          end;
         end;
       end;
       pending[c][i].state := ISSUED;
@@ -608,8 +614,9 @@ end;
 -- Properties
 -- ---------------------------------------------------------------------------
 
--- Resets and new work stop for good, so that the work in progress is shown
--- to complete without help from a reset.
+-- Resets and new work stop, so a hit or register access that can never
+-- complete ends in a state with nothing left to do, which the deadlock check
+-- reports. Every later step moves some work on, so no loop can hide it.
 rule "resets stop"
   !calm
 ==>
