@@ -537,8 +537,10 @@ marker for a bucket leaves D after the bucket ends, and a loss is declared at
 most 8 µs after its first error, which D exceeds, so every cluster that a
 loss could touch is still open when the interval opens.
 
-In triggered mode an event record carries the L, R and C flags of the
-intervals known when its trigger is taken that overlap its window.
+In triggered mode an event record carries the L, R and C flags that are open
+on any chip when its trigger is taken into the filter. An interval opened
+after the record has left is not seen in it, and the clusters of the event
+carry their own flags.
 
 10.3 Cluster record
 -------------------
@@ -593,6 +595,10 @@ A cluster with first arrival f is copied into the event of trigger g when
 defaults are 320 (500 ns) for ``WINDOW_PRE`` and 640 (1 µs) for
 ``WINDOW_WIDTH``. A cluster in several windows is sent once per event, each
 copy with its own event field, in trigger order. The filter keeps 256 triggers.
+A trigger that arrives while 256 triggers are held, or while 16 event records
+wait for the event builder, is not taken. It gets no event record and no
+event number, and is counted in ``TRIGGERS_LOST``. T0 empties the trigger
+table, and the first trigger after it is numbered zero.
 A trigger leaves the filter when the marker time T that every builder has
 processed satisfies T - (window end + 16 x ``TRIGGER_RETAIN``) > 0, with
 ``TRIGGER_RETAIN`` in ticks (default 16,384, 409.6 µs). A 257th trigger
@@ -606,8 +612,10 @@ window start of the oldest trigger held.
 ----------------------------------
 
 In data-driven mode a cluster is dropped whole, and counted in its chip's
-``DROPPED_CLUSTERS``, when the solver input queue or the output buffer cannot
-take it. The builders never stall in this mode. In triggered mode the filter
+``DROPPED_CLUSTERS``, when the solver input queue (512 clusters) or the output
+buffer cannot take it. The output buffer cannot take a cluster while its free
+space is less than 21 bytes for every cluster admitted and not yet packed,
+plus 79 bytes. The builders never stall in this mode. In triggered mode the filter
 stalls the builders instead, and the ordering buffers absorb the backlog.
 
 11.3 Busy
@@ -630,7 +638,12 @@ Data leave in UDP datagrams over IPv4, one frame each, to the destination set
 in the ``DEST_MAC``, ``DEST_IP`` and ``DEST_PORT`` registers. The UDP
 checksum is zero. A data datagram holds a 16-byte header and up to 72 records
 (cluster or event records in any mix). A datagram with fewer records is sent
-when its first record has waited ``FLUSH_TIME`` (default 10 µs).
+when its first record has waited ``FLUSH_TIME`` (default 10 µs) from its
+entry into the output buffer. A reset of clk_proc alone lets the output
+buffer finish a datagram whose sending has begun and then empties it. A reset
+of clk_tx alone empties it at once. Neither side accepts a record until both
+have finished. The data sequence number restarts at zero only with a reset of
+clk_proc.
 
 ========= ========= ==========================================================
 Bytes     Field     Meaning
@@ -640,7 +653,8 @@ Bytes     Field     Meaning
 3         type      1 data, 2 register reply
 4-7       sequence  datagram count of this type, from zero after reset
 8-9       count     records in this datagram
-10-11     status    bit 0 busy, bit 1 reference flag, bit 2 triggered mode
+10-11     status    bit 0 busy, bit 1 reference flag, bit 2 triggered mode, as
+                    they stand when the datagram is closed
 12-15     time_hi   tick bits [47:16] when the datagram was started
 ========= ========= ==========================================================
 
