@@ -114,8 +114,9 @@ command to every chip (section 5.2). A write to ``T0_SOFT`` does the same.
 
 The 40 MHz clock forwarded to every chip is made from clk_link and the phase
 count by ODDRX1F. It is high in phases 0 and 1. After every PLL_LINK lock the
-reference input is sampled in clk_link for 16 periods and the phase count is
-set so that phase 0 follows the sampled rising edge of the reference. Only
+reference input is sampled in clk_link for 16 periods and the phase count is set so that phase 0 follows the sampled rising edge of the
+reference. A phase step waits until every command line is idle, and no frame
+is sent while the forwarded clock has its one short or long period. Only
 then are the chips resynchronized. Every board on one reference therefore has
 the same phase, which the requirement for all pairs and boards to keep one
 phase needs (The New ROD Complex Requirements, UR102).
@@ -189,9 +190,10 @@ invalid kind            kind 00 or 11 with a good CRC                    ``CRC_E
 A word that contains a code or disparity error, or whose CRC or kind is
 wrong, is dropped. A character with a code or disparity error still takes its
 data position in the framing count. After a loss, characters are ignored
-until 16 consecutive K28.5 have been received. A framing error is a link loss. A pair is also declared
-lost when 4 code or disparity errors fall within 256 characters, or when no
-good character has been seen for 64 characters.
+until 16 consecutive K28.5 have been received. A framing error is a link
+loss. A pair is also declared lost when 4 code or disparity errors fall
+within 256 characters. A K character that follows a bad character at
+position 0 is not a framing error.
 
 4.3 Alignment, loss and relock
 ------------------------------
@@ -207,8 +209,12 @@ On a loss the pair asks its chip for a comma burst with a relock request
 characters in the request (default 1,024), then a status word with the count
 of hits it dropped, and resumes. The pair keeps its delay setting and relocks
 on the burst. If it sees no 16 consecutive commas within 2,048 characters of
-the request, it sweeps the delay again during a second burst. Relocking is
-retried without limit, one request at a time.
+the request, it asks for a second burst of 9,216 characters and sweeps the
+delay again during it, because a burst of 1,024 characters cannot hold 32
+steps of 256 characters. A sweep that finds no clean step asks for such a
+burst and sweeps again. Relocking is retried without limit, one request at a
+time. A burst requested while the pair is not locked also opens a link-loss
+interval.
 
 With the line restored, a pair at sustained peak relocks within 45 µs of the
 loss declaration. The bound is the command frame (0.8 µs), the chip's response
@@ -248,8 +254,9 @@ The commands are listed in the following table.
 Code   Command     Action in the chip
 ====== =========== ==========================================================
 0      nop         none
-1      sync        at the rising clock edge that follows the last bit of the
-                   frame, load the chip's time counter with payload [15:0]
+1      sync        on the rising clock edge after the one that samples the
+                   last bit of the frame, load the chip's time counter with
+                   payload [15:0]
 2      relock      stop sending hits, send payload [15:0] K28.5 characters,
                    then one status word, then resume
 3      write       write payload [7:0] to chip register ``address``
@@ -258,7 +265,8 @@ Code   Command     Action in the chip
 ====== =========== ==========================================================
 
 For a sync frame the image puts into the payload the value that bits [15:0]
-of its time counter will have at that edge. Chip time then equals image time
+of its time counter will have at that edge, which is the tick at the start of
+the frame plus 33. Chip time then equals image time
 modulo 2\ :sup:`16` ticks. A sync is sent after T0, after a reference return
 and after every relock, in that order after any relock request in progress.
 
@@ -300,8 +308,13 @@ order.
 6.2 Late hits and overflow
 --------------------------
 
-A hit whose bucket has already been released is late. It is sent at once,
-ahead of the next marker, with the late flag, and counted in ``LATE_HITS``.
+A hit whose bucket is already due when it is accepted is late. It is sent
+ahead of the first bucket not yet due at that time, with the late flag, and
+counted in ``LATE_HITS``. A hit 128 or more buckets after the oldest bucket
+not yet released is dropped as an overflow, so ``RELEASE_DELAY`` is at most
+8,000 ticks. If ``now`` goes backward, or runs more than 2\ :sup:`16` buckets
+ahead of the oldest unreleased bucket, all 128 buckets are released with their
+markers and release restarts at the current time.
 A hit that finds the buffer full is dropped, counted in ``ORDER_OVERFLOWS``,
 and opens a data-loss flag interval (section 10.2).
 
@@ -329,7 +342,8 @@ Bits    Field   Format        Meaning
 17:0    r       u0.18 keV     1 / (2a)
 ======= ======= ============= ===================================================
 
-The check is made before the mask, so a mismatching word is never masked. A
+The check is made before the mask, so a hit with the mismatch flag is never
+dropped by the mask or the threshold. A
 word whose check field does not match its address is a coefficient
 mismatch. The hit is passed on with energy zero and the mismatch flag, and
 counted in ``COEF_MISMATCH``.
@@ -342,7 +356,15 @@ reset epoch of clk_proc. A returned word whose chip, tag or epoch differs from
 the hit at the head of that chip's pending queue is discarded and counted in
 ``TAG_MISMATCH``. A reset of clk_sram alone drains the reads in flight and the
 arbiter issues the reads of every pending hit again. A reset of clk_proc
-alone advances the epoch, so words of the old epoch are discarded.
+alone advances the epoch, so words of the old epoch are discarded. A returned
+word is checked against the oldest request still outstanding, which for a hit
+read is the head of its chip's pending queue.
+
+After configuration, and before any access, the controller writes
+0x55...5 to word 0 and 0xAA...A to word 1 and trims its read delay to the
+middle of the longest run of DELAYF steps at which 16 alternate reads of both
+words match on all 72 lines. A reset of clk_sram alone does not repeat this.
+The host loads every coefficient word afterwards, words 0 and 1 included.
 
 8. Energy Inversion
 ===================
