@@ -404,6 +404,7 @@ begin
     register := proc.value;
   end;
 
+  -- reset on execution
   if proc.op = SOFT_RESET & BUG = 1 then
     count_reset(proc.seq);
     ghost[proc.seq].executed := false;
@@ -435,6 +436,8 @@ begin
     ghost[from_proc.seq].executed := false;
   end;
   reset_proc();
+
+  -- the host cannot see this reset, so it stops predicting the register
   host.known := false;
   host.dirty := true;
 end;
