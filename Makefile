@@ -65,7 +65,7 @@ pack: $(BUILD)/synth/$(TOP)_8.json
 pnr-reduced: $(BUILD)/synth/$(TOP)_2.json
 	mkdir -p $(BUILD)/pnr_reduced
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
-	  --placer static --seed $(SEED) --textcfg $(BUILD)/pnr_reduced/$(TOP).config \
+	  --placer static --router router2 --seed $(SEED) --textcfg $(BUILD)/pnr_reduced/$(TOP).config \
 	  --report $(BUILD)/pnr_reduced/report.json --log $(BUILD)/pnr_reduced/nextpnr.log
 	python3 flow/check_timing.py $(BUILD)/pnr_reduced/report.json
 
@@ -82,7 +82,7 @@ pnr: $(BUILD)/synth/$(TOP)_8.json
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
 	  ( nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
-	    --placer static --seed $$seed --textcfg $(BUILD)/pnr/seed$$seed.config \
+	    --placer static --router router2 --seed $$seed --textcfg $(BUILD)/pnr/seed$$seed.config \
 	    --report $(BUILD)/pnr/seed$$seed.json --placed-svg $(BUILD)/pnr/seed$$seed.svg \
 	    --log $(BUILD)/pnr/seed$$seed.log > /dev/null 2>&1 ; echo "seed $$seed exit $$?" ) & \
 	done; wait
