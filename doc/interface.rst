@@ -150,7 +150,8 @@ data filled in and bit 7 of the opcode byte set for an unmapped address.
 The operations of one request are executed in order on the register bus, and
 each completes before the next begins. A request whose sequence number equals
 that of the last executed request is answered with the stored reply and not
-executed again. The sequence number and reply are held in the Ethernet
+executed again. An older request is dropped without a reply and counted
+(specification 12.2). The sequence number and reply are held in the Ethernet
 domains, so they survive a soft reset and a reset of any other domain.
 
 6. Registers
@@ -312,10 +313,13 @@ below, or it is stated that the order is free.
 =========================================== =============================================================
 Case                                        Outcome
 =========================================== =============================================================
-Hit read and coefficient write of one pixel Ordered by issue to the SRAM. Every hit read issued after the
-                                            write sees the new word, every one issued before it the old
-                                            word. When the reply to the write leaves, every later hit
-                                            of that pixel sees the new word.
+Hit read and coefficient write of one pixel Every hit read first issued after the write's acknowledgement
+                                            has reached clk_proc sees the new word. The register bus
+                                            answers the write only then, so every hit of that pixel
+                                            whose read is issued after the reply leaves sees the new
+                                            word. A hit read issued while the write is in flight may see
+                                            either word, because a clk_sram reset can drop the write and
+                                            issue it again after the read.
 Counter read while it counts                The value lies between the count 85 cycles before the read
                                             and the count at the read (section 6.3).
 Two register requests in flight             Executed one at a time in arrival order. A request that
@@ -323,7 +327,7 @@ Two register requests in flight             Executed one at a time in arrival or
                                             and is dropped and counted when the queue is full.
 Repeated request                            Answered from the stored reply without execution, when its
                                             sequence number equals the last executed one. An older
-                                            sequence number is executed again.
+                                            sequence number is dropped without a reply and counted.
 Soft reset request                          Takes effect after its reply has left the MAC. It resets
                                             clk_link, clk_proc and clk_sram and the register file, not
                                             the Ethernet domains, so its repetition is answered from

@@ -355,10 +355,21 @@ Every read carries the chip, an 8-bit sequence tag per chip and the 2-bit
 reset epoch of clk_proc. A returned word whose chip, tag or epoch differs from
 the hit at the head of that chip's pending queue is discarded and counted in
 ``TAG_MISMATCH``. A reset of clk_sram alone drains the reads in flight and the
-arbiter issues the reads of every pending hit again. A reset of clk_proc
+arbiter issues again the read of every pending hit whose read was issued. A reset of clk_proc
 alone advances the epoch, so words of the old epoch are discarded. A returned
 word is checked against the oldest request still outstanding, which for a hit
 read is the head of its chip's pending queue.
+
+Register reads and writes of the SRAM go one at a time with a tag of their
+own. A write is complete when its acknowledgement, which follows earlier
+reads through the return FIFO, reaches clk_proc, and the register bus answers
+only then. Reads are issued in pending-queue order. A hit holds one credit of
+its chip from its first issue until the inversion unit takes it, a re-issue
+takes no new credit, and the credit of a chip is below the number of tags.
+The end of a clk_sram reset is passed to clk_proc. In the cycle it arrives,
+every hit and register access already issued is marked to be issued again,
+and nothing is granted in that cycle. The epoch is not cleared by a reset of
+clk_proc and advances at each one. Arbitration order among chips is free.
 
 After configuration, and before any access, the controller writes
 0x55...5 to word 0 and 0xAA...A to word 1 and trims its read delay to the
@@ -694,12 +705,26 @@ holds ``count`` operations of 8 bytes: an opcode byte (1 read, 2 write), a
 request's sequence number, and every operation with its read data and, in the
 opcode byte's bit 7, an error bit for an unmapped address.
 
-The replay rule: the board keeps the sequence number and reply of the last
-request it executed, in the Ethernet domains. A request with that sequence
-number is answered with the stored reply and not executed again. Any other
-sequence number is executed and its reply stored. A soft reset written by a
-request takes effect only after its reply has left the MAC, so the reply to a
-repeated request is still stored and a soft reset is never executed twice.
+The board keeps the sequence number and reply of the last request it
+executed, in the Ethernet domains. A request with that number is answered
+with the stored reply and not executed again. A request whose number is
+newer, (number - stored) mod 2\ :sup:`32` from 1 to 2\ :sup:`31` - 1, is
+executed and its reply stored. Any other request is older, and is dropped
+without a reply and counted in ``STALE_REQUESTS``, because a delayed copy of an
+old request would otherwise overwrite newer values or repeat a soft reset.
+While nothing is stored, every request is executed. The host numbers each new
+request one above the last and repeats a request with its own number.
+
+The Ethernet side takes one request at a time and decides between replay and
+execution only when clk_proc holds no request. Requests that arrive meanwhile
+wait in the receive queue. The stored number and reply are cleared by no
+reset of a clock domain, only when the image is configured. clk_proc keeps
+each reply until the Ethernet side has taken it. A reset of clk_proc abandons
+the request being executed, nothing is stored, and its repeat is executed
+against the reset registers. A soft reset acts once, after the first complete
+transmission of its stored reply, original or replay. No request is taken
+from the time that reply has left until the soft reset ends.
+
 The board answers ARP requests for its own IP address.
 
 13. Derivations
