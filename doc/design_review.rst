@@ -116,3 +116,34 @@ SP-06  note     The top edge has 72 pins, the SRAM needs 96. Data across the top
 SP-07  note     One-pixel clusters at 10 % occupancy need    The bound of 1.1 pixels is recorded and      specification 13.2
                 6.4 M records/s against 5.91 M/s.            busy throttles below it.
 ====== ======== ============================================ ============================================ ==============================================
+
+5. Findings of the Protocol Models
+==================================
+
+The register protocol and the SRAM arbiter pipeline were model-checked in
+Murphi before their final RTL. The table below lists what the models found.
+Each counterexample is a test case under ``tests/cases/murphi``, and ``make
+model`` requires each planted variant to fail.
+
+====== ======== ============================================ ============================================ ==============================================
+Id     Severity Failing case                                 Fix                                          Covered by
+====== ======== ============================================ ============================================ ==============================================
+MC-01  high     A delayed copy of request N that arrives     Only newer sequence numbers are executed.    Murphi ``register_protocol`` (variant
+                after N+1 is executed again: an old write    Older ones are dropped and counted           ``SPEC_RULE`` fails), cases
+                overwrites a newer one, or a soft reset      (specification 12.2).                        ``rp_delayed_duplicate_write``,
+                acts twice.                                                                               ``rp_delayed_duplicate_soft_reset``
+MC-02  medium   A clk_sram reset drops a coefficient write   The interface states the completion rule     Murphi ``sram_arbiter`` (variant
+                and issues it again after a hit read that    instead: reads issued after the write's      ``ISSUE_RULE`` fails), case
+                was issued later, so the issue-order rule    acknowledgement reaches clk_proc see it.     ``sa_write_meets_hit_read``
+                of the interface fails.
+MC-03  medium   A reset of the Ethernet side while clk_proc  The stored number and reply are cleared by   Murphi ``register_protocol`` (variant
+                holds a request lets its repeat run twice.   no domain reset.                             ``TX_CLEARS`` fails), case
+                                                                                                          ``rp_ethernet_reset_in_request``
+MC-04  medium   A clk_proc reset during a request leaves     The reset abandons the request, and its      Murphi ``register_protocol``, case
+                the Ethernet side waiting for ever.          repeat is executed.                          ``rp_proc_reset_in_request``
+MC-05  medium   A grant in the cycle that handles the        Nothing is granted in that cycle.            Murphi ``sram_arbiter`` (variant ``BUG=4``
+                re-issue after a clk_sram reset deadlocks a                                               fails), case ``sa_grant_in_reissue_cycle``
+                chip.
+MC-06  low      With tags modulo 2 and a credit of 2, a      The credit of a chip is below the number of  Murphi ``sram_arbiter`` (variant ``TAGS=2``
+                repeated word pairs with a later hit.        tags.                                        fails), case ``sa_late_reset_end``
+====== ======== ============================================ ============================================ ==============================================
