@@ -199,6 +199,7 @@ module eth_core (
     wire        requests_rejected;
     wire        requests_executed;
     wire        requests_replayed;
+    wire        requests_stale;
 
     reg_protocol u_protocol (
         .clk_rx                  (clk_rx),
@@ -229,6 +230,7 @@ module eth_core (
         .soft_reset_request      (soft_reset_request),
         .count_requests_executed (requests_executed),
         .count_requests_replayed (requests_replayed),
+        .count_requests_stale    (requests_stale),
         .clk_proc                (clk_proc),
         .rst_proc                (rst_proc),
         .reg_addr                (reg_addr),
@@ -287,9 +289,9 @@ module eth_core (
     // Counter events to clk_proc
     // =======================================================================
     // Each event is at least a minimum frame apart, far longer than the
-    // toggle crossing needs.
+    // toggle crossing needs. A stale request counts as rejected.
     wire [6:0] rx_events_proc;
-    wire [3:0] tx_events_proc;
+    wire [4:0] tx_events_proc;
 
     eth_event_sync #(.WIDTH(7)) u_rx_events (
         .src_clk   (clk_rx),
@@ -301,19 +303,26 @@ module eth_core (
         .dst_pulse (rx_events_proc)
     );
 
-    eth_event_sync #(.WIDTH(4)) u_tx_events (
+    eth_event_sync #(.WIDTH(5)) u_tx_events (
         .src_clk   (clk_tx),
         .src_rst   (rst_tx),
-        .src_pulse ({tx_datagram_errors, tx_frames, requests_replayed, requests_executed}),
+        .src_pulse ({requests_stale, tx_datagram_errors, tx_frames, requests_replayed,
+                     requests_executed}),
         .dst_clk   (clk_proc),
         .dst_rst   (rst_proc),
         .dst_pulse (tx_events_proc)
     );
 
-    assign {count_requests_rejected, count_requests_dropped, count_arp_requests,
-            count_rx_header_errors, count_rx_dropped, count_rx_fcs_errors,
-            count_rx_frames} = rx_events_proc;
-    assign {count_tx_datagram_errors, count_tx_frames, count_requests_replayed,
-            count_requests_executed} = tx_events_proc;
+    assign count_rx_frames          = rx_events_proc[0];
+    assign count_rx_fcs_errors      = rx_events_proc[1];
+    assign count_rx_dropped         = rx_events_proc[2];
+    assign count_rx_header_errors   = rx_events_proc[3];
+    assign count_arp_requests       = rx_events_proc[4];
+    assign count_requests_dropped   = rx_events_proc[5];
+    assign count_requests_rejected  = rx_events_proc[6] | tx_events_proc[4];
+    assign count_requests_executed  = tx_events_proc[0];
+    assign count_requests_replayed  = tx_events_proc[1];
+    assign count_tx_frames          = tx_events_proc[2];
+    assign count_tx_datagram_errors = tx_events_proc[3];
 
 endmodule

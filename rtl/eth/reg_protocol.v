@@ -37,6 +37,7 @@ module reg_protocol (
     output reg         soft_reset_request,
     output reg         count_requests_executed,
     output reg         count_requests_replayed,
+    output reg         count_requests_stale,
 
     input  wire        clk_proc,
     input  wire        rst_proc,
@@ -183,15 +184,19 @@ module reg_protocol (
     // rather than running it again, and a clk_proc reset makes the bridge
     // run the whole request again from its first operation.
     localparam [2:0] T_IDLE    = 3'd0,
-                     T_DECIDE  = 3'd1,
-                     T_EXECUTE = 3'd2,
-                     T_PRIME   = 3'd3,
-                     T_SEND    = 3'd4;
+                     T_COMPARE = 3'd1,
+                     T_DECIDE  = 3'd2,
+                     T_EXECUTE = 3'd3,
+                     T_PRIME   = 3'd4,
+                     T_SEND    = 3'd5;
 
     reg  [2:0]  tx_state;
     reg  [31:0] request_sequence;
     reg  [7:0]  request_operations;
     reg  [31:0] last_sequence;
+    reg  [31:0] next_sequence;
+    reg         is_repeat;
+    reg         is_next;
     reg         stored_valid;
     reg  [10:0] stored_length;
     reg  [10:0] stored_last;
@@ -221,6 +226,9 @@ module reg_protocol (
             request_sequence        <= 32'd0;
             request_operations      <= 8'd0;
             last_sequence           <= 32'd0;
+            next_sequence           <= 32'd1;
+            is_repeat               <= 1'b0;
+            is_next                 <= 1'b0;
             stored_valid            <= 1'b0;
             stored_length           <= 11'd16;
             stored_last             <= 11'd15;
@@ -234,6 +242,7 @@ module reg_protocol (
             soft_reset_request      <= 1'b0;
             count_requests_executed <= 1'b0;
             count_requests_replayed <= 1'b0;
+            count_requests_stale    <= 1'b0;
             reply_mac               <= 48'd0;
             reply_ip                <= 32'd0;
             reply_port              <= 16'd0;
@@ -244,6 +253,9 @@ module reg_protocol (
             soft_reset_request      <= 1'b0;
             count_requests_executed <= 1'b0;
             count_requests_replayed <= 1'b0;
+            count_requests_stale    <= 1'b0;
+            is_repeat               <= request_sequence == last_sequence;
+            is_next                 <= request_sequence == next_sequence;
 
             if (fetch_now)
                 fetch <= fetch + 1'b1;
@@ -270,27 +282,38 @@ module reg_protocol (
                         reply_ip           <= held_ip;
                         reply_port         <= held_port;
                         reply_source_ip    <= held_target;
-                        tx_state           <= T_DECIDE;
+                        tx_state           <= T_COMPARE;
                     end
                 end
 
+                T_COMPARE: tx_state <= T_DECIDE;
+
+                // Only the stored number is replayed and only the one after
+                // it executed, so a late copy of an older request is dropped
+                // instead of running a second time. With nothing stored any
+                // number is executed.
                 T_DECIDE: begin
-                    if (stored_valid && request_sequence == last_sequence) begin
+                    if (stored_valid && is_repeat) begin
                         soft_reset_pending      <= 1'b0;
                         count_requests_replayed <= 1'b1;
                         tx_state                <= T_PRIME;
-                    end else begin
+                    end else if (!stored_valid || is_next) begin
                         stored_valid <= 1'b0;
                         if (execute_free) begin
                             execute_start <= 1'b1;
                             tx_state      <= T_EXECUTE;
                         end
+                    end else begin
+                        count_requests_stale <= 1'b1;
+                        request_done         <= 1'b1;
+                        tx_state             <= T_IDLE;
                     end
                 end
 
                 T_EXECUTE: begin
                     if (execute_done) begin
                         last_sequence           <= request_sequence;
+                        next_sequence           <= request_sequence + 1'b1;
                         stored_valid            <= 1'b1;
                         stored_length           <= reply_bytes;
                         stored_last             <= reply_bytes - 1'b1;

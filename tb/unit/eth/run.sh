@@ -22,7 +22,7 @@ grep -q "tb_eth: PASS" "$out/icarus.log"
 # ---------------------------------------------------------------------------
 # Verilator
 # ---------------------------------------------------------------------------
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl --top-module tb_eth \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Irtl --top-module tb_eth \
     -Mdir "$out/verilator" -o tb_eth $sources > "$out/verilator_build.log" 2>&1 \
     || { tail -40 "$out/verilator_build.log"; exit 1; }
 "$out/verilator/tb_eth" | tee "$out/verilator.log"

@@ -371,16 +371,31 @@ module tb_eth;
         end
     endtask
 
+    // The frame is sent by one process, so the PHY's tasks are not copied
+    // into every caller when Verilator inlines the sequence.
+    reg     send_request = 1'b0;
+    integer send_length;
+    integer send_corrupt;
+
+    always begin : sender
+        integer i;
+        integer padded;
+        wait (send_request);
+        padded = send_length < 60 ? 60 : send_length;
+        for (i = 0; i < padded; i = i + 1)
+            u_phy.load_byte(i, i < send_length ? build[i] : 8'h00);
+        u_phy.send_frame(padded, send_corrupt);
+        send_request = 1'b0;
+    end
+
     task send_build;
         input integer length;
         input integer corrupt;
-        integer       i;
-        integer       padded;
         begin
-            padded = length < 60 ? 60 : length;
-            for (i = 0; i < padded; i = i + 1)
-                u_phy.load_byte(i, i < length ? build[i] : 8'h00);
-            u_phy.send_frame(padded, corrupt);
+            send_length  = length;
+            send_corrupt = corrupt;
+            send_request = 1'b1;
+            wait (!send_request);
         end
     endtask
 
@@ -533,37 +548,53 @@ module tb_eth;
     reg [23:0] reply_addr [0:199];
     reg [31:0] reply_data [0:199];
 
-    // Sends the request in op_*, waits for its reply and parses it
+    // Sends the request in op_*, waits for its reply and parses it. One
+    // process does the work for every caller, as for the sender above.
+    reg        transact_request = 1'b0;
+    reg [31:0] transact_sequence;
+    integer    transact_operations;
+    integer    transact_frame;
+
+    always begin : transactor
+        integer i;
+        integer number;
+        wait (transact_request);
+        build_request(transact_sequence, transact_operations);
+        send_build(request_length, 0);
+        wait_frame(60000, number);
+        check(number >= 0, "register reply arrives");
+        if (number >= 0) begin
+            check_udp_frame(number, HOST_MAC, HOST_IP, REG_PORT, HOST_PORT,
+                            16 + 8*transact_operations);
+            check(rx16(number, 42) == 16'h4D46, "reply magic");
+            check(rx_byte(number, 44) == 8'h01, "reply version");
+            check(rx_byte(number, 45) == 8'h02, "reply type 2");
+            check(rx32(number, 46) == transact_sequence, "reply sequence number");
+            check(rx16(number, 50) == transact_operations, "reply count");
+            check(rx16(number, 52) == 16'h0005, "reply status");
+            check(rx32(number, 54) == 32'h12345678, "reply time_hi");
+            for (i = 0; i < transact_operations; i = i + 1) begin
+                reply_code[i] = rx_byte(number, 58 + 8*i);
+                reply_addr[i] = {rx_byte(number, 59 + 8*i), rx16(number, 60 + 8*i)};
+                reply_data[i] = rx32(number, 62 + 8*i);
+                check(reply_addr[i] == op_addr[i], "reply address echo");
+                check(reply_code[i][6:0] == op_code[i][6:0], "reply opcode echo");
+            end
+        end
+        transact_frame   = number;
+        transact_request = 1'b0;
+    end
+
     task transact;
         input  [31:0] sequence_number;
         input  integer operations;
         output integer number;
-        integer        i;
         begin
-            build_request(sequence_number, operations);
-            send_build(request_length, 0);
-            wait_frame(60000, number);
-            check(number >= 0, "register reply arrives");
-            if (number >= 0) begin
-                check_udp_frame(number, HOST_MAC, HOST_IP, REG_PORT, HOST_PORT,
-                                16 + 8*operations);
-                check(rx16(number, 42) == 16'h4D46, "reply magic");
-                check(rx_byte(number, 44) == 8'h01, "reply version");
-                check(rx_byte(number, 45) == 8'h02, "reply type 2");
-                check(rx32(number, 46) == sequence_number, "reply sequence number");
-                if (rx32(number, 46) != sequence_number)
-                    $display("  reply %0d sequence %0d, expected %0d", number, rx32(number, 46), sequence_number);
-                check(rx16(number, 50) == operations, "reply count");
-                check(rx16(number, 52) == 16'h0005, "reply status");
-                check(rx32(number, 54) == 32'h12345678, "reply time_hi");
-                for (i = 0; i < operations; i = i + 1) begin
-                    reply_code[i] = rx_byte(number, 58 + 8*i);
-                    reply_addr[i] = {rx_byte(number, 59 + 8*i), rx16(number, 60 + 8*i)};
-                    reply_data[i] = rx32(number, 62 + 8*i);
-                    check(reply_addr[i] == op_addr[i], "reply address echo");
-                    check(reply_code[i][6:0] == op_code[i][6:0], "reply opcode echo");
-                end
-            end
+            transact_sequence   = sequence_number;
+            transact_operations = operations;
+            transact_request    = 1'b1;
+            wait (!transact_request);
+            number = transact_frame;
         end
     endtask
 
@@ -615,7 +646,7 @@ module tb_eth;
     // =======================================================================
     // Flash helpers over the register protocol
     // =======================================================================
-    reg [31:0] next_sequence = 32'd100;
+    reg [31:0] next_sequence = 32'd8;
     integer    reply_frame;
 
     task register_write;
@@ -823,6 +854,18 @@ module tb_eth;
         transact(32'd6, 1, number);
         check(writes == writes_before + 1, "same request with a good FCS executed");
 
+        $display("%0t ps  bad IPv4 header checksum", $time);
+        errors_before = event_count[3];
+        writes_before = writes;
+        set_op(0, 8'd2, 24'h000014, 32'h00000066);
+        build_request(32'd7, 1);
+        build[24] = build[24] ^ 8'h01;
+        send_build(request_length, 0);
+        wait_frame(20000, number);
+        check(number < 0, "no reply to a bad IPv4 header checksum");
+        check(writes == writes_before, "bad IPv4 header not executed");
+        check(event_count[3] == errors_before + 1, "bad IPv4 header counted");
+
         // -------------------------------------------------------------------
         // Full data datagram (DR-14)
         // -------------------------------------------------------------------
@@ -859,6 +902,15 @@ module tb_eth;
         #1000000;
         check(event_count[10] == errors_before + 1, "broken datagram counted");
         check(!dgram_valid, "broken datagram consumed");
+
+        $display("%0t ps  datagram over the 1,472-byte payload limit", $time);
+        errors_before = event_count[10];
+        offer_datagram(1473, -1, 8'h33);
+        wait_frame(20000, number);
+        check(number < 0, "oversized datagram not sent");
+        check(!dgram_valid, "oversized datagram consumed");
+        #1000000;
+        check(event_count[10] == errors_before + 1, "oversized datagram counted");
 
         // A reply and a datagram both waiting: the reply goes first
         $display("%0t ps  reply ahead of a waiting datagram", $time);
@@ -977,6 +1029,36 @@ module tb_eth;
         transact(next_sequence, 1, number);
         next_sequence = next_sequence + 1;
         check(reply_data[0] == 32'h4D464558, "request after a clk_tx reset");
+
+        // -------------------------------------------------------------------
+        // Late copy of an older request
+        // -------------------------------------------------------------------
+        $display("%0t ps  late copy of an older request, and a jump", $time);
+        set_op(0, 8'd2, 24'h000014, 32'h00000AAA);
+        transact(next_sequence, 1, number);
+        next_sequence = next_sequence + 1;
+        set_op(0, 8'd2, 24'h000014, 32'h00000BBB);
+        transact(next_sequence, 1, number);
+        next_sequence = next_sequence + 1;
+        writes_before = writes;
+        errors_before = event_count[6];
+        set_op(0, 8'd2, 24'h000014, 32'h00000AAA);
+        build_request(next_sequence - 2, 1);
+        send_build(request_length, 0);
+        wait_frame(20000, number);
+        check(number < 0, "late copy of an older request not answered");
+        check(writes == writes_before, "late copy of an older request not executed");
+        check(u_regs.release_delay == 16'h0BBB, "register keeps the newer write");
+        build_request(next_sequence + 5, 1);
+        send_build(request_length, 0);
+        wait_frame(20000, number);
+        check(number < 0, "request skipping numbers not answered");
+        check(writes == writes_before, "request skipping numbers not executed");
+        check(event_count[6] == errors_before + 2, "both counted as rejected");
+        set_op(0, 8'd1, 24'h000014, 32'h0);
+        transact(next_sequence, 1, number);
+        next_sequence = next_sequence + 1;
+        check(reply_data[0] == 32'h0BBB, "next number still executed");
 
         // -------------------------------------------------------------------
         // Configuration change
