@@ -25,6 +25,15 @@ module feature_solver (
     // frame end, so the latency is fixed and records keep the input order.
     // A job is taken only at a frame end, and a frame end waits while the
     // record register is still full.
+    //
+    // Widths follow from the cluster geometry. The pixels of a cluster span
+    // at most 255 columns and rows from the first, energies are never
+    // negative and S0 holds the whole energy, so |cx|, |cy| < 2^24,
+    // 0 <= qxx, qyy, |qxy| < 2^32, and a variance or covariance is at most
+    // 127.5^2 pixels^2, which puts vxx, vyy and |vxy| below 2^30 with the
+    // floors included. Every later width follows from these. A zero S0 comes
+    // only with zero sums, so it is divided as one and every feature comes
+    // out zero.
 
     // -----------------------------------------------------------------------
     // Frame
@@ -64,17 +73,7 @@ module feature_solver (
     // Stage A, division by S0
     // -----------------------------------------------------------------------
     wire [`CLU_W-1:0] clu = job_data[`JOB_CLU];
-
-    wire [30:0] s0  = clu[`CLU_S0];
-    wire [39:0] sx  = clu[`CLU_SX];
-    wire [39:0] sy  = clu[`CLU_SY];
-    wire [47:0] sxx = clu[`CLU_SXX];
-    wire [47:0] syy = clu[`CLU_SYY];
-    wire [47:0] sxy = clu[`CLU_SXY];
-
-    wire [39:0] sx_mag  = sx[39]  ? -sx  : sx;
-    wire [39:0] sy_mag  = sy[39]  ? -sy  : sy;
-    wire [47:0] sxy_mag = sxy[47] ? -sxy : sxy;
+    wire [30:0]       s0  = clu[`CLU_S0];
 
     // energy, u18.6 keV, limited
     /* verilator lint_off UNUSEDSIGNAL */
@@ -83,7 +82,7 @@ module feature_solver (
     wire        energy_sat  = energy_full[31:26] != 6'd0;
     wire [23:0] energy      = energy_sat ? 24'hFFFFFF : energy_full[25:2];
 
-    reg        a_zero, a_neg_x, a_neg_y, a_neg_xy;
+    reg [30:0] a_s0;
     reg [2:0]  a_chip;
     reg [10:0] a_event;
     reg [7:0]  a_flags;
@@ -94,10 +93,7 @@ module feature_solver (
 
     always @(posedge clk) begin
         if (frame_end) begin
-            a_zero   <= s0 == 31'd0;
-            a_neg_x  <= sx[39];
-            a_neg_y  <= sy[39];
-            a_neg_xy <= sxy[47];
+            a_s0     <= {s0[30:1], s0[0] || s0 == 31'd0};
             a_chip   <= job_data[`JOB_CHIP];
             a_event  <= job_data[`JOB_EVENT];
             a_flags  <= clu[`CLU_FLAGS] | {1'b0, energy_sat, 6'd0};
@@ -109,55 +105,67 @@ module feature_solver (
         end
     end
 
-    // The quotients of Sxx and Syy are never negative and need no floor
-    // correction. Quotients wider than their formats are cut, which only a
-    // sum no cluster can produce would need.
-    wire [33:0] q_x, q_y, q_xx, q_yy, q_xy;
-    wire        exact_x, exact_y, exact_xy;
+    // One divider takes Sx in beats 0 to 11 and Sy in beats 12 to 23. The
+    // last step of each is not stored in it but taken from its next value,
+    // cx in beat 11, when Sy is loaded, and cy at the frame end.
+    reg  [39:0] a_sy;
+    reg  [24:0] a_cx;
+    wire [24:0] q_centre_next;
+    wire [32:0] q_xy;
+    wire        centre_load = frame_end || beat == 5'd11;
+    wire        centre_step = beat < 5'd11 || (beat >= 5'd12 && beat < 5'd23);
+
+    always @(posedge clk) begin
+        if (frame_end)
+            a_sy <= clu[`CLU_SY];
+        if (beat == 5'd11)
+            a_cx <= q_centre_next;
+    end
+
+    // Quotients of Sxx and Syy are never negative.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire        exact_xx, exact_yy;
-
-    solver_divider u_div_x  (.clk(clk), .start(frame_end), .dividend({8'd0, sx_mag}),  .divisor(s0), .quotient(q_x),  .exact(exact_x));
-    solver_divider u_div_y  (.clk(clk), .start(frame_end), .dividend({8'd0, sy_mag}),  .divisor(s0), .quotient(q_y),  .exact(exact_y));
-    solver_divider u_div_xx (.clk(clk), .start(frame_end), .dividend(sxx),             .divisor(s0), .quotient(q_xx), .exact(exact_xx));
-    solver_divider u_div_yy (.clk(clk), .start(frame_end), .dividend(syy),             .divisor(s0), .quotient(q_yy), .exact(exact_yy));
-    solver_divider u_div_xy (.clk(clk), .start(frame_end), .dividend(sxy_mag),         .divisor(s0), .quotient(q_xy), .exact(exact_xy));
-
-    // Floor of a negative quotient: -q when exact, else -q - 1, which is ~q
-    wire [34:0] floor_x  = a_zero ? 35'd0 : !a_neg_x  ? {1'b0, q_x}  : exact_x  ? -{1'b0, q_x}  : ~{1'b0, q_x};
-    wire [34:0] floor_y  = a_zero ? 35'd0 : !a_neg_y  ? {1'b0, q_y}  : exact_y  ? -{1'b0, q_y}  : ~{1'b0, q_y};
-    wire [34:0] floor_xy = a_zero ? 35'd0 : !a_neg_xy ? {1'b0, q_xy} : exact_xy ? -{1'b0, q_xy} : ~{1'b0, q_xy};
-    wire [34:0] floor_xx = a_zero ? 35'd0 : {1'b0, q_xx};
-    wire [34:0] floor_yy = a_zero ? 35'd0 : {1'b0, q_yy};
+    wire [32:0] q_xx, q_yy;
+    wire [24:0] q_centre_now;
+    wire [32:0] q_xx_next, q_yy_next, q_xy_next;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    solver_divider #(.N_W(40), .Q_W(24)) u_div_c (.clk(clk), .start(centre_load), .step(centre_step),
+        .dividend(frame_end ? clu[`CLU_SX] : a_sy), .divisor(a_s0),
+        .quotient(q_centre_now), .quotient_next(q_centre_next));
+    solver_divider #(.N_W(48), .Q_W(32)) u_div_xx (.clk(clk), .start(frame_end), .step(beat < 5'd16),
+        .dividend(clu[`CLU_SXX]), .divisor(a_s0), .quotient(q_xx), .quotient_next(q_xx_next));
+    solver_divider #(.N_W(48), .Q_W(32)) u_div_yy (.clk(clk), .start(frame_end), .step(beat < 5'd16),
+        .dividend(clu[`CLU_SYY]), .divisor(a_s0), .quotient(q_yy), .quotient_next(q_yy_next));
+    solver_divider #(.N_W(48), .Q_W(32)) u_div_xy (.clk(clk), .start(frame_end), .step(beat < 5'd16),
+        .dividend(clu[`CLU_SXY]), .divisor(a_s0), .quotient(q_xy), .quotient_next(q_xy_next));
 
     // -----------------------------------------------------------------------
     // Stage B, moments
     // -----------------------------------------------------------------------
-    reg signed [25:0] cx, cy;
-    reg signed [34:0] qxx, qyy, qxy;
+    reg signed [24:0] cx, cy;
+    reg        [31:0] qxx, qyy;
+    reg signed [32:0] qxy;
     reg [2:0]  b_chip;
     reg [10:0] b_event;
     reg [7:0]  b_flags;
     reg [10:0] b_count;
+    reg [7:0]  b_col0, b_row0;
     reg [35:0] b_first;
     reg [23:0] b_energy;
 
-    reg [7:0] b_col0, b_row0;
-
     always @(posedge clk) begin
         if (frame_end) begin
-            b_col0   <= a_col0;
-            b_row0   <= a_row0;
-            cx       <= floor_x[25:0];
-            cy       <= floor_y[25:0];
-            qxx      <= floor_xx;
-            qyy      <= floor_yy;
-            qxy      <= floor_xy;
+            cx       <= a_cx;
+            cy       <= q_centre_next;
+            qxx      <= q_xx[31:0];
+            qyy      <= q_yy[31:0];
+            qxy      <= q_xy;
             b_chip   <= a_chip;
             b_event  <= a_event;
             b_flags  <= a_flags;
             b_count  <= a_count;
+            b_col0   <= a_col0;
+            b_row0   <= a_row0;
             b_first  <= a_first;
             b_energy <= a_energy;
         end
@@ -165,73 +173,57 @@ module feature_solver (
 
     // centroid, u8.8 pixels, modulo 2^16
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [26:0] cx_round = {cx[25], cx} + 27'd128;
-    wire [26:0] cy_round = {cy[25], cy} + 27'd128;
+    wire [23:0] x_round  = {b_col0, 16'h8080} + cx[23:0];
+    wire [23:0] y_round  = {b_row0, 16'h8080} + cy[23:0];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [15:0] x_centre = {b_col0, 8'd128} + cx_round[23:8];
-    wire [15:0] y_centre = {b_row0, 8'd128} + cy_round[23:8];
+    wire [15:0] x_centre = x_round[23:8];
+    wire [15:0] y_centre = y_round[23:8];
 
-    // Products go through one pipelined multiplier, six cycles deep:
-    // cx^2 at beat 0, cy^2 at 1, cx cy at 2, X^2 at 10, vxy^2 at 11.
-    // Magnitudes above 36 bits and the product's sign bit are not used by
-    // any sum a cluster can produce.
+    // Products go through one multiplier, three cycles deep: cx^2 at beat 0,
+    // cy^2 at 1, cx cy at 2, X^2 at 13 and vxy^2 at 14. The radicand is
+    // written only from beat 16, because the root of the job ahead reads it
+    // until beat 14.
+    reg  signed [31:0] mul_a;
+    wire signed [31:0] mul_b = beat == 5'd2 ? {{7{cy[24]}}, cy} : mul_a;
     /* verilator lint_off UNUSEDSIGNAL */
-    reg         [35:0] mul_a;
-    reg                mul_negate;
-    wire        [72:0] product;
-
-    reg         [35:0] sq_x, sq_y;
-    reg  signed [36:0] p_xy;
-    reg         [35:0] vxx, vyy;
-    reg  signed [37:0] vxy;
-    reg  signed [36:0] big_x;
-    reg         [36:0] moment;
-    reg         [69:0] x_square;
-    reg         [71:0] radicand;
-
-    wire        [25:0] cx_mag    = cx[25] ? -cx : cx;
-    wire        [25:0] cy_mag    = cy[25] ? -cy : cy;
-    wire        [36:0] x_mag     = big_x[36] ? -big_x : big_x;
-    wire        [37:0] vxy_mag   = vxy[37] ? -vxy : vxy;
+    wire signed [63:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [36:0] xx_diff   = {{2{qxx[34]}}, qxx} - {1'b0, sq_x};
-    wire signed [36:0] yy_diff   = {{2{qyy[34]}}, qyy} - {1'b0, sq_y};
-    reg         [35:0] mul_b;
+
+    reg         [29:0] vxx, vyy;
+    reg  signed [30:0] vxy;
+    reg  signed [30:0] big_x;
+    reg         [29:0] half;
+    reg         [63:0] radicand;
 
     always @(*) begin
-        mul_a      = 36'd0;
-        mul_b      = 36'd0;
-        mul_negate = 1'b0;
         case (beat)
-            5'd0:  begin mul_a = {10'd0, cx_mag}; mul_b = {10'd0, cx_mag}; end
-            5'd1:  begin mul_a = {10'd0, cy_mag}; mul_b = {10'd0, cy_mag}; end
-            5'd2:  begin mul_a = {10'd0, cx_mag}; mul_b = {10'd0, cy_mag}; mul_negate = cx[25] ^ cy[25]; end
-            5'd10: begin mul_a = x_mag[35:0];     mul_b = x_mag[35:0]; end
-            5'd11: begin mul_a = vxy_mag[35:0];   mul_b = vxy_mag[35:0]; end
-            default: ;
+            5'd0, 5'd2: mul_a = {{7{cx[24]}}, cx};
+            5'd1:       mul_a = {{7{cy[24]}}, cy};
+            5'd13:      mul_a = {big_x[30], big_x};
+            default:    mul_a = {vxy[30], vxy};
         endcase
     end
 
-    solver_multiplier u_mul (.clk(clk), .a(mul_a), .b(mul_b), .negate(mul_negate), .product(product));
+    solver_multiplier u_mul (.clk(clk), .a(mul_a), .b(mul_b), .product(product));
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [32:0] xx_diff  = {1'b0, qxx} - {1'b0, product[47:16]};
+    wire signed [32:0] yy_diff  = {1'b0, qyy} - {1'b0, product[47:16]};
+    wire signed [32:0] xy_diff  = qxy - product[48:16];
+    wire        [30:0] moment   = {1'b0, vxx} + {1'b0, vyy};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         case (beat)
-            5'd6:  sq_x <= product[51:16];
-            5'd7:  begin
-                       sq_y <= product[51:16];
-                       vxx  <= xx_diff[36] ? 36'd0 : xx_diff[35:0];
-                   end
-            5'd8:  begin
-                       p_xy <= product[52:16];
-                       vyy  <= yy_diff[36] ? 36'd0 : yy_diff[35:0];
-                   end
-            5'd9:  begin
-                       vxy    <= {qxy[34], qxy[34], qxy[34], qxy} - {p_xy[36], p_xy};
+            5'd3:  vxx <= xx_diff[32] ? 30'd0 : xx_diff[29:0];
+            5'd4:  vyy <= yy_diff[32] ? 30'd0 : yy_diff[29:0];
+            5'd5:  begin
+                       vxy    <= xy_diff[30:0];
                        big_x  <= {1'b0, vxx} - {1'b0, vyy};
-                       moment <= {1'b0, vxx} + {1'b0, vyy};
+                       half   <= moment[30:1];
                    end
-            5'd16: x_square <= product[71:2];
-            5'd17: radicand <= {2'b00, x_square} + product[71:0];
+            5'd16: radicand <= {2'b00, product[63:2]};
+            5'd17: radicand <= radicand + product;
             default: ;
         endcase
     end
@@ -246,15 +238,15 @@ module feature_solver (
     reg [35:0] c_first;
     reg [23:0] c_energy;
     reg [15:0] c_x, c_y;
-    reg [36:0] c_moment;
+    reg [29:0] c_half;
 
-    wire [35:0] root_rr;
+    wire [31:0] root_rr;
     wire [9:0]  angle;
-    wire [39:0] cordic_x = {{3{big_x[36]}}, big_x};
-    wire [39:0] cordic_y = {vxy[37], vxy, 1'b0};
 
-    solver_isqrt #(.ROOT_W(36)) u_root (.clk(clk), .start(frame_end), .radicand(radicand), .root(root_rr));
-    solver_cordic u_cordic (.clk(clk), .start(frame_end), .x_in(cordic_x), .y_in(cordic_y), .angle(angle));
+    solver_isqrt #(.ROOT_W(32), .INDEX_W(4)) u_root (.clk(clk), .start(frame_end), .step(beat < 5'd16),
+        .radicand(radicand), .root(root_rr));
+    solver_cordic u_cordic (.clk(clk), .start(frame_end), .x_in(big_x), .y_in({vxy, 1'b0}),
+        .angle(angle));
 
     always @(posedge clk) begin
         if (frame_end) begin
@@ -266,7 +258,7 @@ module feature_solver (
             c_energy <= b_energy;
             c_x      <= x_centre;
             c_y      <= y_centre;
-            c_moment <= moment;
+            c_half   <= half;
         end
     end
 
@@ -280,26 +272,28 @@ module feature_solver (
     reg [35:0] d_first;
     reg [23:0] d_energy;
     reg [15:0] d_x, d_y;
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [36:0] d_moment;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg [35:0] d_rr;
+    reg [31:0] d_lambda_1, d_lambda_2;
     reg [9:0]  d_angle;
+    reg [11:0] d_major;
 
-    wire [36:0] half     = {1'b0, d_moment[36:1]};
-    wire [37:0] lambda_1 = {1'b0, half} + {2'b00, d_rr};
-    wire [37:0] lambda_d = {1'b0, half} - {2'b00, d_rr};
-    wire [37:0] lambda_2 = lambda_d[37] ? 38'd0 : lambda_d;
+    // The eigenvalues are formed at the frame end from the finished root.
+    // Both stay below 2^31.2, so the axis roots are below 2^15.6 and the
+    // limit of 4095 on root / 16 is never reached.
+    wire [31:0] lambda_1 = {2'b00, c_half} + root_rr;
+    wire [32:0] lambda_d = {3'b000, c_half} - {1'b0, root_rr};
+    wire [31:0] lambda_2 = lambda_d[32] ? 32'd0 : lambda_d[31:0];
+
+    // One root unit takes l1 from beat 0 and l2 from beat 9.
+    wire        second   = beat >= 5'd9;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [19:0] root_1, root_2;
+    wire [15:0] axis_root;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [11:0] axis     = axis_root[15:4];
 
-    solver_isqrt #(.ROOT_W(20)) u_major (.clk(clk), .start(beat == 5'd0), .radicand({2'b00, lambda_1}), .root(root_1));
-    solver_isqrt #(.ROOT_W(20)) u_minor (.clk(clk), .start(beat == 5'd0), .radicand({2'b00, lambda_2}), .root(root_2));
-
-    wire [11:0] major = root_1[19:16] != 4'd0 ? 12'hFFF : root_1[15:4];
-    wire [11:0] minor = root_2[19:16] != 4'd0 ? 12'hFFF : root_2[15:4];
+    solver_isqrt #(.ROOT_W(16), .INDEX_W(3)) u_axis (.clk(clk), .start(beat == 5'd0 || beat == 5'd9),
+        .step(beat < 5'd18), .radicand(second ? d_lambda_2 : d_lambda_1),
+        .root(axis_root));
 
     always @(posedge clk) begin
         if (frame_end) begin
@@ -311,10 +305,12 @@ module feature_solver (
             d_energy <= c_energy;
             d_x      <= c_x;
             d_y      <= c_y;
-            d_moment <= c_moment;
-            d_rr     <= root_rr;
+            d_lambda_1 <= lambda_1;
+            d_lambda_2 <= lambda_2;
             d_angle  <= angle;
         end
+        if (beat == 5'd9)
+            d_major <= axis;
     end
 
     // -----------------------------------------------------------------------
@@ -328,7 +324,7 @@ module feature_solver (
             if (frame_end && d_valid) begin
                 record_valid <= 1'b1;
                 record_data  <= {1'b0, d_chip, d_flags, d_count, d_x, d_y, d_energy, d_first,
-                                 major, minor, d_angle, d_event};
+                                 d_major, axis, d_angle, d_event};
             end else if (record_ready) begin
                 record_valid <= 1'b0;
             end

@@ -6,15 +6,18 @@
 module solver_cordic (
     input  wire        clk,
     input  wire        start,
-    input  wire [39:0] x_in,
-    input  wire [39:0] y_in,
+    input  wire [30:0] x_in,
+    input  wire [31:0] y_in,
     output wire [9:0]  angle
 );
 
-    // Sixteen iterations follow start, one a cycle.
-    reg signed [39:0] x;
-    reg signed [39:0] y;
-    reg signed [17:0] z;
+    // Sixteen iterations follow start, one a cycle. With |X| < 2^30 and
+    // |Y| < 2^31 the vector stays below 2^31.9 through the gain of 1.65, so
+    // x (never negative after the first quarter turn) takes 32 bits and y
+    // 33 bits, and the 40-bit wrap of the rule is never reached.
+    reg        [31:0] x;
+    reg signed [32:0] y;
+    reg        [16:0] z;
     reg        [4:0]  step;
     reg               zero;
 
@@ -41,40 +44,46 @@ module solver_cordic (
         endcase
     end
 
-    wire signed [39:0] x_in_s  = x_in;
-    wire signed [39:0] y_in_s  = y_in;
-    wire signed [39:0] x_shift = x >>> step[3:0];
-    wire signed [39:0] y_shift = y >>> step[3:0];
-    wire signed [17:0] arc_s   = {4'd0, arc};
+    // first quarter turn
+    wire        x_negative = x_in[30];
+    wire        y_negative = y_in[31];
+    wire [30:0] x_turned   = -x_in;
+    wire [31:0] y_turned   = -y_in;
+
+    // Each update is one adder, the subtrahend taken in ones' complement with
+    // a carry in.
+    wire        down    = y[32];
+    wire [32:0] x_shift = {1'b0, x >> step[3:0]};
+    wire [32:0] y_shift = y >>> step[3:0];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] x_next  = {1'b0, x} + (y_shift ^ {33{down}}) + {32'd0, down};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [32:0] y_next  = y + (x_shift ^ {33{!down}}) + {32'd0, !down};
+    wire [16:0] z_next  = z + ({3'd0, arc} ^ {17{down}}) + {16'd0, down};
 
     always @(posedge clk) begin
         if (start) begin
-            zero <= x_in == 40'd0 && y_in == 40'd0;
+            zero <= x_in == 31'd0 && y_in == 32'd0;
             step <= 5'd0;
-            if (x_in_s < 0 && y_in_s >= 0) begin
-                x <= y_in_s;
-                y <= -x_in_s;
-                z <= 18'sd16384;
-            end else if (x_in_s < 0) begin
-                x <= -y_in_s;
-                y <= x_in_s;
-                z <= -18'sd16384;
+            if (x_negative && !y_negative) begin
+                x <= y_in;
+                y <= {{2{x_turned[30]}}, x_turned};
+                z <= 17'd16384;
+            end else if (x_negative) begin
+                x <= y_turned;
+                y <= {{2{x_in[30]}}, x_in};
+                z <= 17'h1C000;
             end else begin
-                x <= x_in_s;
-                y <= y_in_s;
-                z <= 18'sd0;
+                x <= {1'b0, x_in};
+                y <= {y_in[31], y_in};
+                z <= 17'd0;
             end
         end else if (!step[4]) begin
             step <= step + 5'd1;
-            if (y >= 0) begin
-                x <= x + y_shift;
-                y <= y - x_shift;
-                z <= z + arc_s;
-            end else begin
-                x <= x - y_shift;
-                y <= y + x_shift;
-                z <= z - arc_s;
-            end
+            x    <= x_next[31:0];
+            y    <= y_next;
+            z    <= z_next;
         end
     end
 

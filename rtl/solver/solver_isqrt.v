@@ -4,44 +4,46 @@
 // ===========================================================================
 
 module solver_isqrt #(
-    parameter ROOT_W = 36
+    parameter ROOT_W  = 32,
+    parameter INDEX_W = 4
 ) (
     input  wire                  clk,
     input  wire                  start,
+    input  wire                  step,
     input  wire [2*ROOT_W-1:0]   radicand,
     output reg  [ROOT_W-1:0]     root
 );
 
-    // ROOT_W must be even. The result is final ROOT_W/2 cycles after start.
-    // The remainder never needs its top two bits, which only keep the
-    // comparisons free of overflow.
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [ROOT_W+3:0]   remainder;
-    reg [2*ROOT_W-1:0] pairs;
-    reg [5:0]          steps_left;
+    // ROOT_W must be a multiple of four, with 2^INDEX_W = ROOT_W / 2. Step k
+    // takes radicand bits 4k to 4k + 3 from the top, fetched into a register
+    // in the cycle before, so the radicand must hold still from start until
+    // the second last step. The root is final after ROOT_W/2 steps. The partial remainder never exceeds twice the partial root, so
+    // ROOT_W + 1 bits hold it and ROOT_W + 3 hold it shifted.
+    reg  [ROOT_W:0]   remainder;
+    reg  [INDEX_W-1:0] index;
+    reg  [3:0]         bits;
 
-    wire [ROOT_W+3:0] shift_one = {remainder[ROOT_W+1:0], pairs[2*ROOT_W-1:2*ROOT_W-2]};
-    wire [ROOT_W+4:0] trial_one = {1'b0, shift_one} - {3'b000, root, 2'b01};
-    wire              take_one  = !trial_one[ROOT_W+4];
-    wire [ROOT_W+3:0] keep_one  = take_one ? trial_one[ROOT_W+3:0] : shift_one;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [ROOT_W+2:0] shift_one = {remainder, bits[3:2]};
+    wire [ROOT_W+3:0] trial_one = {1'b0, shift_one} - {2'b00, root, 2'b01};
+    wire              take_one  = !trial_one[ROOT_W+3];
+    wire [ROOT_W:0]   keep_one  = take_one ? trial_one[ROOT_W:0] : shift_one[ROOT_W:0];
     wire [ROOT_W-1:0] root_one  = {root[ROOT_W-2:0], take_one};
 
-    wire [ROOT_W+3:0] shift_two = {keep_one[ROOT_W+1:0], pairs[2*ROOT_W-3:2*ROOT_W-4]};
-    wire [ROOT_W+4:0] trial_two = {1'b0, shift_two} - {3'b000, root_one, 2'b01};
-    wire              take_two  = !trial_two[ROOT_W+4];
-    wire [ROOT_W+3:0] keep_two  = take_two ? trial_two[ROOT_W+3:0] : shift_two;
+    wire [ROOT_W+2:0] shift_two = {keep_one, bits[1:0]};
+    wire [ROOT_W+3:0] trial_two = {1'b0, shift_two} - {2'b00, root_one, 2'b01};
+    wire              take_two  = !trial_two[ROOT_W+3];
+    wire [ROOT_W:0]   keep_two  = take_two ? trial_two[ROOT_W:0] : shift_two[ROOT_W:0];
 
     always @(posedge clk) begin
         if (start) begin
-            remainder <= {(ROOT_W+4){1'b0}};
-            pairs     <= radicand;
+            remainder <= {(ROOT_W+1){1'b0}};
             root      <= {ROOT_W{1'b0}};
-            steps_left <= ROOT_W / 2;
-        end else if (steps_left != 6'd0) begin
-            steps_left <= steps_left - 6'd1;
+            index     <= {{(INDEX_W-1){1'b0}}, 1'b1};
+            bits      <= radicand[2*ROOT_W-1 -: 4];
+        end else if (step) begin
             remainder <= keep_two;
-            pairs     <= {pairs[2*ROOT_W-5:0], 4'd0};
+            index     <= index + {{(INDEX_W-1){1'b0}}, 1'b1};
+            bits      <= radicand[2*ROOT_W-1-4*index -: 4];
             root      <= {root_one[ROOT_W-2:0], take_two};
         end
     end

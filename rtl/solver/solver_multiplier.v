@@ -1,54 +1,48 @@
 // ===========================================================================
 // solver_multiplier.v
-// Pipelined 36 x 36 product on four MULT18X18D
+// Pipelined signed 32 x 32 product on four MULT18X18D
 // ===========================================================================
 
 module solver_multiplier (
-    input  wire        clk,
-    input  wire [35:0] a,
-    input  wire [35:0] b,
-    input  wire        negate,
-    output reg  [72:0] product
+    input  wire               clk,
+    input  wire signed [31:0] a,
+    input  wire signed [31:0] b,
+    output reg  signed [63:0] product
 );
 
-    // The product of the operands applied in one cycle appears six cycles
-    // later. Operands are magnitudes and negate gives the sign.
-    reg [35:0] a_r, b_r;
-    reg        negate_1, negate_2, negate_3, negate_4, negate_5;
-    reg [35:0] part_ll, part_lh, part_hl, part_hh;
-    reg [36:0] middle;
-    reg [35:0] low_2, high_2;
-    reg [54:0] low_3;
-    reg [35:0] high_3;
-    reg [71:0] magnitude;
+    // The product of the operands applied in one cycle appears three cycles
+    // later. Each operand splits into a signed upper half and an unsigned
+    // lower half of 16 bits, so every partial product fits one signed
+    // 18 x 18 multiplier.
+    reg signed [31:0] a_r, b_r;
+    reg        [31:0] part_ll, part_hh;
+    reg signed [31:0] part_lh, part_hl;
+
+    wire signed [17:0] a_low  = {2'b00, a_r[15:0]};
+    wire signed [17:0] b_low  = {2'b00, b_r[15:0]};
+    wire signed [17:0] a_high = {{2{a_r[31]}}, a_r[31:16]};
+    wire signed [17:0] b_high = {{2{b_r[31]}}, b_r[31:16]};
+
+    // Only the bits that hold each partial product are kept.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [35:0] full_ll = a_low  * b_low;
+    wire signed [35:0] full_lh = a_low  * b_high;
+    wire signed [35:0] full_hl = a_high * b_low;
+    wire signed [35:0] full_hh = a_high * b_high;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire signed [32:0] middle = part_lh + part_hl;
 
     always @(posedge clk) begin
-        // operands
-        a_r      <= a;
-        b_r      <= b;
-        negate_1 <= negate;
+        a_r     <= a;
+        b_r     <= b;
 
-        // partial products
-        part_ll  <= a_r[17:0]  * b_r[17:0];
-        part_lh  <= a_r[17:0]  * b_r[35:18];
-        part_hl  <= a_r[35:18] * b_r[17:0];
-        part_hh  <= a_r[35:18] * b_r[35:18];
-        negate_2 <= negate_1;
+        part_ll <= full_ll[31:0];
+        part_lh <= full_lh[31:0];
+        part_hl <= full_hl[31:0];
+        part_hh <= full_hh[31:0];
 
-        // sums
-        middle   <= {1'b0, part_lh} + {1'b0, part_hl};
-        low_2    <= part_ll;
-        high_2   <= part_hh;
-        negate_3 <= negate_2;
-
-        low_3    <= {19'd0, low_2} + {middle, 18'd0};
-        high_3   <= high_2;
-        negate_4 <= negate_3;
-
-        magnitude <= {17'd0, low_3} + {high_3, 36'd0};
-        negate_5  <= negate_4;
-
-        product   <= negate_5 ? -{1'b0, magnitude} : {1'b0, magnitude};
+        product <= {part_hh, part_ll} + {{15{middle[32]}}, middle, 16'd0};
     end
 
 endmodule
