@@ -101,6 +101,12 @@ def features(s):
     y = centre_y + fl(cy + 128, 256)
     energy = fl(s0 + 2, 4)
     saturated = energy > ENERGY_LIMIT
+    # widths the solver's data path is built for
+    bounds = [(abs(cx), 1 << 24), (abs(cy), 1 << 24), (qxx + 1, 1 << 32), (qyy + 1, 1 << 32),
+              (abs(qxy), 1 << 32), (vxx, 1 << 30), (vyy, 1 << 30), (abs(vxy), 1 << 30),
+              (rr, 1 << 31), (l1, 1 << 32), (math.isqrt(l1), 1 << 16)]
+    for value, limit in bounds:
+        assert 0 <= value < limit, "a feature step leaves the width the solver holds"
     out.update(cx=cx, cy=cy, vxx=vxx, vyy=vyy, vxy=vxy, rr=rr, l1=l1, l2=l2,
                x=x & 0xFFFF, y=y & 0xFFFF, energy=min(energy, ENERGY_LIMIT),
                major=major, minor=minor, angle=angle, saturated=saturated)
@@ -172,6 +178,20 @@ def hand_worked():
     # corner pixels of the chip
     cases.append(("chip corner", [(255, 255, 9 * KEV), (254, 255, KEV), (255, 254, KEV)],
                   dict(x=None, y=None, energy=704, major=None, minor=None, angle=None)))
+    # the widest spread a cluster can have: all of the energy at the two
+    # ends of a row, of the chip's diagonal or of its anti-diagonal, with
+    # the origin at either end and with the largest S0 the sums can hold
+    top = (1 << 20) - 1
+    cases.append(("widest row", [(0, 9, top), (255, 9, top)],
+                  dict(x=127 * 256 + 256, y=9 * 256 + 128, energy=None, major=None, minor=0, angle=0)))
+    cases.append(("widest row reversed", [(255, 9, top), (0, 9, top)],
+                  dict(x=127 * 256 + 256, y=9 * 256 + 128, energy=None, major=None, minor=0, angle=0)))
+    cases.append(("widest diagonal", [(0, 0, top), (255, 255, top)],
+                  dict(x=None, y=None, energy=None, major=None, minor=0, angle=256)))
+    cases.append(("widest anti-diagonal", [(0, 255, top), (255, 0, top)],
+                  dict(x=None, y=None, energy=None, major=None, minor=0, angle=768)))
+    cases.append(("largest sums", [(0, 0, top) if n % 2 else (255, 255, top) for n in range(2047)],
+                  dict(x=None, y=None, energy=None, major=None, minor=0, angle=256)))
     return cases
 
 
