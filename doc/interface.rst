@@ -275,6 +275,7 @@ Index        Counter
 276          SRAM hit reads issued, reads sent again after a clk_sram reset
              included
 277          SRAM read training failures
+278          register requests dropped as older than the stored one
 ============ ===================================================================
 
 6.4 Coefficient access

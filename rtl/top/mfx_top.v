@@ -179,6 +179,10 @@ module mfx_top #(
             wire       delayed;
             wire [1:0] rx_bits;
             wire       delay_loadn, delay_move, delay_direction;
+            wire       lane_rst_link, lane_rst_proc;
+
+            mfx_reset_sync u_rst_link (.clk(clk_link), .rst_in(rst_link), .rst_out(lane_rst_link));
+            mfx_reset_sync u_rst_proc (.clk(clk_proc), .rst_in(rst_proc), .rst_out(lane_rst_proc));
 
             DELAYF #(
                 .DEL_MODE  ("USER_DEFINED"),
@@ -195,14 +199,14 @@ module mfx_top #(
             IDDRX1F u_capture (
                 .D    (delayed),
                 .SCLK (clk_link),
-                .RST  (rst_link),
+                .RST  (lane_rst_link),
                 .Q0   (rx_bits[0]),
                 .Q1   (rx_bits[1])
             );
 
             link_lane u_lane (
                 .clk_link         (clk_link),
-                .rst_link         (rst_link),
+                .rst_link         (lane_rst_link),
                 .rx_bits          (rx_bits),
                 .delay_loadn      (delay_loadn),
                 .delay_move       (delay_move),
@@ -215,7 +219,7 @@ module mfx_top #(
                 .link_code_error  (),
                 .link_frame_error (),
                 .clk_proc         (clk_proc),
-                .rst_proc         (rst_proc),
+                .rst_proc         (lane_rst_proc),
                 .now_tick         (now_tick),
                 .now_valid        (now_valid),
                 .hit_valid        (hit_valid[pair]),
@@ -252,10 +256,13 @@ module mfx_top #(
     generate
         for (chip = 0; chip < CHIPS; chip = chip + 1) begin : g_command
             wire cmd_d0, cmd_d1, clk40_d0, clk40_d1;
+            wire command_rst;
+
+            mfx_reset_sync u_rst (.clk(clk_link), .rst_in(rst_link), .rst_out(command_rst));
 
             command_tx u_command (
                 .clk            (clk_link),
-                .rst            (rst_link),
+                .rst            (command_rst),
                 .phase          (link_phase),
                 .tick           (link_tick[15:0]),
                 .run            (run_link),
@@ -275,8 +282,8 @@ module mfx_top #(
                 .clk40_d1       (clk40_d1)
             );
 
-            ODDRX1F u_cmd_out (.SCLK(clk_link), .RST(rst_link), .D0(cmd_d0), .D1(cmd_d1), .Q(chip_cmd_p[chip]));
-            ODDRX1F u_clk_out (.SCLK(clk_link), .RST(rst_link), .D0(clk40_d0), .D1(clk40_d1), .Q(chip_clk_p[chip]));
+            ODDRX1F u_cmd_out (.SCLK(clk_link), .RST(command_rst), .D0(cmd_d0), .D1(cmd_d1), .Q(chip_cmd_p[chip]));
+            ODDRX1F u_clk_out (.SCLK(clk_link), .RST(command_rst), .D0(clk40_d0), .D1(clk40_d1), .Q(chip_clk_p[chip]));
         end
         for (chip = CHIPS; chip < 8; chip = chip + 1) begin : g_unused_command
             assign chip_cmd_p[chip] = 1'b0;
@@ -298,9 +305,12 @@ module mfx_top #(
 
     generate
         for (chip = 0; chip < CHIPS; chip = chip + 1) begin : g_order
+            wire order_rst;
+            mfx_reset_sync u_rst (.clk(clk_proc), .rst_in(rst_proc), .rst_out(order_rst));
+
             order_buffer u_order (
                 .clk            (clk_proc),
-                .rst            (rst_proc),
+                .rst            (order_rst),
                 .now_tick       (now_tick),
                 .release_delay  (release_delay),
                 .join_time      (join_time),
@@ -352,13 +362,18 @@ module mfx_top #(
     wire        train_done, train_fail;
     wire [6:0]  train_tap;
 
+    wire arbiter_rst_proc, arbiter_rst_sram, controller_rst;
+    mfx_reset_sync u_arbiter_rst_proc (.clk(clk_proc), .rst_in(rst_proc), .rst_out(arbiter_rst_proc));
+    mfx_reset_sync u_arbiter_rst_sram (.clk(clk_sram), .rst_in(rst_sram), .rst_out(arbiter_rst_sram));
+    mfx_reset_sync u_controller_rst   (.clk(clk_sram), .rst_in(rst_sram), .rst_out(controller_rst));
+
     sram_arbiter #(
         .CHIPS          (CHIPS)
     ) u_arbiter (
         .clk_proc       (clk_proc),
-        .rst_proc       (rst_proc),
+        .rst_proc       (arbiter_rst_proc),
         .clk_sram       (clk_sram),
-        .rst_sram       (rst_sram),
+        .rst_sram       (arbiter_rst_sram),
         .in_valid       (item_valid[CHIPS-1:0]),
         .in_ready       (item_ready[CHIPS-1:0]),
         .in_item        (item_data[CHIPS*`ITEM_W-1:0]),
@@ -389,7 +404,7 @@ module mfx_top #(
 
     sram_ctrl u_sram (
         .clk         (clk_sram),
-        .rst         (rst_sram),
+        .rst         (controller_rst),
         .cmd_valid   (sram_cmd_valid),
         .cmd_ready   (sram_cmd_ready),
         .cmd_write   (sram_cmd_write),
@@ -445,11 +460,14 @@ module mfx_top #(
 
     generate
         for (chip = 0; chip < CHIPS; chip = chip + 2) begin : g_inversion
+            wire inversion_rst;
+            mfx_reset_sync u_rst (.clk(clk_proc), .rst_in(rst_proc), .rst_out(inversion_rst));
+
             inversion #(
                 .FIRST_CHIP (chip)
             ) u_inversion (
                 .clk             (clk_proc),
-                .rst             (rst_proc),
+                .rst             (inversion_rst),
                 .in_valid        (pair_valid[chip +: 2]),
                 .in_ready        (pair_ready[chip +: 2]),
                 .in_data         (pair_data[chip*(`ITEM_W+72) +: 2*(`ITEM_W+72)]),
@@ -480,9 +498,12 @@ module mfx_top #(
 
     generate
         for (chip = 0; chip < CHIPS; chip = chip + 1) begin : g_builder
+            wire builder_rst;
+            mfx_reset_sync u_rst (.clk(clk_proc), .rst_in(rst_proc), .rst_out(builder_rst));
+
             cluster_builder u_builder (
                 .clk          (clk_proc),
-                .rst          (rst_proc),
+                .rst          (builder_rst),
                 .join_time    (join_time),
                 .in_valid     (cal_valid[chip]),
                 .in_ready     (cal_ready[chip]),
@@ -534,11 +555,17 @@ module mfx_top #(
         end
     endgenerate
 
+    wire event_rst_proc, event_rst_tx, solver_a_rst, solver_b_rst;
+    mfx_reset_sync u_event_rst_proc (.clk(clk_proc), .rst_in(rst_proc), .rst_out(event_rst_proc));
+    mfx_reset_sync u_event_rst_tx   (.clk(clk_tx),   .rst_in(rst_tx),   .rst_out(event_rst_tx));
+    mfx_reset_sync u_solver_a_rst   (.clk(clk_proc), .rst_in(rst_proc), .rst_out(solver_a_rst));
+    mfx_reset_sync u_solver_b_rst   (.clk(clk_proc), .rst_in(rst_proc), .rst_out(solver_b_rst));
+
     event_unit u_event (
         .clk_proc           (clk_proc),
-        .rst_proc           (rst_proc),
+        .rst_proc           (event_rst_proc),
         .clk_tx             (clk_tx),
-        .rst_tx             (rst_tx),
+        .rst_tx             (event_rst_tx),
         .mode               (mode_triggered),
         .window_pre         ({16'd0, window_pre}),
         .window_width       ({16'd0, window_width}),
@@ -591,7 +618,7 @@ module mfx_top #(
 
     feature_solver u_solver_a (
         .clk       (clk_proc),
-        .rst       (rst_proc),
+        .rst       (solver_a_rst),
         .job_valid    (job_a_valid),
         .job_ready    (job_a_ready),
         .job_data     (job_a_data),
@@ -602,7 +629,7 @@ module mfx_top #(
 
     feature_solver u_solver_b (
         .clk       (clk_proc),
-        .rst       (rst_proc),
+        .rst       (solver_b_rst),
         .job_valid    (job_b_valid),
         .job_ready    (job_b_ready),
         .job_data     (job_b_data),
@@ -622,16 +649,23 @@ module mfx_top #(
     wire        count_rx_frames, count_rx_fcs_errors, count_rx_dropped, count_rx_header_errors;
     wire        count_arp_requests, count_requests_dropped, count_requests_rejected;
     wire        count_requests_executed, count_requests_replayed, count_tx_frames;
-    wire        count_tx_datagram_errors;
+    wire        count_tx_datagram_errors, count_requests_stale;
+
+    wire eth_rst_rx, eth_rst_tx, eth_rst_proc, regs_rst, flash_rst;
+    mfx_reset_sync u_eth_rst_rx   (.clk(clk_rx),   .rst_in(rst_rx),   .rst_out(eth_rst_rx));
+    mfx_reset_sync u_eth_rst_tx   (.clk(clk_tx),   .rst_in(rst_tx),   .rst_out(eth_rst_tx));
+    mfx_reset_sync u_eth_rst_proc (.clk(clk_proc), .rst_in(rst_regs), .rst_out(eth_rst_proc));
+    mfx_reset_sync u_regs_rst     (.clk(clk_proc), .rst_in(rst_regs), .rst_out(regs_rst));
+    mfx_reset_sync u_flash_rst    (.clk(clk_proc), .rst_in(rst_regs), .rst_out(flash_rst));
 
     eth_port u_eth (
         .clk_rx                   (clk_rx),
-        .rst_rx                   (rst_rx),
+        .rst_rx                   (eth_rst_rx),
         .clk_tx                   (clk_tx),
         .clk_txc                  (clk_txc),
-        .rst_tx                   (rst_tx),
+        .rst_tx                   (eth_rst_tx),
         .clk_proc                 (clk_proc),
-        .rst_proc                 (rst_regs),
+        .rst_proc                 (eth_rst_proc),
         .rgmii_rxd                (rgmii_rxd),
         .rgmii_rx_ctl             (rgmii_rx_ctl),
         .rgmii_txd                (rgmii_txd),
@@ -668,7 +702,8 @@ module mfx_top #(
         .count_requests_executed  (count_requests_executed),
         .count_requests_replayed  (count_requests_replayed),
         .count_tx_frames          (count_tx_frames),
-        .count_tx_datagram_errors (count_tx_datagram_errors)
+        .count_tx_datagram_errors (count_tx_datagram_errors),
+        .count_requests_stale     (count_requests_stale)
     );
 
     // -----------------------------------------------------------------------
@@ -701,7 +736,7 @@ module mfx_top #(
     always @(posedge clk_proc) ref_open_count <= ref_open;
 
     assign count_pulse[319:256] = {
-        42'd0, train_fail, read_issued, tag_mismatch, ref_open_count, count_tx_datagram_errors, count_tx_frames, count_requests_replayed,
+        41'd0, count_requests_stale, train_fail, read_issued, tag_mismatch, ref_open_count, count_tx_datagram_errors, count_tx_frames, count_requests_replayed,
         count_requests_executed, count_requests_rejected, count_requests_dropped, count_arp_requests,
         count_rx_header_errors, count_rx_dropped, count_rx_fcs_errors, count_rx_frames,
         datagram_count, record_count, cluster_count, late_count, trigger_lost_count | trigger_dropped,
@@ -728,7 +763,7 @@ module mfx_top #(
 
     reg_file u_regs (
         .clk             (clk_proc),
-        .rst             (rst_regs),
+        .rst             (regs_rst),
         .reg_addr        (reg_addr),
         .reg_wr          (reg_wr),
         .reg_rd          (reg_rd),
@@ -785,7 +820,7 @@ module mfx_top #(
 
     flash_ctrl u_flash (
         .clk_proc   (clk_proc),
-        .rst_proc   (rst_regs),
+        .rst_proc   (flash_rst),
         .reg_addr   (flash_addr),
         .reg_wr     (flash_wr),
         .reg_rd     (flash_rd),
