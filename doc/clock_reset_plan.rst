@@ -1,0 +1,136 @@
+.. ===========================================================================
+.. clock_reset_plan.rst
+.. Clocks, resets and clock crossings of the readout image
+.. ===========================================================================
+
+=================================================
+manzanita-fex Readout Image: Clock and Reset Plan
+=================================================
+
+1. Clocks
+=========
+
+The image has six clock domains. Four PLLs make five of them, and the PHY's
+receive clock is the sixth. The processing, SRAM and Ethernet clocks come from
+the local oscillator only, so they never stop when the facility reference is
+lost. The domains are listed below with their sources and constraints.
+
+============ ========= =========================== ========================= ==================
+Domain       Frequency Source                      Constraint                Global
+============ ========= =========================== ========================= ==================
+clk_link     160 MHz   DCSC of PLL_LINK, PLL_LOCAL ``FREQUENCY NET``         DCSC output
+clk_proc     90 MHz    PLL_SYS                     derived                   PLL output
+clk_sram     125 MHz   PLL_MEM CLKOP               derived                   PLL output
+clk_tx       125 MHz   PLL_MEM CLKOS               derived                   PLL output
+clk_txc      125 MHz   PLL_MEM CLKOS2, 90°         derived                   forwarded only
+clk_rx       125 MHz   PHY RXC on PCLK pin N21     ``FREQUENCY PORT``        pin input
+============ ========= =========================== ========================= ==================
+
+The PLL settings are those of the specification, section 2.1. clk_sram and
+clk_tx come from one VCO and have a fixed phase, but no path between them
+relies on it: every transfer between them goes through a synchronizer like
+any other crossing.
+
+2. Link Clock Selection
+=======================
+
+The reference monitor in clk_proc counts reference edges in windows of
+100 µs and takes PLL_LINK's lock into account. On a loss the sequence below
+runs, one step after another, in clk_proc.
+
+1. The whole clk_link domain is put into reset.
+2. Eight cycles later the DCSC is switched to PLL_LOCAL in its immediate mode.
+3. Sixteen cycles later the clk_link reset is released. The time counter
+   reloads from its clk_proc copy through a handshake and adds the handshake
+   delay.
+
+The return waits for the reference to stay inside its window for
+``REF_STABLE``. The DCSC then goes back to PLL_LINK in its glitchless mode,
+the time base aligns its phase count to the sampled reference, between
+command frames, and every chip receives a sync. The reference flag clears once
+every pair has relocked.
+
+3. Resets
+=========
+
+3.1 Sources
+-----------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously. The sources of each are given below.
+
+============ ==========================================================================
+Reset        Asserted by
+============ ==========================================================================
+rst_link     PLLs not locked, soft reset, ``RESET_DOMAINS`` bit 0, link clock switch
+rst_proc     PLLs not locked, soft reset, ``RESET_DOMAINS`` bit 1
+rst_sram     PLLs not locked, soft reset, ``RESET_DOMAINS`` bit 2
+rst_tx       PLLs not locked
+rst_rx       PLLs not locked
+rst_regs     PLLs not locked, soft reset
+============ ==========================================================================
+
+Each unit instance releases from its own three-stage synchronizer fed by its
+domain's reset, so that a reset net spans one unit. All units of a domain are
+released in the same cycle.
+
+3.2 A reset of one domain alone
+-------------------------------
+
+The effect of a reset of each domain alone is given below. No port accepts a
+transfer while the logic behind it is in reset, and every dual-clock FIFO
+empties on both sides when either side is reset.
+
+============ =====================================================================================
+Reset        Effect
+============ =====================================================================================
+clk_link     Every pair loses lock and relocks on a comma burst (a sweep burst if it finds
+             none). The time counter reloads from its clk_proc copy within one tick. Characters
+             and triggers in the crossing FIFOs are lost, and the loss intervals flag the records
+             concerned. Triggers that arrive while the domain is in reset are lost.
+clk_proc     Every hit, item, cluster and record in clk_proc is lost. The SRAM epoch advances, so
+             words returned for the old epoch are discarded and counted. The decoders resume at
+             the next marked hit boundary. The register file keeps its configuration.
+clk_sram     Reads in flight are lost, and the arbiter issues again every pending read that was
+             issued. A coefficient write in flight is written again. Read training is not
+             repeated.
+clk_tx       The output buffer empties at once, the datagram being sent is cut, and the
+             replay store keeps its number and reply.
+clk_rx       The frame being received is lost. The replay store keeps its number and reply.
+============ =====================================================================================
+
+4. Clock Crossings
+==================
+
+Every crossing of the image is listed below with its synchronizer. A
+multi-bit value crosses only through a Gray-coded FIFO pointer, a handshake,
+or as a quasi-static value that is written while the run is stopped and
+sampled with a valid toggle.
+
+==================================== ================== ================== ==================================
+Crossing                             From               To                 Synchronizer
+==================================== ================== ================== ==================================
+pair characters                      clk_link           clk_proc           dual-clock FIFO, Gray pointers
+link events, loss and relock         clk_link           clk_proc           toggle and two flops
+time counter copy                    clk_link           clk_proc           Gray low bits, window on high bits
+triggers                             clk_link           clk_proc           dual-clock FIFO
+time counter reload                  clk_proc           clk_link           four-phase handshake
+RUN, RELOCK_BURST                    clk_proc           clk_link           two flops, quasi-static
+T0_SOFT                              clk_proc           clk_link           toggle and two flops
+link clock on PLL_LINK               clk_proc           clk_link           two flops
+lanes locked, phase aligned          clk_link           clk_proc           two flops
+SRAM requests                        clk_proc           clk_sram           dual-clock FIFO
+SRAM returns                         clk_sram           clk_proc           dual-clock FIFO
+SRAM reset end                       clk_sram           clk_proc           toggle and two flops
+datagrams                            clk_proc           clk_tx             dual-clock FIFO and length FIFO
+datagram status, time_hi             clk_proc           clk_tx             quasi-static with valid toggle
+addresses and ports                  clk_proc           clk_tx, clk_rx     quasi-static with valid toggle
+register requests                    clk_rx             clk_proc           handshake
+register replies                     clk_proc           clk_tx             handshake
+Ethernet counter events              clk_rx, clk_tx     clk_proc           toggle and two flops
+soft reset                           clk_tx             clk_proc           toggle and two flops
+reference input                      pin                clk_proc, clk_link two flops
+trigger, T0                          pin                clk_link           two flops
+PHY management input                 pin                clk_proc           read by the host, no timing
+PLL locks                            PLL                every domain       reset synchronizers
+==================================== ================== ================== ==================================
