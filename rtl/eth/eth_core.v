@@ -51,6 +51,7 @@ module eth_core (
     output wire        count_requests_rejected,
     output wire        count_requests_executed,
     output wire        count_requests_replayed,
+    output wire        count_requests_stale,
     output wire        count_tx_frames,
     output wire        count_tx_datagram_errors
 );
@@ -289,7 +290,7 @@ module eth_core (
     // Counter events to clk_proc
     // =======================================================================
     // Each event is at least a minimum frame apart, far longer than the
-    // toggle crossing needs. A stale request counts as rejected.
+    // toggle crossing needs.
     wire [6:0] rx_events_proc;
     wire [4:0] tx_events_proc;
 
@@ -319,7 +320,8 @@ module eth_core (
     assign count_rx_header_errors   = rx_events_proc[3];
     assign count_arp_requests       = rx_events_proc[4];
     assign count_requests_dropped   = rx_events_proc[5];
-    assign count_requests_rejected  = rx_events_proc[6] | tx_events_proc[4];
+    assign count_requests_rejected  = rx_events_proc[6];
+    assign count_requests_stale     = tx_events_proc[4];
     assign count_requests_executed  = tx_events_proc[0];
     assign count_requests_replayed  = tx_events_proc[1];
     assign count_tx_frames          = tx_events_proc[2];

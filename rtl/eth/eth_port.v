@@ -52,6 +52,7 @@ module eth_port (
     output wire        count_requests_rejected,
     output wire        count_requests_executed,
     output wire        count_requests_replayed,
+    output wire        count_requests_stale,
     output wire        count_tx_frames,
     output wire        count_tx_datagram_errors
 );
@@ -131,6 +132,7 @@ module eth_port (
         .count_requests_rejected  (count_requests_rejected),
         .count_requests_executed  (count_requests_executed),
         .count_requests_replayed  (count_requests_replayed),
+        .count_requests_stale     (count_requests_stale),
         .count_tx_frames          (count_tx_frames),
         .count_tx_datagram_errors (count_tx_datagram_errors)
     );

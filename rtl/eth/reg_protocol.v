@@ -58,19 +58,26 @@ module reg_protocol (
     localparam [7:0] TYPE_REQUEST = 8'd16;
 
     // =======================================================================
-    // Request intake, clk_rx
+    // Receive queue, clk_rx
     // =======================================================================
-    // A request is written to the request buffer only while no earlier one
-    // is in hand. The header is checked as it passes and the length once the
-    // datagram has ended good.
-    wire rx_free;
+    // The request buffer has two halves, written in turn. One request can be
+    // in hand at clk_tx and one more can wait here. A half is written only
+    // while no request waits and the bridge is not reading it, which after a
+    // clk_tx reset it may still do for a request already abandoned.
+    wire hand_free;
+    wire bridge_busy_at_rx;
+    wire bridge_half_at_rx;
+    reg  write_half;
     reg  writing;
     reg  header_ok;
     reg  [31:0] sequence_number;
     reg  [15:0] operations;
+    reg  waiting;
+    reg  length_ok;
 
-    wire first_byte  = payload_valid && payload_index == 11'd0;
-    wire buffer_write = payload_valid && (first_byte ? rx_free : writing);
+    wire first_byte   = payload_valid && payload_index == 11'd0;
+    wire half_free    = !waiting && !(bridge_busy_at_rx && bridge_half_at_rx == write_half);
+    wire buffer_write = payload_valid && (first_byte ? half_free : writing);
 
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx) begin
@@ -81,7 +88,7 @@ module reg_protocol (
         end else if (payload_valid) begin
             case (payload_index)
                 11'd0: begin
-                    writing   <= rx_free;
+                    writing   <= half_free;
                     header_ok <= payload_data == 8'h4D;
                 end
                 11'd1: header_ok <= header_ok && payload_data == 8'h46;
@@ -99,7 +106,6 @@ module reg_protocol (
     // The count and the payload length are both known well before the
     // datagram ends, so the length check is registered.
     wire [18:0] expected_length = {operations, 3'b000} + 19'd16;
-    reg         length_ok;
 
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx)
@@ -107,53 +113,75 @@ module reg_protocol (
         else
             length_ok <= expected_length == {8'd0, payload_length};
     end
-    wire        accept          = datagram_end && writing && rx_free && header_ok && length_ok;
 
-    // Held for clk_tx while the request is in hand, so it has no reset
-    reg [31:0] held_sequence;
-    reg [7:0]  held_operations;
-    reg [47:0] held_mac;
-    reg [31:0] held_ip;
-    reg [15:0] held_port;
-    reg [31:0] held_target;
+    wire accept = datagram_end && writing && header_ok && length_ok;
+
+    // The waiting request and the one handed over are held without reset,
+    // so a copy being taken in clk_tx cannot change under a clk_rx reset.
+    // The half in turn has no reset either, so the halves keep alternating
+    // across one.
+    initial write_half = 1'b0;
+
+    reg  [31:0] wait_sequence;
+    reg  [47:0] wait_mac;
+    reg  [31:0] wait_ip;
+    reg  [15:0] wait_port;
+    reg  [31:0] wait_target;
+    reg         wait_half;
+    reg  [31:0] held_sequence;
+    reg  [47:0] held_mac;
+    reg  [31:0] held_ip;
+    reg  [15:0] held_port;
+    reg  [31:0] held_target;
+    reg         held_half;
+
+    wire hand_now   = accept && hand_free;
+    wire hand_later = !accept && waiting && hand_free;
 
     always @(posedge clk_rx) begin
         if (accept) begin
+            write_half <= !write_half;
+            if (!hand_free) begin
+                wait_sequence   <= sequence_number;
+                wait_mac        <= source_mac;
+                wait_ip         <= source_ip;
+                wait_port       <= source_port;
+                wait_target     <= target_ip;
+                wait_half       <= write_half;
+            end
+        end
+
+        if (hand_now) begin
             held_sequence   <= sequence_number;
-            held_operations <= operations[7:0];
             held_mac        <= source_mac;
             held_ip         <= source_ip;
             held_port       <= source_port;
             held_target     <= target_ip;
+            held_half       <= write_half;
+        end else if (hand_later) begin
+            held_sequence   <= wait_sequence;
+            held_mac        <= wait_mac;
+            held_ip         <= wait_ip;
+            held_port       <= wait_port;
+            held_target     <= wait_target;
+            held_half       <= wait_half;
         end
     end
 
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx) begin
+            waiting                 <= 1'b0;
             count_requests_dropped  <= 1'b0;
             count_requests_rejected <= 1'b0;
         end else begin
-            count_requests_dropped  <= datagram_end && !(writing && rx_free);
-            count_requests_rejected <= datagram_end && writing && rx_free && !(header_ok && length_ok);
+            if (accept && !hand_free)
+                waiting <= 1'b1;
+            else if (hand_later)
+                waiting <= 1'b0;
+            count_requests_dropped  <= datagram_end && !writing;
+            count_requests_rejected <= datagram_end && writing && !(header_ok && length_ok);
         end
     end
-
-    // -----------------------------------------------------------------------
-    // Request buffer, clk_rx to clk_proc
-    // -----------------------------------------------------------------------
-    wire [10:0] request_address;
-    wire [7:0]  request_data;
-
-    mfx_sdp_ram #(.WIDTH(8), .DEPTH_LOG2(11)) u_request_buffer (
-        .wr_clk  (clk_rx),
-        .wr_en   (buffer_write),
-        .wr_addr (payload_index),
-        .wr_data (payload_data),
-        .rd_clk  (clk_proc),
-        .rd_en   (1'b1),
-        .rd_addr (request_address),
-        .rd_data (request_data)
-    );
 
     wire request_start;
     reg  request_done;
@@ -162,8 +190,8 @@ module reg_protocol (
     eth_handshake #(.ABANDON_ON_RESET(1)) u_request (
         .src_clk   (clk_rx),
         .src_rst   (rst_rx),
-        .src_start (accept),
-        .src_free  (rx_free),
+        .src_start (hand_now || hand_later),
+        .src_free  (hand_free),
         .src_done  (),
         .dst_clk   (clk_tx),
         .dst_rst   (rst_tx),
@@ -173,66 +201,115 @@ module reg_protocol (
     );
     // verilator lint_on PINCONNECTEMPTY
 
+    // -----------------------------------------------------------------------
+    // Request buffer, clk_rx to clk_proc
+    // -----------------------------------------------------------------------
+    wire [11:0] request_address;
+    wire [7:0]  request_data;
+
+    mfx_sdp_ram #(.WIDTH(8), .DEPTH_LOG2(12)) u_request_buffer (
+        .wr_clk  (clk_rx),
+        .wr_en   (buffer_write),
+        .wr_addr ({write_half, payload_index}),
+        .wr_data (payload_data),
+        .rd_clk  (clk_proc),
+        .rd_en   (1'b1),
+        .rd_addr (request_address),
+        .rd_data (request_data)
+    );
+
     // =======================================================================
     // Replay decision and reply, clk_tx
     // =======================================================================
-    // The last sequence number, the stored reply's length and its soft-reset
-    // mark live here and are cleared only by a reset of clk_tx, which a soft
-    // reset does not reach. The store is marked invalid before a new request
-    // writes it, so a request cut short by a clk_proc reset is never replayed
-    // from a half-written store. A clk_tx reset drops the request in hand
-    // rather than running it again, and a clk_proc reset makes the bridge
-    // run the whole request again from its first operation.
-    localparam [2:0] T_IDLE    = 3'd0,
-                     T_COMPARE = 3'd1,
-                     T_DECIDE  = 3'd2,
-                     T_EXECUTE = 3'd3,
-                     T_PRIME   = 3'd4,
-                     T_SEND    = 3'd5;
+    // The stored number, the stored reply's length and half and its
+    // soft-reset mark are cleared by no reset, only at configuration. The
+    // decision waits until clk_proc holds no request, so a reply still due
+    // from before a clk_tx reset is stored first. A number equal to the
+    // stored one is replayed, a newer one executed and an older one dropped.
+    localparam [2:0] T_IDLE      = 3'd0,
+                     T_COMPARE   = 3'd1,
+                     T_DECIDE    = 3'd2,
+                     T_EXECUTE   = 3'd3,
+                     T_PRIME     = 3'd4,
+                     T_SEND      = 3'd5,
+                     T_RESETTING = 3'd6;
 
-    reg  [2:0]  tx_state;
-    reg  [31:0] request_sequence;
-    reg  [7:0]  request_operations;
     reg  [31:0] last_sequence;
-    reg  [31:0] next_sequence;
-    reg         is_repeat;
-    reg         is_next;
     reg         stored_valid;
     reg  [10:0] stored_length;
     reg  [10:0] stored_last;
-    reg         soft_reset_pending;
+    reg         stored_half;
+    reg         stored_mark;
+
+    initial begin
+        last_sequence = 32'd0;
+        stored_valid  = 1'b0;
+        stored_length = 11'd16;
+        stored_last   = 11'd15;
+        stored_half   = 1'b0;
+        stored_mark   = 1'b0;
+    end
+
+    reg  [2:0]  tx_state;
+    reg  [31:0] request_sequence;
+    reg  [31:0] distance;
+    reg         delivered;
+    reg         mark_acted;
+    reg  [11:0] reset_wait;
+    reg         reset_seen;
     reg  [10:0] read_pointer;
     reg  [10:0] fetch;
     reg         read_done;
     reg  [7:0]  reply_byte;
+    reg         execute_start;
     wire [7:0]  store_byte;
 
     wire execute_free;
     wire execute_done;
-    wire bridge_soft_reset;
-    reg  execute_start;
+    wire delivery;
+    wire proc_in_reset;
+
+    wire [31:0] delivered_sequence;
+    wire [7:0]  delivered_operations;
+    wire        delivered_mark;
+    wire        delivered_half;
+
+    wire is_repeat = distance == 32'd0;
+    wire is_newer  = distance != 32'd0 && !distance[31];
+
+    // A delivery comes from the bridge in any state, also after a clk_tx
+    // reset, and always lands in the store.
+    wire [10:0] delivered_bytes = {delivered_operations, 3'b000} + 11'd16;
+
+    always @(posedge clk_tx) begin
+        if (delivery) begin
+            last_sequence <= delivered_sequence;
+            stored_valid  <= 1'b1;
+            stored_length <= delivered_bytes;
+            stored_last   <= delivered_bytes - 1'b1;
+            stored_half   <= delivered_half;
+            stored_mark   <= delivered_mark;
+        end else if (mark_acted) begin
+            stored_mark <= 1'b0;
+        end
+    end
 
     // The reply leaves through a register behind the store's own, so the
     // store is read two bytes ahead: two reads prime the pipe before the
     // reply is offered, and each byte taken reads one more.
-    wire        take        = reply_valid && reply_ready;
-    wire        priming     = tx_state == T_PRIME;
-    wire        fetch_now   = priming || take;
-    wire [10:0] reply_bytes = {request_operations, 3'b000} + 11'd16;
+    wire take      = reply_valid && reply_ready;
+    wire priming   = tx_state == T_PRIME;
+    wire fetch_now = priming || take;
 
     always @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
             tx_state                <= T_IDLE;
             request_sequence        <= 32'd0;
-            request_operations      <= 8'd0;
-            last_sequence           <= 32'd0;
-            next_sequence           <= 32'd1;
-            is_repeat               <= 1'b0;
-            is_next                 <= 1'b0;
-            stored_valid            <= 1'b0;
-            stored_length           <= 11'd16;
-            stored_last             <= 11'd15;
-            soft_reset_pending      <= 1'b0;
+            distance                <= 32'd0;
+            delivered               <= 1'b0;
+            mark_acted              <= 1'b0;
+            reset_wait              <= 12'd0;
+            reset_seen              <= 1'b0;
             read_pointer            <= 11'd0;
             fetch                   <= 11'd0;
             read_done               <= 1'b0;
@@ -251,11 +328,14 @@ module reg_protocol (
             execute_start           <= 1'b0;
             request_done            <= 1'b0;
             soft_reset_request      <= 1'b0;
-            count_requests_executed <= 1'b0;
+            mark_acted              <= 1'b0;
+            count_requests_executed <= delivery;
             count_requests_replayed <= 1'b0;
             count_requests_stale    <= 1'b0;
-            is_repeat               <= request_sequence == last_sequence;
-            is_next                 <= request_sequence == next_sequence;
+            distance                <= request_sequence - last_sequence;
+
+            if (delivery)
+                delivered <= 1'b1;
 
             if (fetch_now)
                 fetch <= fetch + 1'b1;
@@ -276,50 +356,44 @@ module reg_protocol (
             case (tx_state)
                 T_IDLE: begin
                     if (request_start) begin
-                        request_sequence   <= held_sequence;
-                        request_operations <= held_operations;
-                        reply_mac          <= held_mac;
-                        reply_ip           <= held_ip;
-                        reply_port         <= held_port;
-                        reply_source_ip    <= held_target;
-                        tx_state           <= T_COMPARE;
+                        request_sequence <= held_sequence;
+                        reply_mac        <= held_mac;
+                        reply_ip         <= held_ip;
+                        reply_port       <= held_port;
+                        reply_source_ip  <= held_target;
+                        tx_state         <= T_COMPARE;
                     end
                 end
 
                 T_COMPARE: tx_state <= T_DECIDE;
 
-                // Only the stored number is replayed and only the one after
-                // it executed, so a late copy of an older request is dropped
-                // instead of running a second time. With nothing stored any
-                // number is executed.
                 T_DECIDE: begin
-                    if (stored_valid && is_repeat) begin
-                        soft_reset_pending      <= 1'b0;
-                        count_requests_replayed <= 1'b1;
-                        tx_state                <= T_PRIME;
-                    end else if (!stored_valid || is_next) begin
-                        stored_valid <= 1'b0;
-                        if (execute_free) begin
+                    if (execute_free) begin
+                        if (stored_valid && is_repeat) begin
+                            count_requests_replayed <= 1'b1;
+                            tx_state                <= T_PRIME;
+                        end else if (!stored_valid || is_newer) begin
                             execute_start <= 1'b1;
+                            delivered     <= 1'b0;
                             tx_state      <= T_EXECUTE;
+                        end else begin
+                            count_requests_stale <= 1'b1;
+                            request_done         <= 1'b1;
+                            tx_state             <= T_IDLE;
                         end
-                    end else begin
-                        count_requests_stale <= 1'b1;
-                        request_done         <= 1'b1;
-                        tx_state             <= T_IDLE;
                     end
                 end
 
+                // A clk_proc reset abandons the request: the bridge answers
+                // without a delivery and nothing is sent.
                 T_EXECUTE: begin
                     if (execute_done) begin
-                        last_sequence           <= request_sequence;
-                        next_sequence           <= request_sequence + 1'b1;
-                        stored_valid            <= 1'b1;
-                        stored_length           <= reply_bytes;
-                        stored_last             <= reply_bytes - 1'b1;
-                        soft_reset_pending      <= bridge_soft_reset;
-                        count_requests_executed <= 1'b1;
-                        tx_state                <= T_PRIME;
+                        if (delivered) begin
+                            tx_state <= T_PRIME;
+                        end else begin
+                            request_done <= 1'b1;
+                            tx_state     <= T_IDLE;
+                        end
                     end
                 end
 
@@ -328,12 +402,31 @@ module reg_protocol (
                         tx_state <= T_SEND;
                 end
 
-                default: begin
+                T_SEND: begin
                     if (reply_sent) begin
-                        soft_reset_request <= soft_reset_pending;
-                        soft_reset_pending <= 1'b0;
-                        request_done       <= 1'b1;
-                        tx_state           <= T_IDLE;
+                        if (stored_mark) begin
+                            soft_reset_request <= 1'b1;
+                            mark_acted         <= 1'b1;
+                            reset_wait         <= 12'd0;
+                            reset_seen         <= 1'b0;
+                            tx_state           <= T_RESETTING;
+                        end else begin
+                            request_done <= 1'b1;
+                            tx_state     <= T_IDLE;
+                        end
+                    end
+                end
+
+                // No request is taken until the soft reset has come and gone
+                // in clk_proc. If it is not seen within 4,095 cycles the wait
+                // ends, so a missing reset cannot stop the port.
+                default: begin
+                    reset_wait <= reset_wait + 1'b1;
+                    if (proc_in_reset)
+                        reset_seen <= 1'b1;
+                    if ((reset_seen && !proc_in_reset) || (!reset_seen && &reset_wait)) begin
+                        request_done <= 1'b1;
+                        tx_state     <= T_IDLE;
                     end
                 end
             endcase
@@ -345,32 +438,44 @@ module reg_protocol (
     assign reply_data   = reply_byte;
     assign reply_last   = read_pointer == stored_last;
 
+    mfx_sync #(.RESET_VALUE(1)) u_proc_reset (
+        .clk(clk_tx), .rst(rst_proc | rst_tx), .d(1'b0), .q(proc_in_reset)
+    );
+
     // -----------------------------------------------------------------------
     // Reply store, clk_proc to clk_tx
     // -----------------------------------------------------------------------
     wire        store_write;
-    wire [10:0] store_address;
+    wire [11:0] store_address;
     wire [7:0]  store_data;
 
-    mfx_sdp_ram #(.WIDTH(8), .DEPTH_LOG2(11)) u_reply_store (
+    mfx_sdp_ram #(.WIDTH(8), .DEPTH_LOG2(12)) u_reply_store (
         .wr_clk  (clk_proc),
         .wr_en   (store_write),
         .wr_addr (store_address),
         .wr_data (store_data),
         .rd_clk  (clk_tx),
         .rd_en   (fetch_now),
-        .rd_addr (fetch),
+        .rd_addr ({stored_half, fetch}),
         .rd_data (store_byte)
     );
 
     // =======================================================================
     // Execution, clk_proc
     // =======================================================================
+    // Execution and delivery are separate handshakes. A clk_proc reset
+    // abandons the execution handshake, and a clk_tx reset leaves the
+    // delivery up until clk_tx takes it, so a reply finished after a clk_tx
+    // reset is still stored.
     wire execute_start_at_proc;
     wire bridge_done;
+    wire bridge_busy;
+    wire bridge_request_half;
+    wire deliver;
+    wire deliver_free;
+    wire delivered_at_proc;
 
-    // verilator lint_off PINCONNECTEMPTY
-    eth_handshake u_execute (
+    eth_handshake #(.ABANDON_ON_RESET(1)) u_execute (
         .src_clk   (clk_tx),
         .src_rst   (rst_tx),
         .src_start (execute_start),
@@ -379,33 +484,80 @@ module reg_protocol (
         .dst_clk   (clk_proc),
         .dst_rst   (rst_proc),
         .dst_start (execute_start_at_proc),
-        .dst_busy  (),
+        .dst_busy  (bridge_busy),
         .dst_done  (bridge_done)
+    );
+
+    reg delivery_taken;
+
+    always @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx)
+            delivery_taken <= 1'b0;
+        else
+            delivery_taken <= delivery;
+    end
+
+    // verilator lint_off PINCONNECTEMPTY
+    eth_handshake u_deliver (
+        .src_clk   (clk_proc),
+        .src_rst   (rst_proc),
+        .src_start (deliver),
+        .src_free  (deliver_free),
+        .src_done  (delivered_at_proc),
+        .dst_clk   (clk_tx),
+        .dst_rst   (rst_tx),
+        .dst_start (delivery),
+        .dst_busy  (),
+        .dst_done  (delivery_taken)
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    // The mark is read in clk_tx only after the handshake has come back, by
-    // which time it has been still for several cycles.
-    reg_bridge u_bridge (
-        .clk_proc        (clk_proc),
-        .rst_proc        (rst_proc),
-        .start           (execute_start_at_proc),
-        .done            (bridge_done),
-        .soft_reset      (bridge_soft_reset),
-        .request_address (request_address),
-        .request_data    (request_data),
-        .store_write     (store_write),
-        .store_address   (store_address),
-        .store_data      (store_data),
-        .reg_addr        (reg_addr),
-        .reg_wr          (reg_wr),
-        .reg_rd          (reg_rd),
-        .reg_wdata       (reg_wdata),
-        .reg_rdata       (reg_rdata),
-        .reg_err         (reg_err),
-        .reg_ack         (reg_ack),
-        .datagram_status (datagram_status),
-        .time_high       (time_high)
+    mfx_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) u_bridge_state (
+        .clk (clk_rx),
+        .rst (rst_rx),
+        .d   ({bridge_busy, bridge_request_half}),
+        .q   ({bridge_busy_at_rx, bridge_half_at_rx})
     );
+
+    // The halves and the request's place are read in clk_proc only when the
+    // execution starts, after they have been still for several cycles.
+    reg request_half;
+
+    always @(posedge clk_tx) begin
+        if (request_start)
+            request_half <= held_half;
+    end
+
+    reg_bridge u_bridge (
+        .clk_proc         (clk_proc),
+        .rst_proc         (rst_proc),
+        .start            (execute_start_at_proc),
+        .done             (bridge_done),
+        .request_half     (request_half),
+        .stored_half      (stored_half),
+        .deliver          (deliver),
+        .deliver_free     (deliver_free),
+        .delivered        (delivered_at_proc),
+        .reply_sequence   (delivered_sequence),
+        .reply_operations (delivered_operations),
+        .reply_mark       (delivered_mark),
+        .reply_half       (delivered_half),
+        .request_address  (request_address),
+        .request_data     (request_data),
+        .store_write      (store_write),
+        .store_address    (store_address),
+        .store_data       (store_data),
+        .reg_addr         (reg_addr),
+        .reg_wr           (reg_wr),
+        .reg_rd           (reg_rd),
+        .reg_wdata        (reg_wdata),
+        .reg_rdata        (reg_rdata),
+        .reg_err          (reg_err),
+        .reg_ack          (reg_ack),
+        .datagram_status  (datagram_status),
+        .time_high        (time_high)
+    );
+
+    assign bridge_request_half = request_address[11];
 
 endmodule

@@ -7,14 +7,17 @@ set -euo pipefail
 
 out=${1:-build/unit/eth_mutants}
 mkdir -p "$out"
+rm -f "$out"/*.result
 
 # ---------------------------------------------------------------------------
 # Mutant table: name, file, sed expression, check expected to fail
 # ---------------------------------------------------------------------------
 mutants=(
 "no_replay@rtl/eth/reg_protocol.v@s/if (stored_valid \&\& is_repeat) begin/if (1'b0) begin/@replay counted"
-"any_number@rtl/eth/reg_protocol.v@s/end else if (!stored_valid || is_next) begin/end else if (1'b1) begin/@late copy of an older request not executed"
-"early_soft_reset@rtl/eth/reg_protocol.v@s/soft_reset_pending      <= bridge_soft_reset;/soft_reset_request      <= bridge_soft_reset;/@soft reset only after the reply has left"
+"any_number@rtl/eth/reg_protocol.v@s/end else if (!stored_valid || is_newer) begin/end else if (1'b1) begin/@late copy of an older request not executed"
+"reset_on_execution@rtl/eth/reg_protocol.v@s/count_requests_executed <= delivery;/count_requests_executed <= delivery; soft_reset_request <= delivery \&\& delivered_mark;/@one soft reset after the reply"
+"mark_kept@rtl/eth/reg_protocol.v@s/            stored_mark <= 1'b0;/            stored_mark <= stored_mark;/@repeated soft-reset request does not reset again"
+"no_crossing_guard@rtl/eth/reg_protocol.v@s/                    if (execute_free) begin/                    if (1'b1) begin/@repeat answered from the store"
 "no_fcs_check@rtl/eth/eth_mac_rx.v@s/wire fcs_ok     = crc == CRC_RESIDUE;/wire fcs_ok     = 1'b1;/@no reply to a frame with a bad FCS"
 "no_ip_checksum@rtl/eth/udp_rx.v@s/checksum_ok  <= folded_twice == 16'hFFFF;/checksum_ok  <= 1'b1;/@no reply to a bad IPv4 header checksum"
 "long_payload@rtl/eth/eth_mac_tx.v@s/MAX_PAYLOAD   = 11'd1472/MAX_PAYLOAD   = 11'd1480/@every frame at most 1,518 bytes"

@@ -76,7 +76,7 @@ module tb_eth;
     wire        reg_ack;
 
     wire        soft_reset_request;
-    wire [10:0] events;
+    wire [11:0] events;
 
     eth_port u_eth (
         .clk_rx                   (clk_rx),
@@ -121,6 +121,7 @@ module tb_eth;
         .count_requests_rejected  (events[6]),
         .count_requests_executed  (events[7]),
         .count_requests_replayed  (events[8]),
+        .count_requests_stale     (events[11]),
         .count_tx_frames          (events[9]),
         .count_tx_datagram_errors (events[10])
     );
@@ -224,16 +225,16 @@ module tb_eth;
     // =======================================================================
     // Event counters
     // =======================================================================
-    integer event_count [0:10];
+    integer event_count [0:11];
     integer e;
 
     initial begin
-        for (e = 0; e <= 10; e = e + 1)
+        for (e = 0; e <= 11; e = e + 1)
             event_count[e] = 0;
     end
 
     always @(posedge clk_proc) begin
-        for (e = 0; e <= 10; e = e + 1)
+        for (e = 0; e <= 11; e = e + 1)
             if (events[e])
                 event_count[e] = event_count[e] + 1;
     end
@@ -722,6 +723,9 @@ module tb_eth;
     integer    executed_before;
     integer    replayed_before;
     integer    errors_before;
+    integer    resets_before;
+    integer    round;
+    integer    cut_frames;
 
     initial begin
         #100000;
@@ -990,9 +994,11 @@ module tb_eth;
         // -------------------------------------------------------------------
         // Resets of one domain
         // -------------------------------------------------------------------
+        // rp_proc_reset_in_request: abandoned, the repeat is executed
         $display("%0t ps  clk_proc reset during a request", $time);
         for (i = 0; i < 40; i = i + 1)
             set_op(i, 8'd1, 24'h000014, 32'h0);
+        executed_before = event_count[7];
         build_request(next_sequence, 40);
         fork
             send_build(request_length, 0);
@@ -1000,15 +1006,95 @@ module tb_eth;
                 wait (reg_rd);
                 repeat (20) @(posedge clk_proc);
                 rst_proc_async = 1'b1;
-                repeat (4) @(posedge clk_proc);
+                repeat (32) @(posedge clk_proc);
                 rst_proc_async = 1'b0;
             end
         join
-        wait_frame(80000, number);
-        check(number >= 0, "request cut by a clk_proc reset is answered");
-        if (number >= 0)
-            check(rx32(number, 46) == next_sequence && rx16(number, 50) == 40,
-                  "answer to the cut request is whole");
+        wait_frame(60000, number);
+        check(number < 0, "request cut by a clk_proc reset is not answered");
+        check(event_count[7] == executed_before, "nothing stored for the cut request");
+        replayed_before = event_count[8];
+        transact(next_sequence, 40, number);
+        check(event_count[8] == replayed_before, "repeat of the cut request executed");
+        check(reply_data[39] == 32'd5376, "repeat reads the reset register");
+        next_sequence = next_sequence + 1;
+
+        // rp_ethernet_reset_in_request: the late reply is stored, not sent
+        $display("%0t ps  clk_tx reset while a request executes", $time);
+        for (round = 0; round < 2; round = round + 1) begin
+            for (i = 0; i < 40; i = i + 1)
+                set_op(i, 8'd2, 24'h000014, 32'h100 + i + 64 * round);
+            writes_before   = writes;
+            replayed_before = event_count[8];
+            build_request(next_sequence, 40);
+            fork
+                send_build(request_length, 0);
+                begin
+                    wait (reg_wr);
+                    repeat (20) @(posedge clk_proc);
+                    rst_tx_async = 1'b1;
+                    if (round == 1)
+                        rst_rx_async = 1'b1;
+                    repeat (32) @(posedge clk_tx);
+                    rst_tx_async = 1'b0;
+                    rst_rx_async = 1'b0;
+                end
+            join
+            // The repeat arrives while clk_proc still runs the cut request
+            transact(next_sequence, 40, number);
+            check(writes == writes_before + 40, "repeat answered without execution");
+            #2000000;
+            check(event_count[8] == replayed_before + 1, "repeat answered from the store");
+            check(reply_data[39] == 32'h100 + 39 + 64 * round, "stored reply of the cut request");
+            wait_frame(20000, number);
+            check(number < 0, "no other reply for the cut request");
+            next_sequence = next_sequence + 1;
+        end
+
+        // rp_soft_reset_repeated: the copy waits in the receive queue
+        $display("%0t ps  soft-reset request sent twice back to back", $time);
+        resets_before = soft_resets;
+        writes_before = writes;
+        set_op(0, 8'd2, 24'h000008, 32'h00000004);
+        build_request(next_sequence, 1);
+        send_build(request_length, 0);
+        send_build(request_length, 0);
+        wait_frame(60000, first_reply);
+        wait_frame(60000, second_reply);
+        check(first_reply >= 0 && second_reply >= 0, "both copies answered");
+        if (second_reply >= 0)
+            same_payload(first_reply, second_reply, 24);
+        #2000000;
+        check(soft_resets == resets_before + 1, "back-to-back copies reset once");
+        check(writes == writes_before + 1, "back-to-back copies executed once");
+        next_sequence = next_sequence + 1;
+
+        // rp_ethernet_reset_before_reset_reply: the mark waits for the replay
+        $display("%0t ps  clk_tx reset before a soft-reset reply leaves", $time);
+        resets_before = soft_resets;
+        cut_frames    = frame_errors;
+        set_op(0, 8'd2, 24'h000008, 32'h00000004);
+        build_request(next_sequence, 1);
+        fork
+            send_build(request_length, 0);
+            begin
+                wait (u_eth.u_core.reply_valid);
+                rst_tx_async = 1'b1;
+                repeat (32) @(posedge clk_tx);
+                rst_tx_async = 1'b0;
+            end
+        join
+        #2000000;
+        frames_taken = frames_received;
+        cut_frames   = frame_errors - cut_frames;
+        check(soft_resets == resets_before, "no soft reset before the repeat");
+        transact(next_sequence, 1, first_reply);
+        #2000000;
+        check(soft_resets == resets_before + 1, "soft reset once, after the replayed reply");
+        transact(next_sequence, 1, second_reply);
+        same_payload(first_reply, second_reply, 24);
+        #2000000;
+        check(soft_resets == resets_before + 1, "further repeat resets nothing");
         next_sequence = next_sequence + 1;
 
         $display("%0t ps  clk_rx and clk_tx resets between requests", $time);
@@ -1033,7 +1119,7 @@ module tb_eth;
         // -------------------------------------------------------------------
         // Late copy of an older request
         // -------------------------------------------------------------------
-        $display("%0t ps  late copy of an older request, and a jump", $time);
+        $display("%0t ps  late copy of an older request, and the newer-number window", $time);
         set_op(0, 8'd2, 24'h000014, 32'h00000AAA);
         transact(next_sequence, 1, number);
         next_sequence = next_sequence + 1;
@@ -1041,7 +1127,7 @@ module tb_eth;
         transact(next_sequence, 1, number);
         next_sequence = next_sequence + 1;
         writes_before = writes;
-        errors_before = event_count[6];
+        errors_before = event_count[11];
         set_op(0, 8'd2, 24'h000014, 32'h00000AAA);
         build_request(next_sequence - 2, 1);
         send_build(request_length, 0);
@@ -1049,16 +1135,36 @@ module tb_eth;
         check(number < 0, "late copy of an older request not answered");
         check(writes == writes_before, "late copy of an older request not executed");
         check(u_regs.release_delay == 16'h0BBB, "register keeps the newer write");
-        build_request(next_sequence + 5, 1);
+        build_request(next_sequence - 32'h7FFFFFFF, 1);
         send_build(request_length, 0);
         wait_frame(20000, number);
-        check(number < 0, "request skipping numbers not answered");
-        check(writes == writes_before, "request skipping numbers not executed");
-        check(event_count[6] == errors_before + 2, "both counted as rejected");
+        check(number < 0, "request 2^31 - 1 behind not answered");
+        check(writes == writes_before, "request 2^31 - 1 behind not executed");
+        check(event_count[11] == errors_before + 2, "both counted as stale");
         set_op(0, 8'd1, 24'h000014, 32'h0);
+        next_sequence = next_sequence + 32'h7FFFFFFE;
         transact(next_sequence, 1, number);
         next_sequence = next_sequence + 1;
-        check(reply_data[0] == 32'h0BBB, "next number still executed");
+        check(reply_data[0] == 32'h0BBB, "request 2^31 - 1 ahead executed");
+
+        // rp_delayed_duplicate_soft_reset
+        resets_before = soft_resets;
+        errors_before = event_count[11];
+        set_op(0, 8'd2, 24'h000008, 32'h00000004);
+        transact(next_sequence, 1, number);
+        next_sequence = next_sequence + 1;
+        #2000000;
+        set_op(0, 8'd1, 24'h000000, 32'h0);
+        transact(next_sequence, 1, number);
+        next_sequence = next_sequence + 1;
+        set_op(0, 8'd2, 24'h000008, 32'h00000004);
+        build_request(next_sequence - 2, 1);
+        send_build(request_length, 0);
+        wait_frame(20000, number);
+        #2000000;
+        check(number < 0, "late soft-reset copy not answered");
+        check(soft_resets == resets_before + 1, "late soft-reset copy resets nothing");
+        check(event_count[11] == errors_before + 1, "late soft-reset copy counted as stale");
 
         // -------------------------------------------------------------------
         // Configuration change
@@ -1084,15 +1190,15 @@ module tb_eth;
         // -------------------------------------------------------------------
         #1000000;
         check(overlaps == 0, "one register access at a time");
-        check(frame_errors == 1, "only the broken datagram had a bad frame");
+        check(frame_errors == 1 + cut_frames, "only the broken and the cut frames were bad");
         $display("largest frame %0d bytes, largest IP datagram %0d bytes", largest_frame,
                  largest_datagram);
         $display("events: rx_frames %0d fcs %0d dropped %0d header %0d arp %0d busy %0d",
                  event_count[0], event_count[1], event_count[2], event_count[3],
                  event_count[4], event_count[5]);
-        $display("events: rejected %0d executed %0d replayed %0d tx_frames %0d dgram_err %0d",
+        $display("events: rejected %0d executed %0d replayed %0d tx_frames %0d dgram_err %0d stale %0d",
                  event_count[6], event_count[7], event_count[8], event_count[9],
-                 event_count[10]);
+                 event_count[10], event_count[11]);
         if (failures == 0) begin
             $display("tb_eth: PASS, %0d checks", checks);
             $finish;
