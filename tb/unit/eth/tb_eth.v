@@ -259,6 +259,22 @@ module tb_eth;
     endtask
 
     // =======================================================================
+    // Unknown values on control outputs
+    // =======================================================================
+    // Only Icarus carries unknown values, so this check acts in its run.
+    integer unknowns = 0;
+
+    always @(posedge clk_tx) begin
+        if (!rst_tx && ^{dgram_ready, soft_reset_request, rgmii_tx_ctl, rgmii_txd} === 1'bx)
+            unknowns = unknowns + 1;
+    end
+
+    always @(posedge clk_proc) begin
+        if (!rst_proc && ^{reg_wr, reg_rd, events, flash_cs_n, flash_mosi, flash_ack} === 1'bx)
+            unknowns = unknowns + 1;
+    end
+
+    // =======================================================================
     // Data datagram source, clk_tx
     // =======================================================================
     // Byte i of a datagram is (7 i + seed) mod 256. A non-negative
@@ -1190,6 +1206,7 @@ module tb_eth;
         // -------------------------------------------------------------------
         #1000000;
         check(overlaps == 0, "one register access at a time");
+        check(unknowns == 0, "no unknown control output after reset");
         check(frame_errors == 1 + cut_frames, "only the broken and the cut frames were bad");
         $display("largest frame %0d bytes, largest IP datagram %0d bytes", largest_frame,
                  largest_datagram);
