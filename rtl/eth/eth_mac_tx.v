@@ -322,13 +322,12 @@ module eth_mac_tx (
     // stated length, with the first FCS byte inverted in bit 0 so that every
     // receiver drops it.
     reg  [31:0] crc;
+    reg  [1:0]  fcs_count;
     reg         s2_final;
     reg  [1:0]  s2_kind;
     wire [31:0] crc_next;
 
     eth_crc32 u_crc (.crc(crc), .data(s1_data), .crc_next(crc_next));
-
-    reg  [1:0]  fcs_count;
 
     always @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
