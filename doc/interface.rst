@@ -302,8 +302,7 @@ the error bit.
 6.5 Flash
 ---------
 
-The flash registers are at byte address 0x3000 and are described in the
-flash section of this document (section 8).
+The flash registers at byte address 0x3000 are given in section 8.
 
 7. Requests That Meet
 =====================
@@ -337,7 +336,7 @@ Domain reset request                        The named domains are held in reset 
                                             from the cycle the write is executed, and the reply follows.
                                             No port takes a transfer while the logic behind it is in
                                             reset.
-Flash program or erase below 2 MB           Refused with the refusal status bit, and the flash is not
+Flash program or erase outside 2 to 4 MB    Refused with the refusal status bit, and the flash is not
                                             touched.
 Flash command while one is running          The new command is refused with the busy status bit.
 =========================================== =============================================================
@@ -346,8 +345,24 @@ Flash command while one is running          The new command is refused with the 
 ========
 
 The SPI flash holds a protected fallback image in its first 2 MB and the
-production image in the second. Registers at byte address 0x3000 issue read
-ID, read status, write enable, 64 KB sector erase, 256-byte page program from
-a buffer at byte address 0x3100, and read. Erase and program below byte
-address 0x200000 are refused, so the fallback image cannot be touched from
-the register bus.
+production image in the second. Erase and program are refused outside byte
+addresses 0x200000 to 0x3FFFFF, so the fallback image cannot be touched from
+the register bus, also not through the address wrap of a 32 Mbit part. The
+SPI clock is clk_proc / 4 (22.5 MHz) through USRMCLK. The registers are
+listed below.
+
+======== ============== ====== ====== ===============================================================
+Address  Name           Width  Access Meaning
+======== ============== ====== ====== ===============================================================
+0x3000   FLASH_COMMAND  3      W      1 read ID (9Fh), 2 read status (05h), 3 write enable (06h),
+                                      4 64 KB sector erase (D8h), 5 page program from the buffer
+                                      (02h), 6 read 256 bytes into the buffer (03h); 0 and 7 ignored
+0x3004   FLASH_ADDRESS  24     RW     byte address, taken when a command starts
+0x3008   FLASH_STATUS   16     R      bit 0 busy, bit 1 last erase or program refused, bit 2 last
+                                      command dropped while busy, bits 15:8 the part's status byte
+0x300C   FLASH_ID       24     R      JEDEC ID from the last read ID
+0x3100   FLASH_BUFFER   64x32  RW     page bytes 4n to 4n+3 in word n, byte 4n in bits 31:24; reads
+                                      return 0 and writes are ignored while busy
+======== ============== ====== ====== ===============================================================
+
+Other offsets in the block read zero and are acknowledged.

@@ -684,7 +684,8 @@ Bytes     Field     Meaning
 0-1       magic     0x4D46
 2         version   1
 3         type      1 data, 2 register reply
-4-7       sequence  datagram count of this type, from zero after reset
+4-7       sequence  data: datagram count from zero after reset.
+                    Reply: the request's sequence number
 8-9       count     records in this datagram
 10-11     status    bit 0 busy, bit 1 reference flag, bit 2 triggered mode, as
                     they stand when the datagram is closed
@@ -701,9 +702,16 @@ and every IP datagram at most 1,500 bytes.
 Register requests arrive as UDP datagrams to the board's IP address and port
 ``0x4D46``. A request has the 16-byte header with type 16 (request) and
 holds ``count`` operations of 8 bytes: an opcode byte (1 read, 2 write), a
-24-bit register byte address, and 32 bits of data. The reply has type 2, the
-request's sequence number, and every operation with its read data and, in the
-opcode byte's bit 7, an error bit for an unmapped address.
+24-bit register byte address, and 32 bits of data. The reply has type 2, the request's sequence number, and every operation with
+its read data and, in the opcode byte's bit 7, an error bit for an unmapped
+address. The reply leaves from the IP address its request was sent to, so a
+request that changes ``BOARD_IP`` is answered from the old address. A request
+whose magic, version, type or length (16 + 8 x count UDP payload bytes) is
+wrong is dropped and counted. An operation with another opcode, an unaligned
+address or an address above 0x3FFFF is not executed, and its reply has the
+error bit, zero read data for a read and the request's data otherwise. The
+receive queue holds one request besides the one in hand, and a request that
+finds it full is dropped and counted.
 
 The board keeps the sequence number and reply of the last request it
 executed, in the Ethernet domains. A request with that number is answered
