@@ -84,6 +84,25 @@ asks for a burst of ``RELOCK_BURST`` characters. A pair locks on 16
 consecutive K28.5 at one bit offset, and a pair at sustained peak relocks
 within 45 µs of the loss declaration once the line is restored.
 
+Each pair is captured by an IDDRX1F on clk_link behind its own DELAYF, so
+skew between pairs is taken out pair by pair and every pair samples on the
+one clk_link edge. The budget below marks every figure that is not the
+image's own as assumed.
+
+============================================== ================= ===============
+Figure                                         Value             Origin
+============================================== ================= ===============
+Unit interval at 320 Mb/s                      3.125 ns          requirements
+DELAYF range, 128 steps                        3.2 ns            assumed FPGA
+Chip transmit jitter, peak to peak             0.3 ns            assumed chip
+Skew between the pairs of the board            up to 2 ns        assumed board
+IDDRX1F setup and hold                         0.3, 0.3 ns       assumed FPGA
+============================================== ================= ===============
+
+The eye left for sampling is 3.125 - 0.3 - 0.6 = 2.2 ns, and the sweep of
+specification 4.3 puts the sample in its middle. Because the delay range
+exceeds one unit interval, every skew can be centred.
+
 4. Calibration SRAM
 ===================
 
@@ -136,7 +155,38 @@ zero. Received frames with a bad FCS, another destination MAC address (other
 than broadcast), a bad IPv4 header, a fragment or another UDP port are
 dropped and counted.
 
-5.2 Register protocol
+5.2 RGMII timing
+----------------
+
+Transmit data and TX_CTL leave from ODDRX1F registers on clk_tx, and TXC from
+an ODDRX1F on clk_txc, 90° (2 ns) later, so the PHY must have its own
+transmit delay switched off. The receive side expects a PHY with its receive
+clock delay on, and captures RXD and RX_CTL in IDDRX1F registers clocked by
+RXC through its PCLK pin. The budget below marks every figure that is not the
+image's own as assumed.
+
+============================================== ================= ===============
+Figure                                         Value             Origin
+============================================== ================= ===============
+Half period at 125 MHz                         4.0 ns            RGMII
+TXC shift against TXD                          2.0 ns            PLL setting
+Skew between ODDRX1F outputs of one bank       0.3 ns            assumed FPGA
+Board trace mismatch, each direction           0.1 ns            assumed board
+PHY setup and hold at its inputs               1.0, 0.8 ns       assumed PHY
+PHY RXD valid before and after RXC at its pins 1.2, 1.2 ns       assumed PHY
+RXC pin to IDDRX1F clock, insertion            2.5 to 3.5 ns     assumed FPGA
+RXD pin to IDDRX1F data                        0.6 to 1.2 ns     assumed FPGA
+IDDRX1F setup and hold                         0.3, 0.3 ns       assumed FPGA
+============================================== ================= ===============
+
+At the PHY the transmit setup slack is 2.0 - 0.3 - 0.1 - 1.0 = 0.6 ns and the
+hold slack 2.0 - 0.3 - 0.1 - 0.8 = 0.8 ns. At the receive registers the clock
+arrives 1.3 to 2.9 ns after the data, which leaves a hold slack of
+1.2 - 2.9 - 0.3 = -2.0 ns in the worst case. The receive data therefore need a
+fixed input delay of about 2.5 ns on RXD and RX_CTL, or a capture on the
+other RXC edge, which is not in the image yet (README known issues).
+
+5.3 Register protocol
 ---------------------
 
 A request is one UDP datagram to the board's IP address and port 0x4D46,
