@@ -237,6 +237,7 @@ module reg_file #(
     reg                host_read;
     reg  [1:0]         host_bank;
     reg                counter_saturated;
+    reg                clearing;
     wire [31:0]        total_read [0:BANKS-1];
     wire [SLOTS-1:0]   pulses = {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse};
     integer            n;
@@ -253,9 +254,11 @@ module reg_file #(
             reg [31:0] read_data;
             reg [3:0]  fold_amount;
 
+            // The first sweep after reset writes the pre-counts alone, so every
+            // total starts from zero whatever the block RAM held.
             always @(posedge clk) begin
                 if (fold_valid)
-                    totals[fold_index] <= read_data + {28'd0, fold_amount};
+                    totals[fold_index] <= (clearing ? 32'd0 : read_data) + {28'd0, fold_amount};
                 read_data <= totals[read_index];
             end
 
@@ -278,8 +281,11 @@ module reg_file #(
             host_read         <= 1'b0;
             host_bank         <= 2'd0;
             counter_saturated <= 1'b0;
+            clearing          <= 1'b1;
             pending           <= {4*SLOTS{1'b0}};
         end else begin
+            if (fold_valid && {25'd0, fold_index} == SWEEP - 1)
+                clearing <= 1'b0;
             host_read  <= host_counter_read;
             host_bank  <= offset[1:0];
             fold_valid <= !host_counter_read;
