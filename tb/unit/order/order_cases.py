@@ -6,7 +6,15 @@
 """Writes the stimulus and the expected item stream of each ordering buffer
 case into a directory that tb_order_buffer.v reads. The expected stream is
 computed from the ordering rules alone (buckets, release, late hits, markers
-and flag intervals), never from the RTL.
+and flag intervals applied per 64-tick bucket), never from the RTL.
+
+The unit's own timing enters in a few stated places. The buffer sees time and
+interval edges one cycle late. A bucket closes, and its flags are taken, in
+the first cycle whose registered tick lies past its release tick, so every
+edge of the release tick counts for it. A hit is late if its bucket was closed
+before the cycle it is accepted in, and a late hit takes the flags of the
+intervals standing at the start of that cycle. An edge counts from the second
+cycle after its pulse.
 
 Usage: order_cases.py OUTDIR [CASE ...]"""
 
@@ -17,7 +25,6 @@ import sys
 MASK32 = (1 << 32) - 1
 MASK26 = (1 << 26) - 1
 MASK36 = (1 << 36) - 1
-INFINITE = None
 
 FLAG_L = 0
 FLAG_R = 1
@@ -36,15 +43,11 @@ KIND_REF_OPEN = 9
 KIND_REF_CLOSE = 10
 
 STORE_ENTRIES = 2048
+SLOTS = 4
 
-# The list RAM sweep after reset ends in this cycle, and the first bucket
-# released is the one due then.
+# The list RAM sweep after reset takes this cycle, and the first bucket
+# closed is the one behind then.
 INIT_CYCLE = 256
-
-
-def signed(value, bits):
-    value &= (1 << bits) - 1
-    return value - (1 << bits) if value >> (bits - 1) else value
 
 
 class Case:
@@ -71,9 +74,9 @@ class Case:
             return self.now0
         return (self.now0 + (4 * cycle + self.acc0) // 9) & MASK32
 
-    # The buffer compares with the time of two cycles before.
+    # Buckets whose release tick lies before the registered tick
     def due(self, cycle):
-        return ((self.now(cycle - 2) - self.delay) & MASK32) >> 6
+        return ((self.now(cycle - 1) - self.delay - 1) & MASK32) >> 6
 
     def margin(self):
         return self.delay * 16 + self.join
@@ -97,198 +100,180 @@ def marker_word(tick):
     return (1 << 72) | (((tick << 4) & MASK36) << 12)
 
 
+def release_tick(case, bucket):
+    return 64 * bucket + 64 + case.delay
+
+
 class Interval:
-    """One flag interval with the history of its end, so that it can be
-    judged as it stood in any cycle."""
+    """One flag interval as bucket numbers, an open one without an end."""
 
-    def __init__(self, start, since, birth_cycle):
+    def __init__(self, start, end, sources=0):
         self.start = start
-        self.end = INFINITE
-        self.open = True
-        self.mask = 0
-        self.since = since
-        self.birth = birth_cycle
-        self.history = []
-
-    def set_end(self, cycle, end):
         self.end = end
-        self.open = end is INFINITE
-        self.history.append((cycle, end))
+        self.sources = sources
 
-    def end_at(self, cycle):
-        end = INFINITE
-        for changed, value in self.history:
-            if changed <= cycle:
-                end = value
-        return end
-
-    def ended_before(self, cycle, time):
-        end = self.end_at(cycle)
-        return end is not INFINITE and signed(end - time, 36) < 0
-
-    def covers(self, time, cycle, end_check=None):
-        if signed(time - self.start, 36) < 0:
-            return False
-        end = self.end_at(cycle)
-        if end is INFINITE:
-            return True
-        return signed(end - (time if end_check is None else end_check), 36) >= 0
+    def covers(self, bucket):
+        return self.start <= bucket and (self.end is None or self.end >= bucket)
 
 
-def build_intervals(case):
-    """Replays the interval events. Returns the slots of each kind with the
-    bounds they end up with."""
-    kinds = {"L": [], "R": [], "C": []}
-    newest = {"L": None, "R": None, "C": None}
-    margin = case.margin()
+class Intervals:
+    """Four intervals of each kind with the rules of the flag intervals."""
 
-    def allocate(kind, cycle, start, end):
-        # An interval that ended before the last marker due frees its place.
-        effect = cycle + 2
-        released = (case.due(effect) << 10) & MASK36
-        live = [s for s in kinds[kind] if not s.retired and not s.ended_before(effect, released)]
-        for interval in kinds[kind]:
-            if interval not in live:
-                interval.retired = True
-        if len(live) < 4:
-            interval = Interval(start & MASK36, case.due(effect), effect)
-            interval.retired = False
-            interval.set_end(effect, end)
-            kinds[kind].append(interval)
-            newest[kind] = interval
-            return interval
-        # A fifth interval extends the newest one.
-        interval = newest[kind]
-        if end is INFINITE:
-            interval.set_end(effect, INFINITE)
-        elif interval.end is not INFINITE and signed(end - interval.end, 36) > 0:
-            interval.set_end(effect, end)
-        return interval
+    def __init__(self):
+        self.kinds = {"L": [], "R": [], "C": []}
 
-    for cycle, kind, _ in sorted(case.events, key=lambda e: e[0]):
-        now16 = case.now(cycle) << 4
-        if kind in (KIND_LOSS_OPEN0, KIND_LOSS_OPEN1, KIND_LOSS_CLOSE0, KIND_LOSS_CLOSE1):
-            # one interval per pair, a fifth joins the newest
-            pair = (kind - KIND_LOSS_OPEN0) % 2
-            holding = [s for s in kinds["L"] if s.open and s.mask & (1 << pair)]
-            if kind in (KIND_LOSS_OPEN0, KIND_LOSS_OPEN1):
-                if not holding:
-                    interval = allocate("L", cycle, now16 - margin, INFINITE)
-                    interval.mask |= 1 << pair
-            elif holding:
-                holding[0].mask &= ~(1 << pair)
-                if holding[0].mask == 0:
-                    holding[0].set_end(cycle + 2, (now16 + margin) & MASK36)
-        elif kind in (KIND_REF_OPEN, KIND_REF_CLOSE):
-            opened = [s for s in kinds["R"] if s.open]
-            if kind == KIND_REF_OPEN:
-                if not opened:
-                    allocate("R", cycle, now16 - margin, INFINITE)
-            elif opened:
-                opened[0].set_end(cycle + 2, (now16 + margin) & MASK36)
-        elif kind in (KIND_DATA_LOSS0, KIND_DATA_LOSS1):
-            allocate("C", cycle, now16 - margin, (now16 + margin) & MASK36)
-    return kinds
+    def insert(self, kind, interval):
+        slots = self.kinds[kind]
+        if len(slots) < SLOTS:
+            slots.append(interval)
+            return
+        # A fifth interval moves the newest one's end to its own end, or
+        # leaves it open, and keeps its start.
+        newest = slots[-1]
+        newest.sources |= interval.sources
+        if interval.end is None:
+            newest.end = None
+        elif newest.end is not None:
+            newest.end = max(newest.end, interval.end)
+
+    def open(self, kind, start, source):
+        if any(s.end is None and s.sources & (1 << source) for s in self.kinds[kind]):
+            return
+        self.insert(kind, Interval(start, None, 1 << source))
+
+    def close(self, kind, end, source):
+        for interval in reversed(self.kinds[kind]):
+            if interval.end is None and interval.sources & (1 << source):
+                interval.sources &= ~(1 << source)
+                if interval.sources == 0:
+                    interval.end = end
+                return
+
+    def add(self, start, end):
+        self.insert("C", Interval(start, end))
+
+    def flags(self, bucket):
+        flags = 0
+        for letter, bit in (("L", FLAG_L), ("R", FLAG_R), ("C", FLAG_C)):
+            if any(interval.covers(bucket) for interval in self.kinds[letter]):
+                flags |= 1 << bit
+        return flags
+
+    def retire(self, bucket):
+        """A closed interval is freed once the end of the released bucket
+        passes its end."""
+        for letter in self.kinds:
+            self.kinds[letter] = [s for s in self.kinds[letter] if s.end is None or s.end > bucket]
+
+
+def bucket_of(fine):
+    return fine >> 10
 
 
 def expected_items(case):
-    """Returns the expected items, each as (word, due cycle or zero)."""
-    kinds = build_intervals(case)
-    rel0 = case.due(INIT_CYCLE)
-    for cycle in range(INIT_CYCLE - 30, INIT_CYCLE + 30):
-        assert case.due(cycle) == rel0, "a bucket falls due during the list sweep"
+    """Returns the expected items, each as (word, closing cycle or zero), and
+    the number of dropped hits."""
+    margin = case.margin()
+    events = sorted(case.events, key=lambda e: (e[0], e[1]))
+    by_cycle = {}
+    for cycle, kind, data in events:
+        by_cycle.setdefault(cycle, []).append((kind, data))
 
+    intervals = Intervals()
+    closed = None
+    closing_cycle = {}
+    bucket_flags = {}
     buckets = {}
     late = {}
     held = 0
     dropped = 0
+    overflow_at = {}
     last_pair_cycle = [-100, -100]
-    accepted = []
-    for cycle, kind, data in sorted(case.events, key=lambda e: (e[0], e[1])):
-        if kind not in (KIND_HIT0, KIND_HIT1):
-            continue
-        pair = kind - KIND_HIT0
-        assert cycle - last_pair_cycle[pair] >= 9, "hits of one pair too close"
-        assert cycle > INIT_CYCLE + 6
-        last_pair_cycle[pair] = cycle
-        col, row, tick, fine, tot = data
-        bucket = tick >> 6
-        due = case.due(cycle)
-        time = ((tick << 4) | fine) & MASK36
-        ahead = signed(bucket - due, 26)
-        if ahead < 0:
-            # A late hit sees the intervals that existed when it arrived and
-            # had not ended before the last marker due then.
-            flags = 1 << FLAG_T
-            for letter, bit in (("L", FLAG_L), ("R", FLAG_R), ("C", FLAG_C)):
-                for interval in kinds[letter]:
-                    if interval.birth + 1 <= cycle and interval.covers(time, cycle, (due << 10) & MASK36):
-                        flags |= 1 << bit
-            late.setdefault(due, []).append(item_word(flags, hit_word(col, row, tick, fine, tot)))
-            accepted.append(cycle)
-            continue
-        assert ahead < 126, "hit too far ahead of the release"
-        if case.mode == 1 and held >= STORE_ENTRIES:
-            dropped += 1
-            overflow_time = time
-            allocate_overflow(case, kinds, cycle, overflow_time)
-            continue
-        held += 1
-        buckets.setdefault(bucket, ([], []))[pair].append((time, col, row, tick, fine, tot))
+    last_cycle = case.cycles + 10
+
+    for cycle in range(last_cycle):
+        # hits accepted in this cycle, judged on the state at its start
+        for kind, data in by_cycle.get(cycle, []):
+            if kind not in (KIND_HIT0, KIND_HIT1):
+                continue
+            pair = kind - KIND_HIT0
+            assert cycle - last_pair_cycle[pair] >= 9, "hits of one pair too close"
+            assert closed is not None and cycle > INIT_CYCLE + 6
+            last_pair_cycle[pair] = cycle
+            col, row, tick, fine, tot = data
+            time = ((tick << 4) | fine) & MASK36
+            bucket = tick >> 6
+            word = hit_word(col, row, tick, fine, tot)
+            if bucket < closed:
+                flags = (1 << FLAG_T) | intervals.flags(bucket)
+                late.setdefault(closed, []).append(item_word(flags, word))
+                continue
+            assert bucket - closed < 126, "hit too far ahead of the release"
+            if case.mode == 1 and held >= STORE_ENTRIES:
+                # The interval of a dropped hit is centred on its own time and
+                # counts a few cycles later; no bucket closes meanwhile here.
+                dropped += 1
+                overflow_at.setdefault(cycle + 3, []).append(time)
+                continue
+            held += 1
+            buckets.setdefault(bucket, ([], []))[pair].append(word)
+
+        # closing, one bucket a cycle, on the state at the start of the cycle
+        if cycle == INIT_CYCLE + 1:
+            closed = case.due(INIT_CYCLE)
+        elif closed is not None:
+            gap = case.due(cycle) - closed
+            assert 0 <= gap < 1 << 16
+            if gap >= 1:
+                bucket_flags[closed] = intervals.flags(closed)
+                closing_cycle[closed] = cycle
+                intervals.retire(closed)
+                closed += 1
+
+        # edges of the cycle before, after any retirement of this cycle
+        now16 = case.now(cycle - 1) << 4
+        start = bucket_of(now16 - margin)
+        end = bucket_of(now16 + margin)
+        for kind, _ in by_cycle.get(cycle - 1, []):
+            if kind in (KIND_LOSS_OPEN0, KIND_LOSS_OPEN1):
+                intervals.open("L", start, kind - KIND_LOSS_OPEN0)
+            elif kind in (KIND_LOSS_CLOSE0, KIND_LOSS_CLOSE1):
+                intervals.close("L", end, kind - KIND_LOSS_CLOSE0)
+            elif kind == KIND_REF_OPEN:
+                intervals.open("R", start, 0)
+            elif kind == KIND_REF_CLOSE:
+                intervals.close("R", end, 0)
+            elif kind in (KIND_DATA_LOSS0, KIND_DATA_LOSS1):
+                intervals.add(start, end)
+        for time in overflow_at.pop(cycle, []):
+            intervals.add(bucket_of(time - margin), bucket_of(time + margin))
 
     items = []
-    last_cycle = case.cycles - 600
-    bucket = rel0
-    while True:
-        due_cycle = first_due_cycle(case, bucket)
-        if due_cycle is None or due_cycle > last_cycle:
-            break
+    bucket = case.due(INIT_CYCLE)
+    while bucket in closing_cycle and closing_cycle[bucket] <= case.cycles - 600:
         for word in late.pop(bucket, []):
             items.append((word, 0))
         lists = buckets.pop(bucket, ([], []))
         for pair in (0, 1):
-            for time, col, row, tick, fine, tot in lists[pair]:
-                flags = 0
-                for letter, bit in (("L", FLAG_L), ("R", FLAG_R), ("C", FLAG_C)):
-                    for interval in kinds[letter]:
-                        if signed(bucket - interval.since, 26) >= 0 and interval.covers(time, due_cycle):
-                            flags |= 1 << bit
-                items.append((item_word(flags, hit_word(col, row, tick, fine, tot)), 0))
-        items.append((marker_word((bucket + 1) << 6), due_cycle))
-        bucket = (bucket + 1) & MASK26
+            for word in lists[pair]:
+                items.append((item_word(bucket_flags[bucket], word), 0))
+        items.append((marker_word((bucket + 1) << 6), closing_cycle[bucket]))
+        bucket += 1
     assert not buckets, "hits left in buckets past the end of the run"
-    assert all(tag >= bucket for tag in late), "late hits left past the end of the run"
+    assert not late, "late hits left past the end of the run"
     return items, dropped
 
 
-def allocate_overflow(case, kinds, cycle, time):
-    """An overflow opens a data-loss interval around the dropped hit's time.
-    In the overflow case no bucket falls due while the store fills, so the
-    bucket bound of the interval never matters and is set to zero."""
-    margin = case.margin()
-    slots = kinds["C"]
-    start = (time - margin) & MASK36
-    end = (time + margin) & MASK36
-    if len(slots) < 4:
-        interval = Interval(start, 0, cycle)
-        interval.retired = False
-        interval.set_end(cycle, end)
-        slots.append(interval)
-        kinds["C_newest"] = interval
-    else:
-        interval = kinds["C_newest"]
-        if signed(end - interval.end, 36) > 0:
-            interval.set_end(cycle, end)
-
-
 def first_due_cycle(case, bucket):
+    """First cycle in which the bucket is behind, which is when it closes
+    while no other bucket is."""
     low = 0
     high = case.cycles + 10
-    if signed(case.due(high) - bucket, 26) <= 0:
+    if case.due(high) - bucket <= 0:
         return None
     while low < high:
         middle = (low + high) // 2
-        if signed(case.due(middle) - bucket, 26) > 0:
+        if case.due(middle) - bucket > 0:
             high = middle
         else:
             low = middle + 1
@@ -439,19 +424,22 @@ def case_flags():
         hit_cycle += 1
     case.hit(hit_cycle, 0, 10, 10, extra - 2, 0, 80)
 
-    # loss declared in the cycle its start bucket falls due: the hits of
-    # that bucket after the start are already on their way out and stay
-    # clean, the next bucket's hits carry the flag
-    bucket = case.due(14000) + 3
-    hit_cycle = 14000
-    while case.now(hit_cycle) < (bucket << 6) + 64:
-        hit_cycle += 1
-    for n in range(4):
-        case.hit(hit_cycle + 20 * n, n % 2, 200 + n, 20, (bucket << 6) + 60 + n // 2, 8, 400 + n)
-        case.hit(hit_cycle + 10 + 20 * n, n % 2, 210 + n, 20, (bucket << 6) + 64 + n, 8, 410 + n)
-    pulse_cycle = first_due_cycle(case, bucket) - 2
-    case.pulse(pulse_cycle, KIND_LOSS_OPEN0)
-    case.pulse(pulse_cycle + 400, KIND_LOSS_CLOSE0)
+    # Edges of a bucket's release tick come before its release, so a link
+    # loss declared in that tick flags the bucket. A reference loss declared
+    # one tick later starts its interval in the same bucket but counts only
+    # from the next one, because the bucket was released first.
+    for bucket, kind, lead in ((case.due(14000) + 3, KIND_LOSS_OPEN0, 2),
+                               (case.due(14000) + 9, KIND_REF_OPEN, 1)):
+        hit_cycle = 14000
+        while case.now(hit_cycle) < (bucket << 6) + 64:
+            hit_cycle += 1
+        for n in range(4):
+            case.hit(hit_cycle + 20 * n, n % 2, 200 + n, 20, (bucket << 6) + 60 + n // 2, 8, 400 + n)
+            case.hit(hit_cycle + 10 + 20 * n, n % 2, 210 + n, 20, (bucket << 6) + 64 + n, 8, 410 + n)
+        pulse_cycle = first_due_cycle(case, bucket) - lead
+        assert (case.now(pulse_cycle) <= release_tick(case, bucket)) == (lead == 2)
+        case.pulse(pulse_cycle, kind)
+        case.pulse(pulse_cycle + 400, KIND_LOSS_CLOSE0 if kind == KIND_LOSS_OPEN0 else KIND_REF_CLOSE)
 
     # a late hit accepted the cycle after a reference loss is declared is
     # not flagged by it, one accepted later is
