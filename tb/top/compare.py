@@ -1,0 +1,501 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# compare.py
+# Received records against the model, and loss flag checks
+# ===========================================================================
+"""Compares the records the testbench received with the model's expected
+records, chip by chip and type by type in order, and checks that every record
+near a hit the links lost carries the loss flag. Exits non-zero on any
+difference or when a comparison cannot be made."""
+
+import argparse
+import collections
+import os
+import sys
+
+FINE_PER_SLOT = 20
+FINE_PER_TICK = 16
+CLUSTER_SPREAD = 48
+FLAG_NAMES = "LRSTCMOE"
+
+CLUSTER_FIELDS = [
+    ("type", 159, 1), ("chip", 156, 3), ("flags", 148, 8), ("count", 137, 11),
+    ("x", 121, 16), ("y", 105, 16), ("energy", 81, 24), ("time", 45, 36),
+    ("major", 33, 12), ("minor", 21, 12), ("angle", 11, 10), ("event", 0, 11),
+]
+EVENT_FIELDS = [
+    ("type", 159, 1), ("spare_hi", 156, 3), ("flags", 148, 8), ("event", 116, 32),
+    ("time", 80, 36), ("time_hi", 64, 16), ("spare", 0, 64),
+]
+
+
+class CompareError(Exception):
+    pass
+
+
+def field(value, low, width):
+    return (value >> low) & ((1 << width) - 1)
+
+
+def flag_text(flags):
+    return "".join(FLAG_NAMES[bit] if flags >> bit & 1 else "-" for bit in range(8))
+
+
+def read_records(path):
+    if not os.path.exists(path):
+        raise CompareError(f"{path} missing")
+    records = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text:
+                continue
+            if len(text) != 40:
+                raise CompareError(f"{path}:{number}: expected 40 hex digits")
+            records.append(int(text, 16))
+    return records
+
+
+def group(records):
+    clusters = collections.defaultdict(list)
+    events = []
+    for record in records:
+        if record >> 159:
+            events.append(record)
+        else:
+            clusters[field(record, 156, 3)].append(record)
+    return clusters, events
+
+
+def describe(record, fields):
+    parts = []
+    for name, low, width in fields:
+        value = field(record, low, width)
+        parts.append(f"{name}={flag_text(value)}" if name == "flags" else f"{name}={value}")
+    return " ".join(parts)
+
+
+def field_differences(expected, received, fields):
+    lines = []
+    for name, low, width in fields:
+        want = field(expected, low, width)
+        got = field(received, low, width)
+        if want != got:
+            if name == "flags":
+                lines.append(f"      {name:8s} expected {flag_text(want)}  received {flag_text(got)}")
+            else:
+                lines.append(f"      {name:8s} expected {want:<12d} received {got}")
+    return lines
+
+
+def compare_streams(label, expected, received, fields, report, limit=6):
+    """Returns the number of positions that differ, printing the first few."""
+    differences = 0
+    shown = 0
+    for index in range(max(len(expected), len(received))):
+        want = expected[index] if index < len(expected) else None
+        got = received[index] if index < len(received) else None
+        if want == got:
+            continue
+        differences += 1
+        if shown < limit:
+            shown += 1
+            if want is None:
+                report(f"  {label} record {index}: extra, received {describe(got, fields)}")
+            elif got is None:
+                report(f"  {label} record {index}: missing, expected {describe(want, fields)}")
+            else:
+                report(f"  {label} record {index}: differs")
+                for line in field_differences(want, got, fields):
+                    report(line)
+    if differences:
+        missing = collections.Counter(expected) - collections.Counter(received)
+        extra = collections.Counter(received) - collections.Counter(expected)
+        report(f"  {label}: {differences} positions differ, {len(expected)} expected, {len(received)} received, "
+               f"{sum(missing.values())} expected records not received, {sum(extra.values())} received "
+               f"records not expected")
+    return differences
+
+
+# ---------------------------------------------------------------------------
+# Pair streams and lost hits
+# ---------------------------------------------------------------------------
+def read_generated_pair(path):
+    characters = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text:
+                characters.append(int(text, 16))
+    return characters
+
+
+def read_sent_pair(path):
+    if not os.path.exists(path):
+        raise CompareError(f"{path} missing")
+    sent = {}
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) == 2:
+                sent[int(parts[0])] = int(parts[1], 16)
+    return sent
+
+
+def hits_of(characters):
+    """Start slot and word of every hit in a clean generated stream."""
+    hits = []
+    position = 0
+    word = 0
+    start = 0
+    for slot, value in enumerate(characters):
+        if value & 0x100:
+            position = 0
+            continue
+        if position in (0, 8):
+            position = 0
+            word = 0
+            start = slot
+        word = (word << 8) | (value & 0xFF)
+        position += 1
+        if position == 8:
+            hits.append((start, word))
+    return hits
+
+
+def hit_time(start_slot, word):
+    """Extended arrival time in fine units, as the decoder extends it."""
+    arrival_tick = ((start_slot + 8) * FINE_PER_SLOT) // FINE_PER_TICK
+    toa = (word >> 30) & 0xFFFF
+    fine = (word >> 26) & 0xF
+    tick = arrival_tick - ((arrival_tick - toa) % 65536)
+    return tick * FINE_PER_TICK + fine
+
+
+def read_flag_edges(path):
+    edges = []
+    if not os.path.exists(path):
+        return edges
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) >= 2:
+                edges.append((int(parts[0]), parts[1], int(parts[2]) if len(parts) > 2 else -1))
+    return edges
+
+
+def loss_windows(edges):
+    """Per pair, the image times from a loss declaration to its close."""
+    windows = collections.defaultdict(list)
+    open_at = {}
+    for time, kind, pair in sorted(edges):
+        if kind == "loss_open" and pair not in open_at:
+            open_at[pair] = time
+        elif kind == "loss_close" and pair in open_at:
+            windows[pair].append((open_at.pop(pair), time))
+    for pair, start in open_at.items():
+        windows[pair].append((start, 1 << 62))
+    return windows
+
+
+def lost_hits(generated_dir, sent_dir, edges, report):
+    """Hits of the generated streams that the image could not have decoded,
+    split into link losses and code errors, per chip."""
+    link_lost = collections.defaultdict(list)
+    error_lost = collections.defaultdict(list)
+    windows = loss_windows(edges)
+    changed_pairs = 0
+    for pair in range(16):
+        generated = read_generated_pair(os.path.join(generated_dir, f"pair_{pair:02d}.txt"))
+        sent = read_sent_pair(os.path.join(sent_dir, f"sent_{pair:02d}.txt"))
+        if not sent:
+            raise CompareError(f"sent_{pair:02d}.txt is empty")
+        first = min(sent)
+        last = max(sent)
+        if any(sent.get(slot) != generated[slot] for slot in range(first, min(last + 1, len(generated)))):
+            changed_pairs += 1
+        for start, word in hits_of(generated):
+            if start < first or start + 8 > last + 1:
+                continue
+            slots = [sent.get(slot) for slot in range(start, start + 8)]
+            time = hit_time(start, word)
+            arrival = (start + 8) * FINE_PER_SLOT
+            if any(value is None or value != generated[slot] and value < 0x200
+                   for slot, value in zip(range(start, start + 8), slots)):
+                link_lost[pair // 2].append(time)
+            elif any(value >= 0x200 for value in slots):
+                error_lost[pair // 2].append(time)
+            elif any(begin <= arrival <= end for begin, end in windows.get(pair, [])):
+                link_lost[pair // 2].append(time)
+    report(f"streams: {changed_pairs} of 16 pairs sent differently from the generated streams, "
+           f"{sum(len(v) for v in link_lost.values())} hits lost to link events, "
+           f"{sum(len(v) for v in error_lost.values())} to code errors")
+    return link_lost, error_lost, changed_pairs
+
+
+def flag_check(name, bit, lost, clusters, join_time, report):
+    """Every record of the chip whose first arrival lies within the join time
+    of a lost hit, or within the cluster spread before that, must carry the
+    flag. Returns the number of records without it."""
+    missing = 0
+    shown = 0
+    checked = 0
+    for chip, times in lost.items():
+        times = sorted(times)
+        for record in clusters.get(chip, []):
+            first = field(record, 45, 36)
+            near = any(time - join_time - CLUSTER_SPREAD <= first <= time + join_time for time in times)
+            if not near:
+                continue
+            checked += 1
+            if not field(record, 148, 8) >> bit & 1:
+                missing += 1
+                if shown < 5:
+                    shown += 1
+                    report(f"  record of chip {chip} at time {first} near a hit lost to {name} lacks "
+                           f"{FLAG_NAMES[bit]}: {describe(record, CLUSTER_FIELDS)}")
+    report(f"{name} flag check: {checked} records near lost hits, {missing} without {FLAG_NAMES[bit]}")
+    return missing
+
+
+def link_relock_check(path, report):
+    """Every loss declared on a dropped pair relocks within 45 us of the later
+    of the declaration and the line's return. Returns the failures."""
+    events = []
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) == 3:
+                events.append((int(parts[0]), parts[1], int(parts[2])))
+    events.sort()
+    limit = 45 * 640
+    failures = 0
+    restored = {}
+    declared = {}
+    times = []
+    for time, kind, pair in events:
+        if kind == "drop":
+            restored[pair] = None
+        elif kind == "restore":
+            restored[pair] = time
+        elif kind == "loss" and pair not in declared:
+            declared[pair] = time
+        elif kind == "relock" and pair in declared:
+            start = declared.pop(pair)
+            if pair in restored and restored[pair] is not None:
+                start = max(start, restored[pair])
+            times.append((pair, time - start))
+            if time - start > limit:
+                failures += 1
+                report(f"  pair {pair} relocked {(time - start) / 640.0:.1f} us after the loss and the line's return")
+    for pair in declared:
+        failures += 1
+        report(f"  pair {pair} never relocked")
+    if not times and not declared:
+        failures += 1
+        report("  no loss was declared, so the relock time is not measured")
+    longest = max((delay for _, delay in times), default=0) / 640.0
+    report(f"relock check: {len(times)} relocks, longest {longest:.1f} us after the loss and the line's return, "
+           f"{failures} over 45 us or missing")
+    return failures
+
+
+def read_pairs(path):
+    values = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                parts = line.split()
+                if len(parts) == 2:
+                    values[parts[0]] = parts[1]
+    return values
+
+
+def register_of(generated_dir, address, default):
+    value = default
+    config = os.path.join(generated_dir, "config.txt")
+    if os.path.exists(config):
+        with open(config) as handle:
+            for line in handle:
+                parts = line.split()
+                if len(parts) == 2 and int(parts[0], 16) == address:
+                    value = int(parts[1], 16)
+    return value
+
+
+def reset_windows(generated_dir):
+    """Around every reset of clk_proc or clk_link: from twice the release
+    delay and join time before it to the release delay, join time and
+    20 us after it, in fine units."""
+    delay = register_of(generated_dir, 0x14, 5376) * FINE_PER_TICK
+    join_time = register_of(generated_dir, 0x18, 320)
+    windows = []
+    with open(os.path.join(generated_dir, "events.txt")) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) == 3 and parts[1] == "reset" and parts[2] in ("proc", "link"):
+                time = int(parts[0]) * 16 // 25
+                windows.append((time - 2 * delay - 2 * join_time, time + delay + join_time + 20 * 640))
+    return windows
+
+
+def join_time_of(generated_dir):
+    join_time = 320
+    config = os.path.join(generated_dir, "config.txt")
+    if os.path.exists(config):
+        with open(config) as handle:
+            for line in handle:
+                parts = line.split()
+                if len(parts) == 2 and int(parts[0], 16) == 0x18:
+                    join_time = int(parts[1], 16)
+    return join_time
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--received", required=True)
+    parser.add_argument("--expected", required=True)
+    parser.add_argument("--generated", required=True)
+    parser.add_argument("--sent", required=True)
+    parser.add_argument("--flags", required=True)
+    parser.add_argument("--summary")
+    parser.add_argument("--image-counters")
+    parser.add_argument("--model-counters")
+    parser.add_argument("--report")
+    parser.add_argument("--links")
+    parser.add_argument("--exclude", action="append", default=[],
+                        help="FROM:TO in fine units, first-arrival times left out of the comparison")
+    parser.add_argument("--checks", default="",
+                        help="extra checks: hits_equal, events_equal_triggers, relock_45us, reset_window")
+    args = parser.parse_args()
+    checks = [name for name in args.checks.split(",") if name]
+
+    lines = []
+
+    def report(text):
+        print(text)
+        lines.append(text)
+
+    failed = False
+    try:
+        received = read_records(args.received)
+        expected_clusters = read_records(args.expected)
+        expected_events = read_records(args.expected + ".events")
+        if not expected_clusters and not expected_events:
+            raise CompareError("the model expects no record, so the run shows nothing")
+        if not received:
+            raise CompareError("no record received while the model expects "
+                               f"{len(expected_clusters)} cluster and {len(expected_events)} event records")
+
+        # Record for record, outside the excluded windows
+        got_clusters, got_events = group(received)
+        want_clusters, _ = group(expected_clusters)
+        windows = reset_windows(args.generated) if "reset_window" in checks else []
+        for begin, end in windows:
+            report(f"reset window: first arrivals {begin} to {end} fine left out")
+        for text in args.exclude:
+            begin, _, end = text.partition(":")
+            windows.append((int(begin), int(end)))
+        if windows:
+            def outside(record):
+                first = field(record, 45, 36)
+                return not any(begin <= first <= end for begin, end in windows)
+            for chip in range(8):
+                kept_want = [r for r in want_clusters.get(chip, []) if outside(r)]
+                kept_got = [r for r in got_clusters.get(chip, []) if outside(r)]
+                report(f"chip {chip}: window leaves out {len(want_clusters.get(chip, [])) - len(kept_want)} "
+                       f"expected and {len(got_clusters.get(chip, [])) - len(kept_got)} received records")
+                want_clusters[chip] = kept_want
+                got_clusters[chip] = kept_got
+        report(f"records: {len(expected_clusters)} cluster and {len(expected_events)} event records expected, "
+               f"{sum(len(v) for v in got_clusters.values())} and {len(got_events)} received")
+        differences = 0
+        for chip in range(8):
+            count = compare_streams(f"chip {chip} cluster", want_clusters.get(chip, []), got_clusters.get(chip, []),
+                                    CLUSTER_FIELDS, report)
+            report(f"chip {chip}: {len(want_clusters.get(chip, []))} expected, {len(got_clusters.get(chip, []))} "
+                   f"received, {count} differ")
+            differences += count
+        count = compare_streams("event", expected_events, got_events, EVENT_FIELDS, report)
+        report(f"events: {len(expected_events)} expected, {len(got_events)} received, {count} differ")
+        differences += count
+        if differences:
+            failed = True
+
+        # Flags near lost hits
+        edges = read_flag_edges(args.flags)
+        link_lost, error_lost, _ = lost_hits(args.generated, args.sent, edges, report)
+        join_time = join_time_of(args.generated)
+        if flag_check("link loss", 0, link_lost, got_clusters, join_time, report):
+            failed = True
+        if flag_check("code error", 4, error_lost, got_clusters, join_time, report):
+            failed = True
+
+        summary = read_pairs(args.summary) if args.summary else {}
+
+        # Every trigger has its event
+        if "events_equal_triggers" in checks:
+            generated = 0
+            with open(os.path.join(args.generated, "triggers.txt")) as handle:
+                generated = sum(1 for line in handle if line.strip())
+            driven = int(summary.get("triggers_driven", "-1"))
+            report(f"triggers: {generated} generated, {driven} driven, {len(got_events)} event records")
+            if not (generated == driven == len(got_events)):
+                report("  not every trigger has its event record")
+                failed = True
+
+        # Relock time after the line is back
+        if "relock_45us" in checks:
+            if not args.links or not os.path.exists(args.links):
+                raise CompareError("link_events.txt missing")
+            if link_relock_check(args.links, report):
+                failed = True
+
+        # Counters side by side, for the record
+        if args.image_counters and args.model_counters:
+            if not os.path.exists(args.image_counters) or not os.path.exists(args.model_counters):
+                raise CompareError("counter files missing")
+            image = read_pairs(args.image_counters)
+            model = read_pairs(args.model_counters)
+            start_path = args.image_counters.replace("image_counters.txt", "image_counters_start.txt")
+            if os.path.exists(start_path):
+                start = read_pairs(start_path)
+                image = {name: str((int(value) - int(start.get(name, "0"))) % (1 << 32))
+                         for name, value in image.items()}
+            rows = []
+            for pair in range(16):
+                rows.append((f"hits pair {pair:2d}", image.get(str(8 * pair)), model.get(f"HITS_PAIR_{pair:02d}")))
+            for chip in range(8):
+                base = 128 + 16 * chip
+                rows.append((f"late hits chip {chip}", image.get(str(base + 1)), model.get(f"LATE_HITS_CHIP_{chip}")))
+                rows.append((f"masked chip {chip}", image.get(str(base + 4)), model.get(f"MASKED_HITS_CHIP_{chip}")))
+                rows.append((f"below threshold chip {chip}", image.get(str(base + 5)),
+                             model.get(f"BELOW_THRESHOLD_CHIP_{chip}")))
+                rows.append((f"clusters chip {chip}", image.get(str(base + 8)), model.get(f"CLUSTERS_CHIP_{chip}")))
+            unequal = [row for row in rows if row[1] != row[2]]
+            report(f"counters: {len(rows) - len(unequal)} of {len(rows)} equal to the model's")
+            for name, got, want in unequal[:12]:
+                report(f"  {name}: image {got}, model {want}")
+            if "hits_equal" in checks:
+                hits_unequal = [row for row in unequal if row[0].startswith("hits")]
+                dropped = int(summary.get("chip_hits_dropped", "-1"))
+                report(f"hits: {16 - len(hits_unequal)} of 16 pairs counted as the model counts them, "
+                       f"{dropped} hits dropped by the chips")
+                if hits_unequal or dropped != 0:
+                    failed = True
+    except CompareError as error:
+        report(f"compare: cannot compare: {error}")
+        failed = True
+
+    report("compare: FAILED" if failed else "compare: passed")
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
