@@ -102,6 +102,8 @@ module tb_cluster_builder;
     integer merge_seen;
     integer loss_seen;
     integer errors;
+    integer dump;
+    reg [8*512-1:0] dump_file;
 
     always @(posedge clk) begin
         if (!rst) begin
@@ -133,6 +135,8 @@ module tb_cluster_builder;
 
             // Output side
             if (out_valid && out_ready) begin
+                if (dump != 0)
+                    $fwrite(dump, "%h\n", out_data);
                 if (received >= expect_count) begin
                     $display("ERROR: cluster %0d not expected: %h", received, out_data);
                     errors = errors + 1;
@@ -143,7 +147,7 @@ module tb_cluster_builder;
                     errors = errors + 1;
                 end
                 received = received + 1;
-                if (errors > 5) begin
+                if (errors > 5 && dump == 0) begin
                     $display("FAIL: too many differences");
                     $fatal(1);
                 end
@@ -168,10 +172,10 @@ module tb_cluster_builder;
 
     always @(posedge clk) begin
         if (trace > 0 && !rst && cycle < trace)
-            $display("T %0d state %0d pos %0d run %0d rec %0d cnt %0d in %0d/%0d work %0d/%0d s0 %0d target %0d",
-                     cycle, dut.state, dut.lookup.pos, dut.lookup.running,
-                     dut.rec_valid, dut.count_valid, in_valid, in_ready,
-                     dut.work_valid, dut.work_root, dut.work_s0, dut.target);
+            $display("T %0d state %0d pos %0d run %0d match %0d in %0d/%0d target %0d/%0d head %0d tail %0d free %0d",
+                     cycle, dut.state, dut.lookup.pos, dut.lookup.running, dut.match_valid,
+                     in_valid, in_ready, dut.target_valid, dut.target, dut.list_head, dut.list_tail,
+                     dut.free_count);
     end
 
     initial begin
@@ -186,6 +190,9 @@ module tb_cluster_builder;
         if (!$value$plusargs("out_mode=%d", out_mode))         out_mode = 0;
         if (!$value$plusargs("seed=%d", seed))                 seed = 1;
         if (!$value$plusargs("trace=%d", trace))               trace = 0;
+        dump = 0;
+        if ($value$plusargs("dump=%s", dump_file))
+            dump = $fopen(dump_file, "w");
         if (!$value$plusargs("histogram=%d", histogram))       histogram = 0;
         for (k = 0; k < 32; k = k + 1)
             state_cycles[k] = 0;

@@ -1,0 +1,665 @@
+// ===========================================================================
+// cluster_sums.v
+// Moment sums of the slots and closed records
+// ===========================================================================
+
+`include "mfx_defs.vh"
+
+module cluster_sums (
+    input  wire                 clk,
+    input  wire                 rst,
+    output reg                  sweep_done,
+
+    // Operations from the slot control
+    input  wire                 op_push,
+    input  wire [92:0]          op_data,
+    output wire                 op_full,
+    output wire                 op_idle,
+
+    // Closed records
+    output reg                  out_valid,
+    input  wire                 out_ready,
+    output reg  [`CLU_W-1:0]    out_data,
+
+    output reg  [35:0]          marker_time
+);
+
+    // -----------------------------------------------------------------------
+    // Operations
+    // -----------------------------------------------------------------------
+    // {type, t, e20, x, y, time, flags}: e20 holds the energy, or the merged
+    // slot; x and y hold the hit offset, the origin shift, or col0 and row0.
+    localparam [2:0] OP_INIT   = 3'd0,
+                     OP_ADD    = 3'd1,
+                     OP_MERGE  = 3'd2,
+                     OP_CLOSE  = 3'd3,
+                     OP_FLAG   = 3'd4,
+                     OP_MARKER = 3'd5;
+
+    wire [92:0] op;
+    wire        op_empty;
+    reg         op_pop;
+
+    mfx_fifo #(.WIDTH(93), .DEPTH_LOG2(4)) ops (
+        .clk     (clk),
+        .rst     (rst),
+        .wr_en   (op_push),
+        .wr_data (op_data),
+        .full    (op_full),
+        .rd_en   (op_pop),
+        .rd_data (op),
+        .empty   (op_empty),
+        .level   ()
+    );
+
+    wire [2:0]  op_type  = op[92:90];
+    wire [7:0]  op_t     = op[89:82];
+    wire [19:0] op_e20   = op[81:62];
+    wire [8:0]  op_x     = op[61:53];
+    wire [8:0]  op_y     = op[52:44];
+    wire [35:0] op_time  = op[43:8];
+    wire [7:0]  op_flags = op[7:0];
+
+    // -----------------------------------------------------------------------
+    // Micro-programs
+    // -----------------------------------------------------------------------
+    // Lane operations, done at stage 3: the accumulator takes the word read
+    // (LD), the word plus the product (LDP), the word plus itself (LDA) or
+    // itself plus the product (ADDP). RD only reads, for capture or output.
+    localparam [2:0] L_NONE = 3'd0,
+                     L_RD   = 3'd1,
+                     L_LD   = 3'd2,
+                     L_LDP  = 3'd3,
+                     L_LDA  = 3'd4,
+                     L_ADDP = 3'd5;
+
+    // Multiplier factor and operand
+    localparam [2:0] A_X = 3'd0, A_Y = 3'd1, A_2X = 3'd2, A_2Y = 3'd3, A_ONE = 3'd4;
+    localparam [1:0] B_E = 2'd0, B_PROD = 2'd1, B_MEM = 2'd2;
+
+    // Third lane, first time and the count word
+    localparam [2:0] M_NONE  = 3'd0,
+                     M_INIT0 = 3'd1,
+                     M_INIT1 = 3'd2,
+                     M_HIT0  = 3'd3,
+                     M_HIT1  = 3'd4,
+                     M_CAP0  = 3'd5,
+                     M_CAP1  = 3'd6,
+                     M_FLAG  = 3'd7;
+
+    reg        u_last;
+    reg [2:0]  u_a;
+    reg [1:0]  u_b;
+    reg [1:0]  u_bidx;
+    reg        u_capp;
+    reg        u_cidx;
+    reg [2:0]  a_op;
+    reg        a_m;
+    reg [1:0]  a_word;
+    reg        a_wr;
+    reg        a_zero;
+    reg        a_cap;
+    reg        a_out;
+    reg [2:0]  b_op;
+    reg        b_m;
+    reg        b_word;
+    reg        b_wr;
+    reg        b_zero;
+    reg        b_out;
+    reg [2:0]  m_op;
+    reg        m_m;
+    reg        m_merge;
+    reg        m_close;
+    reg        close_end;
+    reg        marker_set;
+
+    reg [3:0]  step;
+
+    always @(*) begin
+        u_last = 1'b0;
+        u_a = A_X;  u_b = B_E;  u_bidx = 2'd0;  u_capp = 1'b0;  u_cidx = 1'b0;
+        a_op = L_NONE;  a_m = 1'b0;  a_word = 2'd0;  a_wr = 1'b0;  a_zero = 1'b0;
+        a_cap = 1'b0;  a_out = 1'b0;
+        b_op = L_NONE;  b_m = 1'b0;  b_word = 1'b0;  b_wr = 1'b0;  b_zero = 1'b0;  b_out = 1'b0;
+        m_op = M_NONE;  m_m = 1'b0;  m_merge = 1'b0;  m_close = 1'b0;
+        close_end = 1'b0;  marker_set = 1'b0;
+
+        case (op_type)
+            // Sums of a free slot are zero, so S0 = E is an addition. The third
+            // step keeps the write of S0 ahead of a close of the same slot.
+            OP_INIT: begin
+                case (step)
+                    4'd0: begin
+                        u_a = A_ONE;
+                        a_op = L_LDP;  a_word = 2'd0;  a_wr = 1'b1;
+                        m_op = M_INIT0;
+                    end
+                    4'd1: m_op = M_INIT1;
+                    default: u_last = 1'b1;
+                endcase
+            end
+
+            // E x, E y, E, E x x, E x y, E y y
+            OP_ADD: begin
+                case (step)
+                    4'd0: begin
+                        u_a = A_X;  u_capp = 1'b1;  u_cidx = 1'b0;
+                        a_op = L_LDP;  a_word = 2'd1;  a_wr = 1'b1;
+                        m_op = M_HIT0;
+                    end
+                    4'd1: begin
+                        u_a = A_Y;  u_capp = 1'b1;  u_cidx = 1'b1;
+                        a_op = L_LDP;  a_word = 2'd2;  a_wr = 1'b1;
+                        m_op = M_HIT1;
+                    end
+                    4'd2: begin
+                        u_a = A_ONE;
+                        a_op = L_LDP;  a_word = 2'd0;  a_wr = 1'b1;
+                    end
+                    4'd3: begin
+                        u_a = A_X;  u_b = B_PROD;  u_bidx = 2'd0;
+                        b_op = L_LDP;  b_word = 1'b0;  b_wr = 1'b1;
+                    end
+                    4'd4: begin
+                        u_a = A_Y;  u_b = B_PROD;  u_bidx = 2'd0;
+                        a_op = L_LDP;  a_word = 2'd3;  a_wr = 1'b1;
+                    end
+                    default: begin
+                        u_a = A_Y;  u_b = B_PROD;  u_bidx = 2'd1;
+                        b_op = L_LDP;  b_word = 1'b1;  b_wr = 1'b1;
+                        u_last = 1'b1;
+                    end
+                endcase
+            end
+
+            // Merged sums moved by (d, e) = (x, y) and added, the merged
+            // words cleared as they are read. P0 = d S0m and P1 = e S0m.
+            OP_MERGE: begin
+                case (step)
+                    4'd0: begin
+                        a_op = L_LD;  a_m = 1'b1;  a_word = 2'd0;  a_zero = 1'b1;  a_cap = 1'b1;
+                        b_op = L_LD;  b_m = 1'b1;  b_word = 1'b0;  b_zero = 1'b1;
+                        m_op = M_CAP0;  m_m = 1'b1;
+                    end
+                    4'd1: begin
+                        a_op = L_LDA;  a_word = 2'd0;  a_wr = 1'b1;
+                        m_op = M_HIT0;  m_merge = 1'b1;
+                    end
+                    4'd2: begin
+                        a_op = L_RD;  a_m = 1'b1;  a_word = 2'd1;  a_cap = 1'b1;
+                        m_op = M_CAP1;  m_m = 1'b1;
+                    end
+                    4'd3: begin
+                        a_op = L_RD;  a_m = 1'b1;  a_word = 2'd2;  a_cap = 1'b1;
+                        m_op = M_HIT1;  m_merge = 1'b1;
+                    end
+                    4'd4: begin
+                        u_a = A_X;  u_b = B_MEM;  u_bidx = 2'd0;  u_capp = 1'b1;  u_cidx = 1'b0;
+                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd1;  a_zero = 1'b1;
+                    end
+                    4'd5: begin
+                        a_op = L_LDA;  a_word = 2'd1;  a_wr = 1'b1;
+                    end
+                    4'd6: begin
+                        u_a = A_Y;  u_b = B_MEM;  u_bidx = 2'd0;  u_capp = 1'b1;  u_cidx = 1'b1;
+                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd2;  a_zero = 1'b1;
+                    end
+                    4'd7: begin
+                        u_a = A_2X;  u_b = B_MEM;  u_bidx = 2'd1;
+                        a_op = L_LDA;  a_word = 2'd2;  a_wr = 1'b1;
+                        b_op = L_ADDP;
+                    end
+                    4'd8: begin
+                        u_a = A_X;  u_b = B_PROD;  u_bidx = 2'd0;
+                        b_op = L_ADDP;
+                    end
+                    4'd9: begin
+                        u_a = A_X;  u_b = B_MEM;  u_bidx = 2'd2;
+                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd3;  a_zero = 1'b1;
+                        b_op = L_LDA;  b_word = 1'b0;  b_wr = 1'b1;
+                    end
+                    4'd10: begin
+                        u_a = A_Y;  u_b = B_MEM;  u_bidx = 2'd1;
+                        a_op = L_ADDP;
+                        b_op = L_LD;  b_m = 1'b1;  b_word = 1'b1;  b_zero = 1'b1;
+                    end
+                    4'd11: begin
+                        u_a = A_Y;  u_b = B_PROD;  u_bidx = 2'd0;
+                        a_op = L_ADDP;
+                    end
+                    4'd12: begin
+                        u_a = A_2Y;  u_b = B_MEM;  u_bidx = 2'd2;
+                        a_op = L_LDA;  a_word = 2'd3;  a_wr = 1'b1;
+                        b_op = L_ADDP;
+                    end
+                    4'd13: begin
+                        u_a = A_Y;  u_b = B_PROD;  u_bidx = 2'd1;
+                        b_op = L_ADDP;
+                    end
+                    default: begin
+                        b_op = L_LDA;  b_word = 1'b1;  b_wr = 1'b1;
+                        u_last = 1'b1;
+                    end
+                endcase
+            end
+
+            // Record out, every word cleared as it is read
+            OP_CLOSE: begin
+                a_op = L_RD;  a_word = step[1:0];  a_zero = 1'b1;  a_out = 1'b1;
+                case (step)
+                    4'd0: m_close = 1'b1;
+                    4'd1: m_close = 1'b1;
+                    4'd2: begin
+                        b_op = L_RD;  b_word = 1'b0;  b_zero = 1'b1;  b_out = 1'b1;
+                    end
+                    default: begin
+                        b_op = L_RD;  b_word = 1'b1;  b_zero = 1'b1;  b_out = 1'b1;
+                        close_end = 1'b1;  u_last = 1'b1;
+                    end
+                endcase
+            end
+
+            // The write of the third lane lands two cycles after its read
+            OP_FLAG: begin
+                if (step == 4'd0)
+                    m_op = M_FLAG;
+                u_last = step == 4'd2;
+            end
+
+            // Shown at stage 3, after the loads of the last record
+            default: begin
+                marker_set = step == 4'd0;
+                u_last = step == 4'd3;
+            end
+        endcase
+    end
+
+    // -----------------------------------------------------------------------
+    // Issue
+    // -----------------------------------------------------------------------
+    // The whole pipeline holds while a record load meets a full output.
+    wire freeze;
+    wire issue = sweep_done && !op_empty;
+
+    assign op_idle = op_empty;
+
+    always @(*) op_pop = issue && u_last && !freeze;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            step <= 4'd0;
+        else if (issue && !freeze)
+            step <= u_last ? 4'd0 : step + 4'd1;
+    end
+
+    // -----------------------------------------------------------------------
+    // Reset sweep, sums of every slot to zero
+    // -----------------------------------------------------------------------
+    reg [9:0] sweep;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sweep      <= 10'd0;
+            sweep_done <= 1'b0;
+        end else if (!sweep_done) begin
+            sweep <= sweep + 10'd1;
+            if (sweep == 10'd1023)
+                sweep_done <= 1'b1;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Pipeline control, stages 1 to 4
+    // -----------------------------------------------------------------------
+    wire go = issue && !freeze;
+
+    reg [7:0]  s1_aslot, s2_aslot, s3_aslot, s4_aslot;
+    reg [1:0]  s1_aword, s2_aword, s3_aword, s4_aword;
+    reg [2:0]  s1_aop,   s2_aop,   s3_aop,   s4_aop;
+    reg        s1_awr,   s2_awr,   s3_awr,   s4_awr;
+    reg        s1_azero, s2_azero, s3_azero, s4_azero;
+    reg        s1_acap,  s2_acap,  s3_acap;
+    reg        s1_aout,  s2_aout,  s3_aout;
+    reg [7:0]  s1_bslot, s2_bslot, s3_bslot, s4_bslot;
+    reg        s1_bword, s2_bword, s3_bword, s4_bword;
+    reg [2:0]  s1_bop,   s2_bop,   s3_bop,   s4_bop;
+    reg        s1_bwr,   s2_bwr,   s3_bwr,   s4_bwr;
+    reg        s1_bzero, s2_bzero, s3_bzero, s4_bzero;
+    reg        s1_bout,  s2_bout,  s3_bout;
+    reg        s1_capp,  s2_capp;
+    reg        s1_pidx,  s2_pidx;
+    reg [8:0]  s1_mslot, s2_mslot;
+    reg [2:0]  s1_mop,   s2_mop;
+    reg        s1_mmerge, s2_mmerge;
+    reg        s1_close, s2_close,  s3_close;
+    reg        s1_split, s2_split,  s3_split;
+    reg        s1_end,   s2_end,    s3_end;
+    reg        s1_mark,  s2_mark,   s3_mark;
+    reg        s1_mclose;
+    reg [35:0] s3_mtime;
+
+    wire [7:0] slot_m = op_e20[7:0];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            {s1_aop, s2_aop, s3_aop, s4_aop} <= 12'd0;
+            {s1_awr, s2_awr, s3_awr, s4_awr} <= 4'd0;
+            {s1_azero, s2_azero, s3_azero, s4_azero} <= 4'd0;
+            {s1_acap, s2_acap, s3_acap} <= 3'd0;
+            {s1_aout, s2_aout, s3_aout} <= 3'd0;
+            {s1_bop, s2_bop, s3_bop, s4_bop} <= 12'd0;
+            {s1_bwr, s2_bwr, s3_bwr, s4_bwr} <= 4'd0;
+            {s1_bzero, s2_bzero, s3_bzero, s4_bzero} <= 4'd0;
+            {s1_bout, s2_bout, s3_bout} <= 3'd0;
+            {s1_capp, s2_capp} <= 2'd0;
+            {s1_mop, s2_mop} <= 6'd0;
+            {s1_close, s2_close, s3_close} <= 3'd0;
+            {s1_end, s2_end, s3_end} <= 3'd0;
+            {s1_mark, s2_mark, s3_mark} <= 3'd0;
+            s1_mclose <= 1'b0;
+        end else if (!freeze) begin
+            s1_aop    <= go ? a_op : L_NONE;
+            s1_awr    <= go && a_wr;
+            s1_azero  <= go && a_zero;
+            s1_acap   <= go && a_cap;
+            s1_aout   <= go && a_out;
+            s1_bop    <= go ? b_op : L_NONE;
+            s1_bwr    <= go && b_wr;
+            s1_bzero  <= go && b_zero;
+            s1_bout   <= go && b_out;
+            s1_capp   <= go && u_capp;
+            s1_mop    <= go ? m_op : M_NONE;
+            s1_mclose <= go && m_close;
+            s1_close  <= go && (a_out || b_out);
+            s1_end    <= go && close_end;
+            s1_mark   <= go && marker_set;
+
+            {s2_aop, s3_aop, s4_aop} <= {s1_aop, s2_aop, s3_aop};
+            {s2_awr, s3_awr, s4_awr}       <= {s1_awr, s2_awr, s3_awr};
+            {s2_azero, s3_azero, s4_azero} <= {s1_azero, s2_azero, s3_azero};
+            {s2_acap, s3_acap}   <= {s1_acap, s2_acap};
+            {s2_aout, s3_aout}   <= {s1_aout, s2_aout};
+            {s2_bop, s3_bop, s4_bop} <= {s1_bop, s2_bop, s3_bop};
+            {s2_bwr, s3_bwr, s4_bwr}       <= {s1_bwr, s2_bwr, s3_bwr};
+            {s2_bzero, s3_bzero, s4_bzero} <= {s1_bzero, s2_bzero, s3_bzero};
+            {s2_bout, s3_bout}   <= {s1_bout, s2_bout};
+            s2_capp              <= s1_capp;
+            s2_mop               <= s1_mop;
+            {s2_close, s3_close} <= {s1_close, s2_close};
+            {s2_end, s3_end}     <= {s1_end, s2_end};
+            {s2_mark, s3_mark}   <= {s1_mark, s2_mark};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!freeze) begin
+            s1_aslot  <= a_m ? slot_m : op_t;
+            s1_aword  <= a_word;
+            s1_bslot  <= b_m ? slot_m : op_t;
+            s1_bword  <= b_word;
+            s1_pidx   <= u_cidx;
+            s1_mslot  <= {m_close ? step[0] : (m_op == M_CAP1 || m_op == M_HIT1 || m_op == M_INIT1
+                                               || m_op == M_FLAG), m_m ? slot_m : op_t};
+            s1_mmerge <= m_merge;
+            s1_split  <= op_flags[`FLAG_S];
+
+            {s2_aslot, s3_aslot, s4_aslot} <= {s1_aslot, s2_aslot, s3_aslot};
+            {s2_aword, s3_aword, s4_aword} <= {s1_aword, s2_aword, s3_aword};
+            {s2_bslot, s3_bslot, s4_bslot} <= {s1_bslot, s2_bslot, s3_bslot};
+            {s2_bword, s3_bword, s4_bword} <= {s1_bword, s2_bword, s3_bword};
+            s2_pidx   <= s1_pidx;
+            s2_mslot  <= s1_mslot;
+            s2_mmerge <= s1_mmerge;
+            {s2_split, s3_split} <= {s1_split, s2_split};
+            if (s2_mark)
+                s3_mtime <= op_time;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Multiplier, factor times a 48-bit operand modulo 2^48
+    // -----------------------------------------------------------------------
+    reg  [47:0] rf_prod [0:1];
+    reg  [47:0] rf_mem  [0:3];
+    reg  signed [9:0] mul_a;
+    reg  [47:0] mul_b;
+    wire [47:0] product_next;
+    reg  [47:0] product;
+
+    always @(posedge clk) begin
+        if (!freeze) begin
+            case (u_a)
+                A_X:     mul_a <= {op_x[8], op_x};
+                A_Y:     mul_a <= {op_y[8], op_y};
+                A_2X:    mul_a <= {op_x, 1'b0};
+                A_2Y:    mul_a <= {op_y, 1'b0};
+                default: mul_a <= 10'sd1;
+            endcase
+            case (u_b)
+                B_PROD:  mul_b <= rf_prod[u_bidx[0]];
+                B_MEM:   mul_b <= rf_mem[u_bidx];
+                default: mul_b <= {28'd0, op_e20};
+            endcase
+        end
+    end
+
+    cluster_multiply multiply (
+        .clk     (clk),
+        .enable  (!freeze),
+        .a       (mul_a),
+        .b       (mul_b),
+        .p_next  (product_next)
+    );
+
+    always @(posedge clk) begin
+        if (!freeze) begin
+            product <= product_next;
+            if (s2_capp)
+                rf_prod[s2_pidx] <= product_next;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Lanes: A holds S0, Sx, Sy, Sxy and B holds Sxx, Syy of each slot
+    // -----------------------------------------------------------------------
+    // A word read at stage 2 is registered at stage 3; the addition and the
+    // write of its result are done in stage 4.
+    wire [47:0] a_rd;
+    wire [47:0] b_rd;
+    reg  [47:0] a_held;
+    reg  [47:0] b_held;
+    reg  [47:0] a_acc;
+    reg  [47:0] b_acc;
+    reg  [47:0] product_4;
+
+    wire a_read = s2_aop != L_NONE;
+    wire b_read = s2_bop != L_NONE;
+
+    // Word or accumulator, plus product, accumulator or nothing
+    function [47:0] lane_sum;
+        input [2:0]  lop;
+        input [47:0] word;
+        input [47:0] acc;
+        input [47:0] prod;
+        reg   [47:0] left;
+        reg   [47:0] right;
+        begin
+            left     = lop == L_ADDP ? acc : word;
+            right    = (lop == L_LDP || lop == L_ADDP) ? prod : lop == L_LDA ? acc : 48'd0;
+            lane_sum = left + right;
+        end
+    endfunction
+
+    wire [47:0] a_sum = lane_sum(s4_aop, a_held, a_acc, product_4);
+    wire [47:0] b_sum = lane_sum(s4_bop, b_held, b_acc, product_4);
+
+    cluster_ram #(.WIDTH(48), .DEPTH_LOG2(10)) lane_a (
+        .clk     (clk),
+        .wr_en   (!sweep_done || (!freeze && (s4_awr || s4_azero))),
+        .wr_byte (1'b1),
+        .wr_addr (sweep_done ? {s4_aslot, s4_aword} : sweep),
+        .wr_data (sweep_done && s4_awr ? a_sum : 48'd0),
+        .rd_en   (!freeze && a_read),
+        .rd_addr ({s2_aslot, s2_aword}),
+        .rd_data (a_rd)
+    );
+
+    cluster_ram #(.WIDTH(48), .DEPTH_LOG2(9)) lane_b (
+        .clk     (clk),
+        .wr_en   (!sweep_done || (!freeze && (s4_bwr || s4_bzero))),
+        .wr_byte (1'b1),
+        .wr_addr (sweep_done ? {s4_bslot, s4_bword} : sweep[8:0]),
+        .wr_data (sweep_done && s4_bwr ? b_sum : 48'd0),
+        .rd_en   (!freeze && b_read),
+        .rd_addr ({s2_bslot, s2_bword}),
+        .rd_data (b_rd)
+    );
+
+    always @(posedge clk) begin
+        if (!freeze) begin
+            a_held    <= a_rd;
+            b_held    <= b_rd;
+            product_4 <= product;
+            if (s4_aop >= L_LD)
+                a_acc <= a_sum;
+            if (s4_bop >= L_LD)
+                b_acc <= b_sum;
+            if (s3_acap)
+                rf_mem[s3_aword] <= a_rd;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Third lane: first time, and {count, flags, col0, row0}
+    // -----------------------------------------------------------------------
+    // Reads at stage 0 (stage 1 for a record), data registered a cycle later,
+    // writes at stage 2.
+    wire [35:0] m_rd;
+    reg  [35:0] m_data;
+    reg  [35:0] m_hold;
+    reg         m_we;
+    reg  [8:0]  m_wa;
+    reg  [35:0] m_wd;
+
+    wire        m_read = (go && m_op != M_NONE && m_op != M_INIT0 && m_op != M_INIT1) || s1_mclose;
+    wire [8:0]  m_ra   = s1_mclose ? s1_mslot
+                       : {(m_op == M_CAP1 || m_op == M_HIT1 || m_op == M_FLAG), m_m ? slot_m : op_t};
+
+    cluster_ram #(.WIDTH(36), .DEPTH_LOG2(9)) lane_m (
+        .clk     (clk),
+        .wr_en   (m_we),
+        .wr_byte (1'b1),
+        .wr_addr (m_wa),
+        .wr_data (m_wd),
+        .rd_en   (!freeze && m_read),
+        .rd_addr (m_ra),
+        .rd_data (m_rd)
+    );
+
+    always @(posedge clk) begin
+        if (!freeze)
+            m_data <= m_rd;
+    end
+
+    // Time order modulo 2^36: a first unless b is earlier
+    function [35:0] time_min;
+        input [35:0] a;
+        input [35:0] b;
+        reg   [35:0] d;
+        begin
+            d = a - b;
+            time_min = d[35] ? a : b;
+        end
+    endfunction
+
+    wire [35:0] m_other  = s2_mmerge ? m_hold : op_time;
+    wire [10:0] m_count  = m_data[34:24];
+    wire [10:0] m_add    = s2_mmerge ? m_hold[34:24] : 11'd1;
+    wire [11:0] m_total  = {1'b0, m_count} + {1'b0, m_add};
+    wire        m_over   = m_total > 12'd2047;
+    wire [7:0]  m_flags  = m_data[23:16] | (s2_mmerge ? m_hold[23:16] : op_flags)
+                         | (m_over ? (8'd1 << `FLAG_O) : 8'd0);
+
+    always @(*) begin
+        m_we = 1'b0;
+        m_wa = s2_mslot;
+        m_wd = 36'd0;
+        if (go && m_op == M_INIT0) begin
+            m_we = 1'b1;
+            m_wa = {1'b0, op_t};
+            m_wd = op_time;
+        end else if (go && m_op == M_INIT1) begin
+            m_we = 1'b1;
+            m_wa = {1'b1, op_t};
+            m_wd = {1'b0, 11'd1, op_flags, op_x[7:0], op_y[7:0]};
+        end else if (!freeze) begin
+            case (s2_mop)
+                M_HIT0: begin
+                    m_we = 1'b1;
+                    m_wd = time_min(m_data, m_other);
+                end
+                M_HIT1: begin
+                    m_we = 1'b1;
+                    m_wd = {1'b0, m_over ? 11'd2047 : m_total[10:0], m_flags, m_data[15:0]};
+                end
+                M_FLAG: begin
+                    m_we = 1'b1;
+                    m_wd = m_data | (36'd1 << (16 + `FLAG_S));
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!freeze && (s2_mop == M_CAP0 || s2_mop == M_CAP1))
+            m_hold <= m_data;
+    end
+
+    // -----------------------------------------------------------------------
+    // Closed record, loaded at stage 3
+    // -----------------------------------------------------------------------
+    assign freeze = s3_close && out_valid && !out_ready;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            out_valid   <= 1'b0;
+            marker_time <= 36'd0;
+        end else begin
+            if (out_valid && out_ready)
+                out_valid <= 1'b0;
+            if (!freeze && s3_end)
+                out_valid <= 1'b1;
+            if (!freeze && s3_mark)
+                marker_time <= s3_mtime;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!freeze) begin
+            if (s3_aout) begin
+                case (s3_aword)
+                    2'd0:    out_data[`CLU_S0]  <= a_rd[30:0];
+                    2'd1:    out_data[`CLU_SX]  <= a_rd[39:0];
+                    2'd2:    out_data[`CLU_SY]  <= a_rd[39:0];
+                    default: out_data[`CLU_SXY] <= a_rd;
+                endcase
+                if (s3_aword == 2'd0)
+                    out_data[`CLU_FIRST] <= m_data;
+                if (s3_aword == 2'd1) begin
+                    out_data[`CLU_COUNT] <= m_data[34:24];
+                    out_data[`CLU_FLAGS] <= m_data[23:16] | (s3_split ? (8'd1 << `FLAG_S) : 8'd0);
+                    out_data[`CLU_COL0]  <= m_data[15:8];
+                    out_data[`CLU_ROW0]  <= m_data[7:0];
+                end
+            end
+            if (s3_bout) begin
+                if (s3_bword)
+                    out_data[`CLU_SYY] <= b_rd;
+                else
+                    out_data[`CLU_SXX] <= b_rd;
+            end
+        end
+    end
+
+endmodule
