@@ -126,7 +126,10 @@ module order_buffer (
     wire        rebase   = running && jump;
     wire        evaluate = behind && room && !jump;
 
-    wire [25:0] closed_after = (init_end || rebase) ? due : evaluate ? closed_next : closed;
+    // After the sweep and after a jump nothing closes for a cycle.
+    wire        next_is_closed = due_tick[31:6] == closed;
+    wire        next_is_after  = due_tick[31:6] == closed_next;
+    wire [12:0] closing_next   = evaluate ? closed_next[12:0] : closed[12:0];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -135,7 +138,7 @@ module order_buffer (
             room   <= 1'b0;
         end else begin
             jump   <= running && !jump && gap[25:16] != 10'd0;
-            behind <= due_tick[31:6] != closed_after;
+            behind <= !init_end && !rebase && !(evaluate ? next_is_after : next_is_closed);
             room   <= running && !flushing && backlog < 8'd126;
         end
     end
@@ -224,21 +227,21 @@ module order_buffer (
     // of buckets closed when it was taken. It leaves before the bucket of
     // that number, which is never more than 128 buckets ahead of the engine.
     wire        late_push;
-    wire [74:0] late_push_data;
+    wire [71:0] late_push_data;
     wire        late_pop;
-    wire [74:0] late_head;
+    wire [71:0] late_head;
     wire        late_full;
     wire        late_empty;
     wire [4:0]  late_level;
 
-    mfx_fifo #(.WIDTH(75), .DEPTH_LOG2(4)) u_late (
+    mfx_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) u_late (
         .clk(clk), .rst(rst),
         .wr_en(late_push), .wr_data(late_push_data), .full(late_full),
         .rd_en(late_pop), .rd_data(late_head), .empty(late_empty), .level(late_level)
     );
 
-    wire [7:0] late_head_tag   = late_head[74:67];
-    wire [2:0] late_head_flags = late_head[66:64];
+    wire [7:0] late_head_tag = late_head[71:64];
+    wire [2:0] late_head_flags;
 
     // The engine sends in odd cycles only, so one output register serves.
     // Its room for an odd cycle is decided in the even cycle before it.
@@ -379,7 +382,7 @@ module order_buffer (
         .loss_open(loss_open_r), .loss_close(loss_close_r),
         .ref_open(ref_open_r), .ref_close(ref_close_r),
         .data_request(data_request), .data_start(data_start), .data_end(data_end),
-        .evaluate(evaluate), .counting(behind), .rebase(rebase), .closing_next(closed_after[12:0]),
+        .evaluate(evaluate), .counting(behind), .rebase(rebase), .closing_next(closing_next),
         .query(behind ? closed[12:0] : sel_hit[34:22]), .mask(query_mask),
         .flags(interval_flags), .live(slot_live), .birth(slot_birth)
     );
@@ -406,29 +409,34 @@ module order_buffer (
     assign      alloc_addr = from_stack ? stack_top : fresh[10:0];
     assign      sel_hit    = hold_data[sel];
 
-    // The flags of a late hit are registered and its push follows a cycle
-    // later. Its holding register is rewritten no earlier than the end of
-    // that cycle.
-    reg         late_push_r;
-    reg         late_pair;
+    // A late hit enters the queue at once. Its flags are registered and
+    // follow a cycle later into a queue of their own, read with it.
+    reg         late_flag_push;
     reg  [2:0]  late_flags;
 
-    assign late_push      = late_push_r;
-    assign late_push_data = {hold_tag[late_pair], late_flags, hold_data[late_pair]};
+    assign late_push      = do_late;
+    assign late_push_data = {hold_tag[sel], sel_hit};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            late_push_r <= 1'b0;
-            late_pair   <= 1'b0;
-            late_flags  <= 3'b000;
+            late_flag_push <= 1'b0;
+            late_flags     <= 3'b000;
         end else begin
-            late_push_r <= do_late;
-            if (do_late) begin
-                late_pair  <= sel;
-                late_flags <= interval_flags;
-            end
+            late_flag_push <= do_late;
+            late_flags     <= interval_flags;
         end
     end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       late_flags_full, late_flags_empty;
+    wire [4:0] late_flags_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    mfx_fifo #(.WIDTH(3), .DEPTH_LOG2(4)) u_late_flags (
+        .clk(clk), .rst(rst),
+        .wr_en(late_flag_push), .wr_data(late_flags), .full(late_flags_full),
+        .rd_en(late_pop), .rd_data(late_head_flags), .empty(late_flags_empty), .level(late_flags_level)
+    );
 
     reg         ins_place;
     reg         ins_late;

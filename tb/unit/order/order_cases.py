@@ -481,6 +481,20 @@ def case_overflow():
     return case
 
 
+def case_long_loss():
+    """A reference loss that stays open for more than 2,048 buckets, the
+    point where the buffer stops comparing its start, with sparse hits on
+    both sides of its start and throughout."""
+    rng = random.Random(31)
+    case = Case("long_loss", now0=0x01000000, acc0=2, delay=256, join=320, cycles=310000)
+    case.pulse(2000, KIND_REF_OPEN)
+    random_hits(case, rng, 400, 4000, 40, 100)
+    random_hits(case, rng, 4000, 297000, 120, 100)
+    random_hits(case, rng, 297000, 300000, 8, 100)
+    case.pulse(300100, KIND_REF_CLOSE)
+    return case
+
+
 CASES = {
     "order": case_order,
     "release": case_release,
@@ -489,6 +503,7 @@ CASES = {
     "flags": case_flags,
     "default": case_default,
     "overflow": case_overflow,
+    "long_loss": case_long_loss,
 }
 
 

@@ -8,7 +8,7 @@
 module tb_order_buffer;
 
     localparam MAX_EVENTS = 4096;
-    localparam MAX_ITEMS  = 8192;
+    localparam MAX_ITEMS  = 16384;
     localparam DUTS       = 3;
 
     // -----------------------------------------------------------------------
