@@ -124,7 +124,8 @@ module order_buffer (
     wire [7:0]  backlog  = closed[7:0] - rel_seq[7:0];
     wire        flushing = flush_count != 8'd0;
     wire        rebase   = running && jump;
-    wire        evaluate = behind && room && !jump;
+    wire        may_close = behind && room;
+    wire        evaluate  = may_close && !jump;
 
     // After the sweep and after a jump nothing closes for a cycle.
     wire        next_is_closed = due_tick[31:6] == closed;
@@ -291,10 +292,10 @@ module order_buffer (
 
     // Insert selection, oldest hold first and pair 0 on a tie. An insert
     // takes two even cycles, the list read and then its write, and gives
-    // way while a bucket is behind, since closing needs the comparators.
+    // way while a bucket may close, since closing needs the comparators.
     reg         ins_second;
     wire        sel       = (hold_valid == 2'b11) ? hold_older : hold_valid[1];
-    wire        ins_first = even && running && !behind && !ins_second && hold_valid != 2'b00;
+    wire        ins_first = even && running && !may_close && !ins_second && hold_valid != 2'b00;
 
     integer p;
 
@@ -382,8 +383,8 @@ module order_buffer (
         .loss_open(loss_open_r), .loss_close(loss_close_r),
         .ref_open(ref_open_r), .ref_close(ref_close_r),
         .data_request(data_request), .data_start(data_start), .data_end(data_end),
-        .evaluate(evaluate), .counting(behind), .rebase(rebase), .closing_next(closing_next),
-        .query(behind ? closed[12:0] : sel_hit[34:22]), .mask(query_mask),
+        .evaluate(evaluate), .counting(may_close), .rebase(rebase), .closing_next(closing_next),
+        .query(may_close ? closed[12:0] : sel_hit[34:22]), .mask(query_mask),
         .flags(interval_flags), .live(slot_live), .birth(slot_birth)
     );
 

@@ -22,26 +22,26 @@ The scripts run `yosys` with `synth_ecp5 -nowidelut` once per module (`-noflatte
 flattened, and `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
 --freq 120`. Logic cells are the placer's TRELLIS_COMB count, which includes two cells per CCU2C
 and the cells of LUT RAM. The figures before were taken from the same scripts on the tree of
-commit 58c8a8e, the figures after on commit f090541.
+commit 58c8a8e, the figures after on the commit that adds this record.
 
 ## 3. Result
 
 The solver meets both budgets. The ordering buffer meets its flip-flop and block RAM budgets and
-misses its cell budget by 831 cells. The routed figures are given below.
+misses its cell budget by 844 cells. The routed figures are given below.
 
 | Unit          | Figure           | Before                  | After                   | Budget  |
 |---------------|------------------|-------------------------|-------------------------|---------|
-| order_buffer  | logic cells      | 3,886                   | 2,331                   | 1,500   |
+| order_buffer  | logic cells      | 3,886                   | 2,344                   | 1,500   |
 | order_buffer  | flip-flops       | 2,485                   | 1,176                   | 1,200   |
 | order_buffer  | EBR              | 7                       | 7                       | 7       |
 | order_buffer  | LUT RAM (RAMW)   | 43                      | 27                      |         |
-| order_buffer  | Fmax, seeds 1-3  | 128.7 / 121.7 / 140.4   | 130.2 / 135.7 / 126.1   | 120     |
+| order_buffer  | Fmax, seeds 1-3  | 128.7 / 121.7 / 140.4   | 132.2 / 141.8 / 132.6   | 120     |
 | feature_solver| logic cells      | 4,338                   | 2,735                   | 2,800   |
 | feature_solver| flip-flops       | 2,815                   | 1,926                   | 2,000   |
 | feature_solver| MULT18           | 4                       | 4                       | 10      |
 | feature_solver| Fmax, seeds 1-3  | 120.0 / 122.4 / 122.5   | 121.4 / 124.7 / 122.9   | 120     |
 
-For the image this is 8 x 1,555 + 2 x 1,603 = 15,646 logic cells and 8 x 1,309 + 2 x 889 =
+For the image this is 8 x 1,542 + 2 x 1,603 = 15,542 logic cells and 8 x 1,309 + 2 x 889 =
 12,250 flip-flops fewer than before.
 
 The per-module figures from yosys (`-noflatten`) follow. A CCU2C counts as two cells in the
@@ -49,7 +49,7 @@ totals of section 3 and once here.
 
 | Module            | LUT4 before | CCU2C before | FF before | LUT4 after | CCU2C after | FF after |
 |-------------------|-------------|--------------|-----------|------------|-------------|----------|
-| order_buffer      | 980         | 252          | 1,186     | 822        | 206         | 664      |
+| order_buffer      | 980         | 252          | 1,186     | 834        | 206         | 664      |
 | order_intervals   | 760         | 500          | 1,095     | 270        | 179         | 387      |
 | queues (mfx_fifo) | 30, 43 DPR  | 3            | 20        | 38, 19 DPR | 6           | 26       |
 | feature_solver    | 553         | 385          | 1,348     | 301        | 187         | 1,210    |
@@ -77,7 +77,7 @@ late queue lost 18 bits a word.
 
 ## 5. Open
 
-The ordering buffer is 831 cells over its budget. The largest parts left are the 24 comparators
+The ordering buffer is 844 cells over its budget. The largest parts left are the 24 comparators
 of the intervals (about 360 cells), the 16 x 72 late queue and the flag RAM in LUT RAM (about 170
 cells), and the multiplexers of the two hold registers, the RAM ports and the output register.
 Comparing the interval starts serially from LUT RAM, sharing the overflow bounds with the edge
