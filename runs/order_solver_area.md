@@ -22,7 +22,7 @@ The scripts run `yosys` with `synth_ecp5 -nowidelut` once per module (`-noflatte
 flattened, and `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
 --freq 120`. Logic cells are the placer's TRELLIS_COMB count, which includes two cells per CCU2C
 and the cells of LUT RAM. The figures before were taken from the same scripts on the tree of
-commit 58c8a8e, the figures after on the commit that adds this record.
+commit 58c8a8e, the figures after on commit 96e5c4b.
 
 ## 3. Result
 
