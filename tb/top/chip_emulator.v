@@ -212,7 +212,7 @@ module chip_emulator #(
     integer index;
     integer pair_index;
     integer stream;
-    reg [9:0] value;
+    reg [9:0] read_value;
 
     initial begin
         scenario = "";
@@ -229,8 +229,8 @@ module chip_emulator #(
                     $display("chip_emulator %0d: pair stream %0d missing", CHIP, 2 * CHIP + pair_index);
                 else begin
                     while (slot_count[pair_index] < MAX_SLOTS &&
-                           $fscanf(stream, "%h\n", value) == 1) begin
-                        characters[pair_index * MAX_SLOTS + slot_count[pair_index]] = value;
+                           $fscanf(stream, "%h\n", read_value) == 1) begin
+                        characters[pair_index * MAX_SLOTS + slot_count[pair_index]] = read_value;
                         slot_count[pair_index] = slot_count[pair_index] + 1;
                     end
                     $fclose(stream);

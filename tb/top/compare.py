@@ -88,6 +88,32 @@ def field_differences(expected, received, fields):
     return lines
 
 
+def subsequence_streams(label, expected, received, fields, report, limit=6):
+    """Matches the received records in order against the expected ones, with
+    expected records allowed to be missing. Returns the records received out
+    of order or not expected, and the number of expected records skipped."""
+    position = 0
+    skipped = 0
+    unmatched = 0
+    for index, record in enumerate(received):
+        try:
+            found = expected.index(record, position)
+        except ValueError:
+            unmatched += 1
+            if unmatched <= limit:
+                report(f"  {label} record {index}: not among the expected records that remain: "
+                       f"{describe(record, fields)}")
+                if position < len(expected):
+                    report(f"    next expected is {describe(expected[position], fields)}")
+                    for line in field_differences(expected[position], record, fields):
+                        report("  " + line)
+            continue
+        skipped += found - position
+        position = found + 1
+    skipped += len(expected) - position
+    return unmatched, skipped
+
+
 def compare_streams(label, expected, received, fields, report, limit=6):
     """Returns the number of positions that differ, printing the first few."""
     differences = 0
@@ -300,6 +326,20 @@ def link_relock_check(path, report):
     return failures
 
 
+def image_drops(path):
+    """Clusters each chip dropped at admission during the run."""
+    if not path or not os.path.exists(path):
+        raise CompareError("image counters missing, so admission drops are unknown")
+    end = read_pairs(path)
+    start = read_pairs(path.replace("image_counters.txt", "image_counters_start.txt"))
+    drops = {}
+    for chip in range(8):
+        name = str(140 + 16 * chip)
+        if name in end:
+            drops[chip] = (int(end[name]) - int(start.get(name, "0"))) % (1 << 32)
+    return drops
+
+
 def read_pairs(path):
     values = {}
     if os.path.exists(path):
@@ -369,7 +409,8 @@ def main():
     parser.add_argument("--exclude", action="append", default=[],
                         help="FROM:TO in fine units, first-arrival times left out of the comparison")
     parser.add_argument("--checks", default="",
-                        help="extra checks: hits_equal, events_equal_triggers, relock_45us, reset_window")
+                        help="extra checks: hits_equal, events_equal_triggers, relock_45us, reset_window, "
+                             "drops_counted")
     args = parser.parse_args()
     checks = [name for name in args.checks.split(",") if name]
 
@@ -413,12 +454,22 @@ def main():
         report(f"records: {len(expected_clusters)} cluster and {len(expected_events)} event records expected, "
                f"{sum(len(v) for v in got_clusters.values())} and {len(got_events)} received")
         differences = 0
+        drops = image_drops(args.image_counters) if "drops_counted" in checks else {}
         for chip in range(8):
-            count = compare_streams(f"chip {chip} cluster", want_clusters.get(chip, []), got_clusters.get(chip, []),
-                                    CLUSTER_FIELDS, report)
-            report(f"chip {chip}: {len(want_clusters.get(chip, []))} expected, {len(got_clusters.get(chip, []))} "
-                   f"received, {count} differ")
-            differences += count
+            want = want_clusters.get(chip, [])
+            got = got_clusters.get(chip, [])
+            if "drops_counted" in checks:
+                # Whole clusters may be dropped at admission, each one counted
+                unmatched, skipped = subsequence_streams(f"chip {chip} cluster", want, got, CLUSTER_FIELDS, report)
+                counted = drops.get(chip)
+                report(f"chip {chip}: {len(want)} expected, {len(got)} received in order, {unmatched} not "
+                       f"expected, {skipped} missing, {counted} counted as dropped")
+                if unmatched or counted is None or counted != skipped:
+                    differences += 1
+            else:
+                count = compare_streams(f"chip {chip} cluster", want, got, CLUSTER_FIELDS, report)
+                report(f"chip {chip}: {len(want)} expected, {len(got)} received, {count} differ")
+                differences += count
         count = compare_streams("event", expected_events, got_events, EVENT_FIELDS, report)
         report(f"events: {len(expected_events)} expected, {len(got_events)} received, {count} differ")
         differences += count

@@ -21,3 +21,11 @@ lint_off -rule UNUSEDSIGNAL -file "tb/top/chip_emulator.v" -match "*'registers'*
 
 // The table bench only calls the emulator's functions.
 lint_off -rule UNUSEDSIGNAL -file "tb/top/tb_code_table.v"
+
+// MDC and the flash data line have no model on the bench.
+lint_off -rule UNUSEDSIGNAL -file "tb/top/tb_top.v" -match "*'phy_mdc'*"
+lint_off -rule UNUSEDSIGNAL -file "tb/top/tb_top.v" -match "*'flash_mosi'*"
+
+// Integer arguments and whole words read from frames and files are only
+// partly used.
+lint_off -rule UNUSEDSIGNAL -file "tb/top/tb_top.v" -match "Bits of *"

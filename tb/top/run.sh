@@ -91,6 +91,8 @@ if grep -q '^flags observed' "$input/tb_actions.txt"; then
     flags=observed
 fi
 checks=$(sed -n 's/^check *//p' "$input/tb_actions.txt" | paste -sd, -)
+limit=$(sed -n 's/^time_limit_us *//p' "$input/tb_actions.txt")
+limit=${limit:-4000}
 if grep -Eq 'reset (proc|link)' "$input/events.txt"; then
     checks="${checks:+$checks,}reset_window"
 fi
@@ -133,7 +135,8 @@ built=$(date +%s)
 echo "run.sh: $sim build took $(( built - start )) s"
 
 set +e
-"${simulate[@]}" +scenario="$input" +outdir="$out" +sram_image="$input/sram.hex" > "$out/sim.log" 2>&1
+"${simulate[@]}" +scenario="$input" +outdir="$out" +sram_image="$input/sram.hex" +time_limit_us="$limit" \
+    > "$out/sim.log" 2>&1
 status=$?
 set -e
 ran=$(date +%s)

@@ -315,7 +315,6 @@ module tb_top;
     // =======================================================================
     reg [7:0]  frame_out [0:1535];
     integer    frame_out_length;
-    reg        host_busy;
     reg [31:0] next_sequence;
     integer    ip_identification;
 
@@ -348,20 +347,17 @@ module tb_top;
                 host_owner = id;
                 #1;
             end
-            host_busy = 1'b1;
         end
     endtask
 
     task host_release;
         begin
-            host_busy  = 1'b0;
             host_owner = 0;
         end
     endtask
 
     initial begin
         host_owner        = 0;
-        host_busy         = 1'b0;
         next_sequence     = 32'd1;
         ip_identification = 1;
         op_count          = 0;
@@ -412,6 +408,7 @@ module tb_top;
         input [15:0]  destination_port;
         input integer payload_length;
         integer       i;
+        integer       total;
         reg   [31:0]  sum;
         begin
             put48(0, destination_mac);
@@ -419,7 +416,8 @@ module tb_top;
             put16(12, 16'h0800);
             put8(14, 8'h45);
             put8(15, 8'h00);
-            put16(16, 20 + 8 + payload_length);
+            total = 28 + payload_length;
+            put16(16, total[15:0]);
             put16(18, ip_identification[15:0]);
             put16(20, 16'h4000);
             put8(22, 8'd64);
@@ -429,13 +427,14 @@ module tb_top;
             put32(30, destination_ip);
             sum = 32'd0;
             for (i = 14; i < 34; i = i + 2)
-                sum = sum + {frame_out[i], frame_out[i + 1]};
+                sum = sum + {16'd0, frame_out[i], frame_out[i + 1]};
             sum = (sum & 32'hFFFF) + (sum >> 16);
             sum = (sum & 32'hFFFF) + (sum >> 16);
             put16(24, ~sum[15:0]);
             put16(34, HOST_PORT);
             put16(36, destination_port);
-            put16(38, 8 + payload_length);
+            total = 8 + payload_length;
+            put16(38, total[15:0]);
             put16(40, 16'h0000);
             ip_identification = ip_identification + 1;
             frame_out_length  = 42 + payload_length;
@@ -506,12 +505,19 @@ module tb_top;
     endtask
 
     task transact;
-        reg answered;
+        reg     answered;
+        integer i;
         begin
             transact_sequence(next_sequence, answered);
             next_sequence = next_sequence + 32'd1;
             if (!answered)
                 fail("register request without reply");
+            else if (reply_ops != op_count)
+                fail("register reply holds another number of operations");
+            else
+                for (i = 0; i < op_count; i = i + 1)
+                    if (reply_address[i] != op_address[i] || reply_code[i][6:0] != op_code[i][6:0])
+                        fail("register reply operation differs from the request's");
         end
     endtask
 
@@ -550,6 +556,14 @@ module tb_top;
             op_count             = op_count + 1;
         end
     endtask
+
+    // Counter n at byte address 0x1000 + 4n
+    function [23:0] counter_address;
+        input integer index;
+        begin
+            counter_address = 24'h001000 + {index[21:0], 2'b00};
+        end
+    endfunction
 
     task read_register;
         input  [23:0] address;
@@ -689,7 +703,7 @@ module tb_top;
         reg   [7:0]   kind;
         reg   [159:0] record;
         reg   [31:0]  sequence_number;
-        reg   [7:0]   status_low;
+        reg   [7:0]   status_mode;
         begin
             u_phy.frame_info(number, length, fcs_ok, framing, gap);
             ethertype = rx16(number, 12);
@@ -714,8 +728,8 @@ module tb_top;
                 else
                     fail("ARP frame that is not a reply to the host");
             end else if (ethertype == 16'h0800 && rx8(number, 23) == 8'd17) begin
-                ip_length  = rx16(number, 16);
-                udp_length = rx16(number, 38);
+                ip_length  = {16'd0, rx16(number, 16)};
+                udp_length = {16'd0, rx16(number, 38)};
                 if (ip_length > largest_datagram)
                     largest_datagram = ip_length;
                 if (ip_length > 1500) begin
@@ -724,7 +738,7 @@ module tb_top;
                 end
                 sum = 32'd0;
                 for (b = 14; b < 34; b = b + 2)
-                    sum = sum + rx16(number, b);
+                    sum = sum + {16'd0, rx16(number, b)};
                 sum = (sum & 32'hFFFF) + (sum >> 16);
                 sum = (sum & 32'hFFFF) + (sum >> 16);
                 if (sum[15:0] != 16'hFFFF)
@@ -735,7 +749,7 @@ module tb_top;
                     fail("datagram header magic or version wrong");
                 kind            = rx8(number, 45);
                 sequence_number = rx32(number, 46);
-                count           = rx16(number, 50);
+                count           = {16'd0, rx16(number, 50)};
 
                 if (kind == 8'd1) begin
                     data_frames = data_frames + 1;
@@ -756,8 +770,8 @@ module tb_top;
                     data_sequence = sequence_number + 32'd1;
                     if (count == 0 || count > 72 || udp_length != 8 + 16 + 20 * count)
                         fail("data datagram record count does not match its length");
-                    status_low = rx8(number, 53);
-                    if (status_low[2] != triggered_mode)
+                    status_mode = rx8(number, 53) >> 2;
+                    if (status_mode[0] != triggered_mode)
                         fail("datagram status mode bit does not match MODE");
                     if (rx32(number, 54) < last_time_high)
                         fail("datagram time_hi went back");
@@ -938,10 +952,19 @@ module tb_top;
 
     initial ref_stable_us = 32'd50;
 
+    // Rest of a line, after the fields a key takes
+    task skip_line;
+        input integer file;
+        integer       character;
+        begin
+            character = $fgetc(file);
+            while (character != 10 && character != -1)
+                character = $fgetc(file);
+        end
+    endtask
+
     task read_scenario;
         integer         file;
-        integer         status;
-        reg [8*256-1:0] line;
         reg [8*32-1:0]  word;
         reg [8*32-1:0]  word2;
         integer         a;
@@ -976,7 +999,7 @@ module tb_top;
                 fail("triggers.txt missing");
             else begin
                 while (trigger_count < MAX_TRIGGERS && $fscanf(file, "%d\n", a) == 1) begin
-                    trigger_time[trigger_count] = a;
+                    trigger_time[trigger_count] = {32'd0, a};
                     trigger_count               = trigger_count + 1;
                 end
                 $fclose(file);
@@ -1006,7 +1029,7 @@ module tb_top;
                     end else begin
                         fail("events.txt line not understood");
                     end
-                    status = $fgets(line, file);
+                    skip_line(file);
                 end
                 $fclose(file);
             end
@@ -1017,7 +1040,7 @@ module tb_top;
                 while ($fscanf(file, "%s", word) == 1) begin
                     if (word == "code_error" && $fscanf(file, "%f %d", value, b) == 2) begin
                         action_kind[action_count] = "code_error";
-                        action_time[action_count] = $rtoi(value * 640.0);
+                        action_time[action_count] = {32'd0, $rtoi(value * 640.0)};
                         action_end[action_count]  = action_time[action_count];
                         action_pair[action_count] = b;
                         action_count              = action_count + 1;
@@ -1035,7 +1058,7 @@ module tb_top;
                         triggers_async = word2 == "async";
                     else if (word == "softreset_repeat")
                         softreset_test = 1'b1;
-                    status = $fgets(line, file);
+                    skip_line(file);
                 end
                 $fclose(file);
             end
@@ -1108,12 +1131,14 @@ module tb_top;
     // =======================================================================
     // Resets of one domain
     // =======================================================================
-    // The request holds the RESET_DOMAINS write, the coefficient address,
+    // The request holds the coefficient address, the RESET_DOMAINS write,
     // filler operations, the coefficient read command and the reads of its
     // result, STATUS and TIME_LO. The filler comes from a calibration reset
     // made before the run, so that the coefficient command reaches the
     // arbiter on the earliest clk_proc cycle the register bridge can reach
-    // after the reset has ended. The offset reached is logged.
+    // after the reset has ended. Operations are 18 to 21 cycles apart, so
+    // that cycle can lie a few cycles after the first; the offset reached
+    // is logged and counted.
     reg        reset_watch;
     realtime   reset_fall_time;
     realtime   access_time;
@@ -1191,8 +1216,8 @@ module tb_top;
             reset_fall_time  = 0.0;
             reset_watch      = 1'b1;
             op_clear;
-            op_write(24'h000044, 32'd1 << domain);
             op_write(COEF_ADDRESS, {13'd0, coefficient_address});
+            op_write(24'h000044, 32'd1 << domain);
             for (i = 0; i < filler_refused; i = i + 1)
                 op_refused;
             for (i = 0; i < filler_config; i = i + 1)
@@ -1220,7 +1245,7 @@ module tb_top;
                 if (access_offset > 1)
                     late_accesses = late_accesses + 1;
                 for (i = 0; i < op_count; i = i + 1)
-                    if (reply_code[i][7])
+                    if (reply_code[i][7] && op_code[i] != 8'd0)
                         fail("register operation after a domain reset answered with an error");
                 check_coefficient(coefficient_address, reply_data[op_count - 5], reply_data[op_count - 4],
                                   reply_data[op_count - 3]);
@@ -1261,10 +1286,12 @@ module tb_top;
     endtask
 
     // =======================================================================
-    // Link-domain reset checks
+    // Chip time against image time
     // =======================================================================
     // Chip time must equal image time modulo 2^16 at the chip's clock edges
-    // once the chips have been synchronized.
+    // once the chips have been synchronized. While the reference flag is set
+    // the chips may lag by the clock cycles lost in a clk_link switch, which
+    // the flag covers, until they are synchronized again.
     integer time_mismatches;
     reg     time_check;
 
@@ -1275,7 +1302,7 @@ module tb_top;
 
     always @(posedge chip_clk_p[0]) begin
         #1;
-        if (time_check && chip_playing[0] && chip_tick[0][15:0] != u_dut.link_tick[15:0]) begin
+        if (time_check && chip_playing[0] && !u_dut.ref_flag && chip_tick[0][15:0] != u_dut.link_tick[15:0]) begin
             if (time_mismatches < 5)
                 $fdisplay(log_file, "chip 0 time %04x, image time %04x at %0t", chip_tick[0][15:0],
                           u_dut.link_tick[15:0], $realtime);
@@ -1352,10 +1379,13 @@ module tb_top;
             wait_us(host_period_us);
             if (host_traffic) begin
                 host_acquire(2);
-                if (round % 4 == 3)
+                if (round % 4 == 3) begin
                     send_arp_request;
-                else
+                end else begin
                     read_register(24'h00000C, value);
+                    if (!value[3])
+                        fail("STATUS shows a PLL out of lock during the run");
+                end
                 host_release;
                 round = round + 1;
             end
@@ -1371,6 +1401,9 @@ module tb_top;
 
     always @(posedge u_dut.u_clocks.soft_reset_hold) soft_resets = soft_resets + 1;
 
+    // Sequence numbers must follow the stored one, so the repeat comes
+    // straight after the first request, and the counters of executed and
+    // replayed requests are read just before and just after.
     task softreset_repeat;
         reg          answered;
         reg   [7:0]  first_reply [0:127];
@@ -1378,9 +1411,11 @@ module tb_top;
         integer      i;
         integer      differences;
         integer      resets_before;
-        reg   [31:0] value;
+        reg   [31:0] replayed_before;
+        reg   [31:0] replayed_after;
         reg   [31:0] sequence_number;
         begin
+            read_register(counter_address(271), replayed_before);
             resets_before = soft_resets;
 
             // First request, executed
@@ -1394,34 +1429,29 @@ module tb_top;
             first_length = reply_length;
             for (i = 0; i < 128; i = i + 1)
                 first_reply[i] = reply_bytes[i];
-            wait_us(20.0);
-            wait (u_dut.rst_regs === 1'b0);
             wait_us(5.0);
 
-            // A register changed between the two
-            write_register(24'h000018, 32'd123);
-
-            // Second request with the same sequence number
+            // The same request again, answered from the store
             op_clear;
             op_write(24'h000008, 32'h4);
             transact_sequence(sequence_number, answered);
             if (!answered)
                 fail("repeated soft reset request without reply");
-            wait_us(60.0);
             differences = 0;
             for (i = 42; i < 128 && i < first_length; i = i + 1)
                 if (first_reply[i] != reply_bytes[i])
                     differences = differences + 1;
             if (reply_length != first_length || differences != 0)
                 fail("repeated soft reset answered with a different reply");
+            wait_us(60.0);
 
-            read_register(24'h000018, value);
-            $fdisplay(log_file, "soft reset repeat: JOIN_TIME %0d after the repeat, %0d reset(s), reply of %0d bytes with %0d payload bytes changed",
-                      value, soft_resets - resets_before, reply_length, differences);
+            read_register(counter_address(271), replayed_after);
+            $fdisplay(log_file, "soft reset repeat: %0d reset(s), %0d request(s) answered from the store, reply of %0d bytes with %0d payload bytes changed",
+                      soft_resets - resets_before, replayed_after - replayed_before, reply_length, differences);
             if (soft_resets - resets_before != 1)
                 fail("soft reset not executed exactly once");
-            if (value != 32'd123)
-                fail("repeated soft reset request was executed again");
+            if (replayed_after - replayed_before != 32'd1)
+                fail("repeated request not counted as answered from the stored reply");
         end
     endtask
 
@@ -1448,8 +1478,6 @@ module tb_top;
 
     // The SRAM controller's read training writes words 0 and 1, so the
     // host loads them again from the scenario's image.
-    reg [71:0] trained_word [0:1];
-
     task restore_trained_words;
         integer    file;
         integer    word;
@@ -1461,7 +1489,6 @@ module tb_top;
             for (word = 0; word < 2 && file != 0; word = word + 1) begin
                 if ($fscanf(file, "%h\n", value) != 1)
                     fail("sram.hex unreadable");
-                trained_word[word] = value;
                 op_clear;
                 op_write(COEF_ADDRESS, word);
                 op_write(COEF_LOW, value[31:0]);
@@ -1532,20 +1559,20 @@ module tb_top;
             op_clear;
             for (index = 0; index < 128; index = index + 1)
                 if (index % 8 == 0 || index % 8 == 1 || index % 8 == 3 || index % 8 == 4 || index % 8 == 5)
-                    op_read(24'h001000 + 4 * index);
+                    op_read(counter_address(index));
             for (index = 128; index < 256; index = index + 1)
                 if (index % 16 == 0 || index % 16 == 1 || index % 16 == 4 || index % 16 == 5 ||
-                    index % 16 == 8)
-                    op_read(24'h001000 + 4 * index);
+                    index % 16 == 8 || index % 16 == 12)
+                    op_read(counter_address(index));
             for (index = 256; index < 279; index = index + 1)
-                op_read(24'h001000 + 4 * index);
+                op_read(counter_address(index));
             transact;
             if (at_end)
                 file = $fopen({outdir, "/image_counters.txt"}, "w");
             else
                 file = $fopen({outdir, "/image_counters_start.txt"}, "w");
             for (i = 0; i < op_count; i = i + 1)
-                $fdisplay(file, "%0d %0d", (op_address[i] - 24'h001000) / 4, reply_data[i]);
+                $fdisplay(file, "%0d %0d", op_address[i][11:2], reply_data[i]);
             $fclose(file);
         end
     endtask
@@ -1646,7 +1673,7 @@ module tb_top;
             total_errors  = total_errors + chip_errors[c];
             total_moves   = total_moves + chip_moves[c];
         end
-        if (u_phy.frame_errors != 0)
+        if (phy_frame_errors != 0)
             fail("PHY model counted frame errors");
         if (sram_timing_errors != 0)
             fail("SRAM model counted timing violations");
@@ -1681,7 +1708,10 @@ module tb_top;
         $fdisplay(summary, "late_reset_accesses %0d", late_accesses);
         $fdisplay(summary, "soft_resets %0d", soft_resets);
         $fdisplay(summary, "sram_timing_errors %0d", sram_timing_errors);
-        $fdisplay(summary, "phy_frame_errors %0d", u_phy.frame_errors);
+        $fdisplay(summary, "phy_frame_errors %0d", phy_frame_errors);
+        $fdisplay(summary, "phy_frames_sent %0d", phy_frames_sent);
+        $fdisplay(summary, "chips_playing %0d", chip_playing[0] + chip_playing[1] + chip_playing[2] + chip_playing[3] +
+                  chip_playing[4] + chip_playing[5] + chip_playing[6] + chip_playing[7]);
         $fdisplay(summary, "failures %0d", failures);
         $fclose(summary);
 
@@ -1714,7 +1744,7 @@ module tb_top;
         x_seen  = 0;
     end
 
-    wire [31:0] control_outputs = {busy_out, chip_cmd_p, chip_clk_p, sram_clk, sram_ce_n, sram_we_n, sram_adv_n,
+    wire [29:0] control_outputs = {busy_out, chip_cmd_p, chip_clk_p, sram_clk, sram_ce_n, sram_we_n, sram_adv_n,
                                    sram_oe_n, rgmii_tx_ctl, rgmii_txc, flash_cs_n, phy_reset_n, led};
 
     always @(control_outputs or x_watch) begin
