@@ -1,39 +1,41 @@
 // ===========================================================================
 // hit_decode.v
-// Hit word assembly, CRC check and time extension
+// Hit assembly, CRC and time extension for two pairs
 // ===========================================================================
 
 `include "mfx_defs.vh"
 `include "link/link_defs.vh"
 
 module hit_decode (
-    input  wire                clk,
-    input  wire                rst,
+    input  wire                  clk,
+    input  wire                  rst,
 
-    input  wire [`CHAR_W-1:0]  char_data,
-    input  wire                char_empty,
-    output wire                char_read,
+    input  wire [2*`CHAR_W-1:0]  char_data,
+    input  wire [1:0]            char_empty,
+    output wire [1:0]            char_read,
 
-    input  wire [31:0]         now_tick,
-    input  wire                now_valid,
+    input  wire [31:0]           now_tick,
+    input  wire                  now_valid,
 
-    output wire                hit_valid,
-    input  wire                hit_ready,
-    output wire [`HIT_W-1:0]   hit_data,
+    output wire [1:0]            hit_valid,
+    input  wire [1:0]            hit_ready,
+    output wire [`HIT_W-1:0]     hit_data,
 
-    output reg                 code_error,
-    output reg                 frame_error,
-    output reg                 crc_error,
-    output reg                 loss,
-    output reg                 relock,
-    output reg                 hit,
-    output reg                 word_dropped,
-    output reg                 overflow,
-    output reg                 loss_open,
-    output reg                 loss_close,
-    output reg                 relock_done,
-    output reg  [15:0]         chip_dropped
+    output reg  [1:0]            code_error,
+    output reg  [1:0]            frame_error,
+    output reg  [1:0]            crc_error,
+    output reg  [1:0]            loss,
+    output reg  [1:0]            relock,
+    output reg  [1:0]            hit,
+    output reg  [1:0]            word_dropped,
+    output reg  [1:0]            overflow,
+    output reg  [1:0]            loss_open,
+    output reg  [1:0]            loss_close,
+    output reg  [1:0]            relock_done,
+    output reg  [15:0]           chip_dropped
 );
+
+    localparam [2:0] IDLE_LIMIT = 3'd7;
 
     // ---------------------------------------------------------------------
     // CRC-8, polynomial 0x07, one byte most significant bit first
@@ -52,201 +54,225 @@ module hit_decode (
     endfunction
 
     // ---------------------------------------------------------------------
-    // Character input
+    // Character selection
     // ---------------------------------------------------------------------
+    // A word is taken whole from one pair: from its marked first character
+    // the other pair's next word waits in its crossing FIFO, which holds
+    // more than a word's time of characters. Commas, events and stray
+    // characters of the other pair are taken in the cycles the word's pair
+    // has nothing waiting, and between words the pairs take turns. Word
+    // progress is followed here from the mark and K bits alone, and the
+    // entry goes on to a register with its place in the word. A word whose
+    // pair goes quiet for eight cycles is given up, since a locked pair
+    // delivers a character every three cycles.
+    reg       active;
+    reg       owner;
+    reg       turn;
+    reg [2:0] count;
+    reg [2:0] idle;
+
+    wire [1:0] ready  = ~char_empty;
+    wire [1:0] marked = {char_data[`CHAR_W + `CHAR_MARK], char_data[`CHAR_MARK]};
+    wire       other  = !owner;
+    wire       aside  = ready[other] && !marked[other];
+
+    wire pick      = active ? (ready[owner] ? owner : other) : (ready[turn] ? turn : !turn);
+    wire take      = active ? (ready[owner] || aside) : |ready;
+    wire word_take = take && (!active || pick == owner);
+
+    assign char_read = take ? (pick ? 2'b10 : 2'b01) : 2'b00;
+
+    wire [`CHAR_W-1:0] head = pick ? char_data[`CHAR_W +: `CHAR_W] : char_data[0 +: `CHAR_W];
+
+    wire head_mark = head[`CHAR_MARK];
+    wire head_k    = head[`CHAR_K];
+
     reg               entry_valid;
-    reg [`CHAR_W-1:0] entry;
-
-    assign char_read = !char_empty;
+    reg               entry_pair;
+    reg               entry_start;
+    reg               entry_next;
+    reg [2:0]         entry_place;
+    reg [`CHAR_K:0]   entry;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            active      <= 1'b0;
+            owner       <= 1'b0;
+            turn        <= 1'b0;
+            count       <= 3'd0;
+            idle        <= 3'd0;
             entry_valid <= 1'b0;
-            entry       <= {`CHAR_W{1'b0}};
+            entry_pair  <= 1'b0;
+            entry_start <= 1'b0;
+            entry_next  <= 1'b0;
+            entry_place <= 3'd0;
+            entry       <= {(`CHAR_K+1){1'b0}};
         end else begin
-            entry_valid <= char_read;
-            entry       <= char_data;
-        end
-    end
+            entry_valid <= take;
+            entry_pair  <= pick;
+            entry_start <= word_take && !head_k && head_mark;
+            entry_next  <= word_take && !head_k && !head_mark && active;
+            entry_place <= count;
+            entry       <= head[`CHAR_K:0];
 
-    wire       entry_mark  = entry[`CHAR_MARK];
-    wire       entry_k     = entry[`CHAR_K];
-    wire       entry_error = entry[`CHAR_ERROR];
-    wire [7:0] entry_byte  = entry[`CHAR_DATA];
-    wire       entry_event = entry_k && entry_error;
+            if (take && !active)
+                turn <= !pick;
 
-    wire event_loss   = entry_valid && entry_event && entry_byte != `EVENT_RELOCK;
-    wire event_relock = entry_valid && entry_event && entry_byte == `EVENT_RELOCK;
+            if (!active || (take && pick == owner))
+                idle <= 3'd0;
+            else
+                idle <= idle + 3'd1;
 
-    // ---------------------------------------------------------------------
-    // Word assembly, byte 7 first
-    // ---------------------------------------------------------------------
-    // A word starts only on a marked character, so after a reset of this
-    // domain alone assembly resumes at the next hit boundary.
-    reg        active;
-    reg [2:0]  count;
-    reg [55:0] payload;
-    reg [7:0]  crc;
-    reg        tainted;
+            if (active && idle == IDLE_LIMIT && !(take && pick == owner))
+                active <= 1'b0;
 
-    reg        word_done;
-    reg [63:14] word;
-    reg        word_tainted;
-    reg        word_crc_ok;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            active       <= 1'b0;
-            count        <= 3'd0;
-            payload      <= 56'd0;
-            crc          <= 8'd0;
-            tainted      <= 1'b0;
-            word_done    <= 1'b0;
-            word         <= 50'd0;
-            word_tainted <= 1'b0;
-            word_crc_ok  <= 1'b0;
-        end else begin
-            word_done <= 1'b0;
-
-            if (entry_valid) begin
-                if (entry_event || (entry_k && !entry_error)) begin
+            if (word_take) begin
+                if (head_k) begin
                     active <= 1'b0;
-                end else if (entry_mark) begin
-                    active  <= now_valid;
-                    count   <= 3'd1;
-                    payload <= {48'd0, entry_byte};
-                    crc     <= crc8_byte(8'd0, entry_byte);
-                    tainted <= entry_error;
+                end else if (head_mark) begin
+                    active <= now_valid;
+                    owner  <= pick;
+                    count  <= 3'd1;
                 end else if (active) begin
-                    count   <= count + 3'd1;
-                    tainted <= tainted | entry_error;
-                    if (count == 3'd7) begin
-                        active       <= 1'b0;
-                        word_done    <= 1'b1;
-                        word         <= payload[55:6];
-                        word_tainted <= tainted | entry_error;
-                        word_crc_ok  <= crc == entry_byte;
-                    end else begin
-                        payload <= {payload[47:0], entry_byte};
-                        crc     <= crc8_byte(crc, entry_byte);
-                    end
+                    count <= count + 3'd1;
+                    if (count == 3'd7)
+                        active <= 1'b0;
                 end
             end
         end
     end
 
-    // ---------------------------------------------------------------------
-    // Word checks
-    // ---------------------------------------------------------------------
-    wire [1:0] kind        = word[`WORD_KIND];
-    wire       word_good   = word_done && !word_tainted && word_crc_ok;
-    wire       word_hit    = word_good && kind == `KIND_HIT;
-    wire       word_status = word_good && kind == `KIND_STATUS;
-    wire       word_kind_bad = word_good && kind != `KIND_HIT && kind != `KIND_STATUS;
+    wire       entry_k     = entry[`CHAR_K];
+    wire       entry_error = entry[`CHAR_ERROR];
+    wire [7:0] entry_byte  = entry[`CHAR_DATA];
+    wire       entry_event = entry_valid && entry_k && entry_error;
+
+    wire event_loss   = entry_event && entry_byte != `EVENT_RELOCK;
+    wire event_relock = entry_event && entry_byte == `EVENT_RELOCK;
 
     // ---------------------------------------------------------------------
-    // Time extension: tick = now - ((now - toa) mod 65536)
+    // Word assembly, byte 7 first, each byte into its own place
     // ---------------------------------------------------------------------
-    reg        extend_valid;
-    reg [15:0] extend_age;
-    reg [31:0] extend_now;
-    reg [7:0]  extend_col;
-    reg [7:0]  extend_row;
-    reg [3:0]  extend_fine;
-    reg [11:0] extend_tot;
+    // A word starts only on a marked character, so after a reset of this
+    // domain alone assembly resumes at the next hit boundary. The spare
+    // bits are covered by the CRC but not kept.
+    reg [63:14] word;
+    reg [7:0]   crc;
+    reg         tainted;
+
+    wire complete = entry_next && entry_place == 3'd7;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            extend_valid <= 1'b0;
-            extend_age   <= 16'd0;
-            extend_now   <= 32'd0;
-            extend_col   <= 8'd0;
-            extend_row   <= 8'd0;
-            extend_fine  <= 4'd0;
-            extend_tot   <= 12'd0;
+            word    <= 50'd0;
+            crc     <= 8'd0;
+            tainted <= 1'b0;
         end else begin
-            extend_valid <= word_hit;
-            if (word_hit) begin
-                extend_age  <= now_tick[15:0] - word[`WORD_TOA];
-                extend_now  <= now_tick;
-                extend_col  <= word[`WORD_COL];
-                extend_row  <= word[`WORD_ROW];
-                extend_fine <= word[`WORD_FINE];
-                extend_tot  <= word[`WORD_TOT];
+            if (entry_start) begin
+                word[63:56] <= entry_byte;
+                crc         <= crc8_byte(8'd0, entry_byte);
+                tainted     <= entry_error;
+            end else if (entry_next) begin
+                crc     <= crc8_byte(crc, entry_byte);
+                tainted <= tainted | entry_error;
+                case (entry_place)
+                    3'd1:    word[55:48] <= entry_byte;
+                    3'd2:    word[47:40] <= entry_byte;
+                    3'd3:    word[39:32] <= entry_byte;
+                    3'd4:    word[31:24] <= entry_byte;
+                    3'd5:    word[23:16] <= entry_byte;
+                    3'd6:    word[15:14] <= entry_byte[7:6];
+                    default: ;
+                endcase
             end
         end
     end
 
-    wire [31:0] extend_tick = extend_now - {16'd0, extend_age};
+    // ---------------------------------------------------------------------
+    // Word checks, on the CRC character
+    // ---------------------------------------------------------------------
+    wire [1:0] kind        = word[`WORD_KIND];
+    wire       word_clean  = complete && !tainted && !entry_error;
+    wire       word_good   = word_clean && crc == entry_byte;
+    wire       word_hit    = word_good && kind == `KIND_HIT;
+    wire       word_status = word_good && kind == `KIND_STATUS;
+    wire       word_bad    = complete && !word_hit && !word_status;
 
     // ---------------------------------------------------------------------
-    // Hit queue, dropping when full since the link cannot wait
+    // Hit register, with the time extended on the way in
     // ---------------------------------------------------------------------
-    wire queue_full;
-    wire queue_empty;
+    // tick = now - ((now - toa) mod 65536) keeps the low half of the tick
+    // from toa and takes the high half from now, one less if toa lies
+    // ahead of the low half of now. Every finished word is loaded while
+    // the register is free, and only a good hit marks it valid.
+    reg               hold_valid;
+    reg               hold_pair;
+    reg [`HIT_W-1:0]  hold;
 
-    mfx_fifo #(
-        .WIDTH      (`HIT_W),
-        .DEPTH_LOG2 (4)
-    ) u_queue (
-        .clk     (clk),
-        .rst     (rst),
-        .wr_en   (extend_valid),
-        .wr_data ({extend_col, extend_row, extend_tick, extend_fine, extend_tot}),
-        .full    (queue_full),
-        .rd_en   (hit_ready),
-        .rd_data (hit_data),
-        .empty   (queue_empty),
-        // verilator lint_off PINCONNECTEMPTY
-        .level   ()
-        // verilator lint_on PINCONNECTEMPTY
-    );
+    wire [15:0] toa       = word[`WORD_TOA];
+    wire        toa_ahead = toa > now_tick[15:0];
+    wire [15:0] tick_high = now_tick[31:16] - {15'd0, toa_ahead};
+    wire        hold_free = !hold_valid || hit_ready[hold_pair];
+    wire        accepted  = word_hit && hold_free;
 
-    assign hit_valid = !queue_empty;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            hold_valid <= 1'b0;
+            hold_pair  <= 1'b0;
+            hold       <= {`HIT_W{1'b0}};
+        end else if (hold_free) begin
+            hold_valid <= word_hit;
+            if (complete) begin
+                hold_pair <= entry_pair;
+                hold      <= {word[`WORD_COL], word[`WORD_ROW], tick_high, toa, word[`WORD_FINE], word[`WORD_TOT]};
+            end
+        end
+    end
+
+    assign hit_valid = {hold_valid && hold_pair, hold_valid && !hold_pair};
+    assign hit_data  = hold;
 
     // ---------------------------------------------------------------------
     // Link-loss interval and event pulses
     // ---------------------------------------------------------------------
-    reg interval_open;
+    reg [1:0] interval_open;
 
-    wire close_now = interval_open && word_status;
-    wire open_now  = event_loss && (!interval_open || close_now);
+    wire [1:0] pair_bit  = entry_pair ? 2'b10 : 2'b01;
+    wire [1:0] close_now = interval_open & (word_status ? pair_bit : 2'b00);
+    wire [1:0] open_now  = ~interval_open & (event_loss ? pair_bit : 2'b00);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            interval_open   <= 1'b0;
-            code_error      <= 1'b0;
-            frame_error     <= 1'b0;
-            crc_error       <= 1'b0;
-            loss            <= 1'b0;
-            relock          <= 1'b0;
-            hit             <= 1'b0;
-            word_dropped    <= 1'b0;
-            overflow        <= 1'b0;
-            loss_open       <= 1'b0;
-            loss_close      <= 1'b0;
-            relock_done     <= 1'b0;
-            chip_dropped    <= 16'd0;
+            interval_open <= 2'b00;
+            code_error    <= 2'b00;
+            frame_error   <= 2'b00;
+            crc_error     <= 2'b00;
+            loss          <= 2'b00;
+            relock        <= 2'b00;
+            hit           <= 2'b00;
+            word_dropped  <= 2'b00;
+            overflow      <= 2'b00;
+            loss_open     <= 2'b00;
+            loss_close    <= 2'b00;
+            relock_done   <= 2'b00;
+            chip_dropped  <= 16'd0;
         end else begin
-            code_error   <= entry_valid && entry_error && !entry_k;
-            frame_error  <= event_loss && entry_byte == `EVENT_LOSS_FRAME;
-            crc_error    <= word_done && !word_tainted && (!word_crc_ok || word_kind_bad);
-            loss         <= event_loss;
-            relock       <= event_relock;
-            hit          <= extend_valid && !queue_full;
-            overflow     <= extend_valid && queue_full;
-            word_dropped <= (word_done && !word_hit && !word_status) || (extend_valid && queue_full);
+            code_error   <= entry_valid && entry_error && !entry_k ? pair_bit : 2'b00;
+            frame_error  <= event_loss && entry_byte == `EVENT_LOSS_FRAME ? pair_bit : 2'b00;
+            loss         <= event_loss ? pair_bit : 2'b00;
+            relock       <= event_relock ? pair_bit : 2'b00;
+            crc_error    <= word_clean && !word_hit && !word_status ? pair_bit : 2'b00;
+            hit          <= accepted ? pair_bit : 2'b00;
+            overflow     <= word_hit && !hold_free ? pair_bit : 2'b00;
+            word_dropped <= word_bad || (word_hit && !hold_free) ? pair_bit : 2'b00;
             loss_open    <= open_now;
             loss_close   <= close_now;
-            relock_done  <= word_status;
+            relock_done  <= word_status ? pair_bit : 2'b00;
 
             if (word_status)
                 chip_dropped <= word[`WORD_DROPPED];
 
-            if (open_now)
-                interval_open <= 1'b1;
-            else if (close_now)
-                interval_open <= 1'b0;
+            interval_open <= (interval_open | open_now) & ~close_now;
         end
     end
 

@@ -173,68 +173,52 @@ module mfx_top #(
     wire [PAIRS-1:0]        code_error, frame_error, crc_error, lane_loss, lane_relock;
     wire [PAIRS-1:0]        lane_hit, word_dropped, lane_overflow, loss_open, loss_close;
 
+    // Two neighbouring chips of one side share a link group and its sweep
+    localparam GROUPS = (CHIPS + 1) / 2;
+
     genvar pair;
+    genvar group;
     generate
-        for (pair = 0; pair < PAIRS; pair = pair + 1) begin : g_pair
-            wire       delayed;
-            wire [1:0] rx_bits;
-            wire       delay_loadn, delay_move, delay_direction;
-            wire       lane_rst_link, lane_rst_proc;
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+            localparam GROUP_CHIPS = CHIPS - 2 * group < 2 ? CHIPS - 2 * group : 2;
+            localparam FIRST       = 4 * group;
+            localparam WIDTH       = 2 * GROUP_CHIPS;
 
-            mfx_reset_sync u_rst_link (.clk(clk_link), .rst_in(rst_link), .rst_out(lane_rst_link));
-            mfx_reset_sync u_rst_proc (.clk(clk_proc), .rst_in(rst_proc), .rst_out(lane_rst_proc));
+            wire group_rst_link, group_rst_proc;
 
-            DELAYF #(
-                .DEL_MODE  ("USER_DEFINED"),
-                .DEL_VALUE (0)
-            ) u_delay (
-                .A         (link_p[pair]),
-                .LOADN     (delay_loadn),
-                .MOVE      (delay_move),
-                .DIRECTION (delay_direction),
-                .Z         (delayed),
-                .CFLAG     ()
-            );
+            mfx_reset_sync u_rst_link (.clk(clk_link), .rst_in(rst_link), .rst_out(group_rst_link));
+            mfx_reset_sync u_rst_proc (.clk(clk_proc), .rst_in(rst_proc), .rst_out(group_rst_proc));
 
-            IDDRX1F u_capture (
-                .D    (delayed),
-                .SCLK (clk_link),
-                .RST  (lane_rst_link),
-                .Q0   (rx_bits[0]),
-                .Q1   (rx_bits[1])
-            );
-
-            link_lane u_lane (
+            link_group #(
+                .CHIPS (GROUP_CHIPS)
+            ) u_links (
                 .clk_link         (clk_link),
-                .rst_link         (lane_rst_link),
-                .rx_bits          (rx_bits),
-                .delay_loadn      (delay_loadn),
-                .delay_move       (delay_move),
-                .delay_direction  (delay_direction),
-                .relock_request   (relock_request[pair]),
-                .sweep_request    (sweep_request[pair]),
-                .locked           (lane_locked[pair]),
+                .rst_link         (group_rst_link),
+                .link_in          (link_p[FIRST +: WIDTH]),
+                .relock_request   (relock_request[FIRST +: WIDTH]),
+                .sweep_request    (sweep_request[FIRST +: WIDTH]),
+                .locked           (lane_locked[FIRST +: WIDTH]),
                 .link_loss        (),
                 .link_relock      (),
                 .link_code_error  (),
                 .link_frame_error (),
                 .clk_proc         (clk_proc),
-                .rst_proc         (lane_rst_proc),
+                .rst_proc         (group_rst_proc),
                 .now_tick         (now_tick),
                 .now_valid        (now_valid),
-                .hit_valid        (hit_valid[pair]),
-                .hit_ready        (hit_ready[pair]),
-                .hit_data         (hit_data[pair*`HIT_W +: `HIT_W]),
-                .code_error       (code_error[pair]),
-                .frame_error      (frame_error[pair]),
-                .crc_error        (crc_error[pair]),
-                .loss             (lane_loss[pair]),
-                .relock           (lane_relock[pair]),
-                .hit              (lane_hit[pair]),
-                .word_dropped     (word_dropped[pair]),
-                .overflow         (lane_overflow[pair]),
-                .loss_open        (loss_open[pair]),
-                .loss_close       (loss_close[pair]),
+                .hit_valid        (hit_valid[FIRST +: WIDTH]),
+                .hit_ready        (hit_ready[FIRST +: WIDTH]),
+                .hit_data         (hit_data[FIRST*`HIT_W +: WIDTH*`HIT_W]),
+                .code_error       (code_error[FIRST +: WIDTH]),
+                .frame_error      (frame_error[FIRST +: WIDTH]),
+                .crc_error        (crc_error[FIRST +: WIDTH]),
+                .loss             (lane_loss[FIRST +: WIDTH]),
+                .relock           (lane_relock[FIRST +: WIDTH]),
+                .hit              (lane_hit[FIRST +: WIDTH]),
+                .word_dropped     (word_dropped[FIRST +: WIDTH]),
+                .overflow         (lane_overflow[FIRST +: WIDTH]),
+                .loss_open        (loss_open[FIRST +: WIDTH]),
+                .loss_close       (loss_close[FIRST +: WIDTH]),
                 .relock_done      (),
                 .chip_dropped     ()
             );

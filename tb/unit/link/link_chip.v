@@ -53,6 +53,7 @@ module link_chip #(
     localparam [2:0] INJECT_D_TO_K   = 3'd3;
     localparam [2:0] INJECT_TRUNCATE = 3'd4;
     localparam [2:0] INJECT_CODE     = 3'd5;
+    localparam [2:0] INJECT_COMMA    = 3'd6;
 
     // D28.5 goes in byte 2, inside the ToT field, character 5 of the hit
     localparam integer DK_BYTE = 2;
@@ -364,14 +365,16 @@ module link_chip #(
                 word_dk = 1'b0;
             end
 
-            // Four invalid characters twenty characters apart
+            // Four invalid characters twenty characters apart. Each pattern
+            // leaves the running disparity where the intended character
+            // would, so that every error is one bad character.
             if (!inject_taken && inject == INJECT_CODE && code_errors_left == 0 && running) begin
                 code_errors_left = 4;
                 code_error_gap   = 0;
             end
             if (code_errors_left > 0) begin
                 if (code_error_gap == 0) begin
-                    code             = 10'b1111111111;
+                    code             = encoded[10] ? 10'b1111111010 : 10'b0000000101;
                     code_errors_left = code_errors_left - 1;
                     code_error_gap   = 20;
                     if (!k_flag)
@@ -381,6 +384,13 @@ module link_chip #(
                 end else begin
                     code_error_gap = code_error_gap - 1;
                 end
+            end
+
+            // One idle comma made invalid, with a comma after it
+            if (!inject_taken && inject == INJECT_COMMA && k_flag && word_byte == 8 && burst_left == 0 &&
+                !status_pending && !(running && (peak || hit_percent != 8'd0))) begin
+                code = encoded[10] ? 10'b1111111010 : 10'b0000000101;
+                finish_inject;
             end
 
             disparity = encoded[10];

@@ -10,10 +10,10 @@ mkdir -p "$out"
 here=tb/unit/link
 
 common="rtl/common/mfx_sync.v rtl/common/mfx_fifo.v rtl/common/mfx_async_fifo.v"
-models="tb/models/ecp5_delayf.v tb/models/ecp5_iddrx1f.v tb/models/ecp5_oddrx1f.v"
+models="tb/models/ecp5_delayf.v tb/models/ecp5_iddrx1f.v tb/models/ecp5_oddrx1f.v tb/models/ecp5_dp16kd.v"
 
 declare -A sources
-sources[tb_decode_8b10b]="$here/tb_decode_8b10b.v rtl/link/decode_8b10b.v"
+sources[tb_decode_8b10b]="$here/tb_decode_8b10b.v rtl/link/decode_8b10b.v tb/models/ecp5_dp16kd.v"
 sources[tb_hit_decode]="$here/tb_hit_decode.v rtl/link/hit_decode.v $common"
 sources[tb_time_base]="$here/tb_time_base.v $here/link_chip.v rtl/link/*.v $common $models"
 sources[tb_link_lane]="$here/tb_link_lane.v $here/link_chip.v rtl/link/*.v $common $models"

@@ -1,6 +1,6 @@
 // ===========================================================================
 // tb_decode_8b10b.v
-// Exhaustive check of the 8b/10b decoder
+// Exhaustive check of the 8b/10b decode table
 // ===========================================================================
 
 `timescale 1ps/1ps
@@ -9,23 +9,38 @@ module tb_decode_8b10b;
 
     `include "link_tb_code.vh"
 
-    reg  [9:0] code;
-    reg        rd_in;
-    wire [7:0] data;
-    wire       k;
-    wire       error;
-    wire       rd_out;
-
-    reg clk = 1'b0;
+    reg        clk    = 1'b0;
+    reg        load_a = 1'b0;
+    reg        load_b = 1'b0;
+    reg  [9:0] code_a = 10'd0;
+    reg  [9:0] code_b = 10'd0;
+    reg        rd_a   = 1'b0;
+    reg        rd_b   = 1'b0;
+    wire [7:0] data_a;
+    wire [7:0] data_b;
+    wire       k_a;
+    wire       k_b;
+    wire       error_a;
+    wire       error_b;
+    wire       rd_out_a;
+    wire       rd_out_b;
 
     decode_8b10b dut (
-        .clk    (clk),
-        .code   (code),
-        .rd_in  (rd_in),
-        .data   (data),
-        .k      (k),
-        .error  (error),
-        .rd_out (rd_out)
+        .clk      (clk),
+        .load_a   (load_a),
+        .code_a   (code_a),
+        .rd_a     (rd_a),
+        .data_a   (data_a),
+        .k_a      (k_a),
+        .error_a  (error_a),
+        .rd_out_a (rd_out_a),
+        .load_b   (load_b),
+        .code_b   (code_b),
+        .rd_b     (rd_b),
+        .data_b   (data_b),
+        .k_b      (k_b),
+        .error_b  (error_b),
+        .rd_out_b (rd_out_b)
     );
 
     integer failures;
@@ -34,7 +49,41 @@ module tb_decode_8b10b;
     integer valid_count;
     integer index;
     reg [10:0] encoded;
+    reg [10:0] other;
     reg [7:0]  k_values [0:11];
+    reg [9:0]  shown;
+
+    task tick;
+        begin
+            #5 clk = 1'b1;
+            #5 clk = 1'b0;
+        end
+    endtask
+
+    // Both ports take a code together; the results are read two cycles on
+    task look_up;
+        input [9:0] value_a;
+        input       disparity_a;
+        input [9:0] value_b;
+        input       disparity_b;
+        begin
+            shown  = value_a;
+            code_a = value_a;
+            code_b = value_b;
+            load_a = 1'b1;
+            load_b = 1'b1;
+            tick;
+            load_a = 1'b0;
+            load_b = 1'b0;
+            code_a = ~value_a;
+            code_b = ~value_b;
+            tick;
+            tick;
+            rd_a = disparity_a;
+            rd_b = disparity_b;
+            #1;
+        end
+    endtask
 
     task fail;
         input [8*64-1:0] text;
@@ -42,7 +91,7 @@ module tb_decode_8b10b;
             failures = failures + 1;
             if (failures <= 10)
                 $display("FAIL %0s: code %b rd %0d -> data %h k %b error %b rd_out %b",
-                         text, code, rd_in, data, k, error, rd_out);
+                         text, shown, rd_a, data_a, k_a, error_a, rd_out_a);
         end
     endtask
 
@@ -95,24 +144,31 @@ module tb_decode_8b10b;
             end
         end
 
-        // Every data and control character at both disparities
+        // Every data and control character at both disparities, port B
+        // meanwhile decoding the same character at the other disparity
         for (rd = 0; rd < 2; rd = rd + 1) begin
             for (value = 0; value < 256 + 12; value = value + 1) begin
-                if (value < 256)
+                if (value < 256) begin
                     encoded = encode_8b10b(value[7:0], 1'b0, rd[0]);
-                else
+                    other   = encode_8b10b(value[7:0], 1'b0, !rd[0]);
+                end else begin
                     encoded = encode_8b10b(k_values[value - 256], 1'b1, rd[0]);
-                code  = encoded[9:0];
-                rd_in = rd[0];
-                #5 clk = 1'b1; #5 clk = 1'b0;
-                if (error)
+                    other   = encode_8b10b(k_values[value - 256], 1'b1, !rd[0]);
+                end
+                look_up(encoded[9:0], rd[0], other[9:0], !rd[0]);
+                if (error_a)
                     fail("valid character flagged");
-                else if (value < 256 && (k || data !== value[7:0]))
+                else if (value < 256 && (k_a || data_a !== value[7:0]))
                     fail("data character misread");
-                else if (value >= 256 && (!k || data !== k_values[value - 256]))
+                else if (value >= 256 && (!k_a || data_a !== k_values[value - 256]))
                     fail("control character misread");
-                else if (rd_out !== encoded[10])
+                else if (rd_out_a !== encoded[10])
                     fail("running disparity");
+                if (error_b || k_b !== k_a || data_b !== data_a || rd_out_b !== other[10]) begin
+                    failures = failures + 1;
+                    $display("FAIL port B: code %b rd %0d -> data %h k %b error %b rd_out %b",
+                             other[9:0], !rd[0], data_b, k_b, error_b, rd_out_b);
+                end
             end
         end
 
@@ -121,13 +177,11 @@ module tb_decode_8b10b;
         for (rd = 0; rd < 2; rd = rd + 1) begin
             valid_count = 0;
             for (value = 0; value < 1024; value = value + 1) begin
-                code  = value[9:0];
-                rd_in = rd[0];
-                #5 clk = 1'b1; #5 clk = 1'b0;
-                if (!error) begin
+                look_up(value[9:0], rd[0], 10'd0, 1'b0);
+                if (!error_a) begin
                     valid_count = valid_count + 1;
-                    encoded = encode_8b10b(data, k, rd[0]);
-                    if (encoded[9:0] !== code)
+                    encoded = encode_8b10b(data_a, k_a, rd[0]);
+                    if (encoded[9:0] !== value[9:0] || rd_out_a !== encoded[10])
                         fail("decoded value does not encode back");
                 end
             end
@@ -136,6 +190,23 @@ module tb_decode_8b10b;
                 $display("FAIL %0d valid patterns at rd %0d, expected 268", valid_count, rd);
             end
         end
+
+        // A result holds until two cycles after the next load
+        look_up(10'b0011111010, 1'b0, 10'b1100000101, 1'b1);
+        load_a = 1'b1;
+        code_a = 10'b1001110100;
+        shown  = code_a;
+        tick;
+        load_a = 1'b0;
+        #1;
+        if (error_a || !k_a || data_a !== 8'hBC)
+            fail("result changed one cycle after the next load");
+        tick;
+        tick;
+        rd_a = 1'b0;
+        #1;
+        if (error_a || k_a || data_a !== 8'h00 || error_b || data_b !== 8'hBC)
+            fail("next result, or port B disturbed");
 
         if (failures != 0) begin
             $display("tb_decode_8b10b: %0d failures", failures);

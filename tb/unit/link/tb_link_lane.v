@@ -1,6 +1,6 @@
 // ===========================================================================
 // tb_link_lane.v
-// One pair from a chip emulator to decoded hits
+// A chip's two pairs from chip emulators to decoded hits
 // ===========================================================================
 
 `timescale 1ps/1ps
@@ -9,7 +9,8 @@
 
 module tb_link_lane;
 
-    parameter integer SKEW_PS = 2100;
+    parameter integer SKEW0_PS = 2100;
+    parameter integer SKEW1_PS = 700;
 
     // ---------------------------------------------------------------------
     // Clocks and resets
@@ -36,8 +37,9 @@ module tb_link_lane;
     reg       t0_soft       = 1'b0;
     reg       peak          = 1'b0;
     reg [7:0] hit_percent   = 8'd0;
-    reg       lossy         = 1'b0;
-    reg [2:0] inject        = 3'd0;
+    reg [1:0] lossy         = 2'b00;
+    reg [2:0] inject0       = 3'd0;
+    reg [2:0] inject1       = 3'd0;
     reg       ignore_relock = 1'b0;
     reg       check_time    = 1'b0;
     reg signed [15:0] extra_skew = 16'sd0;
@@ -104,16 +106,16 @@ module tb_link_lane;
     );
 
     // ---------------------------------------------------------------------
-    // Command line and chip
+    // Command line and the chip's two pairs
     // ---------------------------------------------------------------------
-    wire relock_request;
-    wire sweep_request;
-    wire cmd_d0;
-    wire cmd_d1;
-    wire clk40_d0;
-    wire clk40_d1;
-    wire chip_clk;
-    wire chip_cmd;
+    wire [1:0] relock_request;
+    wire [1:0] sweep_request;
+    wire       cmd_d0;
+    wire       cmd_d1;
+    wire       clk40_d0;
+    wire       clk40_d1;
+    wire       chip_clk;
+    wire       chip_cmd;
 
     command_tx u_command (
         .clk            (clk_link),
@@ -125,8 +127,8 @@ module tb_link_lane;
         .idle           (command_idle),
         .relock_burst   (16'd1024),
         .sync_request   (sync_request),
-        .relock_request ({1'b0, relock_request}),
-        .sweep_request  ({1'b0, sweep_request}),
+        .relock_request (relock_request),
+        .sweep_request  (sweep_request),
         .write_valid    (1'b0),
         .write_ready    (),
         .write_address  (4'd0),
@@ -140,103 +142,120 @@ module tb_link_lane;
     ODDRX1F u_clock_out   (.SCLK(clk_link), .RST(1'b0), .D0(clk40_d0), .D1(clk40_d1), .Q(chip_clk));
     ODDRX1F u_command_out (.SCLK(clk_link), .RST(1'b0), .D0(cmd_d0),   .D1(cmd_d1),   .Q(chip_cmd));
 
-    wire        chip_line;
-    wire        chip_synced;
-    wire        chip_running;
-    wire        chip_sync_error;
-    wire        inject_done;
-    wire        word_sent;
-    wire [63:0] sent_word;
-    wire [31:0] sent_tick;
-    wire        sent_may_lose;
-    wire        sent_corrupt;
-    wire        status_sent;
-    wire [15:0] status_dropped;
-    wire [31:0] chip_relocks;
-    wire [31:0] chip_syncs;
+    wire [1:0]  chip_line;
+    wire [1:0]  chip_running;
+    wire [1:0]  chip_sync_error;
+    wire [1:0]  inject_done;
+    wire [1:0]  word_sent;
+    wire [63:0] sent_word0;
+    wire [63:0] sent_word1;
+    wire [31:0] sent_tick0;
+    wire [31:0] sent_tick1;
+    wire [1:0]  sent_may_lose;
+    wire [1:0]  sent_corrupt;
+    wire [1:0]  status_sent;
+    wire [15:0] status_dropped0;
+    wire [15:0] status_dropped1;
+    wire [31:0] chip_relocks0;
+    wire [31:0] chip_relocks1;
+    wire [31:0] chip_syncs0;
+    wire [31:0] chip_syncs1;
 
     link_chip #(
-        .SKEW_PS (SKEW_PS)
-    ) u_chip (
+        .PAIR    (0),
+        .SKEW_PS (SKEW0_PS),
+        .SEED    (7)
+    ) u_chip0 (
         .clk40          (chip_clk),
         .cmd            (chip_cmd),
         .image_tick     (tick),
         .check_time     (check_time),
         .peak           (peak),
         .hit_percent    (hit_percent),
-        .lossy          (lossy),
-        .inject         (inject),
+        .lossy          (lossy[0]),
+        .inject         (inject0),
         .ignore_relock  (ignore_relock),
         .extra_skew_ps  (extra_skew),
-        .line           (chip_line),
-        .synced         (chip_synced),
-        .running        (chip_running),
-        .sync_error     (chip_sync_error),
-        .inject_done    (inject_done),
-        .word_sent      (word_sent),
-        .sent_word      (sent_word),
-        .sent_tick      (sent_tick),
-        .sent_may_lose  (sent_may_lose),
-        .sent_corrupt   (sent_corrupt),
-        .status_sent    (status_sent),
-        .status_dropped (status_dropped),
+        .line           (chip_line[0]),
+        .synced         (),
+        .running        (chip_running[0]),
+        .sync_error     (chip_sync_error[0]),
+        .inject_done    (inject_done[0]),
+        .word_sent      (word_sent[0]),
+        .sent_word      (sent_word0),
+        .sent_tick      (sent_tick0),
+        .sent_may_lose  (sent_may_lose[0]),
+        .sent_corrupt   (sent_corrupt[0]),
+        .status_sent    (status_sent[0]),
+        .status_dropped (status_dropped0),
         .command_seen   (),
         .command_frame  (),
-        .relock_count   (chip_relocks),
-        .sync_count     (chip_syncs)
+        .relock_count   (chip_relocks0),
+        .sync_count     (chip_syncs0)
+    );
+
+    link_chip #(
+        .PAIR    (1),
+        .SKEW_PS (SKEW1_PS),
+        .SEED    (21)
+    ) u_chip1 (
+        .clk40          (chip_clk),
+        .cmd            (chip_cmd),
+        .image_tick     (tick),
+        .check_time     (check_time),
+        .peak           (peak),
+        .hit_percent    (hit_percent),
+        .lossy          (lossy[1]),
+        .inject         (inject1),
+        .ignore_relock  (ignore_relock),
+        .extra_skew_ps  (extra_skew),
+        .line           (chip_line[1]),
+        .synced         (),
+        .running        (chip_running[1]),
+        .sync_error     (chip_sync_error[1]),
+        .inject_done    (inject_done[1]),
+        .word_sent      (word_sent[1]),
+        .sent_word      (sent_word1),
+        .sent_tick      (sent_tick1),
+        .sent_may_lose  (sent_may_lose[1]),
+        .sent_corrupt   (sent_corrupt[1]),
+        .status_sent    (status_sent[1]),
+        .status_dropped (status_dropped1),
+        .command_seen   (),
+        .command_frame  (),
+        .relock_count   (chip_relocks1),
+        .sync_count     (chip_syncs1)
     );
 
     // ---------------------------------------------------------------------
-    // Pin, delay and DDR capture
+    // Link group of one chip
     // ---------------------------------------------------------------------
-    wire delay_loadn;
-    wire delay_move;
-    wire delay_direction;
-    wire delayed;
-    wire capture_q0;
-    wire capture_q1;
+    wire [1:0]          locked;
+    wire [1:0]          link_loss;
+    wire [1:0]          link_relock;
+    wire [1:0]          link_code_error;
+    wire [1:0]          link_frame_error;
+    wire [1:0]          hit_valid;
+    wire [2*`HIT_W-1:0] hit_data;
+    wire [1:0]          code_error;
+    wire [1:0]          frame_error;
+    wire [1:0]          crc_error;
+    wire [1:0]          loss;
+    wire [1:0]          relock;
+    wire [1:0]          hit;
+    wire [1:0]          word_dropped;
+    wire [1:0]          overflow;
+    wire [1:0]          loss_open;
+    wire [1:0]          loss_close;
+    wire [1:0]          relock_done;
+    wire [15:0]         chip_dropped;
 
-    DELAYF u_delay (
-        .A         (chip_line),
-        .LOADN     (delay_loadn),
-        .MOVE      (delay_move),
-        .DIRECTION (delay_direction),
-        .Z         (delayed),
-        .CFLAG     ()
-    );
-
-    IDDRX1F u_capture (.D(delayed), .SCLK(clk_link), .RST(1'b0), .Q0(capture_q0), .Q1(capture_q1));
-
-    // ---------------------------------------------------------------------
-    // Lane
-    // ---------------------------------------------------------------------
-    wire              locked;
-    wire              link_loss;
-    wire              link_relock;
-    wire              link_code_error;
-    wire              link_frame_error;
-    wire              hit_valid;
-    wire [`HIT_W-1:0] hit_data;
-    wire              code_error;
-    wire              frame_error;
-    wire              crc_error;
-    wire              loss;
-    wire              relock;
-    wire              hit;
-    wire              word_dropped;
-    wire              overflow;
-    wire              loss_open;
-    wire              loss_close;
-    wire              relock_done;
-    wire [15:0]       chip_dropped;
-
-    link_lane u_lane (
+    link_group #(
+        .CHIPS (1)
+    ) u_links (
         .clk_link         (clk_link),
         .rst_link         (rst_link),
-        .rx_bits          ({capture_q1, capture_q0}),
-        .delay_loadn      (delay_loadn),
-        .delay_move       (delay_move),
-        .delay_direction  (delay_direction),
+        .link_in          (chip_line),
         .relock_request   (relock_request),
         .sweep_request    (sweep_request),
         .locked           (locked),
@@ -249,7 +268,7 @@ module tb_link_lane;
         .now_tick         (now_tick),
         .now_valid        (now_valid),
         .hit_valid        (hit_valid),
-        .hit_ready        (1'b1),
+        .hit_ready        (2'b11),
         .hit_data         (hit_data),
         .code_error       (code_error),
         .frame_error      (frame_error),
@@ -266,111 +285,171 @@ module tb_link_lane;
     );
 
     // ---------------------------------------------------------------------
-    // Event counts
+    // Event counts, per pair
     // ---------------------------------------------------------------------
-    integer failures       = 0;
-    integer n_code         = 0;
-    integer n_frame        = 0;
-    integer n_crc          = 0;
-    integer n_loss         = 0;
-    integer n_relock       = 0;
-    integer n_hit          = 0;
-    integer n_dropped      = 0;
-    integer n_overflow     = 0;
-    integer n_open         = 0;
-    integer n_close        = 0;
-    integer n_done         = 0;
-    integer n_link_loss    = 0;
-    integer n_link_relock  = 0;
-    integer n_relock_req   = 0;
-    integer n_sweep_req    = 0;
-    integer n_link_code    = 0;
-    time    last_link_loss = 0;
-    time    last_link_relock = 0;
-    reg     interval_open  = 1'b0;
+    integer failures = 0;
+    integer n_code        [0:1];
+    integer n_frame       [0:1];
+    integer n_crc         [0:1];
+    integer n_loss        [0:1];
+    integer n_relock      [0:1];
+    integer n_hit         [0:1];
+    integer n_dropped     [0:1];
+    integer n_overflow    [0:1];
+    integer n_open        [0:1];
+    integer n_close       [0:1];
+    integer n_done        [0:1];
+    integer n_link_loss   [0:1];
+    integer n_link_relock [0:1];
+    integer n_link_code   [0:1];
+    time    last_link_loss   [0:1];
+    time    last_link_relock [0:1];
+    reg     [1:0] interval_open = 2'b00;
+    reg     [1:0] lock_dropped  = 2'b00;
+    integer n_relock_req = 0;
+    integer n_sweep_req  = 0;
+    integer pair;
 
-    always @(posedge clk_proc) begin
-        n_code     <= n_code     + code_error;
-        n_frame    <= n_frame    + frame_error;
-        n_crc      <= n_crc      + crc_error;
-        n_loss     <= n_loss     + loss;
-        n_relock   <= n_relock   + relock;
-        n_hit      <= n_hit      + hit;
-        n_dropped  <= n_dropped  + word_dropped;
-        n_overflow <= n_overflow + overflow;
-        n_open     <= n_open     + loss_open;
-        n_close    <= n_close    + loss_close;
-        n_done     <= n_done     + relock_done;
-        if (loss_open)
-            interval_open <= 1'b1;
-        if (loss_close)
-            interval_open <= 1'b0;
-        if (relock_done && chip_dropped !== status_dropped) begin
-            failures = failures + 1;
-            $display("%t FAIL status word dropped count %0d, chip sent %0d", $time, chip_dropped, status_dropped);
+    initial begin
+        for (pair = 0; pair < 2; pair = pair + 1) begin
+            n_code[pair]           = 0;
+            n_frame[pair]          = 0;
+            n_crc[pair]            = 0;
+            n_loss[pair]           = 0;
+            n_relock[pair]         = 0;
+            n_hit[pair]            = 0;
+            n_dropped[pair]        = 0;
+            n_overflow[pair]       = 0;
+            n_open[pair]           = 0;
+            n_close[pair]          = 0;
+            n_done[pair]           = 0;
+            n_link_loss[pair]      = 0;
+            n_link_relock[pair]    = 0;
+            n_link_code[pair]      = 0;
+            last_link_loss[pair]   = 0;
+            last_link_relock[pair] = 0;
         end
     end
+
+    integer count_pair;
+
+    always @(posedge clk_proc) begin
+        for (count_pair = 0; count_pair < 2; count_pair = count_pair + 1) begin
+            n_code[count_pair]     = n_code[count_pair]     + code_error[count_pair];
+            n_frame[count_pair]    = n_frame[count_pair]    + frame_error[count_pair];
+            n_crc[count_pair]      = n_crc[count_pair]      + crc_error[count_pair];
+            n_loss[count_pair]     = n_loss[count_pair]     + loss[count_pair];
+            n_relock[count_pair]   = n_relock[count_pair]   + relock[count_pair];
+            n_hit[count_pair]      = n_hit[count_pair]      + hit[count_pair];
+            n_dropped[count_pair]  = n_dropped[count_pair]  + word_dropped[count_pair];
+            n_overflow[count_pair] = n_overflow[count_pair] + overflow[count_pair];
+            n_open[count_pair]     = n_open[count_pair]     + loss_open[count_pair];
+            n_close[count_pair]    = n_close[count_pair]    + loss_close[count_pair];
+            n_done[count_pair]     = n_done[count_pair]     + relock_done[count_pair];
+            if (loss_open[count_pair])
+                interval_open[count_pair] = 1'b1;
+            if (loss_close[count_pair])
+                interval_open[count_pair] = 1'b0;
+        end
+        if (relock_done[0] && chip_dropped !== status_dropped0) begin
+            failures = failures + 1;
+            $display("%t FAIL pair 0 status word dropped count %0d, chip sent %0d", $time, chip_dropped, status_dropped0);
+        end
+        if (relock_done[1] && chip_dropped !== status_dropped1) begin
+            failures = failures + 1;
+            $display("%t FAIL pair 1 status word dropped count %0d, chip sent %0d", $time, chip_dropped, status_dropped1);
+        end
+    end
+
+    integer link_pair;
 
     always @(posedge clk_link) begin
-        if (link_loss) begin
-            n_link_loss    <= n_link_loss + 1;
-            last_link_loss <= $time;
+        for (link_pair = 0; link_pair < 2; link_pair = link_pair + 1) begin
+            if (link_loss[link_pair]) begin
+                n_link_loss[link_pair]    = n_link_loss[link_pair] + 1;
+                last_link_loss[link_pair] = $time;
+            end
+            if (link_relock[link_pair]) begin
+                n_link_relock[link_pair]    = n_link_relock[link_pair] + 1;
+                last_link_relock[link_pair] = $time;
+            end
+            n_link_code[link_pair] = n_link_code[link_pair] + link_code_error[link_pair];
         end
-        if (link_relock) begin
-            n_link_relock    <= n_link_relock + 1;
-            last_link_relock <= $time;
-        end
-        n_relock_req <= n_relock_req + relock_request;
-        n_sweep_req  <= n_sweep_req + sweep_request;
-        n_link_code  <= n_link_code + link_code_error;
+        n_relock_req = n_relock_req + (|relock_request);
+        n_sweep_req  = n_sweep_req + (|sweep_request);
     end
 
     // ---------------------------------------------------------------------
-    // Scoreboard
+    // Scoreboards, per pair
     // ---------------------------------------------------------------------
-    reg [`HIT_W-1:0] expected      [0:16383];
-    reg              expected_lose [0:16383];
-    reg              expected_bad  [0:16383];
-    integer          written  = 0;
-    integer          checked  = 0;
-    integer          matched  = 0;
-    integer          skipped  = 0;
+    reg [`HIT_W-1:0] expected      [0:32767];
+    reg              expected_lose [0:32767];
+    reg              expected_bad  [0:32767];
+    integer          written [0:1];
+    integer          checked [0:1];
+    integer          matched [0:1];
+    integer          skipped [0:1];
 
-    always @(word_sent) begin
+    initial begin
+        for (pair = 0; pair < 2; pair = pair + 1) begin
+            written[pair] = 0;
+            checked[pair] = 0;
+            matched[pair] = 0;
+            skipped[pair] = 0;
+        end
+    end
+
+    always @(word_sent[0]) begin
         if ($time > 0) begin
-            expected[written]      = {sent_word[61:54], sent_word[53:46], sent_tick, sent_word[29:26], sent_word[25:14]};
-            expected_lose[written] = sent_may_lose;
-            expected_bad[written]  = sent_corrupt;
-            written = written + 1;
+            expected[written[0]]      = {sent_word0[61:54], sent_word0[53:46], sent_tick0, sent_word0[29:26], sent_word0[25:14]};
+            expected_lose[written[0]] = sent_may_lose[0];
+            expected_bad[written[0]]  = sent_corrupt[0];
+            written[0] = written[0] + 1;
         end
     end
 
-    reg     found;
-    integer index;
+    always @(word_sent[1]) begin
+        if ($time > 0) begin
+            expected[16384 + written[1]]      = {sent_word1[61:54], sent_word1[53:46], sent_tick1, sent_word1[29:26], sent_word1[25:14]};
+            expected_lose[16384 + written[1]] = sent_may_lose[1];
+            expected_bad[16384 + written[1]]  = sent_corrupt[1];
+            written[1] = written[1] + 1;
+        end
+    end
+
+    reg          found;
+    integer      score_pair;
+    integer      base;
+    reg [`HIT_W-1:0] seen_hit;
 
     always @(posedge clk_proc) begin
-        if (hit_valid) begin
-            found = 1'b0;
-            while (!found && checked < written) begin
-                if (expected[checked] === hit_data) begin
-                    found = 1'b1;
-                    if (expected_bad[checked]) begin
-                        failures = failures + 1;
-                        $display("%t FAIL corrupt word delivered: %h", $time, hit_data);
+        for (score_pair = 0; score_pair < 2; score_pair = score_pair + 1) begin
+            if (hit_valid[score_pair]) begin
+                base     = 16384 * score_pair;
+                seen_hit = hit_data[`HIT_W*score_pair +: `HIT_W];
+                found    = 1'b0;
+                while (!found && checked[score_pair] < written[score_pair]) begin
+                    if (expected[base + checked[score_pair]] === seen_hit) begin
+                        found = 1'b1;
+                        if (expected_bad[base + checked[score_pair]]) begin
+                            failures = failures + 1;
+                            $display("%t FAIL pair %0d corrupt word delivered: %h", $time, score_pair, seen_hit);
+                        end
+                        matched[score_pair] = matched[score_pair] + 1;
+                    end else begin
+                        if (!expected_lose[base + checked[score_pair]] && !expected_bad[base + checked[score_pair]]) begin
+                            failures = failures + 1;
+                            $display("%t FAIL pair %0d hit %0d missing or wrong: expected %h", $time, score_pair,
+                                     checked[score_pair], expected[base + checked[score_pair]]);
+                        end
+                        skipped[score_pair] = skipped[score_pair] + 1;
                     end
-                    matched = matched + 1;
-                end else begin
-                    if (!expected_lose[checked] && !expected_bad[checked]) begin
-                        failures = failures + 1;
-                        $display("%t FAIL hit %0d missing or wrong: expected %h", $time, checked, expected[checked]);
-                    end
-                    skipped = skipped + 1;
+                    checked[score_pair] = checked[score_pair] + 1;
                 end
-                checked = checked + 1;
-            end
-            if (!found) begin
-                failures = failures + 1;
-                $display("%t FAIL unexpected hit %h", $time, hit_data);
+                if (!found) begin
+                    failures = failures + 1;
+                    $display("%t FAIL pair %0d unexpected hit %h", $time, score_pair, seen_hit);
+                end
             end
         end
     end
@@ -397,31 +476,46 @@ module tb_link_lane;
     endtask
 
     task inject_error;
-        input [2:0] kind;
+        input         target;
+        input [2:0]   kind;
         input integer limit_us;
         time deadline;
         reg  start;
         begin
-            start    = inject_done;
-            inject   = kind;
+            start    = inject_done[target];
             deadline = $time + limit_us * 1000000;
-            while (inject_done == start && $time < deadline)
+            if (target)
+                inject1 = kind;
+            else
+                inject0 = kind;
+            while (inject_done[target] == start && $time < deadline)
                 @(posedge clk_link);
-            check(inject_done != start, "error injection did not happen");
-            inject = 3'd0;
+            check(inject_done[target] != start, "error injection did not happen");
+            inject0 = 3'd0;
+            inject1 = 3'd0;
         end
     endtask
 
     task wait_status;
+        input         target;
         input integer limit_us;
         time deadline;
         reg  start;
         begin
-            start    = status_sent;
+            start    = status_sent[target];
             deadline = $time + limit_us * 1000000;
-            while (status_sent == start && $time < deadline)
+            while (status_sent[target] == start && $time < deadline)
                 @(posedge clk_link);
-            check(status_sent != start, "no status word after the burst");
+            check(status_sent[target] != start, "no status word after the burst");
+        end
+    endtask
+
+    task mark_lossy;
+        input target;
+        integer index;
+        begin
+            for (index = checked[target]; index < written[target]; index = index + 1)
+                expected_lose[16384 * target + index] = 1'b1;
         end
     endtask
 
@@ -436,15 +530,24 @@ module tb_link_lane;
         end
     endtask
 
+    // A pair that stays locked through a step must not lose its lock
+    reg watch_lock = 1'b0;
+
+    always @(posedge clk_link)
+        if (watch_lock)
+            lock_dropped <= lock_dropped | ~locked;
+
     // ---------------------------------------------------------------------
     // Sequence
     // ---------------------------------------------------------------------
     time    deadline;
     integer count_before;
     integer relocks_before;
-    integer matched_before;
     integer syncs_before;
-    integer opens_before;
+    integer opens_before [0:1];
+    integer matched_before [0:1];
+    integer taps_before;
+    integer index;
 
     initial begin
         #100000;
@@ -452,169 +555,210 @@ module tb_link_lane;
         #100000;
         @(posedge clk_link) rst_link = 1'b0;
 
-        // Sweep and lock on idle commas
+        // One sweep of both pairs and lock on idle commas
         deadline = 700000000;
-        while (!locked && $time < deadline)
+        while (locked != 2'b11 && $time < deadline)
             @(posedge clk_link);
-        check(locked, "pair did not lock on idle commas");
-        $display("%t locked at tap %0d", $time, u_delay.taps);
+        check(locked == 2'b11, "pairs did not lock on idle commas");
+        $display("%t locked at taps %0d and %0d", $time, u_links.g_pair[0].u_delay.taps, u_links.g_pair[1].u_delay.taps);
         check(n_relock_req == 0 && n_sweep_req == 0, "burst requested while the chip was idle");
 
-        // Eye margin: the stream moves 500 ps either way without an error
-        count_before = n_link_code;
+        // Eye margin: the streams move 500 ps either way without an error
+        count_before = n_link_code[0] + n_link_code[1];
         for (index = 0; index < 80; index = index + 1) begin
             extra_skew = index < 20 ? index * 25 : index < 60 ? (40 - index) * 25 : (index - 80) * 25;
             #200000;
         end
         extra_skew = 16'sd0;
-        check(n_link_code == count_before && locked, "sampling point off the middle of the eye");
+        check(n_link_code[0] + n_link_code[1] == count_before && locked == 2'b11,
+              "sampling point off the middle of the eye");
 
         // Synchronize the chip time
-        count_before = chip_syncs;
+        count_before = chip_syncs0;
         @(posedge clk_proc) t0_soft = 1'b1;
         @(posedge clk_proc) t0_soft = 1'b0;
         deadline = $time + 10000000;
-        while (chip_syncs == count_before && $time < deadline)
+        while (chip_syncs0 == count_before && $time < deadline)
             @(posedge clk_link);
-        check(chip_syncs == count_before + 1, "chip never received a sync after T0");
+        check(chip_syncs0 == count_before + 1 && chip_syncs1 == chip_syncs0, "chip never received a sync after T0");
         @(posedge chip_clk);
         @(posedge chip_clk);
-        check_time = 1'b1;
-        syncs_before = chip_syncs;
+        check_time   = 1'b1;
+        syncs_before = chip_syncs0;
 
-        // Back-to-back hits at peak
+        // Back-to-back hits at peak on both pairs
         peak = 1'b1;
         run  = 1'b1;
         wait_us(40);
-        check(matched > 100, "too few hits at peak");
-        check(n_code == 0 && n_crc == 0 && n_loss == 0, "errors on a clean line");
-        $display("%t peak: %0d hits matched", $time, matched);
+        check(matched[0] > 100 && matched[1] > 100, "too few hits at peak");
+        check(n_code[0] + n_code[1] == 0 && n_crc[0] + n_crc[1] == 0 && n_loss[0] + n_loss[1] == 0,
+              "errors on a clean line");
+        $display("%t peak: %0d and %0d hits matched", $time, matched[0], matched[1]);
 
-        // Bad CRC and bad kind drop one word each, with no loss
-        inject_error(3'd1, 10);
+        // Bad CRC on pair 0 and bad kind on pair 1 drop one word each
+        inject_error(1'b0, 3'd1, 10);
         wait_us(2);
-        check(n_crc == 1 && n_dropped == 1 && n_loss == 0, "CRC error not counted once");
-        inject_error(3'd2, 10);
+        check(n_crc[0] == 1 && n_dropped[0] == 1 && n_loss[0] == 0 && n_crc[1] == 0, "CRC error not counted once");
+        inject_error(1'b1, 3'd2, 10);
         wait_us(2);
-        check(n_crc == 2 && n_dropped == 2 && n_loss == 0, "invalid kind not counted as a CRC error");
+        check(n_crc[1] == 1 && n_dropped[1] == 1 && n_loss[1] == 0, "invalid kind not counted as a CRC error");
 
-        // D28.5 turned into K28.5 inside a hit at peak
-        lossy = 1'b1;
-        relocks_before = n_link_relock;
-        inject_error(3'd3, 20);
+        // D28.5 turned into K28.5 inside a hit of pair 0 at peak; pair 1
+        // sees the burst and loses nothing
+        lossy[0] = 1'b1;
+        relocks_before = n_link_relock[0];
+        watch_lock     = 1'b1;
+        lock_dropped   = 2'b00;
+        inject_error(1'b0, 3'd3, 20);
         deadline = $time + 100000000;
-        while (n_link_relock == relocks_before && $time < deadline)
+        while (n_link_relock[0] == relocks_before && $time < deadline)
             @(posedge clk_link);
-        check(n_link_loss == 1 && n_frame == 1 && n_relock_req == 1, "D-to-K error not taken as a framing loss");
-        check(n_link_relock == relocks_before + 1, "no relock after the D-to-K loss");
-        check(last_link_relock - last_link_loss < 45000000, "relock took longer than 45 us");
-        $display("%t relock %0d ns after the loss", $time, (last_link_relock - last_link_loss) / 1000);
-        wait_status(50);
-        lossy = 1'b0;
+        check(n_link_loss[0] == 1 && n_frame[0] == 1 && n_relock_req == 1, "D-to-K error not taken as a framing loss");
+        check(n_link_relock[0] == relocks_before + 1, "no relock after the D-to-K loss");
+        check(last_link_relock[0] - last_link_loss[0] < 45000000, "relock took longer than 45 us");
+        $display("%t relock %0d ns after the loss", $time, (last_link_relock[0] - last_link_loss[0]) / 1000);
+        wait_status(1'b0, 50);
+        lossy[0] = 1'b0;
         wait_us(2);
-        check(n_open == 1 && n_close == 1 && !interval_open, "loss interval not opened and closed once");
-        check(n_done == 1 && n_relock == 1 && n_loss == 1, "relock events missing in clk_proc");
-        check(chip_relocks == 1 && chip_syncs == syncs_before + 1, "chip did not get one relock and a sync after it");
-        matched_before = matched;
+        watch_lock = 1'b0;
+        check(n_open[0] == 1 && n_close[0] == 1 && !interval_open[0], "loss interval not opened and closed once");
+        check(n_done[0] == 1 && n_relock[0] == 1 && n_loss[0] == 1, "relock events missing in clk_proc");
+        check(n_loss[1] == 0 && n_open[1] == 0 && n_done[1] == 1 && !lock_dropped[1],
+              "pair 1 disturbed by the relock of pair 0");
+        check(chip_relocks0 == 1 && chip_relocks1 == 1 && chip_syncs0 == syncs_before + 1,
+              "chip did not get one relock and a sync after it");
+        matched_before[0] = matched[0];
+        matched_before[1] = matched[1];
         wait_us(20);
-        check(matched > matched_before + 60, "hits did not resume after the relock");
+        check(matched[0] > matched_before[0] + 60 && matched[1] > matched_before[1] + 60,
+              "hits did not resume after the relock");
 
         // Reset of clk_proc alone in mid-traffic, losing what is in flight
-        lossy = 1'b1;
-        for (index = checked; index < written; index = index + 1)
-            expected_lose[index] = 1'b1;
-        count_before = matched;
+        lossy = 2'b11;
+        mark_lossy(1'b0);
+        mark_lossy(1'b1);
+        matched_before[0] = matched[0];
+        matched_before[1] = matched[1];
         reset_proc(40);
         wait_us(3);
-        lossy = 1'b0;
+        lossy = 2'b00;
         wait_us(20);
-        check(matched > count_before + 60, "hits did not resume after the clk_proc reset");
+        check(matched[0] > matched_before[0] + 60 && matched[1] > matched_before[1] + 60,
+              "hits did not resume after the clk_proc reset");
         check(now_valid && u_copy.tracking, "time copy not back in step after the clk_proc reset");
 
-        // Reset of clk_link alone at peak: reload, sweep on a requested
-        // burst, relock and a fresh sync
-        lossy        = 1'b1;
+        // Reset of clk_link alone at peak: reload, one sweep of both pairs on
+        // one requested burst, relock and a fresh sync
+        lossy        = 2'b11;
         check_time   = 1'b0;
         count_before = n_sweep_req;
-        opens_before = n_open;
-        syncs_before = chip_syncs;
-        for (index = checked; index < written; index = index + 1)
-            expected_lose[index] = 1'b1;
+        opens_before[0] = n_open[0];
+        opens_before[1] = n_open[1];
+        syncs_before = chip_syncs0;
+        mark_lossy(1'b0);
+        mark_lossy(1'b1);
         @(posedge clk_proc);
         #1700 rst_link = 1'b1;
         repeat (8) @(posedge clk_proc);
         repeat (16) @(posedge clk_link);
         rst_link = 1'b0;
         deadline = $time + 700000000;
-        while (!locked && $time < deadline)
+        while (locked != 2'b11 && $time < deadline)
             @(posedge clk_link);
-        check(locked && n_sweep_req == count_before + 1, "no sweep burst and relock after the clk_link reset");
-        $display("%t relocked after the clk_link reset at tap %0d", $time, u_delay.taps);
-        check(chip_syncs > syncs_before, "chip not resynchronized after the clk_link reset");
-        wait_status(50);
-        lossy = 1'b0;
+        check(locked == 2'b11 && n_sweep_req == count_before + 1, "no sweep burst and relock after the clk_link reset");
+        $display("%t relocked after the clk_link reset at taps %0d and %0d", $time,
+                 u_links.g_pair[0].u_delay.taps, u_links.g_pair[1].u_delay.taps);
+        check(chip_syncs0 > syncs_before, "chip not resynchronized after the clk_link reset");
+        wait_status(1'b0, 100);
+        lossy = 2'b00;
         @(posedge chip_clk);
         @(posedge chip_clk);
         check_time = 1'b1;
-        matched_before = matched;
+        matched_before[0] = matched[0];
+        matched_before[1] = matched[1];
         wait_us(20);
-        check(matched > matched_before + 60, "hits did not resume after the clk_link reset");
-        check(n_open == opens_before + 1 && !interval_open, "clk_link reset loss interval");
+        check(matched[0] > matched_before[0] + 60 && matched[1] > matched_before[1] + 60,
+              "hits did not resume after the clk_link reset");
+        check(n_open[0] == opens_before[0] + 1 && n_open[1] == opens_before[1] + 1 && interval_open == 2'b00,
+              "clk_link reset loss intervals");
 
-        // Framing: a truncated hit between idle commas
+        // Framing: a truncated hit of pair 1 between idle commas
         peak        = 1'b0;
         hit_percent = 8'd30;
         wait_us(10);
-        lossy = 1'b1;
-        count_before = n_frame;
-        inject_error(3'd4, 20);
-        wait_status(60);
-        lossy = 1'b0;
+        lossy[1] = 1'b1;
+        count_before = n_frame[1];
+        inject_error(1'b1, 3'd4, 20);
+        wait_status(1'b1, 60);
+        lossy[1] = 1'b0;
         wait_us(3);
-        check(n_frame == count_before + 1, "truncated hit not counted as a framing error");
-        check(locked && !interval_open, "pair not relocked after the framing loss");
+        check(n_frame[1] == count_before + 1, "truncated hit not counted as a framing error");
+        check(locked[1] && !interval_open[1], "pair not relocked after the framing loss");
 
-        // Four code errors within 256 characters
-        lossy = 1'b1;
-        count_before = n_loss;
-        inject_error(3'd5, 20);
-        wait_status(60);
-        lossy = 1'b0;
+        // A damaged idle comma is one code error, and the comma after it
+        // is no framing error
+        hit_percent  = 8'd0;
+        wait_us(2);
+        count_before = n_code[1];
+        opens_before[1] = n_loss[1];
+        relocks_before  = n_frame[1];
+        inject_error(1'b1, 3'd6, 10);
         wait_us(3);
-        check(n_code >= 4 && n_loss == count_before + 1, "code errors did not declare a loss");
-        check(locked && !interval_open, "pair not relocked after the code errors");
+        check(n_code[1] == count_before + 1 && n_frame[1] == relocks_before && n_loss[1] == opens_before[1] &&
+              locked[1], "damaged idle comma not taken as one code error");
+        hit_percent = 8'd30;
 
-        // A relock request the chip ignores: second burst with a sweep
+        // Four code errors within 256 characters on pair 0
+        lossy[0] = 1'b1;
+        count_before = n_loss[0];
+        inject_error(1'b0, 3'd5, 20);
+        wait_status(1'b0, 60);
+        lossy[0] = 1'b0;
+        wait_us(3);
+        check(n_code[0] >= 4 && n_loss[0] == count_before + 1, "code errors did not declare a loss");
+        check(locked[0] && !interval_open[0], "pair not relocked after the code errors");
+
+        // A relock request the chip ignores: pair 0 alone is swept during a
+        // second burst, and pair 1 keeps its lock and its delay
         peak = 1'b1;
         ignore_relock = 1'b1;
         wait_us(5);
-        lossy = 1'b1;
-        count_before = n_sweep_req;
-        relocks_before = n_link_relock;
-        inject_error(3'd3, 20);
+        lossy[0] = 1'b1;
+        count_before   = n_sweep_req;
+        relocks_before = n_link_relock[0];
+        taps_before    = u_links.g_pair[1].u_delay.taps;
+        watch_lock     = 1'b1;
+        lock_dropped   = 2'b00;
+        inject_error(1'b0, 3'd3, 20);
         deadline = $time + 900000000;
-        while (n_link_relock == relocks_before && $time < deadline)
+        while (n_link_relock[0] == relocks_before && $time < deadline)
             @(posedge clk_link);
         check(n_sweep_req == count_before + 1, "no sweep burst after the ignored relock");
-        check(n_link_relock == relocks_before + 1, "no relock after the sweep");
-        $display("%t relock after sweep at tap %0d", $time, u_delay.taps);
-        wait_status(50);
-        lossy = 1'b0;
-        matched_before = matched;
+        check(n_link_relock[0] == relocks_before + 1, "no relock after the sweep");
+        check(!lock_dropped[1] && u_links.g_pair[1].u_delay.taps == taps_before, "sweep of pair 0 disturbed pair 1");
+        $display("%t relock after sweep at tap %0d", $time, u_links.g_pair[0].u_delay.taps);
+        wait_status(1'b0, 50);
+        lossy[0] = 1'b0;
+        watch_lock = 1'b0;
+        matched_before[0] = matched[0];
+        matched_before[1] = matched[1];
         wait_us(20);
-        check(matched > matched_before + 60, "hits did not resume after the sweep");
+        check(matched[0] > matched_before[0] + 60 && matched[1] > matched_before[1] + 60,
+              "hits did not resume after the sweep");
 
         // Stop and drain
         run = 1'b0;
         wait_us(10);
-        check(!chip_running, "chip not stopped");
-        check(checked == written, "hits left undelivered");
-        check(!chip_sync_error, "chip time differs from image time");
-        check(n_overflow == 0, "hit queue overflowed with the consumer always ready");
-        check(!interval_open, "loss interval left open");
+        check(chip_running == 2'b00, "chip not stopped");
+        check(checked[0] == written[0] && checked[1] == written[1], "hits left undelivered");
+        check(chip_sync_error == 2'b00, "chip time differs from image time");
+        check(n_overflow[0] + n_overflow[1] == 0, "hit register overflowed with the consumer always ready");
+        check(interval_open == 2'b00, "loss interval left open");
 
-        $display("matched %0d, skipped %0d, code %0d, frame %0d, crc %0d, loss %0d, relock %0d, dropped %0d",
-                 matched, skipped, n_code, n_frame, n_crc, n_loss, n_relock, n_dropped);
+        $display("pair 0: matched %0d, skipped %0d, code %0d, frame %0d, crc %0d, loss %0d, relock %0d, dropped %0d",
+                 matched[0], skipped[0], n_code[0], n_frame[0], n_crc[0], n_loss[0], n_relock[0], n_dropped[0]);
+        $display("pair 1: matched %0d, skipped %0d, code %0d, frame %0d, crc %0d, loss %0d, relock %0d, dropped %0d",
+                 matched[1], skipped[1], n_code[1], n_frame[1], n_crc[1], n_loss[1], n_relock[1], n_dropped[1]);
         if (failures != 0) begin
             $display("tb_link_lane: %0d failures", failures);
             $fatal(1, "tb_link_lane failed");
@@ -624,7 +768,7 @@ module tb_link_lane;
     end
 
     initial begin
-        #(64'd2500000000);
+        #(64'd2800000000);
         $display("tb_link_lane: time-out");
         $fatal(1, "tb_link_lane time-out");
     end
