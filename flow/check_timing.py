@@ -24,7 +24,7 @@ SPEC = [
 IGNORED = [r"ref_clk_in", r"local_osc_in", r"clk_txc", r"\$glbnet\$clk_txc"]
 
 
-def check(path, required):
+def check(path, required, constraints_only=False):
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -70,8 +70,8 @@ def check(path, required):
             status = f"constraint {constraint:.2f} MHz differs from the specified {target:.2f} MHz"
             ok = False
         elif achieved < target:
-            status = "MISSED"
-            ok = False
+            status = "missed, not judged" if constraints_only else "MISSED"
+            ok = ok and constraints_only
         print(f"  {spec_name:9s} target {target:7.2f} MHz  achieved {achieved:7.2f} MHz  {status}")
     return ok, seen
 
@@ -79,6 +79,10 @@ def check(path, required):
 def main():
     args = sys.argv[1:]
     any_mode = False
+    constraints_only = False
+    if args and args[0] == "--constraints-only":
+        constraints_only = True
+        args = args[1:]
     if args and args[0] == "--all":
         args = args[1:]
     if args and args[0] == "--any":
@@ -91,10 +95,11 @@ def main():
     results = []
     for path in args:
         print(f"{path}:")
-        ok, _ = check(path, required)
+        ok, _ = check(path, required, constraints_only)
         results.append(ok)
     passed = any(results) if any_mode else all(results)
-    print(f"check_timing: {sum(results)} of {len(results)} reports meet every clock")
+    what = "have every specified constraint" if constraints_only else "meet every clock"
+    print(f"check_timing: {sum(results)} of {len(results)} reports {what}")
     return 0 if passed else 1
 
 
