@@ -291,24 +291,24 @@ module cluster_builder (
     // =======================================================================
     // Control state
     // =======================================================================
-    localparam [4:0] C_SWEEP   = 5'd0,
-                     C_IDLE    = 5'd1,
-                     C_R       = 5'd2,
-                     C_U       = 5'd3,
-                     C_MG0     = 5'd4,
-                     C_MG1     = 5'd5,
-                     C_MG2     = 5'd6,
-                     C_MGWALK  = 5'd7,
-                     C_MG3     = 5'd8,
-                     C_MG4     = 5'd9,
-                     C_MG5     = 5'd10,
-                     C_K0      = 5'd11,
-                     C_K1      = 5'd12,
-                     C_K2      = 5'd13,
-                     C_KWALK   = 5'd14,
-                     C_KEND    = 5'd15,
-                     C_SL0     = 5'd16,
-                     C_SL1     = 5'd17;
+    localparam [4:0] C_SWEEP  = 5'd0,
+                     C_IDLE   = 5'd1,
+                     C_R      = 5'd2,
+                     C_U      = 5'd3,
+                     C_MG0    = 5'd4,
+                     C_MG1    = 5'd5,
+                     C_MG2    = 5'd6,
+                     C_MGWALK = 5'd7,
+                     C_MG3    = 5'd8,
+                     C_MG4    = 5'd9,
+                     C_MG5    = 5'd10,
+                     C_K0     = 5'd11,
+                     C_K1     = 5'd12,
+                     C_K2     = 5'd13,
+                     C_KWALK  = 5'd14,
+                     C_KEND   = 5'd15,
+                     C_SL0    = 5'd16,
+                     C_SL1    = 5'd17;
 
     reg [4:0] state;
     reg [8:0] sweep;
@@ -325,6 +325,11 @@ module cluster_builder (
     reg  [11:0] free_gen;
     reg         free_fetch;
     reg         free_arrive;
+
+    // Freed slot written a cycle after its word was read
+    reg         freed;
+    reg  [7:0]  freed_slot;
+    reg  [11:0] freed_gen;
 
     // Link writes left over from the last update
     reg         tail_x;
@@ -352,14 +357,16 @@ module cluster_builder (
     // Own set of the hit in control
     reg  [3:0]  own_v;
     reg  [3:0]  own_s;
-    reg  [31:0] own_sl;
-    reg  [47:0] own_g;
-    reg  [35:0] own_ix;
+    reg  [7:0]  own_sl [0:3];
+    reg  [11:0] own_g  [0:3];
+    reg  [8:0]  own_ix [0:3];
     reg  [3:0]  own_pend;
     reg  [3:0]  own_known;
     reg  [3:0]  own_live;
 
     // Resolve pipeline
+    localparam [1:0] K_OWN = 2'd0, K_MATCH = 2'd1, K_SLOT = 2'd2, K_LINK = 2'd3;
+
     reg         fifo_done;
     reg         insert_pend;
     reg         drop_valid;
@@ -372,20 +379,20 @@ module cluster_builder (
     reg         r1_elig;
     reg  [11:0] r1_gen;
     reg         r2_v;
+    reg  [1:0]  r2_kind;
+    reg  [1:0]  r2_way;
     reg         r2_live;
     reg  [7:0]  r2_root;
     reg  [3:0]  r2_pos;
     reg         r2_elig;
-    reg  [1:0]  r2_kind;
     reg         r3_v;
     reg  [7:0]  r3_root;
     reg  [35:0] r3_last;
     reg         found_any;
     reg  [3:0]  found_pos;
 
-    localparam [1:0] K_OWN = 2'd0, K_MATCH = 2'd1, K_SLOT = 2'd2, K_LINK = 2'd3;
-
-    // Target and merges
+    // Target, and what is known of it: the target of the last hit is kept,
+    // so a hit that joins the same root reads nothing more
     reg         target_valid;
     reg  [7:0]  target;
     reg  [35:0] target_last;
@@ -395,6 +402,7 @@ module cluster_builder (
     reg  [7:0]  target_atail;
     reg  [7:0]  target_col0;
     reg  [7:0]  target_row0;
+    reg         target_known;
     reg  [1:0]  fetch_step;
     reg         pushed_any;
     reg  [7:0]  pushed_root;
@@ -434,46 +442,43 @@ module cluster_builder (
     // Entry choice from fresh reads of the own ways
     reg  [2:0]  slow_count;
     reg  [3:0]  slow_live;
-    reg  [31:0] slow_root;
+    reg  [7:0]  slow_root [0:3];
 
     // =======================================================================
     // Own set at the start of a hit, with the last entry write applied
     // =======================================================================
-    wire [8:0] patch_base = own_index[9*patch_way +: 9];
-    wire [8:0] patch_diff = patch_index - patch_base;
-    wire [8:0] patch_dc   = {1'b0, patch_col} - {1'b0, item_col};
-    wire [8:0] patch_dr   = {1'b0, patch_row} - {1'b0, item_row};
-    wire       patch_near = near_9(patch_dc) && near_9(patch_dr);
-    wire [3:0] patch_npos = position_of(patch_dc, patch_dr);
+    // The last entry write changed one word of one way. The position of
+    // this hit that reads that word is found from the index difference; its
+    // entries are dropped, and the written one is put in their place when it
+    // holds that position's pixel.
+    wire [8:0] own_index_at = patch_way == 2'd0 ? own_index[8:0]   : patch_way == 2'd1 ? own_index[17:9]
+                            : patch_way == 2'd2 ? own_index[26:18] : own_index[35:27];
+    wire [8:0] patch_diff   = patch_index - own_index_at;
+    wire [8:0] patch_dc     = {1'b0, patch_col} - {1'b0, item_col};
+    wire [8:0] patch_dr     = {1'b0, patch_row} - {1'b0, item_row};
+    wire       patch_near   = near_9(patch_dc) && near_9(patch_dr);
+    wire [3:0] patch_npos   = position_of(patch_dc, patch_dr);
+    wire       patch_own    = patch_valid && patch_index == own_index_at;
 
-    // Position whose index in the written way is the written one
     reg        patch_hit;
     reg  [3:0] patch_pos;
+    integer    pp;
 
-    integer p;
     always @(*) begin
         patch_hit = 1'b0;
         patch_pos = 4'd0;
-        for (p = 0; p < 9; p = p + 1) begin
-            if (patch_valid && patch_diff == skew_offset(patch_way, p[3:0])) begin
-                patch_hit = 1'b1;
-                patch_pos = p[3:0];
+        for (pp = 1; pp < 9; pp = pp + 1) begin
+            if (patch_diff == skew_offset(patch_way, pp[3:0])) begin
+                patch_hit = patch_valid;
+                patch_pos = pp[3:0];
             end
         end
     end
 
-    // Positions outside the chip were not read
-    wire [8:0] patch_pc   = {1'b0, item_col} + (patch_pos == 4'd1 || patch_pos == 4'd4 || patch_pos == 4'd6 ? 9'h1FF
-                          : patch_pos == 4'd3 || patch_pos == 4'd5 || patch_pos == 4'd8 ? 9'h001 : 9'h000);
-    wire [8:0] patch_pr   = {1'b0, item_row} + (patch_pos == 4'd1 || patch_pos == 4'd2 || patch_pos == 4'd3 ? 9'h1FF
-                          : patch_pos == 4'd6 || patch_pos == 4'd7 || patch_pos == 4'd8 ? 9'h001 : 9'h000);
-    wire       patch_on   = patch_hit && !patch_pc[8] && !patch_pr[8];
-    wire       patch_same = patch_near && patch_npos == patch_pos;
-    wire       patch_own  = patch_on && patch_pos == 4'd0;
-
-    wire [3:0] start_v = patch_own ? own_entry | (4'd1 << patch_way) : own_entry;
-    wire [3:0] start_s = patch_own ? (own_same & ~(4'd1 << patch_way)) | ({3'd0, patch_same} << patch_way)
-                                   : own_same;
+    wire       patch_same = patch_near && patch_npos == (patch_own ? 4'd0 : patch_pos);
+    wire [3:0] patch_bit  = 4'd1 << patch_way;
+    wire [3:0] start_v    = patch_own ? own_entry | patch_bit : own_entry;
+    wire [3:0] start_s    = patch_own ? (own_same & ~patch_bit) | (patch_same ? patch_bit : 4'd0) : own_same;
 
     // Ways to read: each up to the first that is not live, and the ways
     // holding the same pixel up to the first live one
@@ -493,7 +498,19 @@ module cluster_builder (
     // =======================================================================
     // Resolve: issue
     // =======================================================================
-    wire [1:0]  own_pick   = first_of(own_pend);
+    // A way result at stage 2 clears the ways it makes needless, in the same
+    // cycle as the next issue.
+    reg  [3:0] own_drop;
+    integer    dw;
+
+    always @(*) begin
+        for (dw = 0; dw < 4; dw = dw + 1)
+            own_drop[dw] = r2_v && r2_kind == K_OWN && dw > r2_way
+                        && (r2_live ? own_s[r2_way] && own_s[dw] : !own_s[dw]);
+    end
+
+    wire [3:0]  own_next   = own_pend & ~own_drop;
+    wire [1:0]  own_pick   = first_of(own_next);
     wire [5:0]  head_key   = {match_pos, match_way};
     wire        head_after = match_end || head_key > patch_key;
     wire        fetch_due  = target_valid && fetch_step != 2'd2 && tail_empty;
@@ -509,37 +526,34 @@ module cluster_builder (
     always @(*) begin
         issue       = 1'b0;
         issue_patch = 1'b0;
-        issue_kind  = K_OWN;
-        issue_pos   = 4'd0;
-        issue_elig  = own_s[own_pick];
-        issue_slot  = own_sl[8*own_pick +: 8];
-        issue_gen   = own_g[12*own_pick +: 12];
+        issue_kind  = K_MATCH;
+        issue_pos   = match_pos;
+        issue_elig  = 1'b1;
+        issue_slot  = match_slot;
+        issue_gen   = match_gen;
         match_pop   = 1'b0;
 
         if (state == C_R) begin
-            if (own_pend != 4'd0) begin
-                issue = 1'b1;
+            if (own_next != 4'd0) begin
+                issue      = 1'b1;
+                issue_kind = K_OWN;
+                issue_pos  = 4'd0;
+                issue_elig = own_s[own_pick];
+                issue_slot = own_sl[own_pick];
+                issue_gen  = own_g[own_pick];
             end else if (fetch_due) begin
                 issue      = 1'b1;
-                issue_kind = fetch_step == 2'd0 ? K_SLOT : K_LINK;
+                issue_kind = fetch_step == 2'd0 ? K_LINK : K_SLOT;
                 issue_slot = target;
             end else if (!fifo_done && match_valid) begin
-                issue_kind = K_MATCH;
-                issue_pos  = match_pos;
-                issue_elig = 1'b1;
-                issue_slot = match_slot;
-                issue_gen  = match_gen;
                 if (insert_pend && head_after) begin
-                    // Entry written by the last hit, in lookup order
                     issue_patch = 1'b1;
                 end else begin
                     match_pop = 1'b1;
-                    if (match_end)
-                        issue = 1'b0;
-                    else if (drop_valid && head_key == patch_key)
+                    if (drop_valid && !match_end && head_key == patch_key)
                         issue_patch = insert_pend;
                     else
-                        issue = 1'b1;
+                        issue = !match_end;
                 end
                 if (issue_patch) begin
                     issue      = 1'b1;
@@ -551,6 +565,7 @@ module cluster_builder (
         end
     end
 
+    // Stage 1 liveness, straight from the slot word
     wire r1_live = !x_free && x_gen == r1_gen;
 
     // =======================================================================
@@ -566,7 +581,7 @@ module cluster_builder (
 
     always @(*) begin
         for (ww = 0; ww < 4; ww = ww + 1)
-            wrap_hit[ww] = own_v[ww] && own_sl[8*ww +: 8] == free_slot && own_g[12*ww +: 12] == free_gen;
+            wrap_hit[ww] = own_v[ww] && own_sl[ww] == free_slot && own_g[ww] == free_gen;
     end
 
     wire        resolve_done = own_pend == 4'd0 && fifo_done && !insert_pend
@@ -581,25 +596,26 @@ module cluster_builder (
     wire        close_now    = close_early || (!close_diff[35] && close_diff != 36'd0);
     wire        candidate    = state == C_R && r3_v && near_in_time(item_time, r3_last, join_time);
 
-    wire        join_go = state == C_U && target_valid && merge_empty && tail_empty && !op_full;
-    wire        new_go  = state == C_U && !target_valid && free_count != 9'd0 && free_ok
-                       && tail_empty && !op_full;
+    wire        k1_wait   = freed && free_write == other;
+    wire        update_ok = state == C_U && !freed && tail_empty && !op_full;
+    wire        join_go   = update_ok && target_valid && merge_empty && target_known;
+    wire        new_go    = update_ok && !target_valid && free_count != 9'd0 && free_ok;
 
-    wire [1:0] slow_back  = slow_count[1:0] - 2'd1;
-    wire [3:0] slow_same  = own_s & slow_live;
-    wire [3:0] slow_dead  = ~slow_live;
+    wire [3:0] slow_same = own_s & slow_live;
+    wire [3:0] slow_dead = ~slow_live;
     reg  [3:0] slow_owned;
     integer    ow;
 
     always @(*) begin
         for (ow = 0; ow < 4; ow = ow + 1)
-            slow_owned[ow] = slow_root[8*ow +: 8] == target;
+            slow_owned[ow] = slow_root[ow] == target;
     end
 
     wire [1:0] slow_choice = slow_same  != 4'd0 ? first_of(slow_same)
                            : slow_dead  != 4'd0 ? first_of(slow_dead)
                            : slow_owned != 4'd0 ? first_of(slow_owned)
                            : 2'd0;
+    wire [1:0] slow_back   = slow_count[1:0] - 2'd1;
 
     // Entry write, remembered for the next lookup
     reg         entry_write;
@@ -609,15 +625,55 @@ module cluster_builder (
     reg         free_issue;
 
     // =======================================================================
-    // Memory ports and pushes
+    // Operations for the sums
     // =======================================================================
+    reg  [2:0]  op_type;
+    reg  [1:0]  op_slot_sel;
+
     always @(*) begin
-        x_re = 1'b0;  x_ra = {1'b0, issue_slot};
+        op_data[92:90] = op_type;
+        case (op_slot_sel)
+            2'd0:    op_data[89:82] = target;
+            2'd1:    op_data[89:82] = free_slot;
+            2'd2:    op_data[89:82] = other;
+            default: op_data[89:82] = slow_root[slow_choice];
+        endcase
+        op_data[81:70] = item_energy[19:8];
+        op_data[69:62] = op_type == OP_MERGE ? other : item_energy[7:0];
+        op_data[61:53] = op_type == OP_MERGE ? shift_x : op_type == OP_INIT ? {1'b0, item_col} : offset_x;
+        op_data[52:44] = op_type == OP_MERGE ? shift_y : op_type == OP_INIT ? {1'b0, item_row} : offset_y;
+        op_data[43:8]  = item_time;
+        op_data[7:0]   = op_type == OP_CLOSE ? (close_early ? (8'd1 << `FLAG_S) : 8'd0) : hit_flags;
+    end
+
+    // =======================================================================
+    // Memory ports
+    // =======================================================================
+    // Read addresses taken from read data pass one multiplexer only, since
+    // block RAM outputs arrive late in the cycle.
+    reg        x_next_from_x;
+    reg        x_next_from_y;
+    reg        x_row_high;
+    reg  [8:0] x_ra_base;
+    reg        y_next_from_x;
+    reg        y_next_from_y;
+    reg  [8:0] y_ra_base;
+
+    always @(*) begin
+        x_ra = x_next_from_x ? {1'b0, x_next} : x_next_from_y ? {x_row_high, y_rd[7:0]} : x_ra_base;
+        y_ra = y_next_from_x ? {1'b0, x_root} : y_next_from_y ? {1'b0, y_rd[7:0]} : y_ra_base;
+    end
+
+    always @(*) begin
+        x_re = 1'b0;  x_ra_base = {issue_kind == K_LINK, issue_slot};
+        x_next_from_x = 1'b0;  x_next_from_y = 1'b0;  x_row_high = 1'b1;
         x_we = 1'b0;  x_wb = 4'hF;  x_wa = 9'd0;  x_wd = 36'd0;
-        y_re = 1'b0;  y_ra = {1'b0, x_root};
+        y_re = 1'b0;  y_ra_base = {1'b1, target};
+        y_next_from_x = 1'b0;  y_next_from_y = 1'b0;
         y_we = 1'b0;  y_wb = 4'hF;  y_wa = 9'd0;  y_wd = 36'd0;
         op_push     = 1'b0;
-        op_data     = 93'd0;
+        op_type     = OP_ADD;
+        op_slot_sel = 2'd0;
         merge_push  = 1'b0;
         merge_pop   = 1'b0;
         item_pop    = 1'b0;
@@ -629,18 +685,16 @@ module cluster_builder (
         free_issue  = 1'b0;
 
         // Resolve reads
-        if (issue) begin
+        if (issue)
             x_re = 1'b1;
-            x_ra = {issue_kind == K_LINK, issue_slot};
-        end
         if (r1_v && r1_kind != K_LINK) begin
-            y_re = 1'b1;
-            y_ra = r1_kind == K_SLOT ? {1'b1, target} : {1'b0, x_root};
+            y_re          = 1'b1;
+            y_next_from_x = r1_kind != K_SLOT;
         end
         if (candidate && target_valid && r3_root != target && !(pushed_any && pushed_root == r3_root))
             merge_push = 1'b1;
 
-        // Link writes of the last update
+        // Link writes of the last update, and a freed slot
         if (tail_x) begin
             x_we = 1'b1;
             x_wb = tail_x_byte;
@@ -652,6 +706,15 @@ module cluster_builder (
             y_wb = 4'b0001;
             y_wa = tail_y0 ? tail_y0_addr : tail_y1_addr;
             y_wd = {28'd0, tail_y0 ? tail_y0_data : tail_y1_data};
+        end
+        if (freed) begin
+            x_we = 1'b1;
+            x_wa = {1'b0, freed_slot};
+            x_wd = slot_word(1'b1, freed_slot, 8'd0, freed_gen + 12'd1);
+            y_we = 1'b1;
+            y_wb = 4'b1110;
+            y_wa = {1'b1, free_write};
+            y_wd = {7'd0, freed_slot, freed_gen + 12'd1, 9'd0};
         end
 
         case (state)
@@ -683,7 +746,6 @@ module cluster_builder (
                         x_wd = {28'd0, target_cprev};
                     end
                     op_push     = 1'b1;
-                    op_data     = {OP_ADD, target, item_energy, offset_x, offset_y, item_time, hit_flags};
                     entry_write = fast_ok && !early_done;
                 end else if (new_go) begin
                     // New slot from the front of the free list
@@ -695,8 +757,8 @@ module cluster_builder (
                     y_wa = {1'b0, free_slot};
                     y_wd = item_time;
                     op_push     = 1'b1;
-                    op_data     = {OP_INIT, free_slot, item_energy, 1'b0, item_col, 1'b0, item_row,
-                                   item_time, hit_flags};
+                    op_type     = OP_INIT;
+                    op_slot_sel = 2'd1;
                     entry_write = fast_ok && !early_done && wrap_hit == 4'd0;
                     entry_slot  = free_slot;
                     entry_gen   = free_gen;
@@ -707,29 +769,29 @@ module cluster_builder (
             // Merge of one root into the target
             // ---------------------------------------------------------------
             C_MG0: begin
-                merge_pop = 1'b1;
-                x_re = 1'b1;  x_ra = {1'b0, merge_head};
-                y_re = 1'b1;  y_ra = {1'b0, merge_head};
+                if (!freed && tail_empty) begin
+                    merge_pop = 1'b1;
+                    x_re = 1'b1;  x_ra_base = {1'b0, merge_head};
+                    y_re = 1'b1;  y_ra_base = {1'b0, merge_head};
+                end
             end
 
             C_MG1: begin
-                x_re = 1'b1;  x_ra = {1'b1, other};
-                y_re = 1'b1;  y_ra = {1'b1, other};
+                x_re = 1'b1;  x_ra_base = {1'b1, other};
+                y_re = 1'b1;  y_ra_base = {1'b1, other};
             end
 
             // The merged root and its aliases now resolve to the target
             C_MG2: begin
                 if (other_root && !op_full) begin
                     op_push = 1'b1;
-                    op_data = {OP_MERGE, target, 12'd0, other, shift_x, shift_y, 36'd0, 8'd0};
+                    op_type = OP_MERGE;
                     x_we = 1'b1;
                     x_wb = 4'b0001;
                     x_wa = {1'b0, other};
                     x_wd = slot_word(1'b0, target, 8'd0, 12'd0);
-                    if (other != x_atail) begin
-                        x_re = 1'b1;
-                        x_ra = {1'b0, other_next};
-                    end
+                    x_re = 1'b1;
+                    x_ra_base = {1'b0, other_next};
                 end
             end
 
@@ -738,10 +800,8 @@ module cluster_builder (
                 x_wb = 4'b0001;
                 x_wa = {1'b0, walk};
                 x_wd = slot_word(1'b0, target, 8'd0, 12'd0);
-                if (walk != other_atail) begin
-                    x_re = 1'b1;
-                    x_ra = {1'b0, x_next};
-                end
+                x_re = 1'b1;
+                x_next_from_x = 1'b1;
             end
 
             // Aliases appended to the target's list, merged root unlinked
@@ -779,60 +839,52 @@ module cluster_builder (
             // ---------------------------------------------------------------
             C_K0: begin
                 if (tail_empty && list_any) begin
-                    x_re = 1'b1;  x_ra = {1'b1, list_head};
-                    y_re = 1'b1;  y_ra = {1'b0, list_head};
+                    x_re = 1'b1;  x_ra_base = {1'b1, list_head};
+                    y_re = 1'b1;  y_ra_base = {1'b0, list_head};
                 end
             end
 
+            // The free list entry of a freed slot shares its row with a link,
+            // so the read waits a cycle when the two meet
             C_K1: begin
-                x_re = 1'b1;  x_ra = {1'b0, other};
-                y_re = 1'b1;  y_ra = {1'b1, other};
+                if (!k1_wait) begin
+                    x_re = 1'b1;  x_ra_base = {1'b0, other};
+                    y_re = 1'b1;  y_ra_base = {1'b1, other};
+                end
             end
 
             // Root freed with its aliases, in the order of its alias list
             C_K2: begin
                 if (close_now && !op_full) begin
-                    op_push = 1'b1;
-                    op_data = {OP_CLOSE, other, 20'd0, 18'd0, 36'd0,
-                               close_early ? (8'd1 << `FLAG_S) : 8'd0};
-                    x_we = 1'b1;
-                    x_wa = {1'b0, other};
-                    x_wd = slot_word(1'b1, other, 8'd0, x_gen + 12'd1);
-                    y_we = 1'b1;
-                    y_wb = 4'b1110;
-                    y_wa = {1'b1, free_write};
-                    y_wd = {7'd0, other, x_gen + 12'd1, 9'd0};
+                    op_push     = 1'b1;
+                    op_type     = OP_CLOSE;
+                    op_slot_sel = 2'd2;
                     if (other != other_atail) begin
-                        x_re = 1'b1;
-                        x_ra = {1'b0, x_next};
-                    end else if (!close_early && other != list_tail) begin
-                        x_re = 1'b1;  x_ra = {1'b1, y_rd[7:0]};
-                        y_re = 1'b1;  y_ra = {1'b0, y_rd[7:0]};
+                        x_re          = 1'b1;
+                        x_next_from_x = 1'b1;
+                    end else if (!close_early && !other_tail) begin
+                        x_re          = 1'b1;
+                        x_next_from_y = 1'b1;
+                        y_re          = 1'b1;
+                        y_next_from_y = 1'b1;
                     end
                 end
             end
 
             C_KWALK: begin
-                x_we = 1'b1;
-                x_wa = {1'b0, walk};
-                x_wd = slot_word(1'b1, walk, 8'd0, x_gen + 12'd1);
-                y_we = 1'b1;
-                y_wb = 4'b1110;
-                y_wa = {1'b1, free_write};
-                y_wd = {7'd0, walk, x_gen + 12'd1, 9'd0};
                 if (walk != other_atail) begin
-                    x_re = 1'b1;
-                    x_ra = {1'b0, x_next};
+                    x_re          = 1'b1;
+                    x_next_from_x = 1'b1;
                 end else if (!close_early && list_any) begin
-                    x_re = 1'b1;  x_ra = {1'b1, list_head};
-                    y_re = 1'b1;  y_ra = {1'b0, list_head};
+                    x_re = 1'b1;  x_ra_base = {1'b1, list_head};
+                    y_re = 1'b1;  y_ra_base = {1'b0, list_head};
                 end
             end
 
             C_KEND: begin
                 if (!op_full) begin
                     op_push  = 1'b1;
-                    op_data  = {OP_MARKER, 8'd0, 20'd0, 18'd0, item_time, 8'd0};
+                    op_type  = OP_MARKER;
                     item_pop = 1'b1;
                 end
             end
@@ -843,7 +895,7 @@ module cluster_builder (
             C_SL0: begin
                 if (slow_count != 3'd4) begin
                     x_re = 1'b1;
-                    x_ra = {1'b0, own_sl[8*slow_count[1:0] +: 8]};
+                    x_ra_base = {1'b0, own_sl[slow_count[1:0]]};
                 end
             end
 
@@ -852,8 +904,9 @@ module cluster_builder (
                     entry_write = 1'b1;
                     entry_way   = slow_choice;
                     if (slow_live[slow_choice] && !own_s[slow_choice]) begin
-                        op_push = 1'b1;
-                        op_data = {OP_FLAG, slow_root[8*slow_choice +: 8], 20'd0, 18'd0, 36'd0, 8'd0};
+                        op_push     = 1'b1;
+                        op_type     = OP_FLAG;
+                        op_slot_sel = 2'd3;
                     end
                 end
             end
@@ -870,7 +923,7 @@ module cluster_builder (
                 && (state == C_IDLE || state == C_R || state == C_U || state == C_SL0 || state == C_SL1)) begin
             free_issue = 1'b1;
             y_re       = 1'b1;
-            y_ra       = {1'b1, free_read};
+            y_ra_base  = {1'b1, free_read};
         end
     end
 
@@ -890,6 +943,10 @@ module cluster_builder (
             free_count    <= 9'd256;
             free_ok       <= 1'b0;
             free_fetch    <= 1'b0;
+            free_arrive   <= 1'b0;
+            free_slot     <= 8'd0;
+            free_gen      <= 12'd0;
+            freed         <= 1'b0;
             tail_x        <= 1'b0;
             tail_y0       <= 1'b0;
             tail_y1       <= 1'b0;
@@ -897,10 +954,8 @@ module cluster_builder (
             r1_v          <= 1'b0;
             r2_v          <= 1'b0;
             r3_v          <= 1'b0;
+            target_known  <= 1'b0;
             hit_written   <= 1'b0;
-            free_arrive   <= 1'b0;
-            free_slot     <= 8'd0;
-            free_gen      <= 12'd0;
             closed_pulse  <= 1'b0;
             split_pulse   <= 1'b0;
             merge_pulse   <= 1'b0;
@@ -920,12 +975,18 @@ module cluster_builder (
             else if (tail_y1)
                 tail_y1 <= 1'b0;
 
-            // Resolve pipeline
-            r1_v <= issue;
-            r2_v <= r1_v;
-            r3_v <= r2_v && r2_elig && r2_live && !(found_any && found_pos == r2_pos);
-
-            // Free list head
+            // Free list: a freed slot goes to the back, the head is read
+            // back when it was taken
+            freed <= 1'b0;
+            if (freed) begin
+                free_write <= free_write + 8'd1;
+                free_count <= free_count + 9'd1;
+                if (free_count == 9'd0) begin
+                    free_ok   <= 1'b1;
+                    free_slot <= freed_slot;
+                    free_gen  <= freed_gen + 12'd1;
+                end
+            end
             if (free_issue)
                 free_fetch <= 1'b0;
             free_arrive <= free_issue;
@@ -936,6 +997,21 @@ module cluster_builder (
             end
             if (entry_write)
                 patch_valid <= 1'b1;
+
+            // Resolve pipeline
+            r1_v <= issue;
+            r2_v <= r1_v;
+            r3_v <= r2_v && r2_elig && r2_live && !(found_any && found_pos == r2_pos);
+
+            // What is known of the target stays valid until its slot is freed
+            if (candidate && !target_valid && !(r3_root == target && target_known))
+                target_known <= 1'b0;
+            if (r2_v && r2_kind == K_SLOT)
+                target_known <= 1'b1;
+            if (freed && freed_slot == target)
+                target_known <= 1'b0;
+            if (new_go)
+                target_known <= 1'b1;
 
             case (state)
                 C_SWEEP: begin
@@ -964,32 +1040,30 @@ module cluster_builder (
                 end
 
                 C_U: begin
-                    if (target_valid) begin
-                        if (!merge_empty) begin
-                            if (tail_empty)
-                                state <= C_MG0;
-                        end else if (join_go) begin
-                            if (move_target) begin
-                                if (target == list_head) begin
-                                    list_head <= target_cnext;
-                                end else begin
-                                    tail_y0      <= 1'b1;
-                                    tail_y0_addr <= {1'b1, target_cprev};
-                                    tail_y0_data <= target_cnext;
-                                end
-                                tail_y1      <= 1'b1;
-                                tail_y1_addr <= {1'b1, list_tail};
-                                tail_y1_data <= target;
-                                tail_x       <= 1'b1;
-                                tail_x_addr  <= {1'b1, target};
-                                tail_x_byte  <= 4'b0001;
-                                tail_x_data  <= {28'd0, list_tail};
-                                list_tail    <= target;
+                    if (target_valid && !merge_empty) begin
+                        if (tail_empty && !freed)
+                            state <= C_MG0;
+                    end else if (join_go) begin
+                        if (move_target) begin
+                            if (target == list_head) begin
+                                list_head <= target_cnext;
+                            end else begin
+                                tail_y0      <= 1'b1;
+                                tail_y0_addr <= {1'b1, target_cprev};
+                                tail_y0_data <= target_cnext;
                             end
-                            state <= entry_write ? C_IDLE : C_SL0;
+                            tail_y1      <= 1'b1;
+                            tail_y1_addr <= {1'b1, list_tail};
+                            tail_y1_data <= target;
+                            tail_x       <= 1'b1;
+                            tail_x_addr  <= {1'b1, target};
+                            tail_x_byte  <= 4'b0001;
+                            tail_x_data  <= {28'd0, list_tail};
+                            list_tail    <= target;
                         end
-                    end else if (free_count == 9'd0) begin
-                        if (tail_empty) begin
+                        state <= entry_write ? C_IDLE : C_SL0;
+                    end else if (!target_valid && free_count == 9'd0) begin
+                        if (tail_empty && !freed) begin
                             state       <= C_K0;
                             close_early <= 1'b1;
                         end
@@ -1020,13 +1094,16 @@ module cluster_builder (
                 // -----------------------------------------------------------
                 C_MG0: begin
                     other <= merge_head;
-                    state <= C_MG1;
+                    if (!freed && tail_empty)
+                        state <= C_MG1;
                 end
 
                 C_MG1: begin
                     other_root <= !x_free && x_root == other;
                     other_next <= x_next;
                     other_last <= y_rd;
+                    other_head <= other == list_head;
+                    other_tail <= other == list_tail;
                     state      <= C_MG2;
                 end
 
@@ -1034,8 +1111,6 @@ module cluster_builder (
                     other_cprev <= x_cprev;
                     other_atail <= x_atail;
                     other_cnext <= y_rd[7:0];
-                    other_head  <= other == list_head;
-                    other_tail  <= other == list_tail;
                     walk        <= other_next;
                     if (!other_root) begin
                         state <= C_U;
@@ -1078,7 +1153,9 @@ module cluster_builder (
                 C_K1: begin
                     other_atail <= x_atail;
                     other_last  <= y_rd;
-                    state       <= C_K2;
+                    other_tail  <= other == list_tail;
+                    if (!k1_wait)
+                        state <= C_K2;
                 end
 
                 C_K2: begin
@@ -1088,14 +1165,10 @@ module cluster_builder (
                     end else if (!op_full) begin
                         closed_pulse <= 1'b1;
                         split_pulse  <= close_early;
-                        free_write   <= free_write + 8'd1;
-                        free_count   <= free_count + 9'd1;
-                        if (free_count == 9'd0) begin
-                            free_ok   <= 1'b1;
-                            free_slot <= other;
-                            free_gen  <= x_gen + 12'd1;
-                        end
-                        if (other == list_tail)
+                        freed        <= 1'b1;
+                        freed_slot   <= other;
+                        freed_gen    <= x_gen;
+                        if (other_tail)
                             list_any <= 1'b0;
                         else
                             list_head <= y_rd[7:0];
@@ -1103,7 +1176,7 @@ module cluster_builder (
                             state <= C_KWALK;
                         end else if (close_early) begin
                             state <= C_U;
-                        end else if (other != list_tail) begin
+                        end else if (!other_tail) begin
                             other <= y_rd[7:0];
                             state <= C_K1;
                         end else begin
@@ -1113,8 +1186,9 @@ module cluster_builder (
                 end
 
                 C_KWALK: begin
-                    free_write <= free_write + 8'd1;
-                    free_count <= free_count + 9'd1;
+                    freed      <= 1'b1;
+                    freed_slot <= walk;
+                    freed_gen  <= x_gen;
                     walk       <= x_next;
                     if (walk == other_atail) begin
                         if (close_early) begin
@@ -1161,26 +1235,28 @@ module cluster_builder (
     always @(posedge clk) begin
         // Start of a hit
         if (own_take) begin
-            own_v        <= start_v;
-            own_s        <= start_s;
-            own_sl       <= own_slot;
-            own_g        <= own_gen;
-            own_ix       <= own_index;
-            own_pend     <= start_pend;
-            own_known    <= 4'd0;
-            insert_pend  <= patch_on && patch_pos != 4'd0 && patch_same;
-            drop_valid   <= patch_on && patch_pos != 4'd0;
+            own_v     <= start_v;
+            own_s     <= start_s;
+            own_pend  <= start_pend;
+            own_known <= 4'd0;
+            for (w = 0; w < 4; w = w + 1) begin
+                own_sl[w] <= own_slot[8*w +: 8];
+                own_g[w]  <= own_gen[12*w +: 12];
+                own_ix[w] <= own_index[9*w +: 9];
+            end
+            if (patch_own) begin
+                own_sl[patch_way] <= patch_slot;
+                own_g[patch_way]  <= patch_gen;
+            end
+            insert_pend  <= patch_hit && !patch_own && patch_same;
+            drop_valid   <= patch_hit && !patch_own;
             patch_key    <= {patch_pos, patch_way};
             fifo_done    <= 1'b0;
             found_any    <= 1'b0;
             target_valid <= 1'b0;
-            fetch_step   <= 2'd0;
+            fetch_step   <= 2'd2;
             pushed_any   <= 1'b0;
             early_done   <= 1'b0;
-            if (patch_own) begin
-                own_sl[8*patch_way +: 8]  <= patch_slot;
-                own_g[12*patch_way +: 12] <= patch_gen;
-            end
         end
 
         // Resolve stage 0
@@ -1191,34 +1267,25 @@ module cluster_builder (
             r1_elig <= issue_elig;
             r1_gen  <= issue_gen;
         end
-        if (issue && issue_kind == K_OWN)
-            own_pend[own_pick] <= 1'b0;
+        if (state == C_R)
+            own_pend <= own_next & ~(issue && issue_kind == K_OWN ? 4'd1 << own_pick : 4'd0);
         if (match_pop && match_end)
             fifo_done <= 1'b1;
         if (issue_patch)
             insert_pend <= 1'b0;
-        if (issue && issue_kind == K_SLOT)
-            fetch_step <= 2'd1;
         if (issue && issue_kind == K_LINK)
+            fetch_step <= 2'd1;
+        if (issue && issue_kind == K_SLOT)
             fetch_step <= 2'd2;
 
         // Resolve stage 1: slot word
         if (r1_v) begin
             r2_kind <= r1_kind;
+            r2_way  <= r1_way;
             r2_live <= r1_live;
             r2_root <= x_root;
             r2_pos  <= r1_pos;
             r2_elig <= r1_elig && (r1_kind == K_OWN || r1_kind == K_MATCH);
-            if (r1_kind == K_OWN) begin
-                own_known[r1_way]       <= 1'b1;
-                own_live[r1_way]        <= r1_live;
-                for (w = 0; w < 4; w = w + 1) begin
-                    if (w > r1_way && !r1_live && !own_s[w])
-                        own_pend[w] <= 1'b0;
-                    if (w > r1_way && r1_live && own_s[r1_way] && own_s[w])
-                        own_pend[w] <= 1'b0;
-                end
-            end
             if (r1_kind == K_SLOT)
                 target_gen <= x_gen;
             if (r1_kind == K_LINK) begin
@@ -1237,6 +1304,10 @@ module cluster_builder (
                 found_any <= 1'b1;
                 found_pos <= r2_pos;
             end
+            if (r2_kind == K_OWN) begin
+                own_known[r2_way] <= 1'b1;
+                own_live[r2_way]  <= r2_live;
+            end
             if (r2_kind == K_SLOT)
                 target_cnext <= y_rd[7:0];
         end
@@ -1247,6 +1318,8 @@ module cluster_builder (
                 target_valid <= 1'b1;
                 target       <= r3_root;
                 target_last  <= r3_last;
+                if (!(r3_root == target && target_known))
+                    fetch_step <= 2'd0;
             end else if (merge_push) begin
                 pushed_any  <= 1'b1;
                 pushed_root <= r3_root;
@@ -1255,8 +1328,11 @@ module cluster_builder (
 
         // Update of the target
         if (new_go) begin
-            target     <= free_slot;
-            target_gen <= free_gen;
+            target       <= free_slot;
+            target_gen   <= free_gen;
+            target_col0  <= item_col;
+            target_row0  <= item_row;
+            target_atail <= free_slot;
         end
         if (state == C_MG2 && other_root && !op_full)
             target_last <= time_max(target_last, other_last);
@@ -1274,18 +1350,18 @@ module cluster_builder (
             early_done <= 1'b1;
 
         // Slow entry choice: every own way read again
-        if (state == C_U && (join_go || new_go))
+        if (state == C_U)
             slow_count <= 3'd0;
         if (state == C_SL0 && slow_count != 3'd4)
             slow_count <= slow_count + 3'd1;
         if (state == C_SL0 && slow_count != 3'd0) begin
-            slow_live[slow_back]        <= own_v[slow_back] && !x_free && x_gen == own_g[12*slow_back +: 12];
-            slow_root[8*slow_back +: 8] <= x_root;
+            slow_live[slow_back] <= own_v[slow_back] && !x_free && x_gen == own_g[slow_back];
+            slow_root[slow_back] <= x_root;
         end
 
         if (entry_write) begin
             patch_way   <= entry_way;
-            patch_index <= own_ix[9*entry_way +: 9];
+            patch_index <= own_ix[entry_way];
             patch_col   <= item_col;
             patch_row   <= item_row;
             patch_slot  <= entry_slot;
@@ -1299,7 +1375,7 @@ module cluster_builder (
     always @(*) begin
         store_we    = entry_write;
         store_way   = entry_way;
-        store_index = own_ix[9*entry_way +: 9];
+        store_index = own_ix[entry_way];
         store_entry = {1'b1, item_row, entry_slot, entry_gen};
     end
 

@@ -15,13 +15,13 @@ module cluster_lookup (
     output wire         hit_ready,
 
     // Own set: the four ways at the hit's own pixel
-    output reg          own_valid,
+    output wire         own_valid,
     input  wire         own_take,
-    output reg  [3:0]   own_entry,
-    output reg  [3:0]   own_same,
-    output reg  [31:0]  own_slot,
-    output reg  [47:0]  own_gen,
-    output reg  [35:0]  own_index,
+    output wire [3:0]   own_entry,
+    output wire [3:0]   own_same,
+    output wire [31:0]  own_slot,
+    output wire [47:0]  own_gen,
+    output wire [35:0]  own_index,
 
     // Matching entries of positions 1 to 8: {end, pos, way, slot, gen}
     output wire         match_valid,
@@ -126,8 +126,9 @@ module cluster_lookup (
     wire       on_chip  = !pix_col[8] && !pix_row[8];
     wire       last_pos = pos == 4'd8;
 
-    // Position 0 waits until the control has taken the previous own set
-    wire issue = running && issue_ok && !(pos == 4'd0 && own_valid);
+    // Position 0 waits for room in the own set queue
+    wire own_full;
+    wire issue = running && issue_ok && !(pos == 4'd0 && own_full);
 
     assign hit_ready = sweep_done && (!running || (issue && last_pos));
 
@@ -243,18 +244,11 @@ module cluster_lookup (
     endgenerate
 
     // Position 0 fills the own set, the others queue their matches
-    integer k;
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            own_valid <= 1'b0;
-            d2_mask   <= 4'd0;
-            d2_end    <= 1'b0;
+            d2_mask <= 4'd0;
+            d2_end  <= 1'b0;
         end else begin
-            if (own_take)
-                own_valid <= 1'b0;
-            if (d1_move && d1_pos == 4'd0)
-                own_valid <= 1'b1;
             if (d1_move) begin
                 d2_mask <= d1_pos == 4'd0 ? 4'd0 : d1_match;
                 d2_end  <= d1_pos == 4'd8;
@@ -272,16 +266,33 @@ module cluster_lookup (
             d2_pos  <= d1_pos;
             d2_word <= d1_word;
         end
-        if (d1_move && d1_pos == 4'd0) begin
-            own_entry <= d1_entry;
-            own_same  <= d1_match;
-            own_index <= d1_index;
-            for (k = 0; k < 4; k = k + 1) begin
-                own_slot[8*k +: 8]  <= d1_word[20*k + 12 +: 8];
-                own_gen[12*k +: 12] <= d1_word[20*k +: 12];
-            end
-        end
     end
+
+    // Own sets of up to two hits: the control takes one when it starts a hit
+    wire        own_empty;
+    wire [79:0] own_word;
+
+    mfx_fifo #(.WIDTH(124), .DEPTH_LOG2(1)) own_queue (
+        .clk     (clk),
+        .rst     (rst),
+        .wr_en   (d1_move && d1_pos == 4'd0),
+        .wr_data ({d1_index, d1_word, d1_match, d1_entry}),
+        .full    (own_full),
+        .rd_en   (own_take),
+        .rd_data ({own_index, own_word, own_same, own_entry}),
+        .empty   (own_empty),
+        .level   ()
+    );
+
+    assign own_valid = !own_empty;
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : own_fields
+            assign own_slot[8*k +: 8]  = own_word[20*k + 12 +: 8];
+            assign own_gen[12*k +: 12] = own_word[20*k +: 12];
+        end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Match queue

@@ -277,6 +277,21 @@ def case_dense(seed, count):
     return bucketed(hits, rng, 0, time + 4 * BUCKET)
 
 
+def case_single_stream(seed, hits_wanted):
+    """8 Mhits/s of one-pixel clusters: every hit takes a slot and closes."""
+    rng = random.Random(seed)
+    hits = []
+    time = 2048
+    for k in range(hits_wanted):
+        # Steps of (37, 101) keep hits a few apart from being neighbours
+        col = (11 + 37 * k) % 256
+        row = (5 + 101 * k) % 256
+        flags = 0x10 if rng.random() < 0.01 else 0
+        hits.append(hit(col, row, time + rng.randrange(40), rng.randrange(512, 1 << 20), flags))
+        time += 80
+    return bucketed(hits, rng, 0, time + 4 * BUCKET)
+
+
 CASES = {
     "single_pixel":        (case_single_pixel, 320),
     "l_shape":             (case_l_shape, 320),
@@ -303,4 +318,6 @@ CASES = {
     "dense_a":             (lambda: case_dense(11, 3000), 320),
     "dense_b":             (lambda: case_dense(12, 3000), 1000),
     "peak":                (lambda: case_peak(21, 20000), 320),
+    "single_stream":       (lambda: case_single_stream(31, 20000), 320),
+    "reset_in_peak":       (lambda: case_peak(41, 3000), 320, 1700),
 }

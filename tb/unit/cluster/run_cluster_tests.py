@@ -26,6 +26,9 @@ BENCH = "tb/unit/cluster/tb_cluster_builder.v"
 # Stall patterns: (input mode, output mode), identical output required
 PATTERNS = [(0, 0), (1, 1), (2, 3), (4, 2)]
 
+# Run under one pattern only in Icarus, for time
+LONG_CASES = ("peak", "gen_wrap", "single_stream")
+
 
 def run(command, log, timeout):
     with open(log, "w") as handle:
@@ -60,34 +63,64 @@ def build_model(work):
     return target, code, text
 
 
+def write_records(path, records):
+    with open(path, "w") as handle:
+        for record in records:
+            handle.write("%082x\n" % cluster_ref.pack_cluster(record))
+
+
+def write_items(path, items):
+    with open(path, "w") as handle:
+        for item in items:
+            handle.write("%021x\n" % cluster_ref.pack_item(item))
+
+
 def prepare(name, work):
-    generator, join = cluster_cases.CASES[name]
+    """Case files and bench arguments. A case with a reset in the run is
+    checked as two streams: the records before the reset are a prefix of the
+    first, those after it are all of the second."""
+    entry = cluster_cases.CASES[name]
+    generator, join = entry[0], entry[1]
+    reset_at = entry[2] if len(entry) > 2 else None
     items = generator()
-    builder = cluster_ref.Builder(join)
-    clusters = builder.run(items)
     folder = os.path.join(work, "cases", name)
     os.makedirs(folder, exist_ok=True)
     items_file = os.path.join(folder, "items.hex")
-    expect_file = os.path.join(folder, "expect.hex")
-    with open(items_file, "w") as handle:
-        for item in items:
-            handle.write("%021x\n" % cluster_ref.pack_item(item))
-    with open(expect_file, "w") as handle:
-        for record in clusters:
-            handle.write("%082x\n" % cluster_ref.pack_cluster(record))
+    write_items(items_file, items)
+
+    segments = [items] if reset_at is None else [items[:reset_at], items[reset_at:]]
+    checks = []
+    for index, segment in enumerate(segments):
+        builder = cluster_ref.Builder(join)
+        clusters = builder.run(segment)
+        segment_items = os.path.join(folder, "items_%d.hex" % index)
+        expect_file = os.path.join(folder, "expect_%d.hex" % index)
+        write_items(segment_items, segment)
+        write_records(expect_file, clusters)
+        checks.append((builder, clusters, segment_items, expect_file))
+
+    first, last = checks[0], checks[-1]
     hits = sum(1 for item in items if item[0] == "hit")
-    args = ["+items=%s" % items_file, "+expect=%s" % expect_file,
-            "+item_count=%d" % len(items), "+expect_count=%d" % len(clusters),
+    args = ["+items=%s" % items_file, "+expect=%s" % first[3],
+            "+item_count=%d" % len(items), "+expect_count=%d" % len(first[1]),
             "+hit_count=%d" % hits, "+join=%d" % join,
-            "+closed=%d" % builder.counts["closed"],
-            "+split=%d" % builder.counts["split"],
-            "+merge=%d" % builder.counts["merge"],
-            "+loss=%d" % builder.counts["loss"],
-            "+marker=%x" % builder.marker_time]
+            "+closed=%d" % last[0].counts["closed"],
+            "+split=%d" % last[0].counts["split"],
+            "+merge=%d" % last[0].counts["merge"],
+            "+loss=%d" % last[0].counts["loss"],
+            "+marker=%x" % last[0].marker_time]
+    if reset_at is not None:
+        args += ["+reset_at=%d" % reset_at, "+after=%s" % last[3],
+                 "+after_count=%d" % len(last[1])]
     summary = "%d hits, %d clusters, %d split, %d merges, %d losses" % (
-        hits, len(clusters), builder.counts["split"], builder.counts["merge"],
-        builder.counts["loss"])
-    return args, summary, clusters, items_file, expect_file, join
+        hits, sum(len(check[1]) for check in checks),
+        sum(check[0].counts["split"] for check in checks),
+        sum(check[0].counts["merge"] for check in checks),
+        sum(check[0].counts["loss"] for check in checks))
+    if reset_at is not None:
+        summary += ", reset after item %d" % reset_at
+    model_checks = [(check[2], check[3]) for check in checks]
+    return args, summary, model_checks, join
 
 
 def main():
@@ -123,13 +156,15 @@ def main():
         model = None
 
     for name in names:
-        args, summary, _, items_file, expect_file, join = prepare(name, options.work)
+        args, summary, model_checks, join = prepare(name, options.work)
         print("case %-20s %s" % (name, summary))
         if model:
-            out_file = os.path.join(os.path.dirname(items_file), "model.hex")
-            code, text = run([model, str(join), items_file, out_file],
-                             out_file + ".log", 600)
-            same = code == 0 and open(out_file).read() == open(expect_file).read()
+            same = True
+            for items_file, expect_file in model_checks:
+                out_file = items_file.replace("items_", "model_")
+                code, text = run([model, str(join), items_file, out_file],
+                                 out_file + ".log", 600)
+                same = same and code == 0 and open(out_file).read() == open(expect_file).read()
             if same:
                 passed += 1
                 print("  pass %-40s" % (name + " model"))
@@ -137,7 +172,7 @@ def main():
                 failed += 1
                 print("  FAIL %-40s reference and model differ (%s)" % (name + " model", out_file))
         for simulator, command in commands.items():
-            patterns = PATTERNS if simulator == "verilator" or name not in ("peak", "gen_wrap") \
+            patterns = PATTERNS if simulator == "verilator" or name not in LONG_CASES \
                 else PATTERNS[:1]
             for in_mode, out_mode in patterns:
                 label = "%s %s in%d out%d" % (name, simulator, in_mode, out_mode)

@@ -28,15 +28,20 @@ module tb_cluster_builder;
     integer expect_merge;
     integer expect_loss;
     reg [35:0] expect_marker;
+    reg [8*512-1:0] after_file;
+    integer reset_at;
+    integer after_count;
 
     reg [`CAL_W-1:0] items   [0:MAX_ITEMS-1];
     reg [`CLU_W-1:0] expects [0:MAX_EXPECT-1];
+    reg [`CLU_W-1:0] afters  [0:MAX_EXPECT-1];
 
     // -----------------------------------------------------------------------
     // Device under test
     // -----------------------------------------------------------------------
     reg                 clk;
     reg                 rst;
+    reg                 mid_reset;
     reg                 in_valid;
     wire                in_ready;
     reg  [`CAL_W-1:0]   in_data;
@@ -51,7 +56,7 @@ module tb_cluster_builder;
 
     cluster_builder dut (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst || mid_reset),
         .join_time    (join_value[15:0]),
         .in_valid     (in_valid),
         .in_ready     (in_ready),
@@ -97,6 +102,8 @@ module tb_cluster_builder;
     integer received;
     integer first_accept;
     integer last_accept;
+    integer received_after;
+    integer reset_count;
     integer closed_seen;
     integer split_seen;
     integer merge_seen;
@@ -106,7 +113,12 @@ module tb_cluster_builder;
     reg [8*512-1:0] dump_file;
 
     always @(posedge clk) begin
-        if (!rst) begin
+        if (mid_reset) begin
+            closed_seen <= 0;
+            split_seen  <= 0;
+            merge_seen  <= 0;
+            loss_seen   <= 0;
+        end else if (!rst) begin
             closed_seen <= closed_seen + closed_pulse;
             split_seen  <= split_seen + split_pulse;
             merge_seen  <= merge_seen + merge_pulse;
@@ -114,17 +126,30 @@ module tb_cluster_builder;
         end
     end
 
+    // A reset in the run is held for six cycles while items are in flight;
+    // the next item is offered in the first cycle after it ends.
     always @(posedge clk) begin
         cycle <= cycle + 1;
         if (!rst) begin
             // Input side
-            if (in_valid && in_ready) begin
+            if (in_valid && in_ready && !mid_reset) begin
                 if (sent == 0)
                     first_accept <= cycle;
                 last_accept <= cycle;
                 sent = sent + 1;
             end
-            if (!(in_valid && !in_ready)) begin
+            if (reset_count > 0) begin
+                reset_count = reset_count - 1;
+                mid_reset <= reset_count != 0;
+                in_valid  <= reset_count == 0;
+                in_data   <= items[sent];
+            end else if (reset_at >= 0 && sent == reset_at && reset_count == 0 && !mid_reset
+                         && received_after < 0) begin
+                in_valid       <= 1'b0;
+                mid_reset      <= 1'b1;
+                reset_count    = 6;
+                received_after = 0;
+            end else if (!(in_valid && !in_ready)) begin
                 if (sent < item_count && pattern(in_mode, cycle)) begin
                     in_valid <= 1'b1;
                     in_data  <= items[sent];
@@ -133,20 +158,37 @@ module tb_cluster_builder;
                 end
             end
 
-            // Output side
-            if (out_valid && out_ready) begin
+            // Output side: no record while the builder is held in reset
+            if (mid_reset && out_valid) begin
+                $display("ERROR: record offered during a reset");
+                errors = errors + 1;
+            end
+            if (out_valid && out_ready && !mid_reset) begin
                 if (dump != 0)
                     $fwrite(dump, "%h\n", out_data);
-                if (received >= expect_count) begin
-                    $display("ERROR: cluster %0d not expected: %h", received, out_data);
-                    errors = errors + 1;
-                end else if (out_data !== expects[received]) begin
-                    $display("ERROR: cluster %0d differs", received);
-                    $display("  got      %h", out_data);
-                    $display("  expected %h", expects[received]);
-                    errors = errors + 1;
+                if (received_after >= 0) begin
+                    if (received_after >= after_count) begin
+                        $display("ERROR: cluster %0d after the reset not expected: %h", received_after, out_data);
+                        errors = errors + 1;
+                    end else if (out_data !== afters[received_after]) begin
+                        $display("ERROR: cluster %0d after the reset differs", received_after);
+                        $display("  got      %h", out_data);
+                        $display("  expected %h", afters[received_after]);
+                        errors = errors + 1;
+                    end
+                    received_after = received_after + 1;
+                end else begin
+                    if (received >= expect_count) begin
+                        $display("ERROR: cluster %0d not expected: %h", received, out_data);
+                        errors = errors + 1;
+                    end else if (out_data !== expects[received]) begin
+                        $display("ERROR: cluster %0d differs", received);
+                        $display("  got      %h", out_data);
+                        $display("  expected %h", expects[received]);
+                        errors = errors + 1;
+                    end
+                    received = received + 1;
                 end
-                received = received + 1;
                 if (errors > 5 && dump == 0) begin
                     $display("FAIL: too many differences");
                     $fatal(1);
@@ -202,6 +244,12 @@ module tb_cluster_builder;
         if (!$value$plusargs("merge=%d", expect_merge))        expect_merge = -1;
         if (!$value$plusargs("loss=%d", expect_loss))          expect_loss = -1;
         if (!$value$plusargs("marker=%h", expect_marker))      expect_marker = 36'd0;
+        if (!$value$plusargs("reset_at=%d", reset_at))         reset_at = -1;
+        if (!$value$plusargs("after_count=%d", after_count))   after_count = 0;
+        if (reset_at >= 0 && !$value$plusargs("after=%s", after_file)) begin
+            $display("FAIL: reset case without the records after the reset");
+            $fatal(1);
+        end
         if (item_count > MAX_ITEMS || expect_count > MAX_EXPECT) begin
             $display("FAIL: case larger than the bench");
             $fatal(1);
@@ -209,10 +257,15 @@ module tb_cluster_builder;
         $readmemh(items_file, items, 0, item_count - 1);
         if (expect_count > 0)
             $readmemh(expect_file, expects, 0, expect_count - 1);
+        if (reset_at >= 0 && after_count > 0)
+            $readmemh(after_file, afters, 0, after_count - 1);
 
         cycle        = 0;
         sent         = 0;
         received     = 0;
+        received_after = -1;
+        reset_count  = 0;
+        mid_reset    = 1'b0;
         errors       = 0;
         first_accept = 0;
         last_accept  = 0;
@@ -231,7 +284,7 @@ module tb_cluster_builder;
         idle = 0;
         while (idle < 2000) begin
             @(posedge clk);
-            if (sent < item_count || out_valid)
+            if (sent < item_count || out_valid || mid_reset)
                 idle = 0;
             else
                 idle = idle + 1;
@@ -241,8 +294,15 @@ module tb_cluster_builder;
             end
         end
 
-        // Checks
-        if (received != expect_count) begin
+        // Checks: before a reset in the run the records are a prefix of the
+        // expected ones, after it they are all of them
+        if (reset_at >= 0) begin
+            if (received_after != after_count) begin
+                $display("ERROR: %0d clusters after the reset, expected %0d", received_after, after_count);
+                errors = errors + 1;
+            end
+            $display("RESET: %0d clusters before the reset, %0d after", received, received_after);
+        end else if (received != expect_count) begin
             $display("ERROR: %0d clusters, expected %0d", received, expect_count);
             errors = errors + 1;
         end
