@@ -17,8 +17,9 @@ sources[tb_decode_8b10b]="$here/tb_decode_8b10b.v rtl/link/decode_8b10b.v tb/mod
 sources[tb_hit_decode]="$here/tb_hit_decode.v rtl/link/hit_decode.v $common"
 sources[tb_time_base]="$here/tb_time_base.v $here/link_chip.v rtl/link/*.v $common $models"
 sources[tb_link_lane]="$here/tb_link_lane.v $here/link_chip.v rtl/link/*.v $common $models"
+sources[tb_link_group]="$here/tb_link_group.v $here/link_chip.v rtl/link/*.v $common $models"
 
-for bench in tb_decode_8b10b tb_hit_decode tb_time_base tb_link_lane; do
+for bench in tb_decode_8b10b tb_hit_decode tb_time_base tb_link_lane tb_link_group; do
 
     # -----------------------------------------------------------------------
     # Icarus
