@@ -74,52 +74,6 @@ module cluster_builder (
         link_word = {1'b0, row0, 1'b0, col0, 1'b0, atail, 1'b0, cprev};
     endfunction
 
-    function [3:0] position_of;
-        input [8:0] dc;
-        input [8:0] dr;
-        case ({dr[1:0], dc[1:0]})
-            4'b11_11: position_of = 4'd1;
-            4'b11_00: position_of = 4'd2;
-            4'b11_01: position_of = 4'd3;
-            4'b00_11: position_of = 4'd4;
-            4'b00_01: position_of = 4'd5;
-            4'b01_11: position_of = 4'd6;
-            4'b01_00: position_of = 4'd7;
-            4'b01_01: position_of = 4'd8;
-            default:  position_of = 4'd0;
-        endcase
-    endfunction
-
-    function near_9;
-        input [8:0] d;
-        near_9 = d == 9'h000 || d == 9'h001 || d == 9'h1FF;
-    endfunction
-
-    function [8:0] skew_offset;
-        input [1:0] way;
-        input [3:0] pos;
-        reg   [8:0] m;
-        reg   [8:0] dc;
-        begin
-            case (way)
-                2'd0:    m = 9'd45;
-                2'd1:    m = 9'd83;
-                2'd2:    m = 9'd197;
-                default: m = 9'd237;
-            endcase
-            case (pos)
-                4'd1, 4'd4, 4'd6: dc = 9'h1FF;
-                4'd3, 4'd5, 4'd8: dc = 9'h001;
-                default:          dc = 9'h000;
-            endcase
-            case (pos)
-                4'd1, 4'd2, 4'd3: skew_offset = dc - m;
-                4'd6, 4'd7, 4'd8: skew_offset = dc + m;
-                default:          skew_offset = dc;
-            endcase
-        end
-    endfunction
-
     // =======================================================================
     // Items in order, and the hits between lookup and entry write
     // =======================================================================
@@ -138,7 +92,7 @@ module cluster_builder (
     wire in_marker = in_data[`CAL_MARKER];
 
     assign in_ready = control_ready && lookup_done && sums_done && !item_full
-                   && (in_marker || (hit_ready && hits_pending != 2'd2));
+                   && (in_marker || (hit_ready && hits_pending != 2'd3));
 
     wire accept    = in_valid && in_ready;
     wire hit_start = accept && !in_marker;
@@ -155,8 +109,8 @@ module cluster_builder (
         .level   ()
     );
 
-    // The lookup of a hit may start only once the hit before the one in
-    // control has written its entry, so a lookup misses at most one write.
+    // The lookup of a hit may start only once the hit two before it has
+    // written its entry, so a lookup misses at most the last two writes.
     always @(posedge clk or posedge rst) begin
         if (rst)
             hits_pending <= 2'd0;
@@ -183,6 +137,8 @@ module cluster_builder (
     wire [31:0] own_slot;
     wire [47:0] own_gen;
     wire [35:0] own_index;
+    wire [7:0]  own_col;
+    wire [7:0]  own_row;
     wire        match_valid;
     wire [26:0] match_data;
     reg         match_pop;
@@ -206,6 +162,8 @@ module cluster_builder (
         .own_slot    (own_slot),
         .own_gen     (own_gen),
         .own_index   (own_index),
+        .own_col     (own_col),
+        .own_row     (own_row),
         .match_valid (match_valid),
         .match_data  (match_data),
         .match_pop   (match_pop),
@@ -345,14 +303,14 @@ module cluster_builder (
 
     wire tail_empty = !tail_x && !tail_y0 && !tail_y1;
 
-    // Last entry write, applied to the next lookup
-    reg         patch_valid;
-    reg  [1:0]  patch_way;
-    reg  [8:0]  patch_index;
-    reg  [7:0]  patch_col;
-    reg  [7:0]  patch_row;
-    reg  [7:0]  patch_slot;
-    reg  [11:0] patch_gen;
+    // Last two entry writes, older (a) and newer (b), applied to a lookup
+    reg         patch_a_valid, patch_b_valid;
+    reg  [1:0]  patch_a_way,   patch_b_way;
+    reg  [8:0]  patch_a_index, patch_b_index;
+    reg  [7:0]  patch_a_col,   patch_b_col;
+    reg  [7:0]  patch_a_row,   patch_b_row;
+    reg  [7:0]  patch_a_slot,  patch_b_slot;
+    reg  [11:0] patch_a_gen,   patch_b_gen;
 
     // Own set of the hit in control
     reg  [3:0]  own_v;
@@ -368,18 +326,29 @@ module cluster_builder (
     localparam [1:0] K_OWN = 2'd0, K_MATCH = 2'd1, K_SLOT = 2'd2, K_LINK = 2'd3;
 
     reg         fifo_done;
-    reg         insert_pend;
-    reg         drop_valid;
-    reg  [5:0]  patch_key;
+    reg         insert_1;
+    reg  [5:0]  insert_1_key;
+    reg  [7:0]  insert_1_slot;
+    reg  [11:0] insert_1_gen;
+    reg         insert_2;
+    reg  [5:0]  insert_2_key;
+    reg  [7:0]  insert_2_slot;
+    reg  [11:0] insert_2_gen;
+    reg         drop_a;
+    reg  [5:0]  drop_a_key;
+    reg         drop_b;
+    reg  [5:0]  drop_b_key;
 
     reg         r1_v;
     reg  [1:0]  r1_kind;
+    reg  [7:0]  r1_slot;
     reg  [1:0]  r1_way;
     reg  [3:0]  r1_pos;
     reg         r1_elig;
     reg  [11:0] r1_gen;
     reg         r2_v;
     reg  [1:0]  r2_kind;
+    reg  [7:0]  r2_slot;
     reg  [1:0]  r2_way;
     reg         r2_live;
     reg  [7:0]  r2_root;
@@ -391,18 +360,20 @@ module cluster_builder (
     reg         found_any;
     reg  [3:0]  found_pos;
 
-    // Target, and what is known of it: the target of the last hit is kept,
-    // so a hit that joins the same root reads nothing more
+    // Target of the hit, and the root whose links and origin are held: the
+    // first live root found is fetched at once, and the last target stays
+    // held, so a hit that joins the same root reads nothing more
     reg         target_valid;
     reg  [7:0]  target;
     reg  [35:0] target_last;
-    reg  [11:0] target_gen;
-    reg  [7:0]  target_cprev;
-    reg  [7:0]  target_cnext;
-    reg  [7:0]  target_atail;
-    reg  [7:0]  target_col0;
-    reg  [7:0]  target_row0;
-    reg         target_known;
+    reg  [7:0]  info_root;
+    reg         info_known;
+    reg  [11:0] info_gen;
+    reg  [7:0]  info_cprev;
+    reg  [7:0]  info_cnext;
+    reg  [7:0]  info_atail;
+    reg  [7:0]  info_col0;
+    reg  [7:0]  info_row0;
     reg  [1:0]  fetch_step;
     reg         pushed_any;
     reg  [7:0]  pushed_root;
@@ -445,40 +416,43 @@ module cluster_builder (
     reg  [7:0]  slow_root [0:3];
 
     // =======================================================================
-    // Own set at the start of a hit, with the last entry write applied
+    // Own set at the start of a hit, with the last entry writes applied
     // =======================================================================
-    // The last entry write changed one word of one way. The position of
-    // this hit that reads that word is found from the index difference; its
-    // entries are dropped, and the written one is put in their place when it
-    // holds that position's pixel.
-    wire [8:0] own_index_at = patch_way == 2'd0 ? own_index[8:0]   : patch_way == 2'd1 ? own_index[17:9]
-                            : patch_way == 2'd2 ? own_index[26:18] : own_index[35:27];
-    wire [8:0] patch_diff   = patch_index - own_index_at;
-    wire [8:0] patch_dc     = {1'b0, patch_col} - {1'b0, item_col};
-    wire [8:0] patch_dr     = {1'b0, patch_row} - {1'b0, item_row};
-    wire       patch_near   = near_9(patch_dc) && near_9(patch_dr);
-    wire [3:0] patch_npos   = position_of(patch_dc, patch_dr);
-    wire       patch_own    = patch_valid && patch_index == own_index_at;
+    // Each of the last two entry writes changed one word of one way. The
+    // position of this hit that reads that word is found from the index
+    // difference; its entries are dropped, and the written one is put in
+    // their place when it holds that position's pixel. The newer write wins
+    // where both changed the same word.
+    wire        patch_a_own, patch_a_hit, patch_a_same;
+    wire        patch_b_own, patch_b_hit, patch_b_same;
+    wire [3:0]  patch_a_pos, patch_b_pos;
 
-    reg        patch_hit;
-    reg  [3:0] patch_pos;
-    integer    pp;
+    cluster_patch patch_a (
+        .valid (patch_a_valid), .way (patch_a_way), .index (patch_a_index),
+        .col (patch_a_col), .row (patch_a_row),
+        .own_index (own_index), .hit_col (own_col), .hit_row (own_row),
+        .own (patch_a_own), .hit (patch_a_hit), .pos (patch_a_pos), .same (patch_a_same)
+    );
 
-    always @(*) begin
-        patch_hit = 1'b0;
-        patch_pos = 4'd0;
-        for (pp = 1; pp < 9; pp = pp + 1) begin
-            if (patch_diff == skew_offset(patch_way, pp[3:0])) begin
-                patch_hit = patch_valid;
-                patch_pos = pp[3:0];
-            end
-        end
-    end
+    cluster_patch patch_b (
+        .valid (patch_b_valid), .way (patch_b_way), .index (patch_b_index),
+        .col (patch_b_col), .row (patch_b_row),
+        .own_index (own_index), .hit_col (own_col), .hit_row (own_row),
+        .own (patch_b_own), .hit (patch_b_hit), .pos (patch_b_pos), .same (patch_b_same)
+    );
 
-    wire       patch_same = patch_near && patch_npos == (patch_own ? 4'd0 : patch_pos);
-    wire [3:0] patch_bit  = 4'd1 << patch_way;
-    wire [3:0] start_v    = patch_own ? own_entry | patch_bit : own_entry;
-    wire [3:0] start_s    = patch_own ? (own_same & ~patch_bit) | (patch_same ? patch_bit : 4'd0) : own_same;
+    wire [3:0] patch_a_bit = 4'd1 << patch_a_way;
+    wire [3:0] patch_b_bit = 4'd1 << patch_b_way;
+    wire [3:0] start_a_v   = patch_a_own ? own_entry | patch_a_bit : own_entry;
+    wire [3:0] start_a_s   = patch_a_own ? (own_same & ~patch_a_bit) | (patch_a_same ? patch_a_bit : 4'd0) : own_same;
+    wire [3:0] start_v     = patch_b_own ? start_a_v | patch_b_bit : start_a_v;
+    wire [3:0] start_s     = patch_b_own ? (start_a_s & ~patch_b_bit) | (patch_b_same ? patch_b_bit : 4'd0) : start_a_s;
+
+    wire [5:0] key_a    = {patch_a_pos, patch_a_way};
+    wire [5:0] key_b    = {patch_b_pos, patch_b_way};
+    wire       insert_a = patch_a_hit && patch_a_same && !(patch_b_hit && key_b == key_a);
+    wire       insert_b = patch_b_hit && patch_b_same;
+    wire       b_first  = insert_b && (!insert_a || key_b < key_a);
 
     // Ways to read: each up to the first that is not live, and the ways
     // holding the same pixel up to the first live one
@@ -509,11 +483,21 @@ module cluster_builder (
                         && (r2_live ? own_s[r2_way] && own_s[dw] : !own_s[dw]);
     end
 
+    // Ways of the same pixel may give candidates of position 0, so they go
+    // first; the others only feed the entry choice and go one at a time.
     wire [3:0]  own_next   = own_pend & ~own_drop;
-    wire [1:0]  own_pick   = first_of(own_next);
-    wire [5:0]  head_key   = {match_pos, match_way};
-    wire        head_after = match_end || head_key > patch_key;
-    wire        fetch_due  = target_valid && fetch_step != 2'd2 && tail_empty;
+    wire [3:0]  own_first  = own_next & own_s;
+    wire [3:0]  own_later  = own_next & ~own_s;
+    wire        later_ok   = own_later != 4'd0 && !(r1_v && r1_kind == K_OWN);
+    wire [1:0]  own_pick   = own_first != 4'd0 ? first_of(own_first) : first_of(own_later);
+    wire        insert_pend = insert_1 || insert_2;
+    wire [5:0]  insert_key  = insert_1 ? insert_1_key  : insert_2_key;
+    wire [7:0]  insert_slot = insert_1 ? insert_1_slot : insert_2_slot;
+    wire [11:0] insert_gen  = insert_1 ? insert_1_gen  : insert_2_gen;
+    wire [5:0]  head_key    = {match_pos, match_way};
+    wire        head_after  = match_end || head_key > insert_key;
+    wire        head_drop   = (drop_a && head_key == drop_a_key) || (drop_b && head_key == drop_b_key);
+    wire        fetch_due  = fetch_step != 2'd2 && tail_empty;
 
     reg         issue;
     reg         issue_patch;
@@ -522,6 +506,7 @@ module cluster_builder (
     reg         issue_elig;
     reg  [7:0]  issue_slot;
     reg  [11:0] issue_gen;
+    reg         port_busy;
 
     always @(*) begin
         issue       = 1'b0;
@@ -532,9 +517,10 @@ module cluster_builder (
         issue_slot  = match_slot;
         issue_gen   = match_gen;
         match_pop   = 1'b0;
+        port_busy   = 1'b1;
 
         if (state == C_R) begin
-            if (own_next != 4'd0) begin
+            if (own_first != 4'd0 || (!fetch_due && later_ok)) begin
                 issue      = 1'b1;
                 issue_kind = K_OWN;
                 issue_pos  = 4'd0;
@@ -544,22 +530,29 @@ module cluster_builder (
             end else if (fetch_due) begin
                 issue      = 1'b1;
                 issue_kind = fetch_step == 2'd0 ? K_LINK : K_SLOT;
-                issue_slot = target;
-            end else if (!fifo_done && match_valid) begin
+                issue_slot = info_root;
+            end else begin
+                port_busy = 1'b0;
+            end
+
+            // The end of the hit's matches and dropped words need no read
+            if (!fifo_done && match_valid) begin
                 if (insert_pend && head_after) begin
-                    issue_patch = 1'b1;
-                end else begin
+                    issue_patch = !port_busy;
+                end else if (match_end) begin
                     match_pop = 1'b1;
-                    if (drop_valid && !match_end && head_key == patch_key)
-                        issue_patch = insert_pend;
-                    else
-                        issue = !match_end;
+                end else if (head_drop) begin
+                    match_pop   = !(insert_pend && head_key == insert_key) || !port_busy;
+                    issue_patch = insert_pend && head_key == insert_key && !port_busy;
+                end else if (!port_busy) begin
+                    match_pop = 1'b1;
+                    issue     = 1'b1;
                 end
                 if (issue_patch) begin
                     issue      = 1'b1;
-                    issue_pos  = patch_key[5:2];
-                    issue_slot = patch_slot;
-                    issue_gen  = patch_gen;
+                    issue_pos  = insert_key[5:2];
+                    issue_slot = insert_slot;
+                    issue_gen  = insert_gen;
                 end
             end
         end
@@ -584,21 +577,27 @@ module cluster_builder (
             wrap_hit[ww] = own_v[ww] && own_sl[ww] == free_slot && own_g[ww] == free_gen;
     end
 
-    wire        resolve_done = own_pend == 4'd0 && fifo_done && !insert_pend
-                            && !r1_v && !r2_v && !r3_v && (!target_valid || fetch_step == 2'd2);
     wire        move_target  = target != list_tail;
     wire [35:0] join_last    = time_max(target_last, item_time);
-    wire [8:0]  offset_x     = {1'b0, item_col} - {1'b0, target_col0};
-    wire [8:0]  offset_y     = {1'b0, item_row} - {1'b0, target_row0};
-    wire [8:0]  shift_x      = {1'b0, x_col0} - {1'b0, target_col0};
-    wire [8:0]  shift_y      = {1'b0, x_row0} - {1'b0, target_row0};
+    wire [8:0]  offset_x     = {1'b0, item_col} - {1'b0, info_col0};
+    wire [8:0]  offset_y     = {1'b0, item_row} - {1'b0, info_row0};
+    wire [8:0]  shift_x      = {1'b0, x_col0} - {1'b0, info_col0};
+    wire [8:0]  shift_y      = {1'b0, x_row0} - {1'b0, info_row0};
     wire [35:0] close_diff   = close_limit - other_last;
     wire        close_now    = close_early || (!close_diff[35] && close_diff != 36'd0);
     wire        candidate    = state == C_R && r3_v && near_in_time(item_time, r3_last, join_time);
 
+    // Resolve ends in the cycle that takes its last result
+    wire        r2_onward    = r2_v && r2_elig && r2_live && !(found_any && found_pos == r2_pos);
+    wire        fetch_moving = (r1_v && (r1_kind == K_LINK || r1_kind == K_SLOT)) || fetch_step != 2'd2;
+    wire        refetch      = candidate && !target_valid && r3_root != info_root;
+    wire        prefetch     = r2_onward && !found_any && !(r2_root == info_root && (info_known || fetch_moving));
+    wire        resolve_done = own_pend == 4'd0 && fifo_done && !insert_pend && !issue
+                            && !r1_v && !r2_onward && !fetch_moving && !refetch;
+
     wire        k1_wait   = freed && free_write == other;
     wire        update_ok = state == C_U && !freed && tail_empty && !op_full;
-    wire        join_go   = update_ok && target_valid && merge_empty && target_known;
+    wire        join_go   = update_ok && target_valid && merge_empty && info_known && info_root == target;
     wire        new_go    = update_ok && !target_valid && free_count != 9'd0 && free_ok;
 
     wire [3:0] slow_same = own_s & slow_live;
@@ -668,7 +667,7 @@ module cluster_builder (
         x_re = 1'b0;  x_ra_base = {issue_kind == K_LINK, issue_slot};
         x_next_from_x = 1'b0;  x_next_from_y = 1'b0;  x_row_high = 1'b1;
         x_we = 1'b0;  x_wb = 4'hF;  x_wa = 9'd0;  x_wd = 36'd0;
-        y_re = 1'b0;  y_ra_base = {1'b1, target};
+        y_re = 1'b0;  y_ra_base = {1'b1, r1_slot};
         y_next_from_x = 1'b0;  y_next_from_y = 1'b0;
         y_we = 1'b0;  y_wb = 4'hF;  y_wa = 9'd0;  y_wd = 36'd0;
         op_push     = 1'b0;
@@ -681,7 +680,7 @@ module cluster_builder (
         entry_write = 1'b0;
         entry_way   = fast_way;
         entry_slot  = target;
-        entry_gen   = target_gen;
+        entry_gen   = info_gen;
         free_issue  = 1'b0;
 
         // Resolve reads
@@ -742,8 +741,8 @@ module cluster_builder (
                     if (move_target) begin
                         x_we = 1'b1;
                         x_wb = 4'b0001;
-                        x_wa = {1'b1, target_cnext};
-                        x_wd = {28'd0, target_cprev};
+                        x_wa = {1'b1, info_cnext};
+                        x_wd = {28'd0, info_cprev};
                     end
                     op_push     = 1'b1;
                     entry_write = fast_ok && !early_done;
@@ -808,7 +807,7 @@ module cluster_builder (
             C_MG3: begin
                 x_we = 1'b1;
                 x_wb = 4'b0010;
-                x_wa = {1'b0, target_atail};
+                x_wa = {1'b0, info_atail};
                 x_wd = slot_word(1'b0, 8'd0, other, 12'd0);
                 if (!other_head) begin
                     y_we = 1'b1;
@@ -950,11 +949,13 @@ module cluster_builder (
             tail_x        <= 1'b0;
             tail_y0       <= 1'b0;
             tail_y1       <= 1'b0;
-            patch_valid   <= 1'b0;
+            patch_a_valid <= 1'b0;
+            patch_b_valid <= 1'b0;
             r1_v          <= 1'b0;
             r2_v          <= 1'b0;
             r3_v          <= 1'b0;
-            target_known  <= 1'b0;
+            info_known    <= 1'b0;
+            fetch_step    <= 2'd2;
             hit_written   <= 1'b0;
             closed_pulse  <= 1'b0;
             split_pulse   <= 1'b0;
@@ -995,23 +996,31 @@ module cluster_builder (
                 free_slot <= y_rd[28:21];
                 free_gen  <= y_rd[20:9];
             end
-            if (entry_write)
-                patch_valid <= 1'b1;
+            if (entry_write) begin
+                patch_a_valid <= patch_b_valid;
+                patch_b_valid <= 1'b1;
+            end
 
             // Resolve pipeline
             r1_v <= issue;
             r2_v <= r1_v;
             r3_v <= r2_v && r2_elig && r2_live && !(found_any && found_pos == r2_pos);
 
-            // What is known of the target stays valid until its slot is freed
-            if (candidate && !target_valid && !(r3_root == target && target_known))
-                target_known <= 1'b0;
-            if (r2_v && r2_kind == K_SLOT)
-                target_known <= 1'b1;
-            if (freed && freed_slot == target)
-                target_known <= 1'b0;
+            // What is held of a root stays valid until its slot is freed
+            if (r2_v && r2_kind == K_SLOT && r2_slot == info_root)
+                info_known <= 1'b1;
+            if (freed && freed_slot == info_root)
+                info_known <= 1'b0;
+            if (prefetch || refetch) begin
+                info_known <= 1'b0;
+                fetch_step <= 2'd0;
+            end else if (issue && issue_kind == K_LINK) begin
+                fetch_step <= 2'd1;
+            end else if (issue && issue_kind == K_SLOT) begin
+                fetch_step <= 2'd2;
+            end
             if (new_go)
-                target_known <= 1'b1;
+                info_known <= 1'b1;
 
             case (state)
                 C_SWEEP: begin
@@ -1046,11 +1055,11 @@ module cluster_builder (
                     end else if (join_go) begin
                         if (move_target) begin
                             if (target == list_head) begin
-                                list_head <= target_cnext;
+                                list_head <= info_cnext;
                             end else begin
                                 tail_y0      <= 1'b1;
-                                tail_y0_addr <= {1'b1, target_cprev};
-                                tail_y0_data <= target_cnext;
+                                tail_y0_addr <= {1'b1, info_cprev};
+                                tail_y0_data <= info_cnext;
                             end
                             tail_y1      <= 1'b1;
                             tail_y1_addr <= {1'b1, list_tail};
@@ -1244,17 +1253,29 @@ module cluster_builder (
                 own_g[w]  <= own_gen[12*w +: 12];
                 own_ix[w] <= own_index[9*w +: 9];
             end
-            if (patch_own) begin
-                own_sl[patch_way] <= patch_slot;
-                own_g[patch_way]  <= patch_gen;
+            if (patch_a_own) begin
+                own_sl[patch_a_way] <= patch_a_slot;
+                own_g[patch_a_way]  <= patch_a_gen;
             end
-            insert_pend  <= patch_hit && !patch_own && patch_same;
-            drop_valid   <= patch_hit && !patch_own;
-            patch_key    <= {patch_pos, patch_way};
+            if (patch_b_own) begin
+                own_sl[patch_b_way] <= patch_b_slot;
+                own_g[patch_b_way]  <= patch_b_gen;
+            end
+            insert_1      <= insert_a || insert_b;
+            insert_1_key  <= b_first ? key_b : key_a;
+            insert_1_slot <= b_first ? patch_b_slot : patch_a_slot;
+            insert_1_gen  <= b_first ? patch_b_gen : patch_a_gen;
+            insert_2      <= insert_a && insert_b;
+            insert_2_key  <= b_first ? key_a : key_b;
+            insert_2_slot <= b_first ? patch_a_slot : patch_b_slot;
+            insert_2_gen  <= b_first ? patch_a_gen : patch_b_gen;
+            drop_a        <= patch_a_hit;
+            drop_a_key    <= key_a;
+            drop_b        <= patch_b_hit;
+            drop_b_key    <= key_b;
             fifo_done    <= 1'b0;
             found_any    <= 1'b0;
             target_valid <= 1'b0;
-            fetch_step   <= 2'd2;
             pushed_any   <= 1'b0;
             early_done   <= 1'b0;
         end
@@ -1262,6 +1283,7 @@ module cluster_builder (
         // Resolve stage 0
         if (issue) begin
             r1_kind <= issue_kind;
+            r1_slot <= issue_slot;
             r1_way  <= own_pick;
             r1_pos  <= issue_pos;
             r1_elig <= issue_elig;
@@ -1269,30 +1291,32 @@ module cluster_builder (
         end
         if (state == C_R)
             own_pend <= own_next & ~(issue && issue_kind == K_OWN ? 4'd1 << own_pick : 4'd0);
+        if (own_take)
+            own_pend <= start_pend;
         if (match_pop && match_end)
             fifo_done <= 1'b1;
-        if (issue_patch)
-            insert_pend <= 1'b0;
-        if (issue && issue_kind == K_LINK)
-            fetch_step <= 2'd1;
-        if (issue && issue_kind == K_SLOT)
-            fetch_step <= 2'd2;
-
+        if (issue_patch) begin
+            if (insert_1)
+                insert_1 <= 1'b0;
+            else
+                insert_2 <= 1'b0;
+        end
         // Resolve stage 1: slot word
         if (r1_v) begin
             r2_kind <= r1_kind;
+            r2_slot <= r1_slot;
             r2_way  <= r1_way;
             r2_live <= r1_live;
             r2_root <= x_root;
             r2_pos  <= r1_pos;
             r2_elig <= r1_elig && (r1_kind == K_OWN || r1_kind == K_MATCH);
-            if (r1_kind == K_SLOT)
-                target_gen <= x_gen;
-            if (r1_kind == K_LINK) begin
-                target_cprev <= x_cprev;
-                target_atail <= x_atail;
-                target_col0  <= x_col0;
-                target_row0  <= x_row0;
+            if (r1_kind == K_SLOT && r1_slot == info_root)
+                info_gen <= x_gen;
+            if (r1_kind == K_LINK && r1_slot == info_root) begin
+                info_cprev <= x_cprev;
+                info_atail <= x_atail;
+                info_col0  <= x_col0;
+                info_row0  <= x_row0;
             end
         end
 
@@ -1308,8 +1332,8 @@ module cluster_builder (
                 own_known[r2_way] <= 1'b1;
                 own_live[r2_way]  <= r2_live;
             end
-            if (r2_kind == K_SLOT)
-                target_cnext <= y_rd[7:0];
+            if (r2_kind == K_SLOT && r2_slot == info_root)
+                info_cnext <= y_rd[7:0];
         end
 
         // Resolve stage 3: candidate
@@ -1318,32 +1342,38 @@ module cluster_builder (
                 target_valid <= 1'b1;
                 target       <= r3_root;
                 target_last  <= r3_last;
-                if (!(r3_root == target && target_known))
-                    fetch_step <= 2'd0;
             end else if (merge_push) begin
                 pushed_any  <= 1'b1;
                 pushed_root <= r3_root;
             end
         end
 
+        // Links and origin: the first live root is fetched at once, the
+        // target again if it is another
+        if (refetch)
+            info_root <= r3_root;
+        else if (prefetch)
+            info_root <= r2_root;
+
         // Update of the target
         if (new_go) begin
-            target       <= free_slot;
-            target_gen   <= free_gen;
-            target_col0  <= item_col;
-            target_row0  <= item_row;
-            target_atail <= free_slot;
+            target     <= free_slot;
+            info_root  <= free_slot;
+            info_gen   <= free_gen;
+            info_col0  <= item_col;
+            info_row0  <= item_row;
+            info_atail <= free_slot;
         end
         if (state == C_MG2 && other_root && !op_full)
             target_last <= time_max(target_last, other_last);
         if (state == C_MG4)
-            target_atail <= other_atail;
+            info_atail <= other_atail;
         if (state == C_MG5) begin
             // The ends of the list carry no valid link outward
             if (!other_tail && other_cnext == target)
-                target_cprev <= other_cprev;
+                info_cprev <= other_cprev;
             if (!other_head && other_cprev == target)
-                target_cnext <= other_cnext;
+                info_cnext <= other_cnext;
         end
         if ((state == C_K2 && close_early && close_now && !op_full && other == other_atail)
                 || (state == C_KWALK && close_early && walk == other_atail))
@@ -1360,12 +1390,18 @@ module cluster_builder (
         end
 
         if (entry_write) begin
-            patch_way   <= entry_way;
-            patch_index <= own_ix[entry_way];
-            patch_col   <= item_col;
-            patch_row   <= item_row;
-            patch_slot  <= entry_slot;
-            patch_gen   <= entry_gen;
+            patch_a_way   <= patch_b_way;
+            patch_a_index <= patch_b_index;
+            patch_a_col   <= patch_b_col;
+            patch_a_row   <= patch_b_row;
+            patch_a_slot  <= patch_b_slot;
+            patch_a_gen   <= patch_b_gen;
+            patch_b_way   <= entry_way;
+            patch_b_index <= own_ix[entry_way];
+            patch_b_col   <= item_col;
+            patch_b_row   <= item_row;
+            patch_b_slot  <= entry_slot;
+            patch_b_gen   <= entry_gen;
         end
     end
 

@@ -22,6 +22,8 @@ module cluster_lookup (
     output wire [31:0]  own_slot,
     output wire [47:0]  own_gen,
     output wire [35:0]  own_index,
+    output wire [7:0]   own_col,
+    output wire [7:0]   own_row,
 
     // Matching entries of positions 1 to 8: {end, pos, way, slot, gen}
     output wire         match_valid,
@@ -272,14 +274,14 @@ module cluster_lookup (
     wire        own_empty;
     wire [79:0] own_word;
 
-    mfx_fifo #(.WIDTH(124), .DEPTH_LOG2(1)) own_queue (
+    mfx_fifo #(.WIDTH(140), .DEPTH_LOG2(1)) own_queue (
         .clk     (clk),
         .rst     (rst),
         .wr_en   (d1_move && d1_pos == 4'd0),
-        .wr_data ({d1_index, d1_word, d1_match, d1_entry}),
+        .wr_data ({col, row, d1_index, d1_word, d1_match, d1_entry}),
         .full    (own_full),
         .rd_en   (own_take),
-        .rd_data ({own_index, own_word, own_same, own_entry}),
+        .rd_data ({own_col, own_row, own_index, own_word, own_same, own_entry}),
         .empty   (own_empty),
         .level   ()
     );

@@ -11,7 +11,8 @@ freq=${FREQ:-120}
 mkdir -p "$out"
 
 rtl="rtl/cluster/cluster_builder.v rtl/cluster/cluster_lookup.v rtl/cluster/cluster_sums.v"
-rtl="$rtl rtl/cluster/cluster_multiply.v rtl/cluster/cluster_ram.v rtl/common/mfx_fifo.v"
+rtl="$rtl rtl/cluster/cluster_multiply.v rtl/cluster/cluster_ram.v rtl/cluster/cluster_patch.v"
+rtl="$rtl rtl/common/mfx_fifo.v"
 
 yosys -q -l "$out/yosys.log" -p "read_verilog -Irtl -DSYNTHESIS $rtl; \
     synth_ecp5 -nowidelut -top cluster_builder -json $out/cluster_builder.json; tee -o $out/stat.txt stat"

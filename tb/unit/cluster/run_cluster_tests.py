@@ -20,7 +20,8 @@ import cluster_ref    # noqa: E402
 
 SOURCES = ["rtl/cluster/cluster_builder.v", "rtl/cluster/cluster_lookup.v",
            "rtl/cluster/cluster_sums.v", "rtl/cluster/cluster_multiply.v",
-           "rtl/cluster/cluster_ram.v", "rtl/common/mfx_fifo.v"]
+           "rtl/cluster/cluster_ram.v", "rtl/cluster/cluster_patch.v",
+           "rtl/common/mfx_fifo.v"]
 BENCH = "tb/unit/cluster/tb_cluster_builder.v"
 
 # Stall patterns: (input mode, output mode), identical output required

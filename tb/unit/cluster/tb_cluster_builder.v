@@ -131,33 +131,6 @@ module tb_cluster_builder;
     always @(posedge clk) begin
         cycle <= cycle + 1;
         if (!rst) begin
-            // Input side
-            if (in_valid && in_ready && !mid_reset) begin
-                if (sent == 0)
-                    first_accept <= cycle;
-                last_accept <= cycle;
-                sent = sent + 1;
-            end
-            if (reset_count > 0) begin
-                reset_count = reset_count - 1;
-                mid_reset <= reset_count != 0;
-                in_valid  <= reset_count == 0;
-                in_data   <= items[sent];
-            end else if (reset_at >= 0 && sent == reset_at && reset_count == 0 && !mid_reset
-                         && received_after < 0) begin
-                in_valid       <= 1'b0;
-                mid_reset      <= 1'b1;
-                reset_count    = 6;
-                received_after = 0;
-            end else if (!(in_valid && !in_ready)) begin
-                if (sent < item_count && pattern(in_mode, cycle)) begin
-                    in_valid <= 1'b1;
-                    in_data  <= items[sent];
-                end else begin
-                    in_valid <= 1'b0;
-                end
-            end
-
             // Output side: no record while the builder is held in reset
             if (mid_reset && out_valid) begin
                 $display("ERROR: record offered during a reset");
@@ -192,6 +165,33 @@ module tb_cluster_builder;
                 if (errors > 5 && dump == 0) begin
                     $display("FAIL: too many differences");
                     $fatal(1);
+                end
+            end
+
+            // Input side
+            if (in_valid && in_ready && !mid_reset) begin
+                if (sent == 0)
+                    first_accept <= cycle;
+                last_accept <= cycle;
+                sent = sent + 1;
+            end
+            if (reset_count > 0) begin
+                reset_count = reset_count - 1;
+                mid_reset <= reset_count != 0;
+                in_valid  <= reset_count == 0;
+                in_data   <= items[sent];
+            end else if (reset_at >= 0 && sent == reset_at && reset_count == 0 && !mid_reset
+                         && received_after < 0) begin
+                in_valid       <= 1'b0;
+                mid_reset      <= 1'b1;
+                reset_count    = 6;
+                received_after = 0;
+            end else if (!(in_valid && !in_ready)) begin
+                if (sent < item_count && pattern(in_mode, cycle)) begin
+                    in_valid <= 1'b1;
+                    in_data  <= items[sent];
+                end else begin
+                    in_valid <= 1'b0;
                 end
             end
             out_ready <= pattern(out_mode, cycle + 12345);
