@@ -69,15 +69,15 @@ pnr-reduced: $(BUILD)/synth/$(TOP)_2.json
 	  --report $(BUILD)/pnr_reduced/report.json --log $(BUILD)/pnr_reduced/nextpnr.log
 	python3 flow/check_timing.py $(BUILD)/pnr_reduced/report.json
 
-# The constraints are checked on a placed reduced image, which is enough for
-# nextpnr to report every clock with its constraint. NETLIST may name a
+# The constraints are checked on the routed reduced image, whose report
+# names every clock with its constraint, met or not. NETLIST may name a
 # netlist built elsewhere, since the constraints do not change synthesis.
 NETLIST ?= $(BUILD)/synth/$(TOP)_2.json
 
 constraints-check: $(NETLIST)
 	mkdir -p $(BUILD)/constraints_check
 	-nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
-	  --placer static --no-route --seed $(SEED) --report $(BUILD)/constraints_check/report.json \
+	  --placer static --router router2 --seed $(SEED) --report $(BUILD)/constraints_check/report.json \
 	  --log $(BUILD)/constraints_check/nextpnr.log
 	python3 flow/check_timing.py --constraints-only $(BUILD)/constraints_check/report.json
 
