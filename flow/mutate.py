@@ -12,11 +12,13 @@ run                   applies each row in a copy of the tree, runs the row's
                       check there, and fails unless every check fails.
 
 A row finds its line by the text it recorded, so a moved line keeps its
-fault. A row whose line can no longer be found fails the run, because a row
+fault. A row whose fault was shown to be equivalent keeps its place with the
+status "equivalent: reason" and is not run; another row is drawn for it. A row whose line can no longer be found fails the run, because a row
 leaves the table only when it does not build or its logic is deleted, and
 that is decided by hand."""
 
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -26,7 +28,7 @@ import sys
 import time
 
 TABLE = "tests/mutants.tsv"
-HEADER = "id\tfile\tline\toperator\toriginal\tmutated\tcheck\n"
+HEADER = "id\tfile\tline\toperator\toriginal\tmutated\tcheck\tstatus\n"
 
 # ---------------------------------------------------------------------------
 # Operators, tried in this order
@@ -120,10 +122,10 @@ def read_table():
             if number == 0 or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7:
+            if len(fields) != 8:
                 sys.exit(f"mutate: {TABLE} line {number + 1} has {len(fields)} fields")
-            rows.append(dict(zip(["id", "file", "line", "operator", "original", "mutated", "check"],
-                                 fields)))
+            rows.append(dict(zip(["id", "file", "line", "operator", "original", "mutated", "check",
+                                  "status"], fields)))
     return rows
 
 
@@ -149,7 +151,8 @@ def draw(count, seed, files, check):
             for name, operator in OPERATORS:
                 mutated = operator(line)
                 if mutated is not None and mutated != line:
-                    handle.write(f"M{next_id:02d}\t{path}\t{number}\t{name}\t{line}\t{mutated}\t{check}\n")
+                    handle.write(f"M{next_id:02d}\t{path}\t{number}\t{name}\t{line}\t{mutated}\t{check}"
+                                 "\tlive\n")
                     print(f"M{next_id:02d} {path}:{number} {name}")
                     next_id += 1
                     added += 1
@@ -166,48 +169,59 @@ def locate(lines, row):
     return min(matches, key=lambda i: abs(i - hint))
 
 
-def run(build, only):
-    rows = read_table()
-    if not rows:
-        print("mutate: the mutant table is empty")
-        return 1
-    failures = 0
-    for row in rows:
-        if only and row["id"] not in only:
+def run_row(row, build, main_build):
+    work = os.path.join(build, row["id"])
+    shutil.rmtree(work, ignore_errors=True)
+    tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True,
+                             check=True).stdout.split()
+    for path in tracked:
+        if not os.path.exists(path):
             continue
-        work = os.path.join(build, row["id"])
-        shutil.rmtree(work, ignore_errors=True)
-        tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True,
-                                 check=True).stdout.split()
-        for path in tracked:
-            if not os.path.exists(path):
-                continue
-            target = os.path.join(work, path)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(path, target)
-        path = os.path.join(work, row["file"])
-        with open(path) as handle:
-            lines = handle.readlines()
-        index = locate(lines, row)
-        if index is None:
-            print(f"{row['id']} {row['file']}: line not found, row cannot run")
-            failures += 1
-            continue
-        lines[index] = row["mutated"] + "\n"
-        with open(path, "w") as handle:
-            handle.writelines(lines)
-        start = time.time()
+        target = os.path.join(work, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(path, target)
+    path = os.path.join(work, row["file"])
+    with open(path) as handle:
+        lines = handle.readlines()
+    index = locate(lines, row)
+    if index is None:
+        return False, f"{row['id']} {row['file']}: line not found, row cannot run"
+    lines[index] = row["mutated"] + "\n"
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+    start = time.time()
+    environment = dict(os.environ, MAIN_BUILD=os.path.abspath(main_build))
+    try:
         result = subprocess.run(row["check"], shell=True, cwd=work, capture_output=True, text=True,
-                                timeout=1800, env=dict(os.environ, BUILD=os.path.abspath(work) + "/build"))
-        elapsed = time.time() - start
+                                timeout=2400, env=environment)
+        output = result.stdout + result.stderr
         caught = result.returncode != 0
-        with open(os.path.join(work, "check.log"), "w") as handle:
-            handle.write(result.stdout + result.stderr)
-        verdict = "caught" if caught else "SURVIVED"
-        print(f"{row['id']} {row['file']}:{index + 1} {row['operator']:9s} {verdict} "
-              f"by '{row['check']}' in {elapsed:.0f} s")
-        if not caught:
-            failures += 1
+    except subprocess.TimeoutExpired:
+        output = "time limit"
+        caught = False
+    elapsed = time.time() - start
+    with open(os.path.join(work, "check.log"), "w") as handle:
+        handle.write(output)
+    verdict = "caught" if caught else "SURVIVED"
+    return caught, (f"{row['id']} {row['file']}:{index + 1} {row['operator']:9s} {verdict} "
+                    f"by '{row['check']}' in {elapsed:.0f} s")
+
+
+def run(build, main_build, only):
+    rows = [r for r in read_table() if not only or r["id"] in only]
+    for row in rows:
+        if row["status"] != "live":
+            print(f"{row['id']} {row['file']} {row['operator']:9s} not run, {row['status']}")
+    rows = [r for r in rows if r["status"] == "live"]
+    if len(rows) < 3:
+        print(f"mutate: {len(rows)} live mutants, at least 3 are needed")
+        return 1
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(rows)) as pool:
+        results = list(pool.map(lambda row: run_row(row, build, main_build), rows))
+    failures = 0
+    for caught, line in results:
+        print(line)
+        failures += 0 if caught else 1
     print(f"mutate: {len(rows) - failures} of {len(rows)} mutants caught")
     return 1 if failures else 0
 
@@ -215,6 +229,7 @@ def run(build, only):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/mutation")
+    parser.add_argument("--main-build", default="build")
     sub = parser.add_subparsers(dest="command", required=True)
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("count", type=int)
@@ -227,7 +242,7 @@ def main():
     if args.command == "draw":
         draw(args.count, args.seed, args.files, args.check)
         return 0
-    return run(args.build, args.only)
+    return run(args.build, args.main_build, args.only)
 
 
 if __name__ == "__main__":

@@ -44,7 +44,8 @@ def check_table():
         ("synth", "synth", "make synth CHIPS=8 BUILD={build}", 1500, []),
         ("pack", "pack", "make pack BUILD={build}", 900, ["synth"]),
         ("pnr-reduced", "pnr", "make pnr-reduced BUILD={build}", 1500, []),
-        ("mutation", "mutation", "python3 flow/mutate.py --build {build}/mutation run", 2400, []),
+        ("mutation", "mutation",
+         "python3 flow/mutate.py --build {build}/mutation --main-build {build} run", 2700, ["pnr-reduced"]),
     ]
     return table
 
