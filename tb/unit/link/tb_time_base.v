@@ -196,7 +196,7 @@ module tb_time_base;
     );
 
     // ---------------------------------------------------------------------
-    // Failure count and helpers
+    // Failure count and checks
     // ---------------------------------------------------------------------
     integer failures = 0;
     integer write_count = 0;
@@ -409,7 +409,7 @@ module tb_time_base;
     endtask
 
     // ---------------------------------------------------------------------
-    // Sequence helpers
+    // Sequence tasks
     // ---------------------------------------------------------------------
     time    deadline;
     integer index;
