@@ -194,7 +194,10 @@ module time_base (
     // ---------------------------------------------------------------------
     wire [2:0] phase_sum = {1'b0, phase} + 3'd1 + (align_now ? {1'b0, align_step} : 3'd0);
 
+    // The count steps once in four cycles at most, so its successor is kept
+    // ready in a register and the 48-bit carry stays off the 160 MHz path.
     reg [47:0] tick_next;
+    reg [47:0] tick_plus_one;
 
     always @(*) begin
         if (reload_now)
@@ -202,9 +205,20 @@ module time_base (
         else if (t0_apply)
             tick_next = 48'd0;
         else if (phase_sum[2])
-            tick_next = tick + 48'd1;
+            tick_next = tick_plus_one;
         else
             tick_next = tick;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            tick_plus_one <= 48'd1;
+        else if (reload_now)
+            tick_plus_one <= reload_value + 48'd1;
+        else if (t0_apply)
+            tick_plus_one <= 48'd1;
+        else
+            tick_plus_one <= tick + 48'd1;
     end
 
     // ---------------------------------------------------------------------
