@@ -210,26 +210,43 @@ def read_flag_edges(path):
     return edges
 
 
-def loss_windows(edges):
-    """Per pair, the image times from a loss declaration to its close."""
+def loss_windows(edges, opening="loss_open", closing="loss_close"):
+    """Per pair, the image times from a loss declaration to its close, or
+    from a pair's unlock to its lock."""
     windows = collections.defaultdict(list)
     open_at = {}
     for time, kind, pair in sorted(edges):
-        if kind == "loss_open" and pair not in open_at:
+        if kind == opening and pair not in open_at:
             open_at[pair] = time
-        elif kind == "loss_close" and pair in open_at:
+        elif kind == closing and pair in open_at:
             windows[pair].append((open_at.pop(pair), time))
     for pair, start in open_at.items():
         windows[pair].append((start, 1 << 62))
     return windows
 
 
-def lost_hits(generated_dir, sent_dir, edges, report):
+def read_link_events(path):
+    """Link events of the bench: drop, restore, loss, relock, locked and
+    unlocked, each with its image time in fine units and its pair."""
+    events = []
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                parts = line.split()
+                if len(parts) == 3:
+                    events.append((int(parts[0]), parts[1], int(parts[2])))
+    return events
+
+
+def lost_hits(generated_dir, sent_dir, edges, link_events, report):
     """Hits of the generated streams that the image could not have decoded,
-    split into link losses and code errors, per chip."""
+    split into link losses and code errors, per chip. A hit that arrives
+    while its pair is declared lost or not locked counts as lost."""
     link_lost = collections.defaultdict(list)
     error_lost = collections.defaultdict(list)
     windows = loss_windows(edges)
+    for pair, spans in loss_windows(link_events, "unlocked", "locked").items():
+        windows[pair].extend(spans)
     changed_pairs = 0
     for pair in range(16):
         generated = read_generated_pair(os.path.join(generated_dir, f"pair_{pair:02d}.txt"))
@@ -363,24 +380,28 @@ def register_of(generated_dir, address, default):
     return value
 
 
-def reset_windows(generated_dir):
+def reset_windows(generated_dir, link_events):
     """Around every reset of clk_proc or clk_link: from twice the release
     delay and join time before it to the release delay, join time and
-    20 us after it, in fine units."""
-    delay = register_of(generated_dir, 0x14, 5376) * FINE_PER_TICK
-    join_time = register_of(generated_dir, 0x18, 320)
+    20 us after it, in fine units. After a clk_link reset the window ends
+    that long after the last pair has locked again."""
+    delay = register_of(generated_dir, 0x14, 5440) * FINE_PER_TICK
+    join_time = register_of(generated_dir, 0x18, 128)
     windows = []
     with open(os.path.join(generated_dir, "events.txt")) as handle:
         for line in handle:
             parts = line.split()
             if len(parts) == 3 and parts[1] == "reset" and parts[2] in ("proc", "link"):
                 time = int(parts[0]) * 16 // 25
-                windows.append((time - 2 * delay - 2 * join_time, time + delay + join_time + 20 * 640))
+                end = time
+                if parts[2] == "link":
+                    end = max([t for t, kind, _ in link_events if kind == "locked" and t >= time] + [time])
+                windows.append((time - 2 * delay - 2 * join_time, end + delay + join_time + 20 * 640))
     return windows
 
 
 def join_time_of(generated_dir):
-    join_time = 320
+    join_time = 128
     config = os.path.join(generated_dir, "config.txt")
     if os.path.exists(config):
         with open(config) as handle:
@@ -434,7 +455,7 @@ def main():
         # Record for record, outside the excluded windows
         got_clusters, got_events = group(received)
         want_clusters, _ = group(expected_clusters)
-        windows = reset_windows(args.generated) if "reset_window" in checks else []
+        windows = reset_windows(args.generated, read_link_events(args.links)) if "reset_window" in checks else []
         for begin, end in windows:
             report(f"reset window: first arrivals {begin} to {end} fine left out")
         for text in args.exclude:
@@ -478,7 +499,8 @@ def main():
 
         # Flags near lost hits
         edges = read_flag_edges(args.flags)
-        link_lost, error_lost, _ = lost_hits(args.generated, args.sent, edges, report)
+        link_events = read_link_events(args.links)
+        link_lost, error_lost, _ = lost_hits(args.generated, args.sent, edges, link_events, report)
         join_time = join_time_of(args.generated)
         if flag_check("link loss", 0, link_lost, got_clusters, join_time, report):
             failed = True

@@ -101,15 +101,15 @@ fi
 # Simulation
 # ---------------------------------------------------------------------------
 # One build serves every scenario of a simulator until a source changes. It
-# lives beside the run directories and is taken under a lock, so runs side
-# by side share it.
-shared="$(dirname "$out")/top_build_$sim"
-mkdir -p "$shared"
+# lives beside the run directories, named by the sources' checksum, and is
+# made under a lock, so runs side by side share it and a run never loses
+# the binary it is using.
 stamp=$(cat $bench $models $rtl $(find rtl -name "*.vh" | sort) | md5sum | cut -d" " -f1)
+shared="$(dirname "$out")/top_build_$sim/$stamp"
+mkdir -p "$shared"
 exec 9> "$shared/lock"
 flock 9
 if [ "$(cat "$shared/stamp" 2>/dev/null)" != "$stamp" ]; then
-    rm -f "$shared/stamp"
     if [ "$sim" = verilator ]; then
         # Split functions keep each C++ file small, so the compile runs in
         # parallel and stays within a few minutes.
@@ -149,16 +149,8 @@ cat "$out/tb_summary.txt" 2>/dev/null || true
 # ---------------------------------------------------------------------------
 rerun="$out/rerun"
 rm -rf "$rerun"
-mkdir -p "$rerun"
-ln -s "$input/sram.hex" "$rerun/sram.hex"
-cp "$input/config.txt" "$rerun/config.txt"
-cp "$out/triggers_sent.txt" "$rerun/triggers.txt" 2>/dev/null || : > "$rerun/triggers.txt"
-for pair in $(seq -w 0 15); do
-    cp "$out/sent_$pair.txt" "$rerun/pair_$pair.txt" 2>/dev/null || : > "$rerun/pair_$pair.txt"
-done
-if [ "$flags" = observed ]; then
-    cp "$out/flag_events.txt" "$rerun/flag_events.txt" 2>/dev/null || : > "$rerun/flag_events.txt"
-fi
+python3 tb/top/rerun_input.py --input "$input" --run "$out" --out "$rerun" \
+    $( [ "$flags" = observed ] && echo --flags ) || { echo "run.sh: model input not made"; exit 1; }
 "$out/model/mfx_model" "$input" "$out/expected_generated.txt" | tee "$out/model_generated.log"
 "$out/model/mfx_model" "$rerun" "$out/expected.txt" | tee "$out/model_rerun.log"
 

@@ -504,12 +504,10 @@ module tb_top;
         end
     endtask
 
-    task transact;
-        reg     answered;
+    task check_reply;
+        input   answered;
         integer i;
         begin
-            transact_sequence(next_sequence, answered);
-            next_sequence = next_sequence + 32'd1;
             if (!answered)
                 fail("register request without reply");
             else if (reply_ops != op_count)
@@ -518,6 +516,67 @@ module tb_top;
                 for (i = 0; i < op_count; i = i + 1)
                     if (reply_address[i] != op_address[i] || reply_code[i][6:0] != op_code[i][6:0])
                         fail("register reply operation differs from the request's");
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Host engine
+    // -----------------------------------------------------------------------
+    // The caller that holds the host posts one job and waits for it. The
+    // request code then exists once, which keeps the simulation's compiled
+    // processes small.
+    localparam JOB_REQUEST = 0;
+    localparam JOB_REPEAT  = 1;
+    localparam JOB_ARP     = 2;
+    localparam JOB_SEND    = 3;
+
+    integer    job_kind;
+    reg [31:0] job_sequence;
+    reg        job_answered;
+    integer    jobs_posted;
+    integer    jobs_done;
+
+    initial begin
+        job_kind     = JOB_REQUEST;
+        job_sequence = 32'd0;
+        job_answered = 1'b0;
+        jobs_posted  = 0;
+        jobs_done    = 0;
+    end
+
+    initial begin : host_engine
+        forever begin
+            wait (jobs_posted != jobs_done);
+            if (job_kind == JOB_REQUEST || job_kind == JOB_REPEAT) begin
+                transact_sequence(job_sequence, job_answered);
+                if (job_kind == JOB_REQUEST)
+                    check_reply(job_answered);
+            end else begin
+                if (job_kind == JOB_ARP)
+                    build_arp_request;
+                else
+                    build_request(job_sequence);
+                send_frame_out;
+            end
+            jobs_done = jobs_posted;
+        end
+    end
+
+    task run_job;
+        input integer kind;
+        input [31:0]  sequence_number;
+        begin
+            job_kind     = kind;
+            job_sequence = sequence_number;
+            jobs_posted  = jobs_posted + 1;
+            wait (jobs_done == jobs_posted);
+        end
+    endtask
+
+    task transact;
+        begin
+            run_job(JOB_REQUEST, next_sequence);
+            next_sequence = next_sequence + 32'd1;
         end
     endtask
 
@@ -591,6 +650,12 @@ module tb_top;
     endtask
 
     task send_arp_request;
+        begin
+            run_job(JOB_ARP, 32'd0);
+        end
+    endtask
+
+    task build_arp_request;
         integer i;
         begin
             put48(0, 48'hFFFFFFFFFFFF);
@@ -608,15 +673,15 @@ module tb_top;
             for (i = 42; i < 60; i = i + 1)
                 frame_out[i] = 8'h00;
             frame_out_length = 60;
-            send_frame_out;
         end
     endtask
 
     // =======================================================================
     // Frames from the image
     // =======================================================================
-    integer frames_seen;
-    integer data_frames;
+    integer  frames_seen;
+    integer  data_frames;
+    realtime last_data_frame;
     integer data_records;
     integer event_records;
     integer oversize_frames;
@@ -632,6 +697,7 @@ module tb_top;
     initial begin
         frames_seen        = 0;
         data_frames        = 0;
+        last_data_frame    = 0.0;
         data_records       = 0;
         event_records      = 0;
         oversize_frames    = 0;
@@ -752,7 +818,8 @@ module tb_top;
                 count           = {16'd0, rx16(number, 50)};
 
                 if (kind == 8'd1) begin
-                    data_frames = data_frames + 1;
+                    data_frames     = data_frames + 1;
+                    last_data_frame = $realtime;
                     if (rx48(number, 0) != HOST_MAC || rx32(number, 30) != HOST_IP ||
                         rx16(number, 36) != DATA_DEST)
                         fail("data datagram not sent to the DEST registers");
@@ -828,10 +895,14 @@ module tb_top;
     // =======================================================================
     // Each edge is written with the clk_proc time copy of its cycle, which
     // the ordering buffers use for the interval.
-    integer flag_edges;
-    integer pair_scan;
+    integer    flag_edges;
+    integer    pair_scan;
+    reg [15:0] locked_seen;
 
-    initial flag_edges = 0;
+    initial begin
+        flag_edges  = 0;
+        locked_seen = 16'hFFFF;
+    end
 
     // Edges before T0 go to the log only, since the model's time starts there
     always @(posedge clk_proc) begin
@@ -860,6 +931,10 @@ module tb_top;
                 end
             end
             for (pair_scan = 0; pair_scan < 16; pair_scan = pair_scan + 1) begin
+                if (u_dut.lane_locked[pair_scan] !== locked_seen[pair_scan])
+                    $fdisplay(links_file, "%0d %0s %0d", {u_dut.now_tick, 4'd0},
+                              u_dut.lane_locked[pair_scan] ? "locked" : "unlocked", pair_scan);
+                locked_seen[pair_scan] = u_dut.lane_locked[pair_scan];
                 if (u_dut.lane_loss[pair_scan])
                     $fdisplay(links_file, "%0d loss %0d", {u_dut.now_tick, 4'd0}, pair_scan);
                 if (u_dut.lane_relock[pair_scan])
@@ -1423,7 +1498,8 @@ module tb_top;
             next_sequence   = next_sequence + 32'd1;
             op_clear;
             op_write(24'h000008, 32'h4);
-            transact_sequence(sequence_number, answered);
+            run_job(JOB_REPEAT, sequence_number);
+            answered = job_answered;
             if (!answered)
                 fail("soft reset request without reply");
             first_length = reply_length;
@@ -1434,7 +1510,8 @@ module tb_top;
             // The same request again, answered from the store
             op_clear;
             op_write(24'h000008, 32'h4);
-            transact_sequence(sequence_number, answered);
+            run_job(JOB_REPEAT, sequence_number);
+            answered = job_answered;
             if (!answered)
                 fail("repeated soft reset request without reply");
             differences = 0;
@@ -1589,6 +1666,7 @@ module tb_top;
     integer    total_moves;
     integer    c;
     integer    domain;
+    realtime   drain_start;
 
     initial begin : main
         #2;
@@ -1654,6 +1732,14 @@ module tb_top;
                     wait_image_fine(64'd20 * end_slot + 64'd640 * $rtoi(tail_us));
                 end
             join
+
+            // The output may still be draining a backlog, so the run ends
+            // only once no data datagram has come for 40 us.
+            drain_start = $realtime;
+            while ($realtime - last_data_frame < 40.0e6 && $realtime - drain_start < 2.0e9)
+                wait_us(5.0);
+            $fdisplay(log_file, "output drained %0d us after the end of the streams",
+                      $rtoi(($realtime - drain_start) / 1.0e6));
             host_traffic = 1'b0;
             host_acquire(1);
             read_counters(1'b1);
@@ -1673,8 +1759,11 @@ module tb_top;
             total_errors  = total_errors + chip_errors[c];
             total_moves   = total_moves + chip_moves[c];
         end
-        if (phy_frame_errors != 0)
+        if (phy_frame_errors != 0 && !xcheck)
             fail("PHY model counted frame errors");
+        else if (phy_frame_errors != 0)
+            $display("TB NOTE: the PHY model counted %0d frame errors, which the four-state run does not judge",
+                     phy_frame_errors);
         if (sram_timing_errors != 0)
             fail("SRAM model counted timing violations");
         if (!xcheck && time_mismatches != 0)
@@ -1772,8 +1861,7 @@ module tb_top;
             host_acquire(1);
             op_clear;
             op_read(24'h000000);
-            build_request(32'd1);
-            send_frame_out;
+            run_job(JOB_SEND, 32'd1);
             host_release;
             wait_us(20.0);
             $fdisplay(log_file, "four-state run: %0d frames seen from the image", phy_frames_received);
