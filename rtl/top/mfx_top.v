@@ -733,9 +733,9 @@ module mfx_top #(
     wire        flash_wr, flash_rd, flash_ack;
     wire [9:0]  flash_addr;
     wire [31:0] flash_wdata, flash_rdata;
+    wire [15:0] lane_locked_status;
     wire [31:0] status = {lane_locked_status, 3'd0, train_tap, train_fail, train_done, plls_locked, on_link_pll,
                           ref_flag, busy};
-    wire [15:0] lane_locked_status;
 
     generate
         if (PAIRS == 16) begin : g_status_full

@@ -99,6 +99,7 @@ module reg_file #(
     // -----------------------------------------------------------------------
     // Configuration registers
     // -----------------------------------------------------------------------
+    reg        counter_saturated;
     reg [31:0] config_rdata;
     reg        config_mapped;
     integer    c;
@@ -236,7 +237,6 @@ module reg_file #(
     reg                fold_valid;
     reg                host_read;
     reg  [1:0]         host_bank;
-    reg                counter_saturated;
     reg                clearing;
     wire [31:0]        total_read [0:BANKS-1];
     wire [SLOTS-1:0]   pulses = {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse};
