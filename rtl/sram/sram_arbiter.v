@@ -7,7 +7,7 @@
 
 module sram_arbiter #(
     parameter CHIPS          = 8,
-    parameter LOG_LOG2       = 5,
+    parameter LOG_LOG2       = 4,
     parameter REQUEST_LOG2   = 4,
     parameter RETURN_LOG2    = 4,
     parameter CTRL_IN_FLIGHT = 8
@@ -50,6 +50,7 @@ module sram_arbiter #(
     localparam SLOT_LOG2  = 4;
     localparam SLOTS      = 1 << SLOT_LOG2;
     localparam LOG_DEPTH  = 1 << LOG_LOG2;
+    localparam PAIRS      = CHIPS / 2;
     localparam OUT_W      = `ITEM_W + 72;
 
     localparam [1:0] KIND_HIT   = 2'd0,
@@ -187,12 +188,12 @@ module sram_arbiter #(
     // Each chip owns SLOTS places in the item and word memories. An item is
     // taken only into a free place of its chip, so its word always has a
     // place to land and the in-order return never waits on one chip.
-    wire [CHIPS-1:0]   room;
-    wire [CHIPS-1:0]   head_ready;
-    wire [CHIPS-1:0]   head_marker;
-    wire [CHIPS*8-1:0] chip_in_seq;
-    wire [CHIPS*8-1:0] chip_out_seq;
-    wire [CHIPS-1:0]   chip_marker;
+    wire [CHIPS-1:0]           room;
+    wire [CHIPS-1:0]           head_ready;
+    wire [CHIPS-1:0]           head_marker;
+    wire [CHIPS*8-1:0]         chip_in_seq;
+    wire [CHIPS*SLOT_LOG2-1:0] chip_out_seq;
+    wire [CHIPS-1:0]           chip_marker;
 
     // -----------------------------------------------------------------------
     // Intake
@@ -221,28 +222,33 @@ module sram_arbiter #(
     (* fsm_encoding = "none" *) reg [CHIPS-1:0] intake_last;
     wire [CHIPS-1:0] intake_grant = (rst_proc | coef_take) ? {CHIPS{1'b0}} : round_robin(intake_request, intake_last);
     wire [2:0]       intake_chip  = chip_of(intake_grant);
-    wire             intake_take  = |intake_grant;
+    wire             intake_take  = ~rst_proc & ~coef_take & (|intake_request);
 
-    reg [`ITEM_W-1:0] intake_item;
-    reg [7:0]         intake_seq;
-    integer           pick;
+    // The marker bit goes to the chip's own marker memory, so the staged
+    // item is the 72 bits below it.
+    reg [71:0] intake_item;
+    reg [7:0]  intake_seq;
+    reg        intake_marker;
+    integer    pick;
 
     always @(*) begin
-        intake_item = {`ITEM_W{1'b0}};
-        intake_seq  = 8'd0;
+        intake_item   = 72'd0;
+        intake_seq    = 8'd0;
+        intake_marker = 1'b0;
         for (pick = 0; pick < CHIPS; pick = pick + 1) begin
-            intake_item = intake_item | (in_item[`ITEM_W*pick +: `ITEM_W] & {`ITEM_W{intake_grant[pick]}});
-            intake_seq  = intake_seq | (chip_in_seq[8*pick +: 8] & {8{intake_grant[pick]}});
+            intake_item   = intake_item | (in_item[`ITEM_W*pick +: 72] & {72{intake_grant[pick]}});
+            intake_seq    = intake_seq | (chip_in_seq[8*pick +: 8] & {8{intake_grant[pick]}});
+            intake_marker = intake_marker | (chip_marker[pick] & intake_grant[pick]);
         end
     end
 
     assign in_ready = intake_grant;
 
-    reg [2:0]         stage_chip;
-    reg [7:0]         stage_seq;
-    reg [`ITEM_W-1:0] stage_item;
-    reg [1:0]         stage_kind;
-    reg [18:0]        stage_addr;
+    reg [2:0]  stage_chip;
+    reg [7:0]  stage_seq;
+    reg [71:0] stage_item;
+    reg [1:0]  stage_kind;
+    reg [18:0] stage_addr;
 
     always @(posedge clk_proc or posedge rst_proc) begin
         if (rst_proc) begin
@@ -252,7 +258,7 @@ module sram_arbiter #(
             intake_last  <= {1'b1, {CHIPS-1{1'b0}}};
         end else begin
             stage_valid  <= intake_take | coef_take;
-            stage_logged <= coef_take | (intake_take & ~intake_item[`ITEM_MARKER]);
+            stage_logged <= coef_take | (intake_take & ~intake_marker);
             log_room     <= log_used < LOG_DEPTH - 3;
             if (intake_take)
                 intake_last <= intake_grant;
@@ -290,26 +296,23 @@ module sram_arbiter #(
     // -----------------------------------------------------------------------
     // Return check
     // -----------------------------------------------------------------------
+    // Only tags cross back to clk_proc. The words themselves are written in
+    // clk_sram, straight into the word memory or the read-back register, see
+    // below.
     wire        return_empty;
-    wire [86:0] return_word;
+    wire [14:0] return_tag;
     reg         check_valid;
     reg [14:0]  check_tag;
-    reg [71:0]  check_data;
 
     wire [12:0] head_tag  = log_tag[log_head[LOG_LOG2-1:0]];
     wire [1:0]  head_kind = head_tag[12:11];
     wire [2:0]  head_chip = head_tag[10:8];
-    wire [7:0]  head_seq  = head_tag[7:0];
 
-    wire check_match = check_valid & (log_head != log_send) &
-                       (check_tag == {head_kind, head_chip, head_seq, epoch});
+    wire check_match = check_valid & (log_head != log_send) & (check_tag == {head_tag, epoch});
 
-    // A matched word lands a cycle later, off the path of the head check
     reg        land_valid;
     reg [1:0]  land_kind;
     reg [2:0]  land_chip;
-    reg [SLOT_LOG2-1:0] land_slot;
-    reg [71:0] land_data;
 
     always @(posedge clk_proc or posedge rst_proc) begin
         if (rst_proc)
@@ -321,12 +324,12 @@ module sram_arbiter #(
     always @(posedge clk_proc) begin
         land_kind <= head_kind;
         land_chip <= head_chip;
-        land_slot <= head_seq[SLOT_LOG2-1:0];
-        land_data <= check_data;
     end
 
     wire return_hit = land_valid & (land_kind == KIND_HIT);
 
+    // Send follows head through a freeze, which lasts long after the last
+    // match that can still happen in its first cycle.
     wire [LOG_LOG2:0] head_next = log_head + {{LOG_LOG2{1'b0}}, check_match};
 
     always @(posedge clk_proc or posedge rst_proc) begin
@@ -342,7 +345,7 @@ module sram_arbiter #(
                 log_tail <= log_tail + 1'b1;
             log_head     <= head_next;
             if (freeze)
-                log_send <= head_next;
+                log_send <= log_head;
             else if (send)
                 log_send <= log_send + 1'b1;
             check_valid  <= ~return_empty & ~freeze;
@@ -351,10 +354,8 @@ module sram_arbiter #(
         end
     end
 
-    always @(posedge clk_proc) begin
-        check_tag  <= return_word[86:72];
-        check_data <= return_word[71:0];
-    end
+    always @(posedge clk_proc)
+        check_tag <= return_tag;
 
     // -----------------------------------------------------------------------
     // Coefficient port
@@ -389,46 +390,81 @@ module sram_arbiter #(
             coef_hold_addr <= coef_addr;
             coef_hold_data <= coef_wdata;
         end
-        if (land_valid && land_kind == KIND_READ)
-            coef_rdata <= land_data;
+    end
+
+    // -----------------------------------------------------------------------
+    // Words in clk_sram
+    // -----------------------------------------------------------------------
+    // A returned hit word is written to its chip's place at once and a
+    // read-back word to coef_rdata; only its tag goes through the return
+    // FIFO. The tag leaves the FIFO at least two clk_proc cycles after the
+    // write, and the word is read only after its tag has matched, so the
+    // word memory and coef_rdata are stable when clk_proc uses them.
+    //
+    // A word whose tag will not match is written all the same. The
+    // controller returns words in command order, so a stale word from
+    // before a reset of clk_proc lands before any word requested after it,
+    // and its place is written again by the word that is used. A reset of
+    // clk_sram ends every read in flight, and a read is in flight only while
+    // its item waits unmatched, so no word reaches a place whose word has
+    // already matched.
+    wire [1:0] return_kind = sram_ret_tag[14:13];
+    wire [2:0] return_chip = sram_ret_tag[12:10];
+    wire [SLOT_LOG2-1:0] return_slot = sram_ret_tag[2 +: SLOT_LOG2];
+
+    always @(posedge clk_sram) begin
+        if (sram_ret_valid && return_kind == KIND_READ)
+            coef_rdata <= sram_ret_data;
     end
 
     // -----------------------------------------------------------------------
     // Item and word memories
     // -----------------------------------------------------------------------
-    wire [CHIPS-1:0] refill_grant;
-    wire [2:0]       refill_chip;
-    wire             refill_take = |refill_grant;
-    wire [71:0]      item_read;
-    wire [71:0]      word_read;
+    wire [71:0] word_read;
 
-    reg              pick_valid;
-    reg [2:0]        pick_chip;
+    reg                 pick_valid;
+    reg [2:0]           pick_chip;
     reg [SLOT_LOG2-1:0] pick_slot;
-    reg              pick_marker;
+    reg                 pick_marker;
 
-    mfx_sdp_ram #(
-        .WIDTH      (72),
-        .DEPTH_LOG2 (3 + SLOT_LOG2)
-    ) u_items (
-        .wr_clk  (clk_proc),
-        .wr_en   (stage_valid & (stage_kind == KIND_HIT)),
-        .wr_addr ({stage_chip, stage_seq[SLOT_LOG2-1:0]}),
-        .wr_data (stage_item[71:0]),
-        .rd_clk  (clk_proc),
-        .rd_en   (pick_valid),
-        .rd_addr ({pick_chip, pick_slot}),
-        .rd_data (item_read)
-    );
+    // A place is read two cycles after its item was staged at the earliest,
+    // never in the same cycle, so the collision bypass that synthesis would
+    // add to the item memory is left out. Simulation returns unknown data if
+    // a read ever meets a write.
+    wire                     item_write = stage_valid & (stage_kind == KIND_HIT);
+    wire [SLOT_LOG2+2:0]     item_place = {stage_chip, stage_seq[SLOT_LOG2-1:0]};
+    wire [SLOT_LOG2+2:0]     read_place = {pick_chip, pick_slot};
+    reg  [71:0]              item_read;
+
+    (* no_rw_check *)
+    reg [71:0] items [0:CHIPS*SLOTS-1];
+
+    always @(posedge clk_proc) begin
+        if (item_write)
+            items[item_place] <= stage_item;
+    end
+
+    always @(posedge clk_proc) begin
+        if (pick_valid) begin
+`ifdef SYNTHESIS
+            item_read <= items[read_place];
+`else
+            if (item_write && item_place == read_place)
+                item_read <= {72{1'bx}};
+            else
+                item_read <= items[read_place];
+`endif
+        end
+    end
 
     mfx_sdp_ram #(
         .WIDTH      (72),
         .DEPTH_LOG2 (3 + SLOT_LOG2)
     ) u_words (
-        .wr_clk  (clk_proc),
-        .wr_en   (return_hit),
-        .wr_addr ({land_chip, land_slot}),
-        .wr_data (land_data),
+        .wr_clk  (clk_sram),
+        .wr_en   (sram_ret_valid & (return_kind == KIND_HIT)),
+        .wr_addr ({return_chip, return_slot}),
+        .wr_data (sram_ret_data),
         .rd_clk  (clk_proc),
         .rd_en   (pick_valid),
         .rd_addr ({pick_chip, pick_slot}),
@@ -436,18 +472,44 @@ module sram_arbiter #(
     );
 
     // -----------------------------------------------------------------------
-    // Refill of the output registers
+    // Output registers, one per pair of chips
     // -----------------------------------------------------------------------
-    // A chip is picked from registered requests, its place is read in the
-    // next cycle and its output register loaded in the one after.
+    // Chips 2p and 2p+1 feed one inversion unit, which takes one item per
+    // cycle, so they share one output register. The register shows the head
+    // item of one of the two chips, with out_valid raised for that chip
+    // alone. An item stays in its place until it is taken: when the shown
+    // chip was not taken in the cycle before, the head of the other chip may
+    // be loaded over it, and out_valid of the first chip then falls without
+    // a transfer. One chip's back-pressure therefore never holds up the
+    // other, and the inversion unit, which decides on the item it sees in
+    // the same cycle, needs nothing more.
+    //
+    // A chip is picked from registered state, its place is read in the next
+    // cycle and the register loaded in the one after. A chip is never picked
+    // while its item is shown or while its pair has a load under way, so a
+    // chip's head cannot move between its pick and its load.
     wire [CHIPS-1:0] refill_request;
+    wire [CHIPS-1:0] refill_grant;
+    wire             refill_take = ~rst_proc & (|refill_request);
     (* fsm_encoding = "none" *) reg [CHIPS-1:0] refill_last;
     reg              fetch_valid;
-    reg  [2:0]       fetch_chip;
+    reg [2:0]        fetch_chip;
     reg              fetch_marker;
 
     assign refill_grant = rst_proc ? {CHIPS{1'b0}} : round_robin(refill_request, refill_last);
-    assign refill_chip  = chip_of(refill_grant);
+
+    reg [SLOT_LOG2-1:0] refill_slot;
+    reg                 refill_marker;
+    integer             choice;
+
+    always @(*) begin
+        refill_slot   = {SLOT_LOG2{1'b0}};
+        refill_marker = 1'b0;
+        for (choice = 0; choice < CHIPS; choice = choice + 1) begin
+            refill_slot   = refill_slot | (chip_out_seq[SLOT_LOG2*choice +: SLOT_LOG2] & {SLOT_LOG2{refill_grant[choice]}});
+            refill_marker = refill_marker | (head_marker[choice] & refill_grant[choice]);
+        end
+    end
 
     always @(posedge clk_proc or posedge rst_proc) begin
         if (rst_proc) begin
@@ -462,101 +524,134 @@ module sram_arbiter #(
         end
     end
 
-    reg [SLOT_LOG2-1:0] refill_slot;
-    reg                 refill_marker;
-    integer             choice;
-
-    always @(*) begin
-        refill_slot   = {SLOT_LOG2{1'b0}};
-        refill_marker = 1'b0;
-        for (choice = 0; choice < CHIPS; choice = choice + 1) begin
-            refill_slot   = refill_slot | (chip_out_seq[8*choice +: SLOT_LOG2] & {SLOT_LOG2{refill_grant[choice]}});
-            refill_marker = refill_marker | (head_marker[choice] & refill_grant[choice]);
-        end
-    end
-
     always @(posedge clk_proc) begin
-        pick_chip    <= refill_chip;
+        pick_chip    <= chip_of(refill_grant);
         pick_slot    <= refill_slot;
         pick_marker  <= refill_marker;
         fetch_chip   <= pick_chip;
         fetch_marker <= pick_marker;
     end
 
-    // -----------------------------------------------------------------------
-    // Per-chip state
-    // -----------------------------------------------------------------------
+    wire [CHIPS-1:0] taken = out_valid & out_ready;
+    wire [CHIPS-1:0] shown_marker;
+
+    genvar pair;
     generate
-        for (chip = 0; chip < CHIPS; chip = chip + 1) begin : g_chip
-            reg [7:0]       in_seq;
-            reg [7:0]       filled_seq;
-            reg [7:0]       out_seq;
-            reg [SLOTS-1:0] marker;
-            reg [SLOTS-1:0] word_ready;
-            reg             fetching;
-            reg             held;
-            reg [OUT_W-1:0] held_data;
-            reg             room_q;
-            reg             request_q;
+        for (pair = 0; pair < PAIRS; pair = pair + 1) begin : g_pair
+            reg             shown;
+            reg             shown_chip;
+            reg             refused;
+            reg             loading;
+            reg [OUT_W-1:0] shown_data;
 
-            wire [SLOT_LOG2-1:0] head_slot = out_seq[SLOT_LOG2-1:0];
-            wire [7:0]           in_use    = in_seq - out_seq;
-            wire                 stage_here = stage_valid & (stage_kind == KIND_HIT) & (stage_chip == chip);
-            wire                 take_here  = intake_grant[chip];
-            wire                 fill_here  = refill_grant[chip];
-            wire                 land_here  = return_hit & (land_chip == chip);
-            wire                 load_here  = fetch_valid & (fetch_chip == chip);
-
-            // Room and refill requests are registered. Room keeps one place
-            // spare for the item taken while it is a cycle old, and a request
-            // is masked while its chip is fetching, which covers its age.
-            assign room[chip]                 = room_q;
-            assign head_marker[chip]          = marker[head_slot];
-            assign head_ready[chip]           = (out_seq != filled_seq) & (marker[head_slot] | word_ready[head_slot]);
-            assign refill_request[chip]       = request_q & ~fetching;
-            assign chip_in_seq[8*chip +: 8]   = in_seq;
-            assign chip_out_seq[8*chip +: 8]  = out_seq;
-            assign out_valid[chip]            = held;
-            assign out_data[OUT_W*chip +: OUT_W] = held_data;
+            wire load_here = fetch_valid & (fetch_chip[2:1] == pair);
+            wire pick_here = |refill_grant[2*pair +: 2];
+            wire leaves    = |taken[2*pair +: 2];
 
             always @(posedge clk_proc or posedge rst_proc) begin
                 if (rst_proc) begin
-                    in_seq     <= 8'd0;
-                    filled_seq <= 8'd0;
-                    out_seq    <= 8'd0;
-                    word_ready <= {SLOTS{1'b0}};
-                    fetching   <= 1'b0;
-                    held       <= 1'b0;
-                    room_q     <= 1'b0;
-                    request_q  <= 1'b0;
+                    shown      <= 1'b0;
+                    shown_chip <= 1'b0;
+                    refused    <= 1'b0;
+                    loading    <= 1'b0;
                 end else begin
-                    room_q     <= in_use < SLOTS - 1;
-                    request_q  <= head_ready[chip] & ~held & ~fetching;
-                    if (take_here)
-                        in_seq <= in_seq + 8'd1;
-                    if (stage_here)
-                        filled_seq <= filled_seq + 8'd1;
-                    if (fill_here) begin
-                        out_seq                <= out_seq + 8'd1;
-                        word_ready[head_slot]  <= 1'b0;
-                        fetching               <= 1'b1;
-                    end
-                    if (land_here)
-                        word_ready[land_slot] <= 1'b1;
                     if (load_here) begin
-                        fetching <= 1'b0;
-                        held     <= 1'b1;
-                    end else if (out_ready[chip]) begin
-                        held     <= 1'b0;
+                        shown      <= 1'b1;
+                        shown_chip <= fetch_chip[0];
+                    end else if (leaves) begin
+                        shown      <= 1'b0;
                     end
+                    refused <= shown & ~leaves & ~load_here;
+                    if (pick_here)
+                        loading <= 1'b1;
+                    else if (load_here)
+                        loading <= 1'b0;
                 end
             end
 
             always @(posedge clk_proc) begin
-                if (stage_here)
-                    marker[stage_seq[SLOT_LOG2-1:0]] <= stage_item[`ITEM_MARKER];
                 if (load_here)
-                    held_data <= {fetch_marker, item_read, word_read};
+                    shown_data <= {fetch_marker, item_read, word_read};
+            end
+
+            assign out_valid[2*pair]                = shown & ~shown_chip;
+            assign out_valid[2*pair+1]              = shown & shown_chip;
+            assign out_data[OUT_W*2*pair +: OUT_W]     = shown_data;
+            assign out_data[OUT_W*(2*pair+1) +: OUT_W] = shown_data;
+            assign shown_marker[2*pair +: 2]        = {2{shown_data[OUT_W-1]}};
+
+            // The pair takes a new item when it is empty, or when its shown
+            // item was refused, and then only from the chip not shown.
+            assign refill_request[2*pair]   = head_ready[2*pair] & ~loading &
+                                              (~shown | (refused & shown_chip));
+            assign refill_request[2*pair+1] = head_ready[2*pair+1] & ~loading &
+                                              (~shown | (refused & ~shown_chip));
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Per-chip state
+    // -----------------------------------------------------------------------
+    // Words of one chip land in the order of its hits, so a count of landed
+    // words not yet passed on tells whether a hit at the head has its word.
+    // Marker bits sit in a small memory per chip, written when the item is
+    // taken and read at the head.
+    generate
+        for (chip = 0; chip < CHIPS; chip = chip + 1) begin : g_chip
+            reg [7:0]           in_seq;
+            reg [SLOT_LOG2-1:0] out_seq;
+            reg [4:0]           queued;
+            reg [4:0]           landed;
+            reg                 room_q;
+            reg                 ready_q;
+            reg                 left_q;
+            reg                 marker_bits [0:SLOTS-1];
+
+            wire take_here  = intake_grant[chip];
+            wire land_here  = return_hit & (land_chip == chip);
+            wire leave_here = taken[chip];
+            wire leave_hit  = leave_here & ~shown_marker[chip];
+
+            always @(posedge clk_proc) begin
+                if (take_here)
+                    marker_bits[in_seq[SLOT_LOG2-1:0]] <= chip_marker[chip];
+            end
+
+            assign room[chip]                = room_q;
+            assign head_marker[chip]         = marker_bits[out_seq];
+            assign head_ready[chip]          = ready_q & ~left_q;
+            assign chip_in_seq[8*chip +: 8]  = in_seq;
+            assign chip_out_seq[SLOT_LOG2*chip +: SLOT_LOG2] = out_seq;
+
+            // Room keeps one place spare for the item taken while it is a
+            // cycle old. Readiness is registered too; it can only fall when
+            // the chip's item leaves, so it is masked in the cycle after.
+            always @(posedge clk_proc or posedge rst_proc) begin
+                if (rst_proc) begin
+                    in_seq  <= 8'd0;
+                    out_seq <= {SLOT_LOG2{1'b0}};
+                    queued  <= 5'd0;
+                    landed  <= 5'd0;
+                    room_q  <= 1'b0;
+                    ready_q <= 1'b0;
+                    left_q  <= 1'b0;
+                end else begin
+                    room_q  <= queued < SLOTS - 1;
+                    ready_q <= (queued != 5'd0) & (head_marker[chip] | (landed != 5'd0));
+                    left_q  <= leave_here;
+                    if (take_here)
+                        in_seq <= in_seq + 8'd1;
+                    if (leave_here)
+                        out_seq <= out_seq + 1'b1;
+                    if (take_here & ~leave_here)
+                        queued <= queued + 5'd1;
+                    else if (leave_here & ~take_here)
+                        queued <= queued - 5'd1;
+                    if (land_here & ~leave_hit)
+                        landed <= landed + 5'd1;
+                    else if (leave_hit & ~land_here)
+                        landed <= landed - 5'd1;
+                end
             end
         end
     endgenerate
@@ -564,17 +659,20 @@ module sram_arbiter #(
     // -----------------------------------------------------------------------
     // Clock crossings
     // -----------------------------------------------------------------------
-    wire [106:0] request_word;
-    wire         request_empty;
+    // The write data is not carried in the request FIFO. coef_hold_data is
+    // loaded before the write is logged and holds until its tag returns,
+    // so the controller reads it stable whenever it takes the write.
+    wire [33:0] request_word;
+    wire        request_empty;
 
     mfx_async_fifo #(
-        .WIDTH      (107),
+        .WIDTH      (34),
         .DEPTH_LOG2 (REQUEST_LOG2)
     ) u_request (
         .wr_clk   (clk_proc),
         .wr_rst   (rst_proc),
         .wr_en    (send),
-        .wr_data  ({send_tag[12:11] == KIND_WRITE, send_addr, coef_hold_data, send_tag, epoch}),
+        .wr_data  ({send_addr, send_tag, epoch}),
         .wr_full  (request_full),
         .wr_level (request_level),
         .rd_clk   (clk_sram),
@@ -585,9 +683,9 @@ module sram_arbiter #(
     );
 
     assign sram_cmd_valid = ~request_empty;
-    assign sram_cmd_write = request_word[106];
-    assign sram_cmd_addr  = request_word[105:87];
-    assign sram_cmd_wdata = request_word[86:15];
+    assign sram_cmd_write = request_word[14:13] == KIND_WRITE;
+    assign sram_cmd_addr  = request_word[33:15];
+    assign sram_cmd_wdata = coef_hold_data;
     assign sram_cmd_tag   = request_word[14:0];
 
     wire [RETURN_LOG2:0] return_level;
@@ -598,19 +696,19 @@ module sram_arbiter #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     mfx_async_fifo #(
-        .WIDTH      (87),
+        .WIDTH      (15),
         .DEPTH_LOG2 (RETURN_LOG2)
     ) u_return (
         .wr_clk   (clk_sram),
         .wr_rst   (rst_sram),
         .wr_en    (sram_ret_valid),
-        .wr_data  ({sram_ret_tag, sram_ret_data}),
+        .wr_data  (sram_ret_tag),
         .wr_full  (return_full),
         .wr_level (return_level),
         .rd_clk   (clk_proc),
         .rd_rst   (rst_proc),
         .rd_en    (~return_empty & ~freeze),
-        .rd_data  (return_word),
+        .rd_data  (return_tag),
         .rd_empty (return_empty)
     );
 

@@ -259,6 +259,8 @@ module tb_sram_arbiter;
 
     reg [35:0] chip_time [0:CHIPS-1];
     integer    chip_items [0:CHIPS-1];
+    integer    chip_out [0:CHIPS-1];
+    reg [CHIPS-1:0] ready_block;
     integer    wait_left [0:CHIPS-1];
 
     localparam [7:0] HOT_COL = 8'd77;
@@ -315,7 +317,7 @@ module tb_sram_arbiter;
                         in_valid[source] <= 1'b0;
                     end
                 end
-                out_ready[source] <= ($unsigned($random(seed)) % 100) < ready_percent;
+                out_ready[source] <= (($unsigned($random(seed)) % 100) < ready_percent) & ~ready_block[source];
             end
         end
     end
@@ -383,6 +385,7 @@ module tb_sram_arbiter;
                         markers_out = markers_out + 1;
                     else
                         hits_out = hits_out + 1;
+                    chip_out[board] = chip_out[board] + 1;
                 end
             end
             if (tag_mismatch)
@@ -460,6 +463,8 @@ module tb_sram_arbiter;
     // -----------------------------------------------------------------------
     integer cycles;
     integer drained;
+    integer blocked_before;
+    integer partner_before;
 
     task drain;
         begin
@@ -505,6 +510,7 @@ module tb_sram_arbiter;
         coef_read       = 1'b0;
         in_item         = {CHIPS*`ITEM_W{1'b0}};
         in_valid        = {CHIPS{1'b0}};
+        ready_block     = {CHIPS{1'b0}};
         out_ready       = {CHIPS{1'b0}};
         for (board = 0; board < CHIPS; board = board + 1) begin
             chip_time[board]  = 36'd1000 * board;
@@ -512,6 +518,7 @@ module tb_sram_arbiter;
             wait_left[board]  = 0;
             want_head[board]  = 0;
             want_tail[board]  = 0;
+            chip_out[board]   = 0;
         end
 
         #100;
@@ -553,6 +560,30 @@ module tb_sram_arbiter;
             $display("ERROR: the peak input rate was not carried");
             errors = errors + 1;
         end
+        drain;
+
+        // Chips 0 and 1 share an output register. Chip 0 is held off
+        // downstream for a long window, and chip 1 must keep its peak rate
+        // through it while chip 0 passes nothing.
+        sources_on    = 1'b1;
+        offer_gap     = 10;
+        ready_percent = 70;
+        ready_block   = 8'b0000_0001;
+        repeat (500) @(posedge clk_proc);
+        blocked_before = chip_out[0];
+        partner_before = chip_out[1];
+        repeat (9000) @(posedge clk_proc);
+        $display("sram_arbiter: chip 0 held off for 9000 cycles: chip 0 passed %0d items, chip 1 passed %0d",
+                 chip_out[0] - blocked_before, chip_out[1] - partner_before);
+        if (chip_out[0] != blocked_before) begin
+            $display("ERROR: chip 0 passed items while held off");
+            errors = errors + 1;
+        end
+        if (chip_out[1] - partner_before < 650) begin
+            $display("ERROR: chip 1 was held up by chip 0 (650 items wanted)");
+            errors = errors + 1;
+        end
+        ready_block   = 8'b0000_0000;
         drain;
 
         // Register writes racing hit reads of the same pixel
@@ -603,8 +634,12 @@ module tb_sram_arbiter;
         repeat (300) @(posedge clk_proc);
         mismatches_seen = 0;
         // A short pulse keeps the reset shorter than the SRAM path, so words
-        // requested before it can still arrive after it
-        @(posedge clk_proc);
+        // requested before it can still arrive after it. The pulse starts
+        // just after the controller takes a command, whose word then returns
+        // after the return FIFO has left its flush, whatever the traffic.
+        @(posedge clk_sram);
+        while (!(cmd_valid && cmd_ready))
+            @(posedge clk_sram);
         #1;
         proc_reset_in = 1'b1;
         #1;
