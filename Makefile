@@ -50,10 +50,10 @@ pins: constraints/pins.lpf
 constraints/pins.lpf: flow/pin_plan.py
 	python3 flow/pin_plan.py $@
 
-$(BUILD)/synth/$(TOP)_$(CHIPS).json: $(RTL) rtl/mfx_defs.vh
+$(BUILD)/synth/$(TOP)_%.json: $(RTL) rtl/mfx_defs.vh
 	mkdir -p $(dir $@)
-	yosys -q -l $(BUILD)/synth/yosys_$(CHIPS).log -p "read_verilog -Irtl -DSYNTHESIS $(RTL); \
-	  chparam -set CHIPS $(CHIPS) $(TOP); synth_ecp5 -nowidelut -top $(TOP) -json $@; stat" 
+	yosys -q -l $(BUILD)/synth/yosys_$*.log -p "read_verilog -Irtl -DSYNTHESIS $(RTL); \
+	  chparam -set CHIPS $* $(TOP); synth_ecp5 -nowidelut -top $(TOP) -json $@; stat"
 
 synth: $(BUILD)/synth/$(TOP)_$(CHIPS).json
 
