@@ -689,6 +689,7 @@ module tb_top;
     integer bad_frames;
     integer other_frames;
     integer largest_frame;
+    integer largest_data_frame;
     integer largest_datagram;
     reg [31:0] data_sequence;
     reg [31:0] last_time_high;
@@ -705,6 +706,7 @@ module tb_top;
         bad_frames         = 0;
         other_frames       = 0;
         largest_frame      = 0;
+        largest_data_frame = 0;
         largest_datagram   = 0;
         data_sequence      = 32'd0;
         last_time_high     = 32'd0;
@@ -820,6 +822,8 @@ module tb_top;
                 if (kind == 8'd1) begin
                     data_frames     = data_frames + 1;
                     last_data_frame = $realtime;
+                    if (length > largest_data_frame)
+                        largest_data_frame = length;
                     if (rx48(number, 0) != HOST_MAC || rx32(number, 30) != HOST_IP ||
                         rx16(number, 36) != DATA_DEST)
                         fail("data datagram not sent to the DEST registers");
@@ -1364,9 +1368,10 @@ module tb_top;
     // Chip time against image time
     // =======================================================================
     // Chip time must equal image time modulo 2^16 at the chip's clock edges
-    // once the chips have been synchronized. While the reference flag is set
-    // the chips may lag by the clock cycles lost in a clk_link switch, which
-    // the flag covers, until they are synchronized again.
+    // while the chip's pairs are locked and the reference flag is clear. A
+    // clk_link reset or switch stops the forwarded clock for a few ticks, so
+    // the chips lag until the next sync, while the pairs take in nothing or
+    // the flag covers them.
     integer time_mismatches;
     reg     time_check;
 
@@ -1377,7 +1382,8 @@ module tb_top;
 
     always @(posedge chip_clk_p[0]) begin
         #1;
-        if (time_check && chip_playing[0] && !u_dut.ref_flag && chip_tick[0][15:0] != u_dut.link_tick[15:0]) begin
+        if (time_check && chip_playing[0] && !u_dut.ref_flag && u_dut.lane_locked[1:0] == 2'b11 &&
+            chip_tick[0][15:0] != u_dut.link_tick[15:0]) begin
             if (time_mismatches < 5)
                 $fdisplay(log_file, "chip 0 time %04x, image time %04x at %0t", chip_tick[0][15:0],
                           u_dut.link_tick[15:0], $realtime);
@@ -1665,6 +1671,7 @@ module tb_top;
     integer    total_errors;
     integer    total_moves;
     integer    c;
+    integer    playing_count;
     integer    domain;
     realtime   drain_start;
 
@@ -1778,6 +1785,7 @@ module tb_top;
         $fdisplay(summary, "cluster_records %0d", data_records);
         $fdisplay(summary, "event_records %0d", event_records);
         $fdisplay(summary, "largest_frame %0d", largest_frame);
+        $fdisplay(summary, "largest_data_frame %0d", largest_data_frame);
         $fdisplay(summary, "largest_datagram %0d", largest_datagram);
         $fdisplay(summary, "oversize_frames %0d", oversize_frames);
         $fdisplay(summary, "oversize_datagrams %0d", oversize_datagrams);
@@ -1799,8 +1807,10 @@ module tb_top;
         $fdisplay(summary, "sram_timing_errors %0d", sram_timing_errors);
         $fdisplay(summary, "phy_frame_errors %0d", phy_frame_errors);
         $fdisplay(summary, "phy_frames_sent %0d", phy_frames_sent);
-        $fdisplay(summary, "chips_playing %0d", chip_playing[0] + chip_playing[1] + chip_playing[2] + chip_playing[3] +
-                  chip_playing[4] + chip_playing[5] + chip_playing[6] + chip_playing[7]);
+        playing_count = 0;
+        for (c = 0; c < 8; c = c + 1)
+            playing_count = playing_count + chip_playing[c];
+        $fdisplay(summary, "chips_playing %0d", playing_count);
         $fdisplay(summary, "failures %0d", failures);
         $fclose(summary);
 
