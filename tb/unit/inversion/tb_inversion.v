@@ -77,6 +77,7 @@ module tb_inversion;
     // Stall controls, changed by the main sequence
     integer offer_percent;
     integer ready_percent;
+    reg     side0_held;
 
     // -----------------------------------------------------------------------
     // Drivers
@@ -109,7 +110,7 @@ module tb_inversion;
                     end
                 end
                 roll = $unsigned($random(seed)) % 100;
-                out_ready[side] <= roll < ready_percent;
+                out_ready[side] <= (roll < ready_percent) && !(side == 0 && side0_held);
             end
         end
     end
@@ -157,6 +158,8 @@ module tb_inversion;
     integer phase_start_taken;
     integer phase_cycles;
     integer phase_taken;
+    integer held_start;
+    integer held_stuck;
     real    rate;
 
     initial begin
@@ -211,6 +214,7 @@ module tb_inversion;
         out_ready     = 2'b00;
         offer_percent = 70;
         ready_percent = 60;
+        side0_held    = 1'b0;
 
         repeat (5) @(posedge clk);
         rst <= 1'b0;
@@ -222,9 +226,25 @@ module tb_inversion;
             cycles = cycles + 1;
         end
 
-        // Both sides offered every cycle, no stall: one item per cycle
+        // Side 0 held off downstream while both sides are offered: once its
+        // slots are full, side 1 has the pipeline to itself and is limited
+        // only by its own 16 slots over the 19-cycle turn of a slot
         offer_percent = 100;
         ready_percent = 100;
+        side0_held    = 1'b1;
+        repeat (60) @(posedge clk);
+        held_start  = sent[1];
+        held_stuck  = sent[0];
+        repeat (200) @(posedge clk);
+        $display("inversion: side 0 held off, sides took %0d and %0d items in 200 cycles",
+                 sent[0] - held_stuck, sent[1] - held_start);
+        if (sent[0] != held_stuck || sent[1] - held_start < 160) begin
+            $display("ERROR: side 0 held up side 1 (160 items wanted) or was taken while full");
+            errors = errors + 1;
+        end
+        side0_held = 1'b0;
+
+        // Both sides offered every cycle, no stall: one item per cycle
         repeat (40) @(posedge clk);
         phase_start_taken = taken_total;
         phase_cycles      = 0;
