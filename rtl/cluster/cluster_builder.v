@@ -83,7 +83,6 @@ module cluster_builder (
     reg               item_pop;
 
     wire              lookup_done;
-    wire              sums_done;
     wire              hit_ready;
     reg               control_ready;
     reg  [1:0]        hits_pending;
@@ -91,7 +90,7 @@ module cluster_builder (
 
     wire in_marker = in_data[`CAL_MARKER];
 
-    assign in_ready = control_ready && lookup_done && sums_done && !item_full
+    assign in_ready = control_ready && lookup_done && !item_full
                    && (in_marker || (hit_ready && hits_pending != 2'd3));
 
     wire accept    = in_valid && in_ready;
@@ -196,7 +195,6 @@ module cluster_builder (
     cluster_sums sums (
         .clk         (clk),
         .rst         (rst),
-        .sweep_done  (sums_done),
         .op_push     (op_push),
         .op_data     (op_data),
         .op_full     (op_full),
@@ -266,7 +264,8 @@ module cluster_builder (
                      C_KWALK  = 5'd14,
                      C_KEND   = 5'd15,
                      C_SL0    = 5'd16,
-                     C_SL1    = 5'd17;
+                     C_SL1    = 5'd17,
+                     C_SL2    = 5'd18;
 
     reg [4:0] state;
     reg [8:0] sweep;
@@ -326,18 +325,11 @@ module cluster_builder (
     localparam [1:0] K_OWN = 2'd0, K_MATCH = 2'd1, K_SLOT = 2'd2, K_LINK = 2'd3;
 
     reg         fifo_done;
-    reg         insert_1;
-    reg  [5:0]  insert_1_key;
-    reg  [7:0]  insert_1_slot;
-    reg  [11:0] insert_1_gen;
-    reg         insert_2;
-    reg  [5:0]  insert_2_key;
-    reg  [7:0]  insert_2_slot;
-    reg  [11:0] insert_2_gen;
+    reg         insert_a;
+    reg         insert_b;
+    reg         a_first;
     reg         drop_a;
-    reg  [5:0]  drop_a_key;
     reg         drop_b;
-    reg  [5:0]  drop_b_key;
 
     reg         r1_v;
     reg  [1:0]  r1_kind;
@@ -380,14 +372,16 @@ module cluster_builder (
 
     reg         merge_push;
     reg         merge_pop;
+    reg         merge_write;
+    reg  [7:0]  merge_root;
     wire [7:0]  merge_head;
     wire        merge_empty;
 
     mfx_fifo #(.WIDTH(8), .DEPTH_LOG2(3)) merge_list (
         .clk     (clk),
         .rst     (rst),
-        .wr_en   (merge_push),
-        .wr_data (r3_root),
+        .wr_en   (merge_write),
+        .wr_data (merge_root),
         .full    (),
         .rd_en   (merge_pop),
         .rd_data (merge_head),
@@ -414,6 +408,7 @@ module cluster_builder (
     reg  [2:0]  slow_count;
     reg  [3:0]  slow_live;
     reg  [7:0]  slow_root [0:3];
+    reg  [1:0]  slow_way;
 
     // =======================================================================
     // Own set at the start of a hit, with the last entry writes applied
@@ -423,36 +418,44 @@ module cluster_builder (
     // difference; its entries are dropped, and the written one is put in
     // their place when it holds that position's pixel. The newer write wins
     // where both changed the same word.
-    wire        patch_a_own, patch_a_hit, patch_a_same;
-    wire        patch_b_own, patch_b_hit, patch_b_same;
+    wire        patch_a_hit, patch_a_same;
+    wire        patch_b_hit, patch_b_same;
     wire [3:0]  patch_a_pos, patch_b_pos;
+    reg         r_first;
+    reg         r_order;
+    reg  [35:0] hit_time;
+    reg  [8:0]  diff_a, dc_a, dr_a;
+    reg  [8:0]  diff_b, dc_b, dr_b;
+    reg  [5:0]  key_a, key_b;
 
+    // Index and pixel differences are taken at the start of the hit, the
+    // positions 1 to 8 they give are found in the first cycle of the resolve
     cluster_patch patch_a (
-        .valid (patch_a_valid), .way (patch_a_way), .index (patch_a_index),
-        .col (patch_a_col), .row (patch_a_row),
-        .own_index (own_index), .hit_col (own_col), .hit_row (own_row),
-        .own (patch_a_own), .hit (patch_a_hit), .pos (patch_a_pos), .same (patch_a_same)
+        .valid (patch_a_valid), .way (patch_a_way), .diff (diff_a), .dc (dc_a), .dr (dr_a),
+        .hit (patch_a_hit), .pos (patch_a_pos), .same (patch_a_same)
     );
 
     cluster_patch patch_b (
-        .valid (patch_b_valid), .way (patch_b_way), .index (patch_b_index),
-        .col (patch_b_col), .row (patch_b_row),
-        .own_index (own_index), .hit_col (own_col), .hit_row (own_row),
-        .own (patch_b_own), .hit (patch_b_hit), .pos (patch_b_pos), .same (patch_b_same)
+        .valid (patch_b_valid), .way (patch_b_way), .diff (diff_b), .dc (dc_b), .dr (dr_b),
+        .hit (patch_b_hit), .pos (patch_b_pos), .same (patch_b_same)
     );
+
+    // Position 0 at the start, from the own set as it leaves its queue
+    wire [8:0] own_at_a    = patch_a_way == 2'd0 ? own_index[8:0]   : patch_a_way == 2'd1 ? own_index[17:9]
+                           : patch_a_way == 2'd2 ? own_index[26:18] : own_index[35:27];
+    wire [8:0] own_at_b    = patch_b_way == 2'd0 ? own_index[8:0]   : patch_b_way == 2'd1 ? own_index[17:9]
+                           : patch_b_way == 2'd2 ? own_index[26:18] : own_index[35:27];
+    wire       patch_a_own = patch_a_valid && patch_a_index == own_at_a;
+    wire       patch_b_own = patch_b_valid && patch_b_index == own_at_b;
+    wire       same_a_own  = patch_a_col == own_col && patch_a_row == own_row;
+    wire       same_b_own  = patch_b_col == own_col && patch_b_row == own_row;
 
     wire [3:0] patch_a_bit = 4'd1 << patch_a_way;
     wire [3:0] patch_b_bit = 4'd1 << patch_b_way;
     wire [3:0] start_a_v   = patch_a_own ? own_entry | patch_a_bit : own_entry;
-    wire [3:0] start_a_s   = patch_a_own ? (own_same & ~patch_a_bit) | (patch_a_same ? patch_a_bit : 4'd0) : own_same;
+    wire [3:0] start_a_s   = patch_a_own ? (own_same & ~patch_a_bit) | (same_a_own ? patch_a_bit : 4'd0) : own_same;
     wire [3:0] start_v     = patch_b_own ? start_a_v | patch_b_bit : start_a_v;
-    wire [3:0] start_s     = patch_b_own ? (start_a_s & ~patch_b_bit) | (patch_b_same ? patch_b_bit : 4'd0) : start_a_s;
-
-    wire [5:0] key_a    = {patch_a_pos, patch_a_way};
-    wire [5:0] key_b    = {patch_b_pos, patch_b_way};
-    wire       insert_a = patch_a_hit && patch_a_same && !(patch_b_hit && key_b == key_a);
-    wire       insert_b = patch_b_hit && patch_b_same;
-    wire       b_first  = insert_b && (!insert_a || key_b < key_a);
+    wire [3:0] start_s     = patch_b_own ? (start_a_s & ~patch_b_bit) | (same_b_own ? patch_b_bit : 4'd0) : start_a_s;
 
     // Ways to read: each up to the first that is not live, and the ways
     // holding the same pixel up to the first live one
@@ -472,8 +475,7 @@ module cluster_builder (
     // =======================================================================
     // Resolve: issue
     // =======================================================================
-    // A way result at stage 2 clears the ways it makes needless, in the same
-    // cycle as the next issue.
+    // A way result at stage 2 clears the ways it makes needless.
     reg  [3:0] own_drop;
     integer    dw;
 
@@ -486,17 +488,29 @@ module cluster_builder (
     // Ways of the same pixel may give candidates of position 0, so they go
     // first; the others only feed the entry choice and go one at a time.
     wire [3:0]  own_next   = own_pend & ~own_drop;
-    wire [3:0]  own_first  = own_next & own_s;
-    wire [3:0]  own_later  = own_next & ~own_s;
-    wire        later_ok   = own_later != 4'd0 && !(r1_v && r1_kind == K_OWN);
+    wire [3:0]  own_first  = own_pend & own_s;
+    wire [3:0]  own_later  = own_pend & ~own_s;
+    wire        later_ok   = own_later != 4'd0 && !(r1_v && r1_kind == K_OWN) && !(r2_v && r2_kind == K_OWN);
     wire [1:0]  own_pick   = own_first != 4'd0 ? first_of(own_first) : first_of(own_later);
-    wire        insert_pend = insert_1 || insert_2;
-    wire [5:0]  insert_key  = insert_1 ? insert_1_key  : insert_2_key;
-    wire [7:0]  insert_slot = insert_1 ? insert_1_slot : insert_2_slot;
-    wire [11:0] insert_gen  = insert_1 ? insert_1_gen  : insert_2_gen;
-    wire [5:0]  head_key    = {match_pos, match_way};
-    wire        head_after  = match_end || head_key > insert_key;
-    wire        head_drop   = (drop_a && head_key == drop_a_key) || (drop_b && head_key == drop_b_key);
+    // Of two pending inserts the one earlier in lookup order goes first
+    wire        insert_pend = insert_a || insert_b;
+    wire        insert_on_a = insert_a && (!insert_b || a_first);
+    wire [5:0]  insert_key  = insert_on_a ? key_a : key_b;
+    wire [7:0]  insert_slot = insert_on_a ? patch_a_slot : patch_b_slot;
+    wire [11:0] insert_gen  = insert_on_a ? patch_a_gen : patch_b_gen;
+
+    // Matches pass a register stage, so the issue decides from registers
+    reg         stage_v;
+    reg         stage_last;
+    reg         stage_end;
+    reg  [5:0]  stage_key;
+    reg  [7:0]  stage_slot;
+    reg  [11:0] stage_gen;
+
+    wire        stage_drop   = (drop_a && stage_key == key_a) || (drop_b && stage_key == key_b);
+    wire        insert_after = stage_end || (insert_on_a ? stage_key > key_a : stage_key > key_b);
+    wire        insert_same  = insert_on_a ? stage_key == key_a : stage_key == key_b;
+    reg         stage_take;
     wire        fetch_due  = fetch_step != 2'd2 && tail_empty;
 
     reg         issue;
@@ -512,11 +526,11 @@ module cluster_builder (
         issue       = 1'b0;
         issue_patch = 1'b0;
         issue_kind  = K_MATCH;
-        issue_pos   = match_pos;
+        issue_pos   = stage_key[5:2];
         issue_elig  = 1'b1;
-        issue_slot  = match_slot;
-        issue_gen   = match_gen;
-        match_pop   = 1'b0;
+        issue_slot  = stage_slot;
+        issue_gen   = stage_gen;
+        stage_take  = 1'b0;
         port_busy   = 1'b1;
 
         if (state == C_R) begin
@@ -536,17 +550,17 @@ module cluster_builder (
             end
 
             // The end of the hit's matches and dropped words need no read
-            if (!fifo_done && match_valid) begin
-                if (insert_pend && head_after) begin
+            if (stage_v && !r_first && !(r_order && insert_a && insert_b)) begin
+                if (insert_pend && insert_after) begin
                     issue_patch = !port_busy;
-                end else if (match_end) begin
-                    match_pop = 1'b1;
-                end else if (head_drop) begin
-                    match_pop   = !(insert_pend && head_key == insert_key) || !port_busy;
-                    issue_patch = insert_pend && head_key == insert_key && !port_busy;
+                end else if (stage_end) begin
+                    stage_take = 1'b1;
+                end else if (stage_drop) begin
+                    stage_take  = !(insert_pend && insert_same) || !port_busy;
+                    issue_patch = insert_pend && insert_same && !port_busy;
                 end else if (!port_busy) begin
-                    match_pop = 1'b1;
-                    issue     = 1'b1;
+                    stage_take = 1'b1;
+                    issue      = 1'b1;
                 end
                 if (issue_patch) begin
                     issue      = 1'b1;
@@ -556,6 +570,8 @@ module cluster_builder (
                 end
             end
         end
+
+        match_pop = state == C_R && !stage_last && match_valid && (!stage_v || stage_take);
     end
 
     // Stage 1 liveness, straight from the slot word
@@ -585,19 +601,20 @@ module cluster_builder (
     wire [8:0]  shift_y      = {1'b0, x_row0} - {1'b0, info_row0};
     wire [35:0] close_diff   = close_limit - other_last;
     wire        close_now    = close_early || (!close_diff[35] && close_diff != 36'd0);
-    wire        candidate    = state == C_R && r3_v && near_in_time(item_time, r3_last, join_time);
+    wire        candidate    = state == C_R && r3_v && near_in_time(hit_time, r3_last, join_time);
 
     // Resolve ends in the cycle that takes its last result
     wire        r2_onward    = r2_v && r2_elig && r2_live && !(found_any && found_pos == r2_pos);
     wire        fetch_moving = (r1_v && (r1_kind == K_LINK || r1_kind == K_SLOT)) || fetch_step != 2'd2;
     wire        refetch      = candidate && !target_valid && r3_root != info_root;
     wire        prefetch     = r2_onward && !found_any && !(r2_root == info_root && (info_known || fetch_moving));
-    wire        resolve_done = own_pend == 4'd0 && fifo_done && !insert_pend && !issue
+    wire        resolve_done = own_pend == 4'd0 && fifo_done && !r_first && !insert_pend && !issue
                             && !r1_v && !r2_onward && !fetch_moving && !refetch;
 
     wire        k1_wait   = freed && free_write == other;
     wire        update_ok = state == C_U && !freed && tail_empty && !op_full;
-    wire        join_go   = update_ok && target_valid && merge_empty && info_known && info_root == target;
+    wire        join_go   = update_ok && target_valid && merge_empty && !merge_write && info_known
+                         && info_root == target;
     wire        new_go    = update_ok && !target_valid && free_count != 9'd0 && free_ok;
 
     wire [3:0] slow_same = own_s & slow_live;
@@ -635,7 +652,7 @@ module cluster_builder (
             2'd0:    op_data[89:82] = target;
             2'd1:    op_data[89:82] = free_slot;
             2'd2:    op_data[89:82] = other;
-            default: op_data[89:82] = slow_root[slow_choice];
+            default: op_data[89:82] = slow_root[slow_way];
         endcase
         op_data[81:70] = item_energy[19:8];
         op_data[69:62] = op_type == OP_MERGE ? other : item_energy[7:0];
@@ -664,11 +681,7 @@ module cluster_builder (
     end
 
     always @(*) begin
-        x_re = 1'b0;  x_ra_base = {issue_kind == K_LINK, issue_slot};
-        x_next_from_x = 1'b0;  x_next_from_y = 1'b0;  x_row_high = 1'b1;
         x_we = 1'b0;  x_wb = 4'hF;  x_wa = 9'd0;  x_wd = 36'd0;
-        y_re = 1'b0;  y_ra_base = {1'b1, r1_slot};
-        y_next_from_x = 1'b0;  y_next_from_y = 1'b0;
         y_we = 1'b0;  y_wb = 4'hF;  y_wa = 9'd0;  y_wd = 36'd0;
         op_push     = 1'b0;
         op_type     = OP_ADD;
@@ -681,15 +694,7 @@ module cluster_builder (
         entry_way   = fast_way;
         entry_slot  = target;
         entry_gen   = info_gen;
-        free_issue  = 1'b0;
 
-        // Resolve reads
-        if (issue)
-            x_re = 1'b1;
-        if (r1_v && r1_kind != K_LINK) begin
-            y_re          = 1'b1;
-            y_next_from_x = r1_kind != K_SLOT;
-        end
         if (candidate && target_valid && r3_root != target && !(pushed_any && pushed_root == r3_root))
             merge_push = 1'b1;
 
@@ -770,27 +775,18 @@ module cluster_builder (
             C_MG0: begin
                 if (!freed && tail_empty) begin
                     merge_pop = 1'b1;
-                    x_re = 1'b1;  x_ra_base = {1'b0, merge_head};
-                    y_re = 1'b1;  y_ra_base = {1'b0, merge_head};
                 end
-            end
-
-            C_MG1: begin
-                x_re = 1'b1;  x_ra_base = {1'b1, other};
-                y_re = 1'b1;  y_ra_base = {1'b1, other};
             end
 
             // The merged root and its aliases now resolve to the target
             C_MG2: begin
-                if (other_root && !op_full) begin
+                if (other_root) begin
                     op_push = 1'b1;
                     op_type = OP_MERGE;
                     x_we = 1'b1;
                     x_wb = 4'b0001;
                     x_wa = {1'b0, other};
                     x_wd = slot_word(1'b0, target, 8'd0, 12'd0);
-                    x_re = 1'b1;
-                    x_ra_base = {1'b0, other_next};
                 end
             end
 
@@ -799,8 +795,6 @@ module cluster_builder (
                 x_wb = 4'b0001;
                 x_wa = {1'b0, walk};
                 x_wd = slot_word(1'b0, target, 8'd0, 12'd0);
-                x_re = 1'b1;
-                x_next_from_x = 1'b1;
             end
 
             // Aliases appended to the target's list, merged root unlinked
@@ -836,48 +830,11 @@ module cluster_builder (
             // ---------------------------------------------------------------
             // Close of the front of the close list
             // ---------------------------------------------------------------
-            C_K0: begin
-                if (tail_empty && list_any) begin
-                    x_re = 1'b1;  x_ra_base = {1'b1, list_head};
-                    y_re = 1'b1;  y_ra_base = {1'b0, list_head};
-                end
-            end
-
-            // The free list entry of a freed slot shares its row with a link,
-            // so the read waits a cycle when the two meet
-            C_K1: begin
-                if (!k1_wait) begin
-                    x_re = 1'b1;  x_ra_base = {1'b0, other};
-                    y_re = 1'b1;  y_ra_base = {1'b1, other};
-                end
-            end
-
             // Root freed with its aliases, in the order of its alias list
             C_K2: begin
-                if (close_now && !op_full) begin
-                    op_push     = 1'b1;
-                    op_type     = OP_CLOSE;
-                    op_slot_sel = 2'd2;
-                    if (other != other_atail) begin
-                        x_re          = 1'b1;
-                        x_next_from_x = 1'b1;
-                    end else if (!close_early && !other_tail) begin
-                        x_re          = 1'b1;
-                        x_next_from_y = 1'b1;
-                        y_re          = 1'b1;
-                        y_next_from_y = 1'b1;
-                    end
-                end
-            end
-
-            C_KWALK: begin
-                if (walk != other_atail) begin
-                    x_re          = 1'b1;
-                    x_next_from_x = 1'b1;
-                end else if (!close_early && list_any) begin
-                    x_re = 1'b1;  x_ra_base = {1'b1, list_head};
-                    y_re = 1'b1;  y_ra_base = {1'b0, list_head};
-                end
+                op_push     = close_now;
+                op_type     = OP_CLOSE;
+                op_slot_sel = 2'd2;
             end
 
             C_KEND: begin
@@ -891,18 +848,11 @@ module cluster_builder (
             // ---------------------------------------------------------------
             // Entry choice after an early close or when all ways are live
             // ---------------------------------------------------------------
-            C_SL0: begin
-                if (slow_count != 3'd4) begin
-                    x_re = 1'b1;
-                    x_ra_base = {1'b0, own_sl[slow_count[1:0]]};
-                end
-            end
-
-            C_SL1: begin
+            C_SL2: begin
                 if (!op_full) begin
                     entry_write = 1'b1;
-                    entry_way   = slow_choice;
-                    if (slow_live[slow_choice] && !own_s[slow_choice]) begin
+                    entry_way   = slow_way;
+                    if (slow_live[slow_way] && !own_s[slow_way]) begin
                         op_push     = 1'b1;
                         op_type     = OP_FLAG;
                         op_slot_sel = 2'd3;
@@ -915,11 +865,92 @@ module cluster_builder (
 
         if (entry_write)
             item_pop = 1'b1;
+    end
 
-        // Free list head, when the read port is not in use. Merges and closes
-        // keep their read data while they wait, so the head waits for them.
-        if (free_fetch && !y_re && !(y_we && y_wa == {1'b1, free_read})
-                && (state == C_IDLE || state == C_R || state == C_U || state == C_SL0 || state == C_SL1)) begin
+    // Read ports, one branch per state
+    wire free_read_ok = free_fetch && !(r1_v && r1_kind != K_LINK) && !tail_y0 && !tail_y1 && !freed;
+
+    always @(*) begin
+        x_re = 1'b0;  x_ra_base = {issue_kind == K_LINK, issue_slot};
+        x_next_from_x = 1'b0;  x_next_from_y = 1'b0;  x_row_high = 1'b1;
+        y_re = 1'b0;  y_ra_base = {1'b1, r1_slot};
+        y_next_from_x = 1'b0;  y_next_from_y = 1'b0;
+        free_issue = 1'b0;
+
+        case (state)
+            C_R: begin
+                x_re = issue;
+                if (r1_v && r1_kind != K_LINK) begin
+                    y_re          = 1'b1;
+                    y_next_from_x = r1_kind != K_SLOT;
+                end
+            end
+
+            // Room for the operation is made sure of before the merge and the
+            // close, so these never wait and read from registers only
+            C_MG0: begin
+                x_re = !freed && tail_empty;  x_ra_base = {1'b0, merge_head};
+                y_re = !freed && tail_empty;  y_ra_base = {1'b0, merge_head};
+            end
+
+            C_MG1: begin
+                x_re = !op_full;  x_ra_base = {1'b1, other};
+                y_re = !op_full;  y_ra_base = {1'b1, other};
+            end
+
+            C_MG2: begin
+                x_re = 1'b1;  x_ra_base = {1'b0, other_next};
+            end
+
+            C_MGWALK: begin
+                x_re = 1'b1;  x_next_from_x = 1'b1;
+            end
+
+            C_K0: begin
+                x_re = tail_empty && list_any;  x_ra_base = {1'b1, list_head};
+                y_re = tail_empty && list_any;  y_ra_base = {1'b0, list_head};
+            end
+
+            // The free list entry of a freed slot shares its row with a link,
+            // so the read waits a cycle when the two meet
+            C_K1: begin
+                x_re = !k1_wait && !op_full;  x_ra_base = {1'b0, other};
+                y_re = !k1_wait && !op_full;  y_ra_base = {1'b1, other};
+            end
+
+            C_K2: begin
+                x_re = 1'b1;
+                if (other != other_atail) begin
+                    x_next_from_x = 1'b1;
+                end else begin
+                    x_next_from_y = 1'b1;
+                    y_re          = 1'b1;
+                    y_next_from_y = 1'b1;
+                end
+            end
+
+            C_KWALK: begin
+                if (walk != other_atail) begin
+                    x_re          = 1'b1;
+                    x_next_from_x = 1'b1;
+                end else begin
+                    x_re = !close_early && list_any;  x_ra_base = {1'b1, list_head};
+                    y_re = !close_early && list_any;  y_ra_base = {1'b0, list_head};
+                end
+            end
+
+            C_SL0: begin
+                x_re = slow_count != 3'd4;  x_ra_base = {1'b0, own_sl[slow_count[1:0]]};
+            end
+
+            default: ;
+        endcase
+
+        // Free list head, when the read port is not in use and no write can
+        // meet it. Merges and closes keep their read data while they wait, so
+        // the head waits for them.
+        if (free_read_ok && !y_re && (state == C_IDLE || state == C_R || state == C_U
+                                      || state == C_SL0 || state == C_SL1 || state == C_SL2)) begin
             free_issue = 1'b1;
             y_re       = 1'b1;
             y_ra_base  = {1'b1, free_read};
@@ -957,6 +988,7 @@ module cluster_builder (
             info_known    <= 1'b0;
             fetch_step    <= 2'd2;
             hit_written   <= 1'b0;
+            merge_write   <= 1'b0;
             closed_pulse  <= 1'b0;
             split_pulse   <= 1'b0;
             merge_pulse   <= 1'b0;
@@ -967,6 +999,10 @@ module cluster_builder (
             merge_pulse  <= 1'b0;
             loss_pulse   <= 1'b0;
             hit_written  <= entry_write;
+
+            // Merge list written a cycle after the candidate is known
+            merge_write <= merge_push;
+            merge_root  <= r3_root;
 
             // Link writes drain one per port and cycle
             if (tail_x)
@@ -1049,7 +1085,7 @@ module cluster_builder (
                 end
 
                 C_U: begin
-                    if (target_valid && !merge_empty) begin
+                    if (target_valid && (!merge_empty || merge_write)) begin
                         if (tail_empty && !freed)
                             state <= C_MG0;
                     end else if (join_go) begin
@@ -1113,7 +1149,8 @@ module cluster_builder (
                     other_last <= y_rd;
                     other_head <= other == list_head;
                     other_tail <= other == list_tail;
-                    state      <= C_MG2;
+                    if (!op_full)
+                        state <= C_MG2;
                 end
 
                 C_MG2: begin
@@ -1123,7 +1160,7 @@ module cluster_builder (
                     walk        <= other_next;
                     if (!other_root) begin
                         state <= C_U;
-                    end else if (!op_full) begin
+                    end else begin
                         merge_pulse <= 1'b1;
                         state       <= other == x_atail ? C_MG3 : C_MGWALK;
                     end
@@ -1163,7 +1200,7 @@ module cluster_builder (
                     other_atail <= x_atail;
                     other_last  <= y_rd;
                     other_tail  <= other == list_tail;
-                    if (!k1_wait)
+                    if (!k1_wait && !op_full)
                         state <= C_K2;
                 end
 
@@ -1171,7 +1208,7 @@ module cluster_builder (
                     walk <= x_next;
                     if (!close_now) begin
                         state <= C_KEND;
-                    end else if (!op_full) begin
+                    end else begin
                         closed_pulse <= 1'b1;
                         split_pulse  <= close_early;
                         freed        <= 1'b1;
@@ -1224,9 +1261,11 @@ module cluster_builder (
                         state <= C_SL1;
                 end
 
-                C_SL1: begin
+                C_SL1: state <= C_SL2;
+
+                C_SL2: begin
                     if (!op_full) begin
-                        loss_pulse <= slow_live[slow_choice] && !own_s[slow_choice];
+                        loss_pulse <= slow_live[slow_way] && !own_s[slow_way];
                         state      <= C_IDLE;
                     end
                 end
@@ -1261,24 +1300,42 @@ module cluster_builder (
                 own_sl[patch_b_way] <= patch_b_slot;
                 own_g[patch_b_way]  <= patch_b_gen;
             end
-            insert_1      <= insert_a || insert_b;
-            insert_1_key  <= b_first ? key_b : key_a;
-            insert_1_slot <= b_first ? patch_b_slot : patch_a_slot;
-            insert_1_gen  <= b_first ? patch_b_gen : patch_a_gen;
-            insert_2      <= insert_a && insert_b;
-            insert_2_key  <= b_first ? key_a : key_b;
-            insert_2_slot <= b_first ? patch_a_slot : patch_b_slot;
-            insert_2_gen  <= b_first ? patch_a_gen : patch_b_gen;
-            drop_a        <= patch_a_hit;
-            drop_a_key    <= key_a;
-            drop_b        <= patch_b_hit;
-            drop_b_key    <= key_b;
+            insert_a      <= 1'b0;
+            insert_b      <= 1'b0;
+            drop_a        <= 1'b0;
+            drop_b        <= 1'b0;
+            r_first       <= 1'b1;
+            hit_time      <= item_time;
+            diff_a        <= patch_a_index - own_at_a;
+            diff_b        <= patch_b_index - own_at_b;
+            dc_a          <= {1'b0, patch_a_col} - {1'b0, own_col};
+            dr_a          <= {1'b0, patch_a_row} - {1'b0, own_row};
+            dc_b          <= {1'b0, patch_b_col} - {1'b0, own_col};
+            dr_b          <= {1'b0, patch_b_row} - {1'b0, own_row};
             fifo_done    <= 1'b0;
+            stage_v      <= 1'b0;
+            stage_last   <= 1'b0;
             found_any    <= 1'b0;
             target_valid <= 1'b0;
             pushed_any   <= 1'b0;
             early_done   <= 1'b0;
         end
+
+        // Writes of the last two hits, positions 1 to 8; the newer wins
+        // where both changed the same word
+        if (state == C_R && r_first) begin
+            r_first  <= 1'b0;
+            insert_a <= patch_a_hit && patch_a_same
+                     && !(patch_b_hit && patch_b_pos == patch_a_pos && patch_b_way == patch_a_way);
+            insert_b <= patch_b_hit && patch_b_same;
+            drop_a   <= patch_a_hit;
+            drop_b   <= patch_b_hit;
+            key_a    <= {patch_a_pos, patch_a_way};
+            key_b    <= {patch_b_pos, patch_b_way};
+        end
+        r_order <= state == C_R && r_first;
+        if (r_order)
+            a_first <= key_a < key_b;
 
         // Resolve stage 0
         if (issue) begin
@@ -1293,13 +1350,23 @@ module cluster_builder (
             own_pend <= own_next & ~(issue && issue_kind == K_OWN ? 4'd1 << own_pick : 4'd0);
         if (own_take)
             own_pend <= start_pend;
-        if (match_pop && match_end)
+        if (stage_take && stage_end)
             fifo_done <= 1'b1;
+        if (stage_take)
+            stage_v <= 1'b0;
+        if (match_pop) begin
+            stage_v    <= 1'b1;
+            stage_last <= match_end;
+            stage_end  <= match_end;
+            stage_key  <= {match_pos, match_way};
+            stage_slot <= match_slot;
+            stage_gen  <= match_gen;
+        end
         if (issue_patch) begin
-            if (insert_1)
-                insert_1 <= 1'b0;
+            if (insert_on_a)
+                insert_a <= 1'b0;
             else
-                insert_2 <= 1'b0;
+                insert_b <= 1'b0;
         end
         // Resolve stage 1: slot word
         if (r1_v) begin
@@ -1364,7 +1431,7 @@ module cluster_builder (
             info_row0  <= item_row;
             info_atail <= free_slot;
         end
-        if (state == C_MG2 && other_root && !op_full)
+        if (state == C_MG2 && other_root)
             target_last <= time_max(target_last, other_last);
         if (state == C_MG4)
             info_atail <= other_atail;
@@ -1375,7 +1442,7 @@ module cluster_builder (
             if (!other_head && other_cprev == target)
                 info_cnext <= other_cnext;
         end
-        if ((state == C_K2 && close_early && close_now && !op_full && other == other_atail)
+        if ((state == C_K2 && close_early && other == other_atail)
                 || (state == C_KWALK && close_early && walk == other_atail))
             early_done <= 1'b1;
 
@@ -1384,6 +1451,8 @@ module cluster_builder (
             slow_count <= 3'd0;
         if (state == C_SL0 && slow_count != 3'd4)
             slow_count <= slow_count + 3'd1;
+        if (state == C_SL1)
+            slow_way <= slow_choice;
         if (state == C_SL0 && slow_count != 3'd0) begin
             slow_live[slow_back] <= own_v[slow_back] && !x_free && x_gen == own_g[slow_back];
             slow_root[slow_back] <= x_root;
@@ -1408,11 +1477,19 @@ module cluster_builder (
     // =======================================================================
     // Entry write
     // =======================================================================
-    always @(*) begin
-        store_we    = entry_write;
-        store_way   = entry_way;
-        store_index = own_ix[entry_way];
-        store_entry = {1'b1, item_row, entry_slot, entry_gen};
+    // Written a cycle late: a lookup that reads the word in between is
+    // repaired like one that read it before
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            store_we <= 1'b0;
+        else
+            store_we <= entry_write;
+    end
+
+    always @(posedge clk) begin
+        store_way   <= entry_way;
+        store_index <= own_ix[entry_way];
+        store_entry <= {1'b1, item_row, entry_slot, entry_gen};
     end
 
 endmodule

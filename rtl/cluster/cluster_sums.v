@@ -8,7 +8,6 @@
 module cluster_sums (
     input  wire                 clk,
     input  wire                 rst,
-    output reg                  sweep_done,
 
     // Operations from the slot control
     input  wire                 op_push,
@@ -63,15 +62,18 @@ module cluster_sums (
     // -----------------------------------------------------------------------
     // Micro-programs
     // -----------------------------------------------------------------------
-    // Lane operations, done at stage 3: the accumulator takes the word read
-    // (LD), the word plus the product (LDP), the word plus itself (LDA) or
-    // itself plus the product (ADDP). RD only reads, for capture or output.
+    // Lane operations: the accumulator takes the word read (LD), the word
+    // plus the product (LDP), the word plus itself (LDA), itself plus the
+    // product (ADDP), zero (Z) or the product (ZP). RD only reads, for a
+    // capture or the record.
     localparam [2:0] L_NONE = 3'd0,
                      L_RD   = 3'd1,
                      L_LD   = 3'd2,
                      L_LDP  = 3'd3,
                      L_LDA  = 3'd4,
-                     L_ADDP = 3'd5;
+                     L_ADDP = 3'd5,
+                     L_Z    = 3'd6,
+                     L_ZP   = 3'd7;
 
     // Multiplier factor and operand
     localparam [2:0] A_X = 3'd0, A_Y = 3'd1, A_2X = 3'd2, A_2Y = 3'd3, A_ONE = 3'd4;
@@ -97,14 +99,12 @@ module cluster_sums (
     reg        a_m;
     reg [1:0]  a_word;
     reg        a_wr;
-    reg        a_zero;
     reg        a_cap;
     reg        a_out;
     reg [2:0]  b_op;
     reg        b_m;
     reg        b_word;
     reg        b_wr;
-    reg        b_zero;
     reg        b_out;
     reg [2:0]  m_op;
     reg        m_m;
@@ -118,24 +118,27 @@ module cluster_sums (
     always @(*) begin
         u_last = 1'b0;
         u_a = A_X;  u_b = B_E;  u_bidx = 2'd0;  u_capp = 1'b0;  u_cidx = 1'b0;
-        a_op = L_NONE;  a_m = 1'b0;  a_word = 2'd0;  a_wr = 1'b0;  a_zero = 1'b0;
+        a_op = L_NONE;  a_m = 1'b0;  a_word = 2'd0;  a_wr = 1'b0;
         a_cap = 1'b0;  a_out = 1'b0;
-        b_op = L_NONE;  b_m = 1'b0;  b_word = 1'b0;  b_wr = 1'b0;  b_zero = 1'b0;  b_out = 1'b0;
+        b_op = L_NONE;  b_m = 1'b0;  b_word = 1'b0;  b_wr = 1'b0;  b_out = 1'b0;
         m_op = M_NONE;  m_m = 1'b0;  m_merge = 1'b0;  m_close = 1'b0;
         close_end = 1'b0;  marker_set = 1'b0;
 
         case (op_type)
-            // Sums of a free slot are zero, so S0 = E is an addition. The third
-            // step keeps the write of S0 ahead of a close of the same slot.
+            // S0 = E and the other five sums zero, one word of each lane a step
             OP_INIT: begin
+                a_op = L_Z;  a_word = step[1:0];  a_wr = 1'b1;
+                if (step[3:1] == 3'd0) begin
+                    b_op = L_Z;  b_word = step[0];  b_wr = 1'b1;
+                end
                 case (step)
                     4'd0: begin
-                        u_a = A_ONE;
-                        a_op = L_LDP;  a_word = 2'd0;  a_wr = 1'b1;
+                        u_a = A_ONE;  a_op = L_ZP;
                         m_op = M_INIT0;
                     end
                     4'd1: m_op = M_INIT1;
-                    default: u_last = 1'b1;
+                    4'd3: u_last = 1'b1;
+                    default: ;
                 endcase
             end
 
@@ -172,13 +175,13 @@ module cluster_sums (
                 endcase
             end
 
-            // Merged sums moved by (d, e) = (x, y) and added, the merged
-            // words cleared as they are read. P0 = d S0m and P1 = e S0m.
+            // Merged sums moved by (d, e) = (x, y) and added. P0 = d S0m and
+            // P1 = e S0m.
             OP_MERGE: begin
                 case (step)
                     4'd0: begin
-                        a_op = L_LD;  a_m = 1'b1;  a_word = 2'd0;  a_zero = 1'b1;  a_cap = 1'b1;
-                        b_op = L_LD;  b_m = 1'b1;  b_word = 1'b0;  b_zero = 1'b1;
+                        a_op = L_LD;  a_m = 1'b1;  a_word = 2'd0;  a_cap = 1'b1;
+                        b_op = L_LD;  b_m = 1'b1;  b_word = 1'b0;
                         m_op = M_CAP0;  m_m = 1'b1;
                     end
                     4'd1: begin
@@ -195,14 +198,14 @@ module cluster_sums (
                     end
                     4'd4: begin
                         u_a = A_X;  u_b = B_MEM;  u_bidx = 2'd0;  u_capp = 1'b1;  u_cidx = 1'b0;
-                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd1;  a_zero = 1'b1;
+                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd1;
                     end
                     4'd5: begin
                         a_op = L_LDA;  a_word = 2'd1;  a_wr = 1'b1;
                     end
                     4'd6: begin
                         u_a = A_Y;  u_b = B_MEM;  u_bidx = 2'd0;  u_capp = 1'b1;  u_cidx = 1'b1;
-                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd2;  a_zero = 1'b1;
+                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd2;
                     end
                     4'd7: begin
                         u_a = A_2X;  u_b = B_MEM;  u_bidx = 2'd1;
@@ -215,13 +218,13 @@ module cluster_sums (
                     end
                     4'd9: begin
                         u_a = A_X;  u_b = B_MEM;  u_bidx = 2'd2;
-                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd3;  a_zero = 1'b1;
+                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd3;
                         b_op = L_LDA;  b_word = 1'b0;  b_wr = 1'b1;
                     end
                     4'd10: begin
                         u_a = A_Y;  u_b = B_MEM;  u_bidx = 2'd1;
                         a_op = L_ADDP;
-                        b_op = L_LD;  b_m = 1'b1;  b_word = 1'b1;  b_zero = 1'b1;
+                        b_op = L_LD;  b_m = 1'b1;  b_word = 1'b1;
                     end
                     4'd11: begin
                         u_a = A_Y;  u_b = B_PROD;  u_bidx = 2'd0;
@@ -243,17 +246,17 @@ module cluster_sums (
                 endcase
             end
 
-            // Record out, every word cleared as it is read
+            // Record out
             OP_CLOSE: begin
-                a_op = L_RD;  a_word = step[1:0];  a_zero = 1'b1;  a_out = 1'b1;
+                a_op = L_RD;  a_word = step[1:0];  a_out = 1'b1;
                 case (step)
                     4'd0: m_close = 1'b1;
                     4'd1: m_close = 1'b1;
                     4'd2: begin
-                        b_op = L_RD;  b_word = 1'b0;  b_zero = 1'b1;  b_out = 1'b1;
+                        b_op = L_RD;  b_word = 1'b0;  b_out = 1'b1;
                     end
                     default: begin
-                        b_op = L_RD;  b_word = 1'b1;  b_zero = 1'b1;  b_out = 1'b1;
+                        b_op = L_RD;  b_word = 1'b1;  b_out = 1'b1;
                         close_end = 1'b1;  u_last = 1'b1;
                     end
                 endcase
@@ -279,7 +282,7 @@ module cluster_sums (
     // -----------------------------------------------------------------------
     // The whole pipeline holds while a record load meets a full output.
     wire freeze;
-    wire issue = sweep_done && !op_empty;
+    wire issue = !op_empty;
 
     assign op_idle = op_empty;
 
@@ -293,22 +296,6 @@ module cluster_sums (
     end
 
     // -----------------------------------------------------------------------
-    // Reset sweep, sums of every slot to zero
-    // -----------------------------------------------------------------------
-    reg [9:0] sweep;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            sweep      <= 10'd0;
-            sweep_done <= 1'b0;
-        end else if (!sweep_done) begin
-            sweep <= sweep + 10'd1;
-            if (sweep == 10'd1023)
-                sweep_done <= 1'b1;
-        end
-    end
-
-    // -----------------------------------------------------------------------
     // Pipeline control, stages 1 to 4
     // -----------------------------------------------------------------------
     wire go = issue && !freeze;
@@ -317,14 +304,12 @@ module cluster_sums (
     reg [1:0]  s1_aword, s2_aword, s3_aword, s4_aword;
     reg [2:0]  s1_aop,   s2_aop,   s3_aop,   s4_aop;
     reg        s1_awr,   s2_awr,   s3_awr,   s4_awr;
-    reg        s1_azero, s2_azero, s3_azero, s4_azero;
     reg        s1_acap,  s2_acap,  s3_acap;
     reg        s1_aout,  s2_aout,  s3_aout;
     reg [7:0]  s1_bslot, s2_bslot, s3_bslot, s4_bslot;
     reg        s1_bword, s2_bword, s3_bword, s4_bword;
     reg [2:0]  s1_bop,   s2_bop,   s3_bop,   s4_bop;
     reg        s1_bwr,   s2_bwr,   s3_bwr,   s4_bwr;
-    reg        s1_bzero, s2_bzero, s3_bzero, s4_bzero;
     reg        s1_bout,  s2_bout,  s3_bout;
     reg        s1_capp,  s2_capp;
     reg        s1_pidx,  s2_pidx;
@@ -344,12 +329,10 @@ module cluster_sums (
         if (rst) begin
             {s1_aop, s2_aop, s3_aop, s4_aop} <= 12'd0;
             {s1_awr, s2_awr, s3_awr, s4_awr} <= 4'd0;
-            {s1_azero, s2_azero, s3_azero, s4_azero} <= 4'd0;
             {s1_acap, s2_acap, s3_acap} <= 3'd0;
             {s1_aout, s2_aout, s3_aout} <= 3'd0;
             {s1_bop, s2_bop, s3_bop, s4_bop} <= 12'd0;
             {s1_bwr, s2_bwr, s3_bwr, s4_bwr} <= 4'd0;
-            {s1_bzero, s2_bzero, s3_bzero, s4_bzero} <= 4'd0;
             {s1_bout, s2_bout, s3_bout} <= 3'd0;
             {s1_capp, s2_capp} <= 2'd0;
             {s1_mop, s2_mop} <= 6'd0;
@@ -360,12 +343,10 @@ module cluster_sums (
         end else if (!freeze) begin
             s1_aop    <= go ? a_op : L_NONE;
             s1_awr    <= go && a_wr;
-            s1_azero  <= go && a_zero;
             s1_acap   <= go && a_cap;
             s1_aout   <= go && a_out;
             s1_bop    <= go ? b_op : L_NONE;
             s1_bwr    <= go && b_wr;
-            s1_bzero  <= go && b_zero;
             s1_bout   <= go && b_out;
             s1_capp   <= go && u_capp;
             s1_mop    <= go ? m_op : M_NONE;
@@ -376,12 +357,10 @@ module cluster_sums (
 
             {s2_aop, s3_aop, s4_aop} <= {s1_aop, s2_aop, s3_aop};
             {s2_awr, s3_awr, s4_awr}       <= {s1_awr, s2_awr, s3_awr};
-            {s2_azero, s3_azero, s4_azero} <= {s1_azero, s2_azero, s3_azero};
             {s2_acap, s3_acap}   <= {s1_acap, s2_acap};
             {s2_aout, s3_aout}   <= {s1_aout, s2_aout};
             {s2_bop, s3_bop, s4_bop} <= {s1_bop, s2_bop, s3_bop};
             {s2_bwr, s3_bwr, s4_bwr}       <= {s1_bwr, s2_bwr, s3_bwr};
-            {s2_bzero, s3_bzero, s4_bzero} <= {s1_bzero, s2_bzero, s3_bzero};
             {s2_bout, s3_bout}   <= {s1_bout, s2_bout};
             s2_capp              <= s1_capp;
             s2_mop               <= s1_mop;
@@ -472,8 +451,8 @@ module cluster_sums (
     reg  [47:0] b_acc;
     reg  [47:0] product_4;
 
-    wire a_read = s2_aop != L_NONE;
-    wire b_read = s2_bop != L_NONE;
+    wire a_read = s2_aop != L_NONE && s2_aop < L_Z;
+    wire b_read = s2_bop != L_NONE && s2_bop < L_Z;
 
     // Word or accumulator, plus product, accumulator or nothing
     function [47:0] lane_sum;
@@ -484,8 +463,8 @@ module cluster_sums (
         reg   [47:0] left;
         reg   [47:0] right;
         begin
-            left     = lop == L_ADDP ? acc : word;
-            right    = (lop == L_LDP || lop == L_ADDP) ? prod : lop == L_LDA ? acc : 48'd0;
+            left     = lop == L_ADDP ? acc : lop >= L_Z ? 48'd0 : word;
+            right    = (lop == L_LDP || lop == L_ADDP || lop == L_ZP) ? prod : lop == L_LDA ? acc : 48'd0;
             lane_sum = left + right;
         end
     endfunction
@@ -495,10 +474,10 @@ module cluster_sums (
 
     cluster_ram #(.WIDTH(48), .DEPTH_LOG2(10)) lane_a (
         .clk     (clk),
-        .wr_en   (!sweep_done || (!freeze && (s4_awr || s4_azero))),
+        .wr_en   (!freeze && s4_awr),
         .wr_byte (1'b1),
-        .wr_addr (sweep_done ? {s4_aslot, s4_aword} : sweep),
-        .wr_data (sweep_done && s4_awr ? a_sum : 48'd0),
+        .wr_addr ({s4_aslot, s4_aword}),
+        .wr_data (a_sum),
         .rd_en   (!freeze && a_read),
         .rd_addr ({s2_aslot, s2_aword}),
         .rd_data (a_rd)
@@ -506,10 +485,10 @@ module cluster_sums (
 
     cluster_ram #(.WIDTH(48), .DEPTH_LOG2(9)) lane_b (
         .clk     (clk),
-        .wr_en   (!sweep_done || (!freeze && (s4_bwr || s4_bzero))),
+        .wr_en   (!freeze && s4_bwr),
         .wr_byte (1'b1),
-        .wr_addr (sweep_done ? {s4_bslot, s4_bword} : sweep[8:0]),
-        .wr_data (sweep_done && s4_bwr ? b_sum : 48'd0),
+        .wr_addr ({s4_bslot, s4_bword}),
+        .wr_data (b_sum),
         .rd_en   (!freeze && b_read),
         .rd_addr ({s2_bslot, s2_bword}),
         .rd_data (b_rd)
@@ -556,9 +535,17 @@ module cluster_sums (
         .rd_data (m_rd)
     );
 
+    // The operation's time and flags are taken a stage early, so the third
+    // lane works from registers
+    reg  [35:0] m_time;
+    reg  [7:0]  m_hit_flags;
+
     always @(posedge clk) begin
-        if (!freeze)
-            m_data <= m_rd;
+        if (!freeze) begin
+            m_data      <= m_rd;
+            m_time      <= op_time;
+            m_hit_flags <= op_flags;
+        end
     end
 
     // Time order modulo 2^36: a first unless b is earlier
@@ -572,12 +559,12 @@ module cluster_sums (
         end
     endfunction
 
-    wire [35:0] m_other  = s2_mmerge ? m_hold : op_time;
+    wire [35:0] m_other  = s2_mmerge ? m_hold : m_time;
     wire [10:0] m_count  = m_data[34:24];
     wire [10:0] m_add    = s2_mmerge ? m_hold[34:24] : 11'd1;
     wire [11:0] m_total  = {1'b0, m_count} + {1'b0, m_add};
     wire        m_over   = m_total > 12'd2047;
-    wire [7:0]  m_flags  = m_data[23:16] | (s2_mmerge ? m_hold[23:16] : op_flags)
+    wire [7:0]  m_flags  = m_data[23:16] | (s2_mmerge ? m_hold[23:16] : m_hit_flags)
                          | (m_over ? (8'd1 << `FLAG_O) : 8'd0);
 
     always @(*) begin
