@@ -50,7 +50,8 @@ module order_buffer (
     // never on stalls at the output.
     //
     // Insertion owns the RAM ports in even cycles and the release engine in
-    // odd cycles.
+    // odd cycles. Late hits are kept in the hit store like any other, and a
+    // small queue holds the rest of each late hit in arrival order.
 
     // -----------------------------------------------------------------------
     // Time base
@@ -102,14 +103,13 @@ module order_buffer (
     // -----------------------------------------------------------------------
     // Bucket closing
     // -----------------------------------------------------------------------
-    // One bucket closes a cycle while any is behind. Closing waits while 128
+    // One bucket closes a cycle while any is behind. Closing waits while 126
     // closed buckets are not yet sent, because their flags share the RAM. A
     // gap of 2^16 buckets or more is a jump of time, after which closing
-    // restarts at the current bucket. Whether a bucket is behind is decided
-    // a cycle ahead from the next tick, and the jump is seen a cycle late,
-    // to keep the closing decision short.
+    // restarts at the current bucket. The gap to the next closing point is
+    // computed a cycle ahead, and the jump is seen a cycle late.
     reg  [25:0] closed;
-    reg  [25:0] closed_next;
+    reg  [9:0]  gap_high;
     reg  [25:0] rel_seq;
     reg         running;
     reg  [7:0]  flush_count;
@@ -118,54 +118,60 @@ module order_buffer (
     reg         room;
     wire        init_end;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [25:0] gap     = due - closed;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [7:0]  backlog  = closed[7:0] - rel_seq[7:0];
-    wire        flushing = flush_count != 8'd0;
-    wire        rebase   = running && jump;
+    wire [7:0]  backlog   = closed[7:0] - rel_seq[7:0];
+    wire        flushing  = flush_count != 8'd0;
+    wire        rebase    = running && jump;
     wire        may_close = behind && room;
     wire        evaluate  = may_close && !jump;
 
-    // After the sweep and after a jump nothing closes for a cycle.
-    wire        next_is_closed = due_tick[31:6] == closed;
-    wire        next_is_after  = due_tick[31:6] == closed_next;
-    wire [12:0] closing_next   = evaluate ? closed_next[12:0] : closed[12:0];
+    // Until the sweep ends, and after a jump, the closing point follows the
+    // due bucket.
+    wire        follow     = !running || rebase;
+    wire [25:0] close_base = follow ? due : closed;
+    wire [25:0] close_next = close_base + {25'd0, evaluate};
+
+    // The carry of the low bit subtracts the closing in the same chain.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [26:0] gap_diff   = {due_tick[31:6], 1'b0} - {close_base, evaluate};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [25:0] gap_next   = gap_diff[26:1];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            jump   <= 1'b0;
-            behind <= 1'b0;
-            room   <= 1'b0;
+            closed   <= 26'd0;
+            gap_high <= 10'd0;
+            jump     <= 1'b0;
+            behind   <= 1'b0;
+            room     <= 1'b0;
         end else begin
-            jump   <= running && !jump && gap[25:16] != 10'd0;
-            behind <= !init_end && !rebase && !(evaluate ? next_is_after : next_is_closed);
-            room   <= running && !flushing && backlog < 8'd126;
+            closed   <= close_next;
+            gap_high <= gap_next[25:16];
+            jump     <= running && !jump && gap_high != 10'd0;
+            behind   <= !init_end && !rebase && gap_next != 26'd0;
+            room     <= running && !flushing && backlog < 8'd126;
         end
     end
 
     // A closed bucket's flags are written a cycle later, well before the
     // engine reaches its first hit.
     reg  [2:0]  flag_ram [0:127];
-    wire [2:0]  interval_flags;
+    wire [11:0] slot_counted;
     wire [2:0]  bucket_flags = flag_ram[rel_seq[6:0]];
     reg         flag_write;
     reg  [6:0]  flag_bucket;
-    reg  [2:0]  flag_value;
+    reg  [11:0] flag_slots;
+    wire [2:0]  flag_value = {|flag_slots[11:8], |flag_slots[7:4], |flag_slots[3:0]};
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            flag_write  <= 1'b0;
-            flag_bucket <= 7'd0;
-            flag_value  <= 3'b000;
-        end else begin
-            flag_write  <= evaluate;
-            flag_bucket <= closed[6:0];
-            flag_value  <= interval_flags;
-        end
+        if (rst)
+            flag_write <= 1'b0;
+        else
+            flag_write <= evaluate;
     end
 
     always @(posedge clk) begin
+        flag_bucket <= closed[6:0];
+        flag_slots  <= slot_counted;
         if (flag_write)
             flag_ram[flag_bucket] <= flag_value;
     end
@@ -190,18 +196,17 @@ module order_buffer (
 
     reg         list_wr_en;
     reg  [7:0]  list_wr_addr;
-    reg  [24:0] list_wr_data;
+    wire [24:0] list_wr_data;
     reg  [7:0]  list_rd_addr;
+    wire        list_rd_en;
     wire [24:0] list_rd;
 
-    wire        do_place;
+    wire        do_store;
     wire [10:0] alloc_addr;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] sel_hit;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     mfx_sdp_ram #(.WIDTH(36), .DEPTH_LOG2(11)) u_data (
-        .wr_clk(clk), .wr_en(do_place), .wr_addr(alloc_addr),
+        .wr_clk(clk), .wr_en(do_store), .wr_addr(alloc_addr),
         .wr_data({sel_hit[63:48], sel_hit[21:12], sel_hit[11:2]}),
         .rd_clk(clk), .rd_en(data_rd_en), .rd_addr(data_rd_addr), .rd_data(data_rd)
     );
@@ -213,7 +218,7 @@ module order_buffer (
 
     mfx_sdp_ram #(.WIDTH(25), .DEPTH_LOG2(8)) u_list (
         .wr_clk(clk), .wr_en(list_wr_en), .wr_addr(list_wr_addr), .wr_data(list_wr_data),
-        .rd_clk(clk), .rd_en(1'b1), .rd_addr(list_rd_addr), .rd_data(list_rd)
+        .rd_clk(clk), .rd_en(list_rd_en), .rd_addr(list_rd_addr), .rd_data(list_rd)
     );
 
     wire        list_rd_valid = list_rd[24];
@@ -222,36 +227,45 @@ module order_buffer (
     wire [1:0]  list_rd_extra = list_rd[1:0];
 
     // -----------------------------------------------------------------------
-    // Late queue and output queue
+    // Late queue
     // -----------------------------------------------------------------------
-    // A late entry holds the hit, its flags and the low bits of the number
-    // of buckets closed when it was taken. It leaves before the bucket of
-    // that number, which is never more than 128 buckets ahead of the engine.
-    wire        late_push;
-    wire [71:0] late_push_data;
+    // A late entry holds the store address of the hit, the low bits of the
+    // number of buckets closed when it was taken, the upper tick bits and
+    // tot[1:0]. It leaves before the bucket of that number, which is never
+    // more than 128 buckets ahead of the engine. The flags follow a cycle
+    // later into their own RAM at the same place.
+    reg  [10:0] late_addr_ram [0:15];
+    reg  [35:0] late_ram      [0:15];
+    reg  [2:0]  late_flag_ram [0:15];
+    reg  [4:0]  late_wr;
+    reg  [4:0]  late_rd;
+    reg  [3:0]  late_flag_addr;
+    reg         late_flag_write;
+
+    wire        do_late;
     wire        late_pop;
-    wire [71:0] late_head;
-    wire        late_full;
-    wire        late_empty;
-    wire [4:0]  late_level;
+    wire [3:0]  late_rd_next    = late_rd[3:0] + 4'd1;
+    wire [35:0] late_head       = late_ram[late_rd[3:0]];
+    wire [2:0]  late_head_flags = late_flag_ram[late_rd[3:0]];
+    wire [10:0] late_head_addr  = late_addr_ram[late_rd[3:0]];
+    wire [10:0] late_next_addr  = late_addr_ram[late_rd_next];
+    wire [7:0]  late_head_tag   = late_head[35:28];
+    wire        late_empty      = late_wr == late_rd;
+    wire        late_full       = late_wr == {~late_rd[4], late_rd[3:0]};
 
-    mfx_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) u_late (
-        .clk(clk), .rst(rst),
-        .wr_en(late_push), .wr_data(late_push_data), .full(late_full),
-        .rd_en(late_pop), .rd_data(late_head), .empty(late_empty), .level(late_level)
-    );
-
-    wire [7:0] late_head_tag = late_head[71:64];
-    wire [2:0] late_head_flags;
-
-    // The engine sends in odd cycles only, so one output register serves.
-    // Its room for an odd cycle is decided in the even cycle before it.
-    reg                 emit_valid;
-    reg  [`ITEM_W-1:0]  emit_item;
-    reg                 space;
-
-    assign item_valid = emit_valid;
-    assign item_data  = emit_item;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            late_wr         <= 5'd0;
+            late_rd         <= 5'd0;
+            late_flag_write <= 1'b0;
+        end else begin
+            if (do_late)
+                late_wr <= late_wr + 5'd1;
+            if (late_pop)
+                late_rd <= late_rd + 5'd1;
+            late_flag_write <= do_late;
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Input holding registers
@@ -294,48 +308,43 @@ module order_buffer (
     // takes two even cycles, the list read and then its write, and gives
     // way while a bucket may close, since closing needs the comparators.
     reg         ins_second;
-    wire        sel       = (hold_valid == 2'b11) ? hold_older : hold_valid[1];
+    reg         sel;
     wire        ins_first = even && running && !may_close && !ins_second && hold_valid != 2'b00;
 
-    integer p;
+    // The selection is registered from the next state of the holds, so that
+    // the insert takes its hit straight from a register.
+    wire [1:0]  taken      = {ins_first && sel, ins_first && !sel};
+    wire [1:0]  valid_next = accept | (hold_valid & ~taken);
+    wire        older_next = accept == 2'b11                        ? 1'b0 :
+                             accept[0] && hold_valid[1] && !taken[1] ? 1'b1 :
+                             accept[1] && hold_valid[0] && !taken[0] ? 1'b0 :
+                             accept != 2'b00                         ? accept[1] : hold_older;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             hold_valid <= 2'b00;
-            hold_late  <= 2'b00;
-            hold_span  <= 2'b00;
             hold_older <= 1'b0;
-            for (p = 0; p < 2; p = p + 1) begin
-                hold_data[p] <= 64'd0;
-                hold_tag[p]  <= 8'd0;
-                hold_live[p] <= 12'd0;
-            end
+            sel        <= 1'b0;
         end else begin
-            for (p = 0; p < 2; p = p + 1) begin
-                if (accept[p]) begin
-                    hold_valid[p] <= 1'b1;
-                    hold_data[p]  <= hit_data[p];
-                    hold_late[p]  <= p == 0 ? behind0[12] : behind1[12];
-                    hold_span[p]  <= p == 0 ? ahead0[11:7] != 5'd0 : ahead1[11:7] != 5'd0;
-                    hold_tag[p]   <= closed[7:0];
-                    hold_live[p]  <= slot_live;
-                end else begin
-                    if (ins_first && sel == p[0])
-                        hold_valid[p] <= 1'b0;
-                    hold_live[p] <= hold_live[p] & ~slot_birth;
-                end
-            end
+            hold_valid <= valid_next;
+            hold_older <= older_next;
+            sel        <= valid_next == 2'b11 ? older_next : valid_next[1];
+        end
+    end
 
-            if (accept == 2'b11)
-                hold_older <= 1'b0;
-            else if (accept[0] && (hold_valid[1] && !(ins_first && sel)))
-                hold_older <= 1'b1;
-            else if (accept[1] && (hold_valid[0] && !(ins_first && !sel)))
-                hold_older <= 1'b0;
-            else if (accept[0])
-                hold_older <= 1'b0;
-            else if (accept[1])
-                hold_older <= 1'b1;
+    integer h;
+
+    always @(posedge clk) begin
+        for (h = 0; h < 2; h = h + 1) begin
+            if (accept[h]) begin
+                hold_data[h] <= hit_data[h];
+                hold_late[h] <= h == 0 ? behind0[12] : behind1[12];
+                hold_span[h] <= h == 0 ? ahead0[11:7] != 5'd0 : ahead1[11:7] != 5'd0;
+                hold_tag[h]  <= closed[7:0];
+                hold_live[h] <= slot_live;
+            end else begin
+                hold_live[h] <= hold_live[h] & ~slot_birth;
+            end
         end
     end
 
@@ -360,40 +369,42 @@ module order_buffer (
     wire [12:0] data_end     = overflow_wait && !data_loss_r ? overflow_end : request_end;
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            overflow_wait  <= 1'b0;
-            overflow_start <= 13'd0;
-            overflow_end   <= 13'd0;
-        end else if (do_drop) begin
-            overflow_wait  <= 1'b1;
+        if (rst)
+            overflow_wait <= 1'b0;
+        else if (do_drop)
+            overflow_wait <= 1'b1;
+        else if (!data_loss_r)
+            overflow_wait <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (do_drop) begin
             overflow_start <= drop_start[22:10];
             overflow_end   <= drop_end[22:10];
-        end else if (!data_loss_r) begin
-            overflow_wait  <= 1'b0;
         end
     end
 
     // A slot taken in the insert cycle itself still holds the interval the
     // hit saw, so the note is used as it stands.
-    wire [11:0] query_mask = hold_live[sel];
-
     order_intervals u_intervals (
         .clk(clk), .rst(rst),
         .request_start(request_start), .request_end(request_end),
         .loss_open(loss_open_r), .loss_close(loss_close_r),
         .ref_open(ref_open_r), .ref_close(ref_close_r),
         .data_request(data_request), .data_start(data_start), .data_end(data_end),
-        .evaluate(evaluate), .counting(may_close), .rebase(rebase), .closing_next(closing_next),
-        .query(may_close ? closed[12:0] : sel_hit[34:22]), .mask(query_mask),
-        .flags(interval_flags), .live(slot_live), .birth(slot_birth)
+        .evaluate(evaluate), .counting(may_close), .rebase(rebase), .closing_next(close_next[12:0]),
+        .query(may_close ? closed[12:0] : sel_hit[34:22]), .mask(hold_live[sel]),
+        .counted(slot_counted), .live(slot_live), .birth(slot_birth)
     );
 
     // -----------------------------------------------------------------------
     // Insertion, first step
     // -----------------------------------------------------------------------
+    // Entries are taken fresh until every one has been used once, and from
+    // the free stack after that, so the store is full exactly when all of
+    // them are held.
     reg  [11:0] held;
     reg  [11:0] fresh;
-    reg  [11:0] stack_count;
     reg  [10:0] stack_top;
     reg  [10:0] stack_next;
     reg         refill_read;
@@ -401,43 +412,26 @@ module order_buffer (
     wire [6:0]  sel_slot   = sel_hit[28:22];
     wire        sel_late   = hold_late[sel] || flushing;
     wire        sel_span   = hold_span[sel];
-    wire        sel_full   = held[11];
+    wire        full       = held[11];
 
-    wire        do_late    = ins_first && sel_late && !late_full;
-    assign      do_place   = ins_first && !sel_late && !sel_span && !sel_full;
+    assign      do_late    = ins_first && sel_late && !late_full && !full;
+    wire        do_place   = ins_first && !sel_late && !sel_span && !full;
     assign      do_drop    = ins_first && !do_late && !do_place;
-    wire        from_stack = stack_count != 12'd0;
-    assign      alloc_addr = from_stack ? stack_top : fresh[10:0];
+    assign      do_store   = do_late || do_place;
+    assign      alloc_addr = fresh[11] ? stack_top : fresh[10:0];
     assign      sel_hit    = hold_data[sel];
 
     // A late hit enters the queue at once. Its flags are registered and
-    // follow a cycle later into a queue of their own, read with it.
-    reg         late_flag_push;
-    reg  [2:0]  late_flags;
-
-    assign late_push      = do_late;
-    assign late_push_data = {hold_tag[sel], sel_hit};
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            late_flag_push <= 1'b0;
-            late_flags     <= 3'b000;
-        end else begin
-            late_flag_push <= do_late;
-            late_flags     <= interval_flags;
+    // follow a cycle later.
+    always @(posedge clk) begin
+        if (do_late) begin
+            late_addr_ram[late_wr[3:0]] <= alloc_addr;
+            late_ram[late_wr[3:0]]      <= {hold_tag[sel], sel_hit[47:22], sel_hit[1:0]};
         end
+        late_flag_addr <= late_wr[3:0];
+        if (late_flag_write)
+            late_flag_ram[late_flag_addr] <= flag_value;
     end
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire       late_flags_full, late_flags_empty;
-    wire [4:0] late_flags_level;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    mfx_fifo #(.WIDTH(3), .DEPTH_LOG2(4)) u_late_flags (
-        .clk(clk), .rst(rst),
-        .wr_en(late_flag_push), .wr_data(late_flags), .full(late_flags_full),
-        .rd_en(late_pop), .rd_data(late_head_flags), .empty(late_flags_empty), .level(late_flags_level)
-    );
 
     reg         ins_place;
     reg         ins_late;
@@ -457,14 +451,6 @@ module order_buffer (
             ins_tail       <= 1'b0;
             ins_place      <= 1'b0;
             ins_late       <= 1'b0;
-            ins_tag        <= 8'd0;
-            ins_addr       <= 11'd0;
-            ins_list       <= 8'd0;
-            ins_extra      <= 2'b00;
-            ins_list_valid <= 1'b0;
-            ins_list_head  <= 11'd0;
-            ins_list_tail  <= 11'd0;
-            ins_list_extra <= 2'b00;
             pulse_hit      <= 1'b0;
             pulse_late     <= 1'b0;
             pulse_overflow <= 1'b0;
@@ -477,10 +463,6 @@ module order_buffer (
             if (ins_first) begin
                 ins_place <= do_place;
                 ins_late  <= do_late;
-                ins_tag   <= hold_tag[sel];
-                ins_addr  <= alloc_addr;
-                ins_list  <= {sel_slot, sel};
-                ins_extra <= sel_hit[1:0];
             end
 
             // The second step follows in the next even cycle.
@@ -488,13 +470,21 @@ module order_buffer (
                 ins_second <= 1'b1;
             else if (even)
                 ins_second <= 1'b0;
+        end
+    end
 
-            if (odd && ins_second) begin
-                ins_list_valid <= list_rd_valid;
-                ins_list_head  <= list_rd_head;
-                ins_list_tail  <= list_rd_tail;
-                ins_list_extra <= list_rd_extra;
-            end
+    always @(posedge clk) begin
+        if (ins_first) begin
+            ins_tag   <= hold_tag[sel];
+            ins_addr  <= alloc_addr;
+            ins_list  <= {sel_slot, sel};
+            ins_extra <= sel_hit[1:0];
+        end
+        if (odd && ins_second) begin
+            ins_list_valid <= list_rd_valid;
+            ins_list_head  <= list_rd_head;
+            ins_list_tail  <= list_rd_tail;
+            ins_list_extra <= list_rd_extra;
         end
     end
 
@@ -511,7 +501,6 @@ module order_buffer (
 
     reg [2:0]  eng_state;
     reg        eng_pair;
-    reg [10:0] eng_tail;
     reg [10:0] eng_addr;
     reg        eng_list_read;
     reg        eng_list_valid;
@@ -521,12 +510,12 @@ module order_buffer (
     reg [12:0] walk_link;
     reg [8:0]  init_addr;
     reg        late_ready;
+    reg        space;
+    reg        emit_valid;
 
     wire step  = odd && running;
 
     assign init_end = eng_state == ENG_INIT && init_addr == 9'd256;
-
-    wire [25:0] rel_next = rel_seq + 26'd1;
 
     // Late queue readiness is registered. A hit that is still held or being
     // inserted keeps every bucket from starting, until the registered late
@@ -550,36 +539,40 @@ module order_buffer (
                                                      ins_late && ins_tag == rel_seq[7:0]);
     wire insert_open  = hold_due != 2'b00 || ins_due;
 
+    // The head of the late queue is read from the store in every step that
+    // reads nothing else, and the one behind it in the step that sends the
+    // head, so that a late hit is sent in one step. The store is written in
+    // even cycles and read in odd ones only.
+    wire late_send    = step && eng_state == ENG_IDLE && late_ready && space;
+    wire late_fetch   = step && (eng_state == ENG_IDLE || eng_state == ENG_MARK);
+    assign late_pop   = late_send;
     wire start_bucket = step && eng_state == ENG_IDLE && !late_ready && !insert_open &&
                         (flushing || backlog != 8'd0);
-    wire emit_late    = step && eng_state == ENG_IDLE && late_ready && space;
     wire head_hit     = step && eng_state == ENG_HEAD && eng_list_valid;
     wire emit_hit     = step && eng_state == ENG_WALK && space;
-    wire list_end     = emit_hit && eng_addr == eng_tail;
+    wire list_end     = emit_hit && eng_addr == eng_list_tail;
     wire walk_next    = emit_hit && !list_end;
     wire emit_mark    = step && eng_state == ENG_MARK && space;
 
-    assign late_pop = emit_late;
+    // The list RAM is read only where its word is used, so that no read meets
+    // a write.
+    wire list_fetch   = start_bucket || (step && eng_state == ENG_HEAD && !eng_list_valid && !eng_pair) ||
+                        (list_end && !eng_pair);
+    assign list_rd_en = ins_first || list_fetch;
+
+    wire [25:0] rel_step = rel_seq + {25'd0, emit_mark};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            eng_state      <= ENG_INIT;
-            eng_pair       <= 1'b0;
-            eng_tail       <= 11'd0;
-            eng_addr       <= 11'd0;
-            eng_list_read  <= 1'b0;
-            eng_list_valid <= 1'b0;
-            eng_list_head  <= 11'd0;
-            eng_list_tail  <= 11'd0;
-            walk_read      <= 1'b0;
-            walk_link      <= 13'd0;
-            init_addr      <= 9'd0;
-            running        <= 1'b0;
-            closed         <= 26'd0;
-            closed_next    <= 26'd1;
-            rel_seq        <= 26'd0;
-            flush_count    <= 8'd0;
-            pulse_marker   <= 1'b0;
+            eng_state     <= ENG_INIT;
+            eng_pair      <= 1'b0;
+            eng_list_read <= 1'b0;
+            walk_read     <= 1'b0;
+            init_addr     <= 9'd0;
+            running       <= 1'b0;
+            rel_seq       <= 26'd0;
+            flush_count   <= 8'd0;
+            pulse_marker  <= 1'b0;
         end else begin
             pulse_marker <= emit_mark;
 
@@ -588,36 +581,19 @@ module order_buffer (
             if (eng_state == ENG_INIT) begin
                 init_addr <= init_addr + 9'd1;
                 if (init_end) begin
-                    closed      <= due;
-                    closed_next <= due + 26'd1;
-                    rel_seq     <= due;
+                    rel_seq   <= due;
                     running   <= 1'b1;
                     eng_state <= ENG_IDLE;
                 end
             end
 
-            if (evaluate) begin
-                closed      <= closed_next;
-                closed_next <= closed_next + 26'd1;
-            end
-            if (rebase) begin
-                closed      <= due;
-                closed_next <= due + 26'd1;
-                if (!flushing)
-                    flush_count <= 8'd128;
-            end
+            if (rebase && !flushing)
+                flush_count <= 8'd128;
 
             // read results
             if (even) begin
                 eng_list_read <= 1'b0;
                 walk_read     <= 1'b0;
-                if (eng_list_read) begin
-                    eng_list_valid <= list_rd_valid;
-                    eng_list_head  <= list_rd_head;
-                    eng_list_tail  <= list_rd_tail;
-                end
-                if (walk_read)
-                    walk_link <= link_rd;
             end
 
             if (step) begin
@@ -632,7 +608,6 @@ module order_buffer (
 
                     ENG_HEAD: begin
                         if (eng_list_valid) begin
-                            eng_tail  <= eng_list_tail;
                             eng_addr  <= eng_list_head;
                             walk_read <= 1'b1;
                             eng_state <= ENG_WALK;
@@ -660,7 +635,7 @@ module order_buffer (
                     ENG_MARK: begin
                         if (emit_mark) begin
                             eng_state <= ENG_IDLE;
-                            rel_seq   <= flush_count == 8'd1 ? closed : rel_next;
+                            rel_seq   <= flush_count == 8'd1 ? closed : rel_step;
                             if (flushing)
                                 flush_count <= flush_count - 8'd1;
                         end
@@ -672,6 +647,16 @@ module order_buffer (
         end
     end
 
+    always @(posedge clk) begin
+        if (even && eng_list_read) begin
+            eng_list_valid <= list_rd_valid;
+            eng_list_head  <= list_rd_head;
+            eng_list_tail  <= list_rd_tail;
+        end
+        if (even && walk_read)
+            walk_link <= link_rd;
+    end
+
     // -----------------------------------------------------------------------
     // Free entries
     // -----------------------------------------------------------------------
@@ -679,54 +664,53 @@ module order_buffer (
     // the top is kept in a register and refilled by a read in the even cycle
     // of a pop. A push in the next cycle makes that read stale, so the push
     // takes precedence.
-    wire push = emit_hit;
+    wire        push      = emit_hit || late_pop;
+    wire [10:0] push_addr = late_pop ? late_head_addr : eng_addr;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             held        <= 12'd0;
             fresh       <= 12'd0;
-            stack_count <= 12'd0;
-            stack_top   <= 11'd0;
-            stack_next  <= 11'd0;
             refill_read <= 1'b0;
         end else begin
             if (even)
-                refill_read <= do_place && from_stack && stack_count >= 12'd2;
-
-            if (do_place) begin
+                refill_read <= do_store && fresh[11];
+            if (do_store && !fresh[11])
+                fresh <= fresh + 12'd1;
+            if (do_store)
                 held <= held + 12'd1;
-                if (from_stack) begin
-                    stack_top   <= stack_next;
-                    stack_count <= stack_count - 12'd1;
-                end else begin
-                    fresh <= fresh + 12'd1;
-                end
-            end
+            if (push)
+                held <= held - 12'd1;
+        end
+    end
 
-            if (push) begin
-                held        <= held - 12'd1;
-                stack_top   <= eng_addr;
-                stack_next  <= stack_top;
-                stack_count <= stack_count + 12'd1;
-            end else if (odd && refill_read) begin
-                stack_next <= link_rd[10:0];
-            end
+    always @(posedge clk) begin
+        if (do_store && fresh[11])
+            stack_top <= stack_next;
+        if (push) begin
+            stack_top  <= push_addr;
+            stack_next <= stack_top;
+        end else if (odd && refill_read) begin
+            stack_next <= link_rd[10:0];
         end
     end
 
     // -----------------------------------------------------------------------
     // RAM ports
     // -----------------------------------------------------------------------
-    // The data RAM is read only for a walk, so its output holds the walked
-    // hit until it is sent.
+    // The data RAM is read only for a walk or a late hit, so its output holds
+    // the hit until it is sent. Insertion never reads it.
+    assign list_wr_data = {ins_write, ins_list_valid ? ins_list_head : ins_addr, ins_addr, ins_extra};
+
     always @(*) begin
-        data_rd_en   = walk_next || head_hit;
-        data_rd_addr = walk_next ? walk_link[10:0] : eng_list_head;
+        data_rd_en   = walk_next || head_hit || late_fetch;
+        data_rd_addr = walk_next ? walk_link[10:0] : head_hit ? eng_list_head :
+                       late_send ? late_next_addr : late_head_addr;
 
         link_wr_en   = 1'b0;
         link_wr_addr = alloc_addr;
-        link_wr_data = {sel_hit[1:0], 11'd0};
-        if (do_place) begin
+        link_wr_data = {sel_hit[1:0], stack_top};
+        if (do_store) begin
             link_wr_en = 1'b1;
         end else if (ins_write && ins_list_valid) begin
             link_wr_en   = 1'b1;
@@ -734,24 +718,20 @@ module order_buffer (
             link_wr_data = {ins_list_extra, ins_addr};
         end else if (push) begin
             link_wr_en   = 1'b1;
-            link_wr_addr = eng_addr;
-            link_wr_data = {2'b00, stack_top};
+            link_wr_addr = push_addr;
         end
         link_rd_addr = even ? stack_next : data_rd_addr;
 
         list_wr_en   = 1'b0;
         list_wr_addr = ins_list;
-        list_wr_data = {1'b1, ins_list_valid ? ins_list_head : ins_addr, ins_addr, ins_extra};
-        if (eng_state == ENG_INIT && !init_addr[8]) begin
+        if (!running && !init_addr[8]) begin
             list_wr_en   = 1'b1;
             list_wr_addr = init_addr[7:0];
-            list_wr_data = 25'd0;
         end else if (ins_write) begin
             list_wr_en = 1'b1;
         end else if (head_hit) begin
             list_wr_en   = 1'b1;
             list_wr_addr = {rel_seq[6:0], eng_pair};
-            list_wr_data = 25'd0;
         end
         list_rd_addr = even ? {sel_slot, sel} :
                        {rel_seq[6:0], (eng_state == ENG_IDLE) ? 1'b0 : 1'b1};
@@ -760,30 +740,47 @@ module order_buffer (
     // -----------------------------------------------------------------------
     // Emission
     // -----------------------------------------------------------------------
+    // The engine sends in odd cycles only, so one output register serves.
+    // Its room for an odd cycle is decided in the even cycle before it. The
+    // item is cleared for a marker, whose time is the next bucket's start.
+    reg  [`ITEM_W-1:0]  emit_item;
+
+    wire emit_any  = late_send || emit_hit || emit_mark;
+
+    assign item_valid = emit_valid;
+    assign item_data  = emit_item;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             emit_valid <= 1'b0;
-            emit_item  <= {`ITEM_W{1'b0}};
             space      <= 1'b0;
             level      <= 12'd0;
         end else begin
-            if (emit_hit || emit_late || emit_mark)
+            if (emit_any)
                 emit_valid <= 1'b1;
             else if (item_ready)
                 emit_valid <= 1'b0;
             if (even)
                 space <= !emit_valid || item_ready;
+            level <= held;
+        end
+    end
 
-            if (emit_late)
-                emit_item <= {1'b0, 3'b000, late_head_flags[2], 1'b1, 1'b0,
-                              late_head_flags[1], late_head_flags[0], late_head[63:0]};
-            else if (emit_mark)
-                emit_item <= {1'b1, 8'd0, 16'd0, rel_next, 10'd0, 12'd0};
-            else if (emit_hit)
-                emit_item <= {1'b0, 3'b000, bucket_flags[2], 2'b00, bucket_flags[1], bucket_flags[0],
-                              data_rd[35:20], rel_seq, data_rd[19:10], data_rd[9:0], walk_link[12:11]};
+    always @(posedge clk) begin
+        if (emit_any) begin
+            emit_item[72]    <= emit_mark;
+            emit_item[47:22] <= late_send ? late_head[27:2] : rel_step;
+        end
 
-            level <= held + {7'd0, late_level};
+        if (emit_mark) begin
+            emit_item[71:48] <= 24'd0;
+            emit_item[21:0]  <= 22'd0;
+        end else if (emit_any) begin
+            emit_item[71:64] <= late_send ? {3'b000, late_head_flags[2], 2'b10, late_head_flags[1:0]} :
+                                            {3'b000, bucket_flags[2], 2'b00, bucket_flags[1:0]};
+            emit_item[63:48] <= data_rd[35:20];
+            emit_item[21:2]  <= data_rd[19:0];
+            emit_item[1:0]   <= late_send ? late_head[1:0] : walk_link[12:11];
         end
     end
 

@@ -25,7 +25,7 @@ module order_intervals (
     input  wire [12:0] closing_next,
     input  wire [12:0] query,
     input  wire [11:0] mask,
-    output wire [2:0]  flags,
+    output wire [11:0] counted,
     output wire [11:0] live,
     output reg  [11:0] birth
 );
@@ -69,18 +69,34 @@ module order_intervals (
     reg  [11:0] ended;
     reg  [11:0] touched;
 
+    // Three slots share one carry chain, each difference one bit above the
+    // last. The bit between two differences takes the borrow of the lower
+    // one, so every difference stays exact. The separator is low only in
+    // the first cycle after reset, when no result is used.
+    reg apart;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            apart <= 1'b0;
+        else
+            apart <= 1'b1;
+    end
+
     genvar s;
     generate
-        for (s = 0; s < 12; s = s + 1) begin : g_slot
+        for (s = 0; s < 12; s = s + 3) begin : g_slot
             // Only the upper bits of each modular difference are used.
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [12:0] after_start = query - slot_start[s];
-            wire [12:0] after_end   = closing_next - slot_end[s];
+            wire [41:0] after_start = {query, apart, query, apart, query, apart} -
+                                      {slot_start[s+2], 1'b0, slot_start[s+1], 1'b0, slot_start[s], 1'b0};
+            wire [41:0] after_end   = {closing_next, apart, closing_next, apart, closing_next, apart} -
+                                      {slot_end[s+2], 1'b0, slot_end[s+1], 1'b0, slot_end[s], 1'b0};
             /* verilator lint_on UNUSEDSIGNAL */
 
-            assign covered[s]   = passed[s] || !after_start[12];
-            assign ends_next[s] = !open[s] && !after_end[12];
-            assign aged[s]      = after_start[12:11] == 2'b01;
+            assign covered[s+2:s]   = passed[s+2:s] | ~{after_start[41], after_start[27], after_start[13]};
+            assign ends_next[s+2:s] = ~open[s+2:s] & ~{after_end[41], after_end[27], after_end[13]};
+            assign aged[s+2:s]      = {after_start[41:40] == 2'b01, after_start[27:26] == 2'b01,
+                                       after_start[13:12] == 2'b01};
         end
     endgenerate
 
@@ -92,11 +108,10 @@ module order_intervals (
     end
 
     // Live slots are counted in any cycle that may close a bucket, and the
-    // given mask otherwise.
-    wire [11:0] counted = (counting ? valid : mask) & covered;
-
-    assign flags = {|counted[11:8], |counted[7:4], |counted[3:0]};
-    assign live  = valid;
+    // given mask otherwise. The flags of a kind are the OR of its counted
+    // slots, taken after a register.
+    assign counted = (counting ? valid : mask) & covered;
+    assign live    = valid;
 
     // Slots that stay live past this cycle, which requests in the same
     // cycle may not take
