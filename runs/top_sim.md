@@ -1,0 +1,154 @@
+# Top-Level Simulation Against the Model
+
+## 1. Runs
+
+The top-level testbench was run on the image sources of commit 3a0efc9 with Verilator 5.046 for
+every scenario of `tests/cases/top` and with Icarus 13.0 for the four-state run. The bench
+sources are those of commit 0262bfc. The build machine has 15 hardware threads and carried other
+jobs during the runs (load average 6 to 10), so the wall times below vary by a third from run to
+run. Each scenario was started with the command below, four at a time, and all of them shared
+one Verilator build.
+
+```
+bash tb/top/run.sh verilator SCENARIO OUTDIR
+bash tb/top/run.sh icarus xcheck OUTDIR
+```
+
+The results are listed below. Records are given as received against expected, clusters and
+then events. The build time includes the model build and the wait for the shared build when a
+run was not the one that made it. For the four-state run the whole run is given.
+
+| Scenario         | Simulated | Build  | Simulation | Records received | Records expected | Result |
+|------------------|-----------|--------|------------|------------------|------------------|--------|
+| smoke            | 841 µs    | 106 s  | 179 s      | 353 / 0          | 353 / 0          | pass   |
+| peak             | 1,033 µs  | 101 s  | 233 s      | 745 / 0          | 965 / 0          | pass   |
+| triggered        | 975 µs    | 96 s   | 214 s      | 188 / 15         | 188 / 15         | pass   |
+| linkdrop         | 1,099 µs  | 91 s   | 245 s      | 1,000 / 0        | 2,041 / 0        | pass   |
+| refloss          | 1,003 µs  | 53 s   | 165 s      | 17 / 14          | 17 / 14          | fail   |
+| tracks512        | 1,049 µs  | 44 s   | 161 s      | 72 / 0           | 72 / 0           | pass   |
+| reset_proc       | 1,054 µs  | 41 s   | 159 s      | 640 / 0          | 782 / 0          | fail   |
+| reset_sram       | 1,030 µs  | 39 s   | 167 s      | 747 / 0          | 747 / 0          | pass   |
+| reset_link       | 1,241 µs  | 39 s   | 201 s      | 217 / 0          | 217 / 0          | pass   |
+| softreset_repeat | 1,208 µs  | 37 s   | 194 s      | 228 / 0          | 228 / 0          | pass   |
+| xcheck (Icarus)  | 27 µs     | -      | 119 s      | none             | none             | pass   |
+
+In peak and linkdrop the records missing are exactly the clusters that each chip counted as
+dropped at admission, since 64 Mhits/s of small clusters exceed the 5 M records/s that
+data-driven mode ships. In reset_proc the records whose first arrival lies in the reset window
+are left out of the comparison, 323 expected and 181 received, and the other 459 match. The
+smoke run alone, from an empty output directory and with the machine at a load average of 9,
+took 4 min 50 s before the bench's request code was shared and 3 min 35 s after (section 4),
+of which 87 s were the model and Verilator builds and 125 s the simulation.
+
+## 2. What the Runs Show
+
+Every run first compares the emulator's 8b/10b encoder and CRC with the model's, 602 entries,
+and they agree. The smoke run sent 3 code errors and dropped pair 6 for 1.5 µs. The image
+declared the loss 128 fine units (200 ns) after the drop, locked again 0.5 µs after the line came
+back, and all 353 records matched the model rerun on the characters the chips sent, flags
+included. Its summary gives these lines.
+
+```
+streams: 5 of 16 pairs sent differently from the generated streams, 68 hits lost to link events, 3 to code errors
+link loss flag check: 3 records near lost hits, 0 without L
+code error flag check: 5 records near lost hits, 0 without C
+counters: 48 of 48 equal to the model's
+```
+
+The peak run took 64 Mhits/s on all 16 pairs. The image counted the same hits per pair as the
+model, the chips dropped none, and its largest data frame was 1,502 bytes (IP datagram 1,484
+bytes), inside the 1,518 and 1,500 byte limits. The linkdrop run dropped three pairs at peak for
+3 µs, 0.4 µs and 12 µs. Each relocked at most 2.4 µs after the later of the loss declaration and
+the line's return, against the 45 µs bound, and the 13 records near a lost hit all carry L. The
+triggered run had 15 triggers and 15 event records, all equal to the model's. The reset_sram run
+matched the model record for record through the reset, and the coefficient read after it
+returned the SRAM word. The softreset_repeat run logged the line below and then matched the model
+after the image was configured again.
+
+```
+soft reset repeat: 1 reset(s), 1 request(s) answered from the store, reply of 66 bytes with 0 payload bytes changed
+```
+
+The four-state run saw no unknown value on busy_out, the command and clock lines, the SRAM
+clock and controls, RGMII TX_CTL and TXC, the flash select, the PHY reset or the LEDs from the
+end of reset (1.31 µs) for 26 µs, during which a register request came in and a reply went
+out. The same run on
+a copy of the image with one LED driven from a register that is never set logged the unknown
+value and failed.
+
+## 3. Failures
+
+The two failing scenarios stay in the set. Their evidence is given here.
+
+**Coefficient read after a reset of clk_proc alone.** The request of reset_proc writes the
+coefficient address, the RESET_DOMAINS bit, one refused operation and the read command, which
+reaches the arbiter 3 clk_proc cycles after the reset has ended. The reply carries no error
+bit, but its data is the word of the access before the reset, not the addressed one.
+
+```
+reset of domain 1: coefficient command 3 clk_proc cycles after the release, filler 18 cycles (1/0/0)
+coefficient 2a5c3 read 07024d8b40f2753bad, SRAM holds c802e78c78d2a14218
+```
+
+The word 07024d8b40f2753bad is SRAM word 1, which the bench had written and read back before
+the run. The read command was taken while the arbiter could not serve it, and the register file
+returned its last result. The reset_sram run, whose command came 4 cycles after its reset, got
+the right word.
+
+**Event flags after a reference loss.** In refloss the reference was stopped at 110 µs for
+25 µs. The image switched clk_link, every pair was unlocked from 110 µs to 473 µs, and the
+reference interval ran from 70,416 to 302,976 fine units. No loss was declared, so no link-loss
+interval opened, yet 11 of the 14 event records carry L as well as R.
+
+```
+event record 3: differs
+    flags    expected -R------  received LR------
+```
+
+The event builder takes L from the lock state of the pairs, while the specification gives an
+event the L flag of the open link-loss intervals. All 14 triggers, 11 of them taken while
+the reference flag was set, had their event records, and the 17 cluster records matched.
+
+**Notes that do not fail a run.** Every reset request reached the arbiter later than the first
+cycle after the reset: 5 cycles for clk_link, 3 for clk_proc and 4 for clk_sram. Register
+operations are 18 to 21 cycles apart and the reset holds for 32 cycles, so the bridge cannot
+place an access on the first cycle. After the clk_link reset every pair swept its delay again
+and was unlocked for up to 273 µs, and after the reference loss for 363 µs. No link-loss interval
+opens in either case, so the hits lost then are not flagged L. The comparison leaves them out
+through the model input, which drops the characters a pair took in while it was not locked.
+
+## 4. Bench Changes That Decided Something
+
+The changes below each followed a failed or slow run. The figures before and after are from the
+same scenario on the same sources.
+
+| Change                                                        | Before                        | After                          |
+|---------------------------------------------------------------|-------------------------------|--------------------------------|
+| Verilator output split into small functions                   | build 17 min                  | build 95 s                     |
+| One host process for every register request                   | build 95 to 200 s, smoke 4 min 50 s | build 33 s, smoke 3 min 35 s |
+| Run ends once the output has drained for 40 µs                | peak: 357 missing, 185 counted | peak: missing equal to counted |
+| Counters compared as the change over the run                  | 0 of 48 equal                 | 48 of 48 equal                 |
+| Model input without characters taken while a pair is unlocked | refloss: 17 of 69 records received | refloss: 17 of 17 received |
+| Soft-reset repeat sent right after the first request          | repeat dropped, no reply      | stored reply returned          |
+
+The first peak runs ended 40 µs after the streams while the output still held a backlog, so
+records seemed lost. Counter writes are refused by the register file (interface 6.3), so the
+counters are read before the run and after it. The register protocol answers only the sequence
+number after the stored one and the stored one itself, so the repeated soft-reset request must
+follow the first directly.
+
+Runs on working copies before commit 3a0efc9 also showed every record of chip 5 with the L flag
+under randomized initial values, after pairs 10 and 11 reported a loss 1.4 µs after power-up
+that never closed. That edge does not appear on 3a0efc9.
+
+## 5. Not Run or Not Checked
+
+A full scenario under Icarus fails at the first register reply, 8.3 µs into the run, with a bad
+FCS and preamble. Under Icarus the PLL model starts CLKOS2 of PLL_MEM without its quarter-period
+offset, so clk_txc and clk_tx have their edges at the same time (7,655,299 ps in a waveform of
+the four-state run) and the PHY model samples TXD as it changes. The four-state run does not
+judge frames, so it passes. The PHY model cannot stall the image's transmitter, so the smoke run
+takes the line from the data frames with register and ARP replies every 8 µs instead. The PLL
+model rounds every half period to 1 ps, which hides a local oscillator offset below about
+160 ppm from PLL_LOCAL and PLL_MEM and moves clk_proc by 80 ppm. Line coverage was not measured,
+the smoke test was not run on the synthesized netlist, and no scenario ran longer than 1.3 ms.
