@@ -74,7 +74,10 @@ clock and controls, RGMII TX_CTL and TXC, the flash select, the PHY reset or the
 end of reset (1.31 µs) for 26 µs, during which a register request came in and a reply went
 out. The same run on
 a copy of the image with one LED driven from a register that is never set logged the unknown
-value and failed.
+value and failed. The other checks were each seen to fail once on a bad input: the encoder table
+with one disparity entry changed, the comparison with one energy bit and one L flag changed in
+the smoke run's records (both reported field by field), and the loss-flag check with the L flag
+removed from the record of chip 3 next to the hits lost in the drop.
 
 ## 3. Failures
 
