@@ -226,6 +226,7 @@ module clock_reset (
     reg  [6:0]  us_prescale;
     reg  [15:0] stable_us;
     reg         switch_hold;
+    reg         links_dropped;
 
     always @(posedge clk_proc or posedge rst_regs_raw) begin
         if (rst_regs_raw) begin
@@ -236,6 +237,7 @@ module clock_reset (
             select_local      <= 1'b1;
             immediate_switch  <= 1'b1;
             switch_hold       <= 1'b0;
+            links_dropped     <= 1'b0;
             on_link_pll       <= 1'b0;
             ref_flag          <= 1'b1;
             ref_open          <= 1'b0;
@@ -249,6 +251,17 @@ module clock_reset (
 
             case (state)
                 S_LINK: begin
+                    // A reset of clk_link alone disturbs the time base and the
+                    // pairs as a switch does, so it raises the reference flag
+                    // until every pair has relocked.
+                    if (domain_reset[0]) begin
+                        if (!ref_flag)
+                            ref_open <= 1'b1;
+                        ref_flag     <= 1'b1;
+                        links_dropped <= 1'b0;
+                    end else if (!links_ready)
+                        links_dropped <= 1'b1;
+
                     if (!ref_good) begin
                         switch_hold <= 1'b1;
                         step_count  <= 7'd0;
@@ -257,7 +270,7 @@ module clock_reset (
                         ref_flag    <= 1'b1;
                         on_link_pll <= 1'b0;
                         state       <= S_HOLD;
-                    end else if (ref_flag && links_ready) begin
+                    end else if (ref_flag && links_ready && links_dropped && !domain_reset[0]) begin
                         ref_flag  <= 1'b0;
                         ref_close <= 1'b1;
                     end
@@ -299,6 +312,7 @@ module clock_reset (
                     if (step_count == 7'd3)
                         select_local <= 1'b0;
                     if (step_count == 7'd63) begin
+                        links_dropped     <= 1'b1;
                         on_link_pll       <= 1'b1;
                         link_pll_relocked <= 1'b1;
                         state             <= S_LINK;

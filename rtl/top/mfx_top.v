@@ -527,10 +527,19 @@ module mfx_top #(
     wire [7:0]          drop_count;
     wire [7:0]          chip_link_loss, chip_data_loss;
 
+    // Link-loss intervals open per pair, for the flags of event records
+    reg [PAIRS-1:0] loss_interval_open;
+    always @(posedge clk_proc or posedge rst_proc) begin
+        if (rst_proc)
+            loss_interval_open <= {PAIRS{1'b0}};
+        else
+            loss_interval_open <= (loss_interval_open | loss_open) & ~loss_close;
+    end
+
     generate
         for (chip = 0; chip < 8; chip = chip + 1) begin : g_chip_flags
             if (chip < CHIPS) begin : g_used
-                assign chip_link_loss[chip] = |(~lane_locked[2*chip +: 2]);
+                assign chip_link_loss[chip] = |loss_interval_open[2*chip +: 2];
                 assign chip_data_loss[chip] = |(word_dropped[2*chip +: 2] | crc_error[2*chip +: 2]);
             end else begin : g_unused
                 assign chip_link_loss[chip] = 1'b0;
