@@ -112,14 +112,14 @@ module order_buffer (
     reg  [9:0]  gap_high;
     reg  [25:0] rel_seq;
     reg         running;
-    reg  [7:0]  flush_count;
+    reg         flushing;
+    reg  [6:0]  flush_stop;
     reg         jump;
     reg         behind;
     reg         room;
     wire        init_end;
 
     wire [7:0]  backlog   = closed[7:0] - rel_seq[7:0];
-    wire        flushing  = flush_count != 8'd0;
     wire        rebase    = running && jump;
     wire        may_close = behind && room;
     wire        evaluate  = may_close && !jump;
@@ -244,11 +244,12 @@ module order_buffer (
 
     wire        do_late;
     wire        late_pop;
-    wire [3:0]  late_rd_next    = late_rd[3:0] + 4'd1;
+    wire        late_send;
+    wire [3:0]  late_fetch_slot = late_rd[3:0] + {3'd0, late_send};
     wire [35:0] late_head       = late_ram[late_rd[3:0]];
     wire [2:0]  late_head_flags = late_flag_ram[late_rd[3:0]];
-    wire [10:0] late_head_addr  = late_addr_ram[late_rd[3:0]];
-    wire [10:0] late_next_addr  = late_addr_ram[late_rd_next];
+    wire [10:0] late_fetch_addr = late_addr_ram[late_fetch_slot];
+    reg  [10:0] late_head_addr;
     wire [7:0]  late_head_tag   = late_head[35:28];
     wire        late_empty      = late_wr == late_rd;
     wire        late_full       = late_wr == {~late_rd[4], late_rd[3:0]};
@@ -493,29 +494,29 @@ module order_buffer (
     // -----------------------------------------------------------------------
     // Release engine
     // -----------------------------------------------------------------------
-    localparam ENG_INIT = 3'd0;
-    localparam ENG_IDLE = 3'd1;
-    localparam ENG_HEAD = 3'd2;
-    localparam ENG_WALK = 3'd3;
-    localparam ENG_MARK = 3'd4;
+    localparam ENG_IDLE = 2'd0;
+    localparam ENG_HEAD = 2'd1;
+    localparam ENG_WALK = 2'd2;
+    localparam ENG_MARK = 2'd3;
 
-    reg [2:0]  eng_state;
+    reg [1:0]  eng_state;
     reg        eng_pair;
     reg [10:0] eng_addr;
     reg        eng_list_read;
     reg        eng_list_valid;
     reg [10:0] eng_list_head;
     reg [10:0] eng_list_tail;
+    reg [1:0]  eng_list_extra;
     reg        walk_read;
     reg [12:0] walk_link;
-    reg [8:0]  init_addr;
     reg        late_ready;
     reg        space;
     reg        emit_valid;
 
     wire step  = odd && running;
 
-    assign init_end = eng_state == ENG_INIT && init_addr == 9'd256;
+    // The release pointer counts the list RAM sweep after reset.
+    assign init_end = !running && rel_seq[8];
 
     // Late queue readiness is registered. A hit that is still held or being
     // inserted keeps every bucket from starting, until the registered late
@@ -543,7 +544,7 @@ module order_buffer (
     // reads nothing else, and the one behind it in the step that sends the
     // head, so that a late hit is sent in one step. The store is written in
     // even cycles and read in odd ones only.
-    wire late_send    = step && eng_state == ENG_IDLE && late_ready && space;
+    assign late_send  = step && eng_state == ENG_IDLE && late_ready && space;
     wire late_fetch   = step && (eng_state == ENG_IDLE || eng_state == ENG_MARK);
     assign late_pop   = late_send;
     wire start_bucket = step && eng_state == ENG_IDLE && !late_ready && !insert_open &&
@@ -560,35 +561,39 @@ module order_buffer (
                         (list_end && !eng_pair);
     assign list_rd_en = ins_first || list_fetch;
 
-    wire [25:0] rel_step = rel_seq + {25'd0, emit_mark};
+    // A flush sends the markers of all 128 buckets after the jump. Its last
+    // marker is the one whose next bucket is the first it sent, and the
+    // release then restarts at the closing point.
+    wire [25:0] rel_step   = rel_seq + {25'd0, emit_mark || !running};
+    wire        flush_last = flushing && rel_step[6:0] == flush_stop;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            eng_state     <= ENG_INIT;
+            eng_state     <= ENG_IDLE;
             eng_pair      <= 1'b0;
             eng_list_read <= 1'b0;
             walk_read     <= 1'b0;
-            init_addr     <= 9'd0;
             running       <= 1'b0;
             rel_seq       <= 26'd0;
-            flush_count   <= 8'd0;
+            flushing      <= 1'b0;
+            flush_stop    <= 7'd0;
             pulse_marker  <= 1'b0;
         end else begin
             pulse_marker <= emit_mark;
 
             // List RAM sweep after reset, then closing starts at the current
             // bucket.
-            if (eng_state == ENG_INIT) begin
-                init_addr <= init_addr + 9'd1;
-                if (init_end) begin
-                    rel_seq   <= due;
-                    running   <= 1'b1;
-                    eng_state <= ENG_IDLE;
-                end
-            end
+            if (!running || emit_mark)
+                rel_seq <= init_end || (emit_mark && flush_last) ? close_next : rel_step;
+            if (init_end)
+                running <= 1'b1;
 
-            if (rebase && !flushing)
-                flush_count <= 8'd128;
+            if (rebase && !flushing) begin
+                flushing   <= 1'b1;
+                flush_stop <= rel_step[6:0];
+            end else if (emit_mark && flush_last) begin
+                flushing <= 1'b0;
+            end
 
             // read results
             if (even) begin
@@ -633,25 +638,22 @@ module order_buffer (
                     end
 
                     ENG_MARK: begin
-                        if (emit_mark) begin
+                        if (emit_mark)
                             eng_state <= ENG_IDLE;
-                            rel_seq   <= flush_count == 8'd1 ? closed : rel_step;
-                            if (flushing)
-                                flush_count <= flush_count - 8'd1;
-                        end
                     end
-
-                    default: ;
                 endcase
             end
         end
     end
 
     always @(posedge clk) begin
+        if (late_fetch)
+            late_head_addr <= late_fetch_addr;
         if (even && eng_list_read) begin
             eng_list_valid <= list_rd_valid;
             eng_list_head  <= list_rd_head;
             eng_list_tail  <= list_rd_tail;
+            eng_list_extra <= list_rd_extra;
         end
         if (even && walk_read)
             walk_link <= link_rd;
@@ -704,29 +706,18 @@ module order_buffer (
 
     always @(*) begin
         data_rd_en   = walk_next || head_hit || late_fetch;
-        data_rd_addr = walk_next ? walk_link[10:0] : head_hit ? eng_list_head :
-                       late_send ? late_next_addr : late_head_addr;
+        data_rd_addr = walk_next ? walk_link[10:0] : head_hit ? eng_list_head : late_fetch_addr;
 
-        link_wr_en   = 1'b0;
-        link_wr_addr = alloc_addr;
-        link_wr_data = {sel_hit[1:0], stack_top};
-        if (do_store) begin
-            link_wr_en = 1'b1;
-        end else if (ins_write && ins_list_valid) begin
-            link_wr_en   = 1'b1;
-            link_wr_addr = ins_list_tail;
-            link_wr_data = {ins_list_extra, ins_addr};
-        end else if (push) begin
-            link_wr_en   = 1'b1;
-            link_wr_addr = push_addr;
-        end
-        link_rd_addr = even ? stack_next : data_rd_addr;
+        link_wr_en   = (ins_write && ins_list_valid) || push;
+        link_wr_addr = even ? ins_list_tail : push_addr;
+        link_wr_data = even ? {ins_list_extra, ins_addr} : {2'b00, stack_top};
+        link_rd_addr = even ? stack_next : walk_next ? walk_link[10:0] : eng_list_head;
 
         list_wr_en   = 1'b0;
         list_wr_addr = ins_list;
-        if (!running && !init_addr[8]) begin
+        if (!running && !rel_seq[8]) begin
             list_wr_en   = 1'b1;
-            list_wr_addr = init_addr[7:0];
+            list_wr_addr = {rel_seq[6:0], rel_seq[7]};
         end else if (ins_write) begin
             list_wr_en = 1'b1;
         end else if (head_hit) begin
@@ -780,7 +771,7 @@ module order_buffer (
                                             {3'b000, bucket_flags[2], 2'b00, bucket_flags[1:0]};
             emit_item[63:48] <= data_rd[35:20];
             emit_item[21:2]  <= data_rd[19:0];
-            emit_item[1:0]   <= late_send ? late_head[1:0] : walk_link[12:11];
+            emit_item[1:0]   <= late_send ? late_head[1:0] : list_end ? eng_list_extra : walk_link[12:11];
         end
     end
 
