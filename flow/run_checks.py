@@ -38,6 +38,11 @@ def check_table():
         ("model-unit", "model", "make -C model test BUILD={build}/model", 600, []),
     ]
     table += unit_checks()
+    for scenario in sorted(glob.glob("tests/cases/top/*.scn")):
+        name = os.path.basename(scenario)[:-4]
+        if name != "smoke":
+            table.append((f"top-{name}", "sim-full", f"bash tb/top/run.sh verilator {name} {{build}}/top_{name}",
+                          3600, []))
     table += [
         ("top-smoke", "sim", "bash tb/top/run.sh verilator smoke {build}/top", 1500, ["model-unit"]),
         ("top-x-icarus", "sim-x", "bash tb/top/run.sh icarus xcheck {build}/top_x", 1500, ["model-unit"]),
@@ -71,11 +76,13 @@ def main():
     build = os.path.abspath(args.build)
     logs = os.path.join(build, "checks")
     os.makedirs(logs, exist_ok=True)
-    table = [c for c in check_table() if not args.only or c[1] in args.only or c[0] in args.only]
+    # Full-length runs are taken only when asked for by name or group.
+    table = [c for c in check_table()
+             if (not args.only and c[1] != "sim-full") or c[1] in args.only or c[0] in args.only]
     if not table:
         print("run_checks: no check selected")
         return 1
-    names = {c[0] for c in table}
+    names = {c[0] for c in check_table()}
     misses = known_misses()
 
     done = {}
@@ -124,7 +131,7 @@ def main():
                 for line in handle.readlines()[-25:]:
                     print("    " + line.rstrip())
     for name in misses:
-        if name not in names and not args.only:
+        if name not in names:
             print(f"listed miss has no check: {name}")
             failed += 1
     print(f"listed misses: {listed}")
