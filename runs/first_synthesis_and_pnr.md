@@ -85,3 +85,36 @@ The worst paths and the fixes that followed are listed below.
 
 Every later run uses router2, and the reduced image of CI was cut to two chips with only the
 arbiter and inversion units those chips use.
+
+## 4. Full image after the first reworks
+
+The whole image of commit d0c0853, with the reworked link unit, inversion units, solvers, first
+reworks of the ordering buffers and cluster builders, and the original event unit, was
+synthesized with `make synth CHIPS=8` in 19 min 23 s and placed with `make pnr` on seeds 1 to 4
+side by side.
+
+```
+    57770   LUT4
+     9527   CCU2C
+     1506   TRELLIS_DPR16X4
+    51522   TRELLIS_FF
+      205   DP16KD
+       45   MULT18X18D
+```
+
+nextpnr counted the logic after packing as follows, and every seed stopped in legalisation.
+
+```
+Info: 	          TRELLIS_FF:   51284/  83640    61%
+Info: 	        TRELLIS_COMB:   91175/  83640   109%
+Info: 	              DP16KD:     205/    208    98%
+Info: 	          MULT18X18D:      45/    156    28%
+Info: Strict legalising 88006 cells...
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+The image was still 9 % larger than the device in logic and used 205 of its 208 block RAMs, so
+it was not placed and no timing was obtained at full size. The largest parts were the eight
+cluster builders (about 4,000 cells each at that commit), the eight ordering buffers (about 2,000
+each), the register file and the event unit (about 5,500 each). Further reworks of these units
+are listed in the README with their figures.
