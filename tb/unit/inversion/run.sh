@@ -8,7 +8,7 @@ set -euo pipefail
 out=${1:-build/unit/inversion}
 mkdir -p "$out"
 here=tb/unit/inversion
-rtl="rtl/inversion/inversion.v rtl/inversion/inversion_root.v rtl/common/mfx_fifo.v"
+rtl="rtl/inversion/inversion.v rtl/inversion/inversion_root.v tb/models/ecp5_ccu2c.v"
 
 # ---------------------------------------------------------------------------
 # Vectors from the integer rules, cross-checked against the model
@@ -43,3 +43,18 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Irtl --top-mod
     -Mdir "$out/verilator" $here/tb_inversion.v $rtl > "$out/verilator_build.log" 2>&1
 "$out/verilator/Vtb_inversion" $plusargs +seed=7 | tee "$out/verilator.log"
 grep -q "^inversion: 1 passed, 0 failed" "$out/verilator.log"
+
+# ---------------------------------------------------------------------------
+# Synthesized netlist with the cell models of yosys (Icarus)
+# ---------------------------------------------------------------------------
+# The root's carry cells are placed by hand, so the netlist is run once more
+# against the cell models that come with yosys instead of tb/models. The
+# multipliers are left in LUTs here, because those models have none.
+cells=$(yosys-config --datdir)/lattice
+yosys -q -l "$out/yosys_netlist.log" -p "read_verilog -Irtl rtl/inversion/inversion.v rtl/inversion/inversion_root.v; \
+    chparam -set FIRST_CHIP 2 inversion; synth_ecp5 -nowidelut -nodsp -top inversion; \
+    write_verilog -noattr $out/netlist.v"
+iverilog -g2012 -DNETLIST -DNO_INCLUDES -Irtl -I"$cells" -o "$out/tb_netlist.vvp" \
+    $here/tb_inversion.v "$out/netlist.v" "$cells/cells_sim_ecp5.v" > "$out/netlist_build.log" 2>&1
+vvp -n "$out/tb_netlist.vvp" ${plusargs/+count=4000/+count=1500} +seed=3 | tee "$out/netlist.log"
+grep -q "^inversion: 1 passed, 0 failed" "$out/netlist.log"

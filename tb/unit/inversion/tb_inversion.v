@@ -42,9 +42,14 @@ module tb_inversion;
     wire [1:0]            below_threshold;
     wire [1:0]            coef_mismatch;
 
+    // The synthesized netlist carries FIRST_CHIP already
+`ifdef NETLIST
+    inversion dut (
+`else
     inversion #(
         .FIRST_CHIP (FIRST_CHIP)
     ) dut (
+`endif
         .clk             (clk),
         .rst             (rst),
         .in_valid        (in_valid),
