@@ -638,8 +638,15 @@ module tb_sram_arbiter;
         // just after the controller takes a command, whose word then returns
         // after the return FIFO has left its flush, whatever the traffic.
         @(posedge clk_sram);
-        while (!(cmd_valid && cmd_ready))
+        cycles = 0;
+        while (!(cmd_valid && cmd_ready) && cycles < 2000) begin
             @(posedge clk_sram);
+            cycles = cycles + 1;
+        end
+        if (!(cmd_valid && cmd_ready)) begin
+            $display("ERROR %0t: the controller took no command before the clk_proc reset", $realtime);
+            errors = errors + 1;
+        end
         #1;
         proc_reset_in = 1'b1;
         #1;
