@@ -50,8 +50,7 @@ module order_buffer (
     // never on stalls at the output.
     //
     // Insertion owns the RAM ports in even cycles and the release engine in
-    // odd cycles. Late hits are kept in the hit store like any other, and a
-    // small queue holds the rest of each late hit in arrival order.
+    // odd cycles. A late hit takes a store entry like any other hit.
 
     // -----------------------------------------------------------------------
     // Time base
@@ -107,7 +106,7 @@ module order_buffer (
     // closed buckets are not yet sent, because their flags share the RAM. A
     // gap of 2^16 buckets or more is a jump of time, after which closing
     // restarts at the current bucket. The gap to the next closing point is
-    // computed a cycle ahead, and the jump is seen a cycle late.
+    // registered a cycle ahead, and the jump is seen a cycle late.
     reg  [25:0] closed;
     reg  [9:0]  gap_high;
     reg  [25:0] rel_seq;
@@ -124,13 +123,13 @@ module order_buffer (
     wire        may_close = behind && room;
     wire        evaluate  = may_close && !jump;
 
-    // Until the sweep ends, and after a jump, the closing point follows the
-    // due bucket.
+    // The closing point follows the due bucket during the sweep after reset
+    // and takes it at a jump.
     wire        follow     = !running || rebase;
     wire [25:0] close_base = follow ? due : closed;
     wire [25:0] close_next = close_base + {25'd0, evaluate};
 
-    // The carry of the low bit subtracts the closing in the same chain.
+    // gap to the next closing point, its borrow in the low bit
     /* verilator lint_off UNUSEDSIGNAL */
     wire [26:0] gap_diff   = {due_tick[31:6], 1'b0} - {close_base, evaluate};
     /* verilator lint_on UNUSEDSIGNAL */
@@ -229,11 +228,11 @@ module order_buffer (
     // -----------------------------------------------------------------------
     // Late queue
     // -----------------------------------------------------------------------
-    // A late entry holds the store address of the hit, the low bits of the
-    // number of buckets closed when it was taken, the upper tick bits and
-    // tot[1:0]. It leaves before the bucket of that number, which is never
-    // more than 128 buckets ahead of the engine. The flags follow a cycle
-    // later into their own RAM at the same place.
+    // A late entry holds the hit's store address, the low bits of the number
+    // of buckets closed when it was taken, its upper tick bits and tot[1:0].
+    // It leaves before the bucket of that number, which is never more than
+    // 128 buckets ahead of the engine. The flags follow a cycle later into
+    // their own RAM at the same place.
     reg  [10:0] late_addr_ram [0:15];
     reg  [35:0] late_ram      [0:15];
     reg  [2:0]  late_flag_ram [0:15];
@@ -296,6 +295,7 @@ module order_buffer (
     assign hit1_ready = running && !hold_valid[1];
 
     wire [1:0]  accept = hit_valid & {hit1_ready, hit0_ready};
+
     // A hit's bucket lies within 1,100 buckets of the closing point, so 13
     // bits of the difference give its sign.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -313,7 +313,7 @@ module order_buffer (
     wire        ins_first = even && running && !may_close && !ins_second && hold_valid != 2'b00;
 
     // The selection is registered from the next state of the holds, so that
-    // the insert takes its hit straight from a register.
+    // the insert and the late query start from a register.
     wire [1:0]  taken      = {ins_first && sel, ins_first && !sel};
     wire [1:0]  valid_next = accept | (hold_valid & ~taken);
     wire        older_next = accept == 2'b11                        ? 1'b0 :
@@ -422,8 +422,7 @@ module order_buffer (
     assign      alloc_addr = fresh[11] ? stack_top : fresh[10:0];
     assign      sel_hit    = hold_data[sel];
 
-    // A late hit enters the queue at once. Its flags are registered and
-    // follow a cycle later.
+    // late queue write, flags a cycle later
     always @(posedge clk) begin
         if (do_late) begin
             late_addr_ram[late_wr[3:0]] <= alloc_addr;
@@ -541,9 +540,10 @@ module order_buffer (
     wire insert_open  = hold_due != 2'b00 || ins_due;
 
     // The head of the late queue is read from the store in every step that
-    // reads nothing else, and the one behind it in the step that sends the
+    // reads nothing else, and the entry behind it in the step that sends the
     // head, so that a late hit is sent in one step. The store is written in
-    // even cycles and read in odd ones only.
+    // even cycles and read in odd ones only, which spares the synthesis tool
+    // its read-first logic on this RAM.
     assign late_send  = step && eng_state == ENG_IDLE && late_ready && space;
     wire late_fetch   = step && (eng_state == ENG_IDLE || eng_state == ENG_MARK);
     assign late_pop   = late_send;
@@ -556,7 +556,7 @@ module order_buffer (
     wire emit_mark    = step && eng_state == ENG_MARK && space;
 
     // The list RAM is read only where its word is used, so that no read meets
-    // a write.
+    // a write and again no read-first logic is needed.
     wire list_fetch   = start_bucket || (step && eng_state == ENG_HEAD && !eng_list_valid && !eng_pair) ||
                         (list_end && !eng_pair);
     assign list_rd_en = ins_first || list_fetch;
@@ -581,8 +581,7 @@ module order_buffer (
         end else begin
             pulse_marker <= emit_mark;
 
-            // List RAM sweep after reset, then closing starts at the current
-            // bucket.
+            // sweep count, then release pointer
             if (!running || emit_mark)
                 rel_seq <= init_end || (emit_mark && flush_last) ? close_next : rel_step;
             if (init_end)
@@ -595,7 +594,7 @@ module order_buffer (
                 flushing <= 1'b0;
             end
 
-            // read results
+            // read requests last one cycle
             if (even) begin
                 eng_list_read <= 1'b0;
                 walk_read     <= 1'b0;
@@ -701,7 +700,8 @@ module order_buffer (
     // RAM ports
     // -----------------------------------------------------------------------
     // The data RAM is read only for a walk or a late hit, so its output holds
-    // the hit until it is sent. Insertion never reads it.
+    // the hit until it is sent. A list tail's link word is never written, and
+    // the tail's tot[1:0] comes from its list word.
     assign list_wr_data = {ins_write, ins_list_valid ? ins_list_head : ins_addr, ins_addr, ins_extra};
 
     always @(*) begin
@@ -732,8 +732,8 @@ module order_buffer (
     // Emission
     // -----------------------------------------------------------------------
     // The engine sends in odd cycles only, so one output register serves.
-    // Its room for an odd cycle is decided in the even cycle before it. The
-    // item is cleared for a marker, whose time is the next bucket's start.
+    // Its room for an odd cycle is decided in the even cycle before it. A
+    // marker clears every field but its time, the next bucket's start.
     reg  [`ITEM_W-1:0]  emit_item;
 
     wire emit_any  = late_send || emit_hit || emit_mark;

@@ -69,10 +69,10 @@ module order_intervals (
     reg  [11:0] ended;
     reg  [11:0] touched;
 
-    // Three slots share one carry chain, each difference one bit above the
-    // last. The bit between two differences takes the borrow of the lower
-    // one, so every difference stays exact. The separator is low only in
-    // the first cycle after reset, when no result is used.
+    // Three slots share one carry chain, their differences side by side with
+    // one bit between them. That bit takes the borrow of the difference
+    // below it, so each difference stays exact. It is low only in the first
+    // cycle after reset, when no result is used.
     reg apart;
 
     always @(posedge clk or posedge rst) begin

@@ -75,12 +75,102 @@ it, and the intervals that end in it are retired. Bounds are 13-bit bucket numbe
 that falls 2,048 buckets behind is marked as passed. The output FIFO became one register and the
 late queue lost 18 bits a word.
 
-## 5. Open
+## 5. Second round of the ordering buffer
 
-The ordering buffer is 844 cells over its budget. The largest parts left are the 24 comparators
-of the intervals (about 360 cells), the 16 x 72 late queue and the flag RAM in LUT RAM (about 170
-cells), and the multiplexers of the two hold registers, the RAM ports and the output register.
-Comparing the interval starts serially from LUT RAM, sharing the overflow bounds with the edge
-bounds, and keeping late hits in the hit store were not tried. The interval bounds wrap after
-4,096 buckets, which no unit case reaches, and the passed mark was exercised only by the
+The ordering buffer was reworked a second time with its item stream, counters and port timing
+unchanged, except where a full store meets a late hit. Each step was committed with the unit bench passing on both simulators and measured
+with `tb/unit/order/ooc_timing.sh`. The figures per step follow.
+
+| Commit  | Change                                                                 | Logic cells | FF    | EBR | RAMW | Fmax, seeds 1-3       |
+|---------|------------------------------------------------------------------------|-------------|-------|-----|------|-----------------------|
+| 96e5c4b | first round, before                                                    | 2,344       | 1,176 | 7   | 27   | 132.2 / 141.8 / 132.6 |
+| d8a1535 | late hits in the hit store, closing gap in one chain, RAM reads apart from writes, interval comparators three to a chain | 1,987 | 1,076 | 7 | 24 | 122.2 / 120.8 / 128.4 |
+| 22d7d23 | one release pointer load, sweep and flush on that pointer, tail tot[1:0] from the list word | 1,866 | 1,079 | 7 | 21 | 130.0 / 128.2 / 132.5 |
+
+The per-module figures from yosys (`-noflatten`) before and after are given below. A CCU2C counts
+once here and twice in the logic cells above, and a LUT RAM (DPR16X4) counts six cells there.
+
+| Module            | LUT4 before | CCU2C before | FF before | LUT RAM before | LUT4 after | CCU2C after | FF after | LUT RAM after |
+|-------------------|-------------|--------------|-----------|----------------|------------|-------------|----------|---------------|
+| order_buffer      | 834         | 206          | 664       | 8              | 637        | 168         | 652      | 21            |
+| order_intervals   | 270         | 179          | 387       | 0              | 255        | 179         | 388      | 0             |
+| queues (mfx_fifo) | 38          | 6            | 26        | 19             | not used   | not used    | not used | not used      |
+
+A late hit now takes a store entry like any other hit, and its queue keeps 16 entries of its
+store address, the low bits of the closing count, its upper tick bits, tot[1:0] and the flags,
+50 bits instead of 75. The late path into the output register therefore carries 31 bits instead
+of 64. The head of the queue is read from the store in every engine step that reads nothing
+else, so a late hit still leaves in one step. The level output counts held hits as before, but a
+full store now also drops a late hit, which counts as an overflow and opens a data-loss interval.
+
+The closing decision registers the gap from the due bucket to the next closing point in one chain,
+whose low bit carries the closing, instead of two equalities and a second closing register. The
+release pointer loads the closing point after the list RAM sweep and at the end of a flush, counts
+the sweep itself, and a flush ends on the marker whose next bucket is the first it sent.
+
+Three interval slots share one carry chain for their start and one for their end comparisons,
+with a separator bit that takes the borrow between two differences. nextpnr adds two CCU2C to
+every chain, so the joined chains saved 54 cells in the flattened design. The hold selection and
+the counted slots are registered, which brought the late query back within 120 MHz. The critical
+paths left run from the late queue into the data RAM address, from the closing decision through
+the end comparisons, and from an interval edge through the slot update.
+
+The shared RAM primitive writes and reads in two processes on one clock. In the flattened design
+the synthesis tool adds read-first logic to every such RAM unless it can prove that the read and
+write enables never meet, which for a 2,048 x 36 RAM alone cost 46 cells and 84 flip-flops in a
+test. The data RAM is now written in even cycles and read in odd ones, and the list RAM is read
+only when its word is used, so both lose that logic. The link RAM keeps it, 32 cells and 39
+flip-flops, because a walk frees the entry it sends and reads the next link in the same cycle.
+
+## 6. Tried and not kept
+
+Tracking the end of each closed interval by an equality with the closing point, with one
+comparison of each new end, gave 2,270 cells with 12-bit bounds and 2,357 with 13-bit bounds
+against 2,344, because a 12-bit equality maps to about as many LUTs as a 12-bit carry chain.
+Bounds computed as (now - delay - join / 16) / 64 cost 90 cells against 76 for the sums on the
+fine time. Joining the two hold checks of a pair in one chain gave 3 cells more, and joining the
+edge and overflow bound sums gave 6 cells fewer, and neither was kept.
+
+## 7. Checks
+
+The unit bench passed all eight cases on Icarus and Verilator with the three stall patterns after
+each step (`bash tb/unit/order/run.sh build/order2`, 16 runs). The whole-image lint shows no
+warning in rtl/order.
+
+A comparison against the design of commit 96e5c4b was run outside the repository. Both designs
+took the same random stimulus with late hits up to 65,535 ticks old, interval edges in bursts,
+changes of the release delay and join time, time steps forward and backward, and output stalls,
+and their item streams, counters, ready outputs and level outputs were compared cycle by cycle.
+The table below gives the runs on the final design, 300,000 cycles each, with the hits both
+designs took in, the late hits among them, and the hits dropped at a full late queue, beyond the
+list window or at a full store.
+
+| Stimulus                                            | Seeds | Equal | Hits      | Late    | Dropped |
+|-----------------------------------------------------|-------|-------|-----------|---------|---------|
+| stalls up to 511 cycles, delay and join changes     | 120   | 120   | 7,396,068 | 299,898 | 2,642   |
+| as above, with time steps forward and backward      | 60    | 60    | 3,666,241 | 199,483 | 1,967   |
+| stalls up to 34,000 cycles, no late hits            | 60    | 60    | 3,696,847 | 0       | 142,332 |
+| all of the above with late hits                     | 60    | 50    | 3,706,305 | 140,104 | 35,514  |
+
+The ten runs that differ all have stalls long enough to fill the store while late hits wait, where
+the late hits now take store entries. No other difference was found.
+
+## 8. Open
+
+The ordering buffer is 366 cells over its budget of 1,500. Removing parts of the final design
+one at a time shows where the cells are. The interval slots with their bound sums, query and
+notes take about 870 cells, the late path about 205, the hold checks about 80, the flag RAM
+about 70, the check that holds a bucket start for a pending hit about 50, and the read-first
+logic of the link RAM 32.
+
+The interval comparisons stay parallel because the closing must remain exact. Closing catches up
+one bucket a cycle after a lower release delay or a time step below 2^16 buckets, and a late hit
+needs its bucket compared against the start of every slot it saw, at up to one late hit every 4.5
+cycles. Comparing the bounds serially from LUT RAM over the cycles of a release would therefore
+change which hits are late and which buckets are flagged while closing catches up. It would also
+need one write port per kind of interval, since up to four bounds are written in one cycle.
+
+Mutant M03 in `tests/mutants.tsv` plants its fault in `mfx_fifo.v` and names the ordering buffer
+bench as its check, but the ordering buffer no longer instantiates `mfx_fifo`. The interval
+bounds still wrap after 4,096 buckets, and the passed mark is still exercised only by the
 long_loss case.
