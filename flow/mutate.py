@@ -132,11 +132,12 @@ def read_table():
 def draw(count, seed, files, check):
     rows = read_table()
     generator = random.Random(seed)
+    drawn = {(row["file"], row["original"]) for row in rows}
     pool = []
     for path in files:
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
-                if candidate(line):
+                if candidate(line) and (path, line.rstrip("\n")) not in drawn:
                     pool.append((path, number, line.rstrip("\n")))
     generator.shuffle(pool)
     added = 0
