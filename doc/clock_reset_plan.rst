@@ -120,7 +120,11 @@ T0_SOFT                              clk_proc           clk_link           toggl
 link clock on PLL_LINK               clk_proc           clk_link           two flops
 lanes locked, phase aligned          clk_link           clk_proc           two flops
 SRAM requests                        clk_proc           clk_sram           dual-clock FIFO
-SRAM returns                         clk_sram           clk_proc           dual-clock FIFO
+SRAM return tags                     clk_sram           clk_proc           dual-clock FIFO
+SRAM return words                    clk_sram           clk_proc           dual-clock block RAM, read after
+                                                                           its tag has crossed
+coefficient read-back word           clk_sram           clk_proc           held, sampled at the access's end
+coefficient write data               clk_proc           clk_sram           held until its tag returns
 SRAM reset end                       clk_sram           clk_proc           toggle and two flops
 datagrams                            clk_proc           clk_tx             dual-clock FIFO and length FIFO
 datagram status, time_hi             clk_proc           clk_tx             quasi-static with valid toggle
