@@ -35,6 +35,7 @@ def unit_checks():
 def check_table():
     table = [
         ("lint", "lint", "bash flow/lint.sh {build}/lint", 300, []),
+        ("docs", "lint", "python3 flow/check_docs.py doc/*.rst", 120, []),
         ("model-unit", "model", "make -C model test BUILD={build}/model", 600, []),
     ]
     table += unit_checks()
