@@ -45,15 +45,17 @@ module cluster_builder (
     function [35:0] time_max;
         input [35:0] a;
         input [35:0] b;
-        reg   [35:0] d;
+        reg          later;
+        reg   [34:0] unused_low;
         begin
-            d = a - b;
-            time_max = d[35] ? b : a;
+            {later, unused_low} = a - b;
+            time_max = later ? b : a;
         end
     endfunction
 
+    // Way 3 is the one left when ways 0 to 2 are clear
     function [1:0] first_of;
-        input [3:0] bits;
+        input [2:0] bits;
         first_of = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
     endfunction
 
@@ -81,6 +83,7 @@ module cluster_builder (
     wire              item_empty;
     wire [`CAL_W-1:0] item;
     reg               item_pop;
+    wire [2:0]        unused_item_level;
 
     wire              lookup_done;
     wire              hit_ready;
@@ -105,7 +108,7 @@ module cluster_builder (
         .rd_en   (item_pop),
         .rd_data (item),
         .empty   (item_empty),
-        .level   ()
+        .level   (unused_item_level)
     );
 
     // The lookup of a hit may start only once the hit two before it has
@@ -198,7 +201,6 @@ module cluster_builder (
         .op_push     (op_push),
         .op_data     (op_data),
         .op_full     (op_full),
-        .op_idle     (),
         .out_valid   (out_valid),
         .out_ready   (out_ready),
         .out_data    (out_data),
@@ -243,6 +245,7 @@ module cluster_builder (
     wire [7:0]  x_atail = x_rd[16:9];
     wire [7:0]  x_col0  = x_rd[25:18];
     wire [7:0]  x_row0  = x_rd[34:27];
+    wire [1:0]  unused_x_rd = {x_rd[35], x_rd[17]};
 
     // =======================================================================
     // Control state
@@ -376,17 +379,19 @@ module cluster_builder (
     reg  [7:0]  merge_root;
     wire [7:0]  merge_head;
     wire        merge_empty;
+    wire        unused_merge_full;
+    wire [3:0]  unused_merge_level;
 
     mfx_fifo #(.WIDTH(8), .DEPTH_LOG2(3)) merge_list (
         .clk     (clk),
         .rst     (rst),
         .wr_en   (merge_write),
         .wr_data (merge_root),
-        .full    (),
+        .full    (unused_merge_full),
         .rd_en   (merge_pop),
         .rd_data (merge_head),
         .empty   (merge_empty),
-        .level   ()
+        .level   (unused_merge_level)
     );
 
     // Merged root, closing root and walks
@@ -400,6 +405,7 @@ module cluster_builder (
     reg         other_head;
     reg         other_tail;
     reg  [7:0]  walk;
+    reg         walk_end;
     reg         close_early;
     reg         early_done;
     reg  [35:0] close_limit;
@@ -491,11 +497,11 @@ module cluster_builder (
     wire [3:0]  own_first  = own_pend & own_s;
     wire [3:0]  own_later  = own_pend & ~own_s;
     wire        later_ok   = own_later != 4'd0 && !(r1_v && r1_kind == K_OWN) && !(r2_v && r2_kind == K_OWN);
-    wire [1:0]  own_pick   = own_first != 4'd0 ? first_of(own_first) : first_of(own_later);
+    wire [1:0]  own_pick   = own_first != 4'd0 ? first_of(own_first[2:0]) : first_of(own_later[2:0]);
     // Of two pending inserts the one earlier in lookup order goes first
     wire        insert_pend = insert_a || insert_b;
     wire        insert_on_a = insert_a && (!insert_b || a_first);
-    wire [5:0]  insert_key  = insert_on_a ? key_a : key_b;
+    wire [3:0]  insert_pos  = insert_on_a ? key_a[5:2] : key_b[5:2];
     wire [7:0]  insert_slot = insert_on_a ? patch_a_slot : patch_b_slot;
     wire [11:0] insert_gen  = insert_on_a ? patch_a_gen : patch_b_gen;
 
@@ -564,7 +570,7 @@ module cluster_builder (
                 end
                 if (issue_patch) begin
                     issue      = 1'b1;
-                    issue_pos  = insert_key[5:2];
+                    issue_pos  = insert_pos;
                     issue_slot = insert_slot;
                     issue_gen  = insert_gen;
                 end
@@ -583,7 +589,7 @@ module cluster_builder (
     wire [3:0] same_live = own_s & own_known & own_live;
     wire [3:0] not_live  = ~own_v | (own_known & ~own_live);
     wire       fast_ok   = same_live != 4'd0 || not_live != 4'd0;
-    wire [1:0] fast_way  = same_live != 4'd0 ? first_of(same_live) : first_of(not_live);
+    wire [1:0] fast_way  = same_live != 4'd0 ? first_of(same_live[2:0]) : first_of(not_live[2:0]);
 
     reg  [3:0] wrap_hit;
     integer    ww;
@@ -627,9 +633,9 @@ module cluster_builder (
             slow_owned[ow] = slow_root[ow] == target;
     end
 
-    wire [1:0] slow_choice = slow_same  != 4'd0 ? first_of(slow_same)
-                           : slow_dead  != 4'd0 ? first_of(slow_dead)
-                           : slow_owned != 4'd0 ? first_of(slow_owned)
+    wire [1:0] slow_choice = slow_same  != 4'd0 ? first_of(slow_same[2:0])
+                           : slow_dead  != 4'd0 ? first_of(slow_dead[2:0])
+                           : slow_owned != 4'd0 ? first_of(slow_owned[2:0])
                            : 2'd0;
     wire [1:0] slow_back   = slow_count[1:0] - 2'd1;
 
@@ -930,7 +936,7 @@ module cluster_builder (
             end
 
             C_KWALK: begin
-                if (walk != other_atail) begin
+                if (!walk_end) begin
                     x_re          = 1'b1;
                     x_next_from_x = 1'b1;
                 end else begin
@@ -1158,6 +1164,7 @@ module cluster_builder (
                     other_atail <= x_atail;
                     other_cnext <= y_rd[7:0];
                     walk        <= other_next;
+                    walk_end    <= other_next == x_atail;
                     if (!other_root) begin
                         state <= C_U;
                     end else begin
@@ -1167,8 +1174,9 @@ module cluster_builder (
                 end
 
                 C_MGWALK: begin
-                    walk <= x_next;
-                    if (walk == other_atail)
+                    walk     <= x_next;
+                    walk_end <= x_next == other_atail;
+                    if (walk_end)
                         state <= C_MG3;
                 end
 
@@ -1205,7 +1213,8 @@ module cluster_builder (
                 end
 
                 C_K2: begin
-                    walk <= x_next;
+                    walk     <= x_next;
+                    walk_end <= x_next == other_atail;
                     if (!close_now) begin
                         state <= C_KEND;
                     end else begin
@@ -1236,7 +1245,8 @@ module cluster_builder (
                     freed_slot <= walk;
                     freed_gen  <= x_gen;
                     walk       <= x_next;
-                    if (walk == other_atail) begin
+                    walk_end   <= x_next == other_atail;
+                    if (walk_end) begin
                         if (close_early) begin
                             state <= C_U;
                         end else if (list_any) begin
@@ -1443,7 +1453,7 @@ module cluster_builder (
                 info_cnext <= other_cnext;
         end
         if ((state == C_K2 && close_early && other == other_atail)
-                || (state == C_KWALK && close_early && walk == other_atail))
+                || (state == C_KWALK && close_early && walk_end))
             early_done <= 1'b1;
 
         // Slow entry choice: every own way read again

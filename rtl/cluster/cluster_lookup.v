@@ -123,13 +123,14 @@ module cluster_lookup (
     wire       issue_ok;
     wire [1:0] dc       = delta_col(pos);
     wire [1:0] dr       = delta_row(pos);
-    wire [8:0] pix_col  = {1'b0, col} + {{7{dc[1]}}, dc};
+    wire       col_off  = (dc == 2'b11 && col == 8'd0) || (dc == 2'b01 && col == 8'd255);
     wire [8:0] pix_row  = {1'b0, row} + {{7{dr[1]}}, dr};
-    wire       on_chip  = !pix_col[8] && !pix_row[8];
+    wire       on_chip  = !col_off && !pix_row[8];
     wire       last_pos = pos == 4'd8;
 
     // Position 0 waits for room in the own set queue
     wire own_full;
+    wire [1:0] unused_own_level;
     wire issue = running && issue_ok && !(pos == 4'd0 && own_full);
 
     assign hit_ready = sweep_done && (!running || (issue && last_pos));
@@ -204,6 +205,7 @@ module cluster_lookup (
     reg [79:0] d2_word;
 
     wire       fifo_full;
+    wire [4:0] unused_match_level;
     wire [3:0] d2_first   = d2_mask & (~d2_mask + 4'd1);
     wire [3:0] d2_left    = d2_mask & ~d2_first;
     wire [1:0] d2_way     = d2_first[1] ? 2'd1 : d2_first[2] ? 2'd2 : d2_first[3] ? 2'd3 : 2'd0;
@@ -283,7 +285,7 @@ module cluster_lookup (
         .rd_en   (own_take),
         .rd_data ({own_col, own_row, own_index, own_word, own_same, own_entry}),
         .empty   (own_empty),
-        .level   ()
+        .level   (unused_own_level)
     );
 
     assign own_valid = !own_empty;
@@ -311,7 +313,7 @@ module cluster_lookup (
         .rd_en   (match_pop),
         .rd_data (match_data),
         .empty   (fifo_empty),
-        .level   ()
+        .level   (unused_match_level)
     );
 
     assign match_valid = !fifo_empty;

@@ -18,6 +18,7 @@ module cluster_multiply (
     reg        [15:0] part_2;
 
     wire signed [25:0] full_2 = a * $signed({1'b0, b[47:32]});
+    wire        [9:0]  unused_high = full_2[25:16];
 
     always @(posedge clk) begin
         if (enable) begin

@@ -30,6 +30,15 @@ module cluster_ram #(
 
     integer b;
 
+`ifndef SYNTHESIS
+    reg [WIDTH-1:0] garble;
+    integer         g;
+
+    always @(posedge clk)
+        for (g = 0; g < WIDTH; g = g + 1)
+            garble[g] <= $random < 0;
+`endif
+
     always @(posedge clk) begin
         for (b = 0; b < BYTES; b = b + 1)
             if (wr_en && wr_byte[b])
@@ -42,7 +51,7 @@ module cluster_ram #(
             rd_data <= mem[rd_addr];
 `else
             if (wr_en && wr_addr == rd_addr)
-                rd_data <= GARBLE ? {2{$random}} : {WIDTH{1'bx}};
+                rd_data <= GARBLE ? garble : {WIDTH{1'bx}};
             else
                 rd_data <= mem[rd_addr];
 `endif

@@ -13,7 +13,6 @@ module cluster_sums (
     input  wire                 op_push,
     input  wire [92:0]          op_data,
     output wire                 op_full,
-    output wire                 op_idle,
 
     // Closed records
     output reg                  out_valid,
@@ -38,6 +37,7 @@ module cluster_sums (
     wire [92:0] op;
     wire        op_empty;
     reg         op_pop;
+    wire [4:0]  unused_op_level;
 
     mfx_fifo #(.WIDTH(93), .DEPTH_LOG2(4)) ops (
         .clk     (clk),
@@ -48,7 +48,7 @@ module cluster_sums (
         .rd_en   (op_pop),
         .rd_data (op),
         .empty   (op_empty),
-        .level   ()
+        .level   (unused_op_level)
     );
 
     wire [2:0]  op_type  = op[92:90];
@@ -270,10 +270,12 @@ module cluster_sums (
             end
 
             // Shown at stage 3, after the loads of the last record
-            default: begin
+            OP_MARKER: begin
                 marker_set = step == 4'd0;
                 u_last = step == 4'd3;
             end
+
+            default: u_last = 1'b1;
         endcase
     end
 
@@ -283,8 +285,6 @@ module cluster_sums (
     // The whole pipeline holds while a record load meets a full output.
     wire freeze;
     wire issue = !op_empty;
-
-    assign op_idle = op_empty;
 
     always @(*) op_pop = issue && u_last && !freeze;
 
@@ -552,10 +552,11 @@ module cluster_sums (
     function [35:0] time_min;
         input [35:0] a;
         input [35:0] b;
-        reg   [35:0] d;
+        reg          earlier;
+        reg   [34:0] unused_low;
         begin
-            d = a - b;
-            time_min = d[35] ? a : b;
+            {earlier, unused_low} = a - b;
+            time_min = earlier ? a : b;
         end
     endfunction
 

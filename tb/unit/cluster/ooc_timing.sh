@@ -24,13 +24,18 @@ for seed in $seeds; do
 done
 wait
 
-# Cells as placed: LUT4, two per CCU2C, two per DPR16X4, and the RAM write ports
-comb=$(grep -m1 'TRELLIS_COMB:' "$out/seed${seeds%% *}.log" | awk '{print $3}' | cut -d/ -f1)
-ramw=$(grep -m1 'TRELLIS_RAMW:' "$out/seed${seeds%% *}.log" | awk '{print $3}' | cut -d/ -f1)
-ff=$(grep -m1 'TRELLIS_FF:' "$out/seed${seeds%% *}.log" | awk '{print $3}' | cut -d/ -f1)
-ebr=$(grep -m1 'DP16KD:' "$out/seed${seeds%% *}.log" | awk '{print $3}' | cut -d/ -f1)
-mult=$(grep -m1 'MULT18X18D:' "$out/seed${seeds%% *}.log" | awk '{print $3}' | cut -d/ -f1)
-echo "cluster builder: $((comb + ramw)) logic cells ($comb comb, $ramw ramw), $ff FF, $ebr EBR, $mult MULT18"
+# Logic cells as nextpnr counts them: logic LUT4s, two per CCU2C, and six
+# per DPR16X4 (four RAM LUTs and two write-port LUTs)
+log1="$out/seed${seeds%% *}.log"
+total=$(grep -m1 'Total LUT4s:' "$log1" | awk '{print $4}' | cut -d/ -f1)
+logic=$(grep -m1 'logic LUTs:' "$log1" | awk '{print $4}' | cut -d/ -f1)
+carry=$(grep -m1 'carry LUTs:' "$log1" | awk '{print $4}' | cut -d/ -f1)
+ram=$(grep -m1 ' RAM LUTs:' "$log1" | awk '{print $4}' | cut -d/ -f1)
+ramw=$(grep -m1 'RAMW LUTs:' "$log1" | awk '{print $4}' | cut -d/ -f1)
+ff=$(grep -m1 'TRELLIS_FF:' "$log1" | awk '{print $3}' | cut -d/ -f1)
+ebr=$(grep -m1 'DP16KD:' "$log1" | awk '{print $3}' | cut -d/ -f1)
+mult=$(grep -m1 'MULT18X18D:' "$log1" | awk '{print $3}' | cut -d/ -f1)
+echo "cluster builder: $total logic cells ($logic logic, $carry carry, $ram RAM, $ramw RAM write), $ff FF, $ebr EBR, $mult MULT18"
 
 status=0
 for seed in $seeds; do

@@ -18,10 +18,9 @@ sys.path.insert(0, HERE)
 import cluster_cases  # noqa: E402
 import cluster_ref    # noqa: E402
 
-SOURCES = ["rtl/cluster/cluster_builder.v", "rtl/cluster/cluster_lookup.v",
-           "rtl/cluster/cluster_sums.v", "rtl/cluster/cluster_multiply.v",
-           "rtl/cluster/cluster_ram.v", "rtl/cluster/cluster_patch.v",
-           "rtl/common/mfx_fifo.v"]
+UNIT_SOURCES = ["cluster_builder.v", "cluster_lookup.v", "cluster_sums.v",
+                "cluster_multiply.v", "cluster_ram.v", "cluster_patch.v"]
+COMMON_SOURCES = ["rtl/common/mfx_fifo.v"]
 BENCH = "tb/unit/cluster/tb_cluster_builder.v"
 
 # Stall patterns: (input mode, output mode), identical output required
@@ -39,8 +38,9 @@ def run(command, log, timeout):
         return result.returncode, handle.read()
 
 
-def build(simulator, work):
-    sources = [os.path.join(ROOT, name) for name in SOURCES + [BENCH]]
+def build(simulator, work, unit_folder):
+    sources = [os.path.join(unit_folder, name) for name in UNIT_SOURCES]
+    sources += [os.path.join(ROOT, name) for name in COMMON_SOURCES + [BENCH]]
     if simulator == "icarus":
         target = os.path.join(work, "tb_icarus.vvp")
         command = ["iverilog", "-g2012", "-I", "rtl", "-o", target] + sources
@@ -76,7 +76,18 @@ def write_items(path, items):
             handle.write("%021x\n" % cluster_ref.pack_item(item))
 
 
-def prepare(name, work):
+def plant(expect_file):
+    """A copy of the expected records with the lowest bit of the first one
+    turned over, to see the bench fail."""
+    planted = expect_file.replace("expect_", "planted_")
+    lines = open(expect_file).read().splitlines()
+    lines[0] = "%082x" % (int(lines[0], 16) ^ 1)
+    with open(planted, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return planted
+
+
+def prepare(name, work, planted):
     """Case files and bench arguments. A case with a reset in the run is
     checked as two streams: the records before the reset are a prefix of the
     first, those after it are all of the second."""
@@ -101,8 +112,10 @@ def prepare(name, work):
         checks.append((builder, clusters, segment_items, expect_file))
 
     first, last = checks[0], checks[-1]
+    last_expect = plant(last[3]) if planted else last[3]
+    first_expect = last_expect if reset_at is None else first[3]
     hits = sum(1 for item in items if item[0] == "hit")
-    args = ["+items=%s" % items_file, "+expect=%s" % first[3],
+    args = ["+items=%s" % items_file, "+expect=%s" % first_expect,
             "+item_count=%d" % len(items), "+expect_count=%d" % len(first[1]),
             "+hit_count=%d" % hits, "+join=%d" % join,
             "+closed=%d" % last[0].counts["closed"],
@@ -111,7 +124,7 @@ def prepare(name, work):
             "+loss=%d" % last[0].counts["loss"],
             "+marker=%x" % last[0].marker_time]
     if reset_at is not None:
-        args += ["+reset_at=%d" % reset_at, "+after=%s" % last[3],
+        args += ["+reset_at=%d" % reset_at, "+after=%s" % last_expect,
                  "+after_count=%d" % len(last[1])]
     summary = "%d hits, %d clusters, %d split, %d merges, %d losses" % (
         hits, sum(len(check[1]) for check in checks),
@@ -129,6 +142,12 @@ def main():
     parser.add_argument("--sim", choices=["icarus", "verilator", "both"], default="both")
     parser.add_argument("--case", action="append")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "cluster", "unit"))
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "cluster"),
+                        help="folder of the unit's design files, for altered copies")
+    parser.add_argument("--icarus-quick", action="store_true",
+                        help="Icarus under the first pattern only and without the long cases")
+    parser.add_argument("--plant", action="store_true",
+                        help="change one expected record, to see the bench fail")
     options = parser.parse_args()
 
     simulators = ["icarus", "verilator"] if options.sim == "both" else [options.sim]
@@ -143,7 +162,7 @@ def main():
             print("FAIL build %s: %s not found" % (simulator, tool))
             failed += 1
             continue
-        command, code, text = build(simulator, options.work)
+        command, code, text = build(simulator, options.work, os.path.abspath(options.rtl))
         if code != 0:
             print("FAIL build %s\n%s" % (simulator, text[-3000:]))
             failed += 1
@@ -157,7 +176,7 @@ def main():
         model = None
 
     for name in names:
-        args, summary, model_checks, join = prepare(name, options.work)
+        args, summary, model_checks, join = prepare(name, options.work, options.plant)
         print("case %-20s %s" % (name, summary))
         if model:
             same = True
@@ -175,6 +194,8 @@ def main():
         for simulator, command in commands.items():
             patterns = PATTERNS if simulator == "verilator" or name not in LONG_CASES \
                 else PATTERNS[:1]
+            if simulator == "icarus" and options.icarus_quick:
+                patterns = [] if name in LONG_CASES else PATTERNS[:1]
             for in_mode, out_mode in patterns:
                 label = "%s %s in%d out%d" % (name, simulator, in_mode, out_mode)
                 log = os.path.join(options.work, "cases", name,
@@ -197,6 +218,8 @@ def main():
                     print("  FAIL %-40s (log %s)" % (label, log))
                     print("\n".join("    " + line for line in text.splitlines()[-12:]))
 
+    if options.icarus_quick and "icarus" in commands:
+        print("Icarus ran the first pattern of the short cases only")
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
