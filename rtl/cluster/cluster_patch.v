@@ -41,12 +41,12 @@ module cluster_patch (
 
     // Index of position p in way w, less the hit's own: dx + M dy mod 512
     function [8:0] skew_offset;
-        input [1:0] w;
+        input [1:0] way_number;
         input [3:0] p;
         reg   [8:0] m;
         reg   [8:0] c;
         begin
-            case (w)
+            case (way_number)
                 2'd0:    m = 9'd45;
                 2'd1:    m = 9'd83;
                 2'd2:    m = 9'd197;
