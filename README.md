@@ -65,7 +65,7 @@ Each figure names the commit and the record it comes from.
 | Every port with pin and I/O standard | met | `flow/check_pins.py` after packing, 155 port bits |
 | Image fits the device | **not met** | commit d0c0853: 91,175 of 83,640 logic cells (109 %), 205 of 208 block RAM, `runs/first_synthesis_and_pnr.md` |
 | Timing of every clock, full image | **not run** | the image does not place yet |
-| Timing of the two-chip image in CI | **not met** | commit 3a0efc9: clk_proc 65.4, clk_link 132.5, clk_sram 103.0, clk_tx 106.4, clk_rx 122.5 MHz |
+| Timing of the two-chip image in CI | **not met** | commit dac1a90: clk_proc 77.6, clk_link 138.1, clk_sram 90.0 MHz missed; clk_tx 142.1, clk_rx 149.4 MHz met; `runs/first_synthesis_and_pnr.md` |
 | Bitstream and packed size against 2 MB | **not run** | needs a routed image |
 | 90 % line coverage, netlist smoke run | **not run** | |
 
@@ -87,10 +87,11 @@ below (logic cells count LUT4, two per CCU2C and the LUT RAM cells).
   of the 208 block RAMs, so no full-size placement or timing exists. The cluster builders, the
   ordering buffers (1,866 cells against a budget of 1,500), the event unit and the register file
   are the largest parts, and their reworks are open.
-- The routed two-chip image misses every clock. The worst paths were the cluster builder in
-  clk_proc, the time base increment in clk_link (moved into a register since), the SRAM read
-  training compare fed straight from the DQ input registers in clk_sram, and the transmit MAC.
-  CI lists this check as a miss.
+- The routed two-chip image misses clk_proc, clk_link and clk_sram. At commit dac1a90 the worst
+  paths were the register file's read multiplexer behind the register bridge (clk_proc), the
+  command line's run decision (clk_link) and the SRAM return-room flag into the write hold enable
+  (clk_sram); out of context the cluster builder reaches 101.6 to 105.1 MHz against its 120 MHz
+  target. CI lists this check as a miss.
 - A coefficient read in the first cycles after a reset of clk_proc alone returns the word of
   another address without the error bit (scenario `reset_proc`, listed miss).
 - The RGMII receive budget shows a hold deficit of up to 2 ns with the assumed clock insertion

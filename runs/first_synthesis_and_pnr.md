@@ -118,3 +118,21 @@ it was not placed and no timing was obtained at full size. The largest parts wer
 cluster builders (about 4,000 cells each at that commit), the eight ordering buffers (about 2,000
 each), the register file and the event unit (about 5,500 each). Further reworks of these units
 are listed in the README with their figures.
+
+## 5. Two-chip image in CI after the reworks
+
+The CI run on commit dac1a90 placed and routed the two-chip image (33,990 logic cells, 83 block
+RAMs) with router2 on seed 1. The per-unit reset synchronizers and the time base register moved
+three clocks, and one got worse with the reworked SRAM arbiter.
+
+| Clock | Target | 3a0efc9 | dac1a90 | Worst path at dac1a90 |
+|---|---|---|---|---|
+| clk_link | 160 | 132.5 | 138.1 | `command_tx` run and hold decision, 7.24 ns |
+| clk_proc | 90 | 65.4 | 77.6 | register bridge address into the register file's read multiplexer, 12.9 ns |
+| clk_sram | 125 | 103.0 | 90.0 | return FIFO room through command accept into the 72-bit write hold enable, 11.1 ns |
+| clk_tx | 125 | 106.4 | 142.1 | met |
+| clk_rx | 125 | 122.5 | 149.4 | met |
+
+The next fixes follow from these paths: a registered request stage in the register file before
+its decode, a registered return-room flag in the SRAM controller, and a registered run decision
+in the command line. They were not made in this run's commit.
