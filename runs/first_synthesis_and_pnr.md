@@ -136,3 +136,8 @@ three clocks, and one got worse with the reworked SRAM arbiter.
 The next fixes follow from these paths: a registered request stage in the register file before
 its decode, a registered return-room flag in the SRAM controller, and a registered run decision
 in the command line. They were not made in this run's commit.
+
+The picture `placement_two_chip.png` shows the placement of that netlist on seed 1 (static
+placer, placement only), as the share of used cells in bins of about one by one tile, white empty
+and dark red full. It was made by `flow/placement_png.py` from nextpnr's `--placed-svg` output.
+The logic gathers towards the SRAM pins on the top edge and the chip pairs on the left side.
