@@ -140,4 +140,5 @@ in the command line. They were not made in this run's commit.
 The picture `placement_two_chip.png` shows the placement of that netlist on seed 1 (static
 placer, placement only), as the share of used cells in bins of about one by one tile, white empty
 and dark red full. It was made by `flow/placement_png.py` from nextpnr's `--placed-svg` output.
-The logic gathers towards the SRAM pins on the top edge and the chip pairs on the left side.
+The logic fills the middle of the die in one region, and the dots along the edges are the used
+I/O sites.
