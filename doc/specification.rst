@@ -464,8 +464,10 @@ Sx, E y to Sy, E x\ :sup:`2` to Sxx, E y\ :sup:`2` to Syy and E x y to Sxy.
 When two roots merge, the sums of the merged root are moved to the target's
 origin, with d = col0' - col0 and e = row0' - row0, as Sx + d S0,
 Sxx + 2 d Sx + d\ :sup:`2` S0 and Sxy + d Sy + e Sx + d e S0 (and likewise
-for y), exactly in integers. S0 is kept as an unsigned 31-bit number, Sx and
-Sy as 40-bit and Sxx, Syy and Sxy as 48-bit two's complement numbers. The
+for y), exactly in integers. The sums are exact integers, and an
+implementation may hold them modulo 2\ :sup:`48`. A closed cluster carries
+the low 31 bits of S0 as an unsigned number, the low 40 bits of Sx and Sy and
+the low 48 bits of Sxx, Syy and Sxy as two's complement numbers. The
 saturation flag is set when the pixel count would exceed 2,047, and the count
 then stays at 2,047.
 

@@ -76,6 +76,7 @@ below (logic cells count LUT4, two per CCU2C and the LUT RAM cells).
 |---|---|---|---|---|---|
 | link unit, per pair | 16 | 380 | 340 | 0.5 | link unit commits 2eecb69 to 9e8d464 |
 | ordering buffer | 8 | 1,866 | 1,079 | 7 | `runs/order_solver_area.md`, commit 22d7d23 |
+| cluster builder | 8 | 4,605 | 2,363 | 12 | commit 53e3bc2; 101.6 to 105.1 MHz out of context, 10.84 cycles per hit at peak, 10.53 for one-pixel clusters |
 | SRAM arbiter | 1 | 1,643 | 1,228 | 4 | commit 7d873be |
 | inversion | 4 | 1,074 | 724 | 0 | commit d2de353 |
 | feature solver | 2 | 2,735 | 1,926 | 0 | `runs/order_solver_area.md`, commit 96e5c4b |
