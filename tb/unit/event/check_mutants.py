@@ -7,6 +7,7 @@
 named testbench is run on it under Verilator. The run fails when a fault is
 not caught or when its original text is no longer found."""
 
+import concurrent.futures
 import os
 import shutil
 import subprocess
@@ -81,8 +82,8 @@ FAULTS = [
      "wire [15:0] header_status = {13'd0, status_reference, mode, status_busy};",
      "tb_event_builder"),
     ("busy_logic.v",
-     "order_above[chip] <= order_level[chip*12 +: 12] > order_high;",
-     "order_above[chip] <= order_level[chip*12 +: 12] >= order_high;",
+     "    wire order_above = sampled > order_high;",
+     "    wire order_above = sampled >= order_high;",
      "tb_busy_logic"),
     ("busy_logic.v",
      "buffer_below <= buffer_level < buffer_low;",
@@ -115,7 +116,9 @@ def run_fault(number, fault):
 
 
 def main():
-    results = [run_fault(number, fault) for number, fault in enumerate(FAULTS)]
+    jobs = int(os.environ.get("JOBS", "4"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(lambda item: run_fault(*item), enumerate(FAULTS)))
     print(f"{sum(results)} of {len(results)} faults caught")
     return 0 if all(results) else 1
 

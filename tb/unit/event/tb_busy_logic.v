@@ -49,11 +49,13 @@ module tb_busy_logic;
         end
     endtask
 
+    // Busy follows a level within eleven cycles: one compare pair scans the
+    // eight ordering levels in turn.
     task expect_busy;
         input        value;
         input [8*40-1:0] step;
         begin
-            repeat (3) @(negedge clk);
+            repeat (12) @(negedge clk);
             if (busy !== value) begin
                 $display("FAIL %0s: busy %b, expected %b", step, busy, value);
                 $fatal(1);
@@ -93,6 +95,7 @@ module tb_busy_logic;
             order(chip, 1152);
             expect_busy(1'b1, "order level at the low mark");
             order((chip + 3) % 8, 1200);
+            repeat (12) @(negedge clk);
             order(chip, 1151);
             expect_busy(1'b1, "another chip between the marks");
             order((chip + 3) % 8, 0);

@@ -559,7 +559,7 @@ module tb_event_unit;
         link_loss      = 8'h00;
         data_loss      = 8'h40;
         order_level[3*12 +: 12] = 12'd1281;
-        repeat (4) @(posedge clk_proc);
+        repeat (12) @(posedge clk_proc);
         fire_trigger(36'd300000);
         order_level[3*12 +: 12] = 12'd0;
         data_loss      = 8'h00;
