@@ -23,52 +23,89 @@ module cluster_merge (
     // Grant
     // -----------------------------------------------------------------------
     // The grant is registered one cycle ahead of the transfer, so the wide
-    // select is a plain AND-OR on a register. The chip granted now is left
-    // out of the next grant, because its valid still shows the cluster that
-    // is being taken.
+    // select works from registers alone. The chip granted now is left out of
+    // the next grant, because its valid still shows the cluster that is
+    // being taken. The grant is also kept as a one-hot chip pair and the
+    // odd bit of the chip number for the select chain below.
     reg  [7:0] grant;
+    reg  [3:0] pair;
+    reg        odd;
+    reg        next_valid;
+    reg  [7:0] above;
     reg  [2:0] granted_chip;
     wire       load     = !rst && (!out_valid || out_ready);
-    wire       transfer = load && (grant != 8'd0);
+    wire       transfer = load && next_valid;
 
     assign in_ready = load ? grant : 8'd0;
 
+    // Round robin: the first requesting chip after the last one granted,
+    // else the first requesting chip.
     wire [7:0] candidates = in_valid & ~grant;
-    wire [7:0] after_last = candidates & ~((8'd2 << granted_chip) - 8'd1);
+    wire [7:0] after_last = candidates & above;
     wire [7:0] pool       = (after_last != 8'd0) ? after_last : candidates;
-    wire       found      = pool != 8'd0;
-    reg  [2:0] pick;
-    integer    bit_index;
+    reg  [7:0] lower;
+    reg  [7:0] upper;
+    integer    chip_index;
 
     always @(*) begin
-        pick = 3'd0;
-        for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1)
-            if (pool[bit_index])
-                pick = bit_index[2:0];
+        lower[0] = 1'b0;
+        for (chip_index = 1; chip_index < 8; chip_index = chip_index + 1)
+            lower[chip_index] = lower[chip_index-1] || pool[chip_index-1];
+    end
+
+    wire [7:0] first_one = pool & ~lower;
+
+    always @(*) begin
+        upper[0] = 1'b0;
+        for (chip_index = 1; chip_index < 8; chip_index = chip_index + 1)
+            upper[chip_index] = upper[chip_index-1] || first_one[chip_index-1];
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             grant        <= 8'd0;
-            granted_chip <= 3'd7;
-        end else if (grant == 8'd0 || transfer) begin
-            grant <= found ? (8'd1 << pick) : 8'd0;
-            if (found)
-                granted_chip <= pick;
+            pair         <= 4'd0;
+            odd          <= 1'b0;
+            next_valid   <= 1'b0;
+            above        <= 8'd0;
+            granted_chip <= 3'd0;
+        end else if (!next_valid || transfer) begin
+            grant      <= first_one;
+            pair       <= {first_one[7] | first_one[6], first_one[5] | first_one[4],
+                           first_one[3] | first_one[2], first_one[1] | first_one[0]};
+            odd        <= first_one[7] | first_one[5] | first_one[3] | first_one[1];
+            next_valid <= pool != 8'd0;
+            if (pool != 8'd0) begin
+                above        <= upper;
+                granted_chip <= {|first_one[7:4], first_one[7] | first_one[6] | first_one[3] | first_one[2],
+                                 first_one[7] | first_one[5] | first_one[3] | first_one[1]};
+            end
         end
     end
 
     // -----------------------------------------------------------------------
     // Data select
     // -----------------------------------------------------------------------
-    reg [`CLU_W-1:0] selected;
-    integer          chip;
+    wire [`CLU_W-1:0] selected;
 
-    always @(*) begin
-        selected = {`CLU_W{1'b0}};
-        for (chip = 0; chip < 8; chip = chip + 1)
-            selected = selected | (in_data[chip*`CLU_W +: `CLU_W] & {`CLU_W{grant[chip]}});
-    end
+    genvar position;
+    generate
+        for (position = 0; position < `CLU_W; position = position + 1) begin : select
+            wire [7:0] column;
+            genvar     chip;
+
+            for (chip = 0; chip < 8; chip = chip + 1) begin : gather
+                assign column[chip] = in_data[chip*`CLU_W + position];
+            end
+
+            event_select u_select (
+                .data   (column),
+                .pair   (pair),
+                .odd    (odd),
+                .picked (selected[position])
+            );
+        end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Output register
