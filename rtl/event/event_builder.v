@@ -77,28 +77,42 @@ module event_builder (
     end
 
     // -----------------------------------------------------------------------
-    // clk_tx cycle count for the flush time
+    // clk_tx time for the flush
     // -----------------------------------------------------------------------
-    reg  [15:0] tx_cycles;
-    reg  [15:0] tx_cycles_gray;
-    wire [15:0] tx_cycles_gray_at_proc;
+    // A toggle every four clk_tx cycles is counted in clk_proc. Each level
+    // lasts 32 ns, about three clk_proc cycles, so no toggle is missed, and
+    // the flush time is measured to within four clk_tx cycles.
+    reg  [1:0] tx_phase;
+    reg        tx_toggle;
+    wire       tx_toggle_at_proc;
+    reg        tx_toggle_seen;
 
     always @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            tx_cycles      <= 16'd0;
-            tx_cycles_gray <= 16'd0;
+            tx_phase  <= 2'd0;
+            tx_toggle <= 1'b0;
         end else begin
-            tx_cycles      <= tx_cycles + 16'd1;
-            tx_cycles_gray <= tx_cycles ^ (tx_cycles >> 1);
+            tx_phase <= tx_phase + 2'd1;
+            if (tx_phase == 2'd3)
+                tx_toggle <= !tx_toggle;
         end
     end
 
-    mfx_sync #(.WIDTH(16)) u_tx_cycles (
+    mfx_sync u_tx_toggle (
         .clk (clk_proc),
         .rst (rst_proc),
-        .d   (tx_cycles_gray),
-        .q   (tx_cycles_gray_at_proc)
+        .d   (tx_toggle),
+        .q   (tx_toggle_at_proc)
     );
+
+    always @(posedge clk_proc or posedge rst_proc) begin
+        if (rst_proc)
+            tx_toggle_seen <= 1'b0;
+        else
+            tx_toggle_seen <= tx_toggle_at_proc;
+    end
+
+    wire tx_quarter = tx_toggle_at_proc != tx_toggle_seen;
 
     // -----------------------------------------------------------------------
     // Read pointer back to the writer
@@ -114,31 +128,23 @@ module event_builder (
         .q   (read_gray_at_proc)
     );
 
-    // Both conversions are registered, the lag only makes the writer see a
-    // little less free space and a slightly later flush.
+    // The conversion is registered, the lag only makes the writer see a
+    // little less free space.
     reg [13:0] read_ptr_binary;
-    reg [15:0] tx_binary;
     reg [13:0] read_ptr_at_proc;
-    reg [15:0] tx_now;
     integer    bit_index;
 
     always @(*) begin
         read_ptr_binary[13] = read_gray_at_proc[13];
         for (bit_index = 12; bit_index >= 0; bit_index = bit_index - 1)
             read_ptr_binary[bit_index] = read_ptr_binary[bit_index+1] ^ read_gray_at_proc[bit_index];
-        tx_binary[15] = tx_cycles_gray_at_proc[15];
-        for (bit_index = 14; bit_index >= 0; bit_index = bit_index - 1)
-            tx_binary[bit_index] = tx_binary[bit_index+1] ^ tx_cycles_gray_at_proc[bit_index];
     end
 
     always @(posedge clk_proc or posedge rst_proc) begin
-        if (rst_proc) begin
+        if (rst_proc)
             read_ptr_at_proc <= 14'd0;
-            tx_now           <= 16'd0;
-        end else begin
+        else
             read_ptr_at_proc <= read_ptr_binary;
-            tx_now           <= tx_binary;
-        end
     end
 
     // =======================================================================
@@ -156,7 +162,8 @@ module event_builder (
     reg  [12:0]       start_ptr;
     reg  [6:0]        record_total;
     reg  [31:0]       time_high;
-    reg  [15:0]       flush_start;
+    reg  [14:0]       waited;
+    reg  [10:0]       length;
     reg  [31:0]       datagram_number;
     reg               expired;
 
@@ -178,9 +185,10 @@ module event_builder (
     // Space and closing
     // -----------------------------------------------------------------------
     // The space flags are registered and keep four words in hand for the
-    // words written while they settle.
-    wire [13:0] used       = write_ptr - read_ptr_at_proc;
-    wire [13:0] free_words = 14'd8192 - used;
+    // words written while they settle: a record needs 5 words and a record
+    // that opens a datagram 9, of the 8,192. So a record may start while
+    // at most 8,183 or 8,179 words are in use.
+    wire [13:0] used = write_ptr - read_ptr_at_proc;
     reg         room_record;
     reg         room_open;
 
@@ -189,8 +197,8 @@ module event_builder (
             room_record <= 1'b0;
             room_open   <= 1'b0;
         end else begin
-            room_record <= free_words >= 14'd9;
-            room_open   <= free_words >= 14'd13;
+            room_record <= !(used[13] || &used[12:3]);
+            room_open   <= !(used[13] || (&used[12:4] && (used[3] || used[2])));
         end
     end
 
@@ -200,7 +208,6 @@ module event_builder (
                         && record_total != RECORDS_MAX && (open ? room_record : room_open);
     wire header_done  = closing && header_index == 2'd3;
 
-    wire [10:0] length_bytes = 11'd16 + {record_total, 4'd0} + {2'd0, record_total, 2'd0};
 
     // -----------------------------------------------------------------------
     // Packing
@@ -264,7 +271,7 @@ module event_builder (
                 end
             end
 
-            expired <= open && (tx_now - flush_start >= flush_time);
+            expired <= open && {waited, 2'b00} >= {1'b0, flush_time};
         end
     end
 
@@ -273,9 +280,19 @@ module event_builder (
             hold <= evt_data;
         else if (take_rec)
             hold <= rec_data;
+    end
+
+    // Time and size of the open datagram
+    always @(posedge clk_proc) begin
         if (start_record && !open) begin
-            time_high   <= tick_time[47:16];
-            flush_start <= tx_now;
+            time_high <= tick_time[47:16];
+            waited    <= 15'd0;
+            length    <= 11'd16;
+        end else begin
+            if (tx_quarter && !(&waited))
+                waited <= waited + 15'd1;
+            if (last_word)
+                length <= length + 11'd20;
         end
     end
 
@@ -336,7 +353,7 @@ module event_builder (
         .wr_clk   (clk_proc),
         .wr_rst   (rst_proc),
         .wr_en    (header_done && !writer_flush),
-        .wr_data  (length_bytes),
+        .wr_data  (length),
         .wr_full  (desc_full),
         // verilator lint_off PINCONNECTEMPTY
         .wr_level (),
