@@ -16,7 +16,10 @@ module cluster_merge (
     output reg                  out_valid,
     output reg  [2:0]           out_chip,
     output reg  [`CLU_W-1:0]    out_data,
-    input  wire                 out_ready
+    input  wire                 out_ready,
+
+    output reg                  next_valid,
+    output wire [35:0]          next_first
 );
 
     // -----------------------------------------------------------------------
@@ -30,7 +33,6 @@ module cluster_merge (
     reg  [7:0] grant;
     reg  [3:0] pair;
     reg        odd;
-    reg        next_valid;
     reg  [7:0] above;
     reg  [2:0] granted_chip;
     wire       load     = !rst && (!out_valid || out_ready);
@@ -86,6 +88,19 @@ module cluster_merge (
     // -----------------------------------------------------------------------
     // Data select
     // -----------------------------------------------------------------------
+    // Most bits pass the four-LUT select chain. The first arrival also feeds
+    // the window compares in the same cycle, so it keeps the shallower
+    // AND-OR of the one-hot grant.
+    function [`CLU_W-1:0] first_field;
+        input unused;
+        begin
+            first_field             = {`CLU_W{unused}};
+            first_field[`CLU_FIRST] = ~first_field[`CLU_FIRST];
+        end
+    endfunction
+
+    localparam [`CLU_W-1:0] SHALLOW = first_field(1'b0);
+
     wire [`CLU_W-1:0] selected;
 
     genvar position;
@@ -98,12 +113,16 @@ module cluster_merge (
                 assign column[chip] = in_data[chip*`CLU_W + position];
             end
 
-            event_select u_select (
-                .data   (column),
-                .pair   (pair),
-                .odd    (odd),
-                .picked (selected[position])
-            );
+            if (SHALLOW[position]) begin : shallow
+                assign selected[position] = |(column & grant);
+            end else begin : chain
+                event_select u_select (
+                    .data   (column),
+                    .pair   (pair),
+                    .odd    (odd),
+                    .picked (selected[position])
+                );
+            end
         end
     endgenerate
 
@@ -125,5 +144,7 @@ module cluster_merge (
         if (transfer)
             out_data <= selected;
     end
+
+    assign next_first = selected[`CLU_FIRST];
 
 endmodule

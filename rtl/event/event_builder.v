@@ -20,11 +20,15 @@ module event_builder (
     input  wire              evt_valid,
     input  wire [`REC_W-1:0] evt_data,
     output wire              evt_ready,
-    input  wire              rec_valid,
-    input  wire [`REC_W-1:0] rec_data,
-    output wire              rec_ready,
+    input  wire              rec_a_valid,
+    input  wire [`REC_W-1:0] rec_a_data,
+    output wire              rec_a_ready,
+    input  wire              rec_b_valid,
+    input  wire [`REC_W-1:0] rec_b_data,
+    output wire              rec_b_ready,
 
     output reg  [15:0]       buffer_level,
+    output wire              delivered,
     output wire              datagram_count,
     output wire              record_count,
 
@@ -151,10 +155,9 @@ module event_builder (
     // Writer, clk_proc
     // =======================================================================
 
-    reg  [`REC_W-1:0] hold;
-    reg               hold_valid;
     reg               writing;
-    reg  [2:0]        word_index;
+    reg  [14:0]       select;
+    reg               turn;
     reg               open;
     reg               closing;
     reg  [1:0]        header_index;
@@ -172,14 +175,22 @@ module event_builder (
     // -----------------------------------------------------------------------
     // Input
     // -----------------------------------------------------------------------
-    wire last_word = writing && word_index == 3'd4;
-    wire hold_free = !rst_proc && !writer_flush && (!hold_valid || last_word);
+    // A record is written straight from its source, which holds it until
+    // the ready at its last word. Event records go first, and cluster
+    // records are taken from the two solvers in turn, the order in which
+    // their jobs were given out. select is one-hot over the five words of
+    // solver A, solver B and the event source, in that order.
+    localparam [14:0] FIRST_A     = 15'b000000000000001;
+    localparam [14:0] FIRST_B     = 15'b000000000100000;
+    localparam [14:0] FIRST_EVENT = 15'b000010000000000;
 
-    assign evt_ready = hold_free;
-    assign rec_ready = hold_free && !evt_valid;
+    wire last_word    = writing && (select[4] || select[9] || select[14]);
+    wire source_valid = evt_valid || (turn ? rec_b_valid : rec_a_valid);
 
-    wire take_evt = evt_valid && evt_ready;
-    wire take_rec = rec_valid && rec_ready;
+    assign evt_ready   = last_word && select[14];
+    assign rec_a_ready = last_word && select[4];
+    assign rec_b_ready = last_word && select[9];
+    assign delivered   = last_word && !select[14];
 
     // -----------------------------------------------------------------------
     // Space and closing
@@ -204,31 +215,29 @@ module event_builder (
 
     wire close_now = open && !writing && !closing && !desc_full && record_total != 7'd0
                      && (record_total == RECORDS_MAX || expired);
-    wire start_record = hold_valid && !writing && !closing && !close_now
+    wire start_record = source_valid && !writing && !closing && !close_now
                         && record_total != RECORDS_MAX && (open ? room_record : room_open);
     wire header_done  = closing && header_index == 2'd3;
-
 
     // -----------------------------------------------------------------------
     // Packing
     // -----------------------------------------------------------------------
     always @(posedge clk_proc or posedge rst_proc) begin
         if (rst_proc) begin
-            hold_valid   <= 1'b0;
-            writing      <= 1'b0;
-            word_index   <= 3'd0;
-            open         <= 1'b0;
-            closing      <= 1'b0;
-            header_index <= 2'd0;
-            write_ptr    <= 14'd0;
-            start_ptr    <= 13'd0;
-            record_total <= 7'd0;
-            datagram_number     <= 32'd0;
-            expired      <= 1'b0;
+            writing         <= 1'b0;
+            select          <= 15'd0;
+            turn            <= 1'b0;
+            open            <= 1'b0;
+            closing         <= 1'b0;
+            header_index    <= 2'd0;
+            write_ptr       <= 14'd0;
+            start_ptr       <= 13'd0;
+            record_total    <= 7'd0;
+            datagram_number <= 32'd0;
+            expired         <= 1'b0;
         end else if (writer_flush) begin
-            hold_valid   <= 1'b0;
             writing      <= 1'b0;
-            word_index   <= 3'd0;
+            select       <= 15'd0;
             open         <= 1'b0;
             closing      <= 1'b0;
             header_index <= 2'd0;
@@ -236,27 +245,26 @@ module event_builder (
             record_total <= 7'd0;
             expired      <= 1'b0;
         end else begin
-            if (take_evt || take_rec)
-                hold_valid <= 1'b1;
-            else if (last_word)
-                hold_valid <= 1'b0;
-
             if (start_record) begin
-                writing    <= 1'b1;
-                word_index <= 3'd0;
+                writing <= 1'b1;
+                select  <= evt_valid ? FIRST_EVENT : (turn ? FIRST_B : FIRST_A);
                 if (!open) begin
                     open      <= 1'b1;
                     start_ptr <= write_ptr[12:0];
                     write_ptr <= write_ptr + 14'd4;
                 end
             end else if (writing) begin
-                write_ptr  <= write_ptr + 14'd1;
-                word_index <= word_index + 3'd1;
+                write_ptr <= write_ptr + 14'd1;
+                select    <= {select[13:0], 1'b0};
                 if (last_word) begin
                     writing      <= 1'b0;
+                    select       <= 15'd0;
                     record_total <= record_total + 7'd1;
                 end
             end
+
+            if (last_word && !select[14])
+                turn <= !turn;
 
             if (close_now) begin
                 closing      <= 1'b1;
@@ -267,19 +275,12 @@ module event_builder (
                     closing      <= 1'b0;
                     open         <= 1'b0;
                     record_total <= 7'd0;
-                    datagram_number     <= datagram_number + 32'd1;
+                    datagram_number <= datagram_number + 32'd1;
                 end
             end
 
             expired <= open && {waited, 2'b00} >= {1'b0, flush_time};
         end
-    end
-
-    always @(posedge clk_proc) begin
-        if (take_evt)
-            hold <= evt_data;
-        else if (take_rec)
-            hold <= rec_data;
     end
 
     // Time and size of the open datagram
@@ -303,17 +304,23 @@ module event_builder (
     // Buffer writes
     // -----------------------------------------------------------------------
     reg  [31:0] write_word;
+    reg  [31:0] header_word;
     wire [15:0] header_status = {13'd0, mode, status_reference, status_busy};
+    integer     word;
 
     always @(*) begin
         case (header_index)
-            2'd0:    write_word = {16'h4D46, 8'h01, 8'h01};
-            2'd1:    write_word = datagram_number;
-            2'd2:    write_word = {9'd0, record_total, header_status};
-            default: write_word = time_high;
+            2'd0:    header_word = {16'h4D46, 8'h01, 8'h01};
+            2'd1:    header_word = datagram_number;
+            2'd2:    header_word = {9'd0, record_total, header_status};
+            default: header_word = time_high;
         endcase
-        if (!closing)
-            write_word = hold[`REC_W-1 - 32*word_index -: 32];
+        write_word = closing ? header_word : 32'd0;
+        for (word = 0; word < 5; word = word + 1)
+            write_word = write_word
+                | (rec_a_data[`REC_W-1 - 32*word -: 32] & {32{select[word]}})
+                | (rec_b_data[`REC_W-1 - 32*word -: 32] & {32{select[5+word]}})
+                | (evt_data[`REC_W-1 - 32*word -: 32]   & {32{select[10+word]}});
     end
 
     wire [12:0] header_addr = start_ptr + {11'd0, header_index};

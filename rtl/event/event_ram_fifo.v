@@ -7,28 +7,32 @@ module event_ram_fifo #(
     parameter WIDTH      = 36,
     parameter DEPTH_LOG2 = 9
 ) (
-    input  wire             clk,
-    input  wire             rst,
+    input  wire                clk,
+    input  wire                rst,
 
-    input  wire             wr_en,
-    input  wire [WIDTH-1:0] wr_data,
-    output wire             full,
+    input  wire                wr_en,
+    input  wire                wr_commit,
+    input  wire [WIDTH-1:0]    wr_data,
+    output wire [DEPTH_LOG2:0] stored,
 
-    input  wire             rd_en,
-    output wire [WIDTH-1:0] rd_data,
-    output reg              rd_valid
+    input  wire                rd_en,
+    output wire [WIDTH-1:0]    rd_data,
+    output reg                 rd_valid
 );
 
     // -----------------------------------------------------------------------
     // Pointers
     // -----------------------------------------------------------------------
+    // wr_en writes the entry at the write position, wr_commit keeps it. An
+    // entry can so be written in every cycle it is offered, and kept by a
+    // late decision that does not reach the block RAM enables.
     reg  [DEPTH_LOG2:0] wr_ptr;
     reg  [DEPTH_LOG2:0] rd_ptr;
 
-    wire [DEPTH_LOG2:0] stored = wr_ptr - rd_ptr;
-    wire                fetch  = (stored != 0) && (!rd_valid || rd_en);
+    wire full  = stored[DEPTH_LOG2];
+    wire fetch = (stored != 0) && (!rd_valid || rd_en);
 
-    assign full = stored[DEPTH_LOG2];
+    assign stored = wr_ptr - rd_ptr;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -36,7 +40,7 @@ module event_ram_fifo #(
             rd_ptr   <= 0;
             rd_valid <= 1'b0;
         end else begin
-            if (wr_en && !full)
+            if (wr_commit && !full)
                 wr_ptr <= wr_ptr + 1'b1;
             if (fetch)
                 rd_ptr <= rd_ptr + 1'b1;

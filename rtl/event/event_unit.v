@@ -72,25 +72,27 @@ module event_unit (
     wire [2:0]        merged_chip;
     wire [`CLU_W-1:0] merged_data;
     wire              merged_ready;
+    wire              next_valid;
+    wire [35:0]       next_first;
 
     cluster_merge u_merge (
-        .clk       (clk_proc),
-        .rst       (rst_proc),
-        .in_valid  (clu_valid),
-        .in_data   (clu_data),
-        .in_ready  (clu_ready),
-        .out_valid (merged_valid),
-        .out_chip  (merged_chip),
-        .out_data  (merged_data),
-        .out_ready (merged_ready)
+        .clk        (clk_proc),
+        .rst        (rst_proc),
+        .in_valid   (clu_valid),
+        .in_data    (clu_data),
+        .in_ready   (clu_ready),
+        .out_valid  (merged_valid),
+        .out_chip   (merged_chip),
+        .out_data   (merged_data),
+        .out_ready  (merged_ready),
+        .next_valid (next_valid),
+        .next_first (next_first)
     );
 
     // -----------------------------------------------------------------------
     // Filter and solver dispatch
     // -----------------------------------------------------------------------
-    wire              rec_valid;
-    wire [`REC_W-1:0] rec_data;
-    wire              rec_ready;
+    wire              delivered;
     wire              evt_valid;
     wire [`REC_W-1:0] evt_data;
     wire              evt_ready;
@@ -107,6 +109,8 @@ module event_unit (
         .clu_chip           (merged_chip),
         .clu_data           (merged_data),
         .clu_ready          (merged_ready),
+        .next_valid         (next_valid),
+        .next_first         (next_first),
         .trigger_valid      (trigger_valid),
         .trigger_time       (trigger_time),
         .t0                 (t0),
@@ -123,15 +127,7 @@ module event_unit (
         .job_b_valid        (job_b_valid),
         .job_b_data         (job_b_data),
         .job_b_ready        (job_b_ready),
-        .rec_a_valid        (rec_a_valid),
-        .rec_a_data         (rec_a_data),
-        .rec_a_ready        (rec_a_ready),
-        .rec_b_valid        (rec_b_valid),
-        .rec_b_data         (rec_b_data),
-        .rec_b_ready        (rec_b_ready),
-        .rec_valid          (rec_valid),
-        .rec_data           (rec_data),
-        .rec_ready          (rec_ready),
+        .delivered          (delivered),
         .evt_valid          (evt_valid),
         .evt_data           (evt_data),
         .evt_ready          (evt_ready),
@@ -158,10 +154,14 @@ module event_unit (
         .evt_valid        (evt_valid),
         .evt_data         (evt_data),
         .evt_ready        (evt_ready),
-        .rec_valid        (rec_valid),
-        .rec_data         (rec_data),
-        .rec_ready        (rec_ready),
+        .rec_a_valid      (rec_a_valid),
+        .rec_a_data       (rec_a_data),
+        .rec_a_ready      (rec_a_ready),
+        .rec_b_valid      (rec_b_valid),
+        .rec_b_data       (rec_b_data),
+        .rec_b_ready      (rec_b_ready),
         .buffer_level     (buffer_level),
+        .delivered        (delivered),
         .datagram_count   (datagram_count),
         .record_count     (record_count),
         .dgram_valid      (dgram_valid),

@@ -1,218 +1,271 @@
 // ===========================================================================
 // trigger_search.v
-// Pipelined search of the trigger table
+// Trigger table and the window search of one cluster
 // ===========================================================================
 
-module trigger_search #(
-    parameter TAG_W = 22
-) (
-    input  wire             clk,
-    input  wire             rst,
+module trigger_search (
+    input  wire        clk,
+    input  wire        rst,
 
-    input  wire             wr_en,
-    input  wire [7:0]       wr_slot,
-    input  wire [35:0]      wr_start,
+    input  wire        take,
+    input  wire [35:0] take_start,
+    input  wire        retire,
+    input  wire        clear,
+    output wire [8:0]  held,
 
-    input  wire [35:0]      key_offset,
+    input  wire [35:0] end_offset,
+    input  wire [35:0] retire_offset,
+    output reg         limit_known,
+    output reg  [35:0] limit,
 
-    input  wire             in_valid,
-    input  wire [35:0]      in_key,
-    input  wire [8:0]       in_tail,
-    input  wire [8:0]       in_end,
-    input  wire [TAG_W-1:0] in_tag,
-
-    output wire             out_valid,
-    output wire [8:0]       out_lo,
-    output wire [8:0]       out_tail,
-    output wire [8:0]       out_end,
-    output reg  [35:0]      out_first,
-    output wire [TAG_W-1:0] out_tag,
-    output reg  [35:0]      out_start
+    input  wire [35:0] next_first,
+    input  wire        next_valid,
+    input  wire [35:0] held_first,
+    input  wire        held_valid,
+    input  wire        decide,
+    input  wire        accept,
+    output wire        found,
+    output wire [10:0] first_number,
+    output wire        in_window,
+    output wire [7:0]  extra,
+    output wire        before_tail
 );
 
     // -----------------------------------------------------------------------
-    // Table layout
+    // Table positions
     // -----------------------------------------------------------------------
-    // The table is searched as a 512-entry virtual array whose entries below
-    // the tail read as minus infinity and those from the head on as plus
-    // infinity. Step b of the binary search only ever reads slots with
-    // exactly b trailing ones, so each step owns the slots of its class and
-    // the whole table is stored once.
-    localparam LAST = 19;
+    // Positions count modulo 512 over 256 slots. T0 moves the tail to the
+    // head, and a trigger taken in the same cycle stays in the table.
+    reg [8:0] head;
+    reg [8:0] tail;
 
-    function [3:0] trailing_ones;
-        input [7:0] slot;
-        integer bit_index;
-        reg     run;
-        begin
-            trailing_ones = 4'd0;
-            run           = 1'b1;
-            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
-                run = run & slot[bit_index];
-                if (run)
-                    trailing_ones = trailing_ones + 4'd1;
-            end
-        end
-    endfunction
-
-    wire [3:0] wr_class = trailing_ones(wr_slot);
-
-    // -----------------------------------------------------------------------
-    // Stage registers
-    // -----------------------------------------------------------------------
-    reg             st_valid [0:LAST];
-    reg [35:0]      st_key   [0:LAST];
-    reg [8:0]       st_pos   [0:LAST];
-    reg [8:0]       st_tail  [0:LAST];
-    reg [8:0]       st_end   [0:LAST];
-    reg [TAG_W-1:0] st_tag   [0:LAST];
-
-    // -----------------------------------------------------------------------
-    // Steps 8 to 4, small classes held in registers
-    // -----------------------------------------------------------------------
-    reg [35:0] class8;
-    reg [35:0] class7;
-    reg [35:0] class6 [0:1];
-    reg [35:0] class5 [0:3];
-    reg [35:0] class4 [0:7];
-
-    always @(posedge clk) begin
-        if (wr_en && wr_class == 4'd8)
-            class8 <= wr_start;
-        if (wr_en && wr_class == 4'd7)
-            class7 <= wr_start;
-        if (wr_en && wr_class == 4'd6)
-            class6[wr_slot[7]] <= wr_start;
-        if (wr_en && wr_class == 4'd5)
-            class5[wr_slot[7:6]] <= wr_start;
-        if (wr_en && wr_class == 4'd4)
-            class4[wr_slot[7:5]] <= wr_start;
-    end
-
-    wire [35:0] probe_start [0:8];
-
-    assign probe_start[8] = class8;
-    assign probe_start[7] = class7;
-    assign probe_start[6] = class6[st_pos[2][7]];
-    assign probe_start[5] = class5[st_pos[3][7:6]];
-    assign probe_start[4] = class4[st_pos[4][7:5]];
-
-    // -----------------------------------------------------------------------
-    // Steps 3 to 0, larger classes in RAM
-    // -----------------------------------------------------------------------
-    // Block RAM data leaves its output latch late, so every RAM read gets a
-    // register in the fabric before the compare.
-
-    genvar step;
-    generate
-        for (step = 0; step < 4; step = step + 1) begin : ram_class
-            localparam READ = 14 - 3*step;
-            wire [35:0] read;
-            reg  [35:0] held;
-            mfx_sdp_ram #(.WIDTH(36), .DEPTH_LOG2(7-step)) u_class (
-                .wr_clk  (clk),
-                .wr_en   (wr_en && wr_class == step),
-                .wr_addr (wr_slot[7:step+1]),
-                .wr_data (wr_start),
-                .rd_clk  (clk),
-                .rd_en   (1'b1),
-                .rd_addr (st_pos[READ][7:step+1]),
-                .rd_data (read)
-            );
-
-            always @(posedge clk)
-                held <= read;
-
-            assign probe_start[step] = held;
-        end
-    endgenerate
-
-    // -----------------------------------------------------------------------
-    // Probe decisions
-    // -----------------------------------------------------------------------
-    // A probe is true when the slot's window start lies after the key, so the
-    // search ends on the first trigger whose window has not ended before the
-    // cluster's first arrival.
-    wire [8:0] next_pos [0:8];
-
-    generate
-        for (step = 0; step < 9; step = step + 1) begin : probe
-            localparam STAGE = (step >= 4) ? (8 - step) : (16 - 3*step);
-            wire [8:0]  point   = st_pos[STAGE] + ((9'd1 << step) - 9'd1);
-            wire        above   = point >= st_end[STAGE];
-            wire        below   = point < {1'b0, st_tail[STAGE][7:0]};
-            wire        greater = $signed(probe_start[step] - st_key[STAGE]) >= 36'sd0;
-            wire        taken   = above || (!below && greater);
-            assign next_pos[step] = taken ? st_pos[STAGE] : st_pos[STAGE] + (9'd1 << step);
-        end
-    endgenerate
-
-    // -----------------------------------------------------------------------
-    // Stage advance
-    // -----------------------------------------------------------------------
-    integer valid_stage;
-    integer stage;
+    assign held = head - tail;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (valid_stage = 0; valid_stage <= LAST; valid_stage = valid_stage + 1)
-                st_valid[valid_stage] <= 1'b0;
+            head <= 9'd0;
+            tail <= 9'd0;
         end else begin
-            st_valid[0] <= in_valid;
-            for (valid_stage = 1; valid_stage <= LAST; valid_stage = valid_stage + 1)
-                st_valid[valid_stage] <= st_valid[valid_stage-1];
+            if (take)
+                head <= head + 9'd1;
+            if (clear)
+                tail <= head;
+            else if (retire)
+                tail <= tail + 9'd1;
         end
     end
 
-    always @(posedge clk) begin
-        st_key[0]  <= in_key;
-        st_pos[0]  <= 9'd0;
-        st_tail[0] <= in_tail;
-        st_end[0]  <= in_end;
-        st_tag[0]  <= in_tag;
-        for (stage = 1; stage <= LAST; stage = stage + 1) begin
-            st_key[stage]  <= st_key[stage-1];
-            st_pos[stage]  <= st_pos[stage-1];
-            st_tail[stage] <= st_tail[stage-1];
-            st_end[stage]  <= st_end[stage-1];
-            st_tag[stage]  <= st_tag[stage-1];
-        end
-        st_pos[1]  <= next_pos[8];
-        st_pos[2]  <= next_pos[7];
-        st_pos[3]  <= next_pos[6];
-        st_pos[4]  <= next_pos[5];
-        st_pos[5]  <= next_pos[4];
-        st_pos[8]  <= next_pos[3];
-        st_pos[11] <= next_pos[2];
-        st_pos[14] <= next_pos[1];
-        st_pos[17] <= next_pos[0];
-    end
-
     // -----------------------------------------------------------------------
-    // Window start and first arrival of the result
+    // Window starts
     // -----------------------------------------------------------------------
-    wire [35:0] result_read;
+    wire        read_en;
+    wire [7:0]  read_slot;
+    wire [35:0] read_start;
 
-    mfx_sdp_ram #(.WIDTH(36), .DEPTH_LOG2(8)) u_result (
+    mfx_sdp_ram #(.WIDTH(36), .DEPTH_LOG2(8)) u_starts (
         .wr_clk  (clk),
-        .wr_en   (wr_en),
-        .wr_addr (wr_slot),
-        .wr_data (wr_start),
+        .wr_en   (take),
+        .wr_addr (head[7:0]),
+        .wr_data (take_start),
         .rd_clk  (clk),
-        .rd_en   (1'b1),
-        .rd_addr (st_pos[LAST-2][7:0]),
-        .rd_data (result_read)
+        .rd_en   (read_en),
+        .rd_addr (read_slot),
+        .rd_data (read_start)
     );
 
-    always @(posedge clk) begin
-        out_start <= result_read;
-        out_first <= st_key[LAST-1] + key_offset;
+    // -----------------------------------------------------------------------
+    // Key of the compares
+    // -----------------------------------------------------------------------
+    // The compares are registered. They take the first arrival of the
+    // cluster that enters the held register at this edge, or, when the held
+    // cluster has to be compared again, its own. The choice is a register,
+    // so the long path from the merge grant through the compare does not
+    // pass the decision. While a held cluster with valid compares waits,
+    // the compares are kept. Any change of the table, of a cursor or of a
+    // bracket has the held cluster compared again.
+    reg  key_held;
+    reg  recheck;
+    wire load_write;
+    wire [1:0] moving;
+
+    wire [35:0] key_inverted = ~(recheck ? held_first : next_first);
+    wire        held_stays   = held_valid && !accept;
+    wire        transfer     = next_valid && !held_stays;
+    wire        changed      = take || retire || clear || load_write || |moving;
+    wire        key_keep     = key_held && held_stays;
+    wire        key_next     = !changed && (recheck ? held_stays : transfer || key_keep);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            key_held <= 1'b0;
+            recheck  <= 1'b0;
+        end else begin
+            key_held <= key_next;
+            recheck  <= (transfer || held_stays) && !key_next;
+        end
     end
 
-    assign out_valid = st_valid[LAST];
-    assign out_lo    = st_pos[LAST];
-    assign out_tail  = st_tail[LAST];
-    assign out_end   = st_end[LAST];
-    assign out_tag   = st_tag[LAST];
+    // -----------------------------------------------------------------------
+    // Cursors
+    // -----------------------------------------------------------------------
+    // The first cursor finds the first trigger whose window has not ended
+    // at the key, and its brackets are window ends. The second finds the
+    // first trigger whose window has not begun, and its brackets are window
+    // starts. The triggers from the first answer up to the second hold the
+    // key.
+    wire [1:0]  request;
+    wire [1:0]  request_offset [0:1];
+    wire [1:0]  request_index  [0:1];
+    wire [1:0]  grant;
+    wire [1:0]  write_target;
+    wire [1:0]  write_index;
+    wire [35:0] write_value;
+    wire [1:0]  ready;
+    wire [8:0]  base [0:1];
+    wire [1:0]  next;
+    // The event number is needed from the first cursor only.
+    // verilator lint_off UNUSEDSIGNAL
+    wire [10:0] base_number [0:1];
+    // verilator lint_on UNUSEDSIGNAL
+
+    genvar side;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : cursor
+            trigger_cursor u_cursor (
+                .clk           (clk),
+                .rst           (rst),
+                .head          (head),
+                .tail          (tail),
+                .clear         (clear),
+                .load_request  (request[side]),
+                .load_offset   (request_offset[side]),
+                .load_index    (request_index[side]),
+                .load_grant    (grant[side]),
+                .load_write    (write_target[side]),
+                .write_index   (write_index),
+                .write_value   (write_value),
+                .key_inverted  (key_inverted),
+                .key_keep      (key_keep),
+                .key_held      (key_held),
+                .decide        (decide),
+                .accept        (accept && decide),
+                .moving        (moving[side]),
+                .ready         (ready[side]),
+                .next          (next[side]),
+                .base          (base[side]),
+                .base_number   (base_number[side])
+            );
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Copies
+    // -----------------------------------------------------------------------
+    // The distance of the two bases is registered with flags for the three
+    // values that can cancel the answer offsets, so the window test is a few
+    // gates after the compares. A move of either base has the key compared
+    // again, which covers the lag. The copies beyond the first are the
+    // distance plus the second answer offset less the first and less one.
+    reg  [7:0] distance;
+    reg        distance_zero;
+    reg        distance_one;
+    reg        distance_minus;
+    reg        second_at_tail;
+
+    wire [8:0] distance_now = base[1] - base[0];
+
+    always @(posedge clk) begin
+        distance       <= distance_now[7:0];
+        distance_zero  <= distance_now == 9'd0;
+        distance_one   <= distance_now == 9'd1;
+        distance_minus <= distance_now == 9'h1FF;
+        second_at_tail <= base[1] == tail;
+    end
+
+    assign found        = key_held && &ready;
+    assign first_number = base_number[0] + {10'd0, next[0]};
+    assign in_window    = !(next[0] == next[1] ? distance_zero
+                            : (next[0] ? distance_one : distance_minus));
+    assign extra        = distance + {{7{!(next[1] && !next[0])}}, !(next[0] ^ next[1])};
+    assign before_tail  = second_at_tail && !next[1];
+
+    // -----------------------------------------------------------------------
+    // Start reads
+    // -----------------------------------------------------------------------
+    // One read a cycle, for a cursor bracket or for the retirement limit of
+    // the tail trigger. The request is registered before the block RAM, and
+    // the start passes a fabric register after it. It then gets its offset:
+    // the width for window ends, none for window starts, and the retain
+    // span for the limit.
+    reg  limit_busy;
+    wire limit_request = held != 9'd0 && !limit_known && !limit_busy;
+
+    assign grant[0] = request[0];
+    assign grant[1] = request[1] && !request[0];
+    wire   grant_limit = limit_request && request == 2'b00;
+
+    reg  [2:0]  issue_target;
+    reg  [7:0]  issue_base;
+    reg  [1:0]  issue_offset;
+    reg  [1:0]  issue_index;
+
+    assign read_en   = |issue_target;
+    assign read_slot = issue_base + {{7{issue_offset[1]}}, issue_offset[0]};
+
+    always @(posedge clk) begin
+        issue_base   <= request[0] ? base[0][7:0] : (request[1] ? base[1][7:0] : tail[7:0]);
+        issue_offset <= request[0] ? request_offset[0] : (request[1] ? request_offset[1] : 2'b00);
+        issue_index  <= request[0] ? request_index[0] : request_index[1];
+    end
+
+    reg  [2:0]  read_target;
+    reg  [1:0]  read_index;
+    reg  [2:0]  hold_target;
+    reg  [1:0]  hold_index;
+    reg  [35:0] hold_start;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            issue_target <= 3'b000;
+            read_target  <= 3'b000;
+            hold_target  <= 3'b000;
+            limit_known  <= 1'b0;
+            limit_busy   <= 1'b0;
+        end else if (clear) begin
+            issue_target <= 3'b000;
+            read_target  <= 3'b000;
+            hold_target  <= 3'b000;
+            limit_known  <= 1'b0;
+            limit_busy   <= 1'b0;
+        end else begin
+            issue_target <= {grant_limit, grant};
+            read_target  <= issue_target;
+            hold_target  <= read_target;
+            if (grant_limit)
+                limit_busy <= 1'b1;
+            if (retire) begin
+                limit_known <= 1'b0;
+            end else if (hold_target[2]) begin
+                limit_known <= 1'b1;
+                limit_busy  <= 1'b0;
+            end
+        end
+    end
+
+    wire [35:0] offset = hold_target[0] ? end_offset
+                       : (hold_target[2] ? retire_offset : 36'd0);
+
+    always @(posedge clk) begin
+        read_index <= issue_index;
+        hold_index <= read_index;
+        hold_start <= read_start;
+        if (hold_target[2])
+            limit <= write_value;
+    end
+
+    assign write_value  = hold_start + offset;
+    assign write_target = hold_target[1:0];
+    assign write_index  = hold_index;
+    assign load_write   = |write_target;
 
 endmodule

@@ -44,8 +44,8 @@ verilator-%:
 # Lint of the unit's RTL
 # ---------------------------------------------------------------------------
 lint:
-	for top in event_select cluster_merge trigger_search trigger_filter event_ram_fifo event_builder \
-	           busy_logic event_unit; do \
+	for top in event_select cluster_merge trigger_cursor trigger_search trigger_filter event_ram_fifo \
+	           event_builder busy_logic event_unit; do \
 	    verilator --lint-only -Wall -I$(RTL) -y $(RTL)/common -y $(RTL)/event \
 	        $(RTL)/event/$$top.v --top-module $$top || exit 1; \
 	done

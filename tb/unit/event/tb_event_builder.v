@@ -30,14 +30,18 @@ module tb_event_builder;
     reg          status_reference = 1'b0;
     reg  [47:0]  tick_time        = 48'h1234_5678_9ABC;
 
-    reg          evt_valid = 1'b0;
-    reg  [159:0] evt_data  = 160'd0;
+    reg          evt_valid   = 1'b0;
+    reg  [159:0] evt_data    = 160'd0;
     wire         evt_ready;
-    reg          rec_valid = 1'b0;
-    reg  [159:0] rec_data  = 160'd0;
-    wire         rec_ready;
+    reg          rec_a_valid = 1'b0;
+    reg  [159:0] rec_a_data  = 160'd0;
+    wire         rec_a_ready;
+    reg          rec_b_valid = 1'b0;
+    reg  [159:0] rec_b_data  = 160'd0;
+    wire         rec_b_ready;
 
     wire [15:0]  buffer_level;
+    wire         delivered;
     wire         datagram_count;
     wire         record_count;
 
@@ -60,10 +64,14 @@ module tb_event_builder;
         .evt_valid        (evt_valid),
         .evt_data         (evt_data),
         .evt_ready        (evt_ready),
-        .rec_valid        (rec_valid),
-        .rec_data         (rec_data),
-        .rec_ready        (rec_ready),
+        .rec_a_valid      (rec_a_valid),
+        .rec_a_data       (rec_a_data),
+        .rec_a_ready      (rec_a_ready),
+        .rec_b_valid      (rec_b_valid),
+        .rec_b_data       (rec_b_data),
+        .rec_b_ready      (rec_b_ready),
         .buffer_level     (buffer_level),
+        .delivered        (delivered),
         .datagram_count   (datagram_count),
         .record_count     (record_count),
         .dgram_valid      (dgram_valid),
@@ -130,49 +138,69 @@ module tb_event_builder;
     integer      lost_total     = 0;
     reg          first_accept_seen = 1'b0;
 
+    integer cluster_pushed = 0;
+
     task push_record;
         input [159:0] value;
         begin
+            if (!value[159])
+                cluster_pushed = cluster_pushed + 1;
             source[source_tail % 8192] = value;
             source_tail = source_tail + 1;
         end
     endtask
 
-    // Records with bit 159 set go to the event port.
+    // Records with bit 159 set go to the event port, and cluster records
+    // alternate between the two solver ports, solver A first, the order in
+    // which the filter gives out jobs. One record is offered at a time.
+    reg     solver_turn     = 1'b0;
+    integer delivered_total = 0;
+
+    wire taken = (evt_valid && evt_ready) || (rec_a_valid && rec_a_ready)
+                 || (rec_b_valid && rec_b_ready);
+
     always @(posedge clk_proc) begin
         if (rst_proc) begin
-            evt_valid <= 1'b0;
-            rec_valid <= 1'b0;
+            evt_valid   <= 1'b0;
+            rec_a_valid <= 1'b0;
+            rec_b_valid <= 1'b0;
+            solver_turn  = 1'b0;
         end else begin
-            if (evt_valid && evt_ready) begin
-                accepted[accepted_tail % 8192] = evt_data;
+            if (taken) begin
+                if (evt_valid)
+                    accepted[accepted_tail % 8192] = evt_data;
+                else if (rec_a_valid)
+                    accepted[accepted_tail % 8192] = rec_a_data;
+                else
+                    accepted[accepted_tail % 8192] = rec_b_data;
                 accepted_tail = accepted_tail + 1;
-            end
-            if (rec_valid && rec_ready) begin
-                accepted[accepted_tail % 8192] = rec_data;
-                accepted_tail = accepted_tail + 1;
-            end
-            if ((evt_valid && evt_ready) || (rec_valid && rec_ready)) begin
+                if (!evt_valid)
+                    solver_turn = !solver_turn;
                 if (!first_accept_seen)
                     first_accept_time = $time;
                 first_accept_seen = 1'b1;
-                evt_valid <= 1'b0;
-                rec_valid <= 1'b0;
+                evt_valid   <= 1'b0;
+                rec_a_valid <= 1'b0;
+                rec_b_valid <= 1'b0;
             end
-            if ((!evt_valid && !rec_valid) || (evt_valid && evt_ready) || (rec_valid && rec_ready)) begin
+            if ((!evt_valid && !rec_a_valid && !rec_b_valid) || taken) begin
                 if (source_head != source_tail && ($random & 127) >= gap_percent) begin
                     if (source[source_head % 8192][159]) begin
                         evt_valid <= 1'b1;
                         evt_data  <= source[source_head % 8192];
+                    end else if (!solver_turn) begin
+                        rec_a_valid <= 1'b1;
+                        rec_a_data  <= source[source_head % 8192];
                     end else begin
-                        rec_valid <= 1'b1;
-                        rec_data  <= source[source_head % 8192];
+                        rec_b_valid <= 1'b1;
+                        rec_b_data  <= source[source_head % 8192];
                     end
                     source_head = source_head + 1;
                 end
             end
             counted_records   = counted_records + record_count;
             counted_datagrams = counted_datagrams + datagram_count;
+            delivered_total   = delivered_total + delivered;
             if (buffer_level > level_peak)
                 level_peak = buffer_level;
         end
@@ -215,7 +243,8 @@ module tb_event_builder;
         integer waited;
         begin
             waited = 0;
-            while ((checked != accepted_tail || source_head != source_tail || evt_valid || rec_valid)
+            while ((checked != accepted_tail || source_head != source_tail || evt_valid
+                    || rec_a_valid || rec_b_valid)
                     && waited < limit_us * 1000) begin
                 #1000;
                 waited = waited + 1;
@@ -238,6 +267,8 @@ module tb_event_builder;
             accepted_tail = 0;
             checked = 0;
             counted_records = 0;
+            delivered_total = 0;
+            cluster_pushed  = 0;
             counted_datagrams = 0;
             first_accept_seen = 1'b0;
             @(posedge clk_proc) rst_proc = 1'b0;
@@ -278,8 +309,8 @@ module tb_event_builder;
 
     initial begin
         reset_all;
-        if (^{evt_ready, rec_ready, dgram_valid, dgram_last, dgram_length, buffer_level,
-              datagram_count, record_count} === 1'bx) begin
+        if (^{evt_ready, rec_a_ready, rec_b_ready, dgram_valid, dgram_last, dgram_length,
+              buffer_level, delivered, datagram_count, record_count} === 1'bx) begin
             $display("FAIL unknown control output after reset");
             $fatal(1);
         end
@@ -292,8 +323,10 @@ module tb_event_builder;
             $display("FAIL sizes: %0d datagrams, largest %0d bytes", sink_total, sink_largest);
             $fatal(1);
         end
-        if (counted_records != 72*5 + 7 || counted_datagrams != 6) begin
-            $display("FAIL counts: %0d records, %0d datagrams", counted_records, counted_datagrams);
+        if (counted_records != 72*5 + 7 || counted_datagrams != 6
+                || delivered_total != cluster_pushed) begin
+            $display("FAIL counts: %0d records, %0d datagrams, %0d of %0d cluster records delivered",
+                     counted_records, counted_datagrams, delivered_total, cluster_pushed);
             $fatal(1);
         end
         $display("PASS full datagrams: 6 sent, largest 1456 bytes, frame 1502");

@@ -258,6 +258,10 @@ module tb_event_unit;
         end
     endtask
 
+    // Set while the bench knows that 16 event records wait, so a trigger is
+    // not taken.
+    reg events_full = 1'b0;
+
     task fire_trigger;
         input [35:0] time_value;
         reg   [7:0]  flags;
@@ -268,7 +272,7 @@ module tb_event_unit;
             trigger_time  = time_value;
             flags = {busy, 2'b00, |data_loss, 2'b00, reference_flag, |link_loss};
             high  = tick_time[47:32] - (time_value[35] && !tick_time[31]);
-            if (mode) begin
+            if (mode && !events_full) begin
                 if (trig_high - trig_low < 256) begin
                     trig_time[trig_high % SLOTS]   = time_value;
                     trig_number[trig_high % SLOTS] = number_next;
@@ -359,6 +363,7 @@ module tb_event_unit;
     integer count_drops    [0:7];
     integer stall_cycles   = 0;
     integer data_mode_stall = 0;
+    integer queue_peak     = 0;
 
     always @(posedge clk_proc) begin
         if (!rst_proc) begin
@@ -371,6 +376,8 @@ module tb_event_unit;
             count_dgrams   = count_dgrams + datagram_count;
             for (chip_index = 0; chip_index < 8; chip_index = chip_index + 1)
                 count_drops[chip_index] = count_drops[chip_index] + drop_count[chip_index];
+            if (dut.u_filter.queue_stored > queue_peak)
+                queue_peak = dut.u_filter.queue_stored;
             if (dut.merged_valid && !dut.merged_ready) begin
                 stall_cycles = stall_cycles + 1;
                 if (!mode)
@@ -465,7 +472,7 @@ module tb_event_unit;
         integer c;
         begin
             waited = 0;
-            while ((!all_sent(0) || !all_seen(0) || dut.u_filter.in_flight != 0)
+            while ((!all_sent(0) || !all_seen(0) || dut.u_filter.booked != 0)
                     && waited < 4000000) begin
                 @(posedge clk_proc);
                 waited = waited + 1;
@@ -506,7 +513,7 @@ module tb_event_unit;
             late_expected = 0; exact = 1;
             count_clusters = 0; count_records = 0; count_triggers = 0; count_busy = 0;
             count_lost = 0; count_late = 0; count_dgrams = 0; stall_cycles = 0;
-            data_mode_stall = 0;
+            data_mode_stall = 0; queue_peak = 0;
             clu_valid = 8'd0;
             @(posedge clk_proc) rst_proc = 1'b0;
             @(posedge clk_tx)   rst_tx   = 1'b0;
@@ -655,6 +662,32 @@ module tb_event_unit;
                  count_records, count_clusters, stall_cycles);
 
         // ---------------------------------------------------------------
+        // Triggered peak, clusters out of order within each release bucket
+        // ---------------------------------------------------------------
+        // Builders release a 64-tick bucket at a time, so first arrivals are
+        // in order only to within 1,024 fine units. Every window edge then
+        // lies in a bucket whose clusters fall on both sides of it.
+        reset_all;
+        pulse_t0;
+        for (k = 0; k < 12; k = k + 1)
+            fire_trigger(36'd20000 + 36'd6400 * k + 36'd300);
+        repeat (20) @(posedge clk_proc);
+        stall_cycles = 0;
+        for (n = 0; n < 11000; n = n + 1) begin
+            @(negedge clk_proc);
+            for (k = 0; k < 8; k = k + 1)
+                if (($random & 1023) < 93)
+                    send_cluster(k, 36'd20000 + (((n * 711) / 100) & ~32'd1023) + ($random & 1023));
+        end
+        drain("bucket order");
+        if (stall_cycles > 220) begin
+            $display("FAIL bucket order: builders stalled %0d cycles", stall_cycles);
+            $fatal(1);
+        end
+        $display("PASS bucket order: %0d records from %0d clusters, %0d stall cycles",
+                 count_records, count_clusters, stall_cycles);
+
+        // ---------------------------------------------------------------
         // Retirement at the marker limit
         // ---------------------------------------------------------------
         reset_all;
@@ -729,9 +762,11 @@ module tb_event_unit;
             retire_to(trig_high - 11);
         end
         gap_percent = 0;
-        if (dut.u_filter.head != trig_high % 512 || dut.u_filter.tail != trig_low % 512) begin
-            $display("FAIL table reuse: head %0d tail %0d, expected %0d %0d", dut.u_filter.head,
-                     dut.u_filter.tail, trig_high % 512, trig_low % 512);
+        if (dut.u_filter.u_search.head != trig_high % 512
+                || dut.u_filter.u_search.tail != trig_low % 512) begin
+            $display("FAIL table reuse: head %0d tail %0d, expected %0d %0d",
+                     dut.u_filter.u_search.head, dut.u_filter.u_search.tail,
+                     trig_high % 512, trig_low % 512);
             $fatal(1);
         end
         n = 260 - (trig_high - trig_low);
@@ -765,6 +800,19 @@ module tb_event_unit;
             $display("FAIL stall: busy %0d, %0d stall cycles", busy, stall_cycles);
             $fatal(1);
         end
+        // The output buffer is full, so event records wait: 16 triggers are
+        // taken and 4 more are lost.
+        for (k = 0; k < 16; k = k + 1)
+            fire_trigger(36'd5000000 + 36'd100 * k);
+        events_full = 1'b1;
+        for (k = 0; k < 4; k = k + 1)
+            fire_trigger(36'd6000000 + 36'd100 * k);
+        events_full = 1'b0;
+        if (count_lost != 4 || count_triggers != 21) begin
+            $display("FAIL event queue: %0d of %0d triggers lost, expected 4 of 21", count_lost,
+                     count_triggers);
+            $fatal(1);
+        end
         sink_allow = 1'b1;
         drain("stall");
         for (k = 0; k < 8; k = k + 1)
@@ -772,8 +820,8 @@ module tb_event_unit;
                 $display("FAIL stall: drops on chip %0d", k);
                 $fatal(1);
             end
-        $display("PASS triggered stall: 2400 clusters kept, %0d stall cycles, busy seen",
-                 stall_cycles);
+        $display("PASS triggered stall: 2400 clusters kept, %0d stall cycles, busy seen, %s",
+                 stall_cycles, "4 triggers lost to 16 waiting events");
         window_pre   = 32'd320;
         window_width = 32'd640;
 
@@ -788,8 +836,8 @@ module tb_event_unit;
         for (n = 0; n < 3000; n = n + 1)
             send_cluster($random & 7, 36'd1000 + n);
         wait_sent;
-        if (dut.u_filter.fresh > 10'd64) begin
-            $display("FAIL drops: solver queue held up to %0d clusters", dut.u_filter.fresh);
+        if (queue_peak > 64) begin
+            $display("FAIL drops: solver queue held up to %0d clusters", queue_peak);
             $fatal(1);
         end
         sink_allow  = 1'b1;
