@@ -72,19 +72,11 @@ clean:
 # Synthesis and out-of-context timing
 # ---------------------------------------------------------------------------
 # clk_proc is asked at 120 MHz and clk_tx at 167 MHz, a third above their
-# clocks. Seeds run side by side on one core each.
-SEEDS := 1 2 3
-
+# clocks, on seeds 1 to 3 side by side. The run also checks the unit budget.
 synth:
 	mkdir -p $(BUILD)/syn
 	yosys -q -l $(BUILD)/syn/event_unit.log -p "read_verilog -I$(RTL) $(RTL)/common/*.v $(RTL)/event/*.v; \
 	    synth_ecp5 -nowidelut -top event_unit -json $(BUILD)/syn/event_unit.json; stat"
 
-timing: synth
-	printf 'ctx.addClock("clk_proc", 120)\nctx.addClock("clk_tx", 167)\n' > $(BUILD)/syn/clocks.py
-	for seed in $(SEEDS); do \
-	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-	        --json $(BUILD)/syn/event_unit.json --pre-pack $(BUILD)/syn/clocks.py --seed $$seed \
-	        --report $(BUILD)/syn/report_$$seed.json > $(BUILD)/syn/pnr_$$seed.log 2>&1 & \
-	done; wait
-	grep -h "Max frequency for clock" $(BUILD)/syn/pnr_*.log
+timing:
+	bash $(HERE)/ooc_timing.sh $(BUILD)/ooc
