@@ -21,7 +21,10 @@ module event_select #(
     // before, and every other stage passes its input on. Each stage has four
     // inputs, one LUT, where an AND-OR with a one-hot select takes five
     // LUTs a bit. The keep attributes hold the stage boundaries through LUT
-    // mapping. With no pair selected the output is the odd flag.
+    // mapping. pair and odd must come straight from registers: logic in
+    // front of them is merged into the stages, which then take a buffer LUT
+    // for every kept boundary, three times the size. With no pair selected
+    // the output is the odd flag.
     genvar position;
     generate
         for (position = 0; position < WIDTH; position = position + 1) begin : bits
