@@ -127,6 +127,7 @@ coefficient read-back word           clk_sram           clk_proc           held,
 coefficient write data               clk_proc           clk_sram           held until its tag returns
 SRAM reset end                       clk_sram           clk_proc           toggle and two flops
 datagrams                            clk_proc           clk_tx             dual-clock FIFO and length FIFO
+flush time tick                      clk_tx             clk_proc           toggle every four cycles, two flops
 datagram status, time_hi             clk_proc           clk_tx             quasi-static with valid toggle
 addresses and ports                  clk_proc           clk_tx, clk_rx     quasi-static with valid toggle
 register requests                    clk_rx             clk_proc           handshake

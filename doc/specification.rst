@@ -636,8 +636,7 @@ event number, and is counted in ``TRIGGERS_LOST``. T0 empties the trigger
 table, and the first trigger after it is numbered zero.
 A trigger leaves the filter when the marker time T that every builder has
 processed satisfies T - (window end + 16 x ``TRIGGER_RETAIN``) > 0, with
-``TRIGGER_RETAIN`` in ticks (default 16,384, 409.6 µs). A 257th trigger
-displaces the oldest one. A closed cluster is matched once the time has
+``TRIGGER_RETAIN`` in ticks (default 16,384, 409.6 µs). A closed cluster is matched once the time has
 reached its first arrival plus ``WINDOW_PRE``. A cluster whose first arrival is older than every window still held is
 matched against the triggers held and so may miss a retired window. The
 ``LATE_CLUSTERS`` counter counts clusters whose first arrival precedes the

@@ -81,13 +81,15 @@ below (logic cells count LUT4, two per CCU2C and the LUT RAM cells).
 | inversion | 4 | 1,074 | 724 | 0 | commit d2de353 |
 | feature solver | 2 | 2,735 | 1,926 | 0 | `runs/order_solver_area.md`, commit 96e5c4b |
 | Ethernet and register protocol | 1 | 2,850 | 3,171 | 4 | commit 54cdc31 |
+| event unit (merge, filter, event builder, busy) | 1 | 3,929 | 1,696 | 28 | commit d65df60 |
 
 ## Known issues
 
 - The image does not fit the device. At commit d0c0853 it needed 109 % of the logic cells and 205
-  of the 208 block RAMs, so no full-size placement or timing exists. The cluster builders, the
-  ordering buffers (1,866 cells against a budget of 1,500), the event unit and the register file
-  are the largest parts, and their reworks are open.
+  of the 208 block RAMs, so no full-size placement or timing exists. The cluster builders (4,605 cells
+  against a budget of 3,000), the ordering buffers (1,866 against 1,500) and the register file
+  (about 5,400) are the largest parts, and their reworks are open. No whole-image synthesis has
+  been run since the last reworks of the builders and the event unit.
 - The routed two-chip image misses clk_proc, clk_link and clk_sram. At commit dac1a90 the worst
   paths were the register file's read multiplexer behind the register bridge (clk_proc), the
   command line's run decision (clk_link) and the SRAM return-room flag into the write hold enable
