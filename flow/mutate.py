@@ -214,8 +214,9 @@ def run(build, main_build, only):
         if row["status"] != "live":
             print(f"{row['id']} {row['file']} {row['operator']:9s} not run, {row['status']}")
     rows = [r for r in rows if r["status"] == "live"]
-    if len(rows) < (1 if only else 3):
-        print(f"mutate: {len(rows)} live mutants, at least 3 are needed")
+    minimum = 1 if only else 3
+    if len(rows) < minimum:
+        print(f"mutate: {len(rows)} live mutants, at least {minimum} needed")
         return 1
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(rows)) as pool:
         results = list(pool.map(lambda row: run_row(row, build, main_build), rows))
