@@ -735,6 +735,22 @@ module mfx_top #(
         datagram_count, record_count, cluster_count, late_count, trigger_lost_count | trigger_dropped,
         trigger_busy_count, trigger_count};
 
+    // Counters that exist in this configuration
+    function [319:0] live_counters;
+        input integer pairs;
+        input integer chips;
+        integer       n;
+        begin
+            live_counters = {297'd0, 23'h7FFFFF} << 256;
+            for (n = 0; n < pairs; n = n + 1)
+                live_counters[8*n +: 8] = 8'hFF;
+            for (n = 0; n < chips; n = n + 1)
+                live_counters[128 + 16*n +: 16] = 16'h1F7F;
+        end
+    endfunction
+
+    localparam [319:0] LIVE_COUNTERS = live_counters(PAIRS, CHIPS);
+
     // -----------------------------------------------------------------------
     // Register file and flash
     // -----------------------------------------------------------------------
@@ -754,7 +770,9 @@ module mfx_top #(
         end
     endgenerate
 
-    reg_file u_regs (
+    reg_file #(
+        .LIVE (LIVE_COUNTERS)
+    ) u_regs (
         .clk             (clk_proc),
         .rst             (regs_rst),
         .reg_addr        (reg_addr),

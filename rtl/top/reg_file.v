@@ -4,7 +4,8 @@
 // ===========================================================================
 
 module reg_file #(
-    parameter NUM_COUNTERS = 320
+    parameter         NUM_COUNTERS = 320,
+    parameter [319:0] LIVE         = {320{1'b1}}
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -78,13 +79,37 @@ module reg_file #(
     localparam VERSION = 32'h00010000;
 
     // -----------------------------------------------------------------------
+    // Request stage
+    // -----------------------------------------------------------------------
+    // The bridge sits in another corner of the device, so its request is
+    // taken into registers here before any decode.
+    reg [15:0] req_addr;
+    reg        req_wr;
+    reg        req_rd;
+    reg [31:0] req_wdata;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            req_addr  <= 16'd0;
+            req_wr    <= 1'b0;
+            req_rd    <= 1'b0;
+            req_wdata <= 32'd0;
+        end else begin
+            req_addr  <= reg_addr;
+            req_wr    <= reg_wr;
+            req_rd    <= reg_rd;
+            req_wdata <= reg_wdata;
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Block decode
     // -----------------------------------------------------------------------
     // Byte address bits 13:12 select the block: configuration, counters,
     // coefficients and flash. Anything above 16 KB is unmapped.
-    wire [1:0] block    = reg_addr[11:10];
-    wire       in_range = reg_addr[15:12] == 4'd0;
-    wire [9:0] offset   = reg_addr[9:0];
+    wire [1:0] block    = req_addr[11:10];
+    wire       in_range = req_addr[15:12] == 4'd0;
+    wire [9:0] offset   = req_addr[9:0];
 
     wire config_access  = in_range && block == 2'd0;
     wire counter_access = in_range && block == 2'd1;
@@ -92,9 +117,9 @@ module reg_file #(
     wire flash_access   = in_range && block == 2'd3;
 
     assign flash_addr  = offset;
-    assign flash_wr    = reg_wr && flash_access;
-    assign flash_rd    = reg_rd && flash_access;
-    assign flash_wdata = reg_wdata;
+    assign flash_wr    = req_wr && flash_access;
+    assign flash_rd    = req_rd && flash_access;
+    assign flash_wdata = req_wdata;
 
     // -----------------------------------------------------------------------
     // Configuration registers
@@ -176,42 +201,42 @@ module reg_file #(
         end else begin
             t0_soft      <= 1'b0;
             domain_reset <= 3'b000;
-            if (reg_wr && config_access) begin
+            if (req_wr && config_access) begin
                 case (offset)
                     10'h002: begin
-                        run     <= reg_wdata[0];
-                        t0_soft <= reg_wdata[1];
+                        run     <= req_wdata[0];
+                        t0_soft <= req_wdata[1];
                     end
-                    10'h004: mode_triggered  <= reg_wdata[0];
-                    10'h005: release_delay   <= reg_wdata[15:0];
-                    10'h006: join_time       <= reg_wdata[15:0];
-                    10'h007: window_pre      <= reg_wdata[15:0];
-                    10'h008: window_width    <= reg_wdata[15:0];
-                    10'h009: trigger_retain  <= reg_wdata[23:0];
-                    10'h00A: flush_time      <= reg_wdata[15:0];
-                    10'h00B: relock_burst    <= reg_wdata[15:0];
-                    10'h00C: ref_stable_us   <= reg_wdata[15:0];
-                    10'h00D: busy_order_high <= reg_wdata[11:0];
-                    10'h00E: busy_order_low  <= reg_wdata[11:0];
-                    10'h00F: busy_out_high   <= reg_wdata[15:0];
-                    10'h010: busy_out_low    <= reg_wdata[15:0];
-                    10'h011: domain_reset    <= reg_wdata[2:0];
+                    10'h004: mode_triggered  <= req_wdata[0];
+                    10'h005: release_delay   <= req_wdata[15:0];
+                    10'h006: join_time       <= req_wdata[15:0];
+                    10'h007: window_pre      <= req_wdata[15:0];
+                    10'h008: window_width    <= req_wdata[15:0];
+                    10'h009: trigger_retain  <= req_wdata[23:0];
+                    10'h00A: flush_time      <= req_wdata[15:0];
+                    10'h00B: relock_burst    <= req_wdata[15:0];
+                    10'h00C: ref_stable_us   <= req_wdata[15:0];
+                    10'h00D: busy_order_high <= req_wdata[11:0];
+                    10'h00E: busy_order_low  <= req_wdata[11:0];
+                    10'h00F: busy_out_high   <= req_wdata[15:0];
+                    10'h010: busy_out_low    <= req_wdata[15:0];
+                    10'h011: domain_reset    <= req_wdata[2:0];
                     10'h012: begin
-                        phy_mdc      <= reg_wdata[0];
-                        phy_mdio_out <= reg_wdata[1];
-                        phy_mdio_oe  <= reg_wdata[2];
-                        phy_reset_n  <= reg_wdata[9];
+                        phy_mdc      <= req_wdata[0];
+                        phy_mdio_out <= req_wdata[1];
+                        phy_mdio_oe  <= req_wdata[2];
+                        phy_reset_n  <= req_wdata[9];
                     end
                     10'h018, 10'h019, 10'h01A, 10'h01B, 10'h01C, 10'h01D, 10'h01E, 10'h01F:
-                        thresholds[offset[2:0]*20 +: 20] <= reg_wdata[19:0];
-                    10'h040: board_mac[47:32] <= reg_wdata[15:0];
-                    10'h041: board_mac[31:0]  <= reg_wdata;
-                    10'h042: board_ip         <= reg_wdata;
-                    10'h043: dest_mac[47:32]  <= reg_wdata[15:0];
-                    10'h044: dest_mac[31:0]   <= reg_wdata;
-                    10'h045: dest_ip          <= reg_wdata;
-                    10'h046: dest_port        <= reg_wdata[15:0];
-                    10'h047: data_port        <= reg_wdata[15:0];
+                        thresholds[offset[2:0]*20 +: 20] <= req_wdata[19:0];
+                    10'h040: board_mac[47:32] <= req_wdata[15:0];
+                    10'h041: board_mac[31:0]  <= req_wdata;
+                    10'h042: board_ip         <= req_wdata;
+                    10'h043: dest_mac[47:32]  <= req_wdata[15:0];
+                    10'h044: dest_mac[31:0]   <= req_wdata;
+                    10'h045: dest_ip          <= req_wdata;
+                    10'h046: dest_port        <= req_wdata[15:0];
+                    10'h047: data_port        <= req_wdata[15:0];
                     default: ;
                 endcase
             end
@@ -221,52 +246,116 @@ module reg_file #(
     // -----------------------------------------------------------------------
     // Counters
     // -----------------------------------------------------------------------
-    // Every counter has a 4-bit saturating pre-count in flip-flops. Four
-    // block RAM banks each fold one pre-count per cycle into the 32-bit
-    // totals, so every counter is visited once in SWEEP cycles. The fastest
-    // counted event comes once in 11 cycles, well inside 15 per SWEEP; a
-    // pre-count that saturates sets the sticky COUNTER_SATURATED status bit.
+    // Every counter has a saturating pre-count in flip-flops. Four block RAM
+    // banks each fold one pre-count per cycle into the 32-bit totals, so a
+    // counter is visited once in SWEEP cycles, plus one cycle per host read.
+    // Counters below 256 count at most once in 11 cycles and have 4 bits;
+    // the global counters may count every cycle and have 8. A pre-count that
+    // saturates sets the sticky COUNTER_SATURATED status bit.
+    //
+    // A visit clears the pre-count and folds it together with a pulse of
+    // the same cycle, so the clear needs no pulse term of its own.
     localparam BANKS   = 4;
     localparam SWEEP   = (NUM_COUNTERS + BANKS - 1) / BANKS;
     localparam SLOTS   = SWEEP * BANKS;
     localparam INDEX_W = 7;
+    localparam NARROW  = 256;
+    localparam WIDE    = SLOTS - NARROW;
 
-    reg  [4*SLOTS-1:0] pending;
-    reg  [INDEX_W-1:0] sweep;
-    reg  [INDEX_W-1:0] fold_index;
-    reg                fold_valid;
-    reg                host_read;
-    reg  [1:0]         host_bank;
-    reg                clearing;
-    wire [31:0]        total_read [0:BANKS-1];
-    wire [SLOTS-1:0]   pulses = {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse};
-    integer            n;
+    reg  [4*NARROW-1:0] narrow_count;
+    reg  [8*WIDE-1:0]   wide_count;
+    reg  [INDEX_W-1:0]  sweep;
+    reg  [INDEX_W-1:0]  fold_index;
+    reg                 fold_valid;
+    reg                 host_read;
+    reg  [1:0]          host_bank;
+    reg                 clearing;
+    wire [31:0]         total_read [0:BANKS-1];
+    wire [SLOTS-1:0]    pulses = {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse};
+    wire [SLOTS-1:0]    full_hit;
 
-    wire               host_counter_read = reg_rd && counter_access;
+    wire               host_counter_read = req_rd && counter_access;
     wire [INDEX_W-1:0] host_index = offset[INDEX_W+1:2];
     wire [INDEX_W-1:0] read_index = host_counter_read ? host_index : sweep;
+    wire               visiting   = !host_counter_read;
 
-    // Counter n lives in bank n mod 4 at index n / 4
+    // Pre-counts
+    // The clear of a row is a synchronous reset of its flip-flops, so it
+    // costs no logic in front of each count.
+    reg [SWEEP-1:0] clear_row;
+    integer         row;
+
+    always @(*) begin
+        for (row = 0; row < SWEEP; row = row + 1)
+            clear_row[row] = rst || (visiting && {25'd0, sweep} == row);
+    end
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_count
+            if (!LIVE[slot]) begin : g_dead
+                assign full_hit[slot] = 1'b0;
+
+                if (slot < NARROW) begin : g_narrow
+                    always @(posedge clk)
+                        narrow_count[4*slot +: 4] <= 4'd0;
+                end else begin : g_wide
+                    always @(posedge clk)
+                        wide_count[8*(slot-NARROW) +: 8] <= 8'd0;
+                end
+            end else if (slot < NARROW) begin : g_narrow
+                wire full = &narrow_count[4*slot +: 4];
+                assign full_hit[slot] = pulses[slot] && full && !clear_row[slot/BANKS];
+
+                always @(posedge clk) begin
+                    if (clear_row[slot/BANKS])
+                        narrow_count[4*slot +: 4] <= 4'd0;
+                    else if (pulses[slot] && !full)
+                        narrow_count[4*slot +: 4] <= narrow_count[4*slot +: 4] + 4'd1;
+                end
+            end else begin : g_wide
+                wire full = &wide_count[8*(slot-NARROW) +: 8];
+                assign full_hit[slot] = pulses[slot] && full && !clear_row[slot/BANKS];
+
+                always @(posedge clk) begin
+                    if (clear_row[slot/BANKS])
+                        wide_count[8*(slot-NARROW) +: 8] <= 8'd0;
+                    else if (pulses[slot] && !full)
+                        wide_count[8*(slot-NARROW) +: 8] <= wide_count[8*(slot-NARROW) +: 8] + 8'd1;
+                end
+            end
+        end
+    endgenerate
+
+    // Folds into the totals
     genvar bank;
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
-            reg [31:0] totals [0:(1<<INDEX_W)-1];
-            reg [31:0] read_data;
-            reg [3:0]  fold_amount;
+            reg  [31:0] totals [0:(1<<INDEX_W)-1];
+            reg  [31:0] read_data;
+            reg  [8:0]  fold_amount;
+            localparam [1:0] LANE = bank;
+            wire        narrow_row  = {25'd0, sweep} < NARROW / BANKS;
+            wire [7:0]  narrow_slot = {sweep[5:0], LANE};
+            wire [5:0]  wide_slot   = {sweep[3:0], LANE};
+            wire [8:0]  pulse_slot  = {sweep, LANE};
+            wire [7:0]  pre_count   = narrow_row ? {4'd0, narrow_count[4*narrow_slot +: 4]}
+                                                 : wide_count[8*wide_slot +: 8];
+            wire        pulse_now   = pulses[pulse_slot];
 
             // The first sweep after reset writes the pre-counts alone, so every
             // total starts from zero whatever the block RAM held.
             always @(posedge clk) begin
                 if (fold_valid)
-                    totals[fold_index] <= (clearing ? 32'd0 : read_data) + {28'd0, fold_amount};
+                    totals[fold_index] <= (clearing ? 32'd0 : read_data) + {23'd0, fold_amount};
                 read_data <= totals[read_index];
             end
 
             always @(posedge clk or posedge rst) begin
                 if (rst)
-                    fold_amount <= 4'd0;
-                else if (!host_counter_read)
-                    fold_amount <= pending[4*(BANKS*sweep + bank) +: 4];
+                    fold_amount <= 9'd0;
+                else if (visiting)
+                    fold_amount <= {1'b0, pre_count} + {8'd0, pulse_now};
             end
 
             assign total_read[bank] = read_data;
@@ -282,27 +371,16 @@ module reg_file #(
             host_bank         <= 2'd0;
             counter_saturated <= 1'b0;
             clearing          <= 1'b1;
-            pending           <= {4*SLOTS{1'b0}};
         end else begin
             if (fold_valid && {25'd0, fold_index} == SWEEP - 1)
                 clearing <= 1'b0;
+            if (|full_hit)
+                counter_saturated <= 1'b1;
             host_read  <= host_counter_read;
             host_bank  <= offset[1:0];
-            fold_valid <= !host_counter_read;
+            fold_valid <= visiting;
             fold_index <= sweep;
-
-            for (n = 0; n < SLOTS; n = n + 1) begin
-                if (!host_counter_read && {25'd0, sweep} == n / BANKS)
-                    pending[4*n +: 4] <= {3'd0, pulses[n]};
-                else if (pulses[n]) begin
-                    if (&pending[4*n +: 4])
-                        counter_saturated <= 1'b1;
-                    else
-                        pending[4*n +: 4] <= pending[4*n +: 4] + 1'b1;
-                end
-            end
-
-            if (!host_counter_read)
+            if (visiting)
                 sweep <= {25'd0, sweep} == SWEEP - 1 ? {INDEX_W{1'b0}} : sweep + 1'b1;
         end
     end
@@ -328,16 +406,16 @@ module reg_file #(
         end else begin
             coef_write <= 1'b0;
             coef_read  <= 1'b0;
-            if (reg_wr && coef_access && !coef_pending) begin
+            if (req_wr && coef_access && !coef_pending) begin
                 case (offset[2:0])
-                    3'd0: coef_addr          <= reg_wdata[18:0];
-                    3'd1: coef_wdata[31:0]   <= reg_wdata;
-                    3'd2: coef_wdata[63:32]  <= reg_wdata;
-                    3'd3: coef_wdata[71:64]  <= reg_wdata[7:0];
+                    3'd0: coef_addr          <= req_wdata[18:0];
+                    3'd1: coef_wdata[31:0]   <= req_wdata;
+                    3'd2: coef_wdata[63:32]  <= req_wdata;
+                    3'd3: coef_wdata[71:64]  <= req_wdata[7:0];
                     3'd4: begin
-                        coef_write   <= reg_wdata[0];
-                        coef_read    <= reg_wdata[1];
-                        coef_pending <= reg_wdata[0] | reg_wdata[1];
+                        coef_write   <= req_wdata[0];
+                        coef_read    <= req_wdata[1];
+                        coef_pending <= req_wdata[0] | req_wdata[1];
                         coef_timer   <= 11'd0;
                     end
                     default: ;
@@ -387,15 +465,15 @@ module reg_file #(
             end else if (host_read) begin
                 reg_ack   <= 1'b1;
                 reg_rdata <= total_read[host_bank];
-            end else if (reg_rd || reg_wr) begin
+            end else if (req_rd || req_wr) begin
                 if (flash_access) begin
                     waiting_flash <= 1'b1;
-                end else if (coef_access && reg_wr && offset[2:0] == 3'd4
-                             && (reg_wdata[0] | reg_wdata[1])) begin
+                end else if (coef_access && req_wr && offset[2:0] == 3'd4
+                             && (req_wdata[0] | req_wdata[1])) begin
                     waiting_coef <= 1'b1;
                 end else if (counter_access) begin
-                    reg_ack <= reg_wr;
-                    reg_err <= reg_wr;
+                    reg_ack <= req_wr;
+                    reg_err <= req_wr;
                 end else begin
                     reg_ack <= 1'b1;
                     if (config_access) begin
