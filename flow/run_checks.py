@@ -33,7 +33,16 @@ def unit_checks():
 
 
 def check_table():
+    # The long runs come first, so each takes a worker as soon as the run starts.
     table = [
+        ("synth", "synth", "make synth CHIPS=8 BUILD={build}", 1800, []),
+        ("synth-reduced", "pnr", "make synth CHIPS=2 BUILD={build}", 1200, []),
+        ("pnr-reduced", "pnr", "make pnr-reduced BUILD={build}", 1500, ["synth-reduced"]),
+        ("mutation", "mutation",
+         "python3 flow/mutate.py --build {build}/mutation --main-build {build} run", 2700, ["synth-reduced"]),
+        ("pack", "pack", "make pack BUILD={build}", 900, ["synth"]),
+        ("top-smoke", "sim", "bash tb/top/run.sh verilator smoke {build}/top", 1500, ["model-unit"]),
+        ("top-x-icarus", "sim-x", "bash tb/top/run.sh icarus xcheck {build}/top_x", 1500, ["model-unit"]),
         ("lint", "lint", "bash flow/lint.sh {build}/lint", 300, []),
         ("docs", "lint", "python3 flow/check_docs.py doc/*.rst", 120, []),
         ("model-unit", "model", "make -C model test BUILD={build}/model", 600, []),
@@ -44,15 +53,6 @@ def check_table():
         if name != "smoke":
             table.append((f"top-{name}", "sim-full", f"bash tb/top/run.sh verilator {name} {{build}}/top_{name}",
                           3600, []))
-    table += [
-        ("top-smoke", "sim", "bash tb/top/run.sh verilator smoke {build}/top", 1500, ["model-unit"]),
-        ("top-x-icarus", "sim-x", "bash tb/top/run.sh icarus xcheck {build}/top_x", 1500, ["model-unit"]),
-        ("synth", "synth", "make synth CHIPS=8 BUILD={build}", 1500, []),
-        ("pack", "pack", "make pack BUILD={build}", 900, ["synth"]),
-        ("pnr-reduced", "pnr", "make pnr-reduced BUILD={build}", 1500, []),
-        ("mutation", "mutation",
-         "python3 flow/mutate.py --build {build}/mutation --main-build {build} run", 2700, ["pnr-reduced"]),
-    ]
     return table
 
 
@@ -71,7 +71,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--only", action="append", default=[])
-    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--jobs", type=int, default=12)
     args = parser.parse_args()
 
     build = os.path.abspath(args.build)
