@@ -249,8 +249,10 @@ module reg_file #(
     // Every counter has a saturating pre-count in flip-flops. Four block RAM
     // banks each fold one pre-count per cycle into the 32-bit totals, so a
     // counter is visited once in SWEEP cycles, plus one cycle per host read.
-    // Counters below 256 count at most once in 11 cycles and have 4 bits;
-    // the global counters may count every cycle and have 8. A pre-count that
+    // A pair counts at most once in 11 cycles, 8 times in a sweep, and has
+    // an 8-bit thermometer, which is a shift register with no logic in
+    // front of it. The chips' counters have 4-bit counts, and the global
+    // counters, which may count every cycle, 8-bit counts. A pre-count that
     // saturates sets the sticky COUNTER_SATURATED status bit.
     //
     // A visit clears the pre-count and folds it together with a pulse of
@@ -259,9 +261,11 @@ module reg_file #(
     localparam SWEEP   = (NUM_COUNTERS + BANKS - 1) / BANKS;
     localparam SLOTS   = SWEEP * BANKS;
     localparam INDEX_W = 7;
+    localparam MARKED  = 128;
     localparam NARROW  = 256;
     localparam WIDE    = SLOTS - NARROW;
 
+    reg  [8*MARKED-1:0] marks;
     reg  [4*NARROW-1:0] narrow_count;
     reg  [8*WIDE-1:0]   wide_count;
     reg  [INDEX_W-1:0]  sweep;
@@ -279,6 +283,18 @@ module reg_file #(
     wire [INDEX_W-1:0] read_index = host_counter_read ? host_index : sweep;
     wire               visiting   = !host_counter_read;
 
+    // Events held in a thermometer
+    function [3:0] marks_count;
+        input [7:0] row_marks;
+        integer     bit_index;
+        begin
+            marks_count = 4'd0;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                if (row_marks[bit_index])
+                    marks_count = bit_index[3:0] + 4'd1;
+        end
+    endfunction
+
     // Pre-counts
     // The clear of a row is a synchronous reset of its flip-flops, so it
     // costs no logic in front of each count.
@@ -293,15 +309,32 @@ module reg_file #(
     genvar slot;
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_count
+            if (slot < MARKED) begin : g_unmarked
+                always @(posedge clk)
+                    narrow_count[4*slot +: 4] <= 4'd0;
+            end
+
             if (!LIVE[slot]) begin : g_dead
                 assign full_hit[slot] = 1'b0;
 
-                if (slot < NARROW) begin : g_narrow
+                if (slot < MARKED) begin : g_marks
+                    always @(posedge clk)
+                        marks[8*slot +: 8] <= 8'd0;
+                end else if (slot < NARROW) begin : g_narrow
                     always @(posedge clk)
                         narrow_count[4*slot +: 4] <= 4'd0;
                 end else begin : g_wide
                     always @(posedge clk)
                         wide_count[8*(slot-NARROW) +: 8] <= 8'd0;
+                end
+            end else if (slot < MARKED) begin : g_marks
+                assign full_hit[slot] = pulses[slot] && marks[8*slot + 7] && !clear_row[slot/BANKS];
+
+                always @(posedge clk) begin
+                    if (clear_row[slot/BANKS])
+                        marks[8*slot +: 8] <= 8'd0;
+                    else if (pulses[slot])
+                        marks[8*slot +: 8] <= {marks[8*slot +: 7], 1'b1};
                 end
             end else if (slot < NARROW) begin : g_narrow
                 wire full = &narrow_count[4*slot +: 4];
@@ -335,11 +368,14 @@ module reg_file #(
             reg  [31:0] read_data;
             reg  [8:0]  fold_amount;
             localparam [1:0] LANE = bank;
+            wire        marked_row  = {25'd0, sweep} < MARKED / BANKS;
             wire        narrow_row  = {25'd0, sweep} < NARROW / BANKS;
+            wire [7:0]  row_marks   = marks[8*{sweep[4:0], LANE} +: 8];
             wire [7:0]  narrow_slot = {sweep[5:0], LANE};
             wire [5:0]  wide_slot   = {sweep[3:0], LANE};
             wire [8:0]  pulse_slot  = {sweep, LANE};
-            wire [7:0]  pre_count   = narrow_row ? {4'd0, narrow_count[4*narrow_slot +: 4]}
+            wire [7:0]  pre_count   = marked_row ? {4'd0, marks_count(row_marks)}
+                                    : narrow_row ? {4'd0, narrow_count[4*narrow_slot +: 4]}
                                                  : wide_count[8*wide_slot +: 8];
             wire        pulse_now   = pulses[pulse_slot];
 
