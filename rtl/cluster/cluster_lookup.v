@@ -272,21 +272,44 @@ module cluster_lookup (
         end
     end
 
-    // Own sets of up to two hits: the control takes one when it starts a hit
-    wire        own_empty;
-    wire [79:0] own_word;
+    // Own sets of up to two hits in flip-flops: the head is read by the
+    // control when it starts a hit, the spare holds the one after it
+    wire [139:0] own_write = {col, row, d1_index, d1_word, d1_match, d1_entry};
+    wire         own_put   = d1_move && d1_pos == 4'd0;
+    reg          own_held;
+    reg          spare_held;
+    reg  [139:0] own_register;
+    reg  [139:0] spare_register;
+    wire         own_empty = !own_held;
+    wire [79:0]  own_word;
 
-    mfx_fifo #(.WIDTH(140), .DEPTH_LOG2(1)) own_queue (
-        .clk     (clk),
-        .rst     (rst),
-        .wr_en   (d1_move && d1_pos == 4'd0),
-        .wr_data ({col, row, d1_index, d1_word, d1_match, d1_entry}),
-        .full    (own_full),
-        .rd_en   (own_take),
-        .rd_data ({own_col, own_row, own_index, own_word, own_same, own_entry}),
-        .empty   (own_empty),
-        .level   (unused_own_level)
-    );
+    assign own_full = spare_held;
+    assign unused_own_level = 2'd0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            own_held   <= 1'b0;
+            spare_held <= 1'b0;
+        end else begin
+            if (own_take)
+                own_held <= spare_held || own_put;
+            else if (own_put)
+                own_held <= 1'b1;
+            if (own_take)
+                spare_held <= spare_held && own_put;
+            else if (own_put && own_held)
+                spare_held <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (own_take ? spare_held || own_put : own_put && !own_held)
+            own_register <= own_take && spare_held ? spare_register : own_write;
+        if (own_put && (own_take ? spare_held : own_held))
+            spare_register <= own_write;
+    end
+
+    assign {own_col, own_row, own_index, own_word, own_same, own_entry} = own_register;
 
     assign own_valid = !own_empty;
 
