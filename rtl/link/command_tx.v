@@ -37,12 +37,22 @@ module command_tx #(
     // ---------------------------------------------------------------------
     // RUN into clk_link
     // ---------------------------------------------------------------------
-    wire run_link;
+    // No frame is chosen until the synchronizer holds RUN itself rather
+    // than its reset value, so that a reset never sends a stray stop.
+    wire      run_link;
+    reg [1:0] run_filled;
 
     mfx_sync u_run (.clk(clk), .rst(rst), .d(run), .q(run_link));
 
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            run_filled <= 2'b00;
+        else
+            run_filled <= {run_filled[0], 1'b1};
+    end
+
     // ---------------------------------------------------------------------
-    // Pending commands
+    // Pending commands, as they will stand in the slot
     // ---------------------------------------------------------------------
     reg relock_pending;
     reg sweep_pending;
@@ -50,48 +60,76 @@ module command_tx #(
     reg run_known;
     reg run_sent;
 
-    wire run_pending = !run_known || run_sent != run_link;
+    wire relock_next = relock_pending || |relock_request || |sweep_request;
+    wire sweep_next  = sweep_pending || |sweep_request;
+    wire sync_next   = sync_pending || sync_request;
+    wire run_next    = !run_known || run_sent != run_link;
 
     // ---------------------------------------------------------------------
-    // Frame selection, in order of priority
+    // Frame chosen in phase 1 for the slot in phase 2
     // ---------------------------------------------------------------------
     // A frame starts in phase 2, the cycle before the forwarded clock falls,
     // so the line changes with the falling edge and is sampled half a
     // period later. The chip loads a sync payload on the rising edge after
     // the one that samples the last bit, 33 ticks after the frame starts.
-    reg  [5:0] bits_left;
-    reg [31:0] shift;
+    // The choice and the frame are registered in phase 1, which is legal
+    // because pending flags, the bit count and the tick only move in the
+    // slot itself (the time base never reloads the tick into phase 2). The
+    // write stays combinational in the slot, since its data may arrive with
+    // its valid.
+    reg  [5:0]  bits_left;
+    reg  [31:0] shift;
+    reg  [30:0] frame;
+    reg         slot;
+    reg         send_relock;
+    reg         send_sync;
+    reg         send_run;
+    reg         send_write;
+    reg         run_value;
 
-    assign idle = bits_left == 6'd0;
+    assign idle = bits_left[5];
 
-    wire slot      = phase == 2'd2;
-    wire take      = slot && idle && !hold;
-    wire do_relock = take && relock_pending;
-    wire do_sync   = take && !relock_pending && sync_pending;
-    wire do_run    = take && !relock_pending && !sync_pending && run_pending;
-    wire do_write  = take && !relock_pending && !sync_pending && !run_pending && write_valid;
-
-    wire [15:0] burst_length = sweep_pending ? SWEEP_BURST[15:0] : relock_burst;
+    wire        prepare      = phase == 2'd1;
+    wire        free         = prepare && idle && !hold && run_filled[1];
+    wire [15:0] burst_length = sweep_next ? SWEEP_BURST[15:0] : relock_burst;
     wire [15:0] sync_time    = tick + 16'd33;
+    wire        start        = send_relock || send_sync || send_run;
+    wire        write_take   = send_write && write_valid;
 
-    reg [31:0] frame;
+    assign write_ready = write_take;
 
-    always @(*) begin
-        if (relock_pending)
-            frame = {1'b1, `OPCODE_RELOCK, 4'd0, 8'd0, burst_length};
-        else if (sync_pending)
-            frame = {1'b1, `OPCODE_SYNC, 4'd0, 8'd0, sync_time};
-        else if (run_pending)
-            frame = {1'b1, run_link ? `OPCODE_START : `OPCODE_STOP, 28'd0};
-        else
-            frame = {1'b1, `OPCODE_WRITE, write_address, 16'd0, write_data};
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            slot        <= 1'b0;
+            send_relock <= 1'b0;
+            send_sync   <= 1'b0;
+            send_run    <= 1'b0;
+            send_write  <= 1'b0;
+            run_value   <= 1'b0;
+            frame       <= 31'd0;
+        end else begin
+            slot        <= prepare;
+            send_relock <= free && relock_next;
+            send_sync   <= free && !relock_next && sync_next;
+            send_run    <= free && !relock_next && !sync_next && run_next;
+            send_write  <= free && !relock_next && !sync_next && !run_next;
+            run_value   <= run_link;
+
+            if (relock_next)
+                frame <= {`OPCODE_RELOCK, 4'd0, 8'd0, burst_length};
+            else if (sync_next)
+                frame <= {`OPCODE_SYNC, 4'd0, 8'd0, sync_time};
+            else
+                frame <= {run_link ? `OPCODE_START : `OPCODE_STOP, 28'd0};
+        end
     end
-
-    assign write_ready = do_write;
 
     // ---------------------------------------------------------------------
     // Queue and shifter
     // ---------------------------------------------------------------------
+    // The bit count runs from 31 down through zero, and its borrow is the
+    // idle flag: 32 slots for the bits after the start bit and the zero
+    // bit that follows every frame.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             relock_pending <= 1'b0;
@@ -99,7 +137,7 @@ module command_tx #(
             sync_pending   <= 1'b0;
             run_known      <= 1'b0;
             run_sent       <= 1'b0;
-            bits_left      <= 6'd0;
+            bits_left      <= 6'h3F;
             shift          <= 32'd0;
             cmd_d0         <= 1'b0;
             cmd_d1         <= 1'b0;
@@ -110,7 +148,7 @@ module command_tx #(
             clk40_d1 <= phase[1] == 1'b0;
 
             // Requests
-            if (do_relock) begin
+            if (send_relock) begin
                 relock_pending <= 1'b0;
                 sweep_pending  <= 1'b0;
             end
@@ -119,32 +157,27 @@ module command_tx #(
             if (|sweep_request)
                 sweep_pending <= 1'b1;
 
-            if (do_sync)
+            if (send_sync)
                 sync_pending <= 1'b0;
-            if (sync_request || do_relock)
+            if (sync_request || send_relock)
                 sync_pending <= 1'b1;
 
-            if (do_run) begin
+            if (send_run) begin
                 run_known <= 1'b1;
-                run_sent  <= run_link;
+                run_sent  <= run_value;
             end
 
-            // Line, one bit per tick, a zero bit after every frame
-            if (slot) begin
-                if (!idle) begin
-                    cmd_d0    <= shift[31];
-                    cmd_d1    <= shift[31];
-                    shift     <= {shift[30:0], 1'b0};
-                    bits_left <= bits_left - 6'd1;
-                end else if (take && (relock_pending || sync_pending || run_pending || write_valid)) begin
-                    cmd_d0    <= frame[31];
-                    cmd_d1    <= frame[31];
-                    shift     <= {frame[30:0], 1'b0};
-                    bits_left <= 6'd32;
-                end else begin
-                    cmd_d0 <= 1'b0;
-                    cmd_d1 <= 1'b0;
-                end
+            // Line, one bit per tick
+            if (start || write_take) begin
+                cmd_d0    <= 1'b1;
+                cmd_d1    <= 1'b1;
+                shift     <= start ? {frame, 1'b0} : {`OPCODE_WRITE, write_address, 16'd0, write_data, 1'b0};
+                bits_left <= 6'd31;
+            end else if (slot && !idle) begin
+                cmd_d0    <= shift[31];
+                cmd_d1    <= shift[31];
+                shift     <= {shift[30:0], 1'b0};
+                bits_left <= bits_left - 6'd1;
             end
         end
     end

@@ -15,7 +15,7 @@ module time_base (
     output reg  [1:0]  phase,
     output reg         sync_request,
     output reg         phase_aligned,
-    output reg         command_hold,
+    output wire        command_hold,
     input  wire        commands_idle,
 
     // Copy in clk_proc
@@ -95,22 +95,34 @@ module time_base (
     // Four-phase handshake. The copy holds reload_tick while it acknowledges.
     // Three ticks are added: the copy trails the counter by its synchronizer
     // delay (about 1.3 ticks) and the handshake takes about as long again.
+    // The load is made in phase 0 or at the wrap, so the count never moves
+    // into phase 2 and the command lines can take the sync time a cycle
+    // ahead. An acknowledge seen in phase 1 or 2 waits for the wrap and
+    // loads one tick more, which gives the same count from the wrap on.
     localparam [1:0] R_IDLE    = 2'd0;
     localparam [1:0] R_REQUEST = 2'd1;
     localparam [1:0] R_LOADED  = 2'd2;
 
     reg  [1:0] reload_state;
     reg [47:0] reload_value;
-    wire       reload_now = reload_state == R_REQUEST && ack_sync;
-    wire       loaded     = reload_state == R_LOADED;
+    reg        in_phase0;
+    reg        in_phase2;
+    reg        in_phase3;
+    reg  [3:0] gray_reload;
+
+    wire [47:0] reload_sum = reload_tick + (ack_sync ? 48'd4 : 48'd3);
+    wire        reload_now = reload_state == R_REQUEST && ack_sync && (in_phase0 || in_phase3);
+    wire        loaded     = reload_state == R_LOADED;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             reload_state   <= R_IDLE;
             reload_request <= 1'b0;
             reload_value   <= 48'd0;
+            gray_reload    <= 4'd0;
         end else begin
-            reload_value <= reload_tick + 48'd3;
+            reload_value <= reload_sum;
+            gray_reload  <= reload_sum[3:0] ^ {1'b0, reload_sum[3:1]};
             case (reload_state)
                 R_IDLE: begin
                     if (!ack_sync) begin
@@ -119,7 +131,7 @@ module time_base (
                     end
                 end
                 R_REQUEST: begin
-                    if (ack_sync) begin
+                    if (reload_now) begin
                         reload_request <= 1'b0;
                         reload_state   <= R_LOADED;
                     end
@@ -136,11 +148,13 @@ module time_base (
     // the commonest phase is moved to 3, so that phase 0 follows the edge.
     // The step bends one period of the forwarded clock, so the command lines
     // are held idle across it. It is taken in phase 2, which keeps tick
-    // increments at least two cycles apart for the Gray-coded copy.
-    // Once the hold is out, no command line can leave idle, so the ready
-    // flag may be taken a cycle late.
+    // increments at least two cycles apart for the Gray-coded copy. The
+    // lines choose their frame in phase 1, so the pending step itself is
+    // their hold. Once it has been seen for a cycle, no command line can
+    // leave idle, so the ready flag may be taken a cycle late.
     reg        aligning;
     reg        align_pending;
+    reg        hold_seen;
     reg        align_ready;
     reg [1:0]  align_step;
     reg [6:0]  align_cycles;
@@ -161,7 +175,9 @@ module time_base (
                             (over12 && over13)           ? 2'd1 :
                             over23                       ? 2'd2 : 2'd3;
     wire       edges_seen = |{edges0, edges1, edges2, edges3};
-    wire       align_now  = align_ready && phase == 2'd2;
+    wire       align_now  = align_ready && in_phase2;
+
+    assign command_hold = align_pending;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -186,39 +202,56 @@ module time_base (
     // ---------------------------------------------------------------------
     reg t0_pending;
 
-    wire wrap     = phase == 2'd3;
-    wire t0_apply = t0_pending && wrap && !reload_now;
+    wire t0_apply = t0_pending && in_phase3 && !reload_now;
 
     // ---------------------------------------------------------------------
     // Next count
     // ---------------------------------------------------------------------
-    wire [2:0] phase_sum = {1'b0, phase} + 3'd1 + (align_now ? {1'b0, align_step} : 3'd0);
-
-    // The count steps once in four cycles at most, so its successor is kept
-    // ready in a register and the 48-bit carry stays off the 160 MHz path.
-    reg [47:0] tick_next;
+    // The phase is decoded into registered flags a cycle ahead, and the
+    // count steps once in four cycles at most, so its successor is kept
+    // ready in a register. Every load lands at least two cycles before the
+    // next wrap, so the successor never needs the loaded value itself.
+    reg        step_nonzero;
+    reg [3:0]  gray_plus_one;
     reg [47:0] tick_plus_one;
 
+    wire [1:0]  phase_sum = phase + 2'd1 + (align_now ? align_step : 2'd0);
+    wire        wrap      = in_phase3 || (align_now && step_nonzero);
+    wire [47:0] tick_sum  = tick + 48'd1;
+
+    reg [47:0] tick_next;
+    reg [3:0]  gray_next;
+
     always @(*) begin
-        if (reload_now)
+        if (reload_now) begin
             tick_next = reload_value;
-        else if (t0_apply)
+            gray_next = gray_reload;
+        end else if (t0_apply) begin
             tick_next = 48'd0;
-        else if (phase_sum[2])
+            gray_next = 4'd0;
+        end else if (wrap) begin
             tick_next = tick_plus_one;
-        else
+            gray_next = gray_plus_one;
+        end else begin
             tick_next = tick;
+            gray_next = tick_gray;
+        end
     end
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            in_phase0     <= 1'b1;
+            in_phase2     <= 1'b0;
+            in_phase3     <= 1'b0;
             tick_plus_one <= 48'd1;
-        else if (reload_now)
-            tick_plus_one <= reload_value + 48'd1;
-        else if (t0_apply)
-            tick_plus_one <= 48'd1;
-        else
-            tick_plus_one <= tick + 48'd1;
+            gray_plus_one <= 4'd1;
+        end else begin
+            in_phase0     <= phase_sum == 2'd0;
+            in_phase2     <= phase_sum == 2'd2;
+            in_phase3     <= phase_sum == 2'd3;
+            tick_plus_one <= tick_sum;
+            gray_plus_one <= tick_sum[3:0] ^ {1'b0, tick_sum[3:1]};
+        end
     end
 
     // ---------------------------------------------------------------------
@@ -241,8 +274,9 @@ module time_base (
             aligning      <= 1'b0;
             align_pending <= 1'b0;
             align_ready   <= 1'b0;
-            command_hold  <= 1'b0;
+            hold_seen     <= 1'b0;
             align_step    <= 2'd0;
+            step_nonzero  <= 1'b0;
             align_cycles  <= 7'd0;
             edges0        <= 5'd0;
             edges1        <= 5'd0;
@@ -250,12 +284,12 @@ module time_base (
             edges3        <= 5'd0;
         end else begin
             sync_request <= 1'b0;
-            command_hold <= align_pending && !align_now;
-            align_ready  <= align_pending && !align_now && command_hold && commands_idle;
+            hold_seen    <= align_pending && !align_now;
+            align_ready  <= align_pending && !align_now && hold_seen && commands_idle;
 
             tick      <= tick_next;
-            phase     <= phase_sum[1:0];
-            tick_gray <= tick_next[3:0] ^ {1'b0, tick_next[3:1]};
+            phase     <= phase_sum;
+            tick_gray <= gray_next;
 
             // Validity towards the copy
             if (reload_now || t0_apply || t0_event) begin
@@ -305,6 +339,7 @@ module time_base (
                     aligning      <= 1'b0;
                     align_pending <= edges_seen;
                     align_step    <= 2'd3 - edge_phase;
+                    step_nonzero  <= edge_phase != 2'd3;
                 end
             end
         end
