@@ -10,7 +10,7 @@ root=${2:-.}
 seeds=${SEEDS:-1 2 3}
 mkdir -p "$out"
 sources="$root/rtl/order/order_buffer.v $root/rtl/order/order_intervals.v \
-    $root/rtl/common/mfx_fifo.v $root/rtl/common/mfx_sdp_ram.v"
+    $root/rtl/common/mfx_sdp_ram.v"
 
 # ---------------------------------------------------------------------------
 # Synthesis, per module and flattened
@@ -33,8 +33,9 @@ wait
 status=0
 for seed in $seeds; do
     summary=$(awk '/Max frequency/ {fmax = $0; sub(/.*clock /, "", fmax)}
+        /Total LUT4s:/ {luts = $4}
         /TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:|DP16KD:|MULT18X18D:/ {cells = cells " " $2 " " $3}
-        END {print fmax ";" cells}' "$out/seed$seed.log")
+        END {print fmax "; Total LUT4s " luts ";" cells}' "$out/seed$seed.log")
     echo "order_buffer seed $seed: $summary"
     grep 'Max frequency' "$out/seed$seed.log" | tail -n 1 | grep -q "PASS" || status=1
 done
