@@ -210,10 +210,21 @@ module order_buffer (
         .rd_clk(clk), .rd_en(data_rd_en), .rd_addr(data_rd_addr), .rd_data(data_rd)
     );
 
-    mfx_sdp_ram #(.WIDTH(13), .DEPTH_LOG2(11)) u_link (
-        .wr_clk(clk), .wr_en(link_wr_en), .wr_addr(link_wr_addr), .wr_data(link_wr_data),
-        .rd_clk(clk), .rd_en(1'b1), .rd_addr(link_rd_addr), .rd_data(link_rd)
-    );
+    // The link RAM is kept here with no read-during-write check, because the
+    // tool would otherwise add a bypass for a collision that never occurs. A
+    // read in an even cycle refills the free stack while no list is written,
+    // and a walk reads the entry after the one it frees.
+    (* no_rw_check *)
+    reg  [12:0] link_ram [0:2047];
+    reg  [12:0] link_rd_word;
+
+    always @(posedge clk) begin
+        if (link_wr_en)
+            link_ram[link_wr_addr] <= link_wr_data;
+        link_rd_word <= link_ram[link_rd_addr];
+    end
+
+    assign link_rd = link_rd_word;
 
     mfx_sdp_ram #(.WIDTH(25), .DEPTH_LOG2(8)) u_list (
         .wr_clk(clk), .wr_en(list_wr_en), .wr_addr(list_wr_addr), .wr_data(list_wr_data),
