@@ -158,11 +158,12 @@ module order_intervals (
     wire       ref_held     = |(valid[7:4] & open[7:4]);
     wire       ref_opening  = ref_open && !ref_held;
 
-    // Later of two ends, modulo 2^13
+    // A fifth data-loss interval writes its end only when it lies after the
+    // newest one's, modulo 2^13, so every end write takes data_end.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0] data_end_diff = data_end - newest_data_end;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [12:0] data_end_late = data_end_diff[12] ? newest_data_end : data_end;
+    wire        data_end_later = !data_end_diff[12];
 
     // -----------------------------------------------------------------------
     // Slot update
@@ -244,9 +245,9 @@ module order_intervals (
                     slot_end[{2'b10, data_free[1:0]}]   <= data_end;
                     newest_data                         <= data_free[1:0];
                     newest_data_end                     <= data_end;
-                end else begin
-                    slot_end[{2'b10, newest_data}] <= data_end_late;
-                    newest_data_end                <= data_end_late;
+                end else if (data_end_later) begin
+                    slot_end[{2'b10, newest_data}] <= data_end;
+                    newest_data_end                <= data_end;
                 end
             end
         end
