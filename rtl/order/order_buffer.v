@@ -689,10 +689,9 @@ module order_buffer (
                 refill_read <= do_store && fresh[11];
             if (do_store && !fresh[11])
                 fresh <= fresh + 12'd1;
-            if (do_store)
-                held <= held + 12'd1;
-            if (push)
-                held <= held - 12'd1;
+            // A store is in an even cycle and a push in an odd one.
+            if (do_store || push)
+                held <= held + {{11{push}}, 1'b1};
         end
     end
 
