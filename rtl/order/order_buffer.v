@@ -62,12 +62,22 @@ module order_buffer (
     reg  [12:0] request_end;
     reg  [1:0]  loss_open_r, loss_close_r;
     reg         data_loss_r, ref_open_r, ref_close_r;
+    reg         overflow_wait;
+    reg         overflow_turn;
+    reg  [22:0] overflow_time;
+
+    // The bound sums take the time of a dropped hit in a cycle after which no
+    // edge is registered, and the current time otherwise.
+    wire        edge_next  = loss_open != 2'b00 || loss_close != 2'b00 || data_loss != 2'b00 ||
+                             ref_open || ref_close;
+    wire        drop_turn  = overflow_wait && !edge_next;
+    wire [22:0] bound_time = drop_turn ? overflow_time : {now_tick[18:0], 4'd0};
 
     // Only the upper bits of these sums are used.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] due_tick   = now_tick + {16'hFFFF, ~release_delay};
-    wire [22:0] fine_start = {now_tick[18:0], 4'd0} - {2'b00, margin};
-    wire [22:0] fine_end   = {now_tick[18:0], 4'd0} + {2'b00, margin};
+    wire [22:0] fine_start = bound_time - {2'b00, margin};
+    wire [22:0] fine_end   = bound_time + {2'b00, margin};
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk or posedge rst) begin
@@ -317,11 +327,13 @@ module order_buffer (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Insert selection, oldest hold first and pair 0 on a tie. An insert
-    // takes two even cycles, the list read and then its write, and gives
-    // way while a bucket may close, since closing needs the comparators.
+    // takes two even cycles, the list read and then its write. It gives way
+    // while a bucket may close, since closing needs the comparators, and
+    // while a dropped hit waits for its bounds.
     reg         ins_second;
     reg         sel;
-    wire        ins_first = even && running && !may_close && !ins_second && hold_valid != 2'b00;
+    wire        ins_first = even && running && !may_close && !ins_second && !overflow_wait &&
+                            hold_valid != 2'b00;
 
     // The selection is registered from the next state of the holds, so that
     // the insert and the late query start from a register.
@@ -363,37 +375,27 @@ module order_buffer (
     // -----------------------------------------------------------------------
     // Flag intervals
     // -----------------------------------------------------------------------
-    // An overflow gives way to a data-loss pulse in the same cycle and waits
-    // one cycle. A pulse in that cycle widens the waiting request to its own
-    // end.
-    reg         overflow_wait;
-    reg  [12:0] overflow_start;
-    reg  [12:0] overflow_end;
+    // A dropped hit waits for its turn at the bound sums, and the interval
+    // centred on its time is requested in the cycle after.
     wire        do_drop;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [22:0] drop_start = sel_hit[34:12] - {2'b00, margin};
-    wire [22:0] drop_end   = sel_hit[34:12] + {2'b00, margin};
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    wire        data_request = data_loss_r || overflow_wait;
-    wire [12:0] data_start   = overflow_wait ? overflow_start : request_start;
-    wire [12:0] data_end     = overflow_wait && !data_loss_r ? overflow_end : request_end;
+    wire        data_request = data_loss_r || overflow_turn;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             overflow_wait <= 1'b0;
-        else if (do_drop)
-            overflow_wait <= 1'b1;
-        else if (!data_loss_r)
-            overflow_wait <= 1'b0;
+            overflow_turn <= 1'b0;
+        end else begin
+            overflow_turn <= drop_turn;
+            if (do_drop)
+                overflow_wait <= 1'b1;
+            else if (drop_turn)
+                overflow_wait <= 1'b0;
+        end
     end
 
     always @(posedge clk) begin
-        if (do_drop) begin
-            overflow_start <= drop_start[22:10];
-            overflow_end   <= drop_end[22:10];
-        end
+        if (do_drop)
+            overflow_time <= sel_hit[34:12];
     end
 
     // A slot taken in the insert cycle itself still holds the interval the
@@ -403,7 +405,7 @@ module order_buffer (
         .request_start(request_start), .request_end(request_end),
         .loss_open(loss_open_r), .loss_close(loss_close_r),
         .ref_open(ref_open_r), .ref_close(ref_close_r),
-        .data_request(data_request), .data_start(data_start), .data_end(data_end),
+        .data_request(data_request),
         .evaluate(evaluate), .counting(may_close), .rebase(rebase), .closing_next(close_next[12:0]),
         .query(may_close ? closed[12:0] : sel_hit[34:22]), .mask(hold_live[sel]),
         .counted(slot_counted), .live(slot_live), .birth(slot_birth)

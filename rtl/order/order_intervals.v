@@ -15,8 +15,6 @@ module order_intervals (
     input  wire        ref_open,
     input  wire        ref_close,
     input  wire        data_request,
-    input  wire [12:0] data_start,
-    input  wire [12:0] data_end,
 
     // bucket evaluation, or a late hit's bucket against its own slots
     input  wire        evaluate,
@@ -159,9 +157,9 @@ module order_intervals (
     wire       ref_opening  = ref_open && !ref_held;
 
     // A fifth data-loss interval writes its end only when it lies after the
-    // newest one's, modulo 2^13, so every end write takes data_end.
+    // newest one's, modulo 2^13, so every end write takes the request's end.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [12:0] data_end_diff = data_end - newest_data_end;
+    wire [12:0] data_end_diff = request_end - newest_data_end;
     /* verilator lint_on UNUSEDSIGNAL */
     wire        data_end_later = !data_end_diff[12];
 
@@ -241,13 +239,13 @@ module order_intervals (
                 if (data_free[2]) begin
                     valid[{2'b10, data_free[1:0]}]      <= 1'b1;
                     passed[{2'b10, data_free[1:0]}]     <= 1'b0;
-                    slot_start[{2'b10, data_free[1:0]}] <= data_start;
-                    slot_end[{2'b10, data_free[1:0]}]   <= data_end;
+                    slot_start[{2'b10, data_free[1:0]}] <= request_start;
+                    slot_end[{2'b10, data_free[1:0]}]   <= request_end;
                     newest_data                         <= data_free[1:0];
-                    newest_data_end                     <= data_end;
+                    newest_data_end                     <= request_end;
                 end else if (data_end_later) begin
-                    slot_end[{2'b10, newest_data}] <= data_end;
-                    newest_data_end                <= data_end;
+                    slot_end[{2'b10, newest_data}] <= request_end;
+                    newest_data_end                <= request_end;
                 end
             end
         end
