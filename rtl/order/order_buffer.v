@@ -44,7 +44,7 @@ module order_buffer (
 
     // A bucket is closed in the first cycle whose registered tick lies past
     // its release tick, so that every interval edge of the release tick is
-    // applied first. Closing evaluates the bucket's flags into a small RAM,
+    // applied first. Closing evaluates the bucket's flags into the list RAM,
     // and the release engine sends the bucket when it can. Which hits are
     // late and which flags every hit carries therefore depend on time alone,
     // never on stalls at the output.
@@ -113,10 +113,13 @@ module order_buffer (
     // Bucket closing
     // -----------------------------------------------------------------------
     // One bucket closes a cycle while any is behind. Closing waits while 126
-    // closed buckets are not yet sent, because their flags share the RAM. A
+    // closed buckets are not yet sent, because their flags share the list
+    // words of 128 buckets. A
     // gap of 2^16 buckets or more is a jump of time, after which closing
     // restarts at the current bucket. The gap to the next closing point is
-    // registered a cycle ahead, and the jump is seen a cycle late.
+    // registered a cycle ahead, and the jump is seen a cycle late. A closing
+    // in the cycle before an insert writes its list waits a cycle after it,
+    // since its flags take the list RAM port a cycle late.
     reg  [25:0] closed;
     reg  [9:0]  gap_high;
     reg  [25:0] rel_seq;
@@ -127,6 +130,9 @@ module order_buffer (
     reg         behind;
     reg         room;
     wire        init_end;
+    wire        ins_write;
+    reg         ins_second;
+    reg         ins_place;
 
     wire [7:0]  backlog   = closed[7:0] - rel_seq[7:0];
     wire        rebase    = running && jump;
@@ -157,32 +163,41 @@ module order_buffer (
             gap_high <= gap_next[25:16];
             jump     <= running && !jump && gap_high != 10'd0;
             behind   <= !init_end && !rebase && gap_next != 26'd0;
-            room     <= running && !flushing && backlog < 8'd126;
+            room     <= running && !flushing && backlog < 8'd126 &&
+                        !(evaluate && odd && ins_second && ins_place);
         end
     end
 
-    // A closed bucket's flags are written a cycle later, well before the
-    // engine reaches its first hit.
-    reg  [2:0]  flag_ram [0:127];
+    // A closed bucket's flags go into the list word of its pair 0 list a
+    // cycle later, or a cycle after that when an insert writes its list
+    // then. The engine stops for a step while they are stored, and starts no
+    // bucket before, so its list read brings them.
     wire [11:0] slot_counted;
-    wire [2:0]  bucket_flags = flag_ram[rel_seq[6:0]];
+    reg  [2:0]  bucket_flags;
     reg         flag_write;
+    reg         flag_pending;
     reg  [6:0]  flag_bucket;
     reg  [11:0] flag_slots;
     wire [2:0]  flag_value = {|flag_slots[11:8], |flag_slots[7:4], |flag_slots[3:0]};
+    wire        flag_due   = flag_write || flag_pending;
+    wire        flag_busy  = flag_due && ins_write;
+    wire        flag_store = flag_due && !ins_write;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            flag_write <= 1'b0;
-        else
-            flag_write <= evaluate;
+        if (rst) begin
+            flag_write   <= 1'b0;
+            flag_pending <= 1'b0;
+        end else begin
+            flag_write   <= evaluate;
+            flag_pending <= flag_busy;
+        end
     end
 
     always @(posedge clk) begin
-        flag_bucket <= closed[6:0];
-        flag_slots  <= slot_counted;
-        if (flag_write)
-            flag_ram[flag_bucket] <= flag_value;
+        if (!flag_busy) begin
+            flag_bucket <= closed[6:0];
+            flag_slots  <= slot_counted;
+        end
     end
 
     // -----------------------------------------------------------------------
@@ -209,6 +224,8 @@ module order_buffer (
     reg  [7:0]  list_rd_addr;
     wire        list_rd_en;
     wire [24:0] list_rd;
+    reg         flag_wr_en;
+    reg  [2:0]  flag_wr_data;
 
     wire        do_store;
     wire [10:0] alloc_addr;
@@ -236,10 +253,25 @@ module order_buffer (
 
     assign link_rd = link_rd_word;
 
-    mfx_sdp_ram #(.WIDTH(25), .DEPTH_LOG2(8)) u_list (
-        .wr_clk(clk), .wr_en(list_wr_en), .wr_addr(list_wr_addr), .wr_data(list_wr_data),
-        .rd_clk(clk), .rd_en(list_rd_en), .rd_addr(list_rd_addr), .rd_data(list_rd)
-    );
+    // The list RAM carries the bucket flags in a byte lane of its own, which
+    // the list writes leave alone. No read meets a write of either lane.
+    // Bits 26:25 only pad the list word to the lane boundary.
+    (* no_rw_check *)
+    reg  [29:0] list_ram [0:255];
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [29:0] list_rd_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        if (list_wr_en)
+            list_ram[list_wr_addr][24:0] <= list_wr_data;
+        if (flag_wr_en)
+            list_ram[list_wr_addr][29:27] <= flag_wr_data;
+        if (list_rd_en)
+            list_rd_word <= list_ram[list_rd_addr];
+    end
+
+    assign list_rd = list_rd_word[24:0];
 
     wire        list_rd_valid = list_rd[24];
     wire [10:0] list_rd_head  = list_rd[23:13];
@@ -330,10 +362,9 @@ module order_buffer (
     // takes two even cycles, the list read and then its write. It gives way
     // while a bucket may close, since closing needs the comparators, and
     // while a dropped hit waits for its bounds.
-    reg         ins_second;
     reg         sel;
     wire        ins_first = even && running && !may_close && !ins_second && !overflow_wait &&
-                            hold_valid != 2'b00;
+                            !flag_write && hold_valid != 2'b00;
 
     // The selection is registered from the next state of the holds, so that
     // the insert and the late query start from a register.
@@ -446,7 +477,6 @@ module order_buffer (
             late_flag_ram[late_flag_addr] <= flag_value;
     end
 
-    reg         ins_place;
     reg         ins_late;
     reg  [7:0]  ins_tag;
     reg         ins_tail;
@@ -501,7 +531,7 @@ module order_buffer (
         end
     end
 
-    wire ins_write = even && ins_second && ins_place;
+    assign ins_write = even && ins_second && ins_place;
 
     // -----------------------------------------------------------------------
     // Release engine
@@ -525,7 +555,9 @@ module order_buffer (
     reg        space;
     reg        emit_valid;
 
-    wire step  = odd && running;
+    // No insert writes a list in an odd cycle, so a due flag store is made
+    // in every odd cycle that skips its step.
+    wire step  = odd && running && !flag_due;
 
     // The release pointer counts the list RAM sweep after reset.
     assign init_end = !running && rel_seq[8];
@@ -661,6 +693,8 @@ module order_buffer (
     always @(posedge clk) begin
         if (late_fetch)
             late_head_addr <= late_fetch_addr;
+        if (even && eng_list_read && !eng_pair)
+            bucket_flags <= list_rd_word[29:27];
         if (even && eng_list_read) begin
             eng_list_valid <= list_rd_valid;
             eng_list_head  <= list_rd_head;
@@ -727,14 +761,21 @@ module order_buffer (
 
         list_wr_en   = 1'b0;
         list_wr_addr = ins_list;
+        flag_wr_en   = 1'b0;
+        flag_wr_data = flag_value;
         if (!running && !rel_seq[8]) begin
             list_wr_en   = 1'b1;
             list_wr_addr = {rel_seq[6:0], rel_seq[7]};
+            flag_wr_en   = 1'b1;
+            flag_wr_data = 3'b000;
         end else if (ins_write) begin
             list_wr_en = 1'b1;
         end else if (head_hit) begin
             list_wr_en   = 1'b1;
             list_wr_addr = {rel_seq[6:0], eng_pair};
+        end else if (flag_store) begin
+            flag_wr_en   = 1'b1;
+            list_wr_addr = {flag_bucket, 1'b0};
         end
         list_rd_addr = even ? {sel_slot, sel} :
                        {rel_seq[6:0], (eng_state == ENG_IDLE) ? 1'b0 : 1'b1};
