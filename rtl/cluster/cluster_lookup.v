@@ -170,7 +170,9 @@ module cluster_lookup (
     // Way RAMs, entry {valid, row, slot, gen}
     // -----------------------------------------------------------------------
     // A read may meet the entry write of the hit in control. The control
-    // repairs that word from its own copy of the write.
+    // repairs that word from its own copy of the write. The reset sweep
+    // clears the valid bit only, since no field of an entry is used unless
+    // it is valid.
     wire [115:0] way_data;
 
     generate
@@ -182,7 +184,7 @@ module cluster_lookup (
                 .wr_en   (!sweep_done || (store_we && store_way == w)),
                 .wr_byte (1'b1),
                 .wr_addr (sweep_done ? store_index : sweep),
-                .wr_data (sweep_done ? store_entry : 29'd0),
+                .wr_data ({sweep_done && store_entry[28], store_entry[27:0]}),
                 .rd_en   (issue && on_chip),
                 .rd_addr (read_index),
                 .rd_data (way_data[29*w +: 29])
