@@ -728,16 +728,6 @@ module cluster_builder (
         end
 
         case (state)
-            C_SWEEP: begin
-                x_we = 1'b1;
-                x_wa = {1'b0, sweep[7:0]};
-                x_wd = slot_word(1'b1, sweep[7:0], 8'd0, 12'd0);
-                y_we = 1'b1;
-                y_wb = 4'b1110;
-                y_wa = {1'b1, sweep[7:0]};
-                y_wd = {7'd0, sweep[7:0], 12'd0, 9'd0};
-            end
-
             C_IDLE: begin
                 if (!item_empty && !item_marker && own_valid)
                     own_take = 1'b1;
@@ -976,7 +966,7 @@ module cluster_builder (
             list_tail     <= 8'd0;
             free_read     <= 8'd0;
             free_write    <= 8'd0;
-            free_count    <= 9'd256;
+            free_count    <= 9'd0;
             free_ok       <= 1'b0;
             free_fetch    <= 1'b0;
             free_arrive   <= 1'b0;
@@ -1065,12 +1055,15 @@ module cluster_builder (
                 info_known <= 1'b1;
 
             case (state)
+                // Every slot freed in order, with generation zero
                 C_SWEEP: begin
-                    sweep <= sweep + 9'd1;
+                    sweep      <= sweep + 9'd1;
+                    freed      <= 1'b1;
+                    freed_slot <= sweep[7:0];
+                    freed_gen  <= 12'hFFF;
                     if (sweep == 9'd255) begin
                         state         <= C_IDLE;
                         control_ready <= 1'b1;
-                        free_fetch    <= 1'b1;
                     end
                 end
 
