@@ -536,13 +536,19 @@ module cluster_sums (
     );
 
     // The operation's time and flags are taken a stage early, so the third
-    // lane works from registers
+    // lane works from registers. A new slot reads nothing: its words are
+    // made as the update of an empty slot, the first time as the hit's own
+    // and the count word with the origin in place of the word read.
     reg  [35:0] m_time;
     reg  [7:0]  m_hit_flags;
 
     always @(posedge clk) begin
         if (!freeze) begin
-            m_data      <= m_rd;
+            case (s1_mop)
+                M_INIT0: m_data <= op_time;
+                M_INIT1: m_data <= {20'd0, op_x[7:0], op_y[7:0]};
+                default: m_data <= m_rd;
+            endcase
             m_time      <= op_time;
             m_hit_flags <= op_flags;
         end
@@ -560,43 +566,23 @@ module cluster_sums (
         end
     endfunction
 
+    // A split flag is an update that adds no pixel and the S flag alone
+    wire        m_mark   = s2_mop == M_FLAG;
     wire [35:0] m_other  = s2_mmerge ? m_hold : m_time;
     wire [10:0] m_count  = m_data[34:24];
-    wire [10:0] m_add    = s2_mmerge ? m_hold[34:24] : 11'd1;
+    wire [10:0] m_add    = s2_mmerge ? m_hold[34:24] : {10'd0, !m_mark};
     wire [11:0] m_total  = {1'b0, m_count} + {1'b0, m_add};
     wire        m_over   = m_total > 12'd2047;
-    wire [7:0]  m_flags  = m_data[23:16] | (s2_mmerge ? m_hold[23:16] : m_hit_flags)
+    wire [7:0]  m_flags  = m_data[23:16] | (s2_mmerge ? m_hold[23:16] : m_mark ? 8'd1 << `FLAG_S : m_hit_flags)
                          | (m_over ? (8'd1 << `FLAG_O) : 8'd0);
 
+    // Word 0 is the first time and word 1 the count word, by address
     always @(*) begin
-        m_we = 1'b0;
         m_wa = s2_mslot;
-        m_wd = 36'd0;
-        if (go && m_op == M_INIT0) begin
-            m_we = 1'b1;
-            m_wa = {1'b0, op_t};
-            m_wd = op_time;
-        end else if (go && m_op == M_INIT1) begin
-            m_we = 1'b1;
-            m_wa = {1'b1, op_t};
-            m_wd = {1'b0, 11'd1, op_flags, op_x[7:0], op_y[7:0]};
-        end else if (!freeze) begin
-            case (s2_mop)
-                M_HIT0: begin
-                    m_we = 1'b1;
-                    m_wd = time_min(m_data, m_other);
-                end
-                M_HIT1: begin
-                    m_we = 1'b1;
-                    m_wd = {1'b0, m_over ? 11'd2047 : m_total[10:0], m_flags, m_data[15:0]};
-                end
-                M_FLAG: begin
-                    m_we = 1'b1;
-                    m_wd = m_data | (36'd1 << (16 + `FLAG_S));
-                end
-                default: ;
-            endcase
-        end
+        m_we = !freeze && (s2_mop == M_HIT0 || s2_mop == M_HIT1 || s2_mop == M_FLAG
+                           || s2_mop == M_INIT0 || s2_mop == M_INIT1);
+        m_wd = s2_mslot[8] ? {1'b0, m_over ? 11'd2047 : m_total[10:0], m_flags, m_data[15:0]}
+                           : time_min(m_data, m_other);
     end
 
     always @(posedge clk) begin
