@@ -68,19 +68,6 @@ module cluster_lookup (
         endcase
     endfunction
 
-    // M row modulo 512, written as shifts and adds
-    function [8:0] skew;
-        input integer way;
-        input [8:0]   value;
-        case (way)
-            0:       skew = (value << 5) + (value << 3) + (value << 2) + value;
-            1:       skew = (value << 6) + (value << 4) + (value << 1) + value;
-            2:       skew = (value << 7) + (value << 6) + (value << 2) + value;
-            default: skew = (value << 7) + (value << 6) + (value << 5) + (value << 3)
-                          + (value << 2) + value;
-        endcase
-    endfunction
-
     // Way w keeps pixel (col, row) at (col + M row) mod 512
     function [8:0] offset_of;
         input integer way;
@@ -154,7 +141,11 @@ module cluster_lookup (
     genvar w;
     generate
         for (w = 0; w < 4; w = w + 1) begin : bases
-            assign start_base[9*w +: 9] = {1'b0, hit_col} + skew(w, {1'b0, hit_row});
+            // M row is made in a multiplier tile, which is cheaper than
+            // its shifts and adds in logic
+            wire [8:0] row_product = hit_row * multiplier(w);
+
+            assign start_base[9*w +: 9] = {1'b0, hit_col} + row_product;
         end
     endgenerate
 
