@@ -81,7 +81,7 @@ module cluster_builder (
     // =======================================================================
     wire              item_full;
     wire              item_empty;
-    wire [`CAL_W-1:0] item;
+    wire [64:0]       item;
     reg               item_pop;
     wire [2:0]        unused_item_level;
 
@@ -99,11 +99,12 @@ module cluster_builder (
     wire accept    = in_valid && in_ready;
     wire hit_start = accept && !in_marker;
 
-    mfx_fifo #(.WIDTH(`CAL_W), .DEPTH_LOG2(2)) items (
+    // The pixel of a hit travels with its own set from the lookup
+    mfx_fifo #(.WIDTH(65), .DEPTH_LOG2(2)) items (
         .clk     (clk),
         .rst     (rst),
         .wr_en   (accept),
-        .wr_data (in_data),
+        .wr_data ({in_marker, in_data[`CAL_FLAGS], in_data[`CAL_TIME], in_data[`CAL_ENERGY]}),
         .full    (item_full),
         .rd_en   (item_pop),
         .rd_data (item),
@@ -120,12 +121,12 @@ module cluster_builder (
             hits_pending <= hits_pending + {1'b0, hit_start} - {1'b0, hit_written};
     end
 
-    wire        item_marker = item[`CAL_MARKER];
-    wire [7:0]  item_flags  = item[`CAL_FLAGS];
-    wire [7:0]  item_col    = item[`CAL_COL];
-    wire [7:0]  item_row    = item[`CAL_ROW];
-    wire [35:0] item_time   = item[`CAL_TIME];
-    wire [19:0] item_energy = item[`CAL_ENERGY];
+    reg  [7:0]  item_col;
+    reg  [7:0]  item_row;
+    wire        item_marker = item[64];
+    wire [7:0]  item_flags  = item[63:56];
+    wire [35:0] item_time   = item[55:20];
+    wire [19:0] item_energy = item[19:0];
     wire        item_edge   = item_col == 8'd0 || item_col == 8'd255 || item_row == 8'd0 || item_row == 8'd255;
     wire [7:0]  hit_flags   = item_flags | (item_edge ? (8'd1 << `FLAG_E) : 8'd0);
 
@@ -1309,6 +1310,8 @@ module cluster_builder (
             drop_b        <= 1'b0;
             r_first       <= 1'b1;
             hit_time      <= item_time;
+            item_col      <= own_col;
+            item_row      <= own_row;
             diff_a        <= patch_a_index - own_at_a;
             diff_b        <= patch_b_index - own_at_b;
             dc_a          <= {1'b0, patch_a_col} - {1'b0, own_col};
