@@ -712,6 +712,35 @@ module sram_arbiter #(
         .rd_empty (return_empty)
     );
 
-    assign sram_ret_room = return_level <= (1 << RETURN_LOG2) - CTRL_IN_FLIGHT;
+    // A command taken in cycle k returns CTRL_IN_FLIGHT - 1 cycles later.
+    // The controller registers this flag, so a command taken in cycle k was
+    // judged on the level of cycle k - 1, which misses the commands taken
+    // in cycles k - CTRL_IN_FLIGHT to k - 1 and the one taken in k. Room
+    // therefore means CTRL_IN_FLIGHT + 1 free entries.
+    assign sram_ret_room = return_level <= (1 << RETURN_LOG2) - CTRL_IN_FLIGHT - 1;
+
+`ifndef SYNTHESIS
+    // Return room check, from the first reset of clk_sram on
+    reg  [RETURN_LOG2+1:0] commands_out;
+    reg                    room_checked;
+    wire [RETURN_LOG2+1:0] committed = {1'b0, return_level} + commands_out;
+
+    initial room_checked = 1'b0;
+
+    always @(posedge clk_sram or posedge rst_sram) begin
+        if (rst_sram) begin
+            commands_out <= 0;
+            room_checked <= 1'b1;
+        end else begin
+            commands_out <= commands_out + {{RETURN_LOG2+1{1'b0}}, sram_cmd_valid & sram_cmd_ready}
+                                         - {{RETURN_LOG2+1{1'b0}}, sram_ret_valid};
+            if (room_checked && committed > (1 << RETURN_LOG2)) begin
+                $display("ERROR %0t: sram_arbiter has %0d returns committed to a %0d-entry return FIFO",
+                         $realtime, committed, 1 << RETURN_LOG2);
+                $fatal(1);
+            end
+        end
+    end
+`endif
 
 endmodule

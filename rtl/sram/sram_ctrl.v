@@ -157,8 +157,18 @@ module sram_ctrl #(
 
     reg  [1:0] quiet;
     reg        last_write;
+    reg        room_q;
 
-    wire want_valid = running ? (cmd_valid & ret_room) : train_want;
+    // The room flag comes from a register, so the return FIFO level stays
+    // out of the accept path. The arbiter keeps an extra entry for it.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            room_q <= 1'b0;
+        else
+            room_q <= ret_room;
+    end
+
+    wire want_valid = running ? (cmd_valid & room_q) : train_want;
     wire want_write = running ? cmd_write : train_write;
     wire spacing_ok = ~(last_write | want_write) | (quiet == 2'd3);
     wire issue      = want_valid & spacing_ok;
@@ -191,12 +201,19 @@ module sram_ctrl #(
         end
     end
 
+    // The write data is loaded in every cycle except the two after a write
+    // is taken, so the hold enable comes from registers alone and not from
+    // the accept decision. A write is taken at least four cycles after the
+    // one before, so the cycle that takes it always loads its data.
+    reg  [2:0] write_phase;
+    wire       hold_data = (stage_valid & stage_write) | write_phase[0];
+
     always @(posedge clk) begin
         stage_write <= want_write;
         stage_train <= ~running;
         stage_addr  <= running ? cmd_addr : train_addr;
         stage_tag   <= cmd_tag;
-        if (issue & want_write)
+        if (!hold_data)
             write_hold <= running ? cmd_wdata : (train_addr[0] ? PATTERN_B : PATTERN_A);
     end
 
@@ -216,8 +233,6 @@ module sram_ctrl #(
     (* syn_useioff *) reg        we_n_q;
     (* syn_useioff *) reg        oe_n_q;
     (* syn_useioff *) reg [71:0] dq_capture;
-
-    reg [2:0] write_phase;
 
     (* keep *)
     always @(posedge clk) begin
@@ -311,20 +326,42 @@ module sram_ctrl #(
         track_tag     <= {track_tag[TAG_W*READ_LATENCY-1:0], stage_tag};
     end
 
-    wire returning   = track_valid[READ_LATENCY];
-    wire train_check = returning & track_train[READ_LATENCY] & ~track_write[READ_LATENCY];
-    wire [71:0] train_expect = track_pattern[READ_LATENCY] ? PATTERN_B : PATTERN_A;
+    // Training words are compared from ret_data, a cycle after capture,
+    // because the capture registers sit at pins spread over the top edge,
+    // and the 72 lines are judged in byte lanes a cycle before they are
+    // combined.
+    wire returning = track_valid[READ_LATENCY];
+    reg  train_check;
+    reg  lanes_check;
+    reg  train_pattern;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            ret_valid <= 1'b0;
-        else
-            ret_valid <= returning & ~track_train[READ_LATENCY];
+        if (rst) begin
+            ret_valid   <= 1'b0;
+            train_check <= 1'b0;
+            lanes_check <= 1'b0;
+        end else begin
+            ret_valid   <= returning & ~track_train[READ_LATENCY];
+            train_check <= returning & track_train[READ_LATENCY] & ~track_write[READ_LATENCY];
+            lanes_check <= train_check;
+        end
     end
 
     always @(posedge clk) begin
-        ret_data <= dq_capture;
-        ret_tag  <= track_tag[TAG_W*READ_LATENCY +: TAG_W];
+        ret_data      <= dq_capture;
+        ret_tag       <= track_tag[TAG_W*READ_LATENCY +: TAG_W];
+        train_pattern <= track_pattern[READ_LATENCY];
+    end
+
+    // Case inequality, so unknown data fails a tap in four-state
+    // simulation too
+    wire [71:0] train_expect = train_pattern ? PATTERN_B : PATTERN_A;
+    reg  [8:0]  lane_error;
+    integer     lane;
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < 9; lane = lane + 1)
+            lane_error[lane] <= ret_data[8*lane +: 8] !== train_expect[8*lane +: 8];
     end
 
     // -----------------------------------------------------------------------
@@ -341,7 +378,9 @@ module sram_ctrl #(
     wire [6:0] centre          = best_start + best_length[7:1];
 
     // Compared a cycle ahead; the run counts only change in ST_JUDGE, which
-    // follows several cycles of ST_DRAIN.
+    // follows several cycles of ST_DRAIN. A run of n + 1 taps is longer
+    // than the best one exactly when n is at least the best length, which
+    // keeps the increment out of the compare.
     reg        run_longer;
 
     always @(posedge clk or posedge rst) begin
@@ -355,9 +394,7 @@ module sram_ctrl #(
             tap_error       <= 1'b0;
             limit_seen      <= 1'b0;
         end else begin
-            // Case inequality, so unknown data fails a tap in four-state
-            // simulation too
-            if (train_check && dq_capture !== train_expect)
+            if (lanes_check && |lane_error)
                 tap_error <= 1'b1;
 
             case (state)
@@ -471,7 +508,7 @@ module sram_ctrl #(
     // These registers have no reset, see above; the state machine is held in
     // ST_IDLE while clk_sram is in reset, so none of them moves then.
     always @(posedge clk) begin
-        run_longer <= next_run_length > best_length;
+        run_longer <= run_length >= best_length;
 
         case (state)
             ST_DOWN:
