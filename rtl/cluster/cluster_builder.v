@@ -602,10 +602,6 @@ module cluster_builder (
 
     wire        move_target  = target != list_tail;
     wire [35:0] join_last    = time_max(target_last, item_time);
-    wire [8:0]  offset_x     = {1'b0, item_col} - {1'b0, info_col0};
-    wire [8:0]  offset_y     = {1'b0, item_row} - {1'b0, info_row0};
-    wire [8:0]  shift_x      = {1'b0, x_col0} - {1'b0, info_col0};
-    wire [8:0]  shift_y      = {1'b0, x_row0} - {1'b0, info_row0};
     wire [35:0] close_diff   = close_limit - other_last;
     wire        close_now    = close_early || (!close_diff[35] && close_diff != 36'd0);
     wire        candidate    = state == C_R && r3_v && near_in_time(hit_time, r3_last, join_time);
@@ -653,6 +649,12 @@ module cluster_builder (
     reg  [2:0]  op_type;
     reg  [1:0]  op_slot_sel;
 
+    // Hit offset, origin shift of a merge, or the origin of a new slot
+    wire [7:0]  op_col  = op_type == OP_MERGE ? x_col0 : item_col;
+    wire [7:0]  op_row  = op_type == OP_MERGE ? x_row0 : item_row;
+    wire [7:0]  op_col0 = op_type == OP_INIT ? 8'd0 : info_col0;
+    wire [7:0]  op_row0 = op_type == OP_INIT ? 8'd0 : info_row0;
+
     always @(*) begin
         op_data[92:90] = op_type;
         case (op_slot_sel)
@@ -663,8 +665,8 @@ module cluster_builder (
         endcase
         op_data[81:70] = item_energy[19:8];
         op_data[69:62] = op_type == OP_MERGE ? other : item_energy[7:0];
-        op_data[61:53] = op_type == OP_MERGE ? shift_x : op_type == OP_INIT ? {1'b0, item_col} : offset_x;
-        op_data[52:44] = op_type == OP_MERGE ? shift_y : op_type == OP_INIT ? {1'b0, item_row} : offset_y;
+        op_data[61:53] = {1'b0, op_col} - {1'b0, op_col0};
+        op_data[52:44] = {1'b0, op_row} - {1'b0, op_row0};
         op_data[43:8]  = item_time;
         op_data[7:0]   = op_type == OP_CLOSE ? (close_early ? (8'd1 << `FLAG_S) : 8'd0) : hit_flags;
     end
