@@ -510,13 +510,23 @@ module cluster_builder (
     reg         stage_v;
     reg         stage_last;
     reg         stage_end;
-    reg  [5:0]  stage_key;
+    reg  [3:0]  stage_pos;
+    reg         stage_at_a,    stage_at_b;
+    reg         stage_above_a, stage_above_b;
     reg  [7:0]  stage_slot;
     reg  [11:0] stage_gen;
 
-    wire        stage_drop   = (drop_a && stage_key == key_a) || (drop_b && stage_key == key_b);
-    wire        insert_after = stage_end || (insert_on_a ? stage_key > key_a : stage_key > key_b);
-    wire        insert_same  = insert_on_a ? stage_key == key_a : stage_key == key_b;
+    wire        stage_drop   = (drop_a && stage_at_a) || (drop_b && stage_at_b);
+    wire        insert_after = stage_end || (insert_on_a ? stage_above_a : stage_above_b);
+    wire        insert_same  = insert_on_a ? stage_at_a : stage_at_b;
+
+    // Order of a match against the two written words, found as it enters
+    // the stage: the keys are set in the first resolve cycle, which may
+    // also load the stage
+    wire [5:0]  match_key    = {match_pos, match_way};
+    wire [5:0]  key_a_now    = r_first ? {patch_a_pos, patch_a_way} : key_a;
+    wire [5:0]  key_b_now    = r_first ? {patch_b_pos, patch_b_way} : key_b;
+
     reg         stage_take;
     wire        fetch_due  = fetch_step != 2'd2 && tail_empty;
 
@@ -533,7 +543,7 @@ module cluster_builder (
         issue       = 1'b0;
         issue_patch = 1'b0;
         issue_kind  = K_MATCH;
-        issue_pos   = stage_key[5:2];
+        issue_pos   = stage_pos;
         issue_elig  = 1'b1;
         issue_slot  = stage_slot;
         issue_gen   = stage_gen;
@@ -1363,12 +1373,16 @@ module cluster_builder (
         if (stage_take)
             stage_v <= 1'b0;
         if (match_pop) begin
-            stage_v    <= 1'b1;
-            stage_last <= match_end;
-            stage_end  <= match_end;
-            stage_key  <= {match_pos, match_way};
-            stage_slot <= match_slot;
-            stage_gen  <= match_gen;
+            stage_v       <= 1'b1;
+            stage_last    <= match_end;
+            stage_end     <= match_end;
+            stage_pos     <= match_pos;
+            stage_at_a    <= match_key == key_a_now;
+            stage_at_b    <= match_key == key_b_now;
+            stage_above_a <= match_key > key_a_now;
+            stage_above_b <= match_key > key_b_now;
+            stage_slot    <= match_slot;
+            stage_gen     <= match_gen;
         end
         if (issue_patch) begin
             if (insert_on_a)
