@@ -37,10 +37,16 @@ ebr=$(grep -m1 'DP16KD:' "$log1" | awk '{print $3}' | cut -d/ -f1)
 mult=$(grep -m1 'MULT18X18D:' "$log1" | awk '{print $3}' | cut -d/ -f1)
 echo "cluster builder: $total logic cells ($logic logic, $carry carry, $ram RAM, $ramw RAM write), $ff FF, $ebr EBR, $mult MULT18"
 
+# Frequency per seed, with the start and end of its worst path
 status=0
 for seed in $seeds; do
-    echo "cluster builder seed $seed: $(grep 'Max frequency' "$out/seed$seed.log" | tail -n 1 | sed 's/.*clock //')"
-    if grep 'Max frequency' "$out/seed$seed.log" | tail -n 1 | grep -q "FAIL"; then
+    log="$out/seed$seed.log"
+    echo "cluster builder seed $seed: $(grep 'Max frequency' "$log" | tail -n 1 | sed 's/.*clock //')"
+    first=$(grep -n 'Critical path report for clock' "$log" | tail -n 1 | cut -d: -f1)
+    path=$(tail -n +"$first" "$log" | sed '/^Info: *$/q' | grep -E 'Source|Sink')
+    echo "    from $(echo "$path" | head -n 1 | awk '{print $NF}')"
+    echo "    to   $(echo "$path" | tail -n 1 | awk '{print $NF}')"
+    if grep 'Max frequency' "$log" | tail -n 1 | grep -q "FAIL"; then
         status=1
     fi
 done

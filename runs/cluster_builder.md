@@ -1,0 +1,116 @@
+# Area and Timing of the Cluster Builder
+
+## 1. Cause
+
+Eight cluster builders are placed in the image, and at commit 40328c2 each took 4,605 logic
+cells, 2,363 flip-flops, 12 DP16KD and 3 MULT18X18D. They were the main reason why the image did
+not fit the LFE5U-85F. The goal for one builder was at most 3,000 logic cells with no more than
+12 DP16KD, the same cycles per hit (10.84 at peak and 10.53 for one-pixel clusters, against 11.25
+available) and 120 MHz out of context on three seeds.
+
+A hierarchical synthesis (`synth_ecp5 -nowidelut -noflatten`) of 40328c2 split the cells as
+follows. The slot control took 2,029 LUT4 and 186 CCU2C, the sums 696 LUT4, 72 CCU2C and 24
+DPR16X4, the lookup 375 LUT4 and 50 CCU2C, and five small FIFOs in LUT RAM held 89 DPR16X4. The
+largest of these was the lookup's two-entry queue of own sets, 140 bits wide, which took 35
+DPR16X4 (210 cells) to hold 280 bits. A count of the LUTs in the input cone of every register and
+RAM port showed that the data and address ports of the two slot tables took about 500
+cells, the operation word for the sums about 150, and the third lane's write data about 270.
+
+## 2. Changes
+
+Each change below keeps the records, counters and marker time bit-exact against the C++ model.
+None of them narrows a time comparison, because a T0 or a reset of time lets a hit meet a root
+whose last time is arbitrary, and the specification gives the result modulo 2^36 for that case.
+
+The lookup keeps its two own sets in a head register and a spare register. The head is loaded
+from the spare or from the tag stage, so the control reads it straight from flip-flops. A single
+register was tried first and gave 11.56 cycles per hit at peak, so the second entry stays.
+
+The reset sweep of the pixel store clears only the valid bit of an entry, since no other field of
+an entry is read unless it is valid. The slot tables are swept through the free-list write path,
+one freed slot per cycle with generation zero, which removes the sweep's own port multiplexers.
+
+The third lane of the sums writes a new slot as the update of an empty slot. The word register is
+loaded with the hit's time or with the origin instead of a read, and a split flag is an update
+that adds no pixel and the S flag. The write data is then one multiplexer chosen by the word
+address.
+
+The lookup forms M row of each way in a MULT18X18D, which replaces four trees of shifts and adds.
+The pixel of a hit reaches the control with its own set, so the item queue holds 65 bits instead
+of 81. One subtractor per axis now gives the hit offset, the origin shift of a merge and the
+origin of a new slot.
+
+The control compares a match with the two written words as the match enters its stage register,
+and keeps the result in four flip-flops. This takes the 6-bit comparisons off the path from the
+stage register to the read address of the slot table.
+
+## 3. Runs
+
+Every figure was measured on the design files of the commit named, with the commands below run
+from the repository root. The unit and smoke runs were made on a copy of the committed tree with
+those files, so that changes of other units in the working tree did not enter. Logic cells are
+the "Total LUT4s" line of the nextpnr pack log, which counts logic LUTs, two cells per CCU2C and
+six per DPR16X4.
+
+```
+yosys -p "read_verilog -Irtl -DSYNTHESIS <unit files>; synth_ecp5 -nowidelut -top cluster_builder -json X.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pack-only --json X.json --log pack.log
+bash tb/unit/cluster/ooc_timing.sh <out>                   (the same synthesis, seeds 1-3 at 120 MHz)
+bash tb/unit/cluster/run.sh <out>                          (lint, cases under Icarus and Verilator)
+tb/top/run.sh verilator smoke <out>                        (top-level records against the model)
+BUILD=<out> python3 tb/unit/cluster/check_faults.py        (planted faults, final tree)
+```
+
+The unit bench passed 159 of 159 runs on every commit in the table, and the smoke run passed on
+every commit that changed the control or the sums. The fault check caught 6 of 6 planted faults on
+the final tree. The figures of each step are given below, with cycles per hit as the bench reports
+them for the peak and the one-pixel streams.
+
+| Step                                   | Commit  | Cells | FF    | EBR | MULT18 | Fmax, seeds 1 / 2 / 3 (MHz) | Cycles per hit |
+|----------------------------------------|---------|-------|-------|-----|--------|-----------------------------|----------------|
+| Start                                  | 40328c2 | 4,605 | 2,363 | 12  | 3      | 105.06 / 101.55 / 103.33    | 10.84 / 10.53  |
+| Own sets in flip-flops                 | efdcddc | 4,526 | 2,641 | 12  | 3      | not run                     | 10.84 / 10.53  |
+| Store sweep clears the valid bit       | 53c975a | 4,508 | 2,641 | 12  | 3      | not run                     | 10.84 / 10.53  |
+| Slot sweep through the free list       | 3554878 | 4,469 | 2,641 | 12  | 3      | not run                     | 10.84 / 10.53  |
+| Third lane written as updates          | 8150898 | 4,451 | 2,641 | 12  | 3      | not run                     | 10.84 / 10.53  |
+| Skew products in MULT18X18D            | d743391 | 4,383 | 2,641 | 12  | 7      | not run                     | 10.84 / 10.53  |
+| Pixel with the own set                 | c97bfc4 | 4,356 | 2,657 | 12  | 7      | 106.58 / 106.37 / 104.35    | 10.84 / 10.53  |
+| One offset subtractor per axis         | 892c4d9 | 4,343 | 2,657 | 12  | 7      | not run                     | 10.84 / 10.53  |
+| Match order kept with the stage        | adf5dfd | 4,292 | 2,659 | 12  | 7      | 106.76 / 107.90 / 107.28    | 10.84 / 10.53  |
+
+Two further attempts were measured and dropped. Writing only the enabled bytes of the slot tables
+gave the same cell count, since synthesis had already found it. Registering the join test and the
+close difference from the slot table's read data cost 15 cells and lowered Fmax to 98.04 / 97.34 /
+101.69 MHz, because the DP16KD output takes 4.26 ns before any logic.
+
+## 4. Worst Paths
+
+The final tree misses 120 MHz by about 12 % on every seed. The worst paths are listed below.
+
+| Seed | Fmax (MHz) | From                              | To                                      |
+|------|------------|-----------------------------------|-----------------------------------------|
+| 1    | 106.76     | way RAM read data (DP16KD, 4.26 ns) | tag match into the match queue control |
+| 2    | 107.90     | `close_limit`                     | 36-bit close difference into `freed_gen` |
+| 3    | 107.28     | `close_limit`                     | close difference into the sums issue    |
+
+The first path can only be shortened with the DP16KD output register, which adds one cycle to
+every lookup. The close paths can be cut by deciding the close of the front root one cycle
+earlier from registers, not from the read data, which was not done.
+
+## 5. What Is Left
+
+The builder is 1,292 cells above its goal of 3,000. A hierarchical synthesis of the final tree
+gives 2,003 LUT4 and 176 CCU2C in the control, 649 LUT4, 72 CCU2C and 24 DPR16X4 in the sums and
+391 LUT4 and 50 CCU2C in the lookup. The remaining cells are mostly multiplexers that the present
+structure needs: the per-way own set with its two patches, the issue choice of the resolve
+pipeline, the write ports of the slot tables, the two accumulator lanes of the sums with their
+operand choices, and the 93-bit operation queue in LUT RAM. No block RAM is free for the operation
+queue, since the twelve DP16KD are filled by the four ways, the two slot tables and the three sums
+lanes.
+
+A further large saving needs a change of structure rather than of expressions. The candidates are
+one shared accumulator for lanes A and B, products of the merge formed from squares made in a
+MULT18X18D instead of the two stored products, own ways read through the match queue instead of
+the per-way registers, and the slow entry choice folded into the resolve pipeline. Each of these
+changes the merge or resolve timing and needs its own throughput run. A synthesis with `-abc9` gave
+the same cell count, so the flow option does not help this unit.
