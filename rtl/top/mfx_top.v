@@ -818,6 +818,7 @@ module mfx_top #(
         .coef_read       (coef_read),
         .coef_rdata      (coef_rdata),
         .coef_done       (coef_done),
+        .coef_blocked    (arbiter_rst_proc),
         .flash_addr      (flash_addr),
         .flash_wr        (flash_wr),
         .flash_rd        (flash_rd),

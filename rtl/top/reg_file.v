@@ -62,6 +62,7 @@ module reg_file #(
     output reg         coef_read,
     input  wire [71:0] coef_rdata,
     input  wire        coef_done,
+    input  wire        coef_blocked,
 
     // flash block
     output wire [9:0]  flash_addr,
@@ -426,19 +427,26 @@ module reg_file #(
     // -----------------------------------------------------------------------
     // A command is acknowledged only when the SRAM access has completed, so a
     // reply to a coefficient write means every later hit read sees the word.
+    // A command written while the arbiter is still in reset waits for its
+    // release, and the time limit counts from the write. The timer stops at
+    // its limit, so the reply still sees it there.
     reg        coef_pending;
+    reg        coef_issue;
+    reg        coef_is_write;
     reg [10:0] coef_timer;
     reg [71:0] coef_result;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            coef_addr    <= 19'd0;
-            coef_wdata   <= 72'd0;
-            coef_write   <= 1'b0;
-            coef_read    <= 1'b0;
-            coef_pending <= 1'b0;
-            coef_timer   <= 11'd0;
-            coef_result  <= 72'd0;
+            coef_addr     <= 19'd0;
+            coef_wdata    <= 72'd0;
+            coef_write    <= 1'b0;
+            coef_read     <= 1'b0;
+            coef_pending  <= 1'b0;
+            coef_issue    <= 1'b0;
+            coef_is_write <= 1'b0;
+            coef_timer    <= 11'd0;
+            coef_result   <= 72'd0;
         end else begin
             coef_write <= 1'b0;
             coef_read  <= 1'b0;
@@ -449,21 +457,28 @@ module reg_file #(
                     3'd2: coef_wdata[63:32]  <= req_wdata;
                     3'd3: coef_wdata[71:64]  <= req_wdata[7:0];
                     3'd4: begin
-                        coef_write   <= req_wdata[0];
-                        coef_read    <= req_wdata[1];
-                        coef_pending <= req_wdata[0] | req_wdata[1];
-                        coef_timer   <= 11'd0;
+                        coef_pending  <= req_wdata[0] | req_wdata[1];
+                        coef_issue    <= req_wdata[0] | req_wdata[1];
+                        coef_is_write <= req_wdata[0];
+                        coef_timer    <= 11'd0;
                     end
                     default: ;
                 endcase
             end
+            if (coef_issue && !coef_blocked) begin
+                coef_issue <= 1'b0;
+                coef_write <= coef_is_write;
+                coef_read  <= !coef_is_write;
+            end
             if (coef_pending) begin
-                coef_timer <= coef_timer + 1'b1;
-                if (coef_done) begin
+                if (!(&coef_timer))
+                    coef_timer <= coef_timer + 1'b1;
+                if (coef_done && !coef_issue) begin
                     coef_pending <= 1'b0;
                     coef_result  <= coef_rdata;
                 end else if (&coef_timer) begin
                     coef_pending <= 1'b0;
+                    coef_issue   <= 1'b0;
                 end
             end
         end
