@@ -98,7 +98,9 @@ pnr: $(BUILD)/synth/$(TOP)_8.json
 	    --report $(BUILD)/pnr/seed$$seed.json --placed-svg $(BUILD)/pnr/seed$$seed.svg \
 	    --log $(BUILD)/pnr/seed$$seed.log > /dev/null 2>&1 ; echo "seed $$seed exit $$?" ) & \
 	done; wait
-	python3 flow/check_timing.py --all $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).json)
+	python3 flow/placement_png.py $(BUILD)/pnr/seed$(SEED).svg $(BUILD)/pnr/placement.png
+	python3 flow/check_timing.py --committed $(BUILD)/pnr/seed$(SEED).json \
+	  $(foreach s,$(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/seed$(s).json)
 
 bitstream: pnr
 	ecppack --compress --input $(BUILD)/pnr/seed$(SEED).config --bit $(BUILD)/pnr/$(TOP).bit

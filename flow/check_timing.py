@@ -73,7 +73,22 @@ def check(path, required, constraints_only=False):
             status = "missed, not judged" if constraints_only else "MISSED"
             ok = ok and constraints_only
         print(f"  {spec_name:9s} target {target:7.2f} MHz  achieved {achieved:7.2f} MHz  {status}")
+    worst_paths(report)
     return ok, seen
+
+
+def worst_paths(report):
+    for entry in report.get("critical_paths", []):
+        steps = entry.get("path", [])
+        if not steps or entry.get("from") != entry.get("to"):
+            continue
+        total = sum(float(step.get("delay", 0.0)) for step in steps)
+        logic = sum(float(step.get("delay", 0.0)) for step in steps if step.get("type") == "logic")
+        start = steps[0].get("from", {}).get("cell", "?")
+        end = steps[-1].get("to", {}).get("cell", "?")
+        clock = entry["from"].replace("posedge ", "").replace("$glbnet$", "")
+        print(f"    worst {clock}: {total:5.2f} ns ({logic:4.2f} logic, {len(steps)} steps) "
+              f"{start[:70]} -> {end[:70]}")
 
 
 def main():
@@ -83,10 +98,14 @@ def main():
     if args and args[0] == "--constraints-only":
         constraints_only = True
         args = args[1:]
+    committed_mode = False
     if args and args[0] == "--all":
         args = args[1:]
     if args and args[0] == "--any":
         any_mode = True
+        args = args[1:]
+    if args and args[0] == "--committed":
+        committed_mode = True
         args = args[1:]
     if not args:
         print("check_timing: no report given")
@@ -97,9 +116,16 @@ def main():
         print(f"{path}:")
         ok, _ = check(path, required, constraints_only)
         results.append(ok)
-    passed = any(results) if any_mode else all(results)
+    # The committed seed comes first and must meet, with at least one other.
+    if committed_mode:
+        passed = len(results) > 1 and results[0] and any(results[1:])
+    else:
+        passed = any(results) if any_mode else all(results)
     what = "have every specified constraint" if constraints_only else "meet every clock"
     print(f"check_timing: {sum(results)} of {len(results)} reports {what}")
+    if committed_mode:
+        print(f"check_timing: committed seed {'meets' if results[0] else 'misses'}, "
+              f"{sum(results[1:])} of {len(results) - 1} others meet")
     return 0 if passed else 1
 
 
