@@ -64,8 +64,8 @@ module cluster_sums (
     // -----------------------------------------------------------------------
     // Lane operations: the accumulator takes the word read (LD), the word
     // plus the product (LDP), the word plus itself (LDA), itself plus the
-    // product (ADDP), zero (Z) or the product (ZP). RD only reads, for a
-    // capture or the record.
+    // product (ADDP), zero (Z) or the product (ZP). RD only reads, for the
+    // record.
     localparam [2:0] L_NONE = 3'd0,
                      L_RD   = 3'd1,
                      L_LD   = 3'd2,
@@ -75,9 +75,13 @@ module cluster_sums (
                      L_Z    = 3'd6,
                      L_ZP   = 3'd7;
 
-    // Multiplier factor and operand
-    localparam [2:0] A_X = 3'd0, A_Y = 3'd1, A_2X = 3'd2, A_2Y = 3'd3, A_ONE = 3'd4;
-    localparam [1:0] B_E = 2'd0, B_PROD = 2'd1, B_MEM = 2'd2;
+    // Multiplier factor
+    localparam [2:0] A_X   = 3'd0,
+                     A_Y   = 3'd1,
+                     A_2X  = 3'd2,
+                     A_2Y  = 3'd3,
+                     A_ONE = 3'd4,
+                     A_SQ  = 3'd5;
 
     // Third lane, first time and the count word
     localparam [2:0] M_NONE  = 3'd0,
@@ -91,10 +95,7 @@ module cluster_sums (
 
     reg        u_last;
     reg [2:0]  u_a;
-    reg [1:0]  u_b;
-    reg [1:0]  u_bidx;
-    reg        u_capp;
-    reg        u_cidx;
+    reg        u_e;
     reg [2:0]  a_op;
     reg        a_m;
     reg [1:0]  a_word;
@@ -117,7 +118,7 @@ module cluster_sums (
 
     always @(*) begin
         u_last = 1'b0;
-        u_a = A_X;  u_b = B_E;  u_bidx = 2'd0;  u_capp = 1'b0;  u_cidx = 1'b0;
+        u_a = A_X;  u_e = 1'b1;
         a_op = L_NONE;  a_m = 1'b0;  a_word = 2'd0;  a_wr = 1'b0;
         a_cap = 1'b0;  a_out = 1'b0;
         b_op = L_NONE;  b_m = 1'b0;  b_word = 1'b0;  b_wr = 1'b0;  b_out = 1'b0;
@@ -146,12 +147,12 @@ module cluster_sums (
             OP_ADD: begin
                 case (step)
                     4'd0: begin
-                        u_a = A_X;  u_capp = 1'b1;  u_cidx = 1'b0;
+                        u_a = A_X;
                         a_op = L_LDP;  a_word = 2'd1;  a_wr = 1'b1;
                         m_op = M_HIT0;
                     end
                     4'd1: begin
-                        u_a = A_Y;  u_capp = 1'b1;  u_cidx = 1'b1;
+                        u_a = A_Y;
                         a_op = L_LDP;  a_word = 2'd2;  a_wr = 1'b1;
                         m_op = M_HIT1;
                     end
@@ -160,28 +161,31 @@ module cluster_sums (
                         a_op = L_LDP;  a_word = 2'd0;  a_wr = 1'b1;
                     end
                     4'd3: begin
-                        u_a = A_X;  u_b = B_PROD;  u_bidx = 2'd0;
+                        u_a = A_SQ;
                         b_op = L_LDP;  b_word = 1'b0;  b_wr = 1'b1;
                     end
                     4'd4: begin
-                        u_a = A_Y;  u_b = B_PROD;  u_bidx = 2'd0;
+                        u_a = A_SQ;
                         a_op = L_LDP;  a_word = 2'd3;  a_wr = 1'b1;
                     end
                     default: begin
-                        u_a = A_Y;  u_b = B_PROD;  u_bidx = 2'd1;
+                        u_a = A_SQ;
                         b_op = L_LDP;  b_word = 1'b1;  b_wr = 1'b1;
                         u_last = 1'b1;
                     end
                 endcase
             end
 
-            // Merged sums moved by (d, e) = (x, y) and added. P0 = d S0m and
-            // P1 = e S0m.
+            // Merged sums moved by (d, e) = (x, y) and added. The factor
+            // takes d d, d e and e e in steps 3 to 5, and the operand holds
+            // S0, Sx and then Sy of the merged slot from steps 3, 9 and 11.
+            // Sxx, Syy and Sxy are written twice, the second time with the
+            // products of Sx and Sy.
             OP_MERGE: begin
+                u_e = 1'b0;
                 case (step)
                     4'd0: begin
                         a_op = L_LD;  a_m = 1'b1;  a_word = 2'd0;  a_cap = 1'b1;
-                        b_op = L_LD;  b_m = 1'b1;  b_word = 1'b0;
                         m_op = M_CAP0;  m_m = 1'b1;
                     end
                     4'd1: begin
@@ -189,58 +193,51 @@ module cluster_sums (
                         m_op = M_HIT0;  m_merge = 1'b1;
                     end
                     4'd2: begin
-                        a_op = L_RD;  a_m = 1'b1;  a_word = 2'd1;  a_cap = 1'b1;
                         m_op = M_CAP1;  m_m = 1'b1;
                     end
                     4'd3: begin
-                        a_op = L_RD;  a_m = 1'b1;  a_word = 2'd2;  a_cap = 1'b1;
+                        u_a = A_SQ;
+                        b_op = L_LDP;  b_m = 1'b1;  b_word = 1'b0;
                         m_op = M_HIT1;  m_merge = 1'b1;
                     end
                     4'd4: begin
-                        u_a = A_X;  u_b = B_MEM;  u_bidx = 2'd0;  u_capp = 1'b1;  u_cidx = 1'b0;
-                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd1;
-                    end
-                    4'd5: begin
-                        a_op = L_LDA;  a_word = 2'd1;  a_wr = 1'b1;
-                    end
-                    4'd6: begin
-                        u_a = A_Y;  u_b = B_MEM;  u_bidx = 2'd0;  u_capp = 1'b1;  u_cidx = 1'b1;
-                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd2;
-                    end
-                    4'd7: begin
-                        u_a = A_2X;  u_b = B_MEM;  u_bidx = 2'd1;
-                        a_op = L_LDA;  a_word = 2'd2;  a_wr = 1'b1;
-                        b_op = L_ADDP;
-                    end
-                    4'd8: begin
-                        u_a = A_X;  u_b = B_PROD;  u_bidx = 2'd0;
-                        b_op = L_ADDP;
-                    end
-                    4'd9: begin
-                        u_a = A_X;  u_b = B_MEM;  u_bidx = 2'd2;
+                        u_a = A_SQ;
                         a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd3;
                         b_op = L_LDA;  b_word = 1'b0;  b_wr = 1'b1;
                     end
+                    4'd5: begin
+                        u_a = A_SQ;
+                        a_op = L_LDA;  a_word = 2'd3;  a_wr = 1'b1;
+                        b_op = L_LDP;  b_m = 1'b1;  b_word = 1'b1;
+                    end
+                    4'd6: begin
+                        u_a = A_X;
+                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd1;  a_cap = 1'b1;
+                        b_op = L_LDA;  b_word = 1'b1;  b_wr = 1'b1;
+                    end
+                    4'd7: begin
+                        a_op = L_LDA;  a_word = 2'd1;  a_wr = 1'b1;
+                    end
+                    4'd8: begin
+                        u_a = A_Y;
+                        a_op = L_LDP;  a_m = 1'b1;  a_word = 2'd2;  a_cap = 1'b1;
+                    end
+                    4'd9: begin
+                        u_a = A_2X;
+                        a_op = L_LDA;  a_word = 2'd2;  a_wr = 1'b1;
+                        b_op = L_LDP;  b_word = 1'b0;  b_wr = 1'b1;
+                    end
                     4'd10: begin
-                        u_a = A_Y;  u_b = B_MEM;  u_bidx = 2'd1;
-                        a_op = L_ADDP;
-                        b_op = L_LD;  b_m = 1'b1;  b_word = 1'b1;
+                        u_a = A_Y;
+                        a_op = L_LDP;  a_word = 2'd3;  a_wr = 1'b1;
                     end
                     4'd11: begin
-                        u_a = A_Y;  u_b = B_PROD;  u_bidx = 2'd0;
-                        a_op = L_ADDP;
-                    end
-                    4'd12: begin
-                        u_a = A_2Y;  u_b = B_MEM;  u_bidx = 2'd2;
-                        a_op = L_LDA;  a_word = 2'd3;  a_wr = 1'b1;
-                        b_op = L_ADDP;
-                    end
-                    4'd13: begin
-                        u_a = A_Y;  u_b = B_PROD;  u_bidx = 2'd1;
-                        b_op = L_ADDP;
+                        u_a = A_X;
+                        a_op = L_ADDP;  a_word = 2'd3;  a_wr = 1'b1;
                     end
                     default: begin
-                        b_op = L_LDA;  b_word = 1'b1;  b_wr = 1'b1;
+                        u_a = A_2Y;
+                        b_op = L_LDP;  b_word = 1'b1;  b_wr = 1'b1;
                         u_last = 1'b1;
                     end
                 endcase
@@ -311,8 +308,6 @@ module cluster_sums (
     reg [2:0]  s1_bop,   s2_bop,   s3_bop,   s4_bop;
     reg        s1_bwr,   s2_bwr,   s3_bwr,   s4_bwr;
     reg        s1_bout,  s2_bout,  s3_bout;
-    reg        s1_capp,  s2_capp;
-    reg        s1_pidx,  s2_pidx;
     reg [8:0]  s1_mslot, s2_mslot;
     reg [2:0]  s1_mop,   s2_mop;
     reg        s1_mmerge, s2_mmerge;
@@ -334,7 +329,6 @@ module cluster_sums (
             {s1_bop, s2_bop, s3_bop, s4_bop} <= 12'd0;
             {s1_bwr, s2_bwr, s3_bwr, s4_bwr} <= 4'd0;
             {s1_bout, s2_bout, s3_bout} <= 3'd0;
-            {s1_capp, s2_capp} <= 2'd0;
             {s1_mop, s2_mop} <= 6'd0;
             {s1_close, s2_close, s3_close} <= 3'd0;
             {s1_end, s2_end, s3_end} <= 3'd0;
@@ -348,7 +342,6 @@ module cluster_sums (
             s1_bop    <= go ? b_op : L_NONE;
             s1_bwr    <= go && b_wr;
             s1_bout   <= go && b_out;
-            s1_capp   <= go && u_capp;
             s1_mop    <= go ? m_op : M_NONE;
             s1_mclose <= go && m_close;
             s1_close  <= go && (a_out || b_out);
@@ -362,7 +355,6 @@ module cluster_sums (
             {s2_bop, s3_bop, s4_bop} <= {s1_bop, s2_bop, s3_bop};
             {s2_bwr, s3_bwr, s4_bwr}       <= {s1_bwr, s2_bwr, s3_bwr};
             {s2_bout, s3_bout}   <= {s1_bout, s2_bout};
-            s2_capp              <= s1_capp;
             s2_mop               <= s1_mop;
             {s2_close, s3_close} <= {s1_close, s2_close};
             {s2_end, s3_end}     <= {s1_end, s2_end};
@@ -376,7 +368,6 @@ module cluster_sums (
             s1_aword  <= a_word;
             s1_bslot  <= b_m ? slot_m : op_t;
             s1_bword  <= b_word;
-            s1_pidx   <= u_cidx;
             s1_mslot  <= {m_close ? step[0] : (m_op == M_CAP1 || m_op == M_HIT1 || m_op == M_INIT1
                                                || m_op == M_FLAG), m_m ? slot_m : op_t};
             s1_mmerge <= m_merge;
@@ -386,7 +377,6 @@ module cluster_sums (
             {s2_aword, s3_aword, s4_aword} <= {s1_aword, s2_aword, s3_aword};
             {s2_bslot, s3_bslot, s4_bslot} <= {s1_bslot, s2_bslot, s3_bslot};
             {s2_bword, s3_bword, s4_bword} <= {s1_bword, s2_bword, s3_bword};
-            s2_pidx   <= s1_pidx;
             s2_mslot  <= s1_mslot;
             s2_mmerge <= s1_mmerge;
             {s2_split, s3_split} <= {s1_split, s2_split};
@@ -398,27 +388,32 @@ module cluster_sums (
     // -----------------------------------------------------------------------
     // Multiplier, factor times a 48-bit operand modulo 2^48
     // -----------------------------------------------------------------------
-    reg  [47:0] rf_prod [0:1];
-    reg  [47:0] rf_mem  [0:3];
-    reg  signed [9:0] mul_a;
-    reg  [47:0] mul_b;
-    wire [47:0] product_next;
-    reg  [47:0] product;
+    // The square for step n is made in step n - 1 from the operation at the
+    // head: x x, then x y, then y y.
+    wire signed [8:0]  square_left  = step == 4'd4 ? op_y : op_x;
+    wire signed [8:0]  square_right = step == 4'd2 ? op_x : op_y;
+    reg  signed [17:0] square;
+    wire [47:0]        a_rd;
+    reg  signed [17:0] mul_a;
+    reg  [47:0]        mul_b;
+    wire [47:0]        product_next;
+    reg  [47:0]        product;
 
     always @(posedge clk) begin
         if (!freeze) begin
+            square <= square_left * square_right;
             case (u_a)
-                A_X:     mul_a <= {op_x[8], op_x};
-                A_Y:     mul_a <= {op_y[8], op_y};
-                A_2X:    mul_a <= {op_x, 1'b0};
-                A_2Y:    mul_a <= {op_y, 1'b0};
-                default: mul_a <= 10'sd1;
+                A_X:     mul_a <= {{9{op_x[8]}}, op_x};
+                A_Y:     mul_a <= {{9{op_y[8]}}, op_y};
+                A_2X:    mul_a <= {{8{op_x[8]}}, op_x, 1'b0};
+                A_2Y:    mul_a <= {{8{op_y[8]}}, op_y, 1'b0};
+                A_ONE:   mul_a <= 18'sd1;
+                default: mul_a <= square;
             endcase
-            case (u_b)
-                B_PROD:  mul_b <= rf_prod[u_bidx[0]];
-                B_MEM:   mul_b <= rf_mem[u_bidx];
-                default: mul_b <= {28'd0, op_e20};
-            endcase
+            if (s3_acap)
+                mul_b <= a_rd;
+            else if (go && u_e)
+                mul_b <= {28'd0, op_e20};
         end
     end
 
@@ -431,11 +426,8 @@ module cluster_sums (
     );
 
     always @(posedge clk) begin
-        if (!freeze) begin
+        if (!freeze)
             product <= product_next;
-            if (s2_capp)
-                rf_prod[s2_pidx] <= product_next;
-        end
     end
 
     // -----------------------------------------------------------------------
@@ -443,7 +435,6 @@ module cluster_sums (
     // -----------------------------------------------------------------------
     // A word read at stage 2 is registered at stage 3; the addition and the
     // write of its result are done in stage 4.
-    wire [47:0] a_rd;
     wire [47:0] b_rd;
     reg  [47:0] a_held;
     reg  [47:0] b_held;
@@ -503,8 +494,6 @@ module cluster_sums (
                 a_acc <= a_sum;
             if (s4_bop >= L_LD)
                 b_acc <= b_sum;
-            if (s3_acap)
-                rf_mem[s3_aword] <= a_rd;
         end
     end
 
