@@ -265,8 +265,9 @@ module cluster_lookup (
         end
     end
 
-    // Own sets of up to two hits in flip-flops: the head is read by the
-    // control when it starts a hit, the spare holds the one after it
+    // Own sets of up to two hits in flip-flops: a set enters the spare and
+    // moves on to the head, which the control reads when it starts a hit.
+    // The head takes no other source, so neither register needs a select.
     wire [139:0] own_write = {col, row, d1_index, d1_word, d1_match, d1_entry};
     wire         own_put   = d1_move && d1_pos == 4'd0;
     reg          own_held;
@@ -274,9 +275,10 @@ module cluster_lookup (
     reg  [139:0] own_register;
     reg  [139:0] spare_register;
     wire         own_empty = !own_held;
+    wire         own_move  = spare_held && (!own_held || own_take);
     wire [79:0]  own_word;
 
-    assign own_full = spare_held;
+    assign own_full = spare_held && !own_move;
     assign unused_own_level = 2'd0;
 
     always @(posedge clk or posedge rst) begin
@@ -284,21 +286,21 @@ module cluster_lookup (
             own_held   <= 1'b0;
             spare_held <= 1'b0;
         end else begin
-            if (own_take)
-                own_held <= spare_held || own_put;
-            else if (own_put)
+            if (own_move)
                 own_held <= 1'b1;
-            if (own_take)
-                spare_held <= spare_held && own_put;
-            else if (own_put && own_held)
+            else if (own_take)
+                own_held <= 1'b0;
+            if (own_put)
                 spare_held <= 1'b1;
+            else if (own_move)
+                spare_held <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (own_take ? spare_held || own_put : own_put && !own_held)
-            own_register <= own_take && spare_held ? spare_register : own_write;
-        if (own_put && (own_take ? spare_held : own_held))
+        if (own_move)
+            own_register <= spare_register;
+        if (own_put)
             spare_register <= own_write;
     end
 
