@@ -83,7 +83,6 @@ module cluster_builder (
     wire              item_empty;
     wire [64:0]       item;
     reg               item_pop;
-    wire [2:0]        unused_item_level;
 
     wire              lookup_done;
     wire              hit_ready;
@@ -99,18 +98,44 @@ module cluster_builder (
     wire accept    = in_valid && in_ready;
     wire hit_start = accept && !in_marker;
 
-    // The pixel of a hit travels with its own set from the lookup
-    mfx_fifo #(.WIDTH(65), .DEPTH_LOG2(2)) items (
-        .clk     (clk),
-        .rst     (rst),
-        .wr_en   (accept),
-        .wr_data ({in_marker, in_data[`CAL_FLAGS], in_data[`CAL_TIME], in_data[`CAL_ENERGY]}),
-        .full    (item_full),
-        .rd_en   (item_pop),
-        .rd_data (item),
-        .empty   (item_empty),
-        .level   (unused_item_level)
-    );
+    // The pixel of a hit travels with its own set from the lookup. Items
+    // pass a chain of four registers, each loaded only from the one before,
+    // so the queue needs no read select; it is full while its first two
+    // registers are held.
+    reg  [64:0] item_stage [0:3];
+    reg  [3:0]  item_held;
+    reg  [3:0]  item_move;
+    integer     is;
+
+    assign item_full  = item_held[0] && item_held[1];
+    assign item_empty = !item_held[3];
+    assign item       = item_stage[3];
+
+    always @(*) begin
+        item_move[3] = item_held[2] && (!item_held[3] || item_pop);
+        for (is = 2; is > 0; is = is - 1)
+            item_move[is] = item_held[is - 1] && (!item_held[is] || item_move[is + 1]);
+        item_move[0] = accept;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            item_held <= 4'd0;
+        end else begin
+            item_held[0] <= item_move[0] || (item_held[0] && !item_move[1]);
+            for (is = 1; is < 3; is = is + 1)
+                item_held[is] <= item_move[is] || (item_held[is] && !item_move[is + 1]);
+            item_held[3] <= item_move[3] || (item_held[3] && !item_pop);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (item_move[0])
+            item_stage[0] <= {in_marker, in_data[`CAL_FLAGS], in_data[`CAL_TIME], in_data[`CAL_ENERGY]};
+        for (is = 1; is < 4; is = is + 1)
+            if (item_move[is])
+                item_stage[is] <= item_stage[is - 1];
+    end
 
     // The lookup of a hit may start only once the hit two before it has
     // written its entry, so a lookup misses at most the last two writes.
