@@ -106,12 +106,15 @@ bitstream: pnr
 	ecppack --compress --input $(BUILD)/pnr/seed$(SEED).config --bit $(BUILD)/pnr/$(TOP).bit
 	python3 flow/check_image_size.py $(BUILD)/pnr/$(TOP).bit
 
+coverage:
+	bash flow/coverage.sh run $(BUILD)/coverage
+
 sim-full:
 	python3 flow/run_checks.py --build $(BUILD) --only sim-full
 
 release:
 	python3 flow/run_checks.py --build $(BUILD)
-	$(MAKE) model precision pnr bitstream sim-full
+	$(MAKE) model precision pnr bitstream sim-full coverage
 
 clean:
 	rm -rf $(BUILD)/*
