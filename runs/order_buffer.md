@@ -134,3 +134,99 @@ its bounds in LUT RAM would save about 190 LUT4s by estimate, but it would close
 bucket every four cycles while catching up and delay every late hit by up to four cycles, which
 the specification leaves open and the bench does not cover. The interval bounds still wrap after
 4,096 buckets of closing lag, as before.
+
+# Area of the Ordering Buffer, Fourth Round
+
+## 9. Serial Interval Unit
+
+### 9.1 Cause
+
+After the third round the twelve interval slots were still the largest part of the buffer, with
+168 CCU2C for their start and end comparisons. A serial interval unit was proposed, with the
+slot bounds in LUT RAM and a few comparators that visit the slots in turn. It would close at
+most one bucket every four cycles while closing catches up, which still catches up 36 times
+faster than time runs, and it would find a late hit's flags up to four cycles later. Neither
+changes a record as long as the order of the items and every flag stay the same. The round
+built the unit, checked it and measured it against commit 732ed19 with the same script.
+
+```
+bash tb/unit/order/ooc_timing.sh build/order_round2/t1_ooc .
+bash tb/unit/order/run.sh build/order_round2/t1_unit
+```
+
+### 9.2 Design Built
+
+Every kind kept its four slots as four rows of LUT RAM, one for the starts and one for the
+ends, and the rows of the three kinds were read together, one row a cycle. Two link-loss slots
+can close in the same cycle, so the four link-loss ends stayed in flip-flops behind a 4:1
+select. Each row was compared against the next closing point for its start and its end, and
+the results were kept per slot as a started bit, a passed bit for starts 2,048 buckets behind
+and an ending bit. A slot that was taken got its started bit from one comparison of the
+request's start, and an end that was written cleared the ending bit. Every move of the closing
+point made the next evaluation wait until all four rows had been compared again, so an
+evaluation counted the started live slots and retired the ending closed ones without a
+comparator of its own. A late hit's bucket was compared against the rows in the four cycles
+after its insert with three comparators of its own, against the slots it saw less those taken
+since. Its late queue entry was counted only once the flags were stored, and no bucket started
+meanwhile.
+
+### 9.3 Result
+
+The unit bench passed all eight cases on Icarus and Verilator with the three stall patterns
+(16 runs). The area grew, as the figures below show. The lower bound is a variant that is not
+correct as built. It lets the late query share the row comparators through a select of the
+compared time and writes the link-loss ends into LUT RAM as if two of them never closed
+together. It was synthesized and packed only.
+
+| Build                                 | Total LUT4s | Intervals LUT4 | Intervals CCU2C | Intervals DPR16X4 | FF    | Fmax, seeds 1-3       |
+|---------------------------------------|-------------|----------------|-----------------|-------------------|-------|-----------------------|
+| 732ed19, parallel slots               | 1,565       | 243            | 179             | 0                 | 1,042 | 133.1 / 129.7 / 132.8 |
+| serial unit as built                  | 1,617       | 374            | 81              | 20                | 825   | 125.9 / 127.7 / 126.0 |
+| serial unit, lower bound              | 1,564       | 356            | 60              | 24                | n/a   | not placed            |
+
+The comparisons shrank from 179 to 81 CCU2C, which saved 196 LUT4s, but the estimate of about
+190 LUT4s saved missed three costs that took more than that back. A DPR16X4 holds 16 words of
+4 bits, and a row set of four slots uses 4 of them, so the five 13-bit row sets took 20
+DPR16X4, or 120 LUT4s. The per slot bits need update logic where the parallel slots had none.
+The late query needs either three comparators of its own or a select of its compared time and
+a rule that keeps it away from the evaluations. The logic LUT4s of the unit grew from 243 to
+374. Removing parts of the built unit in synthesis gave these shares.
+
+| Part of the serial unit                        | CCU2C | LUT4 |
+|------------------------------------------------|-------|------|
+| late query, its comparators and row selects    | 21    | 73   |
+| passed bits, used by the late query only       | 0     | 33   |
+| started bits and the comparison of a new start | 7     | 37   |
+
+### 9.4 Decision
+
+The serial unit was not committed, and the buffer keeps its parallel slots at 1,565 Total
+LUT4s. The main branch is unchanged by this round apart from this record.
+
+### 9.5 Narrower Bounds, Measured Only
+
+Interval bounds, closing point and lateness are compared modulo 2^13 because the buffer
+accepts every value of the 16-bit `RELEASE_DELAY` and `JOIN_TIME` and assumes late hits at
+most 1,025 buckets late. With the bounds, the interval comparisons and the lateness check
+narrowed to 10 bits, and the span check to 10 bits as well, the buffer packs to 1,460 Total
+LUT4s, 105 fewer. That build was synthesized and packed only, not simulated. It would be
+exact only if `RELEASE_DELAY` were held to the 8,000 ticks of section 6.2 of the
+specification and the lateness and earliness of a hit the buffer must still order were stated
+and bounded to a few hundred buckets, which the specification does not do. Keeping a 12-bit
+span check at the register's full range would add a few LUT4s back.
+
+### 9.6 Checks
+
+The unit bench and the top-level smoke test were run on the committed tree of this record,
+where the unit's RTL is that of commit 732ed19. The serial unit was run in the unit bench only,
+since it was not kept, and it was not run in the smoke test.
+
+### 9.7 Open
+
+A reading of the slot logic, not run in any bench, found one corner in which the buffer flags
+more than the specification's rule. A late hit that is dropped, because the late queue or the
+store is full, opens a data-loss interval centred on its own time. If the hit is later than the
+release delay and the join time together, that interval ends before the next bucket to close.
+The slot is then counted at every evaluation until it is retired, one or two buckets later,
+since an evaluation counts a live slot by its start alone, so those buckets carry the C flag
+although no interval overlaps them. The reference model of the unit bench does not flag them.
