@@ -68,19 +68,6 @@ module cluster_lookup (
         endcase
     endfunction
 
-    // Way w keeps pixel (col, row) at (col + M row) mod 512
-    function [8:0] offset_of;
-        input integer way;
-        input [3:0]   pos;
-        reg   [1:0]   dc;
-        reg   [1:0]   dr;
-        begin
-            dc = delta_col(pos);
-            dr = delta_row(pos);
-            offset_of = {{7{dc[1]}}, dc} + (dr == 2'b01 ? multiplier(way) :
-                                             dr == 2'b11 ? -multiplier(way) : 9'd0);
-        end
-    endfunction
 
     // -----------------------------------------------------------------------
     // Reset sweep
@@ -105,7 +92,7 @@ module cluster_lookup (
     reg [3:0]  pos;
     reg [7:0]  col;
     reg [7:0]  row;
-    reg [35:0] base;
+    reg [35:0] index;
 
     wire       issue_ok;
     wire [1:0] dc       = delta_col(pos);
@@ -136,25 +123,36 @@ module cluster_lookup (
         end
     end
 
-    wire [35:0] start_base;
+    // The next position's pixel, or the new hit's, gives the next indexes.
+    // The choice is made from registers, since a hit may start in the cycle
+    // of the last position.
+    // Way w keeps pixel (col, row) at (col + M row) mod 512, which is bits
+    // 17:9 of (512 col + row) (512 M + 1); a multiplier tile forms it.
+    wire [3:0]  next_pos = pos + 4'd1;
+    wire [1:0]  next_dc  = delta_col(next_pos);
+    wire [1:0]  next_dr  = delta_row(next_pos);
+    wire        next_hit  = !running || last_pos;
+    wire [7:0]  pixel_col = next_hit ? hit_col : col + {{6{next_dc[1]}}, next_dc};
+    wire [7:0]  pixel_row = next_hit ? hit_row : row + {{6{next_dr[1]}}, next_dr};
+    wire [35:0] next_index;
 
     genvar w;
     generate
-        for (w = 0; w < 4; w = w + 1) begin : bases
-            // M row is made in a multiplier tile, which is cheaper than
-            // its shifts and adds in logic
-            wire [8:0] row_product = hit_row * multiplier(w);
+        for (w = 0; w < 4; w = w + 1) begin : indexes
+            wire [34:0] packed_product = {pixel_col, 1'b0, pixel_row} * {multiplier(w), 9'd1};
+            wire [25:0] unused_product = {packed_product[34:18], packed_product[8:0]};
 
-            assign start_base[9*w +: 9] = {1'b0, hit_col} + row_product;
+            assign next_index[9*w +: 9] = packed_product[17:9];
         end
     endgenerate
 
     always @(posedge clk) begin
         if (hit_start) begin
-            col  <= hit_col;
-            row  <= hit_row;
-            base <= start_base;
+            col <= hit_col;
+            row <= hit_row;
         end
+        if (hit_start || issue)
+            index <= next_index;
     end
 
     // -----------------------------------------------------------------------
@@ -168,8 +166,6 @@ module cluster_lookup (
 
     generate
         for (w = 0; w < 4; w = w + 1) begin : ways
-            wire [8:0] read_index = base[9*w +: 9] + offset_of(w, pos);
-
             cluster_ram #(.WIDTH(29), .DEPTH_LOG2(9), .GARBLE(1)) ram (
                 .clk     (clk),
                 .wr_en   (!sweep_done || (store_we && store_way == w)),
@@ -177,7 +173,7 @@ module cluster_lookup (
                 .wr_addr (sweep_done ? store_index : sweep),
                 .wr_data ({sweep_done && store_entry[28], store_entry[27:0]}),
                 .rd_en   (issue && on_chip),
-                .rd_addr (read_index),
+                .rd_addr (index[9*w +: 9]),
                 .rd_data (way_data[29*w +: 29])
             );
         end
@@ -224,7 +220,7 @@ module cluster_lookup (
             d1_pos  <= pos;
             d1_tag  <= pix_row[7:0];
             if (pos == 4'd0)
-                d1_index <= base;
+                d1_index <= index;
         end
     end
 
