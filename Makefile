@@ -67,7 +67,7 @@ pnr-reduced: $(BUILD)/synth/$(TOP)_2.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
 	  --placer static --router router2 --seed $(SEED) --textcfg $(BUILD)/pnr_reduced/$(TOP).config \
 	  --report $(BUILD)/pnr_reduced/report.json --log $(BUILD)/pnr_reduced/nextpnr.log
-	python3 flow/check_timing.py $(BUILD)/pnr_reduced/report.json
+	python3 flow/check_timing.py $(BUILD)/pnr_reduced/nextpnr.log
 
 # The constraints are checked on the routed reduced image, whose report
 # names every clock with its constraint, met or not. NETLIST may name a
@@ -79,7 +79,7 @@ constraints-check: $(NETLIST)
 	-nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
 	  --placer static --router router2 --seed $(SEED) --report $(BUILD)/constraints_check/report.json \
 	  --log $(BUILD)/constraints_check/nextpnr.log
-	python3 flow/check_timing.py --constraints-only $(BUILD)/constraints_check/report.json
+	python3 flow/check_timing.py --constraints-only $(BUILD)/constraints_check/nextpnr.log
 
 # ---------------------------------------------------------------------------
 # Full-size runs, outside continuous integration
@@ -99,8 +99,8 @@ pnr: $(BUILD)/synth/$(TOP)_8.json
 	    --log $(BUILD)/pnr/seed$$seed.log > /dev/null 2>&1 ; echo "seed $$seed exit $$?" ) & \
 	done; wait
 	python3 flow/placement_png.py $(BUILD)/pnr/seed$(SEED).svg $(BUILD)/pnr/placement.png
-	python3 flow/check_timing.py --committed $(BUILD)/pnr/seed$(SEED).json \
-	  $(foreach s,$(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/seed$(s).json)
+	python3 flow/check_timing.py --committed $(BUILD)/pnr/seed$(SEED).log \
+	  $(foreach s,$(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/seed$(s).log)
 
 bitstream: pnr
 	ecppack --compress --input $(BUILD)/pnr/seed$(SEED).config --bit $(BUILD)/pnr/$(TOP).bit

@@ -3,9 +3,10 @@
 # check_timing.py
 # Checks nextpnr timing reports against the clock table
 # ===========================================================================
-"""Reads nextpnr --report files. Every clock of the specification must be
-present with its specified constraint and must meet it. A missing report, a
-missing clock, an unknown clock or an unparsed entry fails the check."""
+"""Reads nextpnr --report files or nextpnr logs. Every clock of the
+specification must be present with its specified constraint and must meet
+it. A missing report, a log that ends before routing, a missing clock, an
+unknown clock or an unparsed entry fails the check."""
 
 import json
 import re
@@ -24,10 +25,70 @@ SPEC = [
 IGNORED = [r"ref_clk_in", r"local_osc_in", r"clk_txc", r"\$glbnet\$clk_txc"]
 
 
+# nextpnr writes no report when a clock fails, so its log is read instead:
+# the last block of "Max frequency" lines and the critical path reports.
+FMAX_LINE = re.compile(r"Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
+                       r"\((?P<status>PASS|FAIL) at (?P<constraint>[0-9.]+) MHz\)")
+PATH_HEAD = re.compile(r"Critical path report for clock '(?P<clock>[^']+)' \(posedge -> posedge\)")
+PATH_STEP = re.compile(r"^Info:\s+(?P<type>clk-to-q|routing|logic|setup)\s+(?P<delay>[0-9.]+)\s+"
+                       r"(?P<total>[0-9.]+)\s+(?P<kind>Source|Net|Setup)?\s*(?P<name>\S*)")
+
+
+def read_log(path):
+    with open(path, errors="replace") as handle:
+        lines = handle.readlines()
+    blocks = []
+    current = None
+    for line in lines:
+        match = FMAX_LINE.search(line)
+        if match:
+            if current is None:
+                current = {}
+                blocks.append(current)
+            current[match["clock"]] = {"achieved": float(match["achieved"]),
+                                       "constraint": float(match["constraint"])}
+        elif current is not None and "Max frequency" not in line:
+            current = None
+    if not blocks:
+        raise ValueError("no Max frequency lines")
+    paths = []
+    clock = None
+    steps = []
+    for line in lines:
+        head = PATH_HEAD.search(line)
+        if head:
+            clock = head["clock"]
+            steps = []
+            continue
+        if clock is None:
+            continue
+        step = PATH_STEP.match(line)
+        if step:
+            steps.append({"type": step["type"], "delay": float(step["delay"]), "name": step["name"]})
+        elif "ns logic" in line and "ns routing" in line:
+            if steps:
+                paths.append({"from": f"posedge {clock}", "to": f"posedge {clock}",
+                              "path": [{"type": s["type"], "delay": s["delay"],
+                                        "from": {"cell": s["name"]}, "to": {"cell": s["name"]}}
+                                       for s in steps]})
+            clock = None
+    if not routed(lines):
+        raise ValueError("the log ends before routing finished")
+    return {"fmax": blocks[-1], "critical_paths": paths}
+
+
+def routed(lines):
+    return any("Program finished normally" in line for line in lines) and \
+        any("Routing complete" in line or "router2 time" in line or "Router2 time" in line for line in lines)
+
+
 def check(path, required, constraints_only=False):
     try:
-        with open(path) as handle:
-            report = json.load(handle)
+        if path.endswith(".log"):
+            report = read_log(path)
+        else:
+            with open(path) as handle:
+                report = json.load(handle)
     except (OSError, ValueError) as error:
         print(f"check_timing: {path}: cannot read report ({error})")
         return False, {}
