@@ -207,13 +207,23 @@ LUT4s. The main branch is unchanged by this round apart from this record.
 
 Interval bounds, closing point and lateness are compared modulo 2^13 because the buffer
 accepts every value of the 16-bit `RELEASE_DELAY` and `JOIN_TIME` and assumes late hits at
-most 1,025 buckets late. With the bounds, the interval comparisons and the lateness check
-narrowed to 10 bits, and the span check to 10 bits as well, the buffer packs to 1,460 Total
-LUT4s, 105 fewer. That build was synthesized and packed only, not simulated. It would be
-exact only if `RELEASE_DELAY` were held to the 8,000 ticks of section 6.2 of the
+most 1,025 buckets late. With the bounds, the interval comparisons, the lateness check and the
+span check narrowed to 10 bits, and the passed mark moved to the top bits, the buffer packs to
+1,460 Total LUT4s, 105 fewer. That build was synthesized and packed only, not simulated. It
+would be exact only if `RELEASE_DELAY` were held to the 8,000 ticks of section 6.2 of the
 specification and the lateness and earliness of a hit the buffer must still order were stated
 and bounded to a few hundred buckets, which the specification does not do. Keeping a 12-bit
 span check at the register's full range would add a few LUT4s back.
+
+A smaller step keeps the lateness and span checks and narrows only the interval bounds to 12
+bits, with a passed mark at 1,536 buckets behind. It packs to 1,540 Total LUT4s, 25 fewer, and
+was also synthesized and packed only. By the ranges stated in the interval unit it stays exact
+for a `RELEASE_DELAY` up to about 28,000 ticks and for late hits up to 1,025 buckets late, but a
+dropped hit whose time lies more than about 1,200 buckets after the closing point would get
+interval bounds that alias, where the 13-bit bounds hold as far as the span check itself, about
+2,000 buckets. It was not taken,
+because that range is the buffer's own behaviour for hits with a broken time and the
+specification does not state it.
 
 ### 9.6 Checks
 
@@ -229,4 +239,6 @@ store is full, opens a data-loss interval centred on its own time. If the hit is
 release delay and the join time together, that interval ends before the next bucket to close.
 The slot is then counted at every evaluation until it is retired, one or two buckets later,
 since an evaluation counts a live slot by its start alone, so those buckets carry the C flag
-although no interval overlaps them. The reference model of the unit bench does not flag them.
+although no interval overlaps them. The unit bench has no case of it, and its reference model
+queues a late hit even when the store is full, where the buffer drops it as the specification
+says.
