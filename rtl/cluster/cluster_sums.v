@@ -63,15 +63,13 @@ module cluster_sums (
     // Micro-programs
     // -----------------------------------------------------------------------
     // Lane operations: the accumulator takes the word read (LD), the word
-    // plus the product (LDP), the word plus itself (LDA), itself plus the
-    // product (ADDP), zero (Z) or the product (ZP). RD only reads, for the
-    // record.
+    // plus the product (LDP), the word plus itself (LDA), zero (Z) or the
+    // product (ZP). RD only reads, for the record.
     localparam [2:0] L_NONE = 3'd0,
                      L_RD   = 3'd1,
                      L_LD   = 3'd2,
                      L_LDP  = 3'd3,
                      L_LDA  = 3'd4,
-                     L_ADDP = 3'd5,
                      L_Z    = 3'd6,
                      L_ZP   = 3'd7;
 
@@ -179,8 +177,8 @@ module cluster_sums (
             // Merged sums moved by (d, e) = (x, y) and added. The factor
             // takes d d, d e and e e in steps 3 to 5, and the operand holds
             // S0, Sx and then Sy of the merged slot from steps 3, 9 and 11.
-            // Sxx, Syy and Sxy are written twice, the second time with the
-            // products of Sx and Sy.
+            // Sxx and Syy are written twice and Sxy three times, each later
+            // write adding a product of Sx or Sy to the word read back.
             OP_MERGE: begin
                 u_e = 1'b0;
                 case (step)
@@ -231,13 +229,14 @@ module cluster_sums (
                         u_a = A_Y;
                         a_op = L_LDP;  a_word = 2'd3;  a_wr = 1'b1;
                     end
-                    4'd11: begin
-                        u_a = A_X;
-                        a_op = L_ADDP;  a_word = 2'd3;  a_wr = 1'b1;
-                    end
-                    default: begin
+                    4'd11: ;
+                    4'd12: begin
                         u_a = A_2Y;
                         b_op = L_LDP;  b_word = 1'b1;  b_wr = 1'b1;
+                    end
+                    default: begin
+                        u_a = A_X;
+                        a_op = L_LDP;  a_word = 2'd3;  a_wr = 1'b1;
                         u_last = 1'b1;
                     end
                 endcase
@@ -445,19 +444,13 @@ module cluster_sums (
     wire a_read = s2_aop != L_NONE && s2_aop < L_Z;
     wire b_read = s2_bop != L_NONE && s2_bop < L_Z;
 
-    // Word or accumulator, plus product, accumulator or nothing
+    // Word held, cleared for Z and ZP, plus product, accumulator or nothing
     function [47:0] lane_sum;
         input [2:0]  lop;
         input [47:0] word;
         input [47:0] acc;
         input [47:0] prod;
-        reg   [47:0] left;
-        reg   [47:0] right;
-        begin
-            left     = lop == L_ADDP ? acc : lop >= L_Z ? 48'd0 : word;
-            right    = (lop == L_LDP || lop == L_ADDP || lop == L_ZP) ? prod : lop == L_LDA ? acc : 48'd0;
-            lane_sum = left + right;
-        end
+        lane_sum = word + ((lop == L_LDP || lop == L_ZP) ? prod : lop == L_LDA ? acc : 48'd0);
     endfunction
 
     wire [47:0] a_sum = lane_sum(s4_aop, a_held, a_acc, product_4);
@@ -487,8 +480,8 @@ module cluster_sums (
 
     always @(posedge clk) begin
         if (!freeze) begin
-            a_held    <= a_rd;
-            b_held    <= b_rd;
+            a_held    <= s3_aop >= L_Z ? 48'd0 : a_rd;
+            b_held    <= s3_bop >= L_Z ? 48'd0 : b_rd;
             product_4 <= product;
             if (s4_aop >= L_LD)
                 a_acc <= a_sum;
