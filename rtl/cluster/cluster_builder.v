@@ -59,15 +59,7 @@ module cluster_builder (
         first_of = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
     endfunction
 
-    // Slot word {gen, anext, free, root} and link word {row0, col0, atail, cprev}
-    function [35:0] slot_word;
-        input        free;
-        input [7:0]  root;
-        input [7:0]  anext;
-        input [11:0] gen;
-        slot_word = {6'd0, gen[11:9], gen[8:0], 1'b0, anext, free, root};
-    endfunction
-
+    // Link word {row0, col0, atail, cprev}
     function [35:0] link_word;
         input [7:0] cprev;
         input [7:0] atail;
@@ -105,6 +97,8 @@ module cluster_builder (
     reg  [64:0] item_stage [0:3];
     reg  [3:0]  item_held;
     reg  [3:0]  item_move;
+    integer     im;
+    integer     ih;
     integer     is;
 
     assign item_full  = item_held[0] && item_held[1];
@@ -113,8 +107,8 @@ module cluster_builder (
 
     always @(*) begin
         item_move[3] = item_held[2] && (!item_held[3] || item_pop);
-        for (is = 2; is > 0; is = is - 1)
-            item_move[is] = item_held[is - 1] && (!item_held[is] || item_move[is + 1]);
+        for (im = 2; im > 0; im = im - 1)
+            item_move[im] = item_held[im - 1] && (!item_held[im] || item_move[im + 1]);
         item_move[0] = accept;
     end
 
@@ -123,8 +117,8 @@ module cluster_builder (
             item_held <= 4'd0;
         end else begin
             item_held[0] <= item_move[0] || (item_held[0] && !item_move[1]);
-            for (is = 1; is < 3; is = is + 1)
-                item_held[is] <= item_move[is] || (item_held[is] && !item_move[is + 1]);
+            for (ih = 1; ih < 3; ih = ih + 1)
+                item_held[ih] <= item_move[ih] || (item_held[ih] && !item_move[ih + 1]);
             item_held[3] <= item_move[3] || (item_held[3] && !item_pop);
         end
     end
@@ -438,9 +432,10 @@ module cluster_builder (
 
     // Entry choice from fresh reads of the own ways
     reg  [2:0]  slow_count;
-    reg  [3:0]  slow_live;
-    reg  [7:0]  slow_root [0:3];
+    reg  [1:0]  slow_class;
     reg  [1:0]  slow_way;
+    reg  [7:0]  slow_root;
+    reg         slow_loss;
 
     // =======================================================================
     // Own set at the start of a hit, with the last entry writes applied
@@ -636,7 +631,6 @@ module cluster_builder (
     end
 
     wire        move_target  = target != list_tail;
-    wire [35:0] join_last    = time_max(target_last, item_time);
     wire [35:0] close_diff   = close_limit - other_last;
     wire        close_now    = close_early || (!close_diff[35] && close_diff != 36'd0);
     wire        candidate    = state == C_R && r3_v && near_in_time(hit_time, r3_last, join_time);
@@ -655,21 +649,12 @@ module cluster_builder (
                          && info_root == target;
     wire        new_go    = update_ok && !target_valid && free_count != 9'd0 && free_ok;
 
-    wire [3:0] slow_same = own_s & slow_live;
-    wire [3:0] slow_dead = ~slow_live;
-    reg  [3:0] slow_owned;
-    integer    ow;
-
-    always @(*) begin
-        for (ow = 0; ow < 4; ow = ow + 1)
-            slow_owned[ow] = slow_root[ow] == target;
-    end
-
-    wire [1:0] slow_choice = slow_same  != 4'd0 ? first_of(slow_same[2:0])
-                           : slow_dead  != 4'd0 ? first_of(slow_dead[2:0])
-                           : slow_owned != 4'd0 ? first_of(slow_owned[2:0])
-                           : 2'd0;
-    wire [1:0] slow_back   = slow_count[1:0] - 2'd1;
+    // Ways are read in order, and each replaces the choice only with a
+    // better class: live with the same pixel, not live, owned by the target
+    wire [1:0] slow_back  = slow_count[1:0] - 2'd1;
+    wire       slow_live  = own_v[slow_back] && !x_free && x_gen == own_g[slow_back];
+    wire [1:0] slow_rank  = own_s[slow_back] && slow_live ? 2'd3 : !slow_live ? 2'd2
+                          : x_root == target ? 2'd1 : 2'd0;
 
     // Entry write, remembered for the next lookup
     reg         entry_write;
@@ -696,7 +681,7 @@ module cluster_builder (
             2'd0:    op_data[89:82] = target;
             2'd1:    op_data[89:82] = free_slot;
             2'd2:    op_data[89:82] = other;
-            default: op_data[89:82] = slow_root[slow_way];
+            default: op_data[89:82] = slow_root;
         endcase
         op_data[81:70] = item_energy[19:8];
         op_data[69:62] = op_type == OP_MERGE ? other : item_energy[7:0];
@@ -725,8 +710,8 @@ module cluster_builder (
     end
 
     always @(*) begin
-        x_we = 1'b0;  x_wb = 4'hF;  x_wa = 9'd0;  x_wd = 36'd0;
-        y_we = 1'b0;  y_wb = 4'hF;  y_wa = 9'd0;  y_wd = 36'd0;
+        x_we = 1'b0;  x_wb = 4'hF;  x_wa = 9'd0;
+        y_we = 1'b0;  y_wb = 4'hF;  y_wa = 9'd0;
         op_push     = 1'b0;
         op_type     = OP_ADD;
         op_slot_sel = 2'd0;
@@ -747,22 +732,18 @@ module cluster_builder (
             x_we = 1'b1;
             x_wb = tail_x_byte;
             x_wa = tail_x_addr;
-            x_wd = tail_x_data;
         end
         if (tail_y0 || tail_y1) begin
             y_we = 1'b1;
             y_wb = 4'b0001;
             y_wa = tail_y0 ? tail_y0_addr : tail_y1_addr;
-            y_wd = {28'd0, tail_y0 ? tail_y0_data : tail_y1_data};
         end
         if (freed) begin
             x_we = 1'b1;
             x_wa = {1'b0, freed_slot};
-            x_wd = slot_word(1'b1, freed_slot, 8'd0, freed_gen + 12'd1);
             y_we = 1'b1;
             y_wb = 4'b1110;
             y_wa = {1'b1, free_write};
-            y_wd = {7'd0, freed_slot, freed_gen + 12'd1, 9'd0};
         end
 
         case (state)
@@ -776,12 +757,10 @@ module cluster_builder (
                 if (join_go) begin
                     y_we = 1'b1;
                     y_wa = {1'b0, target};
-                    y_wd = join_last;
                     if (move_target) begin
                         x_we = 1'b1;
                         x_wb = 4'b0001;
                         x_wa = {1'b1, info_cnext};
-                        x_wd = {28'd0, info_cprev};
                     end
                     op_push     = 1'b1;
                     entry_write = fast_ok && !early_done;
@@ -790,10 +769,8 @@ module cluster_builder (
                     x_we = 1'b1;
                     x_wb = 4'b0011;
                     x_wa = {1'b0, free_slot};
-                    x_wd = slot_word(1'b0, free_slot, 8'd0, 12'd0);
                     y_we = 1'b1;
                     y_wa = {1'b0, free_slot};
-                    y_wd = item_time;
                     op_push     = 1'b1;
                     op_type     = OP_INIT;
                     op_slot_sel = 2'd1;
@@ -820,7 +797,6 @@ module cluster_builder (
                     x_we = 1'b1;
                     x_wb = 4'b0001;
                     x_wa = {1'b0, other};
-                    x_wd = slot_word(1'b0, target, 8'd0, 12'd0);
                 end
             end
 
@@ -828,7 +804,6 @@ module cluster_builder (
                 x_we = 1'b1;
                 x_wb = 4'b0001;
                 x_wa = {1'b0, walk};
-                x_wd = slot_word(1'b0, target, 8'd0, 12'd0);
             end
 
             // Aliases appended to the target's list, merged root unlinked
@@ -836,12 +811,10 @@ module cluster_builder (
                 x_we = 1'b1;
                 x_wb = 4'b0010;
                 x_wa = {1'b0, info_atail};
-                x_wd = slot_word(1'b0, 8'd0, other, 12'd0);
                 if (!other_head) begin
                     y_we = 1'b1;
                     y_wb = 4'b0001;
                     y_wa = {1'b1, other_cprev};
-                    y_wd = {28'd0, other_cnext};
                 end
             end
 
@@ -849,7 +822,6 @@ module cluster_builder (
                 x_we = 1'b1;
                 x_wb = 4'b0010;
                 x_wa = {1'b1, target};
-                x_wd = link_word(8'd0, other_atail, 8'd0, 8'd0);
             end
 
             C_MG5: begin
@@ -857,7 +829,6 @@ module cluster_builder (
                     x_we = 1'b1;
                     x_wb = 4'b0001;
                     x_wa = {1'b1, other_cnext};
-                    x_wd = {28'd0, other_cprev};
                 end
             end
 
@@ -886,7 +857,7 @@ module cluster_builder (
                 if (!op_full) begin
                     entry_write = 1'b1;
                     entry_way   = slow_way;
-                    if (slow_live[slow_way] && !own_s[slow_way]) begin
+                    if (slow_loss) begin
                         op_push     = 1'b1;
                         op_type     = OP_FLAG;
                         op_slot_sel = 2'd3;
@@ -899,6 +870,32 @@ module cluster_builder (
 
         if (entry_write)
             item_pop = 1'b1;
+    end
+
+    // Write data by byte: a byte that no write of the cycle enables takes
+    // whichever source is cheapest. Bits 35:30 of a slot word, 35:29 of a
+    // free list entry and bit 8 of a link are never read.
+    wire [11:0] freed_next = freed_gen + 12'd1;
+    wire        join_later;
+    wire [34:0] unused_join_low;
+    wire [35:0] last_time  = target_valid && !join_later ? target_last : item_time;
+
+    assign {join_later, unused_join_low} = target_last - item_time;
+
+    always @(*) begin
+        x_wd[35:30] = tail_x_data[35:30];
+        x_wd[29:18] = tail_x ? tail_x_data[29:18] : freed_next;
+        x_wd[17:9]  = tail_x ? tail_x_data[17:9] : state == C_MG3 ? {1'b0, other}
+                    : state == C_MG4 ? {1'b0, other_atail} : 9'd0;
+        x_wd[8:0]   = tail_x ? tail_x_data[8:0] : freed ? {1'b1, freed_slot}
+                    : state == C_U ? {1'b0, target_valid ? info_cprev : free_slot}
+                    : state == C_MG5 ? {1'b0, other_cprev} : {1'b0, target};
+
+        y_wd[35:29] = last_time[35:29];
+        y_wd[28:9]  = freed ? {freed_slot, freed_next} : last_time[28:9];
+        y_wd[8]     = last_time[8];
+        y_wd[7:0]   = tail_y0 ? tail_y0_data : tail_y1 ? tail_y1_data
+                    : state == C_MG3 ? other_cnext : last_time[7:0];
     end
 
     // Read ports, one branch per state
@@ -1306,7 +1303,7 @@ module cluster_builder (
 
                 C_SL2: begin
                     if (!op_full) begin
-                        loss_pulse <= slow_live[slow_way] && !own_s[slow_way];
+                        loss_pulse <= slow_loss;
                         state      <= C_IDLE;
                     end
                 end
@@ -1498,11 +1495,11 @@ module cluster_builder (
             slow_count <= 3'd0;
         if (state == C_SL0 && slow_count != 3'd4)
             slow_count <= slow_count + 3'd1;
-        if (state == C_SL1)
-            slow_way <= slow_choice;
-        if (state == C_SL0 && slow_count != 3'd0) begin
-            slow_live[slow_back] <= own_v[slow_back] && !x_free && x_gen == own_g[slow_back];
-            slow_root[slow_back] <= x_root;
+        if (state == C_SL0 && slow_count != 3'd0 && (slow_count == 3'd1 || slow_rank > slow_class)) begin
+            slow_class <= slow_rank;
+            slow_way   <= slow_back;
+            slow_root  <= x_root;
+            slow_loss  <= slow_live && !own_s[slow_back];
         end
 
         if (entry_write) begin
