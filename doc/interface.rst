@@ -162,8 +162,9 @@ Transmit data and TX_CTL leave from ODDRX1F registers on clk_tx, and TXC from
 an ODDRX1F on clk_txc, 90° (2 ns) later, so the PHY must have its own
 transmit delay switched off. The receive side expects a PHY with its receive
 clock delay on, and captures RXD and RX_CTL in IDDRX1F registers clocked by
-RXC through its PCLK pin. The budget below marks every figure that is not the
-image's own as assumed.
+RXC through its PCLK pin, after a fixed DELAYF input delay of 84 taps on each
+data pin. The budget below marks every figure that is not the image's own as
+assumed.
 
 ============================================== ================= ===============
 Figure                                         Value             Origin
@@ -175,16 +176,20 @@ Board trace mismatch, each direction           0.1 ns            assumed board
 PHY setup and hold at its inputs               1.0, 0.8 ns       assumed PHY
 PHY RXD valid before and after RXC at its pins 1.2, 1.2 ns       assumed PHY
 RXC pin to IDDRX1F clock, insertion            2.5 to 3.5 ns     assumed FPGA
-RXD pin to IDDRX1F data                        0.6 to 1.2 ns     assumed FPGA
+RXD pin to IDDRX1F data, without the delay     0.6 to 1.2 ns     assumed FPGA
+Input delay of 84 taps at 25 ps                2.1 ns            assumed FPGA
 IDDRX1F setup and hold                         0.3, 0.3 ns       assumed FPGA
 ============================================== ================= ===============
 
 At the PHY the transmit setup slack is 2.0 - 0.3 - 0.1 - 1.0 = 0.6 ns and the
-hold slack 2.0 - 0.3 - 0.1 - 0.8 = 0.8 ns. At the receive registers the clock
-arrives 1.3 to 2.9 ns after the data, which leaves a hold slack of
-1.2 - 2.9 - 0.3 = -2.0 ns in the worst case. The receive data therefore need a
-fixed input delay of about 2.5 ns on RXD and RX_CTL, or a capture on the
-other RXC edge, which is not in the image yet (README known issues).
+hold slack 2.0 - 0.3 - 0.1 - 0.8 = 0.8 ns. Without a delay the clock would
+reach the receive registers 1.3 to 2.9 ns after the data, a hold slack of
+1.2 - 2.9 - 0.3 = -2.0 ns. With the 2.1 ns delay the data reach the registers
+2.7 to 3.3 ns after the pins and the clock 2.5 to 3.5 ns, so the setup slack
+is 2.5 - (3.3 - 1.2) - 0.3 = 0.1 ns and the hold slack
+(2.7 + 1.2) - 3.5 - 0.3 = 0.1 ns. The delay can be set with the
+``RX_DELAY_TAPS`` parameter of the receive block once the board's insertion
+delay and tap size are measured. The testbenches put 3 ns of insertion on RXC.
 
 5.3 Register protocol
 ---------------------

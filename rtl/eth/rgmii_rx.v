@@ -3,7 +3,9 @@
 // RGMII receive capture, 1000 Mb/s
 // ===========================================================================
 
-module rgmii_rx (
+module rgmii_rx #(
+    parameter RX_DELAY_TAPS = 84
+) (
     input  wire       clk_rx,
     input  wire       rst_rx,
     input  wire [3:0] rgmii_rxd,
@@ -18,15 +20,33 @@ module rgmii_rx (
     // -----------------------------------------------------------------------
     // The PHY delays RXC by a quarter period, so both edges of clk_rx fall
     // inside the data eye. Q0 holds the rising-edge nibble, which comes first.
+    // RXC reaches the capture registers through the clock tree, later than
+    // the data reach them from their pins, so the data go through a fixed
+    // input delay of RX_DELAY_TAPS taps that restores the hold margin.
     wire [4:0] pins = {rgmii_rx_ctl, rgmii_rxd};
+    wire [4:0] delayed;
     wire [4:0] rise;
     wire [4:0] fall;
 
     genvar i;
     generate
         for (i = 0; i < 5; i = i + 1) begin : g_capture
+            DELAYF #(
+                .DEL_MODE  ("USER_DEFINED"),
+                .DEL_VALUE (RX_DELAY_TAPS)
+            ) u_delay (
+                .A         (pins[i]),
+                .LOADN     (1'b1),
+                .MOVE      (1'b0),
+                .DIRECTION (1'b0),
+                .Z         (delayed[i]),
+                // verilator lint_off PINCONNECTEMPTY
+                .CFLAG     ()
+                // verilator lint_on PINCONNECTEMPTY
+            );
+
             IDDRX1F u_iddr (
-                .D    (pins[i]),
+                .D    (delayed[i]),
                 .SCLK (clk_rx),
                 .RST  (rst_rx),
                 .Q0   (rise[i]),

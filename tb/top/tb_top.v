@@ -130,6 +130,7 @@ module tb_top;
     wire [71:0] sram_dq;
     wire        rgmii_rxc, rgmii_rx_ctl;
     wire [3:0]  rgmii_rxd;
+    wire        rgmii_rxc_tree;
     wire        rgmii_txc, rgmii_tx_ctl;
     wire [3:0]  rgmii_txd;
     wire        phy_mdc;
@@ -139,6 +140,11 @@ module tb_top;
     wire [3:0]  led;
 
     pullup (phy_mdio);
+
+    // RXC reaches the image's capture registers through its clock tree, which
+    // the primitive models do not delay, so the interface budget's mid-range
+    // insertion of 3 ns is put on the pin here.
+    assign #3000 rgmii_rxc_tree = rgmii_rxc;
 
     mfx_top #(
         .CHIPS (CHIPS)
@@ -158,7 +164,7 @@ module tb_top;
         .sram_adv_n   (sram_adv_n),
         .sram_oe_n    (sram_oe_n),
         .sram_dq      (sram_dq),
-        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rxc    (rgmii_rxc_tree),
         .rgmii_rx_ctl (rgmii_rx_ctl),
         .rgmii_rxd    (rgmii_rxd),
         .rgmii_txc    (rgmii_txc),

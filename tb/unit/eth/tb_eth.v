@@ -31,7 +31,12 @@ module tb_eth;
     always @(clk_tx) clk_txc <= #2000 clk_tx;
     always #5556 clk_proc = ~clk_proc;
 
+    // RXC reaches the capture registers through the clock tree, which the
+    // primitive models do not delay, so the interface budget's mid-range
+    // insertion of 3 ns is put on the PHY's clock here.
+    wire phy_rxc;
     wire clk_rx;
+    assign #3000 clk_rx = phy_rxc;
 
     reg soft_hold      = 1'b0;
     reg rst_rx_async   = 1'b1;
@@ -134,7 +139,7 @@ module tb_eth;
         .txc             (rgmii_txc),
         .tx_ctl          (rgmii_tx_ctl),
         .txd             (rgmii_txd),
-        .rxc             (clk_rx),
+        .rxc             (phy_rxc),
         .rx_ctl          (rgmii_rx_ctl),
         .rxd             (rgmii_rxd),
         .frames_received (frames_received),
