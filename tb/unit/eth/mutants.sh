@@ -25,7 +25,7 @@ mutants=(
 )
 
 sources="tb/unit/eth/tb_eth.v tb/unit/eth/tb_reg_model.v tb/unit/eth/spi_flash_model.v
-    tb/models/rgmii_phy.v tb/models/ecp5_iddrx1f.v tb/models/ecp5_oddrx1f.v
+    tb/models/rgmii_phy.v tb/models/ecp5_iddrx1f.v tb/models/ecp5_oddrx1f.v tb/models/ecp5_delayf.v
     tb/models/ecp5_usrmclk.v"
 
 run_mutant() {
