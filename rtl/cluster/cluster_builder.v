@@ -93,7 +93,8 @@ module cluster_builder (
     // The pixel of a hit travels with its own set from the lookup. Items
     // pass a chain of four registers, each loaded only from the one before,
     // so the queue needs no read select; it is full while its first two
-    // registers are held.
+    // registers are held. Only the head refills in the cycle it is taken,
+    // since the control takes at most one item in two cycles.
     reg  [64:0] item_stage [0:3];
     reg  [3:0]  item_held;
     reg  [3:0]  item_move;
@@ -108,7 +109,7 @@ module cluster_builder (
     always @(*) begin
         item_move[3] = item_held[2] && (!item_held[3] || item_pop);
         for (im = 2; im > 0; im = im - 1)
-            item_move[im] = item_held[im - 1] && (!item_held[im] || item_move[im + 1]);
+            item_move[im] = item_held[im - 1] && !item_held[im];
         item_move[0] = accept;
     end
 
@@ -339,6 +340,8 @@ module cluster_builder (
     reg  [3:0]  own_s;
     reg  [7:0]  own_sl [0:3];
     reg  [11:0] own_g  [0:3];
+    reg  [3:0]  own_pa;
+    reg  [3:0]  own_pb;
     reg  [8:0]  own_ix [0:3];
     reg  [3:0]  own_pend;
     reg  [3:0]  own_known;
@@ -419,6 +422,7 @@ module cluster_builder (
     reg         other_root;
     reg  [7:0]  other_next;
     reg  [35:0] other_last;
+    reg  [35:0] close_diff;
     reg  [7:0]  other_cprev;
     reg  [7:0]  other_cnext;
     reg  [7:0]  other_atail;
@@ -436,6 +440,14 @@ module cluster_builder (
     reg  [1:0]  slow_way;
     reg  [7:0]  slow_root;
     reg         slow_loss;
+    reg         slow_next;
+    reg         slow_first;
+    reg         slow_next_live;
+    reg         slow_next_valid;
+    reg         slow_next_same;
+    reg         slow_next_owned;
+    reg  [1:0]  slow_next_way;
+    reg  [7:0]  slow_next_root;
 
     // =======================================================================
     // Own set at the start of a hit, with the last entry writes applied
@@ -519,6 +531,11 @@ module cluster_builder (
     wire [3:0]  own_later  = own_pend & ~own_s;
     wire        later_ok   = own_later != 4'd0 && !(r1_v && r1_kind == K_OWN) && !(r2_v && r2_kind == K_OWN);
     wire [1:0]  own_pick   = own_first != 4'd0 ? first_of(own_first[2:0]) : first_of(own_later[2:0]);
+    wire [1:0]  gen_pick   = state == C_SL0 ? slow_count[1:0] : own_pick;
+
+    // The generation of a way that one of the last two entry writes changed
+    // is read from that write, the newer first, off the read address path
+    wire [11:0] pick_gen   = own_pb[gen_pick] ? patch_b_gen : own_pa[gen_pick] ? patch_a_gen : own_g[gen_pick];
     // Of two pending inserts the one earlier in lookup order goes first
     wire        insert_pend = insert_a || insert_b;
     wire        insert_on_a = insert_a && (!insert_b || a_first);
@@ -570,6 +587,10 @@ module cluster_builder (
         stage_take  = 1'b0;
         port_busy   = 1'b1;
 
+        // The slow entry choice reads the own ways in order
+        if (state == C_SL0)
+            issue_gen = pick_gen;
+
         if (state == C_R) begin
             if (own_first != 4'd0 || (!fetch_due && later_ok)) begin
                 issue      = 1'b1;
@@ -577,7 +598,7 @@ module cluster_builder (
                 issue_pos  = 4'd0;
                 issue_elig = own_s[own_pick];
                 issue_slot = own_sl[own_pick];
-                issue_gen  = own_g[own_pick];
+                issue_gen  = pick_gen;
             end else if (fetch_due) begin
                 issue      = 1'b1;
                 issue_kind = fetch_step == 2'd0 ? K_LINK : K_SLOT;
@@ -622,16 +643,18 @@ module cluster_builder (
     wire       fast_ok   = same_live != 4'd0 || not_live != 4'd0;
     wire [1:0] fast_way  = same_live != 4'd0 ? first_of(same_live[2:0]) : first_of(not_live[2:0]);
 
+    wire       wrap_a = patch_a_gen == free_gen;
+    wire       wrap_b = patch_b_gen == free_gen;
     reg  [3:0] wrap_hit;
     integer    ww;
 
     always @(*) begin
         for (ww = 0; ww < 4; ww = ww + 1)
-            wrap_hit[ww] = own_v[ww] && own_sl[ww] == free_slot && own_g[ww] == free_gen;
+            wrap_hit[ww] = own_v[ww] && own_sl[ww] == free_slot
+                        && (own_pb[ww] ? wrap_b : own_pa[ww] ? wrap_a : own_g[ww] == free_gen);
     end
 
     wire        move_target  = target != list_tail;
-    wire [35:0] close_diff   = close_limit - other_last;
     wire        close_now    = close_early || (!close_diff[35] && close_diff != 36'd0);
     wire        candidate    = state == C_R && r3_v && near_in_time(hit_time, r3_last, join_time);
 
@@ -652,9 +675,9 @@ module cluster_builder (
     // Ways are read in order, and each replaces the choice only with a
     // better class: live with the same pixel, not live, owned by the target
     wire [1:0] slow_back  = slow_count[1:0] - 2'd1;
-    wire       slow_live  = own_v[slow_back] && !x_free && x_gen == own_g[slow_back];
-    wire [1:0] slow_rank  = own_s[slow_back] && slow_live ? 2'd3 : !slow_live ? 2'd2
-                          : x_root == target ? 2'd1 : 2'd0;
+    wire       slow_live  = slow_next_valid && slow_next_live;
+    wire [1:0] slow_rank  = slow_next_same && slow_live ? 2'd3 : !slow_live ? 2'd2
+                          : slow_next_owned ? 2'd1 : 2'd0;
 
     // Entry write, remembered for the next lookup
     reg         entry_write;
@@ -1232,9 +1255,11 @@ module cluster_builder (
                         state <= list_any ? C_K1 : C_KEND;
                 end
 
+                // The close difference is registered from the read, so the
+                // close decision starts from flip-flops
                 C_K1: begin
                     other_atail <= x_atail;
-                    other_last  <= y_rd;
+                    close_diff  <= close_limit - y_rd;
                     other_tail  <= other == list_tail;
                     if (!k1_wait && !op_full)
                         state <= C_K2;
@@ -1330,14 +1355,12 @@ module cluster_builder (
                 own_g[w]  <= own_gen[12*w +: 12];
                 own_ix[w] <= own_index[9*w +: 9];
             end
-            if (patch_a_own) begin
+            own_pa        <= patch_a_own ? patch_a_bit : 4'd0;
+            own_pb        <= patch_b_own ? patch_b_bit : 4'd0;
+            if (patch_a_own)
                 own_sl[patch_a_way] <= patch_a_slot;
-                own_g[patch_a_way]  <= patch_a_gen;
-            end
-            if (patch_b_own) begin
+            if (patch_b_own)
                 own_sl[patch_b_way] <= patch_b_slot;
-                own_g[patch_b_way]  <= patch_b_gen;
-            end
             insert_a      <= 1'b0;
             insert_b      <= 1'b0;
             drop_a        <= 1'b0;
@@ -1377,15 +1400,16 @@ module cluster_builder (
         if (r_order)
             a_first <= key_a < key_b;
 
-        // Resolve stage 0
+        // Resolve stage 0, also the generation of a way the slow choice reads
         if (issue) begin
             r1_kind <= issue_kind;
             r1_slot <= issue_slot;
             r1_way  <= own_pick;
             r1_pos  <= issue_pos;
             r1_elig <= issue_elig;
-            r1_gen  <= issue_gen;
         end
+        if (issue || state == C_SL0)
+            r1_gen <= issue_gen;
         if (state == C_R)
             own_pend <= own_next & ~(issue && issue_kind == K_OWN ? 4'd1 << own_pick : 4'd0);
         if (own_take)
@@ -1495,11 +1519,21 @@ module cluster_builder (
             slow_count <= 3'd0;
         if (state == C_SL0 && slow_count != 3'd4)
             slow_count <= slow_count + 3'd1;
-        if (state == C_SL0 && slow_count != 3'd0 && (slow_count == 3'd1 || slow_rank > slow_class)) begin
+        // Each way is ranked from its read and taken a cycle later, off the
+        // block RAM output
+        slow_next       <= state == C_SL0 && slow_count != 3'd0;
+        slow_first      <= slow_count == 3'd1;
+        slow_next_live  <= r1_live;
+        slow_next_valid <= own_v[slow_back];
+        slow_next_same  <= own_s[slow_back];
+        slow_next_owned <= x_root == target;
+        slow_next_way   <= slow_back;
+        slow_next_root  <= x_root;
+        if (slow_next && (slow_first || slow_rank > slow_class)) begin
             slow_class <= slow_rank;
-            slow_way   <= slow_back;
-            slow_root  <= x_root;
-            slow_loss  <= slow_live && !own_s[slow_back];
+            slow_way   <= slow_next_way;
+            slow_root  <= slow_next_root;
+            slow_loss  <= slow_live && !slow_next_same;
         end
 
         if (entry_write) begin
