@@ -114,3 +114,109 @@ MULT18X18D instead of the two stored products, own ways read through the match q
 the per-way registers, and the slow entry choice folded into the resolve pipeline. Each of these
 changes the merge or resolve timing and needs its own throughput run. A synthesis with `-abc9` gave
 the same cell count, so the flow option does not help this unit.
+
+## 6. Second Area Round
+
+### 6.1 Cause
+
+At commit 97c5cfe each builder still took 4,292 logic cells, 12 DP16KD and 7 MULT18X18D, and the
+eight builders were the largest part of an image that was about 94 % full of logic. The goal of
+this round was at most 3,300 logic cells per builder, no more than 12 DP16KD, no more than 11.0
+cycles per hit at peak, records bit-exact with the model and no lower Fmax out of context. The
+device has MULT18X18D to spare, so up to eight per builder were allowed, and flip-flops are cheaper
+than LUTs.
+
+### 6.2 Changes
+
+The sums no longer keep products or merged words in LUT RAM. One MULT18X18D forms x x, x y or y y
+of the operation at the head one step ahead, so a hit adds E x x, E x y and E y y as a square times
+E, and a merge adds d d S0, d e S0 and e e S0 the same way. The operand register of the multiplier
+takes S0, Sx and then Sy of the merged slot straight from the lane read. This removed 24 DPR16X4
+and shortened the merge from 15 to 13 steps. The upper two chunk products of the multiplier are now
+summed before their register, since the three-operand sum after it had been mapped as a carry-save
+tree of 63 LUTs.
+
+Each lane adder takes the held word plus the product, the accumulator or nothing. A zero load
+clears the held word through the flip-flop reset instead of a select. The only operation that
+added the product to the accumulator is replaced by a third write of Sxy, which reads the word
+back, so the merge takes 14 steps.
+
+The own set of a hit enters the spare register and moves on to the head, and the item queue is a
+chain of four registers, each loaded only from the one before. Neither queue needs a select. The
+head of the item queue refills in the cycle it is taken, and the other registers only when empty,
+so no long enable chain runs from the control into the queue.
+
+The lookup forms the four way indexes of the next position in its skew multipliers. Bits 17:9 of
+(512 col + row)(512 M + 1) equal (col + M row) mod 512, so the adders for the base and for each
+position are gone. The multiplier input is chosen from registers, because a hit may start in the
+cycle of the last position.
+
+The write data of the slot tables is chosen byte by byte, and a bit that no reader uses takes
+whichever source is cheapest. The slow entry choice ranks each own way as it is read and keeps the
+best, instead of four stored roots and a final choice. Its reads share the issue path and its
+generation register, and each rank is registered a cycle after the read, off the DP16KD output.
+The generation of an own way that one of the last two entry writes changed is read from that write
+at issue, while its slot is still replaced at the start of the hit, since the slot feeds the read
+address of table X. The close difference is registered from the read in C_K1.
+
+### 6.3 Runs
+
+Every figure was measured with the commands of section 3 on the design files of the commit named,
+on a copy of the committed tree. The unit bench passed 159 of 159 runs on every commit below. The
+smoke run passed on 3e7429e, 1e72e72, 5b12efd, 10dc0c5 and 30fc036, which changed the control or
+the sums; 25eba5a and 5339d62 changed the lookup only. The fault check caught 6 of 6 planted faults
+on 30fc036, and every search text of the check is still found once. The figures of each step are
+given below.
+
+| Step                                   | Commit  | Cells | FF    | EBR | MULT18 | Fmax, seeds 1 / 2 / 3 (MHz) | Cycles per hit |
+|----------------------------------------|---------|-------|-------|-----|--------|-----------------------------|----------------|
+| Start                                  | 97c5cfe | 4,292 | 2,659 | 12  | 7      | 106.76 / 107.90 / 107.28    | 10.84 / 10.53  |
+| Squares in a multiplier                | 3e7429e | 4,150 | 2,680 | 12  | 8      | 102.83 / 99.16 / 102.21     | 10.84 / 10.53  |
+| Own set through the spare              | 25eba5a | 3,982 | 2,680 | 12  | 8      | not run                     | 10.81 / 10.45  |
+| Item queue as a register chain         | 1e72e72 | 3,883 | 2,937 | 12  | 8      | not run                     | 10.81 / 10.45  |
+| Way indexes from the multipliers       | 5339d62 | 3,765 | 2,937 | 12  | 8      | not run                     | 10.81 / 10.45  |
+| Lane adders on the held word           | 5b12efd | 3,659 | 2,937 | 12  | 8      | not run                     | 10.81 / 10.45  |
+| Ranked slow choice, data by byte       | 10dc0c5 | 3,571 | 2,910 | 12  | 8      | 97.99 / 101.36 / 102.64     | 10.81 / 10.45  |
+| Generation at issue, timing registers  | 30fc036 | 3,498 | 2,970 | 12  | 8      | 110.52 / 110.64 / 108.97    | 10.81 / 10.45  |
+
+The messages of 5339d62, 5b12efd and 10dc0c5 give cell counts of intermediate trees (3,828, 3,700
+and 3,571 after the change). The table holds the counts of the committed files. The final
+synthesis holds 2,708 LUT4, 296 CCU2C, 33 DPR16X4, 2,970 flip-flops, 12 DP16KD and 8 MULT18X18D.
+
+Several attempts were measured and dropped. Forming every factor of the sums as a product of two of
+x, y, 1 and 2 in the square multiplier saved 10 cells but gave 82.77 / 83.39 / 75.94 MHz, since the
+MULT18X18D adds 3.07 ns after the operation decode. A chain of eight registers in place of the
+operation queue saved 116 cells but raised the one-pixel stream from 10.45 to 11.13 cycles per hit,
+because of its latency. Reading the own slot from the written words at issue as well saved about 70
+cells more but lowered Fmax to 95.52 / 95.59 / 97.32 MHz through the read address of table X. The
+incremental slow choice straight from the read data gave 88.06 to 91.17 MHz before its rank was
+registered. A shared select of the two written words, a one-hot generation select and a first time
+of a new slot taken from the other operand of the third lane each changed the count by less than
+30 cells either way.
+
+### 6.4 Worst Paths
+
+The final tree misses 120 MHz by about 8 % and is faster than the start on every seed. The worst
+paths are listed below.
+
+| Seed | Fmax (MHz) | From                                  | To                                      |
+|------|------------|---------------------------------------|-----------------------------------------|
+| 1    | 110.52     | control register of the table X write | operation word into the operation queue |
+| 2    | 110.64     | item at the head of the queue         | operation word into the operation queue |
+| 3    | 108.97     | `r3_last`                             | candidate test into `target_last`       |
+
+The way RAM read into the tag match, the worst path of seed 1 at the start, is no longer the worst
+on any seed.
+
+### 6.5 What Is Left
+
+The builder is 198 cells above the goal of 3,300. A hierarchical synthesis of the final tree gives
+1,848 LUT4 and 176 CCU2C in the control, 530 LUT4, 72 CCU2C and one MULT18X18D in the sums, 200
+LUT4, 18 CCU2C and four MULT18X18D in the lookup, 24 CCU2C and three MULT18X18D in the multiplier,
+54 LUT4 in each patch unit and 33 DPR16X4 in the operation queue (24), the match queue (7) and the
+merge list (2). The largest remaining blocks are the operation queue (about 170 cells), the write
+path of the third lane (about 160), the read and write address multiplexers of the slot tables
+(about 240) and the issue multiplexers of the resolve pipeline. One accumulator for both lanes
+would save about 100 cells at the cost of a 17-step merge, and a flip-flop operation queue needs a
+structure without the latency of a register chain. Both need a throughput run of the one-pixel
+stream as well as the peak.
