@@ -179,8 +179,9 @@ given below.
 | Ranked slow choice, data by byte       | 10dc0c5 | 3,571 | 2,910 | 12  | 8      | 97.99 / 101.36 / 102.64     | 10.81 / 10.45  |
 | Generation at issue, timing registers  | 30fc036 | 3,498 | 2,970 | 12  | 8      | 110.52 / 110.64 / 108.97    | 10.81 / 10.45  |
 
-The messages of 5339d62, 5b12efd and 10dc0c5 give cell counts of intermediate trees (3,828, 3,700
-and 3,571 after the change). The table holds the counts of the committed files. The final
+The messages of 5339d62, 5b12efd and 10dc0c5 quote counts of intermediate trees (3,828 after
+5339d62, 3,700 after 5b12efd and before 10dc0c5). The table holds the counts of the committed
+files. The final
 synthesis holds 2,708 LUT4, 296 CCU2C, 33 DPR16X4, 2,970 flip-flops, 12 DP16KD and 8 MULT18X18D.
 
 Several attempts were measured and dropped. Forming every factor of the sums as a product of two of
