@@ -12,8 +12,10 @@ manzanita-fex Readout Image: Design Review Record
 
 The architecture plan was reviewed against the requirements before design
 work began, by reviewers who worked concrete cases through it. A second
-review of the plan added six cases, and writing the specification, the model
-and the protocol models found further faults. Each finding below gives the
+review of the plan added six cases, writing the specification, the model
+and the protocol models found further faults, and the integration of the
+units, their place and route and the clock-crossing check found the last
+group. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Test names refer to the unit testbenches under
 ``tb/unit``, the top-level scenarios under ``tests/cases/top``, the model's
@@ -146,4 +148,39 @@ MC-05  medium   A grant in the cycle that handles the        Nothing is granted 
                 chip.
 MC-06  low      With tags modulo 2 and a credit of 2, a      The credit of a chip is below the number of  Murphi ``sram_arbiter`` (variant ``TAGS=2``
                 repeated word pairs with a later hit.        tags.                                        fails), case ``sa_late_reset_end``
+====== ======== ============================================ ============================================ ==============================================
+
+6. Findings of the Implementation
+=================================
+
+The table below lists the faults found while the units were integrated,
+placed and routed, each with the test or run that now covers it.
+
+====== ======== ============================================ ============================================ ==============================================
+Id     Severity Failing case                                 Fix                                          Covered by
+====== ======== ============================================ ============================================ ==============================================
+IM-01  medium   The image-wide counters (clusters into the   Counters 256 and above have 8-bit            ``tb_reg_file`` (``wide_counter_every_cycle``,
+                filter, SRAM reads issued) can count every   pre-counts, and the pair counters 8-bit      ``wide_counter_bursts``,
+                cycle, and a 4-bit pre-count swept once in   thermometers.                                ``pair_counter_rate``)
+                80 cycles saturated, so their totals fell
+                short at peak.
+IM-02  high     A coefficient command written just after a   The command waits for the arbiter's          top scenario ``reset_proc``, ``tb_reg_file``
+                clk_proc reset reached the arbiter while it  release, and a time-out is kept until the    (``coef_arbiter_in_reset``,
+                was still in reset and was lost, and the     next command.                                ``coef_completion_near_limit``)
+                time limit wrapped, so the reply carried no
+                error bit and the previous word.
+IM-03  high     The status word read lane locks, training    The status bits pass two flops in clk_proc,  ``check_crossings.py`` on the routed
+                state and PLL locks from clk_link, clk_sram  and a training failure is counted once from  two-chip image (CI check ``crossings``)
+                and the PLLs without a synchronizer, and     its edge through a pulse synchronizer.
+                the training failure, a clk_sram level,
+                was counted in clk_proc on every cycle.
+IM-04  high     RXC reaches the receive registers through    A fixed input delay of 84 taps on RXD and    ``tb_eth`` and the top scenarios, which put
+                the clock tree later than the data, a hold   RX_CTL (interface 5.2).                      3 ns of insertion on RXC
+                slack of -2.0 ns with the assumed figures.
+IM-05  medium   Counter and coefficient addresses past the   Both blocks decode their whole range,        ``tb_reg_file`` (``unmapped_counter``,
+                last register were answered without the      counter reads are held 16 cycles apart,      ``unmapped_coef``,
+                error bit, reads at the full bus rate held   a counter not yet cleared after a reset      ``read_while_counting_bus_rate``,
+                the sweep past its bound, and a read just    reads zero, and the coefficient data         ``first_cycle_after_reset``,
+                after a reset returned the count from        registers hold one word that a read          ``coef_registers``)
+                before it.                                   command loads.
 ====== ======== ============================================ ============================================ ==============================================

@@ -246,7 +246,7 @@ Address  Name              Access Reset      Meaning
 0x0060   THRESHOLD0 to 7   RW     512        one per chip, u12.8 keV, at 0x0060 + 4c
 0x0080   TIME_LO           R      -          tick bits 31:0
 0x0084   TIME_HI           R      -          tick bits 47:32
-0x0100   BOARD_MAC_HI      RW     0x0002     MAC bytes 0 and 1
+0x0100   BOARD_MAC_HI      RW     0x0200     MAC bytes 0 and 1
 0x0104   BOARD_MAC_LO      RW     0x4D460001 MAC bytes 2 to 5
 0x0108   BOARD_IP          RW     0xC0A80110 board IPv4 address
 0x010C   DEST_MAC_HI       RW     0xFFFF     data destination MAC bytes 0 and 1
@@ -279,10 +279,13 @@ Bits     Meaning
 ------------
 
 Counters are read only, 32 bits, and wrap. A counter at index n is at byte
-address 0x1000 + 4n. A read returns the count of events up to at most 85
-clk_proc cycles before the read, so a counter read while it counts gives a
-value between its count at that earlier cycle and its count at the read. A
-write to a counter is refused with the error bit. The index map is given below.
+address 0x1000 + 4n, and addresses from 0x1000 + 4 x 320 to 0x1FFF are
+unmapped. Counter reads are taken at least 16 clk_proc cycles apart, and a
+read that comes sooner waits. A read returns the count of events up to at
+most 85 clk_proc cycles before the read, so a counter read while it counts
+gives a value between its count at that earlier cycle and its count at the
+read. Every count starts from zero at a reset of the register file. A write
+to a counter is refused with the error bit. The index map is given below.
 
 ============ ===================================================================
 Index        Counter
@@ -342,17 +345,20 @@ Coefficient words are read and written through the registers below.
 Address  Name         Access Meaning
 ======== ============ ====== ========================================================
 0x2000   COEF_ADDR    RW     word address {chip, row, col}
-0x2004   COEF_DATA0   RW     word bits 31:0, write data or read result
+0x2004   COEF_DATA0   RW     word bits 31:0
 0x2008   COEF_DATA1   RW     word bits 63:32
 0x200C   COEF_DATA2   RW     word bits 71:64
 0x2010   COEF_CMD     W      bit 0 write, bit 1 read
 0x2014   COEF_BUSY    R      bit 0 an access is open
 ======== ============ ====== ========================================================
 
-A write to ``COEF_CMD`` is acknowledged on the register bus only when the
-SRAM access has completed, so its reply leaves after the word is in the SRAM.
-An access that has not completed after 2,047 clk_proc cycles is answered with
-the error bit.
+``COEF_DATA0`` to ``COEF_DATA2`` hold one word. A write command writes it to
+the SRAM, and a completed read command loads it from the SRAM, so a word can
+be read, changed and written back. A write to ``COEF_CMD`` is acknowledged on the register bus only when the SRAM
+access has completed, so its reply leaves after the word is in the SRAM. An
+access that has not completed 2,047 clk_proc cycles after its command was
+written is answered with the error bit, and a later completion is ignored.
+Addresses from 0x2018 to 0x2FFF are unmapped.
 
 6.5 Flash
 ---------

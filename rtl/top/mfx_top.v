@@ -728,8 +728,28 @@ module mfx_top #(
     reg ref_open_count;
     always @(posedge clk_proc) ref_open_count <= ref_open;
 
+    // A training failure is counted once, from the edge in clk_sram
+    reg  train_fail_seen;
+    wire train_fail_count;
+
+    always @(posedge clk_sram or posedge controller_rst) begin
+        if (controller_rst)
+            train_fail_seen <= 1'b0;
+        else
+            train_fail_seen <= train_fail;
+    end
+
+    mfx_pulse_sync u_train_fail_sync (
+        .src_clk   (clk_sram),
+        .src_rst   (controller_rst),
+        .src_pulse (train_fail && !train_fail_seen),
+        .dst_clk   (clk_proc),
+        .dst_rst   (regs_rst),
+        .dst_pulse (train_fail_count)
+    );
+
     assign count_pulse[319:256] = {
-        41'd0, count_requests_stale, train_fail, read_issued, tag_mismatch, ref_open_count, count_tx_datagram_errors, count_tx_frames, count_requests_replayed,
+        41'd0, count_requests_stale, train_fail_count, read_issued, tag_mismatch, ref_open_count, count_tx_datagram_errors, count_tx_frames, count_requests_replayed,
         count_requests_executed, count_requests_rejected, count_requests_dropped, count_arp_requests,
         count_rx_header_errors, count_rx_dropped, count_rx_fcs_errors, count_rx_frames,
         datagram_count, record_count, cluster_count, late_count, trigger_lost_count | trigger_dropped,
@@ -759,8 +779,22 @@ module mfx_top #(
     wire [9:0]  flash_addr;
     wire [31:0] flash_wdata, flash_rdata;
     wire [15:0] lane_locked_status;
-    wire [31:0] status = {lane_locked_status, 3'd0, train_tap, train_fail, train_done, plls_locked, on_link_pll,
-                          ref_flag, busy};
+    wire [15:0] lane_locked_proc;
+    wire [6:0]  train_tap_proc;
+    wire        train_fail_proc, train_done_proc, plls_locked_proc;
+    wire [31:0] status = {lane_locked_proc, 3'd0, train_tap_proc, train_fail_proc, train_done_proc,
+                          plls_locked_proc, on_link_pll, ref_flag, busy};
+
+    // Status from clk_link, clk_sram and the PLLs, two flops each. The tap
+    // changes only during training, so a read taken then may mix two taps.
+    mfx_sync #(
+        .WIDTH (26)
+    ) u_status_sync (
+        .clk (clk_proc),
+        .rst (regs_rst),
+        .d   ({lane_locked_status, train_tap, train_fail, train_done, plls_locked}),
+        .q   ({lane_locked_proc, train_tap_proc, train_fail_proc, train_done_proc, plls_locked_proc})
+    );
 
     generate
         if (PAIRS == 16) begin : g_status_full

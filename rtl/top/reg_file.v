@@ -116,6 +116,7 @@ module reg_file #(
     wire counter_access = in_range && block == 2'd1;
     wire coef_access    = in_range && block == 2'd2;
     wire flash_access   = in_range && block == 2'd3;
+    wire coef_mapped    = offset < 10'd6;
 
     assign flash_addr  = offset;
     assign flash_wr    = req_wr && flash_access;
@@ -273,13 +274,20 @@ module reg_file #(
     reg  [INDEX_W-1:0]  fold_index;
     reg                 fold_valid;
     reg                 host_read;
+    reg                 host_stale;
     reg  [1:0]          host_bank;
     reg                 clearing;
     wire [31:0]         total_read [0:BANKS-1];
-    wire [SLOTS-1:0]    pulses = {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse};
+    wire [SLOTS-1:0]    pulses = {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse & LIVE[NUM_COUNTERS-1:0]};
     wire [SLOTS-1:0]    full_hit;
 
-    wire               host_counter_read = req_rd && counter_access;
+    // A counter read takes the sweep's block RAM cycle, so reads are held
+    // 16 cycles apart to keep the sweep within its bound at any bus rate.
+    reg                counter_waiting;
+    reg  [3:0]         read_spacing;
+    wire               counter_mapped    = {22'd0, offset} < NUM_COUNTERS;
+    wire               counter_request   = (req_rd && counter_access && counter_mapped) || counter_waiting;
+    wire               host_counter_read = counter_request && read_spacing == 4'd0;
     wire [INDEX_W-1:0] host_index = offset[INDEX_W+1:2];
     wire [INDEX_W-1:0] read_index = host_counter_read ? host_index : sweep;
     wire               visiting   = !host_counter_read;
@@ -406,6 +414,9 @@ module reg_file #(
             fold_valid        <= 1'b0;
             host_read         <= 1'b0;
             host_bank         <= 2'd0;
+            host_stale        <= 1'b0;
+            counter_waiting   <= 1'b0;
+            read_spacing      <= 4'd0;
             counter_saturated <= 1'b0;
             clearing          <= 1'b1;
         end else begin
@@ -415,6 +426,13 @@ module reg_file #(
                 counter_saturated <= 1'b1;
             host_read  <= host_counter_read;
             host_bank  <= offset[1:0];
+            host_stale <= clearing && ((fold_valid && fold_index == host_index)
+                                       || (host_index >= sweep && !(fold_valid && {25'd0, fold_index} == SWEEP - 1)));
+            counter_waiting <= counter_request && !host_counter_read;
+            if (host_counter_read)
+                read_spacing <= 4'd15;
+            else if (read_spacing != 4'd0)
+                read_spacing <= read_spacing - 4'd1;
             fold_valid <= visiting;
             fold_index <= sweep;
             if (visiting)
@@ -428,13 +446,13 @@ module reg_file #(
     // A command is acknowledged only when the SRAM access has completed, so a
     // reply to a coefficient write means every later hit read sees the word.
     // A command written while the arbiter is still in reset waits for its
-    // release, and the time limit counts from the write. The timer stops at
-    // its limit, so the reply still sees it there.
+    // release, and the time limit counts from the write. A time-out is kept
+    // until the next command, so a completion that comes later is ignored.
     reg        coef_pending;
+    reg        coef_failed;
     reg        coef_issue;
     reg        coef_is_write;
     reg [10:0] coef_timer;
-    reg [71:0] coef_result;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -443,20 +461,21 @@ module reg_file #(
             coef_write    <= 1'b0;
             coef_read     <= 1'b0;
             coef_pending  <= 1'b0;
+            coef_failed   <= 1'b0;
             coef_issue    <= 1'b0;
             coef_is_write <= 1'b0;
             coef_timer    <= 11'd0;
-            coef_result   <= 72'd0;
         end else begin
             coef_write <= 1'b0;
             coef_read  <= 1'b0;
-            if (req_wr && coef_access && !coef_pending) begin
+            if (req_wr && coef_access && coef_mapped && !coef_pending) begin
                 case (offset[2:0])
                     3'd0: coef_addr          <= req_wdata[18:0];
                     3'd1: coef_wdata[31:0]   <= req_wdata;
                     3'd2: coef_wdata[63:32]  <= req_wdata;
                     3'd3: coef_wdata[71:64]  <= req_wdata[7:0];
                     3'd4: begin
+                        coef_failed   <= 1'b0;
                         coef_pending  <= req_wdata[0] | req_wdata[1];
                         coef_issue    <= req_wdata[0] | req_wdata[1];
                         coef_is_write <= req_wdata[0];
@@ -475,9 +494,11 @@ module reg_file #(
                     coef_timer <= coef_timer + 1'b1;
                 if (coef_done && !coef_issue) begin
                     coef_pending <= 1'b0;
-                    coef_result  <= coef_rdata;
+                    if (!coef_is_write)
+                        coef_wdata <= coef_rdata;
                 end else if (&coef_timer) begin
                     coef_pending <= 1'b0;
+                    coef_failed  <= 1'b1;
                     coef_issue   <= 1'b0;
                 end
             end
@@ -505,7 +526,7 @@ module reg_file #(
                 if (!coef_pending) begin
                     waiting_coef <= 1'b0;
                     reg_ack      <= 1'b1;
-                    reg_err      <= !coef_done && &coef_timer;
+                    reg_err      <= coef_failed;
                 end
             end else if (waiting_flash) begin
                 if (flash_ack) begin
@@ -515,16 +536,16 @@ module reg_file #(
                 end
             end else if (host_read) begin
                 reg_ack   <= 1'b1;
-                reg_rdata <= total_read[host_bank];
+                reg_rdata <= host_stale ? 32'd0 : total_read[host_bank];
             end else if (req_rd || req_wr) begin
                 if (flash_access) begin
                     waiting_flash <= 1'b1;
-                end else if (coef_access && req_wr && offset[2:0] == 3'd4
+                end else if (coef_access && req_wr && offset == 10'd4
                              && (req_wdata[0] | req_wdata[1])) begin
                     waiting_coef <= 1'b1;
                 end else if (counter_access) begin
-                    reg_ack <= req_wr;
-                    reg_err <= req_wr;
+                    reg_ack <= req_wr || !counter_mapped;
+                    reg_err <= req_wr || !counter_mapped;
                 end else begin
                     reg_ack <= 1'b1;
                     if (config_access) begin
@@ -533,13 +554,13 @@ module reg_file #(
                     end else if (coef_access) begin
                         case (offset[2:0])
                             3'd0: reg_rdata <= {13'd0, coef_addr};
-                            3'd1: reg_rdata <= coef_result[31:0];
-                            3'd2: reg_rdata <= coef_result[63:32];
-                            3'd3: reg_rdata <= {24'd0, coef_result[71:64]};
+                            3'd1: reg_rdata <= coef_wdata[31:0];
+                            3'd2: reg_rdata <= coef_wdata[63:32];
+                            3'd3: reg_rdata <= {24'd0, coef_wdata[71:64]};
                             3'd5: reg_rdata <= {31'd0, coef_pending};
                             default: reg_rdata <= 32'd0;
                         endcase
-                        reg_err <= offset[2:0] > 3'd5;
+                        reg_err <= !coef_mapped;
                     end else begin
                         reg_rdata <= 32'd0;
                         reg_err   <= 1'b1;

@@ -641,7 +641,7 @@ module tb_reg_file;
         config_entry(14, 32'h0048, 32'h00000200, 32'h00000207);
         for (entry = 0; entry < 8; entry = entry + 1)
             config_entry(15 + entry, 32'h0060 + 4*entry, 32'd512, 32'h000FFFFF);
-        config_entry(23, 32'h0100, 32'h00000002, 32'h0000FFFF);
+        config_entry(23, 32'h0100, 32'h00000200, 32'h0000FFFF);
         config_entry(24, 32'h0104, 32'h4D460001, 32'hFFFFFFFF);
         config_entry(25, 32'h0108, 32'hC0A80110, 32'hFFFFFFFF);
         config_entry(26, 32'h010C, 32'h0000FFFF, 32'h0000FFFF);
