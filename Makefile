@@ -15,7 +15,7 @@ LPF        := constraints/pins.lpf constraints/timing.lpf
 
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test unit sim sim-x synth pack pnr-reduced constraints-check mutation \
+.PHONY: test lint model-test unit sim sim-x synth pack pnr-reduced crossings-reduced constraints-check mutation \
         model precision pnr sim-full coverage gate release pins clean
 
 # ---------------------------------------------------------------------------
@@ -64,10 +64,14 @@ pack: $(BUILD)/synth/$(TOP)_8.json
 
 pnr-reduced: $(BUILD)/synth/$(TOP)_2.json
 	mkdir -p $(BUILD)/pnr_reduced
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
+	-nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
 	  --placer static --router router2 --seed $(SEED) --textcfg $(BUILD)/pnr_reduced/$(TOP).config \
-	  --report $(BUILD)/pnr_reduced/report.json --log $(BUILD)/pnr_reduced/nextpnr.log
+	  --report $(BUILD)/pnr_reduced/report.json --detailed-timing-report --log $(BUILD)/pnr_reduced/nextpnr.log
 	python3 flow/check_timing.py $(BUILD)/pnr_reduced/nextpnr.log
+
+# Clock crossings of the routed reduced image, kept apart from its timing
+crossings-reduced:
+	python3 flow/check_crossings.py $(BUILD)/synth/$(TOP)_2.json $(BUILD)/pnr_reduced/report.json
 
 # The constraints are checked on the routed reduced image, whose report
 # names every clock with its constraint, met or not. NETLIST may name a
@@ -95,10 +99,11 @@ pnr: $(BUILD)/synth/$(TOP)_8.json
 	for seed in $(SEEDS); do \
 	  ( nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
 	    --placer static --router router2 --seed $$seed --textcfg $(BUILD)/pnr/seed$$seed.config \
-	    --report $(BUILD)/pnr/seed$$seed.json --placed-svg $(BUILD)/pnr/seed$$seed.svg \
+	    --report $(BUILD)/pnr/seed$$seed.json --detailed-timing-report --placed-svg $(BUILD)/pnr/seed$$seed.svg \
 	    --log $(BUILD)/pnr/seed$$seed.log > /dev/null 2>&1 ; echo "seed $$seed exit $$?" ) & \
 	done; wait
 	python3 flow/placement_png.py $(BUILD)/pnr/seed$(SEED).svg $(BUILD)/pnr/placement.png
+	python3 flow/check_crossings.py $< $(BUILD)/pnr/seed$(SEED).json
 	python3 flow/check_timing.py --committed $(BUILD)/pnr/seed$(SEED).log \
 	  $(foreach s,$(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/seed$(s).log)
 

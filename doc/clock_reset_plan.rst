@@ -102,10 +102,30 @@ clk_rx       The frame being received is lost. The replay store keeps its number
 4. Clock Crossings
 ==================
 
-Every crossing of the image is listed below with its synchronizer. A
-multi-bit value crosses only through a Gray-coded FIFO pointer, a handshake,
-or as a quasi-static value that is written while the run is stopped and
-sampled with a valid toggle.
+Every crossing of the image is listed below with its synchronizer. A single
+bit enters another clock only through the first stage of ``mfx_sync``,
+``mfx_pulse_sync`` or ``mfx_reset_sync``, and a reset is asserted
+asynchronously into the stages of a synchronizer and released through them.
+A multi-bit value crosses only through a Gray-coded FIFO pointer, a
+dual-clock RAM that is read after its pointer or tag has crossed, or as a
+quasi-static or held value that is sampled after a synchronized flag.
+
+The routed delay of every crossing into a Gray pointer synchronizer or a
+multi-bit two-flop synchronizer, and into a register that captures a
+handshake, quasi-static or held value, is at most one period of the faster
+of its two clocks. This is 6.25 ns for crossings with clk_link and 8 ns for
+crossings between clk_proc and the 125 MHz clocks. The bound keeps a Gray
+count Gray at the destination, and it lets every bit of a held value settle
+well before the two-flop flag that releases its capture.
+
+``flow/check_crossings.py`` checks both rules on the routed image. It
+follows every connection between two clocks in the synthesized netlist
+through any logic, and fails on one that ends neither in a synchronizer's
+first stage nor in a register of a row below. It takes the routed delays
+from the nextpnr report written with ``--detailed-timing-report`` and fails
+when a bounded crossing has no routed delay or exceeds its bound. The delay
+used is the latest arrival at the destination pin over every launching
+clock, so it bounds the crossing's own delay from above.
 
 ==================================== ================== ================== ==================================
 Crossing                             From               To                 Synchronizer
@@ -130,12 +150,24 @@ datagrams                            clk_proc           clk_tx             dual-
 flush time tick                      clk_tx             clk_proc           toggle every four cycles, two flops
 datagram status, time_hi             clk_proc           clk_tx             quasi-static with valid toggle
 addresses and ports                  clk_proc           clk_tx, clk_rx     quasi-static with valid toggle
-register requests                    clk_rx             clk_proc           handshake
-register replies                     clk_proc           clk_tx             handshake
+register requests                    clk_rx             clk_proc           dual-clock block RAM, read after
+                                                                           the request handshake
+request header                       clk_rx             clk_tx             held during the request handshake
+request half                         clk_tx             clk_proc           held, read when the execution
+                                                                           starts
+register replies                     clk_proc           clk_tx             dual-clock block RAM and fields
+                                                                           held during the delivery handshake
+reply half                           clk_tx             clk_proc           held, read when a reply starts
+ARP reply addresses                  clk_rx             clk_tx             held during the ARP handshake
 Ethernet counter events              clk_rx, clk_tx     clk_proc           toggle and two flops
 soft reset                           clk_tx             clk_proc           toggle and two flops
+status word                          clk_link, clk_sram clk_proc           two flops
+training failure count               clk_sram           clk_proc           toggle and two flops
 reference input                      pin                clk_proc, clk_link two flops
 trigger, T0                          pin                clk_link           two flops
 PHY management input                 pin                clk_proc           read by the host, no timing
-PLL locks                            PLL                every domain       reset synchronizers
+flash data input                     pin                clk_proc           sampled in clk_proc, which makes
+                                                                           the flash clock
+PLL locks                            PLL                every domain       reset synchronizers, two flops
+domain resets, FIFO flushes          any                any                reset synchronizers
 ==================================== ================== ================== ==================================
