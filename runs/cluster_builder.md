@@ -165,7 +165,9 @@ Every figure was measured with the commands of section 3 on the design files of 
 on a copy of the committed tree. The unit bench passed 159 of 159 runs on every commit below. The
 smoke run passed on 3e7429e, 1e72e72, 5b12efd, 10dc0c5 and 30fc036, which changed the control or
 the sums; 25eba5a and 5339d62 changed the lookup only. The fault check caught 6 of 6 planted faults
-on 30fc036, and every search text of the check is still found once. The figures of each step are
+on 30fc036, and every search text of the check is still found once. On the same tree every case
+and stall pattern ran under Icarus as well (`run_cluster_tests.py --sim icarus`, the long cases with
+their first pattern), and 126 of 126 runs passed in 32 minutes. The figures of each step are
 given below.
 
 | Step                                   | Commit  | Cells | FF    | EBR | MULT18 | Fmax, seeds 1 / 2 / 3 (MHz) | Cycles per hit |
