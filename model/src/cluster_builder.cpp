@@ -46,7 +46,7 @@ int ClusterBuilder::index_of(unsigned col, unsigned row, int way) {
 }
 
 // ---------------------------------------------------------------------------
-// Store and slot helpers
+// Store and slot functions
 // ---------------------------------------------------------------------------
 bool ClusterBuilder::live(const Entry& entry) const {
     if (!entry.valid)

@@ -158,7 +158,7 @@ void apply(Scenario& scenario, const std::string& key, const std::string& value,
 }
 
 // ---------------------------------------------------------------------------
-// Generation helpers
+// Generation functions
 // ---------------------------------------------------------------------------
 struct TruthCluster {
     int         chip = 0;

@@ -74,7 +74,7 @@ class Builder:
         self.marker_time = 0
 
     # -----------------------------------------------------------------------
-    # Slot helpers
+    # Slot functions
     # -----------------------------------------------------------------------
     def root_of(self, number):
         while self.slots[number].state == "alias":

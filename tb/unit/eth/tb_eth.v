@@ -666,7 +666,7 @@ module tb_eth;
     end
 
     // =======================================================================
-    // Flash helpers over the register protocol
+    // Flash tasks over the register protocol
     // =======================================================================
     reg [31:0] next_sequence = 32'd8;
     integer    reply_frame;

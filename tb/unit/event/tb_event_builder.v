@@ -228,7 +228,7 @@ module tb_event_builder;
     end
 
     // -----------------------------------------------------------------------
-    // Helpers
+    // Functions and tasks
     // -----------------------------------------------------------------------
     function [159:0] random_record;
         input is_event;

@@ -744,7 +744,7 @@ module tb_reg_file;
     endtask
 
     // -----------------------------------------------------------------------
-    // Counter helpers
+    // Counter tasks
     // -----------------------------------------------------------------------
     task expect_counter;
         input integer n;
