@@ -155,3 +155,29 @@ takes the line from the data frames with register and ARP replies every 8 µs in
 model rounds every half period to 1 ps, which hides a local oscillator offset below about
 160 ppm from PLL_LOCAL and PLL_MEM and moves clk_proc by 80 ppm. Line coverage was not measured,
 the smoke test was not run on the synthesized netlist, and no scenario ran longer than 1.3 ms.
+
+## 6. Every Scenario at Commit 6b52326
+
+Every scenario of `tests/cases/top` was run under Verilator at commit 6b52326 with
+`python3 flow/run_checks.py --only sim-full --jobs 4` (12 min 40 s), and the smoke scenario in the
+CI run of the same commit. All ten passed their rules. The table below gives the records the
+model expected and the image sent. At peak load the missing records are clusters that admission
+dropped and counted, and in the reset scenarios they are the records inside the reset window,
+which the pass rule leaves out.
+
+| Scenario | Records expected, cluster and event | Records received | Run time |
+|---|---|---|---|
+| `smoke` | 353 and 0 | 353 and 0 | 226 s |
+| `peak` | 965 and 0 | 753 and 0 | 332 s |
+| `linkdrop` | 2,041 and 0 | 1,006 and 0 | 352 s |
+| `tracks512` | 72 and 0 | 72 and 0 | 252 s |
+| `triggered` | 188 and 15 | 188 and 15 | 194 s |
+| `refloss` | 17 and 14 | 17 and 14 | 324 s |
+| `reset_link` | 217 and 0 | 120 and 0 | 378 s |
+| `reset_proc` | 782 and 0 | 459 and 0 | 242 s |
+| `reset_sram` | 747 and 0 | 747 and 0 | 242 s |
+| `softreset_repeat` | 228 and 0 | 228 and 0 | 274 s |
+
+Since the runs of section 1, `reset_proc` passes because a coefficient command written while the
+SRAM arbiter is still in reset waits for its release, and the testbenches put 3 ns of clock
+insertion on RXC because the image now delays the RGMII receive data by 84 taps.
