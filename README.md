@@ -27,22 +27,24 @@ The test command, which CI runs through `.ci/run`, is
 make test
 ```
 
-It runs, side by side: Verilator lint of the whole image, the model's unit tests, every unit
-testbench (`tb/unit/*/run.sh`) under Icarus and Verilator, the top-level testbench against the
-model on the smoke scenario, the Icarus four-state run, synthesis of the whole image, packing for
-the device with the pin check, a timing-checked place and route of a two-chip image with the real
-constraints, and the mutation check of `tests/mutants.tsv`. It prints one line per check and
-closes with `N passed, M failed`. A check that fails and is listed in `tests/known_misses.txt`
-is reported as a listed miss with its reason. On this machine a run takes about 40 minutes, most
-of it in synthesis (about 20 minutes) and in the two place and route runs.
+It runs, side by side: Verilator lint of the whole image, the datasheet check, the model's unit
+tests, every unit testbench (`tb/unit/*/run.sh`) under Icarus and Verilator, the top-level
+testbench against the model on the smoke scenario, the Icarus four-state run, synthesis of the
+whole image, packing for the device with the pin check, a timing-checked place and route of a
+two-chip image with the real constraints, the clock-crossing check on that routed image, and the
+mutation check of `tests/mutants.tsv`. It prints one line per check and closes with
+`N passed, M failed`. A check that fails and is listed in `tests/known_misses.txt` is reported as
+a listed miss with its reason. On this machine a run of commit 6b52326 from a clean clone with an
+empty HOME took 16 min 25 s, most of it in synthesis of the whole image (879 s).
 
 Full-size runs are outside CI:
 
 | Target | What it runs |
 |---|---|
 | `make sim-full` | every top-level scenario of `tests/cases/top` under Verilator |
-| `make pnr` | place and route of the whole image on seeds 1 to 4 side by side, all four reported |
+| `make pnr` | place and route of the whole image on seeds 1 to 4 side by side, all four reported, the clock-crossing check on the committed seed and the placement picture |
 | `make bitstream` | compressed bitstream of the committed seed and the packed-size check |
+| `make coverage` | line coverage of the RTL by the top-level scenarios, 90 % required |
 | `make model` | the Murphi models of the register protocol and the SRAM arbiter (rumur from Debian) |
 | `make precision` | the model's precision run, 100,000 photon clusters and 100,000 tracks |
 | `make release` | all of the above from a clean checkout |
@@ -57,48 +59,63 @@ Each figure names the commit and the record it comes from.
 |---|---|---|
 | Precision, photons, 99 % within 0.5 % in energy and 1/64 pixel | met | 100.000 %, commit 0763162, `runs/precision.md` |
 | Precision, tracks | met | 99.740 %, commit 0763162, `runs/precision.md`; every miss is a track cut by a masked or sub-threshold pixel |
-| Record for record against the model | met on 9 of 10 scenarios | 8 of 10 on commit 3a0efc9, `runs/top_sim.md`; `refloss` passes since commit b31f87a; `reset_proc` fails (known issues) |
+| Record for record against the model | met on 10 of 10 scenarios | commit 6b52326, `make sim-full` and the CI smoke run, `runs/top_sim.md` section 6 |
 | Data-driven peak, 64 Mhits/s | met in simulation | every missing record is a counted admission drop, `runs/top_sim.md` |
 | Relock of a pair at sustained peak | met in simulation | 2.4 µs after the loss, bound 45 µs, `runs/top_sim.md` |
 | Replay rule and SRAM arbiter ordering, model-checked | met | `make model`, commit b2f3f77, `runs/murphi.md` |
 | Every SRAM register in IOLOGIC (DR-11) | met on the SRAM pins | `tb/unit/sram/iologic_check.sh`, 95 of 95 pins |
 | Every port with pin and I/O standard | met | `flow/check_pins.py` after packing, 155 port bits |
-| Image fits the device | **not met** | commit d0c0853: 91,175 of 83,640 logic cells (109 %), 205 of 208 block RAM, `runs/first_synthesis_and_pnr.md` |
-| Timing of every clock, full image | **not run** | the image does not place yet |
-| Timing of the two-chip image in CI | **not met** | commit dac1a90: clk_proc 77.6, clk_link 138.1, clk_sram 90.0 MHz missed; clk_tx 142.1, clk_rx 149.4 MHz met; `runs/first_synthesis_and_pnr.md` |
+| Image fits the device | met in cell counts, not routed | commit 6b52326: 69,203 of 83,640 LUT4s (83 %), 73,430 logic cells with the carry feed cells (88 %), 201 of 208 block RAM, 85 of 156 multipliers, `runs/full_image_pnr.md` |
+| Full image placed and routed | **placed, not routed** | commit 6b52326: 82,164 cells placed on seeds 1 to 4, router2 not converged (54,539 overused wires at its tenth pass on seed 1, rising since the sixth); commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` |
+| Timing of every clock, full image | **not met** | estimates after placement only, commit 6b52326, seeds 1 to 4: clk_proc 54.8 to 60.8, clk_link 69.9 to 79.1, clk_sram 65.9 to 94.9, clk_tx 82.3 to 108.7, clk_rx 52.9 to 111.2 MHz, `runs/full_image_pnr.md` |
+| Timing of the two-chip image in CI | **not met** | commit 6b52326: clk_proc 69.0 and clk_link 134.2 MHz missed; clk_sram 136.3, clk_tx 144.7, clk_rx 132.0 MHz met; CI run on a clean clone |
+| Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 6b52326, `runs/clock_crossings.md` |
+| Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
+| 90 % line coverage | met | 92.7 % of 5,077 lines by the ten top scenarios, commit 2125842, `runs/coverage.md` |
+| Netlist smoke run | **not run** | |
 | Bitstream and packed size against 2 MB | **not run** | needs a routed image |
-| 90 % line coverage, netlist smoke run | **not run** | |
 
-Resources per unit after the first reworks, from yosys and nextpnr out of context, are given
-below (logic cells count LUT4, two per CCU2C and the LUT RAM cells).
+Resources per unit at commit 6b52326, from a synthesis of the whole image that keeps the
+hierarchy (`synth_ecp5 -nowidelut -noflatten`), are given below. Logic cells count LUT4, two per
+CCU2C and six per LUT RAM block. The flat synthesis of `make synth` packs about 4 % smaller.
+Out-of-context timing is at about a third above the unit's clock, on three seeds side by side.
 
-| Unit | Count | Logic cells each | FF each | EBR each | Record |
-|---|---|---|---|---|---|
-| link unit, per pair | 16 | 380 | 340 | 0.5 | link unit commits 2eecb69 to 9e8d464 |
-| ordering buffer | 8 | 1,866 | 1,079 | 7 | `runs/order_solver_area.md`, commit 22d7d23 |
-| cluster builder | 8 | 4,605 | 2,363 | 12 | commit 53e3bc2; 101.6 to 105.1 MHz out of context, 10.84 cycles per hit at peak, 10.53 for one-pixel clusters |
-| SRAM arbiter | 1 | 1,643 | 1,228 | 4 | commit 7d873be |
-| inversion | 4 | 1,074 | 724 | 0 | commit d2de353 |
-| feature solver | 2 | 2,735 | 1,926 | 0 | `runs/order_solver_area.md`, commit 96e5c4b |
-| Ethernet and register protocol | 1 | 2,850 | 3,171 | 4 | commit 54cdc31 |
-| event unit (merge, filter, event builder, busy) | 1 | 3,929 | 1,696 | 28 | commit d65df60 |
+| Unit | Count | Logic cells each | FF each | EBR each | MULT18 each | Out of context, MHz | Record |
+|---|---|---|---|---|---|---|---|
+| cluster builder | 8 | 3,544 | 2,962 | 12 | 8 | 110.5, 110.6, 109.0 against 120 | `runs/cluster_builder.md`, 10.81 cycles per hit at peak |
+| ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 133.1, 129.7, 132.8 against 120 | `runs/order_buffer.md` |
+| link group, two chips | 4 | 1,446 | 1,371 | 2 | 0 | clk_link 235.2, 229.8, 234.8 against 213 | `runs/link_timing.md` |
+| register file | 1 | 4,706 | 2,667 | 4 | 1 | | `tb/unit/regs` |
+| feature solver | 2 | 2,687 | 1,928 | 0 | 4 | 124.8, 123.1, 123.5 against 120 | `runs/order_solver_area.md` |
+| event unit | 1 | 3,820 | 1,550 | 28 | 0 | 128.9, 129.8, 132.5 (clk_proc); 191.6, 197.0, 197.2 (clk_tx) | `tb/unit/event/ooc_timing.sh` |
+| Ethernet and register protocol | 1 | 2,654 | 3,192 | 4 | 0 | | |
+| SRAM arbiter and controller | 1 | 2,043 | 1,851 | 4 | 0 | clk_sram 188.4, 187.0, 187.2 against 167 | `runs/sram_reset_and_timing.md` |
+| inversion | 4 | 1,075 | 760 | 0 | 3 | 150.0, 155.4, 151.7 against 120 | `tb/unit/inversion/ooc_timing.sh` |
+
+The out-of-context figures of the inversion, solver and event units were taken on commit
+40328c2, whose RTL of those units is unchanged since.
 
 ## Known issues
 
-- The image does not fit the device. At commit d0c0853 it needed 109 % of the logic cells and 205
-  of the 208 block RAMs, so no full-size placement or timing exists. The cluster builders (4,605 cells
-  against a budget of 3,000), the ordering buffers (1,866 against 1,500) and the register file
-  (about 5,400) are the largest parts, and their reworks are open. No whole-image synthesis has
-  been run since the last reworks of the builders and the event unit.
-- The routed two-chip image misses clk_proc, clk_link and clk_sram. At commit dac1a90 the worst
-  paths were the register file's read multiplexer behind the register bridge (clk_proc), the
-  command line's run decision (clk_link) and the SRAM return-room flag into the write hold enable
-  (clk_sram); out of context the cluster builder reaches 101.6 to 105.1 MHz against its 120 MHz
-  target. CI lists this check as a miss.
-- A coefficient read in the first cycles after a reset of clk_proc alone returns the word of
-  another address without the error bit (scenario `reset_proc`, listed miss).
-- The RGMII receive budget shows a hold deficit of up to 2 ns with the assumed clock insertion
-  delay. RXD and RX_CTL need a fixed input delay, which the image does not have yet.
+- The full image places but does not route. At commit 6b52326 it fills 88 % of the logic cells
+  once nextpnr adds the feed cells of the carry chains, and 201 of the 208 block RAMs. router2
+  lowers its overused wires for six passes and then raises them again, as it did on the larger
+  images of commits 40328c2 and 97c5cfe (`runs/full_image_pnr.md`). The congestion is spread over
+  the die, and the nets that take most of it are control nets of high fanout (the SRAM arbiter's
+  reset, the solvers' ready, the merge's grant, the builders' freeze). The cluster builders (3,544
+  cells each against a plan estimate of 1,800), the ordering buffers (1,575 against 1,200) and the
+  register file (4,706, not in the plan's estimate) are the largest parts over the plan, and the
+  builders hold 96 of the block RAMs (12 each against 6).
+- No clock meets its target in the routed images yet. In the two-chip image clk_proc reaches
+  69.0 MHz and clk_link 134.2 MHz (commit 6b52326). The worst paths are routing dominated: the
+  solver's divider chain, the event unit's ready into a builder's output register, the builder's
+  close path, and the command line's reset in clk_link. Out of context the cluster builder
+  reaches 109.0 to 110.6 MHz against 120. CI lists this check as a miss.
+- Hold timing is not analysed. nextpnr-ecp5 reports none, and no project check exists.
+- No smoke run on the synthesized netlist has been made.
+- The RGMII receive delay of 84 taps rests on an assumed tap size and clock insertion delay, with
+  0.1 ns of setup and hold slack. It has to be set from measurements on the board
+  (`RX_DELAY_TAPS`).
 - An event record carries only the loss intervals open when its trigger is taken; a loss
   declared later flags the event's clusters but not the record (review finding SP-04).
 - A stale pixel-store entry can join a hit to the wrong cluster once its slot's 12-bit generation
@@ -112,10 +129,19 @@ below (logic cells count LUT4, two per CCU2C and the LUT RAM cells).
   stop into a start.
 - An access in the first cycle after a domain reset ends cannot be reached through the register
   protocol; the earliest reached is 3 to 5 cycles after.
+- In the ordering buffer, a late hit dropped at a full late queue or store opens a data-loss
+  interval that can end before the next bucket closes, so one or two buckets get a C flag that no
+  interval covers. The unit bench's reference queues such a hit instead of dropping it, so no case
+  shows this. The interval bounds wrap after about 4,096 buckets of closing lag.
+- mfx_top keeps its own open bit per pair of the link-loss intervals for the event flags, a twin
+  of the ordering buffers' interval state.
+- No top-level scenario raises busy, one of the required behaviours; only the unit benches of
+  the event unit do.
+- The clock-crossing check matches its allow-list on register and file names, gives crossings
+  through dual-clock RAM no routed delay, and cannot time the PLL lock inputs. The status word's
+  SRAM delay tap may be read mid-change during training.
 - The full top-level scenarios run under Verilator only. Under Icarus the PLL model starts the
   90° transmit clock in phase with clk_tx, so only the four-state run is used there.
 - The DCSC select encoding (SEL 01 for CLK0, 10 for CLK1) and the PLL phase settings are as the
   simulation models take them, not checked against hardware.
-- CI takes about 40 minutes against an aim of 20, because synthesis of the whole image takes
-  about 20.
 - The 512-bin energy spectrum per chip is not started.

@@ -137,8 +137,6 @@ The next fixes follow from these paths: a registered request stage in the regist
 its decode, a registered return-room flag in the SRAM controller, and a registered run decision
 in the command line. They were not made in this run's commit.
 
-The picture `placement_two_chip.png` shows the placement of that netlist on seed 1 (static
-placer, placement only), as the share of used cells in bins of about one by one tile, white empty
-and dark red full. It was made by `flow/placement_png.py` from nextpnr's `--placed-svg` output.
-The logic fills the middle of the die in one region, and the dots along the edges are the used
-I/O sites.
+A picture of this placement was made with `flow/placement_png.py` from nextpnr's
+`--placed-svg` output. The logic filled the middle of the die in one region. It has been
+replaced by the picture of the full image, `placement_full_image.png` (`full_image_pnr.md`).
