@@ -71,7 +71,7 @@ Each figure names the commit and the record it comes from.
 | Timing of the two-chip image in CI | **not met** | commit 6b52326: clk_proc 69.0 and clk_link 134.2 MHz missed; clk_sram 136.3, clk_tx 144.7, clk_rx 132.0 MHz met; CI run on a clean clone |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 6b52326, `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
-| 90 % line coverage | met | 92.7 % of 5,077 lines by the ten top scenarios, commit 2125842, `runs/coverage.md` |
+| 90 % line coverage | met | 92.9 % of 5,100 lines by the ten top scenarios, commit 393582c, `runs/coverage.md` section 7 |
 | Netlist smoke run | **not run** | |
 | Bitstream and packed size against 2 MB | **not run** | needs a routed image |
 

@@ -136,3 +136,17 @@ script checks the format and the point count of every file before the merge.
 The four-state Icarus run is not part of the coverage. Toggle, expression and branch coverage
 were not taken, and lines inside continuous assignments are not measured at all, so a share
 here says nothing of the logic built from `assign` statements.
+
+## 7. Rerun at Commit 393582c
+
+`bash flow/coverage.sh run` was run again on commit 393582c, after the second round of the
+cluster builder, the register file fixes, the status synchronizers and the RGMII receive delay.
+All ten scenarios passed, and the run took 9 min 15 s with five scenarios side by side.
+
+```
+coverage: 4736 of 5100 RTL lines hit (92.9 %) at 393582c over 10 scenarios
+coverage: passed, threshold 90 %
+```
+
+The least-covered files are the same as in section 3. The register file rose to 88.2 %
+(246 of 279), and `mfx_top` to 66.7 % (16 of 24).
