@@ -354,11 +354,14 @@ Address  Name         Access Meaning
 
 ``COEF_DATA0`` to ``COEF_DATA2`` hold one word. A write command writes it to
 the SRAM, and a completed read command loads it from the SRAM, so a word can
-be read, changed and written back. A write to ``COEF_CMD`` is acknowledged on the register bus only when the SRAM
-access has completed, so its reply leaves after the word is in the SRAM. An
-access that has not completed 2,047 clk_proc cycles after its command was
-written is answered with the error bit, and a later completion is ignored.
-Addresses from 0x2018 to 0x2FFF are unmapped.
+be read, changed and written back. A write to ``COEF_CMD`` is acknowledged on
+the register bus only when the SRAM access has completed, so its reply leaves
+after the word is in the SRAM. A command written while the SRAM arbiter is in
+reset, including the cycles after a reset of clk_proc in which the arbiter is
+still being released, is held and carried out when that reset ends. An access
+that has not completed 2,047 clk_proc cycles after its command was written is
+answered with the error bit, and a later completion is ignored. Addresses
+from 0x2018 to 0x2FFF are unmapped.
 
 6.5 Flash
 ---------
