@@ -92,8 +92,10 @@ estimates after placement are given below in MHz.
 | clk_rx | 125 | 52.9 | 111.2 | 72.3 | 102.2 |
 
 router2 behaved as on the larger images. The overused wires of seed 1 fell from 121,612 on the
-first pass to 46,952 on the sixth and rose to 54,539 by the tenth; seed 4 reached its lowest,
-43,973, on the seventh pass and 52,076 on the eleventh. A run of seed 1 with the HeAP placer
+first pass to 46,952 on the sixth and rose to 74,152 by the fourteenth; seed 4 reached its
+lowest, 43,973, on the seventh pass and 68,552 on the fifteenth, and seeds 2 and 3 stood at
+70,788 and 68,476 on their thirteenth. The four runs were stopped after about 45 min of routing,
+70 min in all. A run of seed 1 with the HeAP placer
 instead gave clk_proc 46.8 MHz after placement and started routing with 129,780 overused wires.
 Its congestion report (`--router2-heatmap`) spreads the overuse over the middle of the die rather
 than one region. The nets with the most overuse are control nets of high fanout, which are
