@@ -649,6 +649,12 @@ module mfx_top #(
     mfx_reset_sync u_eth_rst_tx   (.clk(clk_tx),   .rst_in(rst_tx),   .rst_out(eth_rst_tx));
     mfx_reset_sync u_eth_rst_proc (.clk(clk_proc), .rst_in(rst_regs), .rst_out(eth_rst_proc));
     mfx_reset_sync u_regs_rst     (.clk(clk_proc), .rst_in(rst_regs), .rst_out(regs_rst));
+
+    // The register file's copy of the arbiter's reset. rst_proc is released
+    // on a clk_proc edge, so this synchronizer releases on the same edge as
+    // the arbiter's own, without routing the arbiter's reset net to it.
+    wire coef_blocked;
+    mfx_reset_sync u_coef_blocked (.clk(clk_proc), .rst_in(rst_proc), .rst_out(coef_blocked));
     mfx_reset_sync u_flash_rst    (.clk(clk_proc), .rst_in(rst_regs), .rst_out(flash_rst));
 
     eth_port u_eth (
@@ -852,7 +858,7 @@ module mfx_top #(
         .coef_read       (coef_read),
         .coef_rdata      (coef_rdata),
         .coef_done       (coef_done),
-        .coef_blocked    (arbiter_rst_proc),
+        .coef_blocked    (coef_blocked),
         .flash_addr      (flash_addr),
         .flash_wr        (flash_wr),
         .flash_rd        (flash_rd),
