@@ -268,7 +268,7 @@ module reg_file #(
     localparam WIDE    = SLOTS - NARROW;
 
     reg  [8*MARKED-1:0] marks;
-    reg  [4*NARROW-1:0] narrow_count;
+    reg  [4*(NARROW-MARKED)-1:0] narrow_count;
     reg  [8*WIDE-1:0]   wide_count;
     reg  [INDEX_W-1:0]  sweep;
     reg  [INDEX_W-1:0]  fold_index;
@@ -318,11 +318,6 @@ module reg_file #(
     genvar slot;
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_count
-            if (slot < MARKED) begin : g_unmarked
-                always @(posedge clk)
-                    narrow_count[4*slot +: 4] <= 4'd0;
-            end
-
             if (!LIVE[slot]) begin : g_dead
                 assign full_hit[slot] = 1'b0;
 
@@ -331,7 +326,7 @@ module reg_file #(
                         marks[8*slot +: 8] <= 8'd0;
                 end else if (slot < NARROW) begin : g_narrow
                     always @(posedge clk)
-                        narrow_count[4*slot +: 4] <= 4'd0;
+                        narrow_count[4*(slot-MARKED) +: 4] <= 4'd0;
                 end else begin : g_wide
                     always @(posedge clk)
                         wide_count[8*(slot-NARROW) +: 8] <= 8'd0;
@@ -346,14 +341,14 @@ module reg_file #(
                         marks[8*slot +: 8] <= {marks[8*slot +: 7], 1'b1};
                 end
             end else if (slot < NARROW) begin : g_narrow
-                wire full = &narrow_count[4*slot +: 4];
+                wire full = &narrow_count[4*(slot-MARKED) +: 4];
                 assign full_hit[slot] = pulses[slot] && full && !clear_row[slot/BANKS];
 
                 always @(posedge clk) begin
                     if (clear_row[slot/BANKS])
-                        narrow_count[4*slot +: 4] <= 4'd0;
+                        narrow_count[4*(slot-MARKED) +: 4] <= 4'd0;
                     else if (pulses[slot] && !full)
-                        narrow_count[4*slot +: 4] <= narrow_count[4*slot +: 4] + 4'd1;
+                        narrow_count[4*(slot-MARKED) +: 4] <= narrow_count[4*(slot-MARKED) +: 4] + 4'd1;
                 end
             end else begin : g_wide
                 wire full = &wide_count[8*(slot-NARROW) +: 8];
@@ -380,7 +375,7 @@ module reg_file #(
             wire        marked_row  = {25'd0, sweep} < MARKED / BANKS;
             wire        narrow_row  = {25'd0, sweep} < NARROW / BANKS;
             wire [7:0]  row_marks   = marks[8*{sweep[4:0], LANE} +: 8];
-            wire [7:0]  narrow_slot = {sweep[5:0], LANE};
+            wire [6:0]  narrow_slot = {sweep[4:0], LANE};
             wire [5:0]  wide_slot   = {sweep[3:0], LANE};
             wire [8:0]  pulse_slot  = {sweep, LANE};
             wire [7:0]  pre_count   = marked_row ? {4'd0, marks_count(row_marks)}
