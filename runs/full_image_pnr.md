@@ -119,8 +119,9 @@ Each of the three attempts placed and none routed. The next run needs less logic
 wiring demand, and the reports point at the following changes.
 
 1. Replicate the reset synchronizers of the SRAM arbiter, the Ethernet side and the builders per
-   block of a few hundred flip-flops, and give the register file's coefficient hold its own
-   synchronizer, so no reset crosses the die.
+   block of a few hundred flip-flops, so no reset crosses the die. The register file's
+   coefficient hold has had its own synchronizer since commit a483067, which no routing run has
+   measured yet.
 2. Register and replicate the solvers' input ready and the merge's grant, so each copy drives one
    slice of the 326-bit select.
 3. Cut the cluster builders toward the plan's estimate: the 93-bit operation queue, the third
