@@ -448,6 +448,18 @@ module reg_file #(
     reg        coef_issue;
     reg        coef_is_write;
     reg [10:0] coef_timer;
+    reg        coef_loaded;
+    reg [71:0] coef_result;
+
+    // The read-back word crosses from clk_sram as a held value, so it is
+    // captured by flip-flops with nothing but their enable in front, and
+    // copied into the data registers a cycle later.
+    wire coef_capture = coef_pending && coef_done && !coef_issue && !coef_is_write;
+
+    always @(posedge clk) begin
+        if (coef_capture)
+            coef_result <= coef_rdata;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -460,9 +472,13 @@ module reg_file #(
             coef_issue    <= 1'b0;
             coef_is_write <= 1'b0;
             coef_timer    <= 11'd0;
+            coef_loaded   <= 1'b0;
         end else begin
-            coef_write <= 1'b0;
-            coef_read  <= 1'b0;
+            coef_write  <= 1'b0;
+            coef_read   <= 1'b0;
+            coef_loaded <= coef_capture;
+            if (coef_loaded)
+                coef_wdata <= coef_result;
             if (req_wr && coef_access && coef_mapped && !coef_pending) begin
                 case (offset[2:0])
                     3'd0: coef_addr          <= req_wdata[18:0];
@@ -489,8 +505,6 @@ module reg_file #(
                     coef_timer <= coef_timer + 1'b1;
                 if (coef_done && !coef_issue) begin
                     coef_pending <= 1'b0;
-                    if (!coef_is_write)
-                        coef_wdata <= coef_rdata;
                 end else if (&coef_timer) begin
                     coef_pending <= 1'b0;
                     coef_failed  <= 1'b1;
