@@ -34,8 +34,8 @@ whole image, packing for the device with the pin check, a timing-checked place a
 two-chip image with the real constraints, the clock-crossing check on that routed image, and the
 mutation check of `tests/mutants.tsv`. It prints one line per check and closes with
 `N passed, M failed`. A check that fails and is listed in `tests/known_misses.txt` is reported as
-a listed miss with its reason. On this machine a run of commit 9e03e78 from a clean clone with an
-empty HOME took 15 min 40 s, most of it in synthesis of the whole image (808 s); it passed 19
+a listed miss with its reason. On this machine a run of commit 801352a from a clean clone with an
+empty HOME took 13 min 50 s, most of it in synthesis of the whole image (746 s); it passed 19
 checks, with the two-chip place and route as its one listed miss.
 
 Full-size runs are outside CI:
@@ -69,8 +69,8 @@ Each figure names the commit and the record it comes from.
 | Image fits the device | met in cell counts, not routed | commit 6b52326: 69,203 of 83,640 LUT4s (83 %), 73,430 logic cells with the carry feed cells (88 %), 201 of 208 block RAM, 85 of 156 multipliers, `runs/full_image_pnr.md` |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: 82,164 cells placed on seeds 1 to 4, router2 not converged (overused wires lowest at the sixth or seventh pass, 44,000 to 47,000, then rising to 68,000 to 74,000 by the thirteenth to fifteenth, when the runs were stopped); commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` |
 | Timing of every clock, full image | **not met** | estimates after placement only, commit 6b52326, seeds 1 to 4: clk_proc 54.8 to 60.8, clk_link 69.9 to 79.1, clk_sram 65.9 to 94.9, clk_tx 82.3 to 108.7, clk_rx 52.9 to 111.2 MHz, `runs/full_image_pnr.md` |
-| Timing of the two-chip image in CI | **not met** | commit 6b52326: clk_proc 69.0 and clk_link 134.2 MHz missed; clk_sram 136.3, clk_tx 144.7, clk_rx 132.0 MHz met; CI run on a clean clone |
-| Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 6b52326, `runs/clock_crossings.md` |
+| Timing of the two-chip image in CI | **not met** | commit 801352a: clk_proc 73.8 and clk_link 148.3 MHz missed; clk_sram 152.3, clk_tx 136.6, clk_rx 141.5 MHz met (commit 6b52326: 69.0, 134.2, 136.3, 144.7, 132.0); CI run on a clean clone |
+| Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 801352a, `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 92.9 % of 5,100 lines by the ten top scenarios, commit 393582c, `runs/coverage.md` section 7 |
 | Netlist smoke run | **not run** | |

@@ -99,3 +99,18 @@ timing arc in nextpnr, so the reset synchronizers they feed show no delay either
 A register that reads the LUT RAM of an `mfx_async_fifo` passes in any clock other than the write
 clock, without a check that it is the read clock of that FIFO. Registered multipliers and cell types
 other than those of this netlist stop the check with an error rather than being passed.
+
+## 6. A Bound Missed and Its Fix
+
+After the coefficient data registers were made to hold the read-back word (commit f1c900d),
+the clk_sram word reached them through the multiplexer that also takes the bus's write data.
+In the CI run of commit 77151a3 the check failed on that group, because it takes the latest
+arrival at a capture pin over every launching clock.
+
+```
+u_arbiter.coef_rdata -> rtl/top/reg_file.v    clk_sram  clk_proc  72  1  8.91  8.00  coefficient read-back word  OVER BOUND
+```
+
+The word is now captured by flip-flops with only their enable in front and copied into the data
+registers a cycle later (commit 801352a). In the CI run of that commit the group measured 1.57 ns
+against 8 ns, and all 102 groups passed.
