@@ -13,6 +13,9 @@ module mfx_reset_sync #(
 
     (* async_reg = "true" *) reg [STAGES-1:0] chain;
 
+    // Kept so that synthesis does not merge the copies of a block's own
+    // synchronizer into one reset net that crosses the whole die.
+    (* keep *)
     always @(posedge clk or posedge rst_in) begin
         if (rst_in)
             chain <= {STAGES{1'b1}};
