@@ -15,7 +15,7 @@ LPF        := constraints/pins.lpf constraints/timing.lpf
 
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test unit sim sim-x synth pack pnr-reduced crossings-reduced constraints-check mutation \
+.PHONY: FORCE test lint model-test unit sim sim-x synth pack pnr-reduced crossings-reduced constraints-check mutation \
         model precision pnr sim-full coverage gate release pins clean
 
 # ---------------------------------------------------------------------------
@@ -50,7 +50,15 @@ pins: constraints/pins.lpf
 constraints/pins.lpf: flow/pin_plan.py
 	python3 flow/pin_plan.py $@
 
-$(BUILD)/synth/$(TOP)_%.json: $(RTL) rtl/mfx_defs.vh
+# Synthesis is redone when the content of its inputs changes, not their dates,
+# so a cached build folder survives a fresh checkout.
+$(BUILD)/synth/inputs.sha256: FORCE
+	mkdir -p $(dir $@)
+	cat $(RTL) rtl/mfx_defs.vh | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(BUILD)/synth/$(TOP)_%.json: $(BUILD)/synth/inputs.sha256
 	mkdir -p $(dir $@)
 	yosys -q -l $(BUILD)/synth/yosys_$*.log -p "read_verilog -Irtl -DSYNTHESIS $(RTL); \
 	  chparam -set CHIPS $* $(TOP); synth_ecp5 -nowidelut -top $(TOP) -json $@; stat"
@@ -120,6 +128,8 @@ sim-full:
 release:
 	python3 flow/run_checks.py --build $(BUILD)
 	$(MAKE) model precision pnr bitstream sim-full coverage
+
+FORCE:
 
 clean:
 	rm -rf $(BUILD)/*
