@@ -278,8 +278,17 @@ module cluster_sums (
     // -----------------------------------------------------------------------
     // Issue
     // -----------------------------------------------------------------------
-    // The whole pipeline holds while a record load meets a full output.
-    wire freeze;
+    // The whole pipeline holds while a record load is at stage 3 and the
+    // record register is full. The hold is decided a cycle ahead, from
+    // registers and the output's ready, so it also takes the cycle in which
+    // the record leaves. Each group of stages has its own copy of it, which
+    // keeps the enable nets short; every copy follows its own state, so
+    // synthesis keeps them apart.
+    reg  freeze;
+    reg  freeze_mult;
+    reg  freeze_lane;
+    reg  freeze_third;
+    reg  freeze_out;
     wire issue = !op_empty;
 
     always @(*) op_pop = issue && u_last && !freeze;
@@ -310,7 +319,7 @@ module cluster_sums (
     reg [8:0]  s1_mslot, s2_mslot;
     reg [2:0]  s1_mop,   s2_mop;
     reg        s1_mmerge, s2_mmerge;
-    reg        s1_close, s2_close,  s3_close;
+    reg        s1_close, s2_close;
     reg        s1_split, s2_split,  s3_split;
     reg        s1_end,   s2_end,    s3_end;
     reg        s1_mark,  s2_mark,   s3_mark;
@@ -329,7 +338,7 @@ module cluster_sums (
             {s1_bwr, s2_bwr, s3_bwr, s4_bwr} <= 4'd0;
             {s1_bout, s2_bout, s3_bout} <= 3'd0;
             {s1_mop, s2_mop} <= 6'd0;
-            {s1_close, s2_close, s3_close} <= 3'd0;
+            {s1_close, s2_close} <= 2'd0;
             {s1_end, s2_end, s3_end} <= 3'd0;
             {s1_mark, s2_mark, s3_mark} <= 3'd0;
             s1_mclose <= 1'b0;
@@ -355,7 +364,7 @@ module cluster_sums (
             {s2_bwr, s3_bwr, s4_bwr}       <= {s1_bwr, s2_bwr, s3_bwr};
             {s2_bout, s3_bout}   <= {s1_bout, s2_bout};
             s2_mop               <= s1_mop;
-            {s2_close, s3_close} <= {s1_close, s2_close};
+            s2_close             <= s1_close;
             {s2_end, s3_end}     <= {s1_end, s2_end};
             {s2_mark, s3_mark}   <= {s1_mark, s2_mark};
         end
@@ -399,7 +408,7 @@ module cluster_sums (
     reg  [47:0]        product;
 
     always @(posedge clk) begin
-        if (!freeze) begin
+        if (!freeze_mult) begin
             square <= square_left * square_right;
             case (u_a)
                 A_X:     mul_a <= {{9{op_x[8]}}, op_x};
@@ -418,14 +427,14 @@ module cluster_sums (
 
     cluster_multiply multiply (
         .clk     (clk),
-        .enable  (!freeze),
+        .enable  (!freeze_mult),
         .a       (mul_a),
         .b       (mul_b),
         .p_next  (product_next)
     );
 
     always @(posedge clk) begin
-        if (!freeze)
+        if (!freeze_mult)
             product <= product_next;
     end
 
@@ -458,28 +467,28 @@ module cluster_sums (
 
     cluster_ram #(.WIDTH(48), .DEPTH_LOG2(10)) lane_a (
         .clk     (clk),
-        .wr_en   (!freeze && s4_awr),
+        .wr_en   (!freeze_lane && s4_awr),
         .wr_byte (1'b1),
         .wr_addr ({s4_aslot, s4_aword}),
         .wr_data (a_sum),
-        .rd_en   (!freeze && a_read),
+        .rd_en   (!freeze_lane && a_read),
         .rd_addr ({s2_aslot, s2_aword}),
         .rd_data (a_rd)
     );
 
     cluster_ram #(.WIDTH(48), .DEPTH_LOG2(9)) lane_b (
         .clk     (clk),
-        .wr_en   (!freeze && s4_bwr),
+        .wr_en   (!freeze_lane && s4_bwr),
         .wr_byte (1'b1),
         .wr_addr ({s4_bslot, s4_bword}),
         .wr_data (b_sum),
-        .rd_en   (!freeze && b_read),
+        .rd_en   (!freeze_lane && b_read),
         .rd_addr ({s2_bslot, s2_bword}),
         .rd_data (b_rd)
     );
 
     always @(posedge clk) begin
-        if (!freeze) begin
+        if (!freeze_lane) begin
             a_held    <= s3_aop >= L_Z ? 48'd0 : a_rd;
             b_held    <= s3_bop >= L_Z ? 48'd0 : b_rd;
             product_4 <= product;
@@ -512,41 +521,27 @@ module cluster_sums (
         .wr_byte (1'b1),
         .wr_addr (m_wa),
         .wr_data (m_wd),
-        .rd_en   (!freeze && m_read),
+        .rd_en   (!freeze_third && m_read),
         .rd_addr (m_ra),
         .rd_data (m_rd)
     );
 
     // The operation's time and flags are taken a stage early, so the third
     // lane works from registers. A new slot reads nothing: its words are
-    // made as the update of an empty slot, the first time as the hit's own
-    // and the count word with the origin in place of the word read.
+    // made as the update of an empty slot, the first time by taking the
+    // hit's own in place of the minimum, and the count word from a cleared
+    // word with the origin.
     reg  [35:0] m_time;
     reg  [7:0]  m_hit_flags;
 
     always @(posedge clk) begin
-        if (!freeze) begin
-            case (s1_mop)
-                M_INIT0: m_data <= op_time;
-                M_INIT1: m_data <= {20'd0, op_x[7:0], op_y[7:0]};
-                default: m_data <= m_rd;
-            endcase
-            m_time      <= op_time;
-            m_hit_flags <= op_flags;
+        if (!freeze_third) begin
+            m_data[35:16] <= s1_mop == M_INIT1 ? 20'd0 : m_rd[35:16];
+            m_data[15:0]  <= s1_mop == M_INIT1 ? {op_x[7:0], op_y[7:0]} : m_rd[15:0];
+            m_time        <= op_time;
+            m_hit_flags   <= op_flags;
         end
     end
-
-    // Time order modulo 2^36: a first unless b is earlier
-    function [35:0] time_min;
-        input [35:0] a;
-        input [35:0] b;
-        reg          earlier;
-        reg   [34:0] unused_low;
-        begin
-            {earlier, unused_low} = a - b;
-            time_min = earlier ? a : b;
-        end
-    endfunction
 
     // A split flag is an update that adds no pixel and the S flag alone
     wire        m_mark   = s2_mop == M_FLAG;
@@ -558,24 +553,45 @@ module cluster_sums (
     wire [7:0]  m_flags  = m_data[23:16] | (s2_mmerge ? m_hold[23:16] : m_mark ? 8'd1 << `FLAG_S : m_hit_flags)
                          | (m_over ? (8'd1 << `FLAG_O) : 8'd0);
 
-    // Word 0 is the first time and word 1 the count word, by address
+    // Word 0 is the first time and word 1 the count word, by address. The
+    // time choice also passes the origin of the count word, which keeps the
+    // word read.
+    wire        m_earlier;
+    wire [34:0] unused_m_low;
+    wire        m_keep  = s2_mslot[8] || (m_earlier && s2_mop != M_INIT0);
+    wire [35:0] m_first = m_keep ? m_data : m_other;
+
+    assign {m_earlier, unused_m_low} = m_data - m_other;
+
     always @(*) begin
         m_wa = s2_mslot;
-        m_we = !freeze && (s2_mop == M_HIT0 || s2_mop == M_HIT1 || s2_mop == M_FLAG
+        m_we = !freeze_third && (s2_mop == M_HIT0 || s2_mop == M_HIT1 || s2_mop == M_FLAG
                            || s2_mop == M_INIT0 || s2_mop == M_INIT1);
-        m_wd = s2_mslot[8] ? {1'b0, m_over ? 11'd2047 : m_total[10:0], m_flags, m_data[15:0]}
-                           : time_min(m_data, m_other);
+        m_wd = {s2_mslot[8] ? {1'b0, m_over ? 11'd2047 : m_total[10:0], m_flags} : m_first[35:16],
+                m_first[15:0]};
     end
 
     always @(posedge clk) begin
-        if (!freeze && (s2_mop == M_CAP0 || s2_mop == M_CAP1))
+        if (!freeze_third && (s2_mop == M_CAP0 || s2_mop == M_CAP1))
             m_hold <= m_data;
     end
 
     // -----------------------------------------------------------------------
     // Closed record, loaded at stage 3
     // -----------------------------------------------------------------------
-    assign freeze = s3_close && out_valid && !out_ready;
+    wire record_held = (out_valid && !out_ready) || s3_end;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            {freeze, freeze_mult, freeze_lane, freeze_third, freeze_out} <= 5'd0;
+        end else begin
+            freeze       <= freeze       ? !out_ready : s2_close && record_held;
+            freeze_mult  <= freeze_mult  ? !out_ready : s2_close && record_held;
+            freeze_lane  <= freeze_lane  ? !out_ready : s2_close && record_held;
+            freeze_third <= freeze_third ? !out_ready : s2_close && record_held;
+            freeze_out   <= freeze_out   ? !out_ready : s2_close && record_held;
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -584,15 +600,15 @@ module cluster_sums (
         end else begin
             if (out_valid && out_ready)
                 out_valid <= 1'b0;
-            if (!freeze && s3_end)
+            if (!freeze_out && s3_end)
                 out_valid <= 1'b1;
-            if (!freeze && s3_mark)
+            if (!freeze_out && s3_mark)
                 marker_time <= s3_mtime;
         end
     end
 
     always @(posedge clk) begin
-        if (!freeze) begin
+        if (!freeze_out) begin
             if (s3_aout) begin
                 case (s3_aword)
                     2'd0:    out_data[`CLU_S0]  <= a_rd[30:0];
