@@ -124,8 +124,10 @@ module cluster_builder (
         end
     end
 
+    // The first register takes the input whenever it has room, so its load
+    // waits for no handshake; it counts as held only after a transfer.
     always @(posedge clk) begin
-        if (item_move[0])
+        if (!item_full)
             item_stage[0] <= {in_marker, in_data[`CAL_FLAGS], in_data[`CAL_TIME], in_data[`CAL_ENERGY]};
         for (is = 1; is < 4; is = is + 1)
             if (item_move[is])
@@ -350,6 +352,9 @@ module cluster_builder (
     // Resolve pipeline
     localparam [1:0] K_OWN = 2'd0, K_MATCH = 2'd1, K_SLOT = 2'd2, K_LINK = 2'd3;
 
+    // Source of the generation a read is checked against
+    localparam [1:0] G_MATCH = 2'd0, G_OWN = 2'd1, G_A = 2'd2, G_B = 2'd3;
+
     reg         fifo_done;
     reg         insert_a;
     reg         insert_b;
@@ -364,6 +369,7 @@ module cluster_builder (
     reg  [3:0]  r1_pos;
     reg         r1_elig;
     reg  [11:0] r1_gen;
+    reg  [1:0]  r1_source;
     reg         r2_v;
     reg  [1:0]  r2_kind;
     reg  [7:0]  r2_slot;
@@ -462,7 +468,6 @@ module cluster_builder (
     wire [3:0]  patch_a_pos, patch_b_pos;
     reg         r_first;
     reg         r_order;
-    reg  [35:0] hit_time;
     reg  [8:0]  diff_a, dc_a, dr_a;
     reg  [8:0]  diff_b, dc_b, dr_b;
     reg  [5:0]  key_a, key_b;
@@ -534,14 +539,13 @@ module cluster_builder (
     wire [1:0]  gen_pick   = state == C_SL0 ? slow_count[1:0] : own_pick;
 
     // The generation of a way that one of the last two entry writes changed
-    // is read from that write, the newer first, off the read address path
-    wire [11:0] pick_gen   = own_pb[gen_pick] ? patch_b_gen : own_pa[gen_pick] ? patch_a_gen : own_g[gen_pick];
+    // is read from that write, the newer first
+    wire [1:0]  pick_source = own_pb[gen_pick] ? G_B : own_pa[gen_pick] ? G_A : G_OWN;
     // Of two pending inserts the one earlier in lookup order goes first
     wire        insert_pend = insert_a || insert_b;
     wire        insert_on_a = insert_a && (!insert_b || a_first);
     wire [3:0]  insert_pos  = insert_on_a ? key_a[5:2] : key_b[5:2];
     wire [7:0]  insert_slot = insert_on_a ? patch_a_slot : patch_b_slot;
-    wire [11:0] insert_gen  = insert_on_a ? patch_a_gen : patch_b_gen;
 
     // Matches pass a register stage, so the issue decides from registers
     reg         stage_v;
@@ -573,7 +577,7 @@ module cluster_builder (
     reg  [3:0]  issue_pos;
     reg         issue_elig;
     reg  [7:0]  issue_slot;
-    reg  [11:0] issue_gen;
+    reg  [1:0]  issue_source;
     reg         port_busy;
 
     always @(*) begin
@@ -583,13 +587,13 @@ module cluster_builder (
         issue_pos   = stage_pos;
         issue_elig  = 1'b1;
         issue_slot  = stage_slot;
-        issue_gen   = stage_gen;
+        issue_source = G_MATCH;
         stage_take  = 1'b0;
         port_busy   = 1'b1;
 
         // The slow entry choice reads the own ways in order
         if (state == C_SL0)
-            issue_gen = pick_gen;
+            issue_source = pick_source;
 
         if (state == C_R) begin
             if (own_first != 4'd0 || (!fetch_due && later_ok)) begin
@@ -598,7 +602,7 @@ module cluster_builder (
                 issue_pos  = 4'd0;
                 issue_elig = own_s[own_pick];
                 issue_slot = own_sl[own_pick];
-                issue_gen  = pick_gen;
+                issue_source = pick_source;
             end else if (fetch_due) begin
                 issue      = 1'b1;
                 issue_kind = fetch_step == 2'd0 ? K_LINK : K_SLOT;
@@ -624,7 +628,7 @@ module cluster_builder (
                     issue      = 1'b1;
                     issue_pos  = insert_pos;
                     issue_slot = insert_slot;
-                    issue_gen  = insert_gen;
+                    issue_source = insert_on_a ? G_A : G_B;
                 end
             end
         end
@@ -632,8 +636,21 @@ module cluster_builder (
         match_pop = state == C_R && !stage_last && match_valid && (!stage_v || stage_take);
     end
 
-    // Stage 1 liveness, straight from the slot word
-    wire r1_live = !x_free && x_gen == r1_gen;
+    // Stage 1 liveness, straight from the slot word. The generation is
+    // chosen here from registers that hold still while the hit resolves,
+    // which takes the choice off the issue path.
+    reg  [11:0] r1_check;
+
+    always @(*) begin
+        case (r1_source)
+            G_MATCH: r1_check = r1_gen;
+            G_OWN:   r1_check = own_g[r1_way];
+            G_A:     r1_check = patch_a_gen;
+            default: r1_check = patch_b_gen;
+        endcase
+    end
+
+    wire r1_live = !x_free && x_gen == r1_check;
 
     // =======================================================================
     // Decisions of the update
@@ -656,7 +673,7 @@ module cluster_builder (
 
     wire        move_target  = target != list_tail;
     wire        close_now    = close_early || (!close_diff[35] && close_diff != 36'd0);
-    wire        candidate    = state == C_R && r3_v && near_in_time(hit_time, r3_last, join_time);
+    wire        candidate    = state == C_R && r3_v && near_in_time(item_time, r3_last, join_time);
 
     // Resolve ends in the cycle that takes its last result
     wire        r2_onward    = r2_v && r2_elig && r2_live && !(found_any && found_pos == r2_pos);
@@ -690,28 +707,27 @@ module cluster_builder (
     // Operations for the sums
     // =======================================================================
     reg  [2:0]  op_type;
-    reg  [1:0]  op_slot_sel;
 
-    // Hit offset, origin shift of a merge, or the origin of a new slot
-    wire [7:0]  op_col  = op_type == OP_MERGE ? x_col0 : item_col;
-    wire [7:0]  op_row  = op_type == OP_MERGE ? x_row0 : item_row;
-    wire [7:0]  op_col0 = op_type == OP_INIT ? 8'd0 : info_col0;
-    wire [7:0]  op_row0 = op_type == OP_INIT ? 8'd0 : info_row0;
+    // Hit offset, origin shift of a merge, or the origin of a new slot. The
+    // fields are chosen by state rather than by the operation pushed, so
+    // they settle from registers: a merge is pushed in C_MG2 only, a new
+    // slot in C_U without a target, a close in C_K2 and a split flag in C_SL2.
+    wire        op_merge = state == C_MG2;
+    wire        op_new   = state == C_U && !target_valid;
+    wire [7:0]  op_col   = op_merge ? x_col0 : item_col;
+    wire [7:0]  op_row   = op_merge ? x_row0 : item_row;
+    wire [7:0]  op_col0  = op_new ? 8'd0 : info_col0;
+    wire [7:0]  op_row0  = op_new ? 8'd0 : info_row0;
 
     always @(*) begin
         op_data[92:90] = op_type;
-        case (op_slot_sel)
-            2'd0:    op_data[89:82] = target;
-            2'd1:    op_data[89:82] = free_slot;
-            2'd2:    op_data[89:82] = other;
-            default: op_data[89:82] = slow_root;
-        endcase
+        op_data[89:82] = op_new ? free_slot : state == C_K2 ? other : state == C_SL2 ? slow_root : target;
         op_data[81:70] = item_energy[19:8];
-        op_data[69:62] = op_type == OP_MERGE ? other : item_energy[7:0];
+        op_data[69:62] = op_merge ? other : item_energy[7:0];
         op_data[61:53] = {1'b0, op_col} - {1'b0, op_col0};
         op_data[52:44] = {1'b0, op_row} - {1'b0, op_row0};
         op_data[43:8]  = item_time;
-        op_data[7:0]   = op_type == OP_CLOSE ? (close_early ? (8'd1 << `FLAG_S) : 8'd0) : hit_flags;
+        op_data[7:0]   = state == C_K2 ? (close_early ? (8'd1 << `FLAG_S) : 8'd0) : hit_flags;
     end
 
     // =======================================================================
@@ -737,7 +753,6 @@ module cluster_builder (
         y_we = 1'b0;  y_wb = 4'hF;  y_wa = 9'd0;
         op_push     = 1'b0;
         op_type     = OP_ADD;
-        op_slot_sel = 2'd0;
         merge_push  = 1'b0;
         merge_pop   = 1'b0;
         item_pop    = 1'b0;
@@ -796,7 +811,6 @@ module cluster_builder (
                     y_wa = {1'b0, free_slot};
                     op_push     = 1'b1;
                     op_type     = OP_INIT;
-                    op_slot_sel = 2'd1;
                     entry_write = fast_ok && !early_done && wrap_hit == 4'd0;
                     entry_slot  = free_slot;
                     entry_gen   = free_gen;
@@ -862,7 +876,6 @@ module cluster_builder (
             C_K2: begin
                 op_push     = close_now;
                 op_type     = OP_CLOSE;
-                op_slot_sel = 2'd2;
             end
 
             C_KEND: begin
@@ -883,7 +896,6 @@ module cluster_builder (
                     if (slow_loss) begin
                         op_push     = 1'b1;
                         op_type     = OP_FLAG;
-                        op_slot_sel = 2'd3;
                     end
                 end
             end
@@ -1366,7 +1378,6 @@ module cluster_builder (
             drop_a        <= 1'b0;
             drop_b        <= 1'b0;
             r_first       <= 1'b1;
-            hit_time      <= item_time;
             item_col      <= own_col;
             item_row      <= own_row;
             diff_a        <= patch_a_index - own_at_a;
@@ -1404,12 +1415,14 @@ module cluster_builder (
         if (issue) begin
             r1_kind <= issue_kind;
             r1_slot <= issue_slot;
-            r1_way  <= own_pick;
             r1_pos  <= issue_pos;
             r1_elig <= issue_elig;
+            r1_gen  <= stage_gen;
         end
-        if (issue || state == C_SL0)
-            r1_gen <= issue_gen;
+        if (issue || state == C_SL0) begin
+            r1_way    <= gen_pick;
+            r1_source <= issue_source;
+        end
         if (state == C_R)
             own_pend <= own_next & ~(issue && issue_kind == K_OWN ? 4'd1 << own_pick : 4'd0);
         if (own_take)
@@ -1471,12 +1484,15 @@ module cluster_builder (
                 info_cnext <= y_rd[7:0];
         end
 
-        // Resolve stage 3: candidate
+        // Resolve stage 3: candidate. Until the target is found, it follows
+        // the stage, so its load waits for no candidate test.
+        if (state == C_R && !target_valid) begin
+            target      <= r3_root;
+            target_last <= r3_last;
+        end
         if (candidate) begin
             if (!target_valid) begin
                 target_valid <= 1'b1;
-                target       <= r3_root;
-                target_last  <= r3_last;
             end else if (merge_push) begin
                 pushed_any  <= 1'b1;
                 pushed_root <= r3_root;

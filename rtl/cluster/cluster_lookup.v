@@ -100,7 +100,9 @@ module cluster_lookup (
     wire       col_off  = (dc == 2'b11 && col == 8'd0) || (dc == 2'b01 && col == 8'd255);
     wire [8:0] pix_row  = {1'b0, row} + {{7{dr[1]}}, dr};
     wire       on_chip  = !col_off && !pix_row[8];
-    wire       last_pos = pos == 4'd8;
+    reg        last_pos;
+    reg  [1:0] next_dc;
+    reg  [1:0] next_dr;
 
     // Position 0 waits for room in the own set queue
     wire own_full;
@@ -109,17 +111,39 @@ module cluster_lookup (
 
     assign hit_ready = sweep_done && (!running || (issue && last_pos));
 
+    // Position, pixel and indexes follow the input while no hit runs, so
+    // only the running flag waits for the start of a hit
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             running <= 1'b0;
             pos     <= 4'd0;
-        end else if (hit_start) begin
-            running <= 1'b1;
-            pos     <= 4'd0;
-        end else if (issue) begin
-            pos <= pos + 4'd1;
-            if (last_pos)
+        end else begin
+            if (hit_start)
+                running <= 1'b1;
+            else if (issue && last_pos)
                 running <= 1'b0;
+            if (!running || (issue && last_pos))
+                pos <= 4'd0;
+            else if (issue)
+                pos <= pos + 4'd1;
+        end
+    end
+
+    // Last position and step to the next pixel, kept with the position so
+    // that they come from registers on the path into the multipliers
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            last_pos <= 1'b0;
+            next_dc  <= 2'b11;
+            next_dr  <= 2'b11;
+        end else if (!running || (issue && last_pos)) begin
+            last_pos <= 1'b0;
+            next_dc  <= delta_col(4'd1);
+            next_dr  <= delta_row(4'd1);
+        end else if (issue) begin
+            last_pos <= pos == 4'd7;
+            next_dc  <= delta_col(pos + 4'd2);
+            next_dr  <= delta_row(pos + 4'd2);
         end
     end
 
@@ -128,9 +152,6 @@ module cluster_lookup (
     // of the last position.
     // Way w keeps pixel (col, row) at (col + M row) mod 512, which is bits
     // 17:9 of (512 col + row) (512 M + 1); a multiplier tile forms it.
-    wire [3:0]  next_pos = pos + 4'd1;
-    wire [1:0]  next_dc  = delta_col(next_pos);
-    wire [1:0]  next_dr  = delta_row(next_pos);
     wire        next_hit  = !running || last_pos;
     wire [7:0]  pixel_col = next_hit ? hit_col : col + {{6{next_dc[1]}}, next_dc};
     wire [7:0]  pixel_row = next_hit ? hit_row : row + {{6{next_dr[1]}}, next_dr};
@@ -147,11 +168,11 @@ module cluster_lookup (
     endgenerate
 
     always @(posedge clk) begin
-        if (hit_start) begin
+        if (next_hit && (!running || issue)) begin
             col <= hit_col;
             row <= hit_row;
         end
-        if (hit_start || issue)
+        if (!running || issue)
             index <= next_index;
     end
 
