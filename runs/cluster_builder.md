@@ -223,3 +223,114 @@ path of the third lane (about 160), the read and write address multiplexers of t
 would save about 100 cells at the cost of a 17-step merge, and a flip-flop operation queue needs a
 structure without the latency of a register chain. Both need a throughput run of the one-pixel
 stream as well as the peak.
+
+## 7. Third Area Round
+
+### 7.1 Cause
+
+The full image places but does not route, with TRELLIS_COMB at 88 % of the device, and the eight
+builders hold about 40 % of it. At the start of this round each builder took 3,498 logic cells,
+2,970 flip-flops, 12 DP16KD and 8 MULT18X18D (the builder files of commit 30fc036, measured at
+ff03510). The goal was 500 logic cells fewer per builder and less wiring, with the same records,
+no more than 10.81 cycles per hit at peak and no lower Fmax out of context than 110.52 / 110.64 /
+108.97 MHz on seeds 1 to 3.
+
+The flat netlist of the full image shows the wiring side. In every builder the hold of the sums
+drove the clock enables of 530 flip-flops from one LUT, the start of a hit drove 241, and each of
+the two registers of the lookup's own set queue drove 140.
+
+### 7.2 Changes
+
+A new slot no longer loads the third lane's word register with its time and origin. Its first
+time is written by forcing the choice of the minimum to the hit's own time, and its count word is
+built from a register cleared through its reset, with the origin in the low bits. The low 16 bits
+of every count word, which keep the word read, pass through the choice of the first time.
+
+The hold of the sums is decided a cycle ahead from registers and the output's ready, and is kept
+in five copies, one for each group of stages. Each copy follows its own state, so synthesis does
+not merge them. The hold now also takes the cycle in which the record leaves, which costs a cycle
+when a close follows a close whose record is taken at once.
+
+The control checks a read at stage 1 against a generation chosen there from the match's own copy,
+an own way or one of the two written words. These registers hold still while a hit resolves, so
+the choice has left the issue path, where it took about 140 cells. The hit's time is read from
+the head of the item queue, which holds it for the whole hit, instead of from a copy.
+
+The fields of an operation for the sums are chosen by state rather than by the operation pushed,
+since each operation is pushed in one state only. Until a target is found, the target and its
+last time follow the resolve stage, so their load no longer waits for the candidate test.
+
+In the lookup the position, the pixel and the indexes follow the input while no hit runs, and the
+last position and the step to the next pixel are registers, so only the running flag waits for
+the start of a hit. The first register of the item queue takes the input whenever it has room,
+for the same reason.
+
+### 7.3 Runs
+
+The commands of section 3 were run on a copy of each committed tree, and seeds 4 to 6 were added
+with `SEEDS="4 5 6"`. The unit bench passed 159 of 159 runs on both commits, and the smoke run
+passed on both, with every record and all 48 counters equal to the model's. The fault check caught
+6 of 6 planted faults on both. The first-time fault now changes the forced choice of the third
+lane, since the function it was planted in is gone. The figures of each step are given below.
+
+| Step                                   | Commit  | Cells | FF    | EBR | MULT18 | Fmax, seeds 1 / 2 / 3 (MHz) | Cycles per hit |
+|----------------------------------------|---------|-------|-------|-----|--------|-----------------------------|----------------|
+| Start                                  | ff03510 | 3,498 | 2,970 | 12  | 8      | 110.52 / 110.64 / 108.97    | 10.81 / 10.45  |
+| Third lane, five copies of the hold    | 222eded | 3,486 | 2,975 | 12  | 8      | 111.46 / 109.11 / 102.54    | 10.81 / 10.45  |
+| Generation at stage 1, loads by state  | 0b09436 | 3,406 | 2,947 | 12  | 8      | 109.17 / 106.51 / 111.59    | 10.81 / 10.45  |
+
+The Fmax of a tree moves by several per cent with any change of its netlist, so seeds 4 to 6 were
+run on the start and the final tree as well. They are listed below.
+
+| Tree    | Fmax, seeds 4 / 5 / 6 (MHz) | Mean of seeds 1 to 6 (MHz) | Lowest (MHz) |
+|---------|-----------------------------|----------------------------|--------------|
+| ff03510 | 107.82 / 112.73 / 106.76    | 109.57                     | 106.76       |
+| 0b09436 | 111.98 / 113.86 / 114.40    | 111.25                     | 106.51       |
+
+The worst path of 222eded on seed 3 runs from the lookup's position through the index
+multipliers, which that commit did not change. On 0b09436 the worst paths end at the read address
+of table X (seed 1, from the insert order) and at the enable of the item queue head (seed 2, from
+the entry write decision). The dense cases, in which closes follow one another, went from 11.13
+to 11.63 and from 11.01 to 11.49 cycles per hit, because of the cycle that the hold now takes.
+
+The largest clock enable nets of one builder before and after are given below, counted in the
+out-of-context netlist.
+
+| Enable                       | Start | 0b09436 |
+|------------------------------|-------|---------|
+| Hold of the sums, largest    | 530   | 155     |
+| Start of a hit               | 241   | 205     |
+| Own set queue, head / spare  | 140 / 140 | 140 / 140 |
+| Entry write                  | 96    | 96      |
+
+Several attempts were measured and dropped. Reading the own slot from the written words at issue,
+as the generation was read before this round, saved 20 cells but gave 99.30 / 98.90 / 97.77 MHz
+through the read address of table X. The slow entry choice read through the issue slot saved 10
+cells and put its choice on the same path. Counting the lookup's spare as full while the control
+takes the head took the start of a hit off the lookup's issue path, but raised the peak stream
+to 10.85 cycles per hit. Binary coding of the control state cost 16 cells. A synthesis with the
+adder of lane B removed was 103 cells smaller, so one adder for both lanes would save about 50
+cells once the select of the held word is paid for, which needs a new merge program.
+
+### 7.4 Nets of the Full Image
+
+The net that the full image names after the builder's `freed` register, with 757 LUT inputs, is
+bit 3 of the register file's counter sweep (bit 5 has 757 as well). Its sinks are the register
+file's counter updates, the ordering buffers and LUTs without unit names. Yosys named it after a
+builder net because some counter update LUTs take a builder's close and split pulses with the
+sweep bits, and the naming pass takes the name of a neighbouring net. It is not a builder signal
+and cannot be registered in the builder. Copies of the sweep bits in the register file would cut
+it. The same netlist also merges the reset synchronizers of the eight builders with those of the
+SRAM arbiter and the event unit into one net with 9,392 flip-flop resets, since their inputs are
+equal.
+
+### 7.5 What Is Left
+
+The builder is 92 cells smaller, 408 short of the goal of 500. The Fmax of seeds 1 and 2 is below
+the start, while the mean of six seeds is higher. A hierarchical synthesis of the final tree
+gives 1,823 LUT4 and 176 CCU2C in the control, 489 LUT4 and 72 CCU2C in the sums and 208 LUT4 and
+18 CCU2C in the lookup. The largest remaining blocks are the read address choices of tables X and
+Y (about 290 cells), the write data of both tables (about 160), the write path of the third lane
+(about 160), the two lane adders (about 160), the operation queue (about 170 with its fields) and
+the own set registers with their patches (about 200). The full Icarus run of every case and
+pattern and the routing of the full image were not run in this round.
