@@ -230,7 +230,9 @@ module reg_file #(
                         phy_reset_n  <= req_wdata[9];
                     end
                     10'h018, 10'h019, 10'h01A, 10'h01B, 10'h01C, 10'h01D, 10'h01E, 10'h01F:
-                        thresholds[offset[2:0]*20 +: 20] <= req_wdata[19:0];
+                        for (c = 0; c < 8; c = c + 1)
+                            if (offset[2:0] == c[2:0])
+                                thresholds[c*20 +: 20] <= req_wdata[19:0];
                     10'h040: board_mac[47:32] <= req_wdata[15:0];
                     10'h041: board_mac[31:0]  <= req_wdata;
                     10'h042: board_ip         <= req_wdata;
