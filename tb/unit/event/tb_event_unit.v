@@ -387,6 +387,41 @@ module tb_event_unit;
     end
 
     // -----------------------------------------------------------------------
+    // Merge rotation
+    // -----------------------------------------------------------------------
+    // While rotation_left is set, every cluster the merge passes must come
+    // from the next chip of rotation_mask after the one before it, starting
+    // at the lowest, and the cycles of the first and the last are noted.
+    reg  [7:0] rotation_mask  = 8'd0;
+    integer    rotation_left  = 0;
+    integer    rotation_taken = 0;
+    integer    rotation_first = 0;
+    integer    rotation_last  = 0;
+    integer    rotation_cycle = 0;
+    reg  [2:0] rotation_chip  = 3'd0;
+    reg  [2:0] rotation_next;
+
+    always @(posedge clk_proc) begin
+        rotation_cycle = rotation_cycle + 1;
+        if (rotation_left > 0 && dut.merged_valid && dut.merged_ready) begin
+            rotation_next = rotation_taken == 0 ? 3'd0 : rotation_chip + 3'd1;
+            while (!rotation_mask[rotation_next])
+                rotation_next = rotation_next + 3'd1;
+            if (dut.merged_chip != rotation_next) begin
+                $display("FAIL merge rotation: chip %0d after chip %0d, expected chip %0d (mask %b)",
+                         dut.merged_chip, rotation_chip, rotation_next, rotation_mask);
+                $fatal(1);
+            end
+            if (rotation_taken == 0)
+                rotation_first = rotation_cycle;
+            rotation_last  = rotation_cycle;
+            rotation_chip  = dut.merged_chip;
+            rotation_taken = rotation_taken + 1;
+            rotation_left  = rotation_left - 1;
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Record scoreboard
     // -----------------------------------------------------------------------
     integer      chip;
@@ -885,6 +920,43 @@ module tb_event_unit;
         end
         $display("PASS data-driven drops at a full solver queue: %0d received, %0d dropped",
                  total_received, total_dropped);
+
+        // ---------------------------------------------------------------
+        // Data-driven mode, merge rotation and rate
+        // ---------------------------------------------------------------
+        // Every chip of the mask has 48 clusters waiting from the same
+        // cycle. The merge must take them in strict rotation, one a cycle,
+        // or every second cycle from a single chip.
+        for (phase = 0; phase < 4; phase = phase + 1) begin
+            reset_all;
+            mode  = 1'b0;
+            exact = 0;
+            case (phase)
+                0:       rotation_mask = 8'b1111_1111;
+                1:       rotation_mask = 8'b1001_0110;
+                2:       rotation_mask = 8'b1000_0001;
+                default: rotation_mask = 8'b0001_0000;
+            endcase
+            total_sent = 0;
+            for (n = 0; n < 48; n = n + 1)
+                for (k = 0; k < 8; k = k + 1)
+                    if (rotation_mask[k]) begin
+                        send_cluster(k, 36'd1000 + n);
+                        total_sent = total_sent + 1;
+                    end
+            rotation_taken = 0;
+            rotation_left  = total_sent;
+            wait_sent;
+            n = rotation_last - rotation_first;
+            if (rotation_left != 0 || n != (total_sent > 48 ? total_sent - 1 : 2 * (total_sent - 1))) begin
+                $display("FAIL merge rotation: mask %b, %0d of %0d taken in %0d cycles",
+                         rotation_mask, rotation_taken, total_sent, n + 1);
+                $fatal(1);
+            end
+            rotation_left = 0;
+            $display("PASS merge rotation: mask %b, %0d clusters in rotation over %0d cycles",
+                     rotation_mask, total_sent, n + 1);
+        end
 
         // ---------------------------------------------------------------
         // Data-driven mode, chip order through both solvers
