@@ -43,7 +43,51 @@ module feature_solver (
     reg  [4:0] beat;
     reg        a_valid, b_valid, c_valid, d_valid;
 
-    wire frame_end = beat == LAST_BEAT && !(d_valid && record_valid);
+    // The frame end is registered, from the beat before it and from the
+    // record register's next state, and kept in one copy per group of
+    // stage registers, so no enable net reaches every stage. The keep
+    // attribute stops yosys from merging the copies, which have equal
+    // inputs. Copy 0 paces the frame and answers the job port.
+    localparam FRAME_COPIES = 15;
+
+    wire [FRAME_COPIES-1:0] frame_copy;
+
+    wire frame_end       = frame_copy[0];
+    wire frame_a         = frame_copy[1];
+    wire frame_centre    = frame_copy[2];
+    wire frame_xx        = frame_copy[3];
+    wire frame_yy        = frame_copy[4];
+    wire frame_xy        = frame_copy[5];
+    wire frame_quotients = frame_copy[6];
+    wire frame_b         = frame_copy[7];
+    wire frame_root      = frame_copy[8];
+    wire frame_angle     = frame_copy[9];
+    wire frame_c         = frame_copy[10];
+    wire frame_d         = frame_copy[11];
+    wire frame_lambda    = frame_copy[12];
+    wire frame_record    = frame_copy[13];
+    wire frame_word      = frame_copy[14];
+
+    wire record_held = record_valid && !record_ready;
+    wire frame_next  = !frame_end && (beat == LAST_BEAT - 5'd1 || beat == LAST_BEAT)
+                       && !(d_valid && record_held);
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < FRAME_COPIES; copy = copy + 1) begin : frame
+            reg end_copy;
+
+            (* keep *)
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    end_copy <= 1'b0;
+                else
+                    end_copy <= frame_next;
+            end
+
+            assign frame_copy[copy] = end_copy;
+        end
+    endgenerate
 
     assign job_ready = frame_end;
 
@@ -82,7 +126,6 @@ module feature_solver (
     wire        energy_sat  = energy_full[31:26] != 6'd0;
     wire [23:0] energy      = energy_sat ? 24'hFFFFFF : energy_full[25:2];
 
-    reg [30:0] a_s0;
     reg [2:0]  a_chip;
     reg [10:0] a_event;
     reg [7:0]  a_flags;
@@ -92,8 +135,7 @@ module feature_solver (
     reg [23:0] a_energy;
 
     always @(posedge clk) begin
-        if (frame_end) begin
-            a_s0     <= {s0[30:1], s0[0] || s0 == 31'd0};
+        if (frame_a) begin
             a_chip   <= job_data[`JOB_CHIP];
             a_event  <= job_data[`JOB_EVENT];
             a_flags  <= clu[`CLU_FLAGS] | {1'b0, energy_sat, 6'd0};
@@ -112,14 +154,31 @@ module feature_solver (
     reg  [24:0] a_cx;
     wire [24:0] q_centre_next;
     wire [32:0] q_xy;
-    wire        centre_load = frame_end || beat == 5'd11;
+    wire        centre_load = frame_centre || beat == 5'd11;
     wire        centre_step = beat < 5'd11 || (beat >= 5'd12 && beat < 5'd23);
 
     always @(posedge clk) begin
-        if (frame_end)
+        if (frame_centre)
             a_sy <= clu[`CLU_SY];
         if (beat == 5'd11)
             a_cx <= q_centre_next;
+    end
+
+    // Each divider keeps its own copy of the divisor, loaded with its start,
+    // because one register feeding all eight trial subtractors set the
+    // critical path.
+    wire [30:0] divisor = {s0[30:1], s0[0] || s0 == 31'd0};
+    reg  [30:0] divisor_c, divisor_xx, divisor_yy, divisor_xy;
+
+    always @(posedge clk) begin
+        if (frame_centre)
+            divisor_c <= divisor;
+        if (frame_xx)
+            divisor_xx <= divisor;
+        if (frame_yy)
+            divisor_yy <= divisor;
+        if (frame_xy)
+            divisor_xy <= divisor;
     end
 
     // Quotients of Sxx and Syy are never negative.
@@ -130,14 +189,14 @@ module feature_solver (
     /* verilator lint_on UNUSEDSIGNAL */
 
     solver_divider #(.N_W(40), .Q_W(24)) u_div_c (.clk(clk), .start(centre_load), .step(centre_step),
-        .dividend(frame_end ? clu[`CLU_SX] : a_sy), .divisor(a_s0),
+        .dividend(frame_centre ? clu[`CLU_SX] : a_sy), .divisor(divisor_c),
         .quotient(q_centre_now), .quotient_next(q_centre_next));
-    solver_divider #(.N_W(48), .Q_W(32)) u_div_xx (.clk(clk), .start(frame_end), .step(beat < 5'd16),
-        .dividend(clu[`CLU_SXX]), .divisor(a_s0), .quotient(q_xx), .quotient_next(q_xx_next));
-    solver_divider #(.N_W(48), .Q_W(32)) u_div_yy (.clk(clk), .start(frame_end), .step(beat < 5'd16),
-        .dividend(clu[`CLU_SYY]), .divisor(a_s0), .quotient(q_yy), .quotient_next(q_yy_next));
-    solver_divider #(.N_W(48), .Q_W(32)) u_div_xy (.clk(clk), .start(frame_end), .step(beat < 5'd16),
-        .dividend(clu[`CLU_SXY]), .divisor(a_s0), .quotient(q_xy), .quotient_next(q_xy_next));
+    solver_divider #(.N_W(48), .Q_W(32)) u_div_xx (.clk(clk), .start(frame_xx), .step(beat < 5'd16),
+        .dividend(clu[`CLU_SXX]), .divisor(divisor_xx), .quotient(q_xx), .quotient_next(q_xx_next));
+    solver_divider #(.N_W(48), .Q_W(32)) u_div_yy (.clk(clk), .start(frame_yy), .step(beat < 5'd16),
+        .dividend(clu[`CLU_SYY]), .divisor(divisor_yy), .quotient(q_yy), .quotient_next(q_yy_next));
+    solver_divider #(.N_W(48), .Q_W(32)) u_div_xy (.clk(clk), .start(frame_xy), .step(beat < 5'd16),
+        .dividend(clu[`CLU_SXY]), .divisor(divisor_xy), .quotient(q_xy), .quotient_next(q_xy_next));
 
     // -----------------------------------------------------------------------
     // Stage B, moments
@@ -154,12 +213,17 @@ module feature_solver (
     reg [23:0] b_energy;
 
     always @(posedge clk) begin
-        if (frame_end) begin
+        if (frame_quotients) begin
             cx       <= a_cx;
             cy       <= q_centre_next;
             qxx      <= q_xx[31:0];
             qyy      <= q_yy[31:0];
             qxy      <= q_xy;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_b) begin
             b_chip   <= a_chip;
             b_event  <= a_event;
             b_flags  <= a_flags;
@@ -243,13 +307,13 @@ module feature_solver (
     wire [31:0] root_rr;
     wire [9:0]  angle;
 
-    solver_isqrt #(.ROOT_W(32), .INDEX_W(4)) u_root (.clk(clk), .start(frame_end), .step(beat < 5'd16),
+    solver_isqrt #(.ROOT_W(32), .INDEX_W(4)) u_root (.clk(clk), .start(frame_root), .step(beat < 5'd16),
         .radicand(radicand), .root(root_rr));
-    solver_cordic u_cordic (.clk(clk), .start(frame_end), .x_in(big_x), .y_in({vxy, 1'b0}),
+    solver_cordic u_cordic (.clk(clk), .start(frame_angle), .x_in(big_x), .y_in({vxy, 1'b0}),
         .angle(angle));
 
     always @(posedge clk) begin
-        if (frame_end) begin
+        if (frame_c) begin
             c_chip   <= b_chip;
             c_event  <= b_event;
             c_flags  <= b_flags;
@@ -296,7 +360,7 @@ module feature_solver (
         .root(axis_root));
 
     always @(posedge clk) begin
-        if (frame_end) begin
+        if (frame_d) begin
             d_chip   <= c_chip;
             d_event  <= c_event;
             d_flags  <= c_flags;
@@ -305,9 +369,11 @@ module feature_solver (
             d_energy <= c_energy;
             d_x      <= c_x;
             d_y      <= c_y;
+            d_angle  <= angle;
+        end
+        if (frame_lambda) begin
             d_lambda_1 <= lambda_1;
             d_lambda_2 <= lambda_2;
-            d_angle  <= angle;
         end
         if (beat == 5'd9)
             d_major <= axis;
@@ -316,19 +382,28 @@ module feature_solver (
     // -----------------------------------------------------------------------
     // Record
     // -----------------------------------------------------------------------
+    wire [`REC_W-1:0] record_word = {1'b0, d_chip, d_flags, d_count, d_x, d_y, d_energy, d_first,
+                                     d_major, axis, d_angle, d_event};
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            record_valid <= 1'b0;
-            record_data  <= {`REC_W{1'b0}};
+            record_valid           <= 1'b0;
+            record_data[159:80]    <= 80'd0;
         end else begin
-            if (frame_end && d_valid) begin
-                record_valid <= 1'b1;
-                record_data  <= {1'b0, d_chip, d_flags, d_count, d_x, d_y, d_energy, d_first,
-                                 d_major, axis, d_angle, d_event};
+            if (frame_record && d_valid) begin
+                record_valid        <= 1'b1;
+                record_data[159:80] <= record_word[159:80];
             end else if (record_ready) begin
                 record_valid <= 1'b0;
             end
         end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            record_data[79:0] <= 80'd0;
+        else if (frame_word && d_valid)
+            record_data[79:0] <= record_word[79:0];
     end
 
 endmodule
