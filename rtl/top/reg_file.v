@@ -83,11 +83,15 @@ module reg_file #(
     // Request stage
     // -----------------------------------------------------------------------
     // The bridge sits in another corner of the device, so its request is
-    // taken into registers here before any decode.
+    // taken into registers here before any decode. Only the read shadow's
+    // slot is found on the way in, so that a read reaches the LUT RAM
+    // straight from a register.
     reg [15:0] req_addr;
     reg        req_wr;
     reg        req_rd;
     reg [31:0] req_wdata;
+    reg        req_held;
+    reg [4:0]  req_slot;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -95,11 +99,15 @@ module reg_file #(
             req_wr    <= 1'b0;
             req_rd    <= 1'b0;
             req_wdata <= 32'd0;
+            req_held  <= 1'b0;
+            req_slot  <= 5'd0;
         end else begin
             req_addr  <= reg_addr;
             req_wr    <= reg_wr;
             req_rd    <= reg_rd;
             req_wdata <= reg_wdata;
+            req_held  <= shadow_held(reg_addr[9:0]);
+            req_slot  <= shadow_slot(reg_addr[6], reg_addr[4:0]);
         end
     end
 
@@ -126,75 +134,56 @@ module reg_file #(
     // -----------------------------------------------------------------------
     // Configuration registers
     // -----------------------------------------------------------------------
+    localparam [15:0] RESET_RELEASE_DELAY   = 16'd5440;
+    localparam [15:0] RESET_JOIN_TIME       = 16'd128;
+    localparam [15:0] RESET_WINDOW_PRE      = 16'd320;
+    localparam [15:0] RESET_WINDOW_WIDTH    = 16'd640;
+    localparam [23:0] RESET_TRIGGER_RETAIN  = 24'd16384;
+    localparam [15:0] RESET_FLUSH_TIME      = 16'd1250;
+    localparam [15:0] RESET_RELOCK_BURST    = 16'd1024;
+    localparam [15:0] RESET_REF_STABLE      = 16'd10000;
+    localparam [11:0] RESET_BUSY_ORDER_HIGH = 12'd1280;
+    localparam [11:0] RESET_BUSY_ORDER_LOW  = 12'd1152;
+    localparam [15:0] RESET_BUSY_OUT_HIGH   = 16'd24576;
+    localparam [15:0] RESET_BUSY_OUT_LOW    = 16'd16384;
+    localparam [19:0] RESET_THRESHOLD       = 20'd512;
+    localparam [47:0] RESET_BOARD_MAC       = 48'h02004D460001;
+    localparam [31:0] RESET_BOARD_IP        = 32'hC0A80110;
+    localparam [47:0] RESET_DEST_MAC        = 48'hFFFFFFFFFFFF;
+    localparam [31:0] RESET_DEST_IP         = 32'hC0A801FF;
+    localparam [15:0] RESET_DEST_PORT       = 16'h4D47;
+    localparam [15:0] RESET_DATA_PORT       = 16'h4D47;
+
     reg        counter_saturated;
     reg [31:0] config_rdata;
     reg        config_mapped;
     integer    c;
-
-    always @(*) begin
-        config_mapped = 1'b1;
-        config_rdata  = 32'd0;
-        case (offset)
-            10'h000: config_rdata = ID;
-            10'h001: config_rdata = VERSION;
-            10'h002: config_rdata = {31'd0, run};
-            10'h003: config_rdata = {status[31:15], counter_saturated, status[13:0]};
-            10'h004: config_rdata = {31'd0, mode_triggered};
-            10'h005: config_rdata = {16'd0, release_delay};
-            10'h006: config_rdata = {16'd0, join_time};
-            10'h007: config_rdata = {16'd0, window_pre};
-            10'h008: config_rdata = {16'd0, window_width};
-            10'h009: config_rdata = {8'd0, trigger_retain};
-            10'h00A: config_rdata = {16'd0, flush_time};
-            10'h00B: config_rdata = {16'd0, relock_burst};
-            10'h00C: config_rdata = {16'd0, ref_stable_us};
-            10'h00D: config_rdata = {20'd0, busy_order_high};
-            10'h00E: config_rdata = {20'd0, busy_order_low};
-            10'h00F: config_rdata = {16'd0, busy_out_high};
-            10'h010: config_rdata = {16'd0, busy_out_low};
-            10'h011: config_rdata = {29'd0, domain_reset};
-            10'h012: config_rdata = {22'd0, phy_reset_n, phy_mdio_in, 5'd0, phy_mdio_oe, phy_mdio_out, phy_mdc};
-            10'h018, 10'h019, 10'h01A, 10'h01B, 10'h01C, 10'h01D, 10'h01E, 10'h01F:
-                config_rdata = {12'd0, thresholds[offset[2:0]*20 +: 20]};
-            10'h020: config_rdata = time_now[31:0];
-            10'h021: config_rdata = {16'd0, time_now[47:32]};
-            10'h040: config_rdata = {16'd0, board_mac[47:32]};
-            10'h041: config_rdata = board_mac[31:0];
-            10'h042: config_rdata = board_ip;
-            10'h043: config_rdata = {16'd0, dest_mac[47:32]};
-            10'h044: config_rdata = dest_mac[31:0];
-            10'h045: config_rdata = dest_ip;
-            10'h046: config_rdata = {16'd0, dest_port};
-            10'h047: config_rdata = {16'd0, data_port};
-            default: config_mapped = 1'b0;
-        endcase
-    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             run             <= 1'b0;
             t0_soft         <= 1'b0;
             mode_triggered  <= 1'b0;
-            release_delay   <= 16'd5440;
-            join_time       <= 16'd128;
-            window_pre      <= 16'd320;
-            window_width    <= 16'd640;
-            trigger_retain  <= 24'd16384;
-            flush_time      <= 16'd1250;
-            relock_burst    <= 16'd1024;
-            ref_stable_us   <= 16'd10000;
-            busy_order_high <= 12'd1280;
-            busy_order_low  <= 12'd1152;
-            busy_out_high   <= 16'd24576;
-            busy_out_low    <= 16'd16384;
+            release_delay   <= RESET_RELEASE_DELAY;
+            join_time       <= RESET_JOIN_TIME;
+            window_pre      <= RESET_WINDOW_PRE;
+            window_width    <= RESET_WINDOW_WIDTH;
+            trigger_retain  <= RESET_TRIGGER_RETAIN;
+            flush_time      <= RESET_FLUSH_TIME;
+            relock_burst    <= RESET_RELOCK_BURST;
+            ref_stable_us   <= RESET_REF_STABLE;
+            busy_order_high <= RESET_BUSY_ORDER_HIGH;
+            busy_order_low  <= RESET_BUSY_ORDER_LOW;
+            busy_out_high   <= RESET_BUSY_OUT_HIGH;
+            busy_out_low    <= RESET_BUSY_OUT_LOW;
             for (c = 0; c < 8; c = c + 1)
-                thresholds[c*20 +: 20] <= 20'd512;
-            board_mac       <= 48'h02004D460001;
-            board_ip        <= 32'hC0A80110;
-            dest_mac        <= 48'hFFFFFFFFFFFF;
-            dest_ip         <= 32'hC0A801FF;
-            dest_port       <= 16'h4D47;
-            data_port       <= 16'h4D47;
+                thresholds[c*20 +: 20] <= RESET_THRESHOLD;
+            board_mac       <= RESET_BOARD_MAC;
+            board_ip        <= RESET_BOARD_IP;
+            dest_mac        <= RESET_DEST_MAC;
+            dest_ip         <= RESET_DEST_IP;
+            dest_port       <= RESET_DEST_PORT;
+            data_port       <= RESET_DATA_PORT;
             domain_reset    <= 3'b000;
             phy_mdc         <= 1'b0;
             phy_mdio_out    <= 1'b0;
@@ -248,6 +237,133 @@ module reg_file #(
     end
 
     // -----------------------------------------------------------------------
+    // Read shadow
+    // -----------------------------------------------------------------------
+    // Registers of up to 20 bits and the low 20 bits of the MAC and IP words
+    // are read back from a copy in LUT RAM, written with the register, so
+    // the read multiplexer carries only live values and the remaining bits.
+    // A slot not written since reset reads its reset value.
+
+    // Registers held
+    function shadow_held;
+        input [9:0] word;
+        begin
+            case (word)
+                10'h005, 10'h006, 10'h007, 10'h008, 10'h00A, 10'h00B, 10'h00C, 10'h00D,
+                10'h00E, 10'h00F, 10'h010, 10'h018, 10'h019, 10'h01A, 10'h01B, 10'h01C,
+                10'h01D, 10'h01E, 10'h01F, 10'h040, 10'h041, 10'h042, 10'h043, 10'h044,
+                10'h045, 10'h046, 10'h047:
+                    shadow_held = 1'b1;
+                default:
+                    shadow_held = 1'b0;
+            endcase
+        end
+    endfunction
+
+    // Slot 0x10 and up hold the MAC and IP block, and BUSY_OUT_LOW moves to
+    // the free slot of TRIGGER_RETAIN.
+    function [4:0] shadow_slot;
+        input       upper;
+        input [4:0] word;
+        begin
+            if (upper)
+                shadow_slot = {2'b10, word[2:0]};
+            else if (word == 5'h10)
+                shadow_slot = 5'h09;
+            else
+                shadow_slot = word;
+        end
+    endfunction
+
+    // Bits held per register
+    function [19:0] shadow_width;
+        input [9:0] word;
+        begin
+            case (word)
+                10'h00D, 10'h00E:
+                    shadow_width = 20'h00FFF;
+                10'h018, 10'h019, 10'h01A, 10'h01B, 10'h01C, 10'h01D, 10'h01E, 10'h01F,
+                10'h041, 10'h042, 10'h044, 10'h045:
+                    shadow_width = 20'hFFFFF;
+                default:
+                    shadow_width = 20'h0FFFF;
+            endcase
+        end
+    endfunction
+
+    // Values after reset
+    function [19:0] shadow_reset;
+        input [9:0] word;
+        begin
+            case (word)
+                10'h005: shadow_reset = {4'd0, RESET_RELEASE_DELAY};
+                10'h006: shadow_reset = {4'd0, RESET_JOIN_TIME};
+                10'h007: shadow_reset = {4'd0, RESET_WINDOW_PRE};
+                10'h008: shadow_reset = {4'd0, RESET_WINDOW_WIDTH};
+                10'h00A: shadow_reset = {4'd0, RESET_FLUSH_TIME};
+                10'h00B: shadow_reset = {4'd0, RESET_RELOCK_BURST};
+                10'h00C: shadow_reset = {4'd0, RESET_REF_STABLE};
+                10'h00D: shadow_reset = {8'd0, RESET_BUSY_ORDER_HIGH};
+                10'h00E: shadow_reset = {8'd0, RESET_BUSY_ORDER_LOW};
+                10'h00F: shadow_reset = {4'd0, RESET_BUSY_OUT_HIGH};
+                10'h010: shadow_reset = {4'd0, RESET_BUSY_OUT_LOW};
+                10'h040: shadow_reset = {4'd0, RESET_BOARD_MAC[47:32]};
+                10'h041: shadow_reset = RESET_BOARD_MAC[19:0];
+                10'h042: shadow_reset = RESET_BOARD_IP[19:0];
+                10'h043: shadow_reset = {4'd0, RESET_DEST_MAC[47:32]};
+                10'h044: shadow_reset = RESET_DEST_MAC[19:0];
+                10'h045: shadow_reset = RESET_DEST_IP[19:0];
+                10'h046: shadow_reset = {4'd0, RESET_DEST_PORT};
+                10'h047: shadow_reset = {4'd0, RESET_DATA_PORT};
+                default: shadow_reset = RESET_THRESHOLD;
+            endcase
+        end
+    endfunction
+
+    reg  [19:0] shadow [0:31];
+    reg  [31:0] shadow_written;
+    wire        shadow_hit   = req_held;
+    wire [4:0]  shadow_index = req_slot;
+    wire [19:0] shadow_word  = shadow_written[shadow_index] ? shadow[shadow_index] : shadow_reset(offset);
+    wire [19:0] shadow_value = shadow_hit ? shadow_word : 20'd0;
+
+    always @(posedge clk) begin
+        if (req_wr && config_access && shadow_hit)
+            shadow[shadow_index] <= req_wdata[19:0] & shadow_width(offset);
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            shadow_written <= 32'd0;
+        else if (req_wr && config_access && shadow_hit)
+            shadow_written[shadow_index] <= 1'b1;
+    end
+
+    // Read word
+    always @(*) begin
+        config_mapped = 1'b1;
+        config_rdata  = 32'd0;
+        case (offset)
+            10'h000: config_rdata = ID;
+            10'h001: config_rdata = VERSION;
+            10'h002: config_rdata = {31'd0, run};
+            10'h003: config_rdata = {status[31:15], counter_saturated, status[13:0]};
+            10'h004: config_rdata = {31'd0, mode_triggered};
+            10'h009: config_rdata = {8'd0, trigger_retain};
+            10'h011: config_rdata = {29'd0, domain_reset};
+            10'h012: config_rdata = {22'd0, phy_reset_n, phy_mdio_in, 5'd0, phy_mdio_oe, phy_mdio_out, phy_mdc};
+            10'h020: config_rdata = time_now[31:0];
+            10'h021: config_rdata = {16'd0, time_now[47:32]};
+            10'h041: config_rdata = {board_mac[31:20], 20'd0};
+            10'h042: config_rdata = {board_ip[31:20], 20'd0};
+            10'h044: config_rdata = {dest_mac[31:20], 20'd0};
+            10'h045: config_rdata = {dest_ip[31:20], 20'd0};
+            default: config_mapped = shadow_hit;
+        endcase
+        config_rdata = config_rdata | {12'd0, shadow_value};
+    end
+
+    // -----------------------------------------------------------------------
     // Counters
     // -----------------------------------------------------------------------
     // Every counter has a saturating pre-count in flip-flops. Four block RAM
@@ -276,22 +392,27 @@ module reg_file #(
     reg  [INDEX_W-1:0]  fold_index;
     reg                 fold_valid;
     reg                 host_read;
-    reg                 host_stale;
-    reg  [1:0]          host_bank;
     reg                 clearing;
     wire [31:0]         total_read [0:BANKS-1];
+    wire [31:0]         counter_word = total_read[0] | total_read[1] | total_read[2] | total_read[3];
     wire [SLOTS-1:0]    pulses = {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse & LIVE[NUM_COUNTERS-1:0]};
     wire [SLOTS-1:0]    full_hit;
 
     // A counter read takes the sweep's block RAM cycle, so reads are held
     // 16 cycles apart to keep the sweep within its bound at any bus rate.
+    // A read of the row being written waits a cycle, because the block RAM
+    // gives no defined word when one port reads what the other writes.
     reg                counter_waiting;
     reg  [3:0]         read_spacing;
+    wire [INDEX_W-1:0] host_index        = offset[INDEX_W+1:2];
     wire               counter_mapped    = {22'd0, offset} < NUM_COUNTERS;
     wire               counter_request   = (req_rd && counter_access && counter_mapped) || counter_waiting;
-    wire               host_counter_read = counter_request && read_spacing == 4'd0;
-    wire [INDEX_W-1:0] host_index = offset[INDEX_W+1:2];
+    wire               colliding         = fold_valid && fold_index == host_index;
+    wire               host_counter_read = counter_request && read_spacing == 4'd0 && !colliding;
     wire [INDEX_W-1:0] read_index = host_counter_read ? host_index : sweep;
+    wire               last_folded = fold_valid && {25'd0, fold_index} == SWEEP - 1;
+    wire               sweep_zero  = clearing && !last_folded;
+    wire               host_zero   = clearing && host_index >= sweep && !last_folded;
     wire               visiting   = !host_counter_read;
 
     // Events held in a thermometer
@@ -367,13 +488,19 @@ module reg_file #(
     endgenerate
 
     // Folds into the totals
+    // The first sweep after reset reads every total as zero, so each count
+    // starts from zero whatever the block RAM held, and so does a host read
+    // of a row that sweep has not reached. A host read zeroes the other
+    // banks, so its word is the OR of the four.
     genvar bank;
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
+            (* no_rw_check *)
             reg  [31:0] totals [0:(1<<INDEX_W)-1];
             reg  [31:0] read_data;
             reg  [8:0]  fold_amount;
             localparam [1:0] LANE = bank;
+            wire        read_zero   = host_counter_read ? host_zero || offset[1:0] != LANE : sweep_zero;
             wire        marked_row  = {25'd0, sweep} < MARKED / BANKS;
             wire        narrow_row  = {25'd0, sweep} < NARROW / BANKS;
             wire [7:0]  row_marks   = marks[8*{sweep[4:0], LANE} +: 8];
@@ -385,12 +512,16 @@ module reg_file #(
                                                  : wide_count[8*wide_slot +: 8];
             wire        pulse_now   = pulses[pulse_slot];
 
-            // The first sweep after reset writes the pre-counts alone, so every
-            // total starts from zero whatever the block RAM held.
             always @(posedge clk) begin
                 if (fold_valid)
-                    totals[fold_index] <= (clearing ? 32'd0 : read_data) + {23'd0, fold_amount};
-                read_data <= totals[read_index];
+                    totals[fold_index] <= read_data + {23'd0, fold_amount};
+            end
+
+            always @(posedge clk) begin
+                if (read_zero)
+                    read_data <= 32'd0;
+                else
+                    read_data <= totals[read_index];
             end
 
             always @(posedge clk or posedge rst) begin
@@ -410,8 +541,6 @@ module reg_file #(
             fold_index        <= {INDEX_W{1'b0}};
             fold_valid        <= 1'b0;
             host_read         <= 1'b0;
-            host_bank         <= 2'd0;
-            host_stale        <= 1'b0;
             counter_waiting   <= 1'b0;
             read_spacing      <= 4'd0;
             counter_saturated <= 1'b0;
@@ -421,10 +550,7 @@ module reg_file #(
                 clearing <= 1'b0;
             if (|full_hit)
                 counter_saturated <= 1'b1;
-            host_read  <= host_counter_read;
-            host_bank  <= offset[1:0];
-            host_stale <= clearing && ((fold_valid && fold_index == host_index)
-                                       || (host_index >= sweep && !(fold_valid && {25'd0, fold_index} == SWEEP - 1)));
+            host_read       <= host_counter_read;
             counter_waiting <= counter_request && !host_counter_read;
             if (host_counter_read)
                 read_spacing <= 4'd15;
@@ -533,7 +659,10 @@ module reg_file #(
             reg_ack <= 1'b0;
             reg_err <= 1'b0;
 
-            if (waiting_coef) begin
+            if (host_read) begin
+                reg_ack   <= 1'b1;
+                reg_rdata <= counter_word;
+            end else if (waiting_coef) begin
                 if (!coef_pending) begin
                     waiting_coef <= 1'b0;
                     reg_ack      <= 1'b1;
@@ -545,9 +674,6 @@ module reg_file #(
                     reg_ack       <= 1'b1;
                     reg_rdata     <= flash_rdata;
                 end
-            end else if (host_read) begin
-                reg_ack   <= 1'b1;
-                reg_rdata <= host_stale ? 32'd0 : total_read[host_bank];
             end else if (req_rd || req_wr) begin
                 if (flash_access) begin
                     waiting_flash <= 1'b1;

@@ -1058,6 +1058,19 @@ module tb_reg_file;
         check_status(1'b0);
         end_case;
 
+        // Chip counters at one event in six cycles, as a builder closing
+        // clusters back to back
+        begin_case("chip_counter_bursts", 100);
+        start_periodic(0, 136, 6, 0);
+        start_periodic(1, 200, 6, 0);
+        start_periodic(2, 140, 6, 0);
+        wait_cycles(3000);
+        stop_sources;
+        wait_cycles(200);
+        expect_totals;
+        check_status(1'b0);
+        end_case;
+
         // Image-wide counters on every cycle
         begin_case("wide_counter_every_cycle", 100);
         start_periodic(0, 261, 1, 0);
@@ -1428,6 +1441,34 @@ module tb_reg_file;
         expect_write(32'h2010, 32'h00000002);
         word = coef_word(19'h00321);
         expect_read(32'h2004, word[31:0]);
+        end_case;
+
+        // Every read-write register reads back exactly what its outputs hold
+        begin_case("config_read_matches_ports", 100);
+        for (n = 0; n < 3; n = n + 1)
+            for (entry = 0; entry < CONFIGS; entry = entry + 1) begin
+                expect_write(config_address[entry], n == 0 ? 32'hFFFFFFFF : n == 1 ? 32'h5AA5C33C : 32'h0);
+                expect_read(config_address[entry], port_value(config_address[entry]));
+            end
+        end_case;
+
+        // Events up to and during a reset are not counted afterwards
+        begin_case("reset_while_counting", 100);
+        start_periodic(0, 29, 11, 0);
+        start_periodic(1, 261, 1, 0);
+        start_periodic(2, 200, 11, 3);
+        start_bursts(3, 270, 20, 10);
+        start_periodic(4, 5, 11, 0);
+        wait_cycles(500);
+        rst = 1'b1;
+        wait_cycles(4);
+        clear_expected;
+        rst = 1'b0;
+        wait_cycles(400);
+        stop_sources;
+        wait_cycles(200);
+        expect_totals;
+        check_status(1'b0);
         end_case;
 
         // Flash block passed through to the flash controller
