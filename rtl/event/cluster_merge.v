@@ -28,15 +28,13 @@ module cluster_merge (
     // The grant is registered one cycle ahead of the transfer, so the wide
     // select works from registers alone. The chip granted now is left out of
     // the next grant, because its valid still shows the cluster that is
-    // being taken. The grant is also kept as a one-hot chip pair and the
-    // odd bit of the chip number for the select chain below.
+    // being taken.
     reg  [7:0] grant;
-    reg  [3:0] pair;
-    reg        odd;
     reg  [7:0] above;
     reg  [2:0] granted_chip;
     wire       load     = !rst && (!out_valid || out_ready);
     wire       transfer = load && next_valid;
+    wire       advance  = !next_valid || transfer;
 
     assign in_ready = load ? grant : 8'd0;
 
@@ -66,16 +64,11 @@ module cluster_merge (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             grant        <= 8'd0;
-            pair         <= 4'd0;
-            odd          <= 1'b0;
             next_valid   <= 1'b0;
             above        <= 8'd0;
             granted_chip <= 3'd0;
-        end else if (!next_valid || transfer) begin
+        end else if (advance) begin
             grant      <= first_one;
-            pair       <= {first_one[7] | first_one[6], first_one[5] | first_one[4],
-                           first_one[3] | first_one[2], first_one[1] | first_one[0]};
-            odd        <= first_one[7] | first_one[5] | first_one[3] | first_one[1];
             next_valid <= pool != 8'd0;
             if (pool != 8'd0) begin
                 above        <= upper;
@@ -85,12 +78,25 @@ module cluster_merge (
         end
     end
 
+    wire       next_valid_next = advance ? pool != 8'd0 : next_valid;
+    wire [3:0] pair_next       = {first_one[7] | first_one[6], first_one[5] | first_one[4],
+                                  first_one[3] | first_one[2], first_one[1] | first_one[0]};
+    wire       odd_next        = first_one[7] | first_one[5] | first_one[3] | first_one[1];
+
     // -----------------------------------------------------------------------
     // Data select
     // -----------------------------------------------------------------------
-    // Most bits pass the four-LUT select chain. The first arrival also feeds
-    // the window compares in the same cycle, so it keeps the shallower
-    // AND-OR of the one-hot grant.
+    // The chain bits are cut into slices of SLICE_W bits. Each slice keeps
+    // its own copy of the grant and of next_valid, and forms its own load
+    // enable, so no grant bit or enable spans the whole word. The keep
+    // attributes stop yosys from merging the copies, which have equal
+    // inputs. Most bits pass the four-LUT select chain, with the grant as a
+    // one-hot chip pair and the odd bit of the chip number. The first
+    // arrival also feeds the window compares in the same cycle, so it takes
+    // the shallower AND-OR of the one-hot grant itself.
+    localparam SLICE_W = 42;
+    localparam SLICES  = (`CLU_W - 36 + SLICE_W - 1) / SLICE_W;
+
     function [`CLU_W-1:0] first_field;
         input unused;
         begin
@@ -101,7 +107,53 @@ module cluster_merge (
 
     localparam [`CLU_W-1:0] SHALLOW = first_field(1'b0);
 
-    wire [`CLU_W-1:0] selected;
+    // Slice of a chain bit, counted over the chain bits below it
+    function integer chain_slice;
+        input integer position;
+        integer       below;
+        integer       ordinal;
+        begin
+            ordinal = 0;
+            for (below = 0; below < position; below = below + 1)
+                if (!SHALLOW[below])
+                    ordinal = ordinal + 1;
+            chain_slice = ordinal / SLICE_W;
+        end
+    endfunction
+
+    wire [`CLU_W-1:0]   selected;
+    wire [SLICES-1:0]   slice_load;
+    wire [4*SLICES-1:0] slice_pair;
+    wire [SLICES-1:0]   slice_odd;
+    wire                taken = !out_valid || out_ready;
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : control
+            reg [3:0] pair;
+            reg       odd;
+            reg       next_copy;
+
+            (* keep *)
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    pair      <= 4'd0;
+                    odd       <= 1'b0;
+                    next_copy <= 1'b0;
+                end else begin
+                    next_copy <= next_valid_next;
+                    if (advance) begin
+                        pair <= pair_next;
+                        odd  <= odd_next;
+                    end
+                end
+            end
+
+            assign slice_load[slice]        = next_copy && taken;
+            assign slice_pair[4*slice +: 4] = pair;
+            assign slice_odd[slice]         = odd;
+        end
+    endgenerate
 
     genvar position;
     generate
@@ -115,13 +167,25 @@ module cluster_merge (
 
             if (SHALLOW[position]) begin : shallow
                 assign selected[position] = |(column & grant);
+
+                always @(posedge clk) begin
+                    if (transfer)
+                        out_data[position] <= selected[position];
+                end
             end else begin : chain
+                localparam integer SLICE = chain_slice(position);
+
                 event_select u_select (
                     .data   (column),
-                    .pair   (pair),
-                    .odd    (odd),
+                    .pair   (slice_pair[4*SLICE +: 4]),
+                    .odd    (slice_odd[SLICE]),
                     .picked (selected[position])
                 );
+
+                always @(posedge clk) begin
+                    if (slice_load[SLICE])
+                        out_data[position] <= selected[position];
+                end
             end
         end
     endgenerate
@@ -138,11 +202,6 @@ module cluster_merge (
             if (transfer)
                 out_chip <= granted_chip;
         end
-    end
-
-    always @(posedge clk) begin
-        if (transfer)
-            out_data <= selected;
     end
 
     assign next_first = selected[`CLU_FIRST];
