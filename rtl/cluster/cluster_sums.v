@@ -566,7 +566,7 @@ module cluster_sums (
     always @(*) begin
         m_wa = s2_mslot;
         m_we = !freeze_third && (s2_mop == M_HIT0 || s2_mop == M_HIT1 || s2_mop == M_FLAG
-                           || s2_mop == M_INIT0 || s2_mop == M_INIT1);
+                                 || s2_mop == M_INIT0 || s2_mop == M_INIT1);
         m_wd = {s2_mslot[8] ? {1'b0, m_over ? 11'd2047 : m_total[10:0], m_flags} : m_first[35:16],
                 m_first[15:0]};
     end

@@ -271,7 +271,10 @@ The commands of section 3 were run on a copy of each committed tree, and seeds 4
 with `SEEDS="4 5 6"`. The unit bench passed 159 of 159 runs on both commits, and the smoke run
 passed on both, with every record and all 48 counters equal to the model's. The fault check caught
 6 of 6 planted faults on both. The first-time fault now changes the forced choice of the third
-lane, since the function it was planted in is gone. The figures of each step are given below.
+lane, since the function it was planted in is gone. On 0b09436 every case and stall pattern also
+ran under Icarus (`run_cluster_tests.py --sim icarus`, the long cases with their first pattern)
+and passed 126 of 126 runs, and the four-state run of the image (`tb/top/run.sh icarus xcheck`)
+saw no unknown control output. The figures of each step are given below.
 
 | Step                                   | Commit  | Cells | FF    | EBR | MULT18 | Fmax, seeds 1 / 2 / 3 (MHz) | Cycles per hit |
 |----------------------------------------|---------|-------|-------|-----|--------|-----------------------------|----------------|
@@ -332,5 +335,5 @@ gives 1,823 LUT4 and 176 CCU2C in the control, 489 LUT4 and 72 CCU2C in the sums
 18 CCU2C in the lookup. The largest remaining blocks are the read address choices of tables X and
 Y (about 290 cells), the write data of both tables (about 160), the write path of the third lane
 (about 160), the two lane adders (about 160), the operation queue (about 170 with its fields) and
-the own set registers with their patches (about 200). The full Icarus run of every case and
-pattern and the routing of the full image were not run in this round.
+the own set registers with their patches (about 200). The full image was not synthesized or routed
+in this round, so its new fanouts and utilisation are not measured.
