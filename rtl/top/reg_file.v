@@ -500,13 +500,27 @@ module reg_file #(
             reg  [31:0] read_data;
             reg  [8:0]  fold_amount;
             localparam [1:0] LANE = bank;
+
+            // Each bank selects its pre-counts with its own copy of the
+            // sweep, kept apart in synthesis, so no sweep bit drives the
+            // selections of all four banks across the die.
+            reg [INDEX_W-1:0] bank_sweep;
+
+            (* keep *)
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    bank_sweep <= {INDEX_W{1'b0}};
+                else if (visiting)
+                    bank_sweep <= {25'd0, bank_sweep} == SWEEP - 1 ? {INDEX_W{1'b0}} : bank_sweep + 1'b1;
+            end
+
             wire        read_zero   = host_counter_read ? host_zero || offset[1:0] != LANE : sweep_zero;
-            wire        marked_row  = {25'd0, sweep} < MARKED / BANKS;
-            wire        narrow_row  = {25'd0, sweep} < NARROW / BANKS;
-            wire [7:0]  row_marks   = marks[8*{sweep[4:0], LANE} +: 8];
-            wire [6:0]  narrow_slot = {sweep[4:0], LANE};
-            wire [5:0]  wide_slot   = {sweep[3:0], LANE};
-            wire [8:0]  pulse_slot  = {sweep, LANE};
+            wire        marked_row  = {25'd0, bank_sweep} < MARKED / BANKS;
+            wire        narrow_row  = {25'd0, bank_sweep} < NARROW / BANKS;
+            wire [7:0]  row_marks   = marks[8*{bank_sweep[4:0], LANE} +: 8];
+            wire [6:0]  narrow_slot = {bank_sweep[4:0], LANE};
+            wire [5:0]  wide_slot   = {bank_sweep[3:0], LANE};
+            wire [8:0]  pulse_slot  = {bank_sweep, LANE};
             wire [7:0]  pre_count   = marked_row ? {4'd0, marks_count(row_marks)}
                                     : narrow_row ? {4'd0, narrow_count[4*narrow_slot +: 4]}
                                                  : wide_count[8*wide_slot +: 8];

@@ -24,7 +24,7 @@ mutants=(
 "thermometer_full_at_7@s/marks\[8\*slot + 7\] \&\& !clear_row/marks[8*slot + 6] \&\& !clear_row/@FAIL pair_counter_rate"
 "thermometer_counts_7@s/bit_index < 8; bit_index/bit_index < 7; bit_index/@FAIL pair_counter_rate"
 "visit_pulse_lost@s/ + {8'd0, pulse_now};/;/@FAIL wide_counter_every_cycle"
-"pulse_bank_0@s/wire \[8:0\]  pulse_slot  = {sweep, LANE};/wire [8:0]  pulse_slot  = {sweep, 2'd0};/@FAIL counters_all_banks"
+"pulse_bank_0@s/wire \[8:0\]  pulse_slot  = {bank_sweep, LANE};/wire [8:0]  pulse_slot  = {bank_sweep, 2'd0};/@FAIL counters_all_banks"
 "host_bank_swapped@s/host_zero || offset\[1:0\] != LANE/host_zero || {offset[0], offset[1]} != LANE/@FAIL counters_all_banks"
 "sweep_six_rows_slower@s/wire               visiting   = !host_counter_read;/wire               visiting   = !host_counter_read \&\& !(sweep < 7'd7 \&\& sweep != 7'd0 \&\& fold_valid);/@FAIL read_while_counting_bridge_pace"
 "total_bit_31_lost@s/totals\[fold_index\] <= read_data + /totals[fold_index] <= {1'b0, read_data[30:0]} + /@FAIL counter_wrap"
