@@ -69,6 +69,7 @@ pack: $(BUILD)/synth/$(TOP)_8.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
 	  --pack-only --log $(BUILD)/synth/pack.log
 	python3 flow/check_pins.py $< constraints/pins.lpf $(BUILD)/pins
+	python3 flow/check_fanout.py $<
 
 pnr-reduced: $(BUILD)/synth/$(TOP)_2.json
 	mkdir -p $(BUILD)/pnr_reduced

@@ -30,7 +30,8 @@ make test
 It runs, side by side: Verilator lint of the whole image, the datasheet check, the model's unit
 tests, every unit testbench (`tb/unit/*/run.sh`) under Icarus and Verilator, the top-level
 testbench against the model on the smoke scenario, the Icarus four-state run, synthesis of the
-whole image, packing for the device with the pin check, a timing-checked place and route of a
+whole image, packing for the device with the pin check and the fan-out check (no net other
+than a clock above 1,100 sinks), a timing-checked place and route of a
 two-chip image with the real constraints, the clock-crossing check on that routed image, and the
 mutation check of `tests/mutants.tsv`. It prints one line per check and closes with
 `N passed, M failed`. A check that fails and is listed in `tests/known_misses.txt` is reported as
