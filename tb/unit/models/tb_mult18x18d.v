@@ -1,0 +1,91 @@
+// ===========================================================================
+// tb_mult18x18d.v
+// Multiplier model against integer products
+// ===========================================================================
+
+`timescale 1ps / 1ps
+
+module tb_mult18x18d;
+
+    reg  [17:0] a = 18'd0;
+    reg  [17:0] b = 18'd0;
+    reg         signed_a = 1'b0;
+    reg         signed_b = 1'b0;
+    wire [35:0] p;
+
+    MULT18X18D u_mult (
+        .A17 (a[17]), .A16 (a[16]), .A15 (a[15]), .A14 (a[14]), .A13 (a[13]), .A12 (a[12]),
+        .A11 (a[11]), .A10 (a[10]), .A9  (a[9]),  .A8  (a[8]),  .A7  (a[7]),  .A6  (a[6]),
+        .A5  (a[5]),  .A4  (a[4]),  .A3  (a[3]),  .A2  (a[2]),  .A1  (a[1]),  .A0  (a[0]),
+        .B17 (b[17]), .B16 (b[16]), .B15 (b[15]), .B14 (b[14]), .B13 (b[13]), .B12 (b[12]),
+        .B11 (b[11]), .B10 (b[10]), .B9  (b[9]),  .B8  (b[8]),  .B7  (b[7]),  .B6  (b[6]),
+        .B5  (b[5]),  .B4  (b[4]),  .B3  (b[3]),  .B2  (b[2]),  .B1  (b[1]),  .B0  (b[0]),
+        .SIGNEDA (signed_a), .SIGNEDB (signed_b), .SOURCEA (1'b0), .SOURCEB (1'b0),
+        .P35 (p[35]), .P34 (p[34]), .P33 (p[33]), .P32 (p[32]), .P31 (p[31]), .P30 (p[30]),
+        .P29 (p[29]), .P28 (p[28]), .P27 (p[27]), .P26 (p[26]), .P25 (p[25]), .P24 (p[24]),
+        .P23 (p[23]), .P22 (p[22]), .P21 (p[21]), .P20 (p[20]), .P19 (p[19]), .P18 (p[18]),
+        .P17 (p[17]), .P16 (p[16]), .P15 (p[15]), .P14 (p[14]), .P13 (p[13]), .P12 (p[12]),
+        .P11 (p[11]), .P10 (p[10]), .P9  (p[9]),  .P8  (p[8]),  .P7  (p[7]),  .P6  (p[6]),
+        .P5  (p[5]),  .P4  (p[4]),  .P3  (p[3]),  .P2  (p[2]),  .P1  (p[1]),  .P0  (p[0])
+    );
+
+    // Operand value as a signed integer, the top bit weighing -2^17 when
+    // the operand is signed
+    function signed [63:0] value;
+        input [17:0] operand;
+        input        is_signed;
+        begin
+            value = {46'd0, operand[16:0]};
+            if (operand[17])
+                value = is_signed ? value - 64'sd131072 : value + 64'sd131072;
+        end
+    endfunction
+
+    integer        checks;
+    integer        failures;
+    integer        step;
+    integer        seed;
+    reg signed [63:0] product;
+
+    task check;
+        begin
+            #1;
+            product = value(a, signed_a) * value(b, signed_b);
+            checks  = checks + 1;
+            if (p !== product[35:0]) begin
+                failures = failures + 1;
+                if (failures < 10)
+                    $display("mult18x18d: %h (%b) x %h (%b) gave %h, expected %h", a, signed_a, b, signed_b,
+                             p, product[35:0]);
+            end
+        end
+    endtask
+
+    initial begin
+        checks   = 0;
+        failures = 0;
+        seed     = 3;
+
+        // Corners in every sign mode
+        for (step = 0; step < 4 * 16; step = step + 1) begin
+            signed_a = step[0];
+            signed_b = step[1];
+            a        = step[3:2] == 0 ? 18'h20000 : step[3:2] == 1 ? 18'h1FFFF : step[3:2] == 2 ? 18'h3FFFF : 18'd0;
+            b        = step[5:4] == 0 ? 18'h20000 : step[5:4] == 1 ? 18'h1FFFF : step[5:4] == 2 ? 18'h3FFFF : 18'd1;
+            check;
+        end
+
+        // Random operands
+        for (step = 0; step < 20000; step = step + 1) begin
+            a        = $random(seed);
+            b        = $random(seed);
+            signed_a = $random(seed);
+            signed_b = $random(seed);
+            check;
+        end
+
+        $display("mult18x18d: %0d checks, %0d failed", checks, failures);
+        $finish;
+    end
+
+endmodule
