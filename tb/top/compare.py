@@ -368,6 +368,17 @@ def read_pairs(path):
     return values
 
 
+def image_count(path, index):
+    """Change of one image counter over the run."""
+    if not path or not os.path.exists(path):
+        raise CompareError("image counters missing")
+    end = read_pairs(path)
+    start = read_pairs(path.replace("image_counters.txt", "image_counters_start.txt"))
+    if str(index) not in end:
+        raise CompareError(f"image counter {index} not read")
+    return (int(end[str(index)]) - int(start.get(str(index), "0"))) % (1 << 32)
+
+
 def register_of(generated_dir, address, default):
     value = default
     config = os.path.join(generated_dir, "config.txt")
@@ -431,7 +442,7 @@ def main():
                         help="FROM:TO in fine units, first-arrival times left out of the comparison")
     parser.add_argument("--checks", default="",
                         help="extra checks: hits_equal, events_equal_triggers, relock_45us, reset_window, "
-                             "drops_counted")
+                             "drops_counted, busy_cycle")
     args = parser.parse_args()
     checks = [name for name in args.checks.split(",") if name]
 
@@ -518,6 +529,29 @@ def main():
             report(f"triggers: {generated} generated, {driven} driven, {len(got_events)} event records")
             if not (generated == driven == len(got_events)):
                 report("  not every trigger has its event record")
+                failed = True
+
+        # Busy asserted and released, and carried by events
+        if "busy_cycle" in checks:
+            rises = int(summary.get("busy_rises", "-1"))
+            falls = int(summary.get("busy_falls", "-1"))
+            flagged = sum(1 for record in got_events if field(record, 148, 8) >> 7 & 1)
+            image_busy = image_count(args.image_counters, 257)
+            image_triggers = image_count(args.image_counters, 256)
+            model = read_pairs(args.model_counters) if args.model_counters else {}
+            model_busy = int(model.get("TRIGGERS_WHILE_BUSY", "-1"))
+            model_triggers = int(model.get("TRIGGERS", "-1"))
+            report(f"busy: asserted {rises} and released {falls} times after T0, {flagged} of {len(got_events)} "
+                   f"event records with the busy flag, triggers while busy {image_busy} in the image and "
+                   f"{model_busy} in the model, triggers {image_triggers} and {model_triggers}")
+            if rises < 1 or falls < 1:
+                report("  busy was not both asserted and released")
+                failed = True
+            if flagged < 1:
+                report("  no event record carries the busy flag")
+                failed = True
+            if image_busy != model_busy or image_triggers != model_triggers:
+                report("  trigger counts differ from the model's")
                 failed = True
 
         # Relock time after the line is back

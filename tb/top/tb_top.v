@@ -962,6 +962,31 @@ module tb_top;
     end
 
     // =======================================================================
+    // Busy edges
+    // =======================================================================
+    integer busy_rises;
+    integer busy_falls;
+
+    initial begin
+        busy_rises = 0;
+        busy_falls = 0;
+    end
+
+    always @(posedge busy_out) begin
+        if (t0_done && !xcheck) begin
+            busy_rises = busy_rises + 1;
+            $fdisplay(log_file, "busy asserted at fine %0d", now_fine);
+        end
+    end
+
+    always @(negedge busy_out) begin
+        if (t0_done && !xcheck) begin
+            busy_falls = busy_falls + 1;
+            $fdisplay(log_file, "busy released at fine %0d", now_fine);
+        end
+    end
+
+    // =======================================================================
     // Triggers
     // =======================================================================
     // A trigger is raised half a clk_link cycle before the edge whose count
@@ -1801,6 +1826,8 @@ module tb_top;
         $fdisplay(summary, "request_retries %0d", request_retries);
         $fdisplay(summary, "triggers_driven %0d", triggers_driven);
         $fdisplay(summary, "triggers_moved %0d", triggers_moved);
+        $fdisplay(summary, "busy_rises %0d", busy_rises);
+        $fdisplay(summary, "busy_falls %0d", busy_falls);
         $fdisplay(summary, "flag_edges %0d", flag_edges);
         $fdisplay(summary, "relock_bursts %0d", total_bursts);
         $fdisplay(summary, "chip_hits_dropped %0d", total_dropped);
