@@ -27,6 +27,22 @@ rtl=$(find rtl -name '*.v' | sort)
 models=$(ls tb/models/*.v)
 bench="tb/top/tb_top.v tb/top/chip_emulator.v"
 
+# A smaller image is built with MFX_CHIPS set, and MFX_NETLIST names a
+# synthesized netlist of that many chips to simulate in place of the RTL.
+options=()
+if [ -n "${MFX_CHIPS:-}" ]; then
+    options+=("-DTB_CHIPS=$MFX_CHIPS")
+fi
+if [ -n "${MFX_NETLIST:-}" ]; then
+    [ -f "$MFX_NETLIST" ] || { echo "run.sh: netlist $MFX_NETLIST not found"; exit 1; }
+    rtl=$MFX_NETLIST
+    options+=(-DNETLIST)
+
+    # The netlist's block RAMs use every port width, so the full block RAM
+    # model stands in for the 18-bit one.
+    models="$(ls tb/models/*.v | grep -v '/ecp5_dp16kd\.v$') $(ls tb/models/netlist/*.v)"
+fi
+
 # ---------------------------------------------------------------------------
 # Model
 # ---------------------------------------------------------------------------
@@ -74,7 +90,9 @@ fi
 # ---------------------------------------------------------------------------
 # Scenario
 # ---------------------------------------------------------------------------
-if [ -f "tests/cases/top/$scenario.scn" ]; then
+if [ -f "$scenario" ]; then
+    scn=$scenario
+elif [ -f "tests/cases/top/$scenario.scn" ]; then
     scn="tests/cases/top/$scenario.scn"
 elif [ -f "tests/cases/model/$scenario.scn" ]; then
     scn="tests/cases/model/$scenario.scn"
@@ -104,7 +122,7 @@ fi
 # lives beside the run directories, named by the sources' checksum, and is
 # made under a lock, so runs side by side share it and a run never loses
 # the binary it is using.
-stamp=$(cat $bench $models $rtl $(find rtl -name "*.vh" | sort) | md5sum | cut -d" " -f1)
+stamp=$( (cat $bench $models $rtl $(find rtl -name "*.vh" | sort); echo -n "${options[*]}") | md5sum | cut -d" " -f1)
 shared="$(dirname "$out")/top_build_$sim/$stamp"
 mkdir -p "$shared"
 exec 9> "$shared/lock"
@@ -116,11 +134,12 @@ if [ "$(cat "$shared/stamp" 2>/dev/null)" != "$stamp" ]; then
         verilator --binary --timing --x-assign unique --x-initial unique \
             -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --timescale 1ps/1ps \
             --output-split 8000 --output-split-cfuncs 800 -j "$(nproc)" \
-            -Irtl --top-module tb_top -CFLAGS "-O2" --Mdir "$shared/obj" -o tb_top \
+            -Irtl --top-module tb_top -CFLAGS "-O2" --Mdir "$shared/obj" -o tb_top "${options[@]}" \
             $bench $models $rtl > "$shared/build.log" 2>&1 \
             || { tail -30 "$shared/build.log"; echo "run.sh: verilator build failed"; exit 1; }
     else
-        iverilog -g2012 -Irtl -s tb_top -o "$shared/tb_top.vvp" $bench $models $rtl > "$shared/build.log" 2>&1 \
+        iverilog -g2012 -Irtl -s tb_top -o "$shared/tb_top.vvp" "${options[@]}" $bench $models $rtl \
+            > "$shared/build.log" 2>&1 \
             || { tail -30 "$shared/build.log"; echo "run.sh: icarus build failed"; exit 1; }
     fi
     echo "$stamp" > "$shared/stamp"

@@ -11,10 +11,16 @@ module tb_top;
     // Run options
     // =======================================================================
     localparam real PHY_PPM      = -65.0;
+`ifdef TB_CHIPS
+    localparam      CHIPS        = `TB_CHIPS;
+`else
     localparam      CHIPS        = 8;
+`endif
     localparam      MAX_OPS      = 192;
     localparam      MAX_TRIGGERS = 8192;
     localparam      MAX_ACTIONS  = 256;
+
+    localparam [15:0] PAIRS_PRESENT = 16'hFFFF >> (16 - 2 * CHIPS);
 
     localparam [47:0] HOST_MAC  = 48'h020000000010;
     localparam [31:0] HOST_IP   = 32'hC0A80101;
@@ -146,9 +152,14 @@ module tb_top;
     // insertion of 3 ns is put on the pin here.
     assign #3000 rgmii_rxc_tree = rgmii_rxc;
 
+    // A synthesized netlist has its chip count built in and no parameter
+`ifdef NETLIST
+    mfx_top u_dut (
+`else
     mfx_top #(
         .CHIPS (CHIPS)
     ) u_dut (
+`endif
         .ref_clk_in   (ref_clk),
         .local_osc_in (local_osc),
         .trigger_in   (trigger_in),
@@ -230,8 +241,8 @@ module tb_top;
                 .DRIFT_PS        (140.0 + 10.0 * chip),
                 .DRIFT_PERIOD_NS (90000.0 + 13000.0 * chip)
             ) u_chip (
-                .clk_in        (chip_clk_p[chip]),
-                .cmd_in        (chip_cmd_p[chip]),
+                .clk_in        (chip_clk_p[chip < CHIPS ? chip : 0]),
+                .cmd_in        (chip_cmd_p[chip < CHIPS ? chip : 0]),
                 .line_drop     (line_drop[2*chip +: 2]),
                 .error_request (error_request[2*chip +: 2]),
                 .close_logs    (close_logs),
@@ -917,7 +928,7 @@ module tb_top;
     // Edges before T0 go to the log only, since the model's time starts there
     always @(posedge clk_proc) begin
         if (!t0_done && !xcheck && u_dut.rst_proc === 1'b0) begin
-            for (pair_scan = 0; pair_scan < 16; pair_scan = pair_scan + 1)
+            for (pair_scan = 0; pair_scan < 2 * CHIPS; pair_scan = pair_scan + 1)
                 if (u_dut.loss_open[pair_scan] || u_dut.loss_close[pair_scan])
                     $fdisplay(log_file, "before T0 at %0t: pair %0d %0s", $realtime, pair_scan,
                               u_dut.loss_open[pair_scan] ? "loss_open" : "loss_close");
@@ -926,7 +937,7 @@ module tb_top;
 
     always @(posedge clk_proc) begin
         if (t0_done && !xcheck) begin
-            for (pair_scan = 0; pair_scan < 16; pair_scan = pair_scan + 1) begin
+            for (pair_scan = 0; pair_scan < 2 * CHIPS; pair_scan = pair_scan + 1) begin
                 if (u_dut.loss_open[pair_scan]) begin
                     $fdisplay(flags_file, "%0d loss_open %0d", {u_dut.now_tick, 4'd0}, pair_scan);
                     flag_edges = flag_edges + 1;
@@ -940,7 +951,7 @@ module tb_top;
                     flag_edges = flag_edges + 1;
                 end
             end
-            for (pair_scan = 0; pair_scan < 16; pair_scan = pair_scan + 1) begin
+            for (pair_scan = 0; pair_scan < 2 * CHIPS; pair_scan = pair_scan + 1) begin
                 if (u_dut.lane_locked[pair_scan] !== locked_seen[pair_scan])
                     $fdisplay(links_file, "%0d %0s %0d", {u_dut.now_tick, 4'd0},
                               u_dut.lane_locked[pair_scan] ? "locked" : "unlocked", pair_scan);
@@ -1511,7 +1522,11 @@ module tb_top;
 
     initial soft_resets = 0;
 
+`ifdef NETLIST
+    always @(posedge u_dut.\u_clocks.soft_reset_hold ) soft_resets = soft_resets + 1;
+`else
     always @(posedge u_dut.u_clocks.soft_reset_hold) soft_resets = soft_resets + 1;
+`endif
 
     // Sequence numbers must follow the stored one, so the repeat comes
     // straight after the first request, and the counters of executed and
@@ -1578,14 +1593,14 @@ module tb_top;
         begin
             status = 32'd0;
             polls  = 0;
-            while (polls < 200 && !(status[31:16] == 16'hFFFF && status[3] && !status[1])) begin
+            while (polls < 200 && !(status[31:16] == PAIRS_PRESENT && status[3] && !status[1])) begin
                 wait_us(20.0);
                 read_register(24'h00000C, status);
                 polls = polls + 1;
             end
             $fdisplay(log_file, "status %08x after %0d polls at %0t", status, polls, $realtime);
             $display("tb: status %08x after %0d polls", status, polls);
-            if (!(status[31:16] == 16'hFFFF && status[3] && !status[1]))
+            if (!(status[31:16] == PAIRS_PRESENT && status[3] && !status[1]))
                 fail("pairs not locked or reference flag still set");
         end
     endtask
