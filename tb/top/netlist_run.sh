@@ -60,7 +60,7 @@ while read -r count cell; do
     fi
 done < "$out/cells.txt"
 [ $missing -eq 0 ] || exit 1
-echo "netlist_run.sh: cells $(awk '{printf "%s%s %s", NR > 1 ? ", " : "", $2, $1}' "$out/cells.txt")"
+echo "netlist_run.sh: cells $(awk '{printf "%s%s %s", (NR > 1 ? ", " : ""), $2, $1}' "$out/cells.txt")"
 
 # ---------------------------------------------------------------------------
 # Scenario
