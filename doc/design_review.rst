@@ -183,4 +183,13 @@ IM-05  medium   Counter and coefficient addresses past the   Both blocks decode 
                 the sweep past its bound, and a read just    reads zero, and the coefficient data         ``first_cycle_after_reset``,
                 after a reset returned the count from        registers hold one word that a read          ``coef_registers``)
                 before it.                                   command loads.
+IM-06  medium   The chips' counters had 4-bit pre-counts,    The chips' counters have 8-bit pre-counts,   ``tb_reg_file`` (``chip_counter_every_cycle``),
+                but a builder can close a cluster every      which one sweep cannot fill.                 top scenario ``busy``
+                second cycle, so the closed-cluster count
+                of chips 3 and 5 fell 2 short in the top
+                scenario ``busy``.
+IM-07  medium   Synthesis merged the identical reset         The synchronizer's register is kept, so      ``flow/check_fanout.py`` after packing (CI
+                synchronizers of the blocks into one net of  every block drives its own reset net.        check ``pack``), which fails on the netlist
+                9,585 sinks across the die, the most                                                      of commit 6b52326
+                congested net of the full-size routing.
 ====== ======== ============================================ ============================================ ==============================================

@@ -371,9 +371,10 @@ module reg_file #(
     // counter is visited once in SWEEP cycles, plus one cycle per host read.
     // A pair counts at most once in 11 cycles, 8 times in a sweep, and has
     // an 8-bit thermometer, which is a shift register with no logic in
-    // front of it. The chips' counters have 4-bit counts, and the global
-    // counters, which may count every cycle, 8-bit counts. A pre-count that
-    // saturates sets the sticky COUNTER_SATURATED status bit.
+    // front of it. The chips' counters and the global counters have 8-bit
+    // counts, because a builder can close a cluster every second cycle and
+    // the ordering buffer and inversion can pass a hit every cycle. A
+    // pre-count that saturates sets the sticky COUNTER_SATURATED status bit.
     //
     // A visit clears the pre-count and folds it together with a pulse of
     // the same cycle, so the clear needs no pulse term of its own.
@@ -386,7 +387,7 @@ module reg_file #(
     localparam WIDE    = SLOTS - NARROW;
 
     reg  [8*MARKED-1:0] marks;
-    reg  [4*(NARROW-MARKED)-1:0] narrow_count;
+    reg  [8*(NARROW-MARKED)-1:0] narrow_count;
     reg  [8*WIDE-1:0]   wide_count;
     reg  [INDEX_W-1:0]  sweep;
     reg  [INDEX_W-1:0]  fold_index;
@@ -449,7 +450,7 @@ module reg_file #(
                         marks[8*slot +: 8] <= 8'd0;
                 end else if (slot < NARROW) begin : g_narrow
                     always @(posedge clk)
-                        narrow_count[4*(slot-MARKED) +: 4] <= 4'd0;
+                        narrow_count[8*(slot-MARKED) +: 8] <= 8'd0;
                 end else begin : g_wide
                     always @(posedge clk)
                         wide_count[8*(slot-NARROW) +: 8] <= 8'd0;
@@ -464,14 +465,14 @@ module reg_file #(
                         marks[8*slot +: 8] <= {marks[8*slot +: 7], 1'b1};
                 end
             end else if (slot < NARROW) begin : g_narrow
-                wire full = &narrow_count[4*(slot-MARKED) +: 4];
+                wire full = &narrow_count[8*(slot-MARKED) +: 8];
                 assign full_hit[slot] = pulses[slot] && full && !clear_row[slot/BANKS];
 
                 always @(posedge clk) begin
                     if (clear_row[slot/BANKS])
-                        narrow_count[4*(slot-MARKED) +: 4] <= 4'd0;
+                        narrow_count[8*(slot-MARKED) +: 8] <= 8'd0;
                     else if (pulses[slot] && !full)
-                        narrow_count[4*(slot-MARKED) +: 4] <= narrow_count[4*(slot-MARKED) +: 4] + 4'd1;
+                        narrow_count[8*(slot-MARKED) +: 8] <= narrow_count[8*(slot-MARKED) +: 8] + 8'd1;
                 end
             end else begin : g_wide
                 wire full = &wide_count[8*(slot-NARROW) +: 8];
@@ -522,7 +523,7 @@ module reg_file #(
             wire [5:0]  wide_slot   = {bank_sweep[3:0], LANE};
             wire [8:0]  pulse_slot  = {bank_sweep, LANE};
             wire [7:0]  pre_count   = marked_row ? {4'd0, marks_count(row_marks)}
-                                    : narrow_row ? {4'd0, narrow_count[4*narrow_slot +: 4]}
+                                    : narrow_row ? narrow_count[8*narrow_slot +: 8]
                                                  : wide_count[8*wide_slot +: 8];
             wire        pulse_now   = pulses[pulse_slot];
 

@@ -20,7 +20,7 @@ rm -f "$out"/*.result
 # line that names the register.
 mutants=(
 "wide_precount_4_bits@s/wire full = \&wide_count\[8\*(slot-NARROW) +: 8\];/wire full = \&wide_count[8*(slot-NARROW) +: 4];/@FAIL wide_counter_every_cycle"
-"narrow_precount_3_bits@s/wire full = \&narrow_count\[4\*(slot-MARKED) +: 4\];/wire full = \&narrow_count[4*(slot-MARKED) +: 3];/@FAIL chip_counter_rate"
+"narrow_precount_6_bits@s/wire full = \&narrow_count\[8\*(slot-MARKED) +: 8\];/wire full = \&narrow_count[8*(slot-MARKED) +: 6];/@FAIL chip_counter_every_cycle"
 "thermometer_full_at_7@s/marks\[8\*slot + 7\] \&\& !clear_row/marks[8*slot + 6] \&\& !clear_row/@FAIL pair_counter_rate"
 "thermometer_counts_7@s/bit_index < 8; bit_index/bit_index < 7; bit_index/@FAIL pair_counter_rate"
 "visit_pulse_lost@s/ + {8'd0, pulse_now};/;/@FAIL wide_counter_every_cycle"

@@ -1071,6 +1071,19 @@ module tb_reg_file;
         check_status(1'b0);
         end_case;
 
+        // Chip counters on every cycle, as an ordering buffer passing a
+        // bucket's hits back to back
+        begin_case("chip_counter_every_cycle", 100);
+        start_periodic(0, 136, 1, 0);
+        start_periodic(1, 200, 1, 0);
+        start_periodic(2, 128, 1, 0);
+        wait_cycles(3000);
+        stop_sources;
+        wait_cycles(200);
+        expect_totals;
+        check_status(1'b0);
+        end_case;
+
         // Image-wide counters on every cycle
         begin_case("wide_counter_every_cycle", 100);
         start_periodic(0, 261, 1, 0);
@@ -1183,15 +1196,6 @@ module tb_reg_file;
         reset_design;
         wait_cycles(100);
         check_status(1'b0);
-        end_case;
-
-        // A chip counter on every cycle saturates its pre-count
-        begin_case("saturation_chip", 100);
-        start_periodic(0, 200, 1, 0);
-        wait_cycles(200);
-        stop_sources;
-        wait_cycles(1000);
-        check_status(1'b1);
         end_case;
 
         // Counters that are not built read zero
