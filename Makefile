@@ -103,11 +103,17 @@ model:
 precision:
 	$(MAKE) -C model precision BUILD=$(abspath $(BUILD))/model
 
+# The full image is placed for wire length alone and routed with router2's
+# alternate weights, the settings under which its overuse came lowest
+# (runs/full_image_pnr.md). Each seed stops after PNR_LIMIT.
+PNR_LIMIT ?= 3h
+
 pnr: $(BUILD)/synth/$(TOP)_8.json
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
-	  ( nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
-	    --placer static --router router2 --seed $$seed --textcfg $(BUILD)/pnr/seed$$seed.config \
+	  ( timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
+	    --placer static --no-tmdriv --router router2 --router2-alt-weights --seed $$seed \
+	    --textcfg $(BUILD)/pnr/seed$$seed.config \
 	    --report $(BUILD)/pnr/seed$$seed.json --detailed-timing-report --placed-svg $(BUILD)/pnr/seed$$seed.svg \
 	    --log $(BUILD)/pnr/seed$$seed.log > /dev/null 2>&1 ; echo "seed $$seed exit $$?" ) & \
 	done; wait
