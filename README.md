@@ -63,13 +63,14 @@ Each figure names the commit and the record it comes from.
 | Precision, tracks | met | 99.740 %, commit 0763162, `runs/precision.md`; every miss is a track cut by a masked or sub-threshold pixel |
 | Record for record against the model | met on 10 of 10 scenarios | commit 6b52326, `make sim-full` and the CI smoke run, `runs/top_sim.md` section 6 |
 | Data-driven peak, 64 Mhits/s | met in simulation | every missing record is a counted admission drop, `runs/top_sim.md` |
+| Busy raised and released, events flagged | met in simulation | top scenario `busy`, commit 55d5784: busy rose and fell five times, 8 of 21 events flagged, 291 cluster and 21 event records and 48 of 48 counters equal to the model's, `runs/busy_scenario.md` |
 | Relock of a pair at sustained peak | met in simulation | 2.4 µs after the loss, bound 45 µs, `runs/top_sim.md` |
 | Replay rule and SRAM arbiter ordering, model-checked | met | `make model`, commit b2f3f77, `runs/murphi.md` |
 | Every SRAM register in IOLOGIC (DR-11) | met on the SRAM pins | `tb/unit/sram/iologic_check.sh`, 95 of 95 pins |
 | Every port with pin and I/O standard | met | `flow/check_pins.py` after packing, 155 port bits |
-| Image fits the device | met in cell counts, not routed | commit 6b52326: 69,203 of 83,640 LUT4s (83 %), 73,430 logic cells with the carry feed cells (88 %), 201 of 208 block RAM, 85 of 156 multipliers, `runs/full_image_pnr.md` |
-| Full image placed and routed | **placed, not routed** | commit 6b52326: 82,164 cells placed on seeds 1 to 4, router2 not converged (overused wires lowest at the sixth or seventh pass, 44,000 to 47,000, then rising to 68,000 to 74,000 by the thirteenth to fifteenth, when the runs were stopped); commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` |
-| Timing of every clock, full image | **not met** | estimates after placement only, commit 6b52326, seeds 1 to 4: clk_proc 54.8 to 60.8, clk_link 69.9 to 79.1, clk_sram 65.9 to 94.9, clk_tx 82.3 to 108.7, clk_rx 52.9 to 111.2 MHz, `runs/full_image_pnr.md` |
+| Image fits the device | met in cell counts, not routed | commit 9333b88: 68,044 of 83,640 LUT4s (81 %), 72,291 logic cells with the carry feed cells (86 %), 201 of 208 block RAM, 84 of 156 multipliers, `runs/full_image_pnr.md` section 7 |
+| Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
+| Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
 | Timing of the two-chip image in CI | **not met** | commit 801352a: clk_proc 73.8 and clk_link 148.3 MHz missed; clk_sram 152.3, clk_tx 136.6, clk_rx 141.5 MHz met (commit 6b52326: 69.0, 134.2, 136.3, 144.7, 132.0); CI run on a clean clone |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 801352a, `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
@@ -137,8 +138,15 @@ The out-of-context figures of the inversion, solver and event units were taken o
   shows this. The interval bounds wrap after about 4,096 buckets of closing lag.
 - mfx_top keeps its own open bit per pair of the link-loss intervals for the event flags, a twin
   of the ordering buffers' interval state.
-- No top-level scenario raises busy, one of the required behaviours; only the unit benches of
-  the event unit do.
+- Busy in the image follows the ordering buffers' levels 0.2 to 1.4 µs after the model's,
+  because hits pass through the receivers and leave a buffer one at a time, so a trigger that
+  close to a mark crossing may carry either flag. The specification gives no such latency, and
+  the top scenario `busy` keeps its triggers at least 3.4 µs from the crossings
+  (`runs/busy_scenario.md`).
+- The top-level comparison reports the counter table against the model's but does not fail on a
+  difference. The closed-cluster counters of two chips were 2 short in the `busy` scenario until
+  the chips' pre-counts were widened (review finding IM-06). A pair's code errors can come faster
+  than its 8-bit thermometer is swept, which no bench drives.
 - The clock-crossing check matches its allow-list on register and file names, gives crossings
   through dual-clock RAM no routed delay, and cannot time the PLL lock inputs. The status word's
   SRAM delay tap may be read mid-change during training.

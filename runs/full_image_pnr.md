@@ -110,8 +110,7 @@ routed in the fabric like data.
 | `eth_rst_proc`, the Ethernet side's clk_proc reset | 271 |
 | the eight builders' `sums.freeze` | 158 to 216 each |
 
-The picture `placement_full_image.png` shows the placement of seed 1 as the share of used cells
-in bins of about one by one tile, white empty and dark red full. The logic fills the whole die.
+The placement of seed 1 filled the whole die, as the one of section 7 does.
 
 ## 4. Fixes that follow
 
@@ -149,3 +148,73 @@ units is unchanged at 6b52326, and the builder's from commit 30fc036.
 The builder misses its margin. Its worst paths run from a control register through the
 operation word into the operation queue's LUT RAM (seeds 1 and 2) and from `r3_last` into
 `target_last` (seed 3).
+
+## 6. Router and Placer Settings on the Image of Commit 6b52326
+
+The placement of seed 1 was written once with `--no-route --write` and routed again from that
+file with `--no-pack --no-place`, so each router met the same placement. A second placement of
+seed 1 was made with `--no-tmdriv`, which places for wire length alone. The overused wires
+after the given passes are listed below.
+
+| Placement | Router | Pass 1 | Pass 4 | Pass 10 | Pass 20 | Last pass | Outcome |
+|---|---|---|---|---|---|---|---|
+| timing-driven | router2 (section 3) | 121,612 | 52,670 | 54,539 | | 74,152 at 14 | rising from pass 6 |
+| timing-driven | router2, `--router2-alt-weights` | 77,323 | 52,967 | 41,480 | 37,063 | 36,035 at 47 | level from pass 25, stopped at 90 min |
+| timing-driven | router1 | | | | | | 189,000 arcs routed and 242,000 left after 520 s, slowing, stopped |
+| wire length | router2 | 117,950 | 41,096 | 40,308 | | 48,003 at 12 | lowest 34,662 at pass 6, then rising |
+| wire length | router2, `--router2-alt-weights` | 69,614 | 38,712 | 27,532 | 23,045 | 19,223 at 85 | level at about 19,200 from pass 55, stopped at 2 h |
+
+Placement for wire length lowered the placer's wire estimate from 676,807 to 634,790 and the
+clk_proc estimate from 59.8 to 48.5 MHz. With the alternate weights router2 no longer raises the
+overuse, but it levels out instead of converging. The congestion of the timing-driven run at its
+pass 47 (`--router2-heatmap`) was 24 % in the builders' moment sums, 18 % in the ordering buffers,
+4 % in the builders' lookup and at most 3 % in any other block. By wire type, the local wires
+into the slices (9,603), the vertical length-2 wires (7,857) and the horizontal length-6 and
+length-2 wires (5,362 and 4,668) held most of it. Along the die, the overuse peaks in rows 58 to
+84, where block RAM rows 70 and 82 hold five of the eight builders, and again in rows 12 to 24
+around block RAM row 22 (ordering buffers, arbiter, register file, Ethernet).
+
+Two placements were tried and failed. The HeAP placer with `--placer-heap-beta 0.8` could not
+legalise the image ("Unable to find legal placement for cell ... TRELLIS_FF after 10001
+attempts"). Region constraints that kept each whole builder to a quarter of the die's width
+(`ctx.constrainCellToRegion` from a `--pre-place` script) left the static placer's strict
+legalisation running for more than 20 min, and the run was stopped.
+
+## 7. Attempt on the Image of Commit 9333b88
+
+The image of commit 9333b88 has the reset synchronizers kept apart, the solvers' and the merge's
+enables split into registered copies, the builders' third round and the register file's LUT RAM
+shadow (`runs/cluster_builder.md` section 7, `runs/event_merge_area.md`,
+`runs/register_file_area.md`). Its largest net other than a clock has 1,038 sinks, against
+9,585 at commit 6b52326 (`flow/check_fanout.py`). It was synthesized in 13 min 15 s and packed
+as follows.
+
+```
+Info:     Total LUT4s:     68044/83640    81%
+Info: 	        TRELLIS_COMB:   72291/  83640    86%
+Info: 	          TRELLIS_FF:   54960/  83640    65%
+Info: 	              DP16KD:     201/    208    96%
+Info: 	          MULT18X18D:      84/    156    53%
+```
+
+Seeds 1, 2 and 3 were placed for wire length and routed with the alternate weights, seed 1 timing
+driven too, and seed 1 again with the builders' and ordering buffers' block RAMs assigned to rows
+(two builders and two buffers to each of the four rows, `--pre-place`). The clk_proc estimate
+after placement was 50.8, 51.8 and 50.1 MHz. The overused wires are listed below.
+
+| Run | Pass 1 | Pass 4 | Pass 10 | Pass 20 | Last pass |
+|---|---|---|---|---|---|
+| seed 1 | 73,235 | 44,737 | 35,757 | 31,699 | 29,860 at 41 |
+| seed 3 | 73,132 | 46,031 | 35,832 | 32,521 | 30,782 at 38 |
+| seed 2 | 74,169 | | | | 39,307 at 8, stopped |
+| seed 1, timing driven | | | | | 69,515 at 2, stopped |
+| seed 1, block RAM rows | 72,100 | 43,467 | 34,175 | | 32,299 at 13 |
+| seed 1, reset synchronizers merged as before | 73,198 | 47,496 | | | stopped at 4 |
+
+This image routes worse than the one of commit 6b52326 under the same settings (44,737 against
+38,712 at pass 4), although it is 1,159 LUT4s smaller. Keeping the reset synchronizers apart is
+not the cause, since the same image with them merged came out higher still.
+
+The picture `placement_full_image.png` shows the placement of seed 1 of this image as the share of
+used cells in bins of about one by one tile, white empty and dark red full. The logic fills the
+whole die, and the white rows are the block RAM and multiplier rows.
