@@ -78,25 +78,25 @@ Each figure names the commit and the record it comes from.
 | Netlist smoke run | **not run** | |
 | Bitstream and packed size against 2 MB | **not run** | needs a routed image |
 
-Resources per unit at commit 6b52326, from a synthesis of the whole image that keeps the
+Resources per unit at commit 55d5784, from a synthesis of the whole image that keeps the
 hierarchy (`synth_ecp5 -nowidelut -noflatten`), are given below. Logic cells count LUT4, two per
 CCU2C and six per LUT RAM block. The flat synthesis of `make synth` packs about 4 % smaller.
 Out-of-context timing is at about a third above the unit's clock, on three seeds side by side.
 
 | Unit | Count | Logic cells each | FF each | EBR each | MULT18 each | Out of context, MHz | Record |
 |---|---|---|---|---|---|---|---|
-| cluster builder | 8 | 3,544 | 2,962 | 12 | 8 | 110.5, 110.6, 109.0 against 120 | `runs/cluster_builder.md`, 10.81 cycles per hit at peak |
+| cluster builder | 8 | 3,486 | 2,939 | 12 | 8 | 109.2, 106.5, 111.6 against 120 (commit 0b09436) | `runs/cluster_builder.md` section 7, 10.81 cycles per hit at peak |
 | ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 133.1, 129.7, 132.8 against 120 | `runs/order_buffer.md` |
 | link group, two chips | 4 | 1,446 | 1,371 | 2 | 0 | clk_link 235.2, 229.8, 234.8 against 213 | `runs/link_timing.md` |
-| register file | 1 | 4,706 | 2,667 | 4 | 1 | | `tb/unit/regs` |
-| feature solver | 2 | 2,687 | 1,928 | 0 | 4 | 124.8, 123.1, 123.5 against 120 | `runs/order_solver_area.md` |
-| event unit | 1 | 3,820 | 1,550 | 28 | 0 | 128.9, 129.8, 132.5 (clk_proc); 191.6, 197.0, 197.2 (clk_tx) | `tb/unit/event/ooc_timing.sh` |
+| register file | 1 | 5,053 | 2,922 | 4 | 0 | 97.9, 95.8, 101.7 against 120 (commit 18d06ad, before the chips' pre-counts were widened) | `runs/register_file_area.md` |
+| feature solver | 2 | 2,666 | 2,036 | 0 | 4 | 125.6, 122.8, 128.8 against 120 (commit 75dcd85) | `runs/event_merge_area.md` |
+| event unit | 1 | 3,824 | 1,586 | 28 | 0 | 132.4, 130.0, 134.2 (clk_proc, commit 5002a67); 191.6, 197.0, 197.2 (clk_tx) | `runs/event_merge_area.md` |
 | Ethernet and register protocol | 1 | 2,654 | 3,192 | 4 | 0 | | |
 | SRAM arbiter and controller | 1 | 2,043 | 1,851 | 4 | 0 | clk_sram 188.4, 187.0, 187.2 against 167 | `runs/sram_reset_and_timing.md` |
 | inversion | 4 | 1,075 | 760 | 0 | 3 | 150.0, 155.4, 151.7 against 120 | `tb/unit/inversion/ooc_timing.sh` |
 
-The out-of-context figures of the inversion, solver and event units were taken on commit
-40328c2, whose RTL of those units is unchanged since.
+The out-of-context figures of the inversion unit and the event unit's clk_tx were taken on
+commit 40328c2, whose RTL of those parts is unchanged since.
 
 ## Known issues
 

@@ -98,3 +98,25 @@ cells more per lane, which takes back most of the gain. The design was therefore
 The full image was not synthesized, placed or routed with this unit, so its effect on the
 routing congestion is not measured. The other top-level scenarios were not run. The unit bench
 has no case with a pair counter in bursts, such as code errors one a cycle.
+
+## 7. Chips' Pre-Counts Widened
+
+The top scenario `busy` read two closed-cluster counts short on chips 3 and 5. A builder can close
+a cluster every second cycle, up to 43 in a sweep of 85 cycles, and the 4-bit pre-count held 15,
+so the status bit COUNTER_SATURATED was set and four counts were lost (review finding IM-06).
+Commit 55d5784 gives the chips' counters 8-bit pre-counts, which a sweep cannot fill, and adds the
+bench case `chip_counter_every_cycle`, which fails on the counters of commit 9333b88. The case
+`saturation_chip` expected a chip counter on every cycle to saturate and was removed, and the
+mutant of the narrow count now takes 6 bits (42 of 42 mutants caught). The scenario `busy` then
+gave 48 of 48 counters equal to the model's.
+
+The widening costs area. A synthesis of the whole image that keeps the hierarchy gives the
+register file as follows.
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | Logic cells |
+|---|---|---|---|---|---|
+| 6b52326 | 4,310 | 198 | 0 | 2,667 | 4,706 |
+| 55d5784 | 3,801 | 596 | 10 | 2,922 | 5,053 |
+
+Each of the 96 live chip counters now has an 8-bit incrementer, which synthesis builds on four
+CCU2C.
