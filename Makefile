@@ -16,7 +16,7 @@ LPF        := constraints/pins.lpf constraints/timing.lpf
 export TMPDIR ?= /tmp
 
 .PHONY: FORCE test lint model-test unit sim sim-x synth pack pnr-reduced crossings-reduced constraints-check mutation \
-        model precision pnr sim-full coverage gate release pins clean
+        model precision pnr sim-full sim-netlist coverage gate release pins clean
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -52,11 +52,11 @@ constraints/pins.lpf: flow/pin_plan.py
 
 # Synthesis is redone when the content of its inputs changes, not their dates,
 # so a cached build folder survives a fresh checkout.
+# Two syntheses may start side by side, so each writes its own temporary file.
 $(BUILD)/synth/inputs.sha256: FORCE
 	mkdir -p $(dir $@)
-	cat $(RTL) rtl/mfx_defs.vh | sha256sum > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
+	cat $(RTL) rtl/mfx_defs.vh | sha256sum > $@.$$$$; \
+	  cmp -s $@.$$$$ $@ || mv $@.$$$$ $@; rm -f $@.$$$$
 
 $(BUILD)/synth/$(TOP)_%.json: $(BUILD)/synth/inputs.sha256
 	mkdir -p $(dir $@)
@@ -131,6 +131,9 @@ coverage:
 
 sim-full:
 	python3 flow/run_checks.py --build $(BUILD) --only sim-full
+
+sim-netlist:
+	bash tb/top/netlist_run.sh $(BUILD)/netlist
 
 release:
 	python3 flow/run_checks.py --build $(BUILD)

@@ -44,6 +44,7 @@ Full-size runs are outside CI:
 | Target | What it runs |
 |---|---|
 | `make sim-full` | every top-level scenario of `tests/cases/top` under Verilator |
+| `make sim-netlist` | the smoke scenario on a synthesized two-chip netlist against the model, with the project's own cell models (about 17 min) |
 | `make pnr` | place and route of the whole image on seeds 1 to 4 side by side, all four reported, the clock-crossing check on the committed seed and the placement picture |
 | `make bitstream` | compressed bitstream of the committed seed and the packed-size check |
 | `make coverage` | line coverage of the RTL by the top-level scenarios, 90 % required |
@@ -75,7 +76,7 @@ Each figure names the commit and the record it comes from.
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 801352a, `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 92.9 % of 5,100 lines by the ten top scenarios, commit 393582c, `runs/coverage.md` section 7 |
-| Netlist smoke run | **not run** | |
+| Netlist smoke run | met on a two-chip netlist | commit 7fa5e07: 59 of 59 cluster records and 48 of 48 counters equal to the model's, zero-delay, `make sim-netlist`, `runs/netlist_smoke.md` |
 | Bitstream and packed size against 2 MB | **not run** | needs a routed image |
 
 Resources per unit at commit 55d5784, from a synthesis of the whole image that keeps the
@@ -150,6 +151,12 @@ commit 40328c2, whose RTL of those parts is unchanged since.
 - The clock-crossing check matches its allow-list on register and file names, gives crossings
   through dual-clock RAM no routed delay, and cannot time the PLL lock inputs. The status word's
   SRAM delay tap may be read mid-change during training.
+- The DCSC model starts on PLL_LINK and follows its select inputs only when they change, so in
+  an RTL run whose random initial select equals its reset value clk_link stays on the stopped
+  PLL_LINK until the reference switch, about 150 µs. Which seeds do so changes when the pairs
+  lock, so the RTL and netlist runs of `make sim-netlist` differ in one record beside the link
+  drop, while each matches the model. The netlist run has a full block RAM model of its own
+  (`tb/models/netlist`), and the RTL runs still use the 1,024 x 18 model.
 - The full top-level scenarios run under Verilator only. Under Icarus the PLL model starts the
   90° transmit clock in phase with clk_tx, so only the four-state run is used there.
 - The DCSC select encoding (SEL 01 for CLK0, 10 for CLK1) and the PLL phase settings are as the
