@@ -149,7 +149,7 @@ The builder misses its margin. Its worst paths run from a control register throu
 operation word into the operation queue's LUT RAM (seeds 1 and 2) and from `r3_last` into
 `target_last` (seed 3).
 
-## 6. Router and Placer Settings on the Image of Commit 6b52326
+## 6. Router and placer settings on the image of commit 6b52326
 
 The placement of seed 1 was written once with `--no-route --write` and routed again from that
 file with `--no-pack --no-place`, so each router met the same placement. A second placement of
@@ -180,7 +180,7 @@ attempts"). Region constraints that kept each whole builder to a quarter of the 
 (`ctx.constrainCellToRegion` from a `--pre-place` script) left the static placer's strict
 legalisation running for more than 20 min, and the run was stopped.
 
-## 7. Attempt on the Image of Commit 9333b88
+## 7. Attempt on the image of commit 9333b88
 
 The image of commit 9333b88 has the reset synchronizers kept apart, the solvers' and the merge's
 enables split into registered copies, the builders' third round and the register file's LUT RAM
@@ -199,7 +199,8 @@ Info: 	          MULT18X18D:      84/    156    53%
 
 Seeds 1, 2 and 3 were placed for wire length and routed with the alternate weights, seed 1 timing
 driven too, and seed 1 again with the builders' and ordering buffers' block RAMs assigned to rows
-(two builders and two buffers to each of the four rows, `--pre-place`). The clk_proc estimate
+(two builders and two buffers to each of the four rows, `--pre-place flow/floorplan.py`, which
+`make pnr` does not use). The clk_proc estimate
 after placement was 50.8, 51.8 and 50.1 MHz. The overused wires are listed below.
 
 | Run | Pass 1 | Pass 4 | Pass 10 | Pass 20 | Last pass |
@@ -212,9 +213,44 @@ after placement was 50.8, 51.8 and 50.1 MHz. The overused wires are listed below
 | seed 1, reset synchronizers merged as before | 73,198 | 47,496 | | | stopped at 4 |
 
 This image routes worse than the one of commit 6b52326 under the same settings (44,737 against
-38,712 at pass 4), although it is 1,159 LUT4s smaller. Keeping the reset synchronizers apart is
-not the cause, since the same image with them merged came out higher still.
+38,712 at pass 4 of seed 1), although it is 1,159 LUT4s smaller. Keeping the reset synchronizers
+apart is not the cause, since the same image with them merged came out higher still. To find the
+change that cost the routing, the image was built again with the builders, or the event unit
+and solvers, or the register file as at commit ff03510, and each was placed and routed to its
+fourth pass.
+
+| Image | Total LUT4s | Seed 1 | Seed 2 | Seed 3 | Mean |
+|---|---|---|---|---|---|
+| 9333b88 | 68,044 | 44,737 | 47,262 | 46,031 | 46,010 |
+| builders as at ff03510 | 68,738 | 41,819 | 48,443 | 49,612 | 46,625 |
+| event unit and solvers as at ff03510 | 67,969 | 41,761 | 44,653 | 46,181 | 44,198 |
+| register file as at ff03510 | 68,855 | 53,541 at pass 3 | | | |
+
+No one change accounts for the difference. The seeds of one image spread by about 10 %, and the
+enable copies of the event unit and solvers cost about 4 % on the mean, which is within that
+spread, so they were kept. The single placement of commit 6b52326 may have been a favourable
+one. Which placement routes best cannot be told before the router's fourth pass.
 
 The picture `placement_full_image.png` shows the placement of seed 1 of this image as the share of
 used cells in bins of about one by one tile, white empty and dark red full. The logic fills the
 whole die, and the white rows are the block RAM and multiplier rows.
+
+## 8. Fixes that follow the fourth attempt
+
+The image levels out at about 20,000 to 30,000 overused wires, so it needs a large cut in wiring
+demand, not a setting. The builders' moment sums (a quarter of the overuse), the ordering
+buffers (a sixth) and the band around block RAM rows 70 and 82, where five builders sit, are
+where it must come from.
+
+1. Rewrite the builders' moment sums so that the lane read data does not fan out to the record
+   fields and the adders at once, and share one adder between lanes A and B
+   (`runs/cluster_builder.md` section 7).
+2. Narrow the builders' and ordering buffers' full-width time comparisons once the specification
+   bounds the time spans they compare. The two units hold about 4,900 of the image's 8,900 CCU2C
+   (hierarchical synthesis of commit 6b52326).
+3. Give each builder fewer block RAMs (12 against the plan's 6), so that the builders can spread
+   over all four block RAM rows. Assigning the block RAMs to rows by hand lowered the overuse by
+   about 4 % at pass 11.
+4. Make the register file's counter sweep one-hot, which drives the row clears directly and turns
+   the 32:1 selections into AND-OR (about 300 logic cells by estimate,
+   `runs/register_file_area.md`).

@@ -181,3 +181,24 @@ which the pass rule leaves out.
 Since the runs of section 1, `reset_proc` passes because a coefficient command written while the
 SRAM arbiter is still in reset waits for its release, and the testbenches put 3 ns of clock
 insertion on RXC because the image now delays the RGMII receive data by 84 taps.
+
+## 7. Every Scenario at Commit cdf7f33
+
+`make sim-full` ran the ten scenarios other than `smoke` on a clean export of commit cdf7f33
+(five at a time), and all ten passed. The new scenario `busy` is described in
+`runs/busy_scenario.md`. The counter table, which the comparison reports but does not judge, was
+equal to the model's in every scenario except `reset_proc`, whose reset in mid-run clears 16
+of the counters.
+
+| Scenario | Cluster records expected | Received | Event records | Counters equal | Run time |
+|---|---|---|---|---|---|
+| `busy` | 291 | 291 | 21 of 21 | 48 of 48 | 263 s |
+| `peak` | 965 | 753 | 0 | 48 of 48 | 283 s |
+| `linkdrop` | 2,041 | 1,007 | 0 | 48 of 48 | 279 s |
+| `tracks512` | 72 | 72 | 0 | 48 of 48 | 220 s |
+| `triggered` | 188 | 188 | 15 of 15 | 48 of 48 | 236 s |
+| `refloss` | 17 | 17 | 14 of 14 | 48 of 48 | 267 s |
+| `reset_link` | 120 | 120 | 0 | 48 of 48 | 324 s |
+| `reset_proc` | 459 | 459 | 0 | 32 of 48 | 225 s |
+| `reset_sram` | 747 | 747 | 0 | 48 of 48 | 220 s |
+| `softreset_repeat` | 228 | 228 | 0 | 48 of 48 | 265 s |
