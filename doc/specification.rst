@@ -662,6 +662,10 @@ bytes. Section 13.4 derives the marks. Triggers that arrive while busy is
 asserted still make events, which carry the busy flag, and are counted in
 ``TRIGGERS_WHILE_BUSY``.
 
+Busy follows the buffer levels after the latency of the receivers and of the
+buffers' emission, up to 1.4 µs in simulation, so a trigger that comes that
+close to a mark crossing may carry either flag.
+
 12. Ethernet
 ============
 

@@ -101,22 +101,28 @@ commit 40328c2, whose RTL of those parts is unchanged since.
 
 ## Known issues
 
-- The full image places but does not route. At commit 6b52326 it fills 88 % of the logic cells
-  once nextpnr adds the feed cells of the carry chains, and 201 of the 208 block RAMs. router2
-  lowers its overused wires for six passes and then raises them again, as it did on the larger
-  images of commits 40328c2 and 97c5cfe (`runs/full_image_pnr.md`). The congestion is spread over
-  the die, and the nets that take most of it are control nets of high fanout (the SRAM arbiter's
-  reset, the solvers' ready, the merge's grant, the builders' freeze). The cluster builders (3,544
-  cells each against a plan estimate of 1,800), the ordering buffers (1,575 against 1,200) and the
-  register file (4,706, not in the plan's estimate) are the largest parts over the plan, and the
-  builders hold 96 of the block RAMs (12 each against 6).
+- The full image places but does not route. At commit 9333b88 it fills 86 % of the logic cells
+  once nextpnr adds the feed cells of the carry chains, and 201 of the 208 block RAMs. Under the
+  `make pnr` settings (placement for wire length, router2's alternate weights) the overused wires
+  level out at 20,000 to 30,000 instead of converging (`runs/full_image_pnr.md` sections 6 and 7).
+  A quarter of the overuse is in the builders' moment sums and a sixth in the ordering buffers,
+  and it peaks in the band of block RAM rows 70 and 82, where five of the eight builders sit.
+  The cluster builders (3,486 cells each against a plan estimate of 1,800), the ordering buffers
+  (1,575 against 1,200) and the register file (5,053, not in the plan's estimate) are the largest
+  parts over the plan, and the builders hold 96 of the block RAMs (12 each against 6). The
+  image of the head, whose chips' wider pre-counts take about 400 more CCU2C, has been
+  synthesized only in the hierarchical form and not placed.
+- Splitting high-fanout enables into registered copies (solvers, merge, builders' sums) brought
+  no measurable routing gain in the full image. The same image with the event unit and solvers
+  as before came out about 4 % lower in overuse at the fourth pass, within the 10 % spread of the
+  seeds.
 - No clock meets its target in the routed images yet. In the two-chip image clk_proc reaches
   69.0 MHz and clk_link 134.2 MHz (commit 6b52326). The worst paths are routing dominated: the
   solver's divider chain, the event unit's ready into a builder's output register, the builder's
   close path, and the command line's reset in clk_link. Out of context the cluster builder
   reaches 109.0 to 110.6 MHz against 120. CI lists this check as a miss.
 - Hold timing is not analysed. nextpnr-ecp5 reports none, and no project check exists.
-- No smoke run on the synthesized netlist has been made.
+- The netlist smoke run covers the two-chip netlist on the smoke scenario only, with zero delays.
 - The RGMII receive delay of 84 taps rests on an assumed tap size and clock insertion delay, with
   0.1 ns of setup and hold slack. It has to be set from measurements on the board
   (`RX_DELAY_TAPS`).
@@ -141,9 +147,9 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   of the ordering buffers' interval state.
 - Busy in the image follows the ordering buffers' levels 0.2 to 1.4 µs after the model's,
   because hits pass through the receivers and leave a buffer one at a time, so a trigger that
-  close to a mark crossing may carry either flag. The specification gives no such latency, and
-  the top scenario `busy` keeps its triggers at least 3.4 µs from the crossings
-  (`runs/busy_scenario.md`).
+  close to a mark crossing may carry either flag. The specification (section 11.3) states this
+  latency from the simulation only, and the top scenario `busy` keeps its triggers at least
+  3.4 µs from the crossings (`runs/busy_scenario.md`).
 - The top-level comparison reports the counter table against the model's but does not fail on a
   difference. The closed-cluster counters of two chips were 2 short in the `busy` scenario until
   the chips' pre-counts were widened (review finding IM-06). A pair's code errors can come faster
