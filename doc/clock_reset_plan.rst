@@ -72,7 +72,10 @@ rst_regs     PLLs not locked, soft reset
 
 Each unit instance releases from its own three-stage synchronizer fed by its
 domain's reset, so that a reset net spans one unit. All units of a domain are
-released in the same cycle.
+released in the same cycle. The synchronizer's register carries the ``keep``
+attribute, because synthesis would otherwise merge the identical copies into one
+net across the die, and the fan-out check after packing fails on any net other
+than a clock with more than 1,100 sinks.
 
 3.2 A reset of one domain alone
 -------------------------------
