@@ -35,9 +35,10 @@ than a clock above 1,100 sinks), a timing-checked place and route of a
 two-chip image with the real constraints, the clock-crossing check on that routed image, and the
 mutation check of `tests/mutants.tsv`. It prints one line per check and closes with
 `N passed, M failed`. A check that fails and is listed in `tests/known_misses.txt` is reported as
-a listed miss with its reason. On this machine a run of commit 801352a from a clean clone with an
-empty HOME took 13 min 50 s, most of it in synthesis of the whole image (746 s); it passed 19
-checks, with the two-chip place and route as its one listed miss.
+a listed miss with its reason. On this machine a run of commit cb0bec4 from a clean clone with an
+empty HOME took 14 min 5 s, most of it in synthesis of the whole image (779 s); it passed 20
+checks, with the two-chip place and route as its one listed miss. Only document commits follow
+cb0bec4.
 
 Full-size runs are outside CI:
 
@@ -72,7 +73,7 @@ Each figure names the commit and the record it comes from.
 | Image fits the device | met in cell counts, not routed | commit 9333b88: 68,044 of 83,640 LUT4s (81 %), 72,291 logic cells with the carry feed cells (86 %), 201 of 208 block RAM, 84 of 156 multipliers, `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
-| Timing of the two-chip image in CI | **not met** | commit 801352a: clk_proc 73.8 and clk_link 148.3 MHz missed; clk_sram 152.3, clk_tx 136.6, clk_rx 141.5 MHz met (commit 6b52326: 69.0, 134.2, 136.3, 144.7, 132.0); CI run on a clean clone |
+| Timing of the two-chip image in CI | **not met** | commit cb0bec4: clk_proc 80.7 and clk_link 157.8 MHz missed; clk_sram 153.6, clk_tx 132.8, clk_rx 137.0 MHz met (commit 801352a: 73.8, 148.3, 152.3, 136.6, 141.5); CI run on a clean clone |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 801352a, `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 92.9 % of 5,100 lines by the ten top scenarios, commit 393582c, `runs/coverage.md` section 7 |
@@ -117,10 +118,11 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   as before came out about 4 % lower in overuse at the fourth pass, within the 10 % spread of the
   seeds.
 - No clock meets its target in the routed images yet. In the two-chip image clk_proc reaches
-  69.0 MHz and clk_link 134.2 MHz (commit 6b52326). The worst paths are routing dominated: the
-  solver's divider chain, the event unit's ready into a builder's output register, the builder's
-  close path, and the command line's reset in clk_link. Out of context the cluster builder
-  reaches 109.0 to 110.6 MHz against 120. CI lists this check as a miss.
+  80.7 MHz and clk_link 157.8 MHz (commit cb0bec4). The worst paths are routing dominated: the
+  trigger filter's queue RAM into a solver's input register (12.4 ns, 1.6 ns of it logic) and a
+  pair's sweep burst into the command line in clk_link. Out of context the cluster builder
+  reaches 106.5 to 111.6 MHz against 120 and the register file 95.8 to 101.7 MHz. CI lists this
+  check as a miss.
 - Hold timing is not analysed. nextpnr-ecp5 reports none, and no project check exists.
 - The netlist smoke run covers the two-chip netlist on the smoke scenario only, with zero delays.
 - The RGMII receive delay of 84 taps rests on an assumed tap size and clock insertion delay, with
