@@ -74,7 +74,7 @@ Each figure names the commit and the record it comes from.
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
 | Timing of the two-chip image in CI | **not met** | commit cb0bec4: clk_proc 80.7 and clk_link 157.8 MHz missed; clk_sram 153.6, clk_tx 132.8, clk_rx 137.0 MHz met (commit 801352a: 73.8, 148.3, 152.3, 136.6, 141.5); CI run on a clean clone |
-| Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 801352a, `runs/clock_crossings.md` |
+| Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 92.9 % of 5,100 lines by the ten top scenarios, commit 393582c, `runs/coverage.md` section 7 |
 | Netlist smoke run | met on a two-chip netlist | commit 7fa5e07: 59 of 59 cluster records and 48 of 48 counters equal to the model's, zero-delay, `make sim-netlist`, `runs/netlist_smoke.md` |
