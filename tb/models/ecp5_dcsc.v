@@ -32,6 +32,14 @@ module DCSC #(
             use_clk1 = want_clk1;
     end
 
+    // An immediate select that already holds its value at the start raises
+    // no event, so it is taken once here.
+    initial begin
+        #1;
+        if (MODESEL)
+            use_clk1 = want_clk1;
+    end
+
     reg gate;
     initial gate = 1'b1;
 

@@ -159,12 +159,12 @@ commit 40328c2, whose RTL of those parts is unchanged since.
 - The clock-crossing check matches its allow-list on register and file names, gives crossings
   through dual-clock RAM no routed delay, and cannot time the PLL lock inputs. The status word's
   SRAM delay tap may be read mid-change during training.
-- The DCSC model starts on PLL_LINK and follows its select inputs only when they change, so in
-  an RTL run whose random initial select equals its reset value clk_link stays on the stopped
-  PLL_LINK until the reference switch, about 150 µs. Which seeds do so changes when the pairs
-  lock, so the RTL and netlist runs of `make sim-netlist` differ in one record beside the link
-  drop, while each matches the model. The netlist run has a full block RAM model of its own
-  (`tb/models/netlist`), and the RTL runs still use the 1,024 x 18 model.
+- The RTL and netlist runs of `make sim-netlist` at commit 7fa5e07 differ in one record beside
+  the link drop, while each matches the model, because the DCSC model then stayed on the stopped
+  PLL_LINK for about 150 µs when its random initial select equalled the reset value. The model
+  now takes such a select once at the start (checked on a Verilator bench, 0 clock edges before
+  and 17 after); the netlist run has not been repeated since. The netlist run has a full block
+  RAM model of its own (`tb/models/netlist`), and the RTL runs still use the 1,024 x 18 model.
 - The full top-level scenarios run under Verilator only. Under Icarus the PLL model starts the
   90° transmit clock in phase with clk_tx, so only the four-state run is used there.
 - The DCSC select encoding (SEL 01 for CLK0, 10 for CLK1) and the PLL phase settings are as the
