@@ -63,7 +63,7 @@ Each figure names the commit and the record it comes from.
 |---|---|---|
 | Precision, photons, 99 % within 0.5 % in energy and 1/64 pixel | met | 100.000 %, commit 0763162, `runs/precision.md` |
 | Precision, tracks | met | 99.740 %, commit 0763162, `runs/precision.md`; every miss is a track cut by a masked or sub-threshold pixel |
-| Record for record against the model | met on 11 of 11 scenarios | commit cdf7f33, `make sim-full` (ten scenarios) and the CI smoke run, `runs/top_sim.md` section 7 |
+| Record for record against the model | met on 11 of 11 scenarios | commit 049d90d, every scenario of `tests/cases/top` under Verilator and the four-state run under Icarus; commit cdf7f33 alike, `runs/top_sim.md` section 7 |
 | Data-driven peak, 64 Mhits/s | met in simulation | every missing record is a counted admission drop, `runs/top_sim.md` |
 | Busy raised and released, events flagged | met in simulation | top scenario `busy`, commit 55d5784: busy rose and fell five times, 8 of 21 events flagged, 291 cluster and 21 event records and 48 of 48 counters equal to the model's, `runs/busy_scenario.md` |
 | Relock of a pair at sustained peak | met in simulation | 2.4 µs after the loss, bound 45 µs, `runs/top_sim.md` |

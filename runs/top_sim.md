@@ -202,3 +202,7 @@ of the counters.
 | `reset_proc` | 459 | 459 | 0 | 32 of 48 | 225 s |
 | `reset_sram` | 747 | 747 | 0 | 48 of 48 | 220 s |
 | `softreset_repeat` | 228 | 228 | 0 | 48 of 48 | 265 s |
+
+With the DCSC model change of commit 049d90d, all eleven scenarios and the Icarus four-state run
+passed again (run_checks `--only sim-full --only top-smoke --only top-x-icarus` on a clean export,
+12 of 12). The smoke run's summary was the same as before the change.
