@@ -37,8 +37,8 @@ mutation check of `tests/mutants.tsv`. It prints one line per check and closes w
 `N passed, M failed`. A check that fails and is listed in `tests/known_misses.txt` is reported as
 a listed miss with its reason. On this machine a run of commit cb0bec4 from a clean clone with an
 empty HOME took 14 min 5 s, most of it in synthesis of the whole image (779 s); it passed 20
-checks, with the two-chip place and route as its one listed miss. Only document commits follow
-cb0bec4.
+checks, with the two-chip place and route as its one listed miss. A run of commit 2fc2aab, beside
+a netlist run, gave the same result in 16 min 1 s.
 
 Full-size runs are outside CI:
 
@@ -77,7 +77,7 @@ Each figure names the commit and the record it comes from.
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 92.9 % of 5,100 lines by the ten top scenarios, commit 393582c, `runs/coverage.md` section 7 |
-| Netlist smoke run | met on a two-chip netlist | commit 7fa5e07: 59 of 59 cluster records and 48 of 48 counters equal to the model's, zero-delay, `make sim-netlist`, `runs/netlist_smoke.md` |
+| Netlist smoke run | met on a two-chip netlist | commit 2fc2aab: 59 of 59 cluster records and 48 of 48 counters equal to the model's, zero-delay, 923 s, `make sim-netlist`; commit 7fa5e07 alike, `runs/netlist_smoke.md` |
 | Bitstream and packed size against 2 MB | **not run** | needs a routed image |
 
 Resources per unit at commit 55d5784, from a synthesis of the whole image that keeps the
@@ -159,12 +159,13 @@ commit 40328c2, whose RTL of those parts is unchanged since.
 - The clock-crossing check matches its allow-list on register and file names, gives crossings
   through dual-clock RAM no routed delay, and cannot time the PLL lock inputs. The status word's
   SRAM delay tap may be read mid-change during training.
-- The RTL and netlist runs of `make sim-netlist` at commit 7fa5e07 differ in one record beside
-  the link drop, while each matches the model, because the DCSC model then stayed on the stopped
-  PLL_LINK for about 150 µs when its random initial select equalled the reset value. The model
-  now takes such a select once at the start (checked on a Verilator bench, 0 clock edges before
-  and 17 after); the netlist run has not been repeated since. The netlist run has a full block
-  RAM model of its own (`tb/models/netlist`), and the RTL runs still use the 1,024 x 18 model.
+- The RTL and netlist runs of `make sim-netlist` differ in one record beside the link drop,
+  while each matches the model, because the two-chip RTL run locks its pairs about 150 µs later
+  (779 against 625 µs of simulated time at commit 2fc2aab). The DCSC model's start-up corner
+  was one cause found and fixed (checked on a Verilator bench, 0 clock edges before and 17
+  after), but the difference remained after the fix, and its cause is not yet known. The
+  netlist run has a full block RAM model of its own (`tb/models/netlist`), and the RTL runs
+  still use the 1,024 x 18 model.
 - The full top-level scenarios run under Verilator only. Under Icarus the PLL model starts the
   90° transmit clock in phase with clk_tx, so only the four-state run is used there.
 - The DCSC select encoding (SEL 01 for CLK0, 10 for CLK1) and the PLL phase settings are as the

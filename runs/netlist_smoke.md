@@ -149,3 +149,12 @@ for a read of a word the other port writes in the same cycle (the old word), are
 and are not checked against the device. The multiplier model covers the unregistered form only and
 stops on any register option. The models of the RTL-instantiated primitives are shared with the RTL
 runs, so a fault in them would show in both.
+
+## Rerun after the DCSC model change
+
+The DCSC model now takes an immediate select that holds its value from the start (commit
+049d90d). `tb/top/netlist_run.sh` was run again on a clean export of commit 2fc2aab and passed
+in 923 s, with 59 of 59 records equal to the model's in both runs. One record still differs
+between the RTL and the netlist run, and the RTL run still ends later (779 against 625 µs of
+simulated time), so the DCSC start-up corner does not explain the later lock of the RTL run on
+its own. The remaining cause has not been traced.
