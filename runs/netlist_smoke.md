@@ -150,7 +150,7 @@ and are not checked against the device. The multiplier model covers the unregist
 stops on any register option. The models of the RTL-instantiated primitives are shared with the RTL
 runs, so a fault in them would show in both.
 
-## Rerun after the DCSC model change
+## 6. Rerun after the DCSC model change
 
 The DCSC model now takes an immediate select that holds its value from the start (commit
 049d90d). `tb/top/netlist_run.sh` was run again on a clean export of commit 2fc2aab and passed
