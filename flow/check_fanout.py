@@ -10,35 +10,34 @@ synchronizers and registers into one such net unless they are kept apart."""
 
 import argparse
 import collections
-import json
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_crossings import Failure, Netlist  # noqa: E402
 
 # Ports that a global clock network drives
 CLOCK_PORTS = {"CLK", "WCK", "CLKA", "CLKB", "SCLK", "ECLK", "CLKI", "CLKFB"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
-parser.add_argument("--top", default="mfx_top")
 parser.add_argument("--limit", type=int, default=1100)
 args = parser.parse_args()
 
-with open(args.netlist) as handle:
-    design = json.load(handle)
-if args.top not in design.get("modules", {}):
-    sys.exit(f"FAIL no module {args.top} in {args.netlist}")
-module = design["modules"][args.top]
+try:
+    netlist = Netlist(args.netlist)
+except Failure as error:
+    sys.exit(f"FAIL {error}")
 
-# Shortest name of each net bit
-names = {}
-for name, net in module["netnames"].items():
-    for bit in net["bits"]:
-        if isinstance(bit, int) and (bit not in names or len(name) < len(names[bit])):
-            names[bit] = name
+
+def name_of(bit):
+    return min(netlist.names.get(bit, [f"bit {bit}"]), key=len)
+
 
 # Sinks of each net bit
 sinks = collections.Counter()
 clock_sinks = collections.Counter()
-for cell in module["cells"].values():
+for cell in netlist.cells.values():
     directions = cell.get("port_directions", {})
     for port, bits in cell["connections"].items():
         if directions.get(port) != "input":
@@ -53,17 +52,12 @@ if not sinks:
     sys.exit(f"FAIL no cell inputs found in {args.netlist}")
 
 # Clocks are the nets that drive clock ports for most of their sinks
-over = []
-for bit, count in sinks.most_common():
-    if count <= args.limit:
-        break
-    if clock_sinks[bit] * 2 > count:
-        continue
-    over.append((count, names.get(bit, f"bit {bit}")))
+nets = [(count, bit) for bit, count in sinks.most_common() if clock_sinks[bit] * 2 <= count]
+over = [(count, name_of(bit)) for count, bit in nets if count > args.limit]
 
-largest = next(((count, names.get(bit, f"bit {bit}")) for bit, count in sinks.most_common()
-                if clock_sinks[bit] * 2 <= count), (0, "none"))
-print(f"largest non-clock net: {largest[1]}, {largest[0]} sinks, limit {args.limit}")
+largest_count, largest_bit = nets[0] if nets else (0, None)
+largest_name = name_of(largest_bit) if nets else "none"
+print(f"largest non-clock net: {largest_name}, {largest_count} sinks, limit {args.limit}")
 for count, name in over:
     print(f"FAIL {name}: {count} sinks")
 if over:
