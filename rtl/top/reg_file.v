@@ -504,7 +504,9 @@ module reg_file #(
 
             // Each bank selects its pre-counts with its own copy of the
             // sweep, kept apart in synthesis, so no sweep bit drives the
-            // selections of all four banks across the die.
+            // selections of all four banks across the die. Each copy counts
+            // from its own value; fed from the sweep's next value, the copies
+            // were merged back into the sweep despite the keep.
             reg [INDEX_W-1:0] bank_sweep;
 
             (* keep *)
