@@ -37,8 +37,8 @@ mutation check of `tests/mutants.tsv`. It prints one line per check and closes w
 `N passed, M failed`. A check that fails and is listed in `tests/known_misses.txt` is reported as
 a listed miss with its reason. On this machine a run of commit cb0bec4 from a clean clone with an
 empty HOME took 14 min 5 s, most of it in synthesis of the whole image (779 s); it passed 20
-checks, with the two-chip place and route as its one listed miss. A run of commit 2fc2aab, beside
-a netlist run, gave the same result in 16 min 1 s.
+checks, with the two-chip place and route as its one listed miss. Runs of commit 2fc2aab, beside
+a netlist run, and of commit 5b40018 gave the same result in 16 min 1 s and 13 min 22 s.
 
 Full-size runs are outside CI:
 
