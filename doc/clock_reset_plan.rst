@@ -87,8 +87,8 @@ empties on both sides when either side is reset.
 ============ =====================================================================================
 Reset        Effect
 ============ =====================================================================================
-clk_link     Every pair loses lock and relocks on a comma burst (a sweep burst if it finds
-             none). The time counter reloads from its clk_proc copy within one tick. Characters
+clk_link     Every pair sweeps its delay again as at start-up, asking its chip for a sweep
+             burst when it finds no clean step. The time counter reloads from its clk_proc copy within one tick. Characters
              and triggers in the crossing FIFOs are lost, and the loss intervals flag the records
              concerned. Triggers that arrive while the domain is in reset are lost.
 clk_proc     Every hit, item, cluster and record in clk_proc is lost. The SRAM epoch advances, so

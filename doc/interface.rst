@@ -48,7 +48,7 @@ sram_dq            72    inout  LVCMOS33    0, 1  SRAM data
 rgmii_rxc          1     in     LVCMOS33    2     PHY receive clock, 125 MHz, PCLK pin
 rgmii_rx_ctl       1     in     LVCMOS33    2     receive control
 rgmii_rxd          4     in     LVCMOS33    2     receive data
-rgmii_txc          1     out    LVCMOS33    2     transmit clock, 90° ahead of data
+rgmii_txc          1     out    LVCMOS33    2     transmit clock, 90° behind the data
 rgmii_tx_ctl       1     out    LVCMOS33    2     transmit control
 rgmii_txd          4     out    LVCMOS33    2     transmit data
 phy_mdc            1     out    LVCMOS33    2     management clock, from ``MDIO``
@@ -78,8 +78,8 @@ trigger: a trigger that arrives while busy is asserted still makes an event.
 A chip receives the forwarded 40 MHz clock and its command line, and sends
 two pairs of 8b/10b characters. The framing, the hit and status words and the
 command frames are in specification sections 4 and 5. The image sends a sync
-to every chip after T0, after a reference return and after every relock of a
-pair. It sends start and stop when ``CONTROL.RUN`` changes. A relock request
+to every chip after T0 and after a reference return, and a sync follows
+every relock request frame at once. It sends start and stop when ``CONTROL.RUN`` changes. A relock request
 asks for a burst of ``RELOCK_BURST`` characters. A pair locks on 16
 consecutive K28.5 at one bit offset, and a pair at sustained peak relocks
 within 45 µs of the loss declaration once the line is restored.
@@ -119,7 +119,8 @@ After configuration, and before any other access, the controller writes
 and sets the delay to the middle of the longest passing run. A reset of
 clk_sram alone does not repeat the training. The host loads every
 coefficient word afterwards, words 0 and 1 included. Two idle cycles go
-before and after every write. Writes come only from the register port.
+before and after every write. Writes come only from the register port. Write
+data are driven two rising edges after the write address, as read data return.
 
 The SRAM timing budget, with every figure marked assumed, is given below.
 
@@ -256,6 +257,8 @@ Address  Name              Access Reset      Meaning
 0x011C   DATA_PORT         RW     0x4D47     data source UDP port
 ======== ================= ====== ========== ==========================================================
 
+Other addresses below 0x1000 are unmapped.
+
 6.2 Status
 ----------
 
@@ -310,7 +313,7 @@ Index        Counter
 138 + 16c    merges of chip c
 139 + 16c    store entries of chip c overwritten
 140 + 16c    clusters of chip c dropped by admission
-256          triggers
+256          triggers, taken or lost
 257          triggers while busy
 258          triggers lost
 259          late clusters
@@ -322,16 +325,16 @@ Index        Counter
 265          frames received and dropped
 266          frames received with a bad IPv4 or UDP header
 267          ARP requests answered
-268          register requests dropped
-269          register requests refused
+268          register requests dropped at a full receive queue
+269          register requests with a wrong magic, version, type or length
 270          register requests executed
 271          register requests answered from the stored reply
 272          frames sent
 273          data datagrams cut short
 274          reference losses
 275          tag or epoch mismatches of returned SRAM words
-276          SRAM hit reads issued, reads sent again after a clk_sram reset
-             included
+276          SRAM hit reads issued by the arbiter, re-issues and reads lost in a
+             clk_sram reset included
 277          SRAM read training failures
 278          register requests dropped as older than the stored one
 ============ ===================================================================

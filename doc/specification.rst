@@ -69,7 +69,8 @@ PLL_MEM    25 MHz     1      5      4      500 MHz   125 MHz (three outputs)
 ------------------------
 
 clk_link comes from a DCSC. While the reference is present and PLL_LINK is
-locked, the DCSC selects PLL_LINK. The reference is declared lost when the
+locked, the DCSC selects PLL_LINK. The image starts on PLL_LOCAL with the
+reference flag set and adopts the reference as on a return. The reference is declared lost when the
 reference monitor in clk_proc counts fewer than 3,500 or more than 4,500
 reference edges in 100 µs, or when PLL_LINK loses lock. On loss the DCSC is
 switched to PLL_LOCAL in its non-glitchless mode, because a glitchless switch
@@ -193,7 +194,8 @@ data position in the framing count. After a loss, characters are ignored
 until 16 consecutive K28.5 have been received. A framing error is a link
 loss. A pair is also declared lost when 4 code or disparity errors fall
 within 256 characters. A K character that follows a bad character at
-position 0 is not a framing error.
+position 0 is not a framing error. A word cut by a framing error and a bad
+character outside a word are not counted as dropped words.
 
 4.3 Alignment, loss and relock
 ------------------------------
@@ -264,11 +266,15 @@ Code   Command     Action in the chip
 5      stop        stop sending hits and send K28.5 only
 ====== =========== ==========================================================
 
+A relock request names no pair. The chip bursts on both its pairs, each burst
+ending with its own status word (assumed chip behaviour).
+
 For a sync frame the image puts into the payload the value that bits [15:0]
 of its time counter will have at that edge, which is the tick at the start of
 the frame plus 33. Chip time then equals image time
-modulo 2\ :sup:`16` ticks. A sync is sent after T0, after a reference return
-and after every relock, in that order after any relock request in progress.
+modulo 2\ :sup:`16` ticks. A sync is sent after T0 and after a reference
+return, in that order after any relock request in progress. A sync follows
+every relock request frame at once.
 
 5.3 Time extension
 ------------------
@@ -544,7 +550,8 @@ Bit  Name     Set when
 3    T        the cluster holds a late hit
 4    C        a hit's time lies in a data-loss interval of its chip
 5    M        the cluster holds a hit with a coefficient mismatch
-6    O        the pixel count or the energy saturated
+6    O        the pixel count or the cluster energy saturated (a hit energy
+              limited in step 6 of section 8 sets no flag)
 7    E        the cluster touches the edge of the chip
 ==== ======== =================================================================
 
@@ -760,7 +767,7 @@ two sides (7 and 2), also at 3.3 V.
 At peak the chips send 64 Mhits/s. With 1-pixel clusters, 100 kHz triggers
 and 1 µs windows, 10 % of the clusters lie in a window, so 6.4 M records/s
 would have to leave, against 5.91 M records/s on the line (72 records per
-1,538-byte slot on the wire with preamble and gap, at 125 MB/s). The line
+1,522-byte slot on the wire with preamble and gap, at 125 MB/s). The line
 therefore carries the full peak in triggered mode only while the mean cluster
 size is at least 6.4 / 5.91 = 1.08, rounded to 1.1 pixels. Below that, busy
 throttles the triggers and no hit is lost. The requirement to take all pairs

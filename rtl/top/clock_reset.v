@@ -110,7 +110,7 @@ module clock_reset (
         .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
     );
 
-    // The RGMII transmit clock leads its data by a quarter period, one VCO
+    // The RGMII transmit clock trails its data by a quarter period, one VCO
     // cycle of 2 ns, so the PHY samples mid-bit without its own delay.
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
