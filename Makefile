@@ -15,7 +15,7 @@ LPF        := constraints/pins.lpf constraints/timing.lpf
 
 export TMPDIR ?= /tmp
 
-.PHONY: FORCE test lint model-test unit sim sim-x synth pack pnr-reduced crossings-reduced constraints-check mutation \
+.PHONY: FORCE test lint model-test unit sim sim-x synth pack pnr-reduced timing-reduced crossings-reduced mutation \
         model precision pnr sim-full sim-netlist coverage gate release pins clean
 
 # ---------------------------------------------------------------------------
@@ -71,28 +71,28 @@ pack: $(BUILD)/synth/$(TOP)_8.json
 	python3 flow/check_pins.py $< constraints/pins.lpf $(BUILD)/pins
 	python3 flow/check_fanout.py $<
 
-pnr-reduced: $(BUILD)/synth/$(TOP)_2.json
+# The two-chip image is checked twice on one routed result. pnr-reduced fails
+# on any missing clock, any constraint that differs from the clock table and
+# any miss of a clock outside REDUCED_MISSES; timing-reduced judges those
+# clocks alone and is the listed miss of tests/known_misses.txt. NETLIST may
+# name a netlist built elsewhere, since the constraints do not change
+# synthesis.
+NETLIST ?= $(BUILD)/synth/$(TOP)_2.json
+REDUCED_MISSES = clk_proc,clk_link
+
+pnr-reduced: $(NETLIST)
 	mkdir -p $(BUILD)/pnr_reduced
 	-nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
 	  --placer static --router router2 --seed $(SEED) --textcfg $(BUILD)/pnr_reduced/$(TOP).config \
 	  --report $(BUILD)/pnr_reduced/report.json --detailed-timing-report --log $(BUILD)/pnr_reduced/nextpnr.log
-	python3 flow/check_timing.py $(BUILD)/pnr_reduced/nextpnr.log
+	python3 flow/check_timing.py --except $(REDUCED_MISSES) $(BUILD)/pnr_reduced/nextpnr.log
+
+timing-reduced:
+	python3 flow/check_timing.py --only $(REDUCED_MISSES) $(BUILD)/pnr_reduced/nextpnr.log
 
 # Clock crossings of the routed reduced image, kept apart from its timing
 crossings-reduced:
-	python3 flow/check_crossings.py $(BUILD)/synth/$(TOP)_2.json $(BUILD)/pnr_reduced/report.json
-
-# The constraints are checked on the routed reduced image, whose report
-# names every clock with its constraint, met or not. NETLIST may name a
-# netlist built elsewhere, since the constraints do not change synthesis.
-NETLIST ?= $(BUILD)/synth/$(TOP)_2.json
-
-constraints-check: $(NETLIST)
-	mkdir -p $(BUILD)/constraints_check
-	-nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
-	  --placer static --router router2 --seed $(SEED) --report $(BUILD)/constraints_check/report.json \
-	  --log $(BUILD)/constraints_check/nextpnr.log
-	python3 flow/check_timing.py --constraints-only $(BUILD)/constraints_check/nextpnr.log
+	python3 flow/check_crossings.py $(NETLIST) $(BUILD)/pnr_reduced/report.json
 
 # ---------------------------------------------------------------------------
 # Full-size runs, outside continuous integration

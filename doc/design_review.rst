@@ -55,8 +55,9 @@ DR-11  high     SRAM DQ registers on two clocks in one       Every SRAM register
                 IOLOGIC stop nextpnr.                        IOLOGIC, capture edge from the budget.       IOLOGIC after nextpnr)
 DR-12  high     An uncompressed image with its RAM data      Both images are packed with compression      ``check_image_size`` in ``make bitstream``
                 does not fit its 2 MB flash slot.            and the packed size is checked.
-DR-13  medium   CI stopped at packing, so a lowered clock    CI places and routes a reduced image with    mutation table row in ``timing.lpf``,
-                constraint passed every check.               the real constraints and checks timing.      ``check_timing``
+DR-13  medium   CI stopped at packing, so a lowered clock    CI places and routes a reduced image with    mutation row M05 in ``timing.lpf``,
+                constraint passed every check.               the real constraints and checks every        caught by CI's ``pnr-reduced``
+                                                             constraint value and every clock's presence.
 DR-14  medium   A 1,522-byte frame read as an untagged       Wording corrected: frame 1,502 bytes, IP     ``tb_eth``, ``tb_event_builder``, top
                 frame over the limit.                        datagram 1,484 bytes.                        testbench frame size check
 ====== ======== ============================================ ============================================ ==============================================

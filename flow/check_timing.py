@@ -6,7 +6,12 @@
 """Reads nextpnr --report files or nextpnr logs. Every clock of the
 specification must be present with its specified constraint and must meet
 it. A missing report, a log that ends before routing, a missing clock, an
-unknown clock or an unparsed entry fails the check."""
+unknown clock or an unparsed entry fails the check.
+
+--except CLOCKS leaves the achieved frequency of the named clocks unjudged,
+and --only CLOCKS judges the named clocks alone, so a listed miss can name the
+clocks that miss while every other clock and every constraint is still
+checked."""
 
 import json
 import re
@@ -82,7 +87,7 @@ def routed(lines):
         any("Routing complete" in line or "router2 time" in line or "Router2 time" in line for line in lines)
 
 
-def check(path, required, constraints_only=False):
+def check(path, required, constraints_only=False, unjudged=()):
     try:
         if path.endswith(".log"):
             report = read_log(path)
@@ -126,13 +131,17 @@ def check(path, required, constraints_only=False):
                 ok = False
             continue
         achieved, constraint = seen[spec_name]
+        if spec_name not in required:
+            print(f"  {spec_name:9s} target {target:7.2f} MHz  achieved {achieved:7.2f} MHz  judged elsewhere")
+            continue
         status = "met"
         if abs(constraint - target) > 0.01:
             status = f"constraint {constraint:.2f} MHz differs from the specified {target:.2f} MHz"
             ok = False
         elif achieved < target:
-            status = "missed, not judged" if constraints_only else "MISSED"
-            ok = ok and constraints_only
+            excused = constraints_only or spec_name in unjudged
+            status = "missed, not judged" if excused else "MISSED"
+            ok = ok and excused
         print(f"  {spec_name:9s} target {target:7.2f} MHz  achieved {achieved:7.2f} MHz  {status}")
     worst_paths(report)
     return ok, seen
@@ -168,14 +177,30 @@ def main():
     if args and args[0] == "--committed":
         committed_mode = True
         args = args[1:]
+    known = [name for name, _, _ in SPEC]
+    required = list(known)
+    unjudged = []
+    while args and args[0] in ("--except", "--only"):
+        if len(args) < 2:
+            print(f"check_timing: {args[0]} needs a list of clocks")
+            return 1
+        named = [name for name in args[1].split(",") if name]
+        unknown = [name for name in named if name not in known]
+        if unknown or not named:
+            print(f"check_timing: {args[0]} names no clock of the table: {args[1]}")
+            return 1
+        if args[0] == "--except":
+            unjudged += named
+        else:
+            required = named
+        args = args[2:]
     if not args:
         print("check_timing: no report given")
         return 1
-    required = [name for name, _, _ in SPEC]
     results = []
     for path in args:
         print(f"{path}:")
-        ok, _ = check(path, required, constraints_only)
+        ok, _ = check(path, required, constraints_only, unjudged)
         results.append(ok)
     # The committed seed comes first and must meet, with at least one other.
     if committed_mode:

@@ -38,6 +38,7 @@ def check_table():
         ("synth", "synth", "make synth CHIPS=8 BUILD={build}", 1800, []),
         ("synth-reduced", "pnr", "make synth CHIPS=2 BUILD={build}", 1200, []),
         ("pnr-reduced", "pnr", "make pnr-reduced BUILD={build}", 1800, ["synth-reduced"]),
+        ("timing-reduced", "pnr", "make timing-reduced BUILD={build}", 60, ["pnr-reduced"]),
         ("crossings", "pnr", "make crossings-reduced BUILD={build}", 300, ["pnr-reduced"]),
         ("mutation", "mutation",
          "python3 flow/mutate.py --build {build}/mutation --main-build {build} run", 2700, ["synth-reduced"]),

@@ -31,11 +31,13 @@ It runs, side by side: Verilator lint of the whole image, the datasheet check, t
 tests, every unit testbench (`tb/unit/*/run.sh`) under Icarus and Verilator, the top-level
 testbench against the model on the smoke scenario, the Icarus four-state run, synthesis of the
 whole image, packing for the device with the pin check and the fan-out check (no net other
-than a clock above 1,100 sinks), a timing-checked place and route of a
-two-chip image with the real constraints, the clock-crossing check on that routed image, and the
-mutation check of `tests/mutants.tsv`. It prints one line per check and closes with
+than a clock above 1,100 sinks), a place and route of a two-chip image with the real
+constraints, the clock-crossing check on that routed image, and the mutation check of `tests/mutants.tsv`. It prints one line per check and closes with
 `N passed, M failed`. A check that fails and is listed in `tests/known_misses.txt` is reported as
-a listed miss with its reason. On this machine a run of commit cb0bec4 from a clean clone with an
+a listed miss with its reason. The routed two-chip image is judged by two checks:
+`pnr-reduced` fails on a missing clock, on a constraint that differs from the specification's
+and on a miss of any clock but clk_proc and clk_link, and `timing-reduced` judges those two
+clocks alone and is the one listed miss. On this machine a run of commit cb0bec4 from a clean clone with an
 empty HOME took 14 min 5 s, most of it in synthesis of the whole image (779 s); it passed 20
 checks, with the two-chip place and route as its one listed miss. Runs of commit 2fc2aab, beside
 a netlist run, and of commit 5b40018 gave the same result in 16 min 1 s and 13 min 22 s.
