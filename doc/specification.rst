@@ -316,9 +316,14 @@ order.
 
 A hit whose bucket is already due when it is accepted is late. It is sent
 ahead of the first bucket not yet due at that time, with the late flag, and
-counted in ``LATE_HITS``. A hit 128 or more buckets after the oldest bucket
-not yet released is dropped as an overflow, so ``RELEASE_DELAY`` is at most
-8,000 ticks. If ``now`` goes backward, or runs more than 2\ :sup:`16` buckets
+counted in ``LATE_HITS``. Late hits leave in the order the buffer accepts
+them. The two pairs of a chip reach the buffer through one decoder, a word at
+a time in the order their first characters cross into clk_proc and in turn
+when both wait. The pairs' bit offsets and the crossing put up to 6 clk_proc
+cycles between them, so for hits of the two pairs whose first characters
+reach the pins within 6 clk_proc cycles of each other the order is free. A
+hit 128 or more buckets after the oldest bucket not yet released is dropped
+as an overflow, so ``RELEASE_DELAY`` is at most 8,000 ticks. If ``now`` goes backward, or runs more than 2\ :sup:`16` buckets
 ahead of the oldest unreleased bucket, all 128 buckets are released with their
 markers and release restarts at the current time.
 A hit that finds the buffer full is dropped, counted in ``ORDER_OVERFLOWS``,
