@@ -23,6 +23,7 @@ module arp_responder (
     output reg  [31:0] arp_ip,
     input  wire        arp_sent,
 
+    output wire        for_board,
     output reg         count_requests
 );
 
@@ -91,15 +92,15 @@ module arp_responder (
     reg [47:0] sender_mac;
     reg [31:0] sender_ip;
     reg [31:0] target_ip;
-    reg        for_board;
+    reg        target_match;
 
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx) begin
-            is_request <= 1'b0;
-            sender_mac <= 48'd0;
-            sender_ip  <= 32'd0;
-            target_ip  <= 32'd0;
-            for_board  <= 1'b0;
+            is_request   <= 1'b0;
+            sender_mac   <= 48'd0;
+            sender_ip    <= 32'd0;
+            target_ip    <= 32'd0;
+            target_match <= 1'b0;
         end else begin
             if (at_start)
                 is_request <= 1'b1;
@@ -114,9 +115,11 @@ module arp_responder (
                 target_ip <= {target_ip[23:0], byte_data};
 
             // The target address is complete long before the frame ends
-            for_board <= target_ip == board_ip;
+            target_match <= target_ip == board_ip;
         end
     end
+
+    assign for_board = is_request && target_match;
 
     // -----------------------------------------------------------------------
     // Hand-over to clk_tx
@@ -127,7 +130,7 @@ module arp_responder (
     reg  [47:0] held_mac;
     reg  [31:0] held_ip;
     wire        free;
-    wire        take = byte_end && byte_good && is_request && for_board;
+    wire        take = byte_end && byte_good && for_board;
 
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx)

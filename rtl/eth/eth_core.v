@@ -105,6 +105,8 @@ module eth_core (
     wire        rx_frames;
     wire        rx_fcs_errors;
     wire        rx_dropped;
+    wire        ip_for_board;
+    wire        arp_for_board;
 
     eth_mac_rx u_mac_rx (
         .clk_rx           (clk_rx),
@@ -114,6 +116,7 @@ module eth_core (
         .rx_er            (rx_er),
         .board_mac        (rx_board_mac),
         .config_valid     (rx_config_valid),
+        .frame_wanted     (ip_for_board | arp_for_board),
         .frame_valid      (frame_valid),
         .frame_data       (frame_data),
         .frame_index      (frame_index),
@@ -153,6 +156,7 @@ module eth_core (
         .source_ip           (source_ip),
         .source_port         (source_port),
         .target_ip           (target_ip),
+        .for_board           (ip_for_board),
         .count_header_errors (rx_header_errors)
     );
 
@@ -180,6 +184,7 @@ module eth_core (
         .arp_mac        (arp_mac),
         .arp_ip         (arp_ip),
         .arp_sent       (arp_sent),
+        .for_board      (arp_for_board),
         .count_requests (arp_requests)
     );
 

@@ -13,6 +13,7 @@ module eth_mac_rx (
 
     input  wire [47:0] board_mac,
     input  wire        config_valid,
+    input  wire        frame_wanted,
 
     output reg         frame_valid,
     output reg  [7:0]  frame_data,
@@ -53,7 +54,10 @@ module eth_mac_rx (
     // Frame sequencing
     // -----------------------------------------------------------------------
     // Bytes leave four cycles late, so the FCS stays in the delay line and
-    // never reaches the stream.
+    // never reaches the stream. Every frame ends in one verdict: handed on,
+    // FCS error or dropped. frame_wanted comes from the IPv4 and ARP
+    // receivers, which decide on the first 42 bytes, so it has settled long
+    // before a frame of legal length ends.
     wire in_address = length < 11'd6;
     wire delay_full = delay_fill[2];
     wire length_ok  = length >= MIN_FRAME && !too_long;
@@ -100,6 +104,7 @@ module eth_mac_rx (
                     if (rx_dv) begin
                         if (rx_er || (rx_data != 8'h55 && rx_data != 8'hD5)) begin
                             state         <= S_DISCARD;
+                            count_frames  <= 1'b1;
                             count_dropped <= 1'b1;
                         end else begin
                             state <= rx_data == 8'hD5 ? S_DATA : S_PREAMBLE;
@@ -110,9 +115,11 @@ module eth_mac_rx (
                 S_PREAMBLE: begin
                     if (!rx_dv) begin
                         state         <= S_IDLE;
+                        count_frames  <= 1'b1;
                         count_dropped <= 1'b1;
                     end else if (rx_er || (rx_data != 8'h55 && rx_data != 8'hD5)) begin
                         state         <= S_DISCARD;
+                        count_frames  <= 1'b1;
                         count_dropped <= 1'b1;
                     end else if (rx_data == 8'hD5) begin
                         state <= S_DATA;
@@ -145,16 +152,17 @@ module eth_mac_rx (
                             frame_index <= length - 11'd4;
                         end
                     end else begin
-                        state     <= S_IDLE;
-                        frame_end <= 1'b1;
-                        if (receive_error || !length_ok) begin
+                        state        <= S_IDLE;
+                        frame_end    <= 1'b1;
+                        count_frames <= 1'b1;
+                        if (receive_error || !length_ok)
                             count_dropped <= 1'b1;
-                        end else if (!fcs_ok) begin
+                        else if (!fcs_ok)
                             count_fcs_errors <= 1'b1;
-                        end else if (unicast || broadcast) begin
-                            frame_good   <= 1'b1;
-                            count_frames <= 1'b1;
-                        end
+                        else if ((unicast || broadcast) && frame_wanted)
+                            frame_good <= 1'b1;
+                        else
+                            count_dropped <= 1'b1;
                     end
                 end
 

@@ -24,6 +24,7 @@ module udp_rx (
     output reg  [31:0] source_ip,
     output reg  [15:0] source_port,
     output reg  [31:0] target_ip,
+    output wire        for_board,
 
     output reg         count_header_errors
 );
@@ -248,6 +249,8 @@ module udp_rx (
     wire header_ok = version_ok && fragment_ok && checksum_ok && length_ok;
     wire accepted  = is_ipv4 && is_udp && ip_match && port_match && header_ok;
 
+    assign for_board = is_ipv4 && ip_match;
+
     // -----------------------------------------------------------------------
     // Payload
     // -----------------------------------------------------------------------
@@ -288,7 +291,8 @@ module udp_rx (
     // -----------------------------------------------------------------------
     // The verdict comes one cycle after the frame's end, so that the frame
     // length check can be registered first. The frame must hold the whole IP
-    // datagram, padding may follow it.
+    // datagram, padding may follow it. Every IPv4 frame to the board's address
+    // that is not a whole register datagram counts as a header error.
     reg fits;
     reg ended;
 
@@ -301,13 +305,13 @@ module udp_rx (
             count_header_errors <= 1'b0;
         end else begin
             fits  <= {5'd0, frame_bytes} >= total_length + 16'd14;
-            ended <= byte_end && byte_good && is_ipv4 && frame_bytes >= PAYLOAD_START;
+            ended <= byte_end && byte_good && for_board;
 
             // Valid from byte 40 to the end of the frame
             payload_length <= udp_length[10:0] - 11'd8;
 
             datagram_end        <= ended && accepted && fits;
-            count_header_errors <= ended && ip_match && !(header_ok && fits);
+            count_header_errors <= ended && !(accepted && fits);
         end
     end
 
