@@ -304,7 +304,7 @@ module udp_rx (
             payload_length      <= 11'd0;
             count_header_errors <= 1'b0;
         end else begin
-            fits  <= {5'd0, frame_bytes} >= total_length + 16'd14;
+            fits  <= {6'd0, frame_bytes} >= {1'b0, total_length} + 17'd14;
             ended <= byte_end && byte_good && for_board;
 
             // Valid from byte 40 to the end of the frame
