@@ -152,9 +152,17 @@ The port runs at 1000 Mb/s only. Data datagrams, register replies and ARP
 replies share the transmitter, with replies first. Frame and datagram
 layouts are in specification 12. Every frame is at most 1,518 bytes and every
 IP datagram at most 1,500 bytes. The UDP checksum of every datagram sent is
-zero. Received frames with a bad FCS, another destination MAC address (other
-than broadcast), a bad IPv4 header, a fragment or another UDP port are
-dropped and counted.
+zero.
+
+Every received frame is counted in counter 263, and every dropped frame in
+exactly one of counters 264 to 266. A frame with a bad FCS is counted in 264.
+Counter 265 takes a frame that is shorter than 64 or longer than 1,518 bytes,
+carries a receive error or a broken preamble, or is sent to another
+destination MAC address (other than broadcast), and a frame that is neither
+an ARP request for the board's IP address nor an IPv4 datagram to it. An IPv4
+datagram to the board's address is counted in 266 when its header is bad, it
+is a fragment, it is longer than its frame, or it is not UDP to port
+0x4D46.
 
 5.2 RGMII timing
 ----------------
@@ -320,11 +328,11 @@ Index        Counter
 260          clusters into the filter
 261          records sent
 262          data datagrams sent
-263          frames received
+263          frames received, dropped ones included
 264          frames received with a bad FCS
-265          frames received and dropped
-266          frames received with a bad IPv4 or UDP header
-267          ARP requests answered
+265          frames dropped for framing, address or EtherType (section 5.1)
+266          IPv4 datagrams to the board's address dropped (section 5.1)
+267          ARP requests for the board's address
 268          register requests dropped at a full receive queue
 269          register requests with a wrong magic, version, type or length
 270          register requests executed
