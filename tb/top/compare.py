@@ -424,6 +424,85 @@ def join_time_of(generated_dir):
 
 
 # ---------------------------------------------------------------------------
+# Drops and the line rate
+# ---------------------------------------------------------------------------
+DROP_COUNTERS = ([(8 * pair + 6, f"words dropped by pair {pair}'s decoder") for pair in range(16)] +
+                 [(8 * pair + 7, f"hits dropped at pair {pair}'s output queue") for pair in range(16)] +
+                 [(130 + 16 * chip, f"hits of chip {chip} dropped at a full ordering buffer") for chip in range(8)] +
+                 [(140 + 16 * chip, f"clusters of chip {chip} dropped by admission") for chip in range(8)] +
+                 [(258, "triggers lost")])
+
+
+def drop_check(counters_path, summary, report):
+    """Every counter of a lost word, hit, cluster or trigger stays at zero
+    over the run, and the chips drop no hit. Returns the failures."""
+    failures = 0
+    for index, name in DROP_COUNTERS:
+        count = image_count(counters_path, index)
+        if count:
+            failures += 1
+            report(f"  {name}: {count} (counter {index})")
+    dropped = int(summary.get("chip_hits_dropped", "-1"))
+    if dropped != 0:
+        failures += 1
+        report(f"  hits dropped by the chips: {dropped}")
+    report(f"drops: {len(DROP_COUNTERS)} drop counters read, {failures} of them or the chips' drops not zero")
+    return failures
+
+
+def read_data_frames(path):
+    """End of every data frame on the line in image fine units, and its
+    record count."""
+    if not os.path.exists(path):
+        raise CompareError(f"{path} missing")
+    frames = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if len(parts) != 2:
+                raise CompareError(f"{path}:{number}: expected end time and record count")
+            frames.append((int(parts[0]), int(parts[1])))
+    return sorted(frames)
+
+
+def line_rate(frames, begin, end):
+    """Records per microsecond (M/s) between the ends of the first and last
+    data frames that end inside [begin, end], counting the records of every
+    frame after the first. None when fewer than three frames end there."""
+    inside = [frame for frame in frames if begin <= frame[0] <= end]
+    if len(inside) < 3:
+        return None, inside
+    records = sum(count for _, count in inside[1:])
+    return records * 640.0 / (inside[-1][0] - inside[0][0]), inside
+
+
+def line_summary(frames, report):
+    if len(frames) < 2:
+        report(f"line: {len(frames)} data frames after T0")
+        return
+    rate, _ = line_rate(frames, frames[0][0], frames[-1][0])
+    full = sum(1 for _, count in frames if count == 72)
+    report(f"line: {len(frames)} data frames from {frames[0][0] / 640.0:.1f} to {frames[-1][0] / 640.0:.1f} us, "
+           f"{sum(count for _, count in frames)} records, {full} frames of 72 records, "
+           f"mean {rate or 0.0:.3f} M records/s over that span")
+
+
+def rate_check(frames, minimum, begin_us, end_us, report):
+    rate, inside = line_rate(frames, int(begin_us * 640), int(end_us * 640))
+    if rate is None:
+        report(f"record rate: {len(inside)} data frames end between {begin_us} and {end_us} us, "
+               f"at least 3 needed")
+        return 1
+    counts = [count for _, count in inside]
+    gaps = [(b[0] - a[0]) / 640.0 for a, b in zip(inside, inside[1:])]
+    report(f"record rate: {rate:.3f} M records/s between {inside[0][0] / 640.0:.2f} and "
+           f"{inside[-1][0] / 640.0:.2f} us, {len(inside)} data frames of {min(counts)} to {max(counts)} "
+           f"records (mean {sum(counts) / len(counts):.1f}), {min(gaps):.2f} to {max(gaps):.2f} us apart, "
+           f"{minimum} M/s required")
+    return 1 if rate < minimum else 0
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 def main():
@@ -442,9 +521,12 @@ def main():
                         help="FROM:TO in fine units, first-arrival times left out of the comparison")
     parser.add_argument("--checks", default="",
                         help="extra checks: hits_equal, events_equal_triggers, relock_45us, reset_window, "
-                             "drops_counted, busy_cycle")
+                             "drops_counted, busy_cycle, no_drops, events_equal_driven, "
+                             "'record_rate MIN FROM_US TO_US'")
     args = parser.parse_args()
     checks = [name for name in args.checks.split(",") if name]
+    rate_checks = [name.split()[1:] for name in checks if name.split()[0] == "record_rate"]
+    checks = [name for name in checks if name.split()[0] != "record_rate"]
 
     lines = []
 
@@ -553,6 +635,34 @@ def main():
             if image_busy != model_busy or image_triggers != model_triggers:
                 report("  trigger counts differ from the model's")
                 failed = True
+
+        # Triggers a busy-honouring source withheld, and events of the rest
+        if "events_equal_driven" in checks:
+            with open(os.path.join(args.generated, "triggers.txt")) as handle:
+                generated = sum(1 for line in handle if line.strip())
+            driven = int(summary.get("triggers_driven", "-1"))
+            withheld = int(summary.get("triggers_withheld", "-1"))
+            report(f"triggers: {generated} generated, {driven} driven, {withheld} withheld while busy, "
+                   f"{len(got_events)} event records")
+            if driven + withheld != generated or driven != len(got_events):
+                report("  not every trigger driven has its event record")
+                failed = True
+
+        # No lost word, hit, cluster or trigger
+        if "no_drops" in checks:
+            if drop_check(args.image_counters, summary, report):
+                failed = True
+
+        # Records on the line
+        frames_path = os.path.join(args.sent, "data_frames.txt")
+        if rate_checks or os.path.exists(frames_path):
+            frames = read_data_frames(frames_path)
+            line_summary(frames, report)
+            for values in rate_checks:
+                if len(values) != 3:
+                    raise CompareError("record_rate takes the minimum in M/s and the window in us")
+                if rate_check(frames, float(values[0]), float(values[1]), float(values[2]), report):
+                    failed = True
 
         # Relock time after the line is back
         if "relock_45us" in checks:

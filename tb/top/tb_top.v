@@ -51,6 +51,7 @@ module tb_top;
     reg     t0_soft_mode;
     reg     triggers_async;
     reg     softreset_test;
+    reg     trigger_hold;
     real    host_period_us;
     real    tail_us;
 
@@ -76,6 +77,7 @@ module tb_top;
         t0_soft_mode           = 1'b0;
         triggers_async         = 1'b0;
         softreset_test         = 1'b0;
+        trigger_hold           = 1'b0;
         host_period_us         = 0.0;
         tail_us                = 40.0;
         if (!$value$plusargs("scenario=%s", scenario))
@@ -314,6 +316,7 @@ module tb_top;
     integer flags_file;
     integer triggers_file;
     integer links_file;
+    integer line_file;
     integer log_file;
 
     initial begin
@@ -323,6 +326,7 @@ module tb_top;
             flags_file    = $fopen({outdir, "/flag_events.txt"}, "w");
             triggers_file = $fopen({outdir, "/triggers_sent.txt"}, "w");
             links_file    = $fopen({outdir, "/link_events.txt"}, "w");
+            line_file     = $fopen({outdir, "/data_frames.txt"}, "w");
         end
         log_file = $fopen({outdir, "/tb_log.txt"}, "w");
     end
@@ -789,6 +793,7 @@ module tb_top;
         reg   [159:0] record;
         reg   [31:0]  sequence_number;
         reg   [7:0]   status_mode;
+        realtime      frame_end;
         begin
             u_phy.frame_info(number, length, fcs_ok, framing, gap);
             ethertype = rx16(number, 12);
@@ -839,6 +844,11 @@ module tb_top;
                 if (kind == 8'd1) begin
                     data_frames     = data_frames + 1;
                     last_data_frame = $realtime;
+
+                    // End of the frame on the line and its records, for the rate
+                    u_phy.frame_end_time(number, frame_end);
+                    if (t0_done)
+                        $fdisplay(line_file, "%0d %0d", $rtoi((frame_end - image_zero) / 1562.5), count);
                     if (length > largest_data_frame)
                         largest_data_frame = length;
                     if (rx48(number, 0) != HOST_MAC || rx32(number, 30) != HOST_IP ||
@@ -1020,6 +1030,10 @@ module tb_top;
         trigger_target  = 64'd0;
     end
 
+    integer triggers_withheld;
+
+    initial triggers_withheld = 0;
+
     always @(posedge clk_link) begin
         if (trigger_in && !trigger_armed && t0_done) begin
             trigger_armed = 1'b1;
@@ -1045,10 +1059,16 @@ module tb_top;
                     while (now_fine + 4 < trigger_target)
                         @(negedge clk_link);
                 end
-                trigger_in = 1'b1;
-                #(25000);
-                trigger_in = 1'b0;
-                #(6250);
+                // A source that honours busy sends no trigger while it is high
+                if (trigger_hold && busy_out === 1'b1) begin
+                    triggers_withheld = triggers_withheld + 1;
+                    $fdisplay(log_file, "trigger at fine %0d withheld while busy", trigger_target);
+                end else begin
+                    trigger_in = 1'b1;
+                    #(25000);
+                    trigger_in = 1'b0;
+                    #(6250);
+                end
             end
         end
     endtask
@@ -1179,6 +1199,8 @@ module tb_top;
                         triggers_async = word2 == "async";
                     else if (word == "softreset_repeat")
                         softreset_test = 1'b1;
+                    else if (word == "hold_triggers_while_busy")
+                        trigger_hold = 1'b1;
                     skip_line(file);
                 end
                 $fclose(file);
@@ -1702,6 +1724,18 @@ module tb_top;
                 file = $fopen({outdir, "/image_counters_start.txt"}, "w");
             for (i = 0; i < op_count; i = i + 1)
                 $fdisplay(file, "%0d %0d", op_address[i][11:2], reply_data[i]);
+
+            // Drop counters, in a second request to keep the first one short
+            op_clear;
+            for (index = 0; index < 16; index = index + 1) begin
+                op_read(counter_address(8 * index + 6));
+                op_read(counter_address(8 * index + 7));
+            end
+            for (index = 0; index < 8; index = index + 1)
+                op_read(counter_address(130 + 16 * index));
+            transact;
+            for (i = 0; i < op_count; i = i + 1)
+                $fdisplay(file, "%0d %0d", op_address[i][11:2], reply_data[i]);
             $fclose(file);
         end
     endtask
@@ -1841,6 +1875,7 @@ module tb_top;
         $fdisplay(summary, "request_retries %0d", request_retries);
         $fdisplay(summary, "triggers_driven %0d", triggers_driven);
         $fdisplay(summary, "triggers_moved %0d", triggers_moved);
+        $fdisplay(summary, "triggers_withheld %0d", triggers_withheld);
         $fdisplay(summary, "busy_rises %0d", busy_rises);
         $fdisplay(summary, "busy_falls %0d", busy_falls);
         $fdisplay(summary, "flag_edges %0d", flag_edges);
@@ -1869,6 +1904,7 @@ module tb_top;
             $fclose(flags_file);
             $fclose(triggers_file);
             $fclose(links_file);
+            $fclose(line_file);
         end
         $fclose(log_file);
         if (failures == 0)
