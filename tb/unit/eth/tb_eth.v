@@ -744,6 +744,9 @@ module tb_eth;
     integer    executed_before;
     integer    replayed_before;
     integer    errors_before;
+    integer    frames_before;
+    integer    fcs_before;
+    integer    dropped_before;
     integer    resets_before;
     integer    round;
     integer    cut_frames;
@@ -890,6 +893,48 @@ module tb_eth;
         check(number < 0, "no reply to a bad IPv4 header checksum");
         check(writes == writes_before, "bad IPv4 header not executed");
         check(event_count[3] == errors_before + 1, "bad IPv4 header counted");
+
+        // Counters 263 to 266 are events 0 to 3: frames received, bad FCS,
+        // received and dropped, bad IPv4 or UDP header.
+        $display("%0t ps  request to another unicast MAC address", $time);
+        #1000000;
+        frames_before  = event_count[0];
+        fcs_before     = event_count[1];
+        dropped_before = event_count[2];
+        errors_before  = event_count[3];
+        writes_before  = writes;
+        set_op(0, 8'd2, 24'h000014, 32'h00000055);
+        build_request(32'd7, 1);
+        put_mac(0, 48'h02004D460002);
+        send_build(request_length, 0);
+        wait_frame(20000, number);
+        #1000000;
+        $display("counters 263-266 moved by %0d %0d %0d %0d", event_count[0] - frames_before,
+                 event_count[1] - fcs_before, event_count[2] - dropped_before, event_count[3] - errors_before);
+        check(number < 0, "no reply to another MAC address");
+        check(writes == writes_before, "request to another MAC address not executed");
+        check(event_count[1] == fcs_before, "frame to another MAC address not counted as a bad FCS");
+        check(event_count[2] == dropped_before + 1, "frame to another MAC address counted as dropped");
+        check(event_count[3] == errors_before, "frame to another MAC address not counted as a bad header");
+
+        $display("%0t ps  request to another UDP port", $time);
+        frames_before  = event_count[0];
+        fcs_before     = event_count[1];
+        dropped_before = event_count[2];
+        errors_before  = event_count[3];
+        build_request(32'd7, 1);
+        put16(36, DATA_PORT);
+        send_build(request_length, 0);
+        wait_frame(20000, number);
+        #1000000;
+        $display("counters 263-266 moved by %0d %0d %0d %0d", event_count[0] - frames_before,
+                 event_count[1] - fcs_before, event_count[2] - dropped_before, event_count[3] - errors_before);
+        check(number < 0, "no reply to another UDP port");
+        check(writes == writes_before, "request to another UDP port not executed");
+        check(event_count[0] == frames_before + 1, "frame to another UDP port counted as received");
+        check(event_count[1] == fcs_before, "frame to another UDP port not counted as a bad FCS");
+        check(event_count[2] == dropped_before, "frame to another UDP port not counted as dropped by the MAC");
+        check(event_count[3] == errors_before + 1, "frame to another UDP port counted as a bad UDP header");
 
         // -------------------------------------------------------------------
         // Full data datagram (DR-14)
