@@ -5,7 +5,9 @@
 
 `include "mfx_defs.vh"
 
-module feature_solver (
+module feature_solver #(
+    parameter FOLLOW = 0
+) (
     input  wire               clk,
     input  wire               rst,
 
@@ -20,11 +22,18 @@ module feature_solver (
     output reg  [`REC_W-1:0]  record_data
 );
 
-    // A job passes four stages of one 24-cycle frame each: division,
-    // moments, square root and angle, axes. Every stage moves on at the same
-    // frame end, so the latency is fixed and records keep the input order.
-    // A job is taken only at a frame end, and a frame end waits while the
-    // record register is still full.
+    // A job passes four stages of one frame each: division, moments, square
+    // root and angle, axes. Every stage moves on at the same frame end, so
+    // records keep the input order. A job is taken only at a frame end, and
+    // a frame end waits while the record register is still full.
+    //
+    // A frame lasts 24 cycles, and a solver holding no job starts one as
+    // soon as a job is offered. With FOLLOW set, a frame end that finds no
+    // job waits up to six cycles for one. The queue that feeds two solvers
+    // in turn offers the next job two cycles after a take, so two solvers
+    // whose frame ends coincide would take one job a frame between them.
+    // The wait moves the follower's frame ends behind the other's, from any
+    // starting phase and after any output stall.
     //
     // Widths follow from the cluster geometry. The pixels of a cluster span
     // at most 255 columns and rows from the first, energies are never
@@ -39,6 +48,7 @@ module feature_solver (
     // Frame
     // -----------------------------------------------------------------------
     localparam LAST_BEAT = 5'd23;
+    localparam LAST_WAIT = 5'd29;
 
     reg  [4:0] beat;
     reg        a_valid, b_valid, c_valid, d_valid;
@@ -69,8 +79,10 @@ module feature_solver (
     wire frame_word      = frame_copy[14];
 
     wire record_held = record_valid && !record_ready;
-    wire frame_next  = !frame_end && (beat == LAST_BEAT - 5'd1 || beat == LAST_BEAT)
-                       && !(d_valid && record_held);
+    wire holding     = a_valid || b_valid || c_valid || d_valid;
+    wire finished    = !holding || beat >= LAST_BEAT - 5'd1;
+    wire waited      = holding && beat >= (FOLLOW ? LAST_WAIT : LAST_BEAT) - 5'd1;
+    wire frame_next  = !frame_end && ((job_valid && finished) || waited) && !(d_valid && record_held);
 
     genvar copy;
     generate
@@ -101,7 +113,7 @@ module feature_solver (
         end else begin
             if (frame_end)
                 beat <= 5'd0;
-            else if (beat != LAST_BEAT)
+            else if (beat != 5'd31)
                 beat <= beat + 5'd1;
 
             if (frame_end) begin

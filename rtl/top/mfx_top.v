@@ -620,7 +620,7 @@ module mfx_top #(
         .record_data  (rec_a_data)
     );
 
-    feature_solver u_solver_b (
+    feature_solver #(.FOLLOW(1)) u_solver_b (
         .clk       (clk_proc),
         .rst       (solver_b_rst),
         .job_valid    (job_b_valid),
