@@ -193,4 +193,17 @@ IM-07  medium   Synthesis merged the identical reset         The synchronizer's 
                 synchronizers of the blocks into one net of  every block drives its own reset net.        check ``pack``), which fails on the netlist
                 9,585 sinks across the die, the most                                                      of commit 6b52326
                 congested net of the full-size routing.
+IM-08  low      A good frame to another unicast MAC address  Every received frame is counted in 263 and   ``tb_eth`` (frame to another MAC address,
+                or to the board on another UDP port was      every dropped one in exactly one of 264 to   frame to another UDP port)
+                dropped but counted nowhere.                 266 (interface 5.1).
+IM-09  high     The solver queue offers jobs to the two      The second solver holds a frame end that     top scenarios ``data_line_rate``,
+                solvers in turn and each takes one only at   finds no job for up to six cycles, so the    ``data_sustained``, ``triggered_pulsed``
+                its frame end. With the frame ends in step   two take 7.5 M jobs/s at any phase.
+                they took one job a frame, 3.75 M clusters/s
+                in all, and a pulsed beam overflowed the
+                ordering buffers.
+IM-10  medium   CI listed the whole two-chip timing check    ``pnr-reduced`` judges every constraint,     mutation row M05, caught by ``pnr-reduced``;
+                as a miss, so a lowered constraint or a new  every clock's presence and every clock but   ``runs/timing_check.md``
+                miss of another clock passed.                clk_proc and clk_link, and only
+                                                             ``timing-reduced`` is listed.
 ====== ======== ============================================ ============================================ ==============================================

@@ -664,6 +664,11 @@ space is less than 21 bytes for every cluster admitted and not yet packed,
 plus 79 bytes. The builders never stall in this mode. In triggered mode the filter
 stalls the builders instead, and the ordering buffers absorb the backlog.
 
+The solver queue offers its jobs to the two solvers in turn, and records leave
+in queue order. Each solver takes a job every 24 clk_proc cycles, and the
+second holds a frame end that finds no job for up to six cycles, so the two
+take 7.5 M jobs/s at any phase of their frames.
+
 11.3 Busy
 ---------
 
