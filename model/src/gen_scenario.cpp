@@ -23,8 +23,7 @@ namespace mfx {
 
 namespace {
 
-constexpr uint64_t kPreambleSlots = 2048;
-constexpr double   kFinePerUs     = 640.0;
+constexpr double kFinePerUs = 640.0;
 
 std::string trim(const std::string& text) {
     size_t start = text.find_first_not_of(" \t\r");
@@ -91,6 +90,11 @@ void apply(Scenario& scenario, const std::string& key, const std::string& value,
     if (key == "seed")                       scenario.seed = parser.integer(value);
     else if (key == "coefficient_seed")      scenario.coefficient_seed = parser.integer(value);
     else if (key == "duration_us")           scenario.duration_us = parser.number(value);
+    else if (key == "lead_us") {
+        scenario.lead_us = parser.number(value);
+        if (scenario.lead_us < 1.0)
+            parser.fail("lead_us is at least 1");
+    }
     else if (key == "occupancy")             scenario.occupancy = parser.number(value);
     else if (key == "chips")                 scenario.chips = int(parser.integer(value));
     else if (key == "photons")               scenario.photon_weight = parser.number(value);
@@ -255,7 +259,8 @@ GenerationSummary generate_scenario(const Scenario& scenario, const std::string&
     CoefficientMap coefficients(scenario.coefficient_seed, scenario.spread);
     write_sram_file(prefix + "sram.hex", coefficients.sram_image());
 
-    const double start_us = double(kPreambleSlots) * double(kFinePerSlot) / kFinePerUs;
+    const uint64_t lead_slots = uint64_t(std::llround(scenario.lead_us * kFinePerUs / double(kFinePerSlot)));
+    const double   start_us   = double(lead_slots) * double(kFinePerSlot) / kFinePerUs;
     const double end_us   = start_us + scenario.duration_us;
     const double disorder = scenario.disorder_us * kFinePerUs;
 
@@ -312,7 +317,7 @@ GenerationSummary generate_scenario(const Scenario& scenario, const std::string&
 
     // Chip queues and pair characters
     for (int chip = 0; chip < kChips; ++chip) {
-        ChipEmission emission = emit_chip(chip_hits[chip], kPreambleSlots, size_t(scenario.chip_queue));
+        ChipEmission emission = emit_chip(chip_hits[chip], lead_slots, size_t(scenario.chip_queue));
         pairs[2 * chip]     = std::move(emission.pairs[0]);
         pairs[2 * chip + 1] = std::move(emission.pairs[1]);
         summary.dropped += emission.dropped;

@@ -27,6 +27,7 @@ struct Scenario {
     uint64_t seed             = 1;
     uint64_t coefficient_seed = 1;
     double   duration_us      = 100.0;
+    double   lead_us          = 64.0;
     double   occupancy        = 1.0;
     int      chips            = 8;
     double   photon_weight    = 1.0;

@@ -12,6 +12,7 @@
 
 #include "check.h"
 #include "file_io.h"
+#include "gen_scenario.h"
 
 using namespace mfx;
 
@@ -88,4 +89,24 @@ TEST(flag_and_config_files) {
     CHECK(times.size() == 2 && times[1] == 2004);
     CHECK(rejects(read_trigger_file, "12a\n"));
     CHECK(rejects(read_sram_file, "00112233445566778899\n"));
+}
+
+TEST(scenario_lead) {
+    std::string scenario_path = temporary_file("chips = 1\nduration_us = 4\nlead_us = 3\noccupancy = 4\n");
+    Scenario    scenario      = read_scenario(scenario_path);
+    std::remove(scenario_path.c_str());
+    CHECK(scenario.lead_us == 3.0);
+
+    char directory[] = "/tmp/mfx_lead_XXXXXX";
+    CHECK(mkdtemp(directory) != nullptr);
+    generate_scenario(scenario, directory);
+    auto characters = read_pair_file(std::string(directory) + "/" + pair_file_name(0));
+    size_t first_data = characters.size();
+    for (size_t index = 0; index < characters.size() && first_data == characters.size(); ++index)
+        if (!(characters[index].value & 0x100))
+            first_data = index;
+    CHECK(first_data >= 96 && first_data < 400);
+    std::system((std::string("rm -rf ") + directory).c_str());
+
+    CHECK(rejects(read_scenario, "lead_us = 0.5\n"));
 }

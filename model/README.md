@@ -46,10 +46,10 @@ below.
 | `truth.txt`       | generator          | `cluster chip kind time_fine pixels energy_kev x y tot_energy_kev tot_x tot_y` |
 | `flag_events.txt` | testbench, optional | `TIME_FINE KIND [PAIR]`, kind `loss_open`, `loss_close`, `data_loss`, `ref_open`, `ref_close` |
 
-A pair line from 0x200 up stands for a character received with a code error. The first 2,048 slots
-of every generated pair are K28.5. Generated hits start at 64 µs (slot 2,048), and every pair ends
-with an idle tail of `RELEASE_DELAY` plus 192 ticks, the join time and 2 µs, so that every cluster
-closes inside the files.
+A pair line from 0x200 up stands for a character received with a code error. Every generated pair
+starts with `lead_us` of K28.5, by default 64 µs (2,048 slots), and generated hits start after it.
+Every pair ends with an idle tail of `RELEASE_DELAY` plus 192 ticks, the join time and 2 µs, so that
+every cluster closes inside the files.
 
 In `truth.txt` a cluster holds the pixels the chips sent that are not masked. Columns 6 to 8 give
 the deposited energy and its centroid, and columns 9 to 11 the double-precision inverse of the
@@ -69,7 +69,8 @@ with their defaults.
 | Key                                     | Default | Meaning                                                      |
 |-----------------------------------------|---------|--------------------------------------------------------------|
 | `seed`, `coefficient_seed`              | 1, 1    | seeds of the hits and of the coefficients                    |
-| `duration_us`                           | 100     | time over which clusters are generated, after the 64 µs lead |
+| `duration_us`                           | 100     | time over which clusters are generated, after the lead       |
+| `lead_us`                               | 64      | K28.5 at the start of every pair, at least 1 µs              |
 | `chips`                                 | 8       | chips 0 to chips - 1 send hits, the others idle              |
 | `occupancy`                             | 1.0     | Mhits/s per chip, during beam pulses when pulsed             |
 | `photons`, `tracks`                     | 1, 0    | relative weights of the two kinds                            |
