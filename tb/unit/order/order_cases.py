@@ -14,7 +14,10 @@ the first cycle whose registered tick lies past its release tick, so every
 edge of the release tick counts for it. A hit is late if its bucket was closed
 before the cycle it is accepted in, and a late hit takes the flags of the
 intervals standing at the start of that cycle. An edge counts from the second
-cycle after its pulse.
+cycle after its pulse. A jump of time is seen in the cycle after it; the 128
+buckets from the first one not yet closed then leave with their markers, and
+closing restarts at the bucket due at the new time. Markers that fall due
+within FLUSH_CYCLES of a jump are not held to the release latency bound.
 
 Usage: order_cases.py OUTDIR [CASE ...]"""
 
@@ -49,17 +52,23 @@ SLOTS = 4
 # closed is the one behind then.
 INIT_CYCLE = 256
 
+BUCKETS = 128
+FLUSH_CYCLES = 4096
+NO_BOUND = 1 << 73
+
 
 class Case:
     """One stimulus with its time base and configuration."""
 
-    def __init__(self, name, now0, acc0, delay, join, cycles):
+    def __init__(self, name, now0, acc0, delay, join, cycles, jump_cycle=0, now1=0):
         self.name = name
         self.now0 = now0
         self.acc0 = acc0
         self.delay = delay
         self.join = join
         self.cycles = cycles
+        self.jump_cycle = jump_cycle
+        self.now1 = now1
         self.events = []
         self.mode = 0
         # Move the start so that no bucket falls due near the end of the
@@ -69,9 +78,12 @@ class Case:
 
     # Time base: the clk_proc copy of the counter gains a tick every 2.25
     # cycles, by a phase accumulator that adds 4 modulo 9.
+    # A jump of time sets the tick to now1 in jump_cycle.
     def now(self, cycle):
         if cycle < 0:
             return self.now0
+        if self.jump_cycle and cycle >= self.jump_cycle:
+            return (self.now1 + (4 * (cycle - self.jump_cycle) + self.acc0) // 9) & MASK32
         return (self.now0 + (4 * cycle + self.acc0) // 9) & MASK32
 
     # Buckets whose release tick lies before the registered tick
@@ -182,6 +194,8 @@ def expected_items(case):
     intervals = Intervals()
     closed = None
     closing_cycle = {}
+    released = []
+    flushed = set()
     bucket_flags = {}
     buckets = {}
     late = {}
@@ -204,11 +218,11 @@ def expected_items(case):
             time = ((tick << 4) | fine) & MASK36
             bucket = tick >> 6
             word = hit_word(col, row, tick, fine, tot)
-            if bucket < closed:
+            if (bucket - closed) & MASK26 >= 1 << 25:
                 flags = (1 << FLAG_T) | intervals.flags(bucket)
                 late.setdefault(closed, []).append(item_word(flags, word))
                 continue
-            assert bucket - closed < 126, "hit too far ahead of the release"
+            assert (bucket - closed) & MASK26 < 126, "hit too far ahead of the release"
             if case.mode == 1 and held >= STORE_ENTRIES:
                 # The interval of a dropped hit is centred on its own time and
                 # counts a few cycles later; no bucket closes meanwhile here.
@@ -222,13 +236,23 @@ def expected_items(case):
         if cycle == INIT_CYCLE + 1:
             closed = case.due(INIT_CYCLE)
         elif closed is not None:
-            gap = case.due(cycle) - closed
-            assert 0 <= gap < 1 << 16
-            if gap >= 1:
+            gap = (case.due(cycle) - closed) & MASK26
+            if gap >= 1 << 16:
+                # A jump of time: every bucket leaves, and closing restarts
+                assert cycle == case.jump_cycle + 1
+                for _ in range(BUCKETS):
+                    bucket_flags[closed] = intervals.flags(closed)
+                    closing_cycle[closed] = cycle
+                    released.append(closed)
+                    flushed.add(closed)
+                    closed = (closed + 1) & MASK26
+                closed = case.due(cycle)
+            elif gap >= 1:
                 bucket_flags[closed] = intervals.flags(closed)
                 closing_cycle[closed] = cycle
+                released.append(closed)
                 intervals.retire(closed)
-                closed += 1
+                closed = (closed + 1) & MASK26
 
         # edges of the cycle before, after any retirement of this cycle
         now16 = case.now(cycle - 1) << 4
@@ -249,16 +273,19 @@ def expected_items(case):
             intervals.add(bucket_of(time - margin), bucket_of(time + margin))
 
     items = []
-    bucket = case.due(INIT_CYCLE)
-    while bucket in closing_cycle and closing_cycle[bucket] <= case.cycles - 600:
+    for bucket in released:
+        if closing_cycle[bucket] > case.cycles - 600:
+            break
         for word in late.pop(bucket, []):
             items.append((word, 0))
         lists = buckets.pop(bucket, ([], []))
         for pair in (0, 1):
             for word in lists[pair]:
                 items.append((item_word(bucket_flags[bucket], word), 0))
-        items.append((marker_word((bucket + 1) << 6), closing_cycle[bucket]))
-        bucket += 1
+        marker = marker_word((bucket + 1) << 6)
+        if case.jump_cycle and 0 <= closing_cycle[bucket] - case.jump_cycle < FLUSH_CYCLES:
+            marker |= NO_BOUND
+        items.append((marker, closing_cycle[bucket]))
     assert not buckets, "hits left in buckets past the end of the run"
     assert not late, "late hits left past the end of the run"
     return items, dropped
@@ -495,6 +522,54 @@ def case_long_loss():
     return case
 
 
+def jump_case(name, now0, jump, ahead, seed):
+    """Hits on time before a jump of time and through the flush of the old
+    buckets after it. Every hit after the jump goes into its bucket at the
+    new time and leaves at its release, none late. The jump lies where no
+    bucket of either time base falls due, so the buffer has sent every bucket
+    that was due."""
+    rng = random.Random(seed)
+    case = Case(name, now0=now0, acc0=0, delay=400, join=128, cycles=jump + 9000, jump_cycle=jump)
+
+    def settle():
+        case.now1 = (case.now(jump - 1) + ahead) & MASK32 if ahead else 0
+        old = {case.due(c) for c in range(jump - 40, jump + 1)}
+        new = {case.due(c) for c in range(jump + 1, jump + 31)}
+        return len(old) == 1 and len(new) == 1
+
+    while not settle():
+        jump += 8
+        case.jump_cycle = jump
+        case.cycles = jump + 9000
+
+    # before the jump, some left in buckets the flush sends
+    random_hits(case, rng, 400, jump - 60, 60, 150)
+
+    # through the flush and after it, a few ticks after their time
+    taken = {0: -100, 1: -100}
+    cycle = jump + 30
+    while cycle < jump + 4000:
+        pair = rng.randrange(2)
+        if cycle - taken[pair] >= 9:
+            taken[pair] = cycle
+            tick = case.now(cycle) - rng.randrange(0, 9)
+            case.hit(cycle, pair, rng.randrange(256), rng.randrange(256), tick,
+                     rng.randrange(16), rng.randrange(4096))
+        cycle += rng.randrange(4, 30 if cycle < jump + 1500 else 90)
+    return case
+
+
+def case_t0():
+    """T0: the time goes back to zero while the buffer is 128 buckets into
+    the time before it."""
+    return jump_case("t0", now0=0x00008123, jump=3000, ahead=0, seed=41)
+
+
+def case_time_jump():
+    """The time runs 81,920 buckets ahead of the oldest bucket not sent."""
+    return jump_case("time_jump", now0=0x20000000, jump=3000, ahead=0x00500000, seed=43)
+
+
 CASES = {
     "order": case_order,
     "release": case_release,
@@ -504,6 +579,8 @@ CASES = {
     "default": case_default,
     "overflow": case_overflow,
     "long_loss": case_long_loss,
+    "t0": case_t0,
+    "time_jump": case_time_jump,
 }
 
 
@@ -522,7 +599,7 @@ def write_case(case, directory):
     hits = sum(1 for e in events if e[1] in (KIND_HIT0, KIND_HIT1))
     with open(os.path.join(directory, "config.hex"), "w") as handle:
         for value in (case.now0, case.acc0, case.delay, case.join, case.cycles,
-                      len(items), len(events), case.mode, hits, dropped):
+                      len(items), len(events), case.mode, hits, dropped, case.jump_cycle, case.now1):
             handle.write("%08x\n" % value)
     return len(items), hits, dropped
 

@@ -14,12 +14,13 @@ module tb_order_buffer;
     // -----------------------------------------------------------------------
     // Case files
     // -----------------------------------------------------------------------
-    reg [31:0]  config_word [0:9];
+    reg [31:0]  config_word [0:11];
     reg [103:0] events      [0:MAX_EVENTS-1];
     reg [107:0] expected    [0:MAX_ITEMS-1];
     reg [1023:0] dir;
 
     reg [31:0] now0, acc0, delay, join_fine, cycles, n_expect, n_events, mode, n_hits, n_dropped;
+    reg [31:0] jump_cycle, now1;
 
     // -----------------------------------------------------------------------
     // Stimulus
@@ -127,6 +128,8 @@ module tb_order_buffer;
         mode      = config_word[7];
         n_hits    = config_word[8];
         n_dropped = config_word[9];
+        jump_cycle = config_word[10];
+        now1       = config_word[11];
         if (n_expect == 0 || n_expect > MAX_ITEMS || n_events > MAX_EVENTS) begin
             $display("ERROR: case files missing or too large");
             $fatal(1);
@@ -151,7 +154,11 @@ module tb_order_buffer;
 
         for (cyc = 0; cyc < cycles + 40000; cyc = cyc + 1) begin
             // inputs of this cycle
-            now_tick   = now0 + (4 * cyc + acc0) / 9;
+            // A jump of time sets the tick to now1 and counts on from there
+            if (jump_cycle != 0 && cyc >= jump_cycle)
+                now_tick = now1 + (4 * (cyc - jump_cycle) + acc0) / 9;
+            else
+                now_tick = now0 + (4 * cyc + acc0) / 9;
             hit0_valid = 1'b0;
             hit1_valid = 1'b0;
             loss_open  = 2'b00;
@@ -217,8 +224,10 @@ module tb_order_buffer;
                         if (item_data[i][72]) begin
                             if (cyc <= expected[got[i]][107:76])
                                 fail("marker left before its bucket was due");
+                            // A marker due while old buckets are flushed after
+                            // a jump of time has no bound (bit 73).
                             bound = expected[got[i]][107:76] + 40 + 2 * (got[i] - last_mark[i]);
-                            if (i == 0 && cyc > bound)
+                            if (i == 0 && cyc > bound && !expected[got[i]][73])
                                 fail("marker left late without a stall");
                             last_mark[i] = got[i];
                         end
