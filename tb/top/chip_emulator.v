@@ -20,6 +20,7 @@ module chip_emulator #(
     input  wire [1:0]  line_drop,
     input  wire [1:0]  error_request,
     input  wire        close_logs,
+    input  wire        play_on_start,
 
     output wire [1:0]  link_out,
     output reg  [63:0] chip_tick,
@@ -257,6 +258,7 @@ module chip_emulator #(
     real     period_ps;
     reg      started;
     reg      sync_load;
+    reg      synced;
     reg [15:0] sync_value;
     reg [30:0] frame;
     integer  frame_bits;
@@ -284,6 +286,7 @@ module chip_emulator #(
         started        = 1'b0;
         playing        = 1'b0;
         sync_load      = 1'b0;
+        synced         = 1'b0;
         sync_value     = 16'd0;
         frame          = 31'd0;
         frame_bits     = 0;
@@ -321,6 +324,7 @@ module chip_emulator #(
                          $signed(loaded - chip_tick - 64'd1), $realtime);
             end
             chip_tick = loaded;
+            synced    = play_on_start;
             if (started && !playing) begin
                 playing          = 1'b1;
                 align_pending[0] = 1'b1;
@@ -328,6 +332,14 @@ module chip_emulator #(
             end
         end else begin
             chip_tick = chip_tick + 64'd1;
+        end
+
+        // A chip started after its sync plays from the start, when the
+        // bench writes RUN after T0.
+        if (play_on_start && synced && started && !playing) begin
+            playing          = 1'b1;
+            align_pending[0] = 1'b1;
+            align_pending[1] = 1'b1;
         end
 
         // Command frames, most significant bit first

@@ -391,11 +391,12 @@ def register_of(generated_dir, address, default):
     return value
 
 
-def reset_windows(generated_dir, link_events):
+def reset_windows(generated_dir, link_events, resume=False):
     """Around every reset of clk_proc or clk_link: from twice the release
     delay and join time before it to the release delay, join time and
     20 us after it, in fine units. After a clk_link reset the window ends
-    that long after the last pair has locked again."""
+    that long after the last pair has locked again. With resume, a window
+    of clk_proc ends where no record may carry C any more."""
     delay = register_of(generated_dir, 0x14, 5440) * FINE_PER_TICK
     join_time = register_of(generated_dir, 0x18, 128)
     windows = []
@@ -407,8 +408,104 @@ def reset_windows(generated_dir, link_events):
                 end = time
                 if parts[2] == "link":
                     end = max([t for t, kind, _ in link_events if kind == "locked" and t >= time] + [time])
-                windows.append((time - 2 * delay - 2 * join_time, end + delay + join_time + 20 * 640))
+                finish = end + delay + join_time + 20 * 640
+                if resume and parts[2] == "proc":
+                    ends = [t for t in reset_ends(link_events) if t >= time]
+                    if not ends:
+                        raise CompareError("no end of the clk_proc reset in the link events")
+                    finish = clean_after_reset(generated_dir, ends[0]) - 1
+                windows.append((time - 2 * delay - 2 * join_time, finish))
     return windows
+
+
+# ---------------------------------------------------------------------------
+# Hits through T0 and hits after a reset of clk_proc
+# ---------------------------------------------------------------------------
+BUCKET_FINE = 64 * FINE_PER_TICK
+FLAG_T = 3
+FLAG_C = 4
+
+
+def late_check(generated_dir, sent_dir, clusters, image_counters, model_counters, report):
+    """No received record carries T, neither the image nor the model counts
+    a late hit, and the chips sent every generated hit. Returns the number
+    of failures."""
+    flagged = [record for chip in sorted(clusters) for record in clusters[chip]
+               if field(record, 148, 8) >> FLAG_T & 1]
+    for record in flagged[:5]:
+        report(f"  record with T: {describe(record, CLUSTER_FIELDS)}")
+    model = read_pairs(model_counters) if model_counters else {}
+    names = [f"LATE_HITS_CHIP_{chip}" for chip in range(8)]
+    if any(name not in model for name in names):
+        raise CompareError("model late-hit counters missing")
+    model_late = sum(int(model[name]) for name in names)
+    image_late = sum(image_count(image_counters, 128 + 16 * chip + 1) for chip in range(8))
+    unsent = 0
+    for pair in range(16):
+        sent = read_sent_pair(os.path.join(sent_dir, f"sent_{pair:02d}.txt"))
+        first = min(sent) if sent else 1 << 62
+        generated = read_generated_pair(os.path.join(generated_dir, f"pair_{pair:02d}.txt"))
+        unsent += sum(1 for start, _ in hits_of(generated) if start < first)
+    report(f"late check: {len(flagged)} received records with T, late hits {image_late} in the image and "
+           f"{model_late} in the model, {unsent} generated hits before the chips started to send")
+    return int(bool(flagged)) + int(image_late != 0) + int(model_late != 0) + int(unsent != 0)
+
+
+def reset_ends(link_events):
+    return sorted(time for time, kind, domain in link_events if kind == "reset_end" and domain == 1)
+
+
+def clean_after_reset(generated_dir, end):
+    """First bucket start from which no record may carry C after a reset of
+    clk_proc that ended at end: the end plus D and J, one tick for the time
+    copy in clk_proc, and the bucket that holds that time."""
+    delay = register_of(generated_dir, 0x14, 5440) * FINE_PER_TICK
+    join_time = register_of(generated_dir, 0x18, 128)
+    return ((end + delay + join_time + FINE_PER_TICK) // BUCKET_FINE + 1) * BUCKET_FINE
+
+
+def reset_resume_check(generated_dir, link_events, clusters, image_counters, report):
+    """Every hit decoded after a reset of clk_proc has ended is taken: no
+    pair counts a hit dropped at its decoder's output queue, and no record
+    whose first arrival lies past the reset's end plus D and J carries C.
+    Returns the number of failures."""
+    ends = reset_ends(link_events)
+    if not ends:
+        raise CompareError("no end of a clk_proc reset in the link events")
+    starts = sorted(time for time, kind, domain in link_events if kind == "reset_start" and domain == 1)
+    delay = register_of(generated_dir, 0x14, 5440) * FINE_PER_TICK
+    join_time = register_of(generated_dir, 0x18, 128)
+    failures = 0
+
+    queue_drops = {pair: image_count(image_counters, 8 * pair + 7) for pair in range(16)}
+    dropping = {pair: count for pair, count in queue_drops.items() if count}
+    report(f"reset resume: clk_proc reset ended at fine {', '.join(str(end) for end in ends)}, "
+           f"{sum(queue_drops.values())} hits dropped at decoder output queues"
+           + (f" (pairs {', '.join(f'{p}: {c}' for p, c in sorted(dropping.items()))})" if dropping else ""))
+    if dropping:
+        failures += 1
+
+    checked = 0
+    flagged = 0
+    for end in ends:
+        begin = clean_after_reset(generated_dir, end)
+        later = [start for start in starts if start > end]
+        until = later[0] - delay - join_time if later else 1 << 62
+        for chip in sorted(clusters):
+            for record in clusters[chip]:
+                first = field(record, 45, 36)
+                if not begin <= first < until:
+                    continue
+                checked += 1
+                if field(record, 148, 8) >> FLAG_C & 1:
+                    flagged += 1
+                    if flagged <= 5:
+                        report(f"  record of chip {chip} at {first}, {first - end} fine after the reset's end, "
+                               f"carries C: {describe(record, CLUSTER_FIELDS)}")
+        report(f"reset resume: {checked} records with first arrival from fine {begin} on, {flagged} with C")
+    if flagged:
+        failures += 1
+    return failures
 
 
 def join_time_of(generated_dir):
@@ -442,7 +539,7 @@ def main():
                         help="FROM:TO in fine units, first-arrival times left out of the comparison")
     parser.add_argument("--checks", default="",
                         help="extra checks: hits_equal, events_equal_triggers, relock_45us, reset_window, "
-                             "drops_counted, busy_cycle")
+                             "drops_counted, busy_cycle, no_late, reset_resume")
     args = parser.parse_args()
     checks = [name for name in args.checks.split(",") if name]
 
@@ -466,7 +563,9 @@ def main():
         # Record for record, outside the excluded windows
         got_clusters, got_events = group(received)
         want_clusters, _ = group(expected_clusters)
-        windows = reset_windows(args.generated, read_link_events(args.links)) if "reset_window" in checks else []
+        resume = "reset_resume" in checks
+        windows = (reset_windows(args.generated, read_link_events(args.links), resume)
+                   if "reset_window" in checks or resume else [])
         for begin, end in windows:
             report(f"reset window: first arrivals {begin} to {end} fine left out")
         for text in args.exclude:
@@ -559,6 +658,15 @@ def main():
             if not args.links or not os.path.exists(args.links):
                 raise CompareError("link_events.txt missing")
             if link_relock_check(args.links, report):
+                failed = True
+
+        # Hits through T0, hits after a reset of clk_proc
+        all_clusters, _ = group(received)
+        if "no_late" in checks:
+            if late_check(args.generated, args.sent, all_clusters, args.image_counters, args.model_counters, report):
+                failed = True
+        if "reset_resume" in checks:
+            if reset_resume_check(args.generated, link_events, all_clusters, args.image_counters, report):
                 failed = True
 
         # Counters side by side, for the record

@@ -21,6 +21,7 @@ module tb_code_table;
         .line_drop     (drop),
         .error_request (errors),
         .close_logs    (1'b0),
+        .play_on_start (1'b0),
         .link_out      (link),
         .chip_tick     (chip_tick),
         .playing       (playing),

@@ -49,6 +49,7 @@ module tb_top;
     real    local_ppm;
     real    local_drift_ppm_per_ms;
     reg     t0_soft_mode;
+    reg     run_at_t0;
     reg     triggers_async;
     reg     softreset_test;
     real    host_period_us;
@@ -74,6 +75,7 @@ module tb_top;
         local_ppm              = 35.0;
         local_drift_ppm_per_ms = 4.0;
         t0_soft_mode           = 1'b0;
+        run_at_t0              = 1'b0;
         triggers_async         = 1'b0;
         softreset_test         = 1'b0;
         host_period_us         = 0.0;
@@ -222,6 +224,7 @@ module tb_top;
     reg  [15:0] line_drop;
     reg  [15:0] error_request;
     reg         close_logs;
+    reg         play_on_start;
     wire [63:0] chip_tick      [0:7];
     wire [7:0]  chip_playing;
     wire [31:0] chip_bursts    [0:7];
@@ -246,6 +249,7 @@ module tb_top;
                 .line_drop     (line_drop[2*chip +: 2]),
                 .error_request (error_request[2*chip +: 2]),
                 .close_logs    (close_logs),
+                .play_on_start (play_on_start),
                 .link_out      (link_p[2*chip +: 2]),
                 .chip_tick     (chip_tick[chip]),
                 .playing       (chip_playing[chip]),
@@ -263,6 +267,7 @@ module tb_top;
         line_drop     = 16'd0;
         error_request = 16'd0;
         close_logs    = 1'b0;
+        play_on_start = 1'b0;
     end
 
     // =======================================================================
@@ -848,13 +853,15 @@ module tb_top;
                         rx16(number, 34) != DATA_PORT)
                         fail("data datagram not sent from the board's MAC, IP and DATA_PORT");
                     // The data sequence restarts at zero only after a reset of
-                    // clk_proc, soft resets included.
+                    // clk_proc, soft resets included. A datagram whose sending
+                    // had begun may still end after the reset has started.
                     if (sequence_number != data_sequence &&
                         !(sequence_number == 32'd0 && proc_resets != proc_resets_seen)) begin
                         $fdisplay(log_file, "data sequence %0d, expected %0d", sequence_number, data_sequence);
                         fail("data datagram sequence not consecutive");
                     end
-                    proc_resets_seen = proc_resets;
+                    if (sequence_number == 32'd0)
+                        proc_resets_seen = proc_resets;
                     data_sequence = sequence_number + 32'd1;
                     if (count == 0 || count > 72 || udp_length != 8 + 16 + 20 * count)
                         fail("data datagram record count does not match its length");
@@ -971,6 +978,13 @@ module tb_top;
             end
         end
     end
+
+    // =======================================================================
+    // Reset edges
+    // =======================================================================
+    // A reset of clk_proc, in the link events with its RESET_DOMAINS bit
+    always @(posedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_start 1", now_fine);
+    always @(negedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_end 1", now_fine);
 
     // =======================================================================
     // Busy edges
@@ -1175,6 +1189,8 @@ module tb_top;
                         tail_us = value;
                     else if (word == "t0" && $fscanf(file, "%s", word2) == 1)
                         t0_soft_mode = word2 == "soft";
+                    else if (word == "run" && $fscanf(file, "%s", word2) == 1)
+                        run_at_t0 = word2 == "at_t0";
                     else if (word == "triggers" && $fscanf(file, "%s", word2) == 1)
                         triggers_async = word2 == "async";
                     else if (word == "softreset_repeat")
@@ -1677,7 +1693,7 @@ module tb_top;
     // =======================================================================
     // Counters at the end
     // =======================================================================
-    // Pair hits, code, CRC, loss and relock counts, the chip counts the
+    // Pair hits, code, CRC, loss, relock and queue drop counts, the chip counts the
     // comparison uses and the image-wide ones, in one request
     task read_counters;
         input   at_end;
@@ -1687,7 +1703,8 @@ module tb_top;
         begin
             op_clear;
             for (index = 0; index < 128; index = index + 1)
-                if (index % 8 == 0 || index % 8 == 1 || index % 8 == 3 || index % 8 == 4 || index % 8 == 5)
+                if (index % 8 == 0 || index % 8 == 1 || index % 8 == 3 || index % 8 == 4 || index % 8 == 5 ||
+                    index % 8 == 7)
                     op_read(counter_address(index));
             for (index = 128; index < 256; index = index + 1)
                 if (index % 16 == 0 || index % 16 == 1 || index % 16 == 4 || index % 16 == 5 ||
@@ -1703,6 +1720,36 @@ module tb_top;
             for (i = 0; i < op_count; i = i + 1)
                 $fdisplay(file, "%0d %0d", op_address[i][11:2], reply_data[i]);
             $fclose(file);
+        end
+    endtask
+
+    // =======================================================================
+    // T0
+    // =======================================================================
+    task take_t0;
+        begin
+            wait (t0_seen);
+            t0_done    = 1'b1;
+            t0_time    = $realtime;
+            image_zero = $realtime - now_fine * 1562.5;
+            $fdisplay(log_file, "T0 at %0t", t0_time);
+        end
+    endtask
+
+    // The chips stay idle until T0 here. RUN is written right after the
+    // pulse, or together with T0_SOFT, and each chip plays from its start.
+    task t0_with_run;
+        begin
+            play_on_start = 1'b1;
+            if (t0_soft_mode) begin
+                write_register(24'h000008, 32'h3);
+            end else begin
+                t0_in = 1'b1;
+                wait_us(0.1);
+                t0_in = 1'b0;
+                write_register(24'h000008, 32'h1);
+            end
+            $fdisplay(log_file, "RUN written at fine %0d", now_fine);
         end
     endtask
 
@@ -1760,20 +1807,23 @@ module tb_top;
             // Counters are read before the run, since a write does not clear
             // them, then run and T0
             read_counters(1'b0);
-            write_register(24'h000008, 32'h1);
-            wait_us(4.0);
-            if (t0_soft_mode) begin
-                write_register(24'h000008, 32'h3);
+            if (run_at_t0) begin
+                fork
+                    t0_with_run;
+                    take_t0;
+                join
             end else begin
-                t0_in = 1'b1;
-                wait_us(0.1);
-                t0_in = 1'b0;
+                write_register(24'h000008, 32'h1);
+                wait_us(4.0);
+                if (t0_soft_mode) begin
+                    write_register(24'h000008, 32'h3);
+                end else begin
+                    t0_in = 1'b1;
+                    wait_us(0.1);
+                    t0_in = 1'b0;
+                end
+                take_t0;
             end
-            wait (t0_seen);
-            t0_done    = 1'b1;
-            t0_time    = $realtime;
-            image_zero = $realtime - now_fine * 1562.5;
-            $fdisplay(log_file, "T0 at %0t", t0_time);
             wait_us(2.0);
             host_release;
             time_check      = 1'b1;
