@@ -43,6 +43,8 @@ def check_table():
          "python3 flow/mutate.py --build {build}/mutation --main-build {build} run", 2700, ["synth-reduced"]),
         ("pack", "pack", "make pack BUILD={build}", 900, ["synth"]),
         ("top-smoke", "sim", "bash tb/top/run.sh verilator smoke {build}/top", 1500, ["model-unit"]),
+        ("top-reset_proc", "sim", "bash tb/top/run.sh verilator reset_proc {build}/top_reset_proc", 1500,
+         ["model-unit"]),
         ("top-x-icarus", "sim-x", "bash tb/top/run.sh icarus xcheck {build}/top_x", 1500, ["model-unit"]),
         ("lint", "lint", "bash flow/lint.sh {build}/lint", 300, []),
         ("docs", "lint", "python3 flow/check_docs.py doc/*.rst", 120, []),
@@ -51,7 +53,7 @@ def check_table():
     table += unit_checks()
     for scenario in sorted(glob.glob("tests/cases/top/*.scn")):
         name = os.path.basename(scenario)[:-4]
-        if name != "smoke":
+        if name not in ("smoke", "reset_proc"):
             table.append((f"top-{name}", "sim-full", f"bash tb/top/run.sh verilator {name} {{build}}/top_{name}",
                           3600, []))
     return table

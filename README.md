@@ -29,7 +29,8 @@ make test
 
 It runs, side by side: Verilator lint of the whole image, the datasheet check, the model's unit
 tests, every unit testbench (`tb/unit/*/run.sh`) under Icarus and Verilator, the top-level
-testbench against the model on the smoke scenario, the Icarus four-state run, synthesis of the
+testbench against the model on the smoke scenario and on a reset of clk_proc alone in mid-traffic
+(`reset_proc`), the Icarus four-state run, synthesis of the
 whole image, packing for the device with the pin check and the fan-out check (no net other
 than a clock above 1,100 sinks), a timing-checked place and route of a
 two-chip image with the real constraints, the clock-crossing check on that routed image, and the
@@ -44,7 +45,7 @@ Full-size runs are outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make sim-full` | every top-level scenario of `tests/cases/top` under Verilator |
+| `make sim-full` | every other top-level scenario of `tests/cases/top` under Verilator |
 | `make sim-netlist` | the smoke scenario on a synthesized two-chip netlist against the model, with the project's own cell models (about 17 min) |
 | `make pnr` | place and route of the whole image on seeds 1 to 4 side by side, all four reported, the clock-crossing check on the committed seed and the placement picture |
 | `make bitstream` | compressed bitstream of the committed seed and the packed-size check |
