@@ -206,3 +206,73 @@ of the counters.
 With the DCSC model change of commit 049d90d, all eleven scenarios and the Icarus four-state run
 passed again (run_checks `--only sim-full --only top-smoke --only top-x-icarus` on a clean export,
 12 of 12). The smoke run's summary was the same as before the change.
+
+## 8. Hits Through T0 and After a clk_proc Reset, Commit 9f19931
+
+Three scenarios and two ordering buffer cases were added, each from a rule of the
+specification, and run on the image sources of commit d6e2749, which 9f19931 leaves unchanged.
+The machine carried other top-level runs at the same time.
+
+| Case | Rule | Result on d6e2749 | Run time |
+|---|---|---|---|
+| top `t0_traffic` | hits through a T0 pulse, RUN written at once, come out whole and without T (specification 6.1, 6.2) | fail | 154 s |
+| top `t0_soft_traffic` | the same through T0_SOFT written together with RUN | fail | 164 s |
+| top `reset_proc_peak` | every hit decoded after a clk_proc reset is taken (clock and reset plan 3.2) | fail | 135 s |
+| unit order `t0` | after `now` goes back, the 128 old buckets leave and every later hit leaves in its bucket | fail | 2 min for the bench |
+| unit order `time_jump` | the same after `now` runs 81,920 buckets ahead | fail | |
+| top `smoke` and `reset_proc` in CI | `reset_proc` moved into CI's `sim` group | pass, pass | 191 s and 214 s, 3 min 34 s side by side |
+
+Both T0 scenarios send 8 chips of photons and tracks up to 8 pixels from 4 µs to 20 µs after T0,
+each hit read out at most 0.2 µs after its time, with `RELEASE_DELAY` 400. The model counts no
+late hit, the chips sent every generated hit (they started 2.0 and 1.7 µs after T0), and yet
+the image flagged most of the records:
+
+```
+late check: 195 received records with T, late hits 270 in the image and 0 in the model, 0 generated hits before the chips started to send
+  chip 0 cluster record 0: differs
+      flags    expected --------  received ---T----
+      count    expected 2            received 1
+late check: 155 received records with T, late hits 221 in the image and 0 in the model, 0 generated hits before the chips started to send
+```
+
+The ordering buffer bench shows the same at the unit. Its reference now releases the 128 buckets
+at a jump of `now` and restarts closing at the bucket due at the new time, and a marker that falls
+due within 4,096 cycles of a jump is not held to the release latency bound. The first 70 items,
+the old buckets' hits among them, match, and then a new hit leaves with T in the middle of the
+flush. Late hits depend on the output stalls, and the long-stall copy drops hits at its full
+late queue.
+
+```
+  dut 1 item 70: got 00866b0000000095579 expected 0005efa000085502148
+dut 0: 422 items, 186 hits in, 57 late, 0 dropped, 236 markers, level max 34
+dut 2: 392 items, 186 hits in, 107 late, 19 dropped, 225 markers, level max 36
+FAIL t0: 828 errors
+FAIL time_jump: 860 errors
+```
+
+`reset_proc_peak` sends two-pixel photons on chip 0 at 10 Mhits/s into a chip queue of 16, so
+both pairs carry hits back to back from 65 µs to 168 µs, and resets clk_proc at 124 µs. The
+reset ran from fine 80,500 to 80,748. The new check reads counter 8p + 7 over the run and looks
+for C on every record whose first arrival lies past the reset's end plus D, J, one tick and the
+rest of that bucket (fine 97,280).
+
+```
+reset resume: clk_proc reset ended at fine 80748, 20 hits dropped at decoder output queues (pairs 0: 10, 1: 10)
+  record of chip 0 at 97283, 16535 fine after the reset's end, carries C: ... count=1 ...
+reset resume: 235 records with first arrival from fine 97280 on, 14 with C
+```
+
+The same check applied to the `reset_proc` run of CI finds 11 queue drops (pairs 4, 8, 9 and 13)
+and 3 records with C past the bound, so that scenario can take the check once the fault is mended.
+
+A reset of clk_proc was tried in `smoke` first (duration 180 µs, reset at 180 µs) and dropped.
+With `FLUSH_TIME` 100 the datagrams hold about four records, the line carries about 3 M
+records/s against the 6.3 M clusters/s that smoke makes, and the output buffer lagged 78 µs at
+the reset. The records it held are lost by the reset, as specified, but lie before the window
+that the reset rule leaves out (125 records from 105 µs to 128 µs). The same run showed a
+false bench failure: a datagram that began before the reset ended after it, so the sequence went
+65 and then 0 after one reset edge. The bench now accepts the restart to zero once per reset,
+and the repeated run passed the bench checks.
+
+Not run: the link unit benches got no new case, since the fault lies between the decoder and the
+ordering buffer and either side may be mended; the top-level case covers it.
