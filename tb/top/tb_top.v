@@ -1715,7 +1715,7 @@ module tb_top;
     // =======================================================================
     // Counters at the end
     // =======================================================================
-    // Pair hits, code, CRC, loss, relock and queue drop counts, the chip counts the
+    // Pair hits, code, CRC, loss and relock counts, the chip counts the
     // comparison uses and the image-wide ones, in one request
     task read_counters;
         input   at_end;
@@ -1725,8 +1725,7 @@ module tb_top;
         begin
             op_clear;
             for (index = 0; index < 128; index = index + 1)
-                if (index % 8 == 0 || index % 8 == 1 || index % 8 == 3 || index % 8 == 4 || index % 8 == 5 ||
-                    index % 8 == 7)
+                if (index % 8 == 0 || index % 8 == 1 || index % 8 == 3 || index % 8 == 4 || index % 8 == 5)
                     op_read(counter_address(index));
             for (index = 128; index < 256; index = index + 1)
                 if (index % 16 == 0 || index % 16 == 1 || index % 16 == 4 || index % 16 == 5 ||
