@@ -66,17 +66,19 @@ module command_tx #(
     wire run_next    = !run_known || run_sent != run_link;
 
     // ---------------------------------------------------------------------
-    // Frame chosen in phase 1 for the slot in phase 2
+    // Frame chosen in phase 3 for the slot in phase 0
     // ---------------------------------------------------------------------
-    // A frame starts in phase 2, the cycle before the forwarded clock falls,
-    // so the line changes with the falling edge and is sampled half a
-    // period later. The chip loads a sync payload on the rising edge after
-    // the one that samples the last bit, 33 ticks after the frame starts.
-    // The choice and the frame are registered in phase 1, which is legal
-    // because pending flags, the bit count and the tick only move in the
-    // slot itself (the time base never reloads the tick into phase 2). The
-    // write stays combinational in the slot, since its data may arrive with
-    // its valid.
+    // The line register and the ODDRX1F each add a cycle, so a frame that
+    // starts in the slot in phase 0 reaches the pin in phase 2, with the
+    // falling edge of the forwarded clock, and is sampled half a period
+    // later. The chip loads a sync payload on the rising edge after the one
+    // that samples the last bit, 33 ticks after the slot, which is the tick
+    // of phase 3 plus 34. A reload or T0 between the choice and the slot
+    // leaves that payload stale, but each of them requests a sync of its
+    // own. The choice and the frame are registered in phase 3, which is
+    // legal because pending flags and the bit count only move in the slot.
+    // The write stays combinational in the slot, since its data may arrive
+    // with its valid.
     reg  [5:0]  bits_left;
     reg  [31:0] shift;
     reg  [30:0] frame;
@@ -89,10 +91,10 @@ module command_tx #(
 
     assign idle = bits_left[5];
 
-    wire        prepare      = phase == 2'd1;
+    wire        prepare      = phase == 2'd3;
     wire        free         = prepare && idle && !hold && run_filled[1];
     wire [15:0] burst_length = sweep_next ? SWEEP_BURST[15:0] : relock_burst;
-    wire [15:0] sync_time    = tick + 16'd33;
+    wire [15:0] sync_time    = tick + 16'd34;
     wire        start        = send_relock || send_sync || send_run;
     wire        write_take   = send_write && write_valid;
 
@@ -125,6 +127,15 @@ module command_tx #(
     end
 
     // ---------------------------------------------------------------------
+    // Forwarded clock
+    // ---------------------------------------------------------------------
+    // High at the pin in phases 0 and 1. This register and the ODDRX1F
+    // delay it by two cycles, so it is taken from the phase two ahead,
+    // which is the current phase plus two except across a phase step. A
+    // step therefore still gives one short or one long period.
+    wire forward_next = phase[1];
+
+    // ---------------------------------------------------------------------
     // Queue and shifter
     // ---------------------------------------------------------------------
     // The bit count runs from 31 down through zero, and its borrow is the
@@ -144,8 +155,8 @@ module command_tx #(
             clk40_d0       <= 1'b0;
             clk40_d1       <= 1'b0;
         end else begin
-            clk40_d0 <= phase[1] == 1'b0;
-            clk40_d1 <= phase[1] == 1'b0;
+            clk40_d0 <= forward_next;
+            clk40_d1 <= forward_next;
 
             // Requests
             if (send_relock) begin
