@@ -96,9 +96,10 @@ module time_base (
     // Three ticks are added: the copy trails the counter by its synchronizer
     // delay (about 1.3 ticks) and the handshake takes about as long again.
     // The load is made in phase 0 or at the wrap, so the count never moves
-    // into phase 2 and the command lines can take the sync time a cycle
-    // ahead. An acknowledge seen in phase 1 or 2 waits for the wrap and
-    // loads one tick more, which gives the same count from the wrap on.
+    // into phase 2. An acknowledge seen in phase 1 or 2 waits for the wrap
+    // and loads one tick more, which gives the same count from the wrap on.
+    // The forwarded clock stops while clk_link is in reset, so every load
+    // asks for a sync.
     localparam [1:0] R_IDLE    = 2'd0;
     localparam [1:0] R_REQUEST = 2'd1;
     localparam [1:0] R_LOADED  = 2'd2;
@@ -149,7 +150,7 @@ module time_base (
     // The step bends one period of the forwarded clock, so the command lines
     // are held idle across it. It is taken in phase 2, which keeps tick
     // increments at least two cycles apart for the Gray-coded copy. The
-    // lines choose their frame in phase 1, so the pending step itself is
+    // lines choose their frame in phase 3, so the pending step itself is
     // their hold. Once it has been seen for a cycle, no command line can
     // leave idle, so the ready flag may be taken a cycle late.
     reg        aligning;
@@ -308,6 +309,8 @@ module time_base (
                 t0_pending   <= 1'b0;
                 sync_request <= 1'b1;
             end
+            if (reload_now)
+                sync_request <= 1'b1;
 
             // Alignment after every lock of PLL_LINK
             if (!on_reference) begin
