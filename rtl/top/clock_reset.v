@@ -19,6 +19,7 @@ module clock_reset (
     input  wire [2:0]  domain_reset,
     input  wire [15:0] ref_stable_us,
     input  wire        links_ready,
+    input  wire        now_valid,
 
     output wire rst_link,
     output wire rst_proc,
@@ -30,6 +31,7 @@ module clock_reset (
     output reg  on_link_pll,
     output wire plls_locked,
     output reg  ref_flag,
+    output reg  ref_loss,
     output reg  ref_open,
     output reg  ref_close,
     output reg  link_pll_relocked
@@ -213,6 +215,34 @@ module clock_reset (
     wire ref_good = ref_in_window & link_lock_proc;
 
     // -----------------------------------------------------------------------
+    // Reference interval after a clk_proc reset
+    // -----------------------------------------------------------------------
+    // Every reset of clk_proc clears the ordering buffers' intervals but not
+    // the flag, which is also set from power-up. Once the buffers run again
+    // and the time copy is valid, a flag still set opens an interval again,
+    // and the flag is not cleared before that.
+    wire       proc_reset_source;
+    reg        reopen_pending;
+    reg  [4:0] reopen_wait;
+
+    always @(posedge clk_proc or posedge rst_regs_raw) begin
+        if (rst_regs_raw) begin
+            reopen_pending <= 1'b1;
+            reopen_wait    <= 5'd0;
+        end else if (proc_reset_source) begin
+            reopen_pending <= 1'b1;
+            reopen_wait    <= 5'd0;
+        end else if (reopen_pending) begin
+            if (!reopen_wait[4])
+                reopen_wait <= reopen_wait + 1'b1;
+            else if (now_valid)
+                reopen_pending <= 1'b0;
+        end
+    end
+
+    wire reopen = reopen_pending && reopen_wait[4] && now_valid;
+
+    // -----------------------------------------------------------------------
     // Switch sequence
     // -----------------------------------------------------------------------
     localparam S_LINK      = 3'd0;
@@ -240,11 +270,13 @@ module clock_reset (
             links_dropped     <= 1'b0;
             on_link_pll       <= 1'b0;
             ref_flag          <= 1'b1;
+            ref_loss          <= 1'b0;
             ref_open          <= 1'b0;
             ref_close         <= 1'b0;
             link_pll_relocked <= 1'b0;
         end else begin
-            ref_open          <= 1'b0;
+            ref_loss          <= 1'b0;
+            ref_open          <= reopen && ref_flag;
             ref_close         <= 1'b0;
             link_pll_relocked <= 1'b0;
             us_prescale       <= us_prescale == 7'd89 ? 7'd0 : us_prescale + 1'b1;
@@ -255,9 +287,11 @@ module clock_reset (
                     // pairs as a switch does, so it raises the reference flag
                     // until every pair has relocked.
                     if (domain_reset[0]) begin
-                        if (!ref_flag)
+                        if (!ref_flag) begin
+                            ref_loss <= 1'b1;
                             ref_open <= 1'b1;
-                        ref_flag     <= 1'b1;
+                        end
+                        ref_flag      <= 1'b1;
                         links_dropped <= 1'b0;
                     end else if (!links_ready)
                         links_dropped <= 1'b1;
@@ -265,12 +299,15 @@ module clock_reset (
                     if (!ref_good) begin
                         switch_hold <= 1'b1;
                         step_count  <= 7'd0;
-                        if (!ref_flag)
+                        if (!ref_flag) begin
+                            ref_loss <= 1'b1;
                             ref_open <= 1'b1;
+                        end
                         ref_flag    <= 1'b1;
                         on_link_pll <= 1'b0;
                         state       <= S_HOLD;
-                    end else if (ref_flag && links_ready && links_dropped && !domain_reset[0]) begin
+                    end else if (ref_flag && links_ready && links_dropped && !domain_reset[0] &&
+                                 !reopen_pending) begin
                         ref_flag  <= 1'b0;
                         ref_close <= 1'b1;
                     end
@@ -372,6 +409,8 @@ module clock_reset (
     // Domain resets
     // -----------------------------------------------------------------------
     wire datapath_reset = board_reset_async | soft_reset_hold;
+
+    assign proc_reset_source = soft_reset_hold | domain_hold[1];
 
     mfx_reset_sync u_link_rst (.clk(clk_link), .rst_in(datapath_reset | switch_hold | domain_hold[0]), .rst_out(rst_link));
     mfx_reset_sync u_proc_rst (.clk(clk_proc), .rst_in(datapath_reset | domain_hold[1]), .rst_out(rst_proc));

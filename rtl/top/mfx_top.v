@@ -50,11 +50,12 @@ module mfx_top #(
     wire clk_link, clk_proc, clk_sram, clk_tx, clk_txc;
     wire clk_rx = rgmii_rxc;
     wire rst_link, rst_proc, rst_sram, rst_tx, rst_rx, rst_regs;
-    wire on_link_pll, plls_locked, ref_flag, ref_open, ref_close, link_pll_relocked;
+    wire on_link_pll, plls_locked, ref_flag, ref_loss, ref_open, ref_close, link_pll_relocked;
     wire soft_reset_request;
     wire [2:0]  domain_reset;
     wire [15:0] ref_stable_us;
     wire        links_ready;
+    wire        now_valid;
 
     clock_reset u_clocks (
         .ref_clk_in        (ref_clk_in),
@@ -69,6 +70,7 @@ module mfx_top #(
         .domain_reset      (domain_reset),
         .ref_stable_us     (ref_stable_us),
         .links_ready       (links_ready),
+        .now_valid         (now_valid),
         .rst_link          (rst_link),
         .rst_proc          (rst_proc),
         .rst_sram          (rst_sram),
@@ -78,6 +80,7 @@ module mfx_top #(
         .on_link_pll       (on_link_pll),
         .plls_locked       (plls_locked),
         .ref_flag          (ref_flag),
+        .ref_loss          (ref_loss),
         .ref_open          (ref_open),
         .ref_close         (ref_close),
         .link_pll_relocked (link_pll_relocked)
@@ -108,7 +111,6 @@ module mfx_top #(
     wire [47:0] reload_tick;
     wire [47:0] time_now;
     wire [31:0] now_tick;
-    wire        now_valid;
     wire        t0_done;
     wire        trigger_valid, trigger_ready;
     wire [35:0] trigger_time;
@@ -731,8 +733,8 @@ module mfx_top #(
         end
     endgenerate
 
-    reg ref_open_count;
-    always @(posedge clk_proc) ref_open_count <= ref_open;
+    reg ref_loss_count;
+    always @(posedge clk_proc) ref_loss_count <= ref_loss;
 
     // A training failure is counted once, from the edge in clk_sram
     reg  train_fail_seen;
@@ -755,7 +757,7 @@ module mfx_top #(
     );
 
     assign count_pulse[319:256] = {
-        41'd0, count_requests_stale, train_fail_count, read_issued, tag_mismatch, ref_open_count, count_tx_datagram_errors, count_tx_frames, count_requests_replayed,
+        41'd0, count_requests_stale, train_fail_count, read_issued, tag_mismatch, ref_loss_count, count_tx_datagram_errors, count_tx_frames, count_requests_replayed,
         count_requests_executed, count_requests_rejected, count_requests_dropped, count_arp_requests,
         count_rx_header_errors, count_rx_dropped, count_rx_fcs_errors, count_rx_frames,
         datagram_count, record_count, cluster_count, late_count, trigger_lost_count | trigger_dropped,
