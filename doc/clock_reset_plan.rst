@@ -42,7 +42,8 @@ runs, one step after another, in clk_proc.
 2. Eight cycles later the DCSC is switched to PLL_LOCAL in its immediate mode.
 3. Sixteen cycles later the clk_link reset is released. The time counter
    reloads from its clk_proc copy through a handshake and adds the handshake
-   delay.
+   delay, and every chip receives a sync, since the forwarded clock stopped
+   while the domain was in reset.
 
 The return waits for the reference to stay inside its window for
 ``REF_STABLE``. The DCSC then goes back to PLL_LINK in its glitchless mode,
@@ -88,12 +89,15 @@ empties on both sides when either side is reset.
 Reset        Effect
 ============ =====================================================================================
 clk_link     Every pair sweeps its delay again as at start-up, asking its chip for a sweep
-             burst when it finds no clean step. The time counter reloads from its clk_proc copy within one tick. Characters
+             burst when it finds no clean step. The forwarded clock stops while the domain is
+             in reset. The time counter reloads from its clk_proc copy within one tick, and
+             every chip receives a sync. Characters
              and triggers in the crossing FIFOs are lost, and the loss intervals flag the records
              concerned. Triggers that arrive while the domain is in reset are lost.
 clk_proc     Every hit, item, cluster and record in clk_proc is lost. The SRAM epoch advances, so
              words returned for the old epoch are discarded and counted. The decoders resume at
-             the next marked hit boundary. The register file keeps its configuration.
+             the next marked hit boundary. The register file keeps its configuration. While
+             the reference flag is set, the reference interval is opened again.
 clk_sram     Reads in flight are lost, and the arbiter issues again every pending read that was
              issued. A coefficient write in flight is written again. Read training is not
              repeated.

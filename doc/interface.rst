@@ -78,8 +78,9 @@ trigger: a trigger that arrives while busy is asserted still makes an event.
 A chip receives the forwarded 40 MHz clock and its command line, and sends
 two pairs of 8b/10b characters. The framing, the hit and status words and the
 command frames are in specification sections 4 and 5. The image sends a sync
-to every chip after T0 and after a reference return, and a sync follows
-every relock request frame at once. It sends start and stop when ``CONTROL.RUN`` changes. A relock request
+to every chip after T0, after every reload of the time counter (power-up, a
+reset of clk_link, a soft reset and the switch to PLL_LOCAL) and after a
+reference return, and a sync follows every relock request frame at once. It sends start and stop when ``CONTROL.RUN`` changes. A relock request
 asks for a burst of ``RELOCK_BURST`` characters. A pair locks on 16
 consecutive K28.5 at one bit offset, and a pair at sustained peak relocks
 within 45 µs of the loss declaration once the line is restored.
@@ -339,7 +340,7 @@ Index        Counter
 271          register requests answered from the stored reply
 272          frames sent
 273          data datagrams cut short
-274          reference losses
+274          rises of the reference flag (a reference loss or a clk_link reset)
 275          tag or epoch mismatches of returned SRAM words
 276          SRAM hit reads issued by the arbiter, re-issues and reads lost in a
              clk_sram reset included

@@ -100,7 +100,9 @@ clk_link cycle, when the 2-bit phase count wraps. A copy of the counter is
 kept in clk_proc and is used to reload the clk_link counter after a reset of
 clk_link alone. The copy is advanced by a phase accumulator that adds 4 every
 clk_proc cycle modulo 9. After a reload the clk_link counter may differ from
-the true time by one tick, which the reference flag covers.
+the true time by one tick, which the reference flag covers. The forwarded
+clock stops while clk_link is in reset, so every reload is followed by a sync
+to every chip (section 5.2).
 
 Inside the processing chain a time is 36 bits: tick bits [31:0] in bits
 [35:4] and the fine time in bits [3:0]. Every comparison of two times is made
@@ -114,10 +116,12 @@ zero at the next phase wrap. The image then sends a time synchronization
 command to every chip (section 5.2). A write to ``T0_SOFT`` does the same.
 
 The 40 MHz clock forwarded to every chip is made from clk_link and the phase
-count by ODDRX1F. It is high in phases 0 and 1. After every PLL_LINK lock the
+count by ODDRX1F. It is high at the pin in phases 0 and 1, so a chip's tick
+starts with the image's. After every PLL_LINK lock the
 reference input is sampled in clk_link for 16 periods and the phase count is set so that phase 0 follows the sampled rising edge of the
 reference. A phase step waits until every command line is idle, and no frame
-is sent while the forwarded clock has its one short or long period. Only
+is sent while the forwarded clock has its one odd period (18.75, 12.5 or
+31.25 ns for a step of 1, 2 or 3 phases). Only
 then are the chips resynchronized. Every board on one reference therefore has
 the same phase, which the requirement for all pairs and boards to keep one
 phase needs (The New ROD Complex Requirements, UR102).
@@ -272,9 +276,10 @@ ending with its own status word (assumed chip behaviour).
 For a sync frame the image puts into the payload the value that bits [15:0]
 of its time counter will have at that edge, which is the tick at the start of
 the frame plus 33. Chip time then equals image time
-modulo 2\ :sup:`16` ticks. A sync is sent after T0 and after a reference
-return, in that order after any relock request in progress. A sync follows
-every relock request frame at once.
+modulo 2\ :sup:`16` ticks. A sync is sent after T0, after every reload of the
+time counter (power-up, a reset of clk_link, a soft reset and the switch to
+PLL_LOCAL) and after a reference return, in that order after any relock
+request in progress. A sync follows every relock request frame at once.
 
 5.3 Time extension
 ------------------
@@ -566,7 +571,10 @@ declaration less D and J to the time of the status word that ends the relock
 plus D and J. A data-loss interval runs from the time of a dropped word or hit
 less D and J to that time plus D and J. A reference interval covers every chip
 from the loss of the reference less D and J to the time the reference flag
-clears plus D and J. The data-loss interval of a dropped
+clears plus D and J. The flag is set from power-up, and a reference interval
+is open whenever it is set. After a reset of clk_proc or a soft reset the
+interval is opened again from the time the time copy is valid, less D and J,
+and the flag does not clear before that. The data-loss interval of a dropped
 hit is centred on the hit's own time, and that of a dropped word on the time
 the word was dropped. A chip's link-loss interval closes when every pair that
 opened it has closed. Each chip keeps four intervals of each kind. A fifth
