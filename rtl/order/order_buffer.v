@@ -51,6 +51,11 @@ module order_buffer (
     //
     // Insertion owns the RAM ports in even cycles and the release engine in
     // odd cycles. A late hit takes a store entry like any other hit.
+    //
+    // The list RAM holds two halves of 128 buckets each. Hits and closing use
+    // the half of the newest time. At a jump of time the other half takes
+    // over while the engine flushes the old one, so a hit taken during the
+    // flush goes into its own bucket and leaves at its release.
 
     // -----------------------------------------------------------------------
     // Time base
@@ -83,7 +88,6 @@ module order_buffer (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             phase         <= 1'b0;
-            due           <= 26'd0;
             margin        <= 21'd0;
             request_start <= 13'd0;
             request_end   <= 13'd0;
@@ -94,7 +98,6 @@ module order_buffer (
             ref_close_r   <= 1'b0;
         end else begin
             phase         <= ~phase;
-            due           <= due_tick[31:6];
             margin        <= {1'b0, release_delay, 4'd0} + {5'd0, join_time};
             request_start <= fine_start[22:10];
             request_end   <= fine_end[22:10];
@@ -106,36 +109,80 @@ module order_buffer (
         end
     end
 
+    always @(posedge clk)
+        due <= due_tick[31:6];
+
     wire even = !phase;
     wire odd  = phase;
+
+    // -----------------------------------------------------------------------
+    // List halves
+    // -----------------------------------------------------------------------
+    // After reset half 0 is swept with the hit ports held, and half 1 then in
+    // free RAM cycles. Which half the sweep holds is registered for the users
+    // of the RAM, and both are held while it clears half 0, which also covers
+    // the cycle in which it moves on to half 1.
+    reg        bank;
+    reg        running;
+    reg  [9:0] sweep_count;
+    reg  [1:0] half_busy;
+    reg        epoch;
+    reg        flushing;
+    wire       rebase;
+    wire       init_end;
+    wire       flush_done;
+    wire       sweep_write;
+
+    wire       jump_flip  = rebase && !flushing;
+    wire       sweeping   = !sweep_count[9];
+    wire       sweep_half = sweep_count[8];
+
+    always @(posedge clk)
+        half_busy <= sweeping ? (sweep_half ? 2'b10 : 2'b11) : 2'b00;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bank        <= 1'b0;
+            running     <= 1'b0;
+            sweep_count <= 10'd0;
+        end else begin
+            if (jump_flip)
+                bank <= ~bank;
+            if (init_end)
+                running <= 1'b1;
+            if (sweep_write)
+                sweep_count <= sweep_count + 10'd1;
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Bucket closing
     // -----------------------------------------------------------------------
     // One bucket closes a cycle while any is behind. Closing waits while 126
     // closed buckets are not yet sent, because their flags share the list
-    // words of 128 buckets. A
-    // gap of 2^16 buckets or more is a jump of time, after which closing
-    // restarts at the current bucket. The gap to the next closing point is
-    // registered a cycle ahead, and the jump is seen a cycle late. A closing
-    // in the cycle before an insert writes its list waits a cycle after it,
-    // since its flags take the list RAM port a cycle late.
+    // words of 128 buckets. A gap of 2^16 buckets or more is a jump of time,
+    // after which closing restarts at the current bucket in the other half,
+    // also while the old half is flushed. The gap to the next closing point
+    // is registered a cycle ahead, and the jump is seen a cycle late. A
+    // closing in the cycle before an insert writes its list waits a cycle
+    // after it, since its flags take the list RAM port a cycle late.
     reg  [25:0] closed;
     reg  [9:0]  gap_high;
     reg  [25:0] rel_seq;
-    reg         running;
-    reg         flushing;
+    reg  [25:0] release_base;
     reg  [6:0]  flush_stop;
     reg         jump;
     reg         behind;
     reg         room;
-    wire        init_end;
     wire        ins_write;
     reg         ins_second;
     reg         ins_place;
 
-    wire [7:0]  backlog   = closed[7:0] - rel_seq[7:0];
-    wire        rebase    = running && jump;
+    // The release point of the newest time, which is the engine's own
+    // except during a flush. A jump is only registered while running, which
+    // never ends outside reset.
+    wire [7:0]  backlog   = closed[7:0] - release_base[7:0];
+    assign      rebase    = jump;
     wire        may_close = behind && room;
     wire        evaluate  = may_close && !jump;
 
@@ -151,19 +198,20 @@ module order_buffer (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [25:0] gap_next   = gap_diff[26:1];
 
+    always @(posedge clk)
+        closed <= close_next;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            closed   <= 26'd0;
             gap_high <= 10'd0;
             jump     <= 1'b0;
             behind   <= 1'b0;
             room     <= 1'b0;
         end else begin
-            closed   <= close_next;
             gap_high <= gap_next[25:16];
             jump     <= running && !jump && gap_high != 10'd0;
             behind   <= !init_end && !rebase && gap_next != 26'd0;
-            room     <= running && !flushing && backlog < 8'd126 &&
+            room     <= running && backlog < 8'd126 && !half_busy[bank] &&
                         !(evaluate && odd && ins_second && ins_place);
         end
     end
@@ -176,7 +224,7 @@ module order_buffer (
     reg  [2:0]  bucket_flags;
     reg         flag_write;
     reg         flag_pending;
-    reg  [6:0]  flag_bucket;
+    reg  [7:0]  flag_bucket;
     reg  [11:0] flag_slots;
     wire [2:0]  flag_value = {|flag_slots[11:8], |flag_slots[7:4], |flag_slots[3:0]};
     wire        flag_due   = flag_write || flag_pending;
@@ -195,7 +243,7 @@ module order_buffer (
 
     always @(posedge clk) begin
         if (!flag_busy) begin
-            flag_bucket <= closed[6:0];
+            flag_bucket <= {bank, closed[6:0]};
             flag_slots  <= slot_counted;
         end
     end
@@ -219,9 +267,9 @@ module order_buffer (
     wire [12:0] link_rd;
 
     reg         list_wr_en;
-    reg  [7:0]  list_wr_addr;
+    reg  [8:0]  list_wr_addr;
     wire [24:0] list_wr_data;
-    reg  [7:0]  list_rd_addr;
+    reg  [8:0]  list_rd_addr;
     wire        list_rd_en;
     wire [24:0] list_rd;
     reg         flag_wr_en;
@@ -257,7 +305,7 @@ module order_buffer (
     // the list writes leave alone. No read meets a write of either lane.
     // Bits 26:25 only pad the list word to the lane boundary.
     (* no_rw_check *)
-    reg  [29:0] list_ram [0:255];
+    reg  [29:0] list_ram [0:511];
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [29:0] list_rd_word;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -281,13 +329,14 @@ module order_buffer (
     // -----------------------------------------------------------------------
     // Late queue
     // -----------------------------------------------------------------------
-    // A late entry holds the hit's store address, the low bits of the number
-    // of buckets closed when it was taken, its upper tick bits and tot[1:0].
-    // It leaves before the bucket of that number, which is never more than
-    // 128 buckets ahead of the engine. The flags follow a cycle later into
-    // their own RAM at the same place.
+    // A late entry holds the hit's store address, the time base it was taken
+    // in, the low bits of the number of buckets closed then, its upper tick
+    // bits and tot[1:0]. It leaves before the bucket of that number, which is
+    // never more than 128 buckets ahead of the engine, or at once once time
+    // has jumped since. The flags follow a cycle later into their own RAM at
+    // the same place.
     reg  [10:0] late_addr_ram [0:15];
-    reg  [35:0] late_ram      [0:15];
+    reg  [36:0] late_ram      [0:15];
     reg  [2:0]  late_flag_ram [0:15];
     reg  [4:0]  late_wr;
     reg  [4:0]  late_rd;
@@ -298,11 +347,12 @@ module order_buffer (
     wire        late_pop;
     wire        late_send;
     wire [3:0]  late_fetch_slot = late_rd[3:0] + {3'd0, late_send};
-    wire [35:0] late_head       = late_ram[late_rd[3:0]];
+    wire [36:0] late_head       = late_ram[late_rd[3:0]];
     wire [2:0]  late_head_flags = late_flag_ram[late_rd[3:0]];
     wire [10:0] late_fetch_addr = late_addr_ram[late_fetch_slot];
     reg  [10:0] late_head_addr;
     wire [7:0]  late_head_tag   = late_head[35:28];
+    wire        late_head_stale = late_head[36] != epoch;
     wire        late_empty      = late_wr == late_rd;
     wire        late_full       = late_wr == {~late_rd[4], late_rd[3:0]};
 
@@ -333,6 +383,8 @@ module order_buffer (
     reg  [1:0]  hold_late;
     reg  [1:0]  hold_span;
     reg  [7:0]  hold_tag   [0:1];
+    reg  [1:0]  hold_bank;
+    reg  [1:0]  hold_epoch;
     reg  [11:0] hold_live  [0:1];
     reg         hold_older;
 
@@ -354,17 +406,18 @@ module order_buffer (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0] behind0 = hit0_data[34:22] - closed[12:0];
     wire [12:0] behind1 = hit1_data[34:22] - closed[12:0];
-    wire [11:0] ahead0  = hit0_data[33:22] - rel_seq[11:0];
-    wire [11:0] ahead1  = hit1_data[33:22] - rel_seq[11:0];
+    wire [11:0] ahead0  = hit0_data[33:22] - release_base[11:0];
+    wire [11:0] ahead1  = hit1_data[33:22] - release_base[11:0];
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Insert selection, oldest hold first and pair 0 on a tie. An insert
     // takes two even cycles, the list read and then its write. It gives way
     // while a bucket may close, since closing needs the comparators, and
-    // while a dropped hit waits for its bounds.
+    // while a dropped hit waits for its bounds, and while its half is swept.
     reg         sel;
     wire        ins_first = even && running && !may_close && !ins_second && !overflow_wait &&
-                            !flag_write && hold_valid != 2'b00;
+                            !flag_write && hold_valid != 2'b00 &&
+                            !half_busy[hold_bank[sel]];
 
     // The selection is registered from the next state of the holds, so that
     // the insert and the late query start from a register.
@@ -395,8 +448,10 @@ module order_buffer (
                 hold_data[h] <= hit_data[h];
                 hold_late[h] <= h == 0 ? behind0[12] : behind1[12];
                 hold_span[h] <= h == 0 ? ahead0[11:7] != 5'd0 : ahead1[11:7] != 5'd0;
-                hold_tag[h]  <= closed[7:0];
-                hold_live[h] <= slot_live;
+                hold_tag[h]   <= closed[7:0];
+                hold_bank[h]  <= bank;
+                hold_epoch[h] <= epoch;
+                hold_live[h]  <= slot_live;
             end else begin
                 hold_live[h] <= hold_live[h] & ~slot_birth;
             end
@@ -455,7 +510,7 @@ module order_buffer (
     reg         refill_read;
 
     wire [6:0]  sel_slot   = sel_hit[28:22];
-    wire        sel_late   = hold_late[sel] || flushing;
+    wire        sel_late   = hold_late[sel];
     wire        sel_span   = hold_span[sel];
     wire        full       = held[11];
 
@@ -470,7 +525,7 @@ module order_buffer (
     always @(posedge clk) begin
         if (do_late) begin
             late_addr_ram[late_wr[3:0]] <= alloc_addr;
-            late_ram[late_wr[3:0]]      <= {hold_tag[sel], sel_hit[47:22], sel_hit[1:0]};
+            late_ram[late_wr[3:0]]      <= {hold_epoch[sel], hold_tag[sel], sel_hit[47:22], sel_hit[1:0]};
         end
         late_flag_addr <= late_wr[3:0];
         if (late_flag_write)
@@ -481,7 +536,7 @@ module order_buffer (
     reg  [7:0]  ins_tag;
     reg         ins_tail;
     reg  [10:0] ins_addr;
-    reg  [7:0]  ins_list;
+    reg  [8:0]  ins_list;
     reg  [1:0]  ins_extra;
     reg         ins_list_valid;
     reg  [10:0] ins_list_head;
@@ -520,7 +575,7 @@ module order_buffer (
         if (ins_first) begin
             ins_tag   <= hold_tag[sel];
             ins_addr  <= alloc_addr;
-            ins_list  <= {sel_slot, sel};
+            ins_list  <= {hold_bank[sel], sel_slot, sel};
             ins_extra <= sel_hit[1:0];
         end
         if (odd && ins_second) begin
@@ -559,8 +614,10 @@ module order_buffer (
     // in every odd cycle that skips its step.
     wire step  = odd && running && !flag_due;
 
-    // The release pointer counts the list RAM sweep after reset.
-    assign init_end = !running && rel_seq[8];
+    // The engine works in the old half during a flush.
+    wire eng_half = flushing ? ~bank : bank;
+
+    assign init_end = !running && sweep_count[8];
 
     // Late queue readiness is registered. A hit that is still held or being
     // inserted keeps every bucket from starting, until the registered late
@@ -570,7 +627,8 @@ module order_buffer (
         if (rst)
             late_ready <= 1'b0;
         else
-            late_ready <= !late_empty && !late_pop && (flushing || late_head_tag == rel_seq[7:0]);
+            late_ready <= !late_empty && !late_pop &&
+                          (late_head_stale || (!flushing && late_head_tag == rel_seq[7:0]));
     end
 
     // Only a hit bound for the bucket about to start, or a late hit that
@@ -593,7 +651,7 @@ module order_buffer (
     wire late_fetch   = step && (eng_state == ENG_IDLE || eng_state == ENG_MARK);
     assign late_pop   = late_send;
     wire start_bucket = step && eng_state == ENG_IDLE && !late_ready && !insert_open &&
-                        (flushing || backlog != 8'd0);
+                        (flushing || backlog != 8'd0) && !half_busy[eng_half];
     wire head_hit     = step && eng_state == ENG_HEAD && eng_list_valid;
     wire emit_hit     = step && eng_state == ENG_WALK && space;
     wire list_end     = emit_hit && eng_addr == eng_list_tail;
@@ -606,11 +664,27 @@ module order_buffer (
                         (list_end && !eng_pair);
     assign list_rd_en = ins_first || list_fetch;
 
-    // A flush sends the markers of all 128 buckets after the jump. Its last
+    // A flush sends the markers of all 128 buckets of the old half. Its last
     // marker is the one whose next bucket is the first it sent, and the
-    // release then restarts at the closing point.
-    wire [25:0] rel_step   = rel_seq + {25'd0, emit_mark || !running};
+    // release then goes on at the closing point the jump set, in the new
+    // half, where closing has gone on meanwhile.
+    wire [25:0] rel_step   = rel_seq + {25'd0, emit_mark};
     wire        flush_last = flushing && rel_step[6:0] == flush_stop;
+    assign      flush_done = emit_mark && flush_last;
+
+    wire        rel_follow = !running;
+
+    always @(posedge clk) begin
+        if (flush_done)
+            rel_seq <= release_base;
+        else if (rel_follow || emit_mark)
+            rel_seq <= rel_follow ? close_next : rel_step;
+
+        if (rel_follow || rebase)
+            release_base <= close_next;
+        else if (emit_mark && !flushing)
+            release_base <= rel_step;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -618,26 +692,23 @@ module order_buffer (
             eng_pair      <= 1'b0;
             eng_list_read <= 1'b0;
             walk_read     <= 1'b0;
-            running       <= 1'b0;
-            rel_seq       <= 26'd0;
             flushing      <= 1'b0;
+            epoch         <= 1'b0;
             flush_stop    <= 7'd0;
             pulse_marker  <= 1'b0;
         end else begin
             pulse_marker <= emit_mark;
 
-            // sweep count, then release pointer
-            if (!running || emit_mark)
-                rel_seq <= init_end || (emit_mark && flush_last) ? close_next : rel_step;
-            if (init_end)
-                running <= 1'b1;
-
-            if (rebase && !flushing) begin
+            // A jump during a flush starts no second one. The hits taken
+            // between the two jumps stay in the new half's buckets.
+            if (jump_flip) begin
                 flushing   <= 1'b1;
                 flush_stop <= rel_step[6:0];
-            end else if (emit_mark && flush_last) begin
+            end else if (flush_done) begin
                 flushing <= 1'b0;
             end
+            if (rebase)
+                epoch <= ~epoch;
 
             // read requests last one cycle
             if (even) begin
@@ -750,6 +821,12 @@ module order_buffer (
     // the tail's tot[1:0] comes from its list word.
     assign list_wr_data = {ins_write, ins_list_valid ? ins_list_head : ins_addr, ins_addr, ins_extra};
 
+    // The engine clears both list words of every bucket it sends, and the
+    // flags with the first, so a bucket that a flush sends before it closed
+    // carries no flags. The sweep takes every write cycle left free.
+    wire engine_write = step && eng_state == ENG_HEAD;
+    assign sweep_write = sweeping && !ins_write && !engine_write && !flag_store;
+
     always @(*) begin
         data_rd_en   = walk_next || head_hit || late_fetch;
         data_rd_addr = walk_next ? walk_link[10:0] : head_hit ? eng_list_head : late_fetch_addr;
@@ -762,23 +839,24 @@ module order_buffer (
         list_wr_en   = 1'b0;
         list_wr_addr = ins_list;
         flag_wr_en   = 1'b0;
-        flag_wr_data = flag_value;
-        if (!running && !rel_seq[8]) begin
-            list_wr_en   = 1'b1;
-            list_wr_addr = {rel_seq[6:0], rel_seq[7]};
-            flag_wr_en   = 1'b1;
-            flag_wr_data = 3'b000;
-        end else if (ins_write) begin
+        flag_wr_data = 3'b000;
+        if (ins_write) begin
             list_wr_en = 1'b1;
-        end else if (head_hit) begin
+        end else if (engine_write) begin
             list_wr_en   = 1'b1;
-            list_wr_addr = {rel_seq[6:0], eng_pair};
+            list_wr_addr = {eng_half, rel_seq[6:0], eng_pair};
+            flag_wr_en   = !eng_pair;
         end else if (flag_store) begin
             flag_wr_en   = 1'b1;
+            flag_wr_data = flag_value;
             list_wr_addr = {flag_bucket, 1'b0};
+        end else if (sweeping) begin
+            list_wr_en   = 1'b1;
+            list_wr_addr = {sweep_half, sweep_count[6:0], sweep_count[7]};
+            flag_wr_en   = 1'b1;
         end
-        list_rd_addr = even ? {sel_slot, sel} :
-                       {rel_seq[6:0], (eng_state == ENG_IDLE) ? 1'b0 : 1'b1};
+        list_rd_addr = even ? {hold_bank[sel], sel_slot, sel} :
+                       {eng_half, rel_seq[6:0], (eng_state == ENG_IDLE) ? 1'b0 : 1'b1};
     end
 
     // -----------------------------------------------------------------------
