@@ -109,6 +109,8 @@ module order_buffer (
         end
     end
 
+    // The due bucket follows the time during reset as well, so the closing
+    // point is current in the first cycle after it.
     always @(posedge clk)
         due <= due_tick[31:6];
 
@@ -116,16 +118,27 @@ module order_buffer (
     wire odd  = phase;
 
     // -----------------------------------------------------------------------
-    // List halves
+    // List halves and reset
     // -----------------------------------------------------------------------
-    // After reset half 0 is swept with the hit ports held, and half 1 then in
-    // free RAM cycles. Which half the sweep holds is registered for the users
-    // of the RAM, and both are held while it clears half 0, which also covers
-    // the cycle in which it moves on to half 1.
+    // A half must be clear before it is used. At a reset the half known to be
+    // clear takes over at once, and the other is swept in free RAM cycles.
+    // Only when neither is known clear (at power-up, or at a reset that comes
+    // during a flush or before the last sweep has ended) is the new half
+    // swept first, with the hit ports held.
+    //
+    // This state has no reset. The reset is seen through two flops and acted
+    // on in its third cycle, well inside the shortest domain reset. A half is
+    // marked clear a cycle after its last clear write and only if the reset
+    // is low then, so an event cut short by the reset never marks it.
+    reg        reset_meta, reset_seen, reset_last;
     reg        bank;
+    reg        clean;
+    reg        clean_half;
+    reg        clean_pending;
+    reg        sweep_home;
+    reg        sweep_both;
     reg        running;
     reg  [9:0] sweep_count;
-    reg  [1:0] half_busy;
     reg        epoch;
     reg        flushing;
     wire       rebase;
@@ -133,26 +146,72 @@ module order_buffer (
     wire       flush_done;
     wire       sweep_write;
 
-    wire       jump_flip  = rebase && !flushing;
-    wire       sweeping   = !sweep_count[9];
-    wire       sweep_half = sweep_count[8];
+    initial begin
+        reset_meta    = 1'b0;
+        reset_seen    = 1'b0;
+        reset_last    = 1'b0;
+        bank          = 1'b0;
+        clean         = 1'b0;
+        clean_half    = 1'b0;
+        clean_pending = 1'b0;
+        sweep_home    = 1'b0;
+        sweep_both    = 1'b1;
+        running       = 1'b0;
+    end
+
+    wire reset_begin = reset_seen && !reset_last;
+    wire jump_flip   = rebase && !flushing;
+
+    // The sweep clears the new half first when it must, then the other.
+    // Which half it holds is registered for the users of the RAM, and both
+    // are held while it clears the new one, which also covers the cycle in
+    // which it moves on to the other.
+    reg  [1:0] half_busy;
+    wire       sweeping    = sweep_both ? !sweep_count[9] : !sweep_count[8];
+    wire       sweep_spare = sweep_count[8] || !sweep_both;
+    wire       sweep_half  = sweep_home ^ sweep_spare;
+    wire       sweep_last  = sweep_write && sweep_spare && sweep_count[7:0] == 8'hFF;
 
     always @(posedge clk)
-        half_busy <= sweeping ? (sweep_half ? 2'b10 : 2'b11) : 2'b00;
+        half_busy <= sweeping ? (sweep_spare ? {sweep_half, !sweep_half} : 2'b11) : 2'b00;
+
+    // running is set in reset when the new half is clear, so the hit ports
+    // take a hit in the first cycle after it.
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        reset_meta    <= rst;
+        reset_seen    <= reset_meta;
+        reset_last    <= reset_seen;
+        clean_pending <= (flush_done || (sweep_last && bank == sweep_home && !flushing)) && !jump_flip;
+
+        if (!clean)
+            clean_half <= ~bank;
+
+        if (reset_begin) begin
+            if (clean)
+                bank <= clean_half;
+            sweep_home <= clean ? clean_half : bank;
+            sweep_both <= !clean;
+            clean      <= 1'b0;
+        end else if (jump_flip) begin
+            bank  <= ~bank;
+            clean <= 1'b0;
+        end else if (clean_pending && !rst) begin
+            clean <= 1'b1;
+        end
+
+        if (rst)
+            running <= !sweep_both;
+        else if (init_end)
+            running <= 1'b1;
+    end
+    /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            bank        <= 1'b0;
-            running     <= 1'b0;
+        if (rst)
             sweep_count <= 10'd0;
-        end else begin
-            if (jump_flip)
-                bank <= ~bank;
-            if (init_end)
-                running <= 1'b1;
-            if (sweep_write)
-                sweep_count <= sweep_count + 10'd1;
-        end
+        else if (sweep_write)
+            sweep_count <= sweep_count + 10'd1;
     end
 
     // -----------------------------------------------------------------------
@@ -186,9 +245,11 @@ module order_buffer (
     wire        may_close = behind && room;
     wire        evaluate  = may_close && !jump;
 
-    // The closing point follows the due bucket during the sweep after reset
-    // and takes it at a jump.
-    wire        follow     = !running || rebase;
+    // The closing point follows the due bucket in reset and during a sweep
+    // that holds the ports, and takes it at a jump.
+    /* verilator lint_off SYNCASYNCNET */
+    wire        follow     = !running || rebase || rst;
+    /* verilator lint_on SYNCASYNCNET */
     wire [25:0] close_base = follow ? due : closed;
     wire [25:0] close_next = close_base + {25'd0, evaluate};
 
@@ -396,8 +457,8 @@ module order_buffer (
     assign hit_data[0] = hit0_data;
     assign hit_data[1] = hit1_data;
 
-    assign hit0_ready = running && !hold_valid[0];
-    assign hit1_ready = running && !hold_valid[1];
+    assign hit0_ready = !rst && running && !hold_valid[0];
+    assign hit1_ready = !rst && running && !hold_valid[1];
 
     wire [1:0]  accept = hit_valid & {hit1_ready, hit0_ready};
 
@@ -617,7 +678,7 @@ module order_buffer (
     // The engine works in the old half during a flush.
     wire eng_half = flushing ? ~bank : bank;
 
-    assign init_end = !running && sweep_count[8];
+    assign init_end = !running && (!sweep_both || sweep_count[8]);
 
     // Late queue readiness is registered. A hit that is still held or being
     // inserted keeps every bucket from starting, until the registered late
@@ -672,7 +733,8 @@ module order_buffer (
     wire        flush_last = flushing && rel_step[6:0] == flush_stop;
     assign      flush_done = emit_mark && flush_last;
 
-    wire        rel_follow = !running;
+    /* verilator lint_off SYNCASYNCNET */
+    wire        rel_follow = !running || rst;
 
     always @(posedge clk) begin
         if (flush_done)
@@ -685,6 +747,7 @@ module order_buffer (
         else if (emit_mark && !flushing)
             release_base <= rel_step;
     end
+    /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

@@ -289,8 +289,10 @@ module mfx_top #(
 
     generate
         for (chip = 0; chip < CHIPS; chip = chip + 1) begin : g_order
+            // The buffer leaves reset once the time copy is valid, since it
+            // takes its first closing point from it.
             wire order_rst;
-            mfx_reset_sync u_rst (.clk(clk_proc), .rst_in(rst_proc), .rst_out(order_rst));
+            mfx_reset_sync u_rst (.clk(clk_proc), .rst_in(rst_proc || !now_valid), .rst_out(order_rst));
 
             order_buffer u_order (
                 .clk            (clk_proc),
