@@ -51,6 +51,11 @@ module order_buffer (
     //
     // Insertion owns the RAM ports in even cycles and the release engine in
     // odd cycles. A late hit takes a store entry like any other hit.
+    //
+    // The list RAM holds two halves of 128 buckets each. Hits and closing use
+    // the half of the newest time. At a jump of time the other half takes
+    // over while the engine flushes the old one, so a hit taken during the
+    // flush goes into its own bucket and leaves at its release.
 
     // -----------------------------------------------------------------------
     // Time base
@@ -83,7 +88,6 @@ module order_buffer (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             phase         <= 1'b0;
-            due           <= 26'd0;
             margin        <= 21'd0;
             request_start <= 13'd0;
             request_end   <= 13'd0;
@@ -94,7 +98,6 @@ module order_buffer (
             ref_close_r   <= 1'b0;
         end else begin
             phase         <= ~phase;
-            due           <= due_tick[31:6];
             margin        <= {1'b0, release_delay, 4'd0} + {5'd0, join_time};
             request_start <= fine_start[22:10];
             request_end   <= fine_end[22:10];
@@ -106,42 +109,147 @@ module order_buffer (
         end
     end
 
+    // The due bucket follows the time during reset as well, so the closing
+    // point is current in the first cycle after it.
+    always @(posedge clk)
+        due <= due_tick[31:6];
+
     wire even = !phase;
     wire odd  = phase;
+
+    // -----------------------------------------------------------------------
+    // List halves and reset
+    // -----------------------------------------------------------------------
+    // A half must be clear before it is used. At a reset the half known to be
+    // clear takes over at once, and the other is swept in free RAM cycles.
+    // Only when neither is known clear (at power-up, or at a reset that comes
+    // during a flush or before the last sweep has ended) is the new half
+    // swept first, with the hit ports held.
+    //
+    // This state has no reset. The reset is seen through two flops and acted
+    // on in its third cycle, well inside the shortest domain reset. A half is
+    // marked clear a cycle after its last clear write and only if the reset
+    // is low then, so an event cut short by the reset never marks it.
+    reg        reset_meta, reset_seen, reset_last;
+    reg        bank;
+    reg        clean;
+    reg        clean_half;
+    reg        clean_pending;
+    reg        sweep_home;
+    reg        sweep_both;
+    reg        running;
+    reg  [9:0] sweep_count;
+    reg        epoch;
+    reg        flushing;
+    wire       rebase;
+    wire       init_end;
+    wire       flush_done;
+    wire       sweep_write;
+
+    initial begin
+        reset_meta    = 1'b0;
+        reset_seen    = 1'b0;
+        reset_last    = 1'b0;
+        bank          = 1'b0;
+        clean         = 1'b0;
+        clean_half    = 1'b0;
+        clean_pending = 1'b0;
+        sweep_home    = 1'b0;
+        sweep_both    = 1'b1;
+        running       = 1'b0;
+    end
+
+    wire reset_begin = reset_seen && !reset_last;
+    wire jump_flip   = rebase && !flushing;
+
+    // The sweep clears the new half first when it must, then the other.
+    // Which half it holds is registered for the users of the RAM, and both
+    // are held while it clears the new one, which also covers the cycle in
+    // which it moves on to the other.
+    reg  [1:0] half_busy;
+    wire       sweeping    = sweep_both ? !sweep_count[9] : !sweep_count[8];
+    wire       sweep_spare = sweep_count[8] || !sweep_both;
+    wire       sweep_half  = sweep_home ^ sweep_spare;
+    wire       sweep_last  = sweep_write && sweep_spare && sweep_count[7:0] == 8'hFF;
+
+    always @(posedge clk)
+        half_busy <= sweeping ? (sweep_spare ? {sweep_half, !sweep_half} : 2'b11) : 2'b00;
+
+    // running is set in reset when the new half is clear, so the hit ports
+    // take a hit in the first cycle after it.
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        reset_meta    <= rst;
+        reset_seen    <= reset_meta;
+        reset_last    <= reset_seen;
+        clean_pending <= (flush_done || (sweep_last && bank == sweep_home && !flushing)) && !jump_flip;
+
+        if (!clean)
+            clean_half <= ~bank;
+
+        if (reset_begin) begin
+            if (clean)
+                bank <= clean_half;
+            sweep_home <= clean ? clean_half : bank;
+            sweep_both <= !clean;
+            clean      <= 1'b0;
+        end else if (jump_flip) begin
+            bank  <= ~bank;
+            clean <= 1'b0;
+        end else if (clean_pending && !rst) begin
+            clean <= 1'b1;
+        end
+
+        if (rst)
+            running <= !sweep_both;
+        else if (init_end)
+            running <= 1'b1;
+    end
+    /* verilator lint_on SYNCASYNCNET */
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            sweep_count <= 10'd0;
+        else if (sweep_write)
+            sweep_count <= sweep_count + 10'd1;
+    end
 
     // -----------------------------------------------------------------------
     // Bucket closing
     // -----------------------------------------------------------------------
     // One bucket closes a cycle while any is behind. Closing waits while 126
     // closed buckets are not yet sent, because their flags share the list
-    // words of 128 buckets. A
-    // gap of 2^16 buckets or more is a jump of time, after which closing
-    // restarts at the current bucket. The gap to the next closing point is
-    // registered a cycle ahead, and the jump is seen a cycle late. A closing
-    // in the cycle before an insert writes its list waits a cycle after it,
-    // since its flags take the list RAM port a cycle late.
+    // words of 128 buckets. A gap of 2^16 buckets or more is a jump of time,
+    // after which closing restarts at the current bucket in the other half,
+    // also while the old half is flushed. The gap to the next closing point
+    // is registered a cycle ahead, and the jump is seen a cycle late. A
+    // closing in the cycle before an insert writes its list waits a cycle
+    // after it, since its flags take the list RAM port a cycle late.
     reg  [25:0] closed;
     reg  [9:0]  gap_high;
     reg  [25:0] rel_seq;
-    reg         running;
-    reg         flushing;
+    reg  [25:0] release_base;
     reg  [6:0]  flush_stop;
     reg         jump;
     reg         behind;
     reg         room;
-    wire        init_end;
     wire        ins_write;
     reg         ins_second;
     reg         ins_place;
 
-    wire [7:0]  backlog   = closed[7:0] - rel_seq[7:0];
-    wire        rebase    = running && jump;
+    // The release point of the newest time, which is the engine's own
+    // except during a flush. A jump is only registered while running, which
+    // never ends outside reset.
+    wire [7:0]  backlog   = closed[7:0] - release_base[7:0];
+    assign      rebase    = jump;
     wire        may_close = behind && room;
     wire        evaluate  = may_close && !jump;
 
-    // The closing point follows the due bucket during the sweep after reset
-    // and takes it at a jump.
-    wire        follow     = !running || rebase;
+    // The closing point follows the due bucket in reset and during a sweep
+    // that holds the ports, and takes it at a jump.
+    /* verilator lint_off SYNCASYNCNET */
+    wire        follow     = !running || rebase || rst;
+    /* verilator lint_on SYNCASYNCNET */
     wire [25:0] close_base = follow ? due : closed;
     wire [25:0] close_next = close_base + {25'd0, evaluate};
 
@@ -151,19 +259,20 @@ module order_buffer (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [25:0] gap_next   = gap_diff[26:1];
 
+    always @(posedge clk)
+        closed <= close_next;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            closed   <= 26'd0;
             gap_high <= 10'd0;
             jump     <= 1'b0;
             behind   <= 1'b0;
             room     <= 1'b0;
         end else begin
-            closed   <= close_next;
             gap_high <= gap_next[25:16];
             jump     <= running && !jump && gap_high != 10'd0;
             behind   <= !init_end && !rebase && gap_next != 26'd0;
-            room     <= running && !flushing && backlog < 8'd126 &&
+            room     <= running && backlog < 8'd126 && !half_busy[bank] &&
                         !(evaluate && odd && ins_second && ins_place);
         end
     end
@@ -176,7 +285,7 @@ module order_buffer (
     reg  [2:0]  bucket_flags;
     reg         flag_write;
     reg         flag_pending;
-    reg  [6:0]  flag_bucket;
+    reg  [7:0]  flag_bucket;
     reg  [11:0] flag_slots;
     wire [2:0]  flag_value = {|flag_slots[11:8], |flag_slots[7:4], |flag_slots[3:0]};
     wire        flag_due   = flag_write || flag_pending;
@@ -195,7 +304,7 @@ module order_buffer (
 
     always @(posedge clk) begin
         if (!flag_busy) begin
-            flag_bucket <= closed[6:0];
+            flag_bucket <= {bank, closed[6:0]};
             flag_slots  <= slot_counted;
         end
     end
@@ -219,9 +328,9 @@ module order_buffer (
     wire [12:0] link_rd;
 
     reg         list_wr_en;
-    reg  [7:0]  list_wr_addr;
+    reg  [8:0]  list_wr_addr;
     wire [24:0] list_wr_data;
-    reg  [7:0]  list_rd_addr;
+    reg  [8:0]  list_rd_addr;
     wire        list_rd_en;
     wire [24:0] list_rd;
     reg         flag_wr_en;
@@ -257,7 +366,7 @@ module order_buffer (
     // the list writes leave alone. No read meets a write of either lane.
     // Bits 26:25 only pad the list word to the lane boundary.
     (* no_rw_check *)
-    reg  [29:0] list_ram [0:255];
+    reg  [29:0] list_ram [0:511];
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [29:0] list_rd_word;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -281,13 +390,14 @@ module order_buffer (
     // -----------------------------------------------------------------------
     // Late queue
     // -----------------------------------------------------------------------
-    // A late entry holds the hit's store address, the low bits of the number
-    // of buckets closed when it was taken, its upper tick bits and tot[1:0].
-    // It leaves before the bucket of that number, which is never more than
-    // 128 buckets ahead of the engine. The flags follow a cycle later into
-    // their own RAM at the same place.
+    // A late entry holds the hit's store address, the time base it was taken
+    // in, the low bits of the number of buckets closed then, its upper tick
+    // bits and tot[1:0]. It leaves before the bucket of that number, which is
+    // never more than 128 buckets ahead of the engine, or at once once time
+    // has jumped since. The flags follow a cycle later into their own RAM at
+    // the same place.
     reg  [10:0] late_addr_ram [0:15];
-    reg  [35:0] late_ram      [0:15];
+    reg  [36:0] late_ram      [0:15];
     reg  [2:0]  late_flag_ram [0:15];
     reg  [4:0]  late_wr;
     reg  [4:0]  late_rd;
@@ -298,11 +408,12 @@ module order_buffer (
     wire        late_pop;
     wire        late_send;
     wire [3:0]  late_fetch_slot = late_rd[3:0] + {3'd0, late_send};
-    wire [35:0] late_head       = late_ram[late_rd[3:0]];
+    wire [36:0] late_head       = late_ram[late_rd[3:0]];
     wire [2:0]  late_head_flags = late_flag_ram[late_rd[3:0]];
     wire [10:0] late_fetch_addr = late_addr_ram[late_fetch_slot];
     reg  [10:0] late_head_addr;
     wire [7:0]  late_head_tag   = late_head[35:28];
+    wire        late_head_stale = late_head[36] != epoch;
     wire        late_empty      = late_wr == late_rd;
     wire        late_full       = late_wr == {~late_rd[4], late_rd[3:0]};
 
@@ -333,6 +444,8 @@ module order_buffer (
     reg  [1:0]  hold_late;
     reg  [1:0]  hold_span;
     reg  [7:0]  hold_tag   [0:1];
+    reg  [1:0]  hold_bank;
+    reg  [1:0]  hold_epoch;
     reg  [11:0] hold_live  [0:1];
     reg         hold_older;
 
@@ -344,8 +457,8 @@ module order_buffer (
     assign hit_data[0] = hit0_data;
     assign hit_data[1] = hit1_data;
 
-    assign hit0_ready = running && !hold_valid[0];
-    assign hit1_ready = running && !hold_valid[1];
+    assign hit0_ready = !rst && running && !hold_valid[0];
+    assign hit1_ready = !rst && running && !hold_valid[1];
 
     wire [1:0]  accept = hit_valid & {hit1_ready, hit0_ready};
 
@@ -354,17 +467,18 @@ module order_buffer (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0] behind0 = hit0_data[34:22] - closed[12:0];
     wire [12:0] behind1 = hit1_data[34:22] - closed[12:0];
-    wire [11:0] ahead0  = hit0_data[33:22] - rel_seq[11:0];
-    wire [11:0] ahead1  = hit1_data[33:22] - rel_seq[11:0];
+    wire [11:0] ahead0  = hit0_data[33:22] - release_base[11:0];
+    wire [11:0] ahead1  = hit1_data[33:22] - release_base[11:0];
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Insert selection, oldest hold first and pair 0 on a tie. An insert
     // takes two even cycles, the list read and then its write. It gives way
     // while a bucket may close, since closing needs the comparators, and
-    // while a dropped hit waits for its bounds.
+    // while a dropped hit waits for its bounds, and while its half is swept.
     reg         sel;
     wire        ins_first = even && running && !may_close && !ins_second && !overflow_wait &&
-                            !flag_write && hold_valid != 2'b00;
+                            !flag_write && hold_valid != 2'b00 &&
+                            !half_busy[hold_bank[sel]];
 
     // The selection is registered from the next state of the holds, so that
     // the insert and the late query start from a register.
@@ -395,8 +509,10 @@ module order_buffer (
                 hold_data[h] <= hit_data[h];
                 hold_late[h] <= h == 0 ? behind0[12] : behind1[12];
                 hold_span[h] <= h == 0 ? ahead0[11:7] != 5'd0 : ahead1[11:7] != 5'd0;
-                hold_tag[h]  <= closed[7:0];
-                hold_live[h] <= slot_live;
+                hold_tag[h]   <= closed[7:0];
+                hold_bank[h]  <= bank;
+                hold_epoch[h] <= epoch;
+                hold_live[h]  <= slot_live;
             end else begin
                 hold_live[h] <= hold_live[h] & ~slot_birth;
             end
@@ -455,7 +571,7 @@ module order_buffer (
     reg         refill_read;
 
     wire [6:0]  sel_slot   = sel_hit[28:22];
-    wire        sel_late   = hold_late[sel] || flushing;
+    wire        sel_late   = hold_late[sel];
     wire        sel_span   = hold_span[sel];
     wire        full       = held[11];
 
@@ -470,7 +586,7 @@ module order_buffer (
     always @(posedge clk) begin
         if (do_late) begin
             late_addr_ram[late_wr[3:0]] <= alloc_addr;
-            late_ram[late_wr[3:0]]      <= {hold_tag[sel], sel_hit[47:22], sel_hit[1:0]};
+            late_ram[late_wr[3:0]]      <= {hold_epoch[sel], hold_tag[sel], sel_hit[47:22], sel_hit[1:0]};
         end
         late_flag_addr <= late_wr[3:0];
         if (late_flag_write)
@@ -481,7 +597,7 @@ module order_buffer (
     reg  [7:0]  ins_tag;
     reg         ins_tail;
     reg  [10:0] ins_addr;
-    reg  [7:0]  ins_list;
+    reg  [8:0]  ins_list;
     reg  [1:0]  ins_extra;
     reg         ins_list_valid;
     reg  [10:0] ins_list_head;
@@ -520,7 +636,7 @@ module order_buffer (
         if (ins_first) begin
             ins_tag   <= hold_tag[sel];
             ins_addr  <= alloc_addr;
-            ins_list  <= {sel_slot, sel};
+            ins_list  <= {hold_bank[sel], sel_slot, sel};
             ins_extra <= sel_hit[1:0];
         end
         if (odd && ins_second) begin
@@ -559,8 +675,10 @@ module order_buffer (
     // in every odd cycle that skips its step.
     wire step  = odd && running && !flag_due;
 
-    // The release pointer counts the list RAM sweep after reset.
-    assign init_end = !running && rel_seq[8];
+    // The engine works in the old half during a flush.
+    wire eng_half = flushing ? ~bank : bank;
+
+    assign init_end = !running && (!sweep_both || sweep_count[8]);
 
     // Late queue readiness is registered. A hit that is still held or being
     // inserted keeps every bucket from starting, until the registered late
@@ -570,7 +688,8 @@ module order_buffer (
         if (rst)
             late_ready <= 1'b0;
         else
-            late_ready <= !late_empty && !late_pop && (flushing || late_head_tag == rel_seq[7:0]);
+            late_ready <= !late_empty && !late_pop &&
+                          (late_head_stale || (!flushing && late_head_tag == rel_seq[7:0]));
     end
 
     // Only a hit bound for the bucket about to start, or a late hit that
@@ -593,7 +712,7 @@ module order_buffer (
     wire late_fetch   = step && (eng_state == ENG_IDLE || eng_state == ENG_MARK);
     assign late_pop   = late_send;
     wire start_bucket = step && eng_state == ENG_IDLE && !late_ready && !insert_open &&
-                        (flushing || backlog != 8'd0);
+                        (flushing || backlog != 8'd0) && !half_busy[eng_half];
     wire head_hit     = step && eng_state == ENG_HEAD && eng_list_valid;
     wire emit_hit     = step && eng_state == ENG_WALK && space;
     wire list_end     = emit_hit && eng_addr == eng_list_tail;
@@ -606,11 +725,29 @@ module order_buffer (
                         (list_end && !eng_pair);
     assign list_rd_en = ins_first || list_fetch;
 
-    // A flush sends the markers of all 128 buckets after the jump. Its last
+    // A flush sends the markers of all 128 buckets of the old half. Its last
     // marker is the one whose next bucket is the first it sent, and the
-    // release then restarts at the closing point.
-    wire [25:0] rel_step   = rel_seq + {25'd0, emit_mark || !running};
+    // release then goes on at the closing point the jump set, in the new
+    // half, where closing has gone on meanwhile.
+    wire [25:0] rel_step   = rel_seq + {25'd0, emit_mark};
     wire        flush_last = flushing && rel_step[6:0] == flush_stop;
+    assign      flush_done = emit_mark && flush_last;
+
+    /* verilator lint_off SYNCASYNCNET */
+    wire        rel_follow = !running || rst;
+
+    always @(posedge clk) begin
+        if (flush_done)
+            rel_seq <= release_base;
+        else if (rel_follow || emit_mark)
+            rel_seq <= rel_follow ? close_next : rel_step;
+
+        if (rel_follow || rebase)
+            release_base <= close_next;
+        else if (emit_mark && !flushing)
+            release_base <= rel_step;
+    end
+    /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -618,26 +755,23 @@ module order_buffer (
             eng_pair      <= 1'b0;
             eng_list_read <= 1'b0;
             walk_read     <= 1'b0;
-            running       <= 1'b0;
-            rel_seq       <= 26'd0;
             flushing      <= 1'b0;
+            epoch         <= 1'b0;
             flush_stop    <= 7'd0;
             pulse_marker  <= 1'b0;
         end else begin
             pulse_marker <= emit_mark;
 
-            // sweep count, then release pointer
-            if (!running || emit_mark)
-                rel_seq <= init_end || (emit_mark && flush_last) ? close_next : rel_step;
-            if (init_end)
-                running <= 1'b1;
-
-            if (rebase && !flushing) begin
+            // A jump during a flush starts no second one. The hits taken
+            // between the two jumps stay in the new half's buckets.
+            if (jump_flip) begin
                 flushing   <= 1'b1;
                 flush_stop <= rel_step[6:0];
-            end else if (emit_mark && flush_last) begin
+            end else if (flush_done) begin
                 flushing <= 1'b0;
             end
+            if (rebase)
+                epoch <= ~epoch;
 
             // read requests last one cycle
             if (even) begin
@@ -750,6 +884,12 @@ module order_buffer (
     // the tail's tot[1:0] comes from its list word.
     assign list_wr_data = {ins_write, ins_list_valid ? ins_list_head : ins_addr, ins_addr, ins_extra};
 
+    // The engine clears both list words of every bucket it sends, and the
+    // flags with the first, so a bucket that a flush sends before it closed
+    // carries no flags. The sweep takes every write cycle left free.
+    wire engine_write = step && eng_state == ENG_HEAD;
+    assign sweep_write = sweeping && !ins_write && !engine_write && !flag_store;
+
     always @(*) begin
         data_rd_en   = walk_next || head_hit || late_fetch;
         data_rd_addr = walk_next ? walk_link[10:0] : head_hit ? eng_list_head : late_fetch_addr;
@@ -762,23 +902,24 @@ module order_buffer (
         list_wr_en   = 1'b0;
         list_wr_addr = ins_list;
         flag_wr_en   = 1'b0;
-        flag_wr_data = flag_value;
-        if (!running && !rel_seq[8]) begin
-            list_wr_en   = 1'b1;
-            list_wr_addr = {rel_seq[6:0], rel_seq[7]};
-            flag_wr_en   = 1'b1;
-            flag_wr_data = 3'b000;
-        end else if (ins_write) begin
+        flag_wr_data = 3'b000;
+        if (ins_write) begin
             list_wr_en = 1'b1;
-        end else if (head_hit) begin
+        end else if (engine_write) begin
             list_wr_en   = 1'b1;
-            list_wr_addr = {rel_seq[6:0], eng_pair};
+            list_wr_addr = {eng_half, rel_seq[6:0], eng_pair};
+            flag_wr_en   = !eng_pair;
         end else if (flag_store) begin
             flag_wr_en   = 1'b1;
+            flag_wr_data = flag_value;
             list_wr_addr = {flag_bucket, 1'b0};
+        end else if (sweeping) begin
+            list_wr_en   = 1'b1;
+            list_wr_addr = {sweep_half, sweep_count[6:0], sweep_count[7]};
+            flag_wr_en   = 1'b1;
         end
-        list_rd_addr = even ? {sel_slot, sel} :
-                       {rel_seq[6:0], (eng_state == ENG_IDLE) ? 1'b0 : 1'b1};
+        list_rd_addr = even ? {hold_bank[sel], sel_slot, sel} :
+                       {eng_half, rel_seq[6:0], (eng_state == ENG_IDLE) ? 1'b0 : 1'b1};
     end
 
     // -----------------------------------------------------------------------
