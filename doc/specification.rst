@@ -328,9 +328,19 @@ when both wait. The pairs' bit offsets and the crossing put up to 6 clk_proc
 cycles between them, so for hits of the two pairs whose first characters
 reach the pins within 6 clk_proc cycles of each other the order is free. A
 hit 128 or more buckets after the oldest bucket not yet released is dropped
-as an overflow, so ``RELEASE_DELAY`` is at most 8,000 ticks. If ``now`` goes backward, or runs more than 2\ :sup:`16` buckets
-ahead of the oldest unreleased bucket, all 128 buckets are released with their
-markers and release restarts at the current time.
+as an overflow, so ``RELEASE_DELAY`` is at most 8,000 ticks.
+
+If ``now`` goes backward, or runs more than 2\ :sup:`16` buckets ahead of the
+oldest unreleased bucket, the 128 buckets not yet released are released in
+order with their hits and markers. Closing restarts at once at the bucket due
+at the new time, and every hit accepted from then on is judged and placed by
+the new time. Its bucket is released after the last marker of the flush, and
+a late hit accepted after the jump leaves ahead of its bucket after the flush.
+A bucket released by the flush before it closed carries no interval flags. A
+jump before the flush has ended starts no second flush, and the hits accepted
+between the two jumps leave with the newest time's buckets that share their
+slot.
+
 A hit that finds the buffer full is dropped, counted in ``ORDER_OVERFLOWS``,
 and opens a data-loss flag interval (section 10.2).
 
