@@ -55,6 +55,11 @@ INIT_CYCLE = 256
 BUCKETS = 128
 FLUSH_CYCLES = 4096
 NO_BOUND = 1 << 73
+OPTIONAL = 1 << 74
+# The flush releases the 128 buckets from the oldest one not yet sent, so a
+# pattern whose output is behind at the jump sends the markers of as many
+# empty buckets fewer at the flush's end; those markers may be left out.
+FLUSH_SPARE = 16
 
 
 class Case:
@@ -196,6 +201,7 @@ def expected_items(case):
     closing_cycle = {}
     released = []
     flushed = set()
+    spare = set()
     bucket_flags = {}
     buckets = {}
     late = {}
@@ -240,11 +246,13 @@ def expected_items(case):
             if gap >= 1 << 16:
                 # A jump of time: every bucket leaves, and closing restarts
                 assert cycle == case.jump_cycle + 1
-                for _ in range(BUCKETS):
+                for index in range(BUCKETS):
                     bucket_flags[closed] = intervals.flags(closed)
                     closing_cycle[closed] = cycle
                     released.append(closed)
                     flushed.add(closed)
+                    if index >= BUCKETS - FLUSH_SPARE:
+                        spare.add(closed)
                     closed = (closed + 1) & MASK26
                 closed = case.due(cycle)
             elif gap >= 1:
@@ -276,7 +284,8 @@ def expected_items(case):
     for bucket in released:
         if closing_cycle[bucket] > case.cycles - 600:
             break
-        for word in late.pop(bucket, []):
+        late_words = late.pop(bucket, [])
+        for word in late_words:
             items.append((word, 0))
         lists = buckets.pop(bucket, ([], []))
         for pair in (0, 1):
@@ -285,6 +294,8 @@ def expected_items(case):
         marker = marker_word((bucket + 1) << 6)
         if case.jump_cycle and 0 <= closing_cycle[bucket] - case.jump_cycle < FLUSH_CYCLES:
             marker |= NO_BOUND
+        if bucket in spare and not late_words and lists == ([], []):
+            marker |= OPTIONAL
         items.append((marker, closing_cycle[bucket]))
     assert not buckets, "hits left in buckets past the end of the run"
     assert not late, "late hits left past the end of the run"

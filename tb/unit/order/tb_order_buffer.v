@@ -79,6 +79,7 @@ module tb_order_buffer;
     integer count_late [0:DUTS-1];
     integer count_drop [0:DUTS-1];
     integer count_mark [0:DUTS-1];
+    integer skipped    [0:DUTS-1];
     integer level_max  [0:DUTS-1];
     integer last_mark  [0:DUTS-1];
     integer stall_left [0:DUTS-1];
@@ -142,7 +143,7 @@ module tb_order_buffer;
 
         for (i = 0; i < DUTS; i = i + 1) begin
             got[i] = 0; count_hit[i] = 0; count_late[i] = 0; count_drop[i] = 0;
-            count_mark[i] = 0; level_max[i] = 0; last_mark[i] = 0;
+            count_mark[i] = 0; level_max[i] = 0; last_mark[i] = 0; skipped[i] = 0;
             stall_left[i] = 0; run_left[i] = 0;
         end
 
@@ -215,6 +216,12 @@ module tb_order_buffer;
             // outputs leaving at the end of this cycle
             for (i = 0; i < DUTS; i = i + 1) begin
                 if (item_valid[i] && item_ready[i]) begin
+                    // spare markers at the end of a flush may be left out (bit 74)
+                    while (got[i] < n_expect && expected[got[i]][74] &&
+                           item_data[i] !== expected[got[i]][72:0]) begin
+                        got[i]     = got[i] + 1;
+                        skipped[i] = skipped[i] + 1;
+                    end
                     if (got[i] < n_expect) begin
                         if (item_data[i] !== expected[got[i]][72:0]) begin
                             $display("  dut %0d item %0d: got %019h expected %019h", i, got[i],
@@ -258,8 +265,10 @@ module tb_order_buffer;
         // Totals
         // -------------------------------------------------------------------
         for (i = 0; i < DUTS; i = i + 1) begin
-            $display("dut %0d: %0d items, %0d hits in, %0d late, %0d dropped, %0d markers, level max %0d",
-                     i, got[i], count_hit[i], count_late[i], count_drop[i], count_mark[i], level_max[i]);
+            $display("dut %0d: %0d items, %0d hits in, %0d late, %0d dropped, %0d markers (%0d spare left out), level max %0d",
+                     i, got[i], count_hit[i], count_late[i], count_drop[i], count_mark[i], skipped[i],
+                     level_max[i]);
+            if (skipped[i] > 0 && i == 0) fail("spare markers left out without a stall");
             if (got[i] < n_expect)        fail("fewer items than expected");
             if (count_hit[i] != n_hits)   fail("hit count differs");
             if (count_late[i] != expect_late) fail("late count differs");
