@@ -23,25 +23,34 @@ module DCSC #(
     // MODESEL high the change is immediate. Otherwise the output waits low
     // until the old clock falls and then until the new clock falls.
     reg use_clk1;
-    initial use_clk1 = 1'b0;
+    reg gate;
+
+    initial begin
+        use_clk1 = 1'b0;
+        gate     = 1'b1;
+    end
 
     wire want_clk1 = SEL1 & ~SEL0;
 
+    // The immediate mode is a plain multiplexer, so it also ends a
+    // glitchless change left waiting, such as one started on the random
+    // select of the first instants.
     always @(want_clk1 or MODESEL) begin
-        if (MODESEL)
+        if (MODESEL) begin
             use_clk1 = want_clk1;
+            gate     = 1'b1;
+        end
     end
 
     // An immediate select that already holds its value at the start raises
     // no event, so it is taken once here.
     initial begin
         #1;
-        if (MODESEL)
+        if (MODESEL) begin
             use_clk1 = want_clk1;
+            gate     = 1'b1;
+        end
     end
-
-    reg gate;
-    initial gate = 1'b1;
 
     always @(negedge CLK0 or negedge CLK1) begin
         if (!MODESEL && want_clk1 != use_clk1) begin
