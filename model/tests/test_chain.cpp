@@ -254,6 +254,36 @@ TEST(chain_flag_edges) {
     CHECK_EQ(unpack_event_record(output.events[1]).flags, uint8_t(kFlagLinkLoss));
 }
 
+// A reference flag already set at T0 is an edge at time zero, so its interval
+// starts D and J before T0. The hit at tick 1000 carries R, and the one at tick
+// 4000, whose bucket starts after the close at tick 1500 plus D and J, does not.
+TEST(chain_reference_flag_at_t0) {
+    ModelInput input = idle_input(12000);
+    input.registers.release_delay = 1024;
+    place(input.pairs[0], 1500, hit_word(10, 20, 1000, 50));
+    place(input.pairs[0], 3200, hit_word(40, 20, 4000, 50));
+    input.flag_edges_given = true;
+    input.flag_edges = {
+        {0, FlagEdge::Kind::ReferenceOpen, 0},
+        {24000, FlagEdge::Kind::ReferenceClose, 0},
+    };
+    ModelOutput output = run_model(input);
+
+    CHECK_EQ(output.clusters[0].size(), size_t(2));
+    CHECK_EQ(unpack_cluster_record(output.clusters[0][0]).flags, uint8_t(kFlagReference));
+    CHECK_EQ(unpack_cluster_record(output.clusters[0][1]).flags, 0);
+
+    input.registers.mode = 1;
+    input.triggers = {16000 + 320, 64000 + 320};
+    output = run_model(input);
+    CHECK_EQ(output.events.size(), size_t(2));
+    CHECK_EQ(unpack_event_record(output.events[0]).flags, uint8_t(kFlagReference));
+    CHECK_EQ(unpack_event_record(output.events[1]).flags, 0);
+    CHECK_EQ(output.clusters[0].size(), size_t(2));
+    CHECK_EQ(unpack_cluster_record(output.clusters[0][0]).flags, uint8_t(kFlagReference));
+    CHECK_EQ(unpack_cluster_record(output.clusters[0][1]).flags, 0);
+}
+
 // A gap in the slots is a loss, realigned by the next 16 commas
 TEST(chain_gap_in_slots) {
     ModelInput input = idle_input(6000);

@@ -118,7 +118,9 @@ The following choices are made where the specification leaves a point open.
 2. After any loss the pair ignores characters until 16 consecutive K28.5 have been received.
 3. When `flag_events.txt` is present it gives every link-loss, receiver data-loss and reference
    edge. Without it the model opens a link-loss interval at its own loss declarations, closes it at
-   the next status word of that pair, and opens a data-loss interval at every word it drops.
+   the next status word of that pair, and opens a data-loss interval at every word it drops. A
+   `ref_open` at time zero stands for a reference flag already set at T0, so its interval starts D
+   and J before T0 and covers every record from the start.
 4. A data-loss interval of an ordering overflow is centred on the time of the dropped hit. One of
    a dropped word is centred on the time the word was dropped.
 5. Interval ends are inclusive. A fifth interval extends the newest one to the new end, or leaves
