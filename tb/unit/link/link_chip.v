@@ -104,13 +104,6 @@ module link_chip #(
             counter = counter + 16'd1;
         end
 
-        // The image counter holds its value for two clk_link cycles around
-        // this edge, so the comparison is free of races.
-        if (synced && check_time && counter !== image_tick[15:0]) begin
-            sync_error = 1'b1;
-            $display("%t chip: counter %h, image tick %h", $time, counter, image_tick[15:0]);
-        end
-
         if (receiving) begin
             frame    = {frame[30:0], cmd};
             received = received + 6'd1;
@@ -122,6 +115,16 @@ module link_chip #(
             receiving = 1'b1;
             frame     = 32'd1;
             received  = 6'd1;
+        end
+    end
+
+    // The image's tick starts at this edge too, so both counts are read
+    // 1 ps after it.
+    always @(posedge clk40) begin
+        #1;
+        if (synced && check_time && counter !== image_tick[15:0]) begin
+            sync_error = 1'b1;
+            $display("%t chip: counter %h, image tick %h", $time, counter, image_tick[15:0]);
         end
     end
 

@@ -409,6 +409,82 @@ module tb_time_base;
     endtask
 
     // ---------------------------------------------------------------------
+    // Forwarded clock against the phase count
+    // ---------------------------------------------------------------------
+    // The clock must be high in phases 0 and 1, so that the chip's tick
+    // starts with the image's. Reset and phase steps are left out for eight
+    // cycles.
+    integer   clock_errors     = 0;
+    integer   clock_checks     = 0;
+    integer   clock_settle     = 8;
+    reg [1:0] clock_phase_last = 2'd0;
+
+    always @(posedge clk_link or negedge clk_link) begin
+        #1;
+        if (rst_link) begin
+            clock_settle = 8;
+        end else if (clk_link) begin
+            if (phase !== clock_phase_last + 2'd1)
+                clock_settle = 8;
+            else if (clock_settle > 0)
+                clock_settle = clock_settle - 1;
+            clock_phase_last = phase;
+        end
+        if (clock_settle == 0) begin
+            clock_checks = clock_checks + 1;
+            if (chip_clk !== !phase[1]) begin
+                clock_errors = clock_errors + 1;
+                if (clock_errors < 5)
+                    $display("%t FAIL forwarded clock %b in phase %0d", $time, chip_clk, phase);
+            end
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    // Trigger stamps against the chip's counter
+    // ---------------------------------------------------------------------
+    // A trigger raised d after a rising edge of the forwarded clock must be
+    // stamped 16 x the chip's tick plus d in fine units, within the phase
+    // in which it is first sampled.
+    time    chip_rise         = 0;
+    real    chip_expected     [0:1023];
+    reg     chip_judged       [0:1023];
+    integer chip_stamp_index  = 0;
+    integer chip_stamp_checks = 0;
+    integer chip_stamp_errors = 0;
+    real    chip_difference;
+
+    always @(posedge chip_clk)
+        chip_rise = $time;
+
+    always @(posedge trigger_pin) begin
+        if (stamp_keep) begin
+            chip_expected[stamp_count] = 16.0 * u_chip.counter + ($time - chip_rise) / 1562.5;
+            chip_judged[stamp_count]   = check_time && chip_synced;
+        end
+    end
+
+    always @(posedge clk_proc) begin
+        if (trigger_valid && trigger_ready) begin
+            if (chip_judged[chip_stamp_index]) begin
+                chip_difference = trigger_time[19:0] - chip_expected[chip_stamp_index];
+                if (chip_difference >= 524288.0)
+                    chip_difference = chip_difference - 1048576.0;
+                else if (chip_difference < -524288.0)
+                    chip_difference = chip_difference + 1048576.0;
+                chip_stamp_checks = chip_stamp_checks + 1;
+                if (chip_difference > 4.0 || chip_difference < -4.0) begin
+                    chip_stamp_errors = chip_stamp_errors + 1;
+                    if (chip_stamp_errors < 5)
+                        $display("%t FAIL trigger stamp %0d, chip time %0.2f", $time, trigger_time[19:0],
+                                 chip_expected[chip_stamp_index]);
+                end
+            end
+            chip_stamp_index = chip_stamp_index + 1;
+        end
+    end
+
+    // ---------------------------------------------------------------------
     // Sequence tasks
     // ---------------------------------------------------------------------
     time    deadline;
@@ -674,7 +750,11 @@ module tb_time_base;
         check(copy_errors == 0, "copy left the counter");
         check(line_errors == 0, "command line timing");
         check(phase_errors == 0, "phase alignment");
+        check(clock_errors == 0 && clock_checks > 10000, "forwarded clock not high in phases 0 and 1");
+        check(chip_stamp_errors == 0 && chip_stamp_checks >= 76, "trigger stamps off the chip's time");
         $display("frames %0d, triggers %0d, phase checks %0d", frame_count, stamp_checked, phase_checks);
+        $display("forwarded clock: %0d levels checked, %0d outside phases 0 and 1; stamps against chip time: %0d checked, %0d off by more than a phase",
+                 clock_checks, clock_errors, chip_stamp_checks, chip_stamp_errors);
         if (failures != 0) begin
             $display("tb_time_base: %0d failures", failures);
             $fatal(1, "tb_time_base failed");
