@@ -423,6 +423,84 @@ def join_time_of(generated_dir):
     return join_time
 
 
+def reference_spans(path):
+    """Image times from each setting of the reference flag to its clearing,
+    the last one open when the run ended with the flag set."""
+    if not os.path.exists(path):
+        raise CompareError(f"{path} missing")
+    spans = []
+    start = None
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) != 2:
+                continue
+            if parts[1] == "set" and start is None:
+                start = int(parts[0])
+            elif parts[1] == "clear" and start is not None:
+                spans.append((start, int(parts[0])))
+                start = None
+    if start is not None:
+        spans.append((start, None))
+    return spans
+
+
+def reference_check(run_dir, generated_dir, clusters, events, report):
+    """Records made while the reference flag is set carry R, and records made
+    once it has cleared, beyond the release delay, join time and one bucket
+    for a cluster and beyond the window for an event, carry none. Each kind
+    must be seen while the flag is set, and after it has cleared when it
+    clears during the run. Returns the number of failures."""
+    spans = reference_spans(os.path.join(run_dir, "reference_flag.txt"))
+    margin = register_of(generated_dir, 0x14, 5440) * FINE_PER_TICK + join_time_of(generated_dir)
+    bucket = 64 * FINE_PER_TICK
+    window_pre = register_of(generated_dir, 0x1C, 320)
+    settle = 640
+    spread = 2 * 640
+    report("reference flag: " + (", ".join(f"set {a} to {'end' if b is None else b}" for a, b in spans) or "never set"))
+
+    def set_at(time):
+        return any(begin <= time and (end is None or time <= end) for begin, end in spans)
+
+    def clear_beyond(first, last, reach):
+        return not set_at(first) and all((end is not None and end + reach < first) or begin > last + reach
+                                         for begin, end in spans)
+
+    failures = 0
+    for kind, records, reach, time_of in (
+            ("cluster", [r for chip in sorted(clusters) for r in clusters[chip]], margin + bucket,
+             lambda r: field(r, 45, 36)),
+            ("event", events, margin + window_pre + settle, lambda r: field(r, 80, 36))):
+        with_flag = [0, 0]
+        without_flag = [0, 0]
+        shown = 0
+        for record in records:
+            time = time_of(record)
+            last = time + (spread if kind == "cluster" else settle)
+            if set_at(time) and (kind == "cluster" or set_at(last)):
+                expected = 1
+            elif clear_beyond(time, last, reach):
+                expected = 0
+            else:
+                continue
+            flagged = field(record, 148, 8) >> 1 & 1
+            (with_flag if flagged else without_flag)[expected] += 1
+            if flagged != expected:
+                failures += 1
+                if shown < 4:
+                    shown += 1
+                    report(f"  {kind} record at time {time} {'lacks' if expected else 'carries'} R: "
+                           f"{describe(record, CLUSTER_FIELDS if kind == 'cluster' else EVENT_FIELDS)}")
+        report(f"reference {kind} records: {with_flag[1] + without_flag[1]} made while the flag was set, "
+               f"{without_flag[1]} without R; {with_flag[0] + without_flag[0]} made after it cleared, "
+               f"{with_flag[0]} with R")
+        cleared = any(end is not None for _, end in spans)
+        if with_flag[1] + without_flag[1] == 0 or (cleared and with_flag[0] + without_flag[0] == 0):
+            failures += 1
+            report(f"  no {kind} record on one side of the reference adoption, so the case shows nothing there")
+    return failures
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -442,7 +520,7 @@ def main():
                         help="FROM:TO in fine units, first-arrival times left out of the comparison")
     parser.add_argument("--checks", default="",
                         help="extra checks: hits_equal, events_equal_triggers, relock_45us, reset_window, "
-                             "drops_counted, busy_cycle")
+                             "drops_counted, busy_cycle, reference_records")
     args = parser.parse_args()
     checks = [name for name in args.checks.split(",") if name]
 
@@ -525,10 +603,16 @@ def main():
             generated = 0
             with open(os.path.join(args.generated, "triggers.txt")) as handle:
                 generated = sum(1 for line in handle if line.strip())
+            generated += int(summary.get("clock_triggers", "0"))
             driven = int(summary.get("triggers_driven", "-1"))
             report(f"triggers: {generated} generated, {driven} driven, {len(got_events)} event records")
             if not (generated == driven == len(got_events)):
                 report("  not every trigger has its event record")
+                failed = True
+
+        # R on the records made before the reference is adopted
+        if "reference_records" in checks:
+            if reference_check(args.sent, args.generated, got_clusters, got_events, report):
                 failed = True
 
         # Busy asserted and released, and carried by events

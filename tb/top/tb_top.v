@@ -232,12 +232,15 @@ module tb_top;
     genvar chip;
     generate
         for (chip = 0; chip < 8; chip = chip + 1) begin : g_chip
-            // Skews spread over most of a bit, drifts over a few tenths
+            // Skews spread over most of a bit, drifts over a few tenths.
+            // The jitter is the interface budget's 0.3 ns peak to peak,
+            // because the capture model has no setup and hold window and a
+            // smaller jitter hides the bit edges from the eye sweep.
             chip_emulator #(
                 .CHIP            (chip),
                 .SKEW0_PS        (250.0 + 331.0 * ((3 * chip) % 7)),
                 .SKEW1_PS        (420.0 + 283.0 * ((5 * chip + 2) % 7)),
-                .JITTER_PS       (45.0),
+                .JITTER_PS       (150.0),
                 .DRIFT_PS        (140.0 + 10.0 * chip),
                 .DRIFT_PERIOD_NS (90000.0 + 13000.0 * chip)
             ) u_chip (
@@ -314,15 +317,17 @@ module tb_top;
     integer flags_file;
     integer triggers_file;
     integer links_file;
+    integer reference_file;
     integer log_file;
 
     initial begin
         #1;
         if (!xcheck) begin
-            records_file  = $fopen({outdir, "/records.txt"}, "w");
-            flags_file    = $fopen({outdir, "/flag_events.txt"}, "w");
-            triggers_file = $fopen({outdir, "/triggers_sent.txt"}, "w");
-            links_file    = $fopen({outdir, "/link_events.txt"}, "w");
+            records_file   = $fopen({outdir, "/records.txt"}, "w");
+            flags_file     = $fopen({outdir, "/flag_events.txt"}, "w");
+            triggers_file  = $fopen({outdir, "/triggers_sent.txt"}, "w");
+            links_file     = $fopen({outdir, "/link_events.txt"}, "w");
+            reference_file = $fopen({outdir, "/reference_flag.txt"}, "w");
         end
         log_file = $fopen({outdir, "/tb_log.txt"}, "w");
     end
@@ -868,9 +873,10 @@ module tb_top;
                         for (b = 0; b < 20; b = b + 1)
                             record = {record[151:0], rx8(number, 58 + 20 * i + b)};
                         $fdisplay(records_file, "%040x", record);
-                        if (record[159])
+                        if (record[159]) begin
                             event_records = event_records + 1;
-                        else
+                            note_event(record);
+                        end else
                             data_records = data_records + 1;
                     end
                 end else if (kind == 8'd2) begin
@@ -919,10 +925,16 @@ module tb_top;
     integer    flag_edges;
     integer    pair_scan;
     reg [15:0] locked_seen;
+    reg        reference_seen;
+    reg        reference_first;
+    reg [35:0] reference_time;
 
     initial begin
-        flag_edges  = 0;
-        locked_seen = 16'hFFFF;
+        flag_edges      = 0;
+        locked_seen     = 16'hFFFF;
+        reference_seen  = 1'b0;
+        reference_first = 1'b1;
+        reference_time  = 36'd0;
     end
 
     // Edges before T0 go to the log only, since the model's time starts there
@@ -961,14 +973,16 @@ module tb_top;
                 if (u_dut.lane_relock[pair_scan])
                     $fdisplay(links_file, "%0d relock %0d", {u_dut.now_tick, 4'd0}, pair_scan);
             end
-            if (u_dut.ref_open) begin
-                $fdisplay(flags_file, "%0d ref_open", {u_dut.now_tick, 4'd0});
-                flag_edges = flag_edges + 1;
+            // The reference interval follows the flag of STATUS bit 1. A
+            // flag already set at T0 opens it at time zero.
+            if (u_dut.ref_flag !== reference_seen) begin
+                reference_time = reference_first ? 36'd0 : {u_dut.now_tick, 4'd0};
+                $fdisplay(flags_file, "%0d %0s", reference_time, u_dut.ref_flag ? "ref_open" : "ref_close");
+                $fdisplay(reference_file, "%0d %0s", reference_time, u_dut.ref_flag ? "set" : "clear");
+                flag_edges     = flag_edges + 1;
+                reference_seen = u_dut.ref_flag;
             end
-            if (u_dut.ref_close) begin
-                $fdisplay(flags_file, "%0d ref_close", {u_dut.now_tick, 4'd0});
-                flag_edges = flag_edges + 1;
-            end
+            reference_first = 1'b0;
         end
     end
 
@@ -1072,6 +1086,32 @@ module tb_top;
     reg [31:0] ref_stable_us;
 
     initial ref_stable_us = 32'd50;
+
+    // Triggers placed against the forwarded clock, register writes in image
+    // time and the checks of chip time against image time
+    localparam MAX_CLOCK_TRIGGERS = 64;
+    localparam MAX_TIMED_WRITES   = 16;
+
+    reg [63:0] clock_trigger_time    [0:MAX_CLOCK_TRIGGERS-1];
+    real       clock_trigger_offset  [0:MAX_CLOCK_TRIGGERS-1];
+    integer    clock_trigger_count;
+    reg [63:0] timed_write_time      [0:MAX_TIMED_WRITES-1];
+    reg [23:0] timed_write_address   [0:MAX_TIMED_WRITES-1];
+    reg [31:0] timed_write_data      [0:MAX_TIMED_WRITES-1];
+    integer    timed_write_count;
+    reg        reference_unadopted;
+    reg        clock_phase_check;
+    reg        chip_time_locked;
+    integer    stamp_tolerance;
+
+    initial begin
+        clock_trigger_count = 0;
+        timed_write_count   = 0;
+        reference_unadopted = 1'b0;
+        clock_phase_check   = 1'b0;
+        chip_time_locked    = 1'b0;
+        stamp_tolerance     = -1;
+    end
 
     // Rest of a line, after the fields a key takes
     task skip_line;
@@ -1216,6 +1256,67 @@ module tb_top;
                 fail("pair streams empty");
             $fdisplay(log_file, "scenario: %0d register writes, %0d triggers, %0d actions, %0d slots",
                       config_count, trigger_count, action_count, end_slot);
+        end
+    endtask
+
+    // Testbench lines for the time checks; read_scenario takes the others.
+    // reference unadopted: T0 and the run start before the reference is
+    // adopted. clock_trigger US NS: a trigger NS after a rising edge of the
+    // forwarded clock, at image time US. stamp_tolerance FINE: judge those
+    // stamps against chip time. clock_phase: judge the forwarded clock at the
+    // pins. chip_time locked: judge chip time whenever the pairs are locked.
+    // write_at US ADDRESS DATA: a register write in image time, in hex.
+    task read_timing_lines;
+        integer        file;
+        reg [8*32-1:0] word;
+        reg [8*32-1:0] word2;
+        integer        number;
+        real           time_us;
+        real           offset_ns;
+        reg [31:0]     address;
+        reg [31:0]     data;
+        begin
+            file = $fopen({scenario, "/tb_actions.txt"}, "r");
+            if (file != 0) begin
+                while ($fscanf(file, "%s", word) == 1) begin
+                    if (word == "reference" && $fscanf(file, "%s", word2) == 1)
+                        reference_unadopted = word2 == "unadopted";
+                    else if (word == "clock_phase")
+                        clock_phase_check = 1'b1;
+                    else if (word == "chip_time" && $fscanf(file, "%s", word2) == 1)
+                        chip_time_locked = word2 == "locked";
+                    else if (word == "stamp_tolerance" && $fscanf(file, "%d", number) == 1)
+                        stamp_tolerance = number;
+                    else if (word == "clock_trigger" && $fscanf(file, "%f %f", time_us, offset_ns) == 2) begin
+                        if (clock_trigger_count == MAX_CLOCK_TRIGGERS)
+                            fail("more clock triggers than the testbench holds");
+                        else if (clock_trigger_count > 0 &&
+                                 clock_trigger_time[clock_trigger_count - 1] >= $rtoi(time_us * 640.0))
+                            fail("clock triggers not in rising order of time");
+                        else if (offset_ns < 0.5 || offset_ns > 24.0)
+                            fail("clock trigger offset outside one forwarded clock period");
+                        else begin
+                            clock_trigger_time[clock_trigger_count]   = $rtoi(time_us * 640.0);
+                            clock_trigger_offset[clock_trigger_count] = offset_ns * 1000.0;
+                            clock_trigger_count = clock_trigger_count + 1;
+                        end
+                    end else if (word == "write_at" && $fscanf(file, "%f %h %h", time_us, address, data) == 3) begin
+                        if (timed_write_count == MAX_TIMED_WRITES)
+                            fail("more timed register writes than the testbench holds");
+                        else begin
+                            timed_write_time[timed_write_count]    = $rtoi(time_us * 640.0);
+                            timed_write_address[timed_write_count] = address[23:0];
+                            timed_write_data[timed_write_count]    = data;
+                            timed_write_count = timed_write_count + 1;
+                        end
+                    end
+                    skip_line(file);
+                end
+                $fclose(file);
+            end
+            $fdisplay(log_file, "timing lines: %0d clock triggers, %0d timed writes, reference %0s, stamp tolerance %0d fine",
+                      clock_trigger_count, timed_write_count, reference_unadopted ? "unadopted" : "adopted",
+                      stamp_tolerance);
         end
     endtask
 
@@ -1487,6 +1588,218 @@ module tb_top;
         end
     endgenerate
 
+    // =======================================================================
+    // Trigger stamps and the forwarded clock against chip time
+    // =======================================================================
+    // A chip's tick starts at the rising edge of its forwarded clock, which
+    // must come at phase 0 of the image's tick, so a trigger raised d after
+    // that edge must be stamped 16 x the chip's tick plus d in fine units,
+    // within the phase it is sampled in.
+    reg [35:0] event_stamp      [0:MAX_TRIGGERS-1];
+    reg        event_stamp_seen [0:MAX_TRIGGERS-1];
+    integer    clock_trigger_index    [0:MAX_CLOCK_TRIGGERS-1];
+    reg        clock_trigger_locked   [0:MAX_CLOCK_TRIGGERS-1];
+    reg [15:0] clock_trigger_tick     [0:MAX_CLOCK_TRIGGERS-1];
+    real       clock_trigger_expected [0:8*MAX_CLOCK_TRIGGERS-1];
+    realtime   chip_rise              [0:7];
+    integer    clock_trigger_worst;
+    integer    clock_phase_errors;
+    integer    clock_phase_checks;
+    integer    chip_time_errors;
+    integer    chip_time_checks;
+    integer    event_index;
+
+    initial begin
+        for (event_index = 0; event_index < MAX_TRIGGERS; event_index = event_index + 1)
+            event_stamp_seen[event_index] = 1'b0;
+        clock_trigger_worst = 0;
+        clock_phase_errors  = 0;
+        clock_phase_checks  = 0;
+        chip_time_errors    = 0;
+        chip_time_checks    = 0;
+    end
+
+    task note_event;
+        input [159:0] record;
+        begin
+            if (record[147:116] < MAX_TRIGGERS) begin
+                event_stamp[record[128:116]]      = record[115:80];
+                event_stamp_seen[record[128:116]] = 1'b1;
+            end
+        end
+    endtask
+
+    // Clock-aligned triggers, each 12.5 ns high and at least 12.5 ns low
+    initial begin : clock_triggers
+        integer k;
+        integer c;
+        wait (actions_started);
+        for (k = 0; k < clock_trigger_count; k = k + 1) begin
+            wait_image_fine(clock_trigger_time[k]);
+            @(posedge chip_clk_p[0]);
+            #(clock_trigger_offset[k]);
+            clock_trigger_index[k]  = triggers_driven;
+            clock_trigger_locked[k] = (u_dut.lane_locked & PAIRS_PRESENT) == PAIRS_PRESENT;
+            clock_trigger_tick[k]   = chip_tick[0][15:0];
+            for (c = 0; c < CHIPS; c = c + 1) begin
+                clock_trigger_expected[8 * k + c] = 16.0 * chip_tick[c][15:0] + ($realtime - chip_rise[c]) / 1562.5;
+                if (!chip_playing[c])
+                    clock_trigger_locked[k] = 1'b0;
+            end
+            trigger_in = 1'b1;
+            #(12500);
+            trigger_in = 1'b0;
+            #(12500);
+        end
+    end
+
+    // Register writes in image time
+    initial begin : timed_writes
+        integer k;
+        wait (actions_started);
+        for (k = 0; k < timed_write_count; k = k + 1) begin
+            wait_image_fine(timed_write_time[k]);
+            host_acquire(4);
+            write_register(timed_write_address[k], timed_write_data[k]);
+            $fdisplay(log_file, "register %06x written with %08x at fine %0d", timed_write_address[k],
+                      timed_write_data[k], now_fine);
+            host_release;
+        end
+    end
+
+    // Forwarded clock at the pins against the image's phase count, on both
+    // clk_link edges. Reset and phase steps are left out for eight cycles.
+    integer   pin_settle;
+    reg [1:0] pin_phase_last;
+    integer   pin_chip;
+
+    initial begin
+        pin_settle     = 8;
+        pin_phase_last = 2'd0;
+    end
+
+    always @(posedge clk_link or negedge clk_link) begin
+        if (clock_phase_check) begin
+            #1;
+            if (u_dut.rst_link !== 1'b0) begin
+                pin_settle = 8;
+            end else if (clk_link) begin
+                if (u_dut.link_phase !== pin_phase_last + 2'd1)
+                    pin_settle = 8;
+                else if (pin_settle > 0)
+                    pin_settle = pin_settle - 1;
+                pin_phase_last = u_dut.link_phase;
+            end
+            if (t0_done && pin_settle == 0) begin
+                clock_phase_checks = clock_phase_checks + 1;
+                for (pin_chip = 0; pin_chip < CHIPS; pin_chip = pin_chip + 1)
+                    if (chip_clk_p[pin_chip] !== !u_dut.link_phase[1]) begin
+                        if (clock_phase_errors < 6)
+                            $fdisplay(log_file, "forwarded clock of chip %0d is %b in phase %0d of tick %0d at %0t",
+                                      pin_chip, chip_clk_p[pin_chip], u_dut.link_phase, u_dut.link_tick, $realtime);
+                        clock_phase_errors = clock_phase_errors + 1;
+                    end
+            end
+        end
+    end
+
+    // Chip time within a tick of image time once the chip's pairs have been
+    // locked for 10 us, whatever the clock source
+    genvar watched;
+    generate
+        for (watched = 0; watched < CHIPS; watched = watched + 1) begin : g_chip_time
+            realtime   locked_since;
+            reg [15:0] difference;
+
+            initial locked_since = -1.0;
+
+            always @(posedge chip_clk_p[watched]) begin
+                chip_rise[watched] = $realtime;
+                if (chip_time_locked) begin
+                    #1;
+                    if (u_dut.lane_locked[2*watched +: 2] !== 2'b11)
+                        locked_since = -1.0;
+                    else if (locked_since < 0.0)
+                        locked_since = $realtime;
+                    if (time_check && chip_playing[watched] && locked_since >= 0.0 &&
+                        $realtime - locked_since > 10.0e6) begin
+                        chip_time_checks = chip_time_checks + 1;
+                        difference       = chip_tick[watched][15:0] - u_dut.link_tick[15:0];
+                        if (difference != 16'd0 && difference != 16'd1 && difference != 16'hFFFF) begin
+                            if (chip_time_errors < 10)
+                                $fdisplay(log_file, "chip %0d time %04x, image time %04x at fine %0d", watched,
+                                          chip_tick[watched][15:0], u_dut.link_tick[15:0], now_fine);
+                            chip_time_errors = chip_time_errors + 1;
+                        end
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    task judge_time_checks;
+        integer    k;
+        integer    c;
+        integer    outside;
+        reg [19:0] stamp;
+        real       difference;
+        real       worst;
+        begin
+            outside = 0;
+            for (k = 0; k < clock_trigger_count; k = k + 1) begin
+                if (!clock_trigger_locked[k] && stamp_tolerance >= 0) begin
+                    fail("clock trigger while a pair was unlocked or a chip idle, so chip time is not judged");
+                end else if (stamp_tolerance < 0) begin
+                    $fdisplay(log_file, "clock trigger %0d: stamp not judged", k);
+                end else if (clock_trigger_index[k] >= MAX_TRIGGERS || !event_stamp_seen[clock_trigger_index[k]]) begin
+                    fail("clock trigger without its event record");
+                end else begin
+                    stamp = event_stamp[clock_trigger_index[k]][19:0];
+                    worst = 0.0;
+                    for (c = 0; c < CHIPS; c = c + 1) begin
+                        difference = stamp - clock_trigger_expected[8 * k + c];
+                        if (difference >= 524288.0)
+                            difference = difference - 1048576.0;
+                        else if (difference < -524288.0)
+                            difference = difference + 1048576.0;
+                        if ((difference < 0.0 ? -difference : difference) > (worst < 0.0 ? -worst : worst))
+                            worst = difference;
+                    end
+                    $fdisplay(log_file, "clock trigger %0d: %0.1f ns after the rise, chip 0 tick %04x, stamp %0d, expected %0.2f, worst difference %0.2f fine over %0d chips",
+                              k, clock_trigger_offset[k] / 1000.0, clock_trigger_tick[k], stamp,
+                              clock_trigger_expected[8 * k], worst, CHIPS);
+                    if ((worst < 0.0 ? -worst : worst) > stamp_tolerance)
+                        outside = outside + 1;
+                    if ((worst < 0.0 ? -worst : worst) > (clock_trigger_worst < 0 ? -clock_trigger_worst : clock_trigger_worst))
+                        clock_trigger_worst = $rtoi(worst < 0.0 ? worst - 0.5 : worst + 0.5);
+                end
+            end
+            if (outside != 0) begin
+                $fdisplay(log_file, "clock triggers: %0d of %0d stamps more than %0d fine from chip time", outside,
+                          clock_trigger_count, stamp_tolerance);
+                fail("trigger stamp off chip time by more than the tolerance");
+            end
+
+            if (clock_phase_check) begin
+                $fdisplay(log_file, "forwarded clock: %0d edges checked, %0d pin levels outside phases 0 and 1",
+                          clock_phase_checks, clock_phase_errors);
+                if (clock_phase_checks == 0)
+                    fail("forwarded clock not checked at the pins");
+                if (clock_phase_errors != 0)
+                    fail("forwarded clock not high in phases 0 and 1 of the image's count");
+            end
+
+            if (chip_time_locked) begin
+                $fdisplay(log_file, "chip time: %0d edges checked, %0d more than a tick from image time",
+                          chip_time_checks, chip_time_errors);
+                if (chip_time_checks == 0)
+                    fail("chip time not checked while the pairs were locked");
+                if (chip_time_errors != 0)
+                    fail("chip time more than a tick from image time with the pairs locked");
+            end
+        end
+    endtask
+
     // Register and ARP traffic during the run, whose replies take the
     // line from the data frames
     reg host_traffic;
@@ -1593,15 +1906,17 @@ module tb_top;
         begin
             status = 32'd0;
             polls  = 0;
-            while (polls < 200 && !(status[31:16] == PAIRS_PRESENT && status[3] && !status[1])) begin
+            while (polls < 200 && !(status[31:16] == PAIRS_PRESENT && status[3] && (!status[1] || reference_unadopted))) begin
                 wait_us(20.0);
                 read_register(24'h00000C, status);
                 polls = polls + 1;
             end
             $fdisplay(log_file, "status %08x after %0d polls at %0t", status, polls, $realtime);
             $display("tb: status %08x after %0d polls", status, polls);
-            if (!(status[31:16] == PAIRS_PRESENT && status[3] && !status[1]))
+            if (!(status[31:16] == PAIRS_PRESENT && status[3] && (!status[1] || reference_unadopted)))
                 fail("pairs not locked or reference flag still set");
+            if (reference_unadopted && !status[1])
+                fail("reference adopted before the run, so no record is made before it");
         end
     endtask
 
@@ -1728,6 +2043,7 @@ module tb_top;
             wait_us(5.0);
             read_scenario;
             sort_actions;
+            read_timing_lines;
             host_acquire(1);
 
             // Register bus and links
@@ -1774,6 +2090,8 @@ module tb_top;
             t0_time    = $realtime;
             image_zero = $realtime - now_fine * 1562.5;
             $fdisplay(log_file, "T0 at %0t", t0_time);
+            if (reference_unadopted && u_dut.ref_flag !== 1'b1)
+                fail("reference flag clear at T0, so no record is made before the reference is adopted");
             wait_us(2.0);
             host_release;
             time_check      = 1'b1;
@@ -1797,6 +2115,7 @@ module tb_top;
             host_acquire(1);
             read_counters(1'b1);
             host_release;
+            judge_time_checks;
         end else begin
             xcheck_run;
         end
@@ -1859,6 +2178,10 @@ module tb_top;
         for (c = 0; c < 8; c = c + 1)
             playing_count = playing_count + chip_playing[c];
         $fdisplay(summary, "chips_playing %0d", playing_count);
+        $fdisplay(summary, "clock_triggers %0d", clock_trigger_count);
+        $fdisplay(summary, "clock_trigger_worst_fine %0d", clock_trigger_worst);
+        $fdisplay(summary, "clock_phase_errors %0d", clock_phase_errors);
+        $fdisplay(summary, "chip_time_errors %0d", chip_time_errors);
         $fdisplay(summary, "failures %0d", failures);
         $fclose(summary);
 
@@ -1869,6 +2192,7 @@ module tb_top;
             $fclose(flags_file);
             $fclose(triggers_file);
             $fclose(links_file);
+            $fclose(reference_file);
         end
         $fclose(log_file);
         if (failures == 0)
