@@ -206,4 +206,24 @@ IM-10  medium   CI listed the whole two-chip timing check    ``pnr-reduced`` jud
                 as a miss, so a lowered constraint or a new  every clock's presence and every clock but   ``runs/timing_check.md``
                 miss of another clock passed.                clk_proc and clk_link, and only
                                                              ``timing-reduced`` is listed.
+IM-11  high     After a jump of time (T0, T0_SOFT, a jump    The list RAM has two halves. At a jump the   top scenarios ``t0_traffic``,
+                ahead) every hit taken during the 12 µs      other half takes the new time's buckets      ``t0_soft_traffic``, ``tb_order_buffer``
+                flush of the old buckets went to the late    while the old one is flushed.                (``t0``, ``time_jump``)
+                queue and left as a one-pixel cluster with
+                T.
+IM-12  medium   After a reset of clk_proc alone the          The buffer keeps track of a list half        top scenario ``reset_proc_peak``
+                ordering buffers held their hit ports for    known to be clear, takes hits from the       (check ``reset_resume``)
+                the 256-cycle list sweep, and the decoders   first cycle after the reset and sweeps the
+                dropped 9 to 11 hits per pair.               other half in free cycles.
+IM-13  medium   Cluster records made while the image ran on  The reference interval is opened whenever    top scenarios ``refstart``, ``refadopt``
+                the local oscillator from power-up, or       the flag is set after a board reset, a       (check ``reference_records``)
+                after a clk_proc reset with the flag set,    clk_proc reset or a soft reset.
+                carried no R, while event records did.
+IM-14  high     The forwarded clock stops while clk_link is  Every reload of the time counter asks for    top scenarios ``reset_link_local``,
+                in reset, and on the local oscillator no     a sync to every chip.                        ``refloss_local``
+                sync followed, so chip time stayed 16 ticks
+                behind image time.
+IM-15  medium   The forwarded clock was high in phases 2     The clock register takes the phase two       top scenario ``clock_phase``,
+                and 3 at the pin, so every trigger was       ahead, and frames and the sync payload       ``tb_time_base``
+                stamped 12.5 ns late against the hit times.  moved with it.
 ====== ======== ============================================ ============================================ ==============================================

@@ -539,16 +539,17 @@ module tb_time_base;
         while (!(time_valid && tracking) && $time < deadline)
             @(posedge clk_proc);
         check(time_valid && tracking, "copy not tracking after power-up");
-        wait_frames(1);
+        wait_frames(2);
         expect_frame(0, `OPCODE_STOP, 4'd0, 24'd0, 1'b1, "RUN state sent after reset");
+        expect_frame(1, `OPCODE_SYNC, 4'd0, 24'd0, 1'b0, "sync after the power-up reload");
         wait_ns(2000);
-        check(frame_count == 1, "frames sent with no RUN change, T0 or reference");
+        check(frame_count == 2, "frames sent with no RUN change, T0, reload or reference");
 
         // Phase alignment to the reference after PLL_LINK locks
         on_reference = 1'b1;
         wait_aligned;
-        wait_frames(2);
-        expect_frame(1, `OPCODE_SYNC, 4'd0, 24'd0, 1'b0, "sync after alignment");
+        wait_frames(3);
+        expect_frame(2, `OPCODE_SYNC, 4'd0, 24'd0, 1'b0, "sync after alignment");
         wait_ns(2000);
         check_phase = 1'b1;
         check_time  = 1'b1;
