@@ -49,7 +49,8 @@ The return waits for the reference to stay inside its window for
 ``REF_STABLE``. The DCSC then goes back to PLL_LINK in its glitchless mode,
 the time base aligns its phase count to the sampled reference, between
 command frames, and every chip receives a sync. The reference flag clears once
-every pair has relocked.
+every pair has relocked, and not before 4 µs after the return, so that the
+chips have their sync first.
 
 3. Resets
 =========

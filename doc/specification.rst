@@ -86,7 +86,8 @@ The return to PLL_LINK is made in glitchless mode after the reference has
 stayed inside its window and PLL_LINK has held lock for 10 ms (the
 ``REF_STABLE`` register). After the return the link phase is aligned to the
 reference (section 3.2), the chips are resynchronized (section 5.2) and the
-reference flag clears once every pair has relocked.
+reference flag clears once every pair has relocked, and not before 4 µs after
+the return, which the alignment and the sync take (about 2.2 µs).
 
 3. Time Base
 ============

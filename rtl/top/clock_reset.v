@@ -257,6 +257,7 @@ module clock_reset (
     reg  [15:0] stable_us;
     reg         switch_hold;
     reg         links_dropped;
+    reg  [2:0]  settle_us;
 
     always @(posedge clk_proc or posedge rst_regs_raw) begin
         if (rst_regs_raw) begin
@@ -268,6 +269,7 @@ module clock_reset (
             immediate_switch  <= 1'b1;
             switch_hold       <= 1'b0;
             links_dropped     <= 1'b0;
+            settle_us         <= 3'd0;
             on_link_pll       <= 1'b0;
             ref_flag          <= 1'b1;
             ref_loss          <= 1'b0;
@@ -280,6 +282,11 @@ module clock_reset (
             ref_close         <= 1'b0;
             link_pll_relocked <= 1'b0;
             us_prescale       <= us_prescale == 7'd89 ? 7'd0 : us_prescale + 1'b1;
+
+            // The return's phase alignment and sync reach the chips within
+            // about 2.2 us, so the flag stays set 4 to 5 us after the return.
+            if (settle_us != 3'd0 && us_prescale == 7'd0)
+                settle_us <= settle_us - 1'b1;
 
             case (state)
                 S_LINK: begin
@@ -307,7 +314,7 @@ module clock_reset (
                         on_link_pll <= 1'b0;
                         state       <= S_HOLD;
                     end else if (ref_flag && links_ready && links_dropped && !domain_reset[0] &&
-                                 !reopen_pending) begin
+                                 !reopen_pending && settle_us == 3'd0) begin
                         ref_flag  <= 1'b0;
                         ref_close <= 1'b1;
                     end
@@ -349,6 +356,7 @@ module clock_reset (
                     if (step_count == 7'd3)
                         select_local <= 1'b0;
                     if (step_count == 7'd63) begin
+                        settle_us         <= 3'd5;
                         links_dropped     <= 1'b1;
                         on_link_pll       <= 1'b1;
                         link_pll_relocked <= 1'b1;
