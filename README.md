@@ -67,7 +67,11 @@ Each figure names the commit and the record it comes from.
 | Precision, photons, 99 % within 0.5 % in energy and 1/64 pixel | met | 100.000 %, commit 0763162, `runs/precision.md` |
 | Precision, tracks | met | 99.740 %, commit 0763162, `runs/precision.md`; every miss is a track cut by a masked or sub-threshold pixel |
 | Record for record against the model | met on 11 of 11 scenarios | commit 049d90d, every scenario of `tests/cases/top` under Verilator and the four-state run under Icarus; commit cdf7f33 alike, `runs/top_sim.md` section 7 |
-| Data-driven peak, 64 Mhits/s | met in simulation | every missing record is a counted admission drop, `runs/top_sim.md` |
+| Data-driven line rate, at least 5 M clusters/s | met in simulation | top scenario `data_line_rate`, every pair at peak with six-pixel clusters: 5.905 M records/s on the line, 72-record datagrams 12.19 µs apart, commit dcdaa17, `runs/rate_runs.md`; 3.75 M records/s before the solver dispatch was mended (review finding IM-09) |
+| Data-driven, 4.9 M six-pixel clusters/s with no drop | met in simulation | top scenario `data_sustained`: 3,183 of 3,183 records, no drop counted anywhere, commit dcdaa17, `runs/rate_runs.md` |
+| Triggered mode, 16 pairs at 8 Mhits/s, 100 kHz triggers, 1 µs windows, no hit lost | met in simulation | top scenario `triggered_peak`: 577 cluster and 26 event records equal to the model's, no drop, 1 trigger withheld while busy, commit dcdaa17, `runs/rate_runs.md` |
+| Triggered mode, pulsed beam with every cluster in a window, no hit lost | met in simulation | top scenario `triggered_pulsed`: 4,605 cluster and 40 event records equal to the model's, no drop, 5 triggers withheld while busy, commit dcdaa17, `runs/rate_runs.md` |
+| Data-driven peak, 64 Mhits/s of small clusters | met in simulation | top scenario `peak` (clusters of 4.2 pixels on average): every missing record is a counted admission drop, `runs/top_sim.md` |
 | Busy raised and released, events flagged | met in simulation | top scenario `busy`, commit 55d5784: busy rose and fell five times, 8 of 21 events flagged, 291 cluster and 21 event records and 48 of 48 counters equal to the model's, `runs/busy_scenario.md` |
 | Relock of a pair at sustained peak | met in simulation | 2.4 µs after the loss, bound 45 µs, `runs/top_sim.md` |
 | Replay rule and SRAM arbiter ordering, model-checked | met | `make model`, commit b2f3f77, `runs/murphi.md` |
@@ -76,7 +80,7 @@ Each figure names the commit and the record it comes from.
 | Image fits the device | met in cell counts, not routed | commit 9333b88: 68,044 of 83,640 LUT4s (81 %), 72,291 logic cells with the carry feed cells (86 %), 201 of 208 block RAM, 84 of 156 multipliers, `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
-| Timing of the two-chip image in CI | **not met** | commit cb0bec4: clk_proc 80.7 and clk_link 157.8 MHz missed; clk_sram 153.6, clk_tx 132.8, clk_rx 137.0 MHz met (commit 801352a: 73.8, 148.3, 152.3, 136.6, 141.5); CI run on a clean clone |
+| Timing of the two-chip image in CI | **not met** | commits cb0bec4 and 88ea9e2: clk_proc 80.7 and clk_link 157.8 MHz missed (check `timing-reduced`, listed); clk_sram 153.6, clk_tx 132.8, clk_rx 137.0 MHz met and every constraint as specified (check `pnr-reduced`), `runs/timing_check.md` |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 92.9 % of 5,100 lines by the ten top scenarios, commit 393582c, `runs/coverage.md` section 7 |
@@ -91,10 +95,10 @@ Out-of-context timing is at about a third above the unit's clock, on three seeds
 | Unit | Count | Logic cells each | FF each | EBR each | MULT18 each | Out of context, MHz | Record |
 |---|---|---|---|---|---|---|---|
 | cluster builder | 8 | 3,486 | 2,939 | 12 | 8 | 109.2, 106.5, 111.6 against 120 (commit 0b09436) | `runs/cluster_builder.md` section 7, 10.81 cycles per hit at peak |
-| ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 133.1, 129.7, 132.8 against 120 | `runs/order_buffer.md` |
+| ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 128.9, 128.1, 131.8 against 120 (commit 39648b2, two list halves: 1,675 LUT4 and 1,096 FF out of context, against 1,565 and 1,042 before) | `runs/order_buffer.md` |
 | link group, two chips | 4 | 1,446 | 1,371 | 2 | 0 | clk_link 235.2, 229.8, 234.8 against 213 | `runs/link_timing.md` |
 | register file | 1 | 5,053 | 2,922 | 4 | 0 | 97.9, 95.8, 101.7 against 120 (commit 18d06ad, before the chips' pre-counts were widened) | `runs/register_file_area.md` |
-| feature solver | 2 | 2,666 | 2,036 | 0 | 4 | 125.6, 122.8, 128.8 against 120 (commit 75dcd85) | `runs/event_merge_area.md` |
+| feature solver | 2 | 2,666 | 2,036 | 0 | 4 | 126.7, 128.2, 127.8 against 120 for the second solver, which waits for its job, and 124.0, 126.1, 122.4 for the first (commit d001c4d) | `runs/event_merge_area.md` |
 | event unit | 1 | 3,824 | 1,586 | 28 | 0 | 132.4, 130.0, 134.2 (clk_proc, commit 5002a67); 191.6, 197.0, 197.2 (clk_tx) | `runs/event_merge_area.md` |
 | Ethernet and register protocol | 1 | 2,654 | 3,192 | 4 | 0 | | |
 | SRAM arbiter and controller | 1 | 2,043 | 1,851 | 4 | 0 | clk_sram 188.4, 187.0, 187.2 against 167 | `runs/sram_reset_and_timing.md` |
@@ -174,3 +178,42 @@ commit 40328c2, whose RTL of those parts is unchanged since.
 - The DCSC select encoding (SEL 01 for CLK0, 10 for CLK1) and the PLL phase settings are as the
   simulation models take them, not checked against hardware.
 - The 512-bin energy spectrum per chip is not started.
+- The DCSC model now lets clk_link run on PLL_LOCAL from power-up (commit 28869d4), so the pairs
+  of the smoke run lock at 275 µs instead of 425 µs. `make sim-netlist` has not been run since,
+  nor on the mended ordering buffer, solvers, command line and reference interval.
+- After a reset of clk_proc that comes during a time flush or within about 3 µs of the previous
+  reset, the ordering buffers hold their hit ports for 256 cycles while a list half is cleared,
+  and the decoders drop and count what they cannot hand on. A jump of time within about 3 µs
+  after a reset waits for that sweep in the same way (about 340 cycles).
+- Hits taken between two jumps of time inside one flush leave with the newest time's buckets
+  that share their slot, so at the wrong time. Hits accepted in the two cycles between a change
+  of `now` and the jump being seen are judged against the old time. If the time copy never
+  becomes valid, the ordering buffers stay in reset.
+- With `RELEASE_DELAY` 400 at six-pixel peak, chips 0 and 6 see about 170 late hits, and the
+  image drops 10 and 18 of them at the ordering buffer's 16-entry late queue while the model
+  drops none, so those records carry a C flag that the model's lack. The rate scenarios run at
+  1,024 ticks.
+- In `triggered_peak` the image raised busy 347 to 459 µs after T0 while the model's ordering
+  buffers never held more than 1,093 hits, so the image held a backlog of at least 190 hits that
+  the solvers do not explain; the cause is not traced. The model has no backlog, so its busy flag
+  on events can differ from the image's whenever the image holds one; the rate scenarios send
+  no trigger while busy is high.
+- The solver unit bench runs only the first solver, whose frame ends are fixed; its latency
+  check does not hold for the second, which waits for its job. The event unit bench's stand-in
+  solver takes a job at any time, so it cannot show a dispatch loss.
+- The reference flag is held for a fixed 4 to 5 µs after a return to PLL_LINK, sized for the
+  phase alignment and sync (about 2.2 µs), not ended by the sync itself. After a reference loss
+  shorter than the monitor's 100 µs window, a return can follow on the PLL lock alone, and a
+  second switch follows when the window that holds the loss ends. A soft reset restarts time
+  and the pairs but does not raise the reference flag.
+- When a trigger comes after a link-loss interval has closed but within its D and J tail, the
+  model sets L on the event record and the image does not; specification 10.4 does not say
+  which is meant. A trial run on the local oscillator showed it on 7 of 10 events; the committed
+  scenarios pass.
+- The forwarded clock is aligned to the phase count at the pin with the project's one-cycle
+  ODDRX1F model; pad and board delays are not included.
+- A register request cut by a clk_proc reset is counted in none of the Ethernet and protocol
+  counters. Receive bursts without a whole preamble can end 16 ns apart, faster than the
+  toggle crossing to clk_proc (about 22 ns), so counters 263 and 265 can miss such bursts.
+- The order of late hits of a chip's two pairs is stated free within 6 clk_proc cycles
+  (specification 6.2), a bound derived from the bit offsets and the crossing, not measured.
