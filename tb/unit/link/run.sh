@@ -25,9 +25,10 @@ for bench in tb_decode_8b10b tb_hit_decode tb_time_base tb_link_lane tb_link_gro
     # Icarus
     # -----------------------------------------------------------------------
     iverilog -g2005 -Wno-timescale -Irtl -I$here -s $bench -o "$out/$bench.vvp" ${sources[$bench]}
-    vvp -n "$out/$bench.vvp" > "$out/$bench.icarus.log"
+    vvp -n "$out/$bench.vvp" > "$out/$bench.icarus.log" || true
     tail -3 "$out/$bench.icarus.log"
-    grep -q "$bench: PASS" "$out/$bench.icarus.log"
+    grep -q "$bench: PASS" "$out/$bench.icarus.log" \
+        || { grep -m 20 FAIL "$out/$bench.icarus.log"; echo "$bench failed under Icarus"; exit 1; }
 
     # -----------------------------------------------------------------------
     # Verilator
@@ -36,9 +37,10 @@ for bench in tb_decode_8b10b tb_hit_decode tb_time_base tb_link_lane tb_link_gro
         --top-module $bench -Mdir "$out/$bench.obj" -o $bench ${sources[$bench]} \
         > "$out/$bench.verilator_build.log" 2>&1 \
         || { tail -40 "$out/$bench.verilator_build.log"; exit 1; }
-    "$out/$bench.obj/$bench" > "$out/$bench.verilator.log"
+    "$out/$bench.obj/$bench" > "$out/$bench.verilator.log" || true
     grep -v '^-' "$out/$bench.verilator.log" | tail -3
-    grep -q "$bench: PASS" "$out/$bench.verilator.log"
+    grep -q "$bench: PASS" "$out/$bench.verilator.log" \
+        || { grep -m 20 FAIL "$out/$bench.verilator.log"; echo "$bench failed under Verilator"; exit 1; }
 done
 
 echo "link: all testbenches pass under Icarus and Verilator"
