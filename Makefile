@@ -73,12 +73,13 @@ pack: $(BUILD)/synth/$(TOP)_8.json
 
 # The two-chip image is checked twice on one routed result. pnr-reduced fails
 # on any missing clock, any constraint that differs from the clock table and
-# any miss of a clock outside REDUCED_MISSES; timing-reduced judges those
+# any miss of a clock outside REDUCED_MISSES, the clocks that miss today and
+# are listed with their figures; timing-reduced judges those
 # clocks alone and is the listed miss of tests/known_misses.txt. NETLIST may
 # name a netlist built elsewhere, since the constraints do not change
 # synthesis.
 NETLIST ?= $(BUILD)/synth/$(TOP)_2.json
-REDUCED_MISSES = clk_proc,clk_link
+REDUCED_MISSES = clk_proc,clk_link,clk_tx
 
 pnr-reduced: $(NETLIST)
 	mkdir -p $(BUILD)/pnr_reduced

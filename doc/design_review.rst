@@ -203,8 +203,8 @@ IM-09  high     The solver queue offers jobs to the two      The second solver h
                 in all, and a pulsed beam overflowed the
                 ordering buffers.
 IM-10  medium   CI listed the whole two-chip timing check    ``pnr-reduced`` judges every constraint,     mutation row M05, caught by ``pnr-reduced``;
-                as a miss, so a lowered constraint or a new  every clock's presence and every clock but   ``runs/timing_check.md``
-                miss of another clock passed.                clk_proc and clk_link, and only
+                as a miss, so a lowered constraint or a new  every clock's presence and every clock not   ``runs/timing_check.md``
+                miss of another clock passed.                listed as a miss, and only
                                                              ``timing-reduced`` is listed.
 IM-11  high     After a jump of time (T0, T0_SOFT, a jump    The list RAM has two halves. At a jump the   top scenarios ``t0_traffic``,
                 ahead) every hit taken during the 12 µs      other half takes the new time's buckets      ``t0_soft_traffic``, ``tb_order_buffer``

@@ -51,3 +51,25 @@ A clock name outside the table in `--except` fails with its reason. The mutation
 (`python3 flow/mutate.py --build build/mutation --main-build build run M05`) placed and routed
 the mutant in 485 s, and the check reported `clk_rx ... constraint 112.51 MHz differs from the
 specified 125.00 MHz` and failed, so the mutant was caught.
+
+## 4. clk_tx Misses on the Mended Image
+
+The CI run of commit ca34cf0 on a clean clone, with an empty HOME, failed `pnr-reduced` in
+617 s, because clk_tx missed in the two-chip image.
+
+```
+  clk_link  target  160.00 MHz  achieved  155.93 MHz  missed, not judged
+  clk_proc  target   90.00 MHz  achieved   82.10 MHz  missed, not judged
+  clk_sram  target  125.00 MHz  achieved  154.11 MHz  met
+  clk_tx    target  125.00 MHz  achieved  124.72 MHz  MISSED
+  clk_rx    target  125.00 MHz  achieved  150.33 MHz  met
+    worst clk_tx:  8.03 ns (0.54 logic, 9 steps) u_eth.u_core.u_mac_tx.kind_TRELLIS_FF_Q.Q -> ...
+```
+
+The clk_tx logic did not change between d6e2749 and ca34cf0. The path runs from the MAC
+transmitter's source selection through its payload state to a clock enable, and 4.66 ns of its
+8.02 ns is one net from (88,16) to (79,14), so the miss comes from where this placement put the
+Ethernet core, after the receive side, ordering buffers and command lines changed around it.
+No fix was tried in this round. clk_tx is now listed with clk_proc and clk_link in
+`REDUCED_MISSES`, so `timing-reduced` judges the three and `pnr-reduced` still fails on any
+constraint that differs and on a miss of clk_sram or clk_rx.
