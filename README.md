@@ -216,9 +216,10 @@ commit 40328c2, whose RTL of those parts is unchanged since.
 - A register request cut by a clk_proc reset is counted in none of the Ethernet and protocol
   counters. Receive bursts without a whole preamble can end 16 ns apart, faster than the
   toggle crossing to clk_proc (about 22 ns), so counters 263 and 265 can miss such bursts.
-- When a sync moves a chip's time, the chip emulator's hit stream keeps its old schedule, so its
-  hit times no longer follow its counter; the scenarios that move chip time send no hits then.
-  The emulator's capture of the pairs has no setup and hold window.
+- When a sync moves a chip's time, the chip emulator's hit stream keeps its generated schedule,
+  which the model also uses, so hit times do not follow the chip's counter. A chip behind image
+  time is seen only by the bench's chip-time and trigger-stamp checks. The image's capture model
+  of the pairs has no setup and hold window.
 - `flow/run_checks.py` with two workers and `model-unit` selected can stall, because two checks
   that wait for it hold both workers.
 - The order of late hits of a chip's two pairs is stated free within 6 clk_proc cycles
