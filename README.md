@@ -38,10 +38,9 @@ constraints, the clock-crossing check on that routed image, and the mutation che
 a listed miss with its reason. The routed two-chip image is judged by two checks:
 `pnr-reduced` fails on a missing clock, on a constraint that differs from the specification's
 and on a miss of any clock but the three that miss today (clk_proc, clk_link and clk_tx), and
-`timing-reduced` judges those three alone and is the one listed miss. On this machine a run of commit cb0bec4 from a clean clone with an
-empty HOME took 14 min 5 s, most of it in synthesis of the whole image (779 s); it passed 20
-checks, with the two-chip place and route as its one listed miss. Runs of commit 2fc2aab, beside
-a netlist run, and of commit 5b40018 gave the same result in 16 min 1 s and 13 min 22 s.
+`timing-reduced` judges those three alone and is the one listed miss. On this machine a run of commit 2792622 from a clean clone with an empty HOME took 15 min 9 s,
+most of it in synthesis of the whole image (846 s); it passed 22 checks, with `timing-reduced` as
+its one listed miss, and caught 4 of 4 mutants.
 
 Full-size runs are outside CI:
 
@@ -77,7 +76,7 @@ Each figure names the commit and the record it comes from.
 | Replay rule and SRAM arbiter ordering, model-checked | met | `make model`, commit b2f3f77, `runs/murphi.md` |
 | Every SRAM register in IOLOGIC (DR-11) | met on the SRAM pins | `tb/unit/sram/iologic_check.sh`, 95 of 95 pins |
 | Every port with pin and I/O standard | met | `flow/check_pins.py` after packing, 155 port bits |
-| Image fits the device | met in cell counts, not routed | commit 9333b88: 68,044 of 83,640 LUT4s (81 %), 72,291 logic cells with the carry feed cells (86 %), 201 of 208 block RAM, 84 of 156 multipliers, `runs/full_image_pnr.md` section 7 |
+| Image fits the device | met in cell counts, not routed | commit 2792622 (CI run on a clean clone): 69,903 of 83,640 LUT4s (83 %), 74,566 logic cells with the carry feed cells (89 %), 55,843 FF, 201 of 208 block RAM, 84 of 156 multipliers. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
 | Timing of the two-chip image in CI | **not met** | commit ca34cf0, CI run on a clean clone: clk_proc 82.1, clk_link 155.9 and clk_tx 124.7 MHz missed (check `timing-reduced`, listed); clk_sram 154.1 and clk_rx 150.3 MHz met and every constraint as specified (check `pnr-reduced`). Commits cb0bec4 and 88ea9e2: clk_proc 80.7 and clk_link 157.8 MHz missed, clk_tx 132.8 MHz met. `runs/timing_check.md` |
@@ -118,8 +117,8 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   The cluster builders (3,486 cells each against a plan estimate of 1,800), the ordering buffers
   (1,575 against 1,200) and the register file (5,053, not in the plan's estimate) are the largest
   parts over the plan, and the builders hold 96 of the block RAMs (12 each against 6). The
-  image of the head, whose chips' wider pre-counts take about 400 more CCU2C, has been
-  synthesized only in the hierarchical form and not placed.
+  image of commit 2792622 packs to 89 % of the logic cells (the chips' wider pre-counts and the
+  ordering buffers' two list halves) and has not been placed.
 - Splitting high-fanout enables into registered copies (solvers, merge, builders' sums) brought
   no measurable routing gain in the full image. The same image with the event unit and solvers
   as before came out about 4 % lower in overuse at the fourth pass, within the 10 % spread of the
