@@ -82,8 +82,8 @@ Each figure names the commit and the record it comes from.
 | Timing of the two-chip image in CI | **not met** | commit ca34cf0, CI run on a clean clone: clk_proc 82.1, clk_link 155.9 and clk_tx 124.7 MHz missed (check `timing-reduced`, listed); clk_sram 154.1 and clk_rx 150.3 MHz met and every constraint as specified (check `pnr-reduced`). Commits cb0bec4 and 88ea9e2: clk_proc 80.7 and clk_link 157.8 MHz missed, clk_tx 132.8 MHz met. `runs/timing_check.md` |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
-| 90 % line coverage | met | 92.9 % of 5,100 lines by the ten top scenarios, commit 393582c, `runs/coverage.md` section 7 |
-| Netlist smoke run | met on a two-chip netlist | commit 2fc2aab: 59 of 59 cluster records and 48 of 48 counters equal to the model's, zero-delay, 923 s, `make sim-netlist`; commit 7fa5e07 alike, `runs/netlist_smoke.md` |
+| 90 % line coverage | met | 93.0 % of 5,285 lines by the 23 top scenarios, commit 26918c7, `runs/coverage.md` section 8 |
+| Netlist smoke run | met on a two-chip netlist | commit 26918c7: 59 of 59 cluster records and 48 of 48 counters equal to the model's and to the RTL run's, zero-delay, 779 s, `make sim-netlist`, `runs/netlist_smoke.md` section 7 |
 | Bitstream and packed size against 2 MB | **not run** | needs a routed image |
 
 Resources per unit at commit 55d5784, from a synthesis of the whole image that keeps the
@@ -132,6 +132,8 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   101.7 MHz. CI lists the check of those three clocks (`timing-reduced`) as a miss.
 - Hold timing is not analysed. nextpnr-ecp5 reports none, and no project check exists.
 - The netlist smoke run covers the two-chip netlist on the smoke scenario only, with zero delays.
+  It has a full block RAM model of its own (`tb/models/netlist`), and the RTL runs still use the
+  1,024 x 18 model.
 - The RGMII receive delay of 84 taps rests on an assumed tap size and clock insertion delay, with
   0.1 ns of setup and hold slack. It has to be set from measurements on the board
   (`RX_DELAY_TAPS`).
@@ -166,21 +168,11 @@ commit 40328c2, whose RTL of those parts is unchanged since.
 - The clock-crossing check matches its allow-list on register and file names, gives crossings
   through dual-clock RAM no routed delay, and cannot time the PLL lock inputs. The status word's
   SRAM delay tap may be read mid-change during training.
-- The RTL and netlist runs of `make sim-netlist` differ in one record beside the link drop,
-  while each matches the model, because the two-chip RTL run locks its pairs about 150 µs later
-  (779 against 625 µs of simulated time at commit 2fc2aab). The DCSC model's start-up corner
-  was one cause found and fixed (checked on a Verilator bench, 0 clock edges before and 17
-  after), but the difference remained after the fix, and its cause is not yet known. The
-  netlist run has a full block RAM model of its own (`tb/models/netlist`), and the RTL runs
-  still use the 1,024 x 18 model.
 - The full top-level scenarios run under Verilator only. Under Icarus the PLL model starts the
   90° transmit clock in phase with clk_tx, so only the four-state run is used there.
 - The DCSC select encoding (SEL 01 for CLK0, 10 for CLK1) and the PLL phase settings are as the
   simulation models take them, not checked against hardware.
 - The 512-bin energy spectrum per chip is not started.
-- The DCSC model now lets clk_link run on PLL_LOCAL from power-up (commit 28869d4), so the pairs
-  of the smoke run lock at 275 µs instead of 425 µs. `make sim-netlist` has not been run since,
-  nor on the mended ordering buffer, solvers, command line and reference interval.
 - After a reset of clk_proc that comes during a time flush or within about 3 µs of the previous
   reset, the ordering buffers hold their hit ports for 256 cycles while a list half is cleared,
   and the decoders drop and count what they cannot hand on. A jump of time within about 3 µs

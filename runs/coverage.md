@@ -150,3 +150,15 @@ coverage: passed, threshold 90 %
 
 The least-covered files are the same as in section 3. The register file rose to 88.2 %
 (246 of 279), and `mfx_top` to 66.7 % (16 of 24).
+
+## 8. Rerun at Commit 26918c7
+
+`JOBS=6 make coverage BUILD=build/rel1` ran the 23 scenarios of `tests/cases/top` on commit
+26918c7, six at a time, in about 19 minutes, and every run reached its verdict with exit 0.
+
+```
+coverage: 4914 of 5285 RTL lines hit (93.0 %) at 26918c7 over 23 scenarios
+coverage: passed, threshold 90 %
+```
+
+The lines not hit were not listed again for this run.

@@ -158,3 +158,21 @@ in 923 s, with 59 of 59 records equal to the model's in both runs. One record st
 between the RTL and the netlist run, and the RTL run still ends later (779 against 625 µs of
 simulated time), so the DCSC start-up corner does not explain the later lock of the RTL run on
 its own. The remaining cause has not been traced.
+
+## 7. Rerun on the Mended Image
+
+`make sim-netlist BUILD=build/rel1` was run on commit 26918c7, with the DCSC model that lets
+clk_link run on PLL_LOCAL from power-up. It passed in 779 s.
+
+```
+rtl: records: 59 cluster and 0 event records expected, 59 and 0 received
+rtl: counters: 48 of 48 equal to the model's
+gate: records: 59 cluster and 0 event records expected, 59 and 0 received
+gate: counters: 48 of 48 equal to the model's
+netlist_run.sh: 59 netlist records equal to the model's, and to the RTL run's
+```
+
+Both runs took T0 at the same instant (385.68 µs) and ended at 659 µs of simulated time, where
+the RTL run of commit 2fc2aab ended at 779 µs against the netlist's 625 µs. The RTL and netlist
+records are now equal, so the later lock of the RTL run came from the DCSC model's start-up,
+which held clk_link stopped until the first switch to PLL_LINK.
