@@ -55,7 +55,9 @@ module order_buffer (
     // The list RAM holds two halves of 128 buckets each. Hits and closing use
     // the half of the newest time. At a jump of time the other half takes
     // over while the engine flushes the old one, so a hit taken during the
-    // flush goes into its own bucket and leaves at its release.
+    // flush goes into its own bucket and leaves at its release. The old
+    // buckets not yet closed are closed first, against the intervals as they
+    // stood at the jump, so every bucket leaves with its flags.
 
     // -----------------------------------------------------------------------
     // Time base
@@ -109,133 +111,90 @@ module order_buffer (
         end
     end
 
-    // The due bucket follows the time during reset as well, so the closing
-    // point is current in the first cycle after it.
-    always @(posedge clk)
-        due <= due_tick[31:6];
-
     wire even = !phase;
     wire odd  = phase;
 
     // -----------------------------------------------------------------------
     // List halves and reset
     // -----------------------------------------------------------------------
-    // A half must be clear before it is used. At a reset the half known to be
-    // clear takes over at once, and the other is swept in free RAM cycles.
-    // Only when neither is known clear (at power-up, or at a reset that comes
-    // during a flush or before the last sweep has ended) is the new half
-    // swept first, with the hit ports held.
+    // Which list words hold a list is kept in LUT RAM, a bit per word, and
+    // not in the list RAM, so that a reset clears it in 16 cycles and the
+    // list RAM is never swept. The clear runs inside the reset, which lasts
+    // at least 32 cycles in the image, so the hit ports take a hit in the
+    // first cycle after every reset. A shorter reset holds them until the
+    // clear has ended.
     //
-    // This state has no reset. The reset is seen through two flops and acted
-    // on in its third cycle, well inside the shortest domain reset. A half is
-    // marked clear a cycle after its last clear write and only if the reset
-    // is low then, so an event cut short by the reset never marks it.
+    // The clear state has no reset. The reset is seen through two flops and
+    // the clear starts in its third cycle.
     reg        reset_meta, reset_seen, reset_last;
+    reg  [4:0] clear_count;
     reg        bank;
-    reg        clean;
-    reg        clean_half;
-    reg        clean_pending;
-    reg        sweep_home;
-    reg        sweep_both;
-    reg        running;
-    reg  [9:0] sweep_count;
     reg        epoch;
     reg        flushing;
+    reg        closing_out;
     wire       rebase;
-    wire       init_end;
     wire       flush_done;
-    wire       sweep_write;
 
     initial begin
-        reset_meta    = 1'b0;
-        reset_seen    = 1'b0;
-        reset_last    = 1'b0;
-        bank          = 1'b0;
-        clean         = 1'b0;
-        clean_half    = 1'b0;
-        clean_pending = 1'b0;
-        sweep_home    = 1'b0;
-        sweep_both    = 1'b1;
-        running       = 1'b0;
+        reset_meta  = 1'b0;
+        reset_seen  = 1'b0;
+        reset_last  = 1'b0;
+        clear_count = 5'd0;
     end
 
     wire reset_begin = reset_seen && !reset_last;
+    wire running     = clear_count[4];
+    wire init_end    = clear_count == 5'd15;
     wire jump_flip   = rebase && !flushing;
 
-    // The sweep clears the new half first when it must, then the other.
-    // Which half it holds is registered for the users of the RAM, and both
-    // are held while it clears the new one, which also covers the cycle in
-    // which it moves on to the other.
-    reg  [1:0] half_busy;
-    wire       sweeping    = sweep_both ? !sweep_count[9] : !sweep_count[8];
-    wire       sweep_spare = sweep_count[8] || !sweep_both;
-    wire       sweep_half  = sweep_home ^ sweep_spare;
-    wire       sweep_last  = sweep_write && sweep_spare && sweep_count[7:0] == 8'hFF;
-
-    always @(posedge clk)
-        half_busy <= sweeping ? (sweep_spare ? {sweep_half, !sweep_half} : 2'b11) : 2'b00;
-
-    // running is set in reset when the new half is clear, so the hit ports
-    // take a hit in the first cycle after it.
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk) begin
-        reset_meta    <= rst;
-        reset_seen    <= reset_meta;
-        reset_last    <= reset_seen;
-        clean_pending <= (flush_done || (sweep_last && bank == sweep_home && !flushing)) && !jump_flip;
+        reset_meta <= rst;
+        reset_seen <= reset_meta;
+        reset_last <= reset_seen;
 
-        if (!clean)
-            clean_half <= ~bank;
-
-        if (reset_begin) begin
-            if (clean)
-                bank <= clean_half;
-            sweep_home <= clean ? clean_half : bank;
-            sweep_both <= !clean;
-            clean      <= 1'b0;
-        end else if (jump_flip) begin
-            bank  <= ~bank;
-            clean <= 1'b0;
-        end else if (clean_pending && !rst) begin
-            clean <= 1'b1;
-        end
-
-        if (rst)
-            running <= !sweep_both;
-        else if (init_end)
-            running <= 1'b1;
+        if (reset_begin)
+            clear_count <= 5'd0;
+        else if (!running)
+            clear_count <= clear_count + 5'd1;
     end
     /* verilator lint_on SYNCASYNCNET */
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            sweep_count <= 10'd0;
-        else if (sweep_write)
-            sweep_count <= sweep_count + 10'd1;
-    end
 
     // -----------------------------------------------------------------------
     // Bucket closing
     // -----------------------------------------------------------------------
     // One bucket closes a cycle while any is behind. Closing waits while 126
     // closed buckets are not yet sent, because their flags share the list
-    // words of 128 buckets. A gap of 2^16 buckets or more is a jump of time,
-    // after which closing restarts at the current bucket in the other half,
-    // also while the old half is flushed. The gap to the next closing point
-    // is registered a cycle ahead, and the jump is seen a cycle late. A
-    // closing in the cycle before an insert writes its list waits a cycle
-    // after it, since its flags take the list RAM port a cycle late.
+    // words of 128 buckets. A gap of 2^16 buckets or more is a jump of time.
+    // The gap to the next closing point is registered a cycle ahead, and the
+    // jump is seen a cycle late. A closing in the cycle before an insert
+    // writes its list waits a cycle after it, since its flags take the list
+    // RAM port a cycle late.
+    //
+    // A jump that starts a flush first closes the rest of the old half, and
+    // no jump is seen meanwhile. It takes 128 closings from the first bucket
+    // not yet closed, and the flags of those past the old half are not
+    // stored, so that it lasts as long whatever the output has sent. They are
+    // made in even cycles in which no hit waits, so that no insert waits for
+    // them. Closing then restarts in the other half at the bucket that was
+    // due at the jump, and catches up if time has moved on since. Hits taken
+    // before that are judged against that bucket.
     reg  [25:0] closed;
     reg  [9:0]  gap_high;
     reg  [25:0] rel_seq;
     reg  [25:0] release_base;
-    reg  [6:0]  flush_stop;
+    reg  [6:0]  flush_end;
+    reg  [6:0]  out_last;
+    reg         out_store;
     reg         jump;
+    reg         rejoin;
     reg         behind;
     reg         room;
+    reg         reload;
     wire        ins_write;
     reg         ins_second;
     reg         ins_place;
+    wire [1:0]  valid_next;
 
     // The release point of the newest time, which is the engine's own
     // except during a flush. A jump is only registered while running, which
@@ -245,13 +204,24 @@ module order_buffer (
     wire        may_close = behind && room;
     wire        evaluate  = may_close && !jump;
 
-    // The closing point follows the due bucket in reset and during a sweep
-    // that holds the ports, and takes it at a jump.
+    // The closing point follows the due bucket in reset and takes it at a
+    // jump during a flush and at the restart after the old half is closed.
     /* verilator lint_off SYNCASYNCNET */
-    wire        follow     = !running || rebase || rst;
+    wire        follow     = !running || rejoin || reload || rst;
     /* verilator lint_on SYNCASYNCNET */
     wire [25:0] close_base = follow ? due : closed;
     wire [25:0] close_next = close_base + {25'd0, evaluate};
+
+    // last closing of the old half, and closings still to make next cycle
+    wire        out_done   = evaluate && closing_out && closed[6:0] == out_last;
+    wire        out_left   = jump_flip || (closing_out && !out_done && !reload);
+
+    // The due bucket follows the time during reset as well, so the closing
+    // point is current in the first cycle after it. It is held from a jump
+    // that starts a flush until closing takes it again after the old half.
+    always @(posedge clk)
+        if (!jump_flip && !closing_out)
+            due <= due_tick[31:6];
 
     // gap to the next closing point, its borrow in the low bit
     /* verilator lint_off UNUSEDSIGNAL */
@@ -264,18 +234,37 @@ module order_buffer (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            gap_high <= 10'd0;
-            jump     <= 1'b0;
-            behind   <= 1'b0;
-            room     <= 1'b0;
+            gap_high    <= 10'd0;
+            jump        <= 1'b0;
+            rejoin      <= 1'b0;
+            behind      <= 1'b0;
+            room        <= 1'b0;
+            closing_out <= 1'b0;
+            out_store   <= 1'b0;
+            reload      <= 1'b0;
         end else begin
-            gap_high <= gap_next[25:16];
-            jump     <= running && !jump && gap_high != 10'd0;
-            behind   <= !init_end && !rebase && gap_next != 26'd0;
-            room     <= running && backlog < 8'd126 && !half_busy[bank] &&
-                        !(evaluate && odd && ins_second && ins_place);
+            gap_high    <= gap_next[25:16];
+            jump        <= running && !jump && !closing_out && gap_high != 10'd0;
+            rejoin      <= running && !jump && !closing_out && gap_high != 10'd0 &&
+                           flushing && !flush_done;
+            behind      <= out_left || (!closing_out && !init_end && !rebase && gap_next != 26'd0);
+            room        <= running && (out_left ? odd && valid_next == 2'b00 : backlog < 8'd126) &&
+                           !(evaluate && odd && ins_second && ins_place);
+            reload      <= out_done;
+            if (jump_flip)
+                closing_out <= 1'b1;
+            else if (reload)
+                closing_out <= 1'b0;
+            if (jump_flip)
+                out_store <= 1'b1;
+            else if (evaluate && closed[6:0] == flush_end)
+                out_store <= 1'b0;
         end
     end
+
+    always @(posedge clk)
+        if (jump_flip)
+            out_last <= closed[6:0] - 7'd1;
 
     // A closed bucket's flags go into the list word of its pair 0 list a
     // cycle later, or a cycle after that when an insert writes its list
@@ -297,14 +286,14 @@ module order_buffer (
             flag_write   <= 1'b0;
             flag_pending <= 1'b0;
         end else begin
-            flag_write   <= evaluate;
+            flag_write   <= evaluate && (!closing_out || out_store);
             flag_pending <= flag_busy;
         end
     end
 
     always @(posedge clk) begin
         if (!flag_busy) begin
-            flag_bucket <= {bank, closed[6:0]};
+            flag_bucket <= {bank ^ closing_out, closed[6:0]};
             flag_slots  <= slot_counted;
         end
     end
@@ -316,7 +305,8 @@ module order_buffer (
     // tot[1:0] with the link in the link RAM. The upper tick bits follow from
     // the bucket. List heads and tails live in the list RAM, one entry per
     // bucket and pair, with the tail's tot[1:0] so that a link write can
-    // rewrite its word whole.
+    // rewrite its word whole. Whether a list word holds a list is kept in
+    // LUT RAM beside it.
     reg         data_rd_en;
     reg  [10:0] data_rd_addr;
     wire [35:0] data_rd;
@@ -329,10 +319,12 @@ module order_buffer (
 
     reg         list_wr_en;
     reg  [8:0]  list_wr_addr;
-    wire [24:0] list_wr_data;
+    wire [23:0] list_wr_data;
     reg  [8:0]  list_rd_addr;
     wire        list_rd_en;
-    wire [24:0] list_rd;
+    wire [23:0] list_rd;
+    wire        list_held;
+    wire        ins_held;
     reg         flag_wr_en;
     reg  [2:0]  flag_wr_data;
 
@@ -364,7 +356,7 @@ module order_buffer (
 
     // The list RAM carries the bucket flags in a byte lane of its own, which
     // the list writes leave alone. No read meets a write of either lane.
-    // Bits 26:25 only pad the list word to the lane boundary.
+    // Bits 26:24 only pad the list word to the lane boundary.
     (* no_rw_check *)
     reg  [29:0] list_ram [0:511];
     /* verilator lint_off UNUSEDSIGNAL */
@@ -373,16 +365,16 @@ module order_buffer (
 
     always @(posedge clk) begin
         if (list_wr_en)
-            list_ram[list_wr_addr][24:0] <= list_wr_data;
+            list_ram[list_wr_addr][23:0] <= list_wr_data;
         if (flag_wr_en)
             list_ram[list_wr_addr][29:27] <= flag_wr_data;
         if (list_rd_en)
             list_rd_word <= list_ram[list_rd_addr];
     end
 
-    assign list_rd = list_rd_word[24:0];
+    assign list_rd = list_rd_word[23:0];
 
-    wire        list_rd_valid = list_rd[24];
+    wire        list_rd_valid = list_held;
     wire [10:0] list_rd_head  = list_rd[23:13];
     wire [10:0] list_rd_tail  = list_rd[12:2];
     wire [1:0]  list_rd_extra = list_rd[1:0];
@@ -463,7 +455,9 @@ module order_buffer (
     wire [1:0]  accept = hit_valid & {hit1_ready, hit0_ready};
 
     // A hit's bucket lies within 1,100 buckets of the closing point, so 13
-    // bits of the difference give its sign.
+    // bits of the difference give its sign. While the old half is closed
+    // after a jump, the closing point of the new time is the newest release
+    // point, and the sign of the 12-bit difference to it decides.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0] behind0 = hit0_data[34:22] - closed[12:0];
     wire [12:0] behind1 = hit1_data[34:22] - closed[12:0];
@@ -474,16 +468,15 @@ module order_buffer (
     // Insert selection, oldest hold first and pair 0 on a tie. An insert
     // takes two even cycles, the list read and then its write. It gives way
     // while a bucket may close, since closing needs the comparators, and
-    // while a dropped hit waits for its bounds, and while its half is swept.
+    // while a dropped hit waits for its bounds.
     reg         sel;
     wire        ins_first = even && running && !may_close && !ins_second && !overflow_wait &&
-                            !flag_write && hold_valid != 2'b00 &&
-                            !half_busy[hold_bank[sel]];
+                            !flag_write && hold_valid != 2'b00;
 
     // The selection is registered from the next state of the holds, so that
     // the insert and the late query start from a register.
     wire [1:0]  taken      = {ins_first && sel, ins_first && !sel};
-    wire [1:0]  valid_next = accept | (hold_valid & ~taken);
+    assign      valid_next = accept | (hold_valid & ~taken);
     wire        older_next = accept == 2'b11                        ? 1'b0 :
                              accept[0] && hold_valid[1] && !taken[1] ? 1'b1 :
                              accept[1] && hold_valid[0] && !taken[0] ? 1'b0 :
@@ -507,9 +500,10 @@ module order_buffer (
         for (h = 0; h < 2; h = h + 1) begin
             if (accept[h]) begin
                 hold_data[h] <= hit_data[h];
-                hold_late[h] <= h == 0 ? behind0[12] : behind1[12];
+                hold_late[h] <= closing_out ? (h == 0 ? ahead0[11] : ahead1[11]) :
+                                              (h == 0 ? behind0[12] : behind1[12]);
                 hold_span[h] <= h == 0 ? ahead0[11:7] != 5'd0 : ahead1[11:7] != 5'd0;
-                hold_tag[h]   <= closed[7:0];
+                hold_tag[h]   <= closing_out ? release_base[7:0] : closed[7:0];
                 hold_bank[h]  <= bank;
                 hold_epoch[h] <= epoch;
                 hold_live[h]  <= slot_live;
@@ -553,7 +547,9 @@ module order_buffer (
         .loss_open(loss_open_r), .loss_close(loss_close_r),
         .ref_open(ref_open_r), .ref_close(ref_close_r),
         .data_request(data_request),
-        .evaluate(evaluate), .counting(may_close), .rebase(rebase), .closing_next(close_next[12:0]),
+        .evaluate(evaluate), .counting(may_close), .rebase(rebase),
+        .flush_begin(jump_flip), .flush_closing(closing_out), .flush_closed(reload),
+        .closing_next(close_next[12:0]),
         .query(may_close ? closed[12:0] : sel_hit[34:22]), .mask(hold_live[sel]),
         .counted(slot_counted), .live(slot_live), .birth(slot_birth)
     );
@@ -599,10 +595,10 @@ module order_buffer (
     reg  [10:0] ins_addr;
     reg  [8:0]  ins_list;
     reg  [1:0]  ins_extra;
-    reg         ins_list_valid;
     reg  [10:0] ins_list_head;
     reg  [10:0] ins_list_tail;
     reg  [1:0]  ins_list_extra;
+    reg         ins_list_valid;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -640,7 +636,7 @@ module order_buffer (
             ins_extra <= sel_hit[1:0];
         end
         if (odd && ins_second) begin
-            ins_list_valid <= list_rd_valid;
+            ins_list_valid <= ins_held;
             ins_list_head  <= list_rd_head;
             ins_list_tail  <= list_rd_tail;
             ins_list_extra <= list_rd_extra;
@@ -678,8 +674,6 @@ module order_buffer (
     // The engine works in the old half during a flush.
     wire eng_half = flushing ? ~bank : bank;
 
-    assign init_end = !running && (!sweep_both || sweep_count[8]);
-
     // Late queue readiness is registered. A hit that is still held or being
     // inserted keeps every bucket from starting, until the registered late
     // queue state shows a late hit it pushed, so no late hit can miss its
@@ -712,7 +706,7 @@ module order_buffer (
     wire late_fetch   = step && (eng_state == ENG_IDLE || eng_state == ENG_MARK);
     assign late_pop   = late_send;
     wire start_bucket = step && eng_state == ENG_IDLE && !late_ready && !insert_open &&
-                        (flushing || backlog != 8'd0) && !half_busy[eng_half];
+                        (flushing ? !closing_out : backlog != 8'd0);
     wire head_hit     = step && eng_state == ENG_HEAD && eng_list_valid;
     wire emit_hit     = step && eng_state == ENG_WALK && space;
     wire list_end     = emit_hit && eng_addr == eng_list_tail;
@@ -726,12 +720,12 @@ module order_buffer (
     assign list_rd_en = ins_first || list_fetch;
 
     // A flush sends the markers of all 128 buckets of the old half. Its last
-    // marker is the one whose next bucket is the first it sent, and the
-    // release then goes on at the closing point the jump set, in the new
-    // half, where closing has gone on meanwhile.
+    // marker is that of the bucket before the first it sent, and the release
+    // then goes on in the new half at the bucket that was due at the jump,
+    // where closing has gone on meanwhile.
     wire [25:0] rel_step   = rel_seq + {25'd0, emit_mark};
-    wire        flush_last = flushing && rel_step[6:0] == flush_stop;
-    assign      flush_done = emit_mark && flush_last;
+    wire [25:0] rel_next   = rel_seq + 26'd1;
+    assign      flush_done = emit_mark && flushing && rel_seq[6:0] == flush_end;
 
     /* verilator lint_off SYNCASYNCNET */
     wire        rel_follow = !running || rst;
@@ -740,12 +734,12 @@ module order_buffer (
         if (flush_done)
             rel_seq <= release_base;
         else if (rel_follow || emit_mark)
-            rel_seq <= rel_follow ? close_next : rel_step;
+            rel_seq <= rel_follow ? close_next : rel_next;
 
         if (rel_follow || rebase)
-            release_base <= close_next;
+            release_base <= due;
         else if (emit_mark && !flushing)
-            release_base <= rel_step;
+            release_base <= rel_next;
     end
     /* verilator lint_on SYNCASYNCNET */
 
@@ -755,9 +749,10 @@ module order_buffer (
             eng_pair      <= 1'b0;
             eng_list_read <= 1'b0;
             walk_read     <= 1'b0;
+            bank          <= 1'b0;
             flushing      <= 1'b0;
             epoch         <= 1'b0;
-            flush_stop    <= 7'd0;
+            flush_end     <= 7'd0;
             pulse_marker  <= 1'b0;
         end else begin
             pulse_marker <= emit_mark;
@@ -765,8 +760,9 @@ module order_buffer (
             // A jump during a flush starts no second one. The hits taken
             // between the two jumps stay in the new half's buckets.
             if (jump_flip) begin
+                bank       <= ~bank;
                 flushing   <= 1'b1;
-                flush_stop <= rel_step[6:0];
+                flush_end  <= rel_step[6:0] - 7'd1;
             end else if (flush_done) begin
                 flushing <= 1'b0;
             end
@@ -882,13 +878,12 @@ module order_buffer (
     // The data RAM is read only for a walk or a late hit, so its output holds
     // the hit until it is sent. A list tail's link word is never written, and
     // the tail's tot[1:0] comes from its list word.
-    assign list_wr_data = {ins_write, ins_list_valid ? ins_list_head : ins_addr, ins_addr, ins_extra};
+    assign list_wr_data = {ins_list_valid ? ins_list_head : ins_addr, ins_addr, ins_extra};
 
-    // The engine clears both list words of every bucket it sends, and the
-    // flags with the first, so a bucket that a flush sends before it closed
-    // carries no flags. The sweep takes every write cycle left free.
+    // The engine ends both lists of every bucket it sends, and every bucket
+    // has closed and had its flags stored before it is sent, so the list RAM
+    // needs no clearing.
     wire engine_write = step && eng_state == ENG_HEAD;
-    assign sweep_write = sweeping && !ins_write && !engine_write && !flag_store;
 
     always @(*) begin
         data_rd_en   = walk_next || head_hit || late_fetch;
@@ -899,28 +894,66 @@ module order_buffer (
         link_wr_data = even ? {ins_list_extra, ins_addr} : {2'b00, stack_top};
         link_rd_addr = even ? stack_next : walk_next ? walk_link[10:0] : eng_list_head;
 
-        list_wr_en   = 1'b0;
-        list_wr_addr = ins_list;
-        flag_wr_en   = 1'b0;
-        flag_wr_data = 3'b000;
-        if (ins_write) begin
-            list_wr_en = 1'b1;
-        end else if (engine_write) begin
-            list_wr_en   = 1'b1;
-            list_wr_addr = {eng_half, rel_seq[6:0], eng_pair};
-            flag_wr_en   = !eng_pair;
-        end else if (flag_store) begin
-            flag_wr_en   = 1'b1;
-            flag_wr_data = flag_value;
-            list_wr_addr = {flag_bucket, 1'b0};
-        end else if (sweeping) begin
-            list_wr_en   = 1'b1;
-            list_wr_addr = {sweep_half, sweep_count[6:0], sweep_count[7]};
-            flag_wr_en   = 1'b1;
-        end
+        list_wr_en   = ins_write;
+        list_wr_addr = ins_write ? ins_list : {flag_bucket, 1'b0};
+        flag_wr_en   = flag_store;
+        flag_wr_data = flag_value;
         list_rd_addr = even ? {hold_bank[sel], sel_slot, sel} :
                        {eng_half, rel_seq[6:0], (eng_state == ENG_IDLE) ? 1'b0 : 1'b1};
     end
+
+    // -----------------------------------------------------------------------
+    // Lists held
+    // -----------------------------------------------------------------------
+    // A bit per list word in eight LUT RAM blocks of 16 x 4, addressed by the
+    // bucket's low four bits, so that the clear writes all eight at once. The
+    // block of every list read is read with it and kept, by the insert for
+    // its list write and by the engine for the clears at its list heads, and
+    // each keeps the other's writes to that block meanwhile. No write then
+    // depends on a read in its own cycle.
+    wire [6:0]  ins_block  = {ins_list[8:6], ins_list[4:1]};
+    wire [6:0]  eng_block  = {eng_half, rel_seq[6:5], rel_seq[3:0]};
+    wire [3:0]  ins_mask   = 4'd1 << {ins_list[5], ins_list[0]};
+    wire [3:0]  eng_mask   = 4'd1 << {rel_seq[4], eng_pair};
+    wire        same_block = ins_block == eng_block;
+    wire [3:0]  held_addr  = !running ? clear_count[3:0] : even ? ins_list[4:1] : rel_seq[3:0];
+    wire [2:0]  held_write = even ? ins_list[8:6] : {eng_half, rel_seq[6:5]};
+    wire [31:0] held_read;
+    wire [3:0]  held_found = held_read[4*list_rd_addr[8:6] +: 4];
+    reg  [3:0]  ins_nibble;
+    reg  [3:0]  eng_nibble;
+    wire [3:0]  ins_update = ins_nibble | ins_mask;
+    wire [3:0]  eng_update = eng_nibble & ~eng_mask;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_held
+            reg [3:0] block [0:15];
+
+            always @(posedge clk)
+                if (!running || ((ins_write || engine_write) && held_write == b))
+                    block[held_addr] <= !running ? 4'd0 : even ? ins_update : eng_update;
+
+            assign held_read[4*b +: 4] = block[list_rd_addr[4:1]];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (ins_first)
+            ins_nibble <= held_found;
+        else if (engine_write && same_block)
+            ins_nibble <= ins_nibble & ~eng_mask;
+
+        if (odd && list_rd_en)
+            eng_nibble <= held_found & ~(engine_write ? eng_mask : 4'd0);
+        else if (engine_write)
+            eng_nibble <= eng_update;
+        else if (ins_write && same_block)
+            eng_nibble <= eng_nibble | ins_mask;
+    end
+
+    assign ins_held  = ins_nibble[{ins_list[5], ins_list[0]}];
+    assign list_held = eng_nibble[{rel_seq[4], eng_pair}];
 
     // -----------------------------------------------------------------------
     // Emission

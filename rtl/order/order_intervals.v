@@ -20,6 +20,9 @@ module order_intervals (
     input  wire        evaluate,
     input  wire        counting,
     input  wire        rebase,
+    input  wire        flush_begin,
+    input  wire        flush_closing,
+    input  wire        flush_closed,
     input  wire [12:0] closing_next,
     input  wire [12:0] query,
     input  wire [11:0] mask,
@@ -40,6 +43,14 @@ module order_intervals (
     // an end at most 1,090 after it. A start that falls 2,048 buckets behind
     // an evaluation is marked as passed, since it then precedes every bucket
     // that can still be queried, and its value is not used again.
+    //
+    // A jump of time retires the closed slots and lets the open ones cover
+    // every bucket of the new time. When the jump starts a flush, the slots
+    // live then are also kept aside for the old buckets not yet closed, which
+    // are evaluated in order before any bucket of the new time. Until that
+    // ends, a slot open at the jump covers a query of the new time without
+    // being marked passed, and a retired slot stays aside until its end is
+    // passed or a new interval takes it.
 
     // -----------------------------------------------------------------------
     // Slot state
@@ -47,6 +58,8 @@ module order_intervals (
     reg [11:0] valid;
     reg [11:0] open;
     reg [11:0] passed;
+    reg [11:0] aside;
+    reg [11:0] jump_open;
     reg [12:0] slot_start [0:11];
     reg [12:0] slot_end   [0:11];
     reg [1:0]  pairs      [0:3];
@@ -91,7 +104,8 @@ module order_intervals (
                                       {slot_end[s+2], 1'b0, slot_end[s+1], 1'b0, slot_end[s], 1'b0};
             /* verilator lint_on UNUSEDSIGNAL */
 
-            assign covered[s+2:s]   = passed[s+2:s] | ~{after_start[41], after_start[27], after_start[13]};
+            assign covered[s+2:s]   = passed[s+2:s] | (jump_open[s+2:s] & {3{!counting}}) |
+                                      ~{after_start[41], after_start[27], after_start[13]};
             assign ends_next[s+2:s] = ~open[s+2:s] & ~{after_end[41], after_end[27], after_end[13]};
             assign aged[s+2:s]      = {after_start[41:40] == 2'b01, after_start[27:26] == 2'b01,
                                        after_start[13:12] == 2'b01};
@@ -105,15 +119,17 @@ module order_intervals (
             ended <= ends_next & ~touched;
     end
 
-    // Live slots are counted in any cycle that may close a bucket, and the
-    // given mask otherwise. The flags of a kind are the OR of its counted
-    // slots, taken after a register.
-    assign counted = (counting ? valid : mask) & covered;
+    // Live slots, or those kept aside while old buckets are closed, are
+    // counted in any cycle that may close a bucket, and the given mask
+    // otherwise. The flags of a kind are the OR of its counted slots, taken
+    // after a register.
+    assign counted = (counting ? (flush_closing ? aside : valid) : mask) & covered;
     assign live    = valid;
 
     // Slots that stay live past this cycle, which requests in the same
     // cycle may not take
-    wire [11:0] retire = (evaluate ? valid & ended : 12'd0) | (rebase ? valid & ~open : 12'd0);
+    wire        evaluate_new = evaluate && !flush_closing;
+    wire [11:0] retire = (evaluate_new ? valid & ended : 12'd0) | (rebase ? valid & ~open : 12'd0);
     wire [11:0] kept   = valid & ~retire;
 
     // -----------------------------------------------------------------------
@@ -132,9 +148,20 @@ module order_intervals (
         end
     endfunction
 
-    wire [2:0] link_free = first_free(kept[3:0]);
-    wire [2:0] ref_free  = first_free(kept[7:4]);
-    wire [2:0] data_free = first_free(kept[11:8]);
+    // A slot kept aside is taken only when no other is free.
+    function [2:0] pick_free;
+        input [3:0] used;
+        input [3:0] spared;
+        reg   [2:0] spare;
+        begin
+            spare     = first_free(used | spared);
+            pick_free = spare[2] ? spare : first_free(used);
+        end
+    endfunction
+
+    wire [2:0] link_free = pick_free(kept[3:0], aside[3:0]);
+    wire [2:0] ref_free  = pick_free(kept[7:4], aside[7:4]);
+    wire [2:0] data_free = pick_free(kept[11:8], aside[11:8]);
 
     // -----------------------------------------------------------------------
     // Requests
@@ -173,6 +200,8 @@ module order_intervals (
             valid           <= 12'd0;
             open            <= 12'd0;
             passed          <= 12'd0;
+            aside           <= 12'd0;
+            jump_open       <= 12'd0;
             newest_link     <= 2'd0;
             newest_ref      <= 2'd0;
             newest_data     <= 2'd0;
@@ -185,11 +214,22 @@ module order_intervals (
                 pairs[n] <= 2'b00;
         end else begin
             // evaluation
-            valid <= kept;
-            if (evaluate)
-                passed <= passed | (valid & aged);
-            if (rebase)
-                passed <= passed | open;
+            valid  <= kept;
+            passed <= passed | (evaluate_new ? valid & aged : 12'd0) |
+                      (rebase && !flush_begin ? open : 12'd0) | (flush_closed ? jump_open : 12'd0);
+
+            // slots kept for the old buckets after a jump
+            if (flush_begin) begin
+                aside     <= valid & ~birth;
+                jump_open <= valid & open;
+            end else if (flush_closed) begin
+                aside     <= 12'd0;
+                jump_open <= 12'd0;
+            end else if (evaluate && flush_closing) begin
+                aside     <= aside & ~(ended & ~jump_open) & ~birth;
+            end else begin
+                aside     <= aside & ~birth;
+            end
 
             // link loss
             for (n = 0; n < 4; n = n + 1) begin

@@ -48,9 +48,10 @@ KIND_REF_CLOSE = 10
 STORE_ENTRIES = 2048
 SLOTS = 4
 
-# The list RAM sweep after reset takes this cycle, and the first bucket
-# closed is the one behind then.
-INIT_CYCLE = 256
+# The buffer clears its list state in 16 cycles from the third cycle of its
+# reset, which the bench holds for five cycles, so closing starts about this
+# cycle, and the first bucket closed is the one behind then.
+INIT_CYCLE = 13
 
 BUCKETS = 128
 FLUSH_CYCLES = 4096
