@@ -5,7 +5,8 @@
 
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/order_solver/order
-CASES := order release late late_shift flags default overflow long_loss t0 time_jump
+CASES := order release late late_shift flags default overflow long_loss t0 time_jump \
+         flush_flags reset_flush reset_sweep
 RTL   := $(ROOT)/rtl/order/order_buffer.v $(ROOT)/rtl/order/order_intervals.v
 TB    := $(CURDIR)/tb_order_buffer.v
 INC   := -I$(ROOT)/rtl -y $(ROOT)/rtl/common -y $(ROOT)/rtl/order

@@ -18,6 +18,9 @@ cycle after its pulse. A jump of time is seen in the cycle after it; the 128
 buckets from the first one not yet closed then leave with their markers, and
 closing restarts at the bucket due at the new time. Markers that fall due
 within FLUSH_CYCLES of a jump are not held to the release latency bound.
+Everything held at a reset is lost with it, so after a reset in mid-case
+only the hits taken from its first cycle on are expected, and the markers
+ahead of the first of them are not compared.
 
 Usage: order_cases.py OUTDIR [CASE ...]"""
 
@@ -52,6 +55,12 @@ SLOTS = 4
 # closed is the one behind then.
 INIT_CYCLE = 256
 
+# A reset in mid-case lasts this many cycles. The items before the last one
+# are not compared, and the markers after it are compared from the first
+# bucket that holds a hit.
+RESET_CYCLES = 8
+SETTLE_CYCLES = 600
+
 BUCKETS = 128
 FLUSH_CYCLES = 4096
 NO_BOUND = 1 << 73
@@ -76,6 +85,7 @@ class Case:
         self.now1 = now1
         self.events = []
         self.mode = 0
+        self.resets = []
         # Move the start so that no bucket falls due near the end of the
         # list sweep, where the first released bucket is chosen.
         while len({self.due(c) for c in range(INIT_CYCLE - 30, INIT_CYCLE + 30)}) != 1:
@@ -103,6 +113,11 @@ class Case:
 
     def pulse(self, cycle, kind):
         self.events.append((cycle, kind, None))
+
+    # First cycle of the comparison: after the power-up sweep, or the first
+    # cycle after the last reset
+    def start_cycle(self):
+        return self.resets[-1] + RESET_CYCLES if self.resets else INIT_CYCLE + 1
 
 
 def hit_word(col, row, tick, fine, tot):
@@ -191,7 +206,8 @@ def expected_items(case):
     """Returns the expected items, each as (word, closing cycle or zero), and
     the number of dropped hits."""
     margin = case.margin()
-    events = sorted(case.events, key=lambda e: (e[0], e[1]))
+    start_cycle = case.start_cycle()
+    events = sorted((e for e in case.events if e[0] >= start_cycle), key=lambda e: (e[0], e[1]))
     by_cycle = {}
     for cycle, kind, data in events:
         by_cycle.setdefault(cycle, []).append((kind, data))
@@ -212,13 +228,16 @@ def expected_items(case):
     last_cycle = case.cycles + 10
 
     for cycle in range(last_cycle):
+        if cycle == start_cycle:
+            closed = case.due(start_cycle - 1)
+
         # hits accepted in this cycle, judged on the state at its start
         for kind, data in by_cycle.get(cycle, []):
             if kind not in (KIND_HIT0, KIND_HIT1):
                 continue
             pair = kind - KIND_HIT0
             assert cycle - last_pair_cycle[pair] >= 9, "hits of one pair too close"
-            assert closed is not None and cycle > INIT_CYCLE + 6
+            assert closed is not None and (case.resets or cycle > INIT_CYCLE + 6)
             last_pair_cycle[pair] = cycle
             col, row, tick, fine, tot = data
             time = ((tick << 4) | fine) & MASK36
@@ -239,8 +258,8 @@ def expected_items(case):
             buckets.setdefault(bucket, ([], []))[pair].append(word)
 
         # closing, one bucket a cycle, on the state at the start of the cycle
-        if cycle == INIT_CYCLE + 1:
-            closed = case.due(INIT_CYCLE)
+        if cycle == start_cycle:
+            pass
         elif closed is not None:
             gap = (case.due(cycle) - closed) & MASK26
             if gap >= 1 << 16:
@@ -293,6 +312,8 @@ def expected_items(case):
                 items.append((item_word(bucket_flags[bucket], word), 0))
         marker = marker_word((bucket + 1) << 6)
         if case.jump_cycle and 0 <= closing_cycle[bucket] - case.jump_cycle < FLUSH_CYCLES:
+            marker |= NO_BOUND
+        if case.resets and closing_cycle[bucket] - start_cycle < SETTLE_CYCLES:
             marker |= NO_BOUND
         if bucket in spare and not late_words and lists == ([], []):
             marker |= OPTIONAL
@@ -581,6 +602,70 @@ def case_time_jump():
     return jump_case("time_jump", now0=0x20000000, jump=3000, ahead=0x00500000, seed=43)
 
 
+def case_flush_flags():
+    """Hits in the buckets that have not closed when time jumps back to
+    zero, inside a reference, a link-loss and a data-loss interval: the
+    flush sends them with the flags of the intervals that cover them, as
+    closing would have."""
+    rng = random.Random(47)
+    case = jump_case("flush_flags", now0=0x00008123, jump=3000, ahead=0, seed=45)
+    jump = case.jump_cycle
+
+    # Hits of the last D and one bucket before the jump, on both pairs
+    random_hits(case, rng, jump - 900, jump - 60, 24, 20)
+
+    # Every edge lies well before the jump, so the flush finds each interval
+    # closed and its end past the time of the jump.
+    case.pulse(500, KIND_REF_OPEN)
+    case.pulse(jump - 1300, KIND_LOSS_OPEN1)
+    case.pulse(jump - 1000, KIND_LOSS_CLOSE1)
+    case.pulse(jump - 500, KIND_DATA_LOSS0)
+    case.pulse(jump - 200, KIND_REF_CLOSE)
+    return case
+
+
+def reset_hits(case, first, last):
+    """Hits on both pairs from cycle first, the first pair 0 hit in that very
+    cycle, a few ticks after their time."""
+    cycle = first
+    while cycle < last:
+        for pair in (0, 1):
+            tick = case.now(cycle + pair) - 3 - pair
+            case.hit(cycle + pair, pair, (cycle // 7) % 256, 40 + pair, tick, cycle % 16, cycle % 4096)
+        cycle += 23
+
+
+def case_reset_flush():
+    """A reset that comes while the old buckets are flushed after a jump of
+    time. The hit ports take a hit in the first cycle after it and on, and
+    every such hit leaves in its bucket."""
+    case = jump_case("reset_flush", now0=0x00008123, jump=3000, ahead=0, seed=49)
+    jump = case.jump_cycle
+    case.events = [e for e in case.events if e[0] < jump]
+    reset = jump + 24
+    case.resets = [reset]
+    after = reset + RESET_CYCLES
+    reset_hits(case, after, after + 1200)
+    case.cycles = after + 4000
+    return case
+
+
+def case_reset_sweep():
+    """A second reset 100 cycles after the first, while the list half given
+    up at the first is still swept. The hit ports take a hit in the first
+    cycle after each reset and on."""
+    rng = random.Random(53)
+    case = Case("reset_sweep", now0=0x00450000, acc0=5, delay=400, join=128, cycles=9000)
+    random_hits(case, rng, 400, 2900, 120, 150)
+    first = 3000
+    second = first + RESET_CYCLES + 100
+    case.resets = [first, second]
+    reset_hits(case, first + RESET_CYCLES, second - 20)
+    after = second + RESET_CYCLES
+    reset_hits(case, after, after + 1200)
+    return case
+
+
 CASES = {
     "order": case_order,
     "release": case_release,
@@ -592,10 +677,15 @@ CASES = {
     "long_loss": case_long_loss,
     "t0": case_t0,
     "time_jump": case_time_jump,
+    "flush_flags": case_flush_flags,
+    "reset_flush": case_reset_flush,
+    "reset_sweep": case_reset_sweep,
 }
 
 
 def write_case(case, directory):
+    for cycle, kind, _ in case.events:
+        assert not any(0 <= cycle - reset < RESET_CYCLES for reset in case.resets), "event during a reset"
     items, dropped = expected_items(case)
     os.makedirs(directory, exist_ok=True)
     events = sorted(case.events, key=lambda e: (e[0], e[1]))
@@ -609,8 +699,10 @@ def write_case(case, directory):
             handle.write("%08x%019x\n" % (due_cycle, word))
     hits = sum(1 for e in events if e[1] in (KIND_HIT0, KIND_HIT1))
     with open(os.path.join(directory, "config.hex"), "w") as handle:
+        resets = (case.resets + [0, 0])[:2]
         for value in (case.now0, case.acc0, case.delay, case.join, case.cycles,
-                      len(items), len(events), case.mode, hits, dropped, case.jump_cycle, case.now1):
+                      len(items), len(events), case.mode, hits, dropped, case.jump_cycle, case.now1,
+                      resets[0], resets[1], RESET_CYCLES if case.resets else 0):
             handle.write("%08x\n" % value)
     return len(items), hits, dropped
 

@@ -14,13 +14,15 @@ module tb_order_buffer;
     // -----------------------------------------------------------------------
     // Case files
     // -----------------------------------------------------------------------
-    reg [31:0]  config_word [0:11];
+    reg [31:0]  config_word [0:14];
     reg [103:0] events      [0:MAX_EVENTS-1];
     reg [107:0] expected    [0:MAX_ITEMS-1];
     reg [1023:0] dir;
 
     reg [31:0] now0, acc0, delay, join_fine, cycles, n_expect, n_events, mode, n_hits, n_dropped;
     reg [31:0] jump_cycle, now1;
+    reg [31:0] reset_first, reset_second, reset_cycles;
+    integer    reset_release;
 
     // -----------------------------------------------------------------------
     // Stimulus
@@ -84,6 +86,9 @@ module tb_order_buffer;
     integer last_mark  [0:DUTS-1];
     integer stall_left [0:DUTS-1];
     integer run_left   [0:DUTS-1];
+    integer before_reset [0:DUTS-1];
+    integer refused;
+    reg     settling     [0:DUTS-1];
     integer expect_late;
     integer ev;
     integer i;
@@ -110,8 +115,9 @@ module tb_order_buffer;
     // Run
     // -----------------------------------------------------------------------
     initial begin
-        errors = 0;
-        lfsr   = 32'h1234_5678;
+        errors  = 0;
+        refused = 0;
+        lfsr    = 32'h1234_5678;
         if (!$value$plusargs("dir=%s", dir)) begin
             $display("ERROR: +dir=CASE_DIRECTORY missing");
             $fatal(1);
@@ -131,6 +137,11 @@ module tb_order_buffer;
         n_dropped = config_word[9];
         jump_cycle = config_word[10];
         now1       = config_word[11];
+        reset_first  = config_word[12];
+        reset_second = config_word[13];
+        reset_cycles = config_word[14];
+        reset_release = reset_cycles == 0 ? -1 :
+                        (reset_second != 0 ? reset_second : reset_first) + reset_cycles;
         if (n_expect == 0 || n_expect > MAX_ITEMS || n_events > MAX_EVENTS) begin
             $display("ERROR: case files missing or too large");
             $fatal(1);
@@ -145,6 +156,7 @@ module tb_order_buffer;
             got[i] = 0; count_hit[i] = 0; count_late[i] = 0; count_drop[i] = 0;
             count_mark[i] = 0; level_max[i] = 0; last_mark[i] = 0; skipped[i] = 0;
             stall_left[i] = 0; run_left[i] = 0;
+            before_reset[i] = 0; settling[i] = 1'b0;
         end
 
         now_tick = now0;
@@ -160,6 +172,17 @@ module tb_order_buffer;
                 now_tick = now1 + (4 * (cyc - jump_cycle) + acc0) / 9;
             else
                 now_tick = now0 + (4 * cyc + acc0) / 9;
+            // Resets in mid-case, each reset_cycles long
+            if (reset_cycles != 0)
+                rst = (reset_first != 0 && cyc >= reset_first && cyc < reset_first + reset_cycles) ||
+                      (reset_second != 0 && cyc >= reset_second && cyc < reset_second + reset_cycles);
+            if (cyc == reset_release)
+                for (i = 0; i < DUTS; i = i + 1) begin
+                    got[i]      = 0;
+                    last_mark[i] = 0;
+                    settling[i] = 1'b1;
+                end
+
             hit0_valid = 1'b0;
             hit1_valid = 1'b0;
             loss_open  = 2'b00;
@@ -208,14 +231,26 @@ module tb_order_buffer;
                     fail("unknown control output");
 
             // input acceptance must not depend on the output
-            if (hit0_valid && !hit0_ready[0]) fail("pair 0 hit not accepted");
-            if (hit1_valid && !hit1_ready[0]) fail("pair 1 hit not accepted");
+            if (hit0_valid && !hit0_ready[0]) begin
+                refused = refused + 1;
+                fail("pair 0 hit not accepted");
+            end
+            if (hit1_valid && !hit1_ready[0]) begin
+                refused = refused + 1;
+                fail("pair 1 hit not accepted");
+            end
             if (hit0_ready != {DUTS{hit0_ready[0]}} || hit1_ready != {DUTS{hit1_ready[0]}})
                 fail("input ready differs between stall patterns");
 
             // outputs leaving at the end of this cycle
             for (i = 0; i < DUTS; i = i + 1) begin
-                if (item_valid[i] && item_ready[i]) begin
+                // Items before the last reset ends are lost with it, and
+                // markers after it are compared from the first hit on.
+                if (item_valid[i] && item_ready[i] &&
+                    (cyc < reset_release || (settling[i] && item_data[i][72]))) begin
+                    before_reset[i] = before_reset[i] + 1;
+                end else if (item_valid[i] && item_ready[i]) begin
+                    settling[i] = 1'b0;
                     // spare markers at the end of a flush may be left out (bit 74)
                     while (got[i] < n_expect && expected[got[i]][74] &&
                            item_data[i] !== expected[got[i]][72:0]) begin
@@ -268,6 +303,9 @@ module tb_order_buffer;
             $display("dut %0d: %0d items, %0d hits in, %0d late, %0d dropped, %0d markers (%0d spare left out), level max %0d",
                      i, got[i], count_hit[i], count_late[i], count_drop[i], count_mark[i], skipped[i],
                      level_max[i]);
+            if (reset_cycles != 0)
+                $display("dut %0d: %0d items before the last reset ended or markers before the first hit after it",
+                         i, before_reset[i]);
             if (skipped[i] > 0 && i == 0) fail("spare markers left out without a stall");
             if (got[i] < n_expect)        fail("fewer items than expected");
             if (count_hit[i] != n_hits)   fail("hit count differs");
@@ -276,6 +314,8 @@ module tb_order_buffer;
             if (mode == 1 && level_max[i] != 2048) fail("store never held 2048 hits");
         end
 
+        if (refused != 0)
+            $display("%0d hits not accepted", refused);
         if (errors != 0) begin
             $display("FAIL %0s: %0d errors", dir, errors);
             $fatal(1);
