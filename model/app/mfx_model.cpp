@@ -31,6 +31,8 @@ int main(int argc, char** argv) {
         for (int pair = 0; pair < kPairs; ++pair)
             input.pairs[pair] = read_pair_file(directory + pair_file_name(pair));
         input.triggers = read_trigger_file(directory + "triggers.txt");
+        if (file_exists(directory + "events.txt"))
+            input.time_zeros = read_time_zeros(directory + "events.txt");
         if (file_exists(directory + "flag_events.txt")) {
             input.flag_edges       = read_flag_file(directory + "flag_events.txt");
             input.flag_edges_given = true;

@@ -58,6 +58,8 @@ private:
     void flag_edge(const FlagEdge& edge);
     void trigger(uint64_t now);
     void release(uint64_t now);
+    void jump_of_time(uint64_t now);
+    uint64_t image_time(uint64_t now) const { return time_wrap(now - zero_); }
     void pass_ordered(int chip, std::vector<OrderedItem>& items);
     void closed_clusters(int chip, std::vector<ClusterSums>& closed);
     void emit_record(int chip, const ClusterSums& sums, uint32_t event);
@@ -79,6 +81,8 @@ private:
 
     size_t   next_trigger_ = 0;
     size_t   next_edge_    = 0;
+    size_t   next_zero_    = 0;
+    uint64_t zero_         = 0;
     uint64_t releases_     = 0;
     bool     busy_         = false;
     uint32_t event_number_ = 0;
@@ -134,7 +138,7 @@ void Chain::pair_step(int pair, uint64_t now) {
 
 void Chain::receiver_event(int pair, const ReceiverEvent& event) {
     int      chip   = pair / 2;
-    uint64_t now36  = time_wrap(event.time);
+    uint64_t now36  = image_time(event.time);
     bool     derive = !input_.flag_edges_given;
 
     switch (event.kind) {
@@ -144,7 +148,7 @@ void Chain::receiver_event(int pair, const ReceiverEvent& event) {
         hit.col  = fields.col;
         hit.row  = fields.row;
         hit.tot  = fields.tot;
-        hit.time = extend_time(uint32_t(event.time / kFinePerTick), fields.toa, fields.fine);
+        hit.time = extend_time(uint32_t(now36 / kFinePerTick), fields.toa, fields.fine);
 
         std::vector<OrderedItem> out;
         switch (buffers_[chip]->insert(pair & 1, hit, out)) {
@@ -250,6 +254,17 @@ void Chain::release(uint64_t now) {
 
     drain_pending(now);
     filter_.retire(marker_time);
+}
+
+// Time going back to zero: the 128 buckets not yet released leave in order,
+// each with the flags of the intervals that cover it, and closing goes on
+// from the bucket due at the new time.
+void Chain::jump_of_time(uint64_t now) {
+    for (int bucket = 0; bucket < OrderingBuffer::kBuckets; ++bucket)
+        release(now);
+    zero_ = now;
+    for (auto& buffer : buffers_)
+        buffer->restart(0);
 }
 
 void Chain::pass_ordered(int chip, std::vector<OrderedItem>& items) {
@@ -369,10 +384,17 @@ ModelOutput Chain::run() {
 
     const bool triggered = registers_.triggered();
 
+    std::vector<uint64_t> zeros = input_.time_zeros;
+    std::sort(zeros.begin(), zeros.end());
+
     for (;;) {
-        uint64_t release_time =
-            (64 * releases_ + 64 + uint64_t(registers_.release_delay)) * kFinePerTick;
+        // Every chip's buffer releases the same bucket, one ahead of the
+        // image time or little more after a jump.
+        int32_t  release_tick = int32_t(buffers_[0]->next_release_tick());
+        uint64_t release_time = zero_ + uint64_t(int64_t(release_tick) * int64_t(kFinePerTick));
         uint64_t now = release_time;
+        if (next_zero_ < zeros.size())
+            now = std::min(now, zeros[next_zero_]);
         if (next_edge_ < edges.size())
             now = std::min(now, edges[next_edge_].time);
         if (triggered && next_trigger_ < triggers.size())
@@ -382,12 +404,17 @@ ModelOutput Chain::run() {
         if (now > end)
             break;
 
-        // Same-time order: flag edges, triggers, release, characters
+        // Same-time order: flag edges, triggers, jump of time, release, characters
         while (next_edge_ < edges.size() && edges[next_edge_].time == now)
             flag_edge(edges[next_edge_++]);
         while (triggered && next_trigger_ < triggers.size() && triggers[next_trigger_] == now) {
             trigger(now);
             ++next_trigger_;
+        }
+        if (next_zero_ < zeros.size() && zeros[next_zero_] == now) {
+            jump_of_time(now);
+            ++next_zero_;
+            continue;
         }
         if (release_time == now)
             release(now);

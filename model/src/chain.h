@@ -40,6 +40,10 @@ struct ModelInput {
     std::vector<uint64_t>                      triggers;
     std::vector<FlagEdge>                      flag_edges;
     bool                                       flag_edges_given = false;
+
+    // Times in the pair streams at which the image's and the chips' time
+    // restart at zero. Flag edges and triggers count from the first T0.
+    std::vector<uint64_t>                      time_zeros;
 };
 
 struct ModelOutput {

@@ -11,6 +11,8 @@
 #include <stdexcept>
 #include <sys/stat.h>
 
+#include "time36.h"
+
 namespace mfx {
 
 namespace {
@@ -174,6 +176,31 @@ std::vector<RegisterWrite> read_config_file(const std::string& path) {
         writes.push_back(RegisterWrite{uint32_t(address), uint32_t(data)});
     }
     return writes;
+}
+
+std::vector<uint64_t> read_time_zeros(const std::string& path) {
+    std::ifstream stream = open_input(path);
+    std::vector<uint64_t> zeros;
+    std::string line;
+    size_t number = 0;
+    while (std::getline(stream, line)) {
+        ++number;
+        std::vector<std::string> words = words_of(line);
+        if (words.empty())
+            continue;
+        uint64_t time_ns = 0;
+        if (words.size() < 2 || !parse_unsigned(words[0], 10, time_ns))
+            fail(path, number, "expected TIME_NS KIND ...");
+        const std::string& kind = words[1];
+        if (kind == "t0_soft") {
+            if (time_ns % 25 != 0)
+                fail(path, number, "a T0 lies on a tick, a multiple of 25 ns");
+            zeros.push_back(time_ns / 25 * kFinePerTick);
+        } else if (kind != "drop" && kind != "refloss" && kind != "reset") {
+            fail(path, number, "unknown kind " + kind);
+        }
+    }
+    return zeros;
 }
 
 std::vector<FlagEdge> read_flag_file(const std::string& path) {

@@ -67,8 +67,9 @@ ChipEmission emit_chip(std::vector<ChipHit>& hits, uint64_t first_slot, size_t q
         HitFields fields;
         fields.col  = uint8_t(hit.col);
         fields.row  = uint8_t(hit.row);
-        fields.toa  = uint16_t((hit.toa >> 4) & 0xFFFF);
-        fields.fine = uint8_t(hit.toa & 15);
+        uint64_t stamp = hit.toa - hit.zero;
+        fields.toa  = uint16_t((stamp >> 4) & 0xFFFF);
+        fields.fine = uint8_t(stamp & 15);
         fields.tot  = uint16_t(hit.tot);
         place_word(emission.pairs[pair], slot, pack_hit(fields));
         hit.pair = pair;

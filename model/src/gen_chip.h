@@ -19,6 +19,7 @@ struct ChipHit {
     int      tot     = 0;
     double   energy  = 0.0;
     uint64_t toa     = 0;
+    uint64_t zero    = 0;
     uint64_t readout = 0;
     bool     dropped = false;
     int      pair    = -1;

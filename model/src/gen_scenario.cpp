@@ -144,6 +144,30 @@ void apply(Scenario& scenario, const std::string& key, const std::string& value,
         action.time_us     = parser.number(parts[0]);
         action.duration_us = parser.number(parts[1]);
         scenario.actions.push_back(action);
+    } else if (key == "t0_soft") {
+        ScenarioAction action;
+        action.kind    = "t0_soft";
+        action.time_us = parser.number(value);
+        if (std::llround(action.time_us * 1000.0) % 25 != 0)
+            parser.fail("t0_soft lies on a tick, a multiple of 0.025 us");
+        scenario.actions.push_back(action);
+    } else if (key == "hit_series") {
+        std::vector<std::string> parts = parser.words(value, 9);
+        HitSeries series;
+        series.start_us   = parser.number(parts[0]);
+        series.period_us  = parser.number(parts[1]);
+        series.count      = int(parser.integer(parts[2]));
+        series.chip       = int(parser.integer(parts[3]));
+        series.row        = int(parser.integer(parts[4]));
+        series.first_col  = int(parser.integer(parts[5]));
+        series.col_step   = int(parser.integer(parts[6]));
+        series.energy_kev = parser.number(parts[7]);
+        series.readout_us = parser.number(parts[8]);
+        if (series.chip < 0 || series.chip >= kChips || series.row < 0 || series.row > 255 ||
+            series.first_col < 0 || series.first_col + series.col_step * (series.count - 1) > 255 ||
+            series.first_col + series.col_step * (series.count - 1) < 0)
+            parser.fail("hit_series leaves the chip");
+        scenario.hit_series.push_back(series);
     } else if (key == "reset") {
         std::vector<std::string> parts = parser.words(value, 2);
         ScenarioAction action;
@@ -315,6 +339,45 @@ GenerationSummary generate_scenario(const Scenario& scenario, const std::string&
         }
     }
 
+    // Hits placed by hand, each a cluster of its own
+    for (const HitSeries& series : scenario.hit_series) {
+        for (int index = 0; index < series.count; ++index) {
+            Deposit deposit;
+            deposit.col    = series.first_col + index * series.col_step;
+            deposit.row    = series.row;
+            deposit.energy = series.energy_kev;
+            const PixelCoefficients& pixel = coefficients.pixel(unsigned(series.chip), unsigned(deposit.row),
+                                                                unsigned(deposit.col));
+            int tot = chip_tot(pixel, deposit.energy, scenario.chip_threshold_kev);
+            if (tot < 0)
+                throw std::runtime_error("hit_series: a hit lies below the chip threshold");
+
+            uint64_t time = uint64_t(std::llround((series.start_us + index * series.period_us) * kFinePerUs));
+            ChipHit  hit;
+            hit.cluster = int(truth_clusters.size());
+            hit.col     = deposit.col;
+            hit.row     = deposit.row;
+            hit.tot     = tot;
+            hit.energy  = deposit.energy;
+            hit.toa     = time;
+            hit.readout = time + uint64_t(std::llround(series.readout_us * kFinePerUs));
+            chip_hits[size_t(series.chip)].push_back(hit);
+            truth_clusters.push_back(TruthCluster{series.chip, ClusterKind::Photon, time});
+        }
+    }
+
+    // A chip stamps a hit with its own time, which restarts at every T0
+    std::vector<uint64_t> zeros;
+    for (const ScenarioAction& action : scenario.actions)
+        if (action.kind == "t0_soft")
+            zeros.push_back(uint64_t(std::llround(action.time_us * 1000.0)) / 25 * kFinePerTick);
+    std::sort(zeros.begin(), zeros.end());
+    for (auto& hits : chip_hits)
+        for (ChipHit& hit : hits)
+            for (uint64_t zero : zeros)
+                if (hit.toa >= zero)
+                    hit.zero = zero;
+
     // Chip queues and pair characters
     for (int chip = 0; chip < kChips; ++chip) {
         ChipEmission emission = emit_chip(chip_hits[chip], lead_slots, size_t(scenario.chip_queue));
@@ -417,6 +480,8 @@ GenerationSummary generate_scenario(const Scenario& scenario, const std::string&
         if (action.kind == "drop")
             events.push_back(format("%llu drop %d %llu", ns(action.time_us), action.pair,
                                     ns(action.time_us + action.duration_us)));
+        else if (action.kind == "t0_soft")
+            events.push_back(format("%llu t0_soft", ns(action.time_us)));
         else if (action.kind == "refloss")
             events.push_back(format("%llu refloss %llu", ns(action.time_us), ns(action.time_us + action.duration_us)));
         else

@@ -23,6 +23,21 @@ struct ScenarioAction {
     std::string domain;
 };
 
+// Hits of one pixel each, placed by hand: count hits period_us apart from
+// start_us, the column stepping from first_col, each read out readout_us
+// after its time
+struct HitSeries {
+    double start_us   = 0.0;
+    double period_us  = 1.0;
+    int    count      = 0;
+    int    chip       = 0;
+    int    row        = 0;
+    int    first_col  = 0;
+    int    col_step   = 0;
+    double energy_kev = 20.0;
+    double readout_us = 0.25;
+};
+
 struct Scenario {
     uint64_t seed             = 1;
     uint64_t coefficient_seed = 1;
@@ -50,6 +65,7 @@ struct Scenario {
 
     std::vector<RegisterWrite>  registers;
     std::vector<ScenarioAction> actions;
+    std::vector<HitSeries>      hit_series;
 };
 
 // Throws std::runtime_error with the file and line on a bad key or value.

@@ -32,6 +32,12 @@ OrderingBuffer::Insert OrderingBuffer::insert(int list, const OrderedItem& hit,
     return Insert::Held;
 }
 
+void OrderingBuffer::restart(uint32_t now) {
+    int64_t first = int64_t(int32_t(now)) - int64_t(kBucketTicks) - int64_t(delay_);
+    int64_t bucket = first >= 0 ? (first + kBucketTicks - 1) / kBucketTicks : -(-first / kBucketTicks);
+    next_bucket_ = uint32_t(bucket) & kBucketMask;
+}
+
 uint32_t OrderingBuffer::next_release_tick() const {
     return next_bucket_ * uint32_t(kBucketTicks) + uint32_t(kBucketTicks) + delay_;
 }

@@ -29,6 +29,10 @@ public:
     // A late hit goes to out at once with the late flag.
     Insert insert(int list, const OrderedItem& hit, std::vector<OrderedItem>& out);
 
+    // After a jump of time, closing goes on from the first bucket not yet
+    // due at the new time.
+    void restart(uint32_t now);
+
     uint32_t next_release_tick() const;
     bool release_due(uint32_t now) const;
     void release(std::vector<OrderedItem>& out);

@@ -284,6 +284,32 @@ TEST(chain_reference_flag_at_t0) {
     CHECK_EQ(unpack_cluster_record(output.clusters[0][1]).flags, 0);
 }
 
+// T0_SOFT at tick 1100 finds the hit of tick 1000 in bucket 15, due at tick
+// 1424, so the flush sends it. It carries R like the hit stamped 100 ticks
+// after the T0, which is judged by the new time and is not late.
+TEST(chain_jump_of_time) {
+    ModelInput input = idle_input(2000);
+    input.registers.release_delay = 400;
+    place(input.pairs[0], 800, hit_word(10, 20, 1000, 50));
+    place(input.pairs[0], 960, hit_word(40, 20, 100, 50));
+    input.time_zeros       = {1100 * 16};
+    input.flag_edges_given = true;
+    input.flag_edges       = {{0, FlagEdge::Kind::ReferenceOpen, 0}};
+    ModelOutput output = run_model(input);
+
+    CHECK_EQ(output.clusters[0].size(), size_t(2));
+    CHECK_EQ(unpack_cluster_record(output.clusters[0][0]).time, uint64_t(16000));
+    CHECK_EQ(unpack_cluster_record(output.clusters[0][0]).flags, uint8_t(kFlagReference));
+    CHECK_EQ(unpack_cluster_record(output.clusters[0][1]).time, uint64_t(1600));
+    CHECK_EQ(unpack_cluster_record(output.clusters[0][1]).flags, uint8_t(kFlagReference));
+    CHECK_EQ(counter(output, "LATE_HITS_CHIP_0"), uint64_t(0));
+
+    // Without the T0 the second hit is taken as 65,536 ticks old
+    input.time_zeros.clear();
+    output = run_model(input);
+    CHECK_EQ(counter(output, "LATE_HITS_CHIP_0"), uint64_t(1));
+}
+
 // A gap in the slots is a loss, realigned by the next 16 commas
 TEST(chain_gap_in_slots) {
     ModelInput input = idle_input(6000);

@@ -108,6 +108,23 @@ TEST(ordering_time_wrap) {
     CHECK_EQ(out[3].time, uint64_t(64) << 4);
 }
 
+// After time goes back to zero, closing goes on from the first bucket whose
+// release tick is not yet past: bucket -7 (tick 16) at a delay of 400, and
+// bucket -8 (tick 0, due at once) at 448.
+TEST(ordering_restart_at_new_time) {
+    OrderingBuffer buffer(400, 0x123);
+    buffer.restart(0);
+    CHECK_EQ(buffer.next_bucket(), (0u - 7u) & OrderingBuffer::kBucketMask);
+    CHECK_EQ(buffer.next_release_tick(), 16u);
+
+    OrderingBuffer longer(448, 0x123);
+    longer.restart(0);
+    CHECK_EQ(longer.next_release_tick(), 0u);
+    CHECK(longer.release_due(0));
+    longer.restart(1000);
+    CHECK_EQ(longer.next_release_tick(), 1024u);
+}
+
 TEST(time_difference_wraps) {
     CHECK_EQ(time_diff(5, kTimeMask), int64_t(6));
     CHECK_EQ(time_diff(kTimeMask, 5), int64_t(-6));

@@ -42,7 +42,7 @@ below.
 | `sram.hex`        | generator          | 524,288 words of 18 hex digits, word address {chip, row, col}                |
 | `triggers.txt`    | generator          | trigger time in decimal fine units, a multiple of 4                          |
 | `config.txt`      | generator          | `ADDR DATA` in hex, byte address and 32-bit value, written before the run    |
-| `events.txt`      | generator          | `TIME_NS drop PAIR END_NS`, `TIME_NS refloss END_NS`, `TIME_NS reset DOMAIN` |
+| `events.txt`      | generator          | `TIME_NS drop PAIR END_NS`, `TIME_NS refloss END_NS`, `TIME_NS reset DOMAIN`, `TIME_NS t0_soft` |
 | `truth.txt`       | generator          | `cluster chip kind time_fine pixels energy_kev x y tot_energy_kev tot_x tot_y` |
 | `flag_events.txt` | testbench, optional | `TIME_FINE KIND [PAIR]`, kind `loss_open`, `loss_close`, `data_loss`, `ref_open`, `ref_close` |
 
@@ -50,6 +50,12 @@ A pair line from 0x200 up stands for a character received with a code error. Eve
 starts with `lead_us` of K28.5, by default 64 µs (2,048 slots), and generated hits start after it.
 Every pair ends with an idle tail of `RELEASE_DELAY` plus 192 ticks, the join time and 2 µs, so that
 every cluster closes inside the files.
+
+A `t0_soft` line is a write of `CONTROL` with RUN and T0_SOFT. From that time on the chips stamp their
+hits with the time since it, and the model restarts its own time there. The testbench makes the write at
+that time and the image restarts its time a little later, so hits after it must be read out long enough
+after their time to stay on time in both. Flag edges and triggers count from the first T0, so a scenario
+with a `t0_soft` has neither after it.
 
 In `truth.txt` a cluster holds the pixels the chips sent that are not masked. Columns 6 to 8 give
 the deposited energy and its centroid, and columns 9 to 11 the double-precision inverse of the
@@ -92,6 +98,8 @@ with their defaults.
 | `drop`                                  |         | `TIME_US PAIR DURATION_US`, repeatable                       |
 | `refloss`                               |         | `TIME_US DURATION_US`, repeatable                            |
 | `reset`                                 |         | `TIME_US DOMAIN`, repeatable                                 |
+| `t0_soft`                               |         | `TIME_US`, on a tick, repeatable                             |
+| `hit_series`                            |         | `START_US PERIOD_US COUNT CHIP ROW COL STEP KEV READOUT_US`: one-pixel hits placed by hand, the column stepping by `STEP`, each read out `READOUT_US` after its time, repeatable |
 | `register.NAME`                         |         | value of a configuration register, for example `register.JOIN_TIME` |
 
 The default disorder is 6.0 µs and not 6.4 µs. A hit that waits behind 1,023 others leaves about
@@ -143,3 +151,6 @@ The following choices are made where the specification leaves a point open.
 12. Sums leave the builder wrapped to the stream widths of `rtl/mfx_defs.vh`, which changes nothing
     below 2,048 pixels.
 13. In data-driven mode the model drops no cluster, so `DROPPED_CLUSTERS` stays at zero.
+14. At a `t0_soft` the 128 buckets not yet released leave at once, each hit with the flags of the
+    intervals that overlap its bucket, as at a release. Closing then goes on from the first bucket whose
+    release tick is not past at the new time.
