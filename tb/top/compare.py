@@ -396,7 +396,8 @@ def reset_windows(generated_dir, link_events, resume=False):
     delay and join time before it to the release delay, join time and
     20 us after it, in fine units. After a clk_link reset the window ends
     that long after the last pair has locked again. With resume, a window
-    of clk_proc ends where no record may carry C any more."""
+    of clk_proc ends where no record may carry C any more, after the last of
+    the resets that begin inside it."""
     delay = register_of(generated_dir, 0x14, 5440) * FINE_PER_TICK
     join_time = register_of(generated_dir, 0x18, 128)
     windows = []
@@ -414,6 +415,9 @@ def reset_windows(generated_dir, link_events, resume=False):
                     if not ends:
                         raise CompareError("no end of the clk_proc reset in the link events")
                     finish = clean_after_reset(generated_dir, ends[0]) - 1
+                    for end in ends[1:]:
+                        if any(ends[0] < start <= finish for start in reset_starts(link_events) if start < end):
+                            finish = clean_after_reset(generated_dir, end) - 1
                 windows.append((time - 2 * delay - 2 * join_time, finish))
     return windows
 
@@ -455,6 +459,10 @@ def reset_ends(link_events):
     return sorted(time for time, kind, domain in link_events if kind == "reset_end" and domain == 1)
 
 
+def reset_starts(link_events):
+    return sorted(time for time, kind, domain in link_events if kind == "reset_start" and domain == 1)
+
+
 def clean_after_reset(generated_dir, end):
     """First bucket start from which no record may carry C after a reset of
     clk_proc that ended at end: the end plus D and J, one tick for the time
@@ -468,7 +476,8 @@ def reset_resume_check(generated_dir, link_events, clusters, image_counters, rep
     """Every hit decoded after a reset of clk_proc has ended is taken: no
     pair counts a hit dropped at its decoder's output queue, and no record
     whose first arrival lies past the reset's end plus D and J carries C.
-    Returns the number of failures."""
+    Every clk_proc reset the scenario asks for must be seen. Returns the
+    number of failures."""
     ends = reset_ends(link_events)
     if not ends:
         raise CompareError("no end of a clk_proc reset in the link events")
@@ -476,6 +485,18 @@ def reset_resume_check(generated_dir, link_events, clusters, image_counters, rep
     delay = register_of(generated_dir, 0x14, 5440) * FINE_PER_TICK
     join_time = register_of(generated_dir, 0x18, 128)
     failures = 0
+
+    # Resets the scenario asks for, each listed one twice with a second write
+    with open(os.path.join(generated_dir, "events.txt")) as handle:
+        asked = sum(1 for line in handle if line.split()[1:3] == ["reset", "proc"])
+    actions = os.path.join(generated_dir, "tb_actions.txt")
+    if os.path.exists(actions):
+        with open(actions) as handle:
+            if any(line.split()[:1] == ["second_reset_after"] for line in handle):
+                asked *= 2
+    report(f"reset resume: {asked} clk_proc resets asked for, {len(ends)} seen")
+    if len(ends) < asked:
+        failures += 1
 
     queue_drops = {pair: image_count(image_counters, 8 * pair + 7) for pair in range(16)}
     dropping = {pair: count for pair, count in queue_drops.items() if count}

@@ -4,7 +4,7 @@
 # Model input from what the image received
 # ===========================================================================
 """Builds the model's input directory from a bench run: the scenario's SRAM
-image and register writes, the trigger stamps the image took, the characters
+image, register writes and testbench events, the trigger stamps the image took, the characters
 the chips sent with the slots a pair received while not locked left out, and
 the flag edges the image reported when the scenario asks for them."""
 
@@ -42,16 +42,17 @@ def main():
     parser.add_argument("--flags", action="store_true", help="give the model the flag edges the image reported")
     args = parser.parse_args()
 
-    for name in ["config.txt", "sram.hex"] + [f"sent_{pair:02d}.txt" for pair in range(16)]:
-        source = os.path.join(args.input if name in ("config.txt", "sram.hex") else args.run, name)
+    generated = ("config.txt", "events.txt", "sram.hex")
+    for name in list(generated) + [f"sent_{pair:02d}.txt" for pair in range(16)]:
+        source = os.path.join(args.input if name in generated else args.run, name)
         if not os.path.exists(source):
             print(f"rerun_input: {source} missing")
             return 1
     os.makedirs(args.out, exist_ok=True)
 
-    with open(os.path.join(args.input, "config.txt")) as source, \
-            open(os.path.join(args.out, "config.txt"), "w") as target:
-        target.write(source.read())
+    for name in ("config.txt", "events.txt"):
+        with open(os.path.join(args.input, name)) as source, open(os.path.join(args.out, name), "w") as target:
+            target.write(source.read())
     link = os.path.join(args.out, "sram.hex")
     if os.path.lexists(link):
         os.remove(link)

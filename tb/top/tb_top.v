@@ -869,14 +869,18 @@ module tb_top;
                         fail("data datagram not sent from the board's MAC, IP and DATA_PORT");
                     // The data sequence restarts at zero only after a reset of
                     // clk_proc, soft resets included. A datagram whose sending
-                    // had begun may still end after the reset has started.
+                    // had begun may still end after the reset has started, so
+                    // two resets close together can each restart it.
                     if (sequence_number != data_sequence &&
                         !(sequence_number == 32'd0 && proc_resets != proc_resets_seen)) begin
                         $fdisplay(log_file, "data sequence %0d, expected %0d", sequence_number, data_sequence);
                         fail("data datagram sequence not consecutive");
                     end
-                    if (sequence_number == 32'd0)
+                    if (sequence_number == 32'd0 && sequence_number == data_sequence)
                         proc_resets_seen = proc_resets;
+                    else if (sequence_number == 32'd0)
+                        proc_resets_seen = proc_resets_seen + 1 < proc_resets - 1 ? proc_resets - 1 :
+                                           proc_resets_seen + 1;
                     data_sequence = sequence_number + 32'd1;
                     if (count == 0 || count > 72 || udp_length != 8 + 16 + 20 * count)
                         fail("data datagram record count does not match its length");
@@ -1221,6 +1225,8 @@ module tb_top;
                         action_domain[action_count] = word2[8*16-1:0];
                         action_count                = action_count + 1;
                         reset_actions               = reset_actions + 1;
+                    end else if (word == "t0_soft") begin
+                        action_count = action_count + 1;
                     end else begin
                         fail("events.txt line not understood");
                     end
@@ -1255,6 +1261,8 @@ module tb_top;
                         triggers_async = word2 == "async";
                     else if (word == "softreset_repeat")
                         softreset_test = 1'b1;
+                    else if (word == "second_reset_after" && $fscanf(file, "%d", b) == 1)
+                        second_reset_gap = b;
                     else if (word == "hold_triggers_while_busy")
                         trigger_hold = 1'b1;
                     skip_line(file);
@@ -1462,6 +1470,14 @@ module tb_top;
         end
     endtask
 
+    // A second RESET_DOMAINS write after that many refused operations (18
+    // clk_proc cycles each), in every judged reset request, so that the
+    // second reset comes while the buffers still clear after the first. The
+    // coefficient read then follows the second.
+    integer second_reset_gap;
+
+    initial second_reset_gap = 0;
+
     // Offset 1 is the first clk_proc cycle after the reset has ended: the
     // command is high in that cycle and seen at the edge that ends it.
     task reset_request;
@@ -1478,6 +1494,11 @@ module tb_top;
             op_clear;
             op_write(COEF_ADDRESS, {13'd0, coefficient_address});
             op_write(24'h000044, 32'd1 << domain);
+            if (judge && second_reset_gap > 0) begin
+                for (i = 0; i < second_reset_gap; i = i + 1)
+                    op_refused;
+                op_write(24'h000044, 32'd1 << domain);
+            end
             for (i = 0; i < filler_refused; i = i + 1)
                 op_refused;
             for (i = 0; i < filler_config; i = i + 1)
@@ -1573,6 +1594,36 @@ module tb_top;
     end
 
     // =======================================================================
+    // T0_SOFT in mid-run
+    // =======================================================================
+    // CONTROL is written with RUN and T0_SOFT. The time the image takes to
+    // restart its time is logged, since the chips stamp the hits after it
+    // from the requested time. Chip time is not judged from the request to
+    // 5 us after the restart, because the chips take the new time only with
+    // the sync that follows.
+    task automatic t0_soft_action;
+        reg [63:0] requested;
+        realtime   sent;
+        begin
+            time_check = 1'b0;
+            host_acquire(3);
+            requested = now_fine;
+            sent      = $realtime;
+            write_register(24'h000008, 32'h3);
+            host_release;
+            while (now_fine >= requested && $realtime - sent < 20.0e6)
+                @(negedge clk_link);
+            if (now_fine >= requested)
+                fail("time not restarted within 20 us of a T0_SOFT");
+            else
+                $fdisplay(log_file, "T0_SOFT requested at fine %0d, image time restarted %0d fine later",
+                          requested, $rtoi(($realtime - sent) / 1562.5));
+            wait_us(5.0);
+            time_check = 1'b1;
+        end
+    endtask
+
+    // =======================================================================
     // Actions in image time
     // =======================================================================
     task automatic run_action;
@@ -1594,6 +1645,8 @@ module tb_top;
                 $fdisplay(log_file, "reference restored at fine %0d", now_fine);
             end else if (action_kind[index] == "code_error") begin
                 error_request[action_pair[index]] = ~error_request[action_pair[index]];
+            end else if (action_kind[index] == "t0_soft") begin
+                t0_soft_action;
             end else if (action_kind[index] == "reset") begin
                 domain = action_domain[index] == "link" ? 0 : action_domain[index] == "proc" ? 1 :
                          action_domain[index] == "sram" ? 2 : -1;
