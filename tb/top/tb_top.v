@@ -876,9 +876,7 @@ module tb_top;
                         $fdisplay(log_file, "data sequence %0d, expected %0d", sequence_number, data_sequence);
                         fail("data datagram sequence not consecutive");
                     end
-                    if (sequence_number == 32'd0 && sequence_number == data_sequence)
-                        proc_resets_seen = proc_resets;
-                    else if (sequence_number == 32'd0)
+                    if (sequence_number == 32'd0)
                         proc_resets_seen = proc_resets_seen + 1 < proc_resets - 1 ? proc_resets - 1 :
                                            proc_resets_seen + 1;
                     data_sequence = sequence_number + 32'd1;
