@@ -55,10 +55,10 @@ SLOTS = 4
 # closed is the one behind then.
 INIT_CYCLE = 256
 
-# A reset in mid-case lasts this many cycles. The items before the last one
-# are not compared, and the markers after it are compared from the first
-# bucket that holds a hit.
-RESET_CYCLES = 8
+# A reset in mid-case lasts as long as the image's shortest domain reset.
+# The items before the last one are not compared, and the markers after it
+# are compared from the first bucket that holds a hit.
+RESET_CYCLES = 32
 SETTLE_CYCLES = 600
 
 BUCKETS = 128
@@ -300,6 +300,10 @@ def expected_items(case):
             intervals.add(bucket_of(time - margin), bucket_of(time + margin))
 
     items = []
+    if case.resets:
+        # markers ahead of the first hit after a reset are not compared
+        while released and not late.get(released[0]) and not buckets.get(released[0]):
+            released.pop(0)
     for bucket in released:
         if closing_cycle[bucket] > case.cycles - 600:
             break
