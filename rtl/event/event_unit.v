@@ -5,7 +5,9 @@
 
 `include "mfx_defs.vh"
 
-module event_unit (
+module event_unit #(
+    parameter CHIPS = 8
+) (
     input  wire                 clk_proc,
     input  wire                 rst_proc,
     input  wire                 clk_tx,
@@ -30,7 +32,7 @@ module event_unit (
     input  wire                 trigger_valid,
     input  wire [35:0]          trigger_time,
     input  wire                 t0,
-    input  wire [47:16]         tick_time,
+    input  wire [47:6]          tick_time,
     input  wire                 reference_flag,
     input  wire [7:0]           link_loss,
     input  wire [7:0]           data_loss,
@@ -98,7 +100,9 @@ module event_unit (
     wire              evt_ready;
     wire [15:0]       buffer_level;
 
-    trigger_filter u_filter (
+    trigger_filter #(
+        .CHIPS (CHIPS)
+    ) u_filter (
         .clk                (clk_proc),
         .rst                (rst_proc),
         .mode               (mode),
@@ -114,7 +118,7 @@ module event_unit (
         .trigger_valid      (trigger_valid),
         .trigger_time       (trigger_time),
         .t0                 (t0),
-        .tick_time          (tick_time[47:31]),
+        .tick_time          (tick_time),
         .marker_time        (marker_time),
         .busy               (busy),
         .reference_flag     (reference_flag),
@@ -150,7 +154,7 @@ module event_unit (
         .mode             (mode),
         .status_busy      (busy),
         .status_reference (reference_flag),
-        .tick_time        (tick_time),
+        .tick_time        (tick_time[47:16]),
         .evt_valid        (evt_valid),
         .evt_data         (evt_data),
         .evt_ready        (evt_ready),

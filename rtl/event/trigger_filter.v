@@ -5,7 +5,9 @@
 
 `include "mfx_defs.vh"
 
-module trigger_filter (
+module trigger_filter #(
+    parameter CHIPS = 8
+) (
     input  wire                 clk,
     input  wire                 rst,
 
@@ -24,7 +26,7 @@ module trigger_filter (
     input  wire                 trigger_valid,
     input  wire [35:0]          trigger_time,
     input  wire                 t0,
-    input  wire [47:31]         tick_time,
+    input  wire [47:6]          tick_time,
     input  wire [8*36-1:0]      marker_time,
 
     input  wire                 busy,
@@ -185,14 +187,23 @@ module trigger_filter (
     // -----------------------------------------------------------------------
     // The builders are checked one a cycle against the limit of the tail
     // trigger, and a builder that has passed it stays passed until the tail
-    // moves, because marker times only advance.
+    // moves. Only a marker that is not ahead of the current time counts,
+    // because the flush after a jump of time sends the old time's markers,
+    // which can lie ahead of the new limits. Markers lie on bucket
+    // boundaries, so the bucket bits of the time suffice. The builders
+    // missing from a smaller image count as passed.
+    localparam [8:0] PRESENT = (9'd1 << CHIPS) - 9'd1;
+    localparam [7:0] ABSENT  = ~PRESENT[7:0];
+
     wire        limit_known;
     wire [35:0] limit;
     reg  [3:0]  scan_pair;
     reg         scan_odd;
     reg  [7:0]  scanned;
     reg  [35:0] sampled;
+    reg  [25:0] now_bucket;
     reg  [7:0]  passed;
+    reg  [4:0]  settle;
     wire [35:0] marker_pick;
 
     event_select #(.WIDTH(36)) u_marker (
@@ -203,7 +214,10 @@ module trigger_filter (
     );
 
     wire beyond = $signed(sampled - limit) >= 36'sd0;
-    wire retire = limit_known && &passed && !t0;
+    wire retire = limit_known && &(passed | ABSENT) && !t0;
+
+    wire due     = $signed(now_bucket - sampled[35:10]) >= 26'sd0;
+    wire holding = settle != 5'd0;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -219,15 +233,30 @@ module trigger_filter (
                          scan_pair[2] & scan_odd, scan_pair[2] & !scan_odd,
                          scan_pair[1] & scan_odd, scan_pair[1] & !scan_odd,
                          scan_pair[0] & scan_odd, scan_pair[0] & !scan_odd};
-            if (retire || t0 || !limit_known)
+            if (retire || t0 || !limit_known || holding)
                 passed <= 8'd0;
-            else if (beyond)
+            else if (beyond && due)
                 passed <= passed | scanned;
         end
     end
 
-    always @(posedge clk)
-        sampled <= marker_pick;
+    always @(posedge clk) begin
+        sampled    <= marker_pick;
+        now_bucket <= tick_time[31:6];
+    end
+
+    // T0 reaches the filter up to 9 cycles before the time copy follows it,
+    // and a trigger of the new time can be taken in between. Retirement
+    // waits 31 cycles after T0 or a reset, so no marker is judged against
+    // the time before the jump.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            settle <= 5'd31;
+        else if (t0)
+            settle <= 5'd31;
+        else if (holding)
+            settle <= settle - 5'd1;
+    end
 
     // -----------------------------------------------------------------------
     // Window search

@@ -510,7 +510,7 @@ module mfx_top #(
             assign cal_ready[chip] = 1'b1;
             assign clu_valid[chip] = 1'b0;
             assign clu_data[chip*`CLU_W +: `CLU_W] = {`CLU_W{1'b0}};
-            assign marker_time[chip*36 +: 36] = 36'hFFFFFFFFF;
+            assign marker_time[chip*36 +: 36] = 36'd0;
             assign {closed_pulse[chip], split_pulse[chip], merge_pulse[chip], store_loss_pulse[chip]} = 4'd0;
         end
     endgenerate
@@ -558,7 +558,9 @@ module mfx_top #(
     mfx_reset_sync u_solver_a_rst   (.clk(clk_proc), .rst_in(rst_proc), .rst_out(solver_a_rst));
     mfx_reset_sync u_solver_b_rst   (.clk(clk_proc), .rst_in(rst_proc), .rst_out(solver_b_rst));
 
-    event_unit u_event (
+    event_unit #(
+        .CHIPS (CHIPS)
+    ) u_event (
         .clk_proc           (clk_proc),
         .rst_proc           (event_rst_proc),
         .clk_tx             (clk_tx),
@@ -580,7 +582,7 @@ module mfx_top #(
         .trigger_valid      (trigger_valid),
         .trigger_time       (trigger_time),
         .t0                 (t0_done),
-        .tick_time          (time_now[47:16]),
+        .tick_time          (time_now[47:6]),
         .reference_flag     (ref_flag),
         .link_loss          (chip_link_loss),
         .data_loss          (chip_data_loss),

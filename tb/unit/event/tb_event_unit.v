@@ -45,7 +45,9 @@ module tb_event_unit;
     reg          trigger_valid  = 1'b0;
     reg  [35:0]  trigger_time   = 36'd0;
     reg          t0             = 1'b0;
-    reg  [47:0]  tick_time      = 48'h0005_0000_0000;
+    // The time lies ahead of every marker the cases set, because a marker
+    // ahead of the time does not count towards retirement.
+    reg  [47:0]  tick_time      = 48'h0005_0100_0000;
     reg          reference_flag = 1'b0;
     reg  [7:0]   link_loss      = 8'd0;
     reg  [7:0]   data_loss      = 8'd0;
@@ -90,7 +92,7 @@ module tb_event_unit;
         .trigger_valid      (trigger_valid),
         .trigger_time       (trigger_time),
         .t0                 (t0),
-        .tick_time          (tick_time[47:16]),
+        .tick_time          (tick_time[47:6]),
         .reference_flag     (reference_flag),
         .link_loss          (link_loss),
         .data_loss          (data_loss),
@@ -634,7 +636,7 @@ module tb_event_unit;
         tick_time = 48'h0006_0000_0005;
         fire_trigger({32'hFFFF_FFF0, 4'd0});
         fire_trigger(36'd200);
-        tick_time = 48'h0005_0000_0000;
+        tick_time = 48'h0005_0100_0000;
         repeat (20) @(posedge clk_proc);
         send_cluster(0, 36'h0_0000_0000 - 36'd100);
         send_cluster(1, 36'd10);
