@@ -75,7 +75,10 @@ rst_regs     PLLs not locked, soft reset
 Each unit instance releases from its own three-stage synchronizer fed by its
 domain's reset, so that a reset net spans one unit. All units of a domain are
 released in the same cycle, except the ordering buffers, which are held until
-the time copy in clk_proc is valid again, a few cycles later. The synchronizer's register carries the ``keep``
+the time copy in clk_proc is valid again, a few cycles later. A reset of
+clk_proc is held at least 32 cycles (64 for a soft reset), and the ordering
+buffers clear their list state in its first 19 cycles, so that they need no
+sweep after it. The synchronizer's register carries the ``keep``
 attribute, because synthesis would otherwise merge the identical copies into one
 net across the die, and the fan-out check after packing fails on any net other
 than a clock with more than 1,100 sinks.
@@ -99,10 +102,8 @@ clk_link     Every pair sweeps its delay again as at start-up, asking its chip f
 clk_proc     Every hit, item, cluster and record in clk_proc is lost. The SRAM epoch advances, so
              words returned for the old epoch are discarded and counted. The decoders resume at
              the next marked hit boundary, and the ordering buffers take hits from the first
-             cycle after the reset. After a reset during a time flush or within about 3 µs of
-             the previous one, their hit ports are held for 256 cycles while a list half is
-             cleared, and the decoders drop and count (8p+7) what they cannot hand on. The
-             register file keeps its configuration. While
+             cycle after every reset, whatever they were doing when it came. The register file
+             keeps its configuration. While
              the reference flag is set, the reference interval is opened again.
 clk_sram     Reads in flight are lost, and the arbiter issues again every pending read that was
              issued. A coefficient write in flight is written again. Read training is not

@@ -211,10 +211,11 @@ IM-11  high     After a jump of time (T0, T0_SOFT, a jump    The list RAM has tw
                 flush of the old buckets went to the late    while the old one is flushed.                (``t0``, ``time_jump``)
                 queue and left as a one-pixel cluster with
                 T.
-IM-12  medium   After a reset of clk_proc alone the          The buffer keeps track of a list half        top scenario ``reset_proc_peak``
-                ordering buffers held their hit ports for    known to be clear, takes hits from the       (check ``reset_resume``)
-                the 256-cycle list sweep, and the decoders   first cycle after the reset and sweeps the
-                dropped 9 to 11 hits per pair.               other half in free cycles.
+IM-12  medium   After a reset of clk_proc alone the ordering Whether a list word holds a list is kept in  top scenario ``reset_proc_peak`` (check
+                buffers held their hit ports for the         LUT RAM, which every reset clears in its     ``reset_resume``)
+                256-cycle list sweep, and the decoders       first 19 cycles, so the hit ports take hits
+                dropped 9 to 11 hits per pair.               from the first cycle after it and the list
+                                                             RAM is never swept.
 IM-13  medium   Cluster records made while the image ran on  The reference interval is opened whenever    top scenarios ``refstart``, ``refadopt``
                 the local oscillator from power-up, or       the flag is set after a board reset, a       (check ``reference_records``)
                 after a clk_proc reset with the flag set,    clk_proc reset or a soft reset.
@@ -226,4 +227,23 @@ IM-14  high     The forwarded clock stops while clk_link is  Every reload of the
 IM-15  medium   The forwarded clock was high in phases 2     The clock register takes the phase two       top scenario ``clock_phase``,
                 and 3 at the pin, so every trigger was       ahead, and frames and the sync payload       ``tb_time_base``
                 stamped 12.5 ns late against the hit times.  moved with it.
+IM-16  high     In triggered mode a trigger taken during the A marker time counts only while it is not    top scenarios ``trigger_jump``,
+                flush after a jump of time was retired at    ahead of the current time, no trigger leaves ``trigger_jump_short``, ``trigger_two_chips``
+                once whenever the old time's markers lay     in the 31 cycles after T0 or a reset, and
+                ahead of its limit, so its event lost its    the builders absent from a smaller image
+                clusters. In the two-chip image the absent   count as passed.
+                builders' tied marker time held every
+                trigger, and from the 257th on every trigger
+                was lost.
+IM-17  medium   Buckets that had not closed when a jump of   The flush first closes the old buckets       top scenarios ``t0_soft_flags``,
+                time came were sent by the flush with no L,  against the intervals as they stand at the   ``t0_soft_loss``, ``tb_order_buffer``
+                C or R, so the records of hits of the last D jump.                                        (``flush_flags``)
+                + 64 ticks before a T0 or T0_SOFT lost their
+                flags.
+IM-18  medium   A reset of clk_proc during a flush, or about As IM-12: the list state is cleared inside   top scenarios ``reset_proc_flush``,
+                2 µs after the previous one, found no list   every reset.                                 ``reset_proc_twice`` (check ``reset_resume``),
+                half known to be clear and held the hit                                                   ``tb_order_buffer`` (``reset_flush``,
+                ports for about 300 cycles after it ended,                                                ``reset_sweep``)
+                so about 20 hits of a busy chip were
+                dropped.
 ====== ======== ============================================ ============================================ ==============================================

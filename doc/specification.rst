@@ -333,14 +333,19 @@ as an overflow, so ``RELEASE_DELAY`` is at most 8,000 ticks.
 
 If ``now`` goes backward, or runs more than 2\ :sup:`16` buckets ahead of the
 oldest unreleased bucket, the 128 buckets not yet released are released in
-order with their hits and markers. Closing restarts at once at the bucket due
-at the new time, and every hit accepted from then on is judged and placed by
-the new time. Its bucket is released after the last marker of the flush, and
-a late hit accepted after the jump leaves ahead of its bucket after the flush.
-A bucket released by the flush before it closed carries no interval flags. A
-jump before the flush has ended starts no second flush, and the hits accepted
-between the two jumps leave with the newest time's buckets that share their
-slot.
+order with their hits and markers. Every hit accepted from the jump on is
+placed by the new time. The old buckets that had not closed are first closed
+against the flag intervals as they stand at the jump, one every second cycle
+(at least 256 cycles), so that every bucket leaves with the flags of the
+intervals that cover it (section 10.2). Closing of the new time then starts
+at the bucket that was due at the jump and catches up, and until then a hit
+is judged late against that bucket. The new time's buckets are released
+after the last marker of the flush, and a late hit accepted after the jump
+leaves ahead of its bucket after the flush. The markers of the flush carry
+the old time, which can lie ahead of the new one, and section 11.1 says how
+the trigger filter judges them. A jump before the flush has ended starts no
+second flush, and the hits accepted between the two jumps leave with the
+newest time's buckets that share their slot.
 
 A hit that finds the buffer full is dropped, counted in ``ORDER_OVERFLOWS``,
 and opens a data-loss flag interval (section 10.2).
@@ -592,7 +597,10 @@ opened it has closed. Each chip keeps four intervals of each kind. A fifth
 interval moves the newest one's end to its own end, or leaves it open, and
 keeps its start. A closed interval is freed when the end of the last released
 bucket passes its end. Intervals are applied to hits as they leave
-the ordering buffer, so they reach every hit still held in it. They are
+the ordering buffer, so they reach every hit still held in it. The old
+buckets that a flush sends after a jump of time (section 6.2) take the
+intervals as they stand at the jump, and an interval opened after the jump
+does not flag them. Intervals are
 applied per bucket: a hit carries the flag of every interval that overlaps its
 64-tick bucket, so one comparison per bucket serves all its hits. This flags
 at most one bucket more at each end of an interval than a comparison per hit
@@ -665,10 +673,19 @@ A trigger that arrives while 256 triggers are held, or while 16 event records
 wait for the event builder, is not taken. It gets no event record and no
 event number, and is counted in ``TRIGGERS_LOST``. T0 empties the trigger
 table, and the first trigger after it is numbered zero.
-A trigger leaves the filter when the marker time T that every builder has
-processed satisfies T - (window end + 16 x ``TRIGGER_RETAIN``) > 0, with
-``TRIGGER_RETAIN`` in ticks (default 16,384, 409.6 µs). A closed cluster is matched once the time has
-reached its first arrival plus ``WINDOW_PRE``. A cluster whose first arrival is older than every window still held is
+A trigger leaves the filter when the marker time T that every builder of the
+image has processed satisfies T - (window end + 16 x ``TRIGGER_RETAIN``) > 0, with
+``TRIGGER_RETAIN`` in ticks (default 16,384, 409.6 µs). A marker time counts
+only while it is not ahead of the current time, because the flush after a jump
+of time sends the old time's markers (section 6.2). The time copy follows T0
+up to 9 clk_proc cycles late, so no trigger leaves in the 31 cycles after T0
+or a reset of clk_proc. A closed cluster is matched once the time has
+reached its first arrival plus ``WINDOW_PRE``. The filter matches it as it
+arrives, which meets this rule while D + J exceeds ``WINDOW_PRE`` and the
+trigger's latency, since a cluster leaves its builder at least D + J after
+its first arrival.
+The old time's clusters that a flush sends are matched against the triggers
+held when they arrive. A cluster whose first arrival is older than every window still held is
 matched against the triggers held and so may miss a retired window. The
 ``LATE_CLUSTERS`` counter counts clusters whose first arrival precedes the
 window start of the oldest trigger held.
