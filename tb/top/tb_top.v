@@ -1160,6 +1160,14 @@ module tb_top;
         end
     endtask
 
+    // A second RESET_DOMAINS write after that many refused operations (18
+    // clk_proc cycles each), in every judged reset request, so that the
+    // second reset comes while the buffers still clear after the first. The
+    // coefficient read then follows the second.
+    integer second_reset_gap;
+
+    initial second_reset_gap = 0;
+
     task read_scenario;
         integer         file;
         reg [8*32-1:0]  word;
@@ -1467,14 +1475,6 @@ module tb_top;
                     end
         end
     endtask
-
-    // A second RESET_DOMAINS write after that many refused operations (18
-    // clk_proc cycles each), in every judged reset request, so that the
-    // second reset comes while the buffers still clear after the first. The
-    // coefficient read then follows the second.
-    integer second_reset_gap;
-
-    initial second_reset_gap = 0;
 
     // Offset 1 is the first clk_proc cycle after the reset has ended: the
     // command is high in that cycle and seen at the edge that ends it.
