@@ -118,6 +118,11 @@ void apply(Scenario& scenario, const std::string& key, const std::string& value,
     else if (key == "trigger_rate_khz")      scenario.trigger_rate_khz = parser.number(value);
     else if (key == "beam_period_us")        scenario.beam_period_us = parser.number(value);
     else if (key == "beam_width_us")         scenario.beam_width_us = parser.number(value);
+    else if (key == "beam_phase_us") {
+        scenario.beam_phase_us = parser.number(value);
+        if (scenario.beam_phase_us < 0.0)
+            parser.fail("beam_phase_us is at least 0");
+    }
     else if (key == "beam_trigger")          scenario.beam_trigger = parser.integer(value) != 0;
     else if (key == "beam_trigger_delay_us") scenario.beam_trigger_delay_us = parser.number(value);
     else if (key == "mode") {
@@ -173,14 +178,18 @@ struct TruthCluster {
 bool in_beam(const Scenario& scenario, double time_us) {
     if (scenario.beam_period_us <= 0)
         return true;
-    return std::fmod(time_us, scenario.beam_period_us) < scenario.beam_width_us;
+    double offset = std::fmod(time_us - scenario.beam_phase_us, scenario.beam_period_us);
+    if (offset < 0.0)
+        offset += scenario.beam_period_us;
+    return offset < scenario.beam_width_us;
 }
 
 // Moves a time outside the beam to the start of the next pulse
 double next_in_beam(const Scenario& scenario, double time_us) {
     if (in_beam(scenario, time_us))
         return time_us;
-    return (std::floor(time_us / scenario.beam_period_us) + 1.0) * scenario.beam_period_us;
+    return (std::floor((time_us - scenario.beam_phase_us) / scenario.beam_period_us) + 1.0) *
+           scenario.beam_period_us + scenario.beam_phase_us;
 }
 
 std::vector<uint64_t> make_triggers(const Scenario& scenario, double start_us, double end_us) {
@@ -188,7 +197,8 @@ std::vector<uint64_t> make_triggers(const Scenario& scenario, double start_us, d
     std::vector<double> times_us;
 
     if (scenario.beam_trigger && scenario.beam_period_us > 0) {
-        double pulse = std::ceil(start_us / scenario.beam_period_us) * scenario.beam_period_us;
+        double pulse = std::ceil((start_us - scenario.beam_phase_us) / scenario.beam_period_us) *
+                       scenario.beam_period_us + scenario.beam_phase_us;
         for (; pulse < end_us; pulse += scenario.beam_period_us)
             times_us.push_back(pulse + scenario.beam_trigger_delay_us);
     }

@@ -45,6 +45,7 @@ struct Scenario {
     double trigger_rate_khz     = 0.0;
     double beam_period_us       = 0.0;
     double beam_width_us        = 0.0;
+    double beam_phase_us        = 0.0;
     bool   beam_trigger         = false;
     double beam_trigger_delay_us = 0.2;
 

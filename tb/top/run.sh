@@ -104,6 +104,25 @@ input="$out/input"
 rm -rf "$input"
 "$out/model/mfx_gen" "$scn" "$input" | tee "$out/gen.log"
 sed -n 's/^#@ *//p' "$scn" > "$input/tb_actions.txt"
+
+# Image size named by the scenario (image_chips N). The model must then have
+# no chip beyond the image send hits, since those would reach no builder.
+image_chips=$(sed -n 's/^image_chips *\([^ ]*\).*/\1/p' "$input/tb_actions.txt" | tail -1)
+if [ -n "$image_chips" ]; then
+    [[ $image_chips =~ ^[1-8]$ ]] || { echo "run.sh: image_chips $image_chips is not 1 to 8"; exit 1; }
+    if [ -n "${MFX_CHIPS:-}" ] && [ "$MFX_CHIPS" != "$image_chips" ]; then
+        echo "run.sh: scenario names a $image_chips-chip image, MFX_CHIPS is $MFX_CHIPS"
+        exit 1
+    fi
+    [ -n "${MFX_CHIPS:-}" ] || options+=("-DTB_CHIPS=$image_chips")
+fi
+image_chips=${image_chips:-${MFX_CHIPS:-8}}
+generated_chips=$(sed -n 's/^chips *= *\([0-9]*\).*/\1/p' "$scn" | tail -1)
+if [ "${generated_chips:-8}" -gt "$image_chips" ]; then
+    echo "run.sh: the model sends hits on ${generated_chips:-8} chips, the image has $image_chips"
+    exit 1
+fi
+
 flags=model
 if grep -q '^flags observed' "$input/tb_actions.txt"; then
     flags=observed

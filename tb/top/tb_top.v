@@ -2084,6 +2084,32 @@ module tb_top;
         end
     endtask
 
+    // t0_after_us US: T0 is given no earlier than image time US after
+    // power-up, so that the time before it lies far enough back for a jump.
+    real t0_after_us;
+
+    initial t0_after_us = 0.0;
+
+    task wait_t0_time;
+        integer        file;
+        reg [8*32-1:0] word;
+        real           value;
+        begin
+            file = $fopen({scenario, "/tb_actions.txt"}, "r");
+            if (file != 0) begin
+                while ($fscanf(file, "%s", word) == 1) begin
+                    if (word == "t0_after_us" && $fscanf(file, "%f", value) == 1)
+                        t0_after_us = value;
+                    skip_line(file);
+                end
+                $fclose(file);
+            end
+            while (now_fine < $rtoi(t0_after_us * 640.0))
+                @(negedge clk_link);
+            $fdisplay(log_file, "image time before T0: fine %0d (%0d us)", now_fine, now_fine / 640);
+        end
+    endtask
+
     // The chips stay idle until T0 here. RUN is written right after the
     // pulse, or together with T0_SOFT, and each chip plays from its start.
     task t0_with_run;
@@ -2156,6 +2182,7 @@ module tb_top;
             // Counters are read before the run, since a write does not clear
             // them, then run and T0
             read_counters(1'b0);
+            wait_t0_time;
             if (run_at_t0) begin
                 fork
                     t0_with_run;
