@@ -86,7 +86,8 @@ private:
     std::array<ChipCounters, kChips> chip_counters_{};
     uint64_t triggers_while_busy_ = 0;
     uint64_t late_clusters_       = 0;
-    uint64_t displaced_triggers_  = 0;
+    uint64_t triggers_            = 0;
+    uint64_t triggers_lost_       = 0;
 
     ModelOutput output_;
 };
@@ -212,6 +213,12 @@ void Chain::flag_edge(const FlagEdge& edge) {
 // Triggers and events
 // ---------------------------------------------------------------------------
 void Chain::trigger(uint64_t now) {
+    ++triggers_;
+    if (filter_.full()) {
+        ++triggers_lost_;
+        return;
+    }
+
     uint64_t time  = time_wrap(now);
     uint64_t from  = filter_.window_start(time);
     uint64_t to    = filter_.window_last(time);
@@ -228,8 +235,7 @@ void Chain::trigger(uint64_t now) {
     record.time_hi = uint16_t((now / kFinePerTick) >> 32);
     output_.events.push_back(pack_event_record(record));
 
-    if (filter_.take(time, event_number_))
-        ++displaced_triggers_;
+    filter_.take(time, event_number_);
     ++event_number_;
 }
 
@@ -439,10 +445,10 @@ ModelOutput Chain::run() {
             counters.emplace_back(name, value.second);
         }
     }
-    counters.emplace_back("TRIGGERS", event_number_);
+    counters.emplace_back("TRIGGERS", triggers_);
     counters.emplace_back("TRIGGERS_WHILE_BUSY", triggers_while_busy_);
     counters.emplace_back("LATE_CLUSTERS", late_clusters_);
-    counters.emplace_back("DISPLACED_TRIGGERS", displaced_triggers_);
+    counters.emplace_back("TRIGGERS_LOST", triggers_lost_);
     counters.emplace_back("EVENT_RECORDS", output_.events.size());
     counters.emplace_back("MARKERS", releases_);
     counters.emplace_back("END_TIME_FINE", end);

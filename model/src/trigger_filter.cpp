@@ -21,13 +21,10 @@ uint64_t TriggerFilter::window_last(uint64_t trigger_time) const {
 }
 
 bool TriggerFilter::take(uint64_t time, uint32_t event) {
-    bool displaced = false;
-    if (held_.size() >= kCapacity) {
-        held_.pop_front();
-        displaced = true;
-    }
+    if (full())
+        return false;
     held_.push_back(HeldTrigger{time_wrap(time), event});
-    return displaced;
+    return true;
 }
 
 void TriggerFilter::match(uint64_t first, std::vector<uint32_t>& events) const {

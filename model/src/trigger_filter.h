@@ -23,8 +23,9 @@ public:
 
     TriggerFilter(uint32_t window_pre, uint32_t window_width, uint32_t retain_ticks);
 
-    // Returns true when the oldest trigger had to leave to make room.
+    // Returns false, holding nothing, when every place is taken.
     bool take(uint64_t time, uint32_t event);
+    bool full() const { return held_.size() >= kCapacity; }
 
     void match(uint64_t first, std::vector<uint32_t>& events) const;
     bool precedes_oldest(uint64_t first) const;

@@ -229,6 +229,22 @@ TEST(chain_triggered_events) {
     CHECK_EQ(counter(output, "UNSELECTED_CLUSTERS_CHIP_0"), uint64_t(1));
 }
 
+// A trigger that finds all 256 places held is lost: no event record, no
+// event number, and the triggers after it are numbered on.
+TEST(chain_full_trigger_table) {
+    ModelInput input = idle_input(16000);
+    input.registers.mode = 1;
+    for (uint64_t index = 0; index < 258; ++index)
+        input.triggers.push_back(16000 + 1000 * index);
+    ModelOutput output = run_model(input);
+
+    CHECK_EQ(output.events.size(), size_t(256));
+    CHECK_EQ(counter(output, "TRIGGERS"), uint64_t(258));
+    CHECK_EQ(counter(output, "TRIGGERS_LOST"), uint64_t(2));
+    CHECK_EQ(unpack_event_record(output.events[255]).event, 255u);
+    CHECK_EQ(unpack_event_record(output.events[255]).time, uint64_t(16000 + 1000 * 255));
+}
+
 // Edges as observed: a loss on pair 1 flags chip 0 back to the edge less D and J.
 // Intervals apply per bucket, so the data loss on chip 2 starting at the next
 // bucket (tick 1024) leaves the hit at tick 1000 unflagged. An event record

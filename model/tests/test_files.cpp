@@ -110,3 +110,21 @@ TEST(scenario_lead) {
 
     CHECK(rejects(read_scenario, "lead_us = 0.5\n"));
 }
+
+TEST(scenario_beam_phase) {
+    std::string scenario_path = temporary_file(
+        "chips = 1\nlead_us = 1\nduration_us = 30\noccupancy = 4\nmode = triggered\n"
+        "beam_period_us = 10\nbeam_width_us = 0.4\nbeam_phase_us = 1.8\nbeam_trigger = 1\n");
+    Scenario scenario = read_scenario(scenario_path);
+    std::remove(scenario_path.c_str());
+
+    char directory[] = "/tmp/mfx_phase_XXXXXX";
+    CHECK(mkdtemp(directory) != nullptr);
+    generate_scenario(scenario, directory);
+    auto triggers = read_trigger_file(std::string(directory) + "/triggers.txt");
+    std::system((std::string("rm -rf ") + directory).c_str());
+    CHECK_EQ(triggers.size(), size_t(3));
+    CHECK(triggers.size() == 3 && triggers[0] == 1280 && triggers[1] == 7680 && triggers[2] == 14080);
+
+    CHECK(rejects(read_scenario, "beam_phase_us = -1\n"));
+}

@@ -193,7 +193,14 @@ TEST(trigger_retire) {
 TEST(trigger_capacity) {
     TriggerFilter filter(320, 640, 16384);
     for (uint32_t index = 0; index < 256; ++index)
-        CHECK(!filter.take(1000 * uint64_t(index), index));
-    CHECK(filter.take(1000000, 256));
+        CHECK(filter.take(1000 * uint64_t(index), index));
+    CHECK(filter.full());
+    CHECK(!filter.take(1000000, 256));
     CHECK_EQ(filter.held(), size_t(256));
+
+    std::vector<uint32_t> events;
+    filter.match(1000000, events);
+    CHECK_EQ(events.size(), size_t(0));
+    filter.match(0, events);
+    CHECK(events.size() == 1 && events[0] == 0);
 }

@@ -574,6 +574,7 @@ module tb_event_unit;
     integer     total_dropped;
     reg [35:0]  base;
     reg [35:0]  start;
+    reg [47:0]  saved_time;
 
     initial begin
         for (k = 0; k < 8; k = k + 1) begin
@@ -777,6 +778,51 @@ module tb_event_unit;
             $fatal(1);
         end
         $display("PASS T0 inside a run: events numbered from zero again, old windows gone");
+
+        // ---------------------------------------------------------------
+        // Markers of the old time after T0
+        // ---------------------------------------------------------------
+        // T0 comes at tick 24,576. The ordering buffers then flush the old
+        // time's buckets, so the builders report markers far ahead of the
+        // new windows until the first marker of the new time, 5,504 ticks
+        // after T0. No trigger may leave on the old markers.
+        reset_all;
+        saved_time = tick_time;
+        tick_time  = 48'h6000;
+        set_markers(36'h5_0000);
+        pulse_t0;
+        tick_time = 48'h72;
+        fire_trigger(36'h71C);
+        set_markers(36'h5_3800);
+        repeat (40) @(posedge clk_proc);
+        tick_time = 48'h202;
+        fire_trigger(36'h71C + 36'd6400);
+        set_markers(36'h6_F000);
+        repeat (40) @(posedge clk_proc);
+        tick_time = 48'h1580;
+        set_markers(36'h400);
+        repeat (40) @(posedge clk_proc);
+        tick_time = 48'h1780;
+        set_markers(36'h2400);
+        send_cluster(0, 36'h71C - 36'd160);
+        send_cluster(3, 36'h71C + 36'd6400 - 36'd160);
+        drain("old markers 1");
+        tick_time = 48'h6000;
+        set_markers(36'h71C - 36'd320 + 36'd640 + 36'd16384 * 36'd16);
+        repeat (40) @(posedge clk_proc);
+        send_cluster(6, 36'h71C - 36'd100);
+        drain("old markers 2");
+        set_markers(36'h71C - 36'd320 + 36'd640 + 36'd16384 * 36'd16 + 36'd1);
+        repeat (40) @(posedge clk_proc);
+        retire_to(1);
+        send_cluster(7, 36'h71C - 36'd100);
+        drain("old markers 3");
+        tick_time = saved_time;
+        if (count_records != 3 || count_late != 1) begin
+            $display("FAIL old markers: %0d records, %0d late", count_records, count_late);
+            $fatal(1);
+        end
+        $display("PASS old markers after T0: windows held until new markers pass their limit");
 
         // ---------------------------------------------------------------
         // Table reuse over many triggers, full table

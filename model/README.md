@@ -88,6 +88,7 @@ with their defaults.
 | `mode`                                  | data    | `data` or `triggered`                                        |
 | `trigger_rate_khz`                      | 0       | Poisson trigger rate                                         |
 | `beam_period_us`, `beam_width_us`       | 0, 0    | pulsed beam, hits only inside pulses                         |
+| `beam_phase_us`                         | 0       | pulses start at this time plus every multiple of the period  |
 | `beam_trigger`, `beam_trigger_delay_us` | 0, 0.2  | one trigger per pulse, after its start                       |
 | `drop`                                  |         | `TIME_US PAIR DURATION_US`, repeatable                       |
 | `refloss`                               |         | `TIME_US DURATION_US`, repeatable                            |
@@ -131,7 +132,9 @@ The following choices are made where the specification leaves a point open.
    An event record takes the intervals known when its trigger is taken, and its busy flag from the
    ordering buffers only, since the model has no output buffer.
 7. A trigger is retired when T - (g - WINDOW_PRE + WINDOW_WIDTH + 16 x TRIGGER_RETAIN) > 0, after
-   every chip has processed marker T. A 257th trigger displaces the oldest one.
+   every chip has processed marker T. A trigger that finds 256 held is lost, with no event record
+   and no event number, and counted in `TRIGGERS_LOST`. `TRIGGERS` counts the lost ones too. The
+   model has no event builder, so it takes a trigger even while 16 event records would wait.
 8. `LATE_CLUSTERS` counts clusters whose first arrival precedes the window start of the oldest
    trigger held, while at least one trigger is held. A closed cluster waits for matching until
    the time reaches its first arrival plus `WINDOW_PRE`.
