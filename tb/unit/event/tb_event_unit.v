@@ -575,6 +575,7 @@ module tb_event_unit;
     reg [35:0]  base;
     reg [35:0]  start;
     reg [47:0]  saved_time;
+    reg [31:0]  saved_retain;
 
     initial begin
         for (k = 0; k < 8; k = k + 1) begin
@@ -787,8 +788,10 @@ module tb_event_unit;
         // new windows until the first marker of the new time, 5,504 ticks
         // after T0. No trigger may leave on the old markers.
         reset_all;
-        saved_time = tick_time;
-        tick_time  = 48'h6000;
+        saved_time     = tick_time;
+        saved_retain   = trigger_retain;
+        tick_time      = 48'h6000;
+        trigger_retain = 32'd16384;
         set_markers(36'h5_0000);
         pulse_t0;
         tick_time = 48'h72;
@@ -817,7 +820,8 @@ module tb_event_unit;
         retire_to(1);
         send_cluster(7, 36'h71C - 36'd100);
         drain("old markers 3");
-        tick_time = saved_time;
+        tick_time      = saved_time;
+        trigger_retain = saved_retain;
         if (count_records != 3 || count_late != 1) begin
             $display("FAIL old markers: %0d records, %0d late", count_records, count_late);
             $fatal(1);
