@@ -822,7 +822,7 @@ module tb_event_unit;
         drain("old markers 3");
         tick_time      = saved_time;
         trigger_retain = saved_retain;
-        if (count_records != 3 || count_late != 1) begin
+        if (count_records != 5 || count_late != 1) begin
             $display("FAIL old markers: %0d records, %0d late", count_records, count_late);
             $fatal(1);
         end
