@@ -757,30 +757,6 @@ module tb_event_unit;
         $display("PASS retirement: held at the limit, retired one fine unit past it");
 
         // ---------------------------------------------------------------
-        // T0 inside a run empties the table and restarts the numbers
-        // ---------------------------------------------------------------
-        reset_all;
-        pulse_t0;
-        fire_trigger(36'd500000);
-        fire_trigger(36'd600000);
-        repeat (20) @(posedge clk_proc);
-        send_cluster(0, 36'd500000);
-        drain("T0 1");
-        pulse_t0;
-        fire_trigger(36'd1000);
-        fire_trigger(36'd1200);
-        repeat (20) @(posedge clk_proc);
-        send_cluster(1, 36'd600000);
-        send_cluster(2, 36'd1100);
-        send_cluster(3, 36'd500);
-        drain("T0 2");
-        if (count_records != 7 || count_late != 1) begin
-            $display("FAIL T0: %0d records, %0d late", count_records, count_late);
-            $fatal(1);
-        end
-        $display("PASS T0 inside a run: events numbered from zero again, old windows gone");
-
-        // ---------------------------------------------------------------
         // Markers of the old time after T0
         // ---------------------------------------------------------------
         // T0 comes at tick 24,576. The ordering buffers then flush the old
@@ -827,6 +803,30 @@ module tb_event_unit;
             $fatal(1);
         end
         $display("PASS old markers after T0: windows held until new markers pass their limit");
+
+        // ---------------------------------------------------------------
+        // T0 inside a run empties the table and restarts the numbers
+        // ---------------------------------------------------------------
+        reset_all;
+        pulse_t0;
+        fire_trigger(36'd500000);
+        fire_trigger(36'd600000);
+        repeat (20) @(posedge clk_proc);
+        send_cluster(0, 36'd500000);
+        drain("T0 1");
+        pulse_t0;
+        fire_trigger(36'd1000);
+        fire_trigger(36'd1200);
+        repeat (20) @(posedge clk_proc);
+        send_cluster(1, 36'd600000);
+        send_cluster(2, 36'd1100);
+        send_cluster(3, 36'd500);
+        drain("T0 2");
+        if (count_records != 7 || count_late != 1) begin
+            $display("FAIL T0: %0d records, %0d late", count_records, count_late);
+            $fatal(1);
+        end
+        $display("PASS T0 inside a run: events numbered from zero again, old windows gone");
 
         // ---------------------------------------------------------------
         // Table reuse over many triggers, full table
