@@ -173,14 +173,32 @@ commit 40328c2, whose RTL of those parts is unchanged since.
 - The DCSC select encoding (SEL 01 for CLK0, 10 for CLK1) and the PLL phase settings are as the
   simulation models take them, not checked against hardware.
 - The 512-bin energy spectrum per chip is not started.
-- After a reset of clk_proc that comes during a time flush or within about 3 µs of the previous
-  reset, the ordering buffers hold their hit ports for 256 cycles while a list half is cleared,
-  and the decoders drop and count what they cannot hand on. A jump of time within about 3 µs
-  after a reset waits for that sweep in the same way (about 340 cycles).
 - Hits taken between two jumps of time inside one flush leave with the newest time's buckets
   that share their slot, so at the wrong time. Hits accepted in the two cycles between a change
   of `now` and the jump being seen are judged against the old time. If the time copy never
   becomes valid, the ordering buffers stay in reset.
+- After a jump of time, closing of the new time waits until the old buckets that had not closed
+  are closed against the intervals (128 closings, one every second cycle when no hit waits, so
+  256 cycles to about 5 µs at peak). Meanwhile a hit is judged late against the bucket that was
+  due at the jump, and the flush and the first new buckets leave that much later. If all four
+  intervals of one kind are taken during those closings, a new interval takes one kept for them,
+  and the remaining old buckets lose that flag.
+- The ordering buffer clears its list state in the first 19 cycles of its reset. Every clk_proc
+  reset of the image lasts at least 32 cycles; a shorter one would hold the hit ports until the
+  clear ends. The cluster builders sweep their RAMs for 512 cycles after every clk_proc reset
+  and hold their input meanwhile; the ordering buffers keep the hits, so none is lost, but the
+  builders' first input is taken late.
+- The trigger filter counts a builder's marker time only while it is not ahead of the current
+  time, so it cannot tell the old time's markers from the new time's when the two lie close: a
+  T0 given within about D + 12 µs of the previous one can retire a trigger early when
+  `TRIGGER_RETAIN` is under about 12 µs, and an old cluster sent by the flush can be copied into
+  a new event. When the old time lies more than 2^31 ticks (53.7 s, modulo 107 s) behind the
+  new one, the old clusters sent by the flush are counted in `LATE_CLUSTERS` while a new trigger
+  is held. An exact rule needs the time's epoch carried with the markers and clusters.
+- An event record of a trigger taken in the first few cycles after T0 takes its high time bits
+  from the time before T0, since the time copy follows T0 up to 9 cycles late.
+- The filter matches a cluster as it arrives, which meets the rule of specification 11.1 only
+  while D + J exceeds `WINDOW_PRE` and the trigger latency; no register check enforces this.
 - With `RELEASE_DELAY` 400 at six-pixel peak, chips 0 and 6 see about 170 late hits, and the
   image drops 10 and 18 of them at the ordering buffer's 16-entry late queue while the model
   drops none, so those records carry a C flag that the model's lack. The rate scenarios run at
@@ -213,5 +231,13 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   of the pairs has no setup and hold window.
 - `flow/run_checks.py` with two workers and `model-unit` selected can stall, because two checks
   that wait for it hold both workers.
+- The top bench gives a reset of clk_proc no earlier than 2 µs after T0, so `reset_proc_flush`
+  resets 3.8 µs after T0, still inside the flush. `reset_proc_twice` puts both `RESET_DOMAINS`
+  writes in one request, 2.2 to 2.4 µs apart; two requests sent 1 µs apart by the bench were
+  executed 8.3 µs apart, which is not traced. After two resets with no datagram between them,
+  the datagram sequence check accepts one more restart of the sequence.
+- The model takes flag edges and triggers in the time of the first T0 only, so the scenarios
+  with a T0_SOFT in mid-run have none after it. Their hits after the T0_SOFT are read out 3 µs
+  after their time, because the image restarts its time about 2 µs after the write.
 - The order of late hits of a chip's two pairs is stated free within 6 clk_proc cycles
   (specification 6.2), a bound derived from the bit offsets and the crossing, not measured.
