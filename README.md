@@ -65,7 +65,7 @@ Each figure names the commit and the record it comes from.
 |---|---|---|
 | Precision, photons, 99 % within 0.5 % in energy and 1/64 pixel | met | 100.000 %, commit 0763162, `runs/precision.md` |
 | Precision, tracks | met | 99.740 %, commit 0763162, `runs/precision.md`; every miss is a track cut by a masked or sub-threshold pixel |
-| Record for record against the model | met on 23 of 23 scenarios | commit ca34cf0, every scenario of `tests/cases/top` under Verilator and the four-state run under Icarus, `runs/defect_mends.md` |
+| Record for record against the model | met on 30 of 30 scenarios | commit ed3e76c, every scenario of `tests/cases/top` under Verilator, and the four-state run under Icarus at the head, `runs/flush_mends.md` |
 | Data-driven line rate, at least 5 M clusters/s | met in simulation | top scenario `data_line_rate`, every pair at peak with six-pixel clusters: 5.905 M records/s on the line, 72-record datagrams 12.19 µs apart, commit dcdaa17, `runs/rate_runs.md`; 3.75 M records/s before the solver dispatch was mended (review finding IM-09) |
 | Data-driven, 4.9 M six-pixel clusters/s with no drop | met in simulation | top scenario `data_sustained`: 3,183 of 3,183 records, no drop counted anywhere, commit dcdaa17, `runs/rate_runs.md` |
 | Triggered mode, 16 pairs at 8 Mhits/s, 100 kHz triggers, 1 µs windows, no hit lost | met in simulation | top scenario `triggered_peak`: 577 cluster and 26 event records equal to the model's, no drop, 1 trigger withheld while busy, commit dcdaa17, `runs/rate_runs.md` |
@@ -76,11 +76,11 @@ Each figure names the commit and the record it comes from.
 | Replay rule and SRAM arbiter ordering, model-checked | met | `make model`, commit b2f3f77, `runs/murphi.md` |
 | Every SRAM register in IOLOGIC (DR-11) | met on the SRAM pins | `tb/unit/sram/iologic_check.sh`, 95 of 95 pins |
 | Every port with pin and I/O standard | met | `flow/check_pins.py` after packing, 155 port bits |
-| Image fits the device | met in cell counts, not routed | commit 2792622 (CI run on a clean clone): 69,903 of 83,640 LUT4s (83 %), 74,566 logic cells with the carry feed cells (89 %), 55,843 FF, 201 of 208 block RAM, 84 of 156 multipliers. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
+| Image fits the device | met in cell counts, not routed | commit 8c2632d: 72,004 of 83,640 LUT4s (86 %), 76,767 logic cells with the carry feed cells (91 %), 56,058 FF, 201 of 208 block RAM, 84 of 156 multipliers, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
 | Timing of the two-chip image in CI | **not met** | commit ca34cf0, CI run on a clean clone: clk_proc 82.1, clk_link 155.9 and clk_tx 124.7 MHz missed (check `timing-reduced`, listed); clk_sram 154.1 and clk_rx 150.3 MHz met and every constraint as specified (check `pnr-reduced`). Commits cb0bec4 and 88ea9e2: clk_proc 80.7 and clk_link 157.8 MHz missed, clk_tx 132.8 MHz met. `runs/timing_check.md` |
-| Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
+| Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 8c2632d; commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 93.0 % of 5,285 lines by the 23 top scenarios, commit 26918c7, `runs/coverage.md` section 8 |
 | Netlist smoke run | met on a two-chip netlist | commit 26918c7: 59 of 59 cluster records and 48 of 48 counters equal to the model's and to the RTL run's, zero-delay, 779 s, `make sim-netlist`, `runs/netlist_smoke.md` section 7 |
@@ -94,11 +94,11 @@ Out-of-context timing is at about a third above the unit's clock, on three seeds
 | Unit | Count | Logic cells each | FF each | EBR each | MULT18 each | Out of context, MHz | Record |
 |---|---|---|---|---|---|---|---|
 | cluster builder | 8 | 3,486 | 2,939 | 12 | 8 | 109.2, 106.5, 111.6 against 120 (commit 0b09436) | `runs/cluster_builder.md` section 7, 10.81 cycles per hit at peak |
-| ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 128.9, 128.1, 131.8 against 120 (commit 39648b2, two list halves: 1,675 LUT4 and 1,096 FF out of context, against 1,565 and 1,042 before) | `runs/order_buffer.md` |
+| ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 124.4, 123.2, 125.2 against 120 (commit 2611b2d, list state in LUT RAM and flushed buckets closed: 1,944 LUT4 and 1,126 FF out of context, against 1,675 and 1,096 at 6f7da70) | `runs/order_buffer.md`, `runs/flush_mends.md` |
 | link group, two chips | 4 | 1,446 | 1,371 | 2 | 0 | clk_link 235.2, 229.8, 234.8 against 213 | `runs/link_timing.md` |
 | register file | 1 | 5,053 | 2,922 | 4 | 0 | 97.9, 95.8, 101.7 against 120 (commit 18d06ad, before the chips' pre-counts were widened) | `runs/register_file_area.md` |
 | feature solver | 2 | 2,666 | 2,036 | 0 | 4 | 126.7, 128.2, 127.8 against 120 for the second solver, which waits for its job, and 124.0, 126.1, 122.4 for the first (commit d001c4d) | `runs/event_merge_area.md` |
-| event unit | 1 | 3,824 | 1,586 | 28 | 0 | 132.4, 130.0, 134.2 (clk_proc, commit 5002a67); 191.6, 197.0, 197.2 (clk_tx) | `runs/event_merge_area.md` |
+| event unit | 1 | 3,824 | 1,586 | 28 | 0 | 127.5, 128.1, 125.4 (clk_proc, commit bdbe15f, 3,966 LUT4 and 1,763 FF out of context); 191.6, 197.0, 197.2 (clk_tx, commit 40328c2) | `runs/event_merge_area.md`, `runs/flush_mends.md` |
 | Ethernet and register protocol | 1 | 2,654 | 3,192 | 4 | 0 | | |
 | SRAM arbiter and controller | 1 | 2,043 | 1,851 | 4 | 0 | clk_sram 188.4, 187.0, 187.2 against 167 | `runs/sram_reset_and_timing.md` |
 | inversion | 4 | 1,075 | 760 | 0 | 3 | 150.0, 155.4, 151.7 against 120 | `tb/unit/inversion/ooc_timing.sh` |
@@ -117,8 +117,9 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   The cluster builders (3,486 cells each against a plan estimate of 1,800), the ordering buffers
   (1,575 against 1,200) and the register file (5,053, not in the plan's estimate) are the largest
   parts over the plan, and the builders hold 96 of the block RAMs (12 each against 6). The
-  image of commit 2792622 packs to 89 % of the logic cells (the chips' wider pre-counts and the
-  ordering buffers' two list halves) and has not been placed.
+  image of commit 8c2632d packs to 91 % of the logic cells (the chips' wider pre-counts and the
+  ordering buffers' list halves, list state in LUT RAM and close-out after a jump) and has not
+  been placed.
 - Splitting high-fanout enables into registered copies (solvers, merge, builders' sums) brought
   no measurable routing gain in the full image. The same image with the event unit and solvers
   as before came out about 4 % lower in overuse at the fourth pass, within the 10 % spread of the
