@@ -237,6 +237,12 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   writes in one request, 2.2 to 2.4 µs apart; two requests sent 1 µs apart by the bench were
   executed 8.3 µs apart, which is not traced. After two resets with no datagram between them,
   the datagram sequence check accepts one more restart of the sequence.
+- The top bench drives no trigger earlier than about 4 µs after a T0 pulse with RUN written
+  after it (2.9 µs after T0_SOFT), and a chip that starts sending in the middle of a hit loses
+  its pair's lock, so a scenario that writes RUN at T0 needs a K28.5 lead past about 2.1 µs.
+  The model has no 16-record event queue, so it never loses a trigger for that reason, and
+  `TRIGGERS`, `TRIGGERS_LOST` and `LATE_CLUSTERS` are judged only through the checks
+  `no_drops` and `events_equal_triggers`.
 - The model takes flag edges and triggers in the time of the first T0 only, so the scenarios
   with a T0_SOFT in mid-run have none after it. Their hits after the T0_SOFT are read out 3 µs
   after their time, because the image restarts its time about 2 µs after the write.

@@ -20,10 +20,10 @@ listed miss. Smoke and `reset_proc` passed there, so 30 of 30 scenarios matched 
 
 | Fault | Case | 6f7da70 | ed3e76c |
 |---|---|---|---|
-| Triggers taken during the flush after a late T0 retired at once | `trigger_jump` (T0 at 600 µs, `RELEASE_DELAY` 5,440) | 167 of 180 cluster records, the first events empty | 180 and 15 records equal |
-| Same after T0_SOFT with clusters in the window | `trigger_jump_short` | 135 of 146 cluster records | 146 and 12 records equal |
+| Triggers taken during the flush after a late T0 retired at once | `trigger_jump` (T0 at 600 µs, `RELEASE_DELAY` 5,440, first trigger 4.6 µs after it) | 167 of 180 cluster records, the first event without its 13 | 180 and 15 records equal |
+| Same after T0_SOFT, `RELEASE_DELAY` 400, first triggers 2.9 and 11.3 µs after it | `trigger_jump_short` | 135 of 146 cluster records, events 0 and 1 without 2 and 9 | 146 and 12 records equal |
 | Absent builders held every trigger in the two-chip image | `trigger_two_chips` (300 triggers 2 µs apart) | 256 event records, 44 triggers lost, 473 of 543 cluster records | 300 event and 543 cluster records equal |
-| Same, unit level | `tb_event_unit` (old markers after T0) | windows retired on the old markers | pass under both simulators |
+| Same, unit level | `tb_event_unit` (old markers after T0) | windows retired on the old markers, the case not drained (Icarus) | pass under both simulators |
 | Flushed buckets that had not closed lost their flags | `t0_soft_flags` | 8 of 20 records made before T0_SOFT without R | 44 of 44 records equal, all with R |
 | Same in a link-loss interval | `t0_soft_loss` | 5 of 9 records in the interval without L | 32 of 32 records equal |
 | Same, unit level | `tb_order_buffer` `flush_flags` | 30 hits per stall pattern without L, R or C | pass |
@@ -35,6 +35,12 @@ The records of `reset_proc_flush` and `reset_proc_twice` leave out those whose f
 lies in the window of the resets, where the model cannot know what the image lost, and check
 `reset_resume` judges that window: 2 resets asked for and seen, 0 hits dropped at the decoders'
 queues, 0 records with C after the resets' D and J.
+
+The top bench drives no trigger earlier than about 4 µs after a T0 pulse with RUN written
+after it, or 2.9 µs after T0_SOFT, so the first triggers lie there rather than 2 µs after T0.
+Both lie inside the flush. The model also had a fault that `trigger_two_chips` showed: a 257th
+trigger displaced the oldest one, where the specification loses the new one. It now counts the
+new one in `TRIGGERS_LOST`.
 
 ## 3. Cost
 
