@@ -241,8 +241,8 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   after it (2.9 µs after T0_SOFT), and a chip that starts sending in the middle of a hit loses
   its pair's lock, so a scenario that writes RUN at T0 needs a K28.5 lead past about 2.1 µs.
   The model has no 16-record event queue, so it never loses a trigger for that reason, and
-  `TRIGGERS`, `TRIGGERS_LOST` and `LATE_CLUSTERS` are judged only through the checks
-  `no_drops` and `events_equal_triggers`.
+  `TRIGGERS` and `TRIGGERS_LOST` are judged only through the checks `no_drops` and
+  `events_equal_triggers`, and `LATE_CLUSTERS` by no check.
 - The model takes flag edges and triggers in the time of the first T0 only, so the scenarios
   with a T0_SOFT in mid-run have none after it. Their hits after the T0_SOFT are read out 3 µs
   after their time, because the image restarts its time about 2 µs after the write.
