@@ -38,8 +38,8 @@ constraints, the clock-crossing check on that routed image, and the mutation che
 a listed miss with its reason. The routed two-chip image is judged by two checks:
 `pnr-reduced` fails on a missing clock, on a constraint that differs from the specification's
 and on a miss of any clock but the three that miss today (clk_proc, clk_link and clk_tx), and
-`timing-reduced` judges those three alone and is the one listed miss. On this machine a run of commit 2792622 from a clean clone with an empty HOME took 15 min 9 s,
-most of it in synthesis of the whole image (846 s); it passed 22 checks, with `timing-reduced` as
+`timing-reduced` judges those three alone and is the one listed miss. On this machine a run of commit 5760d4a from a clean clone with an empty HOME took 12 min 55 s,
+most of it in synthesis of the whole image (749 s); it passed 22 checks, with `timing-reduced` as
 its one listed miss, and caught 4 of 4 mutants.
 
 Full-size runs are outside CI:
@@ -76,10 +76,10 @@ Each figure names the commit and the record it comes from.
 | Replay rule and SRAM arbiter ordering, model-checked | met | `make model`, commit b2f3f77, `runs/murphi.md` |
 | Every SRAM register in IOLOGIC (DR-11) | met on the SRAM pins | `tb/unit/sram/iologic_check.sh`, 95 of 95 pins |
 | Every port with pin and I/O standard | met | `flow/check_pins.py` after packing, 155 port bits |
-| Image fits the device | met in cell counts, not routed | commit 8c2632d: 72,004 of 83,640 LUT4s (86 %), 76,767 logic cells with the carry feed cells (91 %), 56,058 FF, 201 of 208 block RAM, 84 of 156 multipliers, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
+| Image fits the device | met in cell counts, not routed | commits 8c2632d and 5760d4a (CI run on a clean clone): 72,004 of 83,640 LUT4s (86 %), 76,767 logic cells with the carry feed cells (91 %), 56,058 FF, 201 of 208 block RAM, 84 of 156 multipliers, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
-| Timing of the two-chip image in CI | **not met** | commit ca34cf0, CI run on a clean clone: clk_proc 82.1, clk_link 155.9 and clk_tx 124.7 MHz missed (check `timing-reduced`, listed); clk_sram 154.1 and clk_rx 150.3 MHz met and every constraint as specified (check `pnr-reduced`). Commits cb0bec4 and 88ea9e2: clk_proc 80.7 and clk_link 157.8 MHz missed, clk_tx 132.8 MHz met. `runs/timing_check.md` |
+| Timing of the two-chip image in CI | **not met** | commit 5760d4a, CI run on a clean clone: clk_proc 79.9 and clk_link 144.9 MHz missed, clk_tx 140.4 MHz met (check `timing-reduced`, listed); clk_sram 133.8 and clk_rx 149.6 MHz met and every constraint as specified (check `pnr-reduced`). Commit ca34cf0: clk_proc 82.1, clk_link 155.9 and clk_tx 124.7 MHz missed. Commits cb0bec4 and 88ea9e2: clk_proc 80.7 and clk_link 157.8 MHz missed, clk_tx 132.8 MHz met. `runs/timing_check.md` |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 8c2632d; commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 93.0 % of 5,285 lines by the 23 top scenarios, commit 26918c7, `runs/coverage.md` section 8 |
@@ -124,11 +124,13 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   no measurable routing gain in the full image. The same image with the event unit and solvers
   as before came out about 4 % lower in overuse at the fourth pass, within the 10 % spread of the
   seeds.
-- The routed two-chip image misses three clocks. At commit ca34cf0 clk_proc reaches 82.1 MHz,
-  clk_link 155.9 MHz and clk_tx 124.7 MHz (commit cb0bec4: 80.7, 157.8 and 132.8 MHz). The worst
-  paths are routing dominated: a configuration register bit into a builder's clock enable
-  (12.2 ns, 1.6 ns of it logic), the time base's reference monitor into a command line, and the
-  MAC transmitter's payload state into a clock enable 4.7 ns of routing away. Out of context the
+- The routed two-chip image misses clk_proc and clk_link, and clk_tx on some runs. At commit
+  5760d4a clk_proc reaches 79.9 MHz, clk_link 144.9 MHz and clk_tx 140.4 MHz (commit ca34cf0:
+  82.1, 155.9 and 124.7 MHz). The worst paths are routing dominated: a builder's store
+  generation into its patch index enable (12.5 ns, 1.6 ns of it logic; at ca34cf0 a
+  configuration register bit into a builder's clock enable), the time base's phase sum into a
+  command line (6.9 ns, 0.9 ns logic), and at ca34cf0 the MAC transmitter's payload state into
+  a clock enable 4.7 ns of routing away. Out of context the
   cluster builder reaches 106.5 to 111.6 MHz against 120 and the register file 95.8 to
   101.7 MHz. CI lists the check of those three clocks (`timing-reduced`) as a miss.
 - Hold timing is not analysed. nextpnr-ecp5 reports none, and no project check exists.

@@ -73,3 +73,24 @@ Ethernet core, after the receive side, ordering buffers and command lines change
 No fix was tried in this round. clk_tx is now listed with clk_proc and clk_link in
 `REDUCED_MISSES`, so `timing-reduced` judges the three and `pnr-reduced` still fails on any
 constraint that differs and on a miss of clk_sram or clk_rx.
+
+## 5. Two-Chip Image after the Flush and Reset Mends
+
+The CI run of commit 5760d4a on a clean clone, with an empty HOME, passed `pnr-reduced` in
+464 s, and `timing-reduced` stayed the one listed miss.
+
+```
+  clk_link  target  160.00 MHz  achieved  144.91 MHz  missed, not judged
+  clk_proc  target   90.00 MHz  achieved   79.93 MHz  missed, not judged
+  clk_sram  target  125.00 MHz  achieved  133.76 MHz  met
+  clk_tx    target  125.00 MHz  achieved  140.35 MHz  met
+  clk_rx    target  125.00 MHz  achieved  149.63 MHz  met
+    worst clk_link:  6.91 ns (0.90 logic, 13 steps) u_time.phase_sum... -> g_command[0].u_command.prepare...
+    worst clk_proc: 12.51 ns (1.62 logic, 21 steps) g_builder[0].u_builder.entry_gen... -> g_builder[0].u_builder.patch_b_index...CE
+```
+
+The ordering buffers and the trigger filter changed, but neither worst path runs through them.
+The clk_proc path is a builder's store generation into its patch index enable, 10.9 ns of it
+routing, and the clk_link path is the time base's phase sum into a command line, as in
+section 4. clk_tx met this time with the same MAC logic. The run is one seed, and no fix was
+tried.
