@@ -37,15 +37,15 @@ commit=$(cat "$out/commit")
 # Coverage build
 # ---------------------------------------------------------------------------
 # tb/top/run.sh takes a Verilator build from top_build_verilator/STAMP beside
-# its output directory when the stamp matches the sources. The build below is
-# the bench's own command with --coverage-line added, placed there under the
-# same stamp, so every scenario simulates the instrumented image.
-if [ "$mode" = run ]; then
-    cd "$out/tree"
-    rtl=$(find rtl -name '*.v' | sort)
-    models=$(ls tb/models/*.v)
-    bench="tb/top/tb_top.v tb/top/chip_emulator.v"
-    stamp=$(cat $bench $models $rtl $(find rtl -name "*.vh" | sort) | md5sum | cut -d" " -f1)
+# its output directory when the stamp matches the sources and the build
+# options. The builds below are the bench's own command with --coverage-line
+# added, placed there under the same stamp, one for the full image and one for
+# each smaller image that a scenario names (image_chips N), so every scenario
+# simulates an instrumented image.
+instrumented_build() {
+    local options=$1
+    local stamp shared start
+    stamp=$( (cat $bench $models $rtl $(find rtl -name "*.vh" | sort); echo -n "$options") | md5sum | cut -d" " -f1)
     shared="$out/runs/top_build_verilator/$stamp"
     mkdir -p "$shared"
 
@@ -53,11 +53,23 @@ if [ "$mode" = run ]; then
     verilator --binary --timing --x-assign unique --x-initial unique --coverage-line \
         -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --timescale 1ps/1ps \
         --output-split 8000 --output-split-cfuncs 800 -j "$(nproc)" \
-        -Irtl --top-module tb_top -CFLAGS "-O2" --Mdir "$shared/obj" -o tb_top \
+        -Irtl --top-module tb_top -CFLAGS "-O2" --Mdir "$shared/obj" -o tb_top $options \
         $bench $models $rtl > "$shared/build.log" 2>&1 \
         || { tail -30 "$shared/build.log"; echo "coverage: verilator build failed"; exit 1; }
     echo "$stamp" > "$shared/stamp"
-    echo "coverage: instrumented build of ${commit:0:7} took $(( $(date +%s) - start )) s"
+    echo "coverage: instrumented build of ${commit:0:7}${options:+ with $options} took $(( $(date +%s) - start )) s"
+}
+
+if [ "$mode" = run ]; then
+    cd "$out/tree"
+    rtl=$(find rtl -name '*.v' | sort)
+    models=$(ls tb/models/*.v)
+    bench="tb/top/tb_top.v tb/top/chip_emulator.v"
+
+    instrumented_build ""
+    for chips in $(sed -n 's/^#@ *image_chips *\([0-9]*\).*/\1/p' tests/cases/top/*.scn | sort -u); do
+        instrumented_build "-DTB_CHIPS=$chips"
+    done
 fi
 
 # ---------------------------------------------------------------------------
