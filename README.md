@@ -83,7 +83,7 @@ Each figure names the commit and the record it comes from.
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 8c2632d; commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 93.0 % of 5,285 lines by the 23 top scenarios, commit 26918c7, `runs/coverage.md` section 8 |
-| Netlist smoke run | met on a two-chip netlist | commit 26918c7: 59 of 59 cluster records and 48 of 48 counters equal to the model's and to the RTL run's, zero-delay, 779 s, `make sim-netlist`, `runs/netlist_smoke.md` section 7 |
+| Netlist smoke run | met on a two-chip netlist | commit e6e0e3f (RTL of 5760d4a): 59 of 59 cluster records and 48 of 48 counters equal to the model's and to the RTL run's, zero-delay, 803 s, `make sim-netlist`, `runs/netlist_smoke.md` section 8 |
 | Bitstream and packed size against 2 MB | **not run** | needs a routed image |
 
 Resources per unit at commit 55d5784, from a synthesis of the whole image that keeps the

@@ -176,3 +176,20 @@ Both runs took T0 at the same instant (385.68 µs) and ended at 659 µs of simul
 the RTL run of commit 2fc2aab ended at 779 µs against the netlist's 625 µs. The RTL and netlist
 records are now equal, so the later lock of the RTL run came from the DCSC model's start-up,
 which held clk_link stopped until the first switch to PLL_LINK.
+
+## 8. Rerun after the Flush and Reset Mends
+
+`make sim-netlist BUILD=build/rel5` was run on commit e6e0e3f, whose RTL is that of 5760d4a,
+with the ordering buffers' list state in LUT RAM and the trigger filter's marker rule. It
+passed in 803 s.
+
+```
+rtl: records: 59 cluster and 0 event records expected, 59 and 0 received
+rtl: counters: 48 of 48 equal to the model's
+gate: records: 59 cluster and 0 event records expected, 59 and 0 received
+gate: counters: 48 of 48 equal to the model's
+netlist_run.sh: 59 netlist records equal to the model's, and to the RTL run's
+```
+
+The smoke scenario has no jump of time and no reset in mid-run, so the netlist run reaches the
+list clear at power-up only and never the close-out after a jump.
