@@ -114,6 +114,7 @@ fi
 cd "$out"
 broken=0
 data=()
+sizes=()
 printf '\n%-18s %-14s %s\n' "Scenario" "Result" "Coverage points"
 [ -s scenarios ] || { echo "coverage: no scenario list in $out"; exit 1; }
 for scenario in $(cat scenarios); do
@@ -130,15 +131,18 @@ for scenario in $(cat scenarios); do
     else
         points=$(( $(wc -l < "$file") - 1 ))
         data+=("$file")
+        chips=$(sed -n 's/^#@ *image_chips *\([0-9]*\).*/\1/p' "tree/tests/cases/top/$scenario.scn" | tail -1)
+        sizes+=("${chips:-8} $points")
         if [ "$status" = 0 ]; then result=passed; else result="failed ($status)"; fi
     fi
     printf '%-18s %-14s %s\n' "$scenario" "$result" "$points"
 done
 [ ${#data[@]} -gt 0 ] || { echo "coverage: no usable coverage data"; exit 1; }
 
-# Every run of one build writes the same set of points.
-if [ "$(for file in "${data[@]}"; do wc -l < "$file"; done | sort -u | wc -l)" -ne 1 ]; then
-    echo "coverage: scenarios differ in their number of coverage points"
+# Every run of one build, that is of one image size, writes the same set of
+# points.
+if [ "$(printf '%s\n' "${sizes[@]}" | sort -u | cut -d" " -f1 | uniq -d | wc -l)" -ne 0 ]; then
+    echo "coverage: scenarios of one image size differ in their number of coverage points"
     broken=1
 fi
 
