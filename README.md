@@ -82,7 +82,7 @@ Each figure names the commit and the record it comes from.
 | Timing of the two-chip image in CI | **not met** | commit 5760d4a, CI run on a clean clone: clk_proc 79.9 and clk_link 144.9 MHz missed, clk_tx 140.4 MHz met (check `timing-reduced`, listed); clk_sram 133.8 and clk_rx 149.6 MHz met and every constraint as specified (check `pnr-reduced`). Commit ca34cf0: clk_proc 82.1, clk_link 155.9 and clk_tx 124.7 MHz missed. Commits cb0bec4 and 88ea9e2: clk_proc 80.7 and clk_link 157.8 MHz missed, clk_tx 132.8 MHz met. `runs/timing_check.md` |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 8c2632d; commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
-| 90 % line coverage | met | 93.0 % of 5,285 lines by the 23 top scenarios, commit 26918c7, `runs/coverage.md` section 8 |
+| 90 % line coverage | met | 93.1 % of 5,306 lines by the 30 top scenarios, runs of commit a3fc554 reported by the script of 24d6a65, `runs/coverage.md` section 9 |
 | Netlist smoke run | met on a two-chip netlist | commit e6e0e3f (RTL of 5760d4a): 59 of 59 cluster records and 48 of 48 counters equal to the model's and to the RTL run's, zero-delay, 803 s, `make sim-netlist`, `runs/netlist_smoke.md` section 8 |
 | Bitstream and packed size against 2 MB | **not run** | needs a routed image |
 

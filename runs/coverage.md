@@ -162,3 +162,21 @@ coverage: passed, threshold 90 %
 ```
 
 The lines not hit were not listed again for this run.
+
+## 9. Rerun at Commit a3fc554
+
+`make coverage BUILD=build/rel6` ran the 30 scenarios of `tests/cases/top` on commit a3fc554,
+with an instrumented two-chip build for `trigger_two_chips`, which names that image. A first
+run on e6e0e3f had failed, because `trigger_two_chips` ran on an uninstrumented build and left
+no coverage data. On a3fc554 every run reached its verdict with exit 0, and the report then
+failed on the point counts, 5,687 for the two-chip build against 5,860 for the others.
+Commit 24d6a65 compares the counts among the runs of one image size, and its report of the same
+runs (`flow/coverage.sh report`) passed. With one point removed from the file of `busy` the
+report failed on the counts.
+
+```
+coverage: 4939 of 5306 RTL lines hit (93.1 %) at a3fc554 over 30 scenarios
+coverage: passed, threshold 90 %
+```
+
+The lines not hit were not listed again for this run.
