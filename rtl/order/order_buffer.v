@@ -212,6 +212,9 @@ module order_buffer (
     wire [25:0] close_base = follow ? due : closed;
     wire [25:0] close_next = close_base + {25'd0, evaluate};
 
+    // a gap that is a jump, seen outside the close-out
+    wire        jump_seen  = running && !jump && !closing_out && gap_high != 10'd0;
+
     // last closing of the old half, and closings still to make next cycle
     wire        out_done   = evaluate && closing_out && closed[6:0] == out_last;
     wire        out_left   = jump_flip || (closing_out && !out_done && !reload);
@@ -244,9 +247,8 @@ module order_buffer (
             reload      <= 1'b0;
         end else begin
             gap_high    <= gap_next[25:16];
-            jump        <= running && !jump && !closing_out && gap_high != 10'd0;
-            rejoin      <= running && !jump && !closing_out && gap_high != 10'd0 &&
-                           flushing && !flush_done;
+            jump        <= jump_seen;
+            rejoin      <= jump_seen && flushing && !flush_done;
             behind      <= out_left || (!closing_out && !init_end && !rebase && gap_next != 26'd0);
             room        <= running && (out_left ? odd && valid_next == 2'b00 : backlog < 8'd126) &&
                            !(evaluate && odd && ins_second && ins_place);
