@@ -240,7 +240,8 @@ Address  Name              Access Reset      Meaning
 0x0010   MODE              RW     0          0 data-driven, 1 triggered
 0x0014   RELEASE_DELAY     RW     5440       ticks
 0x0018   JOIN_TIME         RW     128        fine units
-0x001C   WINDOW_PRE        RW     320        fine units
+0x001C   WINDOW_PRE        RW     320        fine units, less than 16 x RELEASE_DELAY + JOIN_TIME - 165
+                                             (specification 11.1)
 0x0020   WINDOW_WIDTH      RW     640        fine units
 0x0024   TRIGGER_RETAIN    RW     16384      ticks
 0x0028   FLUSH_TIME        RW     1250       clk_tx cycles

@@ -681,9 +681,13 @@ of time sends the old time's markers (section 6.2). The time copy follows T0
 up to 9 clk_proc cycles late, so no trigger leaves in the 31 cycles after T0
 or a reset of clk_proc. A closed cluster is matched once the time has
 reached its first arrival plus ``WINDOW_PRE``. The filter matches it as it
-arrives, which meets this rule while D + J exceeds ``WINDOW_PRE`` and the
-trigger's latency, since a cluster leaves its builder at least D + J after
-its first arrival.
+arrives, and a cluster leaves its builder at least D + J after its first
+arrival, so ``WINDOW_PRE`` must be less than 16 x ``RELEASE_DELAY`` +
+``JOIN_TIME`` - 165 fine units. Other settings are not supported. The 165
+fine units are the trigger latency, at most 37 fine units (57 ns) from the
+sampled edge until the filter holds the trigger, and 128 fine units for the
+8 ticks by which the time copy can lead the link counter after a reload of
+clk_link.
 The old time's clusters that a flush sends are matched against the triggers
 held when they arrive. A cluster whose first arrival is older than every window still held is
 matched against the triggers held and so may miss a retired window. The

@@ -200,8 +200,8 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   is held. An exact rule needs the time's epoch carried with the markers and clusters.
 - An event record of a trigger taken in the first few cycles after T0 takes its high time bits
   from the time before T0, since the time copy follows T0 up to 9 cycles late.
-- The filter matches a cluster as it arrives, which meets the rule of specification 11.1 only
-  while D + J exceeds `WINDOW_PRE` and the trigger latency; no register check enforces this.
+- `WINDOW_PRE` must be less than 16 x `RELEASE_DELAY` + `JOIN_TIME` - 165 fine units
+  (specification 11.1); the image does not check a register setting against it.
 - With `RELEASE_DELAY` 400 at six-pixel peak, chips 0 and 6 see about 170 late hits, and the
   image drops 10 and 18 of them at the ordering buffer's 16-entry late queue while the model
   drops none, so those records carry a C flag that the model's lack. The rate scenarios run at
