@@ -60,9 +60,11 @@ module command_tx #(
     reg run_known;
     reg run_sent;
 
-    wire relock_next = relock_pending || |relock_request || |sweep_request;
-    wire sweep_next  = sweep_pending || |sweep_request;
-    wire sync_next   = sync_pending || sync_request;
+    // A request counts from the cycle after it arrives, because the pairs
+    // and the time base lie across the die from the command pins.
+    wire relock_next = relock_pending;
+    wire sweep_next  = sweep_pending;
+    wire sync_next   = sync_pending;
     wire run_next    = !run_known || run_sent != run_link;
 
     // ---------------------------------------------------------------------
