@@ -347,7 +347,30 @@ module trigger_filter #(
     reg [7:0]  item_left;
     reg        first_copy;
 
-    wire [`JOB_W-1:0] job = {queue_entry[ENTRY_W-1 -: 3], item_event, queue_entry[`CLU_W-1:0]};
+    // The entry is copied out of the block RAM in every cycle. It changes
+    // only on a fetch, which comes with a pop or while nothing is offered,
+    // and an offer starts a cycle after the entry is valid, so the copy
+    // always holds the entry on offer.
+    reg  [2:0]        entry_chip;
+    reg  [`CLU_W-1:0] entry_cluster;
+
+    always @(posedge clk) begin
+        entry_chip    <= queue_entry[ENTRY_W-1 -: 3];
+        entry_cluster <= queue_entry[`CLU_W-1:0];
+    end
+
+    wire [`JOB_W-1:0] job = {entry_chip, item_event, entry_cluster};
+
+`ifndef SYNTHESIS
+    // Copy of the entry on offer
+    always @(posedge clk) begin
+        if (offering && {entry_chip, entry_cluster} !=
+                                {queue_entry[ENTRY_W-1 -: 3], queue_entry[`CLU_W-1:0]}) begin
+            $display("ERROR %0t: trigger_filter offers a stale copy of the queue entry", $realtime);
+            $fatal(1);
+        end
+    end
+`endif
 
     assign job_a_data  = job;
     assign job_b_data  = job;
