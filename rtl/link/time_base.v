@@ -292,8 +292,10 @@ module time_base (
             phase     <= phase_sum;
             tick_gray <= gray_next;
 
-            // Validity towards the copy
-            if (reload_now || t0_apply || t0_event) begin
+            // Validity towards the copy. The one reload comes before the
+            // first load, and T0 stays pending from its event to its apply,
+            // so the event alone has to clear it.
+            if (t0_event) begin
                 time_valid <= 1'b0;
                 settle     <= 2'd0;
             end else if (loaded && !t0_pending && !time_valid) begin
