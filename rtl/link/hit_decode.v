@@ -235,15 +235,26 @@ module hit_decode (
     // ---------------------------------------------------------------------
     // Link-loss interval and event pulses
     // ---------------------------------------------------------------------
+    // The ordering buffers leave reset three cycles after now_valid rises
+    // and take an interval edge with its right bounds from their second
+    // cycle. A link-loss interval opened before that is sent five cycles
+    // after now_valid rises. No status word can close it earlier, because a
+    // word starts only while now_valid is high and takes eight characters.
     reg [1:0] interval_open;
+    reg [5:0] valid_line;
 
-    wire [1:0] pair_bit  = entry_pair ? 2'b10 : 2'b01;
-    wire [1:0] close_now = interval_open & (word_status ? pair_bit : 2'b00);
-    wire [1:0] open_now  = ~interval_open & (event_loss ? pair_bit : 2'b00);
+    wire       edges_taken = valid_line[4];
+    wire       edges_first = valid_line[4] && !valid_line[5];
+    wire [1:0] pair_bit    = entry_pair ? 2'b10 : 2'b01;
+    wire [1:0] close_now   = interval_open & (word_status ? pair_bit : 2'b00);
+    wire [1:0] open_now    = ~interval_open & (event_loss ? pair_bit : 2'b00);
+    wire [1:0] open_sent   = edges_first ? interval_open | open_now :
+                             edges_taken ? open_now : 2'b00;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             interval_open <= 2'b00;
+            valid_line    <= 6'd0;
             code_error    <= 2'b00;
             frame_error   <= 2'b00;
             crc_error     <= 2'b00;
@@ -265,7 +276,7 @@ module hit_decode (
             hit          <= accepted ? pair_bit : 2'b00;
             overflow     <= word_hit && !hold_free ? pair_bit : 2'b00;
             word_dropped <= word_bad || (word_hit && !hold_free) ? pair_bit : 2'b00;
-            loss_open    <= open_now;
+            loss_open    <= open_sent;
             loss_close   <= close_now;
             relock_done  <= word_status ? pair_bit : 2'b00;
 
@@ -273,6 +284,7 @@ module hit_decode (
                 chip_dropped <= word[`WORD_DROPPED];
 
             interval_open <= (interval_open | open_now) & ~close_now;
+            valid_line    <= {valid_line[4:0], now_valid};
         end
     end
 

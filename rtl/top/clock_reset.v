@@ -218,9 +218,11 @@ module clock_reset (
     // Reference interval after a clk_proc reset
     // -----------------------------------------------------------------------
     // Every reset of clk_proc clears the ordering buffers' intervals but not
-    // the flag, which is also set from power-up. Once the buffers run again
-    // and the time copy is valid, a flag still set opens an interval again,
-    // and the flag is not cleared before that.
+    // the flag, which is also set from power-up. Once the buffers run again,
+    // a flag still set opens an interval again, and the flag is not cleared
+    // before that. The buffers leave reset three cycles after the time copy
+    // becomes valid, which takes a varying number of cycles after the reset,
+    // so the wait counts only cycles in which the time copy is valid.
     wire       proc_reset_source;
     reg        reopen_pending;
     reg  [4:0] reopen_wait;
@@ -232,10 +234,10 @@ module clock_reset (
         end else if (proc_reset_source) begin
             reopen_pending <= 1'b1;
             reopen_wait    <= 5'd0;
-        end else if (reopen_pending) begin
+        end else if (reopen_pending && now_valid) begin
             if (!reopen_wait[4])
                 reopen_wait <= reopen_wait + 1'b1;
-            else if (now_valid)
+            else
                 reopen_pending <= 1'b0;
         end
     end
