@@ -568,7 +568,8 @@ def reference_check(run_dir, generated_dir, clusters, events, report):
     once it has cleared, beyond the release delay, join time and one bucket
     for a cluster and beyond the window for an event, carry none. Each kind
     must be seen while the flag is set, and after it has cleared when it
-    clears during the run. Returns the number of failures."""
+    clears during the run, event records only in triggered mode. Returns the
+    number of failures."""
     spans = reference_spans(os.path.join(run_dir, "reference_flag.txt"))
     margin = register_of(generated_dir, 0x14, 5440) * FINE_PER_TICK + join_time_of(generated_dir)
     bucket = 64 * FINE_PER_TICK
@@ -584,11 +585,13 @@ def reference_check(run_dir, generated_dir, clusters, events, report):
         return not set_at(first) and all((end is not None and end + reach < first) or begin > last + reach
                                          for begin, end in spans)
 
+    kinds = [("cluster", [r for chip in sorted(clusters) for r in clusters[chip]], margin + bucket,
+              lambda r: field(r, 45, 36))]
+    if register_of(generated_dir, 0x10, 0) & 1:
+        kinds.append(("event", events, margin + window_pre + settle, lambda r: field(r, 80, 36)))
+
     failures = 0
-    for kind, records, reach, time_of in (
-            ("cluster", [r for chip in sorted(clusters) for r in clusters[chip]], margin + bucket,
-             lambda r: field(r, 45, 36)),
-            ("event", events, margin + window_pre + settle, lambda r: field(r, 80, 36))):
+    for kind, records, reach, time_of in kinds:
         with_flag = [0, 0]
         without_flag = [0, 0]
         shown = 0

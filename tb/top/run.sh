@@ -130,7 +130,9 @@ fi
 checks=$(sed -n 's/^check *//p' "$input/tb_actions.txt" | paste -sd, -)
 limit=$(sed -n 's/^time_limit_us *//p' "$input/tb_actions.txt")
 limit=${limit:-4000}
-if grep -Eq 'reset (proc|link)' "$input/events.txt"; then
+# Records around a reset are left out of the comparison unless the scenario
+# keeps them (reset_window off).
+if grep -Eq 'reset (proc|link)' "$input/events.txt" && ! grep -q '^reset_window off' "$input/tb_actions.txt"; then
     checks="${checks:+$checks,}reset_window"
 fi
 

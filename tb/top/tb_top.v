@@ -1012,6 +1012,43 @@ module tb_top;
     always @(posedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_start 1", now_fine);
     always @(negedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_end 1", now_fine);
 
+    // Tick bits 3:0 at the end of every clk_proc reset after T0, since the
+    // time copy's first valid sample depends on them
+    reg [15:0] reset_positions;
+    reg        reset_positions_all;
+
+    initial begin
+        reset_positions     = 16'd0;
+        reset_positions_all = 1'b0;
+    end
+
+    always @(negedge u_dut.rst_proc) begin
+        if (t0_done && !xcheck) begin
+            reset_positions[u_dut.link_tick[3:0]] = 1'b1;
+            $fdisplay(log_file, "clk_proc reset ended at fine %0d, tick bits 3:0 at %0d", now_fine,
+                      u_dut.link_tick[3:0]);
+        end
+    end
+
+`ifndef NETLIST
+    // Cycles from the end of a clk_proc reset to a valid time copy
+    integer valid_wait;
+
+    initial valid_wait = -1;
+
+    always @(posedge clk_proc) begin
+        if (u_dut.rst_proc === 1'b1) begin
+            valid_wait = xcheck ? -1 : 0;
+        end else if (valid_wait >= 0) begin
+            valid_wait = valid_wait + 1;
+            if (u_dut.now_valid === 1'b1) begin
+                $fdisplay(log_file, "time copy valid %0d clk_proc cycles after the reset's end", valid_wait);
+                valid_wait = -1;
+            end
+        end
+    end
+`endif
+
     // =======================================================================
     // Busy edges
     // =======================================================================
@@ -1271,6 +1308,8 @@ module tb_top;
                         second_reset_gap = b;
                     else if (word == "hold_triggers_while_busy")
                         trigger_hold = 1'b1;
+                    else if (word == "reset_positions" && $fscanf(file, "%s", word2) == 1)
+                        reset_positions_all = word2 == "all";
                     skip_line(file);
                 end
                 $fclose(file);
@@ -1513,8 +1552,8 @@ module tb_top;
             reset_watch = 1'b0;
 
             access_offset = $rtoi((access_time - reset_fall_time) / 11111.1 + 100.5) - 100;
-            $fdisplay(log_file, "reset of domain %0d: coefficient command %0d clk_proc cycles after the release, filler %0d cycles (%0d/%0d/%0d)",
-                      domain, access_offset, filler_total, filler_refused, filler_config, filler_counter);
+            $fdisplay(log_file, "reset of domain %0d: coefficient command %0d clk_proc cycles after the release, filler %0d cycles (%0d/%0d/%0d), reply at fine %0d",
+                      domain, access_offset, filler_total, filler_refused, filler_config, filler_counter, now_fine);
 
             if (judge) begin
                 if (reset_fall_time == 0.0)
@@ -2277,6 +2316,9 @@ module tb_top;
             read_counters(1'b1);
             host_release;
             judge_time_checks;
+            $fdisplay(log_file, "clk_proc resets after T0 ended at tick bits 3:0 of mask %04x", reset_positions);
+            if (reset_positions_all && reset_positions != 16'hFFFF)
+                fail("clk_proc resets did not end at every position of the 16-tick cycle");
         end else begin
             xcheck_run;
         end
@@ -2333,6 +2375,7 @@ module tb_top;
         $fdisplay(summary, "resets_done %0d", resets_done);
         $fdisplay(summary, "late_reset_accesses %0d", late_accesses);
         $fdisplay(summary, "soft_resets %0d", soft_resets);
+        $fdisplay(summary, "reset_positions %04x", reset_positions);
         $fdisplay(summary, "sram_timing_errors %0d", sram_timing_errors);
         $fdisplay(summary, "phy_frame_errors %0d", phy_frame_errors);
         $fdisplay(summary, "phy_frames_sent %0d", phy_frames_sent);

@@ -107,6 +107,16 @@ The default disorder is 6.0 µs and not 6.4 µs. A hit that waits behind 1,023 o
 128.1 µs after its readout, so with 6.4 µs of disorder it could reach the buffer after its bucket
 is released, and the late flag would then depend on the latency of the receiver.
 
+A line that starts with `#@` is not read by the generator. It goes to the top-level testbench
+(`tb/top`), which reads most such lines in `tb_top.v`. By default the comparison leaves out the
+records around every reset of clk_proc or clk_link. Two testbench lines change what is judged
+around resets, as listed below.
+
+| Line                  | Effect                                                                                  |
+|-----------------------|-----------------------------------------------------------------------------------------|
+| `reset_window off`    | no record is left out around a reset, so every record is compared                       |
+| `reset_positions all` | the run fails unless the clk_proc resets after T0 end at all 16 values of tick bits 3:0 |
+
 ## 5. Timing of the Model
 
 A character is complete at the end of its slot, so a hit arrives at (n + 1) x 31.25 ns, with n the
