@@ -104,7 +104,9 @@ clk_proc     Every hit, item, cluster and record in clk_proc is lost. The SRAM e
              the next marked hit boundary, and the ordering buffers take hits from the first
              cycle after every reset, whatever they were doing when it came. The register file
              keeps its configuration. While
-             the reference flag is set, the reference interval is opened again.
+             the reference flag is set, the reference interval is opened again once the
+             time copy is valid. A link-loss interval open at the reset is not opened
+             again, so the records of that chip made after the reset carry no L for it.
 clk_sram     Reads in flight are lost, and the arbiter issues again every pending read that was
              issued. A coefficient write in flight is written again. Read training is not
              repeated.

@@ -589,8 +589,10 @@ less D and J to that time plus D and J. A reference interval covers every chip
 from the loss of the reference less D and J to the time the reference flag
 clears plus D and J. The flag is set from power-up, and a reference interval
 is open whenever it is set. After a reset of clk_proc or a soft reset the
-interval is opened again from the time the time copy is valid, less D and J,
-and the flag does not clear before that. The data-loss interval of a dropped
+interval is opened again 17 clk_proc cycles after the time copy is valid,
+from that time less D and J, and the flag does not clear before that. A
+link loss declared after such a reset but before the ordering buffers take
+interval edges opens its interval six cycles after the time copy is valid. The data-loss interval of a dropped
 hit is centred on the hit's own time, and that of a dropped word on the time
 the word was dropped. A chip's link-loss interval closes when every pair that
 opened it has closed. Each chip keeps four intervals of each kind. A fifth
