@@ -33,7 +33,9 @@ def unit_checks():
 
 
 def check_table():
-    # The long runs come first, so each takes a worker as soon as the run starts.
+    # The long runs come first, so each takes a worker as soon as the run
+    # starts. A check comes after every check it waits for, because a waiting
+    # check holds its worker.
     table = [
         ("synth", "synth", "make synth CHIPS=8 BUILD={build}", 1800, []),
         ("synth-reduced", "pnr", "make synth CHIPS=2 BUILD={build}", 1200, []),
@@ -43,13 +45,13 @@ def check_table():
         ("mutation", "mutation",
          "python3 flow/mutate.py --build {build}/mutation --main-build {build} run", 2700, ["synth-reduced"]),
         ("pack", "pack", "make pack BUILD={build}", 900, ["synth"]),
+        ("model-unit", "model", "make -C model test BUILD={build}/model", 600, []),
         ("top-smoke", "sim", "bash tb/top/run.sh verilator smoke {build}/top", 1500, ["model-unit"]),
         ("top-reset_proc", "sim", "bash tb/top/run.sh verilator reset_proc {build}/top_reset_proc", 1500,
          ["model-unit"]),
         ("top-x-icarus", "sim-x", "bash tb/top/run.sh icarus xcheck {build}/top_x", 1500, ["model-unit"]),
         ("lint", "lint", "bash flow/lint.sh {build}/lint", 300, []),
         ("docs", "lint", "python3 flow/check_docs.py doc/*.rst", 120, []),
-        ("model-unit", "model", "make -C model test BUILD={build}/model", 600, []),
     ]
     table += unit_checks()
     for scenario in sorted(glob.glob("tests/cases/top/*.scn")):
@@ -88,6 +90,11 @@ def main():
         print("run_checks: no check selected")
         return 1
     names = {c[0] for c in check_table()}
+    for index, check in enumerate(table):
+        later = [other for other in check[4] if other in [c[0] for c in table[index:]]]
+        if later:
+            print(f"run_checks: {check[0]} waits for {', '.join(later)}, which comes after it in the table")
+            return 1
     misses = known_misses()
 
     done = {}
