@@ -192,7 +192,7 @@ std::vector<uint64_t> read_time_zeros(const std::string& path) {
         if (words.size() < 2 || !parse_unsigned(words[0], 10, time_ns))
             fail(path, number, "expected TIME_NS KIND ...");
         const std::string& kind = words[1];
-        if (kind == "t0_soft") {
+        if (kind == "t0_soft" || kind == "t0_pulse") {
             if (time_ns % 25 != 0)
                 fail(path, number, "a T0 lies on a tick, a multiple of 25 ns");
             zeros.push_back(time_ns / 25 * kFinePerTick);

@@ -28,7 +28,7 @@ std::vector<SramWord> read_sram_file(const std::string& path);
 std::vector<uint64_t> read_trigger_file(const std::string& path);
 std::vector<RegisterWrite> read_config_file(const std::string& path);
 std::vector<FlagEdge> read_flag_file(const std::string& path);
-// Times of the T0_SOFT lines of a testbench event file, in fine units
+// Times of the T0_SOFT and T0 pulse lines of a testbench event file, in fine units
 std::vector<uint64_t> read_time_zeros(const std::string& path);
 bool file_exists(const std::string& path);
 

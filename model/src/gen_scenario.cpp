@@ -16,6 +16,7 @@
 #include "chain.h"
 #include "code8b10b.h"
 #include "gen_chip.h"
+#include "hit_word.h"
 #include "registers.h"
 #include "time36.h"
 
@@ -149,13 +150,24 @@ void apply(Scenario& scenario, const std::string& key, const std::string& value,
         action.time_us     = parser.number(parts[0]);
         action.duration_us = parser.number(parts[1]);
         scenario.actions.push_back(action);
-    } else if (key == "t0_soft") {
+    } else if (key == "t0_soft" || key == "t0_pulse") {
         ScenarioAction action;
-        action.kind    = "t0_soft";
+        action.kind    = key;
         action.time_us = parser.number(value);
         if (std::llround(action.time_us * 1000.0) % 25 != 0)
-            parser.fail("t0_soft lies on a tick, a multiple of 0.025 us");
+            parser.fail(key + " lies on a tick, a multiple of 0.025 us");
         scenario.actions.push_back(action);
+    } else if (key == "crc_error") {
+        std::vector<std::string> parts = parser.words(value, 3);
+        CrcErrors errors;
+        errors.time_us = parser.number(parts[0]);
+        errors.pair    = int(parser.integer(parts[1]));
+        errors.count   = int(parser.integer(parts[2]));
+        if (errors.pair < 0 || errors.pair > 15)
+            parser.fail("pair out of range");
+        if (errors.count < 1 || errors.time_us < 0.0)
+            parser.fail("crc_error takes a time of at least 0 and one word or more");
+        scenario.crc_errors.push_back(errors);
     } else if (key == "hit_series") {
         std::vector<std::string> parts = parser.words(value, 9);
         HitSeries series;
@@ -379,7 +391,7 @@ GenerationSummary generate_scenario(const Scenario& scenario, const std::string&
     // A chip stamps a hit with its own time, which restarts at every T0
     std::vector<uint64_t> zeros;
     for (const ScenarioAction& action : scenario.actions)
-        if (action.kind == "t0_soft")
+        if (action.kind == "t0_soft" || action.kind == "t0_pulse")
             zeros.push_back(uint64_t(std::llround(action.time_us * 1000.0)) / 25 * kFinePerTick);
     std::sort(zeros.begin(), zeros.end());
     for (auto& hits : chip_hits)
@@ -395,6 +407,21 @@ GenerationSummary generate_scenario(const Scenario& scenario, const std::string&
         pairs[2 * chip + 1] = std::move(emission.pairs[1]);
         summary.dropped += emission.dropped;
         summary.hits    += chip_hits[chip].size() - emission.dropped;
+    }
+
+    // Words with a wrong CRC, only where the pair is idle
+    for (const CrcErrors& errors : scenario.crc_errors) {
+        std::vector<uint16_t>& characters = pairs[size_t(errors.pair)];
+        uint64_t first = (uint64_t(std::llround(errors.time_us * 1000.0)) * 32 + 999) / 1000;
+        uint64_t last  = first + 8 * uint64_t(errors.count);
+        pad_pair(characters, last);
+        for (uint64_t slot = first == 0 ? 0 : first - 1; slot < last; ++slot)
+            if (characters[slot] != kK28_5)
+                throw std::runtime_error(format("crc_error at %.3f us: pair %d is not idle there", errors.time_us,
+                                                errors.pair));
+        uint64_t word = pack_hit(HitFields()) ^ 0xFF;
+        for (uint64_t slot = first; slot < last; ++slot)
+            characters[slot] = uint16_t((word >> (8 * (7 - (slot - first) % 8))) & 0xFF);
     }
 
     // Idle tail long enough for every cluster to close
@@ -490,8 +517,8 @@ GenerationSummary generate_scenario(const Scenario& scenario, const std::string&
         if (action.kind == "drop")
             events.push_back(format("%llu drop %d %llu", ns(action.time_us), action.pair,
                                     ns(action.time_us + action.duration_us)));
-        else if (action.kind == "t0_soft")
-            events.push_back(format("%llu t0_soft", ns(action.time_us)));
+        else if (action.kind == "t0_soft" || action.kind == "t0_pulse")
+            events.push_back(format("%llu %s", ns(action.time_us), action.kind.c_str()));
         else if (action.kind == "refloss")
             events.push_back(format("%llu refloss %llu", ns(action.time_us), ns(action.time_us + action.duration_us)));
         else

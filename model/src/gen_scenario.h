@@ -23,6 +23,14 @@ struct ScenarioAction {
     std::string domain;
 };
 
+// Words with a wrong CRC sent back to back on one pair, from the first slot
+// at or after time_us
+struct CrcErrors {
+    double time_us = 0.0;
+    int    pair    = 0;
+    int    count   = 1;
+};
+
 // Hits of one pixel each, placed by hand: count hits period_us apart from
 // start_us, the column stepping from first_col, each read out readout_us
 // after its time
@@ -67,6 +75,7 @@ struct Scenario {
     std::vector<RegisterWrite>  registers;
     std::vector<ScenarioAction> actions;
     std::vector<HitSeries>      hit_series;
+    std::vector<CrcErrors>      crc_errors;
 };
 
 // Throws std::runtime_error with the file and line on a bad key or value.

@@ -326,6 +326,33 @@ TEST(chain_jump_of_time) {
     CHECK_EQ(counter(output, "LATE_HITS_CHIP_0"), uint64_t(1));
 }
 
+// T0 at tick 8,000 with RELEASE_DELAY 3,000 finds the hits of ticks 5,200 to
+// 7,600 held. A word dropped at tick 7,810 covers their buckets, and four
+// words dropped on both pairs just after the T0 open four intervals of the
+// new time. Every old hit leaves with C, as the intervals stood at the T0,
+// and so does the hit stamped 200 ticks after it.
+TEST(chain_jump_with_new_intervals) {
+    ModelInput input = idle_input(9600);
+    input.registers.release_delay = 3000;
+    const uint64_t bad = hit_word(0, 0, 0, 0) ^ 0xFF;
+    for (uint32_t tick = 5200; tick <= 7600; tick += 600)
+        place(input.pairs[0], tick * 16 / 20 + 8, hit_word(int(tick / 100), 20, tick, 50));
+    place(input.pairs[0], 6240, bad);
+    input.time_zeros = {8000 * 16};
+    place(input.pairs[0], 6410, bad);
+    place(input.pairs[0], 6418, bad);
+    place(input.pairs[1], 6420, bad);
+    place(input.pairs[1], 6428, bad);
+    place(input.pairs[0], 6570, hit_word(90, 20, 200, 50));
+    ModelOutput output = run_model(input);
+
+    CHECK_EQ(output.clusters[0].size(), size_t(6));
+    CHECK_EQ(counter(output, "CRC_ERRORS_PAIR_00") + counter(output, "CRC_ERRORS_PAIR_01"), uint64_t(5));
+    for (const Bits160& record : output.clusters[0])
+        CHECK_EQ(unpack_cluster_record(record).flags, uint8_t(kFlagDataLoss));
+    CHECK(output.clusters[0].size() == 6 && unpack_cluster_record(output.clusters[0][5]).time == 3200);
+}
+
 // A gap in the slots is a loss, realigned by the next 16 commas
 TEST(chain_gap_in_slots) {
     ModelInput input = idle_input(6000);

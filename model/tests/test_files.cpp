@@ -11,8 +11,10 @@
 #include <unistd.h>
 
 #include "check.h"
+#include "code8b10b.h"
 #include "file_io.h"
 #include "gen_scenario.h"
+#include "hit_word.h"
 
 using namespace mfx;
 
@@ -127,4 +129,55 @@ TEST(scenario_beam_phase) {
     CHECK(triggers.size() == 3 && triggers[0] == 1280 && triggers[1] == 7680 && triggers[2] == 14080);
 
     CHECK(rejects(read_scenario, "beam_phase_us = -1\n"));
+}
+
+TEST(scenario_t0_pulse_and_crc_errors) {
+    std::string scenario_path = temporary_file(
+        "chips = 1\nlead_us = 1\nduration_us = 10\noccupancy = 0\n"
+        "hit_series = 2 1 3 0 20 10 5 20 0.25\n"
+        "crc_error = 2.5 1 2\nt0_pulse = 6\ncrc_error = 6.2 0 1\n");
+    Scenario scenario = read_scenario(scenario_path);
+    std::remove(scenario_path.c_str());
+    CHECK_EQ(scenario.crc_errors.size(), size_t(2));
+
+    char directory[] = "/tmp/mfx_crc_XXXXXX";
+    CHECK(mkdtemp(directory) != nullptr);
+    generate_scenario(scenario, directory);
+    std::string prefix = std::string(directory) + "/";
+    auto pair0 = read_pair_file(prefix + pair_file_name(0));
+    auto pair1 = read_pair_file(prefix + pair_file_name(1));
+    auto zeros = read_time_zeros(prefix + "events.txt");
+    std::system((std::string("rm -rf ") + directory).c_str());
+
+    // Two words from slot 80 (2.5 us) on pair 1 and one from slot 199
+    // (6.2 us, rounded up) on pair 0, each a hit word of zeros with its CRC
+    // inverted
+    uint64_t word = pack_hit(HitFields()) ^ 0xFF;
+    bool     good = pair1.size() > 96 && pair0.size() > 207;
+    for (int index = 0; good && index < 16; ++index)
+        good = pair1[size_t(80 + index)].value == ((word >> (8 * (7 - index % 8))) & 0xFF);
+    for (int index = 0; good && index < 8; ++index)
+        good = pair0[size_t(199 + index)].value == ((word >> (8 * (7 - index))) & 0xFF);
+    CHECK(good);
+    CHECK(pair1[79].value == kK28_5 && pair1[96].value == kK28_5 && pair0[198].value == kK28_5);
+    CHECK(classify_word(word) == WordClass::BadCrc);
+    CHECK_EQ(zeros.size(), size_t(1));
+    CHECK(!zeros.empty() && zeros[0] == 6000 / 25 * 16);
+
+    // A word over a hit, and a T0 off the tick
+    Scenario busy = scenario;
+    busy.crc_errors = {CrcErrors{2.2, 0, 1}};
+    char busy_directory[] = "/tmp/mfx_crc_XXXXXX";
+    CHECK(mkdtemp(busy_directory) != nullptr);
+    bool thrown = false;
+    try {
+        generate_scenario(busy, busy_directory);
+    } catch (const std::runtime_error&) {
+        thrown = true;
+    }
+    std::system((std::string("rm -rf ") + busy_directory).c_str());
+    CHECK(thrown);
+    CHECK(rejects(read_scenario, "t0_pulse = 6.01\n"));
+    CHECK(rejects(read_scenario, "crc_error = 6 16 1\n"));
+    CHECK(rejects(read_scenario, "crc_error = 6 0 0\n"));
 }

@@ -42,7 +42,7 @@ below.
 | `sram.hex`        | generator          | 524,288 words of 18 hex digits, word address {chip, row, col}                |
 | `triggers.txt`    | generator          | trigger time in decimal fine units, a multiple of 4                          |
 | `config.txt`      | generator          | `ADDR DATA` in hex, byte address and 32-bit value, written before the run    |
-| `events.txt`      | generator          | `TIME_NS drop PAIR END_NS`, `TIME_NS refloss END_NS`, `TIME_NS reset DOMAIN`, `TIME_NS t0_soft` |
+| `events.txt`      | generator          | `TIME_NS drop PAIR END_NS`, `TIME_NS refloss END_NS`, `TIME_NS reset DOMAIN`, `TIME_NS t0_soft`, `TIME_NS t0_pulse` |
 | `truth.txt`       | generator          | `cluster chip kind time_fine pixels energy_kev x y tot_energy_kev tot_x tot_y` |
 | `flag_events.txt` | testbench, optional | `TIME_FINE KIND [PAIR]`, kind `loss_open`, `loss_close`, `data_loss`, `ref_open`, `ref_close` |
 
@@ -55,7 +55,13 @@ A `t0_soft` line is a write of `CONTROL` with RUN and T0_SOFT. From that time on
 hits with the time since it, and the model restarts its own time there. The testbench makes the write at
 that time and the image restarts its time a little later, so hits after it must be read out long enough
 after their time to stay on time in both. Flag edges and triggers count from the first T0, so a scenario
-with a `t0_soft` has neither after it.
+with a `t0_soft` has neither after it. A `t0_pulse` line is a pulse on t0_in at that time, and the model
+takes it as a `t0_soft`. The image restarts its time about two ticks after the pulse, so hits read out
+10 ticks after their time stay on time in both. The rule on flag edges and triggers holds for it too.
+
+A word with a bad CRC (`crc_error`) is a hit word of zeros with its CRC inverted. Its characters take
+the pair's idle slots from the first slot at or after its time, and the generator fails when a slot
+or the one before is not idle.
 
 In `truth.txt` a cluster holds the pixels the chips sent that are not masked. Columns 6 to 8 give
 the deposited energy and its centroid, and columns 9 to 11 the double-precision inverse of the
@@ -100,6 +106,8 @@ with their defaults.
 | `refloss`                               |         | `TIME_US DURATION_US`, repeatable                            |
 | `reset`                                 |         | `TIME_US DOMAIN`, repeatable                                 |
 | `t0_soft`                               |         | `TIME_US`, on a tick, repeatable                             |
+| `t0_pulse`                              |         | `TIME_US`, on a tick, repeatable                             |
+| `crc_error`                             |         | `TIME_US PAIR COUNT`: `COUNT` words with a bad CRC back to back, repeatable |
 | `hit_series`                            |         | `START_US PERIOD_US COUNT CHIP ROW COL STEP KEV READOUT_US`: one-pixel hits placed by hand, the column stepping by `STEP`, each read out `READOUT_US` after its time, repeatable |
 | `register.NAME`                         |         | value of a configuration register, for example `register.JOIN_TIME` |
 
@@ -154,6 +162,6 @@ The following choices are made where the specification leaves a point open.
 12. Sums leave the builder wrapped to the stream widths of `rtl/mfx_defs.vh`, which changes nothing
     below 2,048 pixels.
 13. In data-driven mode the model drops no cluster, so `DROPPED_CLUSTERS` stays at zero.
-14. At a `t0_soft` the 128 buckets not yet released leave at once, each hit with the flags of the
-    intervals that overlap its bucket, as at a release. Closing then goes on from the first bucket whose
-    release tick is not past at the new time.
+14. At a `t0_soft` or `t0_pulse` the 128 buckets not yet released leave at once, each hit with the
+    flags of the intervals that overlap its bucket, as at a release. Closing then goes on from the first
+    bucket whose release tick is not past at the new time.
