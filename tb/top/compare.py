@@ -718,11 +718,12 @@ def main():
     parser.add_argument("--checks", default="",
                         help="extra checks: hits_equal, events_equal_triggers, relock_45us, reset_window, "
                              "drops_counted, busy_cycle, no_drops, events_equal_driven, no_late, "
-                             "reset_resume, reference_records, 'record_rate MIN FROM_US TO_US'")
+                             "reset_resume, reference_records, 'record_rate MIN FROM_US TO_US', 'flag_all FLAG'")
     args = parser.parse_args()
     checks = [name for name in args.checks.split(",") if name]
     rate_checks = [name.split()[1:] for name in checks if name.split()[0] == "record_rate"]
-    checks = [name for name in checks if name.split()[0] != "record_rate"]
+    flag_checks = [name.split()[1:] for name in checks if name.split()[0] == "flag_all"]
+    checks = [name for name in checks if name.split()[0] not in ("record_rate", "flag_all")]
 
     lines = []
 
@@ -797,6 +798,19 @@ def main():
             failed = True
         if flag_check("code error", 4, error_lost, got_clusters, join_time, report):
             failed = True
+
+        # A flag that every cluster record must carry
+        for values in flag_checks:
+            if len(values) != 1 or len(values[0]) != 1 or values[0] not in FLAG_NAMES:
+                raise CompareError("flag_all takes one flag letter")
+            bit = FLAG_NAMES.index(values[0])
+            records = [(chip, record) for chip in sorted(got_clusters) for record in got_clusters[chip]]
+            without = [(chip, record) for chip, record in records if not field(record, 148, 8) >> bit & 1]
+            report(f"flag {values[0]}: {len(records) - len(without)} of {len(records)} cluster records carry it")
+            for chip, record in without[:8]:
+                report(f"  chip {chip} record without {values[0]}: {describe(record, CLUSTER_FIELDS)}")
+            if without or not records:
+                failed = True
 
         summary = read_pairs(args.summary) if args.summary else {}
 

@@ -1231,7 +1231,7 @@ module tb_top;
                         action_domain[action_count] = word2[8*16-1:0];
                         action_count                = action_count + 1;
                         reset_actions               = reset_actions + 1;
-                    end else if (word == "t0_soft") begin
+                    end else if (word == "t0_soft" || word == "t0_pulse") begin
                         action_count = action_count + 1;
                     end else begin
                         fail("events.txt line not understood");
@@ -1622,6 +1622,30 @@ module tb_top;
     endtask
 
     // =======================================================================
+    // T0 pulse in mid-run
+    // =======================================================================
+    // A pulse on t0_in as at the start of the run. Chip time is not judged
+    // until 5 us after it, since the chips take the new time with the sync
+    // that follows.
+    task automatic t0_pulse_action;
+        reg [63:0] requested;
+        begin
+            time_check = 1'b0;
+            requested  = now_fine;
+            t0_in      = 1'b1;
+            wait_us(0.1);
+            t0_in = 1'b0;
+            if (now_fine >= requested)
+                fail("time not restarted by a T0 pulse");
+            else
+                $fdisplay(log_file, "T0 pulse at fine %0d, image time %0d fine 0.1 us later",
+                          requested, now_fine);
+            wait_us(5.0);
+            time_check = 1'b1;
+        end
+    endtask
+
+    // =======================================================================
     // Actions in image time
     // =======================================================================
     task automatic run_action;
@@ -1645,6 +1669,8 @@ module tb_top;
                 error_request[action_pair[index]] = ~error_request[action_pair[index]];
             end else if (action_kind[index] == "t0_soft") begin
                 t0_soft_action;
+            end else if (action_kind[index] == "t0_pulse") begin
+                t0_pulse_action;
             end else if (action_kind[index] == "reset") begin
                 domain = action_domain[index] == "link" ? 0 : action_domain[index] == "proc" ? 1 :
                          action_domain[index] == "sram" ? 2 : -1;
