@@ -18,6 +18,12 @@ cycle after its pulse. A jump of time is seen in the cycle after it; the 128
 buckets from the first one not yet closed then leave with their markers, and
 closing restarts at the bucket due at the new time. Markers that fall due
 within FLUSH_CYCLES of a jump are not held to the release latency bound.
+The old buckets take the intervals as they stand at the jump, and the
+intervals closed by then play no part in the new time. An interval still
+open at a jump is not modelled. Intervals opened while the old buckets are
+closed may find their slots held for those buckets, and the image may then
+join them as a fifth interval. Those of one kind must overlap, so that any
+such join flags the same buckets.
 Everything held at a reset is lost with it, so after a reset in mid-case
 only the hits taken from its first cycle on are expected, and the markers
 ahead of the first of them are not compared.
@@ -137,16 +143,22 @@ def release_tick(case, bucket):
     return 64 * bucket + 64 + case.delay
 
 
+def bucket_diff(a, b):
+    """a - b in buckets, modulo 2^26, as a signed number."""
+    difference = (a - b) & MASK26
+    return difference - (1 << 26) if difference >> 25 else difference
+
+
 class Interval:
     """One flag interval as bucket numbers, an open one without an end."""
 
     def __init__(self, start, end, sources=0):
-        self.start = start
-        self.end = end
+        self.start = start & MASK26
+        self.end = None if end is None else end & MASK26
         self.sources = sources
 
     def covers(self, bucket):
-        return self.start <= bucket and (self.end is None or self.end >= bucket)
+        return bucket_diff(bucket, self.start) >= 0 and (self.end is None or bucket_diff(self.end, bucket) >= 0)
 
 
 class Intervals:
@@ -154,9 +166,13 @@ class Intervals:
 
     def __init__(self):
         self.kinds = {"L": [], "R": [], "C": []}
+        self.closing_out = False
 
     def insert(self, kind, interval):
         slots = self.kinds[kind]
+        if self.closing_out:
+            assert all(other.end is None or bucket_diff(interval.start, other.end) <= 0 for other in slots), \
+                "intervals opened after a jump do not overlap"
         if len(slots) < SLOTS:
             slots.append(interval)
             return
@@ -166,8 +182,15 @@ class Intervals:
         newest.sources |= interval.sources
         if interval.end is None:
             newest.end = None
-        elif newest.end is not None:
-            newest.end = max(newest.end, interval.end)
+        elif newest.end is not None and bucket_diff(interval.end, newest.end) > 0:
+            newest.end = interval.end
+
+    def jump(self):
+        """Time jumps: the closed intervals leave the new time."""
+        for letter in self.kinds:
+            assert all(s.end is not None for s in self.kinds[letter]), "an interval is open at the jump"
+            self.kinds[letter] = []
+        self.closing_out = True
 
     def open(self, kind, start, source):
         if any(s.end is None and s.sources & (1 << source) for s in self.kinds[kind]):
@@ -196,7 +219,7 @@ class Intervals:
         """A closed interval is freed once the end of the released bucket
         passes its end."""
         for letter in self.kinds:
-            self.kinds[letter] = [s for s in self.kinds[letter] if s.end is None or s.end > bucket]
+            self.kinds[letter] = [s for s in self.kinds[letter] if s.end is None or bucket_diff(s.end, bucket) > 0]
 
 
 def bucket_of(fine):
@@ -275,6 +298,7 @@ def expected_items(case):
                         spare.add(closed)
                     closed = (closed + 1) & MASK26
                 closed = case.due(cycle)
+                intervals.jump()
             elif gap >= 1:
                 bucket_flags[closed] = intervals.flags(closed)
                 closing_cycle[closed] = cycle
@@ -299,6 +323,8 @@ def expected_items(case):
                 intervals.add(start, end)
         for time in overflow_at.pop(cycle, []):
             intervals.add(bucket_of(time - margin), bucket_of(time + margin))
+        if case.jump_cycle and cycle - case.jump_cycle >= FLUSH_CYCLES:
+            intervals.closing_out = False
 
     items = []
     if case.resets:
@@ -629,6 +655,138 @@ def case_flush_flags():
     return case
 
 
+def aside_case(name, start_ticks):
+    """T0 at a release delay of 3,000 ticks, start_ticks plus twice the delay
+    after the start. One hit every 72 cycles on the pairs in turn up to the
+    jump, so every old bucket the flush closes holds two, then hits of the
+    new time while its intervals are open and after their ends."""
+    delay = 3000
+    jump = 400 + (start_ticks + 2 * delay) * 9 // 4
+    case = Case(name, now0=0x00008123, acc0=0, delay=delay, join=320, cycles=0, jump_cycle=jump)
+
+    def settle():
+        old = {case.due(c) for c in range(jump - 40, jump + 1)}
+        new = {case.due(c) for c in range(jump + 1, jump + 31)}
+        return len(old) == 1 and len(new) == 1
+
+    while not settle():
+        jump += 8
+        case.jump_cycle = jump
+    case.cycles = jump + 19000
+
+    pair = 0
+    for cycle in list(range(400, jump - 60, 72)) + list(range(jump + 400, jump + 4000, 40)) + \
+            list(range(jump + 10000, jump + 11000, 50)):
+        case.hit(cycle, pair, (cycle // 72) % 256, 100 + pair, case.now(cycle) - 3, cycle % 16, cycle % 4096)
+        pair ^= 1
+    return case
+
+
+def before_jump(case, ticks):
+    """First cycle whose tick lies the given ticks before the jump."""
+    target = case.now(case.jump_cycle - 1) - ticks
+    cycle = 0
+    while case.now(cycle) < target:
+        cycle += 1
+    return cycle
+
+
+def ending_at(case, offset):
+    """Cycle of a close or data-loss pulse whose interval ends in the old
+    bucket offset buckets after the first one the flush closes."""
+    bucket = case.due(case.jump_cycle) + offset
+    cycle = before_jump(case, case.now(case.jump_cycle - 1) - ((bucket << 6) + 32 - case.margin() // 16))
+    assert bucket_of((case.now(cycle) << 4) + case.margin()) == bucket
+    return cycle
+
+
+def case_aside_link():
+    """Three link-loss intervals closed before T0, each ending in a bucket
+    the flush closes after the close-out has begun, and both pairs lost
+    early in the close-out, so the second new interval finds no free slot.
+    Slot 0 holds the one that ends last, so the old buckets after the
+    others' ends carry L from it alone."""
+    case = aside_case("aside_link", 1500)
+    case.pulse(before_jump(case, 2 * case.delay + 1500), KIND_LOSS_OPEN0)
+    case.pulse(before_jump(case, 2 * case.delay + 1000), KIND_LOSS_OPEN1)
+    close = ending_at(case, 14)
+    case.pulse(close, KIND_LOSS_CLOSE1)
+    case.pulse(close + 150, KIND_LOSS_OPEN1)
+    case.pulse(ending_at(case, 17), KIND_LOSS_CLOSE1)
+    case.pulse(ending_at(case, 40), KIND_LOSS_CLOSE0)
+
+    jump = case.jump_cycle
+    case.pulse(jump + 6, KIND_LOSS_OPEN0)
+    case.pulse(jump + 12, KIND_LOSS_OPEN1)
+    case.pulse(jump + 2000, KIND_LOSS_CLOSE0)
+    case.pulse(jump + 2600, KIND_LOSS_CLOSE1)
+    return case
+
+
+def case_aside_data():
+    """A data-loss interval 180 ticks before T0 covering every old bucket
+    the flush closes, and four data-loss pulses early in the close-out, so
+    the fourth finds no free slot."""
+    case = aside_case("aside_data", 0)
+    case.pulse(before_jump(case, 180), KIND_DATA_LOSS0)
+
+    jump = case.jump_cycle
+    for offset, kind in ((6, KIND_DATA_LOSS0), (10, KIND_DATA_LOSS0), (14, KIND_DATA_LOSS1),
+                         (18, KIND_DATA_LOSS1)):
+        case.pulse(jump + offset, kind)
+    return case
+
+
+def case_aside_full():
+    """All four slots of each kind held at T0 by closed intervals, each
+    ending in a bucket the flush closes after the close-out has begun, and
+    new intervals of every kind early in the close-out. Slot 0 of each kind
+    holds the one that ends last: the first link-loss interval stays open
+    over the other three, and the first reference and data-loss intervals
+    are freed after the fourth of their kind has taken its slot and before
+    the fifth opens."""
+    case = aside_case("aside_full", 5000)
+    delay = case.delay
+
+    # link loss, slot 0 on pair 0 and slots 1 to 3 on pair 1
+    case.pulse(before_jump(case, 2 * delay + 2500), KIND_LOSS_OPEN0)
+    case.pulse(before_jump(case, 2 * delay + 2000), KIND_LOSS_OPEN1)
+    for offset in (14, 17):
+        close = ending_at(case, offset)
+        case.pulse(close, KIND_LOSS_CLOSE1)
+        case.pulse(close + 150, KIND_LOSS_OPEN1)
+    case.pulse(ending_at(case, 20), KIND_LOSS_CLOSE1)
+    case.pulse(ending_at(case, 40), KIND_LOSS_CLOSE0)
+
+    # reference
+    case.pulse(before_jump(case, 10600), KIND_REF_OPEN)
+    case.pulse(before_jump(case, 10200), KIND_REF_CLOSE)
+    case.pulse(before_jump(case, 9800), KIND_REF_OPEN)
+    for offset in (15, 18):
+        close = ending_at(case, offset)
+        case.pulse(close, KIND_REF_CLOSE)
+        case.pulse(close + 150, KIND_REF_OPEN)
+    case.pulse(ending_at(case, 21), KIND_REF_CLOSE)
+    case.pulse(before_jump(case, 3500), KIND_REF_OPEN)
+    case.pulse(ending_at(case, 42), KIND_REF_CLOSE)
+
+    # data loss
+    case.pulse(before_jump(case, 10000), KIND_DATA_LOSS0)
+    for offset in (16, 19, 22, 44):
+        case.pulse(ending_at(case, offset), KIND_DATA_LOSS1)
+
+    jump = case.jump_cycle
+    case.pulse(jump + 6, KIND_LOSS_OPEN0)
+    case.pulse(jump + 8, KIND_DATA_LOSS0)
+    case.pulse(jump + 10, KIND_REF_OPEN)
+    case.pulse(jump + 12, KIND_DATA_LOSS1)
+    case.pulse(jump + 14, KIND_LOSS_OPEN1)
+    case.pulse(jump + 2000, KIND_LOSS_CLOSE0)
+    case.pulse(jump + 2300, KIND_REF_CLOSE)
+    case.pulse(jump + 2600, KIND_LOSS_CLOSE1)
+    return case
+
+
 def reset_hits(case, first, last):
     """Hits on both pairs from cycle first, the first pair 0 hit in that very
     cycle, a few ticks after their time."""
@@ -685,6 +843,9 @@ CASES = {
     "flush_flags": case_flush_flags,
     "reset_flush": case_reset_flush,
     "reset_sweep": case_reset_sweep,
+    "aside_link": case_aside_link,
+    "aside_data": case_aside_data,
+    "aside_full": case_aside_full,
 }
 
 
