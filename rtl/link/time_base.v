@@ -175,8 +175,9 @@ module time_base (
     wire [1:0] edge_phase = (over01 && over02 && over03) ? 2'd0 :
                             (over12 && over13)           ? 2'd1 :
                             over23                       ? 2'd2 : 2'd3;
-    wire       edges_seen = |{edges0, edges1, edges2, edges3};
-    wire       align_now  = align_ready && in_phase2;
+    wire       edges_seen  = |{edges0, edges1, edges2, edges3};
+    wire       align_now   = align_ready && in_phase2;
+    wire       align_start = on_reference && !phase_aligned && !aligning && !align_pending && time_valid;
 
     assign command_hold = align_pending;
 
@@ -195,6 +196,35 @@ module time_base (
             over12 <= edges1 >= edges2;
             over13 <= edges1 >= edges3;
             over23 <= edges2 >= edges3;
+        end
+    end
+
+    // Edge and cycle counts of one alignment. They are read only at cycle
+    // 65 while still aligning, so a count in the cycle that a loss of the
+    // reference ends the alignment changes nothing.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            align_cycles <= 7'd0;
+            edges0       <= 5'd0;
+            edges1       <= 5'd0;
+            edges2       <= 5'd0;
+            edges3       <= 5'd0;
+        end else if (align_start) begin
+            align_cycles <= 7'd0;
+            edges0       <= 5'd0;
+            edges1       <= 5'd0;
+            edges2       <= 5'd0;
+            edges3       <= 5'd0;
+        end else if (aligning) begin
+            align_cycles <= align_cycles + 7'd1;
+            if (reference_rise && !align_cycles[6]) begin
+                case (phase)
+                    2'd0:    edges0 <= edges0 + 5'd1;
+                    2'd1:    edges1 <= edges1 + 5'd1;
+                    2'd2:    edges2 <= edges2 + 5'd1;
+                    default: edges3 <= edges3 + 5'd1;
+                endcase
+            end
         end
     end
 
@@ -278,11 +308,6 @@ module time_base (
             hold_seen     <= 1'b0;
             align_step    <= 2'd0;
             step_nonzero  <= 1'b0;
-            align_cycles  <= 7'd0;
-            edges0        <= 5'd0;
-            edges1        <= 5'd0;
-            edges2        <= 5'd0;
-            edges3        <= 5'd0;
         end else begin
             sync_request <= 1'b0;
             hold_seen    <= align_pending && !align_now;
@@ -323,23 +348,9 @@ module time_base (
                 align_pending <= 1'b0;
                 phase_aligned <= 1'b1;
                 sync_request  <= 1'b1;
-            end else if (!phase_aligned && !aligning && !align_pending && time_valid) begin
-                aligning     <= 1'b1;
-                align_cycles <= 7'd0;
-                edges0       <= 5'd0;
-                edges1       <= 5'd0;
-                edges2       <= 5'd0;
-                edges3       <= 5'd0;
+            end else if (align_start) begin
+                aligning <= 1'b1;
             end else if (aligning) begin
-                align_cycles <= align_cycles + 7'd1;
-                if (reference_rise && !align_cycles[6]) begin
-                    case (phase)
-                        2'd0:    edges0 <= edges0 + 5'd1;
-                        2'd1:    edges1 <= edges1 + 5'd1;
-                        2'd2:    edges2 <= edges2 + 5'd1;
-                        default: edges3 <= edges3 + 5'd1;
-                    endcase
-                end
                 if (align_cycles == 7'd65) begin
                     aligning      <= 1'b0;
                     align_pending <= edges_seen;
