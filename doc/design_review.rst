@@ -246,4 +246,12 @@ IM-18  medium   A reset of clk_proc during a flush, or about As IM-12: the list 
                 ports for about 300 cycles after it ended,                                                ``reset_sweep``)
                 so about 20 hits of a busy chip were
                 dropped.
+IM-19  medium   After a clk_proc reset with the reference    The reopen wait counts only cycles in which  top scenarios ``reset_proc_reference`` (36
+                flag set, the reference interval was not     the time copy is valid, and the decoders     resets ending at every position of the 16-tick
+                opened again when the time copy became valid hold link-loss opens until five cycles after cycle), ``softreset_reference``,
+                13 or more cycles after the reset, because   it is valid.                                 ``tb_reference_reopen`` (time copy held back 0
+                the open reached the ordering buffers while                                               to 32 cycles)
+                they were still in reset. A link-loss open
+                in those cycles was lost the same way, and
+                the records that followed lacked R or L.
 ====== ======== ============================================ ============================================ ==============================================
