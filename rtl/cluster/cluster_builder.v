@@ -30,17 +30,6 @@ module cluster_builder (
     // =======================================================================
     // Functions
     // =======================================================================
-    function near_in_time;
-        input [35:0] later;
-        input [35:0] earlier;
-        input [15:0] limit;
-        reg   [35:0] d;
-        begin
-            d = later - earlier;
-            near_in_time = d[35] || (d[35:16] == 20'd0 && d[15:0] <= limit);
-        end
-    endfunction
-
     // a unless b is later, modulo 2^36
     function [35:0] time_max;
         input [35:0] a;
@@ -132,6 +121,16 @@ module cluster_builder (
         for (is = 1; is < 4; is = is + 1)
             if (item_move[is])
                 item_stage[is] <= item_stage[is - 1];
+    end
+
+    // Earliest last time that the head item still joins, or that a marker
+    // at the head keeps open. JOIN_TIME is read as the item reaches the
+    // head, so a write of it takes effect from the next item.
+    reg  [35:0] join_floor;
+
+    always @(posedge clk) begin
+        if (item_move[3])
+            join_floor <= item_stage[2][55:20] - {20'd0, join_time};
     end
 
     // The lookup of a hit may start only once the hit two before it has
@@ -438,7 +437,6 @@ module cluster_builder (
     reg         walk_end;
     reg         close_early;
     reg         early_done;
-    reg  [35:0] close_limit;
 
     // Entry choice from fresh reads of the own ways
     reg  [2:0]  slow_count;
@@ -673,7 +671,20 @@ module cluster_builder (
 
     wire        move_target  = target != list_tail;
     wire        close_now    = close_early || (!close_diff[35] && close_diff != 36'd0);
-    wire        candidate    = state == C_R && r3_v && near_in_time(item_time, r3_last, join_time);
+
+    // A root is near when the hit comes before its last time or at most J
+    // after it. The two signs come from registers on carry chains of their
+    // own: with d = t - last below 2^35, last - (t - J) is negative exactly
+    // when d > J, since J < 2^16.
+    wire        hit_before;
+    wire        past_floor;
+    wire [34:0] unused_before_low;
+    wire [34:0] unused_floor_low;
+
+    assign {hit_before, unused_before_low} = item_time - r3_last;
+    assign {past_floor, unused_floor_low}  = r3_last - join_floor;
+
+    wire        candidate    = state == C_R && r3_v && (hit_before || !past_floor);
 
     // Resolve ends in the cycle that takes its last result
     wire        r2_onward    = r2_v && r2_elig && r2_live && !(found_any && found_pos == r2_pos);
@@ -1261,8 +1272,7 @@ module cluster_builder (
                 // Closes, on a marker or for a slot
                 // -----------------------------------------------------------
                 C_K0: begin
-                    close_limit <= item_time - {20'd0, join_time};
-                    other       <= list_head;
+                    other <= list_head;
                     if (tail_empty)
                         state <= list_any ? C_K1 : C_KEND;
                 end
@@ -1271,7 +1281,7 @@ module cluster_builder (
                 // close decision starts from flip-flops
                 C_K1: begin
                     other_atail <= x_atail;
-                    close_diff  <= close_limit - y_rd;
+                    close_diff  <= join_floor - y_rd;
                     other_tail  <= other == list_tail;
                     if (!k1_wait && !op_full)
                         state <= C_K2;

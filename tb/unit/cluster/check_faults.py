@@ -24,8 +24,8 @@ BUILD = os.environ.get("BUILD", os.path.join(ROOT, "build", "cluster", "faults")
 # ---------------------------------------------------------------------------
 FAULTS = [
     ("join limit exclusive", "cluster_builder.v",
-     "d[15:0] <= limit",
-     "d[15:0] < limit",
+     "assign {past_floor, unused_floor_low}  = r3_last - join_floor;",
+     "assign {past_floor, unused_floor_low}  = r3_last - join_floor - 36'd1;",
      ["close_boundary", "dense_a"]),
     ("newer entry write not applied", "cluster_builder.v",
      "    wire       patch_b_own = patch_b_valid && patch_b_index == own_at_b;",
