@@ -92,6 +92,26 @@ def case_time_wrap():
     return items
 
 
+def case_join_edges():
+    # Differences of J, J + 1 and -1 from a root's last time, then 2^35 - 1
+    # and 2^35, the largest later and the earliest earlier time. Markers
+    # step by 2^34, so each root closes once the time has passed it.
+    join = 320
+    half = 1 << 35
+    step = 1 << 34
+    items = [hit(10, 10, 1000, 50), hit(11, 10, 1000 + join, 60),
+             hit(30, 10, 2000, 70), hit(31, 10, 2000 + join + 1, 80),
+             hit(50, 10, 3000, 90), hit(51, 10, 2999, 100),
+             marker(10000)]
+    start = 20000
+    items += [hit(70, 10, start, 110), hit(71, 10, start + half - 1, 120)]
+    items += [marker(start + k * step) for k in (1, 2, 3)]
+    start += 3 * step + 1000
+    items += [hit(90, 10, start, 130), hit(91, 10, start + half, 140)]
+    items += [marker(start + half + k * step) for k in (1, 2, 3)]
+    return items
+
+
 # ---------------------------------------------------------------------------
 # Tracks
 # ---------------------------------------------------------------------------
@@ -300,6 +320,7 @@ CASES = {
     "rehit":               (case_rehit, 320),
     "close_boundary":      (case_close_boundary, 320),
     "time_wrap":           (case_time_wrap, 320),
+    "join_edges":          (case_join_edges, 320),
     "straight_row":        (lambda: case_track("straight_row", True), 320),
     "straight_column":     (lambda: case_track("straight_column", True), 320),
     "band_512":            (lambda: case_track("band", True), 320),
