@@ -135,30 +135,54 @@ module reg_protocol (
     reg  [31:0] held_target;
     reg         held_half;
 
-    wire hand_now   = accept && hand_free;
-    wire hand_later = !accept && waiting && hand_free;
+    // The copies into the wait and hand registers, and the handshake start,
+    // follow their decision by a cycle, because those registers lie across
+    // the Ethernet core from the receive logic. The request fields hold
+    // still until the next frame's headers, at least 20 byte times later.
+    // While a start is on its way the handshake counts as taken.
+    reg  hand_now_taken;
+    reg  hand_later_taken;
+    reg  park_taken;
+    reg  accept_half;
+
+    wire hand_open  = hand_free && !hand_now_taken && !hand_later_taken;
+    wire hand_now   = accept && hand_open;
+    wire hand_later = !accept && waiting && hand_open;
+
+    always @(posedge clk_rx or posedge rst_rx) begin
+        if (rst_rx) begin
+            hand_now_taken   <= 1'b0;
+            hand_later_taken <= 1'b0;
+            park_taken       <= 1'b0;
+        end else begin
+            hand_now_taken   <= hand_now;
+            hand_later_taken <= hand_later;
+            park_taken       <= accept && !hand_open;
+        end
+    end
 
     always @(posedge clk_rx) begin
-        if (accept) begin
+        accept_half <= write_half;
+        if (accept)
             write_half <= !write_half;
-            if (!hand_free) begin
-                wait_sequence   <= sequence_number;
-                wait_mac        <= source_mac;
-                wait_ip         <= source_ip;
-                wait_port       <= source_port;
-                wait_target     <= target_ip;
-                wait_half       <= write_half;
-            end
+
+        if (park_taken) begin
+            wait_sequence   <= sequence_number;
+            wait_mac        <= source_mac;
+            wait_ip         <= source_ip;
+            wait_port       <= source_port;
+            wait_target     <= target_ip;
+            wait_half       <= accept_half;
         end
 
-        if (hand_now) begin
+        if (hand_now_taken) begin
             held_sequence   <= sequence_number;
             held_mac        <= source_mac;
             held_ip         <= source_ip;
             held_port       <= source_port;
             held_target     <= target_ip;
-            held_half       <= write_half;
-        end else if (hand_later) begin
+            held_half       <= accept_half;
+        end else if (hand_later_taken) begin
             held_sequence   <= wait_sequence;
             held_mac        <= wait_mac;
             held_ip         <= wait_ip;
@@ -174,7 +198,7 @@ module reg_protocol (
             count_requests_dropped  <= 1'b0;
             count_requests_rejected <= 1'b0;
         end else begin
-            if (accept && !hand_free)
+            if (accept && !hand_open)
                 waiting <= 1'b1;
             else if (hand_later)
                 waiting <= 1'b0;
@@ -190,7 +214,7 @@ module reg_protocol (
     eth_handshake #(.ABANDON_ON_RESET(1)) u_request (
         .src_clk   (clk_rx),
         .src_rst   (rst_rx),
-        .src_start (hand_now || hand_later),
+        .src_start (hand_now_taken || hand_later_taken),
         .src_free  (hand_free),
         .src_done  (),
         .dst_clk   (clk_tx),

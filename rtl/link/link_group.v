@@ -10,7 +10,7 @@ module link_group #(
 ) (
     // clk_link side
     input  wire                      clk_link,
-    input  wire                      rst_link,
+    input  wire                      rst_link_in,
     input  wire [2*CHIPS-1:0]        link_in,
     output wire [2*CHIPS-1:0]        relock_request,
     output wire [2*CHIPS-1:0]        sweep_request,
@@ -43,6 +43,17 @@ module link_group #(
 );
 
     localparam PAIRS = 2 * CHIPS;
+
+    // ---------------------------------------------------------------------
+    // Resets
+    // ---------------------------------------------------------------------
+    // The shared logic and each chip's pairs release from synchronizers of
+    // their own, in the same cycle, so that no reset net spans the pins of
+    // both chips.
+    wire             rst_link;
+    wire [CHIPS-1:0] chip_rst_link;
+
+    mfx_reset_sync u_rst_link (.clk(clk_link), .rst_in(rst_link_in), .rst_out(rst_link));
 
     // ---------------------------------------------------------------------
     // Character time base
@@ -158,9 +169,11 @@ module link_group #(
     genvar chip;
     generate
         for (chip = 0; chip < CHIPS; chip = chip + 1) begin : g_chip
+            mfx_reset_sync u_rst_pairs (.clk(clk_link), .rst_in(rst_link_in), .rst_out(chip_rst_link[chip]));
+
             link_pairs u_pairs (
                 .clk_link         (clk_link),
-                .rst_link         (rst_link),
+                .rst_link         (chip_rst_link[chip]),
                 .align_tick       (align_tick),
                 .rx_bits          (rx_bits[4*chip +: 4]),
                 .relock_request   (relock_request[2*chip +: 2]),

@@ -186,16 +186,15 @@ module mfx_top #(
             localparam FIRST       = 4 * group;
             localparam WIDTH       = 2 * GROUP_CHIPS;
 
-            wire group_rst_link, group_rst_proc;
+            wire group_rst_proc;
 
-            mfx_reset_sync u_rst_link (.clk(clk_link), .rst_in(rst_link), .rst_out(group_rst_link));
             mfx_reset_sync u_rst_proc (.clk(clk_proc), .rst_in(rst_proc), .rst_out(group_rst_proc));
 
             link_group #(
                 .CHIPS (GROUP_CHIPS)
             ) u_links (
                 .clk_link         (clk_link),
-                .rst_link         (group_rst_link),
+                .rst_link_in      (rst_link),
                 .link_in          (link_p[FIRST +: WIDTH]),
                 .relock_request   (relock_request[FIRST +: WIDTH]),
                 .sweep_request    (sweep_request[FIRST +: WIDTH]),

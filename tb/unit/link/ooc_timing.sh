@@ -9,7 +9,7 @@ out=${1:-build/unit/link_ooc}
 seeds=${SEEDS:-1 2 3}
 mkdir -p "$out"
 device="--85k --package CABGA554 --speed 8 --out-of-context --placer static"
-sources="rtl/link/*.v rtl/common/mfx_sync.v rtl/common/mfx_fifo.v rtl/common/mfx_async_fifo.v"
+sources="rtl/link/*.v rtl/common/mfx_sync.v rtl/common/mfx_reset_sync.v rtl/common/mfx_fifo.v rtl/common/mfx_async_fifo.v"
 
 # ---------------------------------------------------------------------------
 # Resources of each module, flattened

@@ -9,7 +9,7 @@ out=${1:-build/unit/link}
 mkdir -p "$out"
 here=tb/unit/link
 
-common="rtl/common/mfx_sync.v rtl/common/mfx_fifo.v rtl/common/mfx_async_fifo.v"
+common="rtl/common/mfx_sync.v rtl/common/mfx_reset_sync.v rtl/common/mfx_fifo.v rtl/common/mfx_async_fifo.v"
 models="tb/models/ecp5_delayf.v tb/models/ecp5_iddrx1f.v tb/models/ecp5_oddrx1f.v tb/models/ecp5_dp16kd.v"
 
 declare -A sources

@@ -185,7 +185,7 @@ module tb_link_group;
         .CHIPS (2)
     ) u_links (
         .clk_link         (clk_link),
-        .rst_link         (rst_link),
+        .rst_link_in      (rst_link),
         .link_in          (chip_line),
         .relock_request   (relock_request),
         .sweep_request    (sweep_request),
