@@ -254,7 +254,7 @@ module tb_link_lane;
         .CHIPS (1)
     ) u_links (
         .clk_link         (clk_link),
-        .rst_link         (rst_link),
+        .rst_link_in      (rst_link),
         .link_in          (chip_line),
         .relock_request   (relock_request),
         .sweep_request    (sweep_request),
