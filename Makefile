@@ -15,7 +15,7 @@ LPF        := constraints/pins.lpf constraints/timing.lpf
 
 export TMPDIR ?= /tmp
 
-.PHONY: FORCE test lint model-test unit sim sim-x synth pack pnr-reduced timing-reduced crossings-reduced mutation \
+.PHONY: FORCE test lint model-test unit sim sim-x synth pack pnr-reduced pnr-reduced-seeds timing-reduced crossings-reduced mutation \
         model precision pnr sim-full sim-netlist coverage gate release pins clean
 
 # ---------------------------------------------------------------------------
@@ -90,6 +90,19 @@ pnr-reduced: $(NETLIST)
 
 timing-reduced:
 	python3 flow/check_timing.py --only $(REDUCED_MISSES) $(BUILD)/pnr_reduced/nextpnr.log
+
+# The two-chip image on seeds 1 to 4 side by side with the CI settings, each
+# seed's clocks listed; outside CI
+pnr-reduced-seeds: $(NETLIST)
+	mkdir -p $(BUILD)/pnr_reduced_seeds
+	for seed in $(SEEDS); do \
+	  ( nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
+	    --placer static --router router2 --seed $$seed \
+	    --log $(BUILD)/pnr_reduced_seeds/seed$$seed.log > /dev/null 2>&1 ; echo "seed $$seed exit $$?" ) & \
+	done; wait
+	for seed in $(SEEDS); do \
+	  echo "seed $$seed"; python3 flow/check_timing.py --except $(REDUCED_MISSES) $(BUILD)/pnr_reduced_seeds/seed$$seed.log; \
+	done
 
 # Clock crossings of the routed reduced image, kept apart from its timing
 crossings-reduced:
