@@ -79,7 +79,7 @@ pack: $(BUILD)/synth/$(TOP)_8.json
 # name a netlist built elsewhere, since the constraints do not change
 # synthesis.
 NETLIST ?= $(BUILD)/synth/$(TOP)_2.json
-REDUCED_MISSES = clk_proc,clk_link,clk_tx
+REDUCED_MISSES = clk_proc
 
 pnr-reduced: $(NETLIST)
 	mkdir -p $(BUILD)/pnr_reduced

@@ -254,4 +254,12 @@ IM-19  medium   After a clk_proc reset with the reference    The reopen wait cou
                 they were still in reset. A link-loss open
                 in those cycles was lost the same way, and
                 the records that followed lacked R or L.
+IM-20  medium   After the flush and reset mends the routed   The candidate test takes two signs from      run ``make pnr-reduced-seeds`` at a23382f:
+                two-chip image fell on the committed seed    registers, the solver jobs take a register   clk_proc 85.9 to 87.3 MHz, clk_link, clk_tx,
+                from 82.1 to 78.0 MHz in clk_proc and from   copy of the queue entry, the command lines   clk_rx and clk_sram met on seeds 1 to 4
+                155.9 to 131.8 MHz in clk_link. The worst    take requests from their pending registers,  (``runs/timing_check.md`` section 6); check
+                paths were long paths in unchanged logic (a  the time base and link resets are split and  ``pnr-reduced``
+                builder's candidate test, the filter queue   the clk_rx hand-off follows its decision by
+                RAM into the solvers, pair requests into the a cycle.
+                command lines), moved by the new placement.
 ====== ======== ============================================ ============================================ ==============================================

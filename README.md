@@ -37,8 +37,8 @@ constraints, the clock-crossing check on that routed image, and the mutation che
 `N passed, M failed`. A check that fails and is listed in `tests/known_misses.txt` is reported as
 a listed miss with its reason. The routed two-chip image is judged by two checks:
 `pnr-reduced` fails on a missing clock, on a constraint that differs from the specification's
-and on a miss of any clock but the three that miss today (clk_proc, clk_link and clk_tx), and
-`timing-reduced` judges those three alone and is the one listed miss. On this machine a run of commit 5760d4a from a clean clone with an empty HOME took 12 min 55 s,
+and on a miss of any clock but clk_proc, the one that misses today, and
+`timing-reduced` judges clk_proc alone and is the one listed miss. On this machine a run of commit 5760d4a from a clean clone with an empty HOME took 12 min 55 s,
 most of it in synthesis of the whole image (749 s); it passed 22 checks, with `timing-reduced` as
 its one listed miss, and caught 4 of 4 mutants.
 
@@ -48,6 +48,7 @@ Full-size runs are outside CI:
 |---|---|
 | `make sim-full` | every other top-level scenario of `tests/cases/top` under Verilator |
 | `make sim-netlist` | the smoke scenario on a synthesized two-chip netlist against the model, with the project's own cell models (about 17 min) |
+| `make pnr-reduced-seeds` | place and route of the two-chip image with the CI settings on seeds 1 to 4 side by side, every clock of each seed listed |
 | `make pnr` | place and route of the whole image on seeds 1 to 4 side by side, all four reported, the clock-crossing check on the committed seed and the placement picture |
 | `make bitstream` | compressed bitstream of the committed seed and the packed-size check |
 | `make coverage` | line coverage of the RTL by the top-level scenarios, 90 % required |
@@ -79,7 +80,7 @@ Each figure names the commit and the record it comes from.
 | Image fits the device | met in cell counts, not routed | commits 8c2632d and 5760d4a (CI run on a clean clone): 72,004 of 83,640 LUT4s (86 %), 76,767 logic cells with the carry feed cells (91 %), 56,058 FF, 201 of 208 block RAM, 84 of 156 multipliers, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
-| Timing of the two-chip image in CI | **not met** | commit 5760d4a, CI run on a clean clone: clk_proc 79.9 and clk_link 144.9 MHz missed, clk_tx 140.4 MHz met (check `timing-reduced`, listed); clk_sram 133.8 and clk_rx 149.6 MHz met and every constraint as specified (check `pnr-reduced`). Commit ca34cf0: clk_proc 82.1, clk_link 155.9 and clk_tx 124.7 MHz missed. Commits cb0bec4 and 88ea9e2: clk_proc 80.7 and clk_link 157.8 MHz missed, clk_tx 132.8 MHz met. `runs/timing_check.md` |
+| Timing of the two-chip image in CI | **not met** | commit a23382f, seeds 1 (committed) to 4: clk_proc 85.87, 87.26, 86.51 and 86.95 MHz missed (check `timing-reduced`, listed); clk_link 204.0, 184.4, 162.8 and 169.0, clk_tx 151.4, 141.3, 126.9 and 137.5, clk_rx 153.4, 164.9, 160.8 and 164.5, clk_sram 134.5, 146.7, 141.7 and 150.4 MHz met, judged with every constraint by `pnr-reduced` (`make pnr-reduced-seeds`, `runs/timing_check.md` section 6). Commit 6a01f38 on seed 1: clk_proc 78.0 and clk_link 131.8 MHz; commit 6f7da70: 82.1 and 155.9 MHz |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 8c2632d; commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 93.1 % of 5,306 lines by the 30 top scenarios, runs of commit a3fc554 reported by the script of 24d6a65, `runs/coverage.md` section 9 |
@@ -93,10 +94,10 @@ Out-of-context timing is at about a third above the unit's clock, on three seeds
 
 | Unit | Count | Logic cells each | FF each | EBR each | MULT18 each | Out of context, MHz | Record |
 |---|---|---|---|---|---|---|---|
-| cluster builder | 8 | 3,486 | 2,939 | 12 | 8 | 109.2, 106.5, 111.6 against 120 (commit 0b09436) | `runs/cluster_builder.md` section 7, 10.81 cycles per hit at peak |
+| cluster builder | 8 | 3,486 | 2,939 | 12 | 8 | 117.1, 113.2, 114.9 against 120 (commit 25d9871, 3,421 cells and 2,947 FF out of context; 109.2, 106.5, 111.6 at 0b09436) | `runs/cluster_builder.md` section 7, `runs/timing_check.md` section 6, 10.81 cycles per hit at peak |
 | ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 124.4, 123.2, 125.2 against 120 (commit 2611b2d, list state in LUT RAM and flushed buckets closed: 1,944 LUT4 and 1,126 FF out of context, against 1,675 and 1,096 at 6f7da70) | `runs/order_buffer.md`, `runs/flush_mends.md` |
 | link group, two chips | 4 | 1,446 | 1,371 | 2 | 0 | clk_link 235.2, 229.8, 234.8 against 213 | `runs/link_timing.md` |
-| register file | 1 | 5,053 | 2,922 | 4 | 0 | 97.9, 95.8, 101.7 against 120 (commit 18d06ad, before the chips' pre-counts were widened) | `runs/register_file_area.md` |
+| register file | 1 | 5,053 | 2,922 | 4 | 0 | 101.1, 100.7, 108.6 against 120 (commit 264a6e5, with the pre-counts widened; 97.9, 95.8, 101.7 at 18d06ad) | `runs/register_file_area.md` |
 | feature solver | 2 | 2,666 | 2,036 | 0 | 4 | 126.7, 128.2, 127.8 against 120 for the second solver, which waits for its job, and 124.0, 126.1, 122.4 for the first (commit d001c4d) | `runs/event_merge_area.md` |
 | event unit | 1 | 3,824 | 1,586 | 28 | 0 | 127.5, 128.1, 125.4 (clk_proc, commit bdbe15f, 3,966 LUT4 and 1,763 FF out of context); 191.6, 197.0, 197.2 (clk_tx, commit 40328c2) | `runs/event_merge_area.md`, `runs/flush_mends.md` |
 | Ethernet and register protocol | 1 | 2,654 | 3,192 | 4 | 0 | | |
@@ -124,15 +125,21 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   no measurable routing gain in the full image. The same image with the event unit and solvers
   as before came out about 4 % lower in overuse at the fourth pass, within the 10 % spread of the
   seeds.
-- The routed two-chip image misses clk_proc and clk_link, and clk_tx on some runs. At commit
-  5760d4a clk_proc reaches 79.9 MHz, clk_link 144.9 MHz and clk_tx 140.4 MHz (commit ca34cf0:
-  82.1, 155.9 and 124.7 MHz). The worst paths are routing dominated: a builder's store
-  generation into its patch index enable (12.5 ns, 1.6 ns of it logic; at ca34cf0 a
-  configuration register bit into a builder's clock enable), the time base's phase sum into a
-  command line (6.9 ns, 0.9 ns logic), and at ca34cf0 the MAC transmitter's payload state into
-  a clock enable 4.7 ns of routing away. Out of context the
-  cluster builder reaches 106.5 to 111.6 MHz against 120 and the register file 95.8 to
-  101.7 MHz. CI lists the check of those three clocks (`timing-reduced`) as a miss.
+- The routed two-chip image misses clk_proc on every seed, 85.9 to 87.3 MHz at commit a23382f.
+  The worst paths are routing dominated, each with 8 to 10 ns of routing: the trigger filter's
+  cursor through the accept into the cluster merge, whose ready loads 326 data flip-flops, a
+  builder's own slot into the read address of table X, a solver divider and a builder's entry
+  generation into its item queue enable. Out of context the cluster builder reaches 113.2 to
+  117.1 MHz against 120 and the register file about 101 to 109 MHz. CI lists the check of
+  clk_proc (`timing-reduced`) as a miss. The figures move by several per cent with any change
+  of the netlist. A tree with a faster register file gave 70.4 MHz on seed 1, through an
+  ordering buffer's reset that is used as data in its closing point and ran 3.7 ns from its
+  synchronizer, and that register file change was not taken. clk_tx met with 126.9 MHz on seed
+  3, a small margin.
+- A link-loss interval open when clk_proc is reset is not opened again after the reset, so the
+  records of that chip made after it carry no L for that loss (clock and reset plan 3.2). The
+  model has no resets, and the top bench leaves the records around a reset out of the
+  comparison unless a scenario sets `reset_window off`.
 - Hold timing is not analysed. nextpnr-ecp5 reports none, and no project check exists.
 - The netlist smoke run covers the two-chip netlist on the smoke scenario only, with zero delays.
   It has a full block RAM model of its own (`tb/models/netlist`), and the RTL runs still use the
@@ -232,8 +239,6 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   which the model also uses, so hit times do not follow the chip's counter. A chip behind image
   time is seen only by the bench's chip-time and trigger-stamp checks. The image's capture model
   of the pairs has no setup and hold window.
-- `flow/run_checks.py` with two workers and `model-unit` selected can stall, because two checks
-  that wait for it hold both workers.
 - The top bench gives a reset of clk_proc no earlier than 2 µs after T0, so `reset_proc_flush`
   resets 3.8 µs after T0, still inside the flush. `reset_proc_twice` puts both `RESET_DOMAINS`
   writes in one request, 2.2 to 2.4 µs apart; two requests sent 1 µs apart by the bench were

@@ -94,3 +94,72 @@ The clk_proc path is a builder's store generation into its patch index enable, 1
 routing, and the clk_link path is the time base's phase sum into a command line, as in
 section 4. clk_tx met this time with the same MAC logic. The run is one seed, and no fix was
 tried.
+
+## 6. Two-Chip Image Restored after the Flush and Reset Mends
+
+### 6.1 Cause
+
+The flush and reset mends (commits 6f7da70 to 6a01f38) lowered clk_proc of the routed two-chip
+image on the committed seed from 82.10 to 78.03 MHz and clk_link from 155.93 to 131.84 MHz. All
+runs below were made with the CI settings (two-chip netlist, static placer, router2), seeds 1 to
+4 side by side, each tree synthesized from its own files. The command is now
+`make pnr-reduced-seeds`.
+
+| Tree | Seed | clk_proc | clk_link | clk_tx | clk_rx | clk_sram |
+|---|---|---|---|---|---|---|
+| 6f7da70, before the mends | 1 / 2 / 3 / 4 | 82.10 / 82.13 / 80.28 / 83.51 | 155.93 / 140.94 / 141.48 / 154.30 | 124.72 / 127.65 / 134.05 / 142.49 | 150.33 / 120.54 / 127.99 / 139.22 | 154.11 / 130.62 / 151.56 / 150.90 |
+| 6a01f38, after the mends | 1 / 2 / 3 / 4 | 78.03 / 73.52 / 85.05 / 75.11 | 131.84 / 144.93 / 152.28 / 137.38 | 147.23 / 139.14 / 135.17 / 143.10 | 153.26 / 125.93 / 149.21 / 142.33 | 138.48 / 149.97 / 146.74 / 140.92 |
+| 6a01f38 with the ordering buffer files of 6f7da70 | 1 / 2 / 3 / 4 | 70.97 / 85.88 / 71.38 / 81.58 | 146.46 / 153.94 / 141.72 / 139.82 | 142.07 / 144.93 / 120.13 / 149.72 | 136.31 / 149.81 / 161.06 / 152.91 | 145.35 / 141.78 / 144.43 / 136.35 |
+
+The worst paths were of the same families before and after the mends, in logic the mends did not
+change: in clk_proc a builder's candidate test (the item time through the join compare and the
+merge push into the enable of its root register, 12.2 to 13.6 ns with about 2 ns of logic), the
+filter's queue RAM output into a solver's job registers and a solver divider, and in clk_link a
+pair's sweep or relock request into the command line's slot decision, across the die. With the
+ordering buffer of 6f7da70 put back, clk_proc spread as widely as at 6a01f38 (70.97 to 85.88 MHz),
+so the larger buffer does not cost the time by itself. The mends added 275 LUT4, 105 FF and 16 LUT RAM
+blocks to the two-chip image and moved the placement of these long paths. Their margin was too small to
+absorb that, so the fix shortens them instead.
+
+### 6.2 Fix
+
+| Path family | Change | Commit |
+|---|---|---|
+| builder candidate test | two signs on carry chains of their own from registers, t - last and last - (t - J), with t - J loaded beside the head of the item queue | 25d9871 |
+| filter queue RAM to the solvers | the solver job takes a register copy of the queue entry; a simulation check stops on an offer whose copy differs | 2a3b85d |
+| pair requests to the command line | relock, sweep and sync requests count from their pending registers | 8d0ac16 |
+| time base validity and alignment | time_valid cleared by the T0 event alone; the alignment's edge and cycle counts in a block of their own | 2afe1f6, 837e63b |
+| clk_link reset | each chip's pairs release from a reset synchronizer of their own, in the same cycle as the group's | 36d427c |
+| clk_rx request hand-off | the copies into the wait and hand registers and the handshake start follow their decision by a cycle | 36d427c |
+
+Out of context the builder went from 109.17 / 106.51 / 111.59 to 117.08 / 113.16 / 114.94 MHz on
+seeds 1 to 3 at 120 MHz, for 15 more cells. Every change keeps the records and the cycles per hit
+of the unit benches. The alignment counts may count once more in the cycle a reference loss ends
+an alignment, and they are read only at its cycle 65, so the step is unchanged.
+
+### 6.3 Runs
+
+The tree of commit a23382f (RTL as at the landed head) gave the figures below.
+
+| Seed | clk_proc | clk_link | clk_tx | clk_rx | clk_sram |
+|---|---|---|---|---|---|
+| 1 (committed) | 85.87 | 204.04 | 151.35 | 153.42 | 134.48 |
+| 2 | 87.26 | 184.43 | 141.34 | 164.85 | 146.67 |
+| 3 | 86.51 | 162.84 | 126.94 | 160.77 | 141.70 |
+| 4 | 86.95 | 169.00 | 137.53 | 164.45 | 150.40 |
+
+clk_proc still misses 90 MHz on every seed. Its worst paths are the filter's cursor through the
+accept into the cluster merge and a logic block beyond it (seed 1, 11.67 ns, 2.87 ns of logic),
+a builder's own slot into the read address of table X (seed 2), a solver divider (seed 3) and a
+builder's entry generation into the item queue enable (seed 4). clk_link, clk_tx, clk_rx and
+clk_sram meet on all four seeds, so `REDUCED_MISSES` now holds clk_proc alone and `pnr-reduced`
+judges the other four clocks.
+
+Two trees between these failed the committed seed and were not kept. The one before the link
+reset and hand-off changes (main after the builder change, 264a6e5 and the filter and time base
+changes) gave clk_link 112.64 MHz on seed 1, because the link group's single reset net ran 8.2 ns
+to a pair's flip-flops, and clk_rx 122.06 MHz from the request decision into the hand registers'
+enables. A later tree with a faster register file (out of context 101 to 125 MHz) gave clk_proc
+70.42 MHz on seed 1: an ordering buffer's reset, used as data in its closing point, ran 3.7 ns
+from its synchronizer and then 5.0 ns into the interval compare. That register file change was
+taken back out, and the path is listed in the README.
