@@ -66,7 +66,7 @@ Each figure names the commit and the record it comes from.
 |---|---|---|
 | Precision, photons, 99 % within 0.5 % in energy and 1/64 pixel | met | 100.000 %, commit 0763162, `runs/precision.md` |
 | Precision, tracks | met | 99.740 %, commit 0763162, `runs/precision.md`; every miss is a track cut by a masked or sub-threshold pixel |
-| Record for record against the model | met on 30 of 30 scenarios | commit ed3e76c, every scenario of `tests/cases/top` under Verilator, and the four-state run under Icarus in the CI run of 5760d4a, `runs/flush_mends.md` |
+| Record for record against the model | met on 32 of 33 scenarios | RTL of commit a23382f, every scenario of `tests/cases/top` under Verilator (`make sim-full` and the CI's two); `t0_closeout_data` is a listed miss, 10 of its 41 records without C (known issues) |
 | Data-driven line rate, at least 5 M clusters/s | met in simulation | top scenario `data_line_rate`, every pair at peak with six-pixel clusters: 5.905 M records/s on the line, 72-record datagrams 12.19 µs apart, commit dcdaa17, `runs/rate_runs.md`; 3.75 M records/s before the solver dispatch was mended (review finding IM-09) |
 | Data-driven, 4.9 M six-pixel clusters/s with no drop | met in simulation | top scenario `data_sustained`: 3,183 of 3,183 records, no drop counted anywhere, commit dcdaa17, `runs/rate_runs.md` |
 | Triggered mode, 16 pairs at 8 Mhits/s, 100 kHz triggers, 1 µs windows, no hit lost | met in simulation | top scenario `triggered_peak`: 577 cluster and 26 event records equal to the model's, no drop, 1 trigger withheld while busy, commit dcdaa17, `runs/rate_runs.md` |
@@ -192,7 +192,8 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   256 cycles to about 5 µs at peak). Meanwhile a hit is judged late against the bucket that was
   due at the jump, and the flush and the first new buckets leave that much later. If all four
   intervals of one kind are taken during those closings, a new interval takes one kept for them,
-  and the remaining old buckets lose that flag.
+  and the remaining old buckets lose that flag (checks `top-t0_closeout_data` and
+  `unit-order_aside`, listed).
 - The ordering buffer clears its list state in the first 19 cycles of its reset. Every clk_proc
   reset of the image lasts at least 32 cycles; a shorter one would hold the hit ports until the
   clear ends. The cluster builders sweep their RAMs for 512 cycles after every clk_proc reset
