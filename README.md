@@ -38,9 +38,10 @@ constraints, the clock-crossing check on that routed image, and the mutation che
 a listed miss with its reason. The routed two-chip image is judged by two checks:
 `pnr-reduced` fails on a missing clock, on a constraint that differs from the specification's
 and on a miss of any clock but clk_proc, the one that misses today, and
-`timing-reduced` judges clk_proc alone and is the one listed miss. On this machine a run of commit 5760d4a from a clean clone with an empty HOME took 12 min 55 s,
-most of it in synthesis of the whole image (749 s); it passed 22 checks, with `timing-reduced` as
-its one listed miss, and caught 4 of 4 mutants.
+`timing-reduced` judges clk_proc alone and is a listed miss. On this machine a run of commit
+2c1ac32 from a clean clone with an empty HOME took 12 min 3 s, most of it in synthesis of the
+whole image (693 s). It passed 23 checks, with `timing-reduced` and `unit-order_aside` as its
+listed misses, and caught 4 of 4 mutants.
 
 Full-size runs are outside CI:
 
@@ -77,7 +78,7 @@ Each figure names the commit and the record it comes from.
 | Replay rule and SRAM arbiter ordering, model-checked | met | `make model`, commit b2f3f77, `runs/murphi.md` |
 | Every SRAM register in IOLOGIC (DR-11) | met on the SRAM pins | `tb/unit/sram/iologic_check.sh`, 95 of 95 pins |
 | Every port with pin and I/O standard | met | `flow/check_pins.py` after packing, 155 port bits |
-| Image fits the device | met in cell counts, not routed | commits 8c2632d and 5760d4a (CI run on a clean clone): 72,004 of 83,640 LUT4s (86 %), 76,767 logic cells with the carry feed cells (91 %), 56,058 FF, 201 of 208 block RAM, 84 of 156 multipliers, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
+| Image fits the device | met in cell counts, not routed | commit 2c1ac32 (CI run on a clean clone): 71,853 of 83,640 LUT4s (85 %), 76,612 logic cells with the carry feed cells (91 %), 56,447 FF, 201 of 208 block RAM, 84 of 156 multipliers. Commits 8c2632d and 5760d4a: 72,004 LUT4s (86 %), 76,767 logic cells, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
 | Timing of the two-chip image in CI | **not met** | commit a23382f, seeds 1 (committed) to 4: clk_proc 85.87, 87.26, 86.51 and 86.95 MHz missed (check `timing-reduced`, listed); clk_link 204.0, 184.4, 162.8 and 169.0, clk_tx 151.4, 141.3, 126.9 and 137.5, clk_rx 153.4, 164.9, 160.8 and 164.5, clk_sram 134.5, 146.7, 141.7 and 150.4 MHz met, judged with every constraint by `pnr-reduced` (`make pnr-reduced-seeds`, `runs/timing_check.md` section 6). Commit 6a01f38 on seed 1: clk_proc 78.0 and clk_link 131.8 MHz; commit 6f7da70: 82.1 and 155.9 MHz |

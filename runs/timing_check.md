@@ -163,3 +163,8 @@ enables. A later tree with a faster register file (out of context 101 to 125 MHz
 70.42 MHz on seed 1: an ordering buffer's reset, used as data in its closing point, ran 3.7 ns
 from its synchronizer and then 5.0 ns into the interval compare. That register file change was
 taken back out, and the path is listed in the README.
+
+The CI run of commit 2c1ac32 (RTL as at a23382f) on a clean clone with an empty HOME passed
+`pnr-reduced` in 489 s with the figures of seed 1 above, and listed `timing-reduced` and
+`unit-order_aside`. Its whole image packs to 71,853 LUT4 (85 %) and 76,612 logic cells (91 %),
+against 72,004 and 76,767 at 5760d4a.
