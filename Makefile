@@ -80,11 +80,12 @@ pack: $(BUILD)/synth/$(TOP)_8.json
 # synthesis.
 NETLIST ?= $(BUILD)/synth/$(TOP)_2.json
 REDUCED_MISSES = clk_proc
+REDUCED_PNR    = nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
+                 --placer static --router router2
 
 pnr-reduced: $(NETLIST)
 	mkdir -p $(BUILD)/pnr_reduced
-	-nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
-	  --placer static --router router2 --seed $(SEED) --textcfg $(BUILD)/pnr_reduced/$(TOP).config \
+	-$(REDUCED_PNR) --seed $(SEED) --textcfg $(BUILD)/pnr_reduced/$(TOP).config \
 	  --report $(BUILD)/pnr_reduced/report.json --detailed-timing-report --log $(BUILD)/pnr_reduced/nextpnr.log
 	python3 flow/check_timing.py --except $(REDUCED_MISSES) $(BUILD)/pnr_reduced/nextpnr.log
 
@@ -96,13 +97,11 @@ timing-reduced:
 pnr-reduced-seeds: $(NETLIST)
 	mkdir -p $(BUILD)/pnr_reduced_seeds
 	for seed in $(SEEDS); do \
-	  ( nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
-	    --placer static --router router2 --seed $$seed \
-	    --log $(BUILD)/pnr_reduced_seeds/seed$$seed.log > /dev/null 2>&1 ; echo "seed $$seed exit $$?" ) & \
+	  ( $(REDUCED_PNR) --seed $$seed --log $(BUILD)/pnr_reduced_seeds/seed$$seed.log > /dev/null 2>&1 ; \
+	    echo "seed $$seed exit $$?" ) & \
 	done; wait
-	for seed in $(SEEDS); do \
-	  echo "seed $$seed"; python3 flow/check_timing.py --except $(REDUCED_MISSES) $(BUILD)/pnr_reduced_seeds/seed$$seed.log; \
-	done
+	python3 flow/check_timing.py --except $(REDUCED_MISSES) \
+	  $(foreach s,$(SEEDS),$(BUILD)/pnr_reduced_seeds/seed$(s).log)
 
 # Clock crossings of the routed reduced image, kept apart from its timing
 crossings-reduced:
