@@ -272,13 +272,13 @@ module order_buffer (
     // cycle later, or a cycle after that when an insert writes its list
     // then. The engine stops for a step while they are stored, and starts no
     // bucket before, so its list read brings them.
-    wire [11:0] slot_counted;
+    wire [14:0] slot_counted;
     reg  [2:0]  bucket_flags;
     reg         flag_write;
     reg         flag_pending;
     reg  [7:0]  flag_bucket;
-    reg  [11:0] flag_slots;
-    wire [2:0]  flag_value = {|flag_slots[11:8], |flag_slots[7:4], |flag_slots[3:0]};
+    reg  [14:0] flag_slots;
+    wire [2:0]  flag_value = {|flag_slots[14:10], |flag_slots[9:5], |flag_slots[4:0]};
     wire        flag_due   = flag_write || flag_pending;
     wire        flag_busy  = flag_due && ins_write;
     wire        flag_store = flag_due && !ins_write;
@@ -430,9 +430,9 @@ module order_buffer (
     // -----------------------------------------------------------------------
     // A hit is judged late in the cycle it is accepted, against the buckets
     // closed by then, and notes which interval slots were live then. A slot
-    // that is taken again before the hit is inserted is dropped from its
-    // note. A hit 128 buckets or more ahead of the engine has no list yet
-    // and is dropped; that is judged on acceptance too.
+    // whose bounds are written again before the hit is inserted is dropped
+    // from its note. A hit 128 buckets or more ahead of the engine has no
+    // list yet and is dropped; that is judged on acceptance too.
     reg  [1:0]  hold_valid;
     reg  [63:0] hold_data  [0:1];
     reg  [1:0]  hold_late;
@@ -440,11 +440,11 @@ module order_buffer (
     reg  [7:0]  hold_tag   [0:1];
     reg  [1:0]  hold_bank;
     reg  [1:0]  hold_epoch;
-    reg  [11:0] hold_live  [0:1];
+    reg  [14:0] hold_live  [0:1];
     reg         hold_older;
 
-    wire [11:0] slot_live;
-    wire [11:0] slot_birth;
+    wire [14:0] slot_live;
+    wire [14:0] slot_birth;
 
     wire [1:0]  hit_valid = {hit1_valid, hit0_valid};
     wire [63:0] hit_data [0:1];
@@ -541,7 +541,7 @@ module order_buffer (
             overflow_time <= sel_hit[34:12];
     end
 
-    // A slot taken in the insert cycle itself still holds the interval the
+    // A slot written in the insert cycle itself still holds the interval the
     // hit saw, so the note is used as it stands.
     order_intervals u_intervals (
         .clk(clk), .rst(rst),

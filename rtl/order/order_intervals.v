@@ -25,18 +25,18 @@ module order_intervals (
     input  wire        flush_closed,
     input  wire [12:0] closing_next,
     input  wire [12:0] query,
-    input  wire [11:0] mask,
-    output wire [11:0] counted,
-    output wire [11:0] live,
-    output reg  [11:0] birth
+    input  wire [14:0] mask,
+    output wire [14:0] counted,
+    output wire [14:0] live,
+    output wire [14:0] birth
 );
 
-    // Slots 0-3 hold link-loss intervals, 4-7 reference intervals and 8-11
-    // data-loss intervals. An evaluation of bucket k counts every live slot
-    // whose start is not after k and retires every closed slot that ends in
-    // k. A live slot always ends in or after the bucket evaluated next, so
-    // the start alone decides whether it covers that bucket or any earlier
-    // one.
+    // Slots 0-4 hold link-loss intervals, 5-9 reference intervals and 10-14
+    // data-loss intervals, at most four of a kind live. An evaluation of
+    // bucket k counts every live slot whose start is not after k and retires
+    // every closed slot that ends in k. A live slot always ends in or after
+    // the bucket evaluated next, so the start alone decides whether it covers
+    // that bucket or any earlier one.
     //
     // Bounds are kept modulo 2^13. A query lies at most 1,025 buckets before
     // the next evaluation, a start at most 1,090 before and 2 after it, and
@@ -50,24 +50,24 @@ module order_intervals (
     // are evaluated in order before any bucket of the new time. Until that
     // ends, a slot open at the jump covers a query of the new time without
     // being marked passed, and a retired slot stays aside until its end is
-    // passed or a new interval takes it.
+    // passed. No request takes a slot kept aside.
 
     // -----------------------------------------------------------------------
     // Slot state
     // -----------------------------------------------------------------------
-    reg [11:0] valid;
-    reg [11:0] open;
-    reg [11:0] passed;
-    reg [11:0] aside;
-    reg [11:0] jump_open;
-    reg [12:0] slot_start [0:11];
-    reg [12:0] slot_end   [0:11];
-    reg [1:0]  pairs      [0:3];
-    // Slot numbers, kept out of state machine extraction, which fails on
-    // them in the synthesis tool
-    (* fsm_encoding = "none" *) reg [1:0] newest_link;
-    (* fsm_encoding = "none" *) reg [1:0] newest_ref;
-    (* fsm_encoding = "none" *) reg [1:0] newest_data;
+    reg [14:0] valid;
+    reg [14:0] open;
+    reg [14:0] passed;
+    reg [14:0] aside;
+    reg [14:0] jump_open;
+    reg [12:0] slot_start [0:14];
+    reg [12:0] slot_end   [0:14];
+    reg [1:0]  pairs      [0:4];
+    // Newest slot of each kind, one bit per slot, kept out of state machine
+    // extraction, which fails on slot numbers in the synthesis tool
+    (* fsm_encoding = "none" *) reg [4:0] newest_link;
+    (* fsm_encoding = "none" *) reg [4:0] newest_ref;
+    (* fsm_encoding = "none" *) reg [4:0] newest_data;
     reg [12:0] newest_data_end;
 
     // -----------------------------------------------------------------------
@@ -76,9 +76,9 @@ module order_intervals (
     // Whether a closed slot ends in the bucket to be closed next is found a
     // cycle ahead, against the closing point of the next cycle. A slot
     // written in this cycle ends later than that.
-    wire [11:0] covered, ends_next, aged;
-    reg  [11:0] ended;
-    reg  [11:0] touched;
+    wire [14:0] covered, ends_next, aged;
+    reg  [14:0] ended;
+    reg  [14:0] touched;
 
     // Three slots share one carry chain, their differences side by side with
     // one bit between them. That bit takes the borrow of the difference
@@ -95,7 +95,7 @@ module order_intervals (
 
     genvar s;
     generate
-        for (s = 0; s < 12; s = s + 3) begin : g_slot
+        for (s = 0; s < 15; s = s + 3) begin : g_slot
             // Only the upper bits of each modular difference are used.
             /* verilator lint_off UNUSEDSIGNAL */
             wire [41:0] after_start = {query, apart, query, apart, query, apart} -
@@ -114,7 +114,7 @@ module order_intervals (
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            ended <= 12'd0;
+            ended <= 15'd0;
         else
             ended <= ends_next & ~touched;
     end
@@ -126,42 +126,58 @@ module order_intervals (
     assign counted = (counting ? (flush_closing ? aside : valid) : mask) & covered;
     assign live    = valid;
 
-    // Slots that stay live past this cycle, which requests in the same
-    // cycle may not take
+    // Slots that stay live past this cycle
     wire        evaluate_new = evaluate && !flush_closing;
-    wire [11:0] retire = (evaluate_new ? valid & ended : 12'd0) | (rebase ? valid & ~open : 12'd0);
-    wire [11:0] kept   = valid & ~retire;
+    wire [14:0] retire = (evaluate_new ? valid & ended : 15'd0) | (rebase ? valid & ~open : 15'd0);
+    wire [14:0] kept   = valid & ~retire;
 
     // -----------------------------------------------------------------------
     // Free slot per kind
     // -----------------------------------------------------------------------
-    function [2:0] first_free;
-        input [3:0] used;
+    // A request takes the lowest slot of its kind that is neither live nor
+    // kept aside, unless four stay live, and extends the newest one
+    // otherwise. At most four are live, so the fifth slot leaves one free
+    // for the new time even when four are kept aside at a jump. A slot that
+    // retires in this cycle is not taken in it, which keeps the choice off
+    // the end comparisons, and another is then free. An extended slot is
+    // live and not kept aside, because all five are held during the
+    // close-out only once a slot has been taken since the jump.
+    wire [14:0] held = valid | aside;
+
+    function [4:0] lowest_free;
+        input [4:0] used;
         begin
             casez (used)
-                4'b???0: first_free = 3'b100;
-                4'b??01: first_free = 3'b101;
-                4'b?011: first_free = 3'b110;
-                4'b0111: first_free = 3'b111;
-                default: first_free = 3'b000;
+                5'b????0: lowest_free = 5'b00001;
+                5'b???01: lowest_free = 5'b00010;
+                5'b??011: lowest_free = 5'b00100;
+                5'b?0111: lowest_free = 5'b01000;
+                5'b01111: lowest_free = 5'b10000;
+                default:  lowest_free = 5'b00000;
             endcase
         end
     endfunction
 
-    // A slot kept aside is taken only when no other is free.
-    function [2:0] pick_free;
-        input [3:0] used;
-        input [3:0] spared;
-        reg   [2:0] spare;
+    function four_live;
+        input [4:0] used;
         begin
-            spare     = first_free(used | spared);
-            pick_free = spare[2] ? spare : first_free(used);
+            four_live = &(used | 5'b00001) || &(used | 5'b00010) || &(used | 5'b00100) ||
+                        &(used | 5'b01000) || &(used | 5'b10000);
         end
     endfunction
 
-    wire [2:0] link_free = pick_free(kept[3:0], aside[3:0]);
-    wire [2:0] ref_free  = pick_free(kept[7:4], aside[7:4]);
-    wire [2:0] data_free = pick_free(kept[11:8], aside[11:8]);
+    wire [4:0] link_slot = lowest_free(held[4:0]);
+    wire [4:0] ref_slot  = lowest_free(held[9:5]);
+    wire [4:0] data_slot = lowest_free(held[14:10]);
+
+    // four live and none retiring
+    wire link_full = four_live(valid[4:0])   && retire[4:0] == 5'b00000;
+    wire ref_full  = four_live(valid[9:5])   && retire[9:5] == 5'b00000;
+    wire data_full = four_live(valid[14:10]) && retire[14:10] == 5'b00000;
+
+    wire [4:0] link_free = link_full ? 5'b00000 : link_slot;
+    wire [4:0] ref_free  = ref_full  ? 5'b00000 : ref_slot;
+    wire [4:0] data_free = data_full ? 5'b00000 : data_slot;
 
     // -----------------------------------------------------------------------
     // Requests
@@ -174,13 +190,13 @@ module order_intervals (
 
     always @(*) begin
         link_held = 2'b00;
-        for (j = 0; j < 4; j = j + 1)
+        for (j = 0; j < 5; j = j + 1)
             if (valid[j] && open[j])
                 link_held = link_held | pairs[j];
     end
 
     wire [1:0] link_opening = loss_open & ~link_held;
-    wire       ref_held     = |(valid[7:4] & open[7:4]);
+    wire       ref_held     = |(valid[9:5] & open[9:5]);
     wire       ref_opening  = ref_open && !ref_held;
 
     // A fifth data-loss interval writes its end only when it lies after the
@@ -190,6 +206,23 @@ module order_intervals (
     /* verilator lint_on UNUSEDSIGNAL */
     wire        data_end_later = !data_end_diff[12];
 
+    // Slots taken and slots extended. The bounds go into the free slot
+    // whether it is taken or not, so that their write enables wait for no
+    // count. A slot neither live nor kept aside is read only by a late hit
+    // that saw it live, and every written slot is given out as a birth, which
+    // drops it from such a hit's note.
+    wire [4:0]  link_write = link_opening != 2'b00 ? link_slot : 5'b00000;
+    wire [4:0]  ref_write  = ref_opening ? ref_slot : 5'b00000;
+    wire [4:0]  data_write = data_request ? data_slot : 5'b00000;
+    wire [4:0]  link_birth = link_opening != 2'b00 ? link_free : 5'b00000;
+    wire [4:0]  ref_birth  = ref_opening ? ref_free : 5'b00000;
+    wire [4:0]  data_birth = data_request ? data_free : 5'b00000;
+    wire [4:0]  link_merge = link_opening != 2'b00 && link_free == 5'b00000 ? newest_link : 5'b00000;
+    wire [4:0]  ref_merge  = ref_opening && ref_free == 5'b00000 ? newest_ref : 5'b00000;
+    wire [4:0]  data_merge = data_request && data_free == 5'b00000 ? newest_data : 5'b00000;
+
+    assign birth = {data_write, ref_write, link_write};
+
     // -----------------------------------------------------------------------
     // Slot update
     // -----------------------------------------------------------------------
@@ -197,42 +230,40 @@ module order_intervals (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            valid           <= 12'd0;
-            open            <= 12'd0;
-            passed          <= 12'd0;
-            aside           <= 12'd0;
-            jump_open       <= 12'd0;
-            newest_link     <= 2'd0;
-            newest_ref      <= 2'd0;
-            newest_data     <= 2'd0;
+            valid           <= 15'd0;
+            open            <= 15'd0;
+            passed          <= 15'd0;
+            aside           <= 15'd0;
+            jump_open       <= 15'd0;
+            newest_link     <= 5'd1;
+            newest_ref      <= 5'd1;
+            newest_data     <= 5'd1;
             newest_data_end <= 13'd0;
-            for (n = 0; n < 12; n = n + 1) begin
+            for (n = 0; n < 15; n = n + 1) begin
                 slot_start[n] <= 13'd0;
                 slot_end[n]   <= 13'd0;
             end
-            for (n = 0; n < 4; n = n + 1)
+            for (n = 0; n < 5; n = n + 1)
                 pairs[n] <= 2'b00;
         end else begin
             // evaluation
             valid  <= kept;
-            passed <= passed | (evaluate_new ? valid & aged : 12'd0) |
-                      (rebase && !flush_begin ? open : 12'd0) | (flush_closed ? jump_open : 12'd0);
+            passed <= passed | (evaluate_new ? valid & aged : 15'd0) |
+                      (rebase && !flush_begin ? open : 15'd0) | (flush_closed ? jump_open : 15'd0);
 
             // slots kept for the old buckets after a jump
             if (flush_begin) begin
-                aside     <= valid & ~birth;
+                aside     <= valid;
                 jump_open <= valid & open;
             end else if (flush_closed) begin
-                aside     <= 12'd0;
-                jump_open <= 12'd0;
+                aside     <= 15'd0;
+                jump_open <= 15'd0;
             end else if (evaluate && flush_closing) begin
-                aside     <= aside & ~(ended & ~jump_open) & ~birth;
-            end else begin
-                aside     <= aside & ~birth;
+                aside     <= aside & ~(ended & ~jump_open);
             end
 
             // link loss
-            for (n = 0; n < 4; n = n + 1) begin
+            for (n = 0; n < 5; n = n + 1) begin
                 if (valid[n] && open[n] && (pairs[n] & loss_close) != 2'b00) begin
                     pairs[n] <= pairs[n] & ~loss_close;
                     if ((pairs[n] & ~loss_close) == 2'b00) begin
@@ -240,82 +271,70 @@ module order_intervals (
                         slot_end[n] <= request_end;
                     end
                 end
-            end
-            if (link_opening != 2'b00) begin
-                if (link_free[2]) begin
-                    valid[{2'b00, link_free[1:0]}]      <= 1'b1;
-                    open[{2'b00, link_free[1:0]}]       <= 1'b1;
-                    passed[{2'b00, link_free[1:0]}]     <= 1'b0;
-                    pairs[link_free[1:0]]               <= link_opening;
-                    slot_start[{2'b00, link_free[1:0]}] <= request_start;
-                    newest_link                <= link_free[1:0];
-                end else begin
-                    open[{2'b00, newest_link}] <= 1'b1;
-                    pairs[newest_link] <= (pairs[newest_link] & ~loss_close) | link_opening;
+                if (link_write[n]) begin
+                    pairs[n]      <= link_opening;
+                    slot_start[n] <= request_start;
+                end
+                if (link_birth[n]) begin
+                    valid[n]  <= 1'b1;
+                    open[n]   <= 1'b1;
+                    passed[n] <= 1'b0;
+                end
+                if (link_merge[n]) begin
+                    open[n]  <= 1'b1;
+                    pairs[n] <= (pairs[n] & ~loss_close) | link_opening;
                 end
             end
+            if (link_birth != 5'b00000)
+                newest_link <= link_birth;
 
             // reference
-            for (n = 4; n < 8; n = n + 1) begin
+            for (n = 5; n < 10; n = n + 1) begin
                 if (valid[n] && open[n] && ref_close) begin
                     open[n]     <= 1'b0;
                     slot_end[n] <= request_end;
                 end
-            end
-            if (ref_opening) begin
-                if (ref_free[2]) begin
-                    valid[{2'b01, ref_free[1:0]}]      <= 1'b1;
-                    open[{2'b01, ref_free[1:0]}]       <= 1'b1;
-                    passed[{2'b01, ref_free[1:0]}]     <= 1'b0;
-                    slot_start[{2'b01, ref_free[1:0]}] <= request_start;
-                    newest_ref                         <= ref_free[1:0];
-                end else begin
-                    open[{2'b01, newest_ref}] <= 1'b1;
+                if (ref_write[n-5])
+                    slot_start[n] <= request_start;
+                if (ref_birth[n-5]) begin
+                    valid[n]  <= 1'b1;
+                    open[n]   <= 1'b1;
+                    passed[n] <= 1'b0;
                 end
+                if (ref_merge[n-5])
+                    open[n] <= 1'b1;
             end
+            if (ref_birth != 5'b00000)
+                newest_ref <= ref_birth;
 
             // data loss
-            if (data_request) begin
-                if (data_free[2]) begin
-                    valid[{2'b10, data_free[1:0]}]      <= 1'b1;
-                    passed[{2'b10, data_free[1:0]}]     <= 1'b0;
-                    slot_start[{2'b10, data_free[1:0]}] <= request_start;
-                    slot_end[{2'b10, data_free[1:0]}]   <= request_end;
-                    newest_data                         <= data_free[1:0];
-                    newest_data_end                     <= request_end;
-                end else if (data_end_later) begin
-                    slot_end[{2'b10, newest_data}] <= request_end;
-                    newest_data_end                <= request_end;
+            for (n = 10; n < 15; n = n + 1) begin
+                if (data_write[n-10])
+                    slot_start[n] <= request_start;
+                if (data_write[n-10] || (data_merge[n-10] && data_end_later))
+                    slot_end[n] <= request_end;
+                if (data_birth[n-10]) begin
+                    valid[n]  <= 1'b1;
+                    passed[n] <= 1'b0;
                 end
             end
+            if (data_birth != 5'b00000)
+                newest_data <= data_birth;
+            if (data_birth != 5'b00000 || (data_merge != 5'b00000 && data_end_later))
+                newest_data_end <= request_end;
         end
     end
 
-    // Slots taken this cycle, so that a late hit waiting with an older mask
-    // drops them, and every slot whose end or openness changes
+    // Every slot whose end or openness changes in this cycle
     integer t;
 
     always @(*) begin
-        birth = 12'd0;
-        if (link_opening != 2'b00 && link_free[2])
-            birth[{2'b00, link_free[1:0]}] = 1'b1;
-        if (ref_opening && ref_free[2])
-            birth[{2'b01, ref_free[1:0]}] = 1'b1;
-        if (data_request && data_free[2])
-            birth[{2'b10, data_free[1:0]}] = 1'b1;
-
-        touched = birth;
-        for (t = 0; t < 4; t = t + 1)
+        touched = {data_write | data_merge, ref_write | ref_merge, link_write | link_merge};
+        for (t = 0; t < 5; t = t + 1)
             if (valid[t] && open[t] && (pairs[t] & loss_close) != 2'b00)
                 touched[t] = 1'b1;
         if (ref_close)
-            touched[7:4] = touched[7:4] | open[7:4];
-        if (link_opening != 2'b00 && !link_free[2])
-            touched[{2'b00, newest_link}] = 1'b1;
-        if (ref_opening && !ref_free[2])
-            touched[{2'b01, newest_ref}] = 1'b1;
-        if (data_request && !data_free[2])
-            touched[{2'b10, newest_data}] = 1'b1;
+            touched[9:5] = touched[9:5] | open[9:5];
     end
 
 endmodule
