@@ -595,14 +595,19 @@ link loss declared after such a reset but before the ordering buffers take
 interval edges opens its interval six cycles after the time copy is valid. The data-loss interval of a dropped
 hit is centred on the hit's own time, and that of a dropped word on the time
 the word was dropped. A chip's link-loss interval closes when every pair that
-opened it has closed. Each chip keeps four intervals of each kind. A fifth
-interval moves the newest one's end to its own end, or leaves it open, and
-keeps its start. A closed interval is freed when the end of the last released
-bucket passes its end. Intervals are applied to hits as they leave
+opened it has closed. Each chip holds five places for each kind of interval,
+and at most four intervals of a kind are current. A new interval takes a
+free place. A fifth interval, or one that finds no place free, moves the
+newest interval's end to its own end, or leaves it open, and keeps its start.
+A closed interval is freed when the end of the last released bucket passes
+its end. Intervals are applied to hits as they leave
 the ordering buffer, so they reach every hit still held in it. The old
 buckets that a flush sends after a jump of time (section 6.2) take the
 intervals as they stand at the jump, and an interval opened after the jump
-does not flag them. Intervals are
+does not flag them. Each interval standing at the jump keeps its place until
+the old buckets have been closed past its end, or to the last of them when it
+is open, and no new interval takes that place meanwhile. At most four stand
+at a jump, so a place is always free for the first interval of the new time. Intervals are
 applied per bucket: a hit carries the flag of every interval that overlaps its
 64-tick bucket, so one comparison per bucket serves all its hits. This flags
 at most one bucket more at each end of an interval than a comparison per hit

@@ -67,7 +67,7 @@ Each figure names the commit and the record it comes from.
 |---|---|---|
 | Precision, photons, 99 % within 0.5 % in energy and 1/64 pixel | met | 100.000 %, commit 0763162, `runs/precision.md` |
 | Precision, tracks | met | 99.740 %, commit 0763162, `runs/precision.md`; every miss is a track cut by a masked or sub-threshold pixel |
-| Record for record against the model | met on 32 of 33 scenarios | RTL of commit a23382f, every scenario of `tests/cases/top` under Verilator (`make sim-full` and the CI's two); `t0_closeout_data` is a listed miss, 10 of its 41 records without C (known issues) |
+| Record for record against the model | met | RTL of commit 46aab4b, every one of the 33 scenarios of `tests/cases/top` under Verilator (`make sim-full` and the CI's two), `runs/closeout_slots.md` |
 | Data-driven line rate, at least 5 M clusters/s | met in simulation | top scenario `data_line_rate`, every pair at peak with six-pixel clusters: 5.905 M records/s on the line, 72-record datagrams 12.19 µs apart, commit dcdaa17, `runs/rate_runs.md`; 3.75 M records/s before the solver dispatch was mended (review finding IM-09) |
 | Data-driven, 4.9 M six-pixel clusters/s with no drop | met in simulation | top scenario `data_sustained`: 3,183 of 3,183 records, no drop counted anywhere, commit dcdaa17, `runs/rate_runs.md` |
 | Triggered mode, 16 pairs at 8 Mhits/s, 100 kHz triggers, 1 µs windows, no hit lost | met in simulation | top scenario `triggered_peak`: 577 cluster and 26 event records equal to the model's, no drop, 1 trigger withheld while busy, commit dcdaa17, `runs/rate_runs.md` |
@@ -81,7 +81,7 @@ Each figure names the commit and the record it comes from.
 | Image fits the device | met in cell counts, not routed | commit 2c1ac32 (CI run on a clean clone): 71,853 of 83,640 LUT4s (85 %), 76,612 logic cells with the carry feed cells (91 %), 56,447 FF, 201 of 208 block RAM, 84 of 156 multipliers. Commits 8c2632d and 5760d4a: 72,004 LUT4s (86 %), 76,767 logic cells, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
-| Timing of the two-chip image in CI | **not met** | commit a23382f, seeds 1 (committed) to 4: clk_proc 85.87, 87.26, 86.51 and 86.95 MHz missed (check `timing-reduced`, listed); clk_link 204.0, 184.4, 162.8 and 169.0, clk_tx 151.4, 141.3, 126.9 and 137.5, clk_rx 153.4, 164.9, 160.8 and 164.5, clk_sram 134.5, 146.7, 141.7 and 150.4 MHz met, judged with every constraint by `pnr-reduced` (`make pnr-reduced-seeds`, `runs/timing_check.md` section 6). Commit 6a01f38 on seed 1: clk_proc 78.0 and clk_link 131.8 MHz; commit 6f7da70: 82.1 and 155.9 MHz |
+| Timing of the two-chip image in CI | **not met** | commit 46aab4b, seeds 1 (committed) to 4: clk_proc 78.08, 80.14, 89.14 and 74.10 MHz missed (check `timing-reduced`, listed); on seed 1 clk_link 190.0, clk_tx 139.3, clk_rx 141.9 and clk_sram 140.8 MHz met, judged with every constraint by `pnr-reduced`; seed 3 misses clk_link (148.7) and clk_sram (118.5), so `make pnr-reduced-seeds` fails (`runs/closeout_slots.md` section 4). Commit a23382f: clk_proc 85.87 to 87.26 MHz and every other clock met on seeds 1 to 4 (`runs/timing_check.md` section 6) |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 8c2632d; commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 93.1 % of 5,306 lines by the 30 top scenarios, runs of commit a3fc554 reported by the script of 24d6a65, `runs/coverage.md` section 9 |
@@ -96,7 +96,7 @@ Out-of-context timing is at about a third above the unit's clock, on three seeds
 | Unit | Count | Logic cells each | FF each | EBR each | MULT18 each | Out of context, MHz | Record |
 |---|---|---|---|---|---|---|---|
 | cluster builder | 8 | 3,486 | 2,939 | 12 | 8 | 117.1, 113.2, 114.9 against 120 (commit 25d9871, 3,421 cells and 2,947 FF out of context; 109.2, 106.5, 111.6 at 0b09436) | `runs/cluster_builder.md` section 7, `runs/timing_check.md` section 6, 10.81 cycles per hit at peak |
-| ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 124.4, 123.2, 125.2 against 120 (commit 2611b2d, list state in LUT RAM and flushed buckets closed: 1,944 LUT4 and 1,126 FF out of context, against 1,675 and 1,096 at 6f7da70) | `runs/order_buffer.md`, `runs/flush_mends.md` |
+| ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 123.1, 124.2, 126.8 against 120 (commit 46aab4b, five interval places per kind: 2,044 LUT4 and 1,232 FF out of context, against 1,934 and 1,126 at 888cca8) | `runs/order_buffer.md`, `runs/flush_mends.md`, `runs/closeout_slots.md` |
 | link group, two chips | 4 | 1,446 | 1,371 | 2 | 0 | clk_link 235.2, 229.8, 234.8 against 213 | `runs/link_timing.md` |
 | register file | 1 | 5,053 | 2,922 | 4 | 0 | 101.1, 100.7, 108.6 against 120 (commit 264a6e5, with the pre-counts widened; 97.9, 95.8, 101.7 at 18d06ad) | `runs/register_file_area.md` |
 | feature solver | 2 | 2,666 | 2,036 | 0 | 4 | 126.7, 128.2, 127.8 against 120 for the second solver, which waits for its job, and 124.0, 126.1, 122.4 for the first (commit d001c4d) | `runs/event_merge_area.md` |
@@ -126,17 +126,22 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   no measurable routing gain in the full image. The same image with the event unit and solvers
   as before came out about 4 % lower in overuse at the fourth pass, within the 10 % spread of the
   seeds.
-- The routed two-chip image misses clk_proc on every seed, 85.9 to 87.3 MHz at commit a23382f.
-  The worst paths are routing dominated, each with 8 to 10 ns of routing: the trigger filter's
-  cursor through the accept into the cluster merge, whose ready loads 326 data flip-flops, a
-  builder's own slot into the read address of table X, a solver divider and a builder's entry
-  generation into its item queue enable. Out of context the cluster builder reaches 113.2 to
+- The routed two-chip image misses clk_proc on every seed, 74.1 to 89.1 MHz at commit 46aab4b
+  (85.9 to 87.3 at a23382f, before the ordering buffer gained its fifth interval places). The
+  worst paths are routing dominated and lie outside the ordering buffer: the trigger table's
+  positions through a count pulse into the register file's count fold, the register file's read
+  index into its shadow read, a solver divider and a builder's moment hold into its lane RAM. At
+  a23382f they were the trigger filter's cursor through the accept into the cluster merge, whose
+  ready loads 326 data flip-flops, a builder's own slot into the read address of table X and a
+  builder's entry generation into its item queue enable. Seed 3 of 46aab4b also misses clk_link
+  (148.7 MHz, the reference's stable flag into a command line) and clk_sram (118.5 MHz, the
+  delay load register, which drives the LOADN input of every DQ pad, 8.4 ns of routing). Out of context the cluster builder reaches 113.2 to
   117.1 MHz against 120 and the register file about 101 to 109 MHz. CI lists the check of
   clk_proc (`timing-reduced`) as a miss. The figures move by several per cent with any change
   of the netlist. A tree with a faster register file gave 70.4 MHz on seed 1, through an
   ordering buffer's reset that is used as data in its closing point and ran 3.7 ns from its
-  synchronizer, and that register file change was not taken. clk_tx met with 126.9 MHz on seed
-  3, a small margin.
+  synchronizer, and that register file change was not taken. clk_tx met with 125.4 MHz on seed
+  3 of 46aab4b, a small margin.
 - A link-loss interval open when clk_proc is reset is not opened again after the reset, so the
   records of that chip made after it carry no L for that loss (clock and reset plan 3.2). The
   model has no resets, and the top bench leaves the records around a reset out of the
@@ -191,10 +196,7 @@ commit 40328c2, whose RTL of those parts is unchanged since.
 - After a jump of time, closing of the new time waits until the old buckets that had not closed
   are closed against the intervals (128 closings, one every second cycle when no hit waits, so
   256 cycles to about 5 µs at peak). Meanwhile a hit is judged late against the bucket that was
-  due at the jump, and the flush and the first new buckets leave that much later. If all four
-  intervals of one kind are taken during those closings, a new interval takes one kept for them,
-  and the remaining old buckets lose that flag (checks `top-t0_closeout_data` and
-  `unit-order_aside`, listed).
+  due at the jump, and the flush and the first new buckets leave that much later.
 - The ordering buffer clears its list state in the first 19 cycles of its reset. Every clk_proc
   reset of the image lasts at least 32 cycles; a shorter one would hold the hit ports until the
   clear ends. The cluster builders sweep their RAMs for 512 cycles after every clk_proc reset
