@@ -39,9 +39,9 @@ a listed miss with its reason. The routed two-chip image is judged by two checks
 `pnr-reduced` fails on a missing clock, on a constraint that differs from the specification's
 and on a miss of any clock but clk_proc, the one that misses today, and
 `timing-reduced` judges clk_proc alone and is a listed miss. On this machine a run of commit
-2c1ac32 from a clean clone with an empty HOME took 12 min 3 s, most of it in synthesis of the
-whole image (693 s). It passed 23 checks, with `timing-reduced` and `unit-order_aside` as its
-listed misses, and caught 4 of 4 mutants.
+3249bfe from a clean clone with an empty HOME took 16 min 36 s, most of it in synthesis of the
+whole image (961 s, beside other runs on the machine; 693 s alone for 2c1ac32). It passed 24
+checks, with `timing-reduced` as its listed miss, and caught 4 of 4 mutants.
 
 Full-size runs are outside CI:
 
@@ -78,7 +78,7 @@ Each figure names the commit and the record it comes from.
 | Replay rule and SRAM arbiter ordering, model-checked | met | `make model`, commit b2f3f77, `runs/murphi.md` |
 | Every SRAM register in IOLOGIC (DR-11) | met on the SRAM pins | `tb/unit/sram/iologic_check.sh`, 95 of 95 pins |
 | Every port with pin and I/O standard | met | `flow/check_pins.py` after packing, 155 port bits |
-| Image fits the device | met in cell counts, not routed | commit 2c1ac32 (CI run on a clean clone): 71,853 of 83,640 LUT4s (85 %), 76,612 logic cells with the carry feed cells (91 %), 56,447 FF, 201 of 208 block RAM, 84 of 156 multipliers. Commits 8c2632d and 5760d4a: 72,004 LUT4s (86 %), 76,767 logic cells, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
+| Image fits the device | met in cell counts, not routed | commit 3249bfe (CI run on a clean clone): 72,795 of 83,640 LUT4s (87 %), 77,554 logic cells with the carry feed cells (92 %), 57,295 FF, 201 of 208 block RAM, 84 of 156 multipliers. Commit 2c1ac32, before the fifth interval places: 71,853 LUT4s (85 %), 76,612 logic cells, 56,447 FF. Commits 8c2632d and 5760d4a: 72,004 LUT4s (86 %), 76,767 logic cells, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
 | Timing of the two-chip image in CI | **not met** | commit 46aab4b, seeds 1 (committed) to 4: clk_proc 78.08, 80.14, 89.14 and 74.10 MHz missed (check `timing-reduced`, listed); on seed 1 clk_link 190.0, clk_tx 139.3, clk_rx 141.9 and clk_sram 140.8 MHz met, judged with every constraint by `pnr-reduced`; seed 3 misses clk_link (148.7) and clk_sram (118.5), so `make pnr-reduced-seeds` fails (`runs/closeout_slots.md` section 4). Commit a23382f: clk_proc 85.87 to 87.26 MHz and every other clock met on seeds 1 to 4 (`runs/timing_check.md` section 6) |

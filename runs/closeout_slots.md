@@ -56,6 +56,10 @@ The ordering buffer out of context, at 120 MHz on seeds 1 to 3 side by side, fol
 | 888cca8 | 124.49 / 129.10 / 125.93 | 1,934 | 1,126 | 22 |
 | 46aab4b | 123.05 / 124.18 / 126.82 | 2,044 | 1,232 | 22 |
 
+The whole image of 3249bfe, packed in its CI run on a clean clone, holds 72,795 LUT4 (87 %),
+77,554 logic cells with the carry feed cells (92 %) and 57,295 FF, against 71,853, 76,612 and
+56,447 at 2c1ac32. The CI run passed 24 checks with `timing-reduced` listed, in 16 min 36 s.
+
 The two-chip image with the CI settings gave the figures below (MHz). The row of a23382f, whose
 RTL equals that of 888cca8, is from section 6 of the timing record.
 
