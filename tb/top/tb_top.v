@@ -278,8 +278,8 @@ module tb_top;
     // =======================================================================
     // Image time
     // =======================================================================
-    // The testbench schedules in image time, read from the time counter in
-    // clk_link, in fine units (1/16 tick).
+    // Image time is read from the time counter in clk_link, in fine units
+    // (1/16 tick).
     wire        clk_link  = u_dut.clk_link;
     wire        clk_proc  = u_dut.clk_proc;
     wire [63:0] now_fine  = {12'd0, u_dut.link_tick, u_dut.link_phase, 2'b00};
@@ -302,10 +302,56 @@ module tb_top;
 
     always @(posedge clk_proc) if (u_dut.t0_done === 1'b1) t0_seen = 1'b1;
 
-    task automatic wait_image_fine;
+    // Scenario time counts from the first T0 and runs on across a T0 pulse
+    // or T0_SOFT in mid-run, as the generator and the model count it. When
+    // a counter restarts, the time it would have reached is added to its
+    // offset, to within a tick for the clk_proc copy.
+    reg  [63:0] link_offset;
+    reg  [63:0] proc_offset;
+    reg  [63:0] link_last;
+    reg  [63:0] proc_last;
+    reg         link_armed;
+    reg         proc_armed;
+    wire [63:0] proc_now  = {28'd0, u_dut.now_tick, 4'd0};
+    wire [63:0] run_fine  = now_fine + link_offset;
+    wire [63:0] proc_fine = proc_now + proc_offset;
+
+    initial begin
+        link_offset = 64'd0;
+        proc_offset = 64'd0;
+        link_last   = 64'd0;
+        proc_last   = 64'd0;
+        link_armed  = 1'b0;
+        proc_armed  = 1'b0;
+    end
+
+    task arm_restart;
+        begin
+            link_armed = 1'b1;
+            proc_armed = 1'b1;
+        end
+    endtask
+
+    always @(negedge clk_link) begin
+        if (link_armed && now_fine < link_last) begin
+            link_offset = link_offset + link_last + 64'd4 - now_fine;
+            link_armed  = 1'b0;
+        end
+        link_last = now_fine;
+    end
+
+    always @(posedge clk_proc) begin
+        if (proc_armed && proc_now < proc_last) begin
+            proc_offset = proc_offset + proc_last + 64'd16 - proc_now;
+            proc_armed  = 1'b0;
+        end
+        proc_last = proc_now;
+    end
+
+    task automatic wait_run_fine;
         input [63:0] target;
         begin
-            while (!t0_done || now_fine < target)
+            while (!t0_done || run_fine < target)
                 @(negedge clk_link);
         end
     endtask
@@ -940,7 +986,7 @@ module tb_top;
     // Flag edges as the image saw them
     // =======================================================================
     // Each edge is written with the clk_proc time copy of its cycle, which
-    // the ordering buffers use for the interval.
+    // the ordering buffers use for the interval, in scenario time.
     integer    flag_edges;
     integer    pair_scan;
     reg [15:0] locked_seen;
@@ -970,33 +1016,34 @@ module tb_top;
         if (t0_done && !xcheck) begin
             for (pair_scan = 0; pair_scan < 2 * CHIPS; pair_scan = pair_scan + 1) begin
                 if (u_dut.loss_open[pair_scan]) begin
-                    $fdisplay(flags_file, "%0d loss_open %0d", {u_dut.now_tick, 4'd0}, pair_scan);
+                    $fdisplay(flags_file, "%0d loss_open %0d", proc_fine, pair_scan);
                     flag_edges = flag_edges + 1;
                 end
                 if (u_dut.loss_close[pair_scan]) begin
-                    $fdisplay(flags_file, "%0d loss_close %0d", {u_dut.now_tick, 4'd0}, pair_scan);
+                    $fdisplay(flags_file, "%0d loss_close %0d", proc_fine, pair_scan);
                     flag_edges = flag_edges + 1;
                 end
                 if (u_dut.word_dropped[pair_scan] | u_dut.crc_error[pair_scan] | u_dut.lane_overflow[pair_scan]) begin
-                    $fdisplay(flags_file, "%0d data_loss %0d", {u_dut.now_tick, 4'd0}, pair_scan);
+                    $fdisplay(flags_file, "%0d data_loss %0d", proc_fine, pair_scan);
                     flag_edges = flag_edges + 1;
                 end
             end
             for (pair_scan = 0; pair_scan < 2 * CHIPS; pair_scan = pair_scan + 1) begin
                 if (u_dut.lane_locked[pair_scan] !== locked_seen[pair_scan])
-                    $fdisplay(links_file, "%0d %0s %0d", {u_dut.now_tick, 4'd0},
+                    $fdisplay(links_file, "%0d %0s %0d", proc_fine,
                               u_dut.lane_locked[pair_scan] ? "locked" : "unlocked", pair_scan);
                 locked_seen[pair_scan] = u_dut.lane_locked[pair_scan];
                 if (u_dut.lane_loss[pair_scan])
-                    $fdisplay(links_file, "%0d loss %0d", {u_dut.now_tick, 4'd0}, pair_scan);
+                    $fdisplay(links_file, "%0d loss %0d", proc_fine, pair_scan);
                 if (u_dut.lane_relock[pair_scan])
-                    $fdisplay(links_file, "%0d relock %0d", {u_dut.now_tick, 4'd0}, pair_scan);
+                    $fdisplay(links_file, "%0d relock %0d", proc_fine, pair_scan);
             end
             // The reference interval follows the flag of STATUS bit 1. A
             // flag already set at T0 opens it at time zero.
             if (u_dut.ref_flag !== reference_seen) begin
                 reference_time = reference_first ? 36'd0 : {u_dut.now_tick, 4'd0};
-                $fdisplay(flags_file, "%0d %0s", reference_time, u_dut.ref_flag ? "ref_open" : "ref_close");
+                $fdisplay(flags_file, "%0d %0s", reference_first ? 64'd0 : proc_fine,
+                          u_dut.ref_flag ? "ref_open" : "ref_close");
                 $fdisplay(reference_file, "%0d %0s", reference_time, u_dut.ref_flag ? "set" : "clear");
                 flag_edges     = flag_edges + 1;
                 reference_seen = u_dut.ref_flag;
@@ -1009,8 +1056,8 @@ module tb_top;
     // Reset edges
     // =======================================================================
     // A reset of clk_proc, in the link events with its RESET_DOMAINS bit
-    always @(posedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_start 1", now_fine);
-    always @(negedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_end 1", now_fine);
+    always @(posedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_start 1", run_fine);
+    always @(negedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_end 1", run_fine);
 
     // Tick bits 3:0 at the end of every clk_proc reset after T0, since the
     // time copy's first valid sample depends on them
@@ -1160,8 +1207,8 @@ module tb_top;
 
     initial ref_stable_us = 32'd50;
 
-    // Triggers placed against the forwarded clock, register writes in image
-    // time and the checks of chip time against image time
+    // Triggers placed against the forwarded clock, register writes in
+    // scenario time and the checks of chip time against image time
     localparam MAX_CLOCK_TRIGGERS = 64;
     localparam MAX_TIMED_WRITES   = 16;
 
@@ -1353,10 +1400,10 @@ module tb_top;
     // Testbench lines for the time checks; read_scenario takes the others.
     // reference unadopted: T0 and the run start before the reference is
     // adopted. clock_trigger US NS: a trigger NS after a rising edge of the
-    // forwarded clock, at image time US. stamp_tolerance FINE: judge those
+    // forwarded clock, at scenario time US. stamp_tolerance FINE: judge those
     // stamps against chip time. clock_phase: judge the forwarded clock at the
     // pins. chip_time locked: judge chip time whenever the pairs are locked.
-    // write_at US ADDRESS DATA: a register write in image time, in hex.
+    // write_at US ADDRESS DATA: a register write in scenario time, in hex.
     task read_timing_lines;
         integer        file;
         reg [8*32-1:0] word;
@@ -1644,6 +1691,7 @@ module tb_top;
         begin
             time_check = 1'b0;
             host_acquire(3);
+            arm_restart;
             requested = now_fine;
             sent      = $realtime;
             write_register(24'h000008, 32'h3);
@@ -1670,6 +1718,7 @@ module tb_top;
         reg [63:0] requested;
         begin
             time_check = 1'b0;
+            arm_restart;
             requested  = now_fine;
             t0_in      = 1'b1;
             wait_us(0.1);
@@ -1685,23 +1734,23 @@ module tb_top;
     endtask
 
     // =======================================================================
-    // Actions in image time
+    // Actions in scenario time
     // =======================================================================
     task automatic run_action;
         input integer index;
         integer       domain;
         begin
-            wait_image_fine(action_time[index]);
+            wait_run_fine(action_time[index]);
             if (action_kind[index] == "drop") begin
                 line_drop[action_pair[index]] = 1'b1;
-                $fdisplay(links_file, "%0d drop %0d", now_fine, action_pair[index]);
-                wait_image_fine(action_end[index]);
+                $fdisplay(links_file, "%0d drop %0d", run_fine, action_pair[index]);
+                wait_run_fine(action_end[index]);
                 line_drop[action_pair[index]] = 1'b0;
-                $fdisplay(links_file, "%0d restore %0d", now_fine, action_pair[index]);
+                $fdisplay(links_file, "%0d restore %0d", run_fine, action_pair[index]);
             end else if (action_kind[index] == "refloss") begin
                 ref_enable = 1'b0;
                 $fdisplay(log_file, "reference stopped at fine %0d", now_fine);
-                wait_image_fine(action_end[index]);
+                wait_run_fine(action_end[index]);
                 ref_enable = 1'b1;
                 $fdisplay(log_file, "reference restored at fine %0d", now_fine);
             end else if (action_kind[index] == "code_error") begin
@@ -1789,7 +1838,7 @@ module tb_top;
         integer c;
         wait (actions_started);
         for (k = 0; k < clock_trigger_count; k = k + 1) begin
-            wait_image_fine(clock_trigger_time[k]);
+            wait_run_fine(clock_trigger_time[k]);
             @(posedge chip_clk_p[0]);
             #(clock_trigger_offset[k]);
             clock_trigger_index[k]  = triggers_driven;
@@ -1812,7 +1861,7 @@ module tb_top;
         integer k;
         wait (actions_started);
         for (k = 0; k < timed_write_count; k = k + 1) begin
-            wait_image_fine(timed_write_time[k]);
+            wait_run_fine(timed_write_time[k]);
             host_acquire(4);
             write_register(timed_write_address[k], timed_write_data[k]);
             $fdisplay(log_file, "register %06x written with %08x at fine %0d", timed_write_address[k],
@@ -2326,7 +2375,7 @@ module tb_top;
             fork
                 drive_triggers;
                 begin
-                    wait_image_fine(64'd20 * end_slot + 64'd640 * $rtoi(tail_us));
+                    wait_run_fine(64'd20 * end_slot + 64'd640 * $rtoi(tail_us));
                 end
             join
 
