@@ -262,11 +262,11 @@ IM-20  medium   After the flush and reset mends the routed   The candidate test 
                 builder's candidate test, the filter queue   the clk_rx hand-off follows its decision by
                 RAM into the solvers, pair requests into the a cycle.
                 command lines), moved by the new placement.
-IM-21  medium   When four intervals of one kind opened while Five places per kind with at most four       top scenario ``t0_closeout_data``,
-                the old buckets of a jump of time were being intervals current. A place kept for the old  ``tb_order_buffer`` (``aside_link``,
-                closed, the fourth took the place kept for   buckets is never taken, a new interval that  ``aside_data``, ``aside_full``, check
-                an interval standing at the jump, and the    finds none free extends the newest one, and  ``unit-order_aside``)
-                old buckets closed after it lost that flag   the fifth place is free at every jump.
-                (10 of 36 records without C in the data-loss
+IM-21  medium   When four intervals of one kind opened while Five places per kind with at most four       top scenarios ``t0_closeout_data``,
+                the old buckets of a jump of time were being intervals current. A place kept for the old  ``t0_closeout_link`` (a link loss declared 0.3
+                closed, the fourth took the place kept for   buckets is never taken, a new interval that  µs after the pulse with four closed link-loss
+                an interval standing at the jump, and the    finds none free extends the newest one, and  intervals kept), ``tb_order_buffer``
+                old buckets closed after it lost that flag   the fifth place is free at every jump.       (``aside_link``, ``aside_data``,
+                (10 of 36 records without C in the data-loss                                              ``aside_full``, check ``unit-order_aside``)
                 case).
 ====== ======== ============================================ ============================================ ==============================================

@@ -67,7 +67,7 @@ Each figure names the commit and the record it comes from.
 |---|---|---|
 | Precision, photons, 99 % within 0.5 % in energy and 1/64 pixel | met | 100.000 %, commit 0763162, `runs/precision.md` |
 | Precision, tracks | met | 99.740 %, commit 0763162, `runs/precision.md`; every miss is a track cut by a masked or sub-threshold pixel |
-| Record for record against the model | met | RTL of commit 46aab4b, every one of the 33 scenarios of `tests/cases/top` under Verilator (`make sim-full` and the CI's two), `runs/closeout_slots.md` |
+| Record for record against the model | met | commit 7874fa3 (RTL of 46aab4b), every one of the 34 scenarios of `tests/cases/top` under Verilator (`make sim-full` and the CI's two), `runs/closeout_slots.md` |
 | Data-driven line rate, at least 5 M clusters/s | met in simulation | top scenario `data_line_rate`, every pair at peak with six-pixel clusters: 5.905 M records/s on the line, 72-record datagrams 12.19 µs apart, commit dcdaa17, `runs/rate_runs.md`; 3.75 M records/s before the solver dispatch was mended (review finding IM-09) |
 | Data-driven, 4.9 M six-pixel clusters/s with no drop | met in simulation | top scenario `data_sustained`: 3,183 of 3,183 records, no drop counted anywhere, commit dcdaa17, `runs/rate_runs.md` |
 | Triggered mode, 16 pairs at 8 Mhits/s, 100 kHz triggers, 1 µs windows, no hit lost | met in simulation | top scenario `triggered_peak`: 577 cluster and 26 event records equal to the model's, no drop, 1 trigger withheld while busy, commit dcdaa17, `runs/rate_runs.md` |
@@ -197,6 +197,16 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   are closed against the intervals (128 closings, one every second cycle when no hit waits, so
   256 cycles to about 5 µs at peak). Meanwhile a hit is judged late against the bucket that was
   due at the jump, and the flush and the first new buckets leave that much later.
+- The model keeps a closed flag interval that stands at a jump of time and compares its bounds,
+  counted in the old time, with the hits of the new time, while the image keeps it for the old
+  buckets only. A bad-CRC word 1 µs before a T0 pulse at 150 µs, at the default `RELEASE_DELAY`,
+  gave C on 30 of 33 records of the new time in the model and on none in the image (a run outside
+  the scenarios); with the pulse at 400 µs the two agreed. The specification does not say what a
+  jump does to a closed interval, and no scenario of `tests/cases/top` has such a case.
+- The top scenario `t0_closeout_link` would catch a place kept for the old buckets being taken
+  only inside a narrow window. Its last link loss is declared about 0.15 µs after the ordering
+  buffer sees the jump and about 0.22 µs before the close-out passes the end of the last kept
+  interval, so a change of the loss declaration or relock timing can move it out of that window.
 - The ordering buffer clears its list state in the first 19 cycles of its reset. Every clk_proc
   reset of the image lasts at least 32 cycles; a shorter one would hold the hit ports until the
   clear ends. The cluster builders sweep their RAMs for 512 cycles after every clk_proc reset

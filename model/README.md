@@ -58,6 +58,9 @@ after their time to stay on time in both. Flag edges and triggers count from the
 with a `t0_soft` has neither after it. A `t0_pulse` line is a pulse on t0_in at that time, and the model
 takes it as a `t0_soft`. The image restarts its time about two ticks after the pulse, so hits read out
 10 ticks after their time stay on time in both. The rule on flag edges and triggers holds for it too.
+The top-level testbench places the scenario's drops, reference losses, resets and timed register
+writes in the generator's time, which runs on from the first T0 across every restart, and logs the
+link and flag edges it sees in that time.
 
 A word with a bad CRC (`crc_error`) is a hit word of zeros with its CRC inverted. Its characters take
 the pair's idle slots from the first slot at or after its time, and the generator fails when a slot

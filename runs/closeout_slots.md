@@ -31,6 +31,8 @@ python3 flow/run_checks.py --build build/ck27 --jobs 8 --only unit-order_aside \
     --only top-t0_closeout_data --only unit-order --only lint                 (46aab4b, 5 of 5)
 python3 flow/run_checks.py --build build/full27 --jobs 9 --only sim-full --only unit --only sim
                                                                                (46aab4b, 45 of 45)
+python3 flow/run_checks.py --build build/full27b --jobs 10 --only sim-full --only sim \
+    --only unit --only lint                                                    (7874fa3, 48 of 48)
 bash tb/unit/order/ooc_timing.sh <dir> .                                       (888cca8, 46aab4b)
 make pnr-reduced-seeds                                                         (46aab4b)
 ```
@@ -41,11 +43,22 @@ make pnr-reduced-seeds                                                         (
 | `tb_order_buffer` `aside_link` | 138 errors (hits without L over the stall patterns), Icarus and Verilator | pass, Icarus and Verilator |
 | `tb_order_buffer` `aside_data` | 225 errors (hits without C) | pass |
 | `tb_order_buffer` `aside_full` (every place of every kind aside at the jump) | 144 errors (hits without L, R or C) | pass |
-| every top scenario under Verilator (33) | 32 equal, `t0_closeout_data` listed | 33 equal |
+| `t0_closeout_link` (a link loss declared 0.3 µs after the pulse, four closed link-loss intervals kept) | 58 of 87 records with L, the 29 without all of hits before the pulse | 87 of 87 records equal to the model's, every one with L |
+| every top scenario under Verilator | 32 of 33 equal, `t0_closeout_data` listed | 34 of 34 equal (7874fa3) |
 
 The cases of 888cca8 were run with
 `python3 flow/run_checks.py --only unit-order_aside --only top-t0_closeout_data` on a checkout of
-that commit, whose ordering buffer RTL equals that of 6a01f38.
+that commit, whose ordering buffer RTL equals that of 6a01f38, and `t0_closeout_link` on the same
+checkout with the top testbench of 2d10bd5.
+
+The link-loss case needed that testbench. Before it the bench placed every action in image time,
+which restarts at a T0 pulse, so a line cut meant for just after the pulse came a whole pulse time
+later. Actions and the logged link and flag edges now run in the generator's time, which runs on
+across every restart, and every earlier scenario gives the same records as before. The case is
+narrow. The loss must be declared before the close-out passes the end of the last kept interval
+(about 0.5 µs after the pulse), and the place it would have taken must hold the interval that ends
+last, so the case cuts the line once more at 25 µs to free the lowest place for the cut at 464 µs.
+A first form with the loss declared 0.675 µs after the pulse passed on 888cca8.
 
 ## 4. Cost
 
