@@ -54,7 +54,7 @@ checkout with the top testbench of 2d10bd5.
 The link-loss case needed that testbench. Before it the bench placed every action in image time,
 which restarts at a T0 pulse, so a line cut meant for just after the pulse came a whole pulse time
 later. Actions and the logged link and flag edges now run in the generator's time, which runs on
-across every restart, and every earlier scenario gives the same records as before. The case is
+across every restart, and every earlier scenario still equals the model record for record. The case is
 narrow. The loss must be declared before the close-out passes the end of the last kept interval
 (about 0.5 µs after the pulse), and the place it would have taken must hold the interval that ends
 last, so the case cuts the line once more at 25 µs to free the lowest place for the cut at 464 µs.
