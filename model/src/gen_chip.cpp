@@ -62,7 +62,15 @@ ChipEmission emit_chip(std::vector<ChipHit>& hits, uint64_t first_slot, size_t q
             continue;
         }
 
+        // A hit held to one pair lets the other pair's slots go by
         ChipHit& hit = hits[queue.front()];
+        if (hit.only >= 0 && hit.only != pair) {
+            if (free_slot[hit.only] > slot) {
+                free_slot[pair] = free_slot[hit.only];
+                continue;
+            }
+            pair = hit.only;
+        }
         queue.pop_front();
         HitFields fields;
         fields.col  = uint8_t(hit.col);

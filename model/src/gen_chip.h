@@ -22,6 +22,7 @@ struct ChipHit {
     uint64_t zero    = 0;
     uint64_t readout = 0;
     bool     dropped = false;
+    int      only    = -1;
     int      pair    = -1;
     uint64_t slot    = 0;
 };
@@ -32,7 +33,8 @@ struct ChipEmission {
 };
 
 // Hits in readout order (fine units) leave through a queue of queue_depth
-// hits, taken by whichever pair is free first, never before first_slot.
+// hits, taken by whichever pair is free first, never before first_slot. A
+// hit whose only is 0 or 1 waits for that pair.
 ChipEmission emit_chip(std::vector<ChipHit>& hits, uint64_t first_slot, size_t queue_depth);
 
 void pad_pair(std::vector<uint16_t>& characters, uint64_t slots);

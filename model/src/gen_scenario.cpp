@@ -70,13 +70,18 @@ public:
     }
 
     std::vector<std::string> words(const std::string& text, size_t count) const {
+        return words(text, count, count);
+    }
+
+    std::vector<std::string> words(const std::string& text, size_t least, size_t most) const {
         std::istringstream stream(text);
         std::vector<std::string> parts;
         std::string part;
         while (stream >> part)
             parts.push_back(part);
-        if (parts.size() != count)
-            fail("expected " + std::to_string(count) + " values");
+        if (parts.size() < least || parts.size() > most)
+            fail(least == most ? "expected " + std::to_string(least) + " values"
+                               : "expected " + std::to_string(least) + " to " + std::to_string(most) + " values");
         return parts;
     }
 
@@ -169,7 +174,7 @@ void apply(Scenario& scenario, const std::string& key, const std::string& value,
             parser.fail("crc_error takes a time of at least 0 and one word or more");
         scenario.crc_errors.push_back(errors);
     } else if (key == "hit_series") {
-        std::vector<std::string> parts = parser.words(value, 9);
+        std::vector<std::string> parts = parser.words(value, 9, 10);
         HitSeries series;
         series.start_us   = parser.number(parts[0]);
         series.period_us  = parser.number(parts[1]);
@@ -180,6 +185,11 @@ void apply(Scenario& scenario, const std::string& key, const std::string& value,
         series.col_step   = int(parser.integer(parts[6]));
         series.energy_kev = parser.number(parts[7]);
         series.readout_us = parser.number(parts[8]);
+        if (parts.size() == 10) {
+            series.pair = int(parser.integer(parts[9]));
+            if (series.pair != 0 && series.pair != 1)
+                parser.fail("hit_series pair is 0 or 1");
+        }
         if (series.chip < 0 || series.chip >= kChips || series.row < 0 || series.row > 255 ||
             series.first_col < 0 || series.first_col + series.col_step * (series.count - 1) > 255 ||
             series.first_col + series.col_step * (series.count - 1) < 0)
@@ -383,6 +393,7 @@ GenerationSummary generate_scenario(const Scenario& scenario, const std::string&
             hit.energy  = deposit.energy;
             hit.toa     = time;
             hit.readout = time + uint64_t(std::llround(series.readout_us * kFinePerUs));
+            hit.only    = series.pair;
             chip_hits[size_t(series.chip)].push_back(hit);
             truth_clusters.push_back(TruthCluster{series.chip, ClusterKind::Photon, time});
         }

@@ -33,7 +33,7 @@ struct CrcErrors {
 
 // Hits of one pixel each, placed by hand: count hits period_us apart from
 // start_us, the column stepping from first_col, each read out readout_us
-// after its time
+// after its time, on the given pair of the chip or on either when pair is -1
 struct HitSeries {
     double start_us   = 0.0;
     double period_us  = 1.0;
@@ -44,6 +44,7 @@ struct HitSeries {
     int    col_step   = 0;
     double energy_kev = 20.0;
     double readout_us = 0.25;
+    int    pair       = -1;
 };
 
 struct Scenario {

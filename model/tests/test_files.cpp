@@ -181,3 +181,28 @@ TEST(scenario_t0_pulse_and_crc_errors) {
     CHECK(rejects(read_scenario, "crc_error = 6 16 1\n"));
     CHECK(rejects(read_scenario, "crc_error = 6 0 0\n"));
 }
+
+TEST(scenario_hit_series_pair) {
+    // Isolated hits take pair 0 unless the series names a pair
+    const std::string common = "chips = 1\nlead_us = 1\nduration_us = 10\noccupancy = 0\n";
+    int data[2][2] = {{0, 0}, {0, 0}};
+    const char* series[2] = {"hit_series = 2 1 3 0 20 10 5 20 0.25\n", "hit_series = 2 1 3 0 20 10 5 20 0.25 1\n"};
+    for (int run = 0; run < 2; ++run) {
+        std::string scenario_path = temporary_file(common + series[run]);
+        Scenario scenario = read_scenario(scenario_path);
+        std::remove(scenario_path.c_str());
+        char directory[] = "/tmp/mfx_series_XXXXXX";
+        CHECK(mkdtemp(directory) != nullptr);
+        generate_scenario(scenario, directory);
+        for (int pair = 0; pair < 2; ++pair)
+            for (const auto& character : read_pair_file(std::string(directory) + "/" + pair_file_name(pair)))
+                data[run][pair] += character.value < 0x100 ? 1 : 0;
+        std::system((std::string("rm -rf ") + directory).c_str());
+    }
+    CHECK_EQ(data[0][0], 24);
+    CHECK_EQ(data[0][1], 0);
+    CHECK_EQ(data[1][0], 0);
+    CHECK_EQ(data[1][1], 24);
+    CHECK(rejects(read_scenario, "hit_series = 2 1 3 0 20 10 5 20 0.25 2\n"));
+    CHECK(rejects(read_scenario, "hit_series = 2 1 3 0 20 10 5 20 0.25 1 0\n"));
+}

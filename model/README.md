@@ -111,12 +111,15 @@ with their defaults.
 | `t0_soft`                               |         | `TIME_US`, on a tick, repeatable                             |
 | `t0_pulse`                              |         | `TIME_US`, on a tick, repeatable                             |
 | `crc_error`                             |         | `TIME_US PAIR COUNT`: `COUNT` words with a bad CRC back to back, repeatable |
-| `hit_series`                            |         | `START_US PERIOD_US COUNT CHIP ROW COL STEP KEV READOUT_US`: one-pixel hits placed by hand, the column stepping by `STEP`, each read out `READOUT_US` after its time, repeatable |
+| `hit_series`                            |         | `START_US PERIOD_US COUNT CHIP ROW COL STEP KEV READOUT_US [PAIR]`: one-pixel hits placed by hand, the column stepping by `STEP`, each read out `READOUT_US` after its time, on pair `PAIR` (0 or 1) of the chip when given, repeatable |
 | `register.NAME`                         |         | value of a configuration register, for example `register.JOIN_TIME` |
 
 The default disorder is 6.0 µs and not 6.4 µs. A hit that waits behind 1,023 others leaves about
 128.1 µs after its readout, so with 6.4 µs of disorder it could reach the buffer after its bucket
 is released, and the late flag would then depend on the latency of the receiver.
+
+Without a pair, a hit of `hit_series` takes whichever pair is free first, which for isolated hits is
+always pair 0.
 
 A line that starts with `#@` is not read by the generator. It goes to the top-level testbench
 (`tb/top`), which reads most such lines in `tb_top.v`. By default the comparison leaves out the
