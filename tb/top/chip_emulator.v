@@ -19,6 +19,8 @@ module chip_emulator #(
     input  wire        cmd_in,
     input  wire [1:0]  line_drop,
     input  wire [1:0]  error_request,
+    input  wire [1:0]  line_invalid,
+    input  wire        relock_ignore,
     input  wire        close_logs,
     input  wire        play_on_start,
 
@@ -28,7 +30,9 @@ module chip_emulator #(
     output reg  [31:0] bursts,
     output reg  [31:0] hits_dropped,
     output reg  [31:0] errors_sent,
-    output reg  [31:0] time_moves
+    output reg  [31:0] time_moves,
+    output reg  [31:0] relocks_ignored,
+    output reg  [1:0]  status_sent
 );
 
     localparam [9:0] K28_5 = 10'h1BC;
@@ -280,22 +284,24 @@ module chip_emulator #(
     endfunction
 
     initial begin
-        last_edge      = 0.0;
-        period_ps      = NOMINAL_PS;
-        chip_tick      = 64'd0;
-        started        = 1'b0;
-        playing        = 1'b0;
-        sync_load      = 1'b0;
-        synced         = 1'b0;
-        sync_value     = 16'd0;
-        frame          = 31'd0;
-        frame_bits     = 0;
-        relock_at      = 64'd0;
-        relock_length  = 16'd1024;
-        bursts         = 0;
-        hits_dropped   = 0;
-        errors_sent    = 0;
-        time_moves     = 0;
+        last_edge       = 0.0;
+        period_ps       = NOMINAL_PS;
+        chip_tick       = 64'd0;
+        started         = 1'b0;
+        playing         = 1'b0;
+        sync_load       = 1'b0;
+        synced          = 1'b0;
+        sync_value      = 16'd0;
+        frame           = 31'd0;
+        frame_bits      = 0;
+        relock_at       = 64'd0;
+        relock_length   = 16'd1024;
+        bursts          = 0;
+        hits_dropped    = 0;
+        errors_sent     = 0;
+        time_moves      = 0;
+        relocks_ignored = 0;
+        status_sent     = 2'b00;
         for (index = 0; index < 2; index = index + 1) begin
             relock_pending[index] = 1'b0;
             align_pending[index]  = 1'b0;
@@ -359,10 +365,14 @@ module chip_emulator #(
                         sync_value = frame[15:0];
                     end
                     3'd2: begin
-                        relock_pending[0] = 1'b1;
-                        relock_pending[1] = 1'b1;
-                        relock_at         = chip_tick + RESPONSE_TICKS;
-                        relock_length     = frame[15:0];
+                        if (relock_ignore) begin
+                            relocks_ignored = relocks_ignored + 1;
+                        end else begin
+                            relock_pending[0] = 1'b1;
+                            relock_pending[1] = 1'b1;
+                            relock_at         = chip_tick + RESPONSE_TICKS;
+                            relock_length     = frame[15:0];
+                        end
                     end
                     3'd3: registers[frame[27:24]] = frame[7:0];
                     3'd4: started = 1'b1;
@@ -521,6 +531,8 @@ module chip_emulator #(
                         value       = {2'b00, status[8*status_left-1 -: 8]};
                         status_left = status_left - 1;
                         skipping    = 1'b1;
+                        if (status_left == 0)
+                            status_sent[p] = !status_sent[p];
                     end else if (skipping && in_hit) begin
                         value = K28_5;
                     end else if (!started) begin
@@ -538,8 +550,12 @@ module chip_emulator #(
                         next_slot = next_slot + 64'd1;
                     end
 
-                    // Code error on the next data character of a hit
-                    if (error_pending && from_file && !value[8]) begin
+                    // Code error on the next data character of a hit, or on
+                    // every character while the line is damaged
+                    if (line_invalid[p]) begin
+                        code       = invalid_code(disparity);
+                        sent_value = 10'h200 | value;
+                    end else if (error_pending && from_file && !value[8]) begin
                         error_pending = 1'b0;
                         errors_sent   = errors_sent + 1;
                         code          = invalid_code(disparity);

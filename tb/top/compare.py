@@ -623,6 +623,54 @@ def reference_check(run_dir, generated_dir, clusters, events, report):
 
 
 # ---------------------------------------------------------------------------
+# A flag by chip and time
+# ---------------------------------------------------------------------------
+def flag_span_check(name, values, clusters, generated_dir, link_events, report):
+    """flag_on FLAG CHIP FROM_US TO_US COUNT: exactly COUNT cluster records
+    of CHIP have their first arrival in the span, and each carries FLAG.
+    flag_off FLAG CHIP [FROM_US TO_US]: no record of CHIP in the span, or in
+    the whole run, carries FLAG. flag_off_after_status FLAG CHIP MARGIN_US:
+    no record of CHIP whose first arrival lies past the last status word a
+    pair of CHIP sent, plus D, J and MARGIN_US, carries FLAG. Each needs at
+    least one record to judge. Returns the number of failures."""
+    lengths = {"flag_on": (5,), "flag_off": (2, 4), "flag_off_after_status": (3,)}
+    if len(values) not in lengths[name] or values[0] not in FLAG_NAMES or len(values[0]) != 1:
+        raise CompareError(f"{name} takes a flag letter, a chip and " +
+                           ("a span in us with its record count" if name == "flag_on" else
+                            "a margin in us" if name == "flag_off_after_status" else "optionally a span in us"))
+    bit = FLAG_NAMES.index(values[0])
+    chip = int(values[1])
+    begin, end = 0, 1 << 62
+    if name == "flag_off_after_status":
+        statuses = [time for time, kind, pair in link_events if kind == "status" and pair // 2 == chip]
+        if not statuses:
+            report(f"{name}: chip {chip} sent no status word, so nothing ended its relock")
+            return 1
+        delay = register_of(generated_dir, 0x14, 5440) * FINE_PER_TICK
+        begin = max(statuses) + delay + join_time_of(generated_dir) + round(float(values[2]) * 640)
+        report(f"{name}: last status word of chip {chip} at fine {max(statuses)}, records judged from fine {begin}")
+    elif len(values) > 2:
+        begin, end = round(float(values[2]) * 640), round(float(values[3]) * 640)
+
+    wanted = 1 if name == "flag_on" else 0
+    inside = [record for record in clusters.get(chip, []) if begin <= field(record, 45, 36) <= end]
+    wrong = [record for record in inside if (field(record, 148, 8) >> bit & 1) != wanted]
+    span = f"fine {begin} to {end}" if end != 1 << 62 else f"fine {begin} on"
+    report(f"{name} {values[0]}: chip {chip}, {len(inside)} cluster records in {span}, "
+           f"{len(inside) - len(wrong)} {'with' if wanted else 'without'} {values[0]}")
+    for record in wrong[:8]:
+        report(f"  record {'without' if wanted else 'with'} {values[0]}: {describe(record, CLUSTER_FIELDS)}")
+    failures = int(bool(wrong))
+    if name == "flag_on" and len(inside) != int(values[4]):
+        report(f"  {values[4]} records expected in the span")
+        failures += 1
+    if not inside:
+        report("  no record to judge")
+        failures += 1
+    return failures
+
+
+# ---------------------------------------------------------------------------
 # Drops and the line rate
 # ---------------------------------------------------------------------------
 DROP_COUNTERS = ([(8 * pair + 6, f"words dropped by pair {pair}'s decoder") for pair in range(16)] +
@@ -721,12 +769,16 @@ def main():
     parser.add_argument("--checks", default="",
                         help="extra checks: hits_equal, events_equal_triggers, relock_45us, reset_window, "
                              "drops_counted, busy_cycle, no_drops, events_equal_driven, no_late, "
-                             "reset_resume, reference_records, 'record_rate MIN FROM_US TO_US', 'flag_all FLAG'")
+                             "reset_resume, reference_records, 'record_rate MIN FROM_US TO_US', 'flag_all FLAG', "
+                             "'flag_on FLAG CHIP FROM_US TO_US COUNT', 'flag_off FLAG CHIP [FROM_US TO_US]', "
+                             "'flag_off_after_status FLAG CHIP MARGIN_US'")
     args = parser.parse_args()
     checks = [name for name in args.checks.split(",") if name]
+    span_kinds = ("flag_on", "flag_off", "flag_off_after_status")
     rate_checks = [name.split()[1:] for name in checks if name.split()[0] == "record_rate"]
     flag_checks = [name.split()[1:] for name in checks if name.split()[0] == "flag_all"]
-    checks = [name for name in checks if name.split()[0] not in ("record_rate", "flag_all")]
+    span_checks = [name.split() for name in checks if name.split()[0] in span_kinds]
+    checks = [name for name in checks if name.split()[0] not in ("record_rate", "flag_all") + span_kinds]
 
     lines = []
 
@@ -899,6 +951,11 @@ def main():
                 failed = True
         if "reset_resume" in checks:
             if reset_resume_check(args.generated, link_events, all_clusters, args.image_counters, report):
+                failed = True
+
+        # A flag by chip and time, over every record received
+        for values in span_checks:
+            if flag_span_check(values[0], values[1:], all_clusters, args.generated, link_events, report):
                 failed = True
 
         # Counters side by side, for the record

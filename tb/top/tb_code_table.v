@@ -13,22 +13,27 @@ module tb_code_table;
     wire [1:0]  link;
     wire [63:0] chip_tick;
     wire        playing;
-    wire [31:0] bursts, hits_dropped, errors_sent, time_moves;
+    wire [31:0] bursts, hits_dropped, errors_sent, time_moves, relocks_ignored;
+    wire [1:0]  status_sent;
 
     chip_emulator #(.CHIP(0), .MAX_SLOTS(16)) u_chip (
-        .clk_in        (clock),
-        .cmd_in        (1'b0),
-        .line_drop     (drop),
-        .error_request (errors),
-        .close_logs    (1'b0),
-        .play_on_start (1'b0),
-        .link_out      (link),
-        .chip_tick     (chip_tick),
-        .playing       (playing),
-        .bursts        (bursts),
-        .hits_dropped  (hits_dropped),
-        .errors_sent   (errors_sent),
-        .time_moves    (time_moves)
+        .clk_in          (clock),
+        .cmd_in          (1'b0),
+        .line_drop       (drop),
+        .error_request   (errors),
+        .line_invalid    (2'b00),
+        .relock_ignore   (1'b0),
+        .close_logs      (1'b0),
+        .play_on_start   (1'b0),
+        .link_out        (link),
+        .chip_tick       (chip_tick),
+        .playing         (playing),
+        .bursts          (bursts),
+        .hits_dropped    (hits_dropped),
+        .errors_sent     (errors_sent),
+        .time_moves      (time_moves),
+        .relocks_ignored (relocks_ignored),
+        .status_sent     (status_sent)
     );
 
     integer    start;

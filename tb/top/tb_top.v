@@ -225,6 +225,8 @@ module tb_top;
 
     reg  [15:0] line_drop;
     reg  [15:0] error_request;
+    reg  [15:0] line_invalid;
+    reg  [7:0]  relock_ignore;
     reg         close_logs;
     reg         play_on_start;
     wire [63:0] chip_tick      [0:7];
@@ -233,6 +235,8 @@ module tb_top;
     wire [31:0] chip_dropped   [0:7];
     wire [31:0] chip_errors    [0:7];
     wire [31:0] chip_moves     [0:7];
+    wire [31:0] chip_ignored   [0:7];
+    wire [15:0] status_sent;
 
     genvar chip;
     generate
@@ -249,19 +253,23 @@ module tb_top;
                 .DRIFT_PS        (140.0 + 10.0 * chip),
                 .DRIFT_PERIOD_NS (90000.0 + 13000.0 * chip)
             ) u_chip (
-                .clk_in        (chip_clk_p[chip < CHIPS ? chip : 0]),
-                .cmd_in        (chip_cmd_p[chip < CHIPS ? chip : 0]),
-                .line_drop     (line_drop[2*chip +: 2]),
-                .error_request (error_request[2*chip +: 2]),
-                .close_logs    (close_logs),
-                .play_on_start (play_on_start),
-                .link_out      (link_p[2*chip +: 2]),
-                .chip_tick     (chip_tick[chip]),
-                .playing       (chip_playing[chip]),
-                .bursts        (chip_bursts[chip]),
-                .hits_dropped  (chip_dropped[chip]),
-                .errors_sent   (chip_errors[chip]),
-                .time_moves    (chip_moves[chip])
+                .clk_in          (chip_clk_p[chip < CHIPS ? chip : 0]),
+                .cmd_in          (chip_cmd_p[chip < CHIPS ? chip : 0]),
+                .line_drop       (line_drop[2*chip +: 2]),
+                .error_request   (error_request[2*chip +: 2]),
+                .line_invalid    (line_invalid[2*chip +: 2]),
+                .relock_ignore   (relock_ignore[chip]),
+                .close_logs      (close_logs),
+                .play_on_start   (play_on_start),
+                .link_out        (link_p[2*chip +: 2]),
+                .chip_tick       (chip_tick[chip]),
+                .playing         (chip_playing[chip]),
+                .bursts          (chip_bursts[chip]),
+                .hits_dropped    (chip_dropped[chip]),
+                .errors_sent     (chip_errors[chip]),
+                .time_moves      (chip_moves[chip]),
+                .relocks_ignored (chip_ignored[chip]),
+                .status_sent     (status_sent[2*chip +: 2])
             );
         end
     endgenerate
@@ -271,6 +279,8 @@ module tb_top;
         t0_in         = 1'b0;
         line_drop     = 16'd0;
         error_request = 16'd0;
+        line_invalid  = 16'd0;
+        relock_ignore = 8'd0;
         close_logs    = 1'b0;
         play_on_start = 1'b0;
     end
@@ -1059,6 +1069,19 @@ module tb_top;
     always @(posedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_start 1", run_fine);
     always @(negedge u_dut.rst_proc) if (t0_done && !xcheck) $fdisplay(links_file, "%0d reset_end 1", run_fine);
 
+    // Status words as the chips send them, in the link events
+    reg [15:0] status_seen;
+    integer    status_pair;
+
+    initial status_seen = 16'd0;
+
+    always @(status_sent) begin
+        for (status_pair = 0; status_pair < 2 * CHIPS; status_pair = status_pair + 1)
+            if (status_sent[status_pair] !== status_seen[status_pair] && t0_done && !xcheck)
+                $fdisplay(links_file, "%0d status %0d", run_fine, status_pair);
+        status_seen = status_sent;
+    end
+
     // Tick bits 3:0 at the end of every clk_proc reset after T0, since the
     // time copy's first valid sample depends on them
     reg [15:0] reset_positions;
@@ -1252,6 +1275,19 @@ module tb_top;
 
     initial second_reset_gap = 0;
 
+    // invalid_line_in_reset PAIR US: the line of PAIR carries invalid
+    // characters from the start of the first clk_proc reset after T0 for US,
+    // so that the pair declares its loss while clk_proc is held in reset.
+    reg     reset_damage;
+    integer reset_damage_pair;
+    integer reset_damage_length;
+
+    initial begin
+        reset_damage        = 1'b0;
+        reset_damage_pair   = 0;
+        reset_damage_length = 0;
+    end
+
     task read_scenario;
         integer         file;
         reg [8*32-1:0]  word;
@@ -1260,6 +1296,7 @@ module tb_top;
         integer         b;
         integer         c;
         real            value;
+        real            length;
         reg [31:0]      address;
         reg [31:0]      data;
         integer         slots;
@@ -1333,6 +1370,28 @@ module tb_top;
                         action_kind[action_count] = "code_error";
                         action_time[action_count] = {32'd0, $rtoi(value * 640.0)};
                         action_end[action_count]  = action_time[action_count];
+                        action_pair[action_count] = b;
+                        action_count              = action_count + 1;
+                    end else if (word == "invalid_line" && $fscanf(file, "%f %d %f", value, b, length) == 3) begin
+                        if (b < 0 || b >= 2 * CHIPS)
+                            fail("invalid_line names a pair the image does not have");
+                        action_kind[action_count] = "invalid_line";
+                        action_time[action_count] = {32'd0, $rtoi(value * 640.0)};
+                        action_end[action_count]  = {32'd0, $rtoi((value + length) * 640.0)};
+                        action_pair[action_count] = b;
+                        action_count              = action_count + 1;
+                    end else if (word == "invalid_line_in_reset" && $fscanf(file, "%d %f", b, length) == 2) begin
+                        if (b < 0 || b >= 2 * CHIPS)
+                            fail("invalid_line_in_reset names a pair the image does not have");
+                        reset_damage        = 1'b1;
+                        reset_damage_pair   = b;
+                        reset_damage_length = $rtoi(length * 640.0);
+                    end else if (word == "relock_ignored" && $fscanf(file, "%d %f %f", b, value, length) == 3) begin
+                        if (b < 0 || b >= CHIPS)
+                            fail("relock_ignored names a chip the image does not have");
+                        action_kind[action_count] = "relock_ignore";
+                        action_time[action_count] = {32'd0, $rtoi(value * 640.0)};
+                        action_end[action_count]  = {32'd0, $rtoi(length * 640.0)};
                         action_pair[action_count] = b;
                         action_count              = action_count + 1;
                     end else if (word == "local_ppm" && $fscanf(file, "%f", value) == 1)
@@ -1755,6 +1814,19 @@ module tb_top;
                 $fdisplay(log_file, "reference restored at fine %0d", now_fine);
             end else if (action_kind[index] == "code_error") begin
                 error_request[action_pair[index]] = ~error_request[action_pair[index]];
+            end else if (action_kind[index] == "invalid_line") begin
+                line_invalid[action_pair[index]] = 1'b1;
+                $fdisplay(links_file, "%0d invalid_start %0d", run_fine, action_pair[index]);
+                wait_run_fine(action_end[index]);
+                line_invalid[action_pair[index]] = 1'b0;
+                $fdisplay(links_file, "%0d invalid_end %0d", run_fine, action_pair[index]);
+            end else if (action_kind[index] == "relock_ignore") begin
+                relock_ignore[action_pair[index]] = 1'b1;
+                $fdisplay(log_file, "chip %0d ignores relock requests from fine %0d", action_pair[index], run_fine);
+                wait_run_fine(action_end[index]);
+                relock_ignore[action_pair[index]] = 1'b0;
+                $fdisplay(log_file, "chip %0d answers relock requests from fine %0d, %0d ignored", action_pair[index],
+                          run_fine, chip_ignored[action_pair[index]]);
             end else if (action_kind[index] == "t0_soft") begin
                 t0_soft_action;
             end else if (action_kind[index] == "t0_pulse") begin
@@ -1790,6 +1862,31 @@ module tb_top;
             end
         end
     endgenerate
+
+    // Invalid characters from the start of a clk_proc reset. The case shows
+    // nothing unless the loss is declared before the reset ends.
+    initial begin : damage_in_reset
+        reg [63:0] damage_start;
+        realtime   reset_start;
+        wait (actions_started);
+        if (reset_damage) begin
+            @(posedge u_dut.rst_proc);
+            reset_start  = $realtime;
+            damage_start = run_fine;
+            line_invalid[reset_damage_pair] = 1'b1;
+            $fdisplay(links_file, "%0d invalid_start %0d", damage_start, reset_damage_pair);
+            while (u_dut.lane_locked[reset_damage_pair] === 1'b1 && $realtime - reset_start < 5.0e6)
+                @(negedge clk_link);
+            $fdisplay(log_file, "pair %0d unlocked %0d ns after the clk_proc reset began, clk_proc reset %0s",
+                      reset_damage_pair, $rtoi(($realtime - reset_start) / 1000.0),
+                      u_dut.rst_proc === 1'b1 ? "still asserted" : "over");
+            if (u_dut.lane_locked[reset_damage_pair] !== 1'b0 || u_dut.rst_proc !== 1'b1)
+                fail("loss not declared while clk_proc was held in reset");
+            wait_run_fine(damage_start + reset_damage_length);
+            line_invalid[reset_damage_pair] = 1'b0;
+            $fdisplay(links_file, "%0d invalid_end %0d", run_fine, reset_damage_pair);
+        end
+    end
 
     // =======================================================================
     // Trigger stamps and the forwarded clock against chip time
@@ -2302,6 +2399,7 @@ module tb_top;
     integer    total_dropped;
     integer    total_errors;
     integer    total_moves;
+    integer    total_ignored;
     integer    c;
     integer    playing_count;
     integer    domain;
@@ -2403,11 +2501,13 @@ module tb_top;
         total_dropped = 0;
         total_errors  = 0;
         total_moves   = 0;
+        total_ignored = 0;
         for (c = 0; c < 8; c = c + 1) begin
             total_bursts  = total_bursts + chip_bursts[c];
             total_dropped = total_dropped + chip_dropped[c];
             total_errors  = total_errors + chip_errors[c];
             total_moves   = total_moves + chip_moves[c];
+            total_ignored = total_ignored + chip_ignored[c];
         end
         if (phy_frame_errors != 0 && !xcheck)
             fail("PHY model counted frame errors");
@@ -2446,6 +2546,7 @@ module tb_top;
         $fdisplay(summary, "chip_hits_dropped %0d", total_dropped);
         $fdisplay(summary, "code_errors_sent %0d", total_errors);
         $fdisplay(summary, "chip_time_moves %0d", total_moves);
+        $fdisplay(summary, "relocks_ignored %0d", total_ignored);
         $fdisplay(summary, "time_mismatches %0d", time_mismatches);
         $fdisplay(summary, "resets_done %0d", resets_done);
         $fdisplay(summary, "late_reset_accesses %0d", late_accesses);

@@ -131,6 +131,25 @@ around resets, as listed below.
 | `reset_window off`    | no record is left out around a reset, so every record is compared                       |
 | `reset_positions all` | the run fails unless the clk_proc resets after T0 end at all 16 values of tick bits 3:0 |
 
+A link that stays broken is made with the testbench lines below. Times are in scenario time, and the
+link events of the run hold the start and end of each damaged stretch and the time each chip sends a
+status word.
+
+| Line                                   | Effect                                                                                                                         |
+|----------------------------------------|--------------------------------------------------------------------------------------------------------------------------------|
+| `invalid_line US PAIR LENGTH_US`       | every character of `PAIR` goes out as an invalid code from `US` for `LENGTH_US`                                                |
+| `invalid_line_in_reset PAIR LENGTH_US` | the same from the start of the first clk_proc reset after T0, and the run fails unless the pair unlocks before that reset ends |
+| `relock_ignored CHIP FROM_US TO_US`    | the chip ignores every relock request from `FROM_US` to `TO_US`                                                                |
+
+The checks below judge one flag of the cluster records of one chip by first-arrival time, over every
+record received, around a reset too. Each fails when it finds no record to judge.
+
+| Line                                              | Passes when                                                                         |
+|---------------------------------------------------|-------------------------------------------------------------------------------------|
+| `check flag_on FLAG CHIP FROM_US TO_US COUNT`     | exactly `COUNT` records lie in the span and each carries `FLAG`                     |
+| `check flag_off FLAG CHIP [FROM_US TO_US]`        | no record in the span, or in the run, carries `FLAG`                                |
+| `check flag_off_after_status FLAG CHIP MARGIN_US` | no record past the chip's last status word plus D, J and `MARGIN_US` carries `FLAG` |
+
 ## 5. Timing of the Model
 
 A character is complete at the end of its slot, so a hit arrives at (n + 1) x 31.25 ns, with n the
