@@ -1275,9 +1275,10 @@ module tb_top;
 
     initial second_reset_gap = 0;
 
-    // invalid_line_in_reset PAIR US: the line of PAIR carries invalid
-    // characters from the start of the first clk_proc reset after T0 for US,
-    // so that the pair declares its loss while clk_proc is held in reset.
+    // invalid_line_in_reset PAIR LENGTH_US: the line of PAIR carries invalid
+    // characters for LENGTH_US from the start of the first clk_proc reset
+    // after T0, so that the pair declares its loss while clk_proc is held in
+    // reset.
     reg     reset_damage;
     integer reset_damage_pair;
     integer reset_damage_length;
@@ -1873,6 +1874,8 @@ module tb_top;
             @(posedge u_dut.rst_proc);
             reset_start  = $realtime;
             damage_start = run_fine;
+            if (u_dut.lane_locked[reset_damage_pair] !== 1'b1)
+                fail("pair not locked when the clk_proc reset began, so no loss is declared in it");
             line_invalid[reset_damage_pair] = 1'b1;
             $fdisplay(links_file, "%0d invalid_start %0d", damage_start, reset_damage_pair);
             while (u_dut.lane_locked[reset_damage_pair] === 1'b1 && $realtime - reset_start < 5.0e6)
