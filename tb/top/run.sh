@@ -33,6 +33,15 @@ options=()
 if [ -n "${MFX_CHIPS:-}" ]; then
     options+=("-DTB_CHIPS=$MFX_CHIPS")
 fi
+
+# MFX_SEED sets Verilator's seed, and with it the random value every
+# register takes at time zero (the build uses --x-initial unique).
+seed=${MFX_SEED:-7}
+[[ $seed =~ ^[1-9][0-9]{0,8}$ ]] || { echo "run.sh: MFX_SEED $seed is not a positive number"; exit 2; }
+if [ -n "${MFX_SEED:-}" ] && [ "$sim" != verilator ]; then
+    echo "run.sh: MFX_SEED is for verilator only" >&2
+    exit 2
+fi
 if [ -n "${MFX_NETLIST:-}" ]; then
     [ -f "$MFX_NETLIST" ] || { echo "run.sh: netlist $MFX_NETLIST not found"; exit 1; }
     rtl=$MFX_NETLIST
@@ -167,7 +176,7 @@ if [ "$(cat "$shared/stamp" 2>/dev/null)" != "$stamp" ]; then
 fi
 flock -u 9
 if [ "$sim" = verilator ]; then
-    simulate=("$shared/obj/tb_top" +verilator+seed+7 +verilator+rand+reset+2)
+    simulate=("$shared/obj/tb_top" +verilator+seed+"$seed" +verilator+rand+reset+2)
 else
     simulate=(vvp -n "$shared/tb_top.vvp")
 fi
