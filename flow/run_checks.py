@@ -49,6 +49,7 @@ def check_table():
         ("top-smoke", "sim", "bash tb/top/run.sh verilator smoke {build}/top", 1500, ["model-unit"]),
         ("top-reset_proc", "sim", "bash tb/top/run.sh verilator reset_proc {build}/top_reset_proc", 1500,
          ["model-unit"]),
+        ("top-powerup", "sim", "bash tb/top/powerup.sh {build}/top_powerup", 1500, ["model-unit"]),
         ("top-x-icarus", "sim-x", "bash tb/top/run.sh icarus xcheck {build}/top_x", 1500, ["model-unit"]),
         ("lint", "lint", "bash flow/lint.sh {build}/lint", 300, []),
         ("docs", "lint", "python3 flow/check_docs.py doc/*.rst", 120, []),
@@ -56,7 +57,7 @@ def check_table():
     table += unit_checks()
     for scenario in sorted(glob.glob("tests/cases/top/*.scn")):
         name = os.path.basename(scenario)[:-4]
-        if name not in ("smoke", "reset_proc"):
+        if name not in ("smoke", "reset_proc", "powerup"):
             table.append((f"top-{name}", "sim-full", f"bash tb/top/run.sh verilator {name} {{build}}/top_{name}",
                           3600, []))
     return table
