@@ -16,6 +16,7 @@ module hit_decode (
 
     input  wire [31:0]           now_tick,
     input  wire                  now_valid,
+    input  wire [1:0]            loss_owed,
 
     output wire [1:0]            hit_valid,
     input  wire [1:0]            hit_ready,
@@ -240,20 +241,29 @@ module hit_decode (
     // cycle. A link-loss interval opened before that is sent five cycles
     // after now_valid rises. No status word can close it earlier, because a
     // word starts only while now_valid is high and takes eight characters.
+    //
+    // A reset of this domain loses the loss event of a pair that is still
+    // lost, so in that same cycle the pair's owed level opens the interval
+    // again. The status word that ends such a loss may have been dropped
+    // for want of a time, so an interval opened by the level alone also
+    // closes when the level falls.
     reg [1:0] interval_open;
+    reg [1:0] interval_owed;
     reg [5:0] valid_line;
 
     wire       edges_taken = valid_line[4];
     wire       edges_first = valid_line[4] && !valid_line[5];
     wire [1:0] pair_bit    = entry_pair ? 2'b10 : 2'b01;
-    wire [1:0] close_now   = interval_open & (word_status ? pair_bit : 2'b00);
-    wire [1:0] open_now    = ~interval_open & (event_loss ? pair_bit : 2'b00);
+    wire [1:0] owed_open   = edges_first ? ~interval_open & loss_owed : 2'b00;
+    wire [1:0] close_now   = interval_open & ((word_status ? pair_bit : 2'b00) | (interval_owed & ~loss_owed));
+    wire [1:0] open_now    = (~interval_open & (event_loss ? pair_bit : 2'b00)) | owed_open;
     wire [1:0] open_sent   = edges_first ? interval_open | open_now :
                              edges_taken ? open_now : 2'b00;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             interval_open <= 2'b00;
+            interval_owed <= 2'b00;
             valid_line    <= 6'd0;
             code_error    <= 2'b00;
             frame_error   <= 2'b00;
@@ -284,6 +294,7 @@ module hit_decode (
                 chip_dropped <= word[`WORD_DROPPED];
 
             interval_open <= (interval_open | open_now) & ~close_now;
+            interval_owed <= (interval_owed | owed_open) & ~close_now;
             valid_line    <= {valid_line[4:0], now_valid};
         end
     end

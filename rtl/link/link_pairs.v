@@ -114,6 +114,8 @@ module link_pairs (
     wire [1:0]           char_read;
     wire [1:0]           char_empty;
     wire [2*`CHAR_W-1:0] char_read_data;
+    wire [1:0]           loss_owed;
+    wire [1:0]           loss_owed_proc;
 
     genvar pair;
     generate
@@ -143,6 +145,7 @@ module link_pairs (
                 .char_write     (char_write[pair]),
                 .char_data      (char_write_data[`CHAR_W*pair +: `CHAR_W]),
                 .locked         (locked[pair]),
+                .loss_owed      (loss_owed[pair]),
                 .loss           (link_loss[pair]),
                 .relock         (link_relock[pair]),
                 .code_error     (link_code_error[pair]),
@@ -167,6 +170,8 @@ module link_pairs (
                 .rd_data  (char_read_data[`CHAR_W*pair +: `CHAR_W]),
                 .rd_empty (char_empty[pair])
             );
+
+            mfx_sync u_owed (.clk(clk_proc), .rst(rst_proc), .d(loss_owed[pair]), .q(loss_owed_proc[pair]));
         end
     endgenerate
 
@@ -183,6 +188,7 @@ module link_pairs (
         .char_read    (char_read),
         .now_tick     (now_tick),
         .now_valid    (now_valid),
+        .loss_owed    (loss_owed_proc),
         .hit_valid    (hit_valid),
         .hit_ready    (hit_ready),
         .hit_data     (shared_hit),

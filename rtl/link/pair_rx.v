@@ -36,6 +36,7 @@ module pair_rx (
     output reg  [`CHAR_W-1:0] char_data,
 
     output wire               locked,
+    output reg                loss_owed,
     output reg                loss,
     output reg                relock,
     output reg                code_error,
@@ -164,6 +165,22 @@ module pair_rx (
     end
 
     // ---------------------------------------------------------------------
+    // CRC-8, polynomial 0x07, one byte most significant bit first
+    // ---------------------------------------------------------------------
+    function [7:0] crc8_byte;
+        input [7:0] crc_in;
+        input [7:0] data;
+        integer i;
+        reg [7:0] value;
+        begin
+            value = crc_in ^ data;
+            for (i = 0; i < 8; i = i + 1)
+                value = value[7] ? {value[6:0], 1'b0} ^ 8'h07 : {value[6:0], 1'b0};
+            crc8_byte = value;
+        end
+    endfunction
+
+    // ---------------------------------------------------------------------
     // Character checks, one stage after decoding
     // ---------------------------------------------------------------------
     // The decoded character stays in its registers for five cycles, so only
@@ -191,6 +208,13 @@ module pair_rx (
     reg       fault;
     reg [2:0] stamp_due;
 
+    reg [7:0] crc;
+    reg       word_clean;
+    reg       word_status;
+    reg [7:0] crc_next;
+    reg       crc_match;
+    reg       status_last;
+
     wire decode_is_k  = decode_k && !decode_bad;
     wire decode_comma = decode_is_k && decode_byte == 8'hBC;
     wire align_taken  = !hunting && (decode_seeded || comma_count != 5'd0);
@@ -206,6 +230,9 @@ module pair_rx (
             frame_fault <= 1'b0;
             fault       <= 1'b0;
             stamp_due   <= 3'b000;
+            crc_next    <= 8'd0;
+            crc_match   <= 1'b0;
+            status_last <= 1'b0;
         end else begin
             step_char   <= decode_valid;
             align_lock  <= align_taken && decode_comma && comma_count == ALIGN_COMMAS - 5'd1;
@@ -215,6 +242,9 @@ module pair_rx (
             frame_fault <= framing_bad;
             fault       <= framing_bad || (decode_bad && error_live[2] && error_stamp2 != count);
             stamp_due   <= {error_stamp2 == count, error_stamp1 == count, error_stamp0 == count};
+            crc_next    <= crc8_byte(crc, decode_byte);
+            crc_match   <= crc == decode_byte;
+            status_last <= !decode_is_k && !decode_bad && position == 3'd7 && word_clean && word_status;
         end
     end
 
@@ -438,6 +468,44 @@ module pair_rx (
                 hunting        <= 1'b1;
                 state          <= S_ALIGN;
             end
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    // Loss owed to the decoder
+    // ---------------------------------------------------------------------
+    // loss_owed is raised with every loss event that opens an interval and
+    // dropped by the status word that the decoder takes to end it. The
+    // decoder reads it after a reset of clk_proc, which loses the event,
+    // so the status word is judged here by the decoder's own rule: eight
+    // characters from a mark, none bad, kind 10 and a good CRC. The running
+    // CRC is cleared at every word end and K, so a mark finds it at zero.
+    wire loss_queued  = act_loss || ((act_failed || act_expire) && !loss_pending);
+    wire status_taken = act_take && status_last && crc_match;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            crc         <= 8'd0;
+            word_clean  <= 1'b0;
+            word_status <= 1'b0;
+            loss_owed   <= 1'b0;
+        end else begin
+            if (act_lock || (act_take && (decode_is_k || position == 3'd7)))
+                crc <= 8'd0;
+            else if (act_take)
+                crc <= crc_next;
+
+            if (act_take && hit_start) begin
+                word_clean  <= !decode_bad;
+                word_status <= decode_byte[7:6] == `KIND_STATUS;
+            end else if (act_take) begin
+                word_clean <= word_clean && !decode_bad;
+            end
+
+            if (loss_queued)
+                loss_owed <= 1'b1;
+            else if (status_taken)
+                loss_owed <= 1'b0;
         end
     end
 

@@ -95,6 +95,7 @@ module tb_hit_decode;
     wire [1:0]           char_empty;
     wire [2*`CHAR_W-1:0] char_read_data;
     reg  [1:0]           hit_ready = 2'b11;
+    reg  [1:0]           loss_owed = 2'b00;
     wire [1:0]           hit_valid;
     wire [`HIT_W-1:0]    hit_data;
     wire [1:0]           code_error;
@@ -161,6 +162,7 @@ module tb_hit_decode;
         .char_read    (char_read),
         .now_tick     (now_tick),
         .now_valid    (now_valid),
+        .loss_owed    (loss_owed),
         .hit_valid    (hit_valid),
         .hit_ready    (hit_ready & consumer_ready),
         .hit_data     (hit_data),
@@ -399,6 +401,16 @@ module tb_hit_decode;
         end
     endtask
 
+    task pulse_proc_reset;
+        begin
+            @(posedge clk_proc);
+            #2000 rst_proc = 1'b1;
+            repeat (7) @(posedge clk_proc);
+            rst_proc = 1'b0;
+            repeat (30) @(posedge clk_proc);
+        end
+    endtask
+
     function integer hits_total;
         input dummy;
         begin
@@ -413,6 +425,8 @@ module tb_hit_decode;
     integer matched_start;
     integer hits_before;
     integer dropped_before;
+    integer opens_before;
+    integer closes_before;
     reg [63:0] word;
 
     initial begin
@@ -634,6 +648,37 @@ module tb_hit_decode;
         end
         drain;
         check(matched[0] + matched[1] >= matched_start + 60, "hits did not resume after the clk_link reset");
+
+        // A loss still owed across a reset of clk_proc opens its interval
+        // again once the time is back, and its status word closes it once
+        opens_before = n_open[0];
+        loss_owed   = 2'b01;
+        put_event(0, `EVENT_LOSS_ERRORS);
+        drain;
+        check(n_open[0] == opens_before + 1, "loss event opened no interval");
+        pulse_proc_reset;
+        check(n_open[0] == opens_before + 2 && n_open[1] == 1, "owed loss not opened again after the reset");
+        closes_before = n_close[0];
+        put_idle(0, 4);
+        put_status(0, 16'd3);
+        drain;
+        loss_owed = 2'b00;
+        drain;
+        check(n_close[0] == closes_before + 1, "owed interval not closed once by its status word");
+
+        // The level alone opens nothing while the time runs, and an
+        // interval it opened closes when it falls, as for a status word
+        // dropped for want of a time
+        loss_owed = 2'b10;
+        drain;
+        check(n_open[1] == 1, "owed level opened an interval without a reset");
+        pulse_proc_reset;
+        check(n_open[1] == 2 && n_open[0] == opens_before + 2, "owed level did not open its own pair alone");
+        loss_owed = 2'b00;
+        drain;
+        check(n_close[1] == 2, "interval opened by the level not closed when it fell");
+        pulse_proc_reset;
+        check(n_open[0] == opens_before + 2 && n_open[1] == 2, "interval opened after a reset with nothing owed");
 
         check(checked[0] == expect_count[0] && checked[1] == expect_count[1], "hits left undelivered");
         $display("matched %0d + %0d, code %0d, crc %0d, dropped %0d, overflow %0d",

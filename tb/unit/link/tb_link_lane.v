@@ -361,6 +361,33 @@ module tb_link_lane;
         end
     end
 
+    // Each pair's owed level, as the decoder sees it, must agree with the
+    // decoder's interval within a few cycles of every edge, so both take
+    // the same status word to end a loss
+    wire [1:0] owed_level = u_links.g_chip[0].u_pairs.loss_owed_proc;
+    integer    owed_apart [0:1];
+    integer    owed_pair;
+
+    initial begin
+        owed_apart[0] = 0;
+        owed_apart[1] = 0;
+    end
+
+    always @(posedge clk_proc) begin
+        for (owed_pair = 0; owed_pair < 2; owed_pair = owed_pair + 1) begin
+            if (rst_proc || !now_valid || owed_level[owed_pair] == interval_open[owed_pair]) begin
+                owed_apart[owed_pair] = 0;
+            end else begin
+                owed_apart[owed_pair] = owed_apart[owed_pair] + 1;
+                if (owed_apart[owed_pair] == 32) begin
+                    failures = failures + 1;
+                    $display("%t FAIL pair %0d owed level %0d against an interval %0s", $time, owed_pair,
+                             owed_level[owed_pair], interval_open[owed_pair] ? "open" : "closed");
+                end
+            end
+        end
+    end
+
     integer link_pair;
 
     always @(posedge clk_link) begin
