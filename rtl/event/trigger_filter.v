@@ -362,9 +362,15 @@ module trigger_filter #(
     wire [`JOB_W-1:0] job = {entry_chip, item_event, entry_cluster};
 
 `ifndef SYNTHESIS
-    // Copy of the entry on offer
-    always @(posedge clk) begin
-        if (offering && {entry_chip, entry_cluster} !=
+    // Copy of the entry on offer, from the first reset of clk on
+    reg copy_checked;
+
+    initial copy_checked = 1'b0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            copy_checked <= 1'b1;
+        end else if (copy_checked && offering && {entry_chip, entry_cluster} !=
                                 {queue_entry[ENTRY_W-1 -: 3], queue_entry[`CLU_W-1:0]}) begin
             $display("ERROR %0t: trigger_filter offers a stale copy of the queue entry", $realtime);
             $fatal(1);

@@ -13,6 +13,7 @@ module rgmii_phy #(
     input  wire       txc,
     input  wire       tx_ctl,
     input  wire [3:0] txd,
+    input  wire       judge,
 
     output reg        rxc,
     output reg        rx_ctl,
@@ -42,7 +43,8 @@ module rgmii_phy #(
     // =======================================================================
     // Each frame is stored without preamble, FCS included, in a ring of
     // slots. A testbench waits for frames_received to grow and reads the
-    // slot (frame number modulo SLOTS) with the tasks below.
+    // slot (frame number modulo SLOTS) with the tasks below. A frame that
+    // starts while judge is low is neither counted nor kept.
     reg [7:0]  store [0:SLOTS*SLOT_BYTES-1];
     integer    store_length   [0:SLOTS-1];
     reg        store_fcs_ok   [0:SLOTS-1];
@@ -53,6 +55,7 @@ module rgmii_phy #(
     reg  [3:0] low_nibble;
     reg        low_enable;
     reg        in_frame;
+    reg        frame_judged;
     integer    byte_count;
     integer    idle_bytes;
     reg        framing_ok;
@@ -63,6 +66,7 @@ module rgmii_phy #(
         frames_received = 0;
         frame_errors    = 0;
         in_frame        = 1'b0;
+        frame_judged    = 1'b0;
         idle_bytes      = 1000;
         low_nibble      = 4'h0;
         low_enable      = 1'b0;
@@ -80,8 +84,9 @@ module rgmii_phy #(
         data = {txd, low_nibble};
         if (low_enable) begin
             if (!in_frame) begin
-                in_frame   = 1'b1;
-                byte_count = 0;
+                in_frame     = 1'b1;
+                frame_judged = judge;
+                byte_count   = 0;
                 framing_ok = 1'b1;
                 crc        = 32'hFFFFFFFF;
                 slot       = frames_received % SLOTS;
@@ -103,8 +108,7 @@ module rgmii_phy #(
             byte_count = byte_count + 1;
             idle_bytes = 0;
         end else begin
-            if (in_frame) begin
-                in_frame = 1'b0;
+            if (in_frame && frame_judged) begin
                 store_length[slot]   = byte_count - 8;
                 store_fcs_ok[slot]   = crc == 32'hDEBB20E3;
                 store_framing[slot]  = framing_ok;
@@ -113,6 +117,7 @@ module rgmii_phy #(
                     frame_errors = frame_errors + 1;
                 frames_received = frames_received + 1;
             end
+            in_frame = 1'b0;
             idle_bytes = idle_bytes + 1;
         end
     end

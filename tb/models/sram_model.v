@@ -19,6 +19,7 @@ module sram_model #(
     input  wire        adv_n,
     input  wire        oe_n,
     inout  wire [71:0] dq,
+    input  wire        judge,
     output reg  [31:0] timing_errors
 );
 
@@ -37,10 +38,10 @@ module sram_model #(
     // -----------------------------------------------------------------------
     // Setup and hold
     // -----------------------------------------------------------------------
-    // A violation is counted and printed, and the value it touched is
-    // scrambled. Between the hold and valid times of a read the pins carry
-    // scrambled data too, so a wrong capture edge shows up as a data error in
-    // two-state simulators as well.
+    // A violation is counted and printed while judge is high, and the value
+    // it touched is scrambled. Between the hold and valid times of a read
+    // the pins carry scrambled data too, so a wrong capture edge shows up as
+    // a data error in two-state simulators as well.
     realtime last_edge;
     realtime control_change;
     realtime data_change;
@@ -69,9 +70,11 @@ module sram_model #(
     task report;
         input [8*24-1:0] what;
         begin
-            timing_errors = timing_errors + 1;
-            if (timing_errors <= 10)
-                $display("sram_model: %0s violation at %0t", what, $realtime);
+            if (judge) begin
+                timing_errors = timing_errors + 1;
+                if (timing_errors <= 10)
+                    $display("sram_model: %0s violation at %0t", what, $realtime);
+            end
         end
     endtask
 

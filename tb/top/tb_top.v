@@ -194,6 +194,36 @@ module tb_top;
         .led          (led)
     );
 
+    // =======================================================================
+    // Pin checks from the first reset on
+    // =======================================================================
+    // The image's pin registers power up at random, so the SRAM and PHY
+    // models judge the pins from the edge after the first one at which the
+    // reset of their clock is seen.
+    reg sram_reset_seen;
+    reg sram_judged;
+    reg tx_reset_seen;
+    reg tx_judged;
+
+    initial begin
+        sram_reset_seen = 1'b0;
+        sram_judged     = 1'b0;
+        tx_reset_seen   = 1'b0;
+        tx_judged       = 1'b0;
+    end
+
+    always @(posedge u_dut.clk_sram) begin
+        if (u_dut.rst_sram === 1'b1)
+            sram_reset_seen <= 1'b1;
+        sram_judged <= sram_reset_seen;
+    end
+
+    always @(posedge u_dut.clk_tx) begin
+        if (u_dut.rst_tx === 1'b1)
+            tx_reset_seen <= 1'b1;
+        tx_judged <= tx_reset_seen;
+    end
+
     wire [31:0] sram_timing_errors;
 
     sram_model u_sram (
@@ -204,6 +234,7 @@ module tb_top;
         .adv_n         (sram_adv_n),
         .oe_n          (sram_oe_n),
         .dq            (sram_dq),
+        .judge         (sram_judged),
         .timing_errors (sram_timing_errors)
     );
 
@@ -215,6 +246,7 @@ module tb_top;
         .txc             (rgmii_txc),
         .tx_ctl          (rgmii_tx_ctl),
         .txd             (rgmii_txd),
+        .judge           (tx_judged),
         .rxc             (rgmii_rxc),
         .rx_ctl          (rgmii_rx_ctl),
         .rxd             (rgmii_rxd),
@@ -305,12 +337,22 @@ module tb_top;
     end
 
     // T0 taken by the image, seen at a clk_proc edge since the pulse is
-    // one cycle long
+    // one cycle long. The pulse is judged only from the first reset of
+    // clk_proc on and not during a reset, since it powers up at random.
     reg t0_seen;
+    reg proc_reset_seen;
 
-    initial t0_seen = 1'b0;
+    initial begin
+        t0_seen         = 1'b0;
+        proc_reset_seen = 1'b0;
+    end
 
-    always @(posedge clk_proc) if (u_dut.t0_done === 1'b1) t0_seen = 1'b1;
+    always @(posedge clk_proc) begin
+        if (u_dut.rst_proc === 1'b1)
+            proc_reset_seen = 1'b1;
+        else if (proc_reset_seen && u_dut.t0_done === 1'b1)
+            t0_seen = 1'b1;
+    end
 
     // Scenario time counts from the first T0 and runs on across a T0 pulse
     // or T0_SOFT in mid-run, as the generator and the model count it. When
@@ -2411,6 +2453,8 @@ module tb_top;
     initial begin : main
         #2;
         if (!xcheck) begin
+            // From the start of the reset, since rst_regs powers up at random
+            wait (u_dut.rst_regs === 1'b1);
             wait (u_dut.rst_regs === 1'b0);
             wait_us(5.0);
             read_scenario;

@@ -139,6 +139,7 @@ module tb_eth;
         .txc             (rgmii_txc),
         .tx_ctl          (rgmii_tx_ctl),
         .txd             (rgmii_txd),
+        .judge           (1'b1),
         .rxc             (phy_rxc),
         .rx_ctl          (rgmii_rx_ctl),
         .rxd             (rgmii_rxd),

@@ -177,6 +177,7 @@ module tb_sram_arbiter;
         .adv_n         (board_adv_n),
         .oe_n          (board_oe_n),
         .dq            (board_dq),
+        .judge         (1'b1),
         .timing_errors (timing_errors)
     );
 

@@ -129,6 +129,7 @@ module tb_sram_ctrl;
         .adv_n         (board_adv_n),
         .oe_n          (board_oe_n),
         .dq            (board_dq),
+        .judge         (1'b1),
         .timing_errors (timing_errors)
     );
 
