@@ -245,10 +245,17 @@ module hit_decode (
     // A reset of this domain loses the loss event of a pair that is still
     // lost, so in that same cycle the pair's owed level opens the interval
     // again. The status word that ends such a loss may have been dropped
-    // for want of a time, so an interval opened by the level alone also
-    // closes when the level falls.
+    // here because its mark came before now_valid. Its pair then drops the
+    // level, which falls here at most 18 cycles after the interval opens
+    // again, so an interval opened by the level alone also closes when the
+    // level falls in the 31 cycles that follow. Later only its status word
+    // closes it, so that a reset of clk_link, which drops the level too,
+    // leaves it open as it leaves any other interval.
+    localparam [4:0] OWED_CYCLES = 5'd31;
+
     reg [1:0] interval_open;
     reg [1:0] interval_owed;
+    reg [4:0] owed_window;
     reg [5:0] valid_line;
 
     wire       edges_taken = valid_line[4];
@@ -264,6 +271,7 @@ module hit_decode (
         if (rst) begin
             interval_open <= 2'b00;
             interval_owed <= 2'b00;
+            owed_window   <= 5'd0;
             valid_line    <= 6'd0;
             code_error    <= 2'b00;
             frame_error   <= 2'b00;
@@ -294,8 +302,13 @@ module hit_decode (
                 chip_dropped <= word[`WORD_DROPPED];
 
             interval_open <= (interval_open | open_now) & ~close_now;
-            interval_owed <= (interval_owed | owed_open) & ~close_now;
+            interval_owed <= owed_window == 5'd1 ? 2'b00 : (interval_owed | owed_open) & ~close_now;
             valid_line    <= {valid_line[4:0], now_valid};
+
+            if (edges_first)
+                owed_window <= OWED_CYCLES;
+            else if (owed_window != 5'd0)
+                owed_window <= owed_window - 5'd1;
         end
     end
 

@@ -402,12 +402,13 @@ module tb_hit_decode;
     endtask
 
     task pulse_proc_reset;
+        input integer settle;
         begin
             @(posedge clk_proc);
             #2000 rst_proc = 1'b1;
             repeat (7) @(posedge clk_proc);
             rst_proc = 1'b0;
-            repeat (30) @(posedge clk_proc);
+            repeat (settle) @(posedge clk_proc);
         end
     endtask
 
@@ -652,11 +653,11 @@ module tb_hit_decode;
         // A loss still owed across a reset of clk_proc opens its interval
         // again once the time is back, and its status word closes it once
         opens_before = n_open[0];
-        loss_owed   = 2'b01;
+        loss_owed    = 2'b01;
         put_event(0, `EVENT_LOSS_ERRORS);
         drain;
         check(n_open[0] == opens_before + 1, "loss event opened no interval");
-        pulse_proc_reset;
+        pulse_proc_reset(30);
         check(n_open[0] == opens_before + 2 && n_open[1] == 1, "owed loss not opened again after the reset");
         closes_before = n_close[0];
         put_idle(0, 4);
@@ -666,19 +667,29 @@ module tb_hit_decode;
         drain;
         check(n_close[0] == closes_before + 1, "owed interval not closed once by its status word");
 
-        // The level alone opens nothing while the time runs, and an
-        // interval it opened closes when it falls, as for a status word
-        // dropped for want of a time
+        // The level alone opens nothing while the time runs. An interval it
+        // opened closes when it falls soon after the reset, as for a status
+        // word dropped for want of a time, and later only by its status
+        // word, as after a reset of clk_link
         loss_owed = 2'b10;
         drain;
         check(n_open[1] == 1, "owed level opened an interval without a reset");
-        pulse_proc_reset;
+        pulse_proc_reset(10);
         check(n_open[1] == 2 && n_open[0] == opens_before + 2, "owed level did not open its own pair alone");
         loss_owed = 2'b00;
         drain;
-        check(n_close[1] == 2, "interval opened by the level not closed when it fell");
-        pulse_proc_reset;
-        check(n_open[0] == opens_before + 2 && n_open[1] == 2, "interval opened after a reset with nothing owed");
+        check(n_close[1] == 2, "interval opened by the level not closed when it fell after the reset");
+        loss_owed = 2'b10;
+        pulse_proc_reset(60);
+        loss_owed = 2'b00;
+        drain;
+        check(n_open[1] == 3 && n_close[1] == 2, "interval opened by the level closed by a late fall");
+        put_idle(1, 4);
+        put_status(1, 16'd5);
+        drain;
+        check(n_close[1] == 3, "interval opened by the level not closed by its status word");
+        pulse_proc_reset(30);
+        check(n_open[0] == opens_before + 2 && n_open[1] == 3, "interval opened after a reset with nothing owed");
 
         check(checked[0] == expect_count[0] && checked[1] == expect_count[1], "hits left undelivered");
         $display("matched %0d + %0d, code %0d, crc %0d, dropped %0d, overflow %0d",
