@@ -105,8 +105,10 @@ clk_proc     Every hit, item, cluster and record in clk_proc is lost. The SRAM e
              cycle after every reset, whatever they were doing when it came. The register file
              keeps its configuration. While
              the reference flag is set, the reference interval is opened again once the
-             time copy is valid. A link-loss interval open at the reset is not opened
-             again, so the records of that chip made after the reset carry no L for it.
+             time copy is valid. Every pair whose loss no status word has yet ended,
+             one declared during the reset included, has its link-loss interval opened
+             again six cycles after the time copy is valid, from the loss level that
+             the pair keeps in clk_link.
 clk_sram     Reads in flight are lost, and the arbiter issues again every pending read that was
              issued. A coefficient write in flight is written again. Read training is not
              repeated.
@@ -148,6 +150,7 @@ Crossing                             From               To                 Synch
 ==================================== ================== ================== ==================================
 pair characters                      clk_link           clk_proc           dual-clock FIFO, Gray pointers
 link events, loss and relock         clk_link           clk_proc           toggle and two flops
+pair losses not yet ended            clk_link           clk_proc           two flops
 time counter copy                    clk_link           clk_proc           Gray low bits, window on high bits
 triggers                             clk_link           clk_proc           dual-clock FIFO
 time counter reload                  clk_proc           clk_link           four-phase handshake

@@ -590,9 +590,16 @@ from the loss of the reference less D and J to the time the reference flag
 clears plus D and J. The flag is set from power-up, and a reference interval
 is open whenever it is set. After a reset of clk_proc or a soft reset the
 interval is opened again 17 clk_proc cycles after the time copy is valid,
-from that time less D and J, and the flag does not clear before that. A
-link loss declared after such a reset but before the ordering buffers take
-interval edges opens its interval six cycles after the time copy is valid. The data-loss interval of a dropped
+from that time less D and J, and the flag does not clear before that. Each
+pair keeps its loss in clk_link from the declaration to the status word that
+ends the relock, so a reset of clk_proc alone does not lose it. After such a
+reset the link-loss interval of every pair whose loss no status word has yet
+ended is opened again six clk_proc cycles after the time copy is valid, from
+that time less D and J, and the status word that ends the relock closes it.
+This holds as well for a loss declared while clk_proc is held in reset or
+before the ordering buffers take interval edges. A status word that comes
+before the time copy is valid is not decoded, and the interval then closes
+when its pair ends the loss, at most 18 cycles after it opened. The data-loss interval of a dropped
 hit is centred on the hit's own time, and that of a dropped word on the time
 the word was dropped. A chip's link-loss interval closes when every pair that
 opened it has closed. Each chip holds five places for each kind of interval,
