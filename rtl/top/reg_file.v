@@ -385,36 +385,54 @@ module reg_file #(
     localparam MARKED  = 128;
     localparam NARROW  = 256;
     localparam WIDE    = SLOTS - NARROW;
+    localparam GROUPS  = SWEEP / 16;
 
     reg  [8*MARKED-1:0] marks;
     reg  [8*(NARROW-MARKED)-1:0] narrow_count;
     reg  [8*WIDE-1:0]   wide_count;
+    reg  [SLOTS-1:0]    pulses;
     reg  [INDEX_W-1:0]  sweep;
     reg  [INDEX_W-1:0]  fold_index;
     reg                 fold_valid;
+    reg                 host_turn;
     reg                 host_read;
     reg                 clearing;
+    reg                 clear_all;
+    reg  [SLOTS/16-1:0] saturated_group;
     wire [31:0]         total_read [0:BANKS-1];
     wire [31:0]         counter_word = total_read[0] | total_read[1] | total_read[2] | total_read[3];
-    wire [SLOTS-1:0]    pulses = {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse & LIVE[NUM_COUNTERS-1:0]};
     wire [SLOTS-1:0]    full_hit;
 
+    // Count pulses
+    // Every pulse is registered on the way in, because several come from
+    // logic in units across the die. A count lands a cycle later, which the
+    // read bound covers.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            pulses <= {SLOTS{1'b0}};
+        else
+            pulses <= {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse & LIVE[NUM_COUNTERS-1:0]};
+    end
+
+    // Host reads
     // A counter read takes the sweep's block RAM cycle, so reads are held
     // 16 cycles apart to keep the sweep within its bound at any bus rate.
-    // A read of the row being written waits a cycle, because the block RAM
+    // The read is granted a cycle before its block RAM cycle, so the stall
+    // of the sweep comes from a register. A read of the row whose fold is
+    // written in its block RAM cycle waits a cycle, because the block RAM
     // gives no defined word when one port reads what the other writes.
     reg                counter_waiting;
     reg  [3:0]         read_spacing;
-    wire [INDEX_W-1:0] host_index        = offset[INDEX_W+1:2];
-    wire               counter_mapped    = {22'd0, offset} < NUM_COUNTERS;
-    wire               counter_request   = (req_rd && counter_access && counter_mapped) || counter_waiting;
-    wire               colliding         = fold_valid && fold_index == host_index;
-    wire               host_counter_read = counter_request && read_spacing == 4'd0 && !colliding;
-    wire [INDEX_W-1:0] read_index = host_counter_read ? host_index : sweep;
-    wire               last_folded = fold_valid && {25'd0, fold_index} == SWEEP - 1;
-    wire               sweep_zero  = clearing && !last_folded;
-    wire               host_zero   = clearing && host_index >= sweep && !last_folded;
-    wire               visiting   = !host_counter_read;
+    wire               visiting        = !host_turn;
+    wire [INDEX_W-1:0] host_index      = offset[INDEX_W+1:2];
+    wire               counter_mapped  = {22'd0, offset} < NUM_COUNTERS;
+    wire               counter_request = (req_rd && counter_access && counter_mapped) || counter_waiting;
+    wire               colliding       = visiting && sweep == host_index;
+    wire               host_grant      = counter_request && read_spacing == 4'd0 && !colliding;
+    wire [INDEX_W-1:0] read_index      = host_turn ? host_index : sweep;
+    wire               last_folded     = fold_valid && {25'd0, fold_index} == SWEEP - 1;
+    wire               sweep_zero      = clearing && !last_folded;
+    wire               host_zero       = clearing && host_index >= sweep && !last_folded;
 
     // Events held in a thermometer
     function [3:0] marks_count;
@@ -430,13 +448,22 @@ module reg_file #(
 
     // Pre-counts
     // The clear of a row is a synchronous reset of its flip-flops, so it
-    // costs no logic in front of each count.
+    // costs no logic in front of each count. The clear of every row follows
+    // the reset through a flip-flop of its own, which also holds it for the
+    // first cycle after the reset, when no pulse is registered yet.
     reg [SWEEP-1:0] clear_row;
     integer         row;
 
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            clear_all <= 1'b1;
+        else
+            clear_all <= 1'b0;
+    end
+
     always @(*) begin
         for (row = 0; row < SWEEP; row = row + 1)
-            clear_row[row] = rst || (visiting && {25'd0, sweep} == row);
+            clear_row[row] = clear_all || (visiting && {25'd0, sweep} == row);
     end
 
     genvar slot;
@@ -488,18 +515,31 @@ module reg_file #(
         end
     endgenerate
 
+    // Saturation, gathered in groups of 16 slots
+    genvar part;
+    generate
+        for (part = 0; part < SLOTS / 16; part = part + 1) begin : g_saturated
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    saturated_group[part] <= 1'b0;
+                else
+                    saturated_group[part] <= |full_hit[16*part +: 16];
+            end
+        end
+    endgenerate
+
     // Folds into the totals
     // The first sweep after reset reads every total as zero, so each count
     // starts from zero whatever the block RAM held, and so does a host read
     // of a row that sweep has not reached. A host read zeroes the other
     // banks, so its word is the OR of the four.
     genvar bank;
+    genvar group;
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
             (* no_rw_check *)
             reg  [31:0] totals [0:(1<<INDEX_W)-1];
             reg  [31:0] read_data;
-            reg  [8:0]  fold_amount;
             localparam [1:0] LANE = bank;
 
             // Each bank selects its pre-counts with its own copy of the
@@ -517,21 +557,58 @@ module reg_file #(
                     bank_sweep <= {25'd0, bank_sweep} == SWEEP - 1 ? {INDEX_W{1'b0}} : bank_sweep + 1'b1;
             end
 
-            wire        read_zero   = host_counter_read ? host_zero || offset[1:0] != LANE : sweep_zero;
-            wire        marked_row  = {25'd0, bank_sweep} < MARKED / BANKS;
-            wire        narrow_row  = {25'd0, bank_sweep} < NARROW / BANKS;
-            wire [7:0]  row_marks   = marks[8*{bank_sweep[4:0], LANE} +: 8];
-            wire [6:0]  narrow_slot = {bank_sweep[4:0], LANE};
-            wire [5:0]  wide_slot   = {bank_sweep[3:0], LANE};
-            wire [8:0]  pulse_slot  = {bank_sweep, LANE};
-            wire [7:0]  pre_count   = marked_row ? {4'd0, marks_count(row_marks)}
-                                    : narrow_row ? narrow_count[8*narrow_slot +: 8]
-                                                 : wide_count[8*wide_slot +: 8];
-            wire        pulse_now   = pulses[pulse_slot];
+            wire read_zero = host_turn ? host_zero || offset[1:0] != LANE : sweep_zero;
+
+            // Selection in two steps
+            // Each group of 16 rows takes the pre-count and pulse of its row
+            // in the visit's cycle, when the visit also clears them, and the
+            // fold picks the visited row's group in the next cycle beside
+            // the block RAM read.
+            wire [3:0]          in_group = bank_sweep[3:0];
+            wire [8*GROUPS-1:0] group_counts;
+            wire [GROUPS-1:0]   group_pulses;
+            reg  [2:0]          fold_group;
+
+            for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+                localparam [2:0] PLACE = group;
+                wire [8:0] pulse_slot = {PLACE, in_group, LANE};
+                wire [7:0] pre_count;
+                reg  [7:0] count_held;
+                reg        pulse_held;
+
+                if (16 * group < MARKED / BANKS) begin : g_marks
+                    wire [6:0] marks_slot = {PLACE[0], in_group, LANE};
+                    assign pre_count = {4'd0, marks_count(marks[8*marks_slot +: 8])};
+                end else if (16 * group < NARROW / BANKS) begin : g_narrow
+                    wire [6:0] narrow_slot = {PLACE[0], in_group, LANE};
+                    assign pre_count = narrow_count[8*narrow_slot +: 8];
+                end else begin : g_wide
+                    wire [5:0] wide_slot = {in_group, LANE};
+                    assign pre_count = wide_count[8*wide_slot +: 8];
+                end
+
+                always @(posedge clk) begin
+                    count_held <= pre_count;
+                    pulse_held <= pulses[pulse_slot];
+                end
+
+                assign group_counts[8*group +: 8] = count_held;
+                assign group_pulses[group]        = pulse_held;
+            end
+
+            always @(posedge clk)
+                fold_group <= bank_sweep[6:4];
+
+            // The pulse enters as the carry into the total's low bit
+            wire [7:0]  fold_count = group_counts[8*fold_group +: 8];
+            wire        fold_pulse = group_pulses[fold_group];
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [32:0] fold_sum   = {read_data, 1'b1} + {24'd0, fold_count, fold_pulse};
+            /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk) begin
                 if (fold_valid)
-                    totals[fold_index] <= read_data + {23'd0, fold_amount};
+                    totals[fold_index] <= fold_sum[32:1];
             end
 
             always @(posedge clk) begin
@@ -539,13 +616,6 @@ module reg_file #(
                     read_data <= 32'd0;
                 else
                     read_data <= totals[read_index];
-            end
-
-            always @(posedge clk or posedge rst) begin
-                if (rst)
-                    fold_amount <= 9'd0;
-                else if (visiting)
-                    fold_amount <= {1'b0, pre_count} + {8'd0, pulse_now};
             end
 
             assign total_read[bank] = read_data;
@@ -557,6 +627,7 @@ module reg_file #(
             sweep             <= {INDEX_W{1'b0}};
             fold_index        <= {INDEX_W{1'b0}};
             fold_valid        <= 1'b0;
+            host_turn         <= 1'b0;
             host_read         <= 1'b0;
             counter_waiting   <= 1'b0;
             read_spacing      <= 4'd0;
@@ -565,11 +636,12 @@ module reg_file #(
         end else begin
             if (fold_valid && {25'd0, fold_index} == SWEEP - 1)
                 clearing <= 1'b0;
-            if (|full_hit)
+            if (|saturated_group)
                 counter_saturated <= 1'b1;
-            host_read       <= host_counter_read;
-            counter_waiting <= counter_request && !host_counter_read;
-            if (host_counter_read)
+            host_turn       <= host_grant;
+            host_read       <= host_turn;
+            counter_waiting <= counter_request && !host_grant;
+            if (host_grant)
                 read_spacing <= 4'd15;
             else if (read_spacing != 4'd0)
                 read_spacing <= read_spacing - 4'd1;
