@@ -72,7 +72,11 @@ module trigger_filter #(
     reg  [15:0] intake_high;
     reg         restart;
 
+    // Only the top bit of the table's count is needed, for a full table.
+    // verilator lint_off UNUSEDSIGNAL
     wire [8:0]  held;
+    // verilator lint_on UNUSEDSIGNAL
+    wire        table_empty;
     wire        event_full;
     wire        take = intake_valid && !held[8] && !event_full;
 
@@ -276,6 +280,7 @@ module trigger_filter #(
         .retire        (retire),
         .clear         (t0),
         .held          (held),
+        .empty         (table_empty),
         .end_offset    ({4'd0, window_width}),
         .retire_offset (retire_offset),
         .limit_known   (limit_known),
@@ -309,7 +314,7 @@ module trigger_filter #(
 
     assign cluster_count = accept;
     assign drop_count    = (accept && !mode && !admit) ? (8'd1 << clu_chip) : 8'd0;
-    assign late_count    = accept && mode && held != 9'd0 && before_tail;
+    assign late_count    = accept && mode && !table_empty && before_tail;
 
     // -----------------------------------------------------------------------
     // Solver queue

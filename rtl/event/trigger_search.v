@@ -12,6 +12,7 @@ module trigger_search (
     input  wire        retire,
     input  wire        clear,
     output wire [8:0]  held,
+    output wire        empty,
 
     input  wire [35:0] end_offset,
     input  wire [35:0] retire_offset,
@@ -39,7 +40,8 @@ module trigger_search (
     reg [8:0] head;
     reg [8:0] tail;
 
-    assign held = head - tail;
+    assign held  = head - tail;
+    assign empty = head == tail;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -198,7 +200,7 @@ module trigger_search (
     // the width for window ends, none for window starts, and the retain
     // span for the limit.
     reg  limit_busy;
-    wire limit_request = held != 9'd0 && !limit_known && !limit_busy;
+    wire limit_request = !empty && !limit_known && !limit_busy;
 
     assign grant[0] = request[0];
     assign grant[1] = request[1] && !request[0];
