@@ -206,9 +206,11 @@ module order_buffer (
 
     // The closing point follows the due bucket in reset and takes it at a
     // jump during a flush and at the restart after the old half is closed.
-    /* verilator lint_off SYNCASYNCNET */
-    wire        follow     = !running || rejoin || reload || rst;
-    /* verilator lint_on SYNCASYNCNET */
+    // The reset selects the due bucket only in front of the registers, so
+    // the path from the reset synchronizer passes none of the closing
+    // arithmetic. In reset nothing is evaluated and every register fed
+    // from that arithmetic is held, so the values taken are as before.
+    wire        follow     = !running || rejoin || reload;
     wire [25:0] close_base = follow ? due : closed;
     wire [25:0] close_next = close_base + {25'd0, evaluate};
 
@@ -232,8 +234,10 @@ module order_buffer (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [25:0] gap_next   = gap_diff[26:1];
 
+    /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk)
-        closed <= close_next;
+        closed <= rst ? due : close_next;
+    /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -729,16 +733,18 @@ module order_buffer (
     wire [25:0] rel_next   = rel_seq + 26'd1;
     assign      flush_done = emit_mark && flushing && rel_seq[6:0] == flush_end;
 
-    /* verilator lint_off SYNCASYNCNET */
-    wire        rel_follow = !running || rst;
+    wire        rel_follow = !running;
 
+    /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk) begin
-        if (flush_done)
+        if (rst)
+            rel_seq <= due;
+        else if (flush_done)
             rel_seq <= release_base;
         else if (rel_follow || emit_mark)
             rel_seq <= rel_follow ? close_next : rel_next;
 
-        if (rel_follow || rebase)
+        if (rst || rel_follow || rebase)
             release_base <= due;
         else if (emit_mark && !flushing)
             release_base <= rel_next;
