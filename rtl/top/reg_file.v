@@ -406,13 +406,12 @@ module reg_file #(
     // Count pulses
     // Every pulse is registered on the way in, because several come from
     // logic in units across the die. A count lands a cycle later, which the
-    // read bound covers.
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            pulses <= {SLOTS{1'b0}};
-        else
-            pulses <= {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse & LIVE[NUM_COUNTERS-1:0]};
-    end
+    // read bound covers. The registers have no reset, to keep them off the
+    // reset net, whose fan-out is limited. A pulse taken in reset is
+    // dropped by the clear of every row, which lasts into the first cycle
+    // after the reset.
+    always @(posedge clk)
+        pulses <= {{(SLOTS-NUM_COUNTERS){1'b0}}, count_pulse & LIVE[NUM_COUNTERS-1:0]};
 
     // Host reads
     // A counter read takes the sweep's block RAM cycle, so reads are held
@@ -450,7 +449,8 @@ module reg_file #(
     // The clear of a row is a synchronous reset of its flip-flops, so it
     // costs no logic in front of each count. The clear of every row follows
     // the reset through a flip-flop of its own, which also holds it for the
-    // first cycle after the reset, when no pulse is registered yet.
+    // first cycle after the reset, when the pulse registers still hold
+    // pulses taken in reset.
     reg [SWEEP-1:0] clear_row;
     integer         row;
 
@@ -589,7 +589,7 @@ module reg_file #(
 
                 always @(posedge clk) begin
                     count_held <= pre_count;
-                    pulse_held <= pulses[pulse_slot];
+                    pulse_held <= pulses[pulse_slot] && !clear_all;
                 end
 
                 assign group_counts[8*group +: 8] = count_held;

@@ -30,6 +30,8 @@ mutants=(
 "total_bit_31_lost@s/= {read_data, 1'b1} + /= {1'b0, read_data[30:0], 1'b1} + /@FAIL counter_wrap"
 "no_clearing_sweep@s/clearing          <= 1'b1;/clearing          <= 1'b0;/@FAIL wide_counter_every_cycle"
 "dead_thermometer_full@/g_dead/,/g_narrow/ s/marks\[8\*slot +: 8\] <= 8'd0;/marks[8*slot +: 8] <= 8'hFF;/@FAIL dead_counters_idle"
+"reset_pulse_folded@s/pulse_held <= pulses\[pulse_slot\] \&\& !clear_all;/pulse_held <= pulses[pulse_slot];/@FAIL reset_pulses_first_row"
+"reset_pulses_kept@s/            clear_all <= 1'b1;/            clear_all <= 1'b0;/@FAIL reset_while_counting"
 "saturation_never_set@s/if (|saturated_group)/if (1'b0)/@FAIL saturation_pair"
 "saturation_not_sticky@s/if (|saturated_group)/counter_saturated <= 1'b0; if (|saturated_group)/@FAIL saturation_pair"
 "status_bit_14_passed@s/counter_saturated, status\[13:0\]/status[14], status[13:0]/@FAIL status_and_time"

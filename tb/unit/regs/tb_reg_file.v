@@ -1475,6 +1475,29 @@ module tb_reg_file;
         check_status(1'b0);
         end_case;
 
+        // Pulses taken in reset on the row that the sweep visits first
+        begin_case("reset_pulses_first_row", 100);
+        start_periodic(0, 1, 11, 0);
+        start_periodic(1, 2, 11, 0);
+        wait_cycles(300);
+        rst = 1'b1;
+        stop_sources;
+        start_periodic(0, 0, 1, 0);
+        start_periodic(1, 3, 1, 0);
+        wait_cycles(4);
+        clear_expected;
+        rst = 1'b0;
+        stop_sources;
+        start_periodic(0, 1, 11, 0);
+        wait_cycles(300);
+        stop_sources;
+        wait_cycles(200);
+        expect_counter(0, expected[0]);
+        expect_counter(3, expected[3]);
+        expect_totals;
+        check_status(1'b0);
+        end_case;
+
         // Flash block passed through to the flash controller
         begin_case("flash_pass_through", 100);
         for (n = 0; n < 10; n = n + 1) begin
