@@ -176,22 +176,13 @@ module feature_solver #(
             a_cx <= q_centre_next;
     end
 
-    // Each divider keeps its own copy of the divisor, loaded with its start,
-    // because one register feeding all eight trial subtractors set the
-    // critical path.
-    wire [30:0] divisor = {s0[30:1], s0[0] || s0 == 31'd0};
-    reg  [30:0] divisor_c, divisor_xx, divisor_yy, divisor_xy;
-
-    always @(posedge clk) begin
-        if (frame_centre)
-            divisor_c <= divisor;
-        if (frame_xx)
-            divisor_xx <= divisor;
-        if (frame_yy)
-            divisor_yy <= divisor;
-        if (frame_xy)
-            divisor_xy <= divisor;
-    end
+    // Each divider keeps its own copy of the divisor and of its triple,
+    // loaded with the job, because one register feeding all the trial
+    // subtractors set the critical path. A zero S0 is divided as one, whose
+    // triple is 3 while 3 x S0 is zero.
+    wire        s0_zero = s0 == 31'd0;
+    wire [30:0] divisor = {s0[30:1], s0[0] || s0_zero};
+    wire [32:0] triple  = ({2'b00, s0} + {1'b0, s0, 1'b0}) | {31'd0, s0_zero, s0_zero};
 
     // Quotients of Sxx and Syy are never negative.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -200,15 +191,19 @@ module feature_solver #(
     wire [32:0] q_xx_next, q_yy_next, q_xy_next;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    solver_divider #(.N_W(40), .Q_W(24)) u_div_c (.clk(clk), .start(centre_load), .step(centre_step),
-        .dividend(frame_centre ? clu[`CLU_SX] : a_sy), .divisor(divisor_c),
+    solver_divider #(.N_W(40), .Q_W(24)) u_div_c (.clk(clk), .load(frame_centre), .divisor(divisor),
+        .triple(triple), .start(centre_load), .step(centre_step),
+        .dividend(frame_centre ? clu[`CLU_SX] : a_sy),
         .quotient(q_centre_now), .quotient_next(q_centre_next));
-    solver_divider #(.N_W(48), .Q_W(32)) u_div_xx (.clk(clk), .start(frame_xx), .step(beat < 5'd16),
-        .dividend(clu[`CLU_SXX]), .divisor(divisor_xx), .quotient(q_xx), .quotient_next(q_xx_next));
-    solver_divider #(.N_W(48), .Q_W(32)) u_div_yy (.clk(clk), .start(frame_yy), .step(beat < 5'd16),
-        .dividend(clu[`CLU_SYY]), .divisor(divisor_yy), .quotient(q_yy), .quotient_next(q_yy_next));
-    solver_divider #(.N_W(48), .Q_W(32)) u_div_xy (.clk(clk), .start(frame_xy), .step(beat < 5'd16),
-        .dividend(clu[`CLU_SXY]), .divisor(divisor_xy), .quotient(q_xy), .quotient_next(q_xy_next));
+    solver_divider #(.N_W(48), .Q_W(32)) u_div_xx (.clk(clk), .load(frame_xx), .divisor(divisor),
+        .triple(triple), .start(frame_xx), .step(beat < 5'd16),
+        .dividend(clu[`CLU_SXX]), .quotient(q_xx), .quotient_next(q_xx_next));
+    solver_divider #(.N_W(48), .Q_W(32)) u_div_yy (.clk(clk), .load(frame_yy), .divisor(divisor),
+        .triple(triple), .start(frame_yy), .step(beat < 5'd16),
+        .dividend(clu[`CLU_SYY]), .quotient(q_yy), .quotient_next(q_yy_next));
+    solver_divider #(.N_W(48), .Q_W(32)) u_div_xy (.clk(clk), .load(frame_xy), .divisor(divisor),
+        .triple(triple), .start(frame_xy), .step(beat < 5'd16),
+        .dividend(clu[`CLU_SXY]), .quotient(q_xy), .quotient_next(q_xy_next));
 
     // -----------------------------------------------------------------------
     // Stage B, moments
