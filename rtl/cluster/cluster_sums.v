@@ -81,6 +81,17 @@ module cluster_sums (
                      A_ONE = 3'd4,
                      A_SQ  = 3'd5;
 
+    // Last step of each operation, the others taking four
+    function [3:0] last_step;
+        input [2:0] kind;
+        case (kind)
+            OP_ADD:   last_step = 4'd5;
+            OP_MERGE: last_step = 4'd13;
+            OP_FLAG:  last_step = 4'd2;
+            default:  last_step = 4'd3;
+        endcase
+    endfunction
+
     // Third lane, first time and the count word
     localparam [2:0] M_NONE  = 3'd0,
                      M_INIT0 = 3'd1,
@@ -91,7 +102,6 @@ module cluster_sums (
                      M_CAP1  = 3'd6,
                      M_FLAG  = 3'd7;
 
-    reg        u_last;
     reg [2:0]  u_a;
     reg        u_e;
     reg [2:0]  a_op;
@@ -115,7 +125,6 @@ module cluster_sums (
     reg [3:0]  step;
 
     always @(*) begin
-        u_last = 1'b0;
         u_a = A_X;  u_e = 1'b1;
         a_op = L_NONE;  a_m = 1'b0;  a_word = 2'd0;  a_wr = 1'b0;
         a_cap = 1'b0;  a_out = 1'b0;
@@ -136,7 +145,6 @@ module cluster_sums (
                         m_op = M_INIT0;
                     end
                     4'd1: m_op = M_INIT1;
-                    4'd3: u_last = 1'b1;
                     default: ;
                 endcase
             end
@@ -169,7 +177,6 @@ module cluster_sums (
                     default: begin
                         u_a = A_SQ;
                         b_op = L_LDP;  b_word = 1'b1;  b_wr = 1'b1;
-                        u_last = 1'b1;
                     end
                 endcase
             end
@@ -237,7 +244,6 @@ module cluster_sums (
                     default: begin
                         u_a = A_X;
                         a_op = L_LDP;  a_word = 2'd3;  a_wr = 1'b1;
-                        u_last = 1'b1;
                     end
                 endcase
             end
@@ -253,7 +259,7 @@ module cluster_sums (
                     end
                     default: begin
                         b_op = L_RD;  b_word = 1'b1;  b_out = 1'b1;
-                        close_end = 1'b1;  u_last = 1'b1;
+                        close_end = 1'b1;
                     end
                 endcase
             end
@@ -262,16 +268,12 @@ module cluster_sums (
             OP_FLAG: begin
                 if (step == 4'd0)
                     m_op = M_FLAG;
-                u_last = step == 4'd2;
             end
 
             // Shown at stage 3, after the loads of the last record
-            OP_MARKER: begin
-                marker_set = step == 4'd0;
-                u_last = step == 4'd3;
-            end
+            OP_MARKER: marker_set = step == 4'd0;
 
-            default: u_last = 1'b1;
+            default: ;
         endcase
     end
 
@@ -290,21 +292,37 @@ module cluster_sums (
     reg  freeze_third;
     reg  freeze_out;
     wire issue = !op_empty;
+    wire go    = issue && !freeze;
 
-    always @(*) op_pop = issue && u_last && !freeze;
+    // The last step of the operation at the head, and steps 2 and 4 for the
+    // square, are known a cycle ahead, so the pop, the step count and the
+    // square's operands start from flip-flops. Every operation takes at
+    // least three steps, so one taken at step 0 is never at its last.
+    reg  final_step;
+    reg  step_two;
+    reg  step_four;
+
+    always @(*) op_pop = go && final_step;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            step <= 4'd0;
-        else if (issue && !freeze)
-            step <= u_last ? 4'd0 : step + 4'd1;
+        if (rst) begin
+            step       <= 4'd0;
+            final_step <= 1'b0;
+            step_two   <= 1'b0;
+            step_four  <= 1'b0;
+        end else if (go) begin
+            step       <= final_step ? 4'd0 : step + 4'd1;
+            final_step <= !final_step && step == last_step(op_type) - 4'd1;
+            step_two   <= !final_step && step == 4'd1;
+            step_four  <= !final_step && step == 4'd3;
+        end else if (!issue) begin
+            final_step <= 1'b0;
+        end
     end
 
     // -----------------------------------------------------------------------
     // Pipeline control, stages 1 to 4
     // -----------------------------------------------------------------------
-    wire go = issue && !freeze;
-
     reg [7:0]  s1_aslot, s2_aslot, s3_aslot, s4_aslot;
     reg [1:0]  s1_aword, s2_aword, s3_aword, s4_aword;
     reg [2:0]  s1_aop,   s2_aop,   s3_aop,   s4_aop;
@@ -398,8 +416,8 @@ module cluster_sums (
     // -----------------------------------------------------------------------
     // The square for step n is made in step n - 1 from the operation at the
     // head: x x, then x y, then y y.
-    wire signed [8:0]  square_left  = step == 4'd4 ? op_y : op_x;
-    wire signed [8:0]  square_right = step == 4'd2 ? op_x : op_y;
+    wire signed [8:0]  square_left  = step_four ? op_y : op_x;
+    wire signed [8:0]  square_right = step_two ? op_x : op_y;
     reg  signed [17:0] square;
     wire [47:0]        a_rd;
     reg  signed [17:0] mul_a;
@@ -506,7 +524,6 @@ module cluster_sums (
     // writes at stage 2.
     wire [35:0] m_rd;
     reg  [35:0] m_data;
-    reg  [35:0] m_hold;
     reg         m_we;
     reg  [8:0]  m_wa;
     reg  [35:0] m_wd;
@@ -531,35 +548,40 @@ module cluster_sums (
     // made as the update of an empty slot, the first time by taking the
     // hit's own in place of the minimum, and the count word from a cleared
     // word with the origin.
-    reg  [35:0] m_time;
+    //
+    // The other operand is the hit's time, or for a merge the word of the
+    // merged slot, which the capture one step before left in m_data.
+    reg  [35:0] m_other;
     reg  [7:0]  m_hit_flags;
+    reg         m_new;
 
     always @(posedge clk) begin
         if (!freeze_third) begin
             m_data[35:16] <= s1_mop == M_INIT1 ? 20'd0 : m_rd[35:16];
             m_data[15:0]  <= s1_mop == M_INIT1 ? {op_x[7:0], op_y[7:0]} : m_rd[15:0];
-            m_time        <= op_time;
+            m_other       <= s1_mmerge ? m_data : op_time;
             m_hit_flags   <= op_flags;
+            m_new         <= s1_mop == M_INIT0;
         end
     end
 
     // A split flag is an update that adds no pixel and the S flag alone
     wire        m_mark   = s2_mop == M_FLAG;
-    wire [35:0] m_other  = s2_mmerge ? m_hold : m_time;
     wire [10:0] m_count  = m_data[34:24];
-    wire [10:0] m_add    = s2_mmerge ? m_hold[34:24] : {10'd0, !m_mark};
+    wire [10:0] m_add    = s2_mmerge ? m_other[34:24] : {10'd0, !m_mark};
     wire [11:0] m_total  = {1'b0, m_count} + {1'b0, m_add};
     wire        m_over   = m_total > 12'd2047;
-    wire [7:0]  m_flags  = m_data[23:16] | (s2_mmerge ? m_hold[23:16] : m_mark ? 8'd1 << `FLAG_S : m_hit_flags)
+    wire [7:0]  m_flags  = m_data[23:16] | (s2_mmerge ? m_other[23:16] : m_mark ? 8'd1 << `FLAG_S : m_hit_flags)
                          | (m_over ? (8'd1 << `FLAG_O) : 8'd0);
 
     // Word 0 is the first time and word 1 the count word, by address. The
     // time choice also passes the origin of the count word, which keeps the
-    // word read.
+    // word read. Everything but the sign of the time difference is settled
+    // beside its carry chain, so the sign passes one select to the RAM.
     wire        m_earlier;
     wire [34:0] unused_m_low;
-    wire        m_keep  = s2_mslot[8] || (m_earlier && s2_mop != M_INIT0);
-    wire [35:0] m_first = m_keep ? m_data : m_other;
+    wire [35:0] m_stay = s2_mslot[8] ? {1'b0, m_over ? 11'd2047 : m_total[10:0], m_flags, m_data[15:0]}
+                       : m_new ? m_other : m_data;
 
     assign {m_earlier, unused_m_low} = m_data - m_other;
 
@@ -567,13 +589,7 @@ module cluster_sums (
         m_wa = s2_mslot;
         m_we = !freeze_third && (s2_mop == M_HIT0 || s2_mop == M_HIT1 || s2_mop == M_FLAG
                                  || s2_mop == M_INIT0 || s2_mop == M_INIT1);
-        m_wd = {s2_mslot[8] ? {1'b0, m_over ? 11'd2047 : m_total[10:0], m_flags} : m_first[35:16],
-                m_first[15:0]};
-    end
-
-    always @(posedge clk) begin
-        if (!freeze_third && (s2_mop == M_CAP0 || s2_mop == M_CAP1))
-            m_hold <= m_data;
+        m_wd = !s2_mslot[8] && !m_earlier ? m_other : m_stay;
     end
 
     // -----------------------------------------------------------------------
