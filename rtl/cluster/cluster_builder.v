@@ -84,9 +84,14 @@ module cluster_builder (
     // so the queue needs no read select; it is full while its first two
     // registers are held. Only the head refills in the cycle it is taken,
     // since the control takes at most one item in two cycles.
+    //
+    // The head's data is loaded a cycle after its move, so the take decision
+    // drives one flip-flop instead of the enable of 65. In that cycle the
+    // control is idle and reads the marker bit only, from the register before.
     reg  [64:0] item_stage [0:3];
     reg  [3:0]  item_held;
     reg  [3:0]  item_move;
+    reg         head_moved;
     integer     im;
     integer     ih;
     integer     is;
@@ -104,8 +109,10 @@ module cluster_builder (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            item_held <= 4'd0;
+            item_held  <= 4'd0;
+            head_moved <= 1'b0;
         end else begin
+            head_moved   <= item_move[3];
             item_held[0] <= item_move[0] || (item_held[0] && !item_move[1]);
             for (ih = 1; ih < 3; ih = ih + 1)
                 item_held[ih] <= item_move[ih] || (item_held[ih] && !item_move[ih + 1]);
@@ -118,19 +125,25 @@ module cluster_builder (
     always @(posedge clk) begin
         if (!item_full)
             item_stage[0] <= {in_marker, in_data[`CAL_FLAGS], in_data[`CAL_TIME], in_data[`CAL_ENERGY]};
-        for (is = 1; is < 4; is = is + 1)
+        for (is = 1; is < 3; is = is + 1)
             if (item_move[is])
                 item_stage[is] <= item_stage[is - 1];
+        if (head_moved)
+            item_stage[3] <= item_stage[2];
     end
 
     // Earliest last time that the head item still joins, or that a marker
     // at the head keeps open. JOIN_TIME is read as the item reaches the
-    // head, so a write of it takes effect from the next item.
+    // head, so a write of it takes effect from the next item. The floor is
+    // formed with the head's data, from the copy of JOIN_TIME taken in the
+    // cycle of the move.
+    reg  [15:0] join_time_held;
     reg  [35:0] join_floor;
 
     always @(posedge clk) begin
-        if (item_move[3])
-            join_floor <= item_stage[2][55:20] - {20'd0, join_time};
+        join_time_held <= join_time;
+        if (head_moved)
+            join_floor <= item_stage[2][55:20] - {20'd0, join_time_held};
     end
 
     // The lookup of a hit may start only once the hit two before it has
@@ -144,7 +157,7 @@ module cluster_builder (
 
     reg  [7:0]  item_col;
     reg  [7:0]  item_row;
-    wire        item_marker = item[64];
+    wire        item_marker = head_moved ? item_stage[2][64] : item[64];
     wire [7:0]  item_flags  = item[63:56];
     wire [35:0] item_time   = item[55:20];
     wire [19:0] item_energy = item[19:0];
@@ -302,6 +315,7 @@ module cluster_builder (
     reg  [7:0]  free_read;
     reg  [7:0]  free_write;
     reg  [8:0]  free_count;
+    reg         free_none;
     reg         free_ok;
     reg  [7:0]  free_slot;
     reg  [11:0] free_gen;
@@ -427,7 +441,8 @@ module cluster_builder (
     reg         other_root;
     reg  [7:0]  other_next;
     reg  [35:0] other_last;
-    reg  [35:0] close_diff;
+    reg         close_minus;
+    reg         close_below;
     reg  [7:0]  other_cprev;
     reg  [7:0]  other_cnext;
     reg  [7:0]  other_atail;
@@ -670,7 +685,7 @@ module cluster_builder (
     end
 
     wire        move_target  = target != list_tail;
-    wire        close_now    = close_early || (!close_diff[35] && close_diff != 36'd0);
+    wire        close_now    = close_early || (!close_minus && !close_below);
 
     // A root is near when the hit comes before its last time or at most J
     // after it. The two signs come from registers on carry chains of their
@@ -698,7 +713,7 @@ module cluster_builder (
     wire        update_ok = state == C_U && !freed && tail_empty && !op_full;
     wire        join_go   = update_ok && target_valid && merge_empty && !merge_write && info_known
                          && info_root == target;
-    wire        new_go    = update_ok && !target_valid && free_count != 9'd0 && free_ok;
+    wire        new_go    = update_ok && !target_valid && !free_none && free_ok;
 
     // Ways are read in order, and each replaces the choice only with a
     // better class: live with the same pixel, not live, owned by the target
@@ -1034,6 +1049,18 @@ module cluster_builder (
         end
     end
 
+    // A root closes when the floor lies after its last time, which is when
+    // neither floor - last nor floor - last - 1 is negative. The two signs
+    // come from carry chains of their own, so no zero test of the
+    // difference follows the read.
+    wire        floor_minus;
+    wire        floor_below;
+    wire [34:0] unused_minus_low;
+    wire [34:0] unused_below_low;
+
+    assign {floor_minus, unused_minus_low} = join_floor - y_rd;
+    assign {floor_below, unused_below_low} = join_floor + ~y_rd;
+
     // =======================================================================
     // Control
     // =======================================================================
@@ -1048,6 +1075,7 @@ module cluster_builder (
             free_read     <= 8'd0;
             free_write    <= 8'd0;
             free_count    <= 9'd0;
+            free_none     <= 1'b1;
             free_ok       <= 1'b0;
             free_fetch    <= 1'b0;
             free_arrive   <= 1'b0;
@@ -1095,7 +1123,8 @@ module cluster_builder (
             if (freed) begin
                 free_write <= free_write + 8'd1;
                 free_count <= free_count + 9'd1;
-                if (free_count == 9'd0) begin
+                free_none  <= 1'b0;
+                if (free_none) begin
                     free_ok   <= 1'b1;
                     free_slot <= freed_slot;
                     free_gen  <= freed_gen + 12'd1;
@@ -1187,7 +1216,7 @@ module cluster_builder (
                             list_tail    <= target;
                         end
                         state <= entry_write ? C_IDLE : C_SL0;
-                    end else if (!target_valid && free_count == 9'd0) begin
+                    end else if (!target_valid && free_none) begin
                         if (tail_empty && !freed) begin
                             state       <= C_K0;
                             close_early <= 1'b1;
@@ -1208,6 +1237,7 @@ module cluster_builder (
                         list_any    <= 1'b1;
                         free_read   <= free_read + 8'd1;
                         free_count  <= free_count - 9'd1;
+                        free_none   <= free_count == 9'd1;
                         free_ok     <= 1'b0;
                         free_fetch  <= free_count != 9'd1;
                         state       <= entry_write ? C_IDLE : C_SL0;
@@ -1281,7 +1311,8 @@ module cluster_builder (
                 // close decision starts from flip-flops
                 C_K1: begin
                     other_atail <= x_atail;
-                    close_diff  <= join_floor - y_rd;
+                    close_minus <= floor_minus;
+                    close_below <= floor_below;
                     other_tail  <= other == list_tail;
                     if (!k1_wait && !op_full)
                         state <= C_K2;
