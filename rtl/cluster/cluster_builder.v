@@ -446,6 +446,7 @@ module cluster_builder (
     reg  [7:0]  other_cprev;
     reg  [7:0]  other_cnext;
     reg  [7:0]  other_atail;
+    reg         other_alone;
     reg         other_head;
     reg         other_tail;
     reg  [7:0]  walk;
@@ -502,8 +503,10 @@ module cluster_builder (
                            : patch_a_way == 2'd2 ? own_index[26:18] : own_index[35:27];
     wire [8:0] own_at_b    = patch_b_way == 2'd0 ? own_index[8:0]   : patch_b_way == 2'd1 ? own_index[17:9]
                            : patch_b_way == 2'd2 ? own_index[26:18] : own_index[35:27];
-    wire       patch_a_own = patch_a_valid && patch_a_index == own_at_a;
-    wire       patch_b_own = patch_b_valid && patch_b_index == own_at_b;
+    // Equality by exclusive or, which synthesis keeps apart from the index
+    // differences below instead of taking it from their carry chains
+    wire       patch_a_own = patch_a_valid && ~|(patch_a_index ^ own_at_a);
+    wire       patch_b_own = patch_b_valid && ~|(patch_b_index ^ own_at_b);
     wire       same_a_own  = patch_a_col == own_col && patch_a_row == own_row;
     wire       same_b_own  = patch_b_col == own_col && patch_b_row == own_row;
 
@@ -663,7 +666,22 @@ module cluster_builder (
         endcase
     end
 
-    wire r1_live = !x_free && x_gen == r1_check;
+    // The generation test is a tree of 2-bit compares, each kept as its own
+    // net, so that synthesis does not chain it behind the slot table's
+    // output, which arrives late in the cycle.
+    (* keep *) wire [5:0] gen_same;
+    (* keep *) wire [1:0] gen_half;
+    genvar gb;
+
+    generate
+        for (gb = 0; gb < 6; gb = gb + 1) begin : gen_pairs
+            assign gen_same[gb] = x_gen[2*gb +: 2] == r1_check[2*gb +: 2];
+        end
+    endgenerate
+
+    assign gen_half = {&gen_same[5:3], &gen_same[2:0]};
+
+    wire r1_live = !x_free && &gen_half;
 
     // =======================================================================
     // Decisions of the update
@@ -1012,7 +1030,7 @@ module cluster_builder (
 
             C_K2: begin
                 x_re = 1'b1;
-                if (other != other_atail) begin
+                if (!other_alone) begin
                     x_next_from_x = 1'b1;
                 end else begin
                     x_next_from_y = 1'b1;
@@ -1040,14 +1058,37 @@ module cluster_builder (
 
         // Free list head, when the read port is not in use and no write can
         // meet it. Merges and closes keep their read data while they wait, so
-        // the head waits for them.
-        if (free_read_ok && !y_re && (state == C_IDLE || state == C_R || state == C_U
-                                      || state == C_SL0 || state == C_SL1 || state == C_SL2)) begin
+        // the head waits for them. Of these states only C_R reads the port,
+        // for a stage-1 slot word, which free_read_ok already excludes.
+        if (free_read_ok && (state == C_IDLE || state == C_R || state == C_U
+                             || state == C_SL0 || state == C_SL1 || state == C_SL2)) begin
             free_issue = 1'b1;
             y_re       = 1'b1;
             y_ra_base  = {1'b1, free_read};
         end
     end
+
+    // Walk ends, each a kept tree of 2-bit compares behind the slot table's
+    // output like the generation test
+    (* keep *) wire [3:0] next_tail_pairs;
+    (* keep *) wire [3:0] first_tail_pairs;
+    (* keep *) wire [3:0] other_tail_pairs;
+    (* keep *) wire       next_at_tail;
+    (* keep *) wire       first_at_tail;
+    (* keep *) wire       other_at_tail;
+    genvar wb;
+
+    generate
+        for (wb = 0; wb < 4; wb = wb + 1) begin : walk_pairs
+            assign next_tail_pairs[wb]  = x_next[2*wb +: 2] == other_atail[2*wb +: 2];
+            assign first_tail_pairs[wb] = other_next[2*wb +: 2] == x_atail[2*wb +: 2];
+            assign other_tail_pairs[wb] = other[2*wb +: 2] == x_atail[2*wb +: 2];
+        end
+    endgenerate
+
+    assign next_at_tail  = &next_tail_pairs;
+    assign first_at_tail = &first_tail_pairs;
+    assign other_at_tail = &other_tail_pairs;
 
     // A root closes when the floor lies after its last time, which is when
     // neither floor - last nor floor - last - 1 is negative. The two signs
@@ -1268,18 +1309,18 @@ module cluster_builder (
                     other_atail <= x_atail;
                     other_cnext <= y_rd[7:0];
                     walk        <= other_next;
-                    walk_end    <= other_next == x_atail;
+                    walk_end    <= first_at_tail;
                     if (!other_root) begin
                         state <= C_U;
                     end else begin
                         merge_pulse <= 1'b1;
-                        state       <= other == x_atail ? C_MG3 : C_MGWALK;
+                        state       <= other_at_tail ? C_MG3 : C_MGWALK;
                     end
                 end
 
                 C_MGWALK: begin
                     walk     <= x_next;
-                    walk_end <= x_next == other_atail;
+                    walk_end <= next_at_tail;
                     if (walk_end)
                         state <= C_MG3;
                 end
@@ -1311,6 +1352,7 @@ module cluster_builder (
                 // close decision starts from flip-flops
                 C_K1: begin
                     other_atail <= x_atail;
+                    other_alone <= other_at_tail;
                     close_minus <= floor_minus;
                     close_below <= floor_below;
                     other_tail  <= other == list_tail;
@@ -1320,7 +1362,7 @@ module cluster_builder (
 
                 C_K2: begin
                     walk     <= x_next;
-                    walk_end <= x_next == other_atail;
+                    walk_end <= next_at_tail;
                     if (!close_now) begin
                         state <= C_KEND;
                     end else begin
@@ -1333,7 +1375,7 @@ module cluster_builder (
                             list_any <= 1'b0;
                         else
                             list_head <= y_rd[7:0];
-                        if (other != other_atail) begin
+                        if (!other_alone) begin
                             state <= C_KWALK;
                         end else if (close_early) begin
                             state <= C_U;
@@ -1351,7 +1393,7 @@ module cluster_builder (
                     freed_slot <= walk;
                     freed_gen  <= x_gen;
                     walk       <= x_next;
-                    walk_end   <= x_next == other_atail;
+                    walk_end   <= next_at_tail;
                     if (walk_end) begin
                         if (close_early) begin
                             state <= C_U;
@@ -1567,7 +1609,7 @@ module cluster_builder (
             if (!other_head && other_cprev == target)
                 info_cnext <= other_cnext;
         end
-        if ((state == C_K2 && close_early && other == other_atail)
+        if ((state == C_K2 && close_early && other_alone)
                 || (state == C_KWALK && close_early && walk_end))
             early_done <= 1'b1;
 

@@ -249,13 +249,33 @@ module cluster_lookup (
     wire [3:0] d1_match;
     wire [79:0] d1_word;
 
+    // The row test is a tree of 2-bit compares, each kept as its own net, so
+    // that synthesis does not fold it into a chain of look-up tables behind
+    // the block RAM output, which arrives late in the cycle.
+    wire [3:0] d1_found;
+    genvar b;
+
     generate
         for (w = 0; w < 4; w = w + 1) begin : tags
+            (* keep *) wire [3:0] row_same;
+            (* keep *) wire       row_all = &row_same;
+
+            for (b = 0; b < 4; b = b + 1) begin : pairs
+                assign row_same[b] = way_data[29*w + 20 + 2*b +: 2] == d1_tag[2*b +: 2];
+            end
+
+            assign d1_found[w]           = way_data[29*w + 28] && row_all;
             assign d1_entry[w]           = d1_read && way_data[29*w + 28];
-            assign d1_match[w]           = d1_entry[w] && way_data[29*w + 20 +: 8] == d1_tag;
+            assign d1_match[w]           = d1_read && d1_found[w];
             assign d1_word[20*w +: 20]   = way_data[29*w +: 20];
         end
     endgenerate
+
+    // Match mask: the matches of a position that reads, else what is left.
+    // Both choices are settled from registers, so a match passes one
+    // look-up table after its row test.
+    (* keep *) wire       d2_load = d1_move && d1_pos != 4'd0 && d1_read;
+    (* keep *) wire [3:0] d2_rest = d1_move ? 4'd0 : d2_push && d2_mask != 4'd0 ? d2_left : d2_mask;
 
     // Position 0 fills the own set, the others queue their matches
     always @(posedge clk or posedge rst) begin
@@ -263,15 +283,11 @@ module cluster_lookup (
             d2_mask <= 4'd0;
             d2_end  <= 1'b0;
         end else begin
-            if (d1_move) begin
-                d2_mask <= d1_pos == 4'd0 ? 4'd0 : d1_match;
-                d2_end  <= d1_pos == 4'd8;
-            end else if (d2_push) begin
-                if (d2_mask != 4'd0)
-                    d2_mask <= d2_left;
-                else
-                    d2_end <= 1'b0;
-            end
+            d2_mask <= d2_load ? d1_found : d2_rest;
+            if (d1_move)
+                d2_end <= d1_pos == 4'd8;
+            else if (d2_push && d2_mask == 4'd0)
+                d2_end <= 1'b0;
         end
     end
 
