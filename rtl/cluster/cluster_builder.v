@@ -503,10 +503,22 @@ module cluster_builder (
                            : patch_a_way == 2'd2 ? own_index[26:18] : own_index[35:27];
     wire [8:0] own_at_b    = patch_b_way == 2'd0 ? own_index[8:0]   : patch_b_way == 2'd1 ? own_index[17:9]
                            : patch_b_way == 2'd2 ? own_index[26:18] : own_index[35:27];
-    // Equality by exclusive or, which synthesis keeps apart from the index
-    // differences below instead of taking it from their carry chains
-    wire       patch_a_own = patch_a_valid && ~|(patch_a_index ^ own_at_a);
-    wire       patch_b_own = patch_b_valid && ~|(patch_b_index ^ own_at_b);
+    // Each index test is a kept tree of compares, so that synthesis neither
+    // takes it from the carry chain of the index difference below nor
+    // builds it as a chain of look-up tables
+    (* keep *) wire [2:0] index_a_same;
+    (* keep *) wire [2:0] index_b_same;
+    genvar ib;
+
+    generate
+        for (ib = 0; ib < 3; ib = ib + 1) begin : index_triples
+            assign index_a_same[ib] = ~|(patch_a_index[3*ib +: 3] ^ own_at_a[3*ib +: 3]);
+            assign index_b_same[ib] = ~|(patch_b_index[3*ib +: 3] ^ own_at_b[3*ib +: 3]);
+        end
+    endgenerate
+
+    wire       patch_a_own = patch_a_valid && &index_a_same;
+    wire       patch_b_own = patch_b_valid && &index_b_same;
     wire       same_a_own  = patch_a_col == own_col && patch_a_row == own_row;
     wire       same_b_own  = patch_b_col == own_col && patch_b_row == own_row;
 

@@ -32,7 +32,7 @@ FAULTS = [
      "(!past_floor)",
      ["join_edges"]),
     ("newer entry write not applied", "cluster_builder.v",
-     "    wire       patch_b_own = patch_b_valid && ~|(patch_b_index ^ own_at_b);",
+     "    wire       patch_b_own = patch_b_valid && &index_b_same;",
      "    wire       patch_b_own = 1'b0;",
      ["peak"]),
     ("close one step late", "cluster_builder.v",
