@@ -201,7 +201,10 @@ module time_base (
 
     // Edge and cycle counts of one alignment. They are read only at cycle
     // 65 while still aligning, so a count in the cycle that a loss of the
-    // reference ends the alignment changes nothing.
+    // reference ends the alignment changes nothing. They are held at zero
+    // between alignments, not cleared by the start, to keep the start
+    // decision off their enables. An alignment always begins after a cycle
+    // outside one, so it still counts from zero.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             align_cycles <= 7'd0;
@@ -209,13 +212,13 @@ module time_base (
             edges1       <= 5'd0;
             edges2       <= 5'd0;
             edges3       <= 5'd0;
-        end else if (align_start) begin
+        end else if (!aligning) begin
             align_cycles <= 7'd0;
             edges0       <= 5'd0;
             edges1       <= 5'd0;
             edges2       <= 5'd0;
             edges3       <= 5'd0;
-        end else if (aligning) begin
+        end else begin
             align_cycles <= align_cycles + 7'd1;
             if (reference_rise && !align_cycles[6]) begin
                 case (phase)
