@@ -103,6 +103,11 @@ module sram_ctrl #(
     reg         delay_direction;
     wire [71:0] dq_delayed;
     wire [71:0] delay_limit;
+    wire [8:0]  lane_loadn;
+    wire [8:0]  lane_move;
+    wire [8:0]  lane_direction;
+    wire [8:0]  lane_release;
+    wire [8:0]  lane_limit;
 
     genvar line;
     generate
@@ -112,9 +117,9 @@ module sram_ctrl #(
                 .DEL_VALUE (DELAY_DEFAULT)
             ) u_delay (
                 .A         (sram_dq_in[line]),
-                .LOADN     (delay_loadn),
-                .MOVE      (delay_move),
-                .DIRECTION (delay_direction),
+                .LOADN     (lane_loadn[line / 8]),
+                .MOVE      (lane_move[line / 8]),
+                .DIRECTION (lane_direction[line / 8]),
                 .Z         (dq_delayed[line]),
                 .CFLAG     (delay_limit[line])
             );
@@ -256,6 +261,57 @@ module sram_ctrl #(
             write_phase <= {write_phase[1:0], stage_valid & stage_write};
     end
 
+    // -----------------------------------------------------------------------
+    // Byte lane copies
+    // -----------------------------------------------------------------------
+    // The controls, the tristate release and the limit flags pass through
+    // one register per byte lane beside its eight pads, because one
+    // register cannot reach all 72 pads along the edge in a clk_sram cycle.
+    // The lane controls trail the sequencer by a cycle and the limit flags
+    // are read a cycle late, which the settling and drain times absorb.
+    // Each lane's process is kept, so yosys does not merge the copies.
+    genvar lane_index;
+    generate
+        for (lane_index = 0; lane_index < 9; lane_index = lane_index + 1) begin : g_lane
+            reg loadn_copy;
+            reg move_copy;
+            reg direction_copy;
+            reg release_copy;
+            reg limit_copy;
+
+            (* keep *)
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    loadn_copy     <= 1'b1;
+                    move_copy      <= 1'b0;
+                    direction_copy <= 1'b0;
+                end else begin
+                    loadn_copy     <= delay_loadn;
+                    move_copy      <= delay_move;
+                    direction_copy <= delay_direction;
+                end
+            end
+
+            // Copy of write_phase[1]
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    release_copy <= 1'b0;
+                else
+                    release_copy <= write_phase[0];
+            end
+
+            always @(posedge clk)
+                limit_copy <= &delay_limit[8*lane_index +: 8];
+
+            assign lane_loadn[lane_index]     = loadn_copy;
+            assign lane_move[lane_index]      = move_copy;
+            assign lane_direction[lane_index] = direction_copy;
+            assign lane_release[lane_index]   = release_copy;
+            assign lane_limit[lane_index]     = limit_copy;
+        end
+    endgenerate
+
     genvar pin;
     generate
         for (pin = 0; pin < 72; pin = pin + 1) begin : g_dq
@@ -265,7 +321,7 @@ module sram_ctrl #(
             (* keep *)
             always @(posedge clk) begin
                 drive_q   <= write_hold[pin];
-                release_q <= ~write_phase[1];
+                release_q <= ~lane_release[pin / 8];
             end
 
             assign sram_dq_out[pin] = drive_q;
@@ -454,7 +510,7 @@ module sram_ctrl #(
                     count       <= 8'd0;
                     pulse_phase <= 1'b0;
                     if (tap == 7'd127) begin
-                        limit_seen <= &delay_limit;
+                        limit_seen <= &lane_limit;
                         state      <= ST_CENTRE;
                     end else begin
                         state      <= ST_UP;
