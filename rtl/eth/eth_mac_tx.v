@@ -84,15 +84,23 @@ module eth_mac_tx (
     // -----------------------------------------------------------------------
     // Source selection
     // -----------------------------------------------------------------------
+    // A source is taken from in S_PAYLOAD until an error, and in S_DRAIN.
+    // The ready outputs come from a register per source that is set and
+    // cleared with the state, to keep the state decode off the paths that
+    // the ready starts in the event buffer and the register protocol.
     wire       source_valid = kind == K_REPLY ? reply_valid : dgram_valid;
     wire [7:0] source_data  = kind == K_REPLY ? reply_data  : dgram_data;
     wire       source_last  = kind == K_REPLY ? reply_last  : dgram_last;
 
-    wire taking  = (state == S_PAYLOAD && !payload_error) || state == S_DRAIN;
+    reg        taking_data;
+    reg        taking_reply;
+    wire [1:0] taking_kind = {kind == K_REPLY, kind == K_DATA};
+
+    wire taking  = taking_data || taking_reply;
     wire consume = taking && source_valid;
 
-    assign reply_ready = taking && kind == K_REPLY;
-    assign dgram_ready = taking && kind == K_DATA;
+    assign reply_ready = taking_reply;
+    assign dgram_ready = taking_data;
 
     // -----------------------------------------------------------------------
     // Header images
@@ -191,6 +199,8 @@ module eth_mac_tx (
             payload_error  <= 1'b0;
             last_seen      <= 1'b0;
             identification <= 16'd0;
+            taking_data    <= 1'b0;
+            taking_reply   <= 1'b0;
             s1_type        <= T_IDLE;
             s1_data        <= 8'h00;
             s1_final       <= 1'b0;
@@ -233,6 +243,7 @@ module eth_mac_tx (
                     end else begin
                         state       <= S_DRAIN;
                         drain_error <= 1'b1;
+                        {taking_reply, taking_data} <= taking_kind;
                     end
                 end
 
@@ -258,6 +269,7 @@ module eth_mac_tx (
                         count      <= 11'd0;
                         final_byte <= remaining == 11'd1;
                         state      <= kind == K_ARP ? S_PAD : S_PAYLOAD;
+                        {taking_reply, taking_data} <= taking_kind;
                     end
                 end
 
@@ -282,6 +294,12 @@ module eth_mac_tx (
 
                     if (final_byte)
                         state <= position < MIN_BODY - 1'b1 ? S_PAD : S_FCS;
+
+                    // Last byte, or an error found above
+                    if (final_byte || !source_valid || source_last) begin
+                        taking_data  <= 1'b0;
+                        taking_reply <= 1'b0;
+                    end
                 end
 
                 S_PAD: begin
@@ -298,12 +316,17 @@ module eth_mac_tx (
                         s1_final <= 1'b1;
                         count    <= 11'd0;
                         state    <= payload_error && !last_seen ? S_DRAIN : S_GAP;
+                        if (payload_error && !last_seen)
+                            {taking_reply, taking_data} <= taking_kind;
                     end
                 end
 
                 S_DRAIN: begin
-                    if (consume && source_last)
-                        state <= S_GAP;
+                    if (consume && source_last) begin
+                        state        <= S_GAP;
+                        taking_data  <= 1'b0;
+                        taking_reply <= 1'b0;
+                    end
                 end
 
                 default: begin

@@ -329,13 +329,16 @@ module event_builder (
     wire [31:0] read_word;
     wire        read_en;
 
+    // The buffer is read in every clk_tx cycle and a word is kept only in
+    // the cycle after read_en, to keep the read enable, which follows the
+    // MAC's ready, off the block RAM enables.
     mfx_sdp_ram #(.WIDTH(32), .DEPTH_LOG2(13)) u_buffer (
         .wr_clk  (clk_proc),
         .wr_en   (write_en),
         .wr_addr (write_addr),
         .wr_data (write_word),
         .rd_clk  (clk_tx),
-        .rd_en   (read_en),
+        .rd_en   (1'b1),
         .rd_addr (read_ptr[12:0]),
         .rd_data (read_word)
     );
