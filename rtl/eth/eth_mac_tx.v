@@ -114,7 +114,15 @@ module eth_mac_tx (
     wire [10:0] offered      = pick_reply ? reply_length : dgram_length;
     wire        offered_fits = offered != 11'd0 && offered <= MAX_PAYLOAD;
 
-    wire        use_reply = kind == K_REPLY;
+    // The header register takes its load and shift enables and its source
+    // choices from flags set with the state and the kind, because they
+    // reach all 336 bits.
+    reg         header_load;
+    reg         header_patch;
+    reg         header_shift;
+    reg         use_arp;
+    reg         use_reply;
+
     wire [10:0] length    = use_reply ? reply_length    : dgram_length;
     wire [47:0] to_mac    = use_reply ? reply_mac       : dest_mac;
     wire [31:0] to_ip     = use_reply ? reply_ip        : dest_ip;
@@ -193,7 +201,6 @@ module eth_mac_tx (
             length_fits    <= 1'b0;
             count          <= 11'd0;
             position       <= 6'd0;
-            header         <= 336'd0;
             remaining      <= 11'd0;
             final_byte     <= 1'b0;
             payload_error  <= 1'b0;
@@ -201,6 +208,11 @@ module eth_mac_tx (
             identification <= 16'd0;
             taking_data    <= 1'b0;
             taking_reply   <= 1'b0;
+            header_load    <= 1'b0;
+            header_patch   <= 1'b0;
+            header_shift   <= 1'b0;
+            use_arp        <= 1'b0;
+            use_reply      <= 1'b0;
             s1_type        <= T_IDLE;
             s1_data        <= 8'h00;
             s1_final       <= 1'b0;
@@ -226,17 +238,19 @@ module eth_mac_tx (
                     last_seen     <= 1'b0;
                     length_fits   <= offered_fits;
                     if (config_valid && (reply_valid || arp_valid || dgram_valid)) begin
-                        kind  <= pick_reply ? K_REPLY : pick_arp ? K_ARP : K_DATA;
-                        state <= S_LOAD;
+                        kind        <= pick_reply ? K_REPLY : pick_arp ? K_ARP : K_DATA;
+                        use_reply   <= pick_reply;
+                        use_arp     <= pick_arp;
+                        header_load <= pick_arp || offered_fits;
+                        state       <= S_LOAD;
                     end
                 end
 
                 S_LOAD: begin
+                    header_load <= 1'b0;
                     if (kind == K_ARP) begin
-                        header <= arp_header;
-                        state  <= S_PREAMBLE;
+                        state <= S_PREAMBLE;
                     end else if (length_fits) begin
-                        header         <= udp_header;
                         remaining      <= length;
                         identification <= identification + 1'b1;
                         state          <= S_PREAMBLE;
@@ -248,27 +262,27 @@ module eth_mac_tx (
                 end
 
                 S_PREAMBLE: begin
-                    s1_type <= T_PREAMBLE;
-                    s1_data <= count == 11'd7 ? 8'hD5 : 8'h55;
-                    count   <= count + 1'b1;
+                    s1_type      <= T_PREAMBLE;
+                    s1_data      <= count == 11'd7 ? 8'hD5 : 8'h55;
+                    count        <= count + 1'b1;
+                    header_patch <= count == 11'd6 && !use_arp;
                     if (count == 11'd7) begin
-                        if (kind != K_ARP)
-                            header[143:128] <= ~fold_twice;
-                        count <= 11'd0;
-                        state <= S_HEADER;
+                        count        <= 11'd0;
+                        state        <= S_HEADER;
+                        header_shift <= 1'b1;
                     end
                 end
 
                 S_HEADER: begin
                     s1_type  <= T_BODY;
                     s1_data  <= header[335:328];
-                    header   <= {header[327:0], 8'h00};
                     position <= position + 1'b1;
                     count    <= count + 1'b1;
                     if (count == HEADER_BYTES - 1'b1) begin
-                        count      <= 11'd0;
-                        final_byte <= remaining == 11'd1;
-                        state      <= kind == K_ARP ? S_PAD : S_PAYLOAD;
+                        count        <= 11'd0;
+                        final_byte   <= remaining == 11'd1;
+                        state        <= kind == K_ARP ? S_PAD : S_PAYLOAD;
+                        header_shift <= 1'b0;
                         {taking_reply, taking_data} <= taking_kind;
                     end
                 end
@@ -336,6 +350,18 @@ module eth_mac_tx (
                 end
             endcase
         end
+    end
+
+    // Header register
+    always @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx)
+            header <= 336'd0;
+        else if (header_load)
+            header <= use_arp ? arp_header : udp_header;
+        else if (header_shift)
+            header <= {header[327:0], 8'h00};
+        else if (header_patch)
+            header[143:128] <= ~fold_twice;
     end
 
     // -----------------------------------------------------------------------
