@@ -142,54 +142,110 @@ module reg_protocol (
     // While a start is on its way the handshake counts as taken.
     reg  hand_now_taken;
     reg  hand_later_taken;
-    reg  park_taken;
     reg  accept_half;
 
     wire hand_open  = hand_free && !hand_now_taken && !hand_later_taken;
     wire hand_now   = accept && hand_open;
     wire hand_later = !accept && waiting && hand_open;
 
+    (* keep *)
     always @(posedge clk_rx or posedge rst_rx) begin
         if (rst_rx) begin
             hand_now_taken   <= 1'b0;
             hand_later_taken <= 1'b0;
-            park_taken       <= 1'b0;
         end else begin
             hand_now_taken   <= hand_now;
             hand_later_taken <= hand_later;
-            park_taken       <= accept && !hand_open;
         end
     end
+
+    // Each request field takes its own copy of the three copy enables,
+    // because the 161 field bits lie spread between the receive and the
+    // transmit logic. The copies, and the registers above that start the
+    // handshake, are kept, since yosys would merge them.
+    localparam FIELDS = 5;
+
+    wire [FIELDS-1:0] park_field;
+    wire [FIELDS-1:0] hand_now_field;
+    wire [FIELDS-1:0] hand_later_field;
+
+    genvar field;
+    generate
+        for (field = 0; field < FIELDS; field = field + 1) begin : g_field
+            reg park_copy;
+            reg hand_now_copy;
+            reg hand_later_copy;
+
+            (* keep *)
+            always @(posedge clk_rx or posedge rst_rx) begin
+                if (rst_rx) begin
+                    park_copy       <= 1'b0;
+                    hand_now_copy   <= 1'b0;
+                    hand_later_copy <= 1'b0;
+                end else begin
+                    park_copy       <= accept && !hand_open;
+                    hand_now_copy   <= hand_now;
+                    hand_later_copy <= hand_later;
+                end
+            end
+
+            assign park_field[field]       = park_copy;
+            assign hand_now_field[field]   = hand_now_copy;
+            assign hand_later_field[field] = hand_later_copy;
+        end
+    endgenerate
 
     always @(posedge clk_rx) begin
         accept_half <= write_half;
         if (accept)
             write_half <= !write_half;
+    end
 
-        if (park_taken) begin
-            wait_sequence   <= sequence_number;
-            wait_mac        <= source_mac;
-            wait_ip         <= source_ip;
-            wait_port       <= source_port;
-            wait_target     <= target_ip;
-            wait_half       <= accept_half;
+    // Waiting request
+    always @(posedge clk_rx) begin
+        if (park_field[0]) begin
+            wait_sequence <= sequence_number;
+            wait_half     <= accept_half;
+        end
+        if (park_field[1])
+            wait_mac <= source_mac;
+        if (park_field[2])
+            wait_ip <= source_ip;
+        if (park_field[3])
+            wait_port <= source_port;
+        if (park_field[4])
+            wait_target <= target_ip;
+    end
+
+    // Request in hand
+    always @(posedge clk_rx) begin
+        if (hand_now_field[0]) begin
+            held_sequence <= sequence_number;
+            held_half     <= accept_half;
+        end else if (hand_later_field[0]) begin
+            held_sequence <= wait_sequence;
+            held_half     <= wait_half;
         end
 
-        if (hand_now_taken) begin
-            held_sequence   <= sequence_number;
-            held_mac        <= source_mac;
-            held_ip         <= source_ip;
-            held_port       <= source_port;
-            held_target     <= target_ip;
-            held_half       <= accept_half;
-        end else if (hand_later_taken) begin
-            held_sequence   <= wait_sequence;
-            held_mac        <= wait_mac;
-            held_ip         <= wait_ip;
-            held_port       <= wait_port;
-            held_target     <= wait_target;
-            held_half       <= wait_half;
-        end
+        if (hand_now_field[1])
+            held_mac <= source_mac;
+        else if (hand_later_field[1])
+            held_mac <= wait_mac;
+
+        if (hand_now_field[2])
+            held_ip <= source_ip;
+        else if (hand_later_field[2])
+            held_ip <= wait_ip;
+
+        if (hand_now_field[3])
+            held_port <= source_port;
+        else if (hand_later_field[3])
+            held_port <= wait_port;
+
+        if (hand_now_field[4])
+            held_target <= target_ip;
+        else if (hand_later_field[4])
+            held_target <= wait_target;
     end
 
     always @(posedge clk_rx or posedge rst_rx) begin
