@@ -32,24 +32,28 @@ module arp_responder (
     // -----------------------------------------------------------------------
     // Bytes 12 to 21 must read 0806 0001 0800 06 04 0001: an Ethernet and
     // IPv4 request. Positions and the expected byte are decoded a cycle
-    // ahead, as the stream passes through one register.
+    // ahead, as the stream passes through one register. The low five bits
+    // are decoded apart from the test of the high six, which keeps the
+    // decode two levels deep.
     reg [7:0] expected;
     reg       checked;
 
+    wire head = frame_index[10:5] == 6'd0;
+
     always @(*) begin
-        checked  = frame_valid;
+        checked  = frame_valid && head;
         expected = 8'h00;
-        case (frame_index)
-            11'd12:  expected = 8'h08;
-            11'd13:  expected = 8'h06;
-            11'd14:  expected = 8'h00;
-            11'd15:  expected = 8'h01;
-            11'd16:  expected = 8'h08;
-            11'd17:  expected = 8'h00;
-            11'd18:  expected = 8'h06;
-            11'd19:  expected = 8'h04;
-            11'd20:  expected = 8'h00;
-            11'd21:  expected = 8'h01;
+        case (frame_index[4:0])
+            5'd12:   expected = 8'h08;
+            5'd13:   expected = 8'h06;
+            5'd14:   expected = 8'h00;
+            5'd15:   expected = 8'h01;
+            5'd16:   expected = 8'h08;
+            5'd17:   expected = 8'h00;
+            5'd18:   expected = 8'h06;
+            5'd19:   expected = 8'h04;
+            5'd20:   expected = 8'h00;
+            5'd21:   expected = 8'h01;
             default: checked  = 1'b0;
         endcase
     end
