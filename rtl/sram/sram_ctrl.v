@@ -178,6 +178,10 @@ module sram_ctrl #(
     wire spacing_ok = ~(last_write | want_write) | (quiet == 2'd3);
     wire issue      = want_valid & spacing_ok;
 
+    // The same decision while training, for the sequencer alone, which
+    // keeps the command FIFO's flags out of the training state's enables
+    wire train_issue = train_want & (~(last_write | train_write) | (quiet == 2'd3));
+
     assign cmd_ready = running & issue;
 
     // -----------------------------------------------------------------------
@@ -473,11 +477,11 @@ module sram_ctrl #(
                 end
 
                 ST_WRITE_A:
-                    if (issue)
+                    if (train_issue)
                         state <= ST_WRITE_B;
 
                 ST_WRITE_B:
-                    if (issue) begin
+                    if (train_issue) begin
                         count <= 8'd0;
                         state <= ST_SETTLE;
                     end
@@ -492,7 +496,7 @@ module sram_ctrl #(
                 end
 
                 ST_READS:
-                    if (issue) begin
+                    if (train_issue) begin
                         count <= count + 8'd1;
                         if (count == TRAIN_READS - 1) begin
                             count <= 8'd0;
