@@ -29,6 +29,11 @@ module eth_handshake #(
     wire engaged_at_src;
     wire acknowledge_at_src;
 
+    // Power-up value, in simulation only as in mfx_sync
+`ifndef SYNTHESIS
+    initial request = 1'b0;
+`endif
+
     always @(posedge src_clk or posedge src_rst) begin
         if (src_rst)
             request <= 1'b0;
@@ -51,6 +56,18 @@ module eth_handshake #(
     reg  engaged;
     reg  acknowledge;
     wire request_at_dst;
+
+    // Power-up values, in simulation only as in mfx_sync. A random start
+    // before the first reset would show as a start or a finish on either
+    // side, and a delivery of the register protocol then lands in its replay
+    // store, which no reset clears.
+`ifndef SYNTHESIS
+    initial begin
+        engaged     = ABANDON_ON_RESET != 0;
+        dst_busy    = 1'b0;
+        acknowledge = ABANDON_ON_RESET != 0;
+    end
+`endif
 
     always @(posedge dst_clk or posedge dst_rst) begin
         if (dst_rst) begin
