@@ -67,6 +67,14 @@ module sram_ctrl #(
     reg [7:0] count;
     reg       pulse_phase;
 
+    // Simulation starts the state in ST_IDLE, where configuration leaves it,
+    // because a random state before the first reset could finish training at
+    // the first clock edge. Synthesis is not given the value, since an
+    // initial value stops yosys from re-encoding the state machine.
+`ifndef SYNTHESIS
+    initial state = ST_IDLE;
+`endif
+
     // Training runs once after configuration. Its flag, the tap count and
     // the result survive a reset of clk_sram alone, because training writes
     // two coefficient words and must not overwrite them in a running system.
@@ -565,8 +573,9 @@ module sram_ctrl #(
     // -----------------------------------------------------------------------
     // Training result
     // -----------------------------------------------------------------------
-    // These registers have no reset, see above; the state machine is held in
-    // ST_IDLE while clk_sram is in reset, so none of them moves then.
+    // These registers have no reset, see above. The state machine powers up
+    // in ST_IDLE and is held there while clk_sram is in reset, so none of
+    // them moves then.
     always @(posedge clk) begin
         run_longer <= run_length >= best_length;
 
