@@ -699,20 +699,74 @@ module cluster_builder (
     // Decisions of the update
     // =======================================================================
     wire [3:0] same_live = own_s & own_known & own_live;
-    wire [3:0] not_live  = ~own_v | (own_known & ~own_live);
-    wire       fast_ok   = same_live != 4'd0 || not_live != 4'd0;
-    wire [1:0] fast_way  = same_live != 4'd0 ? first_of(same_live[2:0]) : first_of(not_live[2:0]);
+    wire [2:0] not_live  = ~own_v[2:0] | (own_known[2:0] & ~own_live[2:0]);
+    wire [1:0] fast_way  = same_live != 4'd0 ? first_of(same_live[2:0]) : first_of(not_live);
 
-    wire       wrap_a = patch_a_gen == free_gen;
-    wire       wrap_b = patch_b_gen == free_gen;
-    reg  [3:0] wrap_hit;
-    integer    ww;
+    // The entry write is decided from two flags formed a cycle ahead. Both
+    // are read in C_U only, and no cycle that takes a hit or decides an
+    // update leads straight into C_U, so they follow only the own way
+    // results, the early close and the free slot.
+    reg        entry_ready;
+    reg        new_ready;
 
-    always @(*) begin
-        for (ww = 0; ww < 4; ww = ww + 1)
-            wrap_hit[ww] = own_v[ww] && own_sl[ww] == free_slot
-                        && (own_pb[ww] ? wrap_b : own_pa[ww] ? wrap_a : own_g[ww] == free_gen);
+    wire [3:0] known_step = r2_v && r2_kind == K_OWN ? 4'd1 << r2_way : 4'd0;
+    wire [3:0] known_next = own_known | known_step;
+    wire [3:0] live_next  = (own_live & ~known_step) | (r2_live ? known_step : 4'd0);
+    wire [3:0] same_next  = own_s & known_next & live_next;
+    wire [3:0] dead_next  = ~own_v | (known_next & ~live_next);
+    wire       early_next = early_done || (state == C_K2 && close_early && other_alone)
+                         || (state == C_KWALK && close_early && walk_end);
+
+    // A new slot whose generation an own way still holds sends the entry to
+    // the slow choice. The test is made a cycle ahead against the next free
+    // slot, which may come straight from its read, so its compares are kept
+    // trees of 2-bit pairs, registered in three groups per way.
+    wire        free_refill = freed && free_none;
+    wire        free_next   = (free_ok || free_arrive || free_refill) && (freed || !free_none);
+
+    (* keep *) wire [7:0]  held_slot;
+    (* keep *) wire [11:0] held_gen;
+    (* keep *) wire [7:0]  slot_next;
+    (* keep *) wire [11:0] gen_next;
+    (* keep *) wire [15:0] free_slot_pairs;
+    (* keep *) wire [23:0] free_gen_pairs;
+    wire [11:0] way_gen [0:3];
+    reg  [3:0]  wrap_slot;
+    reg  [3:0]  wrap_low;
+    reg  [3:0]  wrap_high;
+    genvar      fw;
+    genvar      fp;
+
+    assign held_slot = free_refill ? freed_slot : free_slot;
+    assign held_gen  = free_refill ? freed_gen + 12'd1 : free_gen;
+    assign slot_next = free_arrive ? y_rd[28:21] : held_slot;
+    assign gen_next  = free_arrive ? y_rd[20:9] : held_gen;
+
+    generate
+        for (fw = 0; fw < 4; fw = fw + 1) begin : wrap_ways
+            assign way_gen[fw] = own_pb[fw] ? patch_b_gen : own_pa[fw] ? patch_a_gen : own_g[fw];
+            for (fp = 0; fp < 4; fp = fp + 1) begin : slot_bits
+                assign free_slot_pairs[4*fw + fp] = slot_next[2*fp +: 2] == own_sl[fw][2*fp +: 2];
+            end
+            for (fp = 0; fp < 6; fp = fp + 1) begin : gen_bits
+                assign free_gen_pairs[6*fw + fp] = gen_next[2*fp +: 2] == way_gen[fw][2*fp +: 2];
+            end
+        end
+    endgenerate
+
+    integer ww;
+
+    always @(posedge clk) begin
+        entry_ready <= (same_next != 4'd0 || dead_next != 4'd0) && !early_next;
+        new_ready   <= free_next;
+        for (ww = 0; ww < 4; ww = ww + 1) begin
+            wrap_slot[ww] <= &free_slot_pairs[4*ww +: 4];
+            wrap_low[ww]  <= &free_gen_pairs[6*ww +: 3];
+            wrap_high[ww] <= &free_gen_pairs[6*ww + 3 +: 3];
+        end
     end
+
+    wire new_clear = new_ready && (own_v & wrap_slot & wrap_low & wrap_high) == 4'd0;
 
     wire        move_target  = target != list_tail;
     wire        close_now    = close_early || (!close_minus && !close_below);
@@ -739,11 +793,11 @@ module cluster_builder (
     wire        resolve_done = own_pend == 4'd0 && fifo_done && !r_first && !insert_pend && !issue
                             && !r1_v && !r2_onward && !fetch_moving && !refetch;
 
-    wire        k1_wait   = freed && free_write == other;
-    wire        update_ok = state == C_U && !freed && tail_empty && !op_full;
-    wire        join_go   = update_ok && target_valid && merge_empty && !merge_write && info_known
-                         && info_root == target;
-    wire        new_go    = update_ok && !target_valid && !free_none && free_ok;
+    wire        k1_wait    = freed && free_write == other;
+    wire        update_ok  = state == C_U && !freed && tail_empty && !op_full;
+    wire        join_clear = merge_empty && !merge_write && info_known;
+    wire        join_go    = update_ok && target_valid && join_clear;
+    wire        new_go     = update_ok && !target_valid && !free_none && free_ok;
 
     // Ways are read in order, and each replaces the choice only with a
     // better class: live with the same pixel, not live, owned by the target
@@ -814,9 +868,9 @@ module cluster_builder (
         item_pop    = 1'b0;
         own_take    = 1'b0;
         entry_write = 1'b0;
-        entry_way   = fast_way;
-        entry_slot  = target;
-        entry_gen   = info_gen;
+        entry_way   = state == C_SL2 ? slow_way : fast_way;
+        entry_slot  = op_new ? free_slot : target;
+        entry_gen   = op_new ? free_gen : info_gen;
 
         if (candidate && target_valid && r3_root != target && !(pushed_any && pushed_root == r3_root))
             merge_push = 1'b1;
@@ -857,7 +911,6 @@ module cluster_builder (
                         x_wa = {1'b1, info_cnext};
                     end
                     op_push     = 1'b1;
-                    entry_write = fast_ok && !early_done;
                 end else if (new_go) begin
                     // New slot from the front of the free list
                     x_we = 1'b1;
@@ -867,9 +920,6 @@ module cluster_builder (
                     y_wa = {1'b0, free_slot};
                     op_push     = 1'b1;
                     op_type     = OP_INIT;
-                    entry_write = fast_ok && !early_done && wrap_hit == 4'd0;
-                    entry_slot  = free_slot;
-                    entry_gen   = free_gen;
                 end
             end
 
@@ -946,19 +996,17 @@ module cluster_builder (
             // Entry choice after an early close or when all ways are live
             // ---------------------------------------------------------------
             C_SL2: begin
-                if (!op_full) begin
-                    entry_write = 1'b1;
-                    entry_way   = slow_way;
-                    if (slow_loss) begin
-                        op_push     = 1'b1;
-                        op_type     = OP_FLAG;
-                    end
+                if (!op_full && slow_loss) begin
+                    op_push = 1'b1;
+                    op_type = OP_FLAG;
                 end
             end
 
             default: ;
         endcase
 
+        entry_write = (update_ok && entry_ready && (target_valid ? join_clear : new_clear))
+                   || (state == C_SL2 && !op_full);
         if (entry_write)
             item_pop = 1'b1;
     end
@@ -1252,21 +1300,13 @@ module cluster_builder (
                             state <= C_MG0;
                     end else if (join_go) begin
                         if (move_target) begin
-                            if (target == list_head) begin
+                            if (target == list_head)
                                 list_head <= info_cnext;
-                            end else begin
-                                tail_y0      <= 1'b1;
-                                tail_y0_addr <= {1'b1, info_cprev};
-                                tail_y0_data <= info_cnext;
-                            end
-                            tail_y1      <= 1'b1;
-                            tail_y1_addr <= {1'b1, list_tail};
-                            tail_y1_data <= target;
-                            tail_x       <= 1'b1;
-                            tail_x_addr  <= {1'b1, target};
-                            tail_x_byte  <= 4'b0001;
-                            tail_x_data  <= {28'd0, list_tail};
-                            list_tail    <= target;
+                            else
+                                tail_y0 <= 1'b1;
+                            tail_y1   <= 1'b1;
+                            tail_x    <= 1'b1;
+                            list_tail <= target;
                         end
                         state <= entry_write ? C_IDLE : C_SL0;
                     end else if (!target_valid && free_none) begin
@@ -1275,17 +1315,11 @@ module cluster_builder (
                             close_early <= 1'b1;
                         end
                     end else if (new_go) begin
-                        if (list_any) begin
-                            tail_y0      <= 1'b1;
-                            tail_y0_addr <= {1'b1, list_tail};
-                            tail_y0_data <= free_slot;
-                        end else begin
+                        if (list_any)
+                            tail_y0 <= 1'b1;
+                        else
                             list_head <= free_slot;
-                        end
                         tail_x      <= 1'b1;
-                        tail_x_addr <= {1'b1, free_slot};
-                        tail_x_byte <= 4'b1111;
-                        tail_x_data <= link_word(list_tail, free_slot, item_col, item_row);
                         list_tail   <= free_slot;
                         list_any    <= 1'b1;
                         free_read   <= free_read + 8'd1;
@@ -1442,6 +1476,24 @@ module cluster_builder (
 
                 default: state <= C_IDLE;
             endcase
+        end
+    end
+
+    // Link write data loads whenever its write is not pending, chosen by
+    // whether the hit has a target, so the update decides the flags only
+    always @(posedge clk) begin
+        if (!tail_x) begin
+            tail_x_addr <= {1'b1, target_valid ? target : free_slot};
+            tail_x_byte <= target_valid ? 4'b0001 : 4'b1111;
+            tail_x_data <= target_valid ? {28'd0, list_tail} : link_word(list_tail, free_slot, item_col, item_row);
+        end
+        if (!tail_y0) begin
+            tail_y0_addr <= {1'b1, target_valid ? info_cprev : list_tail};
+            tail_y0_data <= target_valid ? info_cnext : free_slot;
+        end
+        if (!tail_y1) begin
+            tail_y1_addr <= {1'b1, list_tail};
+            tail_y1_data <= target;
         end
     end
 
