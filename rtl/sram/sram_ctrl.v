@@ -140,16 +140,13 @@ module sram_ctrl #(
     // Two idle slots go before and after every write: the read data of the
     // slot before must leave the bus before the write data is driven, and
     // the write must land before a later read of its word.
-    wire running = state == ST_RUN;
 
     reg        train_want;
     reg        train_write;
-    reg [18:0] train_addr;
 
     always @(*) begin
         train_want  = 1'b0;
         train_write = 1'b0;
-        train_addr  = 19'd0;
         case (state)
             ST_WRITE_A: begin
                 train_want  = 1'b1;
@@ -158,12 +155,9 @@ module sram_ctrl #(
             ST_WRITE_B: begin
                 train_want  = 1'b1;
                 train_write = 1'b1;
-                train_addr  = 19'd1;
             end
-            ST_READS: begin
+            ST_READS:
                 train_want  = 1'b1;
-                train_addr  = {18'd0, count[0]};
-            end
             default: ;
         endcase
     end
@@ -181,14 +175,38 @@ module sram_ctrl #(
             room_q <= ret_room;
     end
 
+    // The same decision while training, for the sequencer alone, which
+    // keeps the command FIFO's flags out of the training state's enables
+    wire train_issue = train_want & (~(last_write | train_write) | (quiet == 2'd3));
+
+    // Run flag and pattern select
+    // Both are loaded with what state and count become at the edge, so they
+    // equal state == ST_RUN and the training word's address bit (1 in
+    // ST_WRITE_B, count[0] in ST_READS) in every cycle. They choose the
+    // write data and address, which would otherwise wait for a decode of
+    // the state across the pad row. Each byte lane loads its own copies.
+    wire next_running = (state == ST_IDLE && trained) || state == ST_FINISH || state == ST_RUN;
+    wire next_pattern = (state == ST_WRITE_A && train_issue)
+                      || (state == ST_WRITE_B && !train_issue)
+                      || (state == ST_READS && (train_issue ? count != TRAIN_READS - 1 && !count[0]
+                                                            : count[0]));
+    reg  running;
+    reg  pattern;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            running <= 1'b0;
+            pattern <= 1'b0;
+        end else begin
+            running <= next_running;
+            pattern <= next_pattern;
+        end
+    end
+
     wire want_valid = running ? (cmd_valid & room_q) : train_want;
     wire want_write = running ? cmd_write : train_write;
     wire spacing_ok = ~(last_write | want_write) | (quiet == 2'd3);
     wire issue      = want_valid & spacing_ok;
-
-    // The same decision while training, for the sequencer alone, which
-    // keeps the command FIFO's flags out of the training state's enables
-    wire train_issue = train_want & (~(last_write | train_write) | (quiet == 2'd3));
 
     assign cmd_ready = running & issue;
 
@@ -200,7 +218,7 @@ module sram_ctrl #(
     reg             stage_train;
     reg [18:0]      stage_addr;
     reg [TAG_W-1:0] stage_tag;
-    reg [71:0]      write_hold;
+    wire [71:0]     write_hold;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -228,10 +246,8 @@ module sram_ctrl #(
     always @(posedge clk) begin
         stage_write <= want_write;
         stage_train <= ~running;
-        stage_addr  <= running ? cmd_addr : train_addr;
+        stage_addr  <= running ? cmd_addr : {18'd0, pattern};
         stage_tag   <= cmd_tag;
-        if (!hold_data)
-            write_hold <= running ? cmd_wdata : (train_addr[0] ? PATTERN_B : PATTERN_A);
     end
 
     // -----------------------------------------------------------------------
@@ -281,6 +297,8 @@ module sram_ctrl #(
     // register cannot reach all 72 pads along the edge in a clk_sram cycle.
     // The lane controls trail the sequencer by a cycle and the limit flags
     // are read a cycle late, which the settling and drain times absorb.
+    // The run flag and pattern select copies are exact, and the write data
+    // hold register of the lane is loaded through them.
     // Each lane's process is kept, so yosys does not merge the copies.
     genvar lane_index;
     generate
@@ -290,6 +308,10 @@ module sram_ctrl #(
             reg direction_copy;
             reg release_copy;
             reg limit_copy;
+            reg running_copy;
+            reg pattern_copy;
+
+            reg [7:0] hold_byte;
 
             (* keep *)
             always @(posedge clk or posedge rst) begin
@@ -297,11 +319,22 @@ module sram_ctrl #(
                     loadn_copy     <= 1'b1;
                     move_copy      <= 1'b0;
                     direction_copy <= 1'b0;
+                    running_copy   <= 1'b0;
+                    pattern_copy   <= 1'b0;
                 end else begin
                     loadn_copy     <= delay_loadn;
                     move_copy      <= delay_move;
                     direction_copy <= delay_direction;
+                    running_copy   <= next_running;
+                    pattern_copy   <= next_pattern;
                 end
+            end
+
+            always @(posedge clk) begin
+                if (!hold_data)
+                    hold_byte <= running_copy ? cmd_wdata[8*lane_index +: 8]
+                                              : pattern_copy ? PATTERN_B[8*lane_index +: 8]
+                                                             : PATTERN_A[8*lane_index +: 8];
             end
 
             // Copy of write_phase[1]
@@ -321,6 +354,8 @@ module sram_ctrl #(
             assign lane_direction[lane_index] = direction_copy;
             assign lane_release[lane_index]   = release_copy;
             assign lane_limit[lane_index]     = limit_copy;
+
+            assign write_hold[8*lane_index +: 8] = hold_byte;
         end
     endgenerate
 
