@@ -381,6 +381,22 @@ module reg_protocol (
     wire priming   = tx_state == T_PRIME;
     wire fetch_now = priming || take;
 
+    // Last byte flag
+    // It is loaded with the compare of what read_pointer and stored_last
+    // become at the edge, so it equals read_pointer == stored_last in every
+    // cycle, also when a delivery lands during a reply. This keeps the
+    // compare off the transmit MAC's enables.
+    wire [10:0] next_read_pointer = tx_state != T_SEND ? 11'd0
+                                  : take               ? read_pointer + 1'b1
+                                  :                      read_pointer;
+    wire [10:0] next_stored_last  = delivery ? delivered_bytes - 1'b1 : stored_last;
+    reg         at_last;
+
+    initial at_last = 1'b0;
+
+    always @(posedge clk_tx)
+        at_last <= next_read_pointer == next_stored_last;
+
     always @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
             tx_state                <= T_IDLE;
@@ -516,7 +532,7 @@ module reg_protocol (
     assign reply_valid  = tx_state == T_SEND && !read_done;
     assign reply_length = stored_length;
     assign reply_data   = reply_byte;
-    assign reply_last   = read_pointer == stored_last;
+    assign reply_last   = at_last;
 
     mfx_sync #(.RESET_VALUE(1)) u_proc_reset (
         .clk(clk_tx), .rst(rst_proc | rst_tx), .d(1'b0), .q(proc_in_reset)
