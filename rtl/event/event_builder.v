@@ -381,6 +381,7 @@ module event_builder (
 
     reg         streaming;
     reg  [10:0] bytes_left;
+    reg         last_byte;
     reg  [8:0]  fetch_left;
     reg         latch_valid;
     reg         next_held;
@@ -409,7 +410,7 @@ module event_builder (
     assign read_en     = streaming && fetch_left != 9'd0 && !latch_valid && (!next_held || load_shift);
     assign dgram_valid = streaming && shift_count != 3'd0;
     assign dgram_data  = shift[31:24];
-    assign dgram_last  = bytes_left == 11'd1;
+    assign dgram_last  = last_byte;
 
     always @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
@@ -424,6 +425,7 @@ module event_builder (
             read_ptr      <= 14'd0;
             read_gray     <= 14'd0;
             dgram_length  <= 11'd0;
+            last_byte     <= 1'b0;
         end else begin
             if (proc_reset_at_tx)
                 reader_flush <= 1'b1;
@@ -434,6 +436,7 @@ module event_builder (
                 streaming    <= 1'b1;
                 dgram_length <= desc_length;
                 bytes_left   <= desc_length;
+                last_byte    <= desc_length == 11'd1;
                 fetch_left   <= desc_length[10:2];
                 shift_count  <= 3'd0;
             end
@@ -460,6 +463,7 @@ module event_builder (
 
             if (take_byte) begin
                 bytes_left <= bytes_left - 11'd1;
+                last_byte  <= bytes_left == 11'd2;
                 if (dgram_last)
                     streaming <= 1'b0;
             end
