@@ -797,6 +797,24 @@ module cluster_builder (
     wire        update_ok  = state == C_U && !freed && tail_empty && !op_full;
     wire        join_clear = merge_empty && !merge_write && info_known;
     wire        join_go    = update_ok && target_valid && join_clear;
+
+`ifndef SYNTHESIS
+    // The join takes the target as the root of the hit's cluster without
+    // comparing it with info_root, which the resolve stage keeps equal.
+    reg join_checked;
+
+    initial join_checked = 1'b0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            join_checked <= 1'b1;
+        end else if (join_checked && join_go && info_root != target) begin
+            $display("ERROR %0t: cluster_builder joins into target %0d while its root is %0d",
+                     $realtime, target, info_root);
+            $fatal(1);
+        end
+    end
+`endif
     wire        new_go     = update_ok && !target_valid && !free_none && free_ok;
 
     // Ways are read in order, and each replaces the choice only with a
