@@ -15,10 +15,11 @@ out=$(cd "$1" && pwd)
 cd "$root"
 
 # Each seed gives every register of the image a different random value at
-# time zero. Seeds 12, 25 and 49 power up with the trigger filter offering a
-# copy that differs from its queue RAM, before any reset has reached it.
-# MFX_SEEDS runs other seeds.
-seeds=${MFX_SEEDS:-3 12 25 49}
+# time zero. Before its first reset the trigger filter offers a copy that
+# differs from its queue RAM on seeds 12, 25 and 49, the register protocol's
+# delivery handshake reads as started on seed 1, and the SRAM controller's
+# state reads as training finished on seed 10. MFX_SEEDS runs other seeds.
+seeds=${MFX_SEEDS:-1 3 10 12 25 49}
 
 # ---------------------------------------------------------------------------
 # Runs
