@@ -6,6 +6,7 @@
 module eth_core (
     input  wire        clk_rx,
     input  wire        rst_rx,
+    input  wire        rst_frame,
     input  wire        clk_tx,
     input  wire        rst_tx,
     input  wire        clk_proc,
@@ -110,7 +111,7 @@ module eth_core (
 
     eth_mac_rx u_mac_rx (
         .clk_rx           (clk_rx),
-        .rst_rx           (rst_rx),
+        .rst_rx           (rst_frame),
         .rx_data          (rx_data),
         .rx_dv            (rx_dv),
         .rx_er            (rx_er),
@@ -140,7 +141,7 @@ module eth_core (
 
     udp_rx u_udp_rx (
         .clk_rx              (clk_rx),
-        .rst_rx              (rst_rx),
+        .rst_rx              (rst_frame),
         .frame_valid         (frame_valid),
         .frame_data          (frame_data),
         .frame_index         (frame_index),

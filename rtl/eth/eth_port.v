@@ -6,6 +6,7 @@
 module eth_port (
     input  wire        clk_rx,
     input  wire        rst_rx,
+    input  wire        rst_frame,
     input  wire        clk_tx,
     input  wire        clk_txc,
     input  wire        rst_tx,
@@ -93,6 +94,7 @@ module eth_port (
     eth_core u_core (
         .clk_rx                   (clk_rx),
         .rst_rx                   (rst_rx),
+        .rst_frame                (rst_frame),
         .clk_tx                   (clk_tx),
         .rst_tx                   (rst_tx),
         .clk_proc                 (clk_proc),

@@ -649,8 +649,11 @@ module mfx_top #(
     wire        count_requests_executed, count_requests_replayed, count_tx_frames;
     wire        count_tx_datagram_errors, count_requests_stale;
 
-    wire eth_rst_rx, eth_rst_tx, eth_rst_proc, regs_rst, flash_rst;
-    mfx_reset_sync u_eth_rst_rx   (.clk(clk_rx),   .rst_in(rst_rx),   .rst_out(eth_rst_rx));
+    // The receive frame path has a synchronizer of its own, released on the
+    // same edge as the rest of clk_rx, so neither reset net spans the port.
+    wire eth_rst_rx, eth_rst_frame, eth_rst_tx, eth_rst_proc, regs_rst, flash_rst;
+    mfx_reset_sync u_eth_rst_rx    (.clk(clk_rx),   .rst_in(rst_rx),   .rst_out(eth_rst_rx));
+    mfx_reset_sync u_eth_rst_frame (.clk(clk_rx),   .rst_in(rst_rx),   .rst_out(eth_rst_frame));
     mfx_reset_sync u_eth_rst_tx   (.clk(clk_tx),   .rst_in(rst_tx),   .rst_out(eth_rst_tx));
     mfx_reset_sync u_eth_rst_proc (.clk(clk_proc), .rst_in(rst_regs), .rst_out(eth_rst_proc));
     mfx_reset_sync u_regs_rst     (.clk(clk_proc), .rst_in(rst_regs), .rst_out(regs_rst));
@@ -665,6 +668,7 @@ module mfx_top #(
     eth_port u_eth (
         .clk_rx                   (clk_rx),
         .rst_rx                   (eth_rst_rx),
+        .rst_frame                (eth_rst_frame),
         .clk_tx                   (clk_tx),
         .clk_txc                  (clk_txc),
         .rst_tx                   (eth_rst_tx),

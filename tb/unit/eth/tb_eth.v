@@ -86,6 +86,7 @@ module tb_eth;
     eth_port u_eth (
         .clk_rx                   (clk_rx),
         .rst_rx                   (rst_rx),
+        .rst_frame                (rst_rx),
         .clk_tx                   (clk_tx),
         .clk_txc                  (clk_txc),
         .rst_tx                   (rst_tx),
