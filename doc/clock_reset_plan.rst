@@ -81,7 +81,16 @@ buffers clear their list state in its first 19 cycles, so that they need no
 sweep after it. The synchronizer's register carries the ``keep``
 attribute, because synthesis would otherwise merge the identical copies into one
 net across the die, and the fan-out check after packing fails on any net other
-than a clock with more than 1,100 sinks.
+than a clock with more than 1,100 sinks. In clk_rx the MAC and UDP receivers
+share one such synchronizer and the other receive units another.
+
+Configuration leaves every flip-flop at its reset value, or at zero when it
+has none, before any reset is released. A register kept over a domain reset
+(the replay store, the SRAM training result) therefore starts cleared, and the
+logic that could write it sees idle handshakes and an idle SRAM controller.
+The simulation models start the synchronizers, the handshakes and the SRAM
+controller state at these values, and every simulation check of the design
+judges from the first reset of its clock on.
 
 3.2 A reset of one domain alone
 -------------------------------

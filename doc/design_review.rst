@@ -269,4 +269,27 @@ IM-21  medium   When four intervals of one kind opened while Five places per kin
                 old buckets closed after it lost that flag   the fifth place is free at every jump.       (``aside_link``, ``aside_data``,
                 (10 of 36 records without C in the data-loss                                              ``aside_full``, check ``unit-order_aside``)
                 case).
+IM-22  high     After a reset of clk_proc alone while pair 0 Each pair keeps its loss in clk_link until   top scenarios ``reset_proc_link_lost``,
+                of chip 0 stayed lost (broken line, chip     the status word that ends the relock, by the ``reset_proc_loss_in_reset`` (8 of 8 records
+                ignoring relock requests), its link-loss     decoder's own word rule. After the reset the with L after the reset, none on chip 1 or
+                interval was not opened again: 0 of the 8    decoder opens the interval of every such     after the status word), ``tb_hit_decode``
+                records of chip 0 after the reset carried L, pair six cycles after the time copy is       reopen and close cases, ``tb_link_lane`` loss
+                and none when the loss was declared during   valid.                                       level watch
+                the reset.
+IM-23  medium   From random initial values the simulation    Every check judges from the first reset of   check ``top-powerup`` (seeds 1, 3, 10, 12, 25
+                checks judged the image before its resets    its clock on and not while it is asserted.   and 49), 200-seed and 40-seed power-up runs
+                had acted: at power-up 84 of 200 seeds fired In simulation the synchronizers, the         (``runs/link_loss_reset.md``)
+                the trigger filter's entry copy check or the handshakes and the SRAM controller state
+                SRAM and PHY model checks, and seeds 1, 6,   start at their reset values, where
+                10, 11 and 21 of 40 did not bring the image  configuration leaves them.
+                up (a delivery before reset filled the
+                replay store, or SRAM training read as
+                finished).
+IM-24  medium   After the fifth interval places the routed   Count pulses registered into the register    run ``make pnr-reduced-seeds`` at cd39362:
+                two-chip image fell on the committed seed    file, radix-4 solver divider, builder        clk_link, clk_tx, clk_rx and clk_sram met on
+                from 85.87 to 78.08 MHz in clk_proc, and     enables and compares from registers, SRAM    seeds 1 to 4; clk_proc 80.78 MHz on seed 1
+                seed 3 missed clk_link (148.68 MHz) and      delay controls per byte lane, MAC and        stays open (86.34 to 89.29 on seeds 2 to 4),
+                clk_sram (118.50 MHz), on long routed paths  receive enables from registers, a receive    check ``timing-reduced`` listed; builder join
+                in units the mend did not change.            reset of its own for the frame path.         check seen to fail when inverted
+
 ====== ======== ============================================ ============================================ ==============================================

@@ -168,3 +168,88 @@ The CI run of commit 2c1ac32 (RTL as at a23382f) on a clean clone with an empty 
 `pnr-reduced` in 489 s with the figures of seed 1 above, and listed `timing-reduced` and
 `unit-order_aside`. Its whole image packs to 71,853 LUT4 (85 %) and 76,612 logic cells (91 %),
 against 72,004 and 76,767 at 5760d4a.
+
+## 7. Two-Chip Image after the Close-Out, Link-Loss and Power-Up Mends
+
+### 7.1 Cause
+
+The fifth interval place per kind (commit 46aab4b) added about 220 LUT4 and 212 FF to the two-chip
+image and moved its placement. clk_proc on the committed seed fell from 85.87 to 78.08 MHz, and
+seed 3 missed clk_link (148.68 MHz) and clk_sram (118.50 MHz). Run again on this machine, commit
+f4f2f4c gave the same figures to the hundredth. The worst paths lay in units the mend did not
+touch, and seeds 5 to 8 of the same netlist showed four more families: the trigger cursors into
+the cluster merge and into a count pulse, and an ordering buffer's reset used as data in its
+closing point.
+
+```
+f4f2f4c seed 1  clk_proc 12.81 ns (9.66 routing)  trigger search offset -> count pulse -> register file fold
+f4f2f4c seed 2  clk_proc 12.48 ns (10.45 routing) register file read index -> shadow read enable
+f4f2f4c seed 4  clk_proc 13.50 ns (10.87 routing) builder moment hold -> moment lane RAM
+f4f2f4c seed 8  clk_proc 13.14 ns (10.33 routing) ordering buffer reset -> closing point -> slot count
+f4f2f4c seed 3  clk_link  6.73 ns (5.80 routing)  reference stable -> command line
+f4f2f4c seed 3  clk_sram  8.44 ns (7.94 routing)  delay load register -> LOADN of every DQ pad
+```
+
+### 7.2 Fix
+
+Each path family was shortened in its unit, with every record, counter and register read kept.
+Where a change adds a cycle, its commit message shows why no check can see it.
+
+| Path family | Change | Commits |
+|---|---|---|
+| count pulses into the register file | every pulse passes a flip-flop without reset on the way in; the host counter read is decided a cycle ahead; the pre-count selection is split over the visit and the block RAM read; the table-empty test compares head and tail | 65099d3, 648fde4, 3326bcd |
+| ordering buffer reset as data | the reset selects the due bucket only in front of the closing point, release sequence and release base registers | 629db15 |
+| solver divider | radix-4 step with the three trial differences side by side | 25efc5e |
+| builder moment lane, item queue, tables | step tests, pop and the FIFO empty flag from registers; item head loaded a cycle after its move; compares behind block RAM outputs as kept trees; entry and link writes decided from registered flags, with a simulation check of the join's root | ab9958c, 4136c74, a8a3748, 2f8dade, 6c99d8d, 1bc75a3 |
+| time base alignment counts | held at zero between alignments, so the start decision leaves their enables | f3efa44 |
+| SRAM delay controls and training | LOADN, MOVE and DIRECTION, the tristate release, the run flag and the pattern select through one kept register per byte lane; the training sequencer steps on its own issue decision | aec3b29, a036e28, 21ea174 |
+| MAC transmit enables | ready flags, header enables and the last-byte flags of the reply and the datagram from registers | a1e4ad5, 1c8e43b, d823375, e63a5aa |
+| receive side | request field copies of the hand and park enables; ARP position decode split; the MAC and UDP receivers on a reset synchronizer of their own | 5805377, bccd258, cd39362 |
+
+Out of context, the register file went from 101.10 / 100.66 / 108.64 to 131.49 / 130.24 /
+125.88 MHz at 120 MHz (5,036 to 4,998 LUT4, 2,922 to 3,313 FF) and the solver from 123.98 /
+126.06 / 122.41 to 132.63 / 134.79 / 135.15 MHz (2,744 to 3,035 logic cells). The builder gave
+122.07 / 113.35 / 118.48 MHz on seeds 1 to 3 at 6c99d8d, against 117.08 / 113.16 / 114.94 before,
+so it still misses 120 on two seeds.
+
+### 7.3 Runs
+
+The CI settings, seeds 1 to 4 side by side, gave the figures below (MHz).
+
+| Tree | Seed | clk_proc | clk_link | clk_tx | clk_rx | clk_sram |
+|---|---|---|---|---|---|---|
+| f4f2f4c | 1 / 2 / 3 / 4 | 78.08 / 80.14 / 89.14 / 74.10 | 190.01 / 188.61 / 148.68 / 188.18 | 139.33 / 144.30 / 125.44 / 145.56 | 141.92 / 127.58 / 152.07 / 174.49 | 140.75 / 146.35 / 118.50 / 148.32 |
+| a036e28 | 1 / 2 / 3 / 4 | 83.40 / 88.89 / 83.19 / 87.00 | 189.72 / 184.40 / 212.45 / 195.16 | 123.81 / 139.04 / 140.06 / 134.05 | 161.84 / 170.68 / 175.96 / 157.28 | 163.43 / 160.49 / 119.37 / 148.61 |
+| 1bc75a3 | 1 / 2 / 3 / 4 | 79.10 / 84.50 / 86.66 / 86.90 | 177.81 / 185.39 / 192.20 / 184.88 | 129.95 / 138.27 / 137.04 / 133.55 | 167.95 / 105.85 / 158.48 / 166.61 | 136.67 / 140.02 / 134.81 / 143.95 |
+| cd39362 | 1 / 2 / 3 / 4 | 80.78 / 89.06 / 86.34 / 89.29 | 191.64 / 195.54 / 175.10 / 195.05 | 144.36 / 136.65 / 133.44 / 140.33 | 160.33 / 159.82 / 174.98 / 170.10 | 135.85 / 143.95 / 154.85 / 153.96 |
+
+At a036e28 the MAC's reply selection into its payload check (seed 1, 8.08 ns) and the SRAM tap
+counter into the write hold register (seed 3, 8.38 ns) failed; the last-byte flags and the
+per-lane copies of 21ea174 to e63a5aa removed both. At 1bc75a3 the receive reset, 846 sinks,
+took 8.77 ns of routing into the UDP receiver on seed 2, which cd39362 split. A tree that had
+the count pulse registers with a reset, and not 2f8dade, a036e28 and the later commits, gave
+91.08 / 89.91 / 86.90 / 81.72 MHz in clk_proc with every other clock met, but its register
+file, synthesized alone, put 1,105 sinks on its reset net, over the limit of the fan-out check,
+so 3326bcd took the reset off those registers.
+
+At cd39362 clk_link, clk_tx, clk_rx and clk_sram meet on all four seeds, the lowest margins
+being 9.4 % in clk_link and 6.8 % in clk_tx on seed 3. clk_proc is at or above 85.87 MHz on
+seeds 2, 3 and 4 and misses it on the committed seed 1. The two-chip netlist holds 19,697 LUT4,
+4,331 CCU2C and 24,265 FF, against 19,018, 4,141 and 23,723 at f4f2f4c.
+
+```
+cd39362 seed 1  clk_proc 12.38 ns (8.56 routing)  builder 1 operation queue read -> square register
+cd39362 seed 2  clk_proc 11.23 ns (8.65 routing)  time copy -> ordering buffer 1 placement decision
+cd39362 seed 3  clk_proc 11.58 ns (9.03 routing)  builder 0 own way -> table X read address
+cd39362 seed 4  clk_proc 11.20 ns (8.53 routing)  time copy -> ordering buffer 0 placement decision
+```
+
+### 7.4 Not Met and Not Run
+
+clk_proc on the committed seed (80.78 MHz) stays below both the figure stated before the close-out
+mend (85.87 MHz) and the target of 90 MHz, and no seed reaches 90. The seed 1 path is the builder's
+square, made from the operation at the head of the queue in the step before it is used, so it has
+no spare cycle; the time copy into the ordering buffers' placement decision and the builder's own
+way choice are the next. The trigger cursors into the cluster merge did not come back to the top
+on any of the four seeds and were not changed. The full image was synthesized and packed in the
+CI run but not placed.
