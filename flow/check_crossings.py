@@ -39,7 +39,7 @@ ALLOWED = [
     # plan row                      from        to          bounded  source                                                destination
     ("SRAM return words",           "clk_sram", "clk_proc", False,   r"u_arbiter\.u_words\.mem\.\d+\.\d+",                r".*"),
     ("coefficient read-back word",  "clk_sram", "clk_proc", True,    r"u_arbiter\.coef_rdata",                            r"rtl/top/reg_file\.v"),
-    ("coefficient write data",      "clk_proc", "clk_sram", True,    r"u_arbiter\.coef_hold_data",                        r"u_sram\.write_hold"),
+    ("coefficient write data",      "clk_proc", "clk_sram", True,    r"u_arbiter\.coef_hold_data",                        r"u_sram\.(write_hold|g_lane\[\d+\]\.hold_byte)"),
     ("datagrams",                   "clk_proc", "clk_tx",   False,   r"u_event\.u_builder\.u_buffer\.mem\.\d+\.\d+",        r".*"),
     ("time counter reload",         "clk_proc", "clk_link", True,    r"rtl/link/time_copy\.v",                            r"rtl/link/time_base\.v"),
     ("addresses and ports",         "clk_proc", "clk_tx",   True,    r"u_eth\.u_core\.u_tx_config\.hold",                r".*"),
@@ -48,7 +48,7 @@ ALLOWED = [
     ("register requests",           "clk_rx",   "clk_tx",   True,    r"u_eth\.u_core\.u_protocol\.held_\w+",             r"rtl/eth/(reg_protocol|eth_mac_tx)\.v"),
     ("register requests",           "clk_tx",   "clk_proc", True,    r"u_eth\.u_core\.u_protocol\.request_half",          r"u_eth\.u_core\.u_protocol\.u_bridge\.read_half"),
     ("register replies",            "clk_proc", "clk_tx",   False,   r"u_eth\.u_core\.u_protocol\.u_reply_store\.mem\.\d+\.\d+", r".*"),
-    ("register replies",            "clk_proc", "clk_tx",   True,    r".*",                                               r"u_eth\.u_core\.u_protocol\.(last_sequence|stored_\w+|reply_length).*"),
+    ("register replies",            "clk_proc", "clk_tx",   True,    r".*",                                               r"u_eth\.u_core\.u_protocol\.(last_sequence|stored_\w+|reply_length|at_last).*"),
     ("register replies",            "clk_tx",   "clk_proc", True,    r"u_eth\.u_core\.u_protocol\.stored_half",           r"u_eth\.u_core\.u_protocol\.u_bridge\.reply_half"),
     ("ARP replies",                 "clk_rx",   "clk_tx",   True,    r"u_eth\.u_core\.u_arp\.held_(ip|mac)",              r"rtl/eth/(arp_responder|eth_mac_tx)\.v"),
     ("PHY management input",        "pin phy_mdio", "clk_proc", False, r"pin phy_mdio",                                 r".*"),
