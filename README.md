@@ -30,7 +30,8 @@ make test
 It runs, side by side: Verilator lint of the whole image, the datasheet check, the model's unit
 tests, every unit testbench (`tb/unit/*/run.sh`) under Icarus and Verilator, the top-level
 testbench against the model on the smoke scenario and on a reset of clk_proc alone in mid-traffic
-(`reset_proc`), the Icarus four-state run, synthesis of the
+(`reset_proc`), the top-level testbench from random initial values on six Verilator seeds
+(`powerup`), the Icarus four-state run, synthesis of the
 whole image, packing for the device with the pin check and the fan-out check (no net other
 than a clock above 1,100 sinks), a place and route of a two-chip image with the real
 constraints, the clock-crossing check on that routed image, and the mutation check of `tests/mutants.tsv`. It prints one line per check and closes with
@@ -67,7 +68,7 @@ Each figure names the commit and the record it comes from.
 |---|---|---|
 | Precision, photons, 99 % within 0.5 % in energy and 1/64 pixel | met | 100.000 %, commit 0763162, `runs/precision.md` |
 | Precision, tracks | met | 99.740 %, commit 0763162, `runs/precision.md`; every miss is a track cut by a masked or sub-threshold pixel |
-| Record for record against the model | met | commit 7874fa3 (RTL of 46aab4b), every one of the 34 scenarios of `tests/cases/top` under Verilator (`make sim-full` and the CI's two), `runs/closeout_slots.md` |
+| Record for record against the model | met | commit cd39362, every one of the 37 scenarios of `tests/cases/top` under Verilator (`make sim-full` and the CI's three), `runs/link_loss_reset.md` |
 | Data-driven line rate, at least 5 M clusters/s | met in simulation | top scenario `data_line_rate`, every pair at peak with six-pixel clusters: 5.905 M records/s on the line, 72-record datagrams 12.19 µs apart, commit dcdaa17, `runs/rate_runs.md`; 3.75 M records/s before the solver dispatch was mended (review finding IM-09) |
 | Data-driven, 4.9 M six-pixel clusters/s with no drop | met in simulation | top scenario `data_sustained`: 3,183 of 3,183 records, no drop counted anywhere, commit dcdaa17, `runs/rate_runs.md` |
 | Triggered mode, 16 pairs at 8 Mhits/s, 100 kHz triggers, 1 µs windows, no hit lost | met in simulation | top scenario `triggered_peak`: 577 cluster and 26 event records equal to the model's, no drop, 1 trigger withheld while busy, commit dcdaa17, `runs/rate_runs.md` |
@@ -78,10 +79,10 @@ Each figure names the commit and the record it comes from.
 | Replay rule and SRAM arbiter ordering, model-checked | met | `make model`, commit b2f3f77, `runs/murphi.md` |
 | Every SRAM register in IOLOGIC (DR-11) | met on the SRAM pins | `tb/unit/sram/iologic_check.sh`, 95 of 95 pins |
 | Every port with pin and I/O standard | met | `flow/check_pins.py` after packing, 155 port bits |
-| Image fits the device | met in cell counts, not routed | commit 3249bfe (CI run on a clean clone): 72,795 of 83,640 LUT4s (87 %), 77,554 logic cells with the carry feed cells (92 %), 57,295 FF, 201 of 208 block RAM, 84 of 156 multipliers. Commit 2c1ac32, before the fifth interval places: 71,853 LUT4s (85 %), 76,612 logic cells, 56,447 FF. Commits 8c2632d and 5760d4a: 72,004 LUT4s (86 %), 76,767 logic cells, `runs/flush_mends.md` section 3. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
+| Image fits the device | met in cell counts, not routed | commit cd39362 (the checks of `make test`): 75,600 of 83,640 LUT4s (90 %), 80,515 logic cells with the carry feed cells (96 %), 58,353 FF, 201 of 208 block RAM, 84 of 156 multipliers. Commit 3249bfe, before the timing mends of `runs/timing_check.md` section 7 and the pair loss levels: 72,795 LUT4s (87 %), 77,554 logic cells (92 %), 57,295 FF. Commit 9333b88: 68,044 LUT4s (81 %), 72,291 logic cells (86 %), `runs/full_image_pnr.md` section 7 |
 | Full image placed and routed | **placed, not routed** | commit 6b52326: with placement for wire length and router2's alternate weights the overused wires level out at about 19,200 after 55 passes (seed 1, stopped at 2 h); with the default settings they rise again after the sixth pass. Commit 9333b88: 29,860 and 30,782 at passes 41 and 38 of seeds 1 and 3 under the `make pnr` settings. Commits 40328c2 and 97c5cfe alike, `runs/full_image_pnr.md` sections 3, 6 and 7 |
 | Timing of every clock, full image | **not met** | estimates after placement only. Commit 9333b88, placement for wire length, seeds 1 and 3: clk_proc 50.8 and 51.8, clk_link 71.3 and 62.0, clk_sram 109.1 and 107.6, clk_tx 94.3 and 87.1, clk_rx 85.9 and 82.0 MHz. Commit 6b52326, timing-driven placement, seeds 1 to 4: clk_proc 54.8 to 60.8 MHz, `runs/full_image_pnr.md` |
-| Timing of the two-chip image in CI | **not met** | commit 46aab4b, seeds 1 (committed) to 4: clk_proc 78.08, 80.14, 89.14 and 74.10 MHz missed (check `timing-reduced`, listed); on seed 1 clk_link 190.0, clk_tx 139.3, clk_rx 141.9 and clk_sram 140.8 MHz met, judged with every constraint by `pnr-reduced`; seed 3 misses clk_link (148.7) and clk_sram (118.5), so `make pnr-reduced-seeds` fails (`runs/closeout_slots.md` section 4). Commit a23382f: clk_proc 85.87 to 87.26 MHz and every other clock met on seeds 1 to 4 (`runs/timing_check.md` section 6) |
+| Timing of the two-chip image in CI | **not met** | commit cd39362, seeds 1 (committed) to 4: clk_proc 80.78, 89.06, 86.34 and 89.29 MHz missed (check `timing-reduced`, listed), below the 85.87 MHz of a23382f on seed 1; clk_link 175.1 to 195.5, clk_tx 133.4 to 144.4, clk_rx 159.8 to 175.0 and clk_sram 135.9 to 155.0 MHz met on every seed, judged with every constraint by `pnr-reduced` and `make pnr-reduced-seeds` (`runs/timing_check.md` section 7). Commit 46aab4b: clk_proc 78.08 to 89.14 MHz, clk_link and clk_sram missed on seed 3 |
 | Every clock crossing synchronized and bounded in routed delays | met on the two-chip image | 102 crossing groups, commit 8c2632d; commit cb0bec4 (CI run on a clean clone), `runs/clock_crossings.md` |
 | Hold timing | **not run** | nextpnr-ecp5 reports no hold analysis, and the project has no hold check yet |
 | 90 % line coverage | met | 93.1 % of 5,306 lines by the 30 top scenarios, runs of commit a3fc554 reported by the script of 24d6a65, `runs/coverage.md` section 9 |
@@ -95,11 +96,11 @@ Out-of-context timing is at about a third above the unit's clock, on three seeds
 
 | Unit | Count | Logic cells each | FF each | EBR each | MULT18 each | Out of context, MHz | Record |
 |---|---|---|---|---|---|---|---|
-| cluster builder | 8 | 3,486 | 2,939 | 12 | 8 | 117.1, 113.2, 114.9 against 120 (commit 25d9871, 3,421 cells and 2,947 FF out of context; 109.2, 106.5, 111.6 at 0b09436) | `runs/cluster_builder.md` section 7, `runs/timing_check.md` section 6, 10.81 cycles per hit at peak |
-| ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 123.1, 124.2, 126.8 against 120 (commit 46aab4b, five interval places per kind: 2,044 LUT4 and 1,232 FF out of context, against 1,934 and 1,126 at 888cca8) | `runs/order_buffer.md`, `runs/flush_mends.md`, `runs/closeout_slots.md` |
-| link group, two chips | 4 | 1,446 | 1,371 | 2 | 0 | clk_link 235.2, 229.8, 234.8 against 213 | `runs/link_timing.md` |
-| register file | 1 | 5,053 | 2,922 | 4 | 0 | 101.1, 100.7, 108.6 against 120 (commit 264a6e5, with the pre-counts widened; 97.9, 95.8, 101.7 at 18d06ad) | `runs/register_file_area.md` |
-| feature solver | 2 | 2,666 | 2,036 | 0 | 4 | 126.7, 128.2, 127.8 against 120 for the second solver, which waits for its job, and 124.0, 126.1, 122.4 for the first (commit d001c4d) | `runs/event_merge_area.md` |
+| cluster builder | 8 | 3,486 | 2,939 | 12 | 8 | 122.1, 113.4, 118.5 against 120 (commit 6c99d8d, 3,563 cells and 2,917 FF out of context; 117.1, 113.2, 114.9 at 25d9871) | `runs/cluster_builder.md` section 7, `runs/timing_check.md` sections 6 and 7, 10.81 cycles per hit at peak |
+| ordering buffer | 8 | 1,575 | 1,042 | 7 | 0 | 123.0, 121.6, 125.6 against 120 (commit 629db15, 2,102 LUT4 and 1,232 FF out of context; 123.1, 124.2, 126.8 and 2,044 LUT4 at 46aab4b) | `runs/order_buffer.md`, `runs/flush_mends.md`, `runs/closeout_slots.md` |
+| link group, two chips | 4 | 1,446 | 1,371 | 2 | 0 | clk_link 254.4, 240.0, 237.3 against 213 (commit 771388e, with the pair loss levels: 1,270 LUT4 and 1,482 FF out of context, against 1,120 and 1,376) | `runs/link_timing.md`, `runs/link_loss_reset.md` |
+| register file | 1 | 5,053 | 2,922 | 4 | 0 | 131.5, 130.2, 125.9 against 120 (commit 3326bcd, count pulses registered: 4,998 LUT4 and 3,313 FF out of context; 101.1, 100.7, 108.6 at 264a6e5) | `runs/register_file_area.md`, `runs/timing_check.md` section 7 |
+| feature solver | 2 | 2,666 | 2,036 | 0 | 4 | 132.6, 134.8, 135.2 against 120 for the first solver (commit 25efc5e, radix-4 divider: 3,035 logic cells and 2,162 FF out of context, against 124.0, 126.1, 122.4 and 2,744 at d001c4d) | `runs/event_merge_area.md`, `runs/timing_check.md` section 7 |
 | event unit | 1 | 3,824 | 1,586 | 28 | 0 | 127.5, 128.1, 125.4 (clk_proc, commit bdbe15f, 3,966 LUT4 and 1,763 FF out of context); 191.6, 197.0, 197.2 (clk_tx, commit 40328c2) | `runs/event_merge_area.md`, `runs/flush_mends.md` |
 | Ethernet and register protocol | 1 | 2,654 | 3,192 | 4 | 0 | | |
 | SRAM arbiter and controller | 1 | 2,043 | 1,851 | 4 | 0 | clk_sram 188.4, 187.0, 187.2 against 167 | `runs/sram_reset_and_timing.md` |
@@ -126,26 +127,40 @@ commit 40328c2, whose RTL of those parts is unchanged since.
   no measurable routing gain in the full image. The same image with the event unit and solvers
   as before came out about 4 % lower in overuse at the fourth pass, within the 10 % spread of the
   seeds.
-- The routed two-chip image misses clk_proc on every seed, 74.1 to 89.1 MHz at commit 46aab4b
-  (85.9 to 87.3 at a23382f, before the ordering buffer gained its fifth interval places). The
-  worst paths are routing dominated and lie outside the ordering buffer: the trigger table's
-  positions through a count pulse into the register file's count fold, the register file's read
-  index into its shadow read, a solver divider and a builder's moment hold into its lane RAM. At
-  a23382f they were the trigger filter's cursor through the accept into the cluster merge, whose
-  ready loads 326 data flip-flops, a builder's own slot into the read address of table X and a
-  builder's entry generation into its item queue enable. Seed 3 of 46aab4b also misses clk_link
-  (148.7 MHz, the reference's stable flag into a command line) and clk_sram (118.5 MHz, the
-  delay load register, which drives the LOADN input of every DQ pad, 8.4 ns of routing). Out of context the cluster builder reaches 113.2 to
-  117.1 MHz against 120 and the register file about 101 to 109 MHz. CI lists the check of
-  clk_proc (`timing-reduced`) as a miss. The figures move by several per cent with any change
-  of the netlist. A tree with a faster register file gave 70.4 MHz on seed 1, through an
-  ordering buffer's reset that is used as data in its closing point and ran 3.7 ns from its
-  synchronizer, and that register file change was not taken. clk_tx met with 125.4 MHz on seed
-  3 of 46aab4b, a small margin.
-- A link-loss interval open when clk_proc is reset is not opened again after the reset, so the
-  records of that chip made after it carry no L for that loss (clock and reset plan 3.2). The
-  model has no resets, and the top bench leaves the records around a reset out of the
-  comparison unless a scenario sets `reset_window off`.
+- The routed two-chip image misses clk_proc on every seed, 80.78 / 89.06 / 86.34 / 89.29 MHz on
+  seeds 1 to 4 at commit cd39362 against 90, and on the committed seed 1 it stays below the
+  85.87 MHz of a23382f. clk_link, clk_tx, clk_rx and clk_sram meet on all four seeds, with 6.8 %
+  margin in clk_tx and 9.4 % in clk_link on seed 3 as the smallest. The worst clk_proc paths are
+  routing dominated, 8.5 to 9 ns of each: a builder's square made from the head of its operation
+  queue (seed 1), the time copy into an ordering buffer's placement decision (seeds 2 and 4) and
+  a builder's own way choice into the read address of table X (seed 3). The square is made in
+  the step before it is used, so it has no spare cycle. Out of context the cluster builder
+  reaches 113.4 to 122.1 MHz against 120. The figures move by several per cent with any change of
+  the netlist: seed 1 gave 78.1 to 91.1 MHz over the trees of `runs/timing_check.md` section 7.
+  CI lists the check of clk_proc (`timing-reduced`) as a miss.
+- The model has no resets, and the top bench leaves the records around a reset out of the
+  comparison unless a scenario sets `reset_window off`. The trigger filter restarts its event
+  number after a reset of clk_proc and the model does not, so no event record around such a
+  reset is compared, and no triggered case shows the L flag of event records after it.
+- In simulation only the synchronizers, the handshakes and the SRAM controller state start at
+  their power-up values, hidden from synthesis; every other register with a reset reads a random
+  value until the first edge of its clock. Seeds 1 to 40 of the scenario `powerup` brought the
+  image up, and no seed above 40 was run. The power-up values rest on configuration leaving each
+  flip-flop at its reset value, which was not checked on hardware.
+- The top bench stamps a pair's lock edges with the clk_proc time copy, which reads zero during
+  a reset of clk_proc, so a pair that loses lock in such a reset is logged at time zero and the
+  model rerun leaves out its characters from then. The scenario `reset_proc_loss_in_reset`
+  carries no hits on that pair.
+- The builder's join takes the target as the root of the hit's cluster without comparing the
+  two, on an invariant of its resolve stage that only a simulation check watches.
+- The reply's last-byte flag in clk_tx is loaded, in the cycle of a delivery, from the length
+  that clk_proc holds during the delivery handshake, through look-up tables selected by the
+  synchronized delivery flag and not through a clock enable. Between deliveries that length can
+  change while it is not selected. The crossing check accepts it as a held value (7.13 ns routed
+  against 8 ns on the two-chip image of cd39362).
+- The timing mends of `runs/timing_check.md` section 7 and the pair loss levels raised the whole
+  image by about 2,800 LUT4 and 1,060 FF to 96 % of the logic cells with the carry feed cells,
+  which leaves less room for the routing of the full image.
 - Hold timing is not analysed. nextpnr-ecp5 reports none, and no project check exists.
 - The netlist smoke run covers the two-chip netlist on the smoke scenario only, with zero delays.
   It has a full block RAM model of its own (`tb/models/netlist`), and the RTL runs still use the
