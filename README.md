@@ -40,9 +40,9 @@ a listed miss with its reason. The routed two-chip image is judged by two checks
 `pnr-reduced` fails on a missing clock, on a constraint that differs from the specification's
 and on a miss of any clock but clk_proc, the one that misses today, and
 `timing-reduced` judges clk_proc alone and is a listed miss. On this machine a run of commit
-f121b61 from a clean clone with an empty HOME took 15 min 29 s, most of it in synthesis of the
-whole image (895 s, beside other runs on the machine; 693 s alone for 2c1ac32). It passed 24
-checks, with `timing-reduced` as its listed miss, and caught 4 of 4 mutants.
+29274f2 from a clean clone with an empty HOME took 11 min 0 s. It passed 25 checks, with
+`timing-reduced` as its listed miss, and caught 4 of 4 mutants. Synthesis of the whole image took
+631 s of it.
 
 Full-size runs are outside CI:
 

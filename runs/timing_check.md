@@ -232,6 +232,12 @@ the count pulse registers with a reset, and not 2f8dade, a036e28 and the later c
 file, synthesized alone, put 1,105 sinks on its reset net, over the limit of the fan-out check,
 so 3326bcd took the reset off those registers.
 
+A registered copy of the queue head's x and y beside the builder's multiplier, tried on top of
+cd39362 and not taken, moved the seed 1 path but gave 87.45 / 80.34 / 88.66 / 80.31 MHz in
+clk_proc with clk_tx missed on seed 1 (118.98 MHz, the MAC's offer decision into a clock enable
+with 7.83 ns of routing), so `pnr-reduced` would have failed. The builder's queue read into its
+multiplier operand came back on seed 2.
+
 At cd39362 clk_link, clk_tx, clk_rx and clk_sram meet on all four seeds, the lowest margins
 being 9.4 % in clk_link and 6.8 % in clk_tx on seed 3. clk_proc is at or above 85.87 MHz on
 seeds 2, 3 and 4 and misses it on the committed seed 1. The two-chip netlist holds 19,697 LUT4,
