@@ -11,6 +11,7 @@ SEED       ?= 1
 CHIPS      ?= 8
 
 RTL        := $(sort $(shell find rtl -name '*.v'))
+RTL_INCLUDES := $(sort $(shell find rtl -name '*.vh'))
 LPF        := constraints/pins.lpf constraints/timing.lpf
 
 export TMPDIR ?= /tmp
@@ -55,7 +56,7 @@ constraints/pins.lpf: flow/pin_plan.py
 # Two syntheses may start side by side, so each writes its own temporary file.
 $(BUILD)/synth/inputs.sha256: FORCE
 	mkdir -p $(dir $@)
-	cat $(RTL) rtl/mfx_defs.vh | sha256sum > $@.$$$$; \
+	cat $(RTL) $(RTL_INCLUDES) | sha256sum > $@.$$$$; \
 	  cmp -s $@.$$$$ $@ || mv $@.$$$$ $@; rm -f $@.$$$$
 
 $(BUILD)/synth/$(TOP)_%.json: $(BUILD)/synth/inputs.sha256
